@@ -1,0 +1,154 @@
+// ----------------------------------------------------------------
+// register_port.sv
+// Register port, crossing and register file
+// ----------------------------------------------------------------
+
+module register_port (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        scan_en,
+
+  // port
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // settings
+  output logic        enable,
+  output logic        miso_group2,
+  output logic        extended,
+  output logic [2:0]  pattern,
+  output logic [1:0]  iterations,
+  output logic        ace_en,
+  output logic        l1ace_en,
+  output logic        tr_en,
+  output logic [7:0]  data_symbols,
+  output logic [11:0] clip_level,
+  output logic [7:0]  ace_gain,
+  output logic [11:0] ace_ext,
+  output logic [7:0]  l1_gain,
+  output logic [11:0] l1_ext,
+  output logic [7:0]  tr_gain,
+  output logic [11:0] tr_limit,
+  output logic [11:0] outer_qpsk,
+  output logic [11:0] outer_16qam,
+  output logic [11:0] outer_64qam,
+  output logic [11:0] outer_256qam,
+  output logic [11:0] outer_bpsk,
+
+  // status
+  input  logic        synchronized,
+  input  logic        loop_busy,
+  input  logic [1:0]  buffer_full,
+  input  logic [3:0]  pending_requests,
+  input  logic        drop_pulse,
+  input  logic        symbol_pulse,
+  input  logic        frame_pulse
+);
+
+  logic        request;
+  logic        request_sync;
+  logic        ack;
+  logic        ack_sync;
+  logic        ack_sync_rst_n;
+  logic        write;
+  logic [11:0] address;
+  logic [31:0] write_data;
+  logic [31:0] read_data;
+
+  // ----------------------------------------------------------------
+  // Front end on reg_clk
+  // ----------------------------------------------------------------
+
+  register_front_end u_front_end (
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .scan_en    (scan_en),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .request    (request),
+    .write      (write),
+    .address    (address),
+    .write_data (write_data),
+    .ack_sync   (ack_sync),
+    .read_data  (read_data)
+  );
+
+  // ----------------------------------------------------------------
+  // Handshake synchronizers
+  // ----------------------------------------------------------------
+
+  sync_bits #(.WIDTH(1)) u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  // The core reset also clears the acknowledge synchronizer, so that an
+  // acknowledge given just before a core reset is not passed on while
+  // the core is in reset. Its release is safe without timing because the
+  // core acknowledge stays low for two clk cycles after it.
+  assign ack_sync_rst_n = reg_rst_n & rst_n;
+
+  sync_bits #(.WIDTH(1)) u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (ack_sync_rst_n),
+    .d     (ack),
+    .q     (ack_sync)
+  );
+
+  // ----------------------------------------------------------------
+  // Register file on clk
+  // ----------------------------------------------------------------
+
+  register_file u_file (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .request_sync     (request_sync),
+    .ack              (ack),
+    .write            (write),
+    .address          (address),
+    .write_data       (write_data),
+    .read_data        (read_data),
+    .enable           (enable),
+    .miso_group2      (miso_group2),
+    .extended         (extended),
+    .pattern          (pattern),
+    .iterations       (iterations),
+    .ace_en           (ace_en),
+    .l1ace_en         (l1ace_en),
+    .tr_en            (tr_en),
+    .data_symbols     (data_symbols),
+    .clip_level       (clip_level),
+    .ace_gain         (ace_gain),
+    .ace_ext          (ace_ext),
+    .l1_gain          (l1_gain),
+    .l1_ext           (l1_ext),
+    .tr_gain          (tr_gain),
+    .tr_limit         (tr_limit),
+    .outer_qpsk       (outer_qpsk),
+    .outer_16qam      (outer_16qam),
+    .outer_64qam      (outer_64qam),
+    .outer_256qam     (outer_256qam),
+    .outer_bpsk       (outer_bpsk),
+    .synchronized     (synchronized),
+    .loop_busy        (loop_busy),
+    .buffer_full      (buffer_full),
+    .pending_requests (pending_requests),
+    .drop_pulse       (drop_pulse),
+    .symbol_pulse     (symbol_pulse),
+    .frame_pulse      (frame_pulse)
+  );
+
+endmodule
