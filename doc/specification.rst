@@ -304,13 +304,21 @@ the controller:
 4. when the last correction has been written, ends the iteration.
 
 The controller then sends the output pass, with ``loop_sym_final`` high
-in each of its words and ``loop_sym_frame`` high in each word when the
-symbol is symbol 0 of its frame, and releases the buffer to the mapper.
+in each of its words, and releases the buffer to the mapper.
 
 A ``_start`` inside an open window restarts that pass at its first word.
-An inbound word with ``_valid`` high outside an open window is dropped
-and counted in ``DROPPED``. ``loop_res_valid`` is high only for samples
-that were taken inside a time window.
+Corrections taken before a restart stay applied as far as their writes
+were presented (section 4.3). An inbound word with ``_valid`` high that
+is not taken is dropped and counted in ``DROPPED``: a word outside an
+open window, a word inside an open window before its ``_start``, and a
+word during the start hold-off. Words that arrive within six cycles of
+the end of a core reset may or may not be counted. ``loop_res_valid`` is
+high only for samples that were taken inside a time window.
+
+``loop_sym_frame`` is high in every word of every pass of a symbol that
+is symbol 0 of its frame, and low in all other words. Downstream, the
+output pass of that symbol is the one with both ``loop_sym_frame`` and
+``loop_sym_final`` high.
 
 4.2 Clipper
 -----------
@@ -366,8 +374,17 @@ At two lanes a correction word holds both bins of a buffer word, and the
 word is read and written once. At one lane the even bin's correction is
 held for one cycle and the word is read and written once, after the odd
 bin's correction. The write of a word falls a fixed number of cycles d
-after its read, with d mod 4 = 2, so that a read and a write never meet
-in one SRAM. The RTL asserts both rules.
+after the cycle in which its last correction was taken. d is 6, and
+d mod 4 = 2, so that a read and a write never meet in one SRAM while the
+pass is contiguous. The RTL asserts both rules.
+
+A correction ``_start`` inside an open window drops every
+read-modify-write whose write has not been presented by the cycle in
+which the new first word is taken, and a held even-bin correction. Those
+words keep the values they had, so a restart never writes a word twice
+in flight. At two lanes these are the words taken in the six cycles
+before the restart, and at one lane the words whose odd bin was taken in
+those cycles.
 
 5 Symbol buffers
 ================
@@ -409,7 +426,7 @@ table.
    0x044    DROPPED     RW      0x00000000   [15:0] dropped inbound words, saturating; any
                                              write clears it
    0x048    SYMBOLS     RO      0x00000000   [15:0] output passes sent, wrapping
-   0x04C    FRAMES      RO      0x00000000   [15:0] frames started by the mapper, wrapping
+   0x04C    FRAMES      RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
    =======  ==========  ======  ===========  ======================================================
 
 A write to ``DROPPED`` in the cycle of a drop leaves it at zero.

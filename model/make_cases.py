@@ -1,0 +1,737 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# make_cases.py
+# Writes the testbench vector files into tests/cases
+# ----------------------------------------------------------------
+
+import argparse
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import tarvos_model as model  # noqa: E402
+from tarvos_model import (ACE_REG, CLIP, CONTROL, DROPPED, FRAME, FRAMES, ID,  # noqa: E402
+                          L1ACE_REG, OUTER0, OUTER1, OUTER2, STATUS, SYMBOLS, TR_REG)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+ROTATION = 2474          # bins between a correction and the residue it carries
+SIZE_LIMIT = 8_000_000
+RESET_NS = 80            # minimum reset length in functional mode
+
+# ----------------------------------------------------------------
+# Constellations
+# ----------------------------------------------------------------
+
+LEVELS = {
+    model.BPSK: [512],
+    model.QPSK: [362],
+    model.QAM16: [162, 486],
+    model.QAM64: [79, 237, 395, 553],
+    model.QAM256: [39, 118, 196, 275, 353, 432, 510, 589],
+}
+OUTER = {constellation: levels[-1] for constellation, levels in LEVELS.items()}
+
+
+def outer_registers(scale=1.0):
+    def level(constellation):
+        return min(4095, int(OUTER[constellation] * scale))
+    return {
+        OUTER0: level(model.QPSK) | (level(model.QAM16) << 16),
+        OUTER1: level(model.QAM64) | (level(model.QAM256) << 16),
+        OUTER2: level(model.BPSK),
+    }
+
+
+def control(enable=1, miso=0, extended=0, pattern=0, iterations=1, ace=1, l1ace=1, tr=1):
+    return (enable | (miso << 1) | (extended << 2) | (pattern << 3) | (iterations << 6)
+            | (ace << 8) | (l1ace << 9) | (tr << 10))
+
+
+def gain_register(gain, extension):
+    return (gain & 0xFF) | ((extension & 0xFFF) << 8)
+
+
+class CellSource:
+    """Seeded cells: legal constellation points with a few extremes."""
+
+    def __init__(self, seed, profile):
+        self.random = random.Random(seed)
+        self.profile = profile
+        self.plp_left = 0
+        self.plp = None
+
+    def point(self, constellation):
+        levels = LEVELS[constellation]
+        value_i = self.random.choice(levels) * self.random.choice((-1, 1))
+        if constellation == model.BPSK:
+            return value_i, 0
+        value_q = self.random.choice(levels) * self.random.choice((-1, 1))
+        return value_i, value_q
+
+    def rotated(self, constellation):
+        value_i, value_q = self.point(constellation)
+        angle = math.radians(16.8)
+        rotated_i = round(value_i * math.cos(angle) - value_q * math.sin(angle))
+        rotated_q = round(value_i * math.sin(angle) + value_q * math.cos(angle))
+        return model.saturate12(rotated_i), model.saturate12(rotated_q)
+
+    def next_plp(self):
+        constellation = self.random.choice((model.QPSK, model.QAM16, model.QAM64, model.QAM256,
+                                            model.QAM256, model.QAM64, model.BPSK, 5))
+        rotated = int(self.random.random() < self.profile.get("rotated", 0.2))
+        self.plp = (constellation, rotated)
+        self.plp_left = self.random.randint(200, 1500)
+
+    def cell(self, symbol, position, frame_start):
+        profile = self.profile
+        if symbol < model.P2_SYMBOLS and position < profile.get("l1_cells", (0, 0))[symbol]:
+            kind = model.KIND_L1
+            if position < profile.get("l1_bpsk", 0) and symbol == 0:
+                constellation = model.BPSK
+            else:
+                constellation = self.random.choice((model.QPSK, model.QAM16, model.QAM64,
+                                                    model.QAM64, model.BPSK, model.QAM256))
+            value_i, value_q = self.point(constellation)
+            rotated = int(self.random.random() < 0.05)
+        elif self.random.random() < profile.get("dummy", 0.05):
+            kind = self.random.choice((model.KIND_DUMMY, model.KIND_DUMMY3))
+            constellation = self.random.randint(0, 7)
+            value_i, value_q = self.point(model.BPSK)
+            rotated = 0
+        else:
+            if self.plp_left == 0:
+                self.next_plp()
+            self.plp_left -= 1
+            kind = model.KIND_DATA
+            constellation, rotated = self.plp
+            if constellation > model.QAM256:
+                constellation = self.random.randint(5, 7)
+                if self.random.random() < 0.02:
+                    value_i = self.random.choice((-2048, 2047, -2047))
+                    value_q = self.random.choice((-2048, 2047, 0))
+                else:
+                    value_i = self.random.randint(-900, 900)
+                    value_q = self.random.randint(-900, 900)
+            elif rotated:
+                value_i, value_q = self.rotated(constellation)
+            else:
+                value_i, value_q = self.point(constellation)
+        return {"i": value_i, "q": value_q, "kind": kind, "const": constellation,
+                "rotated": rotated, "frame_start": int(frame_start)}
+
+    def junk(self):
+        value_i, value_q = self.point(model.QAM64)
+        return {"i": value_i, "q": value_q, "kind": model.KIND_DATA, "const": model.QAM64,
+                "rotated": 0, "frame_start": 0}
+
+
+# ----------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------
+
+class Segment:
+    def __init__(self, number, source):
+        self.number = number
+        self.source = source
+        self.cells = []
+        self.mapper = model.Mapper()
+        self.mapper_registers = model.Registers()
+        self.loop_writes = []     # (first symbol, address, data)
+        self.symbols = []
+        self.corr_restarts = {}   # symbol: {iteration: bin}
+        self.requests = 0
+        self.full = set()         # (symbol, kind, iteration) stored in full
+
+
+class Case:
+    def __init__(self, name, description, seed, profile, rotation=ROTATION):
+        self.name = name
+        self.description = description
+        self.seed = seed
+        self.profile = profile
+        self.rotation = rotation
+        self.script = []
+        self.segments = []
+        self.registers = model.Registers()
+        self.segment = None
+
+    # script
+    def emit(self, *words):
+        self.script.append(" ".join(str(word) for word in words))
+
+    def comment(self, text):
+        self.script.append("# " + text)
+
+    def new_segment(self, junk=0):
+        number = len(self.segments)
+        source = CellSource(self.seed * 100 + number, self.profile)
+        self.segment = Segment(number, source)
+        self.segments.append(self.segment)
+        self.registers = model.Registers()
+        self.emit("segment", number)
+        for _ in range(junk):
+            self.add_cell(source.junk())
+        return self.segment
+
+    def reset(self, which, length=RESET_NS):
+        self.emit("reset", which, length)
+
+    # registers
+    def write(self, address, data, mapper_from=None, loop_from=None):
+        old = self.registers.copy()
+        self.registers.write(address, data)
+        new = self.registers
+        changed_mapper = model.MapperSettings(old).key() != model.MapperSettings(new).key()
+        changed_loop = vars(model.LoopSettings(old)) != vars(model.LoopSettings(new))
+        if changed_mapper:
+            assert mapper_from == len(self.segment.cells), "mapper write away from its gate"
+        if changed_loop:
+            assert loop_from is not None, "loop write without a take position"
+        self.segment.mapper_registers.write(address, data)
+        if loop_from is not None:
+            self.segment.loop_writes.append((loop_from, address, data))
+        self.emit("write", f"{address:03x}", f"{data:08x}")
+
+    def setup(self, values, loop_from=0):
+        for address, data in values:
+            self.write(address, data, mapper_from=len(self.segment.cells), loop_from=loop_from)
+
+    def read(self, address, expect, mask=0xFFFFFFFF):
+        self.emit("read", f"{address:03x}", f"{expect:08x}", f"{mask:08x}")
+
+    def readset(self, address, values, mask=0xFFFFFFFF):
+        self.emit("readset", f"{address:03x}", f"{mask:08x}", len(values),
+                  *[f"{value:08x}" for value in values])
+
+    # cells
+    def add_cell(self, cell):
+        segment = self.segment
+        segment.cells.append(cell)
+        done = segment.mapper.accept(cell, segment.mapper_registers)
+        if done is not None:
+            segment.symbols.append(done)
+        return done
+
+    def add_symbols(self, count, frame_start=True, stop_after_cells=None):
+        """Append the cells of count symbols; the first may start a frame."""
+        segment = self.segment
+        source = segment.source
+        first = frame_start
+        produced = 0
+        while produced < count:
+            symbol = 0 if first else segment.mapper.symbol
+            position = 0 if first else len(segment.mapper.cells)
+            cell = source.cell(symbol, position, first)
+            first = False
+            if self.add_cell(cell) is not None:
+                produced += 1
+        if stop_after_cells:
+            symbol = segment.mapper.symbol
+            for position in range(stop_after_cells):
+                self.add_cell(source.cell(symbol, position, False))
+
+    def add_frame(self, symbols=None):
+        settings_symbols = model.MapperSettings(self.segment.mapper_registers).data_symbols
+        self.add_symbols(symbols or settings_symbols + model.P2_SYMBOLS)
+
+    def here(self):
+        return len(self.segment.cells)
+
+    def gate(self, wait=True):
+        self.emit("gate", len(self.segment.cells))
+        if wait:
+            self.emit("waitgate")
+        return len(self.segment.cells)
+
+    def waitgate(self):
+        self.emit("waitgate")
+
+    def ungate(self):
+        self.emit("ungate")
+
+    # loop
+    def request(self, count):
+        self.segment.requests += count
+        self.emit("request", count)
+
+    def pace(self, period, count):
+        self.segment.requests += count
+        self.emit("pace", period, count)
+
+    def waitpass(self, symbol, kind, iteration=0, bin_index=0):
+        self.emit("waitpass", symbol, kind, iteration, bin_index)
+
+    def waitdone(self, symbol):
+        self.emit("waitdone", symbol)
+
+    def waitall(self):
+        count = len(self.segment.symbols)
+        assert self.segment.requests >= count, f"{self.name}: {count} symbols, {self.segment.requests} requests"
+        self.emit("waitall")
+
+    def restart(self, channel, symbol, iteration, bin_index):
+        assert bin_index % 2 == 0
+        if channel == "corr":
+            self.segment.corr_restarts.setdefault(symbol, {})[iteration] = bin_index
+        self.emit("restart", channel, bin_index)
+
+    def full(self, symbol, kind, iteration=0):
+        self.segment.full.add((symbol, kind, iteration))
+
+    # expectations
+    def loop_settings(self, segment, symbol):
+        registers = model.Registers()
+        for first, address, data in segment.loop_writes:
+            if first <= symbol:
+                registers.write(address, data)
+        return model.LoopSettings(registers)
+
+    def expectations(self, segment, lanes=2):
+        lines = []
+        for index, symbol in enumerate(segment.symbols):
+            settings = self.loop_settings(segment, index)
+            passes = model.run_loop(symbol, settings, self.rotation, segment.corr_restarts.get(index), lanes)
+            lines.append(f"symbol {settings.iterations} {symbol.frame_flag}")
+            for entry in passes:
+                kind = entry.kind
+                if (index, kind, entry.iteration) in segment.full:
+                    lines.append(f"pass {kind} {entry.iteration} full")
+                    lines.extend(f"{word:012x}" for word in entry.words())
+                else:
+                    lines.append(f"pass {kind} {entry.iteration} sig {model.signature(entry.bins):016x}")
+        return lines
+
+    def text(self, lanes=2):
+        lines = [f"# Generated by model/make_cases.py for run {self.name}; regenerate with make cases",
+                 f"# {self.description}",
+                 f"rotation {self.rotation}"]
+        for segment in self.segments:
+            lines.append(f"segment {segment.number} {len(segment.cells)} {len(segment.symbols)}")
+            lines.extend(f"{model.pack_cell(cell):08x}" for cell in segment.cells)
+            lines.extend(self.expectations(segment, lanes))
+        lines.append("script")
+        lines.extend(self.script)
+        lines.append("end")
+        return "\n".join(lines) + "\n"
+
+
+# ----------------------------------------------------------------
+# Common settings
+# ----------------------------------------------------------------
+
+DEFAULT_PROFILE = {"l1_cells": (2600, 900), "l1_bpsk": 1100, "dummy": 0.04, "rotated": 0.2}
+
+
+def loop_values(level=450, ace=(200, 300), l1ace=(150, 250), tr=(255, 1000), outer_scale=1.0):
+    values = [(CLIP, level),
+              (ACE_REG, gain_register(*ace)),
+              (L1ACE_REG, gain_register(*l1ace)),
+              (TR_REG, gain_register(*tr))]
+    values += sorted(outer_registers(outer_scale).items())
+    return values
+
+
+def program(case, control_value, data_symbols, loop_from=0, **loop_options):
+    case.setup(loop_values(**loop_options) + [(FRAME, data_symbols)], loop_from=loop_from)
+    case.setup([(CONTROL, control_value)], loop_from=loop_from)
+
+
+def final_counters(case, symbols, frames=None):
+    case.read(SYMBOLS, symbols)
+    if frames is not None:
+        case.readset(FRAMES, frames if isinstance(frames, (list, tuple)) else [frames])
+    case.emit("dropped")
+
+
+# ----------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", "sustained workload: three iterations, back-to-back symbols", 1,
+                DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment(junk=3)
+    program(case, control(pattern=6, iterations=3), 3)
+    case.emit("figure")
+    case.request(2)
+    case.pace(40000, 4)
+    case.add_frame()
+    case.add_symbols(1)
+    for symbol in (0, 2):
+        case.full(symbol, "sym", 0)
+    for symbol in range(6):
+        case.full(symbol, "out", 3)
+    case.waitall()
+    final_counters(case, 6, 2)
+    return case
+
+
+def pattern_case(name, seed, frames):
+    case = Case(name, "pilot patterns, one frame each, one iteration", seed, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment(junk=5)
+    first = frames[0]
+    program(case, control(**first[0]), first[1])
+    case.emit("stall", 30)
+    case.request(sum(data_symbols + model.P2_SYMBOLS for _, data_symbols in frames))
+    total = 0
+    for number, (fields, data_symbols) in enumerate(frames):
+        if number:
+            case.gate()
+            case.write(FRAME, data_symbols, mapper_from=len(case.segment.cells))
+            case.write(CONTROL, control(**fields), mapper_from=len(case.segment.cells))
+            case.ungate()
+        symbols = data_symbols + model.P2_SYMBOLS
+        for index in range(symbols):
+            if index >= model.P2_SYMBOLS:
+                case.full(total + index, "out", 1)
+        case.add_frame()
+        total += symbols
+    case.waitall()
+    final_counters(case, total, len(frames))
+    return case
+
+
+def case_patterns_low():
+    return pattern_case("patterns_low", 2, [
+        (dict(pattern=0), 1),
+        (dict(pattern=1, extended=1, miso=1), 1),
+        (dict(pattern=2, extended=1), 1),
+        (dict(pattern=3, miso=1), 2),
+    ])
+
+
+def case_patterns_high():
+    return pattern_case("patterns_high", 3, [
+        (dict(pattern=4, miso=1, extended=1), 1),
+        (dict(pattern=5), 1),
+        (dict(pattern=6, extended=1, miso=1, tr=0), 1),
+        (dict(pattern=7), 2),
+    ])
+
+
+def case_l1ace():
+    profile = {"l1_cells": (3800, 2200), "l1_bpsk": 1800, "dummy": 0.03, "rotated": 0.3}
+    case = Case("l1ace", "P2 symbols with L1-ACE, BPSK L1 cells and TR, two iterations", 4, profile)
+    case.reset("both")
+    case.new_segment(junk=2)
+    program(case, control(pattern=2, iterations=2, ace=0), 1, l1ace=(230, 400), tr=(200, 700))
+    case.request(6)
+    case.add_frame()
+    case.gate()
+    case.write(CONTROL, control(pattern=2, iterations=2, miso=1, extended=1),
+               mapper_from=len(case.segment.cells))
+    case.ungate()
+    case.add_frame()
+    for symbol in (0, 1, 3):
+        case.full(symbol, "sym", 0)
+        case.full(symbol, "res", 0)
+        case.full(symbol, "sym", 1)
+        case.full(symbol, "out", 2)
+    case.waitall()
+    final_counters(case, 6, 2)
+    return case
+
+
+def case_registers():
+    case = Case("registers", "register map, latch points and enable", 5, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment(junk=4)
+
+    # register map
+    case.read(ID, model.ID_VALUE)
+    for address, (reset, _) in sorted(model.REGISTER_MAP.items()):
+        case.read(address, reset)
+    for address in (0x028, 0x03C, 0x050, 0x100, 0x800, 0xFFC):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+    for address, (reset, mask) in sorted(model.REGISTER_MAP.items()):
+        if address == CONTROL:
+            continue
+        case.write(address, 0xFFFFFFFF, mapper_from=case.here(), loop_from=0)
+        case.read(address, mask if mask else (0 if address == DROPPED else reset))
+    case.write(CONTROL, 0xFFFFFFFE, mapper_from=case.here(), loop_from=0)
+    case.read(CONTROL, 0x7FE)
+    case.read(STATUS, 0)
+    case.write(CONTROL, 0x40, mapper_from=case.here(), loop_from=0)
+
+    # first frame, loop settings changed after the first take
+    fields = dict(pattern=1, ace=1, l1ace=0, tr=1)
+    program(case, control(iterations=0, **fields), 1)
+    case.request(1)
+    case.add_frame()
+    case.waitpass(0, "sym", 0, 0)
+    case.read(STATUS, 0x3, 0x3)
+    case.setup([(CLIP, 500), (ACE_REG, gain_register(255, 700))], loop_from=1)
+    case.write(CONTROL, control(iterations=2, **fields), loop_from=1)
+    case.request(2)
+
+    # second frame, mapper settings written while the source is held
+    case.gate()
+    fields = dict(pattern=5, miso=1, ace=1, l1ace=1, tr=0)
+    case.write(CONTROL, control(iterations=2, **fields), mapper_from=case.here())
+    case.write(FRAME, 2, mapper_from=case.here())
+    case.ungate()
+    case.add_symbols(1)
+    case.gate()
+
+    # enable cleared with a request pending and a full buffer
+    case.waitpass(2, "sym", 1, 4000)
+    case.request(1)
+    case.write(CONTROL, control(enable=0, iterations=2, **fields))
+    case.emit("cycles", 30000)
+    case.read(STATUS, 0x19)
+    case.write(CONTROL, control(iterations=2, **fields))
+
+    # outer levels changed in mid-frame with the loop idle
+    case.waitdone(3)
+    case.setup([(OUTER0, outer_registers(0.9)[OUTER0]), (OUTER1, outer_registers(1.1)[OUTER1]),
+                (CLIP, 620)], loop_from=4)
+    case.write(CONTROL, control(iterations=3, **fields), loop_from=4)
+    case.ungate()
+    case.add_symbols(1, frame_start=False)
+    case.request(1)
+
+    # third frame starts at a symbol boundary, cutting the second short
+    case.gate()
+    fields = dict(pattern=7, miso=0, ace=1, l1ace=1, tr=1)
+    case.write(CONTROL, control(iterations=3, **fields), mapper_from=case.here())
+    case.ungate()
+    case.add_symbols(1)
+    case.waitpass(4, "sym", 0, 0)
+    case.write(CONTROL, control(iterations=2, **fields), loop_from=5)
+    case.setup([(CLIP, 300), (ACE_REG, gain_register(255, 3000)), (L1ACE_REG, gain_register(255, 4095)),
+                (TR_REG, gain_register(255, 3000))], loop_from=5)
+    case.request(1)
+
+    case.waitall()
+    case.read(STATUS, 0x01)
+    iterations = [1, 2, 2, 2, 3, 2]
+    for symbol in range(len(case.segment.symbols)):
+        case.full(symbol, "out", iterations[symbol])
+    case.full(4, "sym", 0)
+    case.full(5, "sym", 0)
+    final_counters(case, 6, 3)
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core", "core reset in each loop phase, front-end reset in mid-traffic", 6,
+                DEFAULT_PROFILE, rotation=0)
+    case.reset("both")
+    phases = [("sym", 0, 3000), ("time", 0, 2500), ("corr", 0, 1200), ("out", 1, 5000)]
+    for number, (kind, iteration, bin_index) in enumerate(phases):
+        case.new_segment(junk=7)
+        program(case, control(pattern=3, iterations=1), 1)
+        case.request(2)
+        case.add_frame(symbols=1)
+        case.full(0, "sym", 0)
+        if kind != "sym":
+            case.full(0, "res", 0)
+        if kind == "out":
+            case.full(0, "out", 1)
+        if number:
+            case.waitpass(0, "sym", 0, 0)
+            case.emit("dropped")
+        case.waitpass(0, kind, iteration, bin_index)
+        case.reset("core")
+    # more cells before the frame start than a symbol holds, so that a kept one would show
+    case.new_segment(junk=7000)
+    program(case, control(pattern=3, iterations=1), 1)
+    case.request(3)
+    case.add_frame()
+    case.waitpass(0, "sym", 0, 100)
+    case.emit("dropped")
+    for delay in range(0, 300, 23):
+        case.emit("xreset", "reg", RESET_NS, delay * 1000, f"{FRAME:03x}", f"{1:08x}", f"{1:08x}")
+    case.waitpass(1, "res", 0, 6000)
+    case.emit("xreset", "reg", RESET_NS, 37000, f"{FRAME:03x}", f"{1:08x}", f"{1:08x}")
+    for symbol in range(3):
+        case.full(symbol, "out", 1)
+    case.waitall()
+    final_counters(case, 3, 1)
+    return case
+
+
+def case_reset_transfer():
+    case = Case("reset_transfer", "resets at minimum length in each cycle of a register transfer", 7,
+                DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment()
+    case.read(ID, model.ID_VALUE)
+    value = 0x100
+    for mode in ("reg", "core", "both"):
+        for delay in range(0, 360, 5):
+            value = (value * 37 + 11) & 0xFFF or 1
+            case.emit("xreset", mode, RESET_NS, delay * 1000, f"{CLIP:03x}", f"{value:08x}", "00000000")
+    case.reset("both")
+    case.new_segment(junk=2)
+    program(case, control(pattern=0, iterations=1, miso=1), 1)
+    case.request(3)
+    case.add_frame()
+    for symbol in range(3):
+        case.full(symbol, "sym", 0)
+        case.full(symbol, "out", 1)
+    case.waitall()
+    final_counters(case, 3, 1)
+    case.request(20)
+    case.read(STATUS, 0xF1)
+    return case
+
+
+def case_windows():
+    case = Case("windows", "windows, strays, a time restart, frame boundaries", 8, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment(junk=6)
+    fields = dict(pattern=4)
+    program(case, control(iterations=2, **fields), 1)
+    case.emit("stray", "time", 5, 1)
+    case.emit("stray", "corr", 3, 0)
+    case.emit("cycles", 50)
+    case.emit("dropped")
+    case.write(DROPPED, 0)
+    case.read(DROPPED, 0)
+    case.pace(20000, 11)
+
+    # frame of three symbols, then a longer one
+    case.add_frame()
+    case.gate(wait=False)
+
+    # symbol 0: strays on both channels, restarts in both windows
+    case.waitpass(0, "sym", 0, 2000)
+    case.emit("stray", "time", 40, 1)
+    case.restart("time", 0, 0, 3000)
+    case.waitpass(0, "time", 0, 1000)
+    case.emit("stray", "corr", 25, 1)
+    case.waitpass(0, "sym", 1, 10)
+    case.write(CONTROL, control(iterations=1, **fields), loop_from=1)
+    case.emit("stray", "time", 1, 0)
+    case.waitgate()
+    case.write(FRAME, 2, mapper_from=case.here())
+    case.ungate()
+    case.waitdone(0)
+    case.emit("dropped")
+
+    # a frame that wraps without a frame start, then one that starts inside a symbol
+    case.add_frame()
+    case.add_symbols(1, frame_start=False, stop_after_cells=1500)
+    case.gate()
+    case.write(FRAME, 1, mapper_from=case.here())
+    case.ungate()
+    case.add_frame()
+    for symbol, entry in enumerate(case.segment.symbols):
+        if entry.frame_flag:
+            case.full(symbol, "out", 2 if symbol == 0 else 1)
+    case.full(0, "res", 0)
+    case.full(0, "sym", 1)
+    case.waitall()
+    case.read(SYMBOLS, len(case.segment.symbols))
+    case.readset(FRAMES, [3, 4])
+    case.emit("dropped")
+    return case
+
+
+def restart_bin(cells, settings, rotation, low, high):
+    """First even bin whose twelve predecessors hold at least three moving cells."""
+    residues = [model.clip(cell[0], cell[1], settings.level) for cell in cells]
+    moves = [model.project(cell, residues[(target + rotation) % model.FFT_SIZE], settings) != list(cell)
+             for target, cell in enumerate(cells)]
+    for candidate in range(low, high, 2):
+        if sum(moves[candidate - 12:candidate]) >= 3 and moves[candidate - 1]:
+            return candidate
+    raise ValueError("no restart position with moving cells")
+
+
+def case_restarts():
+    case = Case("restarts", "correction passes restarted inside their window", 10, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment(junk=4)
+    program(case, control(pattern=2, iterations=2, ace=1, l1ace=1, tr=1), 1, level=420)
+    case.request(2)
+    case.add_symbols(2)
+
+    # positions where a restart changes the result, taken from the model
+    positions = {}
+    for index, iterations in ((0, (0, 1)), (1, (0,))):
+        settings = case.loop_settings(case.segment, index)
+        cells = [list(cell) for cell in case.segment.symbols[index].bins]
+        for iteration in range(settings.iterations):
+            residues = [model.clip(cell[0], cell[1], settings.level) for cell in cells]
+            position = None
+            if iteration in iterations:
+                position = restart_bin(cells, settings, case.rotation, 1000 + 2500 * iteration + 1000 * index,
+                                       model.FFT_SIZE)
+                positions[(index, iteration)] = position
+            model.project_pass(cells, residues, settings, case.rotation, position)
+
+    for (index, iteration), position in sorted(positions.items()):
+        case.comment(f"symbol {index}, iteration {iteration}: correction pass restarted at bin {position}")
+        if index == 1:
+            case.waitpass(index, "sym", iteration, 1000)
+            case.restart("time", index, iteration, 5000)
+        case.waitpass(index, "res", iteration, 8000)
+        case.restart("corr", index, iteration, position)
+        case.waitpass(index, "corr", iteration, 0)
+    for symbol in range(2):
+        case.full(symbol, "sym", 1)
+        case.full(symbol, "out", 2)
+    case.waitall()
+    final_counters(case, 2, 1)
+    return case
+
+
+def case_xcheck():
+    case = Case("xcheck", "short four-state run with one symbol", 9, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment(junk=3)
+    case.read(ID, model.ID_VALUE)
+    program(case, control(pattern=0, iterations=1), 1)
+    case.request(1)
+    case.add_symbols(1, stop_after_cells=200)
+    case.emit("stray", "time", 4, 1)
+    case.emit("cycles", 100)
+    case.emit("dropped")
+    case.read(STATUS, 0x1, 0x1)
+    case.waitall()
+    final_counters(case, 1, 1)
+    return case
+
+
+RUNS = [case_workload, case_patterns_low, case_patterns_high, case_l1ace, case_registers,
+        case_reset_core, case_reset_transfer, case_windows, case_restarts, case_xcheck]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vector files.")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("runs", nargs="*")
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for builder in RUNS:
+        case = builder()
+        if arguments.runs and case.name not in arguments.runs:
+            continue
+        path = arguments.out / f"{case.name}.txt"
+        path.write_text(case.text())
+        size = path.stat().st_size
+        total += size
+        # a correction restart drops a different number of bins at one lane
+        if any(segment.corr_restarts for segment in case.segments):
+            lanes1 = arguments.out / f"{case.name}_lanes1.txt"
+            lanes1.write_text(case.text(lanes=1))
+            total += lanes1.stat().st_size
+        print(f"{path.name:24s} {size:>9d} bytes  {sum(len(s.symbols) for s in case.segments):3d} symbols")
+    print(f"{'total':24s} {total:>9d} bytes")
+    if total > SIZE_LIMIT:
+        sys.exit(f"vector files exceed {SIZE_LIMIT} bytes")
+
+
+if __name__ == "__main__":
+    main()

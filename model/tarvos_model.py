@@ -1,0 +1,523 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# tarvos_model.py
+# Bit-accurate reference model of the frame builder
+# ----------------------------------------------------------------
+
+import math
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from tables import CONTINUAL, PN, RESERVED  # noqa: E402
+
+# ----------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------
+
+FFT_SIZE = 8192
+K_MAX_NORMAL = 6816
+K_MAX_EXTENDED = 6912
+K_EXT = 48
+P2_SYMBOLS = 2
+
+A_CP = 1365
+A_P2 = 570
+
+# pattern code: (Dx, Dy, A_SP)
+PATTERNS = {
+    0: (3, 4, 683),
+    1: (6, 2, 683),
+    2: (6, 4, 896),
+    3: (12, 2, 896),
+    4: (12, 4, 1195),
+    5: (24, 2, 1195),
+    6: (24, 4, 1195),
+    7: (6, 16, 1195),
+}
+
+PASS_LENGTH = {1: 8192, 2: 4096}
+NEIGHBOR_EXCESS = 404
+CLIPPER_LATENCY = 8
+HOLD_OFF = {1: 25402, 2: 13114}
+
+# cell kinds and constellations at the input
+KIND_DATA, KIND_L1, KIND_DUMMY, KIND_DUMMY3 = 0, 1, 2, 3
+BPSK, QPSK, QAM16, QAM64, QAM256 = 0, 1, 2, 3, 4
+
+# tag classes
+UNCHANGED, ACE, L1ACE, TR = 0, 1, 2, 3
+
+# ----------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------
+
+ID, CONTROL, FRAME, CLIP = 0x000, 0x004, 0x008, 0x00C
+ACE_REG, L1ACE_REG, TR_REG = 0x010, 0x014, 0x018
+OUTER0, OUTER1, OUTER2 = 0x01C, 0x020, 0x024
+STATUS, DROPPED, SYMBOLS, FRAMES = 0x040, 0x044, 0x048, 0x04C
+
+ID_VALUE = 0x54464201
+
+# address: (reset value, writable mask)
+REGISTER_MAP = {
+    ID: (ID_VALUE, 0),
+    CONTROL: (0x00000040, 0x000007FF),
+    FRAME: (0x00000010, 0x000000FF),
+    CLIP: (0x00000000, 0x00000FFF),
+    ACE_REG: (0x00000000, 0x000FFFFF),
+    L1ACE_REG: (0x00000000, 0x000FFFFF),
+    TR_REG: (0x00000000, 0x000FFFFF),
+    OUTER0: (0x00000000, 0x0FFF0FFF),
+    OUTER1: (0x00000000, 0x0FFF0FFF),
+    OUTER2: (0x00000000, 0x00000FFF),
+    STATUS: (0x00000000, 0),
+    DROPPED: (0x00000000, 0),
+    SYMBOLS: (0x00000000, 0),
+    FRAMES: (0x00000000, 0),
+}
+
+CONTROL_MAPPER_MASK = 0x0000073E
+CONTROL_LOOP_MASK = 0x000000C0
+CONTROL_ENABLE = 0x00000001
+
+
+class Registers:
+    def __init__(self):
+        self.values = {address: reset for address, (reset, _) in REGISTER_MAP.items()}
+
+    def write(self, address, data):
+        if address not in REGISTER_MAP:
+            return
+        mask = REGISTER_MAP[address][1]
+        if mask:
+            self.values[address] = data & mask
+
+    def read(self, address):
+        return self.values.get(address, 0)
+
+    def copy(self):
+        other = Registers()
+        other.values = dict(self.values)
+        return other
+
+
+def field(value, low, width):
+    return (value >> low) & ((1 << width) - 1)
+
+
+def outer_levels(registers):
+    """Outer level by input constellation code."""
+    outer0 = registers.read(OUTER0)
+    outer1 = registers.read(OUTER1)
+    return {
+        QPSK: field(outer0, 0, 12),
+        QAM16: field(outer0, 16, 12),
+        QAM64: field(outer1, 0, 12),
+        QAM256: field(outer1, 16, 12),
+        BPSK: field(registers.read(OUTER2), 0, 12),
+    }
+
+
+class MapperSettings:
+    def __init__(self, registers):
+        control = registers.read(CONTROL)
+        self.miso = field(control, 1, 1)
+        self.extended = field(control, 2, 1)
+        self.pattern = field(control, 3, 3)
+        self.ace_en = field(control, 8, 1)
+        self.l1ace_en = field(control, 9, 1)
+        self.tr_en = field(control, 10, 1)
+        self.data_symbols = field(registers.read(FRAME), 0, 8) or 1
+        self.outer = outer_levels(registers)
+
+    def key(self):
+        return (self.miso, self.extended, self.pattern, self.ace_en, self.l1ace_en,
+                self.tr_en, self.data_symbols, tuple(sorted(self.outer.items())))
+
+
+class LoopSettings:
+    def __init__(self, registers):
+        self.iterations = field(registers.read(CONTROL), 6, 2) or 1
+        self.level = field(registers.read(CLIP), 0, 12)
+        self.ace_gain = field(registers.read(ACE_REG), 0, 8)
+        self.ace_extension = field(registers.read(ACE_REG), 8, 12)
+        self.l1_gain = field(registers.read(L1ACE_REG), 0, 8)
+        self.l1_extension = field(registers.read(L1ACE_REG), 8, 12)
+        self.tr_gain = field(registers.read(TR_REG), 0, 8)
+        self.tr_limit = min(field(registers.read(TR_REG), 8, 12), 2047)
+        self.outer = outer_levels(registers)
+
+
+# ----------------------------------------------------------------
+# Carrier mapper
+# ----------------------------------------------------------------
+
+def k_max(extended):
+    return K_MAX_EXTENDED if extended else K_MAX_NORMAL
+
+
+def reference_bits(count):
+    state = 0x7FF
+    bits = []
+    for _ in range(count):
+        bits.append(state & 1)
+        feedback = (state & 1) ^ ((state >> 2) & 1)
+        state = (feedback << 10) | (state >> 1)
+    return bits
+
+
+REFERENCE = reference_bits(K_MAX_EXTENDED + 1)
+
+
+def bin_of(carrier, extended):
+    return (carrier - k_max(extended) // 2) % FFT_SIZE
+
+
+def saturate12(value):
+    return max(-2048, min(2047, value))
+
+
+def negate12(value):
+    return saturate12(-value)
+
+
+def carrier_layout(settings, symbol):
+    """Per carrier: ('pilot', value), ('reserved', 0) or ('cell', 0)."""
+    top = k_max(settings.extended)
+    shift = K_EXT if settings.extended else 0
+    continual = {k + shift for k in CONTINUAL[settings.pattern]}
+    reserved = {k + shift for k in RESERVED} if settings.tr_en else set()
+    dx, dy, a_sp = PATTERNS[settings.pattern]
+    pn = PN[symbol]
+    layout = []
+    for k in range(top + 1):
+        sign = 1 - 2 * (REFERENCE[k] ^ pn)
+        if symbol < P2_SYMBOLS:
+            if k % 3 == 0 or k == top:
+                inverted = settings.miso and k % 6 == 3
+                layout.append(("pilot", A_P2 * sign * (-1 if inverted else 1)))
+            elif k in reserved:
+                layout.append(("reserved", 0))
+            else:
+                layout.append(("cell", 0))
+        else:
+            if k == 0 or k == top:
+                inverted = settings.miso and symbol % 2 == 1
+                layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
+            elif k % (dx * dy) == dx * (symbol % dy):
+                inverted = settings.miso and (k // dx) % 2 == 1
+                layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
+            elif k in continual:
+                inverted = settings.miso and (k // dx) % 2 == 1
+                layout.append(("pilot", A_CP * sign * (-1 if inverted else 1)))
+            elif k in reserved:
+                layout.append(("reserved", 0))
+            else:
+                layout.append(("cell", 0))
+    return layout
+
+
+_layout_cache = {}
+
+
+def cached_layout(settings, symbol):
+    key = (settings.key(), symbol)
+    if key not in _layout_cache:
+        _layout_cache[key] = carrier_layout(settings, symbol)
+    return _layout_cache[key]
+
+
+_count_cache = {}
+
+
+def cell_positions(settings, symbol):
+    key = (settings.key(), symbol)
+    if key not in _count_cache:
+        _count_cache[key] = sum(1 for entry in cached_layout(settings, symbol) if entry[0] == "cell")
+    return _count_cache[key]
+
+
+def cell_class(cell, settings, in_p2):
+    """Class and constellation field of an input cell."""
+    kind, const, rotated = cell["kind"], cell["const"], cell["rotated"]
+    if kind == KIND_L1 and in_p2 and const in (BPSK, QPSK, QAM16, QAM64) and settings.l1ace_en:
+        return L1ACE, {QPSK: 0, QAM16: 1, QAM64: 2, BPSK: 3}[const]
+    if kind == KIND_DATA and not rotated and const in (QPSK, QAM16, QAM64, QAM256) and settings.ace_en:
+        return ACE, const - 1
+    return UNCHANGED, 0
+
+
+def make_tag(source, value_i, value_q, settings, in_p2):
+    cls, constellation = cell_class(source, settings, in_p2)
+    if cls in (ACE, L1ACE):
+        outer = settings.outer[source["const"]]
+        extend_i = int(abs(value_i) >= outer)
+        extend_q = int(abs(value_q) >= outer)
+        if cls == L1ACE and source["const"] == BPSK:
+            extend_q = 0
+    else:
+        constellation, extend_i, extend_q = 0, 0, 0
+    return cls | (constellation << 2) | (extend_i << 4) | (extend_q << 5)
+
+
+class Symbol:
+    def __init__(self, index, settings, bins):
+        self.index = index
+        self.settings = settings
+        self.bins = bins  # per bin: [I, Q, tag]
+
+    @property
+    def frame_flag(self):
+        return int(self.index == 0)
+
+
+def build_symbol(settings, symbol, cells):
+    layout = cached_layout(settings, symbol)
+    in_p2 = symbol < P2_SYMBOLS
+    positions = [k for k, entry in enumerate(layout) if entry[0] == "cell"]
+    assert len(cells) == len(positions)
+
+    # written values and tag sources
+    written = []
+    if settings.miso:
+        for first in range(0, len(cells) - 1, 2):
+            e0, e1 = cells[first], cells[first + 1]
+            written.append((negate12(e1["i"]), e1["q"], e1))
+            written.append((e0["i"], negate12(e0["q"]), e0))
+        if len(cells) % 2:
+            last = cells[-1]
+            written.append((last["i"], last["q"], last))
+    else:
+        written = [(cell["i"], cell["q"], cell) for cell in cells]
+
+    bins = [[0, 0, 0] for _ in range(FFT_SIZE)]
+    for k, entry in enumerate(layout):
+        target = bin_of(k, settings.extended)
+        if entry[0] == "pilot":
+            bins[target] = [entry[1], 0, 0]
+        elif entry[0] == "reserved":
+            bins[target] = [0, 0, TR]
+    for k, (value_i, value_q, source) in zip(positions, written):
+        tag = make_tag(source, value_i, value_q, settings, in_p2)
+        bins[bin_of(k, settings.extended)] = [value_i, value_q, tag]
+    return Symbol(symbol, settings, bins)
+
+
+class Mapper:
+    """Takes input cells in order and returns the symbols they complete."""
+
+    def __init__(self):
+        self.synchronized = False
+        self.settings = None
+        self.symbol = 0
+        self.cells = []
+        self.frames_started = 0
+        self.frame_wraps = 0
+        self.discarded = 0
+        self.abandoned = 0
+
+    def accept(self, cell, registers):
+        if not self.synchronized:
+            if not cell["frame_start"]:
+                self.discarded += 1
+                return None
+            self.synchronized = True
+        if cell["frame_start"]:
+            if self.cells:
+                self.abandoned += 1
+            self.settings = MapperSettings(registers)
+            self.symbol = 0
+            self.cells = []
+            self.frames_started += 1
+        self.cells.append(cell)
+        if len(self.cells) < cell_positions(self.settings, self.symbol):
+            return None
+        done = build_symbol(self.settings, self.symbol, self.cells)
+        self.cells = []
+        if self.symbol == self.settings.data_symbols + P2_SYMBOLS - 1:
+            self.symbol = 0
+            self.frame_wraps += 1
+        else:
+            self.symbol += 1
+        return done
+
+    def cells_needed(self):
+        """Cells still missing in the symbol being filled."""
+        return cell_positions(self.settings, self.symbol) - len(self.cells)
+
+
+# ----------------------------------------------------------------
+# Clipper
+# ----------------------------------------------------------------
+
+def _rom_entry(index):
+    # round(65536 / sqrt(index)) in integers: the largest r with
+    # index * (2r - 1)^2 <= 4 * 65536^2
+    target = 4 * 65536 * 65536
+    value = int(65536 / math.sqrt(index))
+    while index * (2 * value + 1) ** 2 <= target:
+        value += 1
+    while index * (2 * value - 1) ** 2 > target:
+        value -= 1
+    return value
+
+
+CLIP_ROM = {index: _rom_entry(index) for index in range(16, 64)}
+
+
+def clip(value_i, value_q, level):
+    power = value_i * value_i + value_q * value_q
+    if level == 0 or power <= level * level:
+        return 0, 0
+    exponent = power.bit_length() - 1
+    even = exponent & ~1
+    if even >= 4:
+        index = power >> (even - 4)
+    else:
+        index = power << (4 - even)
+    assert 16 <= index <= 63
+    scale = min((level * CLIP_ROM[index]) >> (2 + even // 2), 4096)
+    gain = 4096 - scale
+    residue_i = min(-((value_i * gain) >> 12), 2047)
+    residue_q = min(-((value_q * gain) >> 12), 2047)
+    return residue_i, residue_q
+
+
+# ----------------------------------------------------------------
+# Projector
+# ----------------------------------------------------------------
+
+def _extend_axis(x, d, flag, limit):
+    if not flag or d == 0 or x == 0 or (x > 0) != (d > 0):
+        return x
+    magnitude = max(abs(x), min(abs(x) + abs(d), limit))
+    return magnitude if x > 0 else -magnitude
+
+
+def project(cell, correction, settings):
+    value_i, value_q, tag = cell
+    cls = tag & 3
+    if cls == UNCHANGED:
+        return cell
+    corr_i, corr_q = correction
+    if cls == TR:
+        limit = settings.tr_limit
+        new_i = max(-limit, min(limit, value_i + ((settings.tr_gain * corr_i) >> 7)))
+        new_q = max(-limit, min(limit, value_q + ((settings.tr_gain * corr_q) >> 7)))
+        return [new_i, new_q, tag]
+    constellation = (tag >> 2) & 3
+    if cls == ACE:
+        gain, extension = settings.ace_gain, settings.ace_extension
+        outer = settings.outer[constellation + 1]
+    else:
+        gain, extension = settings.l1_gain, settings.l1_extension
+        outer = settings.outer[(QPSK, QAM16, QAM64, BPSK)[constellation]]
+    limit = min(outer + extension, 2047)
+    new_i = _extend_axis(value_i, (gain * corr_i) >> 7, (tag >> 4) & 1, limit)
+    new_q = _extend_axis(value_q, (gain * corr_q) >> 7, (tag >> 5) & 1, limit)
+    return [new_i, new_q, tag]
+
+
+# ----------------------------------------------------------------
+# Loop
+# ----------------------------------------------------------------
+
+def pack_bin(value_i, value_q):
+    return (value_i & 0xFFF) | ((value_q & 0xFFF) << 12)
+
+
+class Pass:
+    def __init__(self, kind, iteration, bins):
+        self.kind = kind            # "sym", "res" or "out"
+        self.iteration = iteration
+        self.bins = bins            # packed 24-bit values in bin order
+
+    def words(self):
+        return [self.bins[2 * w] | (self.bins[2 * w + 1] << 24) for w in range(FFT_SIZE // 2)]
+
+
+# The projector presents a word's write six cycles after the cycle in
+# which its last correction was taken. A correction restart drops every
+# read-modify-write whose write has not been presented.
+PROJECTOR_DELAY = 6
+
+
+def project_pass(cells, residues, settings, rotation=0, restart=None, lanes=2):
+    """Project one correction pass into cells, in place.
+
+    restart is the bin at which the pass was restarted, or None. The
+    words taken before the restart are projected as far as their writes
+    were presented, and the pass then runs from bin 0.
+    """
+    if restart is not None:
+        restart_cycle = restart // lanes
+        for word in range(restart // 2):
+            trigger = word if lanes == 2 else 2 * word + 1
+            if trigger < restart_cycle - PROJECTOR_DELAY:
+                for target in (2 * word, 2 * word + 1):
+                    cells[target] = project(cells[target], residues[(target + rotation) % FFT_SIZE], settings)
+    for target in range(FFT_SIZE):
+        cells[target] = project(cells[target], residues[(target + rotation) % FFT_SIZE], settings)
+
+
+def run_loop(symbol, settings, rotation=0, corr_restarts=None, lanes=2):
+    """Passes of one symbol through the loop.
+
+    The neighbor returns time samples equal to the symbol pass. Its
+    correction for bin b is the residue of bin (b + rotation) mod 8192.
+    corr_restarts maps an iteration to the even bin at which the
+    correction pass was restarted.
+    """
+    corr_restarts = corr_restarts or {}
+    cells = [list(cell) for cell in symbol.bins]
+    passes = []
+    for iteration in range(settings.iterations):
+        passes.append(Pass("sym", iteration, [pack_bin(c[0], c[1]) for c in cells]))
+        residues = [clip(c[0], c[1], settings.level) for c in cells]
+        passes.append(Pass("res", iteration, [pack_bin(r[0], r[1]) for r in residues]))
+        project_pass(cells, residues, settings, rotation, corr_restarts.get(iteration), lanes)
+    passes.append(Pass("out", settings.iterations, [pack_bin(c[0], c[1]) for c in cells]))
+    return passes
+
+
+def signature(bins):
+    """FNV-1a over the 24-bit bin values of a pass, 64 bits."""
+    value = 0xCBF29CE484222325
+    for entry in bins:
+        value = ((value ^ entry) * 0x100000001B3) & 0xFFFFFFFFFFFFFFFF
+    return value
+
+
+# ----------------------------------------------------------------
+# Cell packing for the bench
+# ----------------------------------------------------------------
+
+def pack_cell(cell):
+    return ((cell["i"] & 0xFFF)
+            | ((cell["q"] & 0xFFF) << 12)
+            | (cell["kind"] << 24)
+            | (cell["const"] << 26)
+            | (cell["rotated"] << 29)
+            | (cell["frame_start"] << 30))
+
+
+def _self_test():
+    assert CLIP_ROM[16] == 16384 and CLIP_ROM[64 - 1] == 8257
+    assert clip(100, 0, 0) == (0, 0)
+    assert clip(1000, 0, 500)[0] < 0
+    assert REFERENCE[:3] == [1, 1, 1]
+    for pattern in PATTERNS:
+        for extended in (0, 1):
+            registers = Registers()
+            registers.write(CONTROL, (pattern << 3) | (extended << 2) | 0x700)
+            settings = MapperSettings(registers)
+            for symbol in range(4):
+                layout = carrier_layout(settings, symbol)
+                assert len(layout) == k_max(extended) + 1
+    print("model self-test passed")
+
+
+if __name__ == "__main__":
+    _self_test()

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------
+# bench.mk
+# Testbench vectors, builds and runs
+# ----------------------------------------------------------------
+
+include tools/poppy.mk
+
+PYTHON         ?= python3
+VERILATOR      ?= verilator
+BENCH_DIR      ?= build/bench
+BENCH_JOBS     ?= 4
+BENCH_PERIOD   ?= 9.708
+PDK_ROOT       ?= /opt/pdk
+RANDOM_SEEDS   ?= 1 2 3 4
+
+SRAM_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
+                  restarts xcheck
+BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MACROS   := $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+                  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_SOURCES  := $(BENCH_RTL) $(BENCH_MACROS) tb/models/sg13g2_slgcp_1.sv \
+                  $(sort $(wildcard tb/tb_*.sv)) tb/tarvos_fb_tb.sv
+BENCH_CASES    := $(addprefix tests/cases/,$(addsuffix .txt,$(BENCH_RUNS)))
+VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+                  -DFUNCTIONAL --top-module tarvos_fb_tb
+
+.PHONY: cases bench bench-lanes1 bench-4state xcheck reset-random
+
+# ----------------------------------------------------------------
+# Vectors
+# ----------------------------------------------------------------
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# ----------------------------------------------------------------
+# Verilator builds
+# ----------------------------------------------------------------
+
+$(BENCH_DIR)/lanes2/simv: $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_ARGS) -Mdir $(@D)/obj -o ../simv $(BENCH_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+
+$(BENCH_DIR)/lanes1/simv: $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_ARGS) +define+TB_LANES_ONE -Mdir $(@D)/obj -o ../simv $(BENCH_SOURCES) \
+	  > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(BENCH_DIR)/files.f: $(BENCH_SOURCES)
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_SOURCES) > $@
+
+# ----------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------
+
+# Each run passes when its last line is BENCH PASS, not counting the simulator's own closing
+# report (lines that start with "- "). $(1) runs one test named by $$run.
+define bench_runs
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(2)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(1) > $$log 2>&1; \
+	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; grep -m 5 "BENCH" $$log; \
+	  fi; \
+	  printf '%-16s %-5s %6d ms %s\n' $$run $$result $$milliseconds "$$(grep '^run ' $$log | cut -d: -f2)"; \
+	  grep '^FIGURE' $$log || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+bench: $(BENCH_DIR)/lanes2/simv $(BENCH_CASES)
+	$(call bench_runs,$(BENCH_DIR)/lanes2/simv +test=$$run +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/lanes2)
+
+bench-lanes1: $(BENCH_DIR)/lanes1/simv $(BENCH_CASES)
+	$(call bench_runs,$(BENCH_DIR)/lanes1/simv +test=$$run +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/lanes1)
+
+bench-4state: $(BENCH_DIR)/files.f $(BENCH_CASES)
+	mkdir -p $(BENCH_DIR)/simulator
+	$(call bench_runs,$(call sim_run,$(BENCH_DIR)/files.f,+test=$$run +period_ns=$(BENCH_PERIOD)),$(BENCH_DIR)/simulator)
+
+# ----------------------------------------------------------------
+# Four-state and random-start runs
+# ----------------------------------------------------------------
+
+# The clean run must pass, and a run with an unknown loop_time_valid inside a time pass
+# must fail on the unknown-value check, so that the check is seen to act.
+xcheck: $(BENCH_DIR)/files.f tests/cases/xcheck.txt
+	mkdir -p $(BENCH_DIR)/xcheck
+	$(call sim_run,$(BENCH_DIR)/files.f,+test=xcheck +period_ns=$(BENCH_PERIOD)) \
+	  > $(BENCH_DIR)/xcheck/clean.log 2>&1 || true
+	$(call sim_run,$(BENCH_DIR)/files.f,+test=xcheck +inject_x_word=100 +period_ns=$(BENCH_PERIOD)) \
+	  > $(BENCH_DIR)/xcheck/injected.log 2>&1 || true
+	@grep -v '^- ' $(BENCH_DIR)/xcheck/clean.log | tail -n 1
+	@grep -m 1 "BENCH FAIL" $(BENCH_DIR)/xcheck/injected.log || echo "injected run did not fail"
+	@[ "$$(grep -v '^- ' $(BENCH_DIR)/xcheck/clean.log | tail -n 1)" = "BENCH PASS" ] \
+	  && ! grep -q "BENCH FAIL" $(BENCH_DIR)/xcheck/clean.log \
+	  && grep -q "BENCH FAIL: protocol: unknown control output" $(BENCH_DIR)/xcheck/injected.log \
+	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
+
+reset-random: $(BENCH_DIR)/files.f tests/cases/reset_transfer.txt
+	mkdir -p $(BENCH_DIR)/random
+	@passed=0; failed=0; \
+	for seed in $(RANDOM_SEEDS); do \
+	  log=$(BENCH_DIR)/random/seed$$seed.log; \
+	  $(call sim_run,$(BENCH_DIR)/files.f,$(call sim_random_start,$$seed) +test=reset_transfer +period_ns=$(BENCH_PERIOD)) \
+	    > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "seed $$seed pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "seed $$seed FAIL"; grep -m 5 "BENCH" $$log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
