@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# equivalence.py
+# eqcheck job of a netlist against the RTL
+# ----------------------------------------------------------------
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+
+def run(command, cwd=None):
+    print("+ " + " ".join(command), flush=True)
+    return subprocess.call(command, cwd=cwd)
+
+
+def drop_ports(text, top, ports):
+    # The removed outputs stay as wires, so that their drivers still read.
+    header = re.search(r"\bmodule\s+" + re.escape(top) + r"\s*\((.*?)\);", text, flags=re.S)
+    if not header:
+        raise ValueError(f"no module {top} in the netlist")
+    names = header.group(1)
+    for port in ports:
+        names, count = re.subn(r"(,\s*)?\b" + re.escape(port) + r"\b(\s*,)?",
+                               lambda match: "," if match.group(1) and match.group(2) else "", names, count=1)
+        if not count:
+            raise ValueError(f"port {port} is not in the header of {top}")
+        text, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;",
+                              lambda match: f"wire{match.group(1) or ''} {port};", text, count=1)
+        if not count:
+            raise ValueError(f"no output declaration of {port}")
+    return text[:header.start(1)] + names + text[header.end(1):]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL with eqcheck.")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--hints", help="stages folder of the synthesis run")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--synthesis", default="gatesyn")
+    parser.add_argument("--checker", default="eqcheck")
+    options = parser.parse_args()
+
+    # eqcheck refuses paths through symbolic links and inputs in its own
+    # working folder, so it runs in the real folder with inputs one below.
+    work = os.path.realpath(options.work)
+    inputs = os.path.join(work, "in")
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(inputs)
+
+    reference = [options.synthesis, "ref", "--top", options.top, "-o", os.path.join(inputs, "ref.v"),
+                 "--findings", os.path.join(work, "findings.txt")]
+    for liberty in options.liberty:
+        reference += ["--lib", os.path.realpath(liberty)]
+    for port in options.remove_port:
+        reference += ["--remove-port", port]
+    reference += [os.path.realpath(path) for path in options.rtl]
+    if run(reference) != 0:
+        print("equivalence: FAIL the reference could not be written", file=sys.stderr)
+        return 4
+
+    try:
+        with open(options.netlist) as handle:
+            text = handle.read()
+        text = drop_ports(text, options.top, options.remove_port)
+    except (OSError, ValueError) as error:
+        print(f"equivalence: FAIL {error}", file=sys.stderr)
+        return 4
+    with open(os.path.join(inputs, "net.v"), "w") as handle:
+        handle.write(text)
+
+    constants = ", ".join(item.replace("=", ": ") for item in options.constant)
+    job = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"verilog_design1_top: {options.top}",
+        f"verilog_design2_top: {options.top}",
+        "liberty_files: [" + ", ".join(f"'{os.path.realpath(path)}'" for path in options.liberty) + "]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        "clock: [" + ", ".join(options.clock) + "]",
+        # Two asynchronous clocks: glitches and crossings are left to the
+        # crossing check of sign-off.
+        "control_rule: off",
+        f"threads: {options.threads}",
+        f"budget_wall_s: {options.budget}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    if constants:
+        job.append("constants: {" + constants + "}")
+    if options.hints:
+        job.append(f"hints: ['{os.path.realpath(options.hints)}']")
+    with open(os.path.join(work, "job.yaml"), "w") as handle:
+        handle.write("\n".join(job) + "\n")
+
+    status = run([options.checker, "--config", "job.yaml"], cwd=work)
+    verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
+    print(f"equivalence: {verdict} {options.netlist} against the RTL")
+    return 0 if status == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

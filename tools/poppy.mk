@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------
+# poppy.mk
+# Simulator commands for the testbench targets
+# ----------------------------------------------------------------
+
+SIM_THREADS ?= 4
+
+# one run of the testbench: $(call sim_run,FILE_LIST,ARGUMENTS)
+sim_run = poppy sim -f $(1) --top tarvos_fb_tb --threads $(SIM_THREADS) $(2)
+
+# the design in two states from a random start: $(call sim_random_start,SEED)
+sim_random_start = --two-state=random:$(1) --two-state-module tarvos_fb

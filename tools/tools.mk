@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------
+# tools.mk
+# Tool names and commands of the flow
+# ----------------------------------------------------------------
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# ----------------------------------------------------------------
+# Commands used by the flow
+# ----------------------------------------------------------------
+
+# Synthesis reads its settings from SYNTH_* in the environment.
+SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# The router takes OpenROAD's command line and Tcl, and the stock flow
+# runs on it as OPENROAD_EXE.
+LAYOUT_EXE = $(shell command -v $(LAYPNR))
+LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
+
+# Equivalence of a netlist against the RTL, with scan held off
+EQUIVALENCE = $(PYTHON) $(TOOLS_DIR)/equivalence.py --synthesis $(GATESYN) --checker $(EQCHECK)
+
+# Simulation
+SIMULATE = $(POPPY) sim
+
+
+.PHONY: tool-versions
+tool-versions:
+	@$(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
