@@ -45,74 +45,15 @@ The units are listed in the following table.
    Register port         ``u_regs``           reg_clk front end, crossing, register file
    ====================  ===================  =====================================================
 
-2 Ports
-=======
-
-Every port is registered at the block boundary. The ports are listed in
-the following table. Directions are seen from the block.
-
-.. table:: Table 2. Ports
-
-   ====================  ===  =====  =========  ==========================================================
-   Port                  Dir  Width  Clock      Function
-   ====================  ===  =====  =========  ==========================================================
-   ``clk``               in   1      .          core clock, 103 MHz
-   ``rst_n``             in   1      async      core reset, active low
-   ``reg_clk``           in   1      .          register port clock, 50 MHz, asynchronous to ``clk``
-   ``reg_rst_n``         in   1      async      register port front end reset, active low
-   ``scan_mode``         in   1      static     1 in scan test; bypasses the reset synchronizers
-   ``scan_en``           in   1      .          scan shift enable, also the clock gates' test enable
-   ``scan_in``           in   8      .          scan chain inputs
-   ``scan_out``          out  8      .          scan chain outputs
-   ``cell_valid``        in   1      clk        a cell is offered
-   ``cell_ready``        out  1      clk        the mapper takes the offered cell
-   ``cell_i``            in   12     clk        in-phase value, two's complement
-   ``cell_q``            in   12     clk        quadrature value, two's complement
-   ``cell_kind``         in   2      clk        0 data, 1 L1, 2 dummy, 3 taken as dummy
-   ``cell_const``        in   3      clk        0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM, 5 to 7 none
-   ``cell_rotated``      in   1      clk        the cell belongs to a PLP with rotated constellation
-   ``cell_frame_start``  in   1      clk        first cell of a T2 frame
-   ``loop_sym_req``      in   1      clk        one-cycle request for the next symbol, once per symbol
-   ``loop_sym_valid``    out  1      clk        symbol word
-   ``loop_sym_start``    out  1      clk        first word of a symbol pass
-   ``loop_sym_final``    out  1      clk        the pass is an output pass
-   ``loop_sym_frame``    out  1      clk        the output pass is that of the first P2 symbol of a frame
-   ``loop_sym_data``     out  48     clk        cells in IFFT order
-   ``loop_time_valid``   in   1      clk        time sample word
-   ``loop_time_start``   in   1      clk        first word of a time pass
-   ``loop_time_data``    in   48     clk        time samples
-   ``loop_res_valid``    out  1      clk        residue word
-   ``loop_res_start``    out  1      clk        first word of a residue pass
-   ``loop_res_data``     out  48     clk        residues
-   ``loop_corr_valid``   in   1      clk        correction word
-   ``loop_corr_start``   in   1      clk        first word of a correction pass
-   ``loop_corr_data``    in   48     clk        corrections in IFFT order
-   ``reg_req``           in   1      reg_clk    four-phase request
-   ``reg_write``         in   1      reg_clk    1 for a write
-   ``reg_addr``          in   12     reg_clk    byte address
-   ``reg_wdata``         in   32     reg_clk    write data
-   ``reg_ack``           out  1      reg_clk    four-phase acknowledge
-   ``reg_rdata``         out  32     reg_clk    read data, valid while ``reg_ack`` is high
-   ====================  ===  =====  =========  ==========================================================
-
-A 48-bit loop bus word holds two lanes of 24 bits. Lane 0 is bits 23:0
-(I in 11:0, Q in 23:12) and lane 1 is bits 47:24 (I in 35:24, Q in
-47:36). At two lanes a word carries IFFT bins 2w and 2w+1 (or time
-samples 2n and 2n+1) in lanes 0 and 1, and a pass is 4,096 words. At one
-lane a word carries one bin or sample in lane 0, the upper 24 bits are
-zero on outputs and ignored on inputs, and a pass is 8,192 words. Every
-pass is sent and must be returned with ``_valid`` high in each of its
-cycles, and the ``_valid`` of the first word carries ``_start``.
-
-3 Frames and carriers
+2 Frames and carriers
 =====================
 
-3.1 Frame structure
+2.1 Frame structure
 -------------------
 
 A T2 frame holds N_P2 = 2 P2 symbols (symbol index l = 0 and 1) followed
 by L_data data symbols (l = 2 to L_data + 1), as the DVB-T2 standard
-(ETSI EN 302 755, section 8.3) gives for 8K. L_data is the field
+(ETSI EN 302 755, section on the T2 frame structure) gives for 8K. L_data is the field
 ``FRAME.data_symbols``, where 0 is taken as 1. Frame closing symbols are
 not built. After the last data symbol the symbol index returns to 0.
 
@@ -124,7 +65,7 @@ discards cells until one arrives with ``cell_frame_start`` high, and
 builds from that cell on. ``STATUS.synchronized`` shows that such a cell
 has been seen.
 
-3.2 Carrier numbering and IFFT order
+2.2 Carrier numbering and IFFT order
 ------------------------------------
 
 Carriers are numbered k = 0 to K_max, with K_max = 6,816 in normal and
@@ -134,14 +75,14 @@ Buffer word w holds bins 2w (low half) and 2w+1 (high half). Bins that
 hold no carrier are written as null cells (zero value, tag zero). The
 mapper writes all 4,096 words of every symbol.
 
-3.3 Carrier types
+2.3 Carrier types
 -----------------
 
 Each carrier of each symbol has exactly one type. The first rule that
 matches in the following table gives it. Dx and Dy are the scattered
-pilot pattern's separations (Table 4).
+pilot pattern's separations (Table 3).
 
-.. table:: Table 3. Carrier types, first match
+.. table:: Table 2. Carrier types, first match
 
    ==========  ============================================  ==========================================
    Symbols     Rule                                          Type
@@ -158,9 +99,9 @@ pilot pattern's separations (Table 4).
    ==========  ============================================  ==========================================
 
 The following table gives the scattered pilot patterns, as in the
-standard (section 9.2.3). ``CONTROL.pattern`` selects one.
+standard (section on scattered pilots). ``CONTROL.pattern`` selects one.
 
-.. table:: Table 4. Scattered pilot patterns
+.. table:: Table 3. Scattered pilot patterns
 
    =======  ====  ====  ==================  =======================
    Pattern  Dx    Dy    Code                Pilot amplitude A_SP
@@ -178,22 +119,23 @@ standard (section 9.2.3). ``CONTROL.pattern`` selects one.
 Amplitudes are in cell units, in which 512 stands for the unit power of
 the data cells. Edge pilots take A_SP, continual pilots A_CP = 1,365 and
 P2 pilots A_P2 = 570. These are the block's constants. They follow the
-boosting rules of the standard (section 9.2) as far as this design could
+boosting rules of the standard (section on pilot insertion) as far as this design could
 state them, and were not compared with the standard's text, which was
 not at hand when the tables were written.
 
 The continual pilot sets, the reserved-carrier set and the frame-level
 PN sequence are generated by ``scripts/gen_tables.py`` into
 ``rtl/fb_tables_pkg.sv`` and ``model/tables.py``. They are stand-in
-tables of the same size and shape as the standard's (section 9.2.4,
-section 9.6 and section 9.2.2) and not its values, because the standard
+tables of the same size and shape as the standard's (sections on
+continual pilots, tone reservation and the reference sequence) and not
+its values, because the standard
 was not at hand. Each pattern's continual pilot set has 40 + 4 p entries
 for pattern code p, and the reserved set has 72 entries, all sorted and
 inside 1 to K_max - 1 of normal mode. In extended mode every entry is
 moved up by K_ext = 48. Replacing them with the standard's values changes
 only the generator.
 
-3.4 Pilot values
+2.4 Pilot values
 ----------------
 
 A pilot of amplitude A on carrier k of symbol l has the value
@@ -204,7 +146,7 @@ steps, from the all-ones state (w(0) is the first output). pn(l) is bit l
 of the frame-level sequence in ``rtl/fb_tables_pkg.sv``. The generator
 is defined in the following table.
 
-.. table:: Table 5. Reference generator
+.. table:: Table 4. Reference generator
 
    ===========  =========================================================
    Item         Definition
@@ -222,7 +164,7 @@ With ``CONTROL.miso_group2`` set, these pilots are inverted (m = -1):
 
 Pilots, reserved tones and null cells never move in the projector.
 
-3.5 Cells and Alamouti pairing
+2.5 Cells and Alamouti pairing
 ------------------------------
 
 Each carrier of type cell takes the next input cell. Reserved tones are
@@ -236,13 +178,13 @@ cell (e1 for the first position, e0 for the second), with the extension
 flags computed from the written value. A symbol with an odd number of
 cell positions writes its last cell unchanged.
 
-3.6 Cell tags
+2.6 Cell tags
 -------------
 
 Each 32-bit cell in the buffer is I[11:0], Q[23:12] and a tag [31:24].
 The tag's fields are given in the following table.
 
-.. table:: Table 6. Cell tag
+.. table:: Table 5. Cell tag
 
    ======  ============  ===========================================================
    Bits    Field         Meaning
@@ -258,7 +200,7 @@ The tag's fields are given in the following table.
 The class is given by the first matching row of the following table. The
 enables are those of ``CONTROL`` taken at the frame's start.
 
-.. table:: Table 7. Class of a cell
+.. table:: Table 6. Class of a cell
 
    =============================================================  ==========
    Cell                                                           Class
@@ -274,17 +216,17 @@ constellation (registers ``OUTER0`` to ``OUTER2``), extend I is set where
 abs(I) >= O and extend Q where abs(Q) >= O. A BPSK L1 cell never has
 extend Q. All other cells have both flags clear and constellation 0.
 
-4 Loop
+3 Loop
 ======
 
-4.1 Symbol sequence
+3.1 Symbol sequence
 -------------------
 
 The loop controller takes a full buffer when ``CONTROL.enable`` is set,
 at least one symbol request is pending, and the start hold-off has
 passed. ``loop_sym_req`` adds one request (saturating at 15) in each
 cycle in which it is high. Taking a buffer uses one request and latches
-the loop settings of Table 12 for the whole symbol. After a core reset
+the loop settings (Tarvos-FB interface, Table 4) for the whole symbol. After a core reset
 the first buffer is not taken until 13,114 cycles (two lanes) or 25,402
 cycles (one lane) have passed, so that a pass that the reset abandoned
 has drained from the neighbor.
@@ -308,7 +250,7 @@ in each of its words, and releases the buffer to the mapper.
 
 A ``_start`` inside an open window restarts that pass at its first word.
 Corrections taken before a restart stay applied as far as their writes
-were presented (section 4.3). An inbound word with ``_valid`` high that
+were presented (section 3.3). An inbound word with ``_valid`` high that
 is not taken is dropped and counted in ``DROPPED``: a word outside an
 open window, a word inside an open window before its ``_start``, and a
 word during the start hold-off. Words that arrive within six cycles of
@@ -320,14 +262,14 @@ is symbol 0 of its frame, and low in all other words. Downstream, the
 output pass of that symbol is the one with both ``loop_sym_frame`` and
 ``loop_sym_final`` high.
 
-4.2 Clipper
+3.2 Clipper
 -----------
 
 The clipper handles each lane's sample (I, Q) alone, with the level L of
 ``CLIP.level`` latched for the symbol. A level of 0 turns clipping off.
 The residue (rI, rQ) is computed as follows, in integers.
 
-.. table:: Table 8. Clipper arithmetic
+.. table:: Table 7. Clipper arithmetic
 
    ====  ==================================================================
    Step  Operation
@@ -347,16 +289,16 @@ approximates L / sqrt(p), so the residue is the clipped sample less the
 sample. The clipper's pipeline is 8 cycles from port to port, input and
 output registers included.
 
-4.3 Projector
+3.3 Projector
 -------------
 
 For each correction (cI, cQ) of a bin, the projector reads the bin's cell
 (I, Q, tag), computes the new value by the rules below for each axis a in
 {I, Q}, and writes the cell back with its tag unchanged. G, E and T are
-the latched gains, extensions and TR limit of Table 12, and O is the
+the latched gains, extensions and TR limit (Tarvos-FB interface, Table 4), and O is the
 outer level of the cell's constellation.
 
-.. table:: Table 9. Projection rules
+.. table:: Table 8. Projection rules
 
    ==========  ================================================================
    Class       New value on axis a
@@ -386,7 +328,7 @@ in flight. At two lanes these are the words taken in the six cycles
 before the restart, and at one lane the words whose odd bin was taken in
 those cycles.
 
-5 Symbol buffers
+4 Symbol buffers
 ================
 
 Each buffer is four 1024x64 single-port SRAMs. Word w lies in SRAM
@@ -396,120 +338,7 @@ sequence empty, filling (mapper), full, looping (loop controller) and
 empty again. The mapper fills the two buffers in turn, starting with
 buffer A, and the loop takes them in the same order.
 
-6 Registers
-===========
-
-Registers are 32 bits at byte addresses. The register file is in the
-``clk`` domain. Unmapped addresses read as zero and ignore writes. Fields
-not listed read as zero. The registers are listed in the following
-table.
-
-.. table:: Table 10. Registers
-
-   =======  ==========  ======  ===========  ======================================================
-   Address  Name        Access  Reset        Fields
-   =======  ==========  ======  ===========  ======================================================
-   0x000    ID          RO      0x54464201   block identity
-   0x004    CONTROL     RW      0x00000040   [0] enable, [1] miso_group2, [2] extended,
-                                             [5:3] pattern, [7:6] iterations, [8] ace_en,
-                                             [9] l1ace_en, [10] tr_en
-   0x008    FRAME       RW      0x00000010   [7:0] data_symbols
-   0x00C    CLIP        RW      0x00000000   [11:0] level
-   0x010    ACE         RW      0x00000000   [7:0] gain, [19:8] extension
-   0x014    L1ACE       RW      0x00000000   [7:0] gain, [19:8] extension
-   0x018    TR          RW      0x00000000   [7:0] gain, [19:8] limit
-   0x01C    OUTER0      RW      0x00000000   [11:0] QPSK, [27:16] 16-QAM
-   0x020    OUTER1      RW      0x00000000   [11:0] 64-QAM, [27:16] 256-QAM
-   0x024    OUTER2      RW      0x00000000   [11:0] BPSK
-   0x040    STATUS      RO      0x00000000   [0] synchronized, [1] loop busy, [2] buffer A full,
-                                             [3] buffer B full, [7:4] pending requests
-   0x044    DROPPED     RW      0x00000000   [15:0] dropped inbound words, saturating; any
-                                             write clears it
-   0x048    SYMBOLS     RO      0x00000000   [15:0] output passes sent, wrapping
-   0x04C    FRAMES      RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
-   =======  ==========  ======  ===========  ======================================================
-
-A write to ``DROPPED`` in the cycle of a drop leaves it at zero.
-
-Settings take effect at fixed points, so that a write during a symbol
-never mixes two settings in one symbol. The following tables give the
-points.
-
-.. table:: Table 11. Mapper settings, latched at each accepted cell with ``cell_frame_start``
-
-   ======================================================================
-   Setting
-   ======================================================================
-   ``CONTROL``: miso_group2, extended, pattern, ace_en, l1ace_en, tr_en
-   ``FRAME.data_symbols``
-   ``OUTER0`` to ``OUTER2`` (extension flags)
-   ======================================================================
-
-.. table:: Table 12. Loop settings, latched when the loop takes a buffer
-
-   ======================================================================
-   Setting
-   ======================================================================
-   ``CONTROL.iterations``
-   ``CLIP.level``
-   ``ACE``, ``L1ACE``, ``TR`` gains, extensions and limit
-   ``OUTER0`` to ``OUTER2`` (projection limits)
-   ``CONTROL.miso_group2`` is not used by the loop
-   ======================================================================
-
-``CONTROL.enable`` acts at once. While it is clear the mapper takes no
-cell and the loop takes no new buffer. A symbol in the loop completes.
-
-7 Register port
-===============
-
-A transfer is a four-phase handshake on ``reg_clk``. The master raises
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
-The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, once
-the core has done the access. The master then lowers ``reg_req``, and the
-block lowers ``reg_ack``. The master holds its outputs until it sees
-``reg_ack`` and starts no new transfer until ``reg_ack`` is low.
-
-The request is synchronized into ``clk`` by two flops, the core does the
-access, and its acknowledge is synchronized back. The front end loads
-address, write data and the write flag only while no transfer is
-outstanding, and only from a load-enable flop that is reset to 0, set
-once the front end is out of reset and the synchronized acknowledge is
-low, and cleared when a request is launched. The core loads read data
-only before it raises its acknowledge. Only the request, acknowledge and
-load-enable flops of the crossing are reset.
-
-8 Resets
-========
-
-``rst_n`` resets the core and ``reg_rst_n`` the register port front end.
-Each asserts asynchronously and is released through its own two-flop
-synchronizer, which ``scan_mode`` bypasses. Each reset must last at least
-four cycles of the slower clock of its mode: 80 ns in functional mode and
-160 ns in shift mode.
-
-.. table:: Table 13. Effect of each reset
-
-   ============================  =====================================================================
-   Reset                         Effect
-   ============================  =====================================================================
-   ``rst_n`` alone               Registers return to their reset values, both buffers become empty,
-                                 pending requests and counters clear. ``cell_ready`` is low during the
-                                 reset, the outbound loop buses carry no valid, inbound loop words are
-                                 ignored and not counted, and a register request is not acknowledged
-                                 until the core is out of reset. After it the mapper waits for a frame
-                                 start and the loop for the start hold-off. A transfer outstanding at
-                                 the front end is acknowledged after the reset, and a write then acts
-                                 on the reset value.
-   ``reg_rst_n`` alone           The front end's request, acknowledge and load-enable flops clear.
-                                 ``reg_ack`` is low. A write that has reached the core completes, so
-                                 the register holds the old or the new value. A read is abandoned.
-                                 The core keeps running and keeps its registers.
-   both                          Both effects. The first access after both resets end is served
-                                 normally.
-   ============================  =====================================================================
-
-9 Throughput
+5 Throughput
 ============
 
 At two lanes one iteration takes about 13,114 cycles (4,096 words out,

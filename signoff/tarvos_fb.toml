@@ -39,3 +39,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chained in the layout"
+
+# Scan ports stay still in functional mode. Their delays in that mode
+# are half of each chain's clock, as in shift.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+load_ff    = 20.0

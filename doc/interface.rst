@@ -1,0 +1,230 @@
+.. ----------------------------------------------------------------
+.. interface.rst
+.. Ports, registers, protocols and resets
+.. ----------------------------------------------------------------
+
+===================
+Tarvos-FB interface
+===================
+
+1 Design
+========
+
+Tarvos-FB is seen through four port groups: the cell input from the
+interleaver, the four loop buses to the transform neighbor, the register
+port and the test pins. This document gives what is seen at them:
+the ports, the registers, the register port protocol, the resets and the
+outcome wherever two requests meet on one register or resource. The
+block's function behind the ports is given in the Tarvos-FB frame builder
+specification.
+
+2 Ports
+=======
+
+Every port is registered at the block boundary. The ports are listed in
+the following table. Directions are seen from the block.
+
+.. table:: Table 1. Ports
+
+   ====================  ===  =====  =========  ==========================================================
+   Port                  Dir  Width  Clock      Function
+   ====================  ===  =====  =========  ==========================================================
+   ``clk``               in   1      .          core clock, 103 MHz
+   ``rst_n``             in   1      async      core reset, active low
+   ``reg_clk``           in   1      .          register port clock, 50 MHz, asynchronous to ``clk``
+   ``reg_rst_n``         in   1      async      register port front end reset, active low
+   ``scan_mode``         in   1      static     1 in scan test; bypasses the reset synchronizers
+   ``scan_en``           in   1      .          scan shift enable, also the clock gates' test enable
+   ``scan_in``           in   8      .          scan chain inputs
+   ``scan_out``          out  8      .          scan chain outputs
+   ``cell_valid``        in   1      clk        a cell is offered
+   ``cell_ready``        out  1      clk        the mapper takes the offered cell
+   ``cell_i``            in   12     clk        in-phase value, two's complement
+   ``cell_q``            in   12     clk        quadrature value, two's complement
+   ``cell_kind``         in   2      clk        0 data, 1 L1, 2 dummy, 3 taken as dummy
+   ``cell_const``        in   3      clk        0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM, 5 to 7 none
+   ``cell_rotated``      in   1      clk        the cell belongs to a PLP with rotated constellation
+   ``cell_frame_start``  in   1      clk        first cell of a T2 frame
+   ``loop_sym_req``      in   1      clk        one-cycle request for the next symbol, once per symbol
+   ``loop_sym_valid``    out  1      clk        symbol word
+   ``loop_sym_start``    out  1      clk        first word of a symbol pass
+   ``loop_sym_final``    out  1      clk        the pass is an output pass
+   ``loop_sym_frame``    out  1      clk        the output pass is that of the first P2 symbol of a frame
+   ``loop_sym_data``     out  48     clk        cells in IFFT order
+   ``loop_time_valid``   in   1      clk        time sample word
+   ``loop_time_start``   in   1      clk        first word of a time pass
+   ``loop_time_data``    in   48     clk        time samples
+   ``loop_res_valid``    out  1      clk        residue word
+   ``loop_res_start``    out  1      clk        first word of a residue pass
+   ``loop_res_data``     out  48     clk        residues
+   ``loop_corr_valid``   in   1      clk        correction word
+   ``loop_corr_start``   in   1      clk        first word of a correction pass
+   ``loop_corr_data``    in   48     clk        corrections in IFFT order
+   ``reg_req``           in   1      reg_clk    four-phase request
+   ``reg_write``         in   1      reg_clk    1 for a write
+   ``reg_addr``          in   12     reg_clk    byte address
+   ``reg_wdata``         in   32     reg_clk    write data
+   ``reg_ack``           out  1      reg_clk    four-phase acknowledge
+   ``reg_rdata``         out  32     reg_clk    read data, valid while ``reg_ack`` is high
+   ====================  ===  =====  =========  ==========================================================
+
+A 48-bit loop bus word holds two lanes of 24 bits. Lane 0 is bits 23:0
+(I in 11:0, Q in 23:12) and lane 1 is bits 47:24 (I in 35:24, Q in
+47:36). At two lanes a word carries IFFT bins 2w and 2w+1 (or time
+samples 2n and 2n+1) in lanes 0 and 1, and a pass is 4,096 words. At one
+lane a word carries one bin or sample in lane 0, the upper 24 bits are
+zero on outputs and ignored on inputs, and a pass is 8,192 words. Every
+pass is sent and must be returned with ``_valid`` high in each of its
+cycles, and the ``_valid`` of the first word carries ``_start``.
+
+3 Registers
+===========
+
+Registers are 32 bits at byte addresses. The register file is in the
+``clk`` domain. Unmapped addresses read as zero and ignore writes. Fields
+not listed read as zero. The registers are listed in the following
+table.
+
+.. table:: Table 2. Registers
+
+   =======  ==========  ======  ===========  ======================================================
+   Address  Name        Access  Reset        Fields
+   =======  ==========  ======  ===========  ======================================================
+   0x000    ID          RO      0x54464201   block identity
+   0x004    CONTROL     RW      0x00000040   [0] enable, [1] miso_group2, [2] extended,
+                                             [5:3] pattern, [7:6] iterations, [8] ace_en,
+                                             [9] l1ace_en, [10] tr_en
+   0x008    FRAME       RW      0x00000010   [7:0] data_symbols
+   0x00C    CLIP        RW      0x00000000   [11:0] level
+   0x010    ACE         RW      0x00000000   [7:0] gain, [19:8] extension
+   0x014    L1ACE       RW      0x00000000   [7:0] gain, [19:8] extension
+   0x018    TR          RW      0x00000000   [7:0] gain, [19:8] limit
+   0x01C    OUTER0      RW      0x00000000   [11:0] QPSK, [27:16] 16-QAM
+   0x020    OUTER1      RW      0x00000000   [11:0] 64-QAM, [27:16] 256-QAM
+   0x024    OUTER2      RW      0x00000000   [11:0] BPSK
+   0x040    STATUS      RO      0x00000000   [0] synchronized, [1] loop busy, [2] buffer A full,
+                                             [3] buffer B full, [7:4] pending requests
+   0x044    DROPPED     RW      0x00000000   [15:0] dropped inbound words, saturating; any
+                                             write clears it
+   0x048    SYMBOLS     RO      0x00000000   [15:0] output passes sent, wrapping
+   0x04C    FRAMES      RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
+   =======  ==========  ======  ===========  ======================================================
+
+A write to ``DROPPED`` in the cycle of a drop leaves it at zero.
+
+Settings take effect at fixed points, so that a write during a symbol
+never mixes two settings in one symbol. The following tables give the
+points.
+
+.. table:: Table 3. Mapper settings, latched at each accepted cell with ``cell_frame_start``
+
+   ======================================================================
+   Setting
+   ======================================================================
+   ``CONTROL``: miso_group2, extended, pattern, ace_en, l1ace_en, tr_en
+   ``FRAME.data_symbols``
+   ``OUTER0`` to ``OUTER2`` (extension flags)
+   ======================================================================
+
+.. table:: Table 4. Loop settings, latched when the loop takes a buffer
+
+   ======================================================================
+   Setting
+   ======================================================================
+   ``CONTROL.iterations``
+   ``CLIP.level``
+   ``ACE``, ``L1ACE``, ``TR`` gains, extensions and limit
+   ``OUTER0`` to ``OUTER2`` (projection limits)
+   ``CONTROL.miso_group2`` is not used by the loop
+   ======================================================================
+
+``CONTROL.enable`` acts at once. While it is clear the mapper takes no
+cell and the loop takes no new buffer. A symbol in the loop completes.
+
+4 Register port
+===============
+
+A transfer is a four-phase handshake on ``reg_clk``. The master raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable.
+The block raises ``reg_ack``, with ``reg_rdata`` valid for a read, once
+the core has done the access. The master then lowers ``reg_req``, and the
+block lowers ``reg_ack``. The master holds its outputs until it sees
+``reg_ack`` and starts no new transfer until ``reg_ack`` is low.
+
+The request is synchronized into ``clk`` by two flops, the core does the
+access, and its acknowledge is synchronized back. The front end loads
+address, write data and the write flag only while no transfer is
+outstanding, and only from a load-enable flop that is reset to 0, set
+once the front end is out of reset and the synchronized acknowledge is
+low, and cleared when a request is launched. The core loads read data
+only before it raises its acknowledge. Only the request, acknowledge and
+load-enable flops of the crossing are reset.
+
+5 Resets
+========
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port front end.
+Each asserts asynchronously and is released through its own two-flop
+synchronizer, which ``scan_mode`` bypasses. Each reset must last at least
+four cycles of the slower clock of its mode: 80 ns in functional mode and
+160 ns in shift mode.
+
+.. table:: Table 5. Effect of each reset
+
+   ============================  =====================================================================
+   Reset                         Effect
+   ============================  =====================================================================
+   ``rst_n`` alone               Registers return to their reset values, both buffers become empty,
+                                 pending requests and counters clear. ``cell_ready`` is low during the
+                                 reset, the outbound loop buses carry no valid, inbound loop words are
+                                 ignored and not counted, and a register request is not acknowledged
+                                 until the core is out of reset. After it the mapper waits for a frame
+                                 start and the loop for the start hold-off. A transfer outstanding at
+                                 the front end is acknowledged after the reset, and a write then acts
+                                 on the reset value.
+   ``reg_rst_n`` alone           The front end's request, acknowledge and load-enable flops clear.
+                                 ``reg_ack`` is low. A write that has reached the core completes, so
+                                 the register holds the old or the new value. A read is abandoned.
+                                 The core keeps running and keeps its registers.
+   both                          Both effects. The first access after both resets end is served
+                                 normally.
+   ============================  =====================================================================
+
+6 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on
+one register or resource, or states that the order is free.
+
+.. table:: Table 6. Requests that meet
+
+   ==========================================  ==============================================================
+   Requests                                    Outcome
+   ==========================================  ==============================================================
+   register write during a symbol              the mapper uses the new mapper settings from the next accepted
+                                               cell with ``cell_frame_start`` (Table 3), the loop its settings
+                                               from the next buffer that it takes (Table 4); no symbol mixes
+                                               two settings
+   ``CONTROL.enable`` cleared in a symbol      the mapper takes no further cell; cells already taken are
+                                               mapped; the symbol in the loop completes with its output pass
+   write to ``DROPPED`` and a dropped word     ``DROPPED`` is zero after that cycle
+   in one cycle
+   read of a counter as it counts              the value before or after the count; the order is free
+   dropped words on two buses in one cycle     both are counted, one cycle apart
+   ``loop_sym_req`` and a buffer taken in      the pending count is unchanged
+   one cycle
+   ``loop_sym_req`` with 15 pending            the count stays at 15 and the request is lost
+   ``cell_frame_start`` inside a symbol        the partial symbol is abandoned and its buffer is refilled from
+                                               its first word with symbol 0 of the new frame
+   ``_start`` inside an open window            the pass restarts at its first word (specification, section
+                                               3.1 and 3.3)
+   inbound word before its ``_start``          dropped and counted, also inside an open window
+   ``rst_n`` during a register transfer        no acknowledge while the core is in reset; the transfer is
+                                               served after the reset, and a write then acts on the reset
+                                               value
+   ``reg_rst_n`` during a register transfer    ``reg_ack`` falls; a write that reached the core completes, so
+                                               the register holds the old or the new value; a read is
+                                               abandoned
+   both resets during a register transfer      both effects; the first transfer after both resets end is
+                                               served normally
+   ==========================================  ==============================================================

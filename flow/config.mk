@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------
+# config.mk
+# Layout settings of the frame builder
+# ----------------------------------------------------------------
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = tarvos_fb
+export DESIGN_NICKNAME = tarvos_fb
+export PLATFORM        = ihp-sg13g2
+
+# ----------------------------------------------------------------
+# Netlist, constraints and views
+# ----------------------------------------------------------------
+
+# The synthesized netlist comes from flow.mk, which also passes the
+# approved-cell folder.
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE            = $(PROJECT_DIR)/constraints/func.sdc
+export SCAN_CONTROLS_FREE  = 1
+
+# Views of the kit as the flow platform holds them, which sign-off reads
+# too. The platform gives the technology and cell LEF and the cell GDS.
+VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM  = RM_IHPSG13_1P_1024x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(VIEWS)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(VIEWS)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+export DONT_USE_CELLS = $(shell grep -v '^\#' $(APPROVED_DIR)/dont_use.txt)
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+
+# Core at 52% utilization of cells and macros, from the synthesized cell
+# area of run synth-1 (0.312 mm2; see runs/):
+#   macros   8 x 784.48 x 336.46 um          = 2,111,569 um2
+#   cells    synthesized                      =   312,000 um2
+#   core     (2,111,569 + 312,000) / 0.52     = 4,660,710 um2
+# Die W x 1.5 W, with 10.08 um (21 sites) at the sides, 18.90 um (5 rows)
+# at the south and 14.04 um at the north edge:
+#   (W - 20.16) (1.5 W - 32.94) = 4,660,710  gives  W = 1783.7 um
+# W = 3716 sites = 1783.68 um and height 2675.52 um. The core is 3674
+# sites (1763.52 um) by 699 rows (2642.22 um), 4.660 mm2. Four macro
+# rows with their channels take 1,746 um of its height, and a row of two
+# macros 1,589 um of its width, which leaves a west column of 50 um and
+# an east column of 125 um (macro_rows.tcl).
+export DIE_AREA  = 0 0 1783.68 2675.52
+export CORE_AREA = 10.08 18.90 1773.60 2661.12
+
+# The macro placer keeps cells this far off the fixed macros (keep-out).
+export MACRO_PLACE_HALO = 5 5
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+
+# Signals route from Metal2 to Metal5. Metal1 holds the cell pins and
+# rails, which the router still reaches.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_LIST           = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC        = $(SDC_FILE)
+
+# Hold into the SRAM inputs needs margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ----------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------
+
+# Decap cells break rule M1.b when placed after routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,12 @@
+# ----------------------------------------------------------------
+# fastroute.tcl
+# Global routing layers and capacity
+# ----------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
+
+# Metal2 is crowded by the cell pins, so it is derated most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------
+# macro_place.tcl
+# Symbol buffer macros placed by row and index
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] macro_rows.tcl]
+
+# Buffer A takes rows 1 and 2, buffer B rows 3 and 4. Macros 0 and 1 of a
+# buffer stand in its lower row, west then east.
+foreach entry $buffer_macros {
+  lassign $entry buffer index inst
+  set row [expr {($buffer eq "a" ? 1 : 3) + $index / 2}]
+  set x   [expr {$index % 2 == 0 ? $west_x : $east_x}]
+  set y   $row_y($row)
+
+  $inst setOrient $row_orient($row)
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+  $inst setPlacementStatus FIRM
+  puts "macro_place: [$inst getName] row $row at ($x, $y) $row_orient($row)"
+}
+
+# Keep-out ring around every macro
+set keep_out 5.0
+foreach entry $buffer_macros {
+  set box [[lindex $entry 2] getBBox]
+  set margin [expr {round($keep_out * $dbu)}]
+  set x0 [expr {max([$box xMin] - $margin, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $margin, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $margin, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $margin, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+}

@@ -1,0 +1,53 @@
+# ----------------------------------------------------------------
+# pdn.tcl
+# Power grid of the frame builder
+# ----------------------------------------------------------------
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------
+
+# Metal1 rails under TopMetal1 vertical straps, which are the block
+# supply pins. TopMetal2 is left to the chip. The strap offset keeps every
+# TopMetal1 strap clear of the macro edges, where the rails end.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 75.6 -offset 30.0
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 horizontal straps run parallel to the rails, so they form a grid
+# of their own joined to TopMetal1 only. Their centres lie midway between
+# two rails (offset 1.5 rows, pitch 8 rows), so that the rail via stacks
+# pass beside them.
+define_pdn_grid -name straps -voltage_domains CORE
+
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.67
+
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# ----------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------
+
+# The SRAM supply pins run upright on Metal4. VDD! reaches only the
+# periphery band (about 39 um next to the signal pins), so the Metal5
+# pitch must stay under that band in either orientation.
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist \
+  -orient {R0 MX} -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.04
+
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------
+# picture.tcl
+# Picture of the placed layout
+# ----------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# The picture is drawn once the window exists, so it goes to gui::show.
+set view {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -resolution 2.0 $::env(IMAGE)
+}
+gui::show $view false
