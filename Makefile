@@ -7,7 +7,10 @@
 
 PYTHON ?= python3
 
-.PHONY: help tables ci
+SIGNOFF_CONFIG = signoff/tarvos_fb.toml
+CI_STEPS       = ci-function ci-place ci-equivalence ci-early
+
+.PHONY: help tables ci $(CI_STEPS)
 
 help:
 	@echo "make bench          testbench runs at two lanes"
@@ -20,3 +23,33 @@ tables:
 
 include tb/bench.mk
 include flow/flow.mk
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, and the summary line
+# counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# sign-off of the lock, the design files, the bench and its mutants
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# synthesis, floorplan, scan and placement with their checks
+ci-place: place
+
+# the placed netlist against the RTL
+ci-equivalence: ci-place
+	$(MAKE) --no-print-directory equivalence
+
+# constraints and taps on the placed layout
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early build/$(TOP)/placed.def

@@ -3,7 +3,7 @@
 # Sign-off configuration of the frame builder
 # ----------------------------------------------------------------
 
-include = "signoff/tarvos_fb.limits.toml"
+include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml"]
 design  = "design.json"
 
 [files]

@@ -1,0 +1,4 @@
+# ----------------------------------------------------------------
+# tarvos_fb.bench.toml
+# Coverage and mutant settings of the testbench
+# ----------------------------------------------------------------
