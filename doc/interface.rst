@@ -118,28 +118,26 @@ points.
 
 .. table:: Table 3. Mapper settings, latched at each accepted cell with ``cell_frame_start``
 
-   ======================================================================
-   Setting
-   ======================================================================
-   ``CONTROL``: miso_group2, extended, pattern, ace_en, l1ace_en, tr_en
-   ``FRAME.data_symbols``
-   ``OUTER0`` to ``OUTER2`` (extension flags)
-   ======================================================================
+   ===============  ===========================================================
+   Register         Fields
+   ===============  ===========================================================
+   ``CONTROL``      miso_group2, extended, pattern, ace_en, l1ace_en, tr_en
+   ``FRAME``        data_symbols
+   ``OUTER0`` to 2  all levels, for the extension flags
+   ===============  ===========================================================
 
 .. table:: Table 4. Loop settings, latched when the loop takes a buffer
 
-   ======================================================================
-   Setting
-   ======================================================================
-   ``CONTROL.iterations``
-   ``CLIP.level``
-   ``ACE``, ``L1ACE``, ``TR`` gains, extensions and limit
-   ``OUTER0`` to ``OUTER2`` (projection limits)
-   ``CONTROL.miso_group2`` is not used by the loop
-   ======================================================================
-
-``CONTROL.enable`` acts at once. While it is clear the mapper takes no
-cell and the loop takes no new buffer. A symbol in the loop completes.
+   ===============  ===========================================================
+   Register         Fields
+   ===============  ===========================================================
+   ``CONTROL``      iterations
+   ``CLIP``         level
+   ``ACE``          gain, extension
+   ``L1ACE``        gain, extension
+   ``TR``           gain, limit
+   ``OUTER0`` to 2  all levels, for the projection limits
+   ===============  ===========================================================
 
 4 Register port
 ===============

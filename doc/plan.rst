@@ -19,9 +19,20 @@ memories, the floorplan, the clocks, the power grid and the flow.
 2 Sizes
 =======
 
-The cell counts of the first synthesis at each lane count are recorded
-in the run table. ``LANES`` is set to the value whose count lies nearest
-the planned 32,000 cells.
+The first synthesis at the slow corner gave the sizes in the following
+table (run synth-1 of the run table). ``LANES`` is 2, the value whose
+count lies nearest the plan's estimate of 32,000 cells. The estimate was
+high because the buffers' and the loop controller's logic is mostly
+registers and selects.
+
+.. table:: Table 1. Synthesized size
+
+   =====  ======  =====  =========================
+   Lanes  Cells   Flops  Cell area without macros
+   =====  ======  =====  =========================
+   2      19,270  3,341  0.311 mm2
+   1      15,635  3,005  not recorded
+   =====  ======  =====  =========================
 
 3 Memories
 ==========
@@ -45,9 +56,12 @@ pins.
 
 The die is W by 1.5 W. The core is sized for 52% utilization of cells
 and macros together, where the macros take 8 x 784.48 x 336.46 um =
-2.112 mm2. With about 0.61 mm2 of cells the core area is
-(2.112 + 0.61) / 0.52 = 5.23 mm2, which gives a core of about 1,870 by
-2,800 um. The outline is fixed at RTL freeze from the placed cell area.
+2.112 mm2 and the synthesized cells 0.311 mm2. The core area is then
+(2.112 + 0.311) / 0.52 = 4.66 mm2. With 10.08 um between core and die at
+the sides, 18.90 um at the south and about 14 um at the north,
+(W - 20.16)(1.5 W - 32.94) = 4.66 mm2 gives W = 1,783.68 um (3,716
+sites) and a die height of 2,675.52 um. The core is 1,763.52 by
+2,642.22 um (699 rows). The outline is fixed at RTL freeze.
 
 4.2 Macro rows
 --------------
@@ -57,13 +71,14 @@ and 2 hold buffer A and face each other across channel A, rows 3 and 4
 hold buffer B around channel B, and rows 2 and 3 meet back to back with
 a 40 um gap. Each channel is about 180 um high and open at both ends. The
 two macros of a row stand 20 um apart. A row is 2 x 784.48 + 20 =
-1,589 um wide, which leaves a west column of about 90 um for the
-mapper's write path and an east column of about 190 um for the stream
-out, projector and loop bus registers, where both channels end. The
-stack is 4 x 336.46 + 2 x 180 + 40 = 1,746 um high, which leaves a north
-region of about 1,050 um for the mapper, the register port and the
-clipper. Macros are placed in orientation N or FS only, so that the
-Metal5 straps cross their Metal4 supply pins.
+1,589 um wide, which leaves a west column of 50 um for the mapper's write
+path and an east column of about 125 um for the stream out, projector
+and loop bus registers, where both channels end. The stack is
+4 x 336.46 + 2 x 180 + 40 = 1,746 um high, which leaves a north region
+of about 900 um for the mapper, the register port and the clipper.
+Macros are placed in orientation N or FS only, so that the Metal5
+straps cross their Metal4 supply pins. Rows 1 and 3 are FS and rows 2
+and 4 are N, so that every row's pins face its channel.
 
 4.3 Pins
 --------

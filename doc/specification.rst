@@ -186,30 +186,30 @@ The tag's fields are given in the following table.
 
 .. table:: Table 5. Cell tag
 
-   ======  ============  ===========================================================
-   Bits    Field         Meaning
-   ======  ============  ===========================================================
-   25:24   class         0 unchanged, 1 ACE, 2 L1-ACE, 3 TR
-   27:26   constellation ACE: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM;
-                         L1-ACE: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 BPSK; else 0
-   28      extend I      the cell may move outward on the I axis
-   29      extend Q      the cell may move outward on the Q axis
-   31:30   reserved      written as zero
-   ======  ============  ===========================================================
+   ======  =============  ==========================================================
+   Bits    Field          Meaning
+   ======  =============  ==========================================================
+   25:24   class          0 unchanged, 1 ACE, 2 L1-ACE, 3 TR
+   27:26   constellation  ACE: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM;
+                          L1-ACE: 0 QPSK, 1 16-QAM, 2 64-QAM, 3 BPSK; else 0
+   28      extend I       the cell may move outward on the I axis
+   29      extend Q       the cell may move outward on the Q axis
+   31:30   reserved       written as zero
+   ======  =============  ==========================================================
 
 The class is given by the first matching row of the following table. The
 enables are those of ``CONTROL`` taken at the frame's start.
 
 .. table:: Table 6. Class of a cell
 
-   =============================================================  ==========
-   Cell                                                           Class
-   =============================================================  ==========
-   reserved tone, with ``tr_en``                                  TR
-   kind L1 in a P2 symbol, constellation BPSK to 64-QAM, ``l1ace_en``  L1-ACE
-   kind data, not rotated, constellation QPSK to 256-QAM, ``ace_en``  ACE
-   anything else (pilot, null, dummy, rotated, BPSK data, ...)   unchanged
-   =============================================================  ==========
+   ====================================================================  ==========
+   Cell                                                                  Class
+   ====================================================================  ==========
+   reserved tone, with ``tr_en``                                         TR
+   kind L1 in a P2 symbol, constellation BPSK to 64-QAM, ``l1ace_en``    L1-ACE
+   kind data, not rotated, constellation QPSK to 256-QAM, ``ace_en``     ACE
+   anything else (pilot, null, dummy, rotated, BPSK data and others)     unchanged
+   ====================================================================  ==========
 
 For a cell of class ACE or L1-ACE, with outer level O of its
 constellation (registers ``OUTER0`` to ``OUTER2``), extend I is set where
