@@ -62,6 +62,25 @@ clocks (flow checks of place-1):
    worst slack min -0.484
    tns max 0.000
 
+The worst setup path is the SRAM read into its capture register, as
+the plan expected: 7.69 ns of clock-to-output at the slow corner leaves
+1.25 ns. The five worst ``clk`` paths are all of this kind (1.254 to
+1.268 ns). Excerpt of the flow checks of place-1:
+
+::
+
+   Startpoint: u_buffer_a.u_sram_1.u_macro
+   Endpoint: u_buffer_a.g_bank[1].capture_q[62]$_DFF_P_
+     0.000    0.000 ^ u_buffer_a.u_sram_1.u_macro/A_CLK
+     7.691    7.691 ^ u_buffer_a.u_sram_1.u_macro/A_DOUT[62]
+     0.133    7.824 ^ rebuffer4804/X (sg13g2_buf_1)
+                      9.408 ^ capture_q[62]/CLK, after 0.300 uncertainty
+    -0.329    9.079   library setup time
+                      1.254   slack (MET)
+
+The worst paths of the other groups keep more: ``reg_clk`` 8.998 ns,
+the crossing bounds 4.383 ns, and reset recovery 3.374 ns.
+
 The setup figure is within the goal of -0.49 ns. The hold misses are
 into the SRAM inputs, which the plan repairs after the clock tree with
 the one approved delay cell. The placed netlist was proved equal to the
