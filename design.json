@@ -76,6 +76,7 @@
       "+test=reset_transfer",
       "+test=windows",
       "+test=restarts",
+      "+test=clipper",
       "+test=xcheck"
     ],
     "defines": [

@@ -15,7 +15,7 @@ RANDOM_SEEDS   ?= 1 2 3 4
 
 SRAM_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
-                  restarts xcheck
+                  restarts clipper xcheck
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS   := $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
                   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -25,7 +25,7 @@ BENCH_CASES    := $(addprefix tests/cases/,$(addsuffix .txt,$(BENCH_RUNS)))
 VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                   -DFUNCTIONAL --top-module tarvos_fb_tb
 
-.PHONY: cases bench bench-lanes1 bench-4state xcheck reset-random
+.PHONY: cases bench bench-lanes1 bench-4state xcheck reset-random scan-shift
 
 # ----------------------------------------------------------------
 # Vectors
@@ -121,3 +121,32 @@ reset-random: $(BENCH_DIR)/files.f tests/cases/reset_transfer.txt
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------
+# Scan shift through the placed netlist
+# ----------------------------------------------------------------
+
+SCAN_NETLIST  ?= build/tarvos_fb/placed.v
+SCAN_DIR      ?= build/scan
+SCAN_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_SOURCES  := $(SCAN_DIR)/cells.v tb/models/sg13g2_slgcp_1.sv $(BENCH_MACROS) $(SCAN_NETLIST) \
+                 tests/scan/scan_shift_tb.sv
+
+# The clock gates have no function in Liberty, so their model comes from the testbench.
+$(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $@"
+
+$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) tests/scan/scan_chains.py
+	mkdir -p $(@D)
+	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --out $@
+
+$(SCAN_DIR)/simv: $(SCAN_SOURCES)
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	  -Wno-UNOPTFLAT --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(@D)/obj \
+	  -o ../simv $(SCAN_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+scan-shift: $(SCAN_DIR)/simv $(SCAN_DIR)/chains.args
+	@$(SCAN_DIR)/simv +verilator+rand+reset+2 $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/shift.log 2>&1; \
+	  grep -v '^- ' $(SCAN_DIR)/shift.log; \
+	  [ "$$(grep -v '^- ' $(SCAN_DIR)/shift.log | tail -n 1)" = "SCAN PASS" ]

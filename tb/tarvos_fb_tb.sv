@@ -19,6 +19,13 @@ module tarvos_fb_tb;
   localparam logic [31:0] ID_VALUE        = 32'h5446_4201;
   localparam longint      CYCLE_LIMIT     = 2_000_000;
 
+  // read-write settings registers and their reset values
+  localparam int          SETTINGS = 9;
+  localparam logic [11:0] SETTING_ADDRESS [SETTINGS] = '{12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
+                                                         12'h018, 12'h01C, 12'h020, 12'h024};
+  localparam logic [31:0] SETTING_RESET [SETTINGS]   = '{32'h40, 32'h10, 32'h0, 32'h0, 32'h0, 32'h0,
+                                                         32'h0, 32'h0, 32'h0};
+
   // ----------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------
@@ -183,6 +190,7 @@ module tarvos_fb_tb;
     .rst_n           (rst_n),
     .cycle           (cycle),
     .enable_clear    (enable_clear),
+    .loop_sym_req    (loop_sym_req),
     .loop_sym_valid  (loop_sym_valid),
     .loop_sym_start  (loop_sym_start),
     .loop_sym_final  (loop_sym_final),
@@ -325,15 +333,21 @@ module tarvos_fb_tb;
   endtask
 
   // A write with one or both resets asserted delay_ps after reg_req rises, followed by an
-  // access in the first reg_clk cycle after the release and a read of the register.
+  // access in the first reg_clk cycle after the release and a read of the register. Every
+  // other settings register must keep its value, or return to its reset value after a core
+  // reset, so that a write that went astray is seen.
   task automatic reset_in_transfer(input string which, input int length_ns, input int delay_ps,
                                    input logic [11:0] address, input logic [31:0] data,
                                    input logic [31:0] reset_value);
     logic [31:0] old;
     logic [31:0] value;
     logic [31:0] unused;
+    logic [31:0] saved [SETTINGS];
+    logic [31:0] expected;
     bit ok;
 
+    for (int r = 0; r < SETTINGS; r++)
+      register_read(SETTING_ADDRESS[r], saved[r]);
     register_read(address, old);
     fork
       u_master.transfer(1'b1, address, data, unused, ok);
@@ -357,6 +371,16 @@ module tarvos_fb_tb;
     if (!ok)
       fail($sformatf("%s reset %0d ps into a write of %08h to %03h left %08h (before %08h)", which,
                      delay_ps, data, address, value, old));
+
+    for (int r = 0; r < SETTINGS; r++) begin
+      if (SETTING_ADDRESS[r] == address)
+        continue;
+      register_read(SETTING_ADDRESS[r], value);
+      expected = (which == "reg") ? saved[r] : SETTING_RESET[r];
+      if (value !== expected)
+        fail($sformatf("%s reset %0d ps into a write of %08h to %03h left %03h at %08h, expected %08h",
+                       which, delay_ps, data, address, SETTING_ADDRESS[r], value, expected));
+    end
   endtask
 
   // ----------------------------------------------------------------

@@ -13,6 +13,7 @@ module tb_checker #(
   input  longint      cycle,
   input  logic        enable_clear,
 
+  input  logic        loop_sym_req,
   input  logic        loop_sym_valid,
   input  logic        loop_sym_start,
   input  logic        loop_sym_final,
@@ -100,6 +101,11 @@ module tb_checker #(
   longint passes_checked = 0;
   longint symbols_checked = 0;
   longint enable_clear_since = -1;
+
+  // Requests are counted without the design's saturation at 15, so the count can only run
+  // ahead of the design's.
+  longint requests_seen = 0;
+  longint symbols_taken = 0;
 
   // symbol bus
   int          sym_pass = -1;
@@ -289,6 +295,8 @@ module tb_checker #(
 
     if (!rst_n) begin
       in_reset = 1'b1;
+      requests_seen = 0;
+      symbols_taken = 0;
     end else begin
       if (in_reset) begin
         in_reset = 1'b0;
@@ -329,6 +337,10 @@ module tb_checker #(
             if (iteration == 0) begin
               if (enable_clear_since >= 0 && cycle - enable_clear_since > ENABLE_SLACK)
                 fail("symbol taken while CONTROL.enable was clear");
+              if (symbols_taken >= requests_seen)
+                fail($sformatf("symbol started with %0d requests for %0d symbols", requests_seen,
+                               symbols_taken + 1));
+              symbols_taken++;
               symbol_start_cycle = cycle;
             end
             sym_kind = KIND_SYM;
@@ -375,6 +387,9 @@ module tb_checker #(
       end else if (sym_word > 0 && sym_word < WORDS) begin
         fail($sformatf("loop_sym_valid low at word %0d of a pass", sym_word));
       end
+
+      if (loop_sym_req)
+        requests_seen++;
     end
   end
 
