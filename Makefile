@@ -15,6 +15,7 @@ CI_STEPS       = ci-function ci-place ci-equivalence ci-early
 help:
 	@echo "make bench          testbench runs at two lanes"
 	@echo "make bench-lanes1   the same runs with the design at one lane"
+	@echo "make scan-shift     shifts a pattern through every scan chain of the placed netlist"
 	@echo "make place          synthesis, floorplan, scan and placement"
 	@echo "make ci             the checks that continuous integration runs"
 
@@ -39,9 +40,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sign-off of the lock, the design files, the bench and its mutants
+# sign-off of the lock, the design files, the bench, its coverage and mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # synthesis, floorplan, scan and placement with their checks
 ci-place: place
