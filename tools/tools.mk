@@ -26,6 +26,10 @@ SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 LAYOUT_EXE = $(shell command -v $(LAYPNR))
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 
+# The router's tree builder trades skew for slack unless it is bounded.
+# OpenROAD's builder has no such option, so it is passed here.
+LAYOUT_TREE_OPTIONS = -max_skew 0.25
+
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIVALENCE = $(PYTHON) $(TOOLS_DIR)/equivalence.py --synthesis $(GATESYN) --checker $(EQCHECK)
 
