@@ -90,16 +90,58 @@ pins on the north edge.
 5 Clocks
 ========
 
+5.1 Trees
+---------
+
 The clock enters on the east edge between the two channels, and the tree
-is rooted at the pin. Its trunk runs down the east column into both
-channels, with a separate branch to the north region, because a root at
-the centre of the sinks would reach channel A around the macro rows over
-about 4 mm. Metal1 to Metal4 are blocked over the macros. Insertion must
-stay within 2.7 ns and skew within 0.6 ns over every sink, macros
-included, with buffers of drive 8 at most. The macros are balanced with
-the registers. The macros' input hold time (1.05 ns for data at the slow
-corner) is repaired with the one approved delay cell, about two per
-driven net.
+is rooted at the pin, because a root at the centre of the sinks would
+reach channel A around the macro rows over about 4 mm. The tree builder
+places the trunk itself. It is given ``sg13g2_buf_8`` alone, clusters of
+eight sinks at the leaves (the Liberty fanout limit), and a bound of
+0.25 ns on its own estimate of skew. The eight macros are sinks of the
+same tree as the registers and are balanced with them. Metal1 to Metal4
+are blocked over the macros, so the trunks cross the macro rows on
+Metal5.
+
+Insertion must stay within 2.7 ns and skew within 0.6 ns over every
+sink, at every corner. The integration notes ask the port registers of
+each clock to see 2.4 to 2.7 ns at the slow corner. The ``reg_clk`` tree
+reaches only 0.5 ns by itself, so nine ``sg13g2_dlygate4sd1_1`` cells
+stand ahead of its root, each adding about 0.2 ns. The ``clk`` tree gets
+none, because one more cell would take its latest sinks past 2.7 ns.
+
+The following table gives the trees of run final-2, measured by
+``make check-clocks`` on the parasitics of sign-off run signoff-2. Skew
+is the spread of the late arrivals over all sinks.
+
+.. table:: Table 2. Clock trees, run final-2
+
+   ======  =======  ==============  =========  ====================
+   Corner  Clock    Insertion (ns)  Skew (ns)  Port registers (ns)
+   ======  =======  ==============  =========  ====================
+   slow    clk      2.033 to 2.548  0.516      2.133 to 2.317
+   slow    reg_clk  2.498 to 2.531  0.033      2.498 to 2.531
+   typ     clk      1.264 to 1.621  0.357      1.334 to 1.448
+   typ     reg_clk  1.549 to 1.572  0.023      1.549 to 1.572
+   fast    clk      0.831 to 1.092  0.262      0.883 to 0.968
+   fast    reg_clk  1.028 to 1.040  0.012      1.028 to 1.040
+   ======  =======  ==============  =========  ====================
+
+The ``clk`` port registers miss the integration target by up to 0.27 ns.
+The latest sinks are the capture banks of buffer A behind their clock
+gates, and the earliest the macros of buffer B, so the skew must come
+down before a root delay can lift the port registers.
+
+5.2 Hold and scan enable
+------------------------
+
+Hold is repaired after the tree with the approved cells only, with a
+margin of 0.1 ns, which the SRAM inputs need at the fast corner (their
+data hold time is 1.05 ns at the slow corner). Run final-2 holds 1,365
+hold buffers (1,122 ``sg13g2_buf_1``, 194 ``sg13g2_dlygate4sd1_1`` and
+49 larger buffers), 2.72% of the cell area against the limit of 8%.
+``scan_en`` reaches its 3,341 flops through a buffer tree with a fanout
+of 8 at most.
 
 6 Power grid
 ============
@@ -107,3 +149,89 @@ driven net.
 The grid has Metal1 rails, Metal5 horizontal straps, over the macros
 too, and TopMetal1 vertical straps, which are the block's supply pins.
 TopMetal2 is left to the chip. The static drop limit is 3% on each rail.
+
+The drop is computed with the block fed where the chip would feed it.
+The chip is assumed to cross the block with TopMetal2 straps of each
+supply every 100 um, VSS on the hundreds and VDD halfway between, and to
+drop a via wherever a strap crosses a TopMetal1 strap of its own net.
+That gives 653 feed points on VDD and 610 on VSS, which
+``scripts/power_sources.tcl`` writes into the sign-off configuration. In
+run signoff-1 the workload drew 14.09 mW and the static drop was 0.05%
+(0.65 mV) on each rail.
+
+7 Flow
+======
+
+7.1 Stages
+----------
+
+Each stage keeps its database and is keyed by the contents of its inputs
+and its section of ``flow/config.mk``, so a change restarts the flow at
+the stage that it touches. The following table lists the stages after
+placement with their times in runs final-1 and final-2, on 8 threads.
+
+.. table:: Table 3. Stages after placement
+
+   ==================  ===============  =============================================  ========
+   Stage               Target           Work                                           Time
+   ==================  ===============  =============================================  ========
+   Clock tree          ``make cts``     tree, root delays, port budgets, repair        7 s
+   Global route        ``make route``   macro pin diodes, capacity, repair, overflow   20 s
+   Detailed route      ``make route``   routing, antenna repair, fill cells            19 s
+   Electrical ECO      ``make final``   slew and capacitance on extracted wires        5 s
+   Final               ``make final``   final database, DEF, netlist, GDS              9 s
+   ==================  ===============  =============================================  ========
+
+Signals route on Metal2 to Metal5, and reach the Metal1 pins. Metal2 is
+derated for global routing only where cells stand, so the 20 um gaps
+between the macros of a row keep all of their tracks. Every vertical
+wire between the north region and the channels passes the macro rows in
+the west column, those gaps or the east column. The overflow that the
+incremental routing of the last hold buffers leaves is judged before
+detailed routing, and up to 20 tracks go on. Run route-1 left 9 tracks
+on 6 gcell edges, which the detailed router closed with no marker.
+
+The repairs before routing judge slew and capacitance on estimated
+wires, and sign-off extracts the slow corner with 12% more capacitance
+than nominal. Run signoff-1 found 14 pins over the limits on nets of 500
+to 770 um through the macro gaps. The ECO stage therefore extracts the
+routed layout, sizes and buffers every driver over 85% of a limit, and
+routes the nets that it touched again, with every other cell held in
+place. In run final-2 it resized 25 cells and added 7 buffers on 62
+nets. A margin of 20% in the repairs before routing was tried instead
+and left 61 tracks of global route overflow.
+
+The macro LEF has no antenna data, so a diode (``sg13g2_antennanp``)
+stands beside each macro input that logic drives and beside each gate on
+a macro output, 1,128 in all. Fill uses fill cells only, because decap
+cells placed after routing break rule M1.b.
+
+7.2 Checks
+----------
+
+``make checks`` runs the checks that sign-off does not make, each on the
+final layout. A check that cannot run, or reads a SPEF that does not
+match the layout, fails. The following table lists them with their
+results in run final-2.
+
+.. table:: Table 4. Own checks, run final-2
+
+   =====================  ==============================================  ==========================
+   Target                 Check                                           final-2
+   =====================  ==============================================  ==========================
+   ``check-cells``        no unapproved instance at synthesis, tree,      0, 0, 0, 0
+                          routing and final netlist
+   ``check-clocks``       insertion, skew and port registers, three       fail: clk port registers
+                          corners (Table 2)
+   ``check-hold``         hold buffers under 8% of cell area              2.72%
+   ``check-utilization``  cells and macros at most 65% of the core        54.4%
+   =====================  ==============================================  ==========================
+
+``make signoff`` builds the level from synthesis to GDS, then runs
+``signoff run signoff/tarvos_fb.toml`` and ``make checks``, and fails if
+either fails. It runs outside CI. The one full run so far, signoff-1, was
+made on run final-1, before the ECO stage existed. It failed on
+electrical and on record and passed all other checks. Run signoff-2
+repeated the checks that the ECO can change (placement, routing,
+antennas, grid, equivalence, slack, clocks, electrical, DRC and LVS) on
+run final-2, and all of them passed. The run table holds both.

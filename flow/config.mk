@@ -90,10 +90,20 @@ export TNS_END_PERCENT        = 100
 # Clock tree
 # ----------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree too.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export CTS_BUF_LIST           = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+# The tree is rooted at the clk pin and built of sg13g2_buf_8 alone. The
+# Liberty fanout limit of 8 binds the leaves. CTS_ARGS replaces
+# CTS_CLUSTER_SIZE and the other CTS_ settings, so they are given here as
+# options.
+export CTS_ARGS = -sink_clustering_size 8 -buf_list sg13g2_buf_8 $(CTS_TOOL_OPTIONS)
+
+# Delay cells ahead of a tree bring its port registers to the insertion
+# delay of the neighbours (2.4 to 2.7 ns at the slow corner). One cell
+# adds about 0.2 ns. The reg_clk tree reaches only 0.5 ns and gets nine.
+# The clk tree gets none, since one more cell would take its latest sinks
+# past the 2.7 ns limit.
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
+export CLOCK_ROOT_DELAY = clk 0 reg_clk 9
+
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
@@ -102,7 +112,15 @@ export CONSTRAINTS_SDC        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # ----------------------------------------------------------------
-# Routing and fill
+# Routing
+# ----------------------------------------------------------------
+
+# Layer adjustments for global routing are set in the hook, by region.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
+
+# ----------------------------------------------------------------
+# Fill
 # ----------------------------------------------------------------
 
 # Decap cells break rule M1.b when placed after routing.

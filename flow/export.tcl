@@ -1,8 +1,10 @@
 # ----------------------------------------------------------------
 # export.tcl
-# Placed DEF and netlist from the layout database
+# DEF and netlist from a layout database
 # ----------------------------------------------------------------
 
 read_db $::env(ODB)
-write_def $::env(DEF)
+if {[info exists ::env(DEF)]} {
+  write_def $::env(DEF)
+}
 write_verilog $::env(NETLIST)

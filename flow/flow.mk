@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # flow.mk
-# Synthesis and layout targets through placement
+# Synthesis, layout and check targets
 # ----------------------------------------------------------------
 #
 # Each stage is keyed by a hash of the contents of its inputs and of the
@@ -25,6 +25,15 @@ LAYOUT_DIR   = $(BUILD_REAL)/layout
 RESULTS      = $(LAYOUT_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS      = $(LAYOUT_DIR)/reports/ihp-sg13g2/$(TOP)/base
 IMAGE        = $(PROJECT_DIR)/doc/images/$(TOP)_placed.png
+FINAL_IMAGE  = $(PROJECT_DIR)/doc/images/$(TOP)_final.png
+
+# Check limits and names. Incremental routing of the last hold buffers
+# leaves a few gcell edges a track over, which the detailed router closed
+# in every trial, so a residual of 20 tracks goes on to detailed route.
+OVERFLOW_LIMIT         ?= 20
+UTILIZATION_LIMIT      ?= 65
+HOLD_PREFIX            ?= hold
+FINAL_IMAGE_RESOLUTION ?= 4.0
 
 VIEWS        = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM         = RM_IHPSG13_1P_1024x64_c2_bm_bist
@@ -41,18 +50,37 @@ CELL_LEFS    = $(VIEWS)/lef/sg13g2_stdcell.lef $(VIEWS)/lef/$(SRAM).lef
 
 key = $(shell (echo $(1); for file in $(sort $(2)); do echo $$file; cat $$file; done) | sha256sum | cut -c1-16)
 
+# Settings of config.mk by section, so that a change of the tree, routing
+# or fill settings restarts the flow at that stage
+HASH         := \#
+CONFIG       := $(PROJECT_DIR)/flow/config.mk
+config_part   = $(shell awk 'prev ~ /^$(HASH) -+$$/ && /^$(HASH) [A-Z]/ { title = substr($$0, 3) } { prev = $$0 } $(1)' \
+                  $(CONFIG) | sha256sum | cut -c1-16)
+EARLY_SETTINGS := $(call config_part,title !~ /^(Clock tree|Routing|Fill)$$/)
+TREE_SETTINGS  := $(call config_part,title == "Clock tree")
+ROUTE_SETTINGS := $(call config_part,title == "Routing" || title == "Fill")
+
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pdn.tcl tracks.tcl \
+                    fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl)
+
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/constraints/func.sdc $(SLOW_LIBERTY) $(CELL_LEFS) $(TECH_LEF))
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),$(wildcard $(PROJECT_DIR)/flow/*.tcl) $(PROJECT_DIR)/flow/config.mk \
-                   $(PROJECT_DIR)/flow/flow.mk)
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(EARLY_SETTINGS),$(FLOORPLAN_HOOKS))
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorplan.py \
                    $(PROJECT_DIR)/scripts/cell_audit.py)
+CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/post_cts.tcl)
+ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
+                   $(PROJECT_DIR)/scripts/route_overflow.py)
+FINAL_KEY     := $(call key,$(ROUTE_KEY),$(PROJECT_DIR)/flow/eco.tcl)
 
 APPROVED_STAMP  = $(APPROVED_DIR)/.done-$(APPROVED_KEY)
 SYNTH_STAMP     = $(SYNTH_DIR)/.done-$(SYNTH_KEY)
 FLOORPLAN_STAMP = $(LAYOUT_DIR)/.floorplan-$(FLOORPLAN_KEY)
 PLACE_STAMP     = $(LAYOUT_DIR)/.place-$(PLACE_KEY)
+CTS_STAMP       = $(LAYOUT_DIR)/.cts-$(CTS_KEY)
+ROUTE_STAMP     = $(LAYOUT_DIR)/.route-$(ROUTE_KEY)
+FINAL_STAMP     = $(LAYOUT_DIR)/.final-$(FINAL_KEY)
 
 # ----------------------------------------------------------------
 # Commands
@@ -67,7 +95,10 @@ CHECK_FLOORPLAN = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BU
 LAYOUT_FLOW = cd $(LAYOUT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
               NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
-              SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v APPROVED_DIR=$(APPROVED_DIR)
+              SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v APPROVED_DIR=$(APPROVED_DIR) \
+              CTS_TOOL_OPTIONS="$(LAYOUT_TREE_OPTIONS)"
+
+EXPORT = cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/$(1).odb NETLIST=$(2) $(LAYOUT_RUN) $(PROJECT_DIR)/flow/export.tcl
 
 FLOW_CHECKS = cd $(LAYOUT_DIR) && env PROJECT_DIR=$(PROJECT_DIR) RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) \
               SCAN_CONTROLS_FREE=1 SLOW_LIB_FILES="$(SLOW_LIBERTY)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
@@ -76,7 +107,8 @@ FLOW_CHECKS = cd $(LAYOUT_DIR) && env PROJECT_DIR=$(PROJECT_DIR) RESULTS_DIR=$(R
 # A command whose output is kept in a file and shown, keeping its status
 logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
-.PHONY: approved synth floorplan place placed-def equivalence layout-image check-floorplan flow-clean
+.PHONY: approved synth floorplan place placed-def equivalence layout-image check-floorplan flow-clean \
+        cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff
 
 # ----------------------------------------------------------------
 # Approved cells
@@ -127,7 +159,7 @@ $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
 place: $(PLACE_STAMP)
 
 $(PLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(LAYOUT_DIR)/.place-*
+	rm -f $(LAYOUT_DIR)/.place-* $(LAYOUT_DIR)/.cts-* $(LAYOUT_DIR)/.route-* $(LAYOUT_DIR)/.final-*
 	$(LAYOUT_FLOW) do-place
 	$(call logged,$(FLOW_CHECKS),$(REPORTS)/flow_checks.txt)
 	cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/3_place.odb DEF=$(BUILD_REAL)/placed.def NETLIST=$(BUILD_REAL)/placed.v \
@@ -136,6 +168,64 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/placed.v,$(REPORTS)/cell_audit_netlist.txt)
 	$(call logged,$(CHECK_FLOORPLAN),$(REPORTS)/check_floorplan.txt)
 	touch $@
+
+# ----------------------------------------------------------------
+# Clock tree, with its repair and the netlist audit
+# ----------------------------------------------------------------
+
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(LAYOUT_DIR)/.cts-* $(LAYOUT_DIR)/.route-* $(LAYOUT_DIR)/.final-* $(BUILD_REAL)/final.*
+	$(LAYOUT_FLOW) do-cts
+	$(call EXPORT,4_cts,$(BUILD_REAL)/cts.v)
+	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/cts.v,$(REPORTS)/cell_audit_cts.txt)
+	touch $@
+
+# ----------------------------------------------------------------
+# Global route, judged for overflow, then detailed route and fill
+# ----------------------------------------------------------------
+
+route: $(ROUTE_STAMP)
+
+$(ROUTE_STAMP): $(CTS_STAMP)
+	rm -f $(LAYOUT_DIR)/.route-* $(LAYOUT_DIR)/.final-* $(BUILD_REAL)/final.*
+	$(LAYOUT_FLOW) do-5_1_grt
+	$(call logged,$(PYTHON) $(PROJECT_DIR)/scripts/route_overflow.py --max $(OVERFLOW_LIMIT) \
+	    $(REPORTS)/congestion_post_recover_power.rpt,$(REPORTS)/overflow.txt)
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call EXPORT,5_route,$(BUILD_REAL)/routed.v)
+	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/routed.v,$(REPORTS)/cell_audit_routed.txt)
+	touch $@
+
+# ----------------------------------------------------------------
+# Electrical ECO, final database, DEF, netlist and GDS
+# ----------------------------------------------------------------
+
+# The ECO repairs slew and capacitance on extracted wires, and its
+# database takes the place of the flow's fill stage (no metal fill), so
+# that the final report and the GDS are made from it.
+ECO = cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/6_1_fill.odb \
+      LIBERTY="$(SLOW_LIBERTY)" SDC=$(PROJECT_DIR)/constraints/func.sdc RCX_RULES=$(VIEWS)/rcx_patterns.rules \
+      DONT_USE="$$(grep -v '^$(HASH)' $(APPROVED_DIR)/dont_use.txt | tr '\n' ' ')" \
+      $(LAYOUT_RUN) $(PROJECT_DIR)/flow/eco.tcl
+
+final: $(FINAL_STAMP)
+
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(LAYOUT_DIR)/.final-* $(BUILD_REAL)/final.*
+	$(LAYOUT_FLOW) do-6_1_fill.sdc do-6_final.sdc
+	$(call logged,$(ECO),$(REPORTS)/eco.txt)
+	$(LAYOUT_FLOW) do-6_report
+	$(LAYOUT_FLOW) do-gds
+	cp $(RESULTS)/6_final.def $(BUILD_REAL)/final.def
+	cp $(RESULTS)/6_final.v $(BUILD_REAL)/final.v
+	cp $(RESULTS)/6_final.gds $(BUILD_REAL)/final.gds
+	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/final.v,$(REPORTS)/cell_audit_final.txt)
+	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/final.def,$(REPORTS)/cell_audit_final_def.txt)
+	touch $@
+
+gds: $(FINAL_STAMP)
 
 placed-def: $(PLACE_STAMP)
 
@@ -163,5 +253,83 @@ layout-image: $(PLACE_STAMP)
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	    openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
 
+# Generated picture of the final layout, at 4 um a pixel, which the
+# repository keeps under 300 KB
+final-image: $(FINAL_STAMP)
+	mkdir -p $(dir $(FINAL_IMAGE)) $(BUILD_REAL)/image
+	cd $(BUILD_REAL)/image && env QT_QPA_PLATFORM=offscreen DEF=$(BUILD_REAL)/final.def IMAGE=$(FINAL_IMAGE) \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" RESOLUTION=$(FINAL_IMAGE_RESOLUTION) \
+	    openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+	@size=$$(stat -c %s $(FINAL_IMAGE)); echo "$(FINAL_IMAGE): $$size bytes"; test $$size -lt 307200
+
+# ----------------------------------------------------------------
+# Checks of the final layout
+# ----------------------------------------------------------------
+
+CHECK_DIR    = $(BUILD_REAL)/checks
+SIGNOFF_OUT  = $(PROJECT_DIR)/build/signoff/$(TOP)
+LIBERTY_slow = $(SLOW_LIBERTY)
+LIBERTY_typ  = $(VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+LIBERTY_fast = $(VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# Parasitics of the last sign-off run where they are newer than the final
+# DEF, else a fresh extraction with the platform rules. A SPEF that names
+# a net or pin that the layout lacks fails the check.
+spef_of = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
+
+check-cells: $(FINAL_STAMP)
+	@status=0; for netlist in $(BUILD_REAL)/synth.v $(BUILD_REAL)/cts.v $(BUILD_REAL)/routed.v $(BUILD_REAL)/final.v; do \
+	  $(CELL_AUDIT) $$netlist || status=1; \
+	done; exit $$status
+
+check-clocks: $(FINAL_STAMP)
+	mkdir -p $(CHECK_DIR)
+	@status=0; for corner in slow typ fast; do \
+	  case $$corner in slow) liberty="$(LIBERTY_slow)"; spef="$(call spef_of,slow)";; \
+	    typ) liberty="$(LIBERTY_typ)"; spef="$(call spef_of,typ)";; fast) liberty="$(LIBERTY_fast)"; spef="$(call spef_of,fast)";; esac; \
+	  if [ -n "$$spef" ] && [ ! "$$spef" -nt $(BUILD_REAL)/final.def ]; then spef=""; fi; \
+	  rm -f $(CHECK_DIR)/clocks_$$corner.txt; \
+	  env CORNER=$$corner LIBERTY="$$liberty" SPEF="$$spef" RCX_RULES=$(VIEWS)/rcx_patterns.rules \
+	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(BUILD_REAL)/final.def \
+	    SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(CHECK_DIR)/clocks_$$corner.txt \
+	    openroad -no_splash -exit $(PROJECT_DIR)/scripts/clock_check.tcl > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	  echo "parasitics at $$corner: $${spef:-extracted from the final DEF}"; \
+	  if grep -qE "STA-16(48|50)" $(CHECK_DIR)/clocks_$$corner.log; then echo "FAIL $$corner: the SPEF does not match the layout"; status=1; fi; \
+	  cat $(CHECK_DIR)/clocks_$$corner.txt 2>/dev/null || { tail -5 $(CHECK_DIR)/clocks_$$corner.log; status=1; }; \
+	done; exit $$status
+
+check-hold: $(FINAL_STAMP)
+	$(PYTHON) $(PROJECT_DIR)/scripts/hold_share.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
+	    --prefix $(HOLD_PREFIX) --max-pct 8
+
+check-utilization: $(FINAL_STAMP)
+	$(PYTHON) $(PROJECT_DIR)/scripts/utilization.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
+	    --max-pct $(UTILIZATION_LIMIT)
+
+# Every check runs, and the summary counts them.
+CHECKS = check-cells check-clocks check-hold check-utilization
+
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "checks: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------
+# Sign-off of the level, from synthesis to GDS
+# ----------------------------------------------------------------
+
+# Runs outside CI, for about an hour and a half. The sign-off verdict and
+# the checks both run, and either failing fails the target.
+signoff: $(FINAL_STAMP)
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 flow-clean:
-	rm -rf $(APPROVED_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD_REAL)/equivalence
+	rm -rf $(APPROVED_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(BUILD_REAL)/equivalence $(BUILD_REAL)/checks \
+	    $(BUILD_REAL)/image $(BUILD_REAL)/*.v $(BUILD_REAL)/*.def $(BUILD_REAL)/final.gds

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # picture.tcl
-# Picture of the placed layout
+# Picture of a layout from its DEF
 # ----------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
@@ -10,11 +10,12 @@ foreach lef $::env(CELL_LEFS) {
 read_def $::env(DEF)
 
 # The picture is drawn once the window exists, so it goes to gui::show.
-set view {
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 2.0}]
+set view [string map [list RESOLUTION $resolution] {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
-  save_image -resolution 2.0 $::env(IMAGE)
-}
+  save_image -resolution RESOLUTION $::env(IMAGE)
+}]
 gui::show $view false

@@ -2,3 +2,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
 synth-1,2026-12-23,82036f8,synthesis,-2.235,-29.019,,,,310674,"19,270 cells, 3,341 flops, LANES=2; ideal clocks, fan-out wires, before repair"
 synth-1-lanes1,2026-12-23,ca79c8c,synthesis,-1.67,-25.9,,,,,"trial at LANES=1: 15,635 cells, 3,005 flops; not used"
 place-1,2026-12-23,82036f8,placement,1.254,0.000,-0.484,,,393977,"slow corner, ideal clocks, scan stitched; utilization 54.3%; hold repaired after the tree"
+cts-1,2026-12-23,625cd6d,clock tree,1.288,0.000,0.083,,,,"working tree on 625cd6d; buf_8 tree bounded to 0.25 ns skew, 9 delay cells ahead of reg_clk; estimated wires; hold worst at fast; 981 hold buffers"
+route-1,2026-12-23,625cd6d,routing,1.282,0.000,0.097,9,0,,"overflow in tracks on 6 gcell edges after repair; 384 more hold buffers; router markers 0; estimated wires"
+final-1,2026-12-23,625cd6d,final,1.329,0.000,0.053,9,0,427199,"extracted at nominal RC; GDS streamed; 26,085 cells, 1,365 hold buffers (2.72% of cell area); utilization 54.5%"
+signoff-1,2026-12-23,625cd6d,sign-off,1.174,0.000,0.030,9,0,427199,"SIGNOFF FAIL: electrical (slew and capacitance at slow and typ) and record; clk 2.016 to 2.553 ns, skew 0.537 ns at slow; see 2026-12-23-first-signoff.rst"
+final-2,2026-12-24,625cd6d,ECO,1.331,0.000,0.052,9,0,427295,"electrical ECO on route-1: 25 cells resized, 7 buffers added, 62 nets rerouted; extracted at nominal RC; GDS streamed"
+signoff-2,2026-12-24,625cd6d,sign-off,1.216,0.000,0.028,9,0,427295,"partial run on final-2 (placement, routing, antenna, grid, equiv, slack, clocks, electrical, drc, lvs): all pass; clk 2.033 to 2.548 ns, skew 0.516 ns at slow"

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------
+# global_route.tcl
+# Macro pin diodes and routing capacity before global route
+# ----------------------------------------------------------------
+
+source [file join [file dirname [info script]] macro_rows.tcl]
+
+# ----------------------------------------------------------------
+# Diodes at the macro pins
+# ----------------------------------------------------------------
+
+# The macro LEF carries no antenna data, so the antenna check cannot see
+# a long net that ends on a macro gate or starts at a macro output. A
+# diode is placed beside every macro input that logic drives and beside
+# every gate on a macro output net. Tie-cell nets need none.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode_master eq "NULL"} {
+  error "global_route.tcl: sg13g2_antennanp is not in the libraries"
+}
+set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+  expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+}] 0]
+
+proc is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc add_diode {block master pin_name iterm index} {
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $master "macro_diode_$index"]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $pin_name] connect [$iterm getNet]
+}
+
+set diodes 0
+foreach entry $buffer_macros {
+  foreach iterm [[lindex $entry 2] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_tied $net]} continue
+    if {[$iterm isInputSignal]} {
+      add_diode $block $diode_master $diode_pin $iterm [incr diodes]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          add_diode $block $diode_master $diode_pin $load [incr diodes]
+        }
+      }
+    }
+  }
+}
+puts "global_route.tcl: $diodes diodes at macro pins"
+
+global_connect
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------
+# Routing capacity
+# ----------------------------------------------------------------
+
+# Every vertical wire between the north region and the channels passes
+# the macro rows in the west column, the 20 um gaps or the east column.
+# Metal2 is derated for the cell pins only where cells stand, so the gaps
+# keep all of their tracks. The other layers lose little, since the
+# detailed router was seen to close these settings in a few passes.
+set_global_routing_layer_adjustment Metal2 0.0
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.1
+
+set gap_x0 [expr {$west_x + $macro_width}]
+set gap_x1 $east_x
+set cell_areas [list [list $core_x0 $core_y0 $gap_x0 $core_y1] [list $gap_x1 $core_y0 $core_x1 $core_y1]]
+set y $core_y0
+foreach row {1 2 3 4} {
+  if {$row_y($row) > $y} {
+    lappend cell_areas [list $gap_x0 $y $gap_x1 $row_y($row)]
+  }
+  set y [expr {$row_y($row) + $macro_height}]
+}
+lappend cell_areas [list $gap_x0 $y $gap_x1 $core_y1]
+foreach area $cell_areas {
+  set_global_routing_region_adjustment $area -layer Metal2 -adjustment 0.65
+}
