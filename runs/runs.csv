@@ -8,3 +8,4 @@ final-1,2026-12-23,625cd6d,final,1.329,0.000,0.053,9,0,427199,"extracted at nomi
 signoff-1,2026-12-23,625cd6d,sign-off,1.174,0.000,0.030,9,0,427199,"SIGNOFF FAIL: electrical (slew and capacitance at slow and typ) and record; clk 2.016 to 2.553 ns, skew 0.537 ns at slow; see 2026-12-23-first-signoff.rst"
 final-2,2026-12-24,625cd6d,ECO,1.331,0.000,0.052,9,0,427295,"electrical ECO on route-1: 25 cells resized, 7 buffers added, 62 nets rerouted; extracted at nominal RC; GDS streamed"
 signoff-2,2026-12-24,625cd6d,sign-off,1.216,0.000,0.028,9,0,427295,"partial run on final-2 (placement, routing, antenna, grid, equiv, slack, clocks, electrical, drc, lvs): all pass; clk 2.033 to 2.548 ns, skew 0.516 ns at slow"
+signoff-3,2026-12-24,acc0d7d,sign-off,1.216,0.000,0.028,9,0,427295,"full run with --record on final-2: 29 checks pass; record failed only on the stale pending row tarvos_fb:record, since removed; DRC 0, LVS and IR pass (drop 0.05%); 20 min"
