@@ -40,21 +40,22 @@ export DONT_USE_CELLS = $(shell grep -v '^\#' $(APPROVED_DIR)/dont_use.txt)
 # Floorplan
 # ----------------------------------------------------------------
 
-# Core at 52% utilization of cells and macros, from the synthesized cell
-# area of run synth-1 (0.312 mm2; see runs/):
+# Outline at RTL freeze: core at 52% utilization of the placed cells of
+# run place-1 and the macros (see runs/):
 #   macros   8 x 784.48 x 336.46 um          = 2,111,569 um2
-#   cells    synthesized                      =   312,000 um2
-#   core     (2,111,569 + 312,000) / 0.52     = 4,660,710 um2
+#   cells    placed, scan and repairs in      =   393,977 um2
+#   core     (2,111,569 + 393,977) / 0.52     = 4,818,358 um2
 # Die W x 1.5 W, with 10.08 um (21 sites) at the sides, 18.90 um (5 rows)
-# at the south and 14.04 um at the north edge:
-#   (W - 20.16) (1.5 W - 32.94) = 4,660,710  gives  W = 1783.7 um
-# W = 3716 sites = 1783.68 um and height 2675.52 um. The core is 3674
-# sites (1763.52 um) by 699 rows (2642.22 um), 4.660 mm2. Four macro
-# rows with their channels take 1,746 um of its height, and a row of two
-# macros 1,589 um of its width, which leaves a west column of 50 um and
-# an east column of 125 um (macro_rows.tcl).
-export DIE_AREA  = 0 0 1783.68 2675.52
-export CORE_AREA = 10.08 18.90 1773.60 2661.12
+# at the south and about 17 um at the north edge:
+#   (W - 20.16) (1.5 W - 32.94) = 4,818,358  gives  W = 1813.3 um
+# W = 3778 sites = 1813.44 um and height 2720.16 um (die 4,932,847 um2).
+# The core is 3736 sites (1793.28 um) by 710 rows (2683.80 um),
+# 4,812,808 um2. Four macro rows with their channels take 1,746 um of its
+# height, and a row of two macros 1,589 um of its width, which leaves a
+# west column of 50 um and an east column of about 154 um
+# (macro_rows.tcl).
+export DIE_AREA  = 0 0 1813.44 2720.16
+export CORE_AREA = 10.08 18.90 1803.36 2702.70
 
 # The macro placer keeps cells this far off the fixed macros (keep-out).
 export MACRO_PLACE_HALO = 5 5
