@@ -49,16 +49,16 @@ top-level bench (``+test=NAME``) described in the verification document.
          could change crossing bits while the other side                flops are reset. Address and data flops     ``make reset-random``
          sampled them.                                                  load only while idle. A write that reached
                                                                         the core completes.
-   R6    A clock root at the centre of the sinks reached      medium    The tree is rooted at the east pin between  clock insertion and skew script
-         channel A over about 4 mm, near the 2.7 ns limit.              the channels, with its trunk down the       over all sinks, every corner
-                                                                        east column.
+   R6    A clock root at the centre of the sinks reached      medium    The tree is rooted at the east pin between  ``make check-clocks`` over all
+         channel A over about 4 mm, near the 2.7 ns limit.              the channels, with its trunk down the       sinks, every corner: 2.642 ns at
+                                                                        east column.                                most (run final-3)
    S1    Nothing paced the output passes to the transmitted   high      ``loop_sym_req``, a registered one-cycle    runs ``workload`` and ``clipper``
          symbol rate, so the neighbor would drop about                  request from the neighbor per transmitted   (full buffers left without a
          every second symbol.                                           symbol. A symbol's first iteration starts   request); no first pass beyond the
                                                                         only on a pending request.                  requests seen
    S2    Clock insertion had only an upper limit, so a        medium    The port registers of both clocks get a     port-register insertion script at
-         short ``reg_clk`` tree could pass block sign-off               target insertion delay, the neighbors'      every corner (pending until the
-         and fail hold against the neighbors.                           value, with tolerances, stated in the       clock tree is built)
+         short ``reg_clk`` tree could pass block sign-off               target insertion delay, the neighbors'      every corner (``make check-clocks``);
+         and fail hold against the neighbors.                           value, with tolerances, stated in the       ``clk`` misses it, listed as pending
                                                                         integration notes.
    S3    BPSK L1 cells could not receive L1-ACE.              medium    BPSK L1 cells are class L1-ACE with         run ``l1ace``: BPSK L1 cells moved
                                                                         constellation code 3, extended on I only.   on I, and Q beyond the outer level

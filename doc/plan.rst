@@ -54,14 +54,30 @@ pins.
 4.1 Outline
 -----------
 
-The die is W by 1.5 W. The core is sized for 52% utilization of cells
-and macros together, where the macros take 8 x 784.48 x 336.46 um =
-2.112 mm2 and the synthesized cells 0.311 mm2. The core area is then
-(2.112 + 0.311) / 0.52 = 4.66 mm2. With 10.08 um between core and die at
-the sides, 18.90 um at the south and about 14 um at the north,
-(W - 20.16)(1.5 W - 32.94) = 4.66 mm2 gives W = 1,783.68 um (3,716
-sites) and a die height of 2,675.52 um. The core is 1,763.52 by
-2,642.22 um (699 rows). The outline is fixed at RTL freeze.
+The RTL was frozen at commit acc0d7d, after the first routed layout and
+sign-off run called for no RTL change. The outline was then fixed from
+the placed cells of run place-1. The die is W by 1.5 W. The core is
+sized for 52% utilization of cells and macros together, where the
+macros take 8 x 784.48 x 336.46 um = 2.112 mm2 and the placed cells
+(scan flops and placement repairs included) 0.394 mm2. The core area is
+then (2.112 + 0.394) / 0.52 = 4.818 mm2. With 10.08 um between core and
+die at the sides, 18.90 um at the south and about 17 um at the north,
+(W - 20.16)(1.5 W - 32.94) = 4.818 mm2 gives W = 1,813.3 um, rounded up
+to 3,778 sites. The outline is given in the following table.
+
+.. table:: Table 2. Outline at RTL freeze
+
+   ==========  ==========================  =============================
+   Item        Size                        Area
+   ==========  ==========================  =============================
+   Die         1,813.44 x 2,720.16 um      4,932,847 um2 (die_area_um2)
+   Core        1,793.28 x 2,683.80 um      4,812,808 um2
+   Core grid   3,736 sites x 710 rows
+   ==========  ==========================  =============================
+
+Before the freeze the core was sized from the synthesized cells alone
+(0.311 mm2, die 1,783.68 by 2,675.52 um), which the runs up to signoff-3
+used.
 
 4.2 Macro rows
 --------------
@@ -72,10 +88,10 @@ hold buffer B around channel B, and rows 2 and 3 meet back to back with
 a 40 um gap. Each channel is about 180 um high and open at both ends. The
 two macros of a row stand 20 um apart. A row is 2 x 784.48 + 20 =
 1,589 um wide, which leaves a west column of 50 um for the mapper's write
-path and an east column of about 125 um for the stream out, projector
+path and an east column of about 154 um for the stream out, projector
 and loop bus registers, where both channels end. The stack is
 4 x 336.46 + 2 x 180 + 40 = 1,746 um high, which leaves a north region
-of about 900 um for the mapper, the register port and the clipper.
+of about 940 um for the mapper, the register port and the clipper.
 Macros are placed in orientation N or FS only, so that the Metal5
 straps cross their Metal4 supply pins. Rows 1 and 3 are FS and rows 2
 and 4 are N, so that every row's pins face its channel.
@@ -110,24 +126,24 @@ reaches only 0.5 ns by itself, so nine ``sg13g2_dlygate4sd1_1`` cells
 stand ahead of its root, each adding about 0.2 ns. The ``clk`` tree gets
 none, because one more cell would take its latest sinks past 2.7 ns.
 
-The following table gives the trees of run final-2, measured by
-``make check-clocks`` on the parasitics of sign-off run signoff-2. Skew
-is the spread of the late arrivals over all sinks.
+The following table gives the trees of run final-3, on the frozen
+outline, measured by ``make check-clocks`` on the parasitics of sign-off
+run signoff-4. Skew is the spread of the late arrivals over all sinks.
 
-.. table:: Table 2. Clock trees, run final-2
+.. table:: Table 3. Clock trees, run final-3
 
    ======  =======  ==============  =========  ====================
    Corner  Clock    Insertion (ns)  Skew (ns)  Port registers (ns)
    ======  =======  ==============  =========  ====================
-   slow    clk      2.033 to 2.548  0.516      2.133 to 2.317
-   slow    reg_clk  2.498 to 2.531  0.033      2.498 to 2.531
-   typ     clk      1.264 to 1.621  0.357      1.334 to 1.448
-   typ     reg_clk  1.549 to 1.572  0.023      1.549 to 1.572
-   fast    clk      0.831 to 1.092  0.262      0.883 to 0.968
-   fast    reg_clk  1.028 to 1.040  0.012      1.028 to 1.040
+   slow    clk      2.085 to 2.642  0.557      2.251 to 2.372
+   slow    reg_clk  2.531 to 2.563  0.032      2.531 to 2.563
+   typ     clk      1.322 to 1.685  0.363      1.415 to 1.501
+   typ     reg_clk  1.567 to 1.589  0.023      1.567 to 1.589
+   fast    clk      0.886 to 1.127  0.241      0.936 to 1.001
+   fast    reg_clk  1.038 to 1.049  0.011      1.038 to 1.049
    ======  =======  ==============  =========  ====================
 
-The ``clk`` port registers miss the integration target by up to 0.27 ns.
+The ``clk`` port registers miss the integration target by up to 0.15 ns.
 The latest sinks are the capture banks of buffer A behind their clock
 gates, and the earliest the macros of buffer B, so the skew must come
 down before a root delay can lift the port registers.
@@ -137,9 +153,9 @@ down before a root delay can lift the port registers.
 
 Hold is repaired after the tree with the approved cells only, with a
 margin of 0.1 ns, which the SRAM inputs need at the fast corner (their
-data hold time is 1.05 ns at the slow corner). Run final-2 holds 1,365
-hold buffers (1,122 ``sg13g2_buf_1``, 194 ``sg13g2_dlygate4sd1_1`` and
-49 larger buffers), 2.72% of the cell area against the limit of 8%.
+data hold time is 1.05 ns at the slow corner). Run final-3 holds 1,189
+hold buffers (973 ``sg13g2_buf_1``, 167 ``sg13g2_dlygate4sd1_1`` and
+49 larger buffers), 2.38% of the cell area against the limit of 8%.
 ``scan_en`` reaches its 3,341 flops through a buffer tree with a fanout
 of 8 at most.
 
@@ -170,7 +186,7 @@ and its section of ``flow/config.mk``, so a change restarts the flow at
 the stage that it touches. The following table lists the stages after
 placement with their times in runs final-1 and final-2, on 8 threads.
 
-.. table:: Table 3. Stages after placement
+.. table:: Table 4. Stages after placement
 
    ==================  ===============  =============================================  ========
    Stage               Target           Work                                           Time
@@ -212,26 +228,27 @@ cells placed after routing break rule M1.b.
 ``make checks`` runs the checks that sign-off does not make, each on the
 final layout. A check that cannot run, or reads a SPEF that does not
 match the layout, fails. The following table lists them with their
-results in run final-2.
+results in run final-3, on the frozen outline.
 
-.. table:: Table 4. Own checks, run final-2
+.. table:: Table 5. Own checks, run final-3
 
    =====================  ==============================================  ==========================
-   Target                 Check                                           final-2
+   Target                 Check                                           final-3
    =====================  ==============================================  ==========================
    ``check-cells``        no unapproved instance at synthesis, tree,      0, 0, 0, 0
                           routing and final netlist
    ``check-clocks``       insertion, skew and port registers, three       fail: clk port registers
-                          corners (Table 2)
-   ``check-hold``         hold buffers under 8% of cell area              2.72%
-   ``check-utilization``  cells and macros at most 65% of the core        54.4%
+                          corners (Table 3)
+   ``check-hold``         hold buffers under 8% of cell area              2.38%
+   ``check-utilization``  cells and macros at most 65% of the core        52.6%
    =====================  ==============================================  ==========================
 
 ``make signoff`` builds the level from synthesis to GDS, then runs
 ``signoff run signoff/tarvos_fb.toml`` and ``make checks``, and fails if
-either fails. It runs outside CI. The one full run so far, signoff-1, was
-made on run final-1, before the ECO stage existed. It failed on
-electrical and on record and passed all other checks. Run signoff-2
-repeated the checks that the ECO can change (placement, routing,
-antennas, grid, equivalence, slack, clocks, electrical, DRC and LVS) on
-run final-2, and all of them passed. The run table holds both.
+either fails. It runs outside CI. The first full run, signoff-1, was
+made on run final-1, before the ECO stage existed, and failed on
+electrical and on record. Run signoff-3 on the ECO layout final-2 passed
+every check but a stale pending row. After the RTL freeze, run signoff-4
+on the frozen outline (final-3) gave SIGNOFF PASS with all 29 checks,
+and ``make checks`` then failed only on the ``clk`` port-register target
+of the integration notes. The run table holds all of them.

@@ -9,3 +9,6 @@ signoff-1,2026-12-23,625cd6d,sign-off,1.174,0.000,0.030,9,0,427199,"SIGNOFF FAIL
 final-2,2026-12-24,625cd6d,ECO,1.331,0.000,0.052,9,0,427295,"electrical ECO on route-1: 25 cells resized, 7 buffers added, 62 nets rerouted; extracted at nominal RC; GDS streamed"
 signoff-2,2026-12-24,625cd6d,sign-off,1.216,0.000,0.028,9,0,427295,"partial run on final-2 (placement, routing, antenna, grid, equiv, slack, clocks, electrical, drc, lvs): all pass; clk 2.033 to 2.548 ns, skew 0.516 ns at slow"
 signoff-3,2026-12-24,acc0d7d,sign-off,1.216,0.000,0.028,9,0,427295,"full run with --record on final-2: 29 checks pass; record failed only on the stale pending row tarvos_fb:record, since removed; DRC 0, LVS and IR pass (drop 0.05%); 20 min"
+final-3,2026-12-24,8b9c112,final,,,,,0,425303,"RTL freeze outline (die 1813.44 x 2720.16 um); make final from synthesis to GDS in 1 min 35 s; hold buffers 2.38% of cell area; utilization 52.6%; 0 unapproved cells at every stage"
+signoff-4,2026-12-24,8b9c112,sign-off,1.257,0.000,0.010,,0,425303,"SIGNOFF PASS, full run with --record, 29 checks, 22 min; hold +0.010 ns at fast; clk 2.085 to 2.642 ns, skew 0.557 ns at slow; own check-clocks misses the port-register target"
+ir-4,2026-12-24,8b9c112,sign-off,,,,,,425303,"power and ir only, with feed points regenerated for the frozen outline (653 VDD, 660 VSS): drop 0.024% (0.29 mV), 13.92 mW"
