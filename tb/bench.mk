@@ -3,7 +3,7 @@
 # Testbench vectors, builds and runs
 # ----------------------------------------------------------------
 
-include tools/poppy.mk
+include tools/simulation.mk
 
 PYTHON         ?= python3
 VERILATOR      ?= verilator
