@@ -82,3 +82,12 @@ The fast-corner hold slack of +0.010 ns is positive but thin. The
 power feed points were generated for the earlier outline and were
 regenerated for final-3 after this run; the drop was then measured
 again (run ir-4 in the run table): 0.024% (0.29 mV), as before.
+
+4 Rebuild
+=========
+
+A clean clone of commit 2905d8a passed ``make ci`` (4 passed, 0 failed, 2 min
+12 s, with an empty HOME) and rebuilt the layout with ``make final`` in
+1 min 9 s. Its final netlist was byte-identical to that of run final-3.
+The full sign-off was not repeated on the clone.
+
