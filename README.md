@@ -51,11 +51,13 @@ tree builder rooted at the clk pin, not as the plan's hand-drawn trunk.
 
 ## Work closed and open
 
-Closed: the trial netlist through placement, the first full pass to GDS
-with sign-off and the RTL freeze, and the cases of the second plan
-review (doc/design_review.rst, S1 to S6), except the port-register
-target of case S2. Open: that target (`signoff/pending`), and the
-stand-in carrier tables. The run table and records are in `runs/`.
+Closed: the first full pass to GDS with sign-off and the RTL freeze, and
+the cases of the second plan review (doc/design_review.rst, S1 to S6),
+with the port-register target of case S2 left open. The trial netlist
+through placement has landed except the standard's carrier tables, which
+wait for the standard's text. Open: the port-register target
+(`signoff/pending`) and the stand-in carrier tables. The run table and
+records are in `runs/`.
 
 ## Use
 
