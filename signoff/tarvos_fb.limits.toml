@@ -71,3 +71,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 93000
+
+# Outline fixed at RTL freeze: die W x 1.5 W at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 4930000
+max    = 4935000
