@@ -404,10 +404,12 @@ module loop_controller #(
 
   // Both buses can drop a word in one cycle, but drop_pulse carries one
   // word per cycle. The second word waits in a backlog, so that no drop
-  // is lost, and is passed on in a later cycle without a drop.
+  // is lost, and is passed on in a later cycle without a drop. The
+  // backlog saturates only where DROPPED, which saturates at 65,535, is
+  // bound to saturate as well.
   logic        time_drop_q;
   logic        correct_drop_q;
-  logic [13:0] drop_backlog_q;
+  logic [15:0] drop_backlog_q;
   logic        drop_pulse_q;
   logic        drop_any;
   logic        drop_both;
@@ -424,11 +426,11 @@ module loop_controller #(
     end else begin
       time_drop_q    <= time_drop;
       correct_drop_q <= correct_drop;
-      drop_pulse_q   <= drop_any || (drop_backlog_q != 14'd0);
-      if (drop_both && drop_backlog_q != 14'h3fff) begin
-        drop_backlog_q <= drop_backlog_q + 14'd1;
-      end else if (!drop_any && drop_backlog_q != 14'd0) begin
-        drop_backlog_q <= drop_backlog_q - 14'd1;
+      drop_pulse_q   <= drop_any || (drop_backlog_q != 16'd0);
+      if (drop_both && drop_backlog_q != 16'hffff) begin
+        drop_backlog_q <= drop_backlog_q + 16'd1;
+      end else if (!drop_any && drop_backlog_q != 16'd0) begin
+        drop_backlog_q <= drop_backlog_q - 16'd1;
       end
     end
   end
