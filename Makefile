@@ -8,7 +8,7 @@
 PYTHON ?= python3
 
 SIGNOFF_CONFIG = signoff/tarvos_fb.toml
-CI_STEPS       = ci-function ci-place ci-equivalence ci-early
+CI_STEPS       = ci-place ci-function ci-equivalence ci-early
 
 .PHONY: help tables ci $(CI_STEPS)
 
@@ -40,8 +40,9 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# sign-off of the lock, the design files, the bench, its coverage and mutants
-ci-function:
+# sign-off of the lock, the design files, the bench, its coverage and mutants;
+# the configuration reads the feed points that placement writes
+ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # synthesis, floorplan, scan and placement with their checks

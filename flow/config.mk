@@ -97,19 +97,30 @@ export TNS_END_PERCENT        = 100
 # options.
 export CTS_ARGS = -sink_clustering_size 8 -buf_list sg13g2_buf_8 $(CTS_TOOL_OPTIONS)
 
-# Delay cells ahead of a tree bring its port registers to the insertion
-# delay of the neighbours (2.4 to 2.7 ns at the slow corner). One cell
-# adds about 0.2 ns. The reg_clk tree reaches only 0.5 ns and gets nine.
-# The clk tree gets none, since one more cell would take its latest sinks
-# past the 2.7 ns limit.
-export CLOCK_DELAY_CELL = sg13g2_dlygate4sd1_1
-export CLOCK_ROOT_DELAY = clk 0 reg_clk 9
+# The trunk of the clk tree is laid by hand before the builder runs.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+
+# post_cts.tcl and eco.tcl balance the groups of sinks under each branch
+# buffer and clock gate with delay cells (about 0.2 ns each at the slow
+# corner) and buffers (about 0.06 ns), each where a group lies that far
+# behind. The macros aim 0.25 ns early, which spares hold buffers on
+# their data inputs.
+export CLOCK_BALANCE_CELLS = sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_2 0.06
+export CLOCK_MACRO_ADVANCE = 0.25
+
+# Root delays bring the port registers of each clock into the insertion
+# that the neighbours' trees are built to at the slow corner, with every
+# sink inside the same window: the tree stage to 0.1 ns short of its low
+# end on estimated wires, and the ECO stage to its centre on extracted
+# wires.
+export CLOCK_PORT_WINDOW = 2.4 2.7
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
-# Hold into the SRAM inputs needs margin at the fast corner.
+# Hold into the SRAM inputs needs margin at the fast corner. The ECO
+# stage repairs hold again on extracted wires.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ----------------------------------------------------------------
@@ -119,6 +130,18 @@ export HOLD_SLACK_MARGIN = 0.1
 # Layer adjustments for global routing are set in the hook, by region.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
+
+# ----------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------
+
+# The ECO stage and the clock check extract with the kit's rules and
+# scale the capacitance per corner as sign-off does.
+export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export CAP_SCALE        = slow 1.12 typ 1.00 fast 0.88
+
+# Hold is repaired at the fast corner to this margin over sign-off's zero.
+export ECO_HOLD_MARGIN = 0.05
 
 # ----------------------------------------------------------------
 # Fill

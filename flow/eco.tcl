@@ -1,33 +1,67 @@
 # ----------------------------------------------------------------
 # eco.tcl
-# Electrical repair of the routed layout on extracted wires
+# Clock balance, root delays and repair on extracted wires
 # ----------------------------------------------------------------
 #
-# Run in the router's session with ODB, OUT, LIBERTY, SDC, DONT_USE and
-# RCX_RULES in the environment, and SPEF where parasitics of the layout
-# already exist.
+# Run in the router's session on the routed database. The settings come
+# from the environment, as flow.mk passes them.
 
-foreach liberty $::env(LIBERTY) {
-  read_liberty $liberty
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco.tcl: $name is not set"
+  }
+  return $::env($name)
 }
-read_db $::env(ODB)
+
+# ----------------------------------------------------------------
+# Corners, layout and constraints
+# ----------------------------------------------------------------
+
+define_corners slow fast
+foreach liberty [setting SLOW_LIBERTY] {
+  read_liberty -corner slow $liberty
+}
+foreach liberty [setting FAST_LIBERTY] {
+  read_liberty -corner fast $liberty
+}
+read_db [setting ODB]
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc [setting SDC]
 set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE)
+set_dont_use [setting DONT_USE]
 
-# Extraction annotates the timer only through a SPEF that is read back
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file rootname $::env(OUT)].spef
-  write_spef $spef
-  read_spef $spef
+# ----------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------
+
+# The kit's extraction rules, with each corner's capacitance scaled as
+# sign-off scales it (CAP_SCALE), so that the repairs below judge what
+# sign-off measures.
+source [file join [file dirname [info script]] .. scripts extraction.tcl]
+
+proc extract_corners {name} {
+  set scales [dict filter [setting CAP_SCALE] key slow fast]
+  extract_scaled [setting TECH_LEF] [setting EXTRACTION_RULES] \
+    [file join [file dirname [setting OUT]] $name.spef] $scales
 }
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    foreach {check min_max} {setup max hold min} {
+      set slack [lmap path [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1] {
+        get_property $path slack
+      }]
+      puts [format "eco: %-6s %-4s %-5s %7.3f ns" $stage $corner $check [tcl::mathfunc::min {*}$slack]]
+    }
+  }
+}
+
+extract_corners routed
+report_slack routed
 
 # Fill cells by the masters that the layout already uses
 set fill_masters [dict create]
@@ -41,14 +75,6 @@ if {[dict size $fill_masters] == 0} {
   error "eco.tcl: the layout holds no fill cells"
 }
 
-# ----------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------
-
-# Cells are sized and buffered where the extracted wires break a slew or
-# capacitance limit. The margin of 15% covers the slow corner, whose
-# capacitance sign-off takes 12% above the nominal extraction. Every cell
-# that stands keeps its place, so that only the repaired ones move.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -56,8 +82,34 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
 
+# ----------------------------------------------------------------
+# Clock balance and root delays
+# ----------------------------------------------------------------
+
+# The branches are balanced again on extracted wires, and the delay cells
+# ahead of each root centre the port registers and the latest sink in the
+# neighbours' insertion window (slow corner).
+set ::clock_touched_nets {}
+foreach clock {clk reg_clk} {
+  balance_clock $clock [setting CLOCK_BALANCE_CELLS] [setting CLOCK_MACRO_ADVANCE] none mean
+}
+foreach {clock ports} {clk {cell_* loop_*} reg_clk {reg_*}} {
+  root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
+}
+
+# ----------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------
+
+# Slew and capacitance with the margins of the slow corner, then setup,
+# and hold at the fast corner with a margin over sign-off's zero.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
+
+# Every cell that stands keeps its place, so that only new and resized
+# ones move.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -82,13 +134,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $::clock_touched_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco.tcl: [dict size $touched] nets routed again"
+puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 detailed_route
@@ -96,4 +154,11 @@ filler_placement [dict keys $fill_masters]
 global_connect
 check_placement
 
-write_db $::env(OUT)
+write_db [setting OUT]
+
+# ----------------------------------------------------------------
+# Slack after the ECO
+# ----------------------------------------------------------------
+
+extract_corners final
+report_slack final

@@ -56,9 +56,15 @@ HASH         := \#
 CONFIG       := $(PROJECT_DIR)/flow/config.mk
 config_part   = $(shell awk 'prev ~ /^$(HASH) -+$$/ && /^$(HASH) [A-Z]/ { title = substr($$0, 3) } { prev = $$0 } $(1)' \
                   $(CONFIG) | sha256sum | cut -c1-16)
-EARLY_SETTINGS := $(call config_part,title !~ /^(Clock tree|Routing|Fill)$$/)
+EARLY_SETTINGS := $(call config_part,title !~ /^(Clock tree|Routing|ECO|Fill)$$/)
 TREE_SETTINGS  := $(call config_part,title == "Clock tree")
 ROUTE_SETTINGS := $(call config_part,title == "Routing" || title == "Fill")
+ECO_SETTINGS   := $(call config_part,title == "ECO")
+
+# A setting of config.mk as written, for the stages that run outside the
+# layout flow
+config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { sub(/^[^=]*= */, ""); print }' $(CONFIG))
+EXTRACTION_RULES = $(subst $$(PDK_ROOT),$(PDK_ROOT),$(call config_value,EXTRACTION_RULES))
 
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pdn.tcl tracks.tcl \
                     fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl)
@@ -69,10 +75,12 @@ SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP),$(RTL_FILES) $(TOOLS_DIR)/syn
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(EARLY_SETTINGS),$(FLOORPLAN_HOOKS))
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorplan.py \
                    $(PROJECT_DIR)/scripts/cell_audit.py)
-CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/post_cts.tcl)
+CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
+                   $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
-FINAL_KEY     := $(call key,$(ROUTE_KEY),$(PROJECT_DIR)/flow/eco.tcl)
+FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS),$(PROJECT_DIR)/flow/eco.tcl \
+                   $(PROJECT_DIR)/flow/clock_balance.tcl)
 
 APPROVED_STAMP  = $(APPROVED_DIR)/.done-$(APPROVED_KEY)
 SYNTH_STAMP     = $(SYNTH_DIR)/.done-$(SYNTH_KEY)
@@ -88,6 +96,10 @@ FINAL_STAMP     = $(LAYOUT_DIR)/.final-$(FINAL_KEY)
 
 CELL_AUDIT = $(PYTHON) $(PROJECT_DIR)/scripts/cell_audit.py --top $(TOP) --macro $(SRAM) \
              --approved $(APPROVED_DIR)/approved_cells.txt --library $(APPROVED_DIR)/library_cells.txt
+
+# Feed points of the power grid for sign-off, from a DEF of the layout
+POWER_SOURCES = cd $(LAYOUT_DIR) && env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(1) OUT=$(BUILD_REAL)/power.toml \
+                $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/power_sources.tcl
 
 CHECK_FLOORPLAN = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD_REAL)/placed.def \
                   --synth $(SYNTH_DIR)/$(TOP).v --config $(PROJECT_DIR)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEFS)
@@ -146,7 +158,7 @@ $(SYNTH_STAMP): $(APPROVED_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -rf $(LAYOUT_DIR) $(BUILD_REAL)/placed.v $(BUILD_REAL)/placed.def && mkdir -p $(RESULTS)
+	rm -rf $(LAYOUT_DIR) $(BUILD_REAL)/placed.v $(BUILD_REAL)/placed.def $(BUILD_REAL)/power.toml && mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(TOP).v $(RESULTS)/1_2_yosys.v
 	cp $(PROJECT_DIR)/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
@@ -167,6 +179,7 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/placed.def,$(REPORTS)/cell_audit_def.txt)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/placed.v,$(REPORTS)/cell_audit_netlist.txt)
 	$(call logged,$(CHECK_FLOORPLAN),$(REPORTS)/check_floorplan.txt)
+	$(call logged,$(call POWER_SOURCES,$(BUILD_REAL)/placed.def),$(REPORTS)/power_sources_placed.txt)
 	touch $@
 
 # ----------------------------------------------------------------
@@ -206,7 +219,13 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 # database takes the place of the flow's fill stage (no metal fill), so
 # that the final report and the GDS are made from it.
 ECO = cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/6_1_fill.odb \
-      LIBERTY="$(SLOW_LIBERTY)" SDC=$(PROJECT_DIR)/constraints/func.sdc RCX_RULES=$(VIEWS)/rcx_patterns.rules \
+      SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(LIBERTY_fast)" TECH_LEF=$(TECH_LEF) \
+      SDC=$(PROJECT_DIR)/constraints/func.sdc SCAN_CONTROLS_FREE=1 \
+      EXTRACTION_RULES=$(EXTRACTION_RULES) \
+      CAP_SCALE="$(call config_value,CAP_SCALE)" CLOCK_PORT_WINDOW="$(call config_value,CLOCK_PORT_WINDOW)" \
+      ECO_HOLD_MARGIN=$(call config_value,ECO_HOLD_MARGIN) \
+      CLOCK_BALANCE_CELLS="$(call config_value,CLOCK_BALANCE_CELLS)" \
+      CLOCK_MACRO_ADVANCE=$(call config_value,CLOCK_MACRO_ADVANCE) \
       DONT_USE="$$(grep -v '^$(HASH)' $(APPROVED_DIR)/dont_use.txt | tr '\n' ' ')" \
       $(LAYOUT_RUN) $(PROJECT_DIR)/flow/eco.tcl
 
@@ -223,6 +242,7 @@ $(FINAL_STAMP): $(ROUTE_STAMP)
 	cp $(RESULTS)/6_final.gds $(BUILD_REAL)/final.gds
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/final.v,$(REPORTS)/cell_audit_final.txt)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/final.def,$(REPORTS)/cell_audit_final_def.txt)
+	$(call logged,$(call POWER_SOURCES,$(BUILD_REAL)/final.def),$(REPORTS)/power_sources_final.txt)
 	touch $@
 
 gds: $(FINAL_STAMP)
@@ -289,12 +309,13 @@ check-clocks: $(FINAL_STAMP)
 	    typ) liberty="$(LIBERTY_typ)"; spef="$(call spef_of,typ)";; fast) liberty="$(LIBERTY_fast)"; spef="$(call spef_of,fast)";; esac; \
 	  if [ -n "$$spef" ] && [ ! "$$spef" -nt $(BUILD_REAL)/final.def ]; then spef=""; fi; \
 	  rm -f $(CHECK_DIR)/clocks_$$corner.txt; \
-	  env CORNER=$$corner LIBERTY="$$liberty" SPEF="$$spef" RCX_RULES=$(VIEWS)/rcx_patterns.rules \
+	  env CORNER=$$corner LIBERTY="$$liberty" SPEF="$$spef" EXTRACTION_RULES=$(EXTRACTION_RULES) \
+	    CAP_SCALE=$$(echo $(call config_value,CAP_SCALE) | tr ' ' '\n' | sed -n "/^$$corner$$/{n;p}") \
 	    TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(BUILD_REAL)/final.def \
 	    SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(CHECK_DIR)/clocks_$$corner.txt \
-	    openroad -no_splash -exit $(PROJECT_DIR)/scripts/clock_check.tcl > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/clock_check.tcl > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
 	  echo "parasitics at $$corner: $${spef:-extracted from the final DEF}"; \
-	  if grep -qE "STA-16(48|50)" $(CHECK_DIR)/clocks_$$corner.log; then echo "FAIL $$corner: the SPEF does not match the layout"; status=1; fi; \
+	  if grep -qE "STA-16(48|50|54)" $(CHECK_DIR)/clocks_$$corner.log; then echo "FAIL $$corner: the SPEF does not match the layout"; status=1; fi; \
 	  cat $(CHECK_DIR)/clocks_$$corner.txt 2>/dev/null || { tail -5 $(CHECK_DIR)/clocks_$$corner.log; status=1; }; \
 	done; exit $$status
 
@@ -306,8 +327,9 @@ check-utilization: $(FINAL_STAMP)
 	$(PYTHON) $(PROJECT_DIR)/scripts/utilization.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
 	    --max-pct $(UTILIZATION_LIMIT)
 
-# Every check runs, and the summary counts them.
-CHECKS = check-cells check-clocks check-hold check-utilization
+# Every check runs, and the summary counts them. The scan test and the
+# four-state reset run come from tb/bench.mk.
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck
 
 checks:
 	@passed=0; failed=0; \

@@ -18,24 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------
 
 # Metal1 rails under TopMetal1 vertical straps, which are the block
-# supply pins. TopMetal2 is left to the chip. The strap offset keeps every
-# TopMetal1 strap clear of the macro edges, where the rails end.
+# supply pins. TopMetal2 is left to the chip. The strap offset keeps
+# every TopMetal1 strap clear of the macro edges, where the rails end.
+# Metal5 carries straps over the macros only (below) and is left to the
+# signal wires over the logic, since straps there would feed no rail.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 75.6 -offset 30.0
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-
-# Metal5 horizontal straps run parallel to the rails, so they form a grid
-# of their own joined to TopMetal1 only. Their centres lie midway between
-# two rails (offset 1.5 rows, pitch 8 rows), so that the rail via stacks
-# pass beside them.
-define_pdn_grid -name straps -voltage_domains CORE
-
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.67
-
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------
 # SRAM grid

@@ -1,34 +1,26 @@
 # ----------------------------------------------------------------
 # post_cts.tcl
-# Root delays, port budgets on the built tree, repair
+# Branch balance, port budgets on the built tree, repair
 # ----------------------------------------------------------------
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # ----------------------------------------------------------------
-# Root delays
+# Branch balance
 # ----------------------------------------------------------------
 
-# The port registers of each clock must see the insertion delay that the
-# neighbours' trees are built to, which is more than this block's own
-# tree needs. A chain of the delay cell ahead of the root buffer makes up
-# the difference for every sink alike. It stands beside the root buffer,
-# so that each cell drives a short wire and adds a steady delay. The
-# chains are kept out of repair.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-foreach {clock count} $::env(CLOCK_ROOT_DELAY) {
-  set net [[$block findBTerm $clock] getNet]
-  set root [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
-  if {$root eq ""} {
-    error "post_cts.tcl: the $clock pin drives no cell"
-  }
-  lassign [$root getAvgXY] found x y
-  for {set index 0} {$index < $count} {incr index} {
-    set cell [insert_buffer -net [$net getName] -buffer_cell $::env(CLOCK_DELAY_CELL) \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${clock}_root_delay -net_name ${clock}_root_delay]
-    set_dont_touch $cell
-  }
-  puts "post_cts.tcl: $count delay cells ahead of the $clock tree"
+# A first balance on wires estimated from the placement, so that hold
+# repair works on a tree close to the final one. These estimates read the
+# channels up to 0.3 ns earlier than the extracted routes, so eco.tcl
+# balances again on extracted wires, both ways.
+foreach clock {clk reg_clk} {
+  balance_clock $clock $::env(CLOCK_BALANCE_CELLS) $::env(CLOCK_MACRO_ADVANCE) placement latest
+}
+
+# Root delays to 0.1 ns short of the port window, which eco.tcl centres
+# on extracted wires
+foreach {clock ports} {clk {cell_* loop_*} reg_clk {reg_*}} {
+  root_delay $clock $ports [expr {[lindex $::env(CLOCK_PORT_WINDOW) 0] - 0.1}] $::env(CLOCK_BALANCE_CELLS)
 }
 detailed_placement
 

@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------
 #
 # Run in an OpenROAD session with CORNER, LIBERTY, TECH_LEF, CELL_LEFS,
-# DEF, SDC and REPORT in the environment, and SPEF or RCX_RULES. The
-# corner decides whether the port register target applies (slow only).
+# DEF, SDC and REPORT in the environment, and SPEF or EXTRACTION_RULES
+# with CAP_SCALE. The corner decides whether the port register target
+# applies (slow only).
 # Insertion is the late arrival of the rising clock edge at a sink, with
 # the derates of the constraints. Skew is the spread of those arrivals.
 
@@ -52,12 +53,12 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
-  # Extraction annotates the timer only through a SPEF that is read back
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file [setting RCX_RULES]
-  set spef [file rootname [setting REPORT]].spef
-  write_spef $spef
-  read_spef $spef
+  # The kit's rules, with the corner's capacitance scaled as sign-off
+  # scales it. Extraction annotates the timer only through a SPEF that
+  # is read back.
+  source [file join [file dirname [info script]] extraction.tcl]
+  extract_scaled [setting TECH_LEF] [setting EXTRACTION_RULES] [file rootname [setting REPORT]].spef \
+    [list "" [setting CAP_SCALE]]
 }
 
 # ----------------------------------------------------------------
@@ -77,28 +78,9 @@ proc spread {values} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# Registers that a port reaches or that reach a port
-proc port_registers {ports} {
-  set clock_pins [dict create]
-  foreach port $ports {
-    if {[get_property $port direction] eq "input"} {
-      set ends [get_fanout -from $port -endpoints_only]
-      foreach end $ends {
-        foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock==1"] {
-          dict set clock_pins [get_full_name $pin] $pin
-        }
-      }
-    } else {
-      foreach start [get_fanin -to $port -startpoints_only] {
-        if {[get_property $start is_port]} continue
-        if {[get_property $start is_register_clock]} {
-          dict set clock_pins [get_full_name $start] $start
-        }
-      }
-    }
-  }
-  return [dict values $clock_pins]
-}
+# Registers that the ports of each clock reach or that reach them, as
+# the layout flow finds them
+source [file join [file dirname [info script]] .. flow clock_balance.tcl]
 
 set port_groups {
   clk     {cell_* loop_*}
@@ -118,7 +100,7 @@ foreach clock {clk reg_clk} {
   result [expr {$skew <= $max_skew}] \
     [format "%s %-7s skew %.3f ns (limit %.1f)" $corner $clock $skew $max_skew]
 
-  set registers [port_registers [get_ports [dict get $port_groups $clock]]]
+  set registers [port_register_pins $clock [dict get $port_groups $clock]]
   if {[llength $registers] == 0} {
     error "clock_check.tcl: no port registers found on $clock"
   }

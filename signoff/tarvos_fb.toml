@@ -3,11 +3,13 @@
 # Sign-off configuration of the frame builder
 # ----------------------------------------------------------------
 
-include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.power.toml"]
+# The supply feed points are written by the layout flow beside the
+# layout (scripts/power_sources.tcl), so that they always follow its
+# power grid. The folder of the final layout is a variable: -D
+# layout=FOLDER judges another one.
+include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml", "$layout/power.toml"]
 design  = "design.json"
 
-# The folder of the final layout; -D layout=FOLDER judges another one,
-# such as the output of the ECO stage.
 [vars]
 layout = "build/tarvos_fb"
 

@@ -1,0 +1,260 @@
+# ----------------------------------------------------------------
+# clock_balance.tcl
+# Branch balance and root delay of the clock trees
+# ----------------------------------------------------------------
+
+# Procedures for post_cts.tcl and eco.tcl. A group is the set of sinks
+# under one branch buffer or one clock gate, and each macro is a group of
+# its own. Arrivals are the late rising arrivals of the timer as it
+# stands, so the caller decides on estimated or extracted wires.
+
+# Branch buffer or clock gate above a sink, walking up its drivers
+proc clock_group_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 60 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    if {[string match *_branch [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      return [$inst findITerm CLK]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return "NULL"
+    }
+    set net [$input getNet]
+  }
+  return "NULL"
+}
+
+# Groups of a clock: name -> {root iterm, sink pins}
+proc clock_groups {clock} {
+  set block  [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst  [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[[$inst getMaster] isBlock]} {
+      set root $iterm
+      set name macro:[$inst getName]
+    } else {
+      set root [clock_group_root $iterm]
+      if {$root eq "NULL"} {
+        error "clock_balance.tcl: [get_full_name $pin] is under no branch or gate"
+      }
+      set name [[$root getInst] getName]
+    }
+    if {![dict exists $groups $name]} {
+      dict set groups $name [list $root {}]
+    }
+    dict set groups $name [list $root [concat [lindex [dict get $groups $name] 1] [list $pin]]]
+  }
+  return $groups
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc insert_clock_cell {iterm master name} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set cell [insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    -buffer_cell $master -buffer_name $name -net_name $name \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set_dont_touch $cell
+  return $cell
+}
+
+# Takes a balance cell out of the clock, its loads onto its input net.
+# Both nets are listed in ::clock_touched_nets for routing.
+proc remove_clock_cell {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  lappend ::clock_touched_nets [$input getName]
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Balance cell that drives a group root directly, if any
+proc balance_cell_above {iterm} {
+  set net [$iterm getNet]
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal] && [string match *_balance* [[$candidate getInst] getName]]} {
+      return [$candidate getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Brings every group of a clock to a common aim, the macros to that less
+# their advance. With aim latest, the aim is the latest group's mean of
+# the first round, and groups are only delayed. With aim mean, it is the
+# mean over all register sinks, and a group that lies later than that by
+# a cell's worth loses the balance cell above it as well. A group that
+# lies a delay cell's worth behind gets one, and one a buffer's worth
+# behind a buffer. With estimate set to placement, parasitics are
+# estimated again each round; with none, new nets keep what the timer
+# gives them.
+proc balance_clock {clock cells macro_advance estimate aim_rule} {
+  set groups [clock_groups $clock]
+  set target ""
+  set added 0
+  set removed 0
+  for {set round 1} {$round <= 10} {incr round} {
+    if {$estimate ne "none"} {
+      estimate_parasitics -$estimate
+    }
+    set means [dict create]
+    set register_pins {}
+    dict for {name group} $groups {
+      dict set means $name [mean_arrival [lindex $group 1]]
+      if {![string match macro:* $name]} {
+        lappend register_pins {*}[lindex $group 1]
+      }
+    }
+    if {$target eq ""} {
+      if {$aim_rule eq "latest"} {
+        set target [tcl::mathfunc::max {*}[dict values $means]]
+      } else {
+        set target [mean_arrival $register_pins]
+      }
+    }
+    set changes 0
+    dict for {name mean} $means {
+      set aim $target
+      if {[string match macro:* $name]} {
+        set aim [expr {$target - $macro_advance}]
+      }
+      set action ""
+      set root [lindex [dict get $groups $name] 0]
+      foreach {master behind} $cells {
+        if {$aim - $mean >= $behind} {
+          insert_clock_cell $root $master ${clock}_balance
+          set action "+$master"
+          incr added
+          break
+        }
+      }
+      set above [balance_cell_above $root]
+      if {$action eq "" && $aim_rule eq "mean" && $above ne "NULL"} {
+        set master [[$above getMaster] getName]
+        set smallest [lindex $cells end-1]
+        if {$mean - $aim >= [dict get $cells $master] * 0.8} {
+          remove_clock_cell $above
+          set action "-$master"
+          incr removed
+        } elseif {$master ne $smallest && $mean - $aim >= [dict get $cells $smallest] * 1.3} {
+          # A delay cell that puts the group late by more than a buffer
+          # gives way to a buffer.
+          remove_clock_cell $above
+          insert_clock_cell $root $smallest ${clock}_balance
+          set action "-$master +$smallest"
+          incr removed
+          incr added
+        }
+      }
+      puts [format "clock_balance: %s round %d %-40s %4d sinks mean %.3f ns %s" \
+        $clock $round $name [llength [lindex [dict get $groups $name] 1]] $mean $action]
+      if {$action ne ""} {
+        incr changes
+      }
+    }
+    if {$changes == 0} break
+  }
+  puts [format "clock_balance: %s aim %.3f ns, %d cells added, %d removed" $clock $target $added $removed]
+}
+
+# Registers that a port of the given patterns reaches or that reach one
+proc port_register_pins {clock patterns} {
+  set pins [dict create]
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      foreach end [get_fanout -from $port -endpoints_only] {
+        foreach pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "is_register_clock==1"] {
+          dict set pins [get_full_name $pin] $pin
+        }
+      }
+    } else {
+      foreach start [get_fanin -to $port -startpoints_only] {
+        if {![get_property $start is_port] && [get_property $start is_register_clock]} {
+          dict set pins [get_full_name $start] $start
+        }
+      }
+    }
+  }
+  set clocked [dict create]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    dict set clocked [get_full_name $pin] 1
+  }
+  return [lmap name [dict keys $pins] { expr {[dict exists $clocked $name] ? [dict get $pins $name] : [continue]} }]
+}
+
+# Delay cells ahead of the root buffer, each beside the root so that it
+# drives a short wire. With a window of one value, cells are added until
+# the earliest port register reaches it. With a window of two, the
+# earliest port register and the latest sink are centred in it: a cell
+# stays only if it widens the smaller of the two margins, and a smaller
+# cell is tried where a larger one did not.
+proc root_delay {clock patterns window cells} {
+  set block [ord::get_db_block]
+  set pins  [port_register_pins $clock $patterns]
+  if {[llength $pins] == 0} {
+    error "clock_balance.tcl: no port registers on $clock"
+  }
+  set sinks [all_registers -clock_pins -clock $clock]
+  set root  [[$block findInst ${clock}_root] findITerm A]
+  lassign $window low high
+  set added 0
+  set masters [dict keys $cells]
+  for {set count 0} {$count < 24 && [llength $masters] > 0} {incr count} {
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    if {$high eq ""} {
+      if {$earliest >= $low} break
+      set chosen [lindex $masters end]
+      foreach {master behind} $cells {
+        if {$low - $earliest >= $behind} {
+          set chosen $master
+          break
+        }
+      }
+      insert_clock_cell $root $chosen ${clock}_root_balance
+      incr added
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+    set margin [expr {min($earliest - $low, $high - $latest)}]
+    set cell [insert_clock_cell $root [lindex $masters 0] ${clock}_root_balance]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+    if {min($earliest - $low, $high - $latest) > $margin} {
+      incr added
+    } else {
+      remove_clock_cell [[ord::get_db_block] findInst [get_full_name $cell]]
+      set masters [lrange $masters 1 end]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+  puts [format "clock_balance: %s %d root delay cells, port registers from %.3f ns, latest sink %.3f ns" \
+    $clock $added $earliest $latest]
+}
