@@ -10,3 +10,7 @@ sim_run = poppy sim -f $(1) --top tarvos_fb_tb --threads $(SIM_THREADS) $(2)
 
 # the design in two states from a random start: $(call sim_random_start,SEED)
 sim_random_start = --two-state=random:$(1) --two-state-module tarvos_fb
+
+# one run of a netlist testbench on the kit's cell models, with timing off:
+# $(call sim_netlist_run,FILE_LIST,TOP,ARGUMENTS)
+sim_netlist_run = poppy sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(3)

@@ -28,7 +28,7 @@ LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 
 # The router's tree builder trades skew for slack unless it is bounded.
 # OpenROAD's builder has no such option, so it is passed here.
-LAYOUT_TREE_OPTIONS = -max_skew 0.25
+LAYOUT_TREE_OPTIONS = -max_skew 0.25 -apply_ndr root_only
 
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIVALENCE = $(PYTHON) $(TOOLS_DIR)/equivalence.py --synthesis $(GATESYN) --checker $(EQCHECK)
