@@ -77,7 +77,8 @@
       "+test=windows",
       "+test=restarts",
       "+test=clipper",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=counters"
     ],
     "defines": [
       "FUNCTIONAL"

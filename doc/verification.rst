@@ -10,13 +10,14 @@ Tarvos-FB testbench
 1 Design
 ========
 
-The testbench ``tarvos_fb_tb`` drives ``tarvos_fb`` at its ports only and
+The testbench ``tarvos_fb_tb`` drives ``tarvos_fb`` at its ports and
 compares every loop bus pass with vectors written by a bit-accurate model
 of the frame builder specification. It runs in Verilator (``--binary
 --timing``) and in the team's simulator. It uses no DPI, writes no file and
 reads one case file, ``tests/cases/NAME.txt``, chosen by ``+test=NAME``.
 ``clk`` runs at ``+period_ns`` (9.708 ns by default) and ``reg_clk`` at
-20 ns.
+20 ns. One run, ``longest_frame``, also preloads a counter inside the
+design (section 4).
 
 The units of the testbench are listed in the following table.
 
@@ -28,7 +29,8 @@ The units of the testbench are listed in the following table.
    Sequencer           ``tb/tarvos_fb_tb.sv``               reads the case file, runs its script, resets,
                                                             register accesses, watchdog, final report
    Register master     ``tb/tb_reg_master.sv``              four-phase transfers on ``reg_clk``, read data
-                                                            held while ``reg_ack`` is high
+                                                            held while ``reg_ack`` is high, normal or
+                                                            fast turnaround
    Cell source         ``tb/tb_cell_source.sv``             cells on valid/ready with random stalls, gates
                                                             for settings written between cells
    Transform neighbor  ``tb/tb_neighbor.sv``,               time and correction passes, symbol requests,
@@ -37,6 +39,9 @@ The units of the testbench are listed in the following table.
                                                             the vectors, windows, hold-off, figure
    Protocol monitor    ``tb/tb_protocol.sv``                reset behavior, register handshake, unknown
                                                             control outputs
+   Counter preload     ``tb/tb_counter_preload.sv``         forces a counter register for one ``clk`` cycle
+                                                            when the script asks, bound into the testbench
+                                                            by the make targets only
    Clock gate model    ``tb/models/sg13g2_slgcp_1.sv``      latch and AND of the kit's clock gate, used by
                                                             the make targets only
    ==================  ===================================  ===============================================
@@ -57,12 +62,15 @@ counts. ``model/make_cases.py`` builds each run from a seeded generator and
 writes its case file. A case file holds, per segment between core resets,
 the cell stream (value, kind, constellation, rotation, frame start), the
 expected passes of every symbol, and the script that the sequencer
-follows. Symbol and residue passes are stored in full or as a 64-bit
+follows. A long stream is written as a repeat, a block of cells that the
+sequencer takes in turn up to a given count. Symbol and residue passes are stored in full or as a 64-bit
 FNV-1a signature over their bins. The output passes of frame-first
 symbols and of the symbols that a run is about are stored in full.
 
 Cells are legal constellation points at 512 per unit power, with rotated
 PLPs, dummy cells, cells of no constellation and a few full-scale values.
+The long frames of ``counters`` and ``longest_frame`` repeat a block of 509
+such cells, with a new PLP every 50 cells, after the frame's first cell.
 BPSK L1 cells in ``l1ace`` also carry Q values of 600 and 760, beyond the
 BPSK outer level. ``clipper`` adds cells of no constellation that lie
 exactly on the power L*L of the levels 640 and 896 and full-scale cells
@@ -74,13 +82,13 @@ gains of 150 to 255 make the figures in the following table, which
 
 .. table:: Table 2. Vector statistics
 
-   ==============================================  ==================
+   ==============================================  ======================
    Figure                                          Value
-   ==============================================  ==================
-   ACE and L1-ACE cells moved by the loop          43,369 of 233,308
-   Reserved tones moved by the loop                2,081 of 3,658
-   Non-zero first-iteration samples clipped        386,133 of 488,606
-   ==============================================  ==================
+   ==============================================  ======================
+   ACE and L1-ACE cells moved by the loop          163,948 of 1,101,305
+   Reserved tones moved by the loop                14,285 of 22,915
+   Non-zero first-iteration samples clipped        1,862,245 of 2,359,482
+   ==============================================  ======================
 
 The generator also asserts what each directed run depends on: the
 threshold and full-scale samples of ``clipper`` in both lanes, a data
@@ -126,38 +134,77 @@ the development machine, measured with ``make bench``.
    ==================  ==================================================================  =========  =======
    Run                 Coverage                                                            Cycles     Seconds
    ==================  ==================================================================  =========  =======
-   ``workload``        sustained workload, three iterations, back-to-back symbols with     273,905    0.93
+   ``workload``        sustained workload, three iterations, back-to-back symbols with     273,905    0.70
                        paced requests, PP7, two frames, symbol_cycles figure
-   ``patterns_low``    PP1 to PP4, one iteration, extended and MISO frames, 30% stalls     237,039    0.82
-   ``patterns_high``   PP5 to PP8, TR off in one frame, extended and MISO frames           237,039    0.73
-   ``l1ace``           P2 symbols with L1-ACE, BPSK L1 cells with and without a Q value,   195,208    0.48
+   ``patterns_low``    PP1 to PP4, one iteration, extended and MISO frames, 30% stalls     237,039    0.67
+   ``patterns_high``   PP5 to PP8, TR off in one frame, extended and MISO frames           237,039    0.64
+   ``l1ace``           P2 symbols with L1-ACE, BPSK L1 cells with and without a Q value,   195,208    0.53
                        TR, two iterations, MISO
-   ``registers``       register map, latch points of the mapper and loop settings,         217,661    0.52
+   ``registers``       register map, latch points of the mapper and loop settings,         219,827    0.57
                        mapper settings written inside a frame and restored in the
                        next symbol, loop settings written between two iterations,
                        ``CONTROL.enable`` with a request pending, iterations 0 to 3,
-                       projection limits at 2,047, frame cut at a symbol boundary
-   ``reset_core``      ``rst_n`` in the stream out, time, correction and output phases     151,507    0.39
+                       projection limits at 2,047, frame cut at a symbol boundary,
+                       96 transfers back to back with the fast turnaround
+   ``reset_core``      ``rst_n`` in the stream out, time, correction and output phases     151,507    0.46
                        with the neighbor running on, 7,000 cells before a frame start
                        with ``STATUS`` and ``FRAMES`` read halfway, ``reg_rst_n`` in
                        transfers during traffic
-   ``reset_transfer``  both resets at 80 ns, alone and together, every 5 ns over a         168,838    0.39
+   ``reset_transfer``  both resets at 80 ns, alone and together, every 5 ns over a         168,838    0.46
                        register transfer, from 0 to 355 ns after ``reg_req`` rose
-   ``windows``         stray words with and without ``_start``, a time pass restarted,     217,649    0.56
+   ``windows``         stray words with and without ``_start``, a time pass restarted,     217,649    0.58
                        frame-length changes, a frame wrapping without a frame start,
                        a frame start inside a symbol, paced requests
-   ``restarts``        correction passes restarted where the restart changes the result    81,176     0.28
-   ``clipper``         clip level 0, samples on the threshold of levels 640 and 896,       102,119    0.39
+   ``restarts``        correction passes restarted where the restart changes the result    81,176     0.27
+   ``clipper``         clip level 0, samples on the threshold of levels 640 and 896,       102,119    0.29
                        residue limit at level 1, PP2 MISO symbols with an odd cell
                        count, both buffers full for 20,000 cycles without a request,
                        words in open windows before their ``_start``
-   ``xcheck``          one symbol, strays, short four-state run                            30,424     0.15
+   ``xcheck``          one symbol, strays, short four-state run                            30,424     0.08
+   ``counters``        ``DROPPED`` to 60,000 with 20,000 words dropped on both buses at    925,698    2.6
+                       once, then to its limit of 65,535 and 300 words past it, cleared;
+                       65,536 cells with ``cell_frame_start`` to wrap ``FRAMES``; a PP8
+                       frame of 18 symbols, MISO and extended, and one symbol more
+   ``longest_frame``   PP4 MISO frame of 257 symbols (``FRAME.data_symbols`` 255) and      4,455,446  11.3
+                       one symbol more, ``SYMBOLS`` preloaded to 65,336 so that it wraps
+                       at the 200th output pass
+   ``drop_backlog``    a word dropped on each inbound bus in 20,000 cycles in a row        40,650     0.11
    ==================  ==================================================================  =========  =======
 
 Every core reset is followed by an access in the first ``reg_clk`` cycle
 after the release, and the cell source offers cells from the first
-``clk`` cycle of the next segment. All eleven runs take about 5.6 s
-together, and about 11 s at one lane.
+``clk`` cycle of the next segment. The eleven runs up to ``xcheck`` take
+about 5.2 s together and all fourteen about 19 s, or about 36 s at one
+lane (``make bench`` and ``make bench-lanes1``).
+
+In ``registers`` the master drives each request of its last 96 transfers
+on the falling edge of ``reg_clk`` at which it first sees ``reg_ack`` low,
+so that the front end sees the request at the first rising edge after
+``reg_ack`` fell. The core's acknowledge of the transfer before is then
+still in the synchronizer, unless the first ``clk`` edge after the front
+end lowered its request came within 0.6 ns. Each write is followed by a
+read of ``ID``, a read of the written register and a read of ``SYMBOLS``,
+so that a read that returns the data of the access before is seen.
+
+In ``counters`` the cells with ``cell_frame_start`` take about eight
+cycles each, because each abandons the symbol that the one before began,
+so the wrap of ``FRAMES`` takes about 520,000 cycles. PP8 places its
+scattered pilots by the symbol index modulo 16, so its 16 data symbols
+take every phase.
+
+``longest_frame`` preloads ``SYMBOLS``, because 65,536 output passes would
+take about 1.1 billion cycles. The script asks for the preload after the
+setup writes, before the first output pass. ``tb/tb_counter_preload.sv``
+then forces ``dut.u_regs.u_file.symbols_q`` to 65,336 from one falling
+edge of ``clk`` to the next and releases it, and the register keeps the
+value until it counts. The run reads the preloaded value back before the
+first symbol. The make targets compile that file, which binds itself into
+the testbench. The sign-off command's bench does not compile it, so the
+run would fail there on its preload command. Its case file raises the
+watchdog to 10,000,000 cycles.
+
+The case ``drop_backlog`` is not in the default list. It drops words on
+both inbound buses for 20,000 cycles in a row and fails (section 9).
 
 5 Checks
 ========
@@ -184,9 +231,11 @@ and stops the run. The last line of a passing run is ``BENCH PASS``.
                                 counted without the design's saturation at 15
    ``CONTROL.enable``           no cell taken once the write of enable 0 is acknowledged, no
                                 new symbol started more than 16 cycles after it
-   ``DROPPED``                  exact count of stray words, with words sampled within six
-                                edges of a core reset release allowed either way
-   Registers                    read values and masks, unmapped addresses, status and counters
+   ``DROPPED``                  exact count of stray words up to 65,535 and 65,535 above it,
+                                with words sampled within six edges of a core reset release
+                                allowed either way
+   Registers                    read values and masks, unmapped addresses, status and counters,
+                                ``FRAMES`` and ``SYMBOLS`` across their wrap
    Register handshake           ``reg_ack`` rises only with ``reg_req`` high, falls only with it
                                 low (except within six edges of a core reset), never rises
                                 after four edges of core reset, is low during ``reg_rst_n``,
@@ -201,8 +250,10 @@ and stops the run. The last line of a passing run is ``BENCH PASS``.
    Unknown values               ``cell_ready``, the loop valid, start, final and frame outputs
                                 and ``reg_ack`` known on both ``clk`` edges once both resets
                                 have been released
-   Watchdog                     2,000,000 cycles a run, 600,000 cycles a wait, 4,000
-                                ``reg_clk`` cycles a handshake phase
+   Counter preload              the forced counter released within four ``clk`` cycles of the
+                                script's request, else the run fails
+   Watchdog                     2,000,000 cycles a run unless the case file sets more, 600,000
+                                cycles a wait, 4,000 ``reg_clk`` cycles a handshake phase
    ===========================  ==============================================================
 
 Each check was seen to fail on a bad input. Twenty-one single faults
@@ -219,9 +270,11 @@ before the frame start left a fault that kept them unseen. The
 and ``reset_core`` to 7,000 cells before its last frame start, so that
 both are seen.
 
-The checks and runs added for the review cases and the clipper were seen
-to fail in the same way. Each fault in the following table was placed in
-a copy of the RTL and run against the runs named.
+The checks and runs added for the review cases, the clipper, the register
+port turnaround, the counters and the long frames were seen to fail in the
+same way. Each fault in the following table was placed in a copy of the
+RTL in the build folder and run against the runs named, and the last was
+a build without ``tb/tb_counter_preload.sv``.
 
 .. table:: Table 5. Faults of the added checks
 
@@ -240,16 +293,35 @@ a copy of the RTL and run against the runs named.
    residue limit of 2,047 left out                      ``clipper``         Residues (level 1)
    parked low cell written as its conjugate             ``clipper``         Symbol and output passes
    words taken in an open window before its ``_start``  ``clipper``         Residues
+   load enable set while the synchronized acknowledge   ``registers``       Registers (``ID`` read as
+   is still high                                                            00000002)
+   ``DROPPED`` wrapping instead of holding 65,535       ``counters``        Registers (012B for FFFF)
+   drop backlog of 14 bits, the design before its fix   ``counters``        ``DROPPED`` (56,383 for 60,000)
+   ``FRAMES`` holding 65,535 instead of wrapping        ``counters``        Registers (``FRAMES``)
+   scattered pilot phase from three bits of the         ``counters``        Symbol and output passes
+   symbol index                                                             (symbol 8)
+   ``SYMBOLS`` holding 65,535 instead of wrapping       ``longest_frame``   Registers (``SYMBOLS``)
+   reference bit pn(l) from eight bits of the symbol    ``longest_frame``   Symbol and output passes
+   index                                                                    (symbol 256)
+   last symbol index of a frame in eight bits           ``longest_frame``   Symbol and output passes
+                                                                            (symbol 1)
+   no counter preload in the build                      ``longest_frame``   Counter preload
    ===================================================  ==================  ================================
 
 The fault of a buffer taken without a request passes ``workload``, whose
 requests always run ahead of the symbols, and the fault of words taken
-before the ``_start`` passes ``windows``.
+before the ``_start`` passes ``windows``. Before the fast turnaround was added,
+the load-enable fault passed all eleven runs at 9.708 ns and 20 ns, and
+``registers`` failed it only with ``clk`` slower than ``reg_clk`` (25 ns
+and 40 ns). The pilot phase fault passes every
+run but ``counters``, ``longest_frame`` included, because PP4 repeats its
+pilots every two symbols. The other frame faults can show only where
+``FRAME.data_symbols`` is 255 or the symbol index reaches 256.
 
 6 Other simulations
 ===================
 
-``make bench-lanes1`` runs the eleven runs with ``LANES`` at 1.
+``make bench-lanes1`` runs the fourteen runs with ``LANES`` at 1.
 ``make bench-4state`` runs them in the team's simulator, four-state.
 ``make xcheck`` runs ``xcheck`` four-state and must pass, then repeats it
 with an unknown ``loop_time_valid`` and must fail on the unknown-value
@@ -257,60 +329,119 @@ check. ``make reset-random`` runs ``reset_transfer`` with the design in two
 states from a random start, for seeds 1 to 4. The simulator's commands are
 kept with the other tool settings.
 
-``make scan-shift`` shifts the scan chains of the placed netlist from
-``make place`` (``SCAN_NETLIST``, by default ``build/tarvos_fb/placed.v``)
-in Verilator, with ``scan_mode`` and ``scan_en`` high, both resets
-released and both clocks at the 40 ns shift period. The cells are built
-from the kit's typical Liberty by Yosys, the clock gates use the testbench
-model and the SRAMs the kit's Verilog models. ``tests/scan/scan_chains.py``
-traces each chain from ``scan_in[i]`` through buffers and inverters to
-``scan_out[i]`` and passes its length and polarity to
-``tests/scan/scan_shift_tb.sv``. The trace fails on a break, a fork, a
-loop, a chain on two clocks and a scan flop left off the chains. The
-testbench drives a pseudo-random bit stream into every chain and requires
-each bit at ``scan_out`` exactly the chain's length later, over at least
-twice that length. The placed netlist of the layout flow through
-placement gave the chains in the following table, and all eight passed.
+``make scan-shift`` runs a scan test of the final netlist of the layout
+(``SCAN_NETLIST``, by default ``build/tarvos_fb/final.v``), which includes
+the clock tree, the hold repair and the ECO. Each pattern is shifted into
+all eight chains, captured with ``scan_en`` low for one cycle and shifted
+out while the next pattern goes in, and every bit that leaves ``scan_out``
+is compared. The default is four patterns from seed 1 (``SCAN_PATTERNS``,
+``SCAN_SEED``).
 
-.. table:: Table 6. Scan chains of the placed netlist
+The expected bits are computed without the simulator by
+``tests/scan/scan_capture.py``, from the netlist and the functions of the
+kit's typical Liberty (``function``, ``ff`` and the clock gate's
+``statetable``). ``tests/scan/scan_chains.py`` traces each chain from
+``scan_in[i]`` through buffers and inverters to ``scan_out[i]``. At a
+capture edge every net is evaluated in three values from the loaded state,
+the held inputs and ``scan_en`` at 0, and each flop takes its
+``next_state``. A flop behind an ``sg13g2_slgcp_1`` whose latched enable
+(``GATE`` or ``SCE`` with the clock low) is 0 keeps its value. The read
+data of the eight SRAMs is unknown, and a value counts as known only where
+every completion of the unknowns gives the same result, so the bits that
+depend on SRAM read data are masked. Before it writes a vector, the script
+requires that every flop lies on a chain of one clock, that in shift every
+flop is clocked and loads its scan input whatever the state, that one
+shift edge evaluated in full from a random state moves every bit as
+traced, and that no captured bit is unknown once the SRAM outputs are
+taken as known.
 
-   =======  =========  =========  ===================
-   Chain    Clock      Flops      Bits compared
-   =======  =========  =========  ===================
-   0 to 6   clk        465, 466   997 or 998 each
-   7        reg_clk    81         1,382
-   =======  =========  =========  ===================
+The testbench ``tests/scan/scan_shift_tb.sv`` plays the vectors in the
+team's simulator, on the kit's Verilog cell and SRAM models with timing
+off, from an unknown start. ``scan_mode`` is held at 1, so that the reset
+synchronizers are bypassed and ``rst_n`` and ``reg_rst_n``, held high,
+reach the flops directly. Both clocks run in phase at 40 ns, so that the
+low cycle of ``scan_en`` is one capture edge of each. The other inputs take
+random values at the start of each load and hold them through its capture.
+On each falling edge the testbench compares ``scan_out`` where the mask is
+set, then applies ``scan_en``, ``scan_in`` and the inputs for the next
+rising edge. A chain passes with no wrong bit and exactly as many compared
+bits as the script counted. The target ends on ``N passed, M failed`` over
+the chains, and gives ``0 passed, 8 failed`` where the netlist, a model,
+the Liberty or the script's report is missing.
 
-The 3,341 scan flops of the netlist are all on the chains. A copy of the
-netlist with the scan enable of one flop tied low failed on chain 4 (504
-of 997 bits wrong), a copy with the scan input of that flop tied low
-failed in the trace, and a length one short failed on its chain.
+``make scan-shift`` passed all eight chains of the final netlist of run
+final-3. The 3,341 flops lie on chains 0 to 6 (465 or 466 flops on
+``clk``) and chain 7 (81 flops on ``reg_clk``), and 18 clock gates lead to
+them. In 2,335 cycles 14,443 bits were compared, 1,570 to 2,254 a chain.
+At the four capture edges 2,217 to 2,674 flops were clocked, 667 to 1,124
+were held by a closed clock gate, 736 to 946 changed value, and 128 to 320
+were masked (896 bits of 448 flops in all). The placed netlist of the same
+layout gives exactly the same vectors. ``SCAN_PATTERN_NETLIST`` takes the
+vectors from another netlist than the one simulated.
+
+Each fault in the following table made the test fail. The pin faults
+were placed on the flop ``u_loop.hold_off_q[0]`` in copies of that final
+netlist in the build folder, and played with the vectors from the
+unchanged netlist. The others were placed in copies of the vector file
+and of the script.
+
+.. table:: Table 6. Faults of the scan test
+
+   ==================================================  =========================================
+   Fault                                               Result
+   ==================================================  =========================================
+   ``D`` tied low                                      chain 4 failed on the flop's captured bit
+                                                       in patterns 1 and 3
+   ``SCD`` tied low                                    5 chains failed, 1,069 bits wrong
+   ``SCE`` tied low                                    6 chains failed, 2,466 bits wrong
+   one expected bit inverted in the vector file        chain 0 failed on that bit
+   clock gates left out of the script                  6 chains failed, 620 bits wrong
+   SRAM read data taken as 0, not masked               6 chains failed, 705 bits wrong, those
+                                                       shown unknown in the simulator
+   netlist missing                                     ``0 passed, 8 failed``
+   ==================================================  =========================================
+
+With the vectors from the faulty copy itself, the tied ``SCD`` stopped the
+trace of chain 4 after 118 flops and the tied ``SCE`` failed the script's
+shift check, but the tied ``D`` passed. The test compares the simulator
+with the Liberty functions on one netlist, so a function that is wrong in
+that netlist is left to the equivalence check. It is run without delays,
+so neither timing nor the shift period is checked, and the captures
+across ``clk`` and ``reg_clk`` happen at one edge. The SRAM data path and
+the primary outputs are not observed, and four random patterns give no
+fault coverage figure.
 
 7 Sign-off of the testbench
 ===========================
 
 The sign-off command's checks of the testbench were run with ``--only``
-on the ten earlier runs and on the eleven runs, and gave the results in
-the following table. The mutant figures leave out the mutants that the
-command proved equivalent (two of the 30, one of the 20 in control
-logic).
+on the ten earlier runs, on the eleven runs, and on the eleven runs with
+the fast-turnaround transfers in ``registers`` (``signoff run
+signoff/tarvos_fb.toml --only bench,coverage,mutants --out
+build/tests_dev/signoff -j 4``). They gave the results in the following
+table. The command runs the runs that ``design.json`` lists, which end at
+``xcheck``, so ``counters`` and ``longest_frame`` count in none of these
+figures. The 100% figures hold with the exclusions below, and the mutant
+figures leave out the mutants that the command proved equivalent (two of
+the 30, one of the 20 in control logic).
 
 .. table:: Table 7. Testbench sign-off checks
 
-   ==============================  ======================  ==================================
-   Check                           Ten runs                Eleven runs
-   ==============================  ======================  ==================================
-   coverage, lines                 99.7% (770 of 772)      100% (770 of 770), with exclusions
-   coverage, branches              98.8% (400 of 405)      100% (402 of 402), with exclusions
-   mutants, all                    28 of 30 caught         29 of 30 caught
-   mutants, control logic          19 of 20 caught         19 of 20 caught
-   gatesim, synthesized netlist    every run passes        every run passes
-   gatesim, final netlist          not built, fails        not built, fails
-   ==============================  ======================  ==================================
+   ==============================  ====================  ====================  ====================
+   Check                           Ten runs              Eleven runs           Fast turnaround
+   ==============================  ====================  ====================  ====================
+   coverage, lines                 99.7% (770 of 772)    100% (770 of 770)     100% (770 of 770)
+   coverage, branches              98.8% (400 of 405)    100% (402 of 402)     100% (402 of 402)
+   mutants, all                    28 of 30 caught       29 of 30 caught       29 of 30 caught
+   mutants, control logic          19 of 20 caught       19 of 20 caught       19 of 20 caught
+   gatesim, synthesized netlist    every run passes      every run passes      not run
+   gatesim, final netlist          not built, fails      not built, fails      not run
+   ==============================  ====================  ====================  ====================
 
-The gate-level runs start from three random states and from all ones.
-The final netlist does not exist until the layout is routed, so that part
-of the check fails with a missing file.
+In the last run the eleven runs passed in 9.7 s of simulation, against
+the command's budget of 40 s. The gate-level runs start from three random
+states and from all ones. The final netlist does not exist until the
+layout is routed, so that part of the check fails with a missing file.
 
 Two points are excluded from coverage in ``signoff/tarvos_fb.bench.toml``,
 each with its reason: the arm of the reference-bit table lookup for a
@@ -319,29 +450,59 @@ default arm of the mapper's walk state. The coverage before ``clipper``
 missed the residue limit in both axes and a parked low-half cell closed at
 the symbol end.
 
-Two mutants survive. The first sets the constellation code of a
-class-unchanged cell to its ACE value. The projector ignores that field
-for the class (zero gain and no move), and tags never reach a port, so no
-port-level test can see it. The second lets the drain counter of the loop
-controller wrap past 2. A probe in a copy of the RTL found that the drain
-after the last correction lasts 7 cycles in every run at both lane counts,
-as the projector's write delay of 6 fixes it, and the wrapped counter is
-at 2 again in the seventh cycle. The next pass therefore starts in the
-same cycle. The specification leaves that start time free in any case.
+Two mutants survive, the same two in all three runs, and both are
+equivalent at the ports and at the registers of the register map. The
+command proves a mutant equivalent with the other instances cut out, and
+each of these needs a second instance to be seen as equivalent. They are
+listed in the following table.
+
+.. table:: Table 8. Equivalent mutants
+
+   ===========================  ===================================================
+   Place                        Change
+   ===========================  ===================================================
+   carrier_mapper_cell.sv:87    constellation field of a class-unchanged cell's tag
+                                set as for class ACE
+   loop_controller.sv:385       drain counter of the loop controller counts on past
+                                2 and wraps from 3 to 0
+   ===========================  ===================================================
+
+The tag's constellation field is read only where the projector picks an
+outer level, and that level reaches a result only in classes ACE and
+L1-ACE. A class-unchanged cell gets a gain of 0, is never moved, and is
+written back with its tag as read. Tags leave the buffers on no port,
+because ``loop_sym_data`` carries bits 23:0 of each cell, and no register
+reads them. Only a test that reads the buffers inside the design could
+see the first mutant.
+
+The drain counter only qualifies the end of the drain, which needs the
+counter at 2 and the projector idle. In the drain the correction window
+is closed, so no correction is taken. At one lane the last correction is
+of an odd bin, so none is held. The projector's pending writes therefore
+empty exactly six cycles after the last correction, whatever came before
+it, and the projector is busy in the first six cycles of every drain and
+idle in the seventh. The mutant counter is at 2, 3, 0, 1 and 2 in cycles
+three to seven, so the drain ends in the seventh cycle with either
+counter, and both counters are cleared when the next drain begins. A
+probe in a copy of the RTL in the build folder checked in every cycle of
+every drain that the projector was busy exactly in the first six and
+that the drain ended in the seventh. It held in all thirteen runs at both
+lane counts (373 drains each). Each mutant, placed in a copy of the RTL,
+passed all thirteen runs at both lane counts.
 
 8 Figures
 =========
 
 The figures measured by the testbench are given in the following table.
 
-.. table:: Table 8. Figures
+.. table:: Table 9. Figures
 
    ==============================  ========  ========================================  ========
    Figure                          Value     Run                                       Limit
    ==============================  ========  ========================================  ========
    symbol_cycles, two lanes        43,444    ``workload``, ``make bench``              93,000
    symbol_cycles, one lane         84,404    ``workload``, ``make bench-lanes1``       93,000
-   Longest register transfer       10        ``registers``, in ``reg_clk`` cycles      none
+   Longest register transfer       11        ``registers``, in ``reg_clk`` cycles      none
    ==============================  ========  ========================================  ========
 
 9 Limits
@@ -352,14 +513,30 @@ The following is not covered by the testbench:
 - scan shift and ``scan_mode`` in the RTL, which are held at 0 except for
   a pulse of ``scan_en``, ``scan_mode`` and ``scan_in`` inside each reset
   of both domains, where they can change nothing (``make scan-shift``
-  shifts the netlist's chains, but no capture cycle is simulated);
+  tests the final netlist's chains with one capture edge a pattern,
+  section 6);
 - the cell tags, which are not visible at the ports and are checked only
   through what the projector does with them, so a tag field that the
-  projector ignores is not checked;
-- ``DROPPED`` saturation at 65,535 and the wrapping of ``SYMBOLS`` and
-  ``FRAMES``;
-- frames longer than five symbols;
+  projector ignores is not checked (Table 8);
+- ``SYMBOLS`` across its wrap by traffic alone, which ``longest_frame``
+  replaces with a preload;
+- frames of other lengths than 3 to 5, 18 and 257 symbols;
 - the neighbor's correction passes as a real transform would return them.
+
+The sign-off command runs ``counters`` as the twelfth and last run of
+``design.json``. It does not run ``longest_frame``, which cannot run
+there because of its preload, nor ``drop_backlog``, which ``counters``
+covers.
+
+``drop_backlog`` found a design fault. It drops a word on each inbound
+bus in 20,000 cycles in a row, and the design counted 36,383 of the
+40,000 words, because the second word of a cycle waited in a backlog of
+14 bits, which held at 16,383, against the interface's rule that two
+words dropped in one cycle are both counted. The backlog was widened to
+16 bits, where it saturates only when ``DROPPED`` must saturate as well.
+With the earlier backlog, ``drop_backlog`` and ``counters`` (whose double
+drops last 20,000 cycles) both fail; with the new one both pass
+(``make bench``).
 
 ``FRAMES`` is read against two values where a frame wraps without a frame
 start, because the specification does not say whether such a frame counts

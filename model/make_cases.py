@@ -149,6 +149,7 @@ class Segment:
         self.number = number
         self.source = source
         self.cells = []
+        self.runs = []            # ("cells", list) or ("repeat", count, block), as written
         self.mapper = model.Mapper()
         self.mapper_registers = model.Registers()
         self.loop_writes = []     # (first symbol, address, data)
@@ -220,12 +221,41 @@ class Case:
 
     # cells
     def add_cell(self, cell):
+        runs = self.segment.runs
+        if not runs or runs[-1][0] != "cells":
+            runs.append(("cells", []))
+        runs[-1][1].append(cell)
+        return self.feed(cell)
+
+    def feed(self, cell):
         segment = self.segment
         segment.cells.append(cell)
         done = segment.mapper.accept(cell, segment.mapper_registers)
         if done is not None:
             segment.symbols.append(done)
         return done
+
+    def add_repeated(self, block, count):
+        """Append count cells taken from block in turn, written as one repeat."""
+        self.segment.runs.append(("repeat", count, list(block)))
+        for index in range(count):
+            self.feed(block[index % len(block)])
+
+    def data_block(self, length):
+        """Data cells for add_repeated, with a new PLP every 50 cells."""
+        source = self.segment.source
+        block = []
+        for position in range(length):
+            if position % 50 == 0:
+                source.next_plp()
+            block.append(source.cell(model.P2_SYMBOLS, position, False))
+        return block
+
+    def frame_cells(self):
+        """Cells of a frame that starts with the next cell."""
+        settings = model.MapperSettings(self.segment.mapper_registers)
+        count = settings.data_symbols + model.P2_SYMBOLS
+        return sum(model.cell_positions(settings, symbol) for symbol in range(count))
 
     def add_symbols(self, count, frame_start=True, stop_after_cells=None):
         """Append the cells of count symbols; the first may start a frame."""
@@ -340,7 +370,10 @@ class Case:
                  f"rotation {self.rotation}"]
         for segment in self.segments:
             lines.append(f"segment {segment.number} {len(segment.cells)} {len(segment.symbols)}")
-            lines.extend(f"{model.pack_cell(cell):08x}" for cell in segment.cells)
+            for run in segment.runs:
+                if run[0] == "repeat":
+                    lines.append(f"repeat {run[1]} {len(run[2])}")
+                lines.extend(f"{model.pack_cell(cell):08x}" for cell in run[-1])
             lines.extend(self.expectations(segment, lanes))
         lines.append("script")
         lines.extend(self.script)
@@ -593,6 +626,22 @@ def case_registers():
     case.full(4, "sym", 0)
     case.full(5, "sym", 0)
     final_counters(case, 6, 3)
+
+    # Back-to-back transfers, each request raised half a reg_clk cycle after reg_ack fell.
+    # The core's acknowledge of the last transfer is then still in the synchronizer, and a
+    # front end that loaded and launched before it fell would return stale read data.
+    case.emit("master", "fast")
+    value = 0x5A5
+    for _ in range(3):
+        for address, (_, mask) in sorted(model.REGISTER_MAP.items()):
+            if not mask or address == CONTROL:
+                continue
+            value = (value * 29 + 0x3C7) & 0xFFFFFFF
+            case.write(address, value, mapper_from=case.here(), loop_from=len(case.segment.symbols))
+            case.read(ID, model.ID_VALUE)
+            case.read(address, value & mask)
+            case.read(SYMBOLS, 6)
+    case.emit("master", "normal")
     return case
 
 
@@ -850,6 +899,122 @@ def case_clipper():
     return case
 
 
+FRAME_START_CELL = {"i": 362, "q": -362, "kind": model.KIND_DATA, "const": model.QPSK, "rotated": 0,
+                    "frame_start": 1}
+DROPPED_LIMIT = 0xFFFF
+BACKLOG_LIMIT = 0x3FFF    # second words that a backlog of 14 bits holds
+
+
+def case_counters():
+    case = Case("counters", "DROPPED saturation, FRAMES wrap, a frame of 18 symbols", 12, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment()
+    case.gate(wait=False)
+    program(case, control(pattern=7, miso=1, extended=1, iterations=1), 16)
+
+    # Strays on both buses at once for more cycles than a backlog of second words of 14 bits
+    # would hold, then on one bus up to the limit and past it
+    single, both = 40000, 20000
+    assert both > BACKLOG_LIMIT
+    case.emit("stray", "time", single, 0)
+    case.emit("stray", "corr", both, 0)
+    case.emit("cycles", single + both + 100)
+    case.emit("dropped")
+    case.emit("stray", "time", DROPPED_LIMIT - single - both, 0)
+    case.emit("cycles", DROPPED_LIMIT - single - both + 100)
+    case.read(DROPPED, DROPPED_LIMIT)
+    case.emit("stray", "corr", 300, 0)
+    case.emit("cycles", 400)
+    case.read(DROPPED, DROPPED_LIMIT)
+    case.emit("dropped")
+    case.write(DROPPED, 0)
+    case.read(DROPPED, 0)
+    case.emit("stray", "time", 3, 1)
+    case.emit("cycles", 50)
+    case.emit("dropped")
+
+    # FRAMES wraps after 65,536 cells with cell_frame_start, each of which abandons the
+    # symbol that the one before began
+    case.add_repeated([FRAME_START_CELL], 0xFFFF)
+    case.gate()
+    case.read(FRAMES, 0xFFFF)
+    case.read(STATUS, 0x1, 0xF)
+    case.add_cell(FRAME_START_CELL)
+    case.gate()
+    case.read(FRAMES, 0)
+
+    # PP8 repeats its scattered pilots every 16 symbols, so 16 data symbols take every phase.
+    # A first symbol of the next frame follows without a frame start.
+    case.request(15)
+    total = case.frame_cells()
+    block = case.data_block(509)
+    case.add_cell(case.segment.source.cell(0, 0, True))
+    case.gate()
+    case.read(FRAMES, 1)
+    case.ungate()
+    case.add_repeated(block, total - 1)
+    case.add_repeated(block, model.cell_positions(case.segment.symbols[0].settings, 0))
+    case.waitdone(3)
+    case.request(4)
+    symbols = len(case.segment.symbols)
+    assert symbols == 19 and case.segment.symbols[-1].frame_flag
+    for symbol in (17, 18):
+        case.full(symbol, "out", 1)
+    case.waitall()
+    final_counters(case, symbols, [1, 2])
+    return case
+
+
+def case_drop_backlog():
+    # Double drops for longer than a backlog of 14 bits holds, which the design once lost
+    case = Case("drop_backlog", "both inbound buses drop for 20,000 cycles in a row", 14, DEFAULT_PROFILE)
+    case.reset("both")
+    case.new_segment()
+    case.gate(wait=False)
+    program(case, control(pattern=0, iterations=1), 1)
+    case.emit("stray", "time", 20000, 0)
+    case.emit("stray", "corr", 20000, 0)
+    case.emit("cycles", 20000 + BACKLOG_LIMIT + 4000)
+    case.emit("dropped")
+    return case
+
+
+def case_longest_frame():
+    case = Case("longest_frame", "a frame of 257 symbols, SYMBOLS preloaded to wrap inside it", 13,
+                DEFAULT_PROFILE)
+    case.emit("watchdog", 10_000_000)
+    case.reset("both")
+    case.new_segment()
+    case.gate(wait=False)
+    program(case, control(pattern=3, miso=1, iterations=1), 255)
+
+    # SYMBOLS is preloaded so that the 200th output pass wraps it
+    wrap = 200
+    case.emit("preload", "symbols", 0x10000 - wrap)
+    case.read(SYMBOLS, 0x10000 - wrap)
+    case.ungate()
+    total = case.frame_cells()
+    block = case.data_block(509)
+    case.add_cell(case.segment.source.cell(0, 0, True))
+    case.add_repeated(block, total - 1)
+    case.add_repeated(block, model.cell_positions(case.segment.symbols[0].settings, 0))
+    symbols = len(case.segment.symbols)
+    assert symbols == 258 and case.segment.symbols[-1].frame_flag
+
+    # one request per output pass keeps the pending count under its limit of 15
+    case.request(14)
+    for symbol in range(symbols - 14):
+        case.waitdone(symbol)
+        if symbol in (wrap - 2, wrap - 1):
+            case.read(SYMBOLS, (0x10000 - wrap + symbol + 1) & 0xFFFF)
+        case.request(1)
+    for symbol in (256, 257):
+        case.full(symbol, "out", 1)
+    case.waitall()
+    final_counters(case, symbols - wrap, [1, 2])
+    return case
+
+
 def case_xcheck():
     case = Case("xcheck", "short four-state run with one symbol", 9, DEFAULT_PROFILE)
     case.reset("both")
@@ -868,7 +1033,8 @@ def case_xcheck():
 
 
 RUNS = [case_workload, case_patterns_low, case_patterns_high, case_l1ace, case_registers,
-        case_reset_core, case_reset_transfer, case_windows, case_restarts, case_clipper, case_xcheck]
+        case_reset_core, case_reset_transfer, case_windows, case_restarts, case_clipper, case_xcheck,
+        case_counters, case_longest_frame, case_drop_backlog]
 
 
 def main():

@@ -15,7 +15,7 @@ RANDOM_SEEDS   ?= 1 2 3 4
 
 SRAM_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
-                  restarts clipper xcheck
+                  restarts clipper xcheck counters longest_frame drop_backlog
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS   := $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
                   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -123,30 +123,46 @@ reset-random: $(BENCH_DIR)/files.f tests/cases/reset_transfer.txt
 	[ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------
-# Scan shift through the placed netlist
+# Scan test of the final netlist
 # ----------------------------------------------------------------
 
-SCAN_NETLIST  ?= build/tarvos_fb/placed.v
-SCAN_DIR      ?= build/scan
-SCAN_LIBERTY  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SCAN_SOURCES  := $(SCAN_DIR)/cells.v tb/models/sg13g2_slgcp_1.sv $(BENCH_MACROS) $(SCAN_NETLIST) \
-                 tests/scan/scan_shift_tb.sv
+# The vectors are computed from SCAN_PATTERN_NETLIST and the Liberty functions, and played
+# on SCAN_NETLIST. They are made again on every run, because a change of either variable
+# does not show in file dates.
+SCAN_NETLIST         ?= build/tarvos_fb/final.v
+SCAN_PATTERN_NETLIST ?= $(SCAN_NETLIST)
+SCAN_DIR             ?= build/scan
+SCAN_PATTERNS        ?= 4
+SCAN_SEED            ?= 1
+SCAN_LIBERTY         := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_CELL_MODELS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SCAN_SOURCES         := $(SCAN_CELL_MODELS) $(BENCH_MACROS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv
+SCAN_INPUTS          := $(SCAN_SOURCES) $(SCAN_PATTERN_NETLIST) $(SCAN_LIBERTY) tests/scan/scan_capture.py \
+                        tests/scan/scan_chains.py
 
-# The clock gates have no function in Liberty, so their model comes from the testbench.
-$(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
-	mkdir -p $(@D)
-	yosys -q -p "read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $@"
-
-$(SCAN_DIR)/chains.args: $(SCAN_NETLIST) tests/scan/scan_chains.py
-	mkdir -p $(@D)
-	$(PYTHON) tests/scan/scan_chains.py --netlist $(SCAN_NETLIST) --out $@
-
-$(SCAN_DIR)/simv: $(SCAN_SOURCES)
-	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-	  -Wno-UNOPTFLAT --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir $(@D)/obj \
-	  -o ../simv $(SCAN_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
-
-scan-shift: $(SCAN_DIR)/simv $(SCAN_DIR)/chains.args
-	@$(SCAN_DIR)/simv +verilator+rand+reset+2 $$(cat $(SCAN_DIR)/chains.args) > $(SCAN_DIR)/shift.log 2>&1; \
-	  grep -v '^- ' $(SCAN_DIR)/shift.log; \
-	  [ "$$(grep -v '^- ' $(SCAN_DIR)/shift.log | tail -n 1)" = "SCAN PASS" ]
+# A missing input, a failed vector run or a log without its summary fails every chain.
+scan-shift:
+	@mkdir -p $(SCAN_DIR); rm -f $(SCAN_DIR)/capture.txt $(SCAN_DIR)/capture.args $(SCAN_DIR)/vectors.hex \
+	  $(SCAN_DIR)/bits.txt $(SCAN_DIR)/files.f $(SCAN_DIR)/shift.log; \
+	missing=0; for file in $(SCAN_INPUTS); do \
+	  [ -f $$file ] || { echo "scan-shift: missing $$file"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "0 passed, 8 failed"; exit 1; }; \
+	$(PYTHON) tests/scan/scan_capture.py --netlist $(SCAN_PATTERN_NETLIST) --liberty $(SCAN_LIBERTY) \
+	  --patterns $(SCAN_PATTERNS) --seed $(SCAN_SEED) --vectors $(SCAN_DIR)/vectors.hex \
+	  --args $(SCAN_DIR)/capture.args --bits $(SCAN_DIR)/bits.txt > $(SCAN_DIR)/capture.txt 2>&1; \
+	status=$$?; cat $(SCAN_DIR)/capture.txt; \
+	if [ $$status -ne 0 ] || ! grep -q "captured bits unknown and masked" $(SCAN_DIR)/capture.txt; then \
+	  echo "scan-shift: no vectors from $(SCAN_PATTERN_NETLIST)"; echo "0 passed, 8 failed"; exit 1; \
+	fi; \
+	printf '%s\n' $(SCAN_SOURCES) > $(SCAN_DIR)/files.f; \
+	$(call sim_netlist_run,$(SCAN_DIR)/files.f,scan_shift_tb,$$(cat $(SCAN_DIR)/capture.args)) \
+	  > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	grep -v '^- ' $(SCAN_DIR)/shift.log; \
+	summary=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(SCAN_DIR)/shift.log | tail -n 1); \
+	if [ -z "$$summary" ]; then \
+	  echo "scan-shift: no summary in $(SCAN_DIR)/shift.log"; echo "0 passed, 8 failed"; exit 1; \
+	fi; \
+	[ $$status -eq 0 ] && grep -qx "SCAN PASS" $(SCAN_DIR)/shift.log && ! grep -q "SCAN FAIL" $(SCAN_DIR)/shift.log \
+	  && [ "$${summary#* passed, }" = "0 failed" ]

@@ -18,6 +18,7 @@ module tarvos_fb_tb;
   localparam logic [11:0] ADDRESS_DROPPED = 12'h044;
   localparam logic [31:0] ID_VALUE        = 32'h5446_4201;
   localparam longint      CYCLE_LIMIT     = 2_000_000;
+  localparam longint      DROPPED_LIMIT   = 65_535;
 
   // read-write settings registers and their reset values
   localparam int          SETTINGS = 9;
@@ -250,6 +251,12 @@ module tarvos_fb_tb;
   // Register access
   // ----------------------------------------------------------------
 
+  // Counter preload asked for by the script. Only tb_counter_preload, which the make targets
+  // bind in, acts on it, so that the sign-off command's bench stays at the ports.
+  string  preload_counter = "";
+  longint preload_value = 0;
+  bit     preload_pending = 1'b0;
+
   longint register_writes = 0;
   longint register_reads = 0;
 
@@ -421,6 +428,40 @@ module tarvos_fb_tb;
     endcase
   endfunction
 
+  // A cell list holds cells, and runs written as "repeat COUNT LENGTH" followed by LENGTH
+  // cells, which stand for COUNT cells taken from those LENGTH in turn.
+  task automatic load_cells(input int count);
+    string       item;
+    logic [30:0] block [$];
+    int          loaded;
+    int          run;
+    int          length;
+
+    loaded = 0;
+    while (loaded < count) begin
+      item = token();
+      if (item == "")
+        fail("case file ends inside a cell list");
+      if (item != "repeat") begin
+        if (item.len() != 8)
+          fail($sformatf("case file: cell %s", item));
+        u_source.add_cell(31'(item.atohex()));
+        loaded++;
+        continue;
+      end
+      run = int'(number());
+      length = int'(number());
+      if (run < 1 || length < 1 || loaded + run > count)
+        fail($sformatf("case file: repeat of %0d cells from %0d", run, length));
+      block.delete();
+      for (int c = 0; c < length; c++)
+        block.push_back(31'(hex()));
+      for (int c = 0; c < run; c++)
+        u_source.add_cell(block[c % length]);
+      loaded += run;
+    end
+  endtask
+
   task automatic load();
     string item;
     string line;
@@ -444,8 +485,7 @@ module tarvos_fb_tb;
           count = int'(number());
           u_source.add_segment(count);
           u_checker.add_segment(int'(number()));
-          for (int c = 0; c < count; c++)
-            u_source.add_cell(hex());
+          load_cells(count);
         end
         "symbol": begin
           iteration = int'(number());
@@ -477,6 +517,10 @@ module tarvos_fb_tb;
   // Script
   // ----------------------------------------------------------------
 
+  function automatic longint saturated(input longint count);
+    return (count > DROPPED_LIMIT) ? DROPPED_LIMIT : count;
+  endfunction
+
   task automatic run_script();
     string       command;
     string       text;
@@ -491,6 +535,8 @@ module tarvos_fb_tb;
     int          second;
     int          third;
     bit          found;
+    longint      fewest;
+    longint      most;
 
     forever begin
       command = token();
@@ -535,9 +581,11 @@ module tarvos_fb_tb;
         end
         "dropped": begin
           register_read(ADDRESS_DROPPED, value);
-          if (value < u_neighbor.dropped_certain
-              || value > u_neighbor.dropped_certain + u_neighbor.dropped_uncertain)
-            fail($sformatf("DROPPED %0d, expected %0d to %0d", value, u_neighbor.dropped_certain,
+          fewest = saturated(u_neighbor.dropped_certain);
+          most = saturated(u_neighbor.dropped_certain + u_neighbor.dropped_uncertain);
+          if (value < fewest || value > most)
+            fail($sformatf("DROPPED %0d, expected %0d to %0d (%0d to %0d dropped)", value, fewest, most,
+                           u_neighbor.dropped_certain,
                            u_neighbor.dropped_certain + u_neighbor.dropped_uncertain));
         end
         "gate": u_source.gate = int'(number());
@@ -584,6 +632,25 @@ module tarvos_fb_tb;
           data = hex();
           reset_in_transfer(text, first, second, address[11:0], data, hex());
         end
+        "master": begin
+          text = token();
+          if (text != "fast" && text != "normal")
+            fail($sformatf("unknown master turnaround %s", text));
+          u_master.fast = (text == "fast");
+        end
+        "preload": begin
+          preload_counter = token();
+          preload_value = number();
+          preload_pending = 1'b1;
+          count = 0;
+          while (preload_pending) begin
+            @(posedge clk);
+            count++;
+            if (count > 4)
+              fail($sformatf("no preload of %s in this build", preload_counter));
+          end
+        end
+        "watchdog": cycle_limit = number();
         "figure": figure = 1'b1;
         "end": return;
         default: fail($sformatf("unknown script command %s", command));
@@ -620,8 +687,8 @@ module tarvos_fb_tb;
     $display("run %s: %0d cycles, %0d symbols, %0d passes, %0d words checked, %0d register writes, %0d reads, %0d resets",
              test, cycle, u_checker.symbols_checked, u_checker.passes_checked, u_checker.words_checked,
              register_writes, register_reads, resets);
-    $display("longest register transfer %0d reg_clk cycles, %0d transfers abandoned by reg_rst_n",
-             u_master.longest, u_master.aborted);
+    $display("longest register transfer %0d reg_clk cycles, %0d transfers abandoned by reg_rst_n, %0d with fast turnaround",
+             u_master.longest, u_master.aborted, u_master.fast_transfers);
     if (figure)
       $display("FIGURE symbol_cycles %0d", u_checker.figure_cycles);
     $display("BENCH PASS");

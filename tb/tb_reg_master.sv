@@ -18,10 +18,18 @@ module tb_reg_master (
 
   localparam int TIMEOUT = 4000;
 
-  bit busy = 1'b0;
-  int transfers = 0;
-  int aborted = 0;
-  int longest = 0;
+  bit      busy = 1'b0;
+  int      transfers = 0;
+  int      aborted = 0;
+  int      longest = 0;
+
+  // With fast set, reg_ack is sampled on falling edges of reg_clk and the next request is
+  // driven on the falling edge at which reg_ack is first seen low. The front end then sees
+  // it at the first rising edge after reg_ack fell, as from a master that answers reg_ack
+  // within the 10 ns input delay of the port.
+  bit      fast = 1'b0;
+  int      fast_transfers = 0;
+  realtime fast_end = -1.0;
 
   initial begin
     reg_req   = 1'b0;
@@ -35,6 +43,13 @@ module tb_reg_master (
     $finish;
   endtask
 
+  task automatic wait_edge();
+    if (fast)
+      @(negedge reg_clk or negedge reg_rst_n);
+    else
+      @(posedge reg_clk or negedge reg_rst_n);
+  endtask
+
   // One transfer. ok is 0 when a front-end reset abandoned it before reg_ack was seen.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] rdata, output bit ok);
@@ -46,7 +61,10 @@ module tb_reg_master (
     busy = 1'b1;
     if (!reg_rst_n)
       @(posedge reg_rst_n);
-    @(posedge reg_clk);
+    if (!fast)
+      @(posedge reg_clk);
+    else if ($realtime != fast_end)
+      @(negedge reg_clk);
     reg_req   <= 1'b1;
     reg_write <= write;
     reg_addr  <= address;
@@ -56,7 +74,7 @@ module tb_reg_master (
     waited = 0;
     edges = 0;
     forever begin
-      @(posedge reg_clk or negedge reg_rst_n);
+      wait_edge();
       if (!reg_rst_n) begin
         reg_req <= 1'b0;
         aborted++;
@@ -76,7 +94,7 @@ module tb_reg_master (
     // wait for the acknowledge to fall
     waited = 0;
     forever begin
-      @(posedge reg_clk or negedge reg_rst_n);
+      wait_edge();
       if (!reg_rst_n)
         break;
       edges++;
@@ -89,6 +107,10 @@ module tb_reg_master (
         fail($sformatf("reg_ack stuck high after address %03h", address));
     end
     transfers++;
+    if (fast) begin
+      fast_transfers++;
+      fast_end = $realtime;
+    end
     if (edges > longest)
       longest = edges;
     ok = 1'b1;

@@ -1,155 +1,195 @@
 // ----------------------------------------------------------------
 // scan_shift_tb.sv
-// Shift test of every scan chain of a netlist
+// Scan load, capture and unload of a netlist
 // ----------------------------------------------------------------
 
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  localparam int    CHAINS    = 8;
-  localparam real   PERIOD_NS = 40.0;
-  localparam int    SPARE     = 64;
+  localparam int  CHAINS       = 8;
+  localparam real PERIOD_NS    = 40.0;
+  localparam int  MAX_ROWS     = 65536;
+  localparam int  INPUT_BITS   = 179;
+  localparam int  INPUT_DIGITS = (INPUT_BITS + 3) / 4;
 
   // ----------------------------------------------------------------
-  // Chains from the trace
+  // Vectors
   // ----------------------------------------------------------------
 
-  int length [CHAINS];
-  bit invert [CHAINS];
-  int longest = 0;
+  // A row holds the inputs, the compare mask, the expected scan_out before this row's edge,
+  // scan_in and scan_en for the edge.
+  typedef struct packed {
+    logic [4 * INPUT_DIGITS - 1:0] inputs;
+    logic [CHAINS - 1:0]           mask;
+    logic [CHAINS - 1:0]           expected;
+    logic [CHAINS - 1:0]           scan_in;
+    logic [3:0]                    scan_en;
+  } row_t;
 
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain])
-          || !$value$plusargs($sformatf("chain_invert_%0d=%%d", chain), invert[chain])) begin
-        $display("SCAN FAIL: no traced length for chain %0d", chain);
-        $finish;
-      end
-      if (length[chain] > longest)
-        longest = length[chain];
-    end
+  row_t  rows [MAX_ROWS];
+  int    row_count;
+  int    wanted [CHAINS];
+  string vector_file;
+
+  // ----------------------------------------------------------------
+  // Design in scan mode
+  // ----------------------------------------------------------------
+
+  logic                    clk = 1'b0;
+  logic                    reg_clk = 1'b0;
+  logic                    scan_en = 1'b1;
+  logic [CHAINS - 1:0]     scan_in = '0;
+  logic [CHAINS - 1:0]     scan_out;
+  logic [INPUT_BITS - 1:0] inputs = '0;
+
+  logic        cell_valid;
+  logic [11:0] cell_i;
+  logic [11:0] cell_q;
+  logic [1:0]  cell_kind;
+  logic [2:0]  cell_const;
+  logic        cell_rotated;
+  logic        cell_frame_start;
+  logic        loop_sym_req;
+  logic        loop_time_valid;
+  logic        loop_time_start;
+  logic [47:0] loop_time_data;
+  logic        loop_corr_valid;
+  logic        loop_corr_start;
+  logic [47:0] loop_corr_data;
+  logic        reg_req;
+  logic        reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+
+  // same order as INPUT_ORDER of scan_capture.py
+  assign {cell_valid, cell_i, cell_q, cell_kind, cell_const, cell_rotated, cell_frame_start,
+          loop_sym_req, loop_time_valid, loop_time_start, loop_time_data, loop_corr_valid,
+          loop_corr_start, loop_corr_data, reg_req, reg_write, reg_addr, reg_wdata} = inputs;
+
+  // Both clocks run in phase at the shift period, so one low cycle of scan_en is one capture
+  // edge of each.
+  always begin
+    #(PERIOD_NS / 2.0);
+    clk = 1'b1;
+    reg_clk = 1'b1;
+    #(PERIOD_NS / 2.0);
+    clk = 1'b0;
+    reg_clk = 1'b0;
   end
-
-  // ----------------------------------------------------------------
-  // Design in shift mode
-  // ----------------------------------------------------------------
-
-  logic       clk = 1'b0;
-  logic       reg_clk = 1'b0;
-  logic [7:0] scan_in = '0;
-  logic [7:0] scan_out;
-
-  // Chains 0 to 6 shift on clk and chain 7 on reg_clk, both at the shift clock.
-  always #(PERIOD_NS / 2.0) clk = ~clk;
-  always #(PERIOD_NS / 2.0) reg_clk = ~reg_clk;
 
   tarvos_fb dut (
     .clk              (clk),
     .rst_n            (1'b1),
     .reg_clk          (reg_clk),
     .reg_rst_n        (1'b1),
-    .scan_en          (1'b1),
+    .scan_en          (scan_en),
     .scan_mode        (1'b1),
     .scan_in          (scan_in),
     .scan_out         (scan_out),
-    .cell_valid       (1'b0),
+    .cell_valid       (cell_valid),
     .cell_ready       (),
-    .cell_i           (12'd0),
-    .cell_q           (12'd0),
-    .cell_kind        (2'd0),
-    .cell_const       (3'd0),
-    .cell_rotated     (1'b0),
-    .cell_frame_start (1'b0),
-    .loop_sym_req     (1'b0),
+    .cell_i           (cell_i),
+    .cell_q           (cell_q),
+    .cell_kind        (cell_kind),
+    .cell_const       (cell_const),
+    .cell_rotated     (cell_rotated),
+    .cell_frame_start (cell_frame_start),
+    .loop_sym_req     (loop_sym_req),
     .loop_sym_valid   (),
     .loop_sym_start   (),
     .loop_sym_final   (),
     .loop_sym_frame   (),
     .loop_sym_data    (),
-    .loop_time_valid  (1'b0),
-    .loop_time_start  (1'b0),
-    .loop_time_data   (48'd0),
+    .loop_time_valid  (loop_time_valid),
+    .loop_time_start  (loop_time_start),
+    .loop_time_data   (loop_time_data),
     .loop_res_valid   (),
     .loop_res_start   (),
     .loop_res_data    (),
-    .loop_corr_valid  (1'b0),
-    .loop_corr_start  (1'b0),
-    .loop_corr_data   (48'd0),
-    .reg_req          (1'b0),
-    .reg_write        (1'b0),
-    .reg_addr         (12'd0),
-    .reg_wdata        (32'd0),
+    .loop_corr_valid  (loop_corr_valid),
+    .loop_corr_start  (loop_corr_start),
+    .loop_corr_data   (loop_corr_data),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
     .reg_ack          (),
     .reg_rdata        ()
   );
 
   // ----------------------------------------------------------------
-  // Shift
+  // Player
   // ----------------------------------------------------------------
 
-  // Each chain gets its own pseudo-random bits from a 16-bit LFSR. The bit driven before
-  // edge t must leave scan_out after edge t + length - 1, so bits are compared from edge
-  // length - 1 on, once the chain holds no bit of its unknown start.
-  bit sent [CHAINS][$];
-  int compared [CHAINS];
-  int errors [CHAINS];
+  // Each row is checked and applied on the falling edge before its rising edge.
+  int  compared [CHAINS];
+  int  errors [CHAINS];
+  int  captures = 0;
+  bit  ready = 1'b1;
+  int  passed;
 
-  initial begin : shift
-    logic [15:0] lfsr [CHAINS];
-    int cycles;
-    int index;
-    int passed;
-    bit expected;
-
-    #1;
-    cycles = 3 * longest + SPARE;
+  initial begin : player
+    if (!$value$plusargs("scan_vectors=%s", vector_file) || !$value$plusargs("scan_rows=%d", row_count)) begin
+      $display("SCAN FAIL: no vector file or row count");
+      ready = 1'b0;
+    end
     for (int chain = 0; chain < CHAINS; chain++) begin
-      lfsr[chain] = 16'hACE1 ^ 16'(chain * 16'h1357);
       compared[chain] = 0;
       errors[chain] = 0;
+      if (!$value$plusargs($sformatf("scan_compared_%0d=%%d", chain), wanted[chain])) begin
+        $display("SCAN FAIL: no compared count for chain %0d", chain);
+        ready = 1'b0;
+      end
+    end
+    if (ready && (row_count < 1 || row_count > MAX_ROWS)) begin
+      $display("SCAN FAIL: %0d rows", row_count);
+      ready = 1'b0;
+    end
+    if (ready) begin
+      $readmemh(vector_file, rows, 0, row_count - 1);
+      for (int row = 0; row < row_count; row++)
+        if ($isunknown(rows[row])) begin
+          $display("SCAN FAIL: row %0d of %s is missing or unreadable", row, vector_file);
+          ready = 1'b0;
+          break;
+        end
     end
 
-    for (int t = 0; t <= cycles; t++) begin
-      @(negedge clk);
-
-      // outputs after edge t - 1
-      if (t > 0) begin
-        for (int chain = 0; chain < CHAINS; chain++) begin
-          index = t - length[chain];
-          if (index < 0)
-            continue;
-          expected = sent[chain][index] ^ invert[chain];
-          compared[chain]++;
-          if (scan_out[chain] !== expected) begin
-            if (errors[chain] < 4)
-              $display("SCAN MISMATCH: chain %0d, bit %0d: scan_out %b, expected %b", chain, index,
-                       scan_out[chain], expected);
-            errors[chain]++;
-          end
+    for (int row = 0; ready && row < row_count; row++) begin
+      if (row > 0)
+        @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (!rows[row].mask[chain])
+          continue;
+        compared[chain]++;
+        if (scan_out[chain] !== rows[row].expected[chain]) begin
+          if (errors[chain] < 4)
+            $display("SCAN MISMATCH: row %0d, chain %0d: scan_out %b, expected %b", row, chain,
+                     scan_out[chain], rows[row].expected[chain]);
+          errors[chain]++;
         end
       end
-
-      // inputs for edge t
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        lfsr[chain] = {lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]};
-        sent[chain].push_back(lfsr[chain][0]);
-        scan_in[chain] = lfsr[chain][0];
-      end
+      inputs = rows[row].inputs[INPUT_BITS - 1:0];
+      scan_in = rows[row].scan_in;
+      scan_en = rows[row].scan_en[0];
+      if (!scan_en)
+        captures++;
     end
 
     passed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (errors[chain] == 0 && compared[chain] >= 2 * length[chain])
+      if (ready && errors[chain] == 0 && compared[chain] == wanted[chain] && compared[chain] > 0)
         passed++;
-      $display("chain %0d: %0d flops, %0d bits compared, %0d wrong", chain, length[chain], compared[chain],
+      $display("chain %0d: %0d bits compared of %0d, %0d wrong", chain, compared[chain], wanted[chain],
                errors[chain]);
     end
-    $display("%0d passed, %0d failed", passed, CHAINS - passed);
+    $display("%0d capture edges, %0d rows", captures, row_count);
     if (passed == CHAINS)
       $display("SCAN PASS");
     else
       $display("SCAN FAIL");
+    $display("%0d passed, %0d failed", passed, CHAINS - passed);
     $finish;
   end
 
