@@ -344,11 +344,12 @@ checks:
 # Sign-off of the level, from synthesis to GDS
 # ----------------------------------------------------------------
 
-# Runs outside CI, for about an hour and a half. The sign-off verdict and
-# the checks both run, and either failing fails the target.
+# The sign-off run records its figures in runs/signoff.csv. The own checks
+# run after it, so that the clock check reads its SPEF files. Either
+# failing fails the target.
 signoff: $(FINAL_STAMP)
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
