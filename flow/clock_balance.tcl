@@ -73,7 +73,7 @@ proc insert_clock_cell {iterm master name} {
   set dbu   [$block getDbUnitsPerMicron]
   lassign [$iterm getAvgXY] found x y
   set cell [insert_buffer -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-    -buffer_cell $master -buffer_name $name -net_name $name \
+    -buffer_cell $master -buffer_name $name -net_name ${name}_net \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
   set_dont_touch $cell
   return $cell

@@ -210,7 +210,7 @@ foreach clock {clk reg_clk} {
       set x $root_x
       set y [expr {$root_y - 20.0}]
     }
-    set region_net [clock_net_create $block ${clock}_${region}_region]
+    set region_net [clock_net_create $block ${clock}_${region}_feed]
     place_buffer $block $buffer_master ${clock}_${region}_region $x $y $trunk_net $region_net
     lappend tree_nets [$region_net getName]
     foreach branch [list $region ${region}_ports] {
