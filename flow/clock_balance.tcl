@@ -60,6 +60,39 @@ proc clock_groups {clock} {
   return $groups
 }
 
+# Clock nets with more loads than the Liberty fanout limit, which the
+# builder leaves where a net has ten sinks or so, get a buffer for each
+# group of up to limit loads, in the order of their places along the row.
+proc split_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads  [lsort -real -index 1 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins [lmap load $group {
+        get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"
+      }]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group] / double($dbu)}]
+      insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+        -buffer_name [$net getName]_split -net_name [$net getName]_split_net
+    }
+    puts "clock_balance: [$net getName] split into $groups groups of [llength $loads] loads"
+  }
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {

@@ -87,10 +87,12 @@ global_route -start_incremental
 # Clock balance and root delays
 # ----------------------------------------------------------------
 
-# The branches are balanced again on extracted wires, and the delay cells
+# Clock nets over the fanout limit are split first. The branches are then
+# balanced again on extracted wires, and the delay cells
 # ahead of each root centre the port registers and the latest sink in the
 # neighbours' insertion window (slow corner).
 set ::clock_touched_nets {}
+split_clock_nets 8
 foreach clock {clk reg_clk} {
   balance_clock $clock [setting CLOCK_BALANCE_CELLS] [setting CLOCK_MACRO_ADVANCE] none mean
 }
