@@ -217,6 +217,10 @@ proc balance_clock {clock cells macro_advance estimate aim_rule} {
   puts [format "clock_balance: %s aim %.3f ns, %d cells added, %d removed" $clock $target $added $removed]
 }
 
+# Ports of each clock whose registers the neighbours' trees are balanced
+# to, as the integration notes name them
+set ::clock_port_groups {clk {cell_* loop_*} reg_clk {reg_*}}
+
 # Registers that a port of the given patterns reaches or that reach one
 proc port_register_pins {clock patterns} {
   set pins [dict create]

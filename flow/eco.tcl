@@ -96,7 +96,7 @@ split_clock_nets 8
 foreach clock {clk reg_clk} {
   balance_clock $clock [setting CLOCK_BALANCE_CELLS] [setting CLOCK_MACRO_ADVANCE] none mean
 }
-foreach {clock ports} {clk {cell_* loop_*} reg_clk {reg_*}} {
+foreach {clock ports} $::clock_port_groups {
   root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
 }
 

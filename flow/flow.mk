@@ -80,7 +80,8 @@ CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS)
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
 FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS),$(PROJECT_DIR)/flow/eco.tcl \
-                   $(PROJECT_DIR)/flow/clock_balance.tcl)
+                   $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/scripts/extraction.tcl \
+                   $(PROJECT_DIR)/scripts/power_sources.tcl)
 
 APPROVED_STAMP  = $(APPROVED_DIR)/.done-$(APPROVED_KEY)
 SYNTH_STAMP     = $(SYNTH_DIR)/.done-$(SYNTH_KEY)
@@ -315,7 +316,7 @@ check-clocks: $(FINAL_STAMP)
 	    SDC=$(PROJECT_DIR)/constraints/func.sdc REPORT=$(CHECK_DIR)/clocks_$$corner.txt \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/clock_check.tcl > $(CHECK_DIR)/clocks_$$corner.log 2>&1 || status=1; \
 	  echo "parasitics at $$corner: $${spef:-extracted from the final DEF}"; \
-	  if grep -qE "STA-16(48|50|54)" $(CHECK_DIR)/clocks_$$corner.log; then echo "FAIL $$corner: the SPEF does not match the layout"; status=1; fi; \
+	  if grep -qE "STA-16[0-9][0-9]" $(CHECK_DIR)/clocks_$$corner.log; then echo "FAIL $$corner: the SPEF does not match the layout"; status=1; fi; \
 	  cat $(CHECK_DIR)/clocks_$$corner.txt 2>/dev/null || { tail -5 $(CHECK_DIR)/clocks_$$corner.log; status=1; }; \
 	done; exit $$status
 

@@ -19,7 +19,7 @@ foreach clock {clk reg_clk} {
 
 # Root delays to 0.1 ns short of the port window, which eco.tcl centres
 # on extracted wires
-foreach {clock ports} {clk {cell_* loop_*} reg_clk {reg_*}} {
+foreach {clock ports} $::clock_port_groups {
   root_delay $clock $ports [expr {[lindex $::env(CLOCK_PORT_WINDOW) 0] - 0.1}] $::env(CLOCK_BALANCE_CELLS)
 }
 detailed_placement

@@ -82,10 +82,7 @@ proc spread {values} {
 # the layout flow finds them
 source [file join [file dirname [info script]] .. flow clock_balance.tcl]
 
-set port_groups {
-  clk     {cell_* loop_*}
-  reg_clk {reg_*}
-}
+set port_groups $::clock_port_groups
 
 foreach clock {clk reg_clk} {
   set sinks [all_registers -clock_pins -clock $clock]

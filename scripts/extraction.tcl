@@ -50,7 +50,7 @@ proc extract_scaled {tech_lef rules spef scales} {
   foreach {corner scale} $scales {
     set scaled [file rootname $spef]_[expr {$corner eq "" ? "scaled" : $corner}].spef
     set target [open $scaled w]
-    puts -nonewline $target [regsub {\*C_UNIT\s+\S+\s+\S+} $text "*C_UNIT [expr {$unit * $scale}] $unit_name"]
+    puts -nonewline $target [regsub {\*C_UNIT\s+\S+\s+\S+} $text "*C_UNIT [format %g [expr {$unit * $scale}]] $unit_name"]
     close $target
     if {$corner eq ""} {
       read_spef $scaled
