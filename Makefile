@@ -18,12 +18,14 @@ help:
 	@echo "make scan-shift     shifts a pattern through every scan chain of the placed netlist"
 	@echo "make place          synthesis, floorplan, scan and placement"
 	@echo "make ci             the checks that continuous integration runs"
+	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

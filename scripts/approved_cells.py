@@ -164,28 +164,37 @@ def classify(cells):
     shortest = min(delays, key=lambda cell: cell["delay"])["name"] if delays else None
 
     verdicts = {}
+    rules = {}
     for cell in cells:
         name = cell["name"]
         kind = cell["kind"]
         drive = cell["drive"]
         reason = None
+        rule = None
         if kind == "physical":
             reason = None
         elif kind == "delay":
             if name != shortest:
                 reason = "delay cell other than the shortest"
+                rule = "delay cells other than the shortest"
         elif kind in ("buffer", "inverter"):
             if drive is not None and drive > 8:
                 reason = f"{kind} of drive {drive}"
+                rule = "buffers and inverters of drive above 8"
         else:
             if kind == "logic" and cell["inputs"] > 4:
                 reason = f"combinational cell with {cell['inputs']} inputs"
+                rule = "combinational cells with more than 4 inputs"
             elif kind == "sequential" and cell.get("set_and_reset"):
                 reason = "flop with asynchronous set and reset"
+                rule = "flops with asynchronous set and reset"
             elif drive is not None and drive > 4:
                 reason = f"logic cell of drive {drive}"
+                rule = "logic cells of drive above 4"
         verdicts[name] = (kind, reason)
-    return verdicts, shortest
+        if rule:
+            rules.setdefault(rule, []).append(name)
+    return verdicts, shortest, rules
 
 
 # ----------------------------------------------------------------
@@ -222,7 +231,7 @@ def main():
             print(f"approved_cells: {path} differs in cells: {sorted(names ^ others)}", file=sys.stderr)
             return 2
 
-    verdicts, shortest = classify(cells)
+    verdicts, shortest, rules = classify(cells)
     approved = sorted(name for name, (kind, reason) in verdicts.items() if reason is None)
     removed = sorted(name for name, (kind, reason) in verdicts.items() if reason is not None)
 
@@ -235,6 +244,9 @@ def main():
     with open(os.path.join(options.out, "dont_use.txt"), "w") as handle:
         handle.write(header)
         handle.writelines(f"{name}\n" for name in removed)
+    with open(os.path.join(options.out, "removed_cells.txt"), "w") as handle:
+        handle.write(header)
+        handle.writelines(f"{rule}: {' '.join(sorted(names))}\n" for rule, names in sorted(rules.items()))
     with open(os.path.join(options.out, "library_cells.txt"), "w") as handle:
         handle.write(header)
         handle.writelines(f"{name}\n" for name in sorted(names))

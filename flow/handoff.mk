@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------
+# handoff.mk
+# Views of the final layout for the chip team
+# ----------------------------------------------------------------
+#
+# Included after flow.mk, whose paths and commands it uses.
+
+# Each file of the final layout is taken from the first of these folders
+# that holds it.
+HANDOFF_SOURCE ?= $(RESULTS) $(BUILD_REAL)
+HANDOFF_DIR    ?= $(BUILD_REAL)/handoff
+HANDOFF_RUN    ?=
+
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES   = func shift
+
+# Largest difference between a model figure and flat timing. A share of
+# 3% was tried, and passed an arc moved by 0.1 ns at a clock-to-output
+# of 3.7 ns.
+HANDOFF_TOLERANCE_PS = 20
+
+# Port registers of each clock, grouped as the clock check groups them
+HANDOFF_PORT_REGISTERS = clk {cell_* loop_*} reg_clk {reg_*}
+
+handoff_source = $(firstword $(wildcard $(addsuffix /$(1),$(HANDOFF_SOURCE))))
+HANDOFF_ODB    = $(call handoff_source,6_final.odb)
+HANDOFF_DEF    = $(call handoff_source,final.def)
+HANDOFF_GDS    = $(call handoff_source,final.gds)
+HANDOFF_WORK   = $(HANDOFF_DIR)/work
+HANDOFF_STEPS  = $(HANDOFF_WORK)/steps.tsv
+HANDOFF_SPEF   = $(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
+HANDOFF_LIB    = $(HANDOFF_DIR)/lib/$(TOP)_$(1).lib
+
+# A view and the command that made it, noted for the manifest
+handoff_quote = '$(subst ','\'',$(1))'
+handoff_note  = printf '%s\t%s\t%s\n' $(call handoff_quote,$(1)) $(call handoff_quote,$(2)) $(call handoff_quote,$(strip $(3))) >> $(HANDOFF_STEPS)
+
+# A command whose output goes to a log, shown in part if it fails
+handoff_quiet = { $(1); } > $(HANDOFF_DIR)/logs/$(2).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+
+# ----------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------
+
+HANDOFF_COPY_GDS = cp $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
+
+HANDOFF_VIEWS = cd $(HANDOFF_WORK) && env ODB=$(HANDOFF_ODB) LEF=$(HANDOFF_DIR)/lef/$(TOP).lef \
+    NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v LOGIC_NETLIST=$(HANDOFF_DIR)/netlist/$(TOP)_logic.v \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/views.tcl
+
+# Extraction as sign-off's, in OpenROAD (flow/handoff/parasitics.tcl)
+HANDOFF_PARASITICS = cd $(HANDOFF_WORK) && env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(HANDOFF_DEF) \
+    EXTRACTION_RULES=$(EXTRACTION_RULES) CAP_SCALE="$(call config_value,CAP_SCALE)" \
+    $(foreach corner,$(HANDOFF_CORNERS),LIBERTY_$(corner)="$(LIBERTY_$(corner))") SPEF=$(HANDOFF_DIR)/spef/$(TOP).spef \
+    openroad -no_splash -exit -threads $(THREADS) $(PROJECT_DIR)/flow/handoff/parasitics.tcl
+
+# Any timer message while the SPEFs are read back fails them. A net that
+# shares its name with an instance (STA-1652) loses its wires in every
+# reader built on OpenSTA.
+HANDOFF_SPEF_CHECK = log=$(HANDOFF_DIR)/logs/parasitics.log; \
+    count=$$(grep -cE '^\[(WARNING|ERROR) STA-' $$log); \
+    if [ "$$count" -eq 0 ]; then echo "parasitics: PASS, every corner read back without a timer message"; \
+    else grep -E '^\[(WARNING|ERROR) STA-' $$log | sed -E 's/ [^ ]*spef line [0-9]+,//; s/:[0-9]+ not found/ not found/' | sort | uniq -c | sort -rn | head -20; \
+    echo "parasitics: FAIL, $$count timer messages reading the SPEFs back (one kind stops printing at 1000)"; fi
+
+# The models are written from the functional constraints without their
+# driving cells, which would count the clock port's driver into every arc.
+HANDOFF_MODEL_SDC = grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/func.sdc > $(HANDOFF_WORK)/model.sdc
+
+HANDOFF_MODEL = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(1))" \
+    SPEF=$(call HANDOFF_SPEF,$(1)) SDC=$(HANDOFF_WORK)/model.sdc LIBRARY=$(TOP)_$(1) \
+    PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" RAW_MODEL=$(HANDOFF_WORK)/$(TOP)_$(1)_raw.lib MODEL=$(call HANDOFF_LIB,$(1)) \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/model.tcl
+
+HANDOFF_MODEL_STEP = $(HANDOFF_MODEL_SDC) && $(call HANDOFF_MODEL,$(1))
+
+HANDOFF_SDC = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
+    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(PROJECT_DIR)/constraints/$(1).sdc REPORT=$(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/arrivals.tcl && \
+    cd $(PROJECT_DIR) && $(PYTHON) scripts/standalone_sdc.py --sdc constraints/$(1).sdc \
+    --arrivals $(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv --mode $(1) --corner $(2) \
+    --out $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc
+
+HANDOFF_CELLS = $(PYTHON) $(PROJECT_DIR)/scripts/approved_cells.py --out $(HANDOFF_DIR)/cells --liberty $(CELL_LIBERTY) && \
+    cp $(PROJECT_DIR)/scripts/approved_cells.py $(HANDOFF_DIR)/cells/
+
+# The models time the reset pins by their recovery checks on the built
+# tree, not by the bound of one period that sign-off sets on them, so the
+# flat timing that they are held against leaves that bound out.
+HANDOFF_FLAT_SDC = grep -v '^set_max_delay.*get_ports' $(HANDOFF_WORK)/model.sdc > $(HANDOFF_WORK)/flat.sdc
+
+HANDOFF_FLAT = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    LIBERTY="$(LIBERTY_$(1))" NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v TOP=$(TOP) SPEF=$(call HANDOFF_SPEF,$(1)) \
+    SDC=$(HANDOFF_WORK)/flat.sdc PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" REPORT=$(HANDOFF_WORK)/flat_$(1).tsv \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/flat_timing.tcl
+
+HANDOFF_MODEL_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/model_check.py --sdc $(HANDOFF_WORK)/model.sdc \
+    --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call HANDOFF_LIB,$(corner)) $(HANDOFF_WORK)/flat_$(corner).tsv)
+
+HANDOFF_CHECK_STEP = $(HANDOFF_MODEL_SDC) && $(HANDOFF_FLAT_SDC) && \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_FLAT,$(corner)) &&) $(HANDOFF_MODEL_CHECK)
+
+HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
+    --run $(HANDOFF_RUN) --project $(PROJECT_DIR) --source $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) \
+    --out $(HANDOFF_DIR)/manifest.toml
+
+# ----------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------
+
+.PHONY: handoff
+
+# The views are built first. The checks of the parasitics and the models
+# fail the target last, once the manifest is written.
+handoff:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the layout run, as in HANDOFF_RUN=final-4"; exit 1; }
+	@test -f "$(HANDOFF_ODB)" -a -f "$(HANDOFF_DEF)" -a -f "$(HANDOFF_GDS)" || \
+	  { echo "handoff: no 6_final.odb, final.def and final.gds in $(HANDOFF_SOURCE)"; exit 1; }
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc cells check work logs)
+
+	@echo "handoff: GDS, abstract, netlists and parasitics"
+	@$(call handoff_note,gds/$(TOP).gds,GDS of the final layout as sign-off read it,$(HANDOFF_COPY_GDS))
+	@$(HANDOFF_COPY_GDS)
+	@$(call handoff_note,lef/$(TOP).lef,LEF abstract,$(HANDOFF_VIEWS))
+	@$(call handoff_note,netlist/$(TOP).v,final netlist with every cell,$(HANDOFF_VIEWS))
+	@$(call handoff_note,netlist/$(TOP)_logic.v,final netlist without physical-only cells,$(HANDOFF_VIEWS))
+	@$(call handoff_quiet,$(HANDOFF_VIEWS),views)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,spef/$(TOP)_$(corner).spef,parasitics of the $(corner) corner,$(HANDOFF_PARASITICS)) &&) true
+	@$(call handoff_quiet,$(HANDOFF_PARASITICS),parasitics)
+	@$(call handoff_note,check/parasitics.txt,SPEFs read back by the timer,$(HANDOFF_SPEF_CHECK))
+	@$(HANDOFF_SPEF_CHECK) > $(HANDOFF_DIR)/check/parasitics.txt
+
+	@echo "handoff: timing models"
+	@$(HANDOFF_MODEL_SDC)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,lib/$(TOP)_$(corner).lib,Liberty timing model of the $(corner) corner,$(call HANDOFF_MODEL_STEP,$(corner))) &&) true
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_MODEL,$(corner)),model_$(corner)) &&) true
+
+	@echo "handoff: stand-alone constraints"
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,sdc/$(TOP)_$(mode)_$(corner).sdc,$(mode) constraints for the $(corner) corner,$(call HANDOFF_SDC,$(mode),$(corner))) &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_SDC,$(mode),$(corner)),sdc_$(mode)_$(corner)) &&)) true
+
+	@echo "handoff: approved cells"
+	@$(call handoff_note,cells/*.txt,approved cell lists and the cells removed by each rule,$(HANDOFF_CELLS))
+	@$(call handoff_note,cells/cell_review.tsv,verdict on each library cell,$(HANDOFF_CELLS))
+	@$(call handoff_note,cells/approved_cells.py,script that derives the lists,$(HANDOFF_CELLS))
+	@$(call handoff_quiet,$(HANDOFF_CELLS),cells)
+
+	@echo "handoff: flat timing and model check"
+	@$(HANDOFF_FLAT_SDC)
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_FLAT,$(corner)),flat_$(corner)) &&) true
+	@$(call handoff_note,check/model_check.txt,timing models against flat timing,$(HANDOFF_CHECK_STEP))
+	@$(HANDOFF_MODEL_CHECK) > $(HANDOFF_DIR)/check/model_check.txt 2>&1; status=$$?; \
+	  grep -q '^parasitics: PASS' $(HANDOFF_DIR)/check/parasitics.txt || status=1; \
+	  $(HANDOFF_MANIFEST) || status=2; \
+	  cat $(HANDOFF_DIR)/check/parasitics.txt $(HANDOFF_DIR)/check/model_check.txt; \
+	  exit $$status
