@@ -175,7 +175,7 @@ foreach clock {clk reg_clk} {
   set port_registers [dict create]
   if {$clock eq "clk"} {
     foreach pin [port_register_pins $clock [dict get $::clock_port_groups clk]] {
-      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      dict set port_registers [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getName] 1
     }
   }
 
