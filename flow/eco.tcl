@@ -64,24 +64,79 @@ extract_corners routed
 report_slack routed
 
 # Fill cells by the masters that the layout already uses
-set fill_masters [dict create]
+set ::fill_masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} {
-    dict set fill_masters [$master getName] 1
+    dict set ::fill_masters [$master getName] 1
   }
 }
-if {[dict size $fill_masters] == 0} {
+if {[dict size $::fill_masters] == 0} {
   error "eco.tcl: the layout holds no fill cells"
 }
 
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# A round of repair begins with the cells as they stand and ends with the
+# changed nets routed again. Every cell that stood keeps its place, so
+# that only new and resized ones move.
+proc eco_begin {} {
+  set ::eco_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set ::clock_touched_nets {}
+  remove_fillers
+  global_route -start_incremental
 }
 
-remove_fillers
-global_route -start_incremental
+proc eco_finish {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[dict exists $::eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Nets whose cells changed or moved are routed again
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_before $name] &&
+        [dict get $::eco_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $::clock_touched_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  detailed_route
+  filler_placement [dict keys $::fill_masters]
+  global_connect
+  check_placement
+}
+
+eco_begin
 
 # ----------------------------------------------------------------
 # Clock balance and root delays
@@ -91,13 +146,14 @@ global_route -start_incremental
 # balanced again on extracted wires, and the delay cells
 # ahead of each root centre the port registers and the latest sink in the
 # neighbours' insertion window (slow corner).
-set ::clock_touched_nets {}
-split_clock_nets 8
-foreach clock {clk reg_clk} {
-  balance_clock $clock [setting CLOCK_BALANCE_CELLS] [setting CLOCK_MACRO_ADVANCE] none mean
-}
-foreach {clock ports} $::clock_port_groups {
-  root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
+if {[setting ECO_ROUND] == 1} {
+  split_clock_nets 8
+  foreach clock {clk reg_clk} {
+    balance_clock $clock [setting CLOCK_BALANCE_CELLS] [setting CLOCK_MACRO_ADVANCE] none mean
+  }
+  foreach {clock ports} $::clock_port_groups {
+    root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
+  }
 }
 
 # ----------------------------------------------------------------
@@ -105,62 +161,25 @@ foreach {clock ports} $::clock_port_groups {
 # ----------------------------------------------------------------
 
 # Slew and capacitance with the margins of the slow corner, then setup,
-# and hold at the fast corner with a margin over sign-off's zero.
+# and hold at the fast corner with a margin over sign-off's zero. A
+# second round, in a session of its own on the first one's database,
+# repairs what the routes of the new and moved cells broke: in the first
+# trial a buffer added for capacitance drove 312 fF once its output was
+# routed, against a limit of 300 fF.
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup
+if {[setting ECO_ROUND] == 1} {
+  repair_timing -setup
+}
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
 
-# Every cell that stands keeps its place, so that only new and resized
-# ones move.
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Nets whose cells changed or moved are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach name $::clock_touched_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set touched $name $net
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-detailed_route
-filler_placement [dict keys $fill_masters]
-global_connect
-check_placement
-
+eco_finish
 write_db [setting OUT]
 
 # ----------------------------------------------------------------
 # Slack after the ECO
 # ----------------------------------------------------------------
 
+# The database is written first, because extraction drops the router's
+# patches.
 extract_corners final
 report_slack final

@@ -219,7 +219,7 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 # The ECO repairs slew and capacitance on extracted wires, and its
 # database takes the place of the flow's fill stage (no metal fill), so
 # that the final report and the GDS are made from it.
-ECO = cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_route.odb OUT=$(RESULTS)/6_1_fill.odb \
+ECO = cd $(LAYOUT_DIR) && env ECO_ROUND=$(1) ODB=$(RESULTS)/$(2).odb OUT=$(RESULTS)/6_1_fill.odb \
       SLOW_LIBERTY="$(SLOW_LIBERTY)" FAST_LIBERTY="$(LIBERTY_fast)" TECH_LEF=$(TECH_LEF) \
       SDC=$(PROJECT_DIR)/constraints/func.sdc SCAN_CONTROLS_FREE=1 \
       EXTRACTION_RULES=$(EXTRACTION_RULES) \
@@ -235,7 +235,8 @@ final: $(FINAL_STAMP)
 $(FINAL_STAMP): $(ROUTE_STAMP)
 	rm -f $(LAYOUT_DIR)/.final-* $(BUILD_REAL)/final.*
 	$(LAYOUT_FLOW) do-6_1_fill.sdc do-6_final.sdc
-	$(call logged,$(ECO),$(REPORTS)/eco.txt)
+	$(call logged,$(call ECO,1,5_route),$(REPORTS)/eco.txt)
+	$(call logged,$(call ECO,2,6_1_fill),$(REPORTS)/eco_2.txt)
 	$(LAYOUT_FLOW) do-6_report
 	$(LAYOUT_FLOW) do-gds
 	cp $(RESULTS)/6_final.def $(BUILD_REAL)/final.def
