@@ -10,10 +10,11 @@ Plan review record
 1 Scope
 =======
 
-The plan was read against the requirements by reviewers who had no part
-in it. Each finding below was shown with a failing case, and the plan was
-changed before the RTL was written. A second reading added cases S1 to
-S6. No finding eases a requirement.
+The plan was read against the requirements before the RTL was written.
+Each finding in section 2 was shown with a failing case, and the plan was
+changed for it. A second reading added cases S1 to S6. Section 3 lists
+the findings of the closure after the first signed-off layout, each of
+which changed the design or its checks. No finding eases a requirement.
 
 2 Findings
 ==========
@@ -50,16 +51,16 @@ top-level bench (``+test=NAME``) described in the verification document.
          sampled them.                                                  load only while idle. A write that reached
                                                                         the core completes.
    R6    A clock root at the centre of the sinks reached      medium    The tree is rooted at the east pin between  ``make check-clocks`` over all
-         channel A over about 4 mm, near the 2.7 ns limit.              the channels, with its trunk down the       sinks, every corner: 2.642 ns at
-                                                                        east column.                                most (run final-3)
+         channel A over about 4 mm, near the 2.7 ns limit.              the channels, with its trunk down the       sinks, every corner: 2.644 ns at
+                                                                        east column.                                most (run final-5)
    S1    Nothing paced the output passes to the transmitted   high      ``loop_sym_req``, a registered one-cycle    runs ``workload`` and ``clipper``
          symbol rate, so the neighbor would drop about                  request from the neighbor per transmitted   (full buffers left without a
          every second symbol.                                           symbol. A symbol's first iteration starts   request); no first pass beyond the
                                                                         only on a pending request.                  requests seen
    S2    Clock insertion had only an upper limit, so a        medium    The port registers of both clocks get a     port-register insertion script at
          short ``reg_clk`` tree could pass block sign-off               target insertion delay, the neighbors'      every corner (``make check-clocks``);
-         and fail hold against the neighbors.                           value, with tolerances, stated in the       ``clk`` misses it, listed as pending
-                                                                        integration notes.
+         and fail hold against the neighbors.                           value, with tolerances, stated in the       met from run final-5 on (C1 in
+                                                                        integration notes.                          section 3)
    S3    BPSK L1 cells could not receive L1-ACE.              medium    BPSK L1 cells are class L1-ACE with         run ``l1ace``: BPSK L1 cells moved
                                                                         constellation code 3, extended on I only.   on I, and Q beyond the outer level
                                                                                                                     left in place
@@ -73,4 +74,37 @@ top-level bench (``+test=NAME``) described in the verification document.
          change while the core sampled them.                            load-enable flop that resets to 0 and is    ``reg_rst_n`` every 5 ns of a
                                                                         set after the reset and a low acknowledge.  transfer, every settings register
                                                                                                                     read back
+   ====  ===================================================  ========  ==========================================  ==================================
+
+3 Closure findings
+==================
+
+The findings after the first signed-off layout (run final-3, sign-off run
+signoff-4) are listed in the following table, with the run that covers
+each fix. Runs are described in the run records.
+
+.. table:: Table 2. Closure findings
+
+   ====  ===================================================  ========  ==========================================  ==================================
+   No.   Failing case                                         Severity  Fix                                         Covered by
+   ====  ===================================================  ========  ==========================================  ==================================
+   C1    The ``clk`` port registers reached 2.251 to          medium    The trunk is laid by script: a root at the  ``make check-clocks`` at every
+         2.372 ns at the slow corner against the                        east pin, a region buffer per region in     corner, run final-5 on sign-off's
+         neighbors' 2.4 to 2.7 ns, and the skew of 0.557 ns             the east column, branch buffers for the     parasitics: ``clk`` port registers
+         left no room for a root delay (run final-3).                   registers, the port registers and each      2.465 to 2.541 ns, all sinks 2.268
+                                                                        side of a split bank. Groups are balanced   to 2.644 ns, skew 0.376 ns
+                                                                        by delay cells after the tree and again
+                                                                        on extracted wires, where root delays
+                                                                        centre the ports in the window.
+   C2    The flow repaired hold to 0.1 ns on estimated        medium    The ECO stage extracts with the kit's       run signoff-6 on final-5: hold
+         wires, and sign-off read +0.010 ns at the fast                 rules, scales each corner's capacitance as  +0.098 ns at the fast corner,
+         corner on the write data of buffer B                           sign-off does, and repairs hold at the      against +0.090 ns in the flow
+         (run signoff-4).                                               fast corner to 0.05 ns, in two rounds.
+   C3    The scan test shifted the placed netlist, without    low       ``make scan-shift`` runs the final netlist  ``make scan-shift``: 8 chains,
+         a capture cycle, so neither the tree nor hold                  in the team's simulator with one capture    one capture edge a pattern, seen
+         repair nor the ECO was tested in scan.                         edge a pattern, against bits computed from  to fail on a tied D, SCD and SCE
+                                                                        the Liberty functions.
+   C4    Both inbound buses dropping for more than 16,383     medium    The backlog of second words has 16 bits     runs ``counters`` and
+         cycles in a row saturated the drop backlog, and                and saturates only where ``DROPPED`` must.  ``drop_backlog``, which fail on
+         ``DROPPED`` read 36,383 for 40,000 drops.                                                                  the earlier backlog
    ====  ===================================================  ========  ==========================================  ==================================

@@ -1,30 +1,168 @@
 .. ----------------------------------------------------------------
 .. integration.rst
-.. Notes for placing the block in the exciter
+.. Datasheet for placing the block in the exciter
 .. ----------------------------------------------------------------
 
-=================
-Integration notes
-=================
+============================
+Tarvos-FB integration sheet
+============================
 
-1 Placement in the chip
-=======================
+1 Block
+=======
 
-Tarvos-FB is one flat hard block. Its cell input faces the interleaver on
-the west edge across a routing channel, its four loop buses abut the
-transform neighbor on the east edge, and its register port, test and
-reset pins are on the north edge. The clock pin ``clk`` is on the east
-edge between the two SRAM channels, where the tree is rooted. Signals use
-Metal1 to Metal5. The block's supply pins are its TopMetal1 straps, and
-TopMetal2 above the block is free for the chip.
+Tarvos-FB is one flat hard block of 1,813.44 by 2,720.16 um on IHP
+SG13G2, with eight 1024x64 SRAM macros inside. Its cell input faces the
+interleaver on the west edge across a routing channel, its four loop
+buses abut the transform neighbor on the east edge, and its register
+port, test and reset pins are on the north edge. The clock pin ``clk``
+is on the east edge between the two SRAM channels, where the tree is
+rooted. Signals use Metal1 to Metal5 and the supply straps TopMetal1.
+TopMetal2 above the block is left to the chip.
 
-2 Transform neighbor contract
+2 Views
+=======
+
+``make HANDOFF_RUN=<run> handoff`` writes the views of the final layout
+into ``build/tarvos_fb/handoff``. Every view is made from the final
+database, DEF and GDS of one layout run, and the run name is required.
+The views are listed in the following table.
+
+.. table:: Table 1. Hand-off views
+
+   ======================================  =============================================================
+   File                                    Content and how it is made
+   ======================================  =============================================================
+   ``gds/tarvos_fb.gds``                   final GDS as sign-off reads it, SRAM macros and cells included
+   ``lef/tarvos_fb.lef``                   abstract written by the router from the final database, with
+                                           every layer from Metal1 to TopMetal1 blocked over the outline
+                                           (section 7) and the antenna areas of each signal pin
+   ``netlist/tarvos_fb.v``                 final netlist with every cell
+   ``netlist/tarvos_fb_logic.v``           the same without fill and antenna cells, for simulation and
+                                           timing
+   ``spef/tarvos_fb_<corner>.spef``        parasitics extracted in OpenROAD from the final DEF with the
+                                           kit's rules and the via resistances of the technology LEF, as
+                                           sign-off extracts them, with the capacitance scaled per corner
+                                           through the SPEF unit (Table 2)
+   ``lib/tarvos_fb_<corner>.lib``          timing model of the functional mode, written by the router
+                                           from the final database, that corner's SPEF and the
+                                           functional constraints without driving cells; its clock
+                                           latency is the insertion at the port registers (section 5)
+   ``sdc/tarvos_fb_<mode>_<corner>.sdc``   constraints of the ``func`` and ``shift`` modes with every
+                                           port delay counted from the clock edge, for timing the
+                                           netlist with the SPEF outside the block's flow
+   ``cells/``                              approved cell lists, the cells removed by each rule and the
+                                           script that derives them from the libraries
+   ``check/parasitics.txt``                each SPEF read back by the timer, which fails on any message
+   ``check/model_check.txt``               each model held against flat timing of the netlist with the
+                                           same SPEF, with a tolerance of 20 ps on every figure
+   ``manifest.toml``                       run name, commit, SHA-256 of the source layout and, for each
+                                           view, its size, SHA-256 and the command that made it
+   ======================================  =============================================================
+
+The target fails if either check fails, after the manifest is written.
+The corners of the views are given in the following table.
+
+.. table:: Table 2. Corners
+
+   ======  ======================  ====================  ===================
+   Corner  Standard cells          SRAM                  Capacitance scale
+   ======  ======================  ====================  ===================
+   slow    1.08 V, 125 C           1.08 V, 125 C         1.12
+   typ     1.20 V, 25 C            1.20 V, 25 C          1.00
+   fast    1.32 V, -40 C           1.32 V, -55 C         0.88
+   ======  ======================  ====================  ===================
+
+The block is timed with derates of 0.95 early and 1.05 late on cells
+and nets. The delays and clock latency of the models carry none, while
+their setup and hold checks include them, so the chip's timer applies
+those derates to the models as the block's constraints do. In run
+final-5 every figure of the three models agreed with flat timing within
+3 ps at the slow corner, 2 ps at the typical one and 1 ps at the fast
+one, the clock latencies included (``make handoff``).
+
+3 Pins
+======
+
+Every signal pin is a rectangle at the die edge, 0.20 um wide and
+0.72 um deep, on Metal3 on the west and east edges and on Metal2 on the
+north edge. The ``clk`` pin is 0.40 um wide and 1.20 um deep. No pin is
+on the south edge. The following table gives each port's pins by
+edge, layer and position along the edge, measured from the die origin
+at the lower left (y on the west and east edges, x on the north edge). A
+port whose pins lie more than 200 um apart is given as several rows.
+The table was printed by ``scripts/pin_table.py`` from the final DEF of
+run final-5.
+
+.. table:: Table 3. Signal pins, run final-5
+
+   =====  ========================  ===  ====  ======  =========  ========
+   Edge   Port                      Dir  Pins  Layer   From (um)  To (um)
+   =====  ========================  ===  ====  ======  =========  ========
+   west   ``cell_i[11:0]``          in   12    Metal3  1,933.26   1,971.06
+   west   ``cell_q[11:0]``          in   12    Metal3  1,948.38   1,981.98
+   west   ``cell_valid``            in   1     Metal3  1,967.70   1,967.70
+   west   ``cell_frame_start``      in   1     Metal3  1,968.54   1,968.54
+   west   ``cell_ready``            out  1     Metal3  1,969.38   1,969.38
+   west   ``cell_kind[1:0]``        in   2     Metal3  1,980.30   1,990.38
+   west   ``cell_rotated``          in   1     Metal3  1,985.34   1,985.34
+   west   ``cell_const[2:0]``       in   3     Metal3  1,986.18   1,989.54
+   north  ``reg_wdata[31:29]``      in   3     Metal2  2.40       4.32
+   north  ``scan_in[0]``            in   1     Metal2  635.04     635.04
+   north  ``scan_out[1:0]``         out  2     Metal2  747.36     865.44
+   north  ``scan_in[7],[4:1]``      in   5     Metal2  848.16     1,214.88
+   north  ``reg_wdata[27:0]``       in   28    Metal2  1,057.44   1,203.36
+   north  ``scan_out[7],[3:2]``     out  3     Metal2  1,085.28   1,189.92
+   north  ``reg_rdata[31:0]``       out  32    Metal2  1,095.84   1,231.20
+   north  ``reg_addr[11:0]``        in   12    Metal2  1,142.88   1,171.68
+   north  ``reg_write``             in   1     Metal2  1,158.24   1,158.24
+   north  ``scan_en``               in   1     Metal2  1,172.64   1,172.64
+   north  ``reg_req``               in   1     Metal2  1,178.40   1,178.40
+   north  ``rst_n``                 in   1     Metal2  1,182.24   1,182.24
+   north  ``reg_rst_n``             in   1     Metal2  1,184.16   1,184.16
+   north  ``scan_mode``             in   1     Metal2  1,188.00   1,188.00
+   north  ``reg_ack``               out  1     Metal2  1,191.84   1,191.84
+   north  ``reg_clk``               in   1     Metal2  1,192.80   1,192.80
+   north  ``scan_out[6:4]``         out  3     Metal2  1,470.24   1,764.00
+   north  ``scan_in[6:5]``          in   2     Metal2  1,559.52   1,727.52
+   north  ``reg_wdata[28]``         in   1     Metal2  1,810.08   1,810.08
+   east   ``clk``                   in   1     Metal3  894.18     894.18
+   east   ``loop_corr_data[47:0]``  in   48    Metal3  1,236.90   1,431.78
+   east   ``loop_sym_data[47:0]``   out  48    Metal3  1,265.46   1,314.18
+   east   ``loop_sym_valid``        out  1     Metal3  1,392.30   1,392.30
+   east   ``loop_sym_start``        out  1     Metal3  1,395.66   1,395.66
+   east   ``loop_sym_frame``        out  1     Metal3  1,396.50   1,396.50
+   east   ``loop_corr_start``       in   1     Metal3  1,406.58   1,406.58
+   east   ``loop_corr_valid``       in   1     Metal3  1,407.42   1,407.42
+   east   ``loop_sym_final``        out  1     Metal3  1,409.10   1,409.10
+   east   ``loop_sym_req``          in   1     Metal3  1,426.74   1,426.74
+   east   ``loop_time_start``       in   1     Metal3  1,824.90   1,824.90
+   east   ``loop_time_valid``       in   1     Metal3  1,825.74   1,825.74
+   east   ``loop_res_valid``        out  1     Metal3  1,829.10   1,829.10
+   east   ``loop_time_data[47:0]``  in   48    Metal3  1,829.94   2,124.78
+   east   ``loop_res_start``        out  1     Metal3  1,833.30   1,833.30
+   east   ``loop_res_data[47:0]``   out  48    Metal3  1,974.42   2,340.66
+   =====  ========================  ===  ====  ======  =========  ========
+
+The supply pins are the upright TopMetal1 straps, given in the following
+table from the same run and generator. Full straps run the height of the
+core, and the short straps stand over the four macro rows only.
+
+.. table:: Table 4. Supply pins, run final-5
+
+   =======  =========  ==========  ===========  ==========  ============  ===========  ======================
+   Net      Layer      Width (um)  Full straps  Pitch (um)  First x (um)  Last x (um)  Short straps
+   =======  =========  ==========  ===========  ==========  ============  ===========  ======================
+   ``VDD``  TopMetal1  5           23           75.60       77.88         1,741.08     8 at x = 21.98, 851.90
+   ``VSS``  TopMetal1  5           24           75.60       40.08         1,778.88     4 at x = 858.74
+   =======  =========  ==========  ===========  ==========  ============  ===========  ======================
+
+4 Transform neighbor contract
 =============================
 
 The neighbor is expected to behave as follows. The bench's neighbor
 model is built to these rules.
 
-.. table:: Table 1. Neighbor behaviour
+.. table:: Table 5. Neighbor behaviour
 
    ==============================  ==================================================================
    Item                            Requirement
@@ -43,29 +181,148 @@ A pass with a cycle of low ``_valid`` inside it breaks the projector's
 rule that a read and a write never meet in one SRAM. The RTL asserts the
 rule in simulation, and the resulting symbol is not specified.
 
-3 Clocks
+5 Clocks
 ========
 
-``clk`` and ``reg_clk`` are asynchronous. The block's clock tree is built
-so that the port registers of each clock see an insertion delay close to
-the neighbors' value. The target for the port registers is 2.7 ns, with
-a tolerance of 0.3 ns below and none above, at the slow corner. The
-timing model gives the delays that the chip integrator balances against.
+``clk`` (103 MHz, period 9.708 ns) and ``reg_clk`` (50 MHz) are
+asynchronous. The block's trees are built so that the port registers of
+each clock, those that its ports reach or are reached from (``cell_*``
+and ``loop_*`` on ``clk``, ``reg_*`` on ``reg_clk``), see the insertion
+to which the neighbors' trees are balanced. The target is 2.4 to 2.7 ns
+at the slow corner. Over every sink, insertion is limited to 2.7 ns and
+skew to 0.6 ns at every corner.
 
-4 Programming
-=============
+The chip balances its trees against the insertion at the port registers
+in the following table. Insertion is the late arrival of the rising
+edge at a register's clock pin, with the late derate of 1.05 and an
+``sg13g2_buf_4`` driving the clock pin. The figures were measured by
+``make check-clocks`` in the clean-clone run signoff-6 of layout run
+final-5, on the parasitics that sign-off extracted.
 
-After both resets, software writes ``OUTER0`` to ``OUTER2``, ``CLIP``,
-``ACE``, ``L1ACE``, ``TR`` and ``FRAME``, and last ``CONTROL`` with
-``enable`` set. The interleaver may then send cells. Mapper settings take
-effect at the next frame start, and loop settings when the loop takes the
-next symbol, so settings can be changed at any time without mixing two
-settings in one symbol. ``DROPPED`` counts inbound loop words that came
-outside a window, which shows a neighbor out of step.
+.. table:: Table 6. Clock insertion, run final-5
 
-5 Power feed
+   ======  =======  ======================  ========================
+   Corner  Clock    Port registers (ns)     Every sink (ns)
+   ======  =======  ======================  ========================
+   slow    clk      2.465 to 2.541 (346)    2.268 to 2.644 (3,270)
+   slow    reg_clk  2.562 to 2.608 (81)     2.562 to 2.608 (81)
+   typ     clk      1.547 to 1.586          1.418 to 1.667
+   typ     reg_clk  1.590 to 1.618          1.590 to 1.618
+   fast    clk      1.036 to 1.059          0.936 to 1.125
+   fast    reg_clk  1.055 to 1.078          1.055 to 1.078
+   ======  =======  ======================  ========================
+
+The numbers in parentheses are the registers counted. The Liberty
+models give the same insertion as the clock latency of ``clk`` and
+``reg_clk`` (``min_clock_tree_path`` and ``max_clock_tree_path``), as a
+function of the slew at the clock pin and without derate, and state it
+in a comment at their head. The span over every sink, macros and gated
+capture banks included, is not in the models.
+
+The port budgets are those of the block's constraints and are given in
+the stand-alone SDC views. At ``clk`` the chip has 4.4 ns outside the
+block on the cell input and 3.9 ns on the loop buses, and at
+``reg_clk`` 10.0 ns on the register port. The budgets count from the
+clock's arrival at the block's registers, which the neighbors' trees
+match.
+
+6 Power feed
 ============
 
-The block is fed over its TopMetal1 straps. The static drop figures
-assume that the chip joins every TopMetal1 strap from a TopMetal2 strap
-grid of its own with a pitch of 100 um or less.
+The block is fed over its TopMetal1 straps. The chip is assumed to
+cross the block with horizontal TopMetal2 straps of each supply every
+100 um, VSS at y = 0, 100, 200 um and so on and VDD halfway between, and
+to drop a via wherever a strap crosses a TopMetal1 strap of its own net.
+The static drop is computed with the block fed at those crossings
+(``scripts/power_sources.tcl``). The feed and the drop are given in the
+following table.
+
+.. table:: Table 7. Power feed
+
+   ==============================  ===========================================================
+   Item                            Value
+   ==============================  ===========================================================
+   Supply pins                     TopMetal1 straps, 5 um wide, 23 on VDD and 24 on VSS of full
+                                   height at a pitch of 75.60 um a net, and short straps over the
+                                   macro rows (Table 4)
+   Chip grid assumed               TopMetal2, 100 um pitch a net, VSS on the hundreds, VDD
+                                   halfway between
+   Feed points, run final-5        653 on VDD, 660 on VSS
+   Drop limit                      3% on each rail
+   Static drop, run signoff-6      0.052% (0.63 mV) on the worst rail, at 13.93 mW
+   ==============================  ===========================================================
+
+A chip grid of a wider pitch feeds the block at fewer points, and the
+drop must then be computed again.
+
+7 Keep-outs
+===========
+
+The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5 and
+TopMetal1 over the whole outline, so the chip routes nothing through the
+block on those layers. TopMetal2 and the TopVia2 cuts are free over the
+whole block, for the chip's power straps, their vias onto the TopMetal1
+straps and its own routing. Signal pins are reached from outside the
+outline only. The abstract carries the antenna areas of each signal pin
+for the chip's antenna check.
+
+8 Reset and programming
+=======================
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port front
+end. Each asserts asynchronously and is released through its own
+two-flop synchronizer. The sequence from power-up to the first cell is
+given in the following table.
+
+.. table:: Table 8. Start-up sequence
+
+   ====  ====================================================================================
+   Step  Action
+   ====  ====================================================================================
+   1     Hold ``scan_mode`` and ``scan_en`` low, run ``clk`` and ``reg_clk``, and assert
+         ``rst_n`` and ``reg_rst_n`` for at least 80 ns (four ``reg_clk`` cycles).
+   2     Release both resets. A register request is not acknowledged until the core is out of
+         reset.
+   3     Write ``OUTER0`` to ``OUTER2``, ``CLIP``, ``ACE``, ``L1ACE``, ``TR`` and ``FRAME``.
+   4     Write ``CONTROL`` last, with ``enable`` set.
+   5     The interleaver sends cells. The mapper discards cells until one arrives with
+         ``cell_frame_start`` high, and builds from that cell on.
+   6     The loop takes the first full buffer once a ``loop_sym_req`` is pending and 13,114
+         cycles have passed since the core reset was released.
+   ====  ====================================================================================
+
+Mapper settings take effect at the next frame start and loop settings
+when the loop takes the next symbol, so settings can be changed at any
+time without mixing two settings in one symbol. ``DROPPED`` counts
+inbound loop words that came outside a window, which shows a neighbor
+out of step. In scan shift the resets must last 160 ns, and
+``scan_mode`` bypasses both synchronizers. The effect of each reset
+alone is given in the Tarvos-FB interface, section 5.
+
+9 What the chip must add
+========================
+
+The block carries no metal fill. The chip's fill must cover the block's
+area on every metal layer, and the chip's density check covers the
+block with the rest of the die. The chip also adds the TopMetal2 supply
+straps with their vias onto the TopMetal1 straps (section 6), the clock
+trees balanced to Table 6, and the routes to the pins from outside the
+outline.
+
+10 Open items
+=============
+
+The following items are open in this sheet:
+
+- The models cover the functional mode only. Shift timing is given by
+  the ``shift`` constraints with the netlist and the SPEFs.
+- The models leave out the path exceptions given with ``-to``, which are
+  the clock-crossing bounds between ``clk`` and ``reg_clk``, so a
+  crossing path through a port is timed tighter than in the block.
+- The models time the reset pins by their recovery checks on the built
+  tree, where the block's constraints bound them by one ``clk`` period.
+- The stand-alone SDC views count output delays from the clock edge, so
+  output paths lose the credit for the clock tree that the capture
+  register shares with the reference register. In run final-3 they
+  timed up to 243 ps more pessimistic at the slow corner than the
+  block's constraints.

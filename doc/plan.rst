@@ -34,6 +34,11 @@ registers and selects.
    1      15,635  3,005  not recorded
    =====  ======  =====  =========================
 
+The drop backlog of the loop controller grew from 14 to 16 bits after
+the freeze (design review, finding C4). Synthesis of that RTL in run
+final-5 gave 19,235 cells and 3,343 flops, and sign-off counted 28,139
+placed cells in its final layout (run signoff-6).
+
 3 Memories
 ==========
 
@@ -55,7 +60,9 @@ pins.
 -----------
 
 The RTL was frozen at commit acc0d7d, after the first routed layout and
-sign-off run called for no RTL change. The outline was then fixed from
+sign-off run called for no RTL change. One change followed, for a test
+that failed (the drop backlog, design review finding C4, commit
+aaa60fe), and left the outline as it was. The outline was then fixed from
 the placed cells of run place-1. The die is W by 1.5 W. The core is
 sized for 52% utilization of cells and macros together, where the
 macros take 8 x 784.48 x 336.46 um = 2.112 mm2 and the placed cells
@@ -109,71 +116,157 @@ pins on the north edge.
 5.1 Trees
 ---------
 
-The clock enters on the east edge between the two channels, and the tree
-is rooted at the pin, because a root at the centre of the sinks would
-reach channel A around the macro rows over about 4 mm. The tree builder
-places the trunk itself. It is given ``sg13g2_buf_8`` alone, clusters of
-eight sinks at the leaves (the Liberty fanout limit), and a bound of
-0.25 ns on its own estimate of skew. The eight macros are sinks of the
-same tree as the registers and are balanced with them. Metal1 to Metal4
-are blocked over the macros, so the trunks cross the macro rows on
-Metal5.
+Each clock enters at its pin, ``clk`` on the east edge between the two
+channels and ``reg_clk`` on the north edge, and its tree is built in two
+parts. ``flow/clock_tree.tcl`` lays the trunk before the tree builder
+runs, finding every object by query. A root buffer stands at the pin.
+The ``clk`` sinks are divided into three regions: channel A (south of the
+back-to-back gap), channel B (up to the top of row 4) and the north
+region. Each region has a region buffer in the east column, where the
+channels open and the north region begins, and under it a branch buffer
+for its registers and macros, a branch buffer for the registers that the
+``clk`` ports reach or that reach them, and the region's clock gates. A
+gate's own delay stands for a branch buffer and its tree for the
+branch's. The placer puts most gates beside their banks. A gate whose
+bank lies mostly in another region moves to the centre of that part of
+the bank, and a bank that spans two regions gets a branch buffer in
+each, so that no tree under a gate crosses a macro row twice (the
+projector's gate drove two registers in channel B through the north
+region before). ``reg_clk`` has one region. The builder then buffers
+the trunks and builds the leaf levels under every branch and gate, of
+``sg13g2_buf_8`` alone, with clusters of eight sinks at most (the
+Liberty fanout limit). Metal1 to Metal4 are blocked over the macros, so
+the trunks cross the macro rows on Metal5.
+
+The groups of sinks under each branch buffer and each gate are then
+balanced against each other by ``flow/clock_balance.tcl``. After the
+tree a group that lies 0.15 ns behind the latest group gets a
+``sg13g2_dlygate4sd1_1`` (about 0.2 ns at the slow corner), and one that
+lies 0.06 ns behind an ``sg13g2_buf_2``, on wires estimated from the
+placement. The macros aim 0.25 ns early, because their data inputs need
+1.05 ns of hold at the slow corner and a later macro clock costs hold
+buffers on every write data and address bit. The estimates read the
+channels up to 0.3 ns earlier than the extracted routes, so the ECO
+stage balances again on extracted wires, toward the mean arrival of the
+registers, and takes a balance cell out of a group that lies late. Delay
+cells ahead of each root buffer then bring the port registers into the
+neighbors' window of 2.4 to 2.7 ns at the slow corner: the tree stage
+fills the root to 0.1 ns short of the window, and the ECO stage keeps a
+cell only where it widens the smaller of the two margins, from the
+earliest port register to 2.4 ns and from the latest sink to 2.7 ns.
+
+Run final-5 holds 67 balance cells on ``clk`` groups (61
+``sg13g2_dlygate4sd1_1`` and 6 ``sg13g2_buf_2``), 2 on ``reg_clk``
+groups, 3 buffers ahead of the ``clk`` root, and 8 delay cells and a
+buffer ahead of the ``reg_clk`` root. The ``reg_clk`` tree has 81 sinks
+in the north region and reaches about 0.8 ns by itself, so the delay
+chain supplies 1.61 to 1.78 ns (early and late, slow corner, on
+sign-off's parasitics). A tree of buffers and wire long enough for that
+would take about 16 more stages across the north region. The slew at
+the chain's output is 0.075 ns. The chain is common to every
+``reg_clk`` register, so the timer removes its share of the derates on
+paths inside the clock (0.17 ns between the early and late readings of
+the chain), but a neighbor's timing of the register port sees it in
+full.
 
 Insertion must stay within 2.7 ns and skew within 0.6 ns over every
-sink, at every corner. The integration notes ask the port registers of
-each clock to see 2.4 to 2.7 ns at the slow corner. The ``reg_clk`` tree
-reaches only 0.5 ns by itself, so nine ``sg13g2_dlygate4sd1_1`` cells
-stand ahead of its root, each adding about 0.2 ns. The ``clk`` tree gets
-none, because one more cell would take its latest sinks past 2.7 ns.
+sink, at every corner. The following table gives the trees of run
+final-5, measured by ``make check-clocks`` on the parasitics of the
+clean-clone sign-off run signoff-6. Skew is the spread of the late
+arrivals over all sinks.
 
-The following table gives the trees of run final-3, on the frozen
-outline, measured by ``make check-clocks`` on the parasitics of sign-off
-run signoff-4. Skew is the spread of the late arrivals over all sinks.
-
-.. table:: Table 3. Clock trees, run final-3
+.. table:: Table 3. Clock trees, run final-5
 
    ======  =======  ==============  =========  ====================
    Corner  Clock    Insertion (ns)  Skew (ns)  Port registers (ns)
    ======  =======  ==============  =========  ====================
-   slow    clk      2.085 to 2.642  0.557      2.251 to 2.372
-   slow    reg_clk  2.531 to 2.563  0.032      2.531 to 2.563
-   typ     clk      1.322 to 1.685  0.363      1.415 to 1.501
-   typ     reg_clk  1.567 to 1.589  0.023      1.567 to 1.589
-   fast    clk      0.886 to 1.127  0.241      0.936 to 1.001
-   fast    reg_clk  1.038 to 1.049  0.011      1.038 to 1.049
+   slow    clk      2.268 to 2.644  0.376      2.465 to 2.541
+   slow    reg_clk  2.562 to 2.608  0.046      2.562 to 2.608
+   typ     clk      1.418 to 1.667  0.249      1.547 to 1.586
+   typ     reg_clk  1.590 to 1.618  0.028      1.590 to 1.618
+   fast    clk      0.936 to 1.125  0.189      1.036 to 1.059
+   fast    reg_clk  1.055 to 1.078  0.023      1.055 to 1.078
    ======  =======  ==============  =========  ====================
 
-The ``clk`` port registers miss the integration target by up to 0.15 ns.
-The latest sinks are the capture banks of buffer A behind their clock
-gates, and the earliest the macros of buffer B, so the skew must come
-down before a root delay can lift the port registers.
+The ``clk`` port registers stand 0.065 ns inside the low end of the
+window and the latest sink 0.056 ns inside its high end, and the skew
+is 0.224 ns inside its limit. The earliest sinks are the macros, which
+aim 0.25 ns early. Before this
+structure (run final-3) the builder's own tree, rooted at the pin with a
+bound on its estimate of skew, gave 2.085 to 2.642 ns and a skew of
+0.557 ns, with the port registers at 2.251 to 2.372 ns.
 
 5.2 Hold and scan enable
 ------------------------
 
-Hold is repaired after the tree with the approved cells only, with a
-margin of 0.1 ns, which the SRAM inputs need at the fast corner (their
-data hold time is 1.05 ns at the slow corner). Run final-3 holds 1,189
-hold buffers (973 ``sg13g2_buf_1``, 167 ``sg13g2_dlygate4sd1_1`` and
-49 larger buffers), 2.38% of the cell area against the limit of 8%.
-``scan_en`` reaches its 3,341 flops through a buffer tree with a fanout
-of 8 at most.
+Hold is repaired after the tree and after global routing with the
+approved cells only, on estimated wires, with a margin of 0.1 ns. The
+flow's last repair used to be there, and sign-off read +0.010 ns at the
+fast corner (run signoff-4), on the write data of buffer B into its
+macros, where the estimates and sign-off's extraction part most. The ECO
+stage now repairs hold last, on the routed layout extracted with the
+kit's rules and each corner's capacitance scaled as sign-off scales it,
+to a margin of 0.05 ns at the fast corner, with setup, slew and
+capacitance checked in the same session. A second ECO session repairs
+what the routes of the first one's cells broke. The flow's and
+sign-off's worst slack per corner are given side by side in the
+following table, for run final-5 and sign-off run signoff-6 (worst of
+both modes).
+
+.. table:: Table 4. Slack in the flow and in sign-off, run final-5
+
+   ======  ================  ====================  ===============  ===================
+   Corner  Setup, flow (ns)  Setup, sign-off (ns)  Hold, flow (ns)  Hold, sign-off (ns)
+   ======  ================  ====================  ===============  ===================
+   slow    +1.198            +1.259                +0.275           +0.305
+   typ     not timed         +3.032                not timed        +0.169
+   fast    +3.728            +3.719                +0.090           +0.098
+   ======  ================  ====================  ===============  ===================
+
+The flow reads the same wires with about 2.7% more capacitance than
+sign-off (hand-off extraction, run final-4), which keeps its hold
+figures on the safe side. Run final-5 holds 2,236 hold buffers (1,708
+``sg13g2_buf_1``, 480 ``sg13g2_dlygate4sd1_1`` and 48 larger buffers),
+4.61% of the cell area against the limit of 8%. ``scan_en`` reaches its
+3,343 flops through a buffer tree with a fanout of 8 at most.
 
 6 Power grid
 ============
 
-The grid has Metal1 rails, Metal5 horizontal straps, over the macros
-too, and TopMetal1 vertical straps, which are the block's supply pins.
-TopMetal2 is left to the chip. The static drop limit is 3% on each rail.
+The grid has Metal1 rails under TopMetal1 vertical straps, which are the
+block's supply pins, and Metal5 horizontal straps over the macros, which
+join the macros' Metal4 supply pins to TopMetal1. TopMetal2 is left to
+the chip. The static drop limit is 3% on each rail.
+
+Up to run final-3 the Metal5 straps ran over the logic too, at a pitch of
+30.24 um. They joined TopMetal1 only and fed no rail, since the rails are
+on Metal1 and reach TopMetal1 through their own via stacks, yet they took
+about 7% of the Metal5 tracks over the logic. They now stand over the
+macros only. The signal wire on Metal5 and the drop before and after are
+given in the following table.
+
+.. table:: Table 5. Metal5 straps over the logic
+
+   ==============================  =========================  =========================
+   Figure                          With straps (signoff-4)    Without (signoff-6)
+   ==============================  =========================  =========================
+   Metal5 signal wire              751,194 um                 733,351 um
+   All signal wire                 2,297,039 um               2,205,147 um
+   Static drop, worst rail         0.024% (0.29 mV, ir-4)     0.052% (0.63 mV)
+   ==============================  =========================  =========================
 
 The drop is computed with the block fed where the chip would feed it.
 The chip is assumed to cross the block with TopMetal2 straps of each
 supply every 100 um, VSS on the hundreds and VDD halfway between, and to
 drop a via wherever a strap crosses a TopMetal1 strap of its own net.
-That gives 653 feed points on VDD and 610 on VSS, which
-``scripts/power_sources.tcl`` writes into the sign-off configuration. In
-run signoff-1 the workload drew 14.09 mW and the static drop was 0.05%
-(0.65 mV) on each rail.
+That gives 653 feed points on VDD and 660 on VSS.
+``scripts/power_sources.tcl`` writes them beside the layout, into
+``build/tarvos_fb/power.toml``, at placement and again from the final
+DEF, and the sign-off configuration includes that file, so that no run
+reads the feed points of an earlier grid. The drop doubled without the
+straps over the logic and stays 58 times under its limit. The layouts
+differ in more than the straps (signoff-6 is on the new clock trees),
+so the wire figures compare whole layouts.
 
 7 Flow
 ======
@@ -184,43 +277,48 @@ run signoff-1 the workload drew 14.09 mW and the static drop was 0.05%
 Each stage keeps its database and is keyed by the contents of its inputs
 and its section of ``flow/config.mk``, so a change restarts the flow at
 the stage that it touches. The following table lists the stages after
-placement with their times in runs final-1 and final-2, on 8 threads.
+placement with their work.
 
-.. table:: Table 4. Stages after placement
+.. table:: Table 6. Stages after placement
 
-   ==================  ===============  =============================================  ========
-   Stage               Target           Work                                           Time
-   ==================  ===============  =============================================  ========
-   Clock tree          ``make cts``     tree, root delays, port budgets, repair        7 s
-   Global route        ``make route``   macro pin diodes, capacity, repair, overflow   20 s
-   Detailed route      ``make route``   routing, antenna repair, fill cells            19 s
-   Electrical ECO      ``make final``   slew and capacitance on extracted wires        5 s
-   Final               ``make final``   final database, DEF, netlist, GDS              9 s
-   ==================  ===============  =============================================  ========
+   ==================  ===============  ==========================================================
+   Stage               Target           Work
+   ==================  ===============  ==========================================================
+   Clock tree          ``make cts``     trunks, builder's leaves, balance on estimates, root
+                                        delays to 0.1 ns short of the window, port budgets, repair
+   Global route        ``make route``   macro pin diodes, capacity, repair, overflow check
+   Detailed route      ``make route``   routing, antenna repair, fill cells
+   ECO                 ``make final``   extraction per corner, fanout split, balance both ways,
+                                        root delays, slew, capacitance, setup and hold repair,
+                                        incremental routing
+   Final               ``make final``   final database, DEF, netlist, GDS, feed points
+   ==================  ===============  ==========================================================
+
+From synthesis to GDS the flow takes about 2 minutes on 8 threads.
 
 Signals route on Metal2 to Metal5, and reach the Metal1 pins. Metal2 is
 derated for global routing only where cells stand, so the 20 um gaps
 between the macros of a row keep all of their tracks. Every vertical
 wire between the north region and the channels passes the macro rows in
 the west column, those gaps or the east column. The overflow that the
-incremental routing of the last hold buffers leaves is judged before
-detailed routing, and up to 20 tracks go on. Run route-1 left 9 tracks
-on 6 gcell edges, which the detailed router closed with no marker.
+incremental routing of the last repairs leaves is judged before detailed
+routing, and up to 20 tracks go on. Run final-5 left 3 tracks on 3
+gcell edges, which the detailed router closed.
 
-The repairs before routing judge slew and capacitance on estimated
-wires, and sign-off extracts the slow corner with 12% more capacitance
-than nominal. Run signoff-1 found 14 pins over the limits on nets of 500
-to 770 um through the macro gaps. The ECO stage therefore extracts the
-routed layout, sizes and buffers every driver over 85% of a limit, and
-routes the nets that it touched again, with every other cell held in
-place. In run final-2 it resized 25 cells and added 7 buffers on 62
-nets. A margin of 20% in the repairs before routing was tried instead
-and left 61 tracks of global route overflow.
+Global routing is sensitive to the hold buffers that the repairs after
+the tree and after global routing insert. Changes to the clock tree that
+moved the hold repair, such as a fanout split after the tree, a reserve
+cell in every group, gates moved to the centres of their banks or the
+builder's non-default rule on half of its levels, left 76 to 339 tracks
+of overflow in the macro gaps and the east column, where a layout with
+the same placement left 11. Such changes were kept out of the tree stage
+or undone, and the fanout split is made in the ECO stage, after routing.
+A gap of 40 um between the macros of a row did not help (79 tracks).
 
 The macro LEF has no antenna data, so a diode (``sg13g2_antennanp``)
 stands beside each macro input that logic drives and beside each gate on
-a macro output, 1,128 in all. Fill uses fill cells only, because decap
-cells placed after routing break rule M1.b.
+a macro output. Fill uses fill cells only, because decap cells placed
+after routing break rule M1.b.
 
 7.2 Checks
 ----------
@@ -228,27 +326,27 @@ cells placed after routing break rule M1.b.
 ``make checks`` runs the checks that sign-off does not make, each on the
 final layout. A check that cannot run, or reads a SPEF that does not
 match the layout, fails. The following table lists them with their
-results in run final-3, on the frozen outline.
+results in the clean-clone run signoff-6 (layout final-5).
 
-.. table:: Table 5. Own checks, run final-3
+.. table:: Table 7. Own checks, run final-5
 
    =====================  ==============================================  ==========================
-   Target                 Check                                           final-3
+   Target                 Check                                           final-5
    =====================  ==============================================  ==========================
    ``check-cells``        no unapproved instance at synthesis, tree,      0, 0, 0, 0
                           routing and final netlist
-   ``check-clocks``       insertion, skew and port registers, three       fail: clk port registers
-                          corners (Table 3)
-   ``check-hold``         hold buffers under 8% of cell area              2.38%
-   ``check-utilization``  cells and macros at most 65% of the core        52.6%
+   ``check-clocks``       insertion, skew and port registers, three       pass (Table 3)
+                          corners
+   ``check-hold``         hold buffers under 8% of cell area              4.61%
+   ``check-utilization``  cells and macros at most 65% of the core        52.8%
+   ``scan-shift``         every scan chain of the final netlist, one      8 of 8 chains
+                          capture edge a pattern
+   ``xcheck``             no unknown control output after reset, and a    pass
+                          run with an injected unknown that must fail
    =====================  ==============================================  ==========================
 
 ``make signoff`` builds the level from synthesis to GDS, then runs
-``signoff run signoff/tarvos_fb.toml`` and ``make checks``, and fails if
-either fails. It runs outside CI. The first full run, signoff-1, was
-made on run final-1, before the ECO stage existed, and failed on
-electrical and on record. Run signoff-3 on the ECO layout final-2 passed
-every check but a stale pending row. After the RTL freeze, run signoff-4
-on the frozen outline (final-3) gave SIGNOFF PASS with all 29 checks,
-and ``make checks`` then failed only on the ``clk`` port-register target
-of the integration notes. The run table holds all of them.
+``signoff run signoff/tarvos_fb.toml --record`` and ``make checks``, and
+fails if either fails. It runs outside CI. The clock check runs after
+sign-off and reads its SPEF files. The run table holds every sign-off
+run, and the run records describe them.

@@ -370,18 +370,21 @@ the chains, and gives ``0 passed, 8 failed`` where the netlist, a model,
 the Liberty or the script's report is missing.
 
 ``make scan-shift`` passed all eight chains of the final netlist of run
-final-3. The 3,341 flops lie on chains 0 to 6 (465 or 466 flops on
-``clk``) and chain 7 (81 flops on ``reg_clk``), and 18 clock gates lead to
-them. In 2,335 cycles 14,443 bits were compared, 1,570 to 2,254 a chain.
-At the four capture edges 2,217 to 2,674 flops were clocked, 667 to 1,124
-were held by a closed clock gate, 736 to 946 changed value, and 128 to 320
-were masked (896 bits of 448 flops in all). The placed netlist of the same
-layout gives exactly the same vectors. ``SCAN_PATTERN_NETLIST`` takes the
-vectors from another netlist than the one simulated.
+final-5, in the clean-clone run signoff-6. The 3,343 flops lie on chains
+0 to 6 (466 flops each on ``clk``) and chain 7 (81 flops on
+``reg_clk``), and 18 clock gates lead to them. In 2,335 cycles 14,505
+bits were compared, 1,518 to 2,254 a chain. At the four capture edges
+2,411 to 2,754 flops were clocked, 589 to 932 were held by a closed
+clock gate, 752 to 843 changed value, and 128 to 320 were masked (832
+bits of 512 flops in all, each fed by SRAM read data).
+``SCAN_PATTERN_NETLIST`` takes the vectors from another netlist than the
+one simulated. The faults below were placed in the final netlist of run
+final-3, whose placed netlist gave exactly the same vectors as its final
+one.
 
 Each fault in the following table made the test fail. The pin faults
-were placed on the flop ``u_loop.hold_off_q[0]`` in copies of that final
-netlist in the build folder, and played with the vectors from the
+were placed on the flop ``u_loop.hold_off_q[0]`` in copies of the final
+netlist of run final-3 in the build folder, and played with the vectors from the
 unchanged netlist. The others were placed in copies of the vector file
 and of the script.
 
@@ -418,30 +421,30 @@ The sign-off command's checks of the testbench were run with ``--only``
 on the ten earlier runs, on the eleven runs, and on the eleven runs with
 the fast-turnaround transfers in ``registers`` (``signoff run
 signoff/tarvos_fb.toml --only bench,coverage,mutants --out
-build/tests_dev/signoff -j 4``). They gave the results in the following
-table. The command runs the runs that ``design.json`` lists, which end at
-``xcheck``, so ``counters`` and ``longest_frame`` count in none of these
-figures. The 100% figures hold with the exclusions below, and the mutant
-figures leave out the mutants that the command proved equivalent (two of
-the 30, one of the 20 in control logic).
+build/tests_dev/signoff -j 4``), and in full in the clean-clone run
+signoff-6, where ``design.json`` lists ``counters`` as its twelfth run.
+They gave the results in the following table. ``longest_frame`` and
+``drop_backlog`` count in none of these figures. The 100% figures hold
+with the exclusions below, and the mutant figures leave out the mutants
+that the command proved equivalent (two of the 30, one of the 20 in
+control logic).
 
 .. table:: Table 7. Testbench sign-off checks
 
-   ==============================  ====================  ====================  ====================
-   Check                           Ten runs              Eleven runs           Fast turnaround
-   ==============================  ====================  ====================  ====================
-   coverage, lines                 99.7% (770 of 772)    100% (770 of 770)     100% (770 of 770)
-   coverage, branches              98.8% (400 of 405)    100% (402 of 402)     100% (402 of 402)
-   mutants, all                    28 of 30 caught       29 of 30 caught       29 of 30 caught
-   mutants, control logic          19 of 20 caught       19 of 20 caught       19 of 20 caught
-   gatesim, synthesized netlist    every run passes      every run passes      not run
-   gatesim, final netlist          not built, fails      not built, fails      not run
-   ==============================  ====================  ====================  ====================
+   ==============================  ==================  ==================  ==================  ===================
+   Check                           Ten runs            Eleven runs         Fast turnaround     Twelve (signoff-6)
+   ==============================  ==================  ==================  ==================  ===================
+   coverage, lines                 99.7% (770 of 772)  100% (770 of 770)   100% (770 of 770)   100%
+   coverage, branches              98.8% (400 of 405)  100% (402 of 402)   100% (402 of 402)   100%
+   mutants, all                    28 of 30 caught     29 of 30 caught     29 of 30 caught     29 of 30 caught
+   mutants, control logic          19 of 20 caught     19 of 20 caught     19 of 20 caught     19 of 20 caught
+   gatesim, synthesized netlist    every run passes    every run passes    not run             every run passes
+   gatesim, final netlist          not built, fails    not built, fails    not run             every run passes
+   ==============================  ==================  ==================  ==================  ===================
 
-In the last run the eleven runs passed in 9.7 s of simulation, against
-the command's budget of 40 s. The gate-level runs start from three random
-states and from all ones. The final netlist does not exist until the
-layout is routed, so that part of the check fails with a missing file.
+In signoff-6 the twelve runs passed in 8.4 s of RTL simulation, against
+the command's budget of 40 s, and on both netlists from three random
+states and from all ones (24 items).
 
 Two points are excluded from coverage in ``signoff/tarvos_fb.bench.toml``,
 each with its reason: the arm of the reference-bit table lookup for a
@@ -450,7 +453,7 @@ default arm of the mapper's walk state. The coverage before ``clipper``
 missed the residue limit in both axes and a parked low-half cell closed at
 the symbol end.
 
-Two mutants survive, the same two in all three runs, and both are
+Two mutants survive, the same two in all four runs, and both are
 equivalent at the ports and at the registers of the register map. The
 command proves a mutant equivalent with the other instances cut out, and
 each of these needs a second instance to be seen as equivalent. They are

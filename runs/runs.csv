@@ -12,3 +12,7 @@ signoff-3,2026-12-24,acc0d7d,sign-off,1.216,0.000,0.028,9,0,427295,"full run wit
 final-3,2026-12-24,8b9c112,final,,,,,0,425303,"RTL freeze outline (die 1813.44 x 2720.16 um); make final from synthesis to GDS in 1 min 35 s; hold buffers 2.38% of cell area; utilization 52.6%; 0 unapproved cells at every stage"
 signoff-4,2026-12-24,8b9c112,sign-off,1.257,0.000,0.010,,0,425303,"SIGNOFF PASS, full run with --record, 29 checks, 22 min; hold +0.010 ns at fast; clk 2.085 to 2.642 ns, skew 0.557 ns at slow; own check-clocks misses the port-register target"
 ir-4,2026-12-24,8b9c112,sign-off,,,,,,425303,"power and ir only, with feed points regenerated for the frozen outline (653 VDD, 660 VSS): drop 0.024% (0.29 mV), 13.92 mW"
+final-4,2026-12-24,b953a6e,final,0.758,,0.089,11,,,"clock trunks by script, ECO on the kit's extraction (flow figures); clk 2.345 to 2.633 ns, port registers 2.454 to 2.571 ns at slow by the router's extraction; hold buffers 5.09%"
+signoff-5,2026-12-24,0051308,sign-off,,,,11,,,"clean-clone make signoff, stopped: a region buffer and its net bore one name (netlist unreadable: power, rtl, equiv, gatesim errors; parasitics fail) and a clock net of 10 sinks broke the fanout limit"
+final-5,2026-12-24,10b1815,final,1.198,,0.090,3,0,436113,"layout of the clean-clone run; flow's ECO figures (slow setup, fast hold); port registers on their own branches, ECO in two rounds"
+signoff-6,2026-12-24,10b1815,sign-off,1.259,0.000,0.098,3,0,436113,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 25 min 42 s; make checks 6 of 6; clk 2.268 to 2.644 ns, skew 0.376 ns, port registers 2.465 to 2.541 ns at slow; drop 0.052%; 13.93 mW"
