@@ -16,3 +16,5 @@ final-4,2026-12-24,b953a6e,final,0.758,,0.089,11,,,"clock trunks by script, ECO 
 signoff-5,2026-12-24,0051308,sign-off,,,,11,,,"clean-clone make signoff, stopped: a region buffer and its net bore one name (netlist unreadable: power, rtl, equiv, gatesim errors; parasitics fail) and a clock net of 10 sinks broke the fanout limit"
 final-5,2026-12-24,10b1815,final,1.198,,0.090,3,0,436113,"layout of the clean-clone run; flow's ECO figures (slow setup, fast hold); port registers on their own branches, ECO in two rounds"
 signoff-6,2026-12-24,10b1815,sign-off,1.259,0.000,0.098,3,0,436113,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 25 min 42 s; make checks 6 of 6; clk 2.268 to 2.644 ns, skew 0.376 ns, port registers 2.465 to 2.541 ns at slow; drop 0.052%; 13.93 mW"
+release-1,2026-12-24,698fedf,release,1.259,0.000,0.098,3,0,436113,"SIGNOFF PASS with --release on final-5, 30 checks with record, 10 min 6 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+handoff-1,2026-12-24,698fedf,hand-off,,,,,,,"make handoff on final-5: 24 views, parasitics read-back and model check pass (3, 2 and 1 ps largest difference at slow, typ, fast), 58 s"
