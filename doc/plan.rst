@@ -311,7 +311,9 @@ moved the hold repair, such as a fanout split after the tree, a reserve
 cell in every group, gates moved to the centres of their banks or the
 builder's non-default rule on half of its levels, left 76 to 339 tracks
 of overflow in the macro gaps and the east column, where a layout with
-the same placement left 11. Such changes were kept out of the tree stage
+the same placement left 11. On the tree of final-5 a hold margin of
+0.05 or 0.02 ns before the ECO stage, in place of 0.1 ns, left 57 and 52
+tracks. Such changes were kept out of the tree stage
 or undone, and the fanout split is made in the ECO stage, after routing.
 A gap of 40 um between the macros of a row did not help (79 tracks).
 

@@ -114,6 +114,8 @@ The hold buffers nearly doubled, from 2.38% to 4.61% of the cell area.
 The cause was not analysed beyond the count by end point, where the
 loop window registers behind the ``loop_*`` inputs and the macros' data
 inputs took most of the increase in a trial layout. A lower hold margin
-before the ECO stage was tried once and overflowed global routing by
-432 tracks, and was not tried again (plan, section 7.1). The release
+before the ECO stage (``HOLD_SLACK_MARGIN``) overflowed global routing
+in every trial: 432 tracks at 0.0 ns on an earlier tree, and 57 and 52
+tracks at 0.05 and 0.02 ns on the tree of final-5, against 3 at 0.1 ns
+(plan, section 7.1). The release
 run and the hand-off views are recorded in the release record.
