@@ -15,8 +15,11 @@ CI_STEPS       = ci-place ci-function ci-equivalence ci-early
 help:
 	@echo "make bench          testbench runs at two lanes"
 	@echo "make bench-lanes1   the same runs with the design at one lane"
-	@echo "make scan-shift     shifts a pattern through every scan chain of the placed netlist"
+	@echo "make scan-shift     scan test of the final netlist, one capture edge a pattern"
 	@echo "make place          synthesis, floorplan, scan and placement"
+	@echo "make final          clock trees, routing, ECO and GDS"
+	@echo "make checks         the own checks of the final layout"
+	@echo "make signoff        build to GDS, the full sign-off run and the own checks"
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 
