@@ -42,10 +42,14 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hints", help="stages folder of the synthesis run")
+    parser.add_argument("--golden-netlist",
+                        help="compare against this netlist of the RTL, register by register, in place of the RTL")
     parser.add_argument("--work", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--gates-as-enables", action="store_true",
+                        help="clock gates of the netlist may stand for load enables of the RTL")
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--synthesis", default="gatesyn")
@@ -70,27 +74,36 @@ def main():
         print("equivalence: FAIL the reference could not be written", file=sys.stderr)
         return 4
 
-    try:
-        with open(options.netlist) as handle:
-            text = handle.read()
-        text = drop_ports(text, options.top, options.remove_port)
-    except (OSError, ValueError) as error:
-        print(f"equivalence: FAIL {error}", file=sys.stderr)
-        return 4
-    with open(os.path.join(inputs, "net.v"), "w") as handle:
-        handle.write(text)
+    # The reference still gives the macros' boxes when a netlist is the golden.
+    netlists = [(options.netlist, "net.v")]
+    if options.golden_netlist:
+        netlists.append((options.golden_netlist, "golden.v"))
+    for path, name in netlists:
+        try:
+            with open(path) as handle:
+                text = handle.read()
+            text = drop_ports(text, options.top, options.remove_port)
+        except (OSError, ValueError) as error:
+            print(f"equivalence: FAIL {error}", file=sys.stderr)
+            return 4
+        with open(os.path.join(inputs, name), "w") as handle:
+            handle.write(text)
+    golden = "in/golden.v" if options.golden_netlist else "in/ref.v"
 
     constants = ", ".join(item.replace("=", ": ") for item in options.constant)
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: {options.top}",
         f"verilog_design2_top: {options.top}",
         "liberty_files: [" + ", ".join(f"'{os.path.realpath(path)}'" for path in options.liberty) + "]",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+    ]
+    if options.golden_netlist:
+        job += ["mode: strict", "registers: paired"]
+    else:
+        job += ["mode: replace", "golden_x: free", "coarse_cells: true"]
+    job += [
         "clock: [" + ", ".join(options.clock) + "]",
         # Two asynchronous clocks: glitches and crossings are left to the
         # crossing check of sign-off.
@@ -102,6 +115,8 @@ def main():
     ]
     if constants:
         job.append("constants: {" + constants + "}")
+    if options.gates_as_enables:
+        job.append("clock_gates: as_enables")
     if options.hints:
         job.append(f"hints: ['{os.path.realpath(options.hints)}']")
     with open(os.path.join(work, "job.yaml"), "w") as handle:
@@ -109,7 +124,8 @@ def main():
 
     status = run([options.checker, "--config", "job.yaml"], cwd=work)
     verdict = "PASS" if status == 0 else f"FAIL (exit {status})"
-    print(f"equivalence: {verdict} {options.netlist} against the RTL")
+    against = options.golden_netlist or "the RTL"
+    print(f"equivalence: {verdict} {options.netlist} against {against}")
     return 0 if status == 0 else 1
 
 
