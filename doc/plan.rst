@@ -352,3 +352,91 @@ results in the clean-clone run signoff-6 (layout final-5).
 fails if either fails. It runs outside CI. The clock check runs after
 sign-off and reads its SPEF files. The run table holds every sign-off
 run, and the run records describe them.
+
+8 Power
+=======
+
+8.1 Release 1.0
+---------------
+
+Release 1.0 draws 13.93 mW on the workload run (sign-off run signoff-6,
+typical corner). Three quarters of it is the clock: the clock pins of the
+flops and the tree that drives them. The following table gives the
+power by class and by cell kind, from sign-off's report and its power
+per instance, summed by ``scripts/power_report.py``.
+
+.. table:: Table 8. Power of release 1.0 by class and cell kind, run signoff-6
+
+   =================================  =======  ===========================================
+   Class or cell kind                 mW       Cells
+   =================================  =======  ===========================================
+   Clock network                      3.919    640 tree buffers (3.687 mW, all
+                                               ``sg13g2_buf_8``), 71 balance delay cells
+                                               (0.191 mW), 18 clock gates (0.042 mW)
+   Sequential                         6.528    3,343 flops
+   Combinational                      1.735    20,696 logic cells and 2,236 hold buffers
+                                               (0.151 mW)
+   Macros                             1.753    8 SRAMs
+   Total                              13.934
+   =================================  =======  ===========================================
+
+A flop whose clock is never gated draws about 4.4 uW, almost all of it
+in the clock pin, whether its data move or not. Behind one of the 18
+gates a flop draws 0.5 to 1.9 uW. The flops that load in few cycles yet
+see every clock edge are the targets of the recovery. They are listed
+in the next table with their loads, their power in release 1.0 and the
+saving that gating them on their own load enables should give. The
+estimate adds one ``sg13g2_buf_8`` leaf (5.4 uW) for every eight flops,
+since the leaves under a closed gate stop too, keeps the share of
+cycles in which the gate opens, and leaves 0.3 uW to each gated flop.
+
+.. table:: Table 9. Flops that hold in most cycles, release 1.0
+
+   ==========================================  =====  ======  =============================  ==========
+   Registers                                   Flops  mW 1.0  Load                           Saving, mW
+   ==========================================  =====  ======  =============================  ==========
+   mapper settings (``staged_q``,              152    0.680   a frame start accepted, and    0.74
+   ``active_q``)                                              the first cell of a frame
+   mapper walk and carrier register            76     0.333   a setup, a step of the walk    0.30
+   (``carrier_q``, ``word_q``, ``slot_*``)                    (about one cycle in six), a
+                                                              null word
+   mapper skid entries                         62     0.242   a push or a pop of a cell      0.19
+   continual-pilot and reserved-carrier        84     0.352   a restart or a hit             0.36
+   list pointers
+   register file counters (``DROPPED``,        48     0.208   a drop, a symbol, a frame      0.23
+   ``SYMBOLS``, ``FRAMES``)                                   or a clear
+   loop hold-off and drop backlog              31     0.137   after a reset, and while the   0.15
+                                                              backlog holds words
+   symbol buffer address registers             80     0.305   a hit on their macro, a        0.26
+                                                              quarter of the accesses
+   Total                                       533    2.257                                  2.23
+   ==========================================  =====  ======  =============================  ==========
+
+Each set gets one ``clock_gate`` wrapper whose enable is the union of
+the loads of its registers, and every gate takes ``scan_en`` as its test
+enable, as the 18 gates of release 1.0 do. The registers keep their load
+enables, so their contents are those of release 1.0 in every cycle,
+which the equivalence job proves register by register (section 8.3).
+Synthesis was tried first with inferred gates (the approved
+``sg13g2_slgcp_1``, test enable tied low). It gated only 108 bits of the
+mapper's skid on the common term ``cell_valid`` and kept their
+multiplexers, and left every register with an asynchronous reset
+ungated, so the gates are written in the RTL. A gate whose registers have
+an asynchronous reset also opens in reset, as the register file's
+access gate does, so that a simulator that sees no falling reset edge
+still loads the reset values.
+
+Two sets stay ungated. The inbound loop port registers (``data_q`` of
+both windows, 96 flops, 0.43 mW) load in every cycle, and a gate on
+``port_valid`` would leave other contents in them when the bus is idle,
+although no consumer reads them then. The window and residue counters
+(39 flops, 0.16 mW) count in about two thirds of the cycles, since the
+passes take 28,672 of the 43,444 cycles of a symbol, which leaves under
+0.05 mW to gain.
+
+The new gates put 533 more flops behind gates, so their groups join the
+balance of section 5.1. Among them are the skid entries, which are port
+registers of the cell input and must stay in the neighbors' window. The
+enables come from registers and from ``cell_valid``, and reach each gate
+before its clock edge, which stands up to 1 ns ahead of the flops'
+edges.

@@ -112,3 +112,17 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses both reset synchronisers so that the tester drives every reset directly, and holds both inactive while it shifts"
+
+# ----------------------------------------------------------------
+# Goals of release 1.1
+# ----------------------------------------------------------------
+
+# Power recovery on the workload run, at no more cell area than
+# release 1.0 (13.93 mW and 436,113 um2 in its sign-off run)
+[[goal]]
+figure = "power_mw"
+max    = 11.5
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 436113
