@@ -99,6 +99,7 @@ module carrier_mapper
   carrier_mapper_skid u_skid (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .enable       (enable),
     .cell_valid   (cell_valid),
     .cell_ready   (cell_ready),
@@ -150,11 +151,29 @@ module carrier_mapper
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      staged_q      <= '0;
-      active_q      <= '0;
       frame_pulse_q <= 1'b0;
     end else begin
       frame_pulse_q <= frame_accept;
+    end
+  end
+
+  // The settings load once a frame, so their clock is gated. Like every
+  // gate of the mapper, it also opens in reset, so that a simulator that
+  // sees no falling reset edge still loads the reset values.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (frame_accept | (start & head_frame_start) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_q <= '0;
+      active_q <= '0;
+    end else begin
       if (frame_accept) begin
         staged_q <= live;
       end
@@ -239,11 +258,23 @@ module carrier_mapper
   assign setup   = state_q == STATE_SETUP;
   assign prime   = state_q == STATE_PRIME;
 
+  // The walk and carrier registers load on a setup, a step or a null
+  // word, which leaves them idle in most cycles while cells trickle in.
+  logic walk_clk;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (setup | step | (state_q == STATE_NULLS) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (walk_clk)
+  );
+
   carrier_mapper_list #(
     .RESERVED (1'b0)
   ) u_continual (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .restart  (setup),
     .first    (CP_FIRST[active_q.pattern][8:0]),
     .count    (CP_COUNT[active_q.pattern]),
@@ -259,6 +290,7 @@ module carrier_mapper
   ) u_reserved (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .restart  (setup),
     .first    (9'd0),
     .count    (7'(RC_COUNT)),
@@ -327,12 +359,6 @@ module carrier_mapper
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid_q    <= 1'b0;
-      slot_cell_q     <= 1'b0;
-      slot_reserved_q <= 1'b0;
-      slot_odd_q      <= 1'b0;
-      slot_last_q     <= 1'b0;
-      slot_word_q     <= '0;
-      slot_pilot_q    <= '0;
       pair_second_q   <= 1'b0;
       has_cells_q     <= 1'b0;
     end else begin
@@ -343,14 +369,6 @@ module carrier_mapper
       end else if (advance) begin
         slot_valid_q <= 1'b0;
       end
-      if (step) begin
-        slot_cell_q     <= cell_position;
-        slot_reserved_q <= reserved;
-        slot_odd_q      <= carrier_q[0];
-        slot_last_q     <= last_carrier;
-        slot_word_q     <= word_q;
-        slot_pilot_q    <= pilot_value;
-      end
       if (setup) begin
         pair_second_q <= 1'b0;
         has_cells_q   <= 1'b0;
@@ -358,6 +376,24 @@ module carrier_mapper
         pair_second_q <= !pair_second_q;
         has_cells_q   <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_cell_q     <= 1'b0;
+      slot_reserved_q <= 1'b0;
+      slot_odd_q      <= 1'b0;
+      slot_last_q     <= 1'b0;
+      slot_word_q     <= '0;
+      slot_pilot_q    <= '0;
+    end else if (step) begin
+      slot_cell_q     <= cell_position;
+      slot_reserved_q <= reserved;
+      slot_odd_q      <= carrier_q[0];
+      slot_last_q     <= last_carrier;
+      slot_word_q     <= word_q;
+      slot_pilot_q    <= pilot_value;
     end
   end
 
@@ -378,12 +414,6 @@ module carrier_mapper
       symbol_q           <= '0;
       pn_q               <= 1'b0;
       prime_second_q     <= 1'b0;
-      carrier_q          <= '0;
-      word_q             <= '0;
-      mod6_q             <= '0;
-      dx_pos_q           <= '0;
-      dx_count_q         <= '0;
-      reference_q        <= '0;
       fill_done_q        <= 1'b0;
       fill_buffer_q      <= 1'b0;
       fill_frame_first_q <= 1'b0;
@@ -403,12 +433,6 @@ module carrier_mapper
           state_q        <= STATE_PRIME;
           prime_second_q <= 1'b0;
           pn_q           <= (symbol_q < 9'(PN_LENGTH)) ? PN_BITS[symbol_q] : 1'b0;
-          carrier_q      <= '0;
-          word_q         <= start_word;
-          mod6_q         <= '0;
-          dx_pos_q       <= '0;
-          dx_count_q     <= '0;
-          reference_q    <= '1;
         end
 
         STATE_PRIME: begin
@@ -421,22 +445,8 @@ module carrier_mapper
         STATE_WALK: begin
           if (abandon) begin
             state_q <= STATE_WAIT;
-          end else if (step) begin
-            carrier_q   <= carrier_q + 13'd1;
-            mod6_q      <= (mod6_q == 3'd5) ? 3'd0 : mod6_q + 3'd1;
-            reference_q <= {reference_q[0] ^ reference_q[2], reference_q[10:1]};
-            if (carrier_q[0] | last_carrier) begin
-              word_q <= word_q + 12'd1;
-            end
-            if (dx_pos_q == dx_last) begin
-              dx_pos_q   <= 5'd0;
-              dx_count_q <= dx_count_q + 4'd1;
-            end else begin
-              dx_pos_q <= dx_pos_q + 5'd1;
-            end
-            if (last_carrier) begin
-              state_q <= STATE_DRAIN;
-            end
+          end else if (step & last_carrier) begin
+            state_q <= STATE_DRAIN;
           end
         end
 
@@ -447,7 +457,6 @@ module carrier_mapper
         end
 
         STATE_NULLS: begin
-          word_q <= word_q + 12'd1;
           if (word_q == last_null_word) begin
             state_q <= STATE_DONE;
           end
@@ -466,6 +475,39 @@ module carrier_mapper
           state_q <= STATE_WAIT;
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carrier_q   <= '0;
+      word_q      <= '0;
+      mod6_q      <= '0;
+      dx_pos_q    <= '0;
+      dx_count_q  <= '0;
+      reference_q <= '0;
+    end else if (setup) begin
+      carrier_q   <= '0;
+      word_q      <= start_word;
+      mod6_q      <= '0;
+      dx_pos_q    <= '0;
+      dx_count_q  <= '0;
+      reference_q <= '1;
+    end else if (step & !abandon) begin
+      carrier_q   <= carrier_q + 13'd1;
+      mod6_q      <= (mod6_q == 3'd5) ? 3'd0 : mod6_q + 3'd1;
+      reference_q <= {reference_q[0] ^ reference_q[2], reference_q[10:1]};
+      if (carrier_q[0] | last_carrier) begin
+        word_q <= word_q + 12'd1;
+      end
+      if (dx_pos_q == dx_last) begin
+        dx_pos_q   <= 5'd0;
+        dx_count_q <= dx_count_q + 4'd1;
+      end else begin
+        dx_pos_q <= dx_pos_q + 5'd1;
+      end
+    end else if (null_write) begin
+      word_q <= word_q + 12'd1;
     end
   end
 

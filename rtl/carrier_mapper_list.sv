@@ -10,6 +10,7 @@ module carrier_mapper_list
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // per symbol
   input  logic        restart,
@@ -50,9 +51,20 @@ module carrier_mapper_list
   assign hit   = (remaining_q != 7'd0) & (current_q == carrier);
   assign shift = prime | (hit & advance);
 
+  // The pointer moves only on a restart or a shift, so its clock is gated
+  // on those, and opens in reset for simulators that see no reset edge.
+  logic list_clk;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (restart | shift | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (list_clk)
+  );
+
   // The entry under test and the next one are both held, so that
   // adjacent carriers of one list can hit in consecutive cycles.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       address_q   <= '0;
       fetched_q   <= '0;

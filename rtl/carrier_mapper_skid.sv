@@ -6,6 +6,7 @@
 module carrier_mapper_skid (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
 
   // cell port
@@ -62,14 +63,37 @@ module carrier_mapper_skid (
       ready_q        <= 1'b0;
       frame_seen_q   <= 1'b0;
       count_q        <= 2'd0;
-      entry0_q       <= '0;
-      entry1_q       <= '0;
     end else begin
       ready_q <= enable & (count_next != 2'd2);
       count_q <= count_next;
       if (frame_accept) begin
         frame_seen_q <= 1'b1;
       end
+
+      // handshake rules
+      assert (!(pop && count_q == 2'd0))
+        else $error("carrier_mapper_skid: pop while empty");
+      assert (!(push && count_q == 2'd2))
+        else $error("carrier_mapper_skid: push while full");
+    end
+  end
+
+  // The entries load only on a push or a pop, so their clock is gated on
+  // those, and opens in reset for simulators that see no reset edge.
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push | pop | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry0_q <= '0;
+      entry1_q <= '0;
+    end else begin
       if (load0_port) begin
         entry0_q <= cell_data;
       end else if (load0_shift) begin
@@ -78,12 +102,6 @@ module carrier_mapper_skid (
       if (load1) begin
         entry1_q <= cell_data;
       end
-
-      // handshake rules
-      assert (!(pop && count_q == 2'd0))
-        else $error("carrier_mapper_skid: pop while empty");
-      assert (!(push && count_q == 2'd2))
-        else $error("carrier_mapper_skid: push while full");
     end
   end
 

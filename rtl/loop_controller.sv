@@ -130,7 +130,11 @@ module loop_controller #(
 
   assign hold_off_done = (hold_off_q == HOLD_OFF);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The hold-off counts only after a reset, so it shares the gated clock
+  // of the drop backlog below.
+  logic status_clk;
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_off_q <= '0;
     end else if (!hold_off_done) begin
@@ -417,16 +421,31 @@ module loop_controller #(
   assign drop_any  = time_drop_q || correct_drop_q;
   assign drop_both = time_drop_q && correct_drop_q;
 
+  // The hold-off and the backlog move only after a reset and while the
+  // backlog holds words, so their clock opens for those cases and in reset.
+  clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (!hold_off_done | drop_both | (drop_backlog_q != 16'd0) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_drop_q    <= 1'b0;
       correct_drop_q <= 1'b0;
-      drop_backlog_q <= '0;
       drop_pulse_q   <= 1'b0;
     end else begin
       time_drop_q    <= time_drop;
       correct_drop_q <= correct_drop;
       drop_pulse_q   <= drop_any || (drop_backlog_q != 16'd0);
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_backlog_q <= '0;
+    end else begin
       if (drop_both && drop_backlog_q != 16'hffff) begin
         drop_backlog_q <= drop_backlog_q + 16'd1;
       end else if (!drop_any && drop_backlog_q != 16'd0) begin

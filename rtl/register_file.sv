@@ -195,7 +195,18 @@ module register_file (
   // a write in the cycle of a drop leaves the count at zero
   assign dropped_clear = write_access & (address == ADDRESS_DROPPED);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The counters step a few times a symbol, so their clock is gated on
+  // the events, and opens in reset like the access gate.
+  logic counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (dropped_clear | drop_pulse | symbol_pulse | frame_pulse | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_q <= '0;
       symbols_q <= '0;

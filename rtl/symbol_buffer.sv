@@ -76,9 +76,20 @@ module symbol_buffer (
     end
   end
 
-  // no reset: the macro reads its address only while access_q is set
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
+  // Each macro takes a quarter of the accesses, so each address register
+  // is clocked through a gate that opens on its own hits.
+  for (genvar m = 0; m < 4; m++) begin : g_address
+    logic address_clk;
+
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (write_hit[m] | read_hit[m]),
+      .test_enable (scan_en),
+      .gclk        (address_clk)
+    );
+
+    // no reset: the macro reads its address only while access_q is set
+    always_ff @(posedge address_clk) begin
       if (write_hit[m]) begin
         address_q[m] <= wr_word[11:2];
       end else if (read_hit[m]) begin
