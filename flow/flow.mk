@@ -117,10 +117,18 @@ FLOW_CHECKS = cd $(LAYOUT_DIR) && env PROJECT_DIR=$(PROJECT_DIR) RESULTS_DIR=$(R
               SCAN_CONTROLS_FREE=1 SLOW_LIB_FILES="$(SLOW_LIBERTY)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
               $(LAYOUT_RUN) $(PROJECT_DIR)/flow/flow_checks.tcl
 
+# Synthesis of an RTL list into a folder: $(call synthesize_in,FOLDER,RTL)
+synthesize_in = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(1)/$(TOP).v SYNTH_REPORTS=$(1)/reports \
+	    SYNTH_STAGES=$(1)/stages SYNTH_THREADS=$(THREADS) \
+	    SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" SYNTH_LIBERTY="$(SLOW_LIBERTY)" \
+	    SYNTH_DONT_USE=$(APPROVED_DIR)/dont_use.txt SYNTH_RTL="$(2)" \
+	    SYNTH_SDC=$(PROJECT_DIR)/constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff SCAN_CONTROLS_FREE=1 \
+	    $(SYNTHESIZE) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+
 # A command whose output is kept in a file and shown, keeping its status
 logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
-.PHONY: approved synth floorplan place placed-def equivalence layout-image check-floorplan flow-clean \
+.PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image check-floorplan flow-clean \
         cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff
 
 # ----------------------------------------------------------------
@@ -142,12 +150,7 @@ synth: $(SYNTH_STAMP)
 
 $(SYNTH_STAMP): $(APPROVED_STAMP)
 	rm -rf $(SYNTH_DIR) $(BUILD_REAL)/placed.v $(BUILD_REAL)/placed.def && mkdir -p $(SYNTH_DIR)
-	env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v SYNTH_REPORTS=$(SYNTH_DIR)/reports \
-	    SYNTH_STAGES=$(SYNTH_DIR)/stages SYNTH_THREADS=$(THREADS) \
-	    SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" SYNTH_LIBERTY="$(SLOW_LIBERTY)" \
-	    SYNTH_DONT_USE=$(APPROVED_DIR)/dont_use.txt SYNTH_RTL="$(RTL_FILES)" \
-	    SYNTH_SDC=$(PROJECT_DIR)/constraints/func.sdc SYNTH_SDC_DIR=/opt/signoff SCAN_CONTROLS_FREE=1 \
-	    $(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(call synthesize_in,$(SYNTH_DIR),$(RTL_FILES))
 	$(call logged,$(CELL_AUDIT) $(SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/cell_audit.txt)
 	cp $(SYNTH_DIR)/$(TOP).v $(BUILD_REAL)/synth.v
 	touch $@
@@ -264,6 +267,30 @@ equivalence: $(SYNTH_STAMP)
 	$(EQUIVALENCE) --top $(TOP) --rtl $(RTL_FILES) --netlist $(LAST_NETLIST) \
 	    --liberty $(SLOW_LIBERTY) --hints $(SYNTH_DIR)/stages --work $(BUILD_REAL)/equivalence \
 	    --remove-port scan_out --constant scan_en=0 --clock clk --clock reg_clk --threads $(THREADS)
+
+# ----------------------------------------------------------------
+# Equivalence against the frozen RTL
+# ----------------------------------------------------------------
+
+# Release 1.0 holds the frozen RTL. The same synthesis builds a netlist of
+# it, which is proved equal to it, and which this synthesis netlist must
+# match register by register. The last netlist of the layout is then
+# proved equal to the frozen RTL. Clock gates count as load enables.
+FROZEN_COMMIT ?= 567f82e
+FROZEN_DIR     = $(BUILD_REAL)/frozen
+FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
+FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
+                 --remove-port scan_out --constant scan_en=0 --clock clk --clock reg_clk --threads $(THREADS)
+
+equivalence-frozen: $(SYNTH_STAMP)
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/synth
+	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	$(call synthesize_in,$(FROZEN_DIR)/synth,$(FROZEN_RTL))
+	$(FROZEN_CHECK) --netlist $(FROZEN_DIR)/synth/$(TOP).v --hints $(FROZEN_DIR)/synth/stages \
+	    --work $(FROZEN_DIR)/own
+	$(FROZEN_CHECK) --netlist $(SYNTH_DIR)/$(TOP).v --golden-netlist $(FROZEN_DIR)/synth/$(TOP).v \
+	    --gates-as-enables --work $(FROZEN_DIR)/registers
+	$(FROZEN_CHECK) --netlist $(LAST_NETLIST) --gates-as-enables --work $(FROZEN_DIR)/layout
 
 # ----------------------------------------------------------------
 # Picture of the placed layout

@@ -32,3 +32,15 @@ foreach entry $buffer_macros {
   set y1 [expr {min([$box yMax] + $margin, [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
+
+# No cells between the macro columns or between the back-to-back rows.
+# A cell there reaches the channels only through the 20 um gap between
+# the columns, whose vertical tracks the buffers' buses already take, so
+# global routing overflowed where the placer filled the gap.
+set column_gap [list [expr {$west_x + $macro_width}] $row_y(1) $east_x [expr {$row_y(4) + $macro_height}]]
+set row_gap    [list $west_x [expr {$row_y(2) + $macro_height}] [expr {$east_x + $macro_width}] $row_y(3)]
+foreach gap [list $column_gap $row_gap] {
+  lassign $gap x0 y0 x1 y1
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
