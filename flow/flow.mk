@@ -274,15 +274,15 @@ equivalence: $(SYNTH_STAMP)
 
 # Release 1.0 holds the frozen RTL. The same synthesis builds a netlist of
 # it, which is proved equal to it, and which this synthesis netlist must
-# match register by register. The last netlist of the layout is then
-# proved equal to the frozen RTL. Clock gates count as load enables.
+# match register by register. The final netlist is then proved equal to
+# the frozen RTL. Clock gates count as load enables.
 FROZEN_COMMIT ?= 567f82e
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
 FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
                  --remove-port scan_out --constant scan_en=0 --clock clk --clock reg_clk --threads $(THREADS)
 
-equivalence-frozen: $(SYNTH_STAMP)
+equivalence-frozen: $(FINAL_STAMP)
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/synth
 	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
 	$(call synthesize_in,$(FROZEN_DIR)/synth,$(FROZEN_RTL))
@@ -290,7 +290,7 @@ equivalence-frozen: $(SYNTH_STAMP)
 	    --work $(FROZEN_DIR)/own
 	$(FROZEN_CHECK) --netlist $(SYNTH_DIR)/$(TOP).v --golden-netlist $(FROZEN_DIR)/synth/$(TOP).v \
 	    --gates-as-enables --work $(FROZEN_DIR)/registers
-	$(FROZEN_CHECK) --netlist $(LAST_NETLIST) --gates-as-enables --work $(FROZEN_DIR)/layout
+	$(FROZEN_CHECK) --netlist $(BUILD_REAL)/final.v --gates-as-enables --work $(FROZEN_DIR)/final
 
 # ----------------------------------------------------------------
 # Picture of the placed layout
@@ -358,7 +358,7 @@ check-utilization: $(FINAL_STAMP)
 
 # Every check runs, and the summary counts them. The scan test and the
 # four-state reset run come from tb/bench.mk.
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck equivalence-frozen
 
 checks:
 	@passed=0; failed=0; \
