@@ -35,6 +35,17 @@ def drop_ports(text, top, ports):
     return text[:header.start(1)] + names + text[header.end(1):]
 
 
+# A rename must find its pattern, so that a stale one shows.
+def rename(text, rules):
+    for rule in rules:
+        pattern, _, replacement = rule.partition("=")
+        text, count = re.subn(pattern, replacement, text)
+        if not count:
+            raise ValueError(f"the rename {rule} matches nothing in the golden netlist")
+        print(f"equivalence: {count} names renamed by {rule}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL with eqcheck.")
     parser.add_argument("--top", required=True)
@@ -48,6 +59,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--golden-rename", action="append", default=[], metavar="PATTERN=NAME",
+                        help="renames registers of the golden netlist (a regular expression and its replacement)")
     parser.add_argument("--gates-as-enables", action="store_true",
                         help="clock gates of the netlist may stand for load enables of the RTL")
     parser.add_argument("--threads", type=int, default=8)
@@ -83,7 +96,9 @@ def main():
             with open(path) as handle:
                 text = handle.read()
             text = drop_ports(text, options.top, options.remove_port)
-        except (OSError, ValueError) as error:
+            if name == "golden.v":
+                text = rename(text, options.golden_rename)
+        except (OSError, ValueError, re.error) as error:
             print(f"equivalence: FAIL {error}", file=sys.stderr)
             return 4
         with open(os.path.join(inputs, name), "w") as handle:
