@@ -277,6 +277,10 @@ equivalence: $(SYNTH_STAMP)
 # match register by register. The final netlist is then proved equal to
 # the frozen RTL. Clock gates count as load enables.
 FROZEN_COMMIT ?= 567f82e
+
+# Each symbol buffer address register moved into the generate block of
+# its own clock gate.
+FROZEN_RENAMES = u_buffer_([ab])\.address_q\[(\d)\]\[(\d+)\]=u_buffer_\1.g_address[\2].address_q[\3]
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
 FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
@@ -289,7 +293,7 @@ equivalence-frozen: $(FINAL_STAMP)
 	$(FROZEN_CHECK) --netlist $(FROZEN_DIR)/synth/$(TOP).v --hints $(FROZEN_DIR)/synth/stages \
 	    --work $(FROZEN_DIR)/own
 	$(FROZEN_CHECK) --netlist $(SYNTH_DIR)/$(TOP).v --golden-netlist $(FROZEN_DIR)/synth/$(TOP).v \
-	    --gates-as-enables --work $(FROZEN_DIR)/registers
+	    $(foreach rule,$(FROZEN_RENAMES),--golden-rename '$(rule)') --gates-as-enables --work $(FROZEN_DIR)/registers
 	$(FROZEN_CHECK) --netlist $(BUILD_REAL)/final.v --gates-as-enables --work $(FROZEN_DIR)/final
 
 # ----------------------------------------------------------------

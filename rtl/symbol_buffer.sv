@@ -60,7 +60,6 @@ module symbol_buffer (
   logic [3:0] write_q;
   logic [3:0] capture_enable_q;
   logic [3:0] select_q;
-  logic [9:0] address_q [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -78,8 +77,11 @@ module symbol_buffer (
 
   // Each macro takes a quarter of the accesses, so each address register
   // is clocked through a gate that opens on its own hits.
+  logic [9:0] macro_address [4];
+
   for (genvar m = 0; m < 4; m++) begin : g_address
-    logic address_clk;
+    logic       address_clk;
+    logic [9:0] address_q;
 
     clock_gate u_address_gate (
       .clk         (clk),
@@ -91,11 +93,13 @@ module symbol_buffer (
     // no reset: the macro reads its address only while access_q is set
     always_ff @(posedge address_clk) begin
       if (write_hit[m]) begin
-        address_q[m] <= wr_word[11:2];
+        address_q <= wr_word[11:2];
       end else if (read_hit[m]) begin
-        address_q[m] <= rd_word[11:2];
+        address_q <= rd_word[11:2];
       end
     end
+
+    assign macro_address[m] = address_q;
   end
 
   // ----------------------------------------------------------------
@@ -108,7 +112,7 @@ module symbol_buffer (
     .clk     (clk),
     .enable  (access_q[0]),
     .write   (write_q[0]),
-    .address (address_q[0]),
+    .address (macro_address[0]),
     .wdata   (write_data_q),
     .rdata   (macro_data[0])
   );
@@ -117,7 +121,7 @@ module symbol_buffer (
     .clk     (clk),
     .enable  (access_q[1]),
     .write   (write_q[1]),
-    .address (address_q[1]),
+    .address (macro_address[1]),
     .wdata   (write_data_q),
     .rdata   (macro_data[1])
   );
@@ -126,7 +130,7 @@ module symbol_buffer (
     .clk     (clk),
     .enable  (access_q[2]),
     .write   (write_q[2]),
-    .address (address_q[2]),
+    .address (macro_address[2]),
     .wdata   (write_data_q),
     .rdata   (macro_data[2])
   );
@@ -135,7 +139,7 @@ module symbol_buffer (
     .clk     (clk),
     .enable  (access_q[3]),
     .write   (write_q[3]),
-    .address (address_q[3]),
+    .address (macro_address[3]),
     .wdata   (write_data_q),
     .rdata   (macro_data[3])
   );
