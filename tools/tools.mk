@@ -30,6 +30,10 @@ LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 # OpenROAD's builder has no such option, so it is passed here.
 LAYOUT_TREE_OPTIONS = -max_skew 0.25 -apply_ndr root_only
 
+# The router's hold repair also buffers ends that already meet the
+# margin unless it is told to take only the missed ones.
+LAYOUT_HOLD_OPTIONS = -hold_missed_only
+
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIVALENCE = $(PYTHON) $(TOOLS_DIR)/equivalence.py --synthesis $(GATESYN) --checker $(EQCHECK)
 
