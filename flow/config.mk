@@ -119,8 +119,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC        = $(SDC_FILE)
 
-# Hold into the SRAM inputs needs margin at the fast corner. The ECO
-# stage repairs hold again on extracted wires.
+# Hold into the SRAM inputs needs margin at the fast corner. The buffers
+# of this repair keep room for the final ones through global routing. The
+# ECO stage takes them out once the tree is final and repairs hold again.
 export HOLD_SLACK_MARGIN = 0.1
 
 # ----------------------------------------------------------------
@@ -140,7 +141,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
 export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export CAP_SCALE        = slow 1.12 typ 1.00 fast 0.88
 
-# Hold is repaired at the fast corner to this margin over sign-off's zero.
+# Hold is repaired on the final tree, in both rounds, at the fast corner
+# to this margin over sign-off's zero.
 export ECO_HOLD_MARGIN = 0.05
 
 # ----------------------------------------------------------------

@@ -28,10 +28,6 @@ foreach liberty [setting FAST_LIBERTY] {
 }
 read_db [setting ODB]
 set block [ord::get_db_block]
-
-set ::clock_tree_built 1
-read_sdc [setting SDC]
-set_propagated_clock [all_clocks]
 set_dont_use [setting DONT_USE]
 
 # ----------------------------------------------------------------
@@ -61,6 +57,14 @@ proc report_slack {stage} {
 }
 
 extract_corners routed
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints choose as they are read. They are read on the
+# extracted wires, as sign-off reads them, because a choice made without
+# wires can stand 0.02 ns off the mean.
+set ::clock_tree_built 1
+read_sdc [setting SDC]
+set_propagated_clock [all_clocks]
 report_slack routed
 
 # Fill cells by the masters that the layout already uses
@@ -84,6 +88,7 @@ proc eco_begin {} {
     dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set ::clock_touched_nets {}
+  set ::touched_nets {}
   remove_fillers
   global_route -start_incremental
 }
@@ -115,7 +120,7 @@ proc eco_finish {} {
       }
     }
   }
-  foreach name $::clock_touched_nets {
+  foreach name [concat $::clock_touched_nets $::touched_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL"} {
       dict set touched $name $net
@@ -160,17 +165,43 @@ if {[setting ECO_ROUND] == 1} {
 # Repair
 # ----------------------------------------------------------------
 
+# The repairs after the tree and after global routing buffer hold against
+# a tree that this round changes (the macros move about 0.1 ns earlier at
+# the fast corner), and no repair takes a buffer out. Once the tree is
+# final their buffers are taken out, and hold is repaired again below.
+if {[setting ECO_ROUND] == 1} {
+  set hold_buffers [lmap inst [$block getInsts] {
+    expr {[string match hold* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach inst $hold_buffers {
+    foreach term {A X} {
+      lappend ::touched_nets [[[$inst findITerm $term] getNet] getName]
+    }
+  }
+  # An empty list would take out every buffer, the clock trees' too
+  if {[llength $hold_buffers]} {
+    remove_buffers {*}[lmap inst $hold_buffers { $inst getName }]
+  }
+  puts "eco: [llength $hold_buffers] hold buffers taken out"
+}
+
 # Slew and capacitance with the margins of the slow corner, then setup,
 # and hold at the fast corner with a margin over sign-off's zero. A
 # second round, in a session of its own on the first one's database,
-# repairs what the routes of the new and moved cells broke: in the first
-# trial a buffer added for capacitance drove 312 fF once its output was
-# routed, against a limit of 300 fF.
+# repairs what the routes of the new and moved cells broke: in one trial
+# a buffer added for capacitance drove 312 fF once its output was
+# routed, against a limit of 300 fF, and hold buffers on one branch of a
+# write data net took 0.04 ns of hold from the macro pins on the other.
+# The router's own hold options come from the tool settings
+# (ECO_HOLD_OPTIONS). Without them the router also pads ends that
+# already meet the margin, which doubled the buffers in a trial (1,717
+# against 859).
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 repair_design -slew_margin 15 -cap_margin 15
 if {[setting ECO_ROUND] == 1} {
   repair_timing -setup
 }
-repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN]
+repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] {*}$hold_options
 
 eco_finish
 write_db [setting OUT]

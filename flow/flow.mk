@@ -79,7 +79,7 @@ CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS)
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
-FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS),$(PROJECT_DIR)/flow/eco.tcl \
+FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS) $(LAYOUT_HOLD_OPTIONS),$(PROJECT_DIR)/flow/eco.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/scripts/extraction.tcl \
                    $(PROJECT_DIR)/scripts/power_sources.tcl)
 
@@ -227,7 +227,7 @@ ECO = cd $(LAYOUT_DIR) && env ECO_ROUND=$(1) ODB=$(RESULTS)/$(2).odb OUT=$(RESUL
       SDC=$(PROJECT_DIR)/constraints/func.sdc SCAN_CONTROLS_FREE=1 \
       EXTRACTION_RULES=$(EXTRACTION_RULES) \
       CAP_SCALE="$(call config_value,CAP_SCALE)" CLOCK_PORT_WINDOW="$(call config_value,CLOCK_PORT_WINDOW)" \
-      ECO_HOLD_MARGIN=$(call config_value,ECO_HOLD_MARGIN) \
+      ECO_HOLD_MARGIN=$(call config_value,ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS="$(LAYOUT_HOLD_OPTIONS)" \
       CLOCK_BALANCE_CELLS="$(call config_value,CLOCK_BALANCE_CELLS)" \
       CLOCK_MACRO_ADVANCE=$(call config_value,CLOCK_MACRO_ADVANCE) \
       DONT_USE="$$(grep -v '^$(HASH)' $(APPROVED_DIR)/dont_use.txt | tr '\n' ' ')" \
