@@ -26,9 +26,11 @@ SYNTHESIZE = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 LAYOUT_EXE = $(shell command -v $(LAYPNR))
 LAYOUT_RUN = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 
-# The router's tree builder trades skew for slack unless it is bounded.
-# OpenROAD's builder has no such option, so it is passed here.
-LAYOUT_TREE_OPTIONS = -max_skew 0.25 -apply_ndr root_only
+# The router's tree builder trades skew for slack unless it is bounded,
+# and sizes its cells for a slew that it takes from the libraries unless
+# it is given one. OpenROAD's builder has no such options, so they are
+# passed here, the slew from the clock tree settings of the flow.
+LAYOUT_TREE_OPTIONS = -max_skew 0.25 -apply_ndr root_only -max_slew $(call config_value,CLOCK_MAX_SLEW)
 
 # The router's hold repair also buffers ends that already meet the
 # margin unless it is told to take only the missed ones.
