@@ -93,6 +93,55 @@ proc split_clock_nets {limit} {
   }
 }
 
+# Worst rising or falling edge at the loads of a clock buffer
+proc clock_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# A clock buffer that drives registers or macros
+proc is_leaf_buffer {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin is_register_clock] && ![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sizes the leaf buffers of the clock trees to the smallest of masters
+# (smallest first) whose edges at the registers stay within limit. The
+# levels above keep the builder's sizes: sized the same way, they left up
+# to 0.14 ns of skew inside a tree that the builder had balanced to
+# 0.03 ns.
+proc size_clock_leaves {masters limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0 || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![is_leaf_buffer $inst]} continue
+    lappend leaves $inst
+  }
+
+  set counts [dict create]
+  foreach inst $leaves {
+    foreach master $masters {
+      replace_cell [$inst getName] $master
+      if {[clock_load_slew $inst] <= $limit} break
+    }
+    dict incr counts [[$inst getMaster] getName]
+  }
+  puts "clock_balance: [llength $leaves] leaf buffers sized to $limit ns: $counts"
+}
+
 proc mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -249,9 +298,11 @@ proc port_register_pins {clock patterns} {
 # Delay cells ahead of the root buffer, each beside the root so that it
 # drives a short wire. With a window of one value, cells are added until
 # the earliest port register reaches it. With a window of two, the
-# earliest port register and the latest sink are centred in it: a cell
-# stays only if it widens the smaller of the two margins, and a smaller
-# cell is tried where a larger one did not.
+# earliest port register and the latest sink are centred in it: each
+# cell is tried, and the one that widens the smaller of the two margins
+# most stays. Taking the first cell that widened it put a delay cell of
+# 0.22 ns where a buffer of 0.06 ns served, and the latest sink 14 ps
+# past the window (run gates-4).
 proc root_delay {clock patterns window cells} {
   set block [ord::get_db_block]
   set pins  [port_register_pins $clock $patterns]
@@ -280,15 +331,20 @@ proc root_delay {clock patterns window cells} {
     }
     set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
     set margin [expr {min($earliest - $low, $high - $latest)}]
-    set cell [insert_clock_cell $root [lindex $masters 0] ${clock}_root_balance]
-    set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-    set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
-    if {min($earliest - $low, $high - $latest) > $margin} {
-      incr added
-    } else {
-      remove_clock_cell [[ord::get_db_block] findInst [get_full_name $cell]]
-      set masters [lrange $masters 1 end]
+    set best ""
+    foreach master $masters {
+      set cell [insert_clock_cell $root $master ${clock}_root_balance]
+      set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+      set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+      remove_clock_cell [$block findInst [get_full_name $cell]]
+      if {min($earliest - $low, $high - $latest) > $margin} {
+        set best $master
+        set margin [expr {min($earliest - $low, $high - $latest)}]
+      }
     }
+    if {$best eq ""} break
+    insert_clock_cell $root $best ${clock}_root_balance
+    incr added
   }
   set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
   set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]

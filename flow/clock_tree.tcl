@@ -132,15 +132,19 @@ foreach clock {clk reg_clk} {
       puts [format "clock_tree.tcl: %s moved to (%.1f, %.1f) in %s" [$inst getName] $x $y $region]
     }
 
-    # A bank that spans two regions gets a branch buffer in each, so that
+    # A bank that spans two regions gets a branch buffer for each, so that
     # the builder's tree under the gate never crosses a macro row twice.
+    # The branch buffers stand beside the gate, and the gated net stays out
+    # of the builder's list: built by the builder, that net of two loads
+    # took three levels of its own (about 0.5 ns), and the largest bank
+    # behind it set the aim of the balance for every other group.
     if {[dict size $loads] < 2} continue
+    set gated_nets [lrange $gated_nets 0 end-1]
+    lassign [$inst getLocation] gate_x gate_y
+    set offset 0
     dict for {name members} $loads {
-      set count [llength $members]
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $count / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $count / $dbu}]
-      lassign [region_band $name] low high
-      set y [expr {min(max($y, $low + 5.0), $high - 5.0)}]
+      set x [expr {double($gate_x) / $dbu + $offset}]
+      set y [expr {double($gate_y) / $dbu}]
       set net [clock_net_create $block ${clock}_gate${gate_index}_$name]
       place_buffer $block $buffer_master ${clock}_gate${gate_index}_${name}_branch $x $y $gated $net
       foreach member $members {
@@ -149,7 +153,9 @@ foreach clock {clk reg_clk} {
         $load connect $net
       }
       lappend gated_nets [$net getName]
-      puts [format "clock_tree.tcl: %s branch in %s at (%.1f, %.1f) drives %d sinks" [$inst getName] $name $x $y $count]
+      puts [format "clock_tree.tcl: %s branch for %s at (%.1f, %.1f) drives %d sinks" [$inst getName] $name $x $y \
+        [llength $members]]
+      set offset [expr {$offset + 10.0}]
     }
   }
 }

@@ -91,11 +91,19 @@ export TNS_END_PERCENT        = 100
 # Clock tree
 # ----------------------------------------------------------------
 
-# The tree is rooted at the clk pin and built of sg13g2_buf_8 alone. The
-# Liberty fanout limit of 8 binds the leaves. CTS_ARGS replaces
-# CTS_CLUSTER_SIZE and the other CTS_ settings, so they are given here as
-# options.
-export CTS_ARGS = -sink_clustering_size 8 -buf_list sg13g2_buf_8 $(CTS_TOOL_OPTIONS)
+# The tree is rooted at the clk pin. The Liberty fanout limit of 8 binds
+# the leaves. CTS_ARGS replaces CTS_CLUSTER_SIZE and the other CTS_
+# settings, so they are given here as options.
+export CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ARGS      = -sink_clustering_size 8 -buf_list {$(CLOCK_BUFFERS)} $(CTS_TOOL_OPTIONS)
+
+# Edges at the registers stay within CLOCK_MAX_SLEW at the slow corner on
+# estimated wires, about 0.10 ns at the typical corner. The builder sizes
+# its cells for it but left sg13g2_buf_8 on nearly a third of the leaves,
+# so post_cts.tcl gives each leaf buffer the smallest of CLOCK_BUFFERS that
+# meets it. On a leaf of eight flops (about 35 fF) sg13g2_buf_2 gives
+# 0.13 ns at a quarter of the internal power of sg13g2_buf_8.
+export CLOCK_MAX_SLEW = 0.15
 
 # The trunk of the clk tree is laid by hand before the builder runs.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
@@ -143,7 +151,7 @@ export CAP_SCALE        = slow 1.12 typ 1.00 fast 0.88
 
 # Hold is repaired on the final tree, in both rounds, at the fast corner
 # to this margin over sign-off's zero.
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.08
 
 # ----------------------------------------------------------------
 # Fill

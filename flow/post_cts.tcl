@@ -1,9 +1,16 @@
 # ----------------------------------------------------------------
 # post_cts.tcl
-# Branch balance, port budgets on the built tree, repair
+# Leaf sizes, branch balance, port budgets and repair
 # ----------------------------------------------------------------
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# ----------------------------------------------------------------
+# Leaf buffer sizes
+# ----------------------------------------------------------------
+
+estimate_parasitics -placement
+size_clock_leaves $::env(CLOCK_BUFFERS) $::env(CLOCK_MAX_SLEW)
 
 # ----------------------------------------------------------------
 # Branch balance
