@@ -32,6 +32,10 @@ FINAL_IMAGE  = $(PROJECT_DIR)/doc/images/$(TOP)_final.png
 # in every trial, so a residual of 20 tracks goes on to detailed route.
 OVERFLOW_LIMIT         ?= 20
 UTILIZATION_LIMIT      ?= 65
+
+# The specification allows hold buffers under 8% of the cell area;
+# release 1.1 holds them to 3%, its goal.
+HOLD_SHARE_LIMIT       ?= 3
 HOLD_PREFIX            ?= hold
 FINAL_IMAGE_RESOLUTION ?= 4.0
 
@@ -354,7 +358,7 @@ check-clocks: $(FINAL_STAMP)
 
 check-hold: $(FINAL_STAMP)
 	$(PYTHON) $(PROJECT_DIR)/scripts/hold_share.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
-	    --prefix $(HOLD_PREFIX) --max-pct 8
+	    --prefix $(HOLD_PREFIX) --max-pct $(HOLD_SHARE_LIMIT)
 
 check-utilization: $(FINAL_STAMP)
 	$(PYTHON) $(PROJECT_DIR)/scripts/utilization.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
