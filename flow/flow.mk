@@ -70,7 +70,7 @@ ECO_SETTINGS   := $(call config_part,title == "ECO")
 config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { sub(/^[^=]*= */, ""); print }' $(CONFIG))
 EXTRACTION_RULES = $(subst $$(PDK_ROOT),$(PDK_ROOT),$(call config_value,EXTRACTION_RULES))
 
-FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pdn.tcl tracks.tcl \
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pin_positions.tcl pdn.tcl tracks.tcl \
                     fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))

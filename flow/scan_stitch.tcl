@@ -60,6 +60,10 @@ proc first_stage {inst domain_of} {
     set driver [driver_of $net]
     if {$driver eq ""} { return 1 }
     set source [$driver getInst]
+    # A flop that a macro feeds counts as well: the floorplan check does
+    # not trace a macro's clock, and such a flop captures an unknown bit
+    # in the scan test.
+    if {[[$source getMaster] isBlock]} { return 1 }
     if {[dict exists $domain_of $source]} {
       return [expr {[dict get $domain_of $source] ne [dict get $domain_of $inst]}]
     }
