@@ -167,9 +167,14 @@ proc remove_clock_cell {inst} {
   set input  [[$inst findITerm A] getNet]
   set output [[$inst findITerm X] getNet]
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    set load [$iterm getInst]
+    if {$load eq $inst} continue
+    # A load may be another balance cell, which is dont_touch
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $input
+    $load setDoNotTouch $kept
   }
   lappend ::clock_touched_nets [$input getName]
   $inst setDoNotTouch 0
@@ -295,14 +300,34 @@ proc port_register_pins {clock patterns} {
   return [lmap name [dict keys $pins] { expr {[dict exists $clocked $name] ? [dict get $pins $name] : [continue]} }]
 }
 
+# Smaller of the two margins of the port window
+proc window_margin {pins sinks low high} {
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+  set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+  return [expr {min($earliest - $low, $high - $latest)}]
+}
+
+# A delay cell of the given master ahead of a clock's root, if any
+proc root_cell {clock master} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${clock}_root_balance* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
 # Delay cells ahead of the root buffer, each beside the root so that it
 # drives a short wire. With a window of one value, cells are added until
 # the earliest port register reaches it. With a window of two, the
 # earliest port register and the latest sink are centred in it: each
-# cell is tried, and the one that widens the smaller of the two margins
-# most stays. Taking the first cell that widened it put a delay cell of
+# cell is tried ahead of the root, and each cell already there is tried
+# without, and the move that widens the smaller of the two margins most
+# is made. Taking the first cell that widened it put a delay cell of
 # 0.22 ns where a buffer of 0.06 ns served, and the latest sink 14 ps
-# past the window (run gates-4).
+# past the window (run gates-4). The tree stage fills the root on
+# estimated wires, which read up to 0.3 ns early, so a cell may also
+# have to go.
 proc root_delay {clock patterns window cells} {
   set block [ord::get_db_block]
   set pins  [port_register_pins $clock $patterns]
@@ -313,8 +338,9 @@ proc root_delay {clock patterns window cells} {
   set root  [[$block findInst ${clock}_root] findITerm A]
   lassign $window low high
   set added 0
+  set removed 0
   set masters [dict keys $cells]
-  for {set count 0} {$count < 24 && [llength $masters] > 0} {incr count} {
+  for {set count 0} {$count < 24} {incr count} {
     set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
     if {$high eq ""} {
       if {$earliest >= $low} break
@@ -334,20 +360,36 @@ proc root_delay {clock patterns window cells} {
     set best ""
     foreach master $masters {
       set cell [insert_clock_cell $root $master ${clock}_root_balance]
-      set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-      set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
+      set trial [window_margin $pins $sinks $low $high]
       remove_clock_cell [$block findInst [get_full_name $cell]]
-      if {min($earliest - $low, $high - $latest) > $margin} {
-        set best $master
-        set margin [expr {min($earliest - $low, $high - $latest)}]
+      if {$trial > $margin} {
+        set best [list add $master]
+        set margin $trial
+      }
+    }
+    foreach master $masters {
+      set cell [root_cell $clock $master]
+      if {$cell eq "NULL"} continue
+      remove_clock_cell $cell
+      set trial [window_margin $pins $sinks $low $high]
+      insert_clock_cell $root $master ${clock}_root_balance
+      if {$trial > $margin} {
+        set best [list remove $master]
+        set margin $trial
       }
     }
     if {$best eq ""} break
-    insert_clock_cell $root $best ${clock}_root_balance
-    incr added
+    lassign $best move master
+    if {$move eq "add"} {
+      insert_clock_cell $root $master ${clock}_root_balance
+      incr added
+    } else {
+      remove_clock_cell [root_cell $clock $master]
+      incr removed
+    }
   }
   set earliest [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
   set latest [tcl::mathfunc::max {*}[lmap pin $sinks { get_property $pin arrival_max_rise }]]
-  puts [format "clock_balance: %s %d root delay cells, port registers from %.3f ns, latest sink %.3f ns" \
-    $clock $added $earliest $latest]
+  puts [format "clock_balance: %s %d root delay cells added, %d removed, port registers from %.3f ns, latest sink %.3f ns" \
+    $clock $added $removed $earliest $latest]
 }

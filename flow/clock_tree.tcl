@@ -120,11 +120,20 @@ foreach clock {clk reg_clk} {
     dict set gate_region [$inst getName] $region
     incr gate_index
 
+    # A gate whose whole bank lies in one region but far from the gate
+    # moves to the bank's centre too: the clipper's gate stood 300 um from
+    # its 570 registers beside its enable logic, and the builder spent two
+    # stages on the way, which made that bank the latest group by 0.19 ns
+    # and set the balance aim of every other group (run final-7).
     lassign [$iterm getAvgXY] found x y
-    if {[${clock}_region [expr {$y / double($dbu)}]] ne $region} {
-      set members [dict get $loads $region]
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $most / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $most / $dbu}]
+    set members [dict get $loads $region]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $most}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $most}]
+    set distance [expr {(abs($centre_x - $x) + abs($centre_y - $y)) / double($dbu)}]
+    if {[${clock}_region [expr {$y / double($dbu)}]] ne $region
+        || ([dict size $loads] == 1 && $distance > $::env(CLOCK_GATE_DISTANCE))} {
+      set x [expr {$centre_x / $dbu}]
+      set y [expr {$centre_y / $dbu}]
       lassign [region_band $region] low high
       set y [expr {min(max($y, $low + 5.0), $high - 5.0)}]
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]

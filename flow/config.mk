@@ -105,8 +105,11 @@ export CTS_ARGS      = -sink_clustering_size 8 -buf_list {$(CLOCK_BUFFERS)} $(CT
 # 0.13 ns at a quarter of the internal power of sg13g2_buf_8.
 export CLOCK_MAX_SLEW = 0.15
 
-# The trunk of the clk tree is laid by hand before the builder runs.
-export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# The trunk of the clk tree is laid by hand before the builder runs. A
+# gate farther than CLOCK_GATE_DISTANCE (um, along x and y) from the
+# centre of a bank in one region moves there.
+export PRE_CTS_TCL         = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_GATE_DISTANCE = 100
 
 # post_cts.tcl and eco.tcl balance the groups of sinks under each branch
 # buffer and clock gate with delay cells (about 0.2 ns each at the slow
