@@ -13,8 +13,9 @@ Plan review record
 The plan was read against the requirements before the RTL was written.
 Each finding in section 2 was shown with a failing case, and the plan was
 changed for it. A second reading added cases S1 to S6. Section 3 lists
-the findings of the closure after the first signed-off layout, each of
-which changed the design or its checks. No finding eases a requirement.
+the findings of the closure after the first signed-off layout, and
+section 4 those of the power recovery of release 1.1, each of which
+changed the design or its checks. No finding eases a requirement.
 
 2 Findings
 ==========
@@ -107,4 +108,55 @@ each fix. Runs are described in the run records.
    C4    Both inbound buses dropping for more than 16,383     medium    The backlog of second words has 16 bits     runs ``counters`` and
          cycles in a row saturated the drop backlog, and                and saturates only where ``DROPPED`` must.  ``drop_backlog``, which fail on
          ``DROPPED`` read 36,383 for 40,000 drops.                                                                  the earlier backlog
+   ====  ===================================================  ========  ==========================================  ==================================
+
+4 Power recovery findings
+=========================
+
+The findings of the power recovery of release 1.1 (plan, section 8) are
+listed in the following table. Runs are described in the run record of
+the power recovery.
+
+.. table:: Table 3. Power recovery findings
+
+   ====  ===================================================  ========  ==========================================  ==================================
+   No.   Failing case                                         Severity  Fix                                         Covered by
+   ====  ===================================================  ========  ==========================================  ==================================
+   P1    Synthesis with inferred clock gates gated 108 bits   medium    Seven register sets get a ``clock_gate``    ``make equivalence-frozen``: the
+         of the skid on ``cell_valid`` and no register with             wrapper on the union of their loads, with   synthesis netlist equals the
+         an asynchronous reset, so the 533 flops that hold              ``scan_en`` as test enable; the registers   frozen RTL's register by register,
+         in most cycles kept 4.4 uW each (runs cg-1 to                  keep their load enables.                    and the final netlist equals the
+         cg-6).                                                                                                     frozen RTL, gates taken as enables
+   P2    The gated netlist placed buffer A's write data       medium    Placement blockages over the gap between    global route overflow check of the
+         registers in the gap between the back-to-back                  the macro columns and the gap between the   flow: 1 track (run gates-1)
+         rows, and global routing overflowed by 347 tracks              back-to-back rows.
+         on the column gap (run gates-0).
+   P3    The address registers, one array written by four    medium    Each address register lives in the          sign-off ``rtl`` (run gates-2)
+         processes on four gated clocks, read as a memory               generate block of its gate; the frozen-RTL
+         cell in sign-off's RTL check, which failed (run                check maps the old names.
+         gates-1).
+   P4    Hold buffers took 4.61% of the cell area in          medium    The ECO takes the earlier hold buffers out  ``make check-hold`` at 3%, sign-off
+         release 1.0, twice final-3's: three repairs                    once the tree is final, repairs hold once   hold at every corner
+         against three trees (the macros' balance cells                 on it, reads the constraints on extracted
+         stood during the first two), no buffer ever taken              wires, and repairs only missed ends.
+         out, and padding of ends that met the margin.
+   P5    The gated nets of the two banks that span two        low       Their branch buffers stand beside the gate  run tree-3: 42 balance cells after
+         regions were built three levels deep (0.5 ns),                 and the gated net is left out of the        the tree instead of 79
+         which set the balance aim and cost every other                 builder's list.
+         group delay cells.
+   P6    The root delay kept the first cell that widened the  medium    Each cell is tried, and each cell ahead of  ``make check-clocks``, run
+         smaller margin, a 0.22 ns delay cell, and put the              the root is tried without, and the best     signoff-9: ports 2.542 ns, latest
+         latest ``clk`` sink at 2.714 ns (run gates-4).                 move is made.                               sink 2.643 ns at the slow corner
+   P7    With the ECO hold margin at 0.05 ns sign-off read    low       The ECO hold margin is 0.08 ns.             sign-off hold at the fast corner
+         +0.029 ns at the fast corner, on an address bit                                                            (run signoff-9: +0.075 ns)
+         of buffer B (run gates-5).
+   P8    Placed by the flow, the pins of release 1.1 stood    medium    Every signal pin is placed at its release   ``scripts/pin_table.py`` on the
+         up to 60 um from those of release 1.0 (run                     1.0 position; the scan stitcher no longer   final DEF of final-8: the same
+         final-6), and with them frozen, chain 0 ended on               ends a chain on a flop that a macro feeds.  table as final-5; floorplan check
+         an SRAM capture register, which the floorplan                                                              of the flow
+         check counts as a synchronizer first stage.
+   P9    The clipper's gate stood 300 um from its bank, its   low       A gate more than 100 um from the centre of  run signoff-9: 68 delay cells in
+         bank set the balance aim 0.19 ns above the next                a bank in one region moves there.           the clock network
+         group, and the clock groups took 86 delay cells
+         (run final-7).
    ====  ===================================================  ========  ==========================================  ==================================

@@ -76,9 +76,10 @@ The block is timed with derates of 0.95 early and 1.05 late on cells
 and nets. The delays and clock latency of the models carry none, while
 their setup and hold checks include them, so the chip's timer applies
 those derates to the models as the block's constraints do. In run
-final-5 every figure of the three models agreed with flat timing within
-3 ps at the slow corner, 2 ps at the typical one and 1 ps at the fast
-one, the clock latencies included (``make handoff``).
+final-8 (release 1.1) every figure of the three models agreed with flat
+timing within 6 ps at the slow corner, 2 ps at the typical one and 1 ps
+at the fast one, the clock latencies included (``make
+handoff``).
 
 3 Pins
 ======
@@ -91,9 +92,11 @@ edge, layer and position along the edge, measured from the die origin
 at the lower left (y on the west and east edges, x on the north edge). A
 port whose pins lie more than 200 um apart is given as several rows.
 The table was printed by ``scripts/pin_table.py`` from the final DEF of
-run final-5.
+run final-5 (release 1.0). Release 1.1 places every signal pin at the
+same position (``flow/pin_positions.tcl``), and the final DEF of run
+final-8 gives the same table.
 
-.. table:: Table 3. Signal pins, run final-5
+.. table:: Table 3. Signal pins, runs final-5 and final-8
 
    =====  ========================  ===  ====  ======  =========  ========
    Edge   Port                      Dir  Pins  Layer   From (um)  To (um)
@@ -147,7 +150,7 @@ The supply pins are the upright TopMetal1 straps, given in the following
 table from the same run and generator. Full straps run the height of the
 core, and the short straps stand over the four macro rows only.
 
-.. table:: Table 4. Supply pins, run final-5
+.. table:: Table 4. Supply pins, runs final-5 and final-8
 
    =======  =========  ==========  ===========  ==========  ============  ===========  ======================
    Net      Layer      Width (um)  Full straps  Pitch (um)  First x (um)  Last x (um)  Short straps
@@ -196,20 +199,23 @@ The chip balances its trees against the insertion at the port registers
 in the following table. Insertion is the late arrival of the rising
 edge at a register's clock pin, with the late derate of 1.05 and an
 ``sg13g2_buf_4`` driving the clock pin. The figures were measured by
-``make check-clocks`` in the clean-clone run signoff-6 of layout run
-final-5, on the parasitics that sign-off extracted.
+``make check-clocks`` in the clean-clone run signoff-9 of layout run
+final-8 (release 1.1), on the parasitics that sign-off extracted.
+Release 1.0 (run final-5) had its ``clk`` port registers at 2.465 to
+2.541 ns and its ``reg_clk`` registers at 2.562 to 2.608 ns at the slow
+corner.
 
-.. table:: Table 6. Clock insertion, run final-5
+.. table:: Table 6. Clock insertion, run final-8
 
    ======  =======  ======================  ========================
    Corner  Clock    Port registers (ns)     Every sink (ns)
    ======  =======  ======================  ========================
-   slow    clk      2.465 to 2.541 (346)    2.268 to 2.644 (3,270)
-   slow    reg_clk  2.562 to 2.608 (81)     2.562 to 2.608 (81)
-   typ     clk      1.547 to 1.586          1.418 to 1.667
-   typ     reg_clk  1.590 to 1.618          1.590 to 1.618
-   fast    clk      1.036 to 1.059          0.936 to 1.125
-   fast    reg_clk  1.055 to 1.078          1.055 to 1.078
+   slow    clk      2.542 to 2.625 (346)    2.373 to 2.643 (3,270)
+   slow    reg_clk  2.542 to 2.595 (81)     2.542 to 2.595 (81)
+   typ     clk      1.574 to 1.628          1.462 to 1.652
+   typ     reg_clk  1.577 to 1.608          1.577 to 1.608
+   fast    clk      1.036 to 1.082          0.956 to 1.101
+   fast    reg_clk  1.050 to 1.072          1.050 to 1.072
    ======  =======  ======================  ========================
 
 The numbers in parentheses are the registers counted. The Liberty
@@ -247,13 +253,33 @@ following table.
                                    macro rows (Table 4)
    Chip grid assumed               TopMetal2, 100 um pitch a net, VSS on the hundreds, VDD
                                    halfway between
-   Feed points, run final-5        653 on VDD, 660 on VSS
+   Feed points, run final-8        653 on VDD, 660 on VSS
    Drop limit                      3% on each rail
-   Static drop, run signoff-6      0.052% (0.63 mV) on the worst rail, at 13.93 mW
+   Static drop, run signoff-9      0.046% (0.55 mV) on the worst rail, at 9.78 mW
    ==============================  ===========================================================
 
 A chip grid of a wider pitch feeds the block at fewer points, and the
 drop must then be computed again.
+
+The block draws the power in the following table on the workload run
+of its testbench (three iterations and the output pass of each symbol
+at 103 MHz, typical corner, activity from a simulation without cell
+delays, so glitch power is left out).
+
+.. table:: Table 8. Power on the workload
+
+   ===============  ==================  ==================
+   Class            Release 1.0 (mW)    Release 1.1 (mW)
+   ===============  ==================  ==================
+   Clock network    3.919               1.933
+   Sequential       6.528               4.434
+   Combinational    1.735               1.658
+   Macros           1.753               1.753
+   Total            13.934              9.778
+   ===============  ==================  ==================
+
+Release 1.0 was measured in run signoff-6 and release 1.1 in run
+signoff-9.
 
 7 Keep-outs
 ===========
@@ -274,7 +300,7 @@ end. Each asserts asynchronously and is released through its own
 two-flop synchronizer. The sequence from power-up to the first cell is
 given in the following table.
 
-.. table:: Table 8. Start-up sequence
+.. table:: Table 9. Start-up sequence
 
    ====  ====================================================================================
    Step  Action
@@ -326,3 +352,30 @@ The following items are open in this sheet:
   register shares with the reference register. In run final-3 they
   timed up to 243 ps more pessimistic at the slow corner than the
   block's constraints.
+
+11 Changes since release 1.0
+============================
+
+Release 1.1 recovers power and keeps the block's interface. The
+changes that the chip sees are listed in the following table.
+
+.. table:: Table 10. Changes since release 1.0
+
+   ===========================  ===================================================================
+   Item                         Change
+   ===========================  ===================================================================
+   Function, ports, registers   none; the final netlist is proved equal to the RTL of release 1.0
+                                with the new clock gates taken as load enables
+   Outline, pins, supply pins   none; every signal pin stands at its release 1.0 position
+   Power on the workload        9.78 mW against 13.93 mW (Table 8)
+   Clock insertion              the port registers stay in the neighbors' window (Table 6)
+   Clock gates                  33 gates, 15 more than release 1.0, each with ``scan_en`` as its
+                                test enable
+   Scan                         the same eight chains and lengths; the order within a chain may
+                                differ
+   Views                        rebuilt by ``make handoff`` from the final layout of release 1.1
+   ===========================  ===================================================================
+
+The timing models, the SPEF views and the netlists of release 1.0 do
+not fit the layout of release 1.1, so all views are taken from the
+same release.

@@ -103,6 +103,15 @@ Macros are placed in orientation N or FS only, so that the Metal5
 straps cross their Metal4 supply pins. Rows 1 and 3 are FS and rows 2
 and 4 are N, so that every row's pins face its channel.
 
+Besides a keep-out ring of 5 um around each macro, placement blockages
+cover the gap between the macro columns and the gap between the
+back-to-back rows. A cell in either gap reaches the channels only
+through the column gap, whose vertical tracks the buffers' buses already
+take. The netlist of release 1.1 first placed buffer A's write data
+registers between the back-to-back rows, and global routing overflowed
+by 347 tracks on the column gap (run gates-0), against 1 track with the
+blockages (run gates-1).
+
 4.3 Pins
 --------
 
@@ -132,11 +141,22 @@ bank lies mostly in another region moves to the centre of that part of
 the bank, and a bank that spans two regions gets a branch buffer in
 each, so that no tree under a gate crosses a macro row twice (the
 projector's gate drove two registers in channel B through the north
-region before). ``reg_clk`` has one region. The builder then buffers
-the trunks and builds the leaf levels under every branch and gate, of
-``sg13g2_buf_8`` alone, with clusters of eight sinks at most (the
-Liberty fanout limit). Metal1 to Metal4 are blocked over the macros, so
-the trunks cross the macro rows on Metal5.
+region before). The branch buffers of a split bank stand beside its
+gate, and the gate's own net is left out of the builder's list, since
+the builder made that net of two loads three levels deep (about
+0.5 ns), which set the balance aim of every other group. ``reg_clk`` has
+one region. The builder then buffers the trunks and builds the leaf
+levels under every branch and gate, with clusters of eight sinks at
+most (the Liberty fanout limit), from ``sg13g2_buf_2``,
+``sg13g2_buf_4`` and ``sg13g2_buf_8``, sized for a slew of 0.15 ns at
+the slow corner on estimated wires (about 0.10 ns at the typical
+corner, where sign-off allows 0.15 ns). After the builder each leaf
+buffer gets the smallest of the three sizes that keeps its registers'
+edges within that slew. The levels above the leaves keep the builder's
+sizes: sized the same way, they left up to 0.14 ns of spread inside
+groups that the builder had balanced to 0.03 ns, and the ``clk`` port
+registers fell below the window (run tree-2). Metal1 to Metal4 are
+blocked over the macros, so the trunks cross the macro rows on Metal5.
 
 The groups of sinks under each branch buffer and each gate are then
 balanced against each other by ``flow/clock_balance.tcl``. After the
@@ -154,81 +174,100 @@ neighbors' window of 2.4 to 2.7 ns at the slow corner: the tree stage
 fills the root to 0.1 ns short of the window, and the ECO stage keeps a
 cell only where it widens the smaller of the two margins, from the
 earliest port register to 2.4 ns and from the latest sink to 2.7 ns.
+Each cell is tried there, and each cell already ahead of the root is
+tried without, and the best move is made, since the first cell that
+widened the margin, a delay cell of 0.22 ns, had put the latest sink at
+2.714 ns (run gates-4).
 
-Run final-5 holds 67 balance cells on ``clk`` groups (61
-``sg13g2_dlygate4sd1_1`` and 6 ``sg13g2_buf_2``), 2 on ``reg_clk``
-groups, 3 buffers ahead of the ``clk`` root, and 8 delay cells and a
-buffer ahead of the ``reg_clk`` root. The ``reg_clk`` tree has 81 sinks
-in the north region and reaches about 0.8 ns by itself, so the delay
-chain supplies 1.61 to 1.78 ns (early and late, slow corner, on
+Run final-8 holds 614 tree buffers (434 ``sg13g2_buf_2``, 36
+``sg13g2_buf_4`` and 144 ``sg13g2_buf_8``, against 630
+``sg13g2_buf_8`` in release 1.0), 76 balance cells on ``clk`` groups (57
+``sg13g2_dlygate4sd1_1`` and 19 ``sg13g2_buf_2``, against 61 and 6 over
+18 gates in release 1.0), one on a ``reg_clk`` group, 3 delay cells
+ahead of the ``clk`` root, and 7 delay cells and 3 buffers ahead of the
+``reg_clk`` root, 68 delay cells in all against 71. A gate whose bank
+lies in one region but more than 100 um from the gate moves to the
+bank's centre: the clipper's gate stood 300 um from its 570 registers
+beside its enable logic, the builder spent two single stages on the
+way, and that bank set the balance aim 0.19 ns above the next group,
+which cost the ``clk`` groups 86 delay cells (run final-7). The
+``reg_clk`` tree has 81 sinks in the north region and reaches about
+0.8 ns by itself, so the delay chain ahead of its root supplies the
+rest (1.61 to 1.78 ns in release 1.0, early and late, slow corner, on
 sign-off's parasitics). A tree of buffers and wire long enough for that
-would take about 16 more stages across the north region. The slew at
-the chain's output is 0.075 ns. The chain is common to every
-``reg_clk`` register, so the timer removes its share of the derates on
-paths inside the clock (0.17 ns between the early and late readings of
-the chain), but a neighbor's timing of the register port sees it in
-full.
+would take about 16 more stages across the north region. The chain is
+common to every ``reg_clk`` register, so the timer removes its share of
+the derates on paths inside the clock (0.17 ns between the early and
+late readings of the chain in release 1.0), but a neighbor's timing of
+the register port sees it in full.
 
 Insertion must stay within 2.7 ns and skew within 0.6 ns over every
 sink, at every corner. The following table gives the trees of run
-final-5, measured by ``make check-clocks`` on the parasitics of the
-clean-clone sign-off run signoff-6. Skew is the spread of the late
+final-8, measured by ``make check-clocks`` on the parasitics of the
+clean-clone sign-off run signoff-9. Skew is the spread of the late
 arrivals over all sinks.
 
-.. table:: Table 3. Clock trees, run final-5
+.. table:: Table 3. Clock trees, run final-8
 
    ======  =======  ==============  =========  ====================
    Corner  Clock    Insertion (ns)  Skew (ns)  Port registers (ns)
    ======  =======  ==============  =========  ====================
-   slow    clk      2.268 to 2.644  0.376      2.465 to 2.541
-   slow    reg_clk  2.562 to 2.608  0.046      2.562 to 2.608
-   typ     clk      1.418 to 1.667  0.249      1.547 to 1.586
-   typ     reg_clk  1.590 to 1.618  0.028      1.590 to 1.618
-   fast    clk      0.936 to 1.125  0.189      1.036 to 1.059
-   fast    reg_clk  1.055 to 1.078  0.023      1.055 to 1.078
+   slow    clk      2.373 to 2.643  0.270      2.542 to 2.625
+   slow    reg_clk  2.542 to 2.595  0.053      2.542 to 2.595
+   typ     clk      1.462 to 1.652  0.190      1.574 to 1.628
+   typ     reg_clk  1.577 to 1.608  0.031      1.577 to 1.608
+   fast    clk      0.956 to 1.101  0.145      1.036 to 1.082
+   fast    reg_clk  1.050 to 1.072  0.022      1.050 to 1.072
    ======  =======  ==============  =========  ====================
 
-The ``clk`` port registers stand 0.065 ns inside the low end of the
-window and the latest sink 0.056 ns inside its high end, and the skew
-is 0.224 ns inside its limit. The earliest sinks are the macros, which
-aim 0.25 ns early. Before this
-structure (run final-3) the builder's own tree, rooted at the pin with a
-bound on its estimate of skew, gave 2.085 to 2.642 ns and a skew of
-0.557 ns, with the port registers at 2.251 to 2.372 ns.
+The ``clk`` port registers stand 0.142 ns inside the low end of the
+window and the latest sink 0.057 ns inside its high end, and the skew
+is 0.330 ns inside its limit. The earliest sinks are the macros, which
+aim 0.25 ns early. In release 1.0 (run final-5) the figures were 2.268
+to 2.644 ns over every ``clk`` sink, a skew of 0.376 ns and port
+registers at 2.465 to 2.541 ns. Before the trunk was laid by script (run
+final-3) the builder's own tree, rooted at the pin with a bound on its
+estimate of skew, gave 2.085 to 2.642 ns and a skew of 0.557 ns, with
+the port registers at 2.251 to 2.372 ns.
 
 5.2 Hold and scan enable
 ------------------------
 
 Hold is repaired after the tree and after global routing with the
-approved cells only, on estimated wires, with a margin of 0.1 ns. The
-flow's last repair used to be there, and sign-off read +0.010 ns at the
-fast corner (run signoff-4), on the write data of buffer B into its
-macros, where the estimates and sign-off's extraction part most. The ECO
-stage now repairs hold last, on the routed layout extracted with the
-kit's rules and each corner's capacitance scaled as sign-off scales it,
-to a margin of 0.05 ns at the fast corner, with setup, slew and
-capacitance checked in the same session. A second ECO session repairs
-what the routes of the first one's cells broke. The flow's and
-sign-off's worst slack per corner are given side by side in the
-following table, for run final-5 and sign-off run signoff-6 (worst of
-both modes).
+approved cells only, on estimated wires, with a margin of 0.1 ns. These
+buffers keep room for the final ones through global routing, but they
+were made against trees that the ECO stage still changes (the macros'
+balance cells stood during both repairs, which put the macro clocks
+about 0.12 ns late at the fast corner), and in release 1.0 no step took
+a buffer out again, so 4.61% of the cell area went to hold buffers where
+sign-off needed about 1.3%. The first ECO session therefore takes every
+earlier hold buffer out once the balance and the root delays are final,
+reads the constraints on the extracted wires as sign-off reads them,
+and repairs hold once on the final tree, to a margin of 0.08 ns at the
+fast corner, at the ends that miss it only. It extracts with the kit's
+rules and scales each corner's capacitance as sign-off does, and checks
+setup, slew and capacitance in the same session. A second ECO session
+repairs what the routes of the first one's cells broke. At a margin of
+0.05 ns sign-off read +0.029 ns on an address bit of buffer B (run
+gates-5), so the margin is 0.08 ns. The flow's and sign-off's worst
+slack per corner are given side by side in the following table, for run
+final-8 and sign-off run signoff-9 (worst of both modes).
 
-.. table:: Table 4. Slack in the flow and in sign-off, run final-5
+.. table:: Table 4. Slack in the flow and in sign-off, run final-8
 
    ======  ================  ====================  ===============  ===================
    Corner  Setup, flow (ns)  Setup, sign-off (ns)  Hold, flow (ns)  Hold, sign-off (ns)
    ======  ================  ====================  ===============  ===================
-   slow    +1.198            +1.259                +0.275           +0.305
-   typ     not timed         +3.032                not timed        +0.169
-   fast    +3.728            +3.719                +0.090           +0.098
+   slow    +1.228            +1.224                +0.156           +0.168
+   typ     not timed         +3.000                not timed        +0.133
+   fast    +3.533            +3.538                +0.080           +0.075
    ======  ================  ====================  ===============  ===================
 
-The flow reads the same wires with about 2.7% more capacitance than
-sign-off (hand-off extraction, run final-4), which keeps its hold
-figures on the safe side. Run final-5 holds 2,236 hold buffers (1,708
-``sg13g2_buf_1``, 480 ``sg13g2_dlygate4sd1_1`` and 48 larger buffers),
-4.61% of the cell area against the limit of 8%. ``scan_en`` reaches its
-3,343 flops through a buffer tree with a fanout of 8 at most.
+Run final-8 holds 851 hold buffers (694 ``sg13g2_buf_1``, 148
+``sg13g2_dlygate4sd1_1`` and 9 larger buffers), 1.78% of the cell
+area against the release's goal of 3% and the specification's limit of
+8%. ``scan_en`` reaches its 3,343 flops and 33 clock gates through a
+buffer tree with a fanout of 8 at most.
 
 6 Power grid
 ============
@@ -289,8 +328,8 @@ placement with their work.
    Global route        ``make route``   macro pin diodes, capacity, repair, overflow check
    Detailed route      ``make route``   routing, antenna repair, fill cells
    ECO                 ``make final``   extraction per corner, fanout split, balance both ways,
-                                        root delays, slew, capacitance, setup and hold repair,
-                                        incremental routing
+                                        root delays, earlier hold buffers out, slew, capacitance,
+                                        setup and hold repair, incremental routing
    Final               ``make final``   final database, DEF, netlist, GDS, feed points
    ==================  ===============  ==========================================================
 
@@ -302,7 +341,7 @@ between the macros of a row keep all of their tracks. Every vertical
 wire between the north region and the channels passes the macro rows in
 the west column, those gaps or the east column. The overflow that the
 incremental routing of the last repairs leaves is judged before detailed
-routing, and up to 20 tracks go on. Run final-5 left 3 tracks on 3
+routing, and up to 20 tracks go on. Run final-8 left 8 tracks on 7
 gcell edges, which the detailed router closed.
 
 Global routing is sensitive to the hold buffers that the repairs after
@@ -316,6 +355,8 @@ the same placement left 11. On the tree of final-5 a hold margin of
 tracks. Such changes were kept out of the tree stage
 or undone, and the fanout split is made in the ECO stage, after routing.
 A gap of 40 um between the macros of a row did not help (79 tracks).
+A fanout limit of 8 for the builder left 29 tracks in the east column
+(run tree-4).
 
 The macro LEF has no antenna data, so a diode (``sg13g2_antennanp``)
 stands beside each macro input that logic drives and beside each gate on
@@ -328,24 +369,30 @@ after routing break rule M1.b.
 ``make checks`` runs the checks that sign-off does not make, each on the
 final layout. A check that cannot run, or reads a SPEF that does not
 match the layout, fails. The following table lists them with their
-results in the clean-clone run signoff-6 (layout final-5).
+results in the clean-clone run signoff-9 (layout final-8).
 
-.. table:: Table 7. Own checks, run final-5
+.. table:: Table 7. Own checks, run final-8
 
-   =====================  ==============================================  ==========================
-   Target                 Check                                           final-5
-   =====================  ==============================================  ==========================
-   ``check-cells``        no unapproved instance at synthesis, tree,      0, 0, 0, 0
-                          routing and final netlist
-   ``check-clocks``       insertion, skew and port registers, three       pass (Table 3)
-                          corners
-   ``check-hold``         hold buffers under 8% of cell area              4.61%
-   ``check-utilization``  cells and macros at most 65% of the core        52.8%
-   ``scan-shift``         every scan chain of the final netlist, one      8 of 8 chains
-                          capture edge a pattern
-   ``xcheck``             no unknown control output after reset, and a    pass
-                          run with an injected unknown that must fail
-   =====================  ==============================================  ==========================
+   ======================  ==============================================  ==========================
+   Target                  Check                                           final-8
+   ======================  ==============================================  ==========================
+   ``check-cells``         no unapproved instance at synthesis, tree,      0, 0, 0, 0
+                           routing and final netlist
+   ``check-clocks``        insertion, skew and port registers, three       pass (Table 3)
+                           corners
+   ``check-hold``          hold buffers under 3% of cell area, the goal    1.78%
+                           of release 1.1 (the specification's limit is
+                           8%)
+   ``check-utilization``   cells and macros at most 65% of the core        52.4%
+   ``scan-shift``          every scan chain of the final netlist, one      8 of 8 chains
+                           capture edge a pattern
+   ``xcheck``              no unknown control output after reset, and a    pass
+                           run with an injected unknown that must fail
+   ``equivalence-frozen``  the final netlist equal to the frozen RTL of    pass, three proofs
+                           release 1.0, and the synthesis netlist equal
+                           to its netlist register by register, clock
+                           gates taken as load enables
+   ======================  ==============================================  ==========================
 
 ``make signoff`` builds the level from synthesis to GDS, then runs
 ``signoff run signoff/tarvos_fb.toml --record`` and ``make checks``, and
@@ -440,3 +487,84 @@ registers of the cell input and must stay in the neighbors' window. The
 enables come from registers and from ``cell_valid``, and reach each gate
 before its clock edge, which stands up to 1 ns ahead of the flops'
 edges.
+
+8.2 Clock trees
+---------------
+
+In release 1.0 every tree buffer was an ``sg13g2_buf_8`` (630 cells,
+3.69 mW), and a leaf of eight flops (about 35 fF) needs none that large.
+On such a leaf ``sg13g2_buf_2`` gives an edge of 0.13 ns at the slow
+corner for 27% of the internal energy of ``sg13g2_buf_8`` (0.020
+against 0.073 pJ a cycle, typical Liberty). The builder now chooses
+among the three sizes for a slew of 0.15 ns at the slow corner, and each
+leaf buffer then gets the smallest size that meets it (section 5.1).
+The gated nets of the two banks that span two regions are left out of
+the builder, which had built them three levels deep, and a gate far
+from a bank in one region moves to its centre, so that no bank sets the
+balance aim of every other group. On the RTL of
+release 1.0 these changes alone took the clock network from 3.92 to
+2.45 mW (run tree-3). The risks were the port window, which the tree
+change moved by up to 0.14 ns when the levels above the leaves were
+sized as well (run tree-2, left out), and routing, which a fanout limit
+for the builder overflowed (run tree-4, left out).
+
+8.3 Hold buffers
+----------------
+
+The hold buffers of release 1.0 were counted by end group on sign-off's
+parasitics: 1,208 on the macro inputs, 469 on the loop inputs, 198 on
+scan shift links, 320 on other ports, 37 between flops and 4 on the
+scan controls, 4.61% of the cell area against 2.38% in run final-3.
+Without buffers the macro
+inputs need about as much hold as in final-3. The buffers carried two
+to three times the delay because the repairs after the tree and after
+global routing saw the macro clocks about 0.12 ns later than the final
+tree, and no repair takes a buffer out. The fix lies in the ECO stage
+(section 5.2), which now repairs hold once on the final tree. On the
+inputs of release 1.0 it left 1.75% (run hold-fix2).
+
+8.4 Function
+------------
+
+The clock gates leave the function of release 1.0 unchanged. The bench
+runs pass as they are, with 43,444 cycles a symbol, and ``make
+equivalence-frozen`` proves the synthesis netlist of release 1.1 equal
+to that of the frozen RTL register by register (3,343 pairs), and the
+final netlist equal to the frozen RTL, each with the clock gates taken
+as load enables (verification document, section 10). The scan test of
+the final netlist shifts through the 33 gates with ``scan_en`` high and
+captures through them with their enables.
+
+8.5 Results
+-----------
+
+The clean-clone run signoff-9 (layout final-8) gave SIGNOFF PASS with
+every goal of the release met. Its power is compared with release 1.0
+in the following table, by class as sign-off reports it and by cell
+kind from its power per instance.
+
+.. table:: Table 10. Power on the workload, release 1.0 and 1.1
+
+   ======================  ============  ============
+   Class or cell kind      1.0 (mW)      1.1 (mW)
+   ======================  ============  ============
+   Clock network           3.919         1.933
+   Sequential              6.528         4.434
+   Combinational           1.735         1.658
+   Macros                  1.753         1.753
+   Total                   13.934        9.778
+   Tree buffers            3.687 (640)   1.660 (636)
+   Balance delay cells     0.191 (71)    0.199 (68)
+   Clock gates             0.042 (18)    0.074 (33)
+   Hold buffers            0.151 (2,236) 0.043 (851)
+   ======================  ============  ============
+
+The gated register sets of Table 9 drew 2.255 mW in release 1.0 and
+0.19 mW in release 1.1, a saving of 2.06 mW in their flops against the
+2.23 mW estimated with their leaves. The settings, list pointers,
+counters and status registers now draw almost nothing, the walk and
+carrier registers 0.08 mW, the skid entries 0.05 mW and the address
+registers 0.06 mW. The largest remaining flop loads are the clipper
+and projector lanes behind their gates (1.81 mW, 1,002 flops), which
+work in every pass, and the two loop windows (0.56 mW, 130 flops),
+whose port registers load in every cycle.

@@ -370,13 +370,14 @@ the chains, and gives ``0 passed, 8 failed`` where the netlist, a model,
 the Liberty or the script's report is missing.
 
 ``make scan-shift`` passed all eight chains of the final netlist of run
-final-5, in the clean-clone run signoff-6. The 3,343 flops lie on chains
-0 to 6 (466 flops each on ``clk``) and chain 7 (81 flops on
-``reg_clk``), and 18 clock gates lead to them. In 2,335 cycles 14,505
-bits were compared, 1,518 to 2,254 a chain. At the four capture edges
-2,411 to 2,754 flops were clocked, 589 to 932 were held by a closed
-clock gate, 752 to 843 changed value, and 128 to 320 were masked (832
-bits of 512 flops in all, each fed by SRAM read data).
+final-8 (release 1.1), in the clean-clone run signoff-9. The 3,343 flops
+lie on chains 0 to 6 (466 flops each on ``clk``) and chain 7 (81 flops
+on ``reg_clk``), and 33 clock gates lead to them. In 2,335 cycles 14,249
+bits were compared, 1,209 to 2,254 a chain. At the four capture edges
+1,808 to 2,308 flops were clocked, 1,035 to 1,535 were held by a closed
+clock gate, 708 to 790 changed value, and 192 to 320 were masked (1,088
+bits of 448 flops in all, each fed by SRAM read data). In release 1.0
+(run final-5) 18 gates led to the chains and 14,505 bits were compared.
 ``SCAN_PATTERN_NETLIST`` takes the vectors from another netlist than the
 one simulated. The faults below were placed in the final netlist of run
 final-3, whose placed netlist gave exactly the same vectors as its final
@@ -544,3 +545,32 @@ drops last 20,000 cycles) both fail; with the new one both pass
 ``FRAMES`` is read against two values where a frame wraps without a frame
 start, because the specification does not say whether such a frame counts
 as started.
+
+10 Equivalence with the frozen RTL
+==================================
+
+Release 1.1 adds clock gates to the RTL of release 1.0 (plan, section
+8) and must leave the function as it was. ``make equivalence-frozen``,
+one of ``make checks``, takes the RTL of release 1.0 from the
+repository's history (commit 567f82e) and makes three proofs, each with
+``scan_en`` held at 0 and the clock gates of the netlist taken as the
+load enables of their registers:
+
+- the netlist that the same synthesis makes of the frozen RTL against
+  that RTL;
+- this release's synthesis netlist against that netlist, strict and
+  register by register, with the eight address registers that moved
+  into the generate blocks of their gates renamed first;
+- this release's final netlist against the frozen RTL.
+
+Since every register of the second proof pairs with its namesake (3,343
+of 3,343), the registers of release 1.1 load what those of release 1.0
+load in every cycle. All three proofs passed in the clean-clone run
+signoff-9. Two branches of the gated RTL cannot be reached, the
+implicit else of the walk registers and of the list pointers, because
+their gates clock them only when one of their loads is on; sign-off's
+coverage counts 99.5% of the branches for that reason. The check needs the repository's history, so it
+runs in ``make checks`` and not in CI, whose clone may be shallow. Each
+proof failed as it must when a gate's enable was tied low in a copy of
+the netlist (the mapper's settings gate in the final netlist, the
+counter gate in the synthesis netlist).

@@ -18,3 +18,32 @@ final-5,2026-12-24,10b1815,final,1.198,,0.090,3,0,436113,"layout of the clean-cl
 signoff-6,2026-12-24,10b1815,sign-off,1.259,0.000,0.098,3,0,436113,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 25 min 42 s; make checks 6 of 6; clk 2.268 to 2.644 ns, skew 0.376 ns, port registers 2.465 to 2.541 ns at slow; drop 0.052%; 13.93 mW"
 release-1,2026-12-24,698fedf,release,1.259,0.000,0.098,3,0,436113,"SIGNOFF PASS with --release on final-5, 30 checks with record, 10 min 6 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
 handoff-1,2026-12-24,698fedf,hand-off,,,,,,,"make handoff on final-5: 24 views, parasitics read-back and model check pass (3, 2 and 1 ps largest difference at slow, typ, fast), 58 s"
+cg-1,2026-12-24,567f82e,synthesis,,,,,,,"inferred clock gates (sg13g2_slgcp_1, -not_behind_gates): 22 gates for 108 bits of the skid on cell_valid, all keeping their multiplexers, test enable tied low; no register with an asynchronous reset gated; also tried without -not_behind_gates, without set_keep_registers, with the free register policy (0 gates), with -shut_in_reset and with set_reset_inputs (cg-2 to cg-6): no more"
+tree-0,2026-12-24,567f82e,final,,,,3,,,"tree work on the 1.0 RTL: unchanged flow, final DEF and netlist equal to final-5"
+tree-1,2026-12-24,567f82e,final,0.540,,0.098,2,,,"builder with buf_2, buf_4 and buf_8 and a slew aim of 0.15 ns: 12.96 mW, clock network 2.94 mW; flow figures; the builder left buf_8 on 138 of 441 leaves"
+tree-2,2026-12-24,567f82e,final,1.204,0.000,0.089,7,,,"branch buffers of split banks beside their gate, every tree level sized after the builder: 12.18 mW, clock 2.25 mW; clk port registers from 2.389 ns on sign-off's parasitics, under the window"
+tree-3,2026-12-24,567f82e,final,1.029,0.000,0.090,4,,,"as tree-2 with only the leaves sized: 12.35 mW, clock 2.45 mW; clk 2.324 to 2.678 ns, ports 2.525 to 2.599 ns (slow, sign-off parasitics); hold buffers 3.60%"
+tree-4,2026-12-24,567f82e,global route,,,,29,,,"tree-3 with set_max_fanout 8 for the builder: global route overflow 29 tracks in the east column, stopped"
+tree-5,2026-12-24,567f82e,final,1.080,,0.099,9,,,"tree-4 with upper levels sized group by group: latest clk sink 2.746 ns on the flow's extraction, over 2.7 ns; sign-off runs stopped"
+hold-fix2,2026-12-24,567f82e,final,1.261,0.000,0.049,3,,,"1.0 inputs, ECO takes the earlier hold buffers out and repairs once on the final tree without padding: 863 hold buffers, 1.75%; sign-off slack, electrical and clocks only"
+gates-0,2026-12-24,e0b4b19,global route,,,,347,,,"RTL clock gates on 533 flops: global route overflow 347 tracks on 204 vertical edges of the macro column gap, where buffer A's write data registers stood between the back-to-back rows; stopped"
+gates-1,2026-12-24,15df247,final,1.073,0.000,0.091,1,,,"placement blockages over the macro gaps: 11.06 mW (clock network 3.11, sequential 4.47); hold buffers 5.46%; make checks 6 of 6; sign-off rtl ERROR on the address array (memory cell); slack, clocks, electrical, crossings pass"
+gates-2,2026-12-24,001128d,final,0.912,,0.107,7,,,"address registers in their gates' generate blocks: rtl, equiv, gatesim pass; 11.11 mW; clk latest sink 2.748 ns at slow (check-clocks FAIL); hold buffers 5.62%; flow figures"
+gates-3,2026-12-24,d86ee7d,final,0.911,,0.043,7,,,"ECO takes the earlier hold buffers out and repairs once: 1,011 hold buffers, 1.97%; flow figures"
+gates-4,2026-12-24,6b8335f,final,1.180,,0.033,1,,,"clock trees sized to their loads (tree-3 changes) on the gated RTL: root delay put a 0.22 ns cell and the latest clk sink at 2.714 ns on the ECO's extraction; working tree of 6b8335f before the root delay fix"
+gates-5,2026-12-24,6b8335f,final,1.287,0.000,0.029,1,,,"root delay keeps the best cell: 9.82 mW (clock network 2.02, sequential 4.42); clk 2.272 to 2.595 ns, ports 2.475 to 2.571 ns; hold buffers 1.72%; sign-off hold +0.029 ns at fast with the ECO margin at 0.05 ns; working tree of 6b8335f at margin 0.05"
+gates-6,2026-12-24,6b8335f,final,1.286,0.000,0.070,1,,,"ECO hold margin 0.08 ns: 9.83 mW; hold buffers 2.23%; make checks 7 of 7; sign-off slack, electrical, clocks, power pass"
+final-6,2026-12-24,6ea7c21,final,1.180,,0.076,1,0,417813,"layout of the clean-clone run signoff-7; flow's ECO figures; pins placed by the flow, up to 60 um from release 1.0's"
+signoff-7,2026-12-24,6ea7c21,sign-off,1.286,0.000,0.070,1,0,417813,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 21 min 38 s; make checks 7 of 7; 9.83 mW; clk 2.261 to 2.576 ns, skew 0.315 ns, ports 2.452 to 2.553 ns at slow; hold buffers 2.23%"
+release-2,2026-12-24,4ad015e,release,,,,,,,"signoff run --release on final-6, stopped after 5 min when the pins were frozen to release 1.0's; no verdict"
+handoff-2,2026-12-24,4ad015e,hand-off,,,,,,,"make handoff on final-6: 24 views, model check pass (3, 2 and 2 ps at slow, typ, fast); superseded by the frozen pins"
+gates-7,2026-12-24,d2f6e5a,final,1.230,0.000,0.079,1,,,"pins at release 1.0's positions, no chain ends on a flop that a macro feeds: 9.84 mW; clk ports 2.564 to 2.626 ns, latest sink 2.649 ns (flow extraction); hold buffers 2.17%; make checks 7 of 7; sign-off slack, clocks, electrical, power pass"
+final-7,2026-12-24,d2f6e5a,final,1.212,,0.081,1,0,417987,"layout of the clean-clone run signoff-8; pins at release 1.0's positions; flow's ECO figures"
+signoff-8,2026-12-24,d2f6e5a,sign-off,1.230,0.000,0.079,1,0,417987,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 21 min 27 s; make checks 7 of 7; 9.84 mW; clk 2.373 to 2.632 ns, skew 0.259 ns, ports 2.544 to 2.605 ns at slow; hold buffers 2.17%; 96 delay cells in the clock network"
+release-3,2026-12-24,be56564,release,1.230,0.000,0.079,1,0,417987,"SIGNOFF PASS with --release on final-7 (superseded by final-8), 30 checks with record, 10 min 23 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+handoff-3,2026-12-24,be56564,hand-off,,,,,,,"make handoff on final-7: 24 views, parasitics read-back and model check pass (5, 2 and 1 ps at slow, typ, fast); superseded by final-8"
+gates-8,2026-12-24,cf8a0ab,final,1.224,0.000,0.075,8,,,"gates far from their banks moved to the centre, root delay may take a cell out: 9.78 mW; 68 delay cells in the clock network (final-7: 96); clk 2.380 to 2.661 ns, ports 2.553 to 2.641 ns (flow extraction); hold buffers 1.78%; sign-off slack, clocks, electrical, power pass"
+final-8,2026-12-24,cf8a0ab,final,1.228,,0.080,8,0,415572,"layout of release 1.1 (clean-clone run signoff-9); pins at release 1.0's positions; flow's ECO figures"
+signoff-9,2026-12-24,cf8a0ab,sign-off,1.224,0.000,0.075,8,0,415572,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 19 min 30 s; make checks 7 of 7; 9.78 mW (clock network 1.93, sequential 4.43); clk 2.373 to 2.643 ns, skew 0.270 ns, ports 2.542 to 2.625 ns at slow; hold buffers 1.78%; 68 delay cells in the clock network"
+release-4,2026-12-24,f67ce20,release,1.224,0.000,0.075,8,0,415572,"SIGNOFF PASS with --release on final-8, 30 checks with record, 10 min 33 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+handoff-4,2026-12-24,f67ce20,hand-off,,,,,,,"make handoff on final-8: 24 views, parasitics read-back and model check pass (6, 2 and 1 ps at slow, typ, fast)"
