@@ -10,46 +10,76 @@ block, `tarvos_fb`, on IHP SG13G2 at 103 MHz, with a restricted cell list.
 
 ![Routed layout](doc/images/tarvos_fb_final.png)
 
-The picture is the routed layout of run final-5 (commit 10b1815):
-eight SRAMs in four rows pushed south, channel registers at their pins,
-loop registers and the clock trunk in the east column, and the mapper,
-clipper and register port in the north region.
+The picture is the routed layout of run final-8 (release 1.1, commit
+cf8a0ab): eight SRAMs in four rows pushed south, channel registers at
+their pins, loop registers and the clock trunk in the east column, and
+the mapper, clipper and register port in the north region.
 
 ## Status
 
-This is release 1.0, the commit tagged `v1.0`. The clean-clone run
-signoff-6, `make signoff` on a fresh clone of commit 10b1815 (layout run
-final-5), gave **SIGNOFF PASS** with all 29 checks of the sign-off
-command, no pending row, and every own check of `make checks` passing
-(6 of 6). The release run release-1 (`signoff run --release`) passed all
-30 checks on the same layout. As a release of over 10,000 cells it
-leaves out the kit's extra DRC rules, and the block carries no metal
-fill, so its density is left to the chip's fill and density check.
-`make handoff` builds the views for chip integration, and its model
-check passed on final-5 (run handoff-1). Figures come from signoff-6
-and final-5 unless a row names another run. Later commits change
-documents and run records only, and leave every input of the layout as
-it was.
+This is release 1.1, commit f67ce20 and the documents after it, which
+change no input of the layout. The clean-clone run signoff-9, `make
+signoff` on a fresh clone of commit cf8a0ab (layout run final-8), gave
+**SIGNOFF PASS** with all 29 checks of the sign-off command, the
+release's goals among them, no pending row, and every own check of `make
+checks` passing (7 of 7). The release run release-4 (`signoff run
+--release`) passed all 30 checks on the same layout. As a release of over
+10,000 cells it leaves out the kit's extra DRC rules, and the block
+carries no metal fill, so its density is left to the chip's fill and
+density check. `make handoff` built the views of final-8, and its model
+check passed (run handoff-4). Figures come from signoff-9 and final-8
+unless a row names another run.
+
+Release 1.0 is commit 567f82e. It stays buildable from that commit with
+`make signoff`, and `make equivalence-frozen` proves release 1.1 equal to
+its RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | no violation | worst +1.259 ns (func, slow) | signoff-6 |
-| Hold, every mode and corner | no violation | worst +0.098 ns (fast) | signoff-6 |
-| Clock insertion delay, every corner | 2.7 ns at most | 2.644 ns (clk, slow) | signoff-6, `make check-clocks` |
-| Clock skew, every corner | 0.6 ns at most | 0.376 ns (clk, slow) | signoff-6, `make check-clocks` |
-| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.465 to 2.541 ns, reg_clk 2.562 to 2.608 ns | signoff-6, `make check-clocks` |
-| Hold buffers | under 8% of cell area | 4.61% | signoff-6, `make check-hold` |
-| Static IR drop | 3% per rail | 0.052% (0.63 mV) | signoff-6 |
-| Unapproved instances at synthesis, tree, routing, final | 0 | 0, 0, 0, 0 | signoff-6, `make check-cells` |
-| Scan chains of the final netlist, with capture | every chain | 8 of 8 | signoff-6, `make scan-shift` |
+| Setup, every mode and corner | no violation | worst +1.224 ns (func, slow) | signoff-9 |
+| Hold, every mode and corner | no violation | worst +0.075 ns (fast) | signoff-9 |
+| Clock insertion delay, every corner | 2.7 ns at most | 2.643 ns (clk, slow) | signoff-9, `make check-clocks` |
+| Clock skew, every corner | 0.6 ns at most | 0.270 ns (clk, slow) | signoff-9, `make check-clocks` |
+| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.542 to 2.625 ns, reg_clk 2.542 to 2.595 ns | signoff-9, `make check-clocks` |
+| Power, workload run (goal of 1.1) | 11.5 mW at most | 9.78 mW | signoff-9 |
+| Cell area (goal of 1.1) | 436,113 um2 at most (1.0) | 415,572 um2 | signoff-9 |
+| Hold buffers | under 8% of cell area; goal of 1.1: 3% | 1.78% | signoff-9, `make check-hold` |
+| Function against release 1.0 | equal | final netlist equal to the frozen RTL, registers paired one to one | signoff-9, `make equivalence-frozen` |
+| Static IR drop | 3% per rail | 0.046% (0.55 mV) | signoff-9 |
+| Unapproved instances at synthesis, tree, routing, final | 0 | 0, 0, 0, 0 | signoff-9, `make check-cells` |
+| Scan chains of the final netlist, with capture | every chain | 8 of 8 | signoff-9, `make scan-shift` |
 | Throughput, 3 iterations and output pass | 93,000 cycles | 43,444 cycles | bench `workload`, two lanes |
 | Throughput at one lane | 93,000 cycles | 84,404 cycles | `make bench-lanes1` |
-| DRC, LVS, antennas, routing | clean | clean | signoff-6 |
-| Coverage, lines and branches | 90% | 100% and 100% | signoff-6 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-6 |
-| Die area (outline frozen at RTL freeze) | 4,930,000 to 4,935,000 um2 | 4,932,847 um2 | signoff-6 |
-| Power, workload run | none | 13.93 mW | signoff-6 |
-| Synthesized size | about 32,000 cells (estimate) | 19,235 cells, 3,343 flops | final-5 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-9 |
+| Coverage, lines and branches | 90% | 100% and 99.5% | signoff-9 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-9 |
+| Die area (outline frozen at RTL freeze) | 4,930,000 to 4,935,000 um2 | 4,932,847 um2 | signoff-9 |
+| Synthesized size | about 32,000 cells (estimate) | 19,142 cells, 3,343 flops | final-8 |
+
+The following table compares release 1.0 (run signoff-6, layout final-5)
+with release 1.1 (run signoff-9, layout final-8).
+
+| Figure | 1.0 | 1.1 |
+|---|---|---|
+| Power, workload run | 13.93 mW | 9.78 mW |
+| Clock network | 3.92 mW | 1.93 mW |
+| Sequential | 6.53 mW | 4.43 mW |
+| Combinational | 1.73 mW | 1.66 mW |
+| Macros | 1.75 mW | 1.75 mW |
+| clk insertion, slow / typ / fast | 2.268-2.644 / 1.418-1.667 / 0.936-1.125 ns | 2.373-2.643 / 1.462-1.652 / 0.956-1.101 ns |
+| clk skew, slow / typ / fast | 0.376 / 0.249 / 0.189 ns | 0.270 / 0.190 / 0.145 ns |
+| clk port registers, slow | 2.465 to 2.541 ns | 2.542 to 2.625 ns |
+| reg_clk insertion, slow | 2.562 to 2.608 ns | 2.542 to 2.595 ns |
+| Setup slack, slow (sign-off) | +1.259 ns | +1.224 ns |
+| Hold slack, fast (sign-off / flow) | +0.098 / +0.090 ns | +0.075 / +0.080 ns |
+| Hold buffers | 2,236, 4.61% of cell area | 851, 1.78% |
+| Tree buffers (buf_2, buf_4, buf_8) | 0, 0, 630 | 434, 36, 144 |
+| Delay cells in the clock network | 71 | 68 |
+| Clock gates | 18 | 33 |
+| Cell area | 436,113 um2 | 415,572 um2 |
+| Signal wire | 2,205,147 um | 2,147,755 um |
+| Global route overflow before detailed routing | 3 tracks | 8 tracks |
+| Pins | placed by the flow | the positions of 1.0 |
 
 The continual-pilot, reserved-carrier and frame-level PN tables are
 stand-ins of the standard's size and shape, generated by
@@ -60,20 +90,24 @@ the specification says so in section 2.3.
 
 Closed: the first full pass to GDS with sign-off and the RTL freeze;
 the cases of the plan review (doc/design_review.rst, R1 to R6 and S1 to
-S6); the closure findings C1 to C4, which built the clock trees to the
-plan with the port registers inside the neighbors' window, made the last
-hold repair judge what sign-off measures, moved the scan test to the
-final netlist with a capture cycle, and fixed the drop backlog of the
-loop controller that a new test found; the hand-off views (`make
-handoff`) and the integration datasheet.
+S6); the closure findings C1 to C4; the hand-off views and the
+integration datasheet (release 1.0); and the power recovery of release
+1.1 (findings P1 to P9, plan section 8): clock gates on the 533 flops
+that held in most cycles, clock trees sized to their loads, the hold
+buffers repaired once on the final tree, and the pins kept where 1.0
+put them.
 
 Open: the continual-pilot, reserved-carrier and PN tables are stand-ins
 until the standard's text is at hand. The timing models cover the
 functional mode only and leave out the clock-crossing bounds given with
-`-to` (doc/integration.rst, section 10). Global routing is sensitive to
-changes of the clock tree and the hold repair before it (doc/plan.rst,
-section 7.1). The hold buffers take 4.61% of the cell area, about twice
-the share before the closure. The run table and records are in `runs/`.
+`-to` (doc/integration.rst, section 10). The stand-alone output SDC
+views are pessimistic by up to 243 ps (run final-3, not measured
+again). The scan test runs without delays and masks the bits fed by
+SRAM read data. Global routing is sensitive to changes of the clock
+tree and the hold repair before it (doc/plan.rst, section 7.1). The loop
+windows' port registers (0.56 mW) load in every cycle and stay
+ungated. Power comes from a simulation without cell delays, so glitch
+power is left out. The run table and records are in `runs/`.
 
 ## Use
 
@@ -97,8 +131,9 @@ early sign-off checks on the placed DEF. Other targets:
 | `make cases` | regenerates the vectors from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock trees, routing, ECO, fill and GDS (about 3 min on 8 threads) |
-| `make checks` | the own checks: cells, clocks, hold share, utilization, scan, four-state reset |
+| `make checks` | the own checks: cells, clocks, hold share, utilization, scan, four-state reset, equivalence with the frozen RTL |
 | `make signoff` | a build to GDS, the full sign-off run with its record, and the own checks |
+| `make equivalence-frozen` | the synthesis and final netlists against the RTL of release 1.0 (needs the repository's history) |
 | `make handoff HANDOFF_RUN=NAME` | the views for chip integration, with the timing model check |
 
 ## Required tools
