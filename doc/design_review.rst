@@ -15,7 +15,10 @@ Each finding in section 2 was shown with a failing case, and the plan was
 changed for it. A second reading added cases S1 to S6. Section 3 lists
 the findings of the closure after the first signed-off layout, and
 section 4 those of the power recovery of release 1.1, each of which
-changed the design or its checks. No finding eases a requirement.
+changed the design or its checks. Section 5 lists the findings of the
+review of the release 1.2 ECO plan, which was read against only the
+requirements, the specification and the plan before the patch was
+written. No finding eases a requirement.
 
 2 Findings
 ==========
@@ -159,4 +162,49 @@ the power recovery.
          bank set the balance aim 0.19 ns above the next                a bank in one region moves there.           the clock network
          group, and the clock groups took 86 delay cells
          (run final-7).
+   ====  ===================================================  ========  ==========================================  ==================================
+
+5 Release 1.2 ECO findings
+=========================
+
+The ECO plan (plan, section 9) and the new text of the specification
+and interface were reviewed before the patch was written. The findings
+are listed in the following table. Two serious findings did not hold
+against the RTL of release 1.1, which the review did not see, and the
+table gives the reason for each.
+
+.. table:: Table 4. Release 1.2 ECO findings
+
+   ====  ===================================================  ========  ==========================================  ==================================
+   No.   Failing case                                         Severity  Fix                                         Covered by
+   ====  ===================================================  ========  ==========================================  ==================================
+   E1    One isolated pass with one iteration: if the         serious   None needed. The gate's enable includes     bench run ``clipped_single``: one
+         clipper's gate opened only for stages 1 to 7, it               ``valid_q[8]``, so it is open in the load   symbol, one iteration, then a read
+         would be closed on the load edge and ``CLIPPED``               cycle. The plan now names the enable.       of ``CLIPPED``
+         would stay 0.
+   E2    A read of 0x050 held in ``read_data_q`` by a         serious   None needed. ``read_data_q`` is held by     sign-off ``equiv`` and ``rtl`` of
+         select at D would turn into the OR of the old and              the access clock gate, with no select at    the ECO configuration; the stage
+         new count once ``CLIPPED`` loads.                              D. The stage checks the D cones first.      stops on a D cone with feedback
+   E3    After the cut A to the new flops to B, B's scan      serious   B's scan input joins the ends whose hold    ECO stage's hold report; sign-off
+         input has a new driver on a new leaf, and no step              is repaired.                                hold in mode shift
+         repaired its hold.
+   E4    The new leaves load their branch nets and the        medium    Every end is reported at the fast corner    sign-off hold at every corner on
+         incremental route changes existing wires, so an                after the stage, and an existing end under  the ECO layout
+         existing end can lose hold.                                    zero is repaired and listed.
+   E5    28 new loads on the core reset and on ``scan_en``    medium    New buffers, seven flops each, on nets of   sign-off electrical (fanout) on the
+         would pass the fanout limit of 8.                              the clipper's flops with room.              ECO layout
+   E6    The nearest chain link may join two ``reg_clk``      medium    Only links between two ``clk`` flops are    ``make scan-shift`` on the ECO's
+         flops, so shift would cross clocks without a                   cut.                                        final netlist
+         lockup latch.
+   E7    Equivalence with release 1.1 fails at ``scan_out``   low       The check holds ``scan_en`` and             own equivalence check against
+         and on the new flops unless its setup says so.                 ``scan_mode`` at 0 and leaves the new       release 1.1 in ``make checks``
+                                                                        flops unmatched.
+   E8    Hold buffers were estimated at 34 for 71 ends.       low       Table 11 of the plan counts 66.             ``cells_added`` goal of the ECO
+   E9    "Core access" could mean the cycle that sees the     low       Defined as the ``clk`` cycle whose ending   bench run ``clipped_load_read``
+         request or the one that loads the read data.                   edge loads the read data.
+   E10   "The edge after the last residue" could mean the     low       The interface uses the specification's      bench run ``clipped_load_read``
+         edge that ends the residue's cycle or the next.                wording.
+   E11   "Last symbol's last time pass" could mean the last   low       The field names the most recently           bench runs with ``CLIPPED`` reads
+         symbol sent or the last pass completed, and the                completed last-iteration time pass, and     between the last time pass and the
+         counter row of Table 6 overlapped the load row.                the counter row names its counters.         output pass
    ====  ===================================================  ========  ==========================================  ==================================

@@ -108,9 +108,17 @@ table.
                                              write clears it
    0x048    SYMBOLS     RO      0x00000000   [15:0] output passes sent, wrapping
    0x04C    FRAMES      RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
+   0x050    CLIPPED     RO      0x00000000   [13:0] clipped samples of the most recently completed
+                                             last-iteration time pass (specification, section
+                                             3.4); added in release 1.2
    =======  ==========  ======  ===========  ======================================================
 
 A write to ``DROPPED`` in the cycle of a drop leaves it at zero.
+``CLIPPED`` is loaded once a symbol, on the ``clk`` edge that ends the
+cycle in which the last residue of the symbol's last time pass is on
+``loop_res``, and holds until the next symbol's load. A read returns the
+value that ``CLIPPED`` holds in its core access, the ``clk`` cycle whose
+ending edge loads the read data.
 
 Settings take effect at fixed points, so that a write during a symbol
 never mixes two settings in one symbol. The following tables give the
@@ -183,7 +191,8 @@ four cycles of the slower clock of its mode: 80 ns in functional mode and
    ``reg_rst_n`` alone           The front end's request, acknowledge and load-enable flops clear.
                                  ``reg_ack`` is low. A write that has reached the core completes, so
                                  the register holds the old or the new value. A read is abandoned.
-                                 The core keeps running and keeps its registers.
+                                 The core keeps running and keeps its registers, ``CLIPPED`` and its
+                                 count included.
    both                          Both effects. The first access after both resets end is served
                                  normally.
    ============================  =====================================================================
@@ -208,6 +217,7 @@ one register or resource, or states that the order is free.
    write to ``DROPPED`` and a dropped word     ``DROPPED`` is zero after that cycle
    in one cycle
    read of a counter as it counts              the value before or after the count; the order is free
+   (``DROPPED``, ``SYMBOLS``, ``FRAMES``)
    dropped words on two buses in one cycle     both are counted, one cycle apart
    ``loop_sym_req`` and a buffer taken in      the pending count is unchanged
    one cycle
@@ -225,4 +235,10 @@ one register or resource, or states that the order is free.
                                                abandoned
    both resets during a register transfer      both effects; the first transfer after both resets end is
                                                served normally
+   read of ``CLIPPED`` whose core access       the value before the load
+   falls in its load cycle
+   ``loop_time_start`` inside the last         the count restarts with the pass, and ``CLIPPED`` is loaded
+   iteration's open time window                once, with the count of the completed pass
+   ``rst_n`` during a symbol                   ``CLIPPED`` and its count clear; the abandoned pass is never
+                                               loaded
    ==========================================  ==============================================================

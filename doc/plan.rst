@@ -568,3 +568,138 @@ registers 0.06 mW. The largest remaining flop loads are the clipper
 and projector lanes behind their gates (1.81 mW, 1,002 flops), which
 work in every pass, and the two loop windows (0.56 mW, 130 flops),
 whose port registers load in every cycle.
+
+9 Release 1.2 ECO
+=================
+
+Release 1.2 adds the clipped-sample count of the specification, section
+3.4, as a functional ECO on the routed database of release 1.1 (layout
+final-8). The RTL, testbench, constraints and flow of release 1.1 stay
+as they are, so that ``make`` rebuilds that database. The change to
+RTL, model and tests is a patch in ``eco/``, which make applies to a
+copy under ``build/``, and the layout change is a scripted stage on the
+rebuilt database.
+
+9.1 Logic
+---------
+
+The patch adds one module, ``clip_count``, inside the time clipper,
+where the clip decisions and the sample pipeline already are. It is
+clocked by the clipper's gated datapath clock. The gate's enable is
+``time_valid`` or any of ``valid_q[8:2]``, the output register
+included, so the gate is open in every cycle that a sample is in the
+pipeline or on ``loop_res``. The module holds two 14-bit registers of
+scan flops with an asynchronous reset on the core reset, so that a core
+reset clears both.
+
+- ``count_q`` adds the clipped lanes of each valid sample at stage 5
+  (``valid_q[5]`` with each lane's ``clip_s5``). A sample with
+  ``start_q[5]`` replaces the count instead of adding to it, so a
+  restarted pass restarts the count.
+- ``clipped_q`` takes ``count_q`` when the loop controller raises
+  ``clip_load``, which is ``residue_done`` (the last residue of the time
+  pass is on ``loop_res``) while ``iterations_left_q`` is 0. The last
+  sample left stage 5 three cycles earlier, so the count is complete,
+  and the datapath gate is open in that cycle because ``valid_q[8]`` is
+  high.
+
+The register file gets ``clipped_q`` as an input and a case of its read
+multiplexer for address 0x050. Every other read returns zero at that
+address today, so in the layout the new case is an OR of the decoded
+address and ``clipped_q`` into the D inputs of ``read_data_q[13:0]``.
+Those flops hold their value through the clock gate of the access, not
+through a select at D, so the OR acts only in the access cycle. The
+stage checks that no D cone of ``read_data_q`` holds its own output
+before it adds the gates.
+
+The following table gives the estimate of the added cells.
+
+.. table:: Table 11. Cells of the ECO, estimate
+
+   ==============================  =====  =====================================================
+   Part                            Cells  Content
+   ==============================  =====  =====================================================
+   ``count_q``                     60     14 scan flops, adder of 0 to 2, restart and hold
+   ``clipped_q``                   30     14 scan flops and their load selects
+   ``clip_load``                   2      zero test of ``iterations_left_q`` and the AND
+   Read multiplexer input          20     decode of 0x050 and 14 OR gates
+   Clock leaf buffers              4      ``sg13g2_buf_2``, as the tree's leaves
+   Reset and scan enable buffers   8      four on each net, seven flops each
+   Hold buffers                    66     71 new or rewired ends, most without need
+   Total                           190
+   ==============================  =====  =====================================================
+
+The ECO's configuration allows up to twice this estimate
+(``cells_added`` at most 380). No logic cell of release 1.1 is removed.
+The fill cells on the sites that the new cells take are removed, and
+the gaps are filled again.
+
+9.2 Placement
+-------------
+
+The stage-5 flops of both clipper lanes, ``valid_q[5]`` and
+``start_q[5]`` stand at x = 1.33 to 1.54 mm and y = 1.95 to 2.26 mm in
+the north region, ``residue_done_q`` at (1.27, 1.94) mm and the read
+data flops of the register file at x = 1.16 to 1.21 mm, y = 2.22 to
+2.31 mm. Each new cell is placed at the centre of the pins that it
+connects and legalized into free sites, while every cell of release 1.1
+stays locked, so that no cell moves. The north region is 52% full, so
+free sites lie within a few rows of every such centre. The counter and
+``clipped_q`` go beside the clipper, and the 14 read wires run about
+0.5 mm to the register file, against a budget of the whole period.
+
+9.3 Clock
+---------
+
+The new flops join the datapath clock of the clipper (gate
+``u_clipper.u_clock_gate``). Its 72 leaf buffers drive 8 flops each
+except five, so the leaves have 6 free places, too few for 28 flops. The
+stage therefore adds four ``sg13g2_buf_2`` leaf buffers, each with up to
+7 new flops, on the level-4 branch nets of that gate that lie nearest
+to the flops. Those nets drive 3 to 6 leaves, so the fanout limit of 8
+holds. A new leaf has the depth and cell of the existing leaves, so its
+flops fall inside the insertion window of ``clk``. The new leaves add
+load to their branch nets, which delays the existing leaves there by a
+few picoseconds. The window of every corner is measured again by ``make
+check-clocks`` on the ECO layout.
+
+The core reset and ``scan_en`` reach their flops through buffered nets
+with up to 8 loads, so the 28 new loads of each are driven by new
+buffers, seven flops each, on the nets of the clipper's flops that have
+room.
+
+9.4 Scan
+--------
+
+The new flops are scan flops with ``scan_en`` on their scan enables.
+They join the chain whose link lies nearest to them among the links
+between two flops on ``clk``, so that no shift path crosses into
+``reg_clk``: the link from one flop to the next is cut and the 28 flops
+are stitched into it in order of position. ``scan_in*`` and ``scan_out*`` keep their flops, so the
+ports and their timing stay as they were, and only that chain grows by
+28 bits. The scan shift test runs on the ECO's final netlist.
+
+9.5 Hold and routing
+--------------------
+
+Hold is repaired on the new and rewired ends: the D and scan inputs of
+the new flops, the D inputs of ``read_data_q[13:0]`` and the scan input
+of the flop after the inserted segment. Each end under the flow's
+margin of 0.08 ns at the fast corner gets delay cells by
+``insert_buffer`` on its load pin. The other ends keep their release
+1.1 paths, but the new leaves, the added loads and the rerouted nets
+change their delays by a few picoseconds. The stage reports every end
+at the fast corner, and an existing end that falls under zero is
+repaired in the same way and listed in the run record. Routing is
+incremental, from the 1.1 routes, with the wires of each net whose pins
+changed taken out first. The frozen check keeps ports, pins, pin
+order, outline and placement, so no start cell moves or changes.
+
+9.6 Spare cells
+---------------
+
+Release 1.2 adds no spare cells. The requirements ask that every cell
+serves the function, and a later change of this kind needs new base
+layers anyway unless spares of the right kind stand at the right place,
+which cannot be known now. A later ECO will again be a base-layer
+change, scripted as this one.

@@ -328,6 +328,33 @@ in flight. At two lanes these are the words taken in the six cycles
 before the restart, and at one lane the words whose odd bin was taken in
 those cycles.
 
+3.4 Clipped-sample count
+------------------------
+
+Release 1.2 adds the register ``CLIPPED`` (Tarvos-FB interface, Table
+2), which gives the control software one figure a symbol for setting
+``CLIP.level``. A sample is clipped when step 2 of Table 7 does not end,
+that is L is not 0 and p > L*L. The count covers every sample taken in
+the time pass of the last iteration of a symbol, over both lanes, so it
+lies between 0 and 8,192. A ``loop_time_start`` that restarts the pass
+restarts the count, so only the samples of the completed pass are
+counted. With L = 0 no sample is clipped and the count is 0.
+
+``CLIPPED`` is loaded once a symbol. It takes the count on the ``clk``
+edge that ends the cycle in which the last residue of the last
+iteration's time pass is on ``loop_res`` (``loop_res_valid`` high), and
+reads the new count from the next cycle until the next symbol's load.
+With ``CONTROL.iterations`` of 1, 2 or 3 (0 taken as 1), the count is
+that of the first, second or third time pass. The earlier passes are
+counted but not loaded. At one lane every sample is in lane 0 and the
+count still covers the 8,192 samples of the pass.
+
+A core reset clears ``CLIPPED`` and the count, and a pass that it
+abandons is never loaded. A reset of the register port alone leaves
+both unchanged. A read returns the value held in its core access, the
+``clk`` cycle whose ending edge loads the read data, so a read whose
+core access is the load cycle returns the count before the load.
+
 4 Symbol buffers
 ================
 
