@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------
+# checks.mk
+# Synthesis and own checks of the ECO layout
+# ----------------------------------------------------------------
+#
+# Included after flow.mk and source.mk, whose commands and paths it uses.
+
+ECO_SRC        ?= $(PROJECT_DIR)/build/eco/src
+ECO_BUILD      ?= $(PROJECT_DIR)/build/eco
+ECO_LAYOUT     ?= $(ECO_BUILD)/$(TOP)
+ECO_CONFIG      = signoff/$(TOP)_eco1.toml
+ECO_SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/$(TOP)_eco1
+ECO_RTL         = $$(ls $(ECO_SRC)/rtl/*_pkg.sv) $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '_pkg\.sv$$')
+
+# ----------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------
+
+# The patched RTL, synthesized as release 1.1 was, is the netlist that
+# sign-off's equiv compares the ECO's final netlist with.
+ECO_SYNTH_DIR = $(ECO_BUILD)/synth
+
+eco-synth: eco-source $(APPROVED_STAMP)
+	@key=$$(cat $(ECO_RTL) $(TOOLS_DIR)/synth.tcl $(PROJECT_DIR)/constraints/func.sdc | sha256sum | cut -c1-16); \
+	if [ -f $(ECO_SYNTH_DIR)/.done-$$key ]; then echo "eco-synth: up to date"; exit 0; fi; \
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR) $(ECO_LAYOUT) && \
+	$(call synthesize_in,$(ECO_SYNTH_DIR),$(ECO_RTL)) && \
+	cp $(ECO_SYNTH_DIR)/$(TOP).v $(ECO_LAYOUT)/synth.v && touch $(ECO_SYNTH_DIR)/.done-$$key
+
+# ----------------------------------------------------------------
+# Equivalence with release 1.1
+# ----------------------------------------------------------------
+
+# The patched RTL with the read case of 0x050 taken out again must equal
+# the RTL of release 1.1 on every output and register. Without that case
+# nothing reads the count, so synthesis drops its registers. ECO_MASK=no
+# leaves the case in, which must fail on the read data flops.
+ECO_MASK      ?= yes
+ECO_BASE_DIR   = $(ECO_BUILD)/base_equivalence
+ECO_BASE_RTL   = $$(ls $(ECO_BASE_DIR)/rtl/*_pkg.sv) $$(ls $(ECO_BASE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
+
+eco-equivalence-base: eco-source $(APPROVED_STAMP)
+	rm -rf $(ECO_BASE_DIR) && mkdir -p $(ECO_BASE_DIR)/synth
+	cp -r $(ECO_SRC)/rtl $(ECO_BASE_DIR)/rtl
+	if [ "$(ECO_MASK)" = yes ]; then cd $(ECO_BASE_DIR) && git apply -p1 $(PROJECT_DIR)/eco/checks/mask_read.patch; fi
+	$(call synthesize_in,$(ECO_BASE_DIR)/synth,$(ECO_BASE_RTL))
+	$(EQUIVALENCE) --top $(TOP) --rtl $(RTL_FILES) --netlist $(ECO_BASE_DIR)/synth/$(TOP).v \
+	    --liberty $(SLOW_LIBERTY) --hints $(ECO_BASE_DIR)/synth/stages --work $(ECO_BASE_DIR)/proof \
+	    --remove-port scan_out --constant scan_en=0 --clock clk --clock reg_clk --threads $(THREADS)
+
+# ----------------------------------------------------------------
+# Own checks of the ECO layout
+# ----------------------------------------------------------------
+
+# The checks of flow.mk, run on the ECO's folder with the parasitics of
+# the ECO's sign-off run. The start netlists of the tree and the route
+# are those of release 1.1.
+ECO_CHECK_ARGS = BUILD_DIR=$(ECO_LAYOUT) FINAL_STAMP= SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+
+eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization: eco-%:
+	@test -f $(ECO_LAYOUT)/final.def || { echo "$@: no ECO layout in $(ECO_LAYOUT)"; exit 1; }
+	@for stage in cts routed; do ln -sfn $(BUILD_REAL)/$$stage.v $(ECO_LAYOUT)/$$stage.v; done
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_ARGS)
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_DIR=$(ECO_BUILD)/scan
+
+ECO_CHECKS = eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization eco-scan-shift \
+             eco-xcheck eco-equivalence-base
+
+eco-checks:
+	@passed=0; failed=0; \
+	for check in $(ECO_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "eco-checks: $$check FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: eco-synth eco-equivalence-base eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization \
+        eco-scan-shift eco-checks
