@@ -43,23 +43,30 @@ The views are listed in the following table.
                                            kit's rules and the via resistances of the technology LEF, as
                                            sign-off extracts them, with the capacitance scaled per corner
                                            through the SPEF unit (Table 2)
-   ``lib/tarvos_fb_<corner>.lib``          timing model of the functional mode, written by the router
-                                           from the final database, that corner's SPEF and the
-                                           functional constraints without driving cells; its clock
-                                           latency is the insertion at the port registers (section 5)
+   ``lib/tarvos_fb_<mode>_<corner>.lib``   timing model of the ``func`` or ``shift`` mode, written by the
+                                           router from the final database, that corner's SPEF and the
+                                           mode's constraints without driving cells, with one corner
+                                           loaded; its clock latency is the insertion at the port
+                                           registers (section 5)
+   ``sdc/tarvos_fb_<mode>_model.sdc``      clocks, derates and clock-crossing bounds of the mode, read
+                                           with that mode's models
    ``sdc/tarvos_fb_<mode>_<corner>.sdc``   constraints of the ``func`` and ``shift`` modes with every
                                            port delay counted from the clock edge, for timing the
-                                           netlist with the SPEF outside the block's flow
+                                           netlist with the SPEF outside the block's flow; output delays
+                                           carry the credit for the shared clock tree (below)
    ``cells/``                              approved cell lists, the cells removed by each rule and the
                                            script that derives them from the libraries
    ``check/parasitics.txt``                each SPEF read back by the timer, which fails on any message
-   ``check/model_check.txt``               each model held against flat timing of the netlist with the
-                                           same SPEF, with a tolerance of 20 ps on every figure
+   ``check/model_check_<mode>.txt``        each model of the mode held against flat timing of the
+                                           netlist with the same SPEF, with a tolerance of 20 ps on
+                                           every figure
+   ``check/standalone_sdc.txt``            worst slack of every port under each stand-alone SDC against
+                                           that under the block's constraints
    ``manifest.toml``                       run name, commit, SHA-256 of the source layout and, for each
                                            view, its size, SHA-256 and the command that made it
    ======================================  =============================================================
 
-The target fails if either check fails, after the manifest is written.
+The target fails if any check fails, after the manifest is written.
 The corners of the views are given in the following table.
 
 .. table:: Table 2. Corners
@@ -75,11 +82,77 @@ The corners of the views are given in the following table.
 The block is timed with derates of 0.95 early and 1.05 late on cells
 and nets. The delays and clock latency of the models carry none, while
 their setup and hold checks include them, so the chip's timer applies
-those derates to the models as the block's constraints do. In run
-final-8 (release 1.1) every figure of the three models agreed with flat
-timing within 6 ps at the slow corner, 2 ps at the typical one and 1 ps
-at the fast one, the clock latencies included (``make
-handoff``).
+the derates of the model SDC to the models as the block's constraints
+do. Each model is written in a timing session of its own with one
+corner loaded, because with several corners loaded the fast model takes
+the slow corner's clock-to-output and hides hold misses. The mode's case
+analysis is built into its models.
+
+The constraints of both modes bound the register port crossing between
+``clk`` and ``reg_clk`` by 9.708 ns in each direction, ignoring clock
+latency, and cut hold across it. The router's model writer leaves out
+path exceptions given with ``-to``, so these lines are delivered in the
+model SDC of each mode, which the chip reads with that mode's models,
+with ``clk`` and ``reg_clk`` mapped to its own clocks at those pins. At
+the block's boundary the bound times only a path that enters at a port
+on one clock and ends at a register of the other. The model writer takes
+the capture insertion off every input check, and under a bound that
+ignores clock latency the chip would gain that insertion (2.32 ns on
+the slow ``shift`` model as the router writes it, run handoff-5). The
+check of each such input on the other clock is therefore written again
+with that clock ideal, at the slew of the built tree at its registers,
+and replaces the first, so the chip's timer takes the bound less that
+check, as the block does. The head of each model lists these inputs. In layout final-8 the only one is
+``rst_n`` in the ``shift`` mode, whose path reaches the reset of the
+acknowledge synchronizer on ``reg_clk`` while the synchronizers are
+bypassed. The hand-off stops on an output launched on one clock and
+captured on the other, which these models cannot carry, and layout
+final-8 has none.
+
+The stand-alone SDC counts port delays from the clock edge. The arrival
+of each clock at the reference register of the block's budgets is added
+to the input delays and taken off the output delays. With the block's
+constraints the timer also removes the pessimism of the clock tree that
+an output's launching register shares with the reference register. Every
+such register shares the tree at least down to one last common pin, so
+the output delays of the stand-alone SDC carry the removal at that pin as
+a credit, taken off ``-max`` and added to ``-min``. The credit is found
+per mode and corner and stated at the head of the file. At the slow
+corner of run handoff-5 it was 0.101 ns on ``clk`` and 0.193 ns on
+``reg_clk``. An output whose register shares more of the tree keeps the
+rest as pessimism.
+
+The model check times the netlist flat with the SPEF of each corner and
+the mode's constraints, and compares every figure that the model states.
+A crossing input is compared as the block's required time under its
+own bound less the data delay, once against the bound of the model SDC
+less the model's check, and once against the timer itself, which times
+the model alone in a netlist of the block's ports with the model SDC.
+The stand-alone check times the final layout once with the block's
+constraints and once with each stand-alone SDC, and fails if a
+stand-alone SDC leaves any port more slack than the block by over 1 ps
+(the rounding of its delays), an input differs by more, or a port is
+timed by one side only. The largest differences of run
+handoff-5 (layout final-8) are given in the following table, where a
+positive pessimism is slack that the stand-alone SDC takes off an
+output.
+
+.. table:: Table 3. Hand-off checks, run handoff-5
+
+   ======  ======  ==============================  =================================
+   Mode    Corner  Model against flat timing (ps)  Stand-alone output pessimism (ps)
+   ======  ======  ==============================  =================================
+   func    slow    6                               19
+   func    typ     2                               66
+   func    fast    1                               46
+   shift   slow    6                               19
+   shift   typ     2                               66
+   shift   fast    1                               46
+   ======  ======  ==============================  =================================
+
+The ``rst_n`` crossing of the ``shift`` mode agreed within 1 ps at
+every corner, both ways. Every input timed alike under both
+constraints, within the rounding.
 
 3 Pins
 ======
@@ -96,7 +169,7 @@ run final-5 (release 1.0). Release 1.1 places every signal pin at the
 same position (``flow/pin_positions.tcl``), and the final DEF of run
 final-8 gives the same table.
 
-.. table:: Table 3. Signal pins, runs final-5 and final-8
+.. table:: Table 4. Signal pins, runs final-5 and final-8
 
    =====  ========================  ===  ====  ======  =========  ========
    Edge   Port                      Dir  Pins  Layer   From (um)  To (um)
@@ -150,7 +223,7 @@ The supply pins are the upright TopMetal1 straps, given in the following
 table from the same run and generator. Full straps run the height of the
 core, and the short straps stand over the four macro rows only.
 
-.. table:: Table 4. Supply pins, runs final-5 and final-8
+.. table:: Table 5. Supply pins, runs final-5 and final-8
 
    =======  =========  ==========  ===========  ==========  ============  ===========  ======================
    Net      Layer      Width (um)  Full straps  Pitch (um)  First x (um)  Last x (um)  Short straps
@@ -165,7 +238,7 @@ core, and the short straps stand over the four macro rows only.
 The neighbor is expected to behave as follows. The bench's neighbor
 model is built to these rules.
 
-.. table:: Table 5. Neighbor behaviour
+.. table:: Table 6. Neighbor behaviour
 
    ==============================  ==================================================================
    Item                            Requirement
@@ -205,7 +278,7 @@ Release 1.0 (run final-5) had its ``clk`` port registers at 2.465 to
 2.541 ns and its ``reg_clk`` registers at 2.562 to 2.608 ns at the slow
 corner.
 
-.. table:: Table 6. Clock insertion, run final-8
+.. table:: Table 7. Clock insertion, run final-8
 
    ======  =======  ======================  ========================
    Corner  Clock    Port registers (ns)     Every sink (ns)
@@ -243,14 +316,14 @@ The static drop is computed with the block fed at those crossings
 (``scripts/power_sources.tcl``). The feed and the drop are given in the
 following table.
 
-.. table:: Table 7. Power feed
+.. table:: Table 8. Power feed
 
    ==============================  ===========================================================
    Item                            Value
    ==============================  ===========================================================
    Supply pins                     TopMetal1 straps, 5 um wide, 23 on VDD and 24 on VSS of full
                                    height at a pitch of 75.60 um a net, and short straps over the
-                                   macro rows (Table 4)
+                                   macro rows (Table 5)
    Chip grid assumed               TopMetal2, 100 um pitch a net, VSS on the hundreds, VDD
                                    halfway between
    Feed points, run final-8        653 on VDD, 660 on VSS
@@ -266,7 +339,7 @@ of its testbench (three iterations and the output pass of each symbol
 at 103 MHz, typical corner, activity from a simulation without cell
 delays, so glitch power is left out).
 
-.. table:: Table 8. Power on the workload
+.. table:: Table 9. Power on the workload
 
    ===============  ==================  ==================
    Class            Release 1.0 (mW)    Release 1.1 (mW)
@@ -300,7 +373,7 @@ end. Each asserts asynchronously and is released through its own
 two-flop synchronizer. The sequence from power-up to the first cell is
 given in the following table.
 
-.. table:: Table 9. Start-up sequence
+.. table:: Table 10. Start-up sequence
 
    ====  ====================================================================================
    Step  Action
@@ -332,7 +405,7 @@ The block carries no metal fill. The chip's fill must cover the block's
 area on every metal layer, and the chip's density check covers the
 block with the rest of the die. The chip also adds the TopMetal2 supply
 straps with their vias onto the TopMetal1 straps (section 6), the clock
-trees balanced to Table 6, and the routes to the pins from outside the
+trees balanced to Table 7, and the routes to the pins from outside the
 outline.
 
 10 Open items
@@ -340,18 +413,21 @@ outline.
 
 The following items are open in this sheet:
 
-- The models cover the functional mode only. Shift timing is given by
-  the ``shift`` constraints with the netlist and the SPEFs.
-- The models leave out the path exceptions given with ``-to``, which are
-  the clock-crossing bounds between ``clk`` and ``reg_clk``, so a
-  crossing path through a port is timed tighter than in the block.
 - The models time the reset pins by their recovery checks on the built
-  tree, where the block's constraints bound them by one ``clk`` period.
-- The stand-alone SDC views count output delays from the clock edge, so
-  output paths lose the credit for the clock tree that the capture
-  register shares with the reference register. In run final-3 they
-  timed up to 243 ps more pessimistic at the slow corner than the
-  block's constraints.
+  tree, where the block's constraints bound them by one ``clk`` period
+  in the ``func`` mode and by 20 ns in the ``shift`` mode. In the
+  ``shift`` mode the crossing bound of the model SDC therefore times
+  ``rst_n`` to the acknowledge synchronizer within 9.708 ns, tighter
+  than the block's reset bound, and the model check holds it against
+  flat timing without that bound.
+- The stand-alone SDC views still time outputs more pessimistic than the
+  block's constraints, by up to 66 ps at the typical corner and 19 ps
+  at the slow one in run handoff-5 (Table 3), where an output's register
+  shares more of the clock tree with the reference register than the
+  credit counts.
+- The models carry no output launched on one clock and captured on the
+  other. The hand-off stops on such a path, and layout final-8 has
+  none.
 
 11 Changes since release 1.0
 ============================
@@ -359,7 +435,7 @@ The following items are open in this sheet:
 Release 1.1 recovers power and keeps the block's interface. The
 changes that the chip sees are listed in the following table.
 
-.. table:: Table 10. Changes since release 1.0
+.. table:: Table 11. Changes since release 1.0
 
    ===========================  ===================================================================
    Item                         Change
@@ -367,8 +443,8 @@ changes that the chip sees are listed in the following table.
    Function, ports, registers   none; the final netlist is proved equal to the RTL of release 1.0
                                 with the new clock gates taken as load enables
    Outline, pins, supply pins   none; every signal pin stands at its release 1.0 position
-   Power on the workload        9.78 mW against 13.93 mW (Table 8)
-   Clock insertion              the port registers stay in the neighbors' window (Table 6)
+   Power on the workload        9.78 mW against 13.93 mW (Table 9)
+   Clock insertion              the port registers stay in the neighbors' window (Table 7)
    Clock gates                  33 gates, 15 more than release 1.0, each with ``scan_en`` as its
                                 test enable
    Scan                         the same eight chains and lengths; the order within a chain may

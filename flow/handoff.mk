@@ -22,14 +22,15 @@ HANDOFF_TOLERANCE_PS = 20
 # Port registers of each clock, grouped as the clock check groups them
 HANDOFF_PORT_REGISTERS = clk {cell_* loop_*} reg_clk {reg_*}
 
-handoff_source = $(firstword $(wildcard $(addsuffix /$(1),$(HANDOFF_SOURCE))))
-HANDOFF_ODB    = $(call handoff_source,6_final.odb)
-HANDOFF_DEF    = $(call handoff_source,final.def)
-HANDOFF_GDS    = $(call handoff_source,final.gds)
-HANDOFF_WORK   = $(HANDOFF_DIR)/work
-HANDOFF_STEPS  = $(HANDOFF_WORK)/steps.tsv
-HANDOFF_SPEF   = $(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
-HANDOFF_LIB    = $(HANDOFF_DIR)/lib/$(TOP)_$(1).lib
+handoff_source   = $(firstword $(wildcard $(addsuffix /$(1),$(HANDOFF_SOURCE))))
+HANDOFF_ODB      = $(call handoff_source,6_final.odb)
+HANDOFF_DEF      = $(call handoff_source,final.def)
+HANDOFF_GDS      = $(call handoff_source,final.gds)
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_STEPS    = $(HANDOFF_WORK)/steps.tsv
+HANDOFF_SPEF     = $(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
+HANDOFF_LIB      = $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib
+HANDOFF_CHIP_SDC = $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_model.sdc
 
 # A view and the command that made it, noted for the manifest
 handoff_quote = '$(subst ','\'',$(1))'
@@ -63,16 +64,21 @@ HANDOFF_SPEF_CHECK = log=$(HANDOFF_DIR)/logs/parasitics.log; \
     else grep -E '^\[(WARNING|ERROR) STA-' $$log | sed -E 's/ [^ ]*spef line [0-9]+,//; s/:[0-9]+ not found/ not found/' | sort | uniq -c | sort -rn | head -20; \
     echo "parasitics: FAIL, $$count timer messages reading the SPEFs back (one kind stops printing at 1000)"; fi
 
-# The models are written from the functional constraints without their
+# The models are written from the mode's constraints without their
 # driving cells, which would count the clock port's driver into every arc.
-HANDOFF_MODEL_SDC = grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/func.sdc > $(HANDOFF_WORK)/model.sdc
+HANDOFF_MODEL_SDC = grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/$(1).sdc > $(HANDOFF_WORK)/model_$(1).sdc
 
-HANDOFF_MODEL = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(1))" \
-    SPEF=$(call HANDOFF_SPEF,$(1)) SDC=$(HANDOFF_WORK)/model.sdc LIBRARY=$(TOP)_$(1) \
-    PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" RAW_MODEL=$(HANDOFF_WORK)/$(TOP)_$(1)_raw.lib MODEL=$(call HANDOFF_LIB,$(1)) \
+HANDOFF_MODEL = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
+    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(HANDOFF_WORK)/model_$(1).sdc LIBRARY=$(TOP)_$(1)_$(2) \
+    PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" RAW_MODEL=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2)_raw.lib \
+    IDEAL_MODEL=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2)_ideal.lib MODEL=$(call HANDOFF_LIB,$(1),$(2)) \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/model.tcl
 
-HANDOFF_MODEL_STEP = $(HANDOFF_MODEL_SDC) && $(call HANDOFF_MODEL,$(1))
+HANDOFF_MODEL_STEP = $(call HANDOFF_MODEL_SDC,$(1)) && $(call HANDOFF_MODEL,$(1),$(2))
+
+# Clocks, derates and clock-crossing bounds that go with the models
+HANDOFF_CHIP_SDC_STEP = cd $(PROJECT_DIR) && $(PYTHON) scripts/model_sdc.py --sdc constraints/$(1).sdc --mode $(1) \
+    --out $(call HANDOFF_CHIP_SDC,$(1))
 
 HANDOFF_SDC = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
     SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(PROJECT_DIR)/constraints/$(1).sdc REPORT=$(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv \
@@ -85,21 +91,42 @@ HANDOFF_CELLS = $(PYTHON) $(PROJECT_DIR)/scripts/approved_cells.py --out $(HANDO
     cp $(PROJECT_DIR)/scripts/approved_cells.py $(HANDOFF_DIR)/cells/
 
 # The models time the reset pins by their recovery checks on the built
-# tree, not by the bound of one period that sign-off sets on them, so the
-# flat timing that they are held against leaves that bound out.
-HANDOFF_FLAT_SDC = grep -v '^set_max_delay.*get_ports' $(HANDOFF_WORK)/model.sdc > $(HANDOFF_WORK)/flat.sdc
+# tree, not by the bound that sign-off sets on them, so the flat timing
+# that they are held against leaves that bound out.
+HANDOFF_FLAT_SDC = grep -v '^set_max_delay.*get_ports' $(HANDOFF_WORK)/model_$(1).sdc > $(HANDOFF_WORK)/flat_$(1).sdc
 
 HANDOFF_FLAT = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
-    LIBERTY="$(LIBERTY_$(1))" NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v TOP=$(TOP) SPEF=$(call HANDOFF_SPEF,$(1)) \
-    SDC=$(HANDOFF_WORK)/flat.sdc PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" REPORT=$(HANDOFF_WORK)/flat_$(1).tsv \
+    LIBERTY="$(LIBERTY_$(2))" NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v TOP=$(TOP) SPEF=$(call HANDOFF_SPEF,$(2)) \
+    SDC=$(HANDOFF_WORK)/flat_$(1).sdc PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" REPORT=$(HANDOFF_WORK)/flat_$(1)_$(2).tsv \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/flat_timing.tcl
 
-HANDOFF_MODEL_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/model_check.py --sdc $(HANDOFF_WORK)/model.sdc \
-    --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
-    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call HANDOFF_LIB,$(corner)) $(HANDOFF_WORK)/flat_$(corner).tsv)
+# Crossing inputs timed on the model alone in a netlist with its SDC
+HANDOFF_IN_CONTEXT = cd $(HANDOFF_WORK) && env MODEL=$(call HANDOFF_LIB,$(1),$(2)) \
+    NETLIST=$(HANDOFF_DIR)/netlist/$(TOP)_logic.v TOP=$(TOP) CONSTRAINTS=$(call HANDOFF_CHIP_SDC,$(1)) \
+    FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).tsv REPORT=$(HANDOFF_WORK)/context_$(1)_$(2).tsv \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/model_context.tcl
 
-HANDOFF_CHECK_STEP = $(HANDOFF_MODEL_SDC) && $(HANDOFF_FLAT_SDC) && \
-    $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_FLAT,$(corner)) &&) $(HANDOFF_MODEL_CHECK)
+HANDOFF_MODEL_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/model_check.py --sdc $(call HANDOFF_CHIP_SDC,$(1)) \
+    --mode $(1) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call HANDOFF_LIB,$(1),$(corner)) \
+    $(HANDOFF_WORK)/flat_$(1)_$(corner).tsv $(HANDOFF_WORK)/context_$(1)_$(corner).tsv)
+
+HANDOFF_CHECK_STEP = $(call HANDOFF_MODEL_SDC,$(1)) && $(call HANDOFF_FLAT_SDC,$(1)) && \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_FLAT,$(1),$(corner)) && $(call HANDOFF_IN_CONTEXT,$(1),$(corner)) &&) \
+    $(call HANDOFF_MODEL_CHECK,$(1))
+
+# Port slacks of one mode and corner under the given constraints
+HANDOFF_SLACKS = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
+    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(3) REPORT=$(HANDOFF_WORK)/slacks_$(1)_$(2)_$(4).tsv \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/port_slacks.tcl
+
+HANDOFF_PESSIMISM = $(PYTHON) $(PROJECT_DIR)/scripts/sdc_pessimism.py \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--case $(mode) $(corner) \
+    $(HANDOFF_WORK)/slacks_$(mode)_$(corner)_block.tsv $(HANDOFF_WORK)/slacks_$(mode)_$(corner)_standalone.tsv))
+
+HANDOFF_PESSIMISM_STEP = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(call HANDOFF_SLACKS,$(mode),$(corner),$(PROJECT_DIR)/constraints/$(mode).sdc,block) && \
+    $(call HANDOFF_SLACKS,$(mode),$(corner),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc,standalone) &&)) $(HANDOFF_PESSIMISM)
 
 HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
     --run $(HANDOFF_RUN) --project $(PROJECT_DIR) --source $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) \
@@ -111,8 +138,9 @@ HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder
 
 .PHONY: handoff
 
-# The views are built first. The checks of the parasitics and the models
-# fail the target last, once the manifest is written.
+# The views are built first. The checks of the parasitics, the models
+# and the stand-alone constraints fail the target last, once the
+# manifest is written.
 handoff:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the layout run, as in HANDOFF_RUN=final-4"; exit 1; }
 	@test -f "$(HANDOFF_ODB)" -a -f "$(HANDOFF_DEF)" -a -f "$(HANDOFF_GDS)" || \
@@ -133,9 +161,11 @@ handoff:
 	@$(HANDOFF_SPEF_CHECK) > $(HANDOFF_DIR)/check/parasitics.txt
 
 	@echo "handoff: timing models"
-	@$(HANDOFF_MODEL_SDC)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,lib/$(TOP)_$(corner).lib,Liberty timing model of the $(corner) corner,$(call HANDOFF_MODEL_STEP,$(corner))) &&) true
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_MODEL,$(corner)),model_$(corner)) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_MODEL_SDC,$(mode)) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,lib/$(TOP)_$(mode)_$(corner).lib,Liberty timing model of the $(mode) mode at the $(corner) corner,$(call HANDOFF_MODEL_STEP,$(mode),$(corner))) &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_MODEL,$(mode),$(corner)),model_$(mode)_$(corner)) &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_note,sdc/$(TOP)_$(mode)_model.sdc,clocks and crossing bounds of the $(mode) models,$(call HANDOFF_CHIP_SDC_STEP,$(mode))) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_quiet,$(call HANDOFF_CHIP_SDC_STEP,$(mode)),model_sdc_$(mode)) &&) true
 
 	@echo "handoff: stand-alone constraints"
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,sdc/$(TOP)_$(mode)_$(corner).sdc,$(mode) constraints for the $(corner) corner,$(call HANDOFF_SDC,$(mode),$(corner))) &&)) true
@@ -147,12 +177,20 @@ handoff:
 	@$(call handoff_note,cells/approved_cells.py,script that derives the lists,$(HANDOFF_CELLS))
 	@$(call handoff_quiet,$(HANDOFF_CELLS),cells)
 
-	@echo "handoff: flat timing and model check"
-	@$(HANDOFF_FLAT_SDC)
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_FLAT,$(corner)),flat_$(corner)) &&) true
-	@$(call handoff_note,check/model_check.txt,timing models against flat timing,$(HANDOFF_CHECK_STEP))
-	@$(HANDOFF_MODEL_CHECK) > $(HANDOFF_DIR)/check/model_check.txt 2>&1; status=$$?; \
+	@echo "handoff: flat timing, model check and stand-alone pessimism"
+	@$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_FLAT_SDC,$(mode)) &&) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_FLAT,$(mode),$(corner)),flat_$(mode)_$(corner)) &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_IN_CONTEXT,$(mode),$(corner)),context_$(mode)_$(corner)) &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_note,check/model_check_$(mode).txt,$(mode) models against flat timing,$(call HANDOFF_CHECK_STEP,$(mode))) &&) true
+	@$(call handoff_note,check/standalone_sdc.txt,stand-alone constraints against the block's at every port,$(HANDOFF_PESSIMISM_STEP))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_quiet,$(call HANDOFF_SLACKS,$(mode),$(corner),$(PROJECT_DIR)/constraints/$(mode).sdc,block),slacks_$(mode)_$(corner)_block) && \
+	  $(call handoff_quiet,$(call HANDOFF_SLACKS,$(mode),$(corner),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc,standalone),slacks_$(mode)_$(corner)_standalone) &&)) true
+	@status=0; \
+	  $(foreach mode,$(HANDOFF_MODES),{ $(call HANDOFF_MODEL_CHECK,$(mode)) > $(HANDOFF_DIR)/check/model_check_$(mode).txt 2>&1 || status=1; };) \
+	  $(HANDOFF_PESSIMISM) > $(HANDOFF_DIR)/check/standalone_sdc.txt 2>&1 || status=1; \
 	  grep -q '^parasitics: PASS' $(HANDOFF_DIR)/check/parasitics.txt || status=1; \
 	  $(HANDOFF_MANIFEST) || status=2; \
-	  cat $(HANDOFF_DIR)/check/parasitics.txt $(HANDOFF_DIR)/check/model_check.txt; \
+	  cat $(HANDOFF_DIR)/check/parasitics.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/check/model_check_$(mode).txt) \
+	    $(HANDOFF_DIR)/check/standalone_sdc.txt; \
 	  exit $$status

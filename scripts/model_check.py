@@ -172,6 +172,8 @@ class Flat:
                     raise CheckError(f"{path}:{number}: cannot read {line.strip()!r}")
                 row = dict(zip(self.COLUMNS, fields))
                 key = tuple(row[column] for column in self.COLUMNS[:5])
+                if row["kind"] not in ("input", "output", "latency", "crossing"):
+                    raise CheckError(f"{path}:{number}: unknown kind {row['kind']!r}")
                 if key in self.figures:
                     raise CheckError(f"{path}:{number}: {key} given twice")
                 try:
@@ -183,11 +185,50 @@ class Flat:
         if not any(key[0] == "latency" for key in self.figures):
             raise CheckError(f"{path}: no clock arrivals")
 
+    def crossing(self, key):
+        """The flat crossing row that a model check arc of an input stands for."""
+        kind, name, edge, clock, _ = key
+        if kind != "input":
+            return None
+        for found in self.figures:
+            if found[0] == "crossing" and found[1:4] == (name, edge, clock):
+                return found
+        return None
+
     def point(self, key):
+        crossing = self.crossing(key)
+        if crossing:
+            return self.points[crossing]
         if key not in self.points:
             # The model states a figure that flat timing lacks; the comparison reports it.
             return {"data_slew": 0.0, "clock_slew": 0.0, "load": 0.0}
         return self.points[key]
+
+
+CLOCK_PAIR = re.compile(r"-from \[get_clocks (\w+)\] -to \[get_clocks (\w+)\]\s*$")
+
+
+def read_bounds(path):
+    """Crossing bounds and hold false paths between clocks, by (launch, capture)."""
+    bounds = {}
+    hold_free = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0] not in ("set_max_delay", "set_false_path"):
+                continue
+            pair = CLOCK_PAIR.search(line)
+            if not pair:
+                raise CheckError(f"{path}: cannot read {line.strip()!r}")
+            if words[0] == "set_false_path":
+                if words[1:2] != ["-hold"]:
+                    raise CheckError(f"{path}: cannot read {line.strip()!r}")
+                hold_free.add(pair.groups())
+            else:
+                if "-ignore_clock_latency" not in words:
+                    raise CheckError(f"{path}: a crossing bound that counts clock latency is not read: {line.strip()!r}")
+                bounds[pair.groups()] = float(words[1])
+    return bounds, hold_free
 
 
 def read_derates(path):
@@ -224,7 +265,25 @@ def port_group(name, direction):
 # Comparison
 # ----------------------------------------------------------------
 
-def compare(corner, model, flat, tolerance_ps):
+def read_context(path):
+    """Crossing figures of the timer on the model in a netlist, by (port, edge, clock, launch)."""
+    figures = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["port", "edge", "clock", "launch", "value"]:
+            raise CheckError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                raise CheckError(f"{path}:{number}: cannot read {line.strip()!r}")
+            try:
+                figures[tuple(fields[:4])] = float(fields[4]) if fields[4] else None
+            except ValueError:
+                raise CheckError(f"{path}:{number}: cannot read {line.strip()!r}")
+    return figures
+
+
+def compare(corner, model, flat, tolerance_ps, bounds, hold_free, context):
     rows = {}
     misses = []
 
@@ -246,7 +305,37 @@ def compare(corner, model, flat, tolerance_ps):
             misses.append(f"{corner} {label}: {check} model {model_value:.3f} ns, flat {flat_value:.3f} ns, "
                           f"difference {difference * 1000:+.0f} ps")
 
-    port_keys = sorted(key for key in set(model) | set(flat.figures) if key[0] != "latency")
+    # A crossing input is compared as the time that the bound of the
+    # model's constraints leaves after its check arc, against the block's
+    # required time under its own bound less the data delay. Its hold arc
+    # is not used where the constraints cut hold across the clocks.
+    crossings = sorted(key for key in flat.figures if key[0] == "crossing")
+    for key in crossings:
+        _, name, edge, clock, launch = key
+        group = port_group(name, "input") + " crossing"
+        label = f"{name} {edge} from {launch} to {clock}"
+        arc = model.pop(("input", name, edge, clock, "setup"), None)
+        bound = bounds.get((launch, clock))
+        note(group, "timer", context.pop((name, edge, clock, launch), None), flat.figures[key],
+             f"{label} timed on the model")
+        if bound is None:
+            note(group, "bound", None, flat.figures[key], label)
+            misses[-1] = f"{corner} {label}: no bound from {launch} to {clock} in the model's constraints"
+            continue
+        note(group, "bound", None if arc is None else bound - arc, flat.figures[key], label)
+        hold = ("input", name, edge, clock, "hold")
+        if hold in model and (launch, clock) in hold_free:
+            del model[hold]
+    for key in sorted(context):
+        note(port_group(key[0], "input") + " crossing", "timer", context[key], None,
+             f"{key[0]} {key[1]} from {key[3]} to {key[2]} timed on the model")
+    for key in sorted(model):
+        if key[0] == "input" and key[4] == "hold" and any(
+                found[1:4] == key[1:4] for found in crossings):
+            note(port_group(key[1], "input") + " crossing", "hold", model.pop(key), None,
+                 f"{key[1]} {key[2]} to {key[3]}, hold not cut in the model's constraints")
+
+    port_keys = sorted(key for key in set(model) | set(flat.figures) if key[0] not in ("latency", "crossing"))
     for key in port_keys:
         kind, name, edge, clock, check = key
         group = port_group(name, kind)
@@ -273,15 +362,18 @@ def compare(corner, model, flat, tolerance_ps):
 def summary(values, check):
     if not values:
         return "-"
-    worst = min(values) if check == "early" and values else max(values)
+    worst = min(values) if check in ("early", "bound", "timer") else max(values)
     return f"{worst:.3f}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold a Liberty timing model against flat timing of the netlist.")
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "MODEL", "FLAT"),
-                        help="corner name, its Liberty model and the flat timing report of flat_timing.tcl")
-    parser.add_argument("--sdc", required=True, help="constraints that the model was written from, for the derates")
+    parser.add_argument("--corner", nargs=4, action="append", required=True,
+                        metavar=("NAME", "MODEL", "FLAT", "CONTEXT"),
+                        help="corner name, its Liberty model, the flat timing report of flat_timing.tcl and "
+                             "the crossing report of model_context.tcl")
+    parser.add_argument("--sdc", required=True, help="constraints that go with the models, for derates and crossing bounds")
+    parser.add_argument("--mode", required=True, help="mode of the models")
     parser.add_argument("--tolerance-ps", type=float, default=20.0, help="largest difference that passes")
     options = parser.parse_args()
 
@@ -289,18 +381,25 @@ def main():
     failed = 0
     try:
         derates = read_derates(options.sdc)
+        bounds, hold_free = read_bounds(options.sdc)
+        lines.append(f"Mode {options.mode}, models read with {os.path.basename(options.sdc)}.")
         lines.append(f"Tolerance: {options.tolerance_ps:g} ps on every figure.")
         lines.append(f"Model delays carry the derates of the constraints, early {derates['early']:g} and late "
                      f"{derates['late']:g}, as the chip's timer applies them; constraints carry them already.")
         lines.append("Figures at the flat timing's port slews (0 without a driving cell) and output loads.")
+        lines.append("Crossing inputs: the block's required time under its bound less the data delay, against")
+        lines.append("the crossing bound of the model's constraints less the model's check (bound) and against")
+        lines.append("the timer on the model in a netlist with those constraints (timer).")
         lines.append("Not compared: minimum period and pulse width of the clock pins, pin capacitances and limits.")
-        for corner, model_path, flat_path in options.corner:
+        for corner, model_path, flat_path, context_path in options.corner:
             flat = Flat(flat_path)
+            context = read_context(context_path)
             model, names = read_model(model_path, flat, derates)
-            rows, misses, spans = compare(corner, model, flat, options.tolerance_ps)
             timed = {key[1] for key in model} | {key[1] for key in flat.figures} | {key[3] for key in flat.figures}
+            rows, misses, spans = compare(corner, model, flat, options.tolerance_ps, bounds, hold_free, context)
             lines.append("")
-            lines.append(f"Corner {corner}: {os.path.basename(model_path)} against {os.path.basename(flat_path)}")
+            lines.append(f"Mode {options.mode}, corner {corner}: {os.path.basename(model_path)} against "
+                         f"{os.path.basename(flat_path)}")
             lines.append(f"{'group':<42} {'check':<6} {'figures':>7} {'model':>8} {'flat':>8} {'largest diff':>12}  verdict")
             for (group, check), row in rows.items():
                 verdict = "PASS" if row["failed"] == 0 else f"FAIL {row['failed']}"
@@ -313,12 +412,13 @@ def main():
             failed += len(misses)
             lines.extend(f"  miss {text}" for text in misses)
     except (OSError, ValueError, CheckError) as error:
-        lines.append(f"model_check: ERROR {error}")
+        lines.append(f"model_check {options.mode}: ERROR {error}")
         print("\n".join(lines))
         return 2
 
     lines.append("")
-    lines.append(f"model_check: {'PASS' if failed == 0 else f'FAIL, {failed} figures outside the tolerance or missing'}")
+    lines.append(f"model_check {options.mode}: "
+                 f"{'PASS' if failed == 0 else f'FAIL, {failed} figures outside the tolerance or missing'}")
     print("\n".join(lines))
     return 1 if failed else 0
 

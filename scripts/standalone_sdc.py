@@ -27,14 +27,17 @@ def read_arrivals(path):
     arrivals = {}
     with open(path) as handle:
         header = handle.readline().split()
-        if header != ["clock", "register", "early", "late", "mean"]:
+        if header != ["clock", "register", "early", "late", "mean", "credit"]:
             raise SdcError(f"{path}: unexpected header {header}")
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5:
+            if len(fields) != 6:
                 raise SdcError(f"{path}: cannot read {line.strip()!r}")
-            clock, register, early, late, mean = fields
-            arrivals[clock] = {"register": register, "early": float(early), "late": float(late), "mean": float(mean)}
+            clock, register, early, late, mean, credit = fields
+            arrivals[clock] = {"register": register, "early": float(early), "late": float(late), "mean": float(mean),
+                               "credit": float(credit)}
+            if arrivals[clock]["credit"] < 0:
+                raise SdcError(f"{path}: negative credit for {clock}")
     if not arrivals:
         raise SdcError(f"{path}: no clock arrivals")
     return arrivals
@@ -54,10 +57,13 @@ def delay_lines(line, clock, arrival):
         raise SdcError(f"option not handled: {line.strip()}")
 
     # Inputs launch late for setup and early for hold. Outputs are captured
-    # early for setup and late for hold, so their arrival is taken off.
-    sign = 1.0 if command == "set_input_delay" else -1.0
-    shift = {"max": sign * arrival["late" if sign > 0 else "early"],
-             "min": sign * arrival["early" if sign > 0 else "late"]}
+    # early for setup and late for hold, so their arrival is taken off,
+    # less the pessimism removal that every launching register is owed at
+    # the tree it shares with the reference register.
+    if command == "set_input_delay":
+        shift = {"max": arrival["late"], "min": arrival["early"]}
+    else:
+        shift = {"max": -arrival["early"] - arrival["credit"], "min": -arrival["late"] + arrival["credit"]}
 
     sided = re.search(rf"-(max|min)\s+{NUMBER}(\s*)", text)
     if sided:
@@ -182,15 +188,19 @@ def main():
             "counted from the arrival of each clock at the register nearest the",
             f"mean of its built tree, which at the {options.corner} corner is (ns):",
             "",
-            f"  {'clock':<8} {'early':>7} {'late':>7}  register",
-            *[f"  {clock:<8} {value['early']:>7.3f} {value['late']:>7.3f}  {value['register']}"
-              for clock, value in sorted(arrivals.items())],
+            f"  {'clock':<8} {'early':>7} {'late':>7} {'credit':>7}  register",
+            *[f"  {clock:<8} {value['early']:>7.3f} {value['late']:>7.3f} {value['credit']:>7.3f}  "
+              f"{value['register']}" for clock, value in sorted(arrivals.items())],
             "",
             "Input delays add the late arrival to -max and the early one to -min.",
-            "Output delays take the early arrival off -max and the late one off -min.",
-            "Output paths so lose the credit for the clock tree that their register",
-            "shares with the reference register, and time more pessimistic than",
-            "with the committed constraints. Input paths time alike.",
+            "Output delays take the early arrival off -max and the late one off",
+            "-min. The block's timer removes the pessimism of the clock tree that",
+            "a launching register shares with the reference register, and the",
+            "credit above is that removal at the last pin of the tree that every",
+            "register launching an output of the clock shares with it. It is taken",
+            "off -max and added to -min. Output paths whose register shares more",
+            "of the tree still time more pessimistic than with the committed",
+            "constraints. Input paths time alike.",
         ]
         lines = rewrite(source, arrivals, name, f"Stand-alone {options.mode} constraints, {options.corner} corner",
                         note)

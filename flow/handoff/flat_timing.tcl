@@ -92,6 +92,9 @@ foreach port [get_ports *] {
         if {[get_name [get_property $end startpoint_clock]] ne $clock_name} {
           error "flat_timing.tcl: $name is timed from another clock than $clock_name"
         }
+        if {!$input && [get_name [get_property $end endpoint_clock]] ne $clock_name} {
+          error "flat_timing.tcl: output $name is launched on $clock_name and captured on another clock, which the model cannot carry"
+        }
         set arrival [get_property $end arrival]
         if {$input} {
           set start [get_property [lindex [get_property $end points] 0] arrival]
@@ -112,6 +115,30 @@ foreach port [get_ports *] {
           puts $report [format "output\t%s\t%s\t%s\t%s\t%.6f\t\t%.6f\t%.6f" $name $edge $clock_name $check $arrival $clock_slew $load]
         }
       }
+    }
+  }
+
+  # An input that reaches registers of another clock is bound by the
+  # crossing exception. The figure is the bound's required time less
+  # the data delay, which the model and its constraints must give alike.
+  if {!$input} continue
+  set own [lmap clock [get_property $port clock_domains] { get_name $clock }]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    if {$clock_name in $own} continue
+    foreach edge {rise fall} {
+      set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay max]
+      if {[llength $ends] == 0} continue
+      set end [lindex $ends 0]
+      set launch [get_name [get_property $end startpoint_clock]]
+      if {[get_name [get_property $end endpoint_clock]] ne $clock_name || $launch eq $clock_name} {
+        error "flat_timing.tcl: $name reaches $clock_name by a path that does not cross"
+      }
+      set start [get_property [lindex [get_property $end points] 0] arrival]
+      set value [expr {[get_property $end required] - ([get_property $end arrival] - $start)}]
+      set data_slew [get_property $port slew_max_$edge]
+      set clock_slew [get_property [get_property $clock sources] slew_max_rise]
+      puts $report [format "crossing\t%s\t%s\t%s\t%s\t%.6f\t%.6f\t%.6f\t" $name $edge $clock_name $launch $value $data_slew $clock_slew]
     }
   }
 }

@@ -27,8 +27,8 @@ checks` passing (7 of 7). The release run release-4 (`signoff run
 10,000 cells it leaves out the kit's extra DRC rules, and the block
 carries no metal fill, so its density is left to the chip's fill and
 density check. `make handoff` built the views of final-8, and its model
-check passed (run handoff-4). Figures come from signoff-9 and final-8
-unless a row names another run.
+and stand-alone SDC checks passed (run handoff-5). Figures come from
+signoff-9 and final-8 unless a row names another run.
 
 Release 1.0 is commit 567f82e. It stays buildable from that commit with
 `make signoff`, and `make equivalence-frozen` proves release 1.1 equal to
@@ -98,13 +98,12 @@ buffers repaired once on the final tree, and the pins kept where 1.0
 put them.
 
 Open: the continual-pilot, reserved-carrier and PN tables are stand-ins
-until the standard's text is at hand. The timing models cover the
-functional mode only and leave out the clock-crossing bounds given with
-`-to` (doc/integration.rst, section 10). The stand-alone output SDC
-views are pessimistic by up to 243 ps (run final-3, not measured
-again). The scan test runs without delays and masks the bits fed by
-SRAM read data. Global routing is sensitive to changes of the clock
-tree and the hold repair before it (doc/plan.rst, section 7.1). The loop
+until the standard's text is at hand. The timing models time the reset
+pins by their recovery checks, not by the block's reset bounds, and the
+stand-alone output SDC views are pessimistic by up to 66 ps (run
+handoff-5, Tarvos-FB integration sheet, section 10). The scan test runs
+without delays and masks the bits fed by SRAM read data. Global routing
+is sensitive to changes of the clock tree and the hold repair before it (doc/plan.rst, section 7.1). The loop
 windows' port registers (0.56 mW) load in every cycle and stay
 ungated. Power comes from a simulation without cell delays, so glitch
 power is left out. The run table and records are in `runs/`.
