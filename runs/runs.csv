@@ -47,3 +47,5 @@ final-8,2026-12-24,cf8a0ab,final,1.228,,0.080,8,0,415572,"layout of release 1.1 
 signoff-9,2026-12-24,cf8a0ab,sign-off,1.224,0.000,0.075,8,0,415572,"SIGNOFF PASS, clean-clone make signoff with --record, 29 checks, 19 min 30 s; make checks 7 of 7; 9.78 mW (clock network 1.93, sequential 4.43); clk 2.373 to 2.643 ns, skew 0.270 ns, ports 2.542 to 2.625 ns at slow; hold buffers 1.78%; 68 delay cells in the clock network"
 release-4,2026-12-24,f67ce20,release,1.224,0.000,0.075,8,0,415572,"SIGNOFF PASS with --release on final-8, 30 checks with record, 10 min 33 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
 handoff-4,2026-12-24,f67ce20,hand-off,,,,,,,"make handoff on final-8: 24 views, parasitics read-back and model check pass (6, 2 and 1 ps at slow, typ, fast)"
+handoff-5,2026-12-24,1c31e28,hand-off,,,,,,,"make handoff on final-8 with models and model SDC per mode: 31 views; model check func and shift 6, 2 and 1 ps at slow, typ, fast; crossing input rst_n (shift) timed against its bound within 1 ps; stand-alone output SDC pessimism 19, 66 and 46 ps at slow, typ, fast after the shared-tree credit (193, 128, 88 before)"
+eqbase-1,2026-12-24,f8d32ab,equivalence,,,,,,,"make eco-equivalence-base: patched RTL with the 0x050 read case masked equals the RTL of release 1.1 (EQUIVALENT); with the case left in (ECO_MASK=no) NOT-EQUIVALENT, as it must be"
