@@ -22,13 +22,26 @@ help:
 	@echo "make signoff        build to GDS, the full sign-off run and the own checks"
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
+	@echo "make eco-layout     the release 1.2 ECO on the release 1.1 layout"
+	@echo "make eco-bench      testbench runs of the patched copy (eco-bench-lanes1 at one lane)"
+	@echo "make eco-checks     the own checks of the ECO layout"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
 
 include tb/bench.mk
 include flow/flow.mk
+# The views are those of the release 1.2 ECO layout.
+HANDOFF_SOURCE = $(ECO_RESULTS) $(ECO_LAYOUT_REAL)
+
 include flow/handoff.mk
+include eco/eco.mk
+
+# make signoff signs off the release 1.2 ECO layout first, and then the
+# release 1.1 layout that the ECO starts from.
+signoff: eco-signoff
+
+handoff: eco-layout
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -79,3 +79,17 @@ eco-checks:
 
 .PHONY: eco-synth eco-equivalence-base eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization \
         eco-scan-shift eco-checks
+
+# ----------------------------------------------------------------
+# Sign-off of the ECO layout
+# ----------------------------------------------------------------
+
+# The sign-off run records its figures, and the own checks follow it, so
+# that the clock check reads its SPEF files. Either failing fails it.
+eco-signoff: eco-layout eco-synth
+	@status=0; \
+	signoff run $(ECO_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+.PHONY: eco-signoff
