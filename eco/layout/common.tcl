@@ -92,6 +92,11 @@ proc new_inst {name master_name} {
   if {$master eq "NULL"} {
     error "eco: no cell $master_name"
   }
+  # A net and an instance of one name lose the net's wires in the SPEF
+  # readers, so the two name spaces are kept apart.
+  if {[[block] findNet $name] ne "NULL"} {
+    error "eco: a net is named $name already"
+  }
   set inst [odb::dbInst_create [block] $master $name]
   if {$inst eq "NULL"} {
     error "eco: instance $name exists already"
@@ -101,6 +106,9 @@ proc new_inst {name master_name} {
 }
 
 proc new_net {name} {
+  if {[[block] findInst $name] ne "NULL"} {
+    error "eco: an instance is named $name already"
+  }
   set net [odb::dbNet_create [block] $name]
   if {$net eq "NULL"} {
     error "eco: net $name exists already"

@@ -111,12 +111,12 @@ foreach cell $eco_cells {
 }
 
 # clip_load from the loop controller
-set iterations_zero [new_net eco_iterations_zero]
+set iterations_zero [new_net eco_iterations_zero_net]
 set zero [new_inst eco_iterations_zero sg13g2_nor2_1]
 attach $zero A [lindex $iterations_left 0]
 attach $zero B [lindex $iterations_left 1]
 attach $zero Y $iterations_zero
-dict set taps load [new_net eco_clip_load]
+dict set taps load [new_net eco_clip_load_net]
 set load [new_inst eco_clip_load sg13g2_and2_1]
 attach $load A $iterations_zero
 attach $load B $residue_done
@@ -141,7 +141,7 @@ foreach port [dict keys $port_pins] {
 proc gate {name master inputs} {
   set inst [new_inst $name $master]
   foreach {pin net} $inputs { attach $inst $pin $net }
-  set net [new_net $name]
+  set net [new_net ${name}_net]
   attach $inst [expr {[[$inst getMaster] findMTerm Y] ne "NULL" ? "Y" : "X"}] $net
   return $net
 }
@@ -218,7 +218,7 @@ proc groups_of {iterms size} {
 proc buffer_group {name master source group} {
   set inst [new_inst $name $master]
   attach $inst A $source
-  set net [new_net $name]
+  set net [new_net ${name}_net]
   attach $inst X $net
   foreach iterm $group { attach [$iterm getInst] [[$iterm getMTerm] getName] $net }
   $inst setLocation {*}[mean_point [lmap iterm $group { center [$iterm getInst] }]]
@@ -274,7 +274,7 @@ proc spread {prefix source iterms} {
   if {[llength $groups] > $room} {
     set root [new_inst ${prefix}_root sg13g2_buf_4]
     attach $root A $source
-    set source [new_net ${prefix}_root]
+    set source [new_net ${prefix}_root_net]
     attach $root X $source
   }
   set index 0
