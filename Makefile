@@ -8,7 +8,7 @@
 PYTHON ?= python3
 
 SIGNOFF_CONFIG = signoff/tarvos_fb.toml
-CI_STEPS       = ci-place ci-function ci-equivalence ci-early
+CI_STEPS       = ci-place ci-function ci-equivalence ci-early ci-eco
 
 .PHONY: help tables ci $(CI_STEPS)
 
@@ -23,6 +23,7 @@ help:
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 	@echo "make eco-layout     the release 1.2 ECO on the release 1.1 layout"
+	@echo "make eco-source     copy of the sources with the ECO patches applied"
 	@echo "make eco-bench      testbench runs of the patched copy (eco-bench-lanes1 at one lane)"
 	@echo "make eco-checks     the own checks of the ECO layout"
 
@@ -73,3 +74,9 @@ ci-equivalence: ci-place
 # constraints and taps on the placed layout
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/$(TOP)/placed.def
+
+# lock, design files and bench of the patched copy of release 1.2; these
+# checks read no layout, so the feed points of the placed release 1.1
+# layout stand in for those of the ECO layout, which CI does not build
+ci-eco: ci-place eco-source
+	signoff run $(ECO_CONFIG) -D layout=build/$(TOP) --only lock,design,bench

@@ -5,7 +5,7 @@
 #
 # Included after flow.mk and source.mk, whose commands and paths it uses.
 
-ECO_SRC        ?= $(PROJECT_DIR)/build/eco/src
+ECO_SRC        ?= build/eco/src
 ECO_BUILD      ?= $(PROJECT_DIR)/build/eco
 ECO_LAYOUT     ?= $(ECO_BUILD)/$(TOP)
 ECO_CONFIG      = signoff/$(TOP)_eco1.toml
@@ -42,7 +42,7 @@ ECO_BASE_RTL   = $$(ls $(ECO_BASE_DIR)/rtl/*_pkg.sv) $$(ls $(ECO_BASE_DIR)/rtl/*
 eco-equivalence-base: eco-source $(APPROVED_STAMP)
 	rm -rf $(ECO_BASE_DIR) && mkdir -p $(ECO_BASE_DIR)/synth
 	cp -r $(ECO_SRC)/rtl $(ECO_BASE_DIR)/rtl
-	if [ "$(ECO_MASK)" = yes ]; then cd $(ECO_BASE_DIR) && git apply -p1 $(PROJECT_DIR)/eco/checks/mask_read.patch; fi
+	if [ "$(ECO_MASK)" = yes ]; then patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_BASE_DIR) < $(PROJECT_DIR)/eco/checks/mask_read.patch; fi
 	$(call synthesize_in,$(ECO_BASE_DIR)/synth,$(ECO_BASE_RTL))
 	$(EQUIVALENCE) --top $(TOP) --rtl $(RTL_FILES) --netlist $(ECO_BASE_DIR)/synth/$(TOP).v \
 	    --liberty $(SLOW_LIBERTY) --hints $(ECO_BASE_DIR)/synth/stages --work $(ECO_BASE_DIR)/proof \
@@ -55,7 +55,7 @@ eco-equivalence-base: eco-source $(APPROVED_STAMP)
 # The checks of flow.mk, run on the ECO's folder with the parasitics of
 # the ECO's sign-off run. The start netlists of the tree and the route
 # are those of release 1.1.
-ECO_CHECK_ARGS = BUILD_DIR=$(ECO_LAYOUT) FINAL_STAMP= SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+ECO_CHECK_ARGS = BUILD_DIR=$(ECO_LAYOUT) FINAL_STAMP= SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) APPROVED_DIR=$(APPROVED_DIR)
 
 eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization: eco-%:
 	@test -f $(ECO_LAYOUT)/final.def || { echo "$@: no ECO layout in $(ECO_LAYOUT)"; exit 1; }
@@ -64,6 +64,25 @@ eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization: eco-%:
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/final.v SCAN_DIR=$(ECO_BUILD)/scan
+
+# The four-state run of the patched copy: the clean run must pass, and
+# one with an unknown loop_time_valid must fail on the unknown check.
+eco-xcheck: eco-source
+	@$(MAKE) --no-print-directory eco-xcheck-run
+
+eco-xcheck-run:
+	mkdir -p $(ECO_BENCH)/xcheck
+	printf '%s\n' +define+FUNCTIONAL $(ECO_BENCH_SOURCES) > $(ECO_BENCH)/files.f
+	$(call sim_run,$(ECO_BENCH)/files.f,+test=xcheck +cases=$(ECO_SRC)/tests/cases +period_ns=$(BENCH_PERIOD)) \
+	  > $(ECO_BENCH)/xcheck/clean.log 2>&1 || true
+	$(call sim_run,$(ECO_BENCH)/files.f,+test=xcheck +cases=$(ECO_SRC)/tests/cases +inject_x_word=100 \
+	  +period_ns=$(BENCH_PERIOD)) > $(ECO_BENCH)/xcheck/injected.log 2>&1 || true
+	@grep -v '^- ' $(ECO_BENCH)/xcheck/clean.log | tail -n 1
+	@grep -m 1 "BENCH FAIL" $(ECO_BENCH)/xcheck/injected.log || echo "injected run did not fail"
+	@[ "$$(grep -v '^- ' $(ECO_BENCH)/xcheck/clean.log | tail -n 1)" = "BENCH PASS" ] \
+	  && ! grep -q "BENCH FAIL" $(ECO_BENCH)/xcheck/clean.log \
+	  && grep -q "BENCH FAIL: protocol: unknown control output" $(ECO_BENCH)/xcheck/injected.log \
+	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
 
 ECO_CHECKS = eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization eco-scan-shift \
              eco-xcheck eco-equivalence-base
@@ -77,7 +96,7 @@ eco-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: eco-synth eco-equivalence-base eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization \
+.PHONY: eco-synth eco-equivalence-base eco-xcheck eco-xcheck-run eco-check-cells eco-check-clocks eco-check-hold eco-check-utilization \
         eco-scan-shift eco-checks
 
 # ----------------------------------------------------------------

@@ -6,7 +6,7 @@
 # Included after flow.mk, whose commands, paths and stamps it uses.
 
 ECO_DIR    := $(PROJECT_DIR)/eco
-ECO_SRC    ?= $(PROJECT_DIR)/build/eco/src
+ECO_SRC    ?= build/eco/src
 ECO_BUILD  ?= $(PROJECT_DIR)/build/eco
 ECO_LAYOUT ?= $(ECO_BUILD)/$(TOP)
 
