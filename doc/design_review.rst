@@ -204,7 +204,7 @@ table gives the reason for each.
          request or the one that loads the read data.                   edge loads the read data.
    E10   "The edge after the last residue" could mean the     low       The interface uses the specification's      bench run ``clipped_load_read``
          edge that ends the residue's cycle or the next.                wording.
-   E11   "Last symbol's last time pass" could mean the last   low       The field names the most recently           bench runs with ``CLIPPED`` reads
-         symbol sent or the last pass completed, and the                completed last-iteration time pass, and     between the last time pass and the
-         counter row of Table 6 overlapped the load row.                the counter row names its counters.         output pass
+   E11   "Last symbol's last time pass" could mean the last   low       The field names the most recently           bench run ``clipped_iterations``:
+         symbol sent or the last pass completed, and the                completed last-iteration time pass, and     reads in the correction passes
+         counter row of Table 6 overlapped the load row.                the counter row names its counters.         show the previous count
    ====  ===================================================  ========  ==========================================  ==================================

@@ -22,8 +22,9 @@ TopMetal2 above the block is left to the chip.
 2 Views
 =======
 
-``make HANDOFF_RUN=<run> handoff`` writes the views of the final layout
-into ``build/tarvos_fb/handoff``. Every view is made from the final
+``make HANDOFF_RUN=<run> handoff`` writes the views of the final layout,
+which is the layout of the release 1.2 ECO, into
+``build/tarvos_fb/handoff``. Every view is made from the final
 database, DEF and GDS of one layout run, and the run name is required.
 The views are listed in the following table.
 
@@ -272,23 +273,22 @@ The chip balances its trees against the insertion at the port registers
 in the following table. Insertion is the late arrival of the rising
 edge at a register's clock pin, with the late derate of 1.05 and an
 ``sg13g2_buf_4`` driving the clock pin. The figures were measured by
-``make check-clocks`` in the clean-clone run signoff-9 of layout run
-final-8 (release 1.1), on the parasitics that sign-off extracted.
-Release 1.0 (run final-5) had its ``clk`` port registers at 2.465 to
-2.541 ns and its ``reg_clk`` registers at 2.562 to 2.608 ns at the slow
-corner.
+``make eco-check-clocks`` on layout run eco-1 (release 1.2), on the
+parasitics that sign-off extracted. Release 1.1 (run final-8) had its
+``clk`` port registers at 2.542 to 2.625 ns and release 1.0 (run
+final-5) at 2.465 to 2.541 ns at the slow corner.
 
-.. table:: Table 7. Clock insertion, run final-8
+.. table:: Table 7. Clock insertion, run eco-1
 
    ======  =======  ======================  ========================
    Corner  Clock    Port registers (ns)     Every sink (ns)
    ======  =======  ======================  ========================
-   slow    clk      2.542 to 2.625 (346)    2.373 to 2.643 (3,270)
-   slow    reg_clk  2.542 to 2.595 (81)     2.542 to 2.595 (81)
-   typ     clk      1.574 to 1.628          1.462 to 1.652
-   typ     reg_clk  1.577 to 1.608          1.577 to 1.608
-   fast    clk      1.036 to 1.082          0.956 to 1.101
-   fast    reg_clk  1.050 to 1.072          1.050 to 1.072
+   slow    clk      2.544 to 2.625 (346)    2.373 to 2.644 (3,298)
+   slow    reg_clk  2.547 to 2.595 (81)     2.547 to 2.595 (81)
+   typ     clk      1.576 to 1.630          1.462 to 1.654
+   typ     reg_clk  1.580 to 1.608          1.580 to 1.608
+   fast    clk      1.036 to 1.083          0.956 to 1.102
+   fast    reg_clk  1.052 to 1.072          1.052 to 1.072
    ======  =======  ======================  ========================
 
 The numbers in parentheses are the registers counted. The Liberty
@@ -455,3 +455,48 @@ changes that the chip sees are listed in the following table.
 The timing models, the SPEF views and the netlists of release 1.0 do
 not fit the layout of release 1.1, so all views are taken from the
 same release.
+
+12 Changes since release 1.1
+============================
+
+Release 1.2 adds the read-only register ``CLIPPED`` at 0x050, the
+number of clipped samples in the last time pass of a symbol (Tarvos-FB
+interface, Table 2, and Tarvos-FB specification, section 3.4). It was
+made as an ECO on the routed layout of release 1.1, so that every cell
+of that layout keeps its place and the chip's floorplan, pins and
+supply stay as they were. The changes that the chip sees are listed in
+the following table.
+
+.. table:: Table 12. Changes since release 1.1
+
+   ===========================  ===================================================================
+   Item                         Change
+   ===========================  ===================================================================
+   Function                     ``CLIPPED`` at 0x050; every other register, port, output word and
+                                cycle count is as in release 1.1
+   Outline, pins, supply pins   none
+   Cells                        145 added, none moved or removed (Table 13); 258 fill cells gave
+                                way to them and 94 fill cells closed the gaps
+   Nets                         183 nets routed again, the new nets and those whose pins changed
+   Scan                         chain of ``u_clipper.g_lane[0].u_lane.root_s4[10]`` 28 bits longer;
+                                the ports and the other chains are unchanged
+   Clock insertion              the port registers stay in the neighbors' window (Table 7)
+   Views                        rebuilt by ``make handoff`` from the ECO layout (run handoff-6)
+   ===========================  ===================================================================
+
+The cells that the ECO adds are listed in the following table.
+
+.. table:: Table 13. Cells added by the ECO, layout run eco-1
+
+   ===============================  =====  =================================================
+   Part                             Cells  Kinds
+   ===============================  =====  =================================================
+   ``count_q`` and ``clipped_q``    110    28 ``sg13g2_sdfrbpq_1``, 82 logic cells
+   ``clip_load``                    2      ``sg13g2_nor2_1``, ``sg13g2_and2_1``
+   Read case at 0x050               20     6 decode cells, 14 ``sg13g2_a21o_1``
+   Clock leaves                     4      ``sg13g2_buf_2`` on two branches of the clipper gate
+   Reset and scan enable            9      one ``sg13g2_buf_4`` and eight ``sg13g2_buf_2``
+   Hold                             0      every new end met the margin of 0.08 ns
+   Total                            145
+   ===============================  =====  =================================================
+

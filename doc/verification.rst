@@ -574,3 +574,99 @@ runs in ``make checks`` and not in CI, whose clone may be shallow. Each
 proof failed as it must when a gate's enable was tied low in a copy of
 the netlist (the mapper's settings gate in the final netlist, the
 counter gate in the synthesis netlist).
+
+11 Release 1.2 ECO
+==================
+
+The ECO's RTL, model and testbench changes are patches in ``eco/``,
+which ``make eco-source`` applies to a copy of the sources under
+``build/eco/src``. The copy's generators write all of its case files
+again, and the patched testbench reads them through ``+cases=DIR``, so
+a patched bench pointed at the unpatched cases fails on the first
+symbol without a clipped count.
+
+11.1 Checks of CLIPPED
+----------------------
+
+The model counts the clipped samples of each time pass (L is not 0 and
+p > L*L) and writes one ``clipped`` line for each symbol into its case
+file. In every run of the patched bench, the testbench reads
+``CLIPPED`` through the register port after the last residue pass of
+each symbol, and the checker holds the read against the model's count,
+loaded at the last residue and cleared by a core reset. A run fails if
+a load goes unread. The 12 runs of the design and 7 new runs, listed in
+the following table, form the ECO's benches. The new runs are a second
+bench of the same top in the ECO's sign-off configuration, since one
+bench takes at most 12 runs.
+
+.. table:: Table 10. Runs of the ECO
+
+   ======================  ============================================================  =========  =========
+   Run                     Coverage                                                      Two lanes  One lane
+   ======================  ============================================================  =========  =========
+   ``clipped_levels``      L = 0, 4,095 (above every sample), 1, 896 and 640 with         116,746    227,334
+                           samples exactly on L*L, 100
+   ``clipped_iterations``  1, 2, 3 and 0 iterations, reads in each earlier correction     121,573    236,256
+                           pass showing the previous count
+   ``clipped_single``      one symbol with one iteration, a read, 20,000 idle cycles,     50,463     79,132
+                           a second read
+   ``clipped_load_read``   16 reads timed around the load cycle                           288,716    563,147
+   ``clipped_reset``       register-port reset alone, also in mid-pass; core reset in     190,968    370,595
+                           the last time pass and after the load; the earlier pass of
+                           two not loaded
+   ``clipped_restart``     ``loop_time_start`` inside the last time window at bins        87,177     169,999
+                           4,000, 8,190 and 6,000
+   ``clipped_full``        every sample clipped, a count of 8,192                         64,966     126,404
+   ======================  ============================================================  =========  =========
+
+Cycles are ``clk`` cycles. ``make eco-bench`` and ``make
+eco-bench-lanes1`` pass all 21 runs at two lanes and at one lane.
+``clipped_full`` reaches 8,192 only because its neighbor returns a fill
+sample for each zero time sample; with the time samples of a real
+symbol, the count stays near 6,900.
+
+``clipped_load_read`` predicts the load edge from the residue bus 48
+residues before the end of the last pass, and raises ``reg_req`` so
+that the read's core access falls from 3 cycles before to 3 cycles
+after the load cycle. It requires the old count for the load cycle and
+earlier, the new count from the next cycle on, and the two counts to
+differ, with at least two reads at the load cycle and at the cycle
+after. The core access is taken as two ``clk`` cycles after the first
+edge that follows the request, the latency of the RTL's synchronizer,
+which the interface does not state. A shift of the load or of the
+access by one cycle fails the run, but the run cannot tell which of the
+two moved.
+
+11.2 Faults and mutants
+-----------------------
+
+Faults placed by hand in copies of the patched RTL were each caught:
+``clip_load`` one cycle early (``clipped_load_read`` alone), the load
+taken from ``residue_done_q`` (closed gate, every run), a load in every
+iteration or every cycle (``clipped_iterations``, ``clipped_reset``),
+a restart ignored (``clipped_restart``, ``windows``), the reset of
+``clipped_q`` lost (``clipped_reset``), one lane only, a count in every
+cycle, the decode at 0x054 (every run), and bit 13 of the count stuck
+at 0 (``clipped_full``). Sign-off's coverage of the patched RTL is 100%
+of the lines (796) and 99.5% of the branches (419 of 421, the two
+implicit else branches of section 10), and its mutants are caught 29 of
+30 and 19 of 20, with the survivors of release 1.1. One mutant of the
+default draw fell in the new logic and was caught, and seeds 2 to 4
+drew four more, all caught.
+
+11.3 Equivalence
+----------------
+
+Sign-off's ``equiv`` proves the ECO's final netlist equal to the
+patched RTL synthesized as release 1.1 was (``make eco-synth``), and
+``rtl`` proves it equal to the patched RTL. ``make
+eco-equivalence-base``, one of ``make eco-checks``, takes the patched
+RTL, removes the read case of 0x050 again, synthesizes it and proves it
+equal to the RTL of release 1.1 on every output and register, with
+``scan_en`` held at 0. Without that case nothing reads the count, so
+its registers go, and the proof shows that the patch changes nothing
+else. With the case left in (``ECO_MASK=no``) the proof fails on the
+read data flops, as it must.
+
+The scan test (``make eco-scan-shift``) and the four-state run (``make
+eco-xcheck``) run on the ECO's final netlist and on the patched RTL.
