@@ -477,7 +477,9 @@ the following table.
    Outline, pins, supply pins   none
    Cells                        145 added, none moved or removed (Table 13); 258 fill cells gave
                                 way to them and 94 fill cells closed the gaps
-   Nets                         183 nets routed again, the new nets and those whose pins changed
+   Nets                         198 nets routed again (sign-off's count), the new nets and those
+                                whose pins changed
+   Power on the workload        9.82 mW against 9.78 mW (run eco-so-1)
    Scan                         chain of ``u_clipper.g_lane[0].u_lane.root_s4[10]`` 28 bits longer;
                                 the ports and the other chains are unchanged
    Clock insertion              the port registers stay in the neighbors' window (Table 7)

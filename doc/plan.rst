@@ -703,3 +703,40 @@ serves the function, and a later change of this kind needs new base
 layers anyway unless spares of the right kind stand at the right place,
 which cannot be known now. A later ECO will again be a base-layer
 change, scripted as this one.
+
+9.7 Results
+-----------
+
+The stage (``make eco-layout``, layout run eco-1) added 145 cells and
+moved none, against the estimate of 190. No new end needed a hold cell,
+since the worst new end held 0.195 ns at the fast corner against the
+margin of 0.08 ns. The new leaves went to two level-4 branches of the
+clipper gate, which now drive 6 and 8 loads, the scan segment between
+two stage-4 flops of clipper lane 0, and 258 fill cells gave way to the
+new cells. The router reported no violation after the incremental
+route. The ECO's sign-off run eco-so-1 (``signoff run`` of the ECO
+configuration on eco-1) passed every check but ``record``, which only a
+run with ``--record`` can pass. Its figures against release 1.1 are
+given in the following table.
+
+.. table:: Table 12. Release 1.1 and the ECO layout
+
+   ===============================  =================  =================
+   Figure                           1.1 (signoff-9)    1.2 (eco-so-1)
+   ===============================  =================  =================
+   Cells added, moved, removed      none               145, 0, 0
+   Nets routed again                none               198
+   Setup slack, slow                +1.224 ns          +1.224 ns
+   Hold slack, fast                 +0.075 ns          +0.075 ns
+   Power on the workload            9.778 mW           9.817 mW
+   Clock network                    1.933 mW           1.942 mW
+   Sequential                       4.434 mW           4.462 mW
+   Combinational                    1.658 mW           1.661 mW
+   Cell area                        415,572 um2        418,442 um2
+   Signal wire                      2,147,755 um       2,161,511 um
+   clk skew, slow                   0.270 ns           0.271 ns
+   clk port registers, slow         2.542 to 2.625 ns  2.544 to 2.625 ns
+   ===============================  =================  =================
+
+The clock figures are those of ``make check-clocks`` on sign-off's
+parasitics, and the rest come from sign-off.
