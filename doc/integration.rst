@@ -134,21 +134,21 @@ constraints and once with each stand-alone SDC, and fails if a
 stand-alone SDC leaves any port more slack than the block by over 1 ps
 (the rounding of its delays), an input differs by more, or a port is
 timed by one side only. The largest differences of run
-handoff-5 (layout final-8) are given in the following table, where a
+handoff-6 (layout eco-1) are given in the following table, where a
 positive pessimism is slack that the stand-alone SDC takes off an
 output.
 
-.. table:: Table 3. Hand-off checks, run handoff-5
+.. table:: Table 3. Hand-off checks, run handoff-6
 
    ======  ======  ==============================  =================================
    Mode    Corner  Model against flat timing (ps)  Stand-alone output pessimism (ps)
    ======  ======  ==============================  =================================
-   func    slow    6                               19
-   func    typ     2                               66
-   func    fast    1                               46
-   shift   slow    6                               19
-   shift   typ     2                               66
-   shift   fast    1                               46
+   func    slow    6                               18
+   func    typ     2                               91
+   func    fast    1                               7
+   shift   slow    6                               18
+   shift   typ     2                               91
+   shift   fast    1                               7
    ======  ======  ==============================  =================================
 
 The ``rst_n`` crossing of the ``shift`` mode agreed within 1 ps at
@@ -421,8 +421,8 @@ The following items are open in this sheet:
   than the block's reset bound, and the model check holds it against
   flat timing without that bound.
 - The stand-alone SDC views still time outputs more pessimistic than the
-  block's constraints, by up to 66 ps at the typical corner and 19 ps
-  at the slow one in run handoff-5 (Table 3), where an output's register
+  block's constraints, by up to 91 ps at the typical corner and 18 ps
+  at the slow one in run handoff-6 (Table 3), where an output's register
   shares more of the clock tree with the reference register than the
   credit counts.
 - The models carry no output launched on one clock and captured on the

@@ -49,3 +49,10 @@ release-4,2026-12-24,f67ce20,release,1.224,0.000,0.075,8,0,415572,"SIGNOFF PASS 
 handoff-4,2026-12-24,f67ce20,hand-off,,,,,,,"make handoff on final-8: 24 views, parasitics read-back and model check pass (6, 2 and 1 ps at slow, typ, fast)"
 handoff-5,2026-12-24,1c31e28,hand-off,,,,,,,"make handoff on final-8 with models and model SDC per mode: 31 views; model check func and shift 6, 2 and 1 ps at slow, typ, fast; crossing input rst_n (shift) timed against its bound within 1 ps; stand-alone output SDC pessimism 19, 66 and 46 ps at slow, typ, fast after the shared-tree credit (193, 128, 88 before)"
 eqbase-1,2026-12-24,f8d32ab,equivalence,,,,,,,"make eco-equivalence-base: patched RTL with the 0x050 read case masked equals the RTL of release 1.1 (EQUIVALENT); with the case left in (ECO_MASK=no) NOT-EQUIVALENT, as it must be"
+eco-bench-1,2026-12-24,f2fa01d,bench,,,,,,,"make eco-bench and eco-bench-lanes1 on the patched copy: 21 of 21 runs pass at two lanes and at one lane; CLIPPED read after every symbol of every run; seven new runs (clipped_levels, clipped_iterations, clipped_single, clipped_load_read, clipped_reset, clipped_restart, clipped_full)"
+eco-phys-1,2026-12-24,a236098,sign-off,1.224,,0.075,,,,"partial sign-off of the first ECO layout with the 1.1 configuration: structure, crossings, power and ir ERROR (the netlist reader refused an instance and a net both named eco_clip_load), parasitics FAIL (35 new nets without parasitics, same cause); fixed by keeping net and instance names apart"
+eco-1,2026-12-24,f2fa01d,eco,1.228,,0.081,0,0,418442,"make eco-layout on final-8: 145 cells added (28 scan flops), 0 moved, 258 fill cells gave way, 183 nets rerouted by the stage, router DRC 0, no hold cell needed (worst new end +0.195 ns fast); the stage's own timing figures"
+eco-phys-2,2026-12-24,e87a6c3,sign-off,1.224,0.000,0.075,,0,,"partial sign-off of eco-1 with the 1.1 configuration: every physical and timing check passed; make eco-check-clocks on its parasitics: clk 2.373 to 2.644 ns, ports 2.544 to 2.625 ns at slow"
+eco-so-1,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"signoff run of the ECO configuration on eco-1 without --record: 30 checks passed, record failed as it must without a recorded row; 9.82 mW; cells_added 145, moved 0, removed 0, nets_rerouted 198; 29 min 55 s at -j 6"
+handoff-6,2026-12-24,a236098,hand-off,,,,,,,"make handoff on eco-1: models and model SDC per mode; model check func and shift 6, 2 and 1 ps at slow, typ, fast; stand-alone output SDC pessimism 18, 91 and 7 ps"
+signoff-10,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"clean-clone make signoff: release 1.1 database rebuilt, ECO applied (eco-1), SIGNOFF PASS for the ECO configuration with --record, 29 checks (lock not applicable outside the workspace), goals met; make eco-checks 7 of 7; then the release 1.1 sign-off of final-8"

@@ -10,76 +10,84 @@ block, `tarvos_fb`, on IHP SG13G2 at 103 MHz, with a restricted cell list.
 
 ![Routed layout](doc/images/tarvos_fb_final.png)
 
-The picture is the routed layout of run final-8 (release 1.1, commit
-cf8a0ab): eight SRAMs in four rows pushed south, channel registers at
-their pins, loop registers and the clock trunk in the east column, and
-the mapper, clipper and register port in the north region.
+The picture is the routed layout of release 1.2 (layout run eco-1), the
+layout of release 1.1 (run final-8) with the ECO that adds the
+clipped-sample count: eight SRAMs in four rows pushed south, channel
+registers at their pins, loop registers and the clock trunk in the east
+column, and the mapper, clipper and register port in the north region.
 
 ## Status
 
-This is release 1.1, commit f67ce20 and the documents after it, which
-change no input of the layout. The clean-clone run signoff-9, `make
-signoff` on a fresh clone of commit cf8a0ab (layout run final-8), gave
-**SIGNOFF PASS** with all 29 checks of the sign-off command, the
-release's goals among them, no pending row, and every own check of `make
-checks` passing (7 of 7). The release run release-4 (`signoff run
---release`) passed all 30 checks on the same layout. As a release of over
-10,000 cells it leaves out the kit's extra DRC rules, and the block
-carries no metal fill, so its density is left to the chip's fill and
-density check. `make handoff` built the views of final-8, and its model
-and stand-alone SDC checks passed (run handoff-5). Figures come from
-signoff-9 and final-8 unless a row names another run.
+This is release 1.2, commit 56d0fee and the documents after it, which
+change no input of the layout. It adds the read-only register `CLIPPED`
+at 0x050 (specification, section 3.4) as a functional ECO on the routed
+database of release 1.1: the RTL, testbench, constraints and flow of
+release 1.1 stay as they were, `make` rebuilds that database, and
+`eco/` holds the patches of the RTL, model and testbench, which make
+applies to a copy under `build/`, and the scripted layout stage (plan,
+section 9).
 
-Release 1.0 is commit 567f82e. It stays buildable from that commit with
-`make signoff`, and `make equivalence-frozen` proves release 1.1 equal to
-its RTL.
+The clean-clone run signoff-10, `make signoff` on a fresh clone of
+commit f2fa01d, rebuilt the release 1.1 database, applied the ECO
+(layout run eco-1) and gave **SIGNOFF PASS** for the ECO layout with
+all 29 checks of the sign-off command, its goals among them (no cell of
+1.1 moved or removed, 145 cells added against at most 380, power and
+cell area within the goals of 1.1), and every own check of `make
+eco-checks` passing (7 of 7). The same run then signed off the release
+1.1 layout that the ECO starts from. The release run release-5
+(`signoff run --release` on eco-1) is listed in the run table. `make
+handoff` built the views of eco-1 in both modes, and its model and
+stand-alone SDC checks passed (run handoff-6). Figures come from
+signoff-10 and eco-1 unless a row names another run.
+
+Release 1.1 is commit f67ce20 and release 1.0 is commit 567f82e. Each
+stays buildable from its commit with `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode and corner | no violation | worst +1.224 ns (func, slow) | signoff-9 |
-| Hold, every mode and corner | no violation | worst +0.075 ns (fast) | signoff-9 |
-| Clock insertion delay, every corner | 2.7 ns at most | 2.643 ns (clk, slow) | signoff-9, `make check-clocks` |
-| Clock skew, every corner | 0.6 ns at most | 0.270 ns (clk, slow) | signoff-9, `make check-clocks` |
-| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.542 to 2.625 ns, reg_clk 2.542 to 2.595 ns | signoff-9, `make check-clocks` |
-| Power, workload run (goal of 1.1) | 11.5 mW at most | 9.78 mW | signoff-9 |
-| Cell area (goal of 1.1) | 436,113 um2 at most (1.0) | 415,572 um2 | signoff-9 |
-| Hold buffers | under 8% of cell area; goal of 1.1: 3% | 1.78% | signoff-9, `make check-hold` |
-| Function against release 1.0 | equal | final netlist equal to the frozen RTL, registers paired one to one | signoff-9, `make equivalence-frozen` |
-| Static IR drop | 3% per rail | 0.046% (0.55 mV) | signoff-9 |
-| Unapproved instances at synthesis, tree, routing, final | 0 | 0, 0, 0, 0 | signoff-9, `make check-cells` |
-| Scan chains of the final netlist, with capture | every chain | 8 of 8 | signoff-9, `make scan-shift` |
+| Setup, every mode and corner | no violation | worst +1.224 ns (func, slow) | signoff-10 |
+| Hold, every mode and corner | no violation | worst +0.075 ns (fast) | signoff-10 |
+| Clock insertion delay, every corner | 2.7 ns at most | 2.644 ns (clk, slow) | signoff-10, `make eco-check-clocks` |
+| Clock skew, every corner | 0.6 ns at most | 0.271 ns (clk, slow) | signoff-10, `make eco-check-clocks` |
+| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.544 to 2.625 ns, reg_clk 2.547 to 2.595 ns | signoff-10, `make eco-check-clocks` |
+| ECO: cells of 1.1 moved, removed | 0, 0 | 0, 0 | signoff-10 |
+| ECO: cells added | 380 at most (twice the plan's 190) | 145 | signoff-10 |
+| ECO: ports, pins, pin order, outline, placement kept | unchanged | unchanged | signoff-10 |
+| Power, workload run (goal of 1.1) | 11.5 mW at most | 9.82 mW | signoff-10 |
+| Cell area (goal of 1.1) | 436,113 um2 at most (1.0) | 418,442 um2 | signoff-10 |
+| Hold buffers | under 8% of cell area; goal of 1.1: 3% | 1.77% | signoff-10, `make eco-check-hold` |
+| Function against release 1.1 | equal but for the read data of 0x050 | equal | signoff-10, `make eco-equivalence-base` |
+| Final netlist against the patched RTL | equal | equal (`equiv` and `rtl`) | signoff-10 |
+| Static IR drop | 3% per rail | 0.046% (0.55 mV) | signoff-10 |
+| Unapproved instances at synthesis, tree, routing, final | 0 | 0, 0, 0, 0 | signoff-10, `make eco-check-cells` |
+| Scan chains of the final netlist, with capture | every chain | 8 of 8 | signoff-10, `make eco-scan-shift` |
 | Throughput, 3 iterations and output pass | 93,000 cycles | 43,444 cycles | bench `workload`, two lanes |
-| Throughput at one lane | 93,000 cycles | 84,404 cycles | `make bench-lanes1` |
-| DRC, LVS, antennas, routing | clean | clean | signoff-9 |
-| Coverage, lines and branches | 90% | 100% and 99.5% | signoff-9 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-9 |
-| Die area (outline frozen at RTL freeze) | 4,930,000 to 4,935,000 um2 | 4,932,847 um2 | signoff-9 |
-| Synthesized size | about 32,000 cells (estimate) | 19,142 cells, 3,343 flops | final-8 |
+| DRC, LVS, antennas, routing | clean | clean | signoff-10 |
+| Coverage, lines and branches | 90% | 100% and 99.5% | signoff-10 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff-10 |
+| Die area (outline frozen at RTL freeze) | 4,930,000 to 4,935,000 um2 | 4,932,847 um2 | signoff-10 |
+| Synthesized size | about 32,000 cells (estimate) | 19,275 cells, 3,371 flops | signoff-10 |
 
-The following table compares release 1.0 (run signoff-6, layout final-5)
-with release 1.1 (run signoff-9, layout final-8).
+The following table compares release 1.1 (run signoff-9, layout
+final-8) with release 1.2 (run signoff-10, layout eco-1).
 
-| Figure | 1.0 | 1.1 |
+| Figure | 1.1 | 1.2 |
 |---|---|---|
-| Power, workload run | 13.93 mW | 9.78 mW |
-| Clock network | 3.92 mW | 1.93 mW |
-| Sequential | 6.53 mW | 4.43 mW |
-| Combinational | 1.73 mW | 1.66 mW |
+| ECO | none | 145 cells added (28 flops), 0 moved, 0 removed, 198 nets routed again |
+| Power, workload run | 9.78 mW | 9.82 mW |
+| Clock network | 1.93 mW | 1.94 mW |
+| Sequential | 4.43 mW | 4.46 mW |
+| Combinational | 1.66 mW | 1.66 mW |
 | Macros | 1.75 mW | 1.75 mW |
-| clk insertion, slow / typ / fast | 2.268-2.644 / 1.418-1.667 / 0.936-1.125 ns | 2.373-2.643 / 1.462-1.652 / 0.956-1.101 ns |
-| clk skew, slow / typ / fast | 0.376 / 0.249 / 0.189 ns | 0.270 / 0.190 / 0.145 ns |
-| clk port registers, slow | 2.465 to 2.541 ns | 2.542 to 2.625 ns |
-| reg_clk insertion, slow | 2.562 to 2.608 ns | 2.542 to 2.595 ns |
-| Setup slack, slow (sign-off) | +1.259 ns | +1.224 ns |
-| Hold slack, fast (sign-off / flow) | +0.098 / +0.090 ns | +0.075 / +0.080 ns |
-| Hold buffers | 2,236, 4.61% of cell area | 851, 1.78% |
-| Tree buffers (buf_2, buf_4, buf_8) | 0, 0, 630 | 434, 36, 144 |
-| Delay cells in the clock network | 71 | 68 |
-| Clock gates | 18 | 33 |
-| Cell area | 436,113 um2 | 415,572 um2 |
-| Signal wire | 2,205,147 um | 2,147,755 um |
-| Global route overflow before detailed routing | 3 tracks | 8 tracks |
-| Pins | placed by the flow | the positions of 1.0 |
+| Setup slack, slow | +1.224 ns | +1.224 ns |
+| Hold slack, fast | +0.075 ns | +0.075 ns |
+| clk insertion, slow / typ / fast | 2.373-2.643 / 1.462-1.652 / 0.956-1.101 ns | 2.373-2.644 / 1.462-1.654 / 0.956-1.102 ns |
+| clk skew, slow / typ / fast | 0.270 / 0.190 / 0.145 ns | 0.271 / 0.192 / 0.147 ns |
+| clk port registers, slow | 2.542 to 2.625 ns | 2.544 to 2.625 ns |
+| Hold buffers | 851, 1.78% of cell area | 851, 1.77% (no hold cell added) |
+| Cell area | 415,572 um2 | 418,442 um2 |
+| Signal wire | 2,147,755 um | 2,161,511 um |
+| Global route overflow before detailed routing | 8 tracks | 8 tracks (the ECO's incremental route reported none) |
 
 The continual-pilot, reserved-carrier and frame-level PN tables are
 stand-ins of the standard's size and shape, generated by
@@ -91,22 +99,27 @@ the specification says so in section 2.3.
 Closed: the first full pass to GDS with sign-off and the RTL freeze;
 the cases of the plan review (doc/design_review.rst, R1 to R6 and S1 to
 S6); the closure findings C1 to C4; the hand-off views and the
-integration datasheet (release 1.0); and the power recovery of release
-1.1 (findings P1 to P9, plan section 8): clock gates on the 533 flops
-that held in most cycles, clock trees sized to their loads, the hold
-buffers repaired once on the final tree, and the pins kept where 1.0
-put them.
+integration datasheet (release 1.0); the power recovery of release 1.1
+(findings P1 to P9, plan section 8); and release 1.2, the clipped-sample
+count as an ECO on the 1.1 layout (findings E1 to E11, plan section 9),
+with the hand-off views in both modes, the clock-crossing bounds in a
+model SDC per mode and the stand-alone SDC's pessimism measured again.
 
 Open: the continual-pilot, reserved-carrier and PN tables are stand-ins
 until the standard's text is at hand. The timing models time the reset
 pins by their recovery checks, not by the block's reset bounds, and the
-stand-alone output SDC views are pessimistic by up to 66 ps (run
-handoff-5, Tarvos-FB integration sheet, section 10). The scan test runs
-without delays and masks the bits fed by SRAM read data. Global routing
-is sensitive to changes of the clock tree and the hold repair before it (doc/plan.rst, section 7.1). The loop
-windows' port registers (0.56 mW) load in every cycle and stay
-ungated. Power comes from a simulation without cell delays, so glitch
-power is left out. The run table and records are in `runs/`.
+stand-alone output SDC views are pessimistic by up to 91 ps at the
+typical corner and 18 ps at the slow one (run handoff-6, integration
+sheet, section 10). The scan test runs without delays and masks the
+bits fed by SRAM read data. The load-cycle test of `CLIPPED` rests on
+the synchronizer latency of the RTL, which the interface does not
+state (verification, section 11.1). Global routing is sensitive to
+changes of the clock tree and the hold repair before it (doc/plan.rst,
+section 7.1). The loop windows' port registers (0.56 mW) load in every
+cycle and stay ungated. Power comes from a simulation without cell
+delays, so glitch power is left out. The frozen-RTL check of release
+1.1 needs git history, so it is not in CI. The run table and records
+are in `runs/`.
 
 ## Use
 
@@ -117,7 +130,8 @@ The test command, which CI runs from a clean clone:
 It runs the flow through placement with its floorplan and scan checks,
 the sign-off of the lock, the design files, the bench, its coverage and
 its mutants, the equivalence of the placed netlist with the RTL, and the
-early sign-off checks on the placed DEF. Other targets:
+early sign-off checks on the placed DEF, and the lock, design files and
+bench of the ECO's patched copy. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -131,9 +145,13 @@ early sign-off checks on the placed DEF. Other targets:
 | `make place` | synthesis, floorplan, scan, power grid and placement |
 | `make final` | clock trees, routing, ECO, fill and GDS (about 3 min on 8 threads) |
 | `make checks` | the own checks: cells, clocks, hold share, utilization, scan, four-state reset, equivalence with the frozen RTL |
-| `make signoff` | a build to GDS, the full sign-off run with its record, and the own checks |
+| `make signoff` | a build to GDS, the ECO, the sign-off runs of the ECO and of release 1.1 with their records, and the own checks of both |
 | `make equivalence-frozen` | the synthesis and final netlists against the RTL of release 1.0 (needs the repository's history) |
-| `make handoff HANDOFF_RUN=NAME` | the views for chip integration, with the timing model check |
+| `make handoff HANDOFF_RUN=NAME` | the views of the ECO layout for chip integration, with the model and SDC checks |
+| `make eco-source` | the copy of the sources with the ECO patches applied, and its vectors |
+| `make eco-bench` | the 21 runs of the patched bench at two lanes (`eco-bench-lanes1` at one lane) |
+| `make eco-layout` | the ECO stage on the release 1.1 layout (about 30 s on 8 threads) |
+| `make eco-checks` | the own checks of the ECO layout, with the equivalence against release 1.1 |
 
 ## Required tools
 
