@@ -716,8 +716,9 @@ two stage-4 flops of clipper lane 0, and 258 fill cells gave way to the
 new cells. The router reported no violation after the incremental
 route. The ECO's sign-off run eco-so-1 (``signoff run`` of the ECO
 configuration on eco-1) passed every check but ``record``, which only a
-run with ``--record`` can pass. Its figures against release 1.1 are
-given in the following table.
+run with ``--record`` can pass, and the clean-clone run signoff-10 then
+gave SIGNOFF PASS on the same layout with its record. The figures
+against release 1.1 are given in the following table.
 
 .. table:: Table 12. Release 1.1 and the ECO layout
 

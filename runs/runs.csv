@@ -55,4 +55,5 @@ eco-1,2026-12-24,f2fa01d,eco,1.228,,0.081,0,0,418442,"make eco-layout on final-8
 eco-phys-2,2026-12-24,e87a6c3,sign-off,1.224,0.000,0.075,,0,,"partial sign-off of eco-1 with the 1.1 configuration: every physical and timing check passed; make eco-check-clocks on its parasitics: clk 2.373 to 2.644 ns, ports 2.544 to 2.625 ns at slow"
 eco-so-1,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"signoff run of the ECO configuration on eco-1 without --record: 30 checks passed, record failed as it must without a recorded row; 9.82 mW; cells_added 145, moved 0, removed 0, nets_rerouted 198; 29 min 55 s at -j 6"
 handoff-6,2026-12-24,a236098,hand-off,,,,,,,"make handoff on eco-1: models and model SDC per mode; model check func and shift 6, 2 and 1 ps at slow, typ, fast; stand-alone output SDC pessimism 18, 91 and 7 ps"
-signoff-10,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"clean-clone make signoff: release 1.1 database rebuilt, ECO applied (eco-1), SIGNOFF PASS for the ECO configuration with --record, 29 checks (lock not applicable outside the workspace), goals met; make eco-checks 7 of 7; then the release 1.1 sign-off of final-8"
+signoff-10,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"clean-clone make signoff: release 1.1 database rebuilt, ECO applied (eco-1), SIGNOFF PASS for the ECO configuration with --record, 29 checks (lock not applicable outside the workspace), goals met; make eco-checks 7 of 7; then the release 1.1 sign-off of final-8: SIGNOFF PASS, 28 checks, make checks 7 of 7; 52 min 37 s in all"
+release-5,2026-12-24,6b1da37,release,1.224,0.000,0.075,,0,418442,"SIGNOFF PASS with --release on eco-1 (ECO configuration), 31 checks with lock and record, 16 min 30 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"

@@ -34,8 +34,12 @@ all 29 checks of the sign-off command, its goals among them (no cell of
 1.1 moved or removed, 145 cells added against at most 380, power and
 cell area within the goals of 1.1), and every own check of `make
 eco-checks` passing (7 of 7). The same run then signed off the release
-1.1 layout that the ECO starts from. The release run release-5
-(`signoff run --release` on eco-1) is listed in the run table. `make
+1.1 layout that the ECO starts from (SIGNOFF PASS, `make checks` 7 of
+7), in 52 min 37 s in all. The release run release-5 (`signoff run
+--release` of the ECO configuration on eco-1) passed all 31 checks. As
+a release of over 10,000 cells it leaves out the kit's extra DRC rules,
+and the block carries no metal fill, so its density is left to the
+chip's fill and density check. `make
 handoff` built the views of eco-1 in both modes, and its model and
 stand-alone SDC checks passed (run handoff-6). Figures come from
 signoff-10 and eco-1 unless a row names another run.
