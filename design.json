@@ -8,6 +8,7 @@
     "rtl/carrier_mapper_pack.sv",
     "rtl/carrier_mapper_skid.sv",
     "rtl/clipper_lane.sv",
+    "rtl/clip_count.sv",
     "rtl/clock_gate.sv",
     "rtl/loop_controller.sv",
     "rtl/loop_stream.sv",

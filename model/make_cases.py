@@ -155,6 +155,7 @@ class Segment:
         self.loop_writes = []     # (first symbol, address, data)
         self.symbols = []
         self.corr_restarts = {}   # symbol: {iteration: bin}
+        self.time_fill = {}       # symbol: (I, Q) returned for each zero time sample
         self.requests = 0
         self.full = set()         # (symbol, kind, iteration) stored in full
 
@@ -335,10 +336,12 @@ class Case:
         lines = []
         for index, symbol in enumerate(segment.symbols):
             settings = self.loop_settings(segment, index)
-            passes = model.run_loop(symbol, settings, self.rotation, segment.corr_restarts.get(index), lanes)
+            passes = model.run_loop(symbol, settings, self.rotation, segment.corr_restarts.get(index), lanes,
+                                    segment.time_fill.get(index))
             if lanes == 2:
                 self.tally(symbol, passes)
             lines.append(f"symbol {settings.iterations} {symbol.frame_flag}")
+            lines.append(f"clipped {model.clipped_count(passes)}")
             for entry in passes:
                 kind = entry.kind
                 if (index, kind, entry.iteration) in segment.full:
@@ -538,7 +541,7 @@ def case_registers():
     case.read(ID, model.ID_VALUE)
     for address, (reset, _) in sorted(model.REGISTER_MAP.items()):
         case.read(address, reset)
-    for address in (0x028, 0x03C, 0x050, 0x100, 0x800, 0xFFC):
+    for address in (0x028, 0x03C, 0x054, 0x100, 0x800, 0xFFC):
         case.write(address, 0xFFFFFFFF)
         case.read(address, 0)
     for address, (reset, mask) in sorted(model.REGISTER_MAP.items()):

@@ -57,6 +57,7 @@ ID, CONTROL, FRAME, CLIP = 0x000, 0x004, 0x008, 0x00C
 ACE_REG, L1ACE_REG, TR_REG = 0x010, 0x014, 0x018
 OUTER0, OUTER1, OUTER2 = 0x01C, 0x020, 0x024
 STATUS, DROPPED, SYMBOLS, FRAMES = 0x040, 0x044, 0x048, 0x04C
+CLIPPED = 0x050
 
 ID_VALUE = 0x54464201
 
@@ -76,6 +77,7 @@ REGISTER_MAP = {
     DROPPED: (0x00000000, 0),
     SYMBOLS: (0x00000000, 0),
     FRAMES: (0x00000000, 0),
+    CLIPPED: (0x00000000, 0),
 }
 
 CONTROL_MAPPER_MASK = 0x0000073E
@@ -367,9 +369,13 @@ def _rom_entry(index):
 CLIP_ROM = {index: _rom_entry(index) for index in range(16, 64)}
 
 
+def is_clipped(value_i, value_q, level):
+    return level != 0 and value_i * value_i + value_q * value_q > level * level
+
+
 def clip(value_i, value_q, level):
     power = value_i * value_i + value_q * value_q
-    if level == 0 or power <= level * level:
+    if not is_clipped(value_i, value_q, level):
         return 0, 0
     exponent = power.bit_length() - 1
     even = exponent & ~1
@@ -429,10 +435,11 @@ def pack_bin(value_i, value_q):
 
 
 class Pass:
-    def __init__(self, kind, iteration, bins):
+    def __init__(self, kind, iteration, bins, clipped=None):
         self.kind = kind            # "sym", "res" or "out"
         self.iteration = iteration
         self.bins = bins            # packed 24-bit values in bin order
+        self.clipped = clipped      # clipped samples of a residue pass
 
     def words(self):
         return [self.bins[2 * w] | (self.bins[2 * w + 1] << 24) for w in range(FFT_SIZE // 2)]
@@ -462,10 +469,11 @@ def project_pass(cells, residues, settings, rotation=0, restart=None, lanes=2):
         cells[target] = project(cells[target], residues[(target + rotation) % FFT_SIZE], settings)
 
 
-def run_loop(symbol, settings, rotation=0, corr_restarts=None, lanes=2):
+def run_loop(symbol, settings, rotation=0, corr_restarts=None, lanes=2, time_fill=None):
     """Passes of one symbol through the loop.
 
-    The neighbor returns time samples equal to the symbol pass. Its
+    The neighbor returns time samples equal to the symbol pass, with
+    time_fill (I, Q) in place of each zero sample if it is given. Its
     correction for bin b is the residue of bin (b + rotation) mod 8192.
     corr_restarts maps an iteration to the even bin at which the
     correction pass was restarted.
@@ -475,11 +483,19 @@ def run_loop(symbol, settings, rotation=0, corr_restarts=None, lanes=2):
     passes = []
     for iteration in range(settings.iterations):
         passes.append(Pass("sym", iteration, [pack_bin(c[0], c[1]) for c in cells]))
-        residues = [clip(c[0], c[1], settings.level) for c in cells]
-        passes.append(Pass("res", iteration, [pack_bin(r[0], r[1]) for r in residues]))
+        samples = [c[:2] if (c[0] or c[1]) or time_fill is None else time_fill for c in cells]
+        residues = [clip(value_i, value_q, settings.level) for value_i, value_q in samples]
+        clipped = sum(1 for value_i, value_q in samples if is_clipped(value_i, value_q, settings.level))
+        passes.append(Pass("res", iteration, [pack_bin(r[0], r[1]) for r in residues], clipped))
         project_pass(cells, residues, settings, rotation, corr_restarts.get(iteration), lanes)
     passes.append(Pass("out", settings.iterations, [pack_bin(c[0], c[1]) for c in cells]))
     return passes
+
+
+def clipped_count(passes):
+    """CLIPPED after a symbol: the count of its last time pass. The time
+    samples equal the symbol pass, so a restarted pass counts the same."""
+    return [entry for entry in passes if entry.kind == "res"][-1].clipped
 
 
 def signature(bins):
@@ -507,6 +523,7 @@ def _self_test():
     assert CLIP_ROM[16] == 16384 and CLIP_ROM[64 - 1] == 8257
     assert clip(100, 0, 0) == (0, 0)
     assert clip(1000, 0, 500)[0] < 0
+    assert not is_clipped(896, 0, 896) and is_clipped(897, 0, 896) and not is_clipped(2047, 2047, 0)
     assert REFERENCE[:3] == [1, 1, 1]
     for pattern in PATTERNS:
         for extended in (0, 1):

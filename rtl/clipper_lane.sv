@@ -10,7 +10,8 @@ module clipper_lane (
   input  logic [23:0] level_square,
   input  logic        emit,
   input  logic [23:0] sample,
-  output logic [23:0] residue
+  output logic [23:0] residue,
+  output logic        clipped
 );
 
   // Stages 2 to 7 have no reset. The residue register loads zero for every
@@ -168,6 +169,8 @@ module clipper_lane (
     i_s5        <= i_s4;
     q_s5        <= q_s4;
   end
+
+  assign clipped = clip_s5;
 
   // ----------------------------------------------------------------
   // Stage 6: gain

@@ -84,7 +84,8 @@ module loop_controller #(
   output logic [1:0]  buffer_full,
   output logic [3:0]  pending_requests,
   output logic        drop_pulse,
-  output logic        symbol_pulse
+  output logic        symbol_pulse,
+  output logic        clip_load
 );
 
   localparam logic [14:0] HOLD_OFF  = (LANES == 2) ? 15'd13114 : 15'd25402;
@@ -467,6 +468,9 @@ module loop_controller #(
       symbol_pulse_q <= release_buffer;
     end
   end
+
+  // the last residue of the last iteration's time pass
+  assign clip_load        = residue_done && (iterations_left_q == 2'd0);
 
   assign loop_buffer      = loop_buffer_q;
   assign busy             = active;

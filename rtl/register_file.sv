@@ -46,7 +46,8 @@ module register_file (
   input  logic [3:0]  pending_requests,
   input  logic        drop_pulse,
   input  logic        symbol_pulse,
-  input  logic        frame_pulse
+  input  logic        frame_pulse,
+  input  logic [13:0] clipped
 );
 
   // ----------------------------------------------------------------
@@ -67,6 +68,7 @@ module register_file (
   localparam logic [11:0] ADDRESS_DROPPED = 12'h044;
   localparam logic [11:0] ADDRESS_SYMBOLS = 12'h048;
   localparam logic [11:0] ADDRESS_FRAMES  = 12'h04C;
+  localparam logic [11:0] ADDRESS_CLIPPED = 12'h050;
 
   localparam logic [31:0] ID_VALUE        = 32'h5446_4201;
 
@@ -249,6 +251,7 @@ module register_file (
       ADDRESS_DROPPED: read_word = {16'd0, dropped_q};
       ADDRESS_SYMBOLS: read_word = {16'd0, symbols_q};
       ADDRESS_FRAMES:  read_word = {16'd0, frames_q};
+      ADDRESS_CLIPPED: read_word = {18'd0, clipped};
       default:         read_word = '0;
     endcase
   end

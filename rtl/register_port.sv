@@ -48,7 +48,8 @@ module register_port (
   input  logic [3:0]  pending_requests,
   input  logic        drop_pulse,
   input  logic        symbol_pulse,
-  input  logic        frame_pulse
+  input  logic        frame_pulse,
+  input  logic [13:0] clipped
 );
 
   logic        request;
@@ -148,7 +149,8 @@ module register_port (
     .pending_requests (pending_requests),
     .drop_pulse       (drop_pulse),
     .symbol_pulse     (symbol_pulse),
-    .frame_pulse      (frame_pulse)
+    .frame_pulse      (frame_pulse),
+    .clipped          (clipped)
   );
 
 endmodule

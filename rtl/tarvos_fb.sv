@@ -117,6 +117,8 @@ module tarvos_fb #(
   logic [3:0]  pending_requests;
   logic        drop_pulse;
   logic        symbol_pulse;
+  logic        clip_load;
+  logic [13:0] clipped;
 
   register_port u_regs (
     .clk              (clk),
@@ -157,7 +159,8 @@ module tarvos_fb #(
     .pending_requests (pending_requests),
     .drop_pulse       (drop_pulse),
     .symbol_pulse     (symbol_pulse),
-    .frame_pulse      (frame_pulse)
+    .frame_pulse      (frame_pulse),
+    .clipped          (clipped)
   );
 
   // ----------------------------------------------------------------
@@ -304,7 +307,8 @@ module tarvos_fb #(
     .buffer_full          (buffer_full),
     .pending_requests     (pending_requests),
     .drop_pulse           (drop_pulse),
-    .symbol_pulse         (symbol_pulse)
+    .symbol_pulse         (symbol_pulse),
+    .clip_load            (clip_load)
   );
 
   // ----------------------------------------------------------------
@@ -318,12 +322,14 @@ module tarvos_fb #(
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .level      (level),
+    .clip_load  (clip_load),
     .time_valid (time_valid),
     .time_start (time_start),
     .time_data  (time_data),
     .res_valid  (loop_res_valid),
     .res_start  (loop_res_start),
-    .res_data   (loop_res_data)
+    .res_data   (loop_res_data),
+    .clipped    (clipped)
   );
 
   // ----------------------------------------------------------------

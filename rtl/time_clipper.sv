@@ -10,6 +10,7 @@ module time_clipper #(
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [11:0] level,
+  input  logic        clip_load,
 
   // time samples from stage 1
   input  logic        time_valid,
@@ -22,7 +23,8 @@ module time_clipper #(
   // residues of stage 8
   output logic        res_valid,
   output logic        res_start,
-  output logic [47:0] res_data
+  output logic [47:0] res_data,
+  output logic [13:0] clipped
 );
 
   // ----------------------------------------------------------------
@@ -77,6 +79,8 @@ module time_clipper #(
   // Lanes
   // ----------------------------------------------------------------
 
+  logic [1:0] lane_clip;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     clipper_lane u_lane (
       .clk          (datapath_clk),
@@ -85,12 +89,30 @@ module time_clipper #(
       .level_square (level_square_q),
       .emit         (valid_q[7]),
       .sample       (time_data[24*lane +: 24]),
-      .residue      (res_data[24*lane +: 24])
+      .residue      (res_data[24*lane +: 24]),
+      .clipped      (lane_clip[lane])
     );
   end
 
   if (LANES == 1) begin : g_single
     assign res_data[47:24] = '0;
+    assign lane_clip[1]    = 1'b0;
   end
+
+  // ----------------------------------------------------------------
+  // Clipped-sample count
+  // ----------------------------------------------------------------
+
+  // counted at stage 5, and loaded with the last residue of the pass,
+  // while valid_q[8] keeps the datapath gate open
+  clip_count u_clip_count (
+    .clk     (datapath_clk),
+    .rst_n   (rst_n),
+    .valid   (valid_q[5]),
+    .start   (start_q[5]),
+    .clip    (lane_clip),
+    .load    (clip_load),
+    .clipped (clipped)
+  );
 
 endmodule

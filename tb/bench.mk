@@ -15,7 +15,8 @@ RANDOM_SEEDS   ?= 1 2 3 4
 
 SRAM_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
-                  restarts clipper xcheck counters longest_frame drop_backlog
+                  restarts clipper xcheck counters longest_frame drop_backlog clipped_levels \
+                  clipped_iterations clipped_single clipped_load_read clipped_reset clipped_restart clipped_full
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MACROS   := $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
                   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -33,6 +34,7 @@ VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-s
 
 cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) model/make_clipped_cases.py
 
 # ----------------------------------------------------------------
 # Verilator builds

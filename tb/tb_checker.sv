@@ -60,6 +60,7 @@ module tb_checker #(
   int          symbol_first_pass [$];
   int          segment_first [$];
   int          segment_count [$];
+  int          symbol_clipped [$];
 
   function automatic void add_segment(input int symbols);
     segment_first.push_back(symbol_iterations.size());
@@ -70,6 +71,10 @@ module tb_checker #(
     symbol_iterations.push_back(iterations);
     symbol_frame.push_back(frame);
     symbol_first_pass.push_back(pass_kind.size());
+  endfunction
+
+  function automatic void add_clipped(input int count);
+    symbol_clipped.push_back(count);
   endfunction
 
   function automatic void add_pass(input int kind, input int iteration, input bit full,
@@ -128,6 +133,19 @@ module tb_checker #(
   bit taken_history [CLIPPER_CYCLES] = '{default: 1'b0};
   bit start_history [CLIPPER_CYCLES] = '{default: 1'b0};
 
+  // CLIPPED as the bench expects it: the value from each change on, with the
+  // cycle of the edge that made it
+  longint  clipped_change_cycle [$] = '{0};
+  int      clipped_change_value [$] = '{0};
+  longint  clipped_loads = 0;
+  longint  clipped_load_ps = -1;
+  longint  clipped_load_cycle = -1;
+
+  // the last residue seen, for reads timed against the load
+  longint  res_edge_ps = -1;
+  int      res_index = -1;
+  bit      res_last_pass = 1'b0;
+
   // progress for the sequencer: symbol, iteration and word of the last word seen
   longint progress [5] = '{-1, -1, -1, -1, -1};
   int     time_word = 0;
@@ -180,8 +198,23 @@ module tb_checker #(
       progress[k] = -1;
   endfunction
 
+  function automatic void clipped_change(input int value);
+    clipped_change_cycle.push_back(cycle);
+    clipped_change_value.push_back(value);
+  endfunction
+
+  // CLIPPED in the cycle that ends at the edge where cycle reads the given count
+  function automatic int clipped_at(input longint access);
+    int value = 0;
+    foreach (clipped_change_cycle[k])
+      if (clipped_change_cycle[k] < access)
+        value = clipped_change_value[k];
+    return value;
+  endfunction
+
   function automatic void abandon();
     active = 1'b0;
+    clipped_change(0);
     sym_word = WORDS;
     res_word = WORDS;
     time_open = 1'b0;
@@ -401,6 +434,8 @@ module tb_checker #(
     int  slot;
     bit  taken;
     bit  taken_start;
+    int  symbol;
+    real now;
 
     slot = int'(cycle % CLIPPER_CYCLES);
     if (!rst_n) begin
@@ -429,11 +464,24 @@ module tb_checker #(
         if (res_mismatches >= MISMATCH_LIMIT)
           fail("residue mismatches");
         progress[2] = key(symbols_done, iteration - 1, res_word);
+        symbol = symbol_base + symbols_done;
+        now = $realtime;
+        res_edge_ps = longint'(now * 1000.0);
+        res_index = res_word;
+        res_last_pass = (symbol < symbol_iterations.size()) && (iteration == symbol_iterations[symbol]);
         res_word++;
         if (res_word == WORDS) begin
           res_mismatches = finish_pass(res_pass, res_signature, res_mismatches);
           if (res_mismatches > 0)
             fail("residue mismatches");
+
+          // CLIPPED loads on this edge after the last time pass of a symbol
+          if (res_last_pass) begin
+            clipped_change(symbol_clipped[symbol]);
+            clipped_loads++;
+            clipped_load_ps = res_edge_ps;
+            clipped_load_cycle = cycle;
+          end
         end
       end
 

@@ -38,9 +38,22 @@ module tb_neighbor_channel #(
   int     restart_armed = -1;
   int     stray_left = 0;
   int     inject_word = -1;
+
+  // a sample returned in place of each zero one, so that every sample can clip
+  logic [23:0] fill = '0;
   bit     stray_start = 1'b0;
   longint passes_in = 0;
   longint passes_out = 0;
+
+  function automatic logic [47:0] filled(input logic [47:0] word);
+    if (fill != '0) begin
+      if (word[23:0] == '0)
+        word[23:0] = fill;
+      if (word[47:24] == '0)
+        word[47:24] = fill;
+    end
+    return word;
+  endfunction
 
   initial begin
     out_valid = 1'b0;
@@ -114,7 +127,7 @@ module tb_neighbor_channel #(
       end
       out_valid <= (out_index == inject_word) ? 1'bx : 1'b1;
       out_start <= (out_index == 0);
-      out_data  <= memory[out_buffer][(out_index + rotation) % WORDS];
+      out_data  <= filled(memory[out_buffer][(out_index + rotation) % WORDS]);
       out_real  <= !out_stale;
       out_index++;
       if (out_index == WORDS)
