@@ -9,8 +9,13 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------
 
-create_clock -name clk     -period 9.708 [get_ports clk]
-create_clock -name reg_clk -period 20.0  [get_ports reg_clk]
+# The core clock period is that of the speed grade, 9.708 ns at 103 MHz
+# or 8.333 ns at 120 MHz, given by the mode's variables.
+set clk_period      $::env(CLK_PERIOD)
+set clk_half_period [expr {$clk_period / 2.0}]
+
+create_clock -name clk     -period $clk_period [get_ports clk]
+create_clock -name reg_clk -period 20.0        [get_ports reg_clk]
 
 set_clock_uncertainty -setup 0.3  [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -86,10 +91,10 @@ set_output_delay {*}$outside -min 0.0 $loop_outputs
 set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
-set_input_delay  {*}$outside -max 4.854 $core_scan_inputs
-set_input_delay  {*}$outside -min 0.0   $core_scan_inputs
-set_output_delay {*}$outside -max 4.854 $core_scan_outputs
-set_output_delay {*}$outside -min 0.0   $core_scan_outputs
+set_input_delay  {*}$outside -max $clk_half_period $core_scan_inputs
+set_input_delay  {*}$outside -min 0.0              $core_scan_inputs
+set_output_delay {*}$outside -max $clk_half_period $core_scan_outputs
+set_output_delay {*}$outside -min 0.0              $core_scan_outputs
 
 set_input_delay  {*}[at_mean_arrival reg_clk] -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay  {*}[at_mean_arrival reg_clk] -min 0.0  [get_ports {scan_in[7]}]
@@ -126,7 +131,7 @@ set_input_delay {*}[at_mean_arrival reg_clk] 0.0 [get_ports reg_rst_n]
 # reset_sync, whose output is timed by recovery and removal. The pin is
 # bound to one clk period, which also covers the scan bypass tree that
 # the layout sees with scan_mode free.
-set_max_delay 9.708 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -138,9 +143,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # acknowledge. Address, write data and read data are held stable from
 # before the request toggles until the acknowledge returns, so these paths
 # need only arrive within one clk period, the shortest synchronizer delay.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Same handshake in the other direction: acknowledge and read data into reg_clk.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so no hold relation exists across the crossing.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists across the crossing.

@@ -9,6 +9,10 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # ----------------------------------------------------------------
 
+# The crossing bounds below keep the core clock period of the speed
+# grade, given by the mode's variables.
+set clk_period $::env(CLK_PERIOD)
+
 create_clock -name clk     -period 40.0 [get_ports clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 
@@ -97,9 +101,9 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The handshake paths keep the bound of the functional mode: address,
 # write data and read data are held stable while the request and the
 # acknowledge pass their two-flop synchronizers.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Same handshake in the other direction: acknowledge and read data into reg_clk.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so no hold relation exists across the crossing.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists across the crossing.

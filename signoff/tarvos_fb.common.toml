@@ -1,71 +1,56 @@
 # ----------------------------------------------------------------
-# tarvos_fb_eco1.toml
-# Sign-off configuration of the release 1.2 ECO
+# tarvos_fb.common.toml
+# Sign-off settings shared by both speed grades
 # ----------------------------------------------------------------
 
-# The design is the patched copy that make eco-source writes under build/,
-# with its own design description, and the layout is that of the ECO stage.
-include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml", "$layout/power.toml"]
-design  = "build/eco/src/design.json"
-
-[vars]
-layout = "build/eco/tarvos_fb"
-
-# ----------------------------------------------------------------
-# Files and frozen layout
-# ----------------------------------------------------------------
+design = "design.json"
 
 [files]
-synth = "build/eco/tarvos_fb/synth.v"
+synth = "build/tarvos_fb/synth.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
-
-# The start is the release 1.1 layout that make rebuilds, in the DEF that
-# the flow writes. Fill cells are not judged, so the fill that gives way
-# to the new cells needs no exception.
-[frozen]
-start  = "build/tarvos_fb/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO adds cells and nets on the release 1.1 layout; ports, pins, outline and every placed cell of release 1.1 stay"
 
 # ----------------------------------------------------------------
 # CLIPPED runs
 # ----------------------------------------------------------------
 
-# The twelve runs of the design description are the limit of one bench, so
+# The design description holds twelve runs, the limit of one bench, so
 # the CLIPPED runs form a second bench of the same testbench top.
 [[extra_bench]]
 top      = "tarvos_fb_tb"
 files    = [
-            "build/eco/src/tb/tb_cell_source.sv",
-            "build/eco/src/tb/tb_checker.sv",
-            "build/eco/src/tb/tb_neighbor.sv",
-            "build/eco/src/tb/tb_neighbor_channel.sv",
-            "build/eco/src/tb/tb_protocol.sv",
-            "build/eco/src/tb/tb_reg_master.sv",
-            "build/eco/src/tb/tarvos_fb_tb.sv"
+            "tb/tb_cell_source.sv",
+            "tb/tb_checker.sv",
+            "tb/tb_neighbor.sv",
+            "tb/tb_neighbor_channel.sv",
+            "tb/tb_protocol.sv",
+            "tb/tb_reg_master.sv",
+            "tb/tarvos_fb_tb.sv"
            ]
 plusargs = [
-            "+test=clipped_levels +cases=build/eco/src/tests/cases",
-            "+test=clipped_iterations +cases=build/eco/src/tests/cases",
-            "+test=clipped_single +cases=build/eco/src/tests/cases",
-            "+test=clipped_load_read +cases=build/eco/src/tests/cases",
-            "+test=clipped_reset +cases=build/eco/src/tests/cases",
-            "+test=clipped_restart +cases=build/eco/src/tests/cases",
-            "+test=clipped_full +cases=build/eco/src/tests/cases"
+            "+test=clipped_levels",
+            "+test=clipped_iterations",
+            "+test=clipped_single",
+            "+test=clipped_load_read",
+            "+test=clipped_reset",
+            "+test=clipped_restart",
+            "+test=clipped_full"
            ]
 
 # ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 
+# The constraints take the core clock period of the grade from CLK_PERIOD.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "$period" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "$period" }
 
 # ----------------------------------------------------------------
 # Macros
@@ -149,30 +134,3 @@ scheme = "other"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode bypasses both reset synchronisers so that the tester drives every reset directly, and holds both inactive while it shifts"
-
-# ----------------------------------------------------------------
-# Goals of the ECO
-# ----------------------------------------------------------------
-
-# No cell of release 1.1 moves or goes, and the ECO adds at most twice the cells that the plan estimates
-# (plan, section 9.1, Table 11).
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_added"
-max    = 380
-
-# Goals of release 1.1, kept by the ECO
-[[goal]]
-figure = "power_mw"
-max    = 11.5
-
-[[goal]]
-figure = "cell_area_um2"
-max    = 436113
