@@ -16,6 +16,10 @@ TOP         ?= tarvos_fb
 BUILD_DIR   ?= $(PROJECT_DIR)/build/$(TOP)
 RTL_FILES   ?= $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
+# One layout serves both speed grades, so it is built at the period of the
+# faster one. Every reader of the constraints takes the period from here.
+export CLK_PERIOD ?= 8.333
+
 # The equivalence check and the layout flow want the real folder behind
 # build/.
 BUILD_REAL   = $(shell mkdir -p $(BUILD_DIR) && realpath $(BUILD_DIR))
@@ -74,7 +78,7 @@ FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tc
                     fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
-SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
+SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/constraints/func.sdc $(SLOW_LIBERTY) $(CELL_LEFS) $(TECH_LEF))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(EARLY_SETTINGS),$(FLOORPLAN_HOOKS))
 PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorplan.py \
@@ -132,7 +136,7 @@ synthesize_in = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(1)/$(TOP).v SYNTH_REPORTS=$
 # A command whose output is kept in a file and shown, keeping its status
 logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
-.PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image check-floorplan flow-clean \
+.PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image path-classes check-floorplan flow-clean \
         cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff
 
 # ----------------------------------------------------------------
@@ -276,15 +280,13 @@ equivalence: $(SYNTH_STAMP)
 # Equivalence against the frozen RTL
 # ----------------------------------------------------------------
 
-# Release 1.0 holds the frozen RTL. The same synthesis builds a netlist of
-# it, which is proved equal to it, and which this synthesis netlist must
-# match register by register. The final netlist is then proved equal to
-# the frozen RTL. Clock gates count as load enables.
-FROZEN_COMMIT ?= 567f82e
-
-# Each symbol buffer address register moved into the generate block of
-# its own clock gate.
-FROZEN_RENAMES = u_buffer_([ab])\.address_q\[(\d)\]\[(\d+)\]=u_buffer_\1.g_address[\2].address_q[\3]
+# Release 1.2 holds the frozen RTL: the release 1.1 sources of its commit
+# with the RTL patch of its ECO applied. The same synthesis builds a
+# netlist of it, which is proved equal to it, and which this synthesis
+# netlist must match register by register. The final netlist is then
+# proved equal to the frozen RTL. Clock gates count as load enables.
+FROZEN_COMMIT ?= v1.2
+FROZEN_PATCH  ?= eco/patches/01-rtl.patch
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
 FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
@@ -292,13 +294,34 @@ FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLO
 
 equivalence-frozen: $(FINAL_STAMP)
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/synth
-	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl | tar -x -C $(FROZEN_DIR)
+	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl $(FROZEN_PATCH) | tar -x -C $(FROZEN_DIR)
+	patch -p1 -s -f --no-backup-if-mismatch -d $(FROZEN_DIR) < $(FROZEN_DIR)/$(FROZEN_PATCH)
 	$(call synthesize_in,$(FROZEN_DIR)/synth,$(FROZEN_RTL))
 	$(FROZEN_CHECK) --netlist $(FROZEN_DIR)/synth/$(TOP).v --hints $(FROZEN_DIR)/synth/stages \
 	    --work $(FROZEN_DIR)/own
 	$(FROZEN_CHECK) --netlist $(SYNTH_DIR)/$(TOP).v --golden-netlist $(FROZEN_DIR)/synth/$(TOP).v \
-	    $(foreach rule,$(FROZEN_RENAMES),--golden-rename '$(rule)') --gates-as-enables --work $(FROZEN_DIR)/registers
+	    --gates-as-enables --work $(FROZEN_DIR)/registers
 	$(FROZEN_CHECK) --netlist $(BUILD_REAL)/final.v --gates-as-enables --work $(FROZEN_DIR)/final
+
+# ----------------------------------------------------------------
+# Worst path of each path class
+# ----------------------------------------------------------------
+
+# At the slow corner, on the placed database with estimated wires or on
+# the final one with the parasitics of the last sign-off run
+PATH_STAGE ?= final
+PATH_DIR    = $(BUILD_REAL)/paths/$(PATH_STAGE)
+
+path-classes:
+	@test "$(PATH_STAGE)" = place -o "$(PATH_STAGE)" = final || { echo "path-classes: PATH_STAGE is place or final"; exit 1; }
+	@test "$(PATH_STAGE)" = place || test -n "$(call spef_of,slow)" || { echo "path-classes: no sign-off SPEF of the slow corner"; exit 1; }
+	mkdir -p $(PATH_DIR)
+	cd $(PATH_DIR) && env ODB=$(RESULTS)/$(if $(filter place,$(PATH_STAGE)),3_place,6_final).odb CORNER=slow \
+	    LIBERTY="$(SLOW_LIBERTY)" SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	    PARASITICS=$(if $(filter place,$(PATH_STAGE)),placement,$(call spef_of,slow)) REPORT=$(PATH_DIR)/classes.tsv \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/path_classes.tcl > $(PATH_DIR)/classes.log 2>&1 \
+	    || { tail -20 $(PATH_DIR)/classes.log; exit 1; }
+	@column -t -s '	' $(PATH_DIR)/classes.tsv
 
 # ----------------------------------------------------------------
 # Picture of the placed layout
@@ -381,12 +404,14 @@ checks:
 # Sign-off of the level, from synthesis to GDS
 # ----------------------------------------------------------------
 
-# The sign-off run records its figures in runs/signoff.csv. The own checks
-# run after it, so that the clock check reads its SPEF files. Either
-# failing fails the target.
+# One layout is signed off as the 103 MHz product and as the 120 MHz
+# grade, and each run records its figures in runs/signoff.csv. The own
+# checks run after them, so that the clock check reads their SPEF files.
+# Any of them failing fails the target.
 signoff: $(FINAL_STAMP)
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
+	signoff run signoff/$(TOP)_120.toml --record || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
