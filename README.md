@@ -18,34 +18,28 @@ column, and the mapper, clipper and register port in the north region.
 
 ## Status
 
-This is release 1.2, commit 56d0fee and the documents after it, which
-change no input of the layout. It adds the read-only register `CLIPPED`
-at 0x050 (specification, section 3.4) as a functional ECO on the routed
-database of release 1.1: the RTL, testbench, constraints and flow of
-release 1.1 stay as they were, `make` rebuilds that database, and
-`eco/` holds the patches of the RTL, model and testbench, which make
-applies to a copy under `build/`, and the scripted layout stage (plan,
-section 9).
+Release 1.3 is under way: a 120 MHz speed grade (period 8.333 ns) on a
+new layout of the release 1.2 design, in the same outline and with the
+same pins, to be signed off twice, as the 103 MHz product
+(`signoff/tarvos_fb.toml`) and as the 120 MHz grade
+(`signoff/tarvos_fb_120.toml`). The RTL, model, testbench and vectors
+of release 1.2 are now the sources on main, the layout flow builds for
+8.333 ns, and the constraints take the core clock period of each grade
+from the variable `CLK_PERIOD`. The new layout is not signed off yet.
 
-The clean-clone run signoff-10, `make signoff` on a fresh clone of
-commit f2fa01d, rebuilt the release 1.1 database, applied the ECO
-(layout run eco-1) and gave **SIGNOFF PASS** for the ECO layout with
-all 29 checks of the sign-off command, its goals among them (no cell of
-1.1 moved or removed, 145 cells added against at most 380, power and
-cell area within the goals of 1.1), and every own check of `make
-eco-checks` passing (7 of 7). The same run then signed off the release
-1.1 layout that the ECO starts from (SIGNOFF PASS, `make checks` 7 of
-7), in 52 min 37 s in all. The release run release-5 (`signoff run
---release` of the ECO configuration on eco-1) passed all 31 checks. As
-a release of over 10,000 cells it leaves out the kit's extra DRC rules,
-and the block carries no metal fill, so its density is left to the
-chip's fill and density check. `make
-handoff` built the views of eco-1 in both modes, and its model and
-stand-alone SDC checks passed (run handoff-6). Figures come from
-signoff-10 and eco-1 unless a row names another run.
+The signed-off design is therefore still **release 1.2**, tag `v1.2`
+(commit 99ae92c): the release 1.1 layout with the ECO that adds the
+read-only register `CLIPPED` at 0x050. `git checkout v1.2 && make
+signoff` rebuilds it from that commit, ECO included. Its clean-clone run
+signoff-10 (`make signoff` on a fresh clone of f2fa01d) gave **SIGNOFF
+PASS** for the ECO layout eco-1 with all 29 checks and its own checks 7
+of 7, and its release run release-5 passed all 31 checks. The figures
+below are those of release 1.2, and the make targets that they name
+are those of its commit.
 
-Release 1.1 is commit f67ce20 and release 1.0 is commit 567f82e. Each
-stays buildable from its commit with `make signoff`.
+Release 1.1 is tag `v1.1` (commit f67ce20) and release 1.0 is tag
+`v1.0` (commit 567f82e). Each stays buildable from its commit with
+`make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -109,7 +103,8 @@ count as an ECO on the 1.1 layout (findings E1 to E11, plan section 9),
 with the hand-off views in both modes, the clock-crossing bounds in a
 model SDC per mode and the stand-alone SDC's pessimism measured again.
 
-Open: the continual-pilot, reserved-carrier and PN tables are stand-ins
+Open: release 1.3, the 120 MHz grade, from its plan to its sign-off.
+The continual-pilot, reserved-carrier and PN tables are stand-ins
 until the standard's text is at hand. The timing models time the reset
 pins by their recovery checks, not by the block's reset bounds, and the
 stand-alone output SDC views are pessimistic by up to 91 ps at the
@@ -121,8 +116,8 @@ state (verification, section 11.1). Global routing is sensitive to
 changes of the clock tree and the hold repair before it (doc/plan.rst,
 section 7.1). The loop windows' port registers (0.56 mW) load in every
 cycle and stay ungated. Power comes from a simulation without cell
-delays, so glitch power is left out. The frozen-RTL check of release
-1.1 needs git history, so it is not in CI. The run table and records
+delays, so glitch power is left out. The frozen-RTL check, now against
+the RTL of release 1.2, needs git history, so it is not in CI. The run table and records
 are in `runs/`.
 
 ## Use
@@ -131,15 +126,15 @@ The test command, which CI runs from a clean clone:
 
     make ci
 
-It runs the flow through placement with its floorplan and scan checks,
-the sign-off of the lock, the design files, the bench, its coverage and
-its mutants, the equivalence of the placed netlist with the RTL, and the
-early sign-off checks on the placed DEF, and the lock, design files and
-bench of the ECO's patched copy. Other targets:
+It runs the flow through placement at 8.333 ns with its floorplan and
+scan checks, the sign-off of the lock, the design files and the bench
+for both grades, with the coverage and mutants once, the equivalence of
+the placed netlist with the RTL, and the early sign-off checks on the
+placed DEF at both periods. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make bench` | the fourteen testbench runs at two lanes (about 20 s with the build) |
+| `make bench` | the 21 testbench runs at two lanes (about 40 s with the build) |
 | `make bench-lanes1` | the same runs with the design at one lane |
 | `make bench-4state` | the runs in the team's four-state simulator |
 | `make xcheck` | four-state check that no control output is unknown after reset |
@@ -147,15 +142,12 @@ bench of the ECO's patched copy. Other targets:
 | `make scan-shift` | every scan chain of the final netlist, with one capture edge a pattern |
 | `make cases` | regenerates the vectors from the reference model |
 | `make place` | synthesis, floorplan, scan, power grid and placement |
-| `make final` | clock trees, routing, ECO, fill and GDS (about 3 min on 8 threads) |
+| `make final` | clock trees, routing, ECO, fill and GDS |
 | `make checks` | the own checks: cells, clocks, hold share, utilization, scan, four-state reset, equivalence with the frozen RTL |
-| `make signoff` | a build to GDS, the ECO, the sign-off runs of the ECO and of release 1.1 with their records, and the own checks of both |
-| `make equivalence-frozen` | the synthesis and final netlists against the RTL of release 1.0 (needs the repository's history) |
-| `make handoff HANDOFF_RUN=NAME` | the views of the ECO layout for chip integration, with the model and SDC checks |
-| `make eco-source` | the copy of the sources with the ECO patches applied, and its vectors |
-| `make eco-bench` | the 21 runs of the patched bench at two lanes (`eco-bench-lanes1` at one lane) |
-| `make eco-layout` | the ECO stage on the release 1.1 layout (about 30 s on 8 threads) |
-| `make eco-checks` | the own checks of the ECO layout, with the equivalence against release 1.1 |
+| `make signoff` | a build to GDS, the sign-off runs of both grades with their records, and the own checks |
+| `make equivalence-frozen` | the synthesis and final netlists against the RTL of release 1.2 (needs the repository's history) |
+| `make path-classes` | the worst setup path of each path class at the slow corner |
+| `make handoff HANDOFF_RUN=NAME` | the views of the final layout for chip integration, with the model and SDC checks |
 
 ## Required tools
 
