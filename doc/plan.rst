@@ -741,3 +741,138 @@ against release 1.1 are given in the following table.
 
 The clock figures are those of ``make check-clocks`` on sign-off's
 parasitics, and the rest come from sign-off.
+
+10 Release 1.3, 120 MHz grade
+=============================
+
+Release 1.3 builds a new layout of the release 1.2 design for a core
+clock of 120 MHz (8.333 ns) in the same outline and with the same pins,
+and signs that one layout off twice: as the 103 MHz product against the
+specification's limits, and as the 120 MHz grade against the limits of
+the grade, which differ only in the ``clk`` period. The constraints
+take the period from ``CLK_PERIOD``, which each sign-off configuration
+sets for its modes and the flow sets to 8.333 ns. Outline, pins, macro
+count and kind, lanes, power grid layers, scan ports and chains, the
+register map and every cycle at the ports stay as in release 1.2.
+
+10.1 Path classes at 8.333 ns
+-----------------------------
+
+Two trials of the release 1.2 RTL at 8.333 ns ran the release 1.2 flow
+unchanged: run trial-120 up to placement (wires estimated from the
+placement, ideal clocks) and run base-120 to the final layout (the
+flow's extraction with the kit's rules, propagated clocks). Both include
+scan flops, clock gates, the 5% derates and the 0.3 ns setup
+uncertainty. ``make path-classes`` reports the worst setup path of each
+class at the slow corner, as the following table gives. The buffer read
+class starts at the capture registers and ends at the loop stream or
+the projector. The clipper class holds every path between the clipper's
+registers, with the bound's two multiplies and the reciprocal lookup.
+
+.. table:: Table 13. Worst setup slack of each path class at 8.333 ns, slow corner
+
+   ====================  =========  ========  ===========================================================
+   Class                 trial-120  base-120  Worst path of base-120
+   ====================  =========  ========  ===========================================================
+   SRAM read             -0.057 ns  -0.203 ns ``A_DOUT[56]`` of buffer A macro 0 to its capture register
+   SRAM inputs           +5.492 ns  +5.078 ns write data register to ``A_DIN[34]``
+   Buffer read           +2.826 ns  +2.280 ns capture register to ``u_loop.u_stream.sym_data_q``
+   Clipper bound         +0.817 ns  +0.618 ns ``level_q[3]`` to lane 1 ``scaled_s5[25]``
+   Loop inputs           +2.937 ns  +2.950 ns ``loop_corr_start`` (3.9 ns budget)
+   Loop outputs          +2.434 ns  +2.847 ns ``start_q[8]`` to ``loop_res_start`` (3.9 ns budget)
+   Cell inputs           +1.147 ns  +1.142 ns ``cell_valid`` into the mapper's skid (4.4 ns budget)
+   Cell outputs          +1.928 ns  +2.186 ns ``cell_ready`` (4.4 ns budget)
+   reg_clk to clk        +5.070 ns  +3.888 ns register-port address to ``read_data_q``, 8.333 ns bound
+   clk to reg_clk        +6.650 ns  +6.104 ns core reset into the acknowledge synchronizer
+   ====================  =========  ========  ===========================================================
+
+Only the SRAM read misses. The trial-120 figure of the other classes is
+the value at 9.708 ns less 1.375 ns or so, and every class but the
+clipper keeps more than 1 ns.
+
+10.2 Budgets
+------------
+
+At the slow corner a macro's clock-to-output is 7.65 to 7.70 ns with
+the late derate, and the capture register (``sg13g2_sdfrbpq_1``) needs
+0.31 ns of setup. With the 0.3 ns uncertainty the read path takes
+8.30 ns of the 8.333 ns period before any wire, buffer or clock skew.
+In base-120 the macro was clocked 2.296 ns after the clock pin (late),
+its capture register 2.178 ns after it (early, with 0.114 ns of the
+common path's pessimism given back), and two buffers (0.229 ns) stood
+on the read data net, which repair had put there against ideal clocks
+and against the macro's capacitance limit on ``A_DOUT`` (6.4e-14 pF in
+its Liberty, which no load meets). The read path therefore needs the
+capture register clocked later than the macro by about 0.2 ns more
+than in base-120, and no cell on the read data.
+
+The other classes need no change. The clipper's bound keeps 0.6 ns or
+more: it is the latency of the specification (8 cycles, ports
+included), and no RTL change is made for the grade. The loop and cell
+port budgets are absolute (3.9 and 4.4 ns) and keep over 1 ns. The
+register-port crossing is bounded by one ``clk`` period, now 8.333 ns,
+and keeps over 3.8 ns. The shift mode (40 ns) keeps its bounds.
+
+10.3 SRAM read
+--------------
+
+Three answers were weighed:
+
+- Capture registers at the macro pins with no cell between. The
+  registers already stand within 10 um of their pins. Taking off the
+  buffers gives 0.11 to 0.23 ns, which brings base-120 to about
+  +0.03 ns, too little for the sign-off's extraction.
+- A capture flop with a shorter setup. The scan flops of the approved
+  list need 0.32 ns of setup at this corner with sharp edges, against
+  0.19 ns for ``sg13g2_dfrbpq_1``, but the 512 capture registers must
+  stay in the scan chains (full scan).
+- The macros clocked earlier than their capture registers. The macro
+  inputs keep about 5 ns of setup, and a macro's inputs need 1.05 ns of
+  hold at the slow corner, so an earlier macro clock costs little there
+  and gives hold back.
+
+The grade takes the third answer together with the first. Each macro
+row's region gets a branch buffer of its own for its four macros beside
+the region buffer, so that the macros no longer share the deep branch
+of the region's registers, and the balance aims every macro 0.40 ns
+ahead of the registers (``CLOCK_MACRO_ADVANCE``, 0.25 ns before). The
+buffers on the read data are taken out after the tree is built, and the
+64 read data nets of each macro are kept out of every later repair
+(``dont_touch``), because the macro's capacitance limit would make the
+repair buffer them again.
+
+The advance is bounded by the skew limit of 0.6 ns over every sink and
+by the port window. The registers of ``clk`` spread over about 0.15 ns
+at the slow corner once balanced, so macros 0.40 ns ahead give a skew
+of about 0.55 ns, and the root delays keep the port registers and the
+latest sink inside 2.4 to 2.7 ns as before. The macros' insertion at
+the slow corner is then about 2.1 ns, within the limit. The macro
+inputs lose 0.40 ns of setup (5.0 to 4.6 ns) and gain as much hold,
+which halves the hold buffers on the address, data and enable pins.
+At the typical and fast corners the tree scales down, and the skew with
+it (about 0.36 and 0.25 ns).
+
+The builder left 10 loads on the branch net of the projector's bank in
+channel B (506 registers). The ECO stage split that net before, which
+added a level of about 0.2 ns after the balance and put that bank
+0.1 ns behind every other group, so that the latest sink reached
+2.805 ns (run grade-2). The split now happens in the tree stage, before
+the groups are balanced.
+
+10.4 103 MHz sign-off of the 120 MHz layout
+-------------------------------------------
+
+The same database is signed off at 9.708 ns with the product's limits.
+Setup slack grows by 1.375 ns on every path with one period, and by the
+same amount on the one-period bounds of the crossings and resets, which
+follow ``CLK_PERIOD``. Hold, the clock trees, the port windows, the
+electrical checks, routing, DRC, LVS and IR drop do not depend on the
+period. Power is measured at each grade's own frequency on the same
+workload, so the 103 MHz figure is lower by the share that scales with
+frequency.
+
+10.5 RTL
+--------
+
+No path report at 8.333 ns asks for an RTL change, so the RTL is that
+of release 1.2 and the locked testbench runs unchanged.
