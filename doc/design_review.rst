@@ -165,7 +165,7 @@ the power recovery.
    ====  ===================================================  ========  ==========================================  ==================================
 
 5 Release 1.2 ECO findings
-=========================
+==========================
 
 The ECO plan (plan, section 9) and the new text of the specification
 and interface were reviewed before the patch was written. The findings
@@ -207,4 +207,41 @@ table gives the reason for each.
    E11   "Last symbol's last time pass" could mean the last   low       The field names the most recently           bench run ``clipped_iterations``:
          symbol sent or the last pass completed, and the                completed last-iteration time pass, and     reads in the correction passes
          counter row of Table 6 overlapped the load row.                the counter row names its counters.         show the previous count
+   ====  ===================================================  ========  ==========================================  ==================================
+
+6 Release 1.3 findings
+======================
+
+The plan of the 120 MHz grade (plan, section 10) was reviewed before
+its flow changes were made, by a reviewer who had only the
+requirements, the specification and the plan, and the kit's Liberty.
+The findings are listed in the following table. G4 did not hold
+against the layout that the change was tried on, and the fix that the
+review proposed was taken anyway, because it also removes a level from
+the tree.
+
+.. table:: Table 5. Release 1.3 findings
+
+   ====  ===================================================  ========  ==========================================  ==================================
+   No.   Failing case                                         Severity  Fix                                         Covered by
+   ====  ===================================================  ========  ==========================================  ==================================
+   G1    Macros aimed 0.40 ns ahead of registers that         serious   The advance is 0.35 ns, counted from the    ``make check-clocks`` at every
+         spread over 0.15 ns, with the balance's 0.06 ns                registers' aim of the balance, and the      corner (skew 0.483 ns at slow in
+         step, can reach a skew of 0.605 ns at slow.                    plan budgets advance, spread and step.      run grade-4)
+   G2    The read budget used 7.65 to 7.70 ns and summed to   low       Plan 10.2 gives 7.71 ns (Liberty at the     sign-off setup of both grades
+         8.30 ns. The Liberty gives 7.71 ns at the tree's               tree's slew and the read net's load) and
+         slew, so the path takes 8.32 ns before wires, and              8.32 ns, and states the reference of the
+         the reference of the advance was not stated.                   advance and the common-path credit.
+   G3    The plan counted 0.40 ns of hold gained at the       low       Plan 10.3 gives the gain per corner and     ``make check-hold`` (hold buffers
+         macro inputs, but hold is repaired at fast, where              the measured count of hold buffers, and     0.96% of cell area in grade-4)
+         the advance scales to about 0.15 ns.                           counts on no reduction in the budget.
+   G4    A fanout split in the tree stage left 76 to 339      serious   The split adds no level: a net over the     global route overflow check before
+         tracks of overflow in an earlier trial (plan, 7.1).            limit gets a copy of its driver on the      detailed routing (2 tracks in run
+                                                                        same input where that net has room.         grade-4, limit 20)
+   G5    ``make equivalence-frozen`` compares against the     serious   It compares against the release 1.2 RTL,    ``make equivalence-frozen`` in
+         release 1.0 RTL, which has no ``CLIPPED``, so it               the sources of its tag with its RTL patch.  ``make checks``
+         must fail on the 1.3 netlist.
+   G6    Static IR drop was called independent of the         low       Plan 10.4 says that each grade's drop is    sign-off ``ir`` of both grades
+         period, but it follows the power, about 1.17                   computed from its own power.
+         times higher at 120 MHz.
    ====  ===================================================  ========  ==========================================  ==================================

@@ -388,15 +388,17 @@ results in the clean-clone run signoff-9 (layout final-8).
                            capture edge a pattern
    ``xcheck``              no unknown control output after reset, and a    pass
                            run with an injected unknown that must fail
-   ``equivalence-frozen``  the final netlist equal to the frozen RTL of    pass, three proofs
-                           release 1.0, and the synthesis netlist equal
-                           to its netlist register by register, clock
-                           gates taken as load enables
+   ``equivalence-frozen``  the final netlist equal to the frozen RTL       pass, three proofs
+                           (release 1.0 for final-8, release 1.2 from
+                           release 1.3 on), and the synthesis netlist
+                           equal to its netlist register by register,
+                           clock gates taken as load enables
    ======================  ==============================================  ==========================
 
 ``make signoff`` builds the level from synthesis to GDS, then runs
-``signoff run signoff/tarvos_fb.toml --record`` and ``make checks``, and
-fails if either fails. It runs outside CI. The clock check runs after
+``signoff run --record`` of both grades (``signoff/tarvos_fb.toml`` and
+``signoff/tarvos_fb_120.toml``) and ``make checks``, and fails if any
+of them fails. It runs outside CI. The clock check runs after
 sign-off and reads its SPEF files. The run table holds every sign-off
 run, and the run records describe them.
 
@@ -793,18 +795,20 @@ clipper keeps more than 1 ns.
 10.2 Budgets
 ------------
 
-At the slow corner a macro's clock-to-output is 7.65 to 7.70 ns with
-the late derate, and the capture register (``sg13g2_sdfrbpq_1``) needs
+At the slow corner a macro's clock-to-output is 7.34 ns in its Liberty
+at the tree's slew of 0.15 ns and the read net's load of about 5.4 fF
+(capture register, antenna diode and 10 um of wire), or 7.71 ns with
+the late derate. The capture register (``sg13g2_sdfrbpq_1``) needs
 0.31 ns of setup. With the 0.3 ns uncertainty the read path takes
-8.30 ns of the 8.333 ns period before any wire, buffer or clock skew.
-In base-120 the macro was clocked 2.296 ns after the clock pin (late),
-its capture register 2.178 ns after it (early, with 0.114 ns of the
-common path's pessimism given back), and two buffers (0.229 ns) stood
-on the read data net, which repair had put there against ideal clocks
-and against the macro's capacitance limit on ``A_DOUT`` (6.4e-14 pF in
-its Liberty, which no load meets). The read path therefore needs the
-capture register clocked later than the macro by about 0.2 ns more
-than in base-120, and no cell on the read data.
+8.32 ns of the 8.333 ns period before any cell on the read net or any
+clock skew. In base-120 the macro was clocked 2.296 ns after the clock
+pin (late), its capture register 2.178 ns after it (early, with
+0.114 ns of the common path's pessimism given back), and two buffers
+(0.229 ns) stood on the read data net, which repair had put there
+against ideal clocks and against the macro's capacitance limit on
+``A_DOUT`` (6.4e-14 pF in its Liberty, which no load meets). The read
+path therefore needs its capture register clocked later than the macro
+by about 0.2 ns more than in base-120, and no cell on the read data.
 
 The other classes need no change. The clipper's bound keeps 0.6 ns or
 more: it is the latency of the specification (8 cycles, ports
@@ -828,36 +832,48 @@ Three answers were weighed:
   stay in the scan chains (full scan).
 - The macros clocked earlier than their capture registers. The macro
   inputs keep about 5 ns of setup, and a macro's inputs need 1.05 ns of
-  hold at the slow corner, so an earlier macro clock costs little there
-  and gives hold back.
+  hold at the slow corner, so an earlier macro clock costs little there.
 
 The grade takes the third answer together with the first. Each macro
 row's region gets a branch buffer of its own for its four macros beside
 the region buffer, so that the macros no longer share the deep branch
-of the region's registers, and the balance aims every macro 0.40 ns
-ahead of the registers (``CLOCK_MACRO_ADVANCE``, 0.25 ns before). The
-buffers on the read data are taken out after the tree is built, and the
-64 read data nets of each macro are kept out of every later repair
-(``dont_touch``), because the macro's capacitance limit would make the
-repair buffer them again.
+of the region's registers, and the balance aims every macro 0.35 ns
+ahead of the registers' aim (``CLOCK_MACRO_ADVANCE``, 0.25 ns in
+release 1.2, when the macros shared a branch and mostly could not
+reach it). The aim is the latest group after the tree and the mean
+arrival of the registers in the ECO stage. The buffers on the read data
+are taken out after the tree is built, and the 64 read data nets of
+each macro are kept out of every later repair (``dont_touch``), because
+the macro's capacitance limit would make the repair buffer them again.
+The macro branch then splits from the capture register's clock path at
+the region buffer, about 1.2 ns from the pin, so that about 0.1 ns of
+common-path pessimism is given back.
 
 The advance is bounded by the skew limit of 0.6 ns over every sink and
-by the port window. The registers of ``clk`` spread over about 0.15 ns
-at the slow corner once balanced, so macros 0.40 ns ahead give a skew
-of about 0.55 ns, and the root delays keep the port registers and the
-latest sink inside 2.4 to 2.7 ns as before. The macros' insertion at
-the slow corner is then about 2.1 ns, within the limit. The macro
-inputs lose 0.40 ns of setup (5.0 to 4.6 ns) and gain as much hold,
-which halves the hold buffers on the address, data and enable pins.
-At the typical and fast corners the tree scales down, and the skew with
-it (about 0.36 and 0.25 ns).
+by the port window. A macro lands up to 0.06 ns (the balance's smallest
+step) ahead of its aim, and the registers spread over about 0.10 ns
+above the mean, so the skew at the slow corner is at most about
+0.35 + 0.06 + 0.10 = 0.51 ns. The root delays keep the port registers
+and the latest sink inside 2.4 to 2.7 ns as before, and the macros'
+insertion is about 2.1 ns at the slow corner. The macro inputs lose the
+advance in setup at slow, and gain it in hold, but hold is repaired at
+the fast corner, where the tree and the advance scale by about 0.42, so
+the gain there is about 0.15 ns on each macro input, about one
+``sg13g2_buf_1``. At the typical and fast corners the skew scales down
+with the tree.
 
 The builder left 10 loads on the branch net of the projector's bank in
-channel B (506 registers). The ECO stage split that net before, which
+channel B (506 registers), over the fanout limit of 8. The ECO stage
+split that net before, with a buffer behind the branch buffer, which
 added a level of about 0.2 ns after the balance and put that bank
 0.1 ns behind every other group, so that the latest sink reached
 2.805 ns (run grade-2). The split now happens in the tree stage, before
-the groups are balanced.
+the groups are balanced, and adds no level: where the driver is a
+buffer whose input net has room, each further group of up to 8 loads
+gets a copy of that buffer beside it, on the same input (run grade-4).
+An earlier split in the tree stage, with a buffer behind the driver,
+had overflowed global routing by 76 to 339 tracks (section 7.1); this
+one left 2 tracks.
 
 10.4 103 MHz sign-off of the 120 MHz layout
 -------------------------------------------
@@ -865,11 +881,12 @@ the groups are balanced.
 The same database is signed off at 9.708 ns with the product's limits.
 Setup slack grows by 1.375 ns on every path with one period, and by the
 same amount on the one-period bounds of the crossings and resets, which
-follow ``CLK_PERIOD``. Hold, the clock trees, the port windows, the
-electrical checks, routing, DRC, LVS and IR drop do not depend on the
-period. Power is measured at each grade's own frequency on the same
-workload, so the 103 MHz figure is lower by the share that scales with
-frequency.
+follow ``CLK_PERIOD``. The scan ports' delays in the functional mode
+are half a period in each grade. Hold, the clock trees, the port
+windows, the electrical checks, routing, DRC and LVS do not depend on
+the period. Power is measured at each grade's own frequency on the same
+workload (the 120 MHz configuration runs the workload at 8.333 ns), and
+the static IR drop of each grade follows its own power.
 
 10.5 RTL
 --------
