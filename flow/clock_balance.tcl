@@ -61,24 +61,57 @@ proc clock_groups {clock} {
 }
 
 # Clock nets with more loads than the Liberty fanout limit, which the
-# builder leaves where a net has ten sinks or so, get a buffer for each
-# group of up to limit loads, in the order of their places along the row.
+# builder leaves where a net has ten sinks or so, are split into groups of
+# up to limit loads, in the order of their places along the row. Where
+# the net's driver is a buffer whose input net has room, each further
+# group gets a copy of that buffer beside it, on the same input, so that
+# the split adds no level to the tree. Else each group gets a buffer of
+# its own behind the driver.
 proc split_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set loads {}
+    set driver "NULL"
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         lassign [$iterm getAvgXY] found x y
         lappend loads [list $iterm $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
     if {[llength $loads] <= $limit} continue
     set loads  [lsort -real -index 1 $loads]
     set groups [expr {([llength $loads] + $limit - 1) / $limit}]
     set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+
+    set input "NULL"
+    if {$driver ne "NULL" && [$driver findITerm A] ne "NULL" && ![$driver isDoNotTouch]} {
+      set input [[$driver findITerm A] getNet]
+    }
+    if {$input ne "NULL" && [llength [$input getITerms]] - 1 + $groups - 1 <= $limit} {
+      set master [$driver getMaster]
+      lassign [$driver getLocation] driver_x driver_y
+      for {set index 1} {$index < $groups} {incr index} {
+        set copy [odb::dbInst_create $block $master [$net getName]_copy$index]
+        $copy setLocation $driver_x $driver_y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $input
+        set copy_net [odb::dbNet_create $block [$net getName]_copy${index}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm X] connect $copy_net
+        foreach load [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {
+          set iterm [lindex $load 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+      }
+      puts "clock_balance: [$net getName] split into $groups groups of [llength $loads] loads, [expr {$groups - 1}] copies of [$driver getName]"
+      continue
+    }
+
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
       set group [lrange $loads $first [expr {$first + $size - 1}]]
       set pins [lmap load $group {

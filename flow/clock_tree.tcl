@@ -10,7 +10,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # buffer at the clock pin, and for each region of sinks a region buffer
 # that drives the region's branch buffers and clock gates. The registers
 # that the clk ports reach, or that reach them, have branches of their
-# own, so that their insertion can be set apart from the rest. The tree
+# own, so that their insertion can be set apart from the rest, and so do
+# the macros, which are clocked ahead of their capture registers. The tree
 # builder then builds the leaf levels under each branch net and under
 # each gated net, and post_cts.tcl balances branches, gates and macros
 # against each other.
@@ -206,6 +207,8 @@ foreach clock {clk reg_clk} {
         set region [dict get $gate_region $name]
       }
       dict lappend gates $region $iterm
+    } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend sinks ${region}_macros $iterm
     } elseif {[dict exists $port_registers $name]} {
       dict lappend sinks ${region}_ports $iterm
     } else {
@@ -217,7 +220,7 @@ foreach clock {clk reg_clk} {
   place_buffer $block $buffer_master ${clock}_root $root_x $root_y $pin_net $trunk_net
   lappend tree_nets [$trunk_net getName]
 
-  foreach region [lsort -unique [lmap key [concat [dict keys $sinks] [dict keys $gates]] { regsub {_ports$} $key {} }]] {
+  foreach region [lsort -unique [lmap key [concat [dict keys $sinks] [dict keys $gates]] { regsub {_(ports|macros)$} $key {} }]] {
     if {$clock eq "clk"} {
       set x $trunk_x
       set y [dict get $branch_y $region]
@@ -228,7 +231,7 @@ foreach clock {clk reg_clk} {
     set region_net [clock_net_create $block ${clock}_${region}_feed]
     place_buffer $block $buffer_master ${clock}_${region}_region $x $y $trunk_net $region_net
     lappend tree_nets [$region_net getName]
-    foreach branch [list $region ${region}_ports] {
+    foreach branch [list $region ${region}_ports ${region}_macros] {
       if {![dict exists $sinks $branch]} continue
       set net [clock_net_create $block ${clock}_$branch]
       place_buffer $block $buffer_master ${clock}_${branch}_branch [expr {$x - 10.0}] $y $region_net $net

@@ -114,10 +114,11 @@ export CLOCK_GATE_DISTANCE = 100
 # post_cts.tcl and eco.tcl balance the groups of sinks under each branch
 # buffer and clock gate with delay cells (about 0.2 ns each at the slow
 # corner) and buffers (about 0.06 ns), each where a group lies that far
-# behind. The macros aim 0.25 ns early, which spares hold buffers on
-# their data inputs.
+# behind. The macros aim 0.35 ns ahead of the registers' aim, so that the
+# SRAM read closes at 8.333 ns. With the registers' spread and the 0.06 ns
+# step of the balance that keeps the skew near 0.5 ns at the slow corner.
 export CLOCK_BALANCE_CELLS = sg13g2_dlygate4sd1_1 0.15 sg13g2_buf_2 0.06
-export CLOCK_MACRO_ADVANCE = 0.25
+export CLOCK_MACRO_ADVANCE = 0.35
 
 # Root delays bring the port registers of each clock into the insertion
 # that the neighbours' trees are built to at the slow corner, with every

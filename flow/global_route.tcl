@@ -35,7 +35,12 @@ proc add_diode {block master pin_name iterm index} {
   set inst [odb::dbInst_create $block $master "macro_diode_$index"]
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $inst setPlacementStatus PLACED
-  [$inst findITerm $pin_name] connect [$iterm getNet]
+  # The SRAM read data nets are dont_touch (post_cts.tcl)
+  set net  [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm $pin_name] connect $net
+  $net setDoNotTouch $kept
 }
 
 set diodes 0

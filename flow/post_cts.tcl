@@ -6,9 +6,59 @@
 source [file join [file dirname [info script]] clock_balance.tcl]
 
 # ----------------------------------------------------------------
+# SRAM read data
+# ----------------------------------------------------------------
+
+# Placement repairs the read data against ideal clocks, before the tree
+# clocks the macros ahead of their capture registers, and buffers nets
+# that the registers at the macro pins need no buffer for. Those buffers
+# cost 0.11 ns each on the longest path of the block, so they go.
+proc buffers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName] {*}[buffers_behind [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set read_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend read_buffers {*}[buffers_behind [$iterm getNet]]
+    }
+  }
+}
+# An empty list would take out every buffer, the clock trees' too
+if {[llength $read_buffers]} {
+  remove_buffers {*}$read_buffers
+}
+
+# The macros' Liberty gives their read data pins a capacitance limit of
+# 6.4e-14 pF, which no load meets, so every later repair would buffer
+# these nets again. They are kept as they are from here on.
+foreach macro [get_cells -hierarchical *u_macro] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
+    set_dont_touch [get_nets -of_objects $pin]
+  }
+}
+puts "post_cts: [llength $read_buffers] buffers taken off the SRAM read data"
+
+# ----------------------------------------------------------------
 # Leaf buffer sizes
 # ----------------------------------------------------------------
 
+# The builder can leave more loads than the fanout limit on the net of a
+# large bank's branch buffer (506 registers, 10 loads). The net is split
+# here, before the groups are balanced, by a copy of that buffer. Split
+# in the ECO stage by a buffer behind it, it put that bank 0.1 ns behind
+# every other group.
+split_clock_nets 8
 estimate_parasitics -placement
 size_clock_leaves $::env(CLOCK_BUFFERS) $::env(CLOCK_MAX_SLEW)
 

@@ -14,6 +14,10 @@ include = ["signoff/tarvos_fb_120.limits.toml", "signoff/tarvos_fb.bench.toml", 
 layout = "build/tarvos_fb"
 period = "8.333"
 
+# The workload runs at the grade's period
+[power]
+workload = "test=workload +period_ns=8.333"
+
 # ----------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------
