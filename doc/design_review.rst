@@ -134,12 +134,12 @@ the power recovery.
          registers in the gap between the back-to-back                  the macro columns and the gap between the   flow: 1 track (run gates-1)
          rows, and global routing overflowed by 347 tracks              back-to-back rows.
          on the column gap (run gates-0).
-   P3    The address registers, one array written by four    medium    Each address register lives in the          sign-off ``rtl`` (run gates-2)
+   P3    The address registers, one array written by four     medium    Each address register lives in the          sign-off ``rtl`` (run gates-2)
          processes on four gated clocks, read as a memory               generate block of its gate; the frozen-RTL
          cell in sign-off's RTL check, which failed (run                check maps the old names.
          gates-1).
-   P4    Hold buffers took 4.61% of the cell area in          medium    The ECO takes the earlier hold buffers out  ``make check-hold`` at 3%, sign-off
-         release 1.0, twice final-3's: three repairs                    once the tree is final, repairs hold once   hold at every corner
+   P4    Hold buffers took 4.61% of the cell area in          medium    The ECO takes the earlier hold buffers out  ``make check-hold`` at 3%,
+         release 1.0, twice final-3's: three repairs                    once the tree is final, repairs hold once   sign-off hold at every corner
          against three trees (the macros' balance cells                 on it, reads the constraints on extracted
          stood during the first two), no buffer ever taken              wires, and repairs only missed ends.
          out, and padding of ends that met the margin.
@@ -239,8 +239,8 @@ the tree.
          tracks of overflow in an earlier trial (plan, 7.1).            limit gets a copy of its driver on the      detailed routing (2 tracks in run
                                                                         same input where that net has room.         grade-4, limit 20)
    G5    ``make equivalence-frozen`` compares against the     serious   It compares against the release 1.2 RTL,    ``make equivalence-frozen`` in
-         release 1.0 RTL, which has no ``CLIPPED``, so it               the sources of its tag with its RTL patch.  ``make checks``
-         must fail on the 1.3 netlist.
+         release 1.0 RTL, which has no ``CLIPPED``, so it               the sources of its commit with its RTL      ``make checks``
+         must fail on the 1.3 netlist.                                  patch.
    G6    Static IR drop was called independent of the         low       Plan 10.4 says that each grade's drop is    sign-off ``ir`` of both grades
          period, but it follows the power, about 1.17                   computed from its own power.
          times higher at 120 MHz.

@@ -547,19 +547,19 @@ kind from its power per instance.
 
 .. table:: Table 10. Power on the workload, release 1.0 and 1.1
 
-   ======================  ============  ============
-   Class or cell kind      1.0 (mW)      1.1 (mW)
-   ======================  ============  ============
-   Clock network           3.919         1.933
-   Sequential              6.528         4.434
-   Combinational           1.735         1.658
-   Macros                  1.753         1.753
-   Total                   13.934        9.778
-   Tree buffers            3.687 (640)   1.660 (636)
-   Balance delay cells     0.191 (71)    0.199 (68)
-   Clock gates             0.042 (18)    0.074 (33)
-   Hold buffers            0.151 (2,236) 0.043 (851)
-   ======================  ============  ============
+   ======================  ==============  ==============
+   Class or cell kind      1.0 (mW)        1.1 (mW)
+   ======================  ==============  ==============
+   Clock network           3.919           1.933
+   Sequential              6.528           4.434
+   Combinational           1.735           1.658
+   Macros                  1.753           1.753
+   Total                   13.934          9.778
+   Tree buffers            3.687 (640)     1.660 (636)
+   Balance delay cells     0.191 (71)      0.199 (68)
+   Clock gates             0.042 (18)      0.074 (33)
+   Hold buffers            0.151 (2,236)   0.043 (851)
+   ======================  ==============  ==============
 
 The gated register sets of Table 9 drew 2.255 mW in release 1.0 and
 0.19 mW in release 1.1, a saving of 2.06 mW in their flops against the
@@ -773,22 +773,24 @@ registers, with the bound's two multiplies and the reciprocal lookup.
 
 .. table:: Table 13. Worst setup slack of each path class at 8.333 ns, slow corner
 
-   ====================  =========  ========  ===========================================================
-   Class                 trial-120  base-120  Worst path of base-120
-   ====================  =========  ========  ===========================================================
-   SRAM read             -0.057 ns  -0.203 ns ``A_DOUT[56]`` of buffer A macro 0 to its capture register
-   SRAM inputs           +5.492 ns  +5.078 ns write data register to ``A_DIN[34]``
-   Buffer read           +2.826 ns  +2.280 ns capture register to ``u_loop.u_stream.sym_data_q``
-   Clipper bound         +0.817 ns  +0.618 ns ``level_q[3]`` to lane 1 ``scaled_s5[25]``
-   Loop inputs           +2.937 ns  +2.950 ns ``loop_corr_start`` (3.9 ns budget)
-   Loop outputs          +2.434 ns  +2.847 ns ``start_q[8]`` to ``loop_res_start`` (3.9 ns budget)
-   Cell inputs           +1.147 ns  +1.142 ns ``cell_valid`` into the mapper's skid (4.4 ns budget)
-   Cell outputs          +1.928 ns  +2.186 ns ``cell_ready`` (4.4 ns budget)
-   reg_clk to clk        +5.070 ns  +3.888 ns register-port address to ``read_data_q``, 8.333 ns bound
-   clk to reg_clk        +6.650 ns  +6.104 ns core reset into the acknowledge synchronizer
-   ====================  =========  ========  ===========================================================
+   ====================  ==========  ==========  ===========================================================
+   Class                 trial-120   base-120    Worst path of base-120
+   ====================  ==========  ==========  ===========================================================
+   SRAM read             -0.057 ns   -0.203 ns   ``A_DOUT[56]`` of buffer A macro 0 to its capture register
+   SRAM inputs           +5.492 ns   +5.078 ns   write data register to ``A_DIN[34]``
+   Buffer read           +2.826 ns   +2.280 ns   capture register to ``u_loop.u_stream.sym_data_q``
+   Clipper bound         +0.817 ns   +0.618 ns   ``level_q[3]`` to lane 1 ``scaled_s5[25]``
+   Loop inputs           +2.937 ns   +2.950 ns   ``loop_corr_start`` (3.9 ns budget)
+   Loop outputs          +2.434 ns   +2.847 ns   ``start_q[8]`` to ``loop_res_start`` (3.9 ns budget)
+   Cell inputs           +1.147 ns   +1.142 ns   ``cell_valid`` into the mapper's skid (4.4 ns budget)
+   Cell outputs          +1.928 ns   +2.186 ns   ``cell_ready`` (4.4 ns budget)
+   reg_clk to clk        +5.070 ns   +3.888 ns   register-port address to ``read_data_q``, 8.333 ns bound
+   clk to reg_clk        +6.650 ns   +6.104 ns   core reset into the acknowledge synchronizer
+   ====================  ==========  ==========  ===========================================================
 
-Only the SRAM read misses. The trial-120 figure of the other classes is
+The trial-120 figures of the crossing classes are against a bound of
+9.708 ns, which the constraints still held then. Only the SRAM read
+misses. The trial-120 figure of the other classes is
 the value at 9.708 ns less 1.375 ns or so, and every class but the
 clipper keeps more than 1 ns.
 

@@ -285,7 +285,7 @@ equivalence: $(SYNTH_STAMP)
 # netlist of it, which is proved equal to it, and which this synthesis
 # netlist must match register by register. The final netlist is then
 # proved equal to the frozen RTL. Clock gates count as load enables.
-FROZEN_COMMIT ?= v1.2
+FROZEN_COMMIT ?= 99ae92c
 FROZEN_PATCH  ?= eco/patches/01-rtl.patch
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
@@ -388,8 +388,9 @@ check-utilization: $(FINAL_STAMP)
 	    --max-pct $(UTILIZATION_LIMIT)
 
 # Every check runs, and the summary counts them. The scan test and the
-# four-state reset run come from tb/bench.mk.
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck equivalence-frozen
+# four-state reset runs, at the periods of both grades, come from
+# tb/bench.mk.
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck xcheck-120 equivalence-frozen
 
 checks:
 	@passed=0; failed=0; \

@@ -26,7 +26,7 @@ BENCH_CASES    := $(addprefix tests/cases/,$(addsuffix .txt,$(BENCH_RUNS)))
 VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                   -DFUNCTIONAL --top-module tarvos_fb_tb
 
-.PHONY: cases bench bench-lanes1 bench-4state xcheck reset-random scan-shift
+.PHONY: cases bench bench-lanes1 bench-4state xcheck xcheck-120 reset-random scan-shift
 
 # ----------------------------------------------------------------
 # Vectors
@@ -107,6 +107,11 @@ xcheck: $(BENCH_DIR)/files.f tests/cases/xcheck.txt
 	  && ! grep -q "BENCH FAIL" $(BENCH_DIR)/xcheck/clean.log \
 	  && grep -q "BENCH FAIL: protocol: unknown control output" $(BENCH_DIR)/xcheck/injected.log \
 	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
+
+# The same check with clk at the period of the 120 MHz grade, which
+# changes how the register port's transfers fall against clk
+xcheck-120:
+	@$(MAKE) --no-print-directory xcheck BENCH_PERIOD=8.333 BENCH_DIR=build/bench_120
 
 reset-random: $(BENCH_DIR)/files.f tests/cases/reset_transfer.txt
 	mkdir -p $(BENCH_DIR)/random

@@ -27,18 +27,17 @@ of release 1.2 are now the sources on main, the layout flow builds for
 8.333 ns, and the constraints take the core clock period of each grade
 from the variable `CLK_PERIOD`. The new layout is not signed off yet.
 
-The signed-off design is therefore still **release 1.2**, tag `v1.2`
-(commit 99ae92c): the release 1.1 layout with the ECO that adds the
-read-only register `CLIPPED` at 0x050. `git checkout v1.2 && make
-signoff` rebuilds it from that commit, ECO included. Its clean-clone run
+The signed-off design is therefore still **release 1.2**, commit
+99ae92c: the release 1.1 layout with the ECO that adds the read-only
+register `CLIPPED` at 0x050. `git checkout 99ae92c && make signoff`
+rebuilds it from that commit, ECO included. Its clean-clone run
 signoff-10 (`make signoff` on a fresh clone of f2fa01d) gave **SIGNOFF
 PASS** for the ECO layout eco-1 with all 29 checks and its own checks 7
 of 7, and its release run release-5 passed all 31 checks. The figures
 below are those of release 1.2, and the make targets that they name
 are those of its commit.
 
-Release 1.1 is tag `v1.1` (commit f67ce20) and release 1.0 is tag
-`v1.0` (commit 567f82e). Each stays buildable from its commit with
+Release 1.1 is commit f67ce20 and release 1.0 is commit 567f82e. Each stays buildable from its commit with
 `make signoff`.
 
 | Target | Limit | Measured | Run |
