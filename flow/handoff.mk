@@ -14,6 +14,18 @@ HANDOFF_RUN    ?=
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES   = func shift
 
+# Speed grades that the one layout serves, with the core clock period of
+# each as its sign-off configuration gives it (signoff/tarvos_fb.toml and
+# signoff/tarvos_fb_120.toml). The constraints of each grade, the model
+# check and the pessimism measurement are made for every grade.
+HANDOFF_GRADES     = 103 120
+HANDOFF_PERIOD_103 = 9.708
+HANDOFF_PERIOD_120 = 8.333
+
+# Supply pins that the abstract must have
+HANDOFF_POWER_PINS  = VDD
+HANDOFF_GROUND_PINS = VSS
+
 # Largest difference between a model figure and flat timing. A share of
 # 3% was tried, and passed an arc moved by 0.1 ns at a clock-to-output
 # of 3.7 ns.
@@ -30,7 +42,12 @@ HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_STEPS    = $(HANDOFF_WORK)/steps.tsv
 HANDOFF_SPEF     = $(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
 HANDOFF_LIB      = $(HANDOFF_DIR)/lib/$(TOP)_$(1)_$(2).lib
-HANDOFF_CHIP_SDC = $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_model.sdc
+
+# Files of one grade, named by mode, corner where it has one, and grade
+HANDOFF_GRADE_WORK  = $(HANDOFF_WORK)/grade_$(1)
+HANDOFF_GRADE_SDC   = $(call HANDOFF_GRADE_WORK,$(2))/$(1).sdc
+HANDOFF_CHIP_SDC    = $(HANDOFF_DIR)/sdc/$(2)/$(TOP)_$(1)_model.sdc
+HANDOFF_STANDALONE  = $(HANDOFF_DIR)/sdc/$(3)/$(TOP)_$(1)_$(2).sdc
 
 # A view and the command that made it, noted for the manifest
 handoff_quote = '$(subst ','\'',$(1))'
@@ -68,7 +85,16 @@ HANDOFF_SPEF_CHECK = log=$(HANDOFF_DIR)/logs/parasitics.log; \
 # driving cells, which would count the clock port's driver into every arc.
 HANDOFF_MODEL_SDC = grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/$(1).sdc > $(HANDOFF_WORK)/model_$(1).sdc
 
-HANDOFF_MODEL = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
+# The models are built once, at the period of the build (CLK_PERIOD of
+# flow.mk), and serve both grades. A model holds the block's own arcs:
+# setup and hold checks at its inputs, clock to output, clock latency,
+# minimum period and pulse width. None of them depends on the core clock
+# period, which enters only the required times of the paths: the clock,
+# the port delays and the crossing bounds. Those go with the model SDC
+# of each grade. Written at 9.708 and at 8.333 ns on the first layout
+# of release 1.3 (hand-off run hand-1), all six models came out the same
+# byte for byte, the crossing arcs of the shift mode included.
+HANDOFF_MODEL = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE CLK_PERIOD=$(CLK_PERIOD) ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
     SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(HANDOFF_WORK)/model_$(1).sdc LIBRARY=$(TOP)_$(1)_$(2) \
     PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" RAW_MODEL=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2)_raw.lib \
     IDEAL_MODEL=$(HANDOFF_WORK)/$(TOP)_$(1)_$(2)_ideal.lib MODEL=$(call HANDOFF_LIB,$(1),$(2)) \
@@ -76,16 +102,24 @@ HANDOFF_MODEL = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_OD
 
 HANDOFF_MODEL_STEP = $(call HANDOFF_MODEL_SDC,$(1)) && $(call HANDOFF_MODEL,$(1),$(2))
 
-# Clocks, derates and clock-crossing bounds that go with the models
-HANDOFF_CHIP_SDC_STEP = cd $(PROJECT_DIR) && $(PYTHON) scripts/model_sdc.py --sdc constraints/$(1).sdc --mode $(1) \
-    --out $(call HANDOFF_CHIP_SDC,$(1))
+# Constraints of a mode with the period of a grade as numbers, which
+# every step of the grade reads in place of the committed ones
+HANDOFF_GRADE_SDC_STEP = cd $(PROJECT_DIR) && $(PYTHON) scripts/grade_sdc.py --sdc constraints/$(1).sdc --grade $(2) \
+    --period $(HANDOFF_PERIOD_$(2)) --out $(call HANDOFF_GRADE_SDC,$(1),$(2))
+
+# Clocks, derates and clock-crossing bounds of a grade that go with the models
+HANDOFF_CHIP_CONSTRAINTS = cd $(HANDOFF_WORK) && $(PYTHON) $(PROJECT_DIR)/scripts/model_sdc.py --sdc grade_$(2)/$(1).sdc \
+    --mode $(1) --out $(call HANDOFF_CHIP_SDC,$(1),$(2))
+HANDOFF_CHIP_SDC_STEP = $(call HANDOFF_GRADE_SDC_STEP,$(1),$(2)) && $(call HANDOFF_CHIP_CONSTRAINTS,$(1),$(2))
 
 HANDOFF_SDC = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
-    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(PROJECT_DIR)/constraints/$(1).sdc REPORT=$(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv \
+    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(call HANDOFF_GRADE_SDC,$(1),$(3)) \
+    REPORT=$(call HANDOFF_GRADE_WORK,$(3))/arrivals_$(1)_$(2).tsv \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/arrivals.tcl && \
-    cd $(PROJECT_DIR) && $(PYTHON) scripts/standalone_sdc.py --sdc constraints/$(1).sdc \
-    --arrivals $(HANDOFF_WORK)/arrivals_$(1)_$(2).tsv --mode $(1) --corner $(2) \
-    --out $(HANDOFF_DIR)/sdc/$(TOP)_$(1)_$(2).sdc
+    $(PYTHON) $(PROJECT_DIR)/scripts/standalone_sdc.py --sdc grade_$(3)/$(1).sdc \
+    --arrivals grade_$(3)/arrivals_$(1)_$(2).tsv --mode $(1) --corner $(2) \
+    --out $(call HANDOFF_STANDALONE,$(1),$(2),$(3))
+HANDOFF_SDC_STEP = $(call HANDOFF_GRADE_SDC_STEP,$(1),$(3)) && $(call HANDOFF_SDC,$(1),$(2),$(3))
 
 HANDOFF_CELLS = $(PYTHON) $(PROJECT_DIR)/scripts/approved_cells.py --out $(HANDOFF_DIR)/cells --liberty $(CELL_LIBERTY) && \
     cp $(PROJECT_DIR)/scripts/approved_cells.py $(HANDOFF_DIR)/cells/
@@ -93,40 +127,54 @@ HANDOFF_CELLS = $(PYTHON) $(PROJECT_DIR)/scripts/approved_cells.py --out $(HANDO
 # The models time the reset pins by their recovery checks on the built
 # tree, not by the bound that sign-off sets on them, so the flat timing
 # that they are held against leaves that bound out.
-HANDOFF_FLAT_SDC = grep -v '^set_max_delay.*get_ports' $(HANDOFF_WORK)/model_$(1).sdc > $(HANDOFF_WORK)/flat_$(1).sdc
+HANDOFF_FLAT_SDC = grep -v '^set_driving_cell' $(call HANDOFF_GRADE_SDC,$(1),$(2)) | grep -v '^set_max_delay.*get_ports' \
+    > $(call HANDOFF_GRADE_WORK,$(2))/flat_$(1).sdc
 
 HANDOFF_FLAT = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
     LIBERTY="$(LIBERTY_$(2))" NETLIST=$(HANDOFF_DIR)/netlist/$(TOP).v TOP=$(TOP) SPEF=$(call HANDOFF_SPEF,$(2)) \
-    SDC=$(HANDOFF_WORK)/flat_$(1).sdc PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" REPORT=$(HANDOFF_WORK)/flat_$(1)_$(2).tsv \
+    SDC=$(call HANDOFF_GRADE_WORK,$(3))/flat_$(1).sdc PORT_REGISTERS="$(HANDOFF_PORT_REGISTERS)" \
+    REPORT=$(call HANDOFF_GRADE_WORK,$(3))/flat_$(1)_$(2).tsv \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/flat_timing.tcl
 
-# Crossing inputs timed on the model alone in a netlist with its SDC
+# Crossing inputs timed on the model alone in a netlist with the SDC of the grade
 HANDOFF_IN_CONTEXT = cd $(HANDOFF_WORK) && env MODEL=$(call HANDOFF_LIB,$(1),$(2)) \
-    NETLIST=$(HANDOFF_DIR)/netlist/$(TOP)_logic.v TOP=$(TOP) CONSTRAINTS=$(call HANDOFF_CHIP_SDC,$(1)) \
-    FLAT=$(HANDOFF_WORK)/flat_$(1)_$(2).tsv REPORT=$(HANDOFF_WORK)/context_$(1)_$(2).tsv \
+    NETLIST=$(HANDOFF_DIR)/netlist/$(TOP)_logic.v TOP=$(TOP) CONSTRAINTS=$(call HANDOFF_CHIP_SDC,$(1),$(3)) \
+    FLAT=$(call HANDOFF_GRADE_WORK,$(3))/flat_$(1)_$(2).tsv REPORT=$(call HANDOFF_GRADE_WORK,$(3))/context_$(1)_$(2).tsv \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/model_context.tcl
 
-HANDOFF_MODEL_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/model_check.py --sdc $(call HANDOFF_CHIP_SDC,$(1)) \
+HANDOFF_MODEL_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/model_check.py --sdc $(call HANDOFF_CHIP_SDC,$(1),$(2)) \
     --mode $(1) --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
     $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(call HANDOFF_LIB,$(1),$(corner)) \
-    $(HANDOFF_WORK)/flat_$(1)_$(corner).tsv $(HANDOFF_WORK)/context_$(1)_$(corner).tsv)
+    $(call HANDOFF_GRADE_WORK,$(2))/flat_$(1)_$(corner).tsv $(call HANDOFF_GRADE_WORK,$(2))/context_$(1)_$(corner).tsv)
 
-HANDOFF_CHECK_STEP = $(call HANDOFF_MODEL_SDC,$(1)) && $(call HANDOFF_FLAT_SDC,$(1)) && \
-    $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_FLAT,$(1),$(corner)) && $(call HANDOFF_IN_CONTEXT,$(1),$(corner)) &&) \
-    $(call HANDOFF_MODEL_CHECK,$(1))
+HANDOFF_CHECK_STEP = $(call HANDOFF_GRADE_SDC_STEP,$(1),$(2)) && $(call HANDOFF_FLAT_SDC,$(1),$(2)) && \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_FLAT,$(1),$(corner),$(2)) && \
+    $(call HANDOFF_IN_CONTEXT,$(1),$(corner),$(2)) &&) $(call HANDOFF_MODEL_CHECK,$(1),$(2))
 
-# Port slacks of one mode and corner under the given constraints
+# Port slacks of one mode, corner and grade under the given constraints
 HANDOFF_SLACKS = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
-    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(3) REPORT=$(HANDOFF_WORK)/slacks_$(1)_$(2)_$(4).tsv \
+    SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(3) REPORT=$(call HANDOFF_GRADE_WORK,$(5))/slacks_$(1)_$(2)_$(4).tsv \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/port_slacks.tcl
+
+# The block's side of a grade is the mode's constraints at its period
+HANDOFF_BLOCK_SLACKS      = $(call HANDOFF_SLACKS,$(1),$(2),$(call HANDOFF_GRADE_SDC,$(1),$(3)),block,$(3))
+HANDOFF_STANDALONE_SLACKS = $(call HANDOFF_SLACKS,$(1),$(2),$(call HANDOFF_STANDALONE,$(1),$(2),$(3)),standalone,$(3))
 
 HANDOFF_PESSIMISM = $(PYTHON) $(PROJECT_DIR)/scripts/sdc_pessimism.py \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--case $(mode) $(corner) \
-    $(HANDOFF_WORK)/slacks_$(mode)_$(corner)_block.tsv $(HANDOFF_WORK)/slacks_$(mode)_$(corner)_standalone.tsv))
+    $(call HANDOFF_GRADE_WORK,$(1))/slacks_$(mode)_$(corner)_block.tsv \
+    $(call HANDOFF_GRADE_WORK,$(1))/slacks_$(mode)_$(corner)_standalone.tsv))
 
-HANDOFF_PESSIMISM_STEP = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-    $(call HANDOFF_SLACKS,$(mode),$(corner),$(PROJECT_DIR)/constraints/$(mode).sdc,block) && \
-    $(call HANDOFF_SLACKS,$(mode),$(corner),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc,standalone) &&)) $(HANDOFF_PESSIMISM)
+HANDOFF_PESSIMISM_STEP = $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_GRADE_SDC_STEP,$(mode),$(1)) && \
+    $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_BLOCK_SLACKS,$(mode),$(corner),$(1)) && \
+    $(call HANDOFF_STANDALONE_SLACKS,$(mode),$(corner),$(1)) &&)) $(call HANDOFF_PESSIMISM,$(1))
+
+# The abstract against the outline of DIE_AREA in config.mk and the
+# signal pins of pin_positions.tcl, both frozen since release 1.0 and
+# unchanged since release 1.2, and the supply pins
+HANDOFF_ABSTRACT_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/abstract_check.py --lef $(HANDOFF_DIR)/lef/$(TOP).lef \
+    --top $(TOP) --config $(PROJECT_DIR)/flow/config.mk --pins $(PROJECT_DIR)/flow/pin_positions.tcl \
+    --power $(HANDOFF_POWER_PINS) --ground $(HANDOFF_GROUND_PINS)
 
 HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
     --run $(HANDOFF_RUN) --project $(PROJECT_DIR) --source $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) \
@@ -138,15 +186,17 @@ HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder
 
 .PHONY: handoff
 
-# The views are built first. The checks of the parasitics, the models
-# and the stand-alone constraints fail the target last, once the
-# manifest is written.
+# The views are built first. The checks of the parasitics, the abstract,
+# the models and the stand-alone constraints fail the target last, once
+# the manifest is written.
 handoff:
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff: name the layout run, as in HANDOFF_RUN=final-4"; exit 1; }
 	@test -f "$(HANDOFF_ODB)" -a -f "$(HANDOFF_DEF)" -a -f "$(HANDOFF_GDS)" || \
 	  { echo "handoff: no 6_final.odb, final.def and final.gds in $(HANDOFF_SOURCE)"; exit 1; }
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc cells check work logs)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef cells check work logs) \
+	  $(foreach grade,$(HANDOFF_GRADES),$(addprefix $(HANDOFF_DIR)/,sdc/$(grade) check/$(grade) logs/$(grade)) \
+	  $(call HANDOFF_GRADE_WORK,$(grade)))
 
 	@echo "handoff: GDS, abstract, netlists and parasitics"
 	@$(call handoff_note,gds/$(TOP).gds,GDS of the final layout as sign-off read it,$(HANDOFF_COPY_GDS))
@@ -155,21 +205,23 @@ handoff:
 	@$(call handoff_note,netlist/$(TOP).v,final netlist with every cell,$(HANDOFF_VIEWS))
 	@$(call handoff_note,netlist/$(TOP)_logic.v,final netlist without physical-only cells,$(HANDOFF_VIEWS))
 	@$(call handoff_quiet,$(HANDOFF_VIEWS),views)
+	@$(call handoff_note,check/abstract.txt,LEF abstract against the outline and signal pins of release 1.2,$(HANDOFF_ABSTRACT_CHECK))
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,spef/$(TOP)_$(corner).spef,parasitics of the $(corner) corner,$(HANDOFF_PARASITICS)) &&) true
 	@$(call handoff_quiet,$(HANDOFF_PARASITICS),parasitics)
 	@$(call handoff_note,check/parasitics.txt,SPEFs read back by the timer,$(HANDOFF_SPEF_CHECK))
 	@$(HANDOFF_SPEF_CHECK) > $(HANDOFF_DIR)/check/parasitics.txt
 
-	@echo "handoff: timing models"
+	@echo "handoff: timing models at $(CLK_PERIOD) ns, for every grade"
 	@$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_MODEL_SDC,$(mode)) &&) true
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,lib/$(TOP)_$(mode)_$(corner).lib,Liberty timing model of the $(mode) mode at the $(corner) corner,$(call HANDOFF_MODEL_STEP,$(mode),$(corner))) &&)) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,lib/$(TOP)_$(mode)_$(corner).lib,Liberty timing model of the $(mode) mode at the $(corner) corner for every grade,$(call HANDOFF_MODEL_STEP,$(mode),$(corner))) &&)) true
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_MODEL,$(mode),$(corner)),model_$(mode)_$(corner)) &&)) true
-	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_note,sdc/$(TOP)_$(mode)_model.sdc,clocks and crossing bounds of the $(mode) models,$(call HANDOFF_CHIP_SDC_STEP,$(mode))) &&) true
-	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_quiet,$(call HANDOFF_CHIP_SDC_STEP,$(mode)),model_sdc_$(mode)) &&) true
 
-	@echo "handoff: stand-alone constraints"
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,sdc/$(TOP)_$(mode)_$(corner).sdc,$(mode) constraints for the $(corner) corner,$(call HANDOFF_SDC,$(mode),$(corner))) &&)) true
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_SDC,$(mode),$(corner)),sdc_$(mode)_$(corner)) &&)) true
+	@echo "handoff: constraints of each grade"
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_quiet,$(call HANDOFF_GRADE_SDC_STEP,$(mode),$(grade)),$(grade)/grade_sdc_$(mode)) &&)) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_note,sdc/$(grade)/$(TOP)_$(mode)_model.sdc,clocks and crossing bounds of the $(mode) models for grade $(grade) ($(HANDOFF_PERIOD_$(grade)) ns),$(call HANDOFF_CHIP_SDC_STEP,$(mode),$(grade))) &&)) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_quiet,$(call HANDOFF_CHIP_CONSTRAINTS,$(mode),$(grade)),$(grade)/model_sdc_$(mode)) &&)) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,sdc/$(grade)/$(TOP)_$(mode)_$(corner).sdc,$(mode) constraints for the $(corner) corner for grade $(grade) ($(HANDOFF_PERIOD_$(grade)) ns),$(call HANDOFF_SDC_STEP,$(mode),$(corner),$(grade))) &&))) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_SDC,$(mode),$(corner),$(grade)),$(grade)/sdc_$(mode)_$(corner)) &&))) true
 
 	@echo "handoff: approved cells"
 	@$(call handoff_note,cells/*.txt,approved cell lists and the cells removed by each rule,$(HANDOFF_CELLS))
@@ -177,20 +229,25 @@ handoff:
 	@$(call handoff_note,cells/approved_cells.py,script that derives the lists,$(HANDOFF_CELLS))
 	@$(call handoff_quiet,$(HANDOFF_CELLS),cells)
 
-	@echo "handoff: flat timing, model check and stand-alone pessimism"
-	@$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_FLAT_SDC,$(mode)) &&) true
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_FLAT,$(mode),$(corner)),flat_$(mode)_$(corner)) &&)) true
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_quiet,$(call HANDOFF_IN_CONTEXT,$(mode),$(corner)),context_$(mode)_$(corner)) &&)) true
-	@$(foreach mode,$(HANDOFF_MODES),$(call handoff_note,check/model_check_$(mode).txt,$(mode) models against flat timing,$(call HANDOFF_CHECK_STEP,$(mode))) &&) true
-	@$(call handoff_note,check/standalone_sdc.txt,stand-alone constraints against the block's at every port,$(HANDOFF_PESSIMISM_STEP))
-	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_quiet,$(call HANDOFF_SLACKS,$(mode),$(corner),$(PROJECT_DIR)/constraints/$(mode).sdc,block),slacks_$(mode)_$(corner)_block) && \
-	  $(call handoff_quiet,$(call HANDOFF_SLACKS,$(mode),$(corner),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode)_$(corner).sdc,standalone),slacks_$(mode)_$(corner)_standalone) &&)) true
+	@echo "handoff: flat timing, model check and stand-alone pessimism of each grade"
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_FLAT_SDC,$(mode),$(grade)) &&)) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_quiet,$(call HANDOFF_FLAT,$(mode),$(corner),$(grade)),$(grade)/flat_$(mode)_$(corner)) && \
+	  $(call handoff_quiet,$(call HANDOFF_IN_CONTEXT,$(mode),$(corner),$(grade)),$(grade)/context_$(mode)_$(corner)) &&))) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_note,check/$(grade)/model_check_$(mode).txt,$(mode) models against flat timing for grade $(grade) ($(HANDOFF_PERIOD_$(grade)) ns),$(call HANDOFF_CHECK_STEP,$(mode),$(grade))) &&)) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(call handoff_note,check/$(grade)/standalone_sdc.txt,stand-alone constraints against the block's at every port for grade $(grade) ($(HANDOFF_PERIOD_$(grade)) ns),$(call HANDOFF_PESSIMISM_STEP,$(grade))) &&) true
+	@$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_quiet,$(call HANDOFF_BLOCK_SLACKS,$(mode),$(corner),$(grade)),$(grade)/slacks_$(mode)_$(corner)_block) && \
+	  $(call handoff_quiet,$(call HANDOFF_STANDALONE_SLACKS,$(mode),$(corner),$(grade)),$(grade)/slacks_$(mode)_$(corner)_standalone) &&))) true
 	@status=0; \
-	  $(foreach mode,$(HANDOFF_MODES),{ $(call HANDOFF_MODEL_CHECK,$(mode)) > $(HANDOFF_DIR)/check/model_check_$(mode).txt 2>&1 || status=1; };) \
-	  $(HANDOFF_PESSIMISM) > $(HANDOFF_DIR)/check/standalone_sdc.txt 2>&1 || status=1; \
+	  $(HANDOFF_ABSTRACT_CHECK) > $(HANDOFF_DIR)/check/abstract.txt 2>&1 || status=1; \
+	  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+	    { $(call HANDOFF_MODEL_CHECK,$(mode),$(grade)) > $(HANDOFF_DIR)/check/$(grade)/model_check_$(mode).txt 2>&1 || status=1; };) \
+	    $(call HANDOFF_PESSIMISM,$(grade)) > $(HANDOFF_DIR)/check/$(grade)/standalone_sdc.txt 2>&1 || status=1;) \
 	  grep -q '^parasitics: PASS' $(HANDOFF_DIR)/check/parasitics.txt || status=1; \
 	  $(HANDOFF_MANIFEST) || status=2; \
-	  cat $(HANDOFF_DIR)/check/parasitics.txt $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/check/model_check_$(mode).txt) \
-	    $(HANDOFF_DIR)/check/standalone_sdc.txt; \
+	  cat $(HANDOFF_DIR)/check/parasitics.txt $(HANDOFF_DIR)/check/abstract.txt; \
+	  $(foreach grade,$(HANDOFF_GRADES),echo; echo "handoff: grade $(grade), core clock period $(HANDOFF_PERIOD_$(grade)) ns"; \
+	    cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/check/$(grade)/model_check_$(mode).txt) \
+	    $(HANDOFF_DIR)/check/$(grade)/standalone_sdc.txt;) \
 	  exit $$status
