@@ -23,49 +23,53 @@ TopMetal2 above the block is left to the chip.
 =======
 
 ``make HANDOFF_RUN=<run> handoff`` writes the views of the final layout,
-which is the layout of the release 1.2 ECO, into
-``build/tarvos_fb/handoff``. Every view is made from the final
+which is the layout of release 1.3 and serves both speed grades (103 MHz
+and 120 MHz), into ``build/tarvos_fb/handoff``. Every view is made from the final
 database, DEF and GDS of one layout run, and the run name is required.
 The views are listed in the following table.
 
 .. table:: Table 1. Hand-off views
 
-   ======================================  =============================================================
-   File                                    Content and how it is made
-   ======================================  =============================================================
-   ``gds/tarvos_fb.gds``                   final GDS as sign-off reads it, SRAM macros and cells included
-   ``lef/tarvos_fb.lef``                   abstract written by the router from the final database, with
-                                           every layer from Metal1 to TopMetal1 blocked over the outline
-                                           (section 7) and the antenna areas of each signal pin
-   ``netlist/tarvos_fb.v``                 final netlist with every cell
-   ``netlist/tarvos_fb_logic.v``           the same without fill and antenna cells, for simulation and
-                                           timing
-   ``spef/tarvos_fb_<corner>.spef``        parasitics extracted in OpenROAD from the final DEF with the
-                                           kit's rules and the via resistances of the technology LEF, as
-                                           sign-off extracts them, with the capacitance scaled per corner
-                                           through the SPEF unit (Table 2)
-   ``lib/tarvos_fb_<mode>_<corner>.lib``   timing model of the ``func`` or ``shift`` mode, written by the
-                                           router from the final database, that corner's SPEF and the
-                                           mode's constraints without driving cells, with one corner
-                                           loaded; its clock latency is the insertion at the port
-                                           registers (section 5)
-   ``sdc/tarvos_fb_<mode>_model.sdc``      clocks, derates and clock-crossing bounds of the mode, read
-                                           with that mode's models
-   ``sdc/tarvos_fb_<mode>_<corner>.sdc``   constraints of the ``func`` and ``shift`` modes with every
-                                           port delay counted from the clock edge, for timing the
-                                           netlist with the SPEF outside the block's flow; output delays
-                                           carry the credit for the shared clock tree (below)
-   ``cells/``                              approved cell lists, the cells removed by each rule and the
-                                           script that derives them from the libraries
-   ``check/parasitics.txt``                each SPEF read back by the timer, which fails on any message
-   ``check/model_check_<mode>.txt``        each model of the mode held against flat timing of the
-                                           netlist with the same SPEF, with a tolerance of 20 ps on
-                                           every figure
-   ``check/standalone_sdc.txt``            worst slack of every port under each stand-alone SDC against
-                                           that under the block's constraints
-   ``manifest.toml``                       run name, commit, SHA-256 of the source layout and, for each
-                                           view, its size, SHA-256 and the command that made it
-   ======================================  =============================================================
+   ==============================================  =================================================================
+   File                                            Content and how it is made
+   ==============================================  =================================================================
+   ``gds/tarvos_fb.gds``                           final GDS as sign-off reads it, SRAM macros and cells included
+   ``lef/tarvos_fb.lef``                           abstract written by the router from the final database, with
+                                                   every layer from Metal1 to TopMetal1 blocked over the outline
+                                                   (section 7) and the antenna areas of each signal pin
+   ``netlist/tarvos_fb.v``                         final netlist with every cell
+   ``netlist/tarvos_fb_logic.v``                   the same without fill and antenna cells, for simulation and
+                                                   timing
+   ``spef/tarvos_fb_<corner>.spef``                parasitics extracted in OpenROAD from the final DEF with the
+                                                   kit's rules and the via resistances of the technology LEF, as
+                                                   sign-off extracts them, with the capacitance scaled per corner
+                                                   through the SPEF unit (Table 2)
+   ``lib/tarvos_fb_<mode>_<corner>.lib``           timing model of the ``func`` or ``shift`` mode, written by the
+                                                   router from the final database, that corner's SPEF and the
+                                                   mode's constraints without driving cells, with one corner
+                                                   loaded; its clock latency is the insertion at the port
+                                                   registers (section 5)
+   ``sdc/<grade>/tarvos_fb_<mode>_model.sdc``      clocks, derates and clock-crossing bounds of the mode at the
+                                                   grade's period (grade 103 or 120), read with that mode's
+                                                   models, which serve both grades
+   ``sdc/<grade>/tarvos_fb_<mode>_<corner>.sdc``   constraints of the ``func`` and ``shift`` modes of the grade,
+                                                   with every port delay counted from the clock edge, for timing the
+                                                   netlist with the SPEF outside the block's flow; output delays
+                                                   carry the credit for the shared clock tree (below)
+   ``cells/``                                      approved cell lists, the cells removed by each rule and the
+                                                   script that derives them from the libraries
+   ``check/parasitics.txt``                        each SPEF read back by the timer, which fails on any message
+   ``check/abstract.txt``                          the LEF held to the outline and to every signal pin's name,
+                                                   layer and rectangle as frozen since release 1.0, and its
+                                                   supply pins
+   ``check/<grade>/model_check_<mode>.txt``        each model of the mode held against flat timing of the
+                                                   netlist with the same SPEF and the grade's constraints, with a
+                                                   tolerance of 20 ps on every figure
+   ``check/<grade>/standalone_sdc.txt``            worst slack of every port under each stand-alone SDC of the
+                                                   grade against that under the block's constraints
+   ``manifest.toml``                               run name, commit, SHA-256 of the source layout and, for each
+                                                   view, its size, SHA-256 and the command that made it
+   ==============================================  =================================================================
 
 The target fails if any check fails, after the manifest is written.
 The corners of the views are given in the following table.
@@ -90,7 +94,8 @@ the slow corner's clock-to-output and hides hold misses. The mode's case
 analysis is built into its models.
 
 The constraints of both modes bound the register port crossing between
-``clk`` and ``reg_clk`` by 9.708 ns in each direction, ignoring clock
+``clk`` and ``reg_clk`` by one ``clk`` period of the grade (9.708 or
+8.333 ns) in each direction, ignoring clock
 latency, and cut hold across it. The router's model writer leaves out
 path exceptions given with ``-to``, so these lines are delivered in the
 model SDC of each mode, which the chip reads with that mode's models,
@@ -103,12 +108,14 @@ the slow ``shift`` model as the router writes it, run handoff-5). The
 check of each such input on the other clock is therefore written again
 with that clock ideal, at the slew of the built tree at its registers,
 and replaces the first, so the chip's timer takes the bound less that
-check, as the block does. The head of each model lists these inputs. In layout final-8 the only one is
+check, as the block does. The head of each model lists these inputs. In layouts final-8 and final-9 the only one is
 ``rst_n`` in the ``shift`` mode, whose path reaches the reset of the
 acknowledge synchronizer on ``reg_clk`` while the synchronizers are
 bypassed. The hand-off stops on an output launched on one clock and
-captured on the other, which these models cannot carry, and layout
-final-8 has none.
+captured on the other, which these models cannot carry, and layouts
+final-8 and final-9 have none. The models are the same at both periods
+(written at 9.708 and 8.333 ns on the first layout of release 1.3, they
+came out byte for byte alike), so one set serves both grades.
 
 The stand-alone SDC counts port delays from the clock edge. The arrival
 of each clock at the reference register of the block's budgets is added
@@ -134,22 +141,22 @@ constraints and once with each stand-alone SDC, and fails if a
 stand-alone SDC leaves any port more slack than the block by over 1 ps
 (the rounding of its delays), an input differs by more, or a port is
 timed by one side only. The largest differences of run
-handoff-6 (layout eco-1) are given in the following table, where a
+handoff-7 (layout final-9) are given in the following table, where a
 positive pessimism is slack that the stand-alone SDC takes off an
-output.
+output. The model check gave the same figures in both grades.
 
-.. table:: Table 3. Hand-off checks, run handoff-6
+.. table:: Table 3. Hand-off checks, run handoff-7
 
-   ======  ======  ==============================  =================================
-   Mode    Corner  Model against flat timing (ps)  Stand-alone output pessimism (ps)
-   ======  ======  ==============================  =================================
-   func    slow    6                               18
-   func    typ     2                               91
-   func    fast    1                               7
-   shift   slow    6                               18
-   shift   typ     2                               91
-   shift   fast    1                               7
-   ======  ======  ==============================  =================================
+   ======  ======  ==============================  ==================  ==================
+   Mode    Corner  Model against flat timing (ps)  Pessimism 103 (ps)  Pessimism 120 (ps)
+   ======  ======  ==============================  ==================  ==================
+   func    slow    6                               19                  19
+   func    typ     2                               10                  11
+   func    fast    2                               31                  31
+   shift   slow    6                               19                  19
+   shift   typ     2                               10                  10
+   shift   fast    2                               31                  31
+   ======  ======  ==============================  ==================  ==================
 
 The ``rst_n`` crossing of the ``shift`` mode agreed within 1 ps at
 every corner, both ways. Every input timed alike under both
@@ -168,7 +175,9 @@ port whose pins lie more than 200 um apart is given as several rows.
 The table was printed by ``scripts/pin_table.py`` from the final DEF of
 run final-5 (release 1.0). Release 1.1 places every signal pin at the
 same position (``flow/pin_positions.tcl``), and the final DEF of run
-final-8 gives the same table.
+final-8 gives the same table. The abstract of release 1.3 (run final-9)
+was checked against the same file by the hand-off (``check/abstract.txt``,
+337 of 337 pins at their positions).
 
 .. table:: Table 4. Signal pins, runs final-5 and final-8
 
@@ -261,8 +270,10 @@ rule in simulation, and the resulting symbol is not specified.
 5 Clocks
 ========
 
-``clk`` (103 MHz, period 9.708 ns) and ``reg_clk`` (50 MHz) are
-asynchronous. The block's trees are built so that the port registers of
+``clk`` (103 MHz, period 9.708 ns, for the product, or 120 MHz, period
+8.333 ns, for the faster grade) and ``reg_clk`` (50 MHz) are
+asynchronous. One layout serves both grades, so its trees and the
+figures of this section are the same in both. The block's trees are built so that the port registers of
 each clock, those that its ports reach or are reached from (``cell_*``
 and ``loop_*`` on ``clk``, ``reg_*`` on ``reg_clk``), see the insertion
 to which the neighbors' trees are balanced. The target is 2.4 to 2.7 ns
@@ -273,23 +284,27 @@ The chip balances its trees against the insertion at the port registers
 in the following table. Insertion is the late arrival of the rising
 edge at a register's clock pin, with the late derate of 1.05 and an
 ``sg13g2_buf_4`` driving the clock pin. The figures were measured by
-``make eco-check-clocks`` on layout run eco-1 (release 1.2), on the
-parasitics that sign-off extracted. Release 1.1 (run final-8) had its
-``clk`` port registers at 2.542 to 2.625 ns and release 1.0 (run
-final-5) at 2.465 to 2.541 ns at the slow corner.
+``make check-clocks`` on layout run final-9 (release 1.3), on the
+parasitics that sign-off extracted (run grade-so-1). Release 1.2 (run
+eco-1) had its ``clk`` port registers at 2.544 to 2.625 ns and every
+sink at 2.373 to 2.644 ns at the slow corner.
 
-.. table:: Table 7. Clock insertion, run eco-1
+.. table:: Table 7. Clock insertion, run final-9
 
    ======  =======  ======================  ========================
    Corner  Clock    Port registers (ns)     Every sink (ns)
    ======  =======  ======================  ========================
-   slow    clk      2.544 to 2.625 (346)    2.373 to 2.644 (3,298)
-   slow    reg_clk  2.547 to 2.595 (81)     2.547 to 2.595 (81)
-   typ     clk      1.576 to 1.630          1.462 to 1.654
-   typ     reg_clk  1.580 to 1.608          1.580 to 1.608
-   fast    clk      1.036 to 1.083          0.956 to 1.102
-   fast    reg_clk  1.052 to 1.072          1.052 to 1.072
+   slow    clk      2.440 to 2.531 (346)    2.115 to 2.590 (3,298)
+   slow    reg_clk  2.530 to 2.581 (81)     2.530 to 2.581 (81)
+   typ     clk      1.519 to 1.565          1.284 to 1.640
+   typ     reg_clk  1.566 to 1.601          1.566 to 1.601
+   fast    clk      0.992 to 1.030          0.835 to 1.098
+   fast    reg_clk  1.045 to 1.066          1.045 to 1.066
    ======  =======  ======================  ========================
+
+The earliest ``clk`` sinks are the eight SRAM macros, which are clocked
+about 0.35 ns ahead of the registers at the slow corner, so that the
+read path closes at 8.333 ns.
 
 The numbers in parentheses are the registers counted. The Liberty
 models give the same insertion as the clock latency of ``clk`` and
@@ -326,9 +341,10 @@ following table.
                                    macro rows (Table 5)
    Chip grid assumed               TopMetal2, 100 um pitch a net, VSS on the hundreds, VDD
                                    halfway between
-   Feed points, run final-8        653 on VDD, 660 on VSS
+   Feed points, run final-9        653 on VDD, 660 on VSS
    Drop limit                      3% on each rail
-   Static drop, run signoff-9      0.046% (0.55 mV) on the worst rail, at 9.78 mW
+   Static drop, 103 MHz            0.056% (0.67 mV) on the worst rail, at 9.89 mW (grade-so-1)
+   Static drop, 120 MHz            0.065% (0.78 mV) on the worst rail, at 11.49 mW (grade-so-1)
    ==============================  ===========================================================
 
 A chip grid of a wider pitch feeds the block at fewer points, and the
@@ -336,23 +352,24 @@ drop must then be computed again.
 
 The block draws the power in the following table on the workload run
 of its testbench (three iterations and the output pass of each symbol
-at 103 MHz, typical corner, activity from a simulation without cell
+at the grade's clock, typical corner, activity from a simulation without cell
 delays, so glitch power is left out).
 
 .. table:: Table 9. Power on the workload
 
-   ===============  ==================  ==================
-   Class            Release 1.0 (mW)    Release 1.1 (mW)
-   ===============  ==================  ==================
-   Clock network    3.919               1.933
-   Sequential       6.528               4.434
-   Combinational    1.735               1.658
-   Macros           1.753               1.753
-   Total            13.934              9.778
-   ===============  ==================  ==================
+   ===============  =========  =========  =========  ===============  ===============
+   Class            1.0 (mW)   1.1 (mW)   1.2 (mW)   1.3, 103 (mW)    1.3, 120 (mW)
+   ===============  =========  =========  =========  ===============  ===============
+   Clock network    3.919      1.933      1.942      2.066            2.397
+   Sequential       6.528      4.434      4.462      4.468            5.187
+   Combinational    1.735      1.658      1.661      1.601            1.865
+   Macros           1.753      1.753      1.753      1.754            2.042
+   Total            13.934     9.778      9.817      9.889            11.491
+   ===============  =========  =========  =========  ===============  ===============
 
-Release 1.0 was measured in run signoff-6 and release 1.1 in run
-signoff-9.
+Release 1.0 was measured in run signoff-6, release 1.1 in run
+signoff-9, release 1.2 in run eco-so-1 and release 1.3 in run
+grade-so-1.
 
 7 Keep-outs
 ===========
@@ -417,16 +434,17 @@ The following items are open in this sheet:
   tree, where the block's constraints bound them by one ``clk`` period
   in the ``func`` mode and by 20 ns in the ``shift`` mode. In the
   ``shift`` mode the crossing bound of the model SDC therefore times
-  ``rst_n`` to the acknowledge synchronizer within 9.708 ns, tighter
+  ``rst_n`` to the acknowledge synchronizer within one ``clk`` period
+  of the grade (9.708 or 8.333 ns), tighter
   than the block's reset bound, and the model check holds it against
   flat timing without that bound.
 - The stand-alone SDC views still time outputs more pessimistic than the
-  block's constraints, by up to 91 ps at the typical corner and 18 ps
-  at the slow one in run handoff-6 (Table 3), where an output's register
+  block's constraints, by up to 31 ps at the fast corner and 19 ps at
+  the slow one in run handoff-7 (Table 3), where an output's register
   shares more of the clock tree with the reference register than the
   credit counts.
 - The models carry no output launched on one clock and captured on the
-  other. The hand-off stops on such a path, and layout final-8 has
+  other. The hand-off stops on such a path, and layout final-9 has
   none.
 
 11 Changes since release 1.0
@@ -501,4 +519,36 @@ The cells that the ECO adds are listed in the following table.
    Hold                             0      every new end met the margin of 0.08 ns
    Total                            145
    ===============================  =====  =================================================
+
+13 Changes since release 1.2
+============================
+
+Release 1.3 is a new layout of the release 1.2 design, closed at
+8.333 ns and signed off as the 103 MHz product and as the 120 MHz
+grade. The RTL is that of release 1.2, and the final netlist is proved
+equal to it. The changes that the chip sees are listed in the following
+table.
+
+.. table:: Table 14. Changes since release 1.2
+
+   ===========================  ===================================================================
+   Item                         Change
+   ===========================  ===================================================================
+   Function, ports, registers   none; every register, port, output word and cycle count is as in
+                                release 1.2
+   Core clock                   a 120 MHz grade (8.333 ns) besides the 103 MHz product; both are
+                                signed off on the same layout
+   Outline, pins, supply pins   none; the LEF is checked against the outline and the signal pins of
+                                release 1.2 (``check/abstract.txt``)
+   Cells and routes             a new layout (run final-9): every cell may stand elsewhere
+   Clock insertion              port registers 2.440 to 2.531 ns at slow, inside the neighbors'
+                                window (Table 7); the macros are clocked about 0.35 ns earlier
+   Power on the workload        9.89 mW at 103 MHz, 11.49 mW at 120 MHz (Table 9)
+   Scan                         the same eight chains and lengths; the order within a chain may
+                                differ
+   Constraints                  the crossing and reset bounds are one ``clk`` period of the grade;
+                                each grade has its own model SDC and stand-alone SDC views
+   Views                        rebuilt by ``make handoff`` from layout final-9 (run handoff-7);
+                                no view of release 1.2 fits it
+   ===========================  ===================================================================
 

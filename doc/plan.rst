@@ -895,3 +895,54 @@ the static IR drop of each grade follows its own power.
 
 No path report at 8.333 ns asks for an RTL change, so the RTL is that
 of release 1.2 and the locked testbench runs unchanged.
+
+10.6 Results
+------------
+
+The committed flow builds layout final-9, which equals run grade-4.
+Sign-off passed it in both configurations (run grade-so-1, 29 checks
+each), and ``make checks`` passed 8 of 8. The worst setup path of each
+class at the slow corner, from ``make path-classes`` on sign-off's
+parasitics, is given in the following table against release 1.2
+(layout eco-1, on the parasitics of its sign-off run eco-so-1).
+
+.. table:: Table 14. Worst setup slack of each path class, slow corner
+
+   ====================  =============  =============  =============
+   Class                 1.2, 9.708 ns  1.3, 9.708 ns  1.3, 8.333 ns
+   ====================  =============  =============  =============
+   SRAM read             +1.224 ns      +1.604 ns      +0.229 ns
+   SRAM inputs           +6.202 ns      +5.875 ns      +4.500 ns
+   Buffer read           +3.034 ns      +2.858 ns      +1.483 ns
+   Clipper bound         +1.471 ns      +2.148 ns      +0.773 ns
+   Loop inputs           +4.334 ns      +4.347 ns      +2.972 ns
+   Loop outputs          +3.906 ns      +3.986 ns      +2.611 ns
+   Cell inputs           +2.132 ns      +2.507 ns      +1.132 ns
+   Cell outputs          +3.581 ns      +3.417 ns      +2.042 ns
+   reg_clk to clk        +4.711 ns      +4.479 ns      +3.104 ns
+   clk to reg_clk        +7.615 ns      +7.187 ns      +5.812 ns
+   ====================  =============  =============  =============
+
+In final-9 the macro of the worst read path is clocked at 2.141 ns
+(late) and its capture register at 2.232 ns (early), with 0.118 ns of
+common-path pessimism given back, and no cell stands on the read net.
+Sign-off's worst setup slack is +0.231 ns at 8.333 ns and +1.606 ns at
+9.708 ns, and its worst hold slack +0.075 ns at the fast corner in both.
+The other figures of the layout are given in the following table.
+
+.. table:: Table 15. Release 1.2 and layout final-9
+
+   ===============================  ==================  ==================
+   Figure                           1.2 (eco-1)         1.3 (final-9)
+   ===============================  ==================  ==================
+   clk insertion, slow              2.373 to 2.644 ns   2.115 to 2.590 ns
+   clk skew, slow / typ / fast      0.271 / 0.192 /     0.476 / 0.355 /
+                                    0.147 ns            0.263 ns
+   clk port registers, slow         2.544 to 2.625 ns   2.440 to 2.531 ns
+   Hold buffers                     851, 1.77%          485, 0.96%
+   Cell area (sign-off)             418,442 um2         418,678 um2
+   Signal wire                      2,161,511 um        2,125,730 um
+   Global route overflow            8 tracks            2 tracks
+   Power, 103 MHz                   9.82 mW             9.89 mW
+   Power, 120 MHz                   not built           11.49 mW
+   ===============================  ==================  ==================

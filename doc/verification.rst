@@ -670,3 +670,29 @@ read data flops, as it must.
 
 The scan test (``make eco-scan-shift``) and the four-state run (``make
 eco-xcheck``) run on the ECO's final netlist and on the patched RTL.
+
+12 Release 1.3
+==============
+
+Release 1.3 merges the patches of release 1.2 into the sources, so the
+testbench and the vectors on main are those that release 1.2 ran on its
+patched copy, and the 21 runs of Table 10 are the bench's own (``make
+bench``, 21 of 21 at two lanes). Sign-off runs the twelve runs of the
+design description and the seven ``CLIPPED`` runs as a second bench, in
+both configurations, on the RTL, the synthesis netlist and the final
+netlist.
+
+The testbench drives ``clk`` at 9.708 ns unless ``+period_ns`` says
+otherwise. The 120 MHz configuration runs the workload at 8.333 ns for
+its power figure, and ``make xcheck-120``, one of ``make checks``,
+runs the four-state reset run with ``clk`` at 8.333 ns, which changes
+how the register port's transfers fall against ``clk``. It passed, and
+its injected unknown failed as it must. The other runs were not
+repeated at 8.333 ns. Their outcome does not depend on the period,
+except where transfers between ``clk`` and ``reg_clk`` interleave,
+which ``reset_transfer`` and ``registers`` cover at 9.708 ns only.
+
+``make equivalence-frozen`` now compares against the RTL of release 1.2
+(commit 99ae92c with its RTL patch). On layout final-9 the synthesis
+netlist equals the frozen netlist register by register, and the final
+netlist equals the frozen RTL (run grade-so-1).

@@ -57,3 +57,11 @@ eco-so-1,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"signoff run of
 handoff-6,2026-12-24,a236098,hand-off,,,,,,,"make handoff on eco-1: models and model SDC per mode; model check func and shift 6, 2 and 1 ps at slow, typ, fast; stand-alone output SDC pessimism 18, 91 and 7 ps"
 signoff-10,2026-12-24,f2fa01d,sign-off,1.224,0.000,0.075,,0,418442,"clean-clone make signoff: release 1.1 database rebuilt, ECO applied (eco-1), SIGNOFF PASS for the ECO configuration with --record, 29 checks (lock not applicable outside the workspace), goals met; make eco-checks 7 of 7; then the release 1.1 sign-off of final-8: SIGNOFF PASS, 28 checks, make checks 7 of 7; 52 min 37 s in all"
 release-5,2026-12-24,6b1da37,release,1.224,0.000,0.075,,0,418442,"SIGNOFF PASS with --release on eco-1 (ECO configuration), 31 checks with lock and record, 16 min 30 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+trial-120,2026-12-24,62dae61,placement,-0.057,,,,,,"release 1.2 RTL and flow placed at 8.333 ns, ideal clocks, estimated wires; make path-classes: only the SRAM read misses; crossing bound still 9.708 ns"
+base-120,2026-12-24,62dae61,final,-0.222,,0.080,5,,,"release 1.2 flow to the final layout at 8.333 ns (flow extraction); SRAM read -0.203 ns with the macro 0.12 ns ahead of its capture register and two buffers on the read net; 834 hold buffers"
+grade-1,2026-12-24,,final,0.121,,0.081,,,,"macros on a branch of their own per region, 0.40 ns ahead; read data buffers taken out after the tree; route-stage repair buffered some read nets again"
+grade-2,2026-12-24,,final,0.104,,0.080,,,,"read data nets dont_touch: SRAM read +0.246 ns; latest clk sink 2.805 ns (limit 2.7), the ECO split added a level on the projector bank"
+grade-3,2026-12-24,,final,0.275,,0.081,5,,,"split in the tree stage: latest sink 2.615 ns, skew 0.518 ns; sign-off setup +0.267 ns (8.333) and +1.642 ns (9.708); 120 MHz power failed on the workload period; run stopped"
+grade-4,2026-12-24,38ad493,final,0.234,,0.081,2,,,"after review: advance 0.35 ns, split by a copy of the driver; skew 0.483 ns at slow; 485 hold buffers, 0.96%"
+grade-so-1,2026-12-24,38ad493,sign-off,0.231,0.000,0.075,2,0,418678,"make signoff in the workspace, layout final-9 (same as grade-4): SIGNOFF PASS tarvos_fb (setup +1.606 ns, 9.89 mW) and tarvos_fb_120 (setup +0.231 ns, 11.49 mW), 29 checks each; make checks 8 of 8; 48 min 37 s"
+handoff-7,2026-12-24,f1d4e3e,hand-off,,,,,,,"make handoff on final-9: views once, constraints per grade; model check 6, 2 and 2 ps (slow, typ, fast) in both modes and grades; stand-alone output pessimism 19, 11 and 31 ps; LEF against the frozen outline and 337 pins: pass"
