@@ -113,3 +113,21 @@ The following table compares base-120 with final-9.
 
 Not checked in the trials: sign-off of base-120, grade-1 and grade-2,
 and the clock check of base-120.
+
+4 Clean clone and release
+=========================
+
+Run signoff-11 was ``make signoff`` on a fresh clone of commit f1d4e3e
+with ``build/`` linked to an empty folder. It built final-9 again, with
+a DEF equal to the workspace's, and gave SIGNOFF PASS in both
+configurations with the figures of grade-so-1, and ``make checks`` 8 of
+8, in 45 min 58 s. The release runs release-6 and release-7 (``signoff
+run --release`` of each configuration on final-9) passed 30 checks each:
+
+.. code-block:: text
+
+   SIGNOFF PASS tarvos_fb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tarvos_fb_120: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not checked: the kit's extra DRC rules (a release of over 10,000 cells)
+and metal density (the block carries no fill).

@@ -65,3 +65,6 @@ grade-3,2026-12-24,,final,0.275,,0.081,5,,,"split in the tree stage: latest sink
 grade-4,2026-12-24,38ad493,final,0.234,,0.081,2,,,"after review: advance 0.35 ns, split by a copy of the driver; skew 0.483 ns at slow; 485 hold buffers, 0.96%"
 grade-so-1,2026-12-24,38ad493,sign-off,0.231,0.000,0.075,2,0,418678,"make signoff in the workspace, layout final-9 (same as grade-4): SIGNOFF PASS tarvos_fb (setup +1.606 ns, 9.89 mW) and tarvos_fb_120 (setup +0.231 ns, 11.49 mW), 29 checks each; make checks 8 of 8; 48 min 37 s"
 handoff-7,2026-12-24,f1d4e3e,hand-off,,,,,,,"make handoff on final-9: views once, constraints per grade; model check 6, 2 and 2 ps (slow, typ, fast) in both modes and grades; stand-alone output pessimism 19, 11 and 31 ps; LEF against the frozen outline and 337 pins: pass"
+signoff-11,2026-12-24,f1d4e3e,sign-off,0.231,0.000,0.075,2,0,418678,"clean-clone make signoff: layout final-9 built once (DEF identical to the workspace's), SIGNOFF PASS tarvos_fb (setup +1.606 ns, 9.89 mW) and tarvos_fb_120 (setup +0.231 ns, 11.49 mW), 29 checks each with --record, figures equal to grade-so-1; make checks 8 of 8; 45 min 58 s"
+release-6,2026-12-24,d7beafa,release,1.606,0.000,0.075,,0,418678,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-9, 30 checks with lock and record, 9 min 58 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+release-7,2026-12-24,d7beafa,release,0.231,0.000,0.075,,0,418678,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-9, 30 checks with lock and record, 10 min 11 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
