@@ -36,6 +36,10 @@ LAYOUT_TREE_OPTIONS = -max_skew 0.25 -apply_ndr root_only -max_slew $(call confi
 # margin unless it is told to take only the missed ones.
 LAYOUT_HOLD_OPTIONS = -hold_missed_only
 
+# The router's message for a global route that stored no overflow
+# markers, which leaves an earlier route's markers in its report
+ROUTE_STALE_MARKERS = GRT-1279.*stored no congestion markers
+
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIVALENCE = $(PYTHON) $(TOOLS_DIR)/equivalence.py --synthesis $(GATESYN) --checker $(EQCHECK)
 
