@@ -90,6 +90,7 @@ proc region_band {region} {
     default   { return [list $::clock_north_y $::clock_core_y1] }
   }
 }
+set ::clock_stack_x1  [expr {$east_x + $macro_width}]
 set ::clock_channel_a $channel_a
 set ::clock_channel_b $channel_b
 set ::clock_core_y1   $core_y1
@@ -155,6 +156,16 @@ foreach clock {clk reg_clk} {
     dict for {name members} $loads {
       set x [expr {double($gate_x) / $dbu + $offset}]
       set y [expr {double($gate_y) / $dbu}]
+
+      # East of the macro stack no macro row lies between the regions, so
+      # the branch of a region away from the gate stands at the centre of
+      # its registers there. Beside the gate, the compact derivative's
+      # clipper branch for the north band reached its registers, 340 um
+      # away, 0.13 to 0.23 ns after the other groups on extracted wires.
+      if {$x > $::clock_stack_x1 && $name ne $region} {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / double([llength $members]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / double([llength $members]) / $dbu}]
+      }
       set net [clock_net_create $block ${clock}_gate${gate_index}_$name]
       place_buffer $block $buffer_master ${clock}_gate${gate_index}_${name}_branch $x $y $gated $net
       foreach member $members {

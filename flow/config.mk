@@ -57,6 +57,18 @@ export DONT_USE_CELLS = $(shell grep -v '^\#' $(APPROVED_DIR)/dont_use.txt)
 export DIE_AREA  = 0 0 1813.44 2720.16
 export CORE_AREA = 10.08 18.90 1803.36 2702.70
 
+# Macro stack (macro_rows.tcl), in um: west column, gap between the two
+# macro columns, channel between facing rows, gap between the back-to-back
+# rows 2 and 3
+export MACRO_ROWS = 50.0 20.0 180.0 40.0
+
+# TopMetal1 strap pitch and offset from the core's west edge, in um
+# (pdn.tcl)
+export PDN_CORE_STRAPS = 75.6 30.0
+
+# Signal pin positions (pins.tcl)
+export PIN_POSITIONS = $(FLOW_DIR)/pin_positions.tcl
+
 # The macro placer keeps cells this far off the fixed macros (keep-out).
 export MACRO_PLACE_HALO = 5 5
 

@@ -13,12 +13,36 @@ include $(PROJECT_DIR)/tools/tools.mk
 THREADS     ?= 8
 PYTHON      ?= python3
 TOP         ?= tarvos_fb
-BUILD_DIR   ?= $(PROJECT_DIR)/build/$(TOP)
 RTL_FILES   ?= $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
-# One layout serves both speed grades, so it is built at the period of the
-# faster one. Every reader of the constraints takes the period from here.
+# Two layouts of the one RTL: the product (VARIANT=product), whose layout
+# serves both speed grades and is built at the period of the faster one,
+# and the compact derivative (VARIANT=compact) in its square slot, built
+# and signed off at 103 MHz. Each has its own build folder, its layout
+# settings (config.mk, and for the derivative compact.mk over it) and its
+# sign-off configuration. Every reader of the constraints takes the period
+# from CLK_PERIOD.
+VARIANT ?= product
+ifeq ($(VARIANT),product)
+BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)
+CONFIG_FILES       = $(PROJECT_DIR)/flow/config.mk
+SIGNOFF_NAME       = $(TOP)
 export CLK_PERIOD ?= 8.333
+OVERFLOW_LIMIT    ?= 20
+UTILIZATION_LIMIT ?= 65
+FLOORPLAN_TARGETS ?= --utilization 52 --aspect 1.5 --channel 160 200
+else ifeq ($(VARIANT),compact)
+BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)_compact
+CONFIG_FILES       = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/compact.mk
+SIGNOFF_NAME       = $(TOP)_compact
+export CLK_PERIOD ?= 9.708
+OVERFLOW_LIMIT    ?= 0
+UTILIZATION_LIMIT ?= 68
+FLOORPLAN_TARGETS ?= --utilization 66 --aspect 1.0 --channel 160 200 --pin-order $(PROJECT_DIR)/flow/pin_positions.tcl
+else
+$(error VARIANT is product or compact, not $(VARIANT))
+endif
+PIN_POSITIONS = $(subst $$(FLOW_DIR),$(PROJECT_DIR)/flow,$(call config_value,PIN_POSITIONS))
 
 # The equivalence check and the layout flow want the real folder behind
 # build/.
@@ -28,14 +52,14 @@ SYNTH_DIR    = $(BUILD_REAL)/synth
 LAYOUT_DIR   = $(BUILD_REAL)/layout
 RESULTS      = $(LAYOUT_DIR)/results/ihp-sg13g2/$(TOP)/base
 REPORTS      = $(LAYOUT_DIR)/reports/ihp-sg13g2/$(TOP)/base
-IMAGE        = $(PROJECT_DIR)/doc/images/$(TOP)_placed.png
-FINAL_IMAGE  = $(PROJECT_DIR)/doc/images/$(TOP)_final.png
+IMAGE        = $(PROJECT_DIR)/doc/images/$(SIGNOFF_NAME)_placed.png
+FINAL_IMAGE  = $(PROJECT_DIR)/doc/images/$(SIGNOFF_NAME)_final.png
 
-# Check limits and names. Incremental routing of the last hold buffers
-# leaves a few gcell edges a track over, which the detailed router closed
-# in every trial, so a residual of 20 tracks goes on to detailed route.
-OVERFLOW_LIMIT         ?= 20
-UTILIZATION_LIMIT      ?= 65
+# Check limits and names, set per layout above. For the product,
+# incremental routing of the last hold buffers leaves a few gcell edges a
+# track over, which the detailed router closed in every trial, so a
+# residual of 20 tracks goes on to detailed route. The derivative goes on
+# with none.
 
 # The specification allows hold buffers under 8% of the cell area;
 # release 1.1 holds them to 3%, its goal.
@@ -61,9 +85,9 @@ key = $(shell (echo $(1); for file in $(sort $(2)); do echo $$file; cat $$file; 
 # Settings of config.mk by section, so that a change of the tree, routing
 # or fill settings restarts the flow at that stage
 HASH         := \#
-CONFIG       := $(PROJECT_DIR)/flow/config.mk
-config_part   = $(shell awk 'prev ~ /^$(HASH) -+$$/ && /^$(HASH) [A-Z]/ { title = substr($$0, 3) } { prev = $$0 } $(1)' \
-                  $(CONFIG) | sha256sum | cut -c1-16)
+CONFIG       := $(lastword $(CONFIG_FILES))
+config_part   = $(shell awk 'FNR == 1 { prev = "" } prev ~ /^$(HASH) -+$$/ && /^$(HASH) [A-Z]/ { title = substr($$0, 3) } \
+                  { prev = $$0 } $(1)' $(CONFIG_FILES) | sha256sum | cut -c1-16)
 EARLY_SETTINGS := $(call config_part,title !~ /^(Clock tree|Routing|ECO|Fill)$$/)
 TREE_SETTINGS  := $(call config_part,title == "Clock tree")
 ROUTE_SETTINGS := $(call config_part,title == "Routing" || title == "Fill")
@@ -71,11 +95,12 @@ ECO_SETTINGS   := $(call config_part,title == "ECO")
 
 # A setting of config.mk as written, for the stages that run outside the
 # layout flow
-config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { sub(/^[^=]*= */, ""); print }' $(CONFIG))
+config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { sub(/^[^=]*= */, ""); value = $$0 } END { print value }' \
+                 $(CONFIG_FILES))
 EXTRACTION_RULES = $(subst $$(PDK_ROOT),$(PDK_ROOT),$(call config_value,EXTRACTION_RULES))
 
-FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pin_positions.tcl pdn.tcl tracks.tcl \
-                    fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl)
+FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pdn.tcl tracks.tcl \
+                    fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl) $(PIN_POSITIONS)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
@@ -85,7 +110,7 @@ PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorp
                    $(PROJECT_DIR)/scripts/cell_audit.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
-ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
+ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS) $(ROUTE_STALE_MARKERS),$(PROJECT_DIR)/flow/global_route.tcl \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
 FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS) $(LAYOUT_HOLD_OPTIONS),$(PROJECT_DIR)/flow/eco.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/scripts/extraction.tcl \
@@ -111,10 +136,10 @@ POWER_SOURCES = cd $(LAYOUT_DIR) && env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_L
                 $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/power_sources.tcl
 
 CHECK_FLOORPLAN = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD_REAL)/placed.def \
-                  --synth $(SYNTH_DIR)/$(TOP).v --config $(PROJECT_DIR)/flow/config.mk --lef $(TECH_LEF) $(CELL_LEFS)
+                  --synth $(SYNTH_DIR)/$(TOP).v --config $(CONFIG_FILES) --lef $(TECH_LEF) $(CELL_LEFS) $(FLOORPLAN_TARGETS)
 
 LAYOUT_FLOW = cd $(LAYOUT_DIR) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(LAYOUT_DIR) \
+              DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(LAYOUT_DIR) \
               NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYOUT_EXE) \
               SYNTH_NETLIST=$(SYNTH_DIR)/$(TOP).v APPROVED_DIR=$(APPROVED_DIR) \
               CTS_TOOL_OPTIONS="$(LAYOUT_TREE_OPTIONS)"
@@ -137,7 +162,8 @@ synthesize_in = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(1)/$(TOP).v SYNTH_REPORTS=$
 logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image path-classes check-floorplan flow-clean \
-        cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff
+        cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff signoff-layout \
+        product-unchanged bench-120
 
 # ----------------------------------------------------------------
 # Approved cells
@@ -217,6 +243,7 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 	rm -f $(LAYOUT_DIR)/.route-* $(LAYOUT_DIR)/.final-* $(BUILD_REAL)/final.*
 	$(LAYOUT_FLOW) do-5_1_grt
 	$(call logged,$(PYTHON) $(PROJECT_DIR)/scripts/route_overflow.py --max $(OVERFLOW_LIMIT) \
+	    --log $(LAYOUT_DIR)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log --stale '$(ROUTE_STALE_MARKERS)' \
 	    $(REPORTS)/congestion_post_recover_power.rpt,$(REPORTS)/overflow.txt)
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call EXPORT,5_route,$(BUILD_REAL)/routed.v)
@@ -347,7 +374,7 @@ final-image: $(FINAL_STAMP)
 # ----------------------------------------------------------------
 
 CHECK_DIR    = $(BUILD_REAL)/checks
-SIGNOFF_OUT  = $(PROJECT_DIR)/build/signoff/$(TOP)
+SIGNOFF_OUT  = $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)
 LIBERTY_slow = $(SLOW_LIBERTY)
 LIBERTY_typ  = $(VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 LIBERTY_fast = $(VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
@@ -387,10 +414,37 @@ check-utilization: $(FINAL_STAMP)
 	$(PYTHON) $(PROJECT_DIR)/scripts/utilization.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
 	    --max-pct $(UTILIZATION_LIMIT)
 
+# The runs whose outcome the ratio of clk to reg_clk can change, at the
+# period of the 120 MHz grade: the register port, the resets alone and
+# together, and the CLIPPED load and read
+BENCH_120_RUNS = registers reset_core reset_transfer clipped_load_read clipped_reset
+
+bench-120:
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_120_RUNS)" BENCH_PERIOD=8.333 BENCH_DIR=build/bench_120
+
+# The product's final DEF against that of its last release, built again
+# from the release's commit: a change of a flow script that both layouts
+# use must leave the released layout as it was.
+RELEASED_COMMIT ?= 19b78ca
+RELEASED_DIR     = $(BUILD_REAL)/released
+
+product-unchanged: $(FINAL_STAMP)
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
+	git -C $(PROJECT_DIR) archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASED_DIR) final THREADS=$(THREADS) > $(RELEASED_DIR)/final.log 2>&1 \
+	    || { tail -20 $(RELEASED_DIR)/final.log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/def_compare.py $(RELEASED_DIR)/build/$(TOP)/final.def $(BUILD_REAL)/final.def
+
 # Every check runs, and the summary counts them. The scan test and the
 # four-state reset runs, at the periods of both grades, come from
-# tb/bench.mk.
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck xcheck-120 equivalence-frozen
+# tb/bench.mk. Both layouts are scan tested on their own final netlist;
+# the four-state runs are of the RTL, which both share.
+ifeq ($(VARIANT),product)
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck xcheck-120 bench-120 \
+         equivalence-frozen product-unchanged
+else
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck equivalence-frozen
+endif
 
 checks:
 	@passed=0; failed=0; \
@@ -405,15 +459,27 @@ checks:
 # Sign-off of the level, from synthesis to GDS
 # ----------------------------------------------------------------
 
-# One layout is signed off as the 103 MHz product and as the 120 MHz
-# grade, and each run records its figures in runs/signoff.csv. The own
-# checks run after them, so that the clock check reads their SPEF files.
-# Any of them failing fails the target.
-signoff: $(FINAL_STAMP)
+# The product's layout is signed off as the 103 MHz product and as the
+# 120 MHz grade, the derivative's at 103 MHz, and each run records its
+# figures in runs/signoff.csv. The own checks of each layout run after
+# its sign-off runs, so that the clock check reads their SPEF files. Any
+# of them failing fails the target.
+ifeq ($(VARIANT),product)
+SIGNOFF_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)_120.toml
+else
+SIGNOFF_CONFIGS = signoff/$(TOP)_compact.toml
+endif
+
+signoff-layout: $(FINAL_STAMP)
 	@status=0; \
-	signoff run signoff/$(TOP).toml --record || status=1; \
-	signoff run signoff/$(TOP)_120.toml --record || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $$config --record || status=1; done; \
+	$(MAKE) --no-print-directory checks VARIANT=$(VARIANT) || status=1; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-layout VARIANT=product || status=1; \
+	$(MAKE) --no-print-directory signoff-layout VARIANT=compact || status=1; \
 	exit $$status
 
 flow-clean:

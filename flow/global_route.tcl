@@ -82,9 +82,16 @@ set_global_routing_layer_adjustment Metal5 0.1
 set gap_x0 [expr {$west_x + $macro_width}]
 set gap_x1 $east_x
 set cell_areas [list [list $core_x0 $core_y0 $gap_x0 $core_y1] [list $gap_x1 $core_y0 $core_x1 $core_y1]]
+
+# The column gap is under a placement blockage from the bottom of row 1
+# to the top of row 4 (macro_place.tcl), so no cell pins stand there.
+# Where ROUTE_GAP_METAL2_FULL is 1 it keeps all of its Metal2 tracks over
+# that height: in the compact derivative the vertical wires that leave
+# channel A overflowed the derated gap by up to 5 tracks a gcell edge.
+set full_gap [expr {[info exists ::env(ROUTE_GAP_METAL2_FULL)] && $::env(ROUTE_GAP_METAL2_FULL)}]
 set y $core_y0
 foreach row {1 2 3 4} {
-  if {$row_y($row) > $y} {
+  if {$row_y($row) > $y && !($full_gap && $row > 1)} {
     lappend cell_areas [list $gap_x0 $y $gap_x1 $row_y($row)]
   }
   set y [expr {$row_y($row) + $macro_height}]

@@ -18,7 +18,11 @@ HANDOFF_MODES   = func shift
 # each as its sign-off configuration gives it (signoff/tarvos_fb.toml and
 # signoff/tarvos_fb_120.toml). The constraints of each grade, the model
 # check and the pessimism measurement are made for every grade.
+ifeq ($(VARIANT),product)
 HANDOFF_GRADES     = 103 120
+else
+HANDOFF_GRADES     = 103
+endif
 HANDOFF_PERIOD_103 = 9.708
 HANDOFF_PERIOD_120 = 8.333
 
@@ -169,11 +173,15 @@ HANDOFF_PESSIMISM_STEP = $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_GRADE_SD
     $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_BLOCK_SLACKS,$(mode),$(corner),$(1)) && \
     $(call HANDOFF_STANDALONE_SLACKS,$(mode),$(corner),$(1)) &&)) $(call HANDOFF_PESSIMISM,$(1))
 
-# The abstract against the outline of DIE_AREA in config.mk and the
-# signal pins of pin_positions.tcl, both frozen since release 1.0 and
-# unchanged since release 1.2, and the supply pins
+# The abstract against the outline of DIE_AREA in the layout settings and
+# the signal pins of the layout's pin file, and the supply pins. The
+# product's outline and pins are frozen since release 1.0; the
+# derivative's outline is also held to its slot.
+ifeq ($(VARIANT),compact)
+HANDOFF_SLOT = --slot 1980.00 1980.00
+endif
 HANDOFF_ABSTRACT_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/abstract_check.py --lef $(HANDOFF_DIR)/lef/$(TOP).lef \
-    --top $(TOP) --config $(PROJECT_DIR)/flow/config.mk --pins $(PROJECT_DIR)/flow/pin_positions.tcl \
+    --top $(TOP) --config $(CONFIG) --pins $(PIN_POSITIONS) --def $(HANDOFF_DEF) $(HANDOFF_SLOT) \
     --power $(HANDOFF_POWER_PINS) --ground $(HANDOFF_GROUND_PINS)
 
 HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \

@@ -37,11 +37,8 @@ set site       [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 
-# Columns and channels, in um
-set west_column   50.0
-set macro_gap     20.0
-set channel       180.0
-set back_to_back  40.0
+# Columns and channels, in um, from the layout settings
+lassign $::env(MACRO_ROWS) west_column macro_gap channel back_to_back
 
 # Macro columns, on the site grid
 set west_x [expr {$core_x0 + ceil($west_column / $site_width) * $site_width}]

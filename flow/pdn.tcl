@@ -18,14 +18,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------
 
 # Metal1 rails under TopMetal1 vertical straps, which are the block
-# supply pins. TopMetal2 is left to the chip. The strap offset keeps
-# every TopMetal1 strap clear of the macro edges, where the rails end.
+# supply pins. TopMetal2 is left to the chip. The strap pitch and offset
+# (layout settings) keep every TopMetal1 strap clear of the macro edges,
+# where the rails end, and out of the gap between the macro columns.
 # Metal5 carries straps over the macros only (below) and is left to the
 # signal wires over the logic, since straps there would feed no rail.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 75.6 -offset 30.0
+lassign $::env(PDN_CORE_STRAPS) strap_pitch strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch $strap_pitch -offset $strap_offset
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 

@@ -10,7 +10,7 @@
 # the time samples and residues on the east edge beside the clipper, the
 # register port, test pins, reg_clk and the resets on the north edge,
 # and clk on the east edge between the two channels.
-source [file join [file dirname [info script]] pin_positions.tcl]
+source $::env(PIN_POSITIONS)
 
 set block [ord::get_db_block]
 set missing {}

@@ -244,6 +244,59 @@ def compare(macro, die, frozen, supplies):
     return differences, len(signals), largest
 
 
+# ----------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------
+
+def read_def_pins(path):
+    text = open(path).read()
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, flags=re.M)
+    die = re.search(rf"^\s*DIEAREA\s+\(\s*({NUMBER})\s+({NUMBER})\s*\)\s*\(\s*({NUMBER})\s+({NUMBER})\s*\)", text,
+                    flags=re.M)
+    pins = re.search(r"^PINS\s+(\d+)\s*;(.*?)^END PINS", text, flags=re.S | re.M)
+    if not units or not die or not pins:
+        raise CheckError(f"{path}: no UNITS, DIEAREA or PINS")
+    scale = float(units.group(1))
+    x1, y1, x2, y2 = (float(value) / scale for value in die.groups())
+    found = {}
+    for entry in pins.group(2).split(";"):
+        if not entry.strip():
+            continue
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(rf"\+\s+(?:PLACED|FIXED)\s+\(\s*({NUMBER})\s+({NUMBER})\s*\)", entry)
+        if not name:
+            raise CheckError(f"{path}: cannot read pin {entry.strip()[:60]!r}")
+        if use and use.group(1) not in SIGNAL_USES:
+            continue
+        if not layer or not place:
+            raise CheckError(f"{path}: pin {name.group(1)} has no layer or placement")
+        found[name.group(1)] = (layer.group(1), float(place.group(1)) / scale, float(place.group(2)) / scale)
+    if len(found) == 0 or int(pins.group(1)) < len(found):
+        raise CheckError(f"{path}: PINS declares {pins.group(1)}, read {len(found)} signal pins")
+    return (x2 - x1, y2 - y1), found
+
+
+def compare_layout(macro, size, pins):
+    differences = []
+    if macro["size"] is None or any(round(abs(have - want), 6) > TOLERANCE for have, want in zip(macro["size"], size)):
+        differences.append(f"layout die {size[0]:g} by {size[1]:g}, abstract {macro['size']}")
+    signals = {name: pin for name, pin in macro["pins"].items() if pin["use"] in SIGNAL_USES}
+    for name in sorted(set(pins) ^ set(signals)):
+        differences.append(f"pin {name}: in {'the layout' if name in pins else 'the abstract'} only")
+    for name in sorted(set(pins) & set(signals)):
+        shapes = [shape for port in signals[name]["ports"] for shape in port]
+        if len(shapes) != 1:
+            continue
+        layer, (x1, y1, x2, y2) = shapes[0]
+        want_layer, x, y = pins[name]
+        if layer != want_layer or max(abs((x1 + x2) / 2 - x), abs((y1 + y2) / 2 - y)) > TOLERANCE:
+            differences.append(f"pin {name}: abstract {layer} at {(x1 + x2) / 2:g} {(y1 + y2) / 2:g}, "
+                               f"layout {want_layer} at {x:g} {y:g}")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold a LEF abstract to the frozen outline and pins.")
     parser.add_argument("--lef", required=True, help="LEF abstract of the block")
@@ -252,6 +305,8 @@ def main():
     parser.add_argument("--pins", required=True, help="place_pin commands of the frozen signal pins")
     parser.add_argument("--power", nargs="+", default=[], help="power pins that the abstract must have")
     parser.add_argument("--ground", nargs="+", default=[], help="ground pins that the abstract must have")
+    parser.add_argument("--def", dest="def_file", help="final DEF whose die and signal pins the abstract must match")
+    parser.add_argument("--slot", nargs=2, type=float, metavar=("W", "H"), help="slot that the outline must fill")
     options = parser.parse_args()
 
     supplies = [(name, "POWER") for name in options.power] + [(name, "GROUND") for name in options.ground]
@@ -262,6 +317,11 @@ def main():
         if list(macros) != [options.top]:
             raise CheckError(f"{options.lef}: macros {' '.join(macros) or 'none'}, not {options.top} alone")
         differences, count, largest = compare(macros[options.top], die, frozen, supplies)
+        if options.def_file:
+            size, pins = read_def_pins(options.def_file)
+            differences += compare_layout(macros[options.top], size, pins)
+        if options.slot and any(round(abs(have - want), 6) > TOLERANCE for have, want in zip(die, options.slot)):
+            differences.append(f"outline {die[0]:g} by {die[1]:g}, slot {options.slot[0]:g} by {options.slot[1]:g}")
     except (OSError, CheckError) as error:
         print(f"abstract_check: FAIL {error}")
         return 2
@@ -271,6 +331,10 @@ def main():
     print(f"Signal pins of {options.pins}: {len(frozen)}, in the abstract: {count}")
     print(f"Largest offset of a signal pin's rectangle: {largest * 1000:.1f} nm (tolerance {TOLERANCE * 1000:g} nm)")
     print(f"Supply pins: {' '.join(f'{name} ({use.lower()})' for name, use in supplies) or 'none named'}")
+    if options.def_file:
+        print(f"Layout {options.def_file}: die and {len(pins)} signal pins compared")
+    if options.slot:
+        print(f"Slot: {options.slot[0]:g} by {options.slot[1]:g} um")
     for text in differences:
         print(f"  differs {text}")
     print(f"abstract_check: {'PASS' if not differences else f'FAIL, {len(differences)} differences'}")

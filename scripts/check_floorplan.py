@@ -13,10 +13,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_audit  # noqa: E402
 
-UTILIZATION = 52.0          # percent of the core, cells and macros, at the floorplan
-UTILIZATION_SPAN = 2.0      # percent either way
-ASPECT = 1.5                # die height over width
-CHANNEL = (160.0, 200.0)    # um between facing macro rows
+UTILIZATION_SPAN = 2.0      # percent either way of the target utilization
 BACK_TO_BACK = (30.0, 50.0) # um between rows 2 and 3
 CHAINS = {"clk": 7, "reg_clk": 1}
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
@@ -67,16 +64,18 @@ def read_lef(paths):
     return masters, layers
 
 
-def read_config(path):
-    text = cell_audit.read_text(path).replace("\\\n", " ")
+def read_config(paths):
+    # Later files set over earlier ones, as make reads them
     settings = {}
-    for line in text.splitlines():
-        match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).split("#")[0].strip()
+    for path in paths:
+        text = cell_audit.read_text(path).replace("\\\n", " ")
+        for line in text.splitlines():
+            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).split("#")[0].strip()
     for name in ("DIE_AREA", "CORE_AREA", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_PLACE_HALO"):
         if name not in settings:
-            raise CheckError(f"{path}: {name} is not set")
+            raise CheckError(f"{' '.join(paths)}: {name} is not set")
     return settings
 
 
@@ -173,35 +172,45 @@ def box_of(component, masters):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
-def check_outline(report, design, settings, masters, synth_masters):
+def check_outline(report, design, settings, masters, synth_masters, targets):
     die = [float(value) for value in settings["DIE_AREA"].split()]
     core = [float(value) for value in settings["CORE_AREA"].split()]
     width, height = die[2] - die[0], die[3] - die[1]
-    report.check(abs(height / width - ASPECT) < 0.001,
-                 f"die {width:.2f} x {height:.2f} um, height/width {height / width:.4f} (target {ASPECT})")
+    report.check(abs(height / width - targets.aspect) < 0.001,
+                 f"die {width:.2f} x {height:.2f} um, height/width {height / width:.4f} (target {targets.aspect})")
     report.check(all(abs(a - b) < 0.01 for a, b in zip(die, design["die"])),
                  f"DEF die area {design['die']} equals DIE_AREA {die}")
 
-    cells = 0.0
-    macros = 0.0
-    for master, count in synth_masters.items():
-        if master not in masters:
-            raise CheckError(f"no LEF for {master}, used in the synthesized netlist")
-        area = masters[master]["width"] * masters[master]["height"] * count
-        if masters[master]["class"] == "BLOCK":
-            macros += area
-        else:
-            cells += area
+    # The outline is sized on the placed cells (scan flops and placement
+    # repairs in), so the target is judged on them
+    def areas(counts, source):
+        cells = macros = 0.0
+        for master, count in counts.items():
+            if master not in masters:
+                raise CheckError(f"no LEF for {master}, used in the {source}")
+            area = masters[master]["width"] * masters[master]["height"] * count
+            if masters[master]["class"] == "BLOCK":
+                macros += area
+            else:
+                cells += area
+        return cells, macros
+
+    placed_masters = collections.Counter(component["master"] for component in design["components"].values())
+    synth_cells, _ = areas(synth_masters, "synthesized netlist")
+    cells, macros = areas(placed_masters, "placed DEF")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cells + macros) / core_area
-    report.check(abs(utilization - UTILIZATION) <= UTILIZATION_SPAN,
-                 f"floorplan utilization {utilization:.1f}% (cells {cells / 1e6:.3f} mm2, macros "
-                 f"{macros / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2; target {UTILIZATION}% "
-                 f"+-{UTILIZATION_SPAN}, which needs a core of {(cells + macros) / UTILIZATION * 100 / 1e6:.3f} mm2)")
+    print(f"INFO synthesized cells {synth_cells / 1e6:.3f} mm2, "
+          f"{100.0 * (synth_cells + macros) / core_area:.1f}% with the macros")
+    report.check(abs(utilization - targets.utilization) <= UTILIZATION_SPAN,
+                 f"floorplan utilization {utilization:.1f}% (placed cells {cells / 1e6:.3f} mm2, macros "
+                 f"{macros / 1e6:.3f} mm2, core {core_area / 1e6:.3f} mm2; target {targets.utilization}% "
+                 f"+-{UTILIZATION_SPAN}, which needs a core of "
+                 f"{(cells + macros) / targets.utilization * 100 / 1e6:.3f} mm2)")
     return core
 
 
-def check_macros(report, design, settings, masters, core):
+def check_macros(report, design, settings, masters, core, targets):
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
     report.check(len(macros) == 8, f"{len(macros)} macros (target 8)")
@@ -233,8 +242,9 @@ def check_macros(report, design, settings, masters, core):
     channel_a = levels[1] - tops[0]
     back = levels[2] - tops[1]
     channel_b = levels[3] - tops[2]
-    report.check(CHANNEL[0] <= channel_a <= CHANNEL[1] and CHANNEL[0] <= channel_b <= CHANNEL[1],
-                 f"channels A {channel_a:.1f} um and B {channel_b:.1f} um (target {CHANNEL[0]} to {CHANNEL[1]})")
+    low, high = targets.channel
+    report.check(low <= channel_a <= high and low <= channel_b <= high,
+                 f"channels A {channel_a:.1f} um and B {channel_b:.1f} um (target {low} to {high})")
     report.check(BACK_TO_BACK[0] <= back <= BACK_TO_BACK[1],
                  f"rows 2 and 3 back to back {back:.1f} um apart (target {BACK_TO_BACK[0]} to {BACK_TO_BACK[1]})")
     report.check(abs(levels[0] - core[1]) < 1.0, f"lowest row at the core south edge ({levels[0] - core[1]:.2f} um)")
@@ -288,6 +298,44 @@ def check_pins(report, design, gap):
                      f"clk at y {clock['y']:.2f} um, between the channels ({gap[0]:.2f} to {gap[1]:.2f})")
     else:
         report.check(False, "clk position between the channels cannot be judged")
+
+
+def read_pin_file(path):
+    pins = {}
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"^place_pin -pin_name \{([^}]+)\} -layer \S+ -location \{(\S+) (\S+)\}", line)
+            if match:
+                pins[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not pins:
+        raise CheckError(f"{path}: no place_pin lines")
+    return pins
+
+
+def check_pin_order(report, design, reference):
+    # Each edge's pins in the same order along it as in the reference
+    die = design["die"]
+    edges = collections.defaultdict(list)
+    for name, pin in design["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if name not in reference or pin["x"] is None:
+            report.check(False, f"pin {name} is unplaced or not in the reference pin file")
+            return
+        if abs(pin["x"] - die[0]) < 1.0 or abs(pin["x"] - die[2]) < 1.0:
+            edge = "west" if abs(pin["x"] - die[0]) < 1.0 else "east"
+            edges[edge].append((pin["y"], reference[name][1], name))
+        else:
+            edge = "north" if abs(pin["y"] - die[3]) < 1.0 else "south"
+            edges[edge].append((pin["x"], reference[name][0], name))
+    missing = set(reference) - {name for members in edges.values() for _, _, name in members}
+    report.check(not missing, f"every pin of the reference is placed ({len(missing)} missing)")
+    for edge, members in sorted(edges.items()):
+        here = [name for _, _, name in sorted(members)]
+        there = [name for _, _, name in sorted(members, key=lambda member: (member[1], member[0]))]
+        moved = [name for a, name in zip(there, here) if a != name]
+        report.check(not moved, f"{len(members)} pins on the {edge} edge in the reference's order"
+                     + (f", first out of order: {moved[:3]}" if moved else ""))
 
 
 def check_scan(report, design, masters):
@@ -422,7 +470,13 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--synth", required=True, help="synthesized netlist, for the floorplan utilization")
-    parser.add_argument("--config", required=True, help="the layout settings (config.mk)")
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="the layout settings (config.mk, then the files that set over it)")
+    parser.add_argument("--utilization", type=float, required=True, help="target utilization of cells and macros, percent")
+    parser.add_argument("--aspect", type=float, required=True, help="target die height over width")
+    parser.add_argument("--channel", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
+                        help="range of the channels between facing macro rows, um")
+    parser.add_argument("--pin-order", help="place_pin file whose order of pins along each edge the layout keeps")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--top", default="tarvos_fb")
     options = parser.parse_args()
@@ -436,9 +490,11 @@ def main():
         unknown = {component["master"] for component in design["components"].values()} - set(masters)
         if unknown:
             raise CheckError(f"no LEF for masters {sorted(unknown)[:5]}")
-        core = check_outline(report, design, settings, masters, synth_masters)
-        gap = check_macros(report, design, settings, masters, core)
+        core = check_outline(report, design, settings, masters, synth_masters, options)
+        gap = check_macros(report, design, settings, masters, core, options)
         check_pins(report, design, gap)
+        if options.pin_order:
+            check_pin_order(report, design, read_pin_file(options.pin_order))
         check_scan(report, design, masters)
         check_layers(report, design, settings, layers)
     except (CheckError, cell_audit.AuditError, KeyError, ValueError) as error:

@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -21,7 +22,40 @@ def main():
     parser = argparse.ArgumentParser(description="Overflow left by global routing")
     parser.add_argument("report", help="congestion report of the last global route")
     parser.add_argument("--max", type=int, required=True, help="tracks of overflow allowed")
+    parser.add_argument("--log", help="log of the global route stage, whose last route wrote the report")
+    parser.add_argument("--stale", help="pattern of the log line that says a route stored no markers and left the "
+                                        "report of an earlier route in place; the line names the report")
     args = parser.parse_args()
+
+    # A route that ends without overflow stores no markers, and the router
+    # then leaves the markers of an earlier route in its report
+    if args.log:
+        if not args.stale:
+            print("FAIL overflow: --log needs the --stale pattern")
+            return 1
+        try:
+            with open(args.log, encoding="utf-8", errors="replace") as handle:
+                log = handle.read().splitlines()
+        except OSError as error:
+            print(f"FAIL overflow: cannot read the log: {error}")
+            return 1
+        commands = [number for number, line in enumerate(log) if line.startswith("global_route") and args.report in line]
+        if not commands:
+            print(f"FAIL overflow: no global route in {args.log} writes {args.report}")
+            return 1
+        # Without markers the route writes no report. The stage must have
+        # gone on to its own report after that route.
+        if not os.path.exists(args.report):
+            if any(re.search(r"^wrote .*5_global_route\.rpt", line) for line in log[commands[-1]:]):
+                print(f"PASS global route overflow 0 tracks (limit {args.max}): no route of the stage stored an "
+                      f"overflow marker, so none wrote its congestion report")
+                return 0
+            print(f"FAIL overflow: {args.report} is missing and the stage did not finish after its last route")
+            return 1
+        if any(re.search(args.stale, line) and args.report in line for line in log):
+            print(f"PASS global route overflow 0 tracks (limit {args.max}): the last route stored no overflow "
+                  f"markers, and those in its report are from an earlier route")
+            return 0
 
     try:
         with open(args.report, encoding="utf-8") as handle:
