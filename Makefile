@@ -7,9 +7,16 @@
 
 PYTHON ?= python3
 
-SIGNOFF_CONFIG     = signoff/tarvos_fb.toml
-SIGNOFF_CONFIG_120 = signoff/tarvos_fb_120.toml
-CI_STEPS           = ci-place ci-function ci-equivalence ci-early
+SIGNOFF_CONFIG         = signoff/tarvos_fb.toml
+SIGNOFF_CONFIG_120     = signoff/tarvos_fb_120.toml
+SIGNOFF_CONFIG_COMPACT = signoff/tarvos_fb_compact.toml
+CI_STEPS               = ci-place ci-function ci-equivalence ci-early
+
+# The derivative's layout (VARIANT=compact) is scan tested on its own
+# final netlist.
+ifeq ($(VARIANT),compact)
+SCAN_NETLIST ?= build/tarvos_fb_compact/final.v
+endif
 
 .PHONY: help tables ci $(CI_STEPS)
 
@@ -17,10 +24,11 @@ help:
 	@echo "make bench          testbench runs at two lanes"
 	@echo "make bench-lanes1   the same runs with the design at one lane"
 	@echo "make scan-shift     scan test of the final netlist, one capture edge a pattern"
-	@echo "make place          synthesis, floorplan, scan and placement"
-	@echo "make final          clock trees, routing, ECO and GDS"
-	@echo "make checks         the own checks of the final layout"
-	@echo "make signoff        build to GDS, the full sign-off run and the own checks"
+	@echo "make place          synthesis, floorplan, scan and placement (VARIANT=compact for the derivative)"
+	@echo "make final          clock trees, routing, ECO and GDS (VARIANT=compact for the derivative)"
+	@echo "make checks         the own checks of the final layout (VARIANT=compact for the derivative)"
+	@echo "make bench-120      the runs that the clock ratio can change, at the 120 MHz period"
+	@echo "make signoff        both layouts to GDS, the three sign-off runs and the own checks"
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 
@@ -47,20 +55,27 @@ ci:
 	test $$failed -eq 0
 
 # sign-off of the lock, the design files, the bench, its coverage and mutants;
-# the configurations read the feed points that placement writes. Both
-# grades share the RTL and the bench, so coverage and mutants run once.
+# the configurations read the feed points that placement writes. All
+# configurations share the RTL and the bench, so coverage and mutants run
+# once. The runs that the clock ratio can change run at 8.333 ns too.
 ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run $(SIGNOFF_CONFIG_120) --only lock,design,bench --out build/signoff/ci_120
+	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
+	$(MAKE) --no-print-directory bench-120
 
-# synthesis, floorplan, scan and placement with their checks
-ci-place: place
+# synthesis, floorplan, scan and placement of both layouts, with their checks
+ci-place:
+	$(MAKE) --no-print-directory place VARIANT=product
+	$(MAKE) --no-print-directory place VARIANT=compact
 
-# the placed netlist against the RTL
+# the placed netlists against the RTL
 ci-equivalence: ci-place
-	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence VARIANT=product
+	$(MAKE) --no-print-directory equivalence VARIANT=compact
 
-# constraints and taps on the placed layout, at both periods
+# constraints and taps on both placed layouts, the product's at both periods
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/$(TOP)/placed.def
 	signoff run $(SIGNOFF_CONFIG_120) --early build/$(TOP)/placed.def --out build/signoff/ci_120_early
+	signoff run $(SIGNOFF_CONFIG_COMPACT) --early build/$(TOP)_compact/placed.def --out build/signoff/ci_compact_early

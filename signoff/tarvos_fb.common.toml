@@ -6,7 +6,7 @@
 design = "design.json"
 
 [files]
-synth = "build/tarvos_fb/synth.v"
+synth = "$layout/synth.v"
 def   = "$layout/final.def"
 gds   = "$layout/final.gds"
 

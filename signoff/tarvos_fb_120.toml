@@ -19,6 +19,33 @@ period = "8.333"
 workload = "test=workload +period_ns=8.333"
 
 # ----------------------------------------------------------------
+# Runs at the grade's period
+# ----------------------------------------------------------------
+
+# The runs whose outcome the ratio of clk to reg_clk can change: the
+# register port, the resets alone and together, and the CLIPPED load
+# and read. Sign-off runs an extra bench in coverage and mutants only.
+# It adds the design's period last, and Verilator takes the first.
+[[extra_bench]]
+top      = "tarvos_fb_tb"
+files    = [
+            "tb/tb_cell_source.sv",
+            "tb/tb_checker.sv",
+            "tb/tb_neighbor.sv",
+            "tb/tb_neighbor_channel.sv",
+            "tb/tb_protocol.sv",
+            "tb/tb_reg_master.sv",
+            "tb/tarvos_fb_tb.sv"
+           ]
+plusargs = [
+            "+test=registers +period_ns=8.333",
+            "+test=reset_core +period_ns=8.333",
+            "+test=reset_transfer +period_ns=8.333",
+            "+test=clipped_load_read +period_ns=8.333",
+            "+test=clipped_reset +period_ns=8.333"
+           ]
+
+# ----------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------
 
