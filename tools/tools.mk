@@ -40,6 +40,10 @@ LAYOUT_HOLD_OPTIONS = -hold_missed_only
 # markers, which leaves an earlier route's markers in its report
 ROUTE_STALE_MARKERS = GRT-1279.*stored no congestion markers
 
+# The router's message for the overflow that a global route left over
+# the adjusted capacity
+ROUTE_OVERFLOW_LEFT = GRT-9010.* by ([0-9]+) tracks
+
 # Equivalence of a netlist against the RTL, with scan held off
 EQUIVALENCE = $(PYTHON) $(TOOLS_DIR)/equivalence.py --synthesis $(GATESYN) --checker $(EQCHECK)
 
