@@ -110,7 +110,7 @@ PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorp
                    $(PROJECT_DIR)/scripts/cell_audit.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
-ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS) $(ROUTE_STALE_MARKERS),$(PROJECT_DIR)/flow/global_route.tcl \
+ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS) $(ROUTE_STALE_MARKERS) $(ROUTE_OVERFLOW_LEFT),$(PROJECT_DIR)/flow/global_route.tcl \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
 FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS) $(LAYOUT_HOLD_OPTIONS),$(PROJECT_DIR)/flow/eco.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/scripts/extraction.tcl \
@@ -244,6 +244,7 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 	$(LAYOUT_FLOW) do-5_1_grt
 	$(call logged,$(PYTHON) $(PROJECT_DIR)/scripts/route_overflow.py --max $(OVERFLOW_LIMIT) \
 	    --log $(LAYOUT_DIR)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log --stale '$(ROUTE_STALE_MARKERS)' \
+	    --left '$(ROUTE_OVERFLOW_LEFT)' \
 	    $(REPORTS)/congestion_post_recover_power.rpt,$(REPORTS)/overflow.txt)
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call EXPORT,5_route,$(BUILD_REAL)/routed.v)

@@ -25,13 +25,15 @@ def main():
     parser.add_argument("--log", help="log of the global route stage, whose last route wrote the report")
     parser.add_argument("--stale", help="pattern of the log line that says a route stored no markers and left the "
                                         "report of an earlier route in place; the line names the report")
+    parser.add_argument("--left", help="pattern of the log line with which a route reports the overflow it left, "
+                                       "the tracks in its first group")
     args = parser.parse_args()
 
     # A route that ends without overflow stores no markers, and the router
     # then leaves the markers of an earlier route in its report
     if args.log:
-        if not args.stale:
-            print("FAIL overflow: --log needs the --stale pattern")
+        if not args.stale or not args.left:
+            print("FAIL overflow: --log needs the --stale and --left patterns")
             return 1
         try:
             with open(args.log, encoding="utf-8", errors="replace") as handle:
@@ -43,6 +45,17 @@ def main():
         if not commands:
             print(f"FAIL overflow: no global route in {args.log} writes {args.report}")
             return 1
+        # The last route's own word on what it left comes first
+        following = [number for number, line in enumerate(log) if line.startswith("global_route") and number > commands[-1]]
+        block = log[commands[-1]:following[0] if following else len(log)]
+        for line in block:
+            match = re.search(args.left, line)
+            if match:
+                tracks = int(match.group(1))
+                verdict = "PASS" if tracks <= args.max else "FAIL"
+                print(f"{verdict} global route overflow {tracks} tracks (limit {args.max}), as the last route reports")
+                return 0 if verdict == "PASS" else 1
+
         # Without markers the route writes no report. The stage must have
         # gone on to its own report after that route.
         if not os.path.exists(args.report):
