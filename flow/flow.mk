@@ -110,7 +110,7 @@ PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorp
                    $(PROJECT_DIR)/scripts/cell_audit.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
-ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS) $(ROUTE_STALE_MARKERS) $(ROUTE_OVERFLOW_LEFT),$(PROJECT_DIR)/flow/global_route.tcl \
+ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
 FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS) $(LAYOUT_HOLD_OPTIONS),$(PROJECT_DIR)/flow/eco.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/scripts/extraction.tcl \
