@@ -16,7 +16,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # sites of 0.48 um) and the manufacturing grid. The core keeps the
 # product's margins: 10.08 um (21 sites) at the sides, 18.90 um (5 rows)
 # at the south and 18.18 um at the north:
-#   core 4,083 sites (1,959.84 um) by 514 rows (1,942.92 um) = 3,807,772 um2
+#   core 4,083 sites (1,959.84 um) by 514 rows (1,942.92 um) = 3,807,812 um2
 # With the macros' 2,111,569 um2 and the product's placed cells the
 # utilization of cells and macros over the core is about 66% (plan,
 # section 11).
@@ -27,15 +27,16 @@ export CORE_AREA = 10.08 18.90 1969.92 1961.82
 # columns, which the vertical wires between the channels and the north
 # band need wider (plan, section 11). Its edges stand on the 7.2 um grid
 # of the global router's cells (849.60 and 892.80 um), since cells cut by
-# a macro edge lost most of their capacity. The stack stands 1,746 um high
-# at the south-west of the core and leaves a north band of 197 um and an
+# a macro edge lost most of their capacity. The stack stands 1,750 um high
+# at the south-west of the core and leaves a north band of 193 um and an
 # east column of 292 um.
 export MACRO_ROWS = 55.2 43.04 180.0 40.0
 
-# The straps of the product's pitch would stand in the wider gap, with
-# via stacks to every rail across its vertical tracks. At 74.4 um from 3
-# um every strap keeps at least 13 um from the macro edges and one feeds
-# the west column.
+# The product's VDD straps would stand in the wider gap, with via stacks
+# to every rail across its vertical tracks. At 74.4 um from 3 um the VDD
+# straps keep 12.6 um or more from the macro edges, and a strap of each
+# supply feeds the west column. VSS, half a pitch on, keeps one strap in
+# the gap (868.68 um).
 export PDN_CORE_STRAPS = 74.4 3.0
 
 # Pins on the product's edges in the product's order
