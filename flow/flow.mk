@@ -27,7 +27,7 @@ ifeq ($(VARIANT),product)
 BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)
 CONFIG_FILES       = $(PROJECT_DIR)/flow/config.mk
 SIGNOFF_NAME       = $(TOP)
-export CLK_PERIOD ?= 8.333
+LAYOUT_PERIOD     ?= 8.333
 OVERFLOW_LIMIT    ?= 20
 UTILIZATION_LIMIT ?= 65
 FLOORPLAN_TARGETS ?= --utilization 52 --aspect 1.5 --channel 160 200
@@ -35,13 +35,17 @@ else ifeq ($(VARIANT),compact)
 BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)_compact
 CONFIG_FILES       = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/compact.mk
 SIGNOFF_NAME       = $(TOP)_compact
-export CLK_PERIOD ?= 9.708
+LAYOUT_PERIOD     ?= 9.708
 OVERFLOW_LIMIT    ?= 0
 UTILIZATION_LIMIT ?= 68
 FLOORPLAN_TARGETS ?= --utilization 66 --aspect 1.0 --channel 160 200 --pin-order $(PROJECT_DIR)/flow/pin_positions.tcl
 else
 $(error VARIANT is product or compact, not $(VARIANT))
 endif
+# Set here rather than taken from the environment, where a make of the
+# other layout has exported its own period; the command line still wins.
+export CLK_PERIOD = $(LAYOUT_PERIOD)
+
 PIN_POSITIONS = $(subst $$(FLOW_DIR),$(PROJECT_DIR)/flow,$(call config_value,PIN_POSITIONS))
 
 # The equivalence check and the layout flow want the real folder behind
