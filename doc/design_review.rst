@@ -245,3 +245,77 @@ the tree.
          period, but it follows the power, about 1.17                   computed from its own power.
          times higher at 120 MHz.
    ====  ===================================================  ========  ==========================================  ==================================
+
+7 Release 1.4 findings
+======================
+
+The plan of the compact derivative (plan, section 11) was reviewed by a
+reviewer who had only the requirements, the specification, the
+interface and the plan, and the kit's views. The review was made after
+the trial layouts compact-1 to compact-14 and the flow changes that
+they led to, not before them, so its findings were checked against
+compact-14 and, where they held, fixed in the plan, in a check or in
+the records. The layout was not changed for them. The findings are
+listed in the following table.
+
+.. table:: Table 6. Release 1.4 findings
+
+   ====  ===================================================  ========  ==========================================  ==================================
+   No.   Failing case                                         Severity  Fix                                         Covered by
+   ====  ===================================================  ========  ==========================================  ==================================
+   H1    The overflow check counted a report that no route    serious   The check reads the last route of the       ``scripts/route_overflow.py``,
+         wrote as no overflow, with nothing positive from               stage in its log: an overflow that it       seen to fail on a log whose last
+         the last route.                                                reports is counted, and a stale or          route reports 4 tracks and on a
+                                                                        missing report counts as none only when     log without the route; compact-14
+                                                                        that route reports none and the stage       and final-9 read 0
+                                                                        went on.
+   H2    The plan gave one strap offset. The second supply    serious   Held: the VSS strap at 868.68 um stands     sign-off ``ir`` and ``routing``
+         stands half a pitch on, inside the 850.24 to                   in the gap. Plan 11.5 now says so. The      (compact, 0.041% drop, no
+         893.28 um gap, so "none stands in the gap" was                 route closed with it; the layout was not    overflow before detailed routing)
+         false.                                                         changed.
+   H3    The new branch rule leaves a clock gate driving      serious   Measured: 0.169 ns at slow on sign-off's    sign-off ``electrical`` and
+         about 340 um of clock wire; estimated 0.36 to                  parasitics at the far branch's input.       ``clocks``; plan 11.6
+         0.43 ns of edge at slow.                                       No change.
+   H4    The plan gave no port-register range, latest sink    serious   Plan 11.6 gives ``make check-clocks`` of    ``make checks VARIANT=compact``
+         or skew of compact-14, and the last figures (port              compact-14 at every corner on sign-off's
+         registers 1 ps inside the window, skew 0.642 ns)               parasitics: ports 2.445 to 2.602 ns,
+         failed.                                                        skew 0.430 ns at slow.
+   H5    The branch rule is positional, and the product's     serious   No product gate stands east of the stack    ``make product-unchanged``
+         east column holds split banks, so its tree may                 (the projector's, the east-most split
+         change.                                                        gate, stands at x 1,361 um); the DEF
+                                                                        comparison shows the tree unchanged.
+   H6    ``make product-unchanged`` had no result and no      serious   The product's final DEF of this release     ``make product-unchanged`` in
+         anchor to final-9.                                             equals final-9's (SHA-256 c03e1b5c...,      ``make checks`` of the product
+                                                                        727,001 lines); the check rebuilds the
+                                                                        release 1.3 commit in a clean folder.
+   H7    ``check-utilization`` holds at most 65%, and the     serious   Each layout has its own limit (68% for      ``make checks VARIANT=compact``
+         derivative's layout is about 66%.                              the derivative, 66.3% measured), and the
+                                                                        derivative runs every own check.
+   H8    The derivative has no locked limits of its own and   serious   The lock holds its limits (the product's    ``signoff run --only lock``
+         departs from the floorplan rule.                               without the die-area goal); its own
+                                                                        configuration adds the slot's area.
+   H9    The east-edge loop pins move, and the neighbour      serious   The derivative's pins are new by the        integration, section 14
+         must meet them.                                                release's brief; the pin map is given to
+                                                                        the chip in the integration sheet.
+   H10   The gap's overflow history mixed two readings of     serious   Every trial was read again with the         plan 11.2 and the run record
+         the report.                                                    corrected check; plan 11.2 and the run
+                                                                        record give one reading.
+   H11   Row 3 grows by 73%, not 55%.                         minor     Corrected.                                  plan 11.2
+   H12   The route budget's pitch differs from the kit's      minor     Not held: the project's tracks are 0.48     ``flow/tracks.tcl``
+         track grid.                                                    um across and 0.42 um along the rows.
+   H13   Plan 7.1 says the gaps keep all Metal2 tracks, yet   minor     Plan 11.2 says what each layout gets: the   ``make product-unchanged``
+         a new setting was needed.                                      product derates the gap within channels;
+                                                                        the setting acts only in the derivative.
+   H14   The region table leaves out the west column.         minor     Plan 11.3 notes it (129 um2).               plan 11.3
+   H15   The IR estimate cited the wrong section and left     minor     Plan 11.5 gives the measured drop and the   sign-off ``ir``
+         the feed-point file unnamed.                                   layout's own ``power.toml``.
+   H16   No hold figure of the derivative.                    minor     Plan 11.10 gives hold slack and the hold    ``make check-hold``
+                                                                        buffer share.
+   H17   North margin 18.18 um against the product's          minor     Corrected.                                  plan 11.1
+         17.46 um.
+   H18   The clock figures did not say which parasitics.      minor     Plan 11.6 says it for each figure.          plan 11.6
+   ====  ===================================================  ========  ==========================================  ==================================
+
+The review also noted that the SRAM LEF carries antenna data, which
+plan 7.1 said it lacks. Plan 7.1 is corrected, and the diodes at the
+macro pins stay.

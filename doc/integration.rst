@@ -552,3 +552,116 @@ table.
                                 no view of release 1.2 fits it
    ===========================  ===================================================================
 
+
+14 Compact derivative
+=====================
+
+The compact derivative is the release 1.3 design in a square slot of
+1,980.00 by 1,980.00 um, for the second exciter SoC, signed off at
+103 MHz. Function, ports, registers, cycle counts, scan chains, clocks,
+port budgets and supply layers are those of the product, and the final
+netlist is proved equal to the release 1.2 RTL, as the product's is.
+The interleaver faces its west edge, the transform neighbor abuts its
+east edge and the register port is on its north edge, as for the
+product. ``make VARIANT=compact HANDOFF_RUN=<run> handoff`` writes the
+views of section 2 for it into ``build/tarvos_fb_compact/handoff``, with
+the constraints of the 103 MHz grade only. The figures below are from
+layout compact-14, its sign-off and run handoff-8.
+
+14.1 Footprint
+--------------
+
+The footprint is given in the following table.
+
+.. table:: Table 15. Footprint of the derivative
+
+   ===========================  ==============================  ==============================
+   Item                         Derivative                      Product
+   ===========================  ==============================  ==============================
+   Outline                      1,980.00 x 1,980.00 um          1,813.44 x 2,720.16 um
+   Area                         3,920,400 um2                   4,932,847 um2
+   Utilization, cells and       66.3%                           52.4%
+   macros over the core
+   Macro stack                  four rows of two at the         the same
+                                south-west, 1,750 um high
+   Gap between macro columns    43.04 um                        20 um
+   Routing, power, keep-outs    as in sections 6 and 7          sections 6 and 7
+   ===========================  ==============================  ==============================
+
+``check/abstract.txt`` holds the LEF against the outline of the layout
+settings, the pin file, the final DEF's die and pins, and the slot.
+
+14.2 Pins
+---------
+
+Every pin keeps its edge and its order along the edge. The positions
+are the derivative's own (``flow/pin_positions_compact.tcl``), and the
+neighbors must meet them, as the following table gives.
+
+.. table:: Table 16. Pin map of the derivative by edge
+
+   =====  =====================================  =====  ======================================
+   Edge   Group                                  Pins   Position (um)
+   =====  =====================================  =====  ======================================
+   West   cell input                             33     y 1,832.88 to 1,890.00
+   East   ``clk``                                1      y 894.18
+   East   stream out and corrections             103    y 1,236.90 to 1,431.78, as the product
+   East   time samples and residues              100    y 1,782.48 to 1,937.46
+   North  register port, test pins, resets,      100    x 2.40 to 1,810.08, as the product
+          ``reg_clk``
+   =====  =====================================  =====  ======================================
+
+Layers and shapes are those of the product (Metal3 on the west and east
+edges, Metal2 on the north edge).
+
+14.3 Supply pins
+----------------
+
+The supply pins are TopMetal1 straps 5 um wide across the full height
+of the core. VDD stands at x = 13.08 + 74.4 k um (k = 0 to 26, 27
+straps) and VSS at x = 50.28 + 74.4 k um (k = 0 to 25, 26 straps), both
+measured from the die's west edge to the strap's west side. The chip's
+TopMetal2 straps feed them as in section 6. With 520 VDD and 525 VSS
+feed points, sign-off measured a static drop of 0.041% on VDD and
+0.039% on VSS.
+
+14.4 Clock latency and power
+----------------------------
+
+The latency of the port registers, from ``make check-clocks`` on
+sign-off's parasitics, is given in the following table.
+
+.. table:: Table 17. Port register latency of the derivative
+
+   ======  ====================  ====================
+   Corner  ``clk``               ``reg_clk``
+   ======  ====================  ====================
+   slow    2.445 to 2.602 ns     2.440 to 2.546 ns
+   typ     1.527 to 1.600 ns     1.513 to 1.576 ns
+   fast    0.991 to 1.073 ns     1.007 to 1.049 ns
+   ======  ====================  ====================
+
+Power on the workload at 103 MHz (typical corner, without glitches) is
+10.28 mW: clock network 2.34, sequential 4.50, combinational 1.68 and
+macros 1.75 mW. The product takes 9.89 mW at 103 MHz.
+
+14.5 Differences from the product for the chip
+----------------------------------------------
+
+The differences that the chip sees are listed in the following table.
+
+.. table:: Table 18. The derivative against the product
+
+   ===========================  ===================================================================
+   Item                         Derivative
+   ===========================  ===================================================================
+   Outline and pins             its own (Tables 15 and 16); no view of the product fits it
+   Supply straps                its own pitch and offsets (section 14.3)
+   Core clock                   103 MHz only; no 120 MHz grade is signed off
+   Clock latency                within the neighbors' window at slow (Table 17)
+   Power                        10.28 mW at 103 MHz, 0.39 mW over the product
+   Hold buffers                 1.82% of cell area, against 0.96% in the product
+   Stand-alone output SDC       up to 53, 98 and 22 ps pessimistic at slow, typ and fast
+                                (product: 19, 10 and 31 ps)
+   Models                       model check within 3, 2 and 1 ps at slow, typ and fast
+   ===========================  ===================================================================

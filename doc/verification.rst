@@ -678,9 +678,11 @@ Release 1.3 merges the patches of release 1.2 into the sources, so the
 testbench and the vectors on main are those that release 1.2 ran on its
 patched copy, and the 21 runs of Table 10 are the bench's own (``make
 bench``, 21 of 21 at two lanes). Sign-off runs the twelve runs of the
-design description and the seven ``CLIPPED`` runs as a second bench, in
-both configurations, on the RTL, the synthesis netlist and the final
-netlist.
+design description on the RTL, the synthesis netlist and the final
+netlist in both configurations. It runs the seven ``CLIPPED`` runs, a
+second bench, in its coverage and mutant checks only, on the RTL: no
+extra bench is simulated at gate level (this section said otherwise
+until release 1.4).
 
 The testbench drives ``clk`` at 9.708 ns unless ``+period_ns`` says
 otherwise. The 120 MHz configuration runs the workload at 8.333 ns for
@@ -696,3 +698,35 @@ which ``reset_transfer`` and ``registers`` cover at 9.708 ns only.
 (commit 99ae92c with its RTL patch). On layout final-9 the synthesis
 netlist equals the frozen netlist register by register, and the final
 netlist equals the frozen RTL (run grade-so-1).
+
+13 Release 1.4
+==============
+
+The runs whose outcome the ratio of ``clk`` to ``reg_clk`` can change
+now also run at 8.333 ns: ``registers`` (96 back-to-back transfers),
+``reset_core``, ``reset_transfer`` (the three resets swept across a
+transfer), ``clipped_load_read`` and ``clipped_reset``. ``make
+bench-120`` runs them at 8.333 ns in the two-state build (in ``make
+checks`` of the product and in CI), and the 120 MHz configuration holds
+them as a third bench at 8.333 ns, which sign-off runs in its coverage
+and mutant checks. All five passed at 8.333 ns, with cycle counts that
+differ from those at 9.708 ns (``registers`` 219,993 against 219,827
+cycles). At a ``clk`` period of 40 ns, slower than ``reg_clk``,
+``clipped_load_read`` failed on its load prediction, as it must where
+``clk`` is the slower clock, so the run does act on a broken ratio.
+The other runs open with one reset of both domains and count ``clk``
+cycles only, and were not repeated.
+
+Weaknesses found: the sign-off bench adds the design's period after the
+run's own ``+period_ns``, and the runs take 8.333 ns only because the
+two-state simulator takes the first of the two; nothing checks the
+period of these runs in sign-off. At 8.333 ns the read offsets of
+``clipped_load_read`` land on -4 and +2 where they aimed at -3 and +1,
+and its rule (offsets 0 and +1 at least twice each) holds with four
+each. None of these runs is simulated at gate level.
+
+The compact derivative shares the RTL and the bench. Its sign-off
+configuration runs the twelve runs of the design description on its own
+synthesis and final netlists at 9.708 ns, and ``make checks
+VARIANT=compact`` runs the scan test on its final netlist and the
+four-state reset run.

@@ -68,3 +68,20 @@ handoff-7,2026-12-24,f1d4e3e,hand-off,,,,,,,"make handoff on final-9: views once
 signoff-11,2026-12-24,f1d4e3e,sign-off,0.231,0.000,0.075,2,0,418678,"clean-clone make signoff: layout final-9 built once (DEF identical to the workspace's), SIGNOFF PASS tarvos_fb (setup +1.606 ns, 9.89 mW) and tarvos_fb_120 (setup +0.231 ns, 11.49 mW), 29 checks each with --record, figures equal to grade-so-1; make checks 8 of 8; 45 min 58 s"
 release-6,2026-12-24,d7beafa,release,1.606,0.000,0.075,,0,418678,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-9, 30 checks with lock and record, 9 min 58 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
 release-7,2026-12-24,d7beafa,release,0.231,0.000,0.075,,0,418678,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-9, 30 checks with lock and record, 10 min 11 s; the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+compact-1,2026-12-24,,global route,,,,9,,,"derivative in the 1,980 um slot with the product's stack (20 um column gap); overflow in the gap where it meets the channels"
+compact-2,2026-12-24,,global route,,,,8,,,"column gap 40 um; the product's VDD strap at 871.68 um stands in it"
+compact-3,2026-12-24,,global route,,,,0,,,"full Metal2 in the gap between the back-to-back rows; first read as 1 track from a stale report"
+compact-4,2026-12-24,,final,1.544,,0.081,0,,,"compact-3 with the corrected overflow reading; clk skew 0.642 ns and port registers from 2.364 ns at slow (flow extraction): clipper's north branch 0.23 ns late"
+compact-5,2026-12-24,,global route,,,,8,,,"clipper gate moved 43 um (taken back); overflow back in the gap"
+compact-6,2026-12-24,,global route,,,,15,,,"full Metal2 in the gap over the whole stack, with the VDD strap in it"
+compact-8,2026-12-24,,global route,,,,2,,,"gap 20 um again with full Metal2 between the back-to-back rows"
+compact-9,2026-12-24,,global route,,,,22,,,"gap 40 um, straps 74.4 um from 3 um: the VSS strap at 868.68 um stands in the gap"
+compact-10,2026-12-24,,global route,,,,3,,,"full Metal2 in the gap over the whole stack"
+compact-11,2026-12-24,,global route,,,,0,,,"gap 43.04 um with its edges on the 7.2 um gcell grid; no route stored a marker, and the check failed on the missing report"
+compact-12,2026-12-24,,final,1.605,,0.080,0,,,"compact-11 with the check reading the log; clk ports from 2.407 ns, latest sink 2.613 ns, skew 0.538 ns at slow (flow extraction)"
+compact-13,2026-12-24,,final,1.467,,0.081,0,,,"ECO aimed at the latest group: latest sink 2.756 ns, skew 0.754 ns; dropped"
+compact-14,2026-12-24,98e2aca,final,1.467,,0.081,0,,,"branch of a split bank east of the stack at the centre of its registers: clipper north group 2.446 ns; layout of release 1.4's derivative"
+compact-so-1,2026-12-24,9b5874a,sign-off,1.467,0.000,0.078,0,0,418260,"signoff run of tarvos_fb_compact on compact-14 in the workspace: all checks pass but record (no --record); 10.28 mW, drop 0.041%; make checks VARIANT=compact 7 of 7; 16 min 54 s"
+product-same-1,2026-12-24,98e2aca,final,,,,0,,,"product built with the release 1.4 flow: final DEF equal to final-9 line by line; overflow read 0 with the corrected check (final-9 recorded 2)"
+signoff-12,2026-12-24,251ac44,sign-off,0.231,0.000,0.075,0,0,418678,"clean-clone make signoff, 66 min 26 s: SIGNOFF PASS in all three configurations and make checks 10 of 10 and 7 of 7, product DEF equal to final-9; but the derivative was built at 8.333 ns (the product's exported CLK_PERIOD reached its sub-make; 20,159 cells, setup +1.450 ns, 10.26 mW); superseded by signoff-13"
+compact-so-2,2026-12-24,a6c7c5f,sign-off,1.467,0.000,0.078,0,0,418255,"signoff run of tarvos_fb_compact with --record on compact-14 in the workspace: SIGNOFF PASS, 29 checks; rows of runs/signoff.csv; 19 min 16 s"
