@@ -358,9 +358,10 @@ A gap of 40 um between the macros of a row did not help (79 tracks).
 A fanout limit of 8 for the builder left 29 tracks in the east column
 (run tree-4).
 
-The macro LEF has no antenna data, so a diode (``sg13g2_antennanp``)
-stands beside each macro input that logic drives and beside each gate on
-a macro output. Fill uses fill cells only, because decap cells placed
+A diode (``sg13g2_antennanp``) stands beside each macro input that
+logic drives and beside each gate on a macro output. The rule was made
+on the belief that the macro LEF carries no antenna data. It does (gate
+and metal areas on ``Metal2``), and the diodes are kept as a margin. Fill uses fill cells only, because decap cells placed
 after routing break rule M1.b.
 
 7.2 Checks
@@ -946,3 +947,379 @@ The other figures of the layout are given in the following table.
    Power, 103 MHz                   9.82 mW             9.89 mW
    Power, 120 MHz                   not built           11.49 mW
    ===============================  ==================  ==================
+
+11 Release 1.4, compact derivative
+==================================
+
+The compact derivative is the release 1.3 design (the same RTL, eight
+1024x64 macros, two lanes) in a square slot of 1,980.00 by 1,980.00 um,
+signed off at 103 MHz beside the product. It keeps the product's cell
+list, scan ports and chains, register map, pin names, the edge of every
+interface and the order of the pins along it, the power grid layers,
+the clocks and the port budgets. The outline, the macro stack, the pin
+positions, the power straps and the clock tree are its own. Its layout
+is built with ``VARIANT=compact``, which adds ``flow/compact.mk`` over the
+product's layout settings and keeps its own build folder, and it is
+signed off by its own configuration at 9.708 ns. The square outline and
+the utilization of about 66% depart from the product's floorplan rule
+(height 1.5 times the width, 52% at the freeze), since the chip gives
+the slot.
+
+All figures of this section are from the trial layouts compact-1 to
+compact-14 of the run table, built from the release 1.3 RTL at 9.708 ns
+with scan flops, clock gates, the 5% derates and the 0.3 ns setup
+uncertainty. Placement figures are on estimated wires, clock figures on
+the flow's extraction with the kit's rules.
+
+11.1 Outline
+------------
+
+The core keeps the product's margins of 10.08 um (21 sites) at the sides
+and 18.90 um (5 rows) at the south. The north margin is 18.18 um, against
+17.46 um in the product, since the rows fill the core in whole rows. The figures are
+given in the following table. The utilization counts the placed cells
+(scan flops and placement repairs in) with the macros, as the product's
+outline did at the freeze. ``scripts/check_floorplan.py`` judges it on
+the placed DEF against 66% +-2%, and the product's against 52% +-2%.
+
+.. table:: Table 16. Outline of the derivative
+
+   ======================  ============================  =============================
+   Item                    Derivative                    Product
+   ======================  ============================  =============================
+   Die                     1,980.00 x 1,980.00 um        1,813.44 x 2,720.16 um
+   Die area                3,920,400 um2                 4,932,847 um2
+   Core                    1,959.84 x 1,942.92 um        1,793.28 x 2,683.80 um
+   Core grid               4,083 sites x 514 rows        3,736 sites x 710 rows
+   Placed cells            0.398 mm2 (compact-14)        0.401 mm2 (final-9)
+   Utilization             65.9%                         52.2%
+   ======================  ============================  =============================
+
+11.2 Macro stack
+----------------
+
+The macros keep the product's arrangement: four rows of two at the
+south-west of the core, rows 1 and 2 (buffer A) and rows 3 and 4 (buffer
+B) facing each other across a channel of about 180 um, rows 2 and 3 back
+to back 40 um apart, orientations FS, N, FS, N, so that the Metal5 straps
+cross the macros' Metal4 supply pins. The stack is 1,750 um high on the row grid and
+leaves a north band of 193 um. The product's north region was 938 um
+high and held the mapper, the register port and the clipper. In the
+slot those move into the east column, channel B and the north band.
+
+A vertical wire between channel A, channel B and the north band passes
+the macro rows in the west column, in the gap between the macro columns
+or in the east column, on Metal2 and Metal4. A horizontal wire along a
+channel uses Metal3 and Metal5. ``scripts/route_budget.py`` counts, on
+the placed DEF, the nets whose pin box crosses the middle of each row
+or crosses the column gap inside a channel, against the tracks of those
+layers after the global router's adjustments (half of Metal2 and Metal4
+beside the macros, 90% of Metal3 and Metal5 in the channels). A net that
+detours counts once, so the counts are a lower bound. The following
+table gives them.
+
+.. table:: Table 17. Route budget across the macro stack, placed design
+
+   =============================  ==================  ==================
+   Cut                            Derivative          Product
+   =============================  ==================  ==================
+   Row 2, nets / tracks           226 / 814 (28%)     226 / 467 (48%)
+   Row 3, nets / tracks           390 / 814 (48%)     226 / 467 (48%)
+   Row 4, nets / tracks           351 / 814 (43%)     166 / 467 (36%)
+   Channel A at the gap           229 / 777 (29%)     217 / 777 (28%)
+   Channel B at the gap           311 / 777 (40%)     313 / 777 (40%)
+   =============================  ==================  ==================
+
+Both channels keep their width: channel B, the busier one, needs 40% of
+its horizontal tracks in both layouts. Rows 3 and 4 are crossed by 73%
+and 111% more nets than in the product, since the logic that stood in
+the product's north region now stands beside them. Most of that demand
+takes the column gap, which lies in the middle of the stack. The
+budget's cuts stay under half of their tracks, but the tracks are not
+spread evenly: the gap offers about 80 of the 814 tracks across a row
+and takes the nets of the middle of the stack. Global routing of the
+placed trials measured it. The following table gives the overflow over
+the adjusted capacity that the last route of the route stage reports
+(section 11.9), for every trial that changed the floorplan or the
+routing settings.
+
+.. table:: Table 21. Column gap and global route overflow of the trials
+
+   ==========  ========  ==============================  =======================  ==========
+   Run         Gap       Gap Metal2                      TopMetal1 strap in gap   Overflow
+   ==========  ========  ==============================  =======================  ==========
+   compact-1   20 um     derated where channels cross    none                     9 tracks
+   compact-2   40 um     derated where channels cross    VDD at 871.68 um         8 tracks
+   compact-3   40 um     full between rows 2 and 3       VDD at 871.68 um         0
+   compact-5   40 um     full between rows 2 and 3       VDD at 871.68 um         8 tracks
+   compact-6   40 um     full over the stack             VDD at 871.68 um         15 tracks
+   compact-8   20 um     full between rows 2 and 3       none                     2 tracks
+   compact-9   40 um     full between rows 2 and 3       VSS at 868.68 um         22 tracks
+   compact-10  40 um     full over the stack             VSS at 868.68 um         3 tracks
+   compact-12  43.04 um  full over the stack             VSS at 868.68 um         0
+   compact-14  43.04 um  full over the stack             VSS at 868.68 um         0
+   ==========  ========  ==============================  =======================  ==========
+
+Every overflow stood on gcell edges of the gap where it meets a channel
+or the back-to-back gap. compact-3 and compact-5 differ only by a clock
+gate moved 43 um, so an overflow of a few tracks came and went with
+small changes, and a setting was judged by its margin, not by one zero.
+Three changes took the gap from 9 tracks to none:
+
+- The gap is under a placement blockage over the whole stack, so it
+  holds no cell pins, and it keeps all of its Metal2 tracks
+  (``ROUTE_GAP_METAL2_FULL``). The product derates Metal2 by 0.65 in the
+  gap where it crosses the channels and the north region, as in every
+  area where cells stand.
+- A gcell cut by a macro edge kept about a third of its capacity, and
+  those gcells carried most of the overflow. With the gap from 850.24 to
+  893.28 um (43.04 um) its edges lie within 0.64 um of the global
+  router's 7.2 um gcell lines, and every route of the stage finished
+  with no overflow (compact-12 to compact-14).
+- The strap pitch was changed to keep TopMetal1 out of the gap, but only
+  the VDD strap moved out. The VSS strap of the new pitch stands at
+  868.68 um inside the gap (section 11.5), with its via stacks to the
+  rails, and the routes closed with it.
+
+The west column is 55.68 um and the east column 292.16 um.
+
+11.3 Regions
+------------
+
+No placement region is set. The placer puts each unit by its
+connections, and ``scripts/unit_regions.py`` gives the cell area of each
+unit in each part of the floorplan, in the following table (compact-14,
+placed, um2). The west column holds 129 um2 (diodes and two cells) and
+is left out.
+
+.. table:: Table 18. Cell area by unit and region, compact-14 placed
+
+   ============  =========  =========  ==========  ==========  ==========
+   Unit          Channel A  Channel B  East        North band  All
+   ============  =========  =========  ==========  ==========  ==========
+   Mapper        0          22,925     0           23,937      46,862
+   Buffer A      30,542     0          15          0           30,571
+   Buffer B      0          30,487     71          0           30,573
+   Loop          0          3,914      7,620       14,733      26,267
+   Projector     0          21,303     13,285      708         35,296
+   Clipper       0          0          29,649      9,834       39,483
+   Registers     0          0          0           20,191      20,191
+   Unnamed       9,464      44,798     59,008      54,933      168,302
+   All           40,006     123,426    109,648     124,589     397,798
+   Density       13.7%      42.2%      21.4%       33.0%
+   ============  =========  =========  ==========  ==========  ==========
+
+The placement follows the data flow. The cell input enters on the west
+edge into the north band, where half of the mapper stands, and the
+other half writes into buffer B's channel and, through the column gap,
+into channel A. The read data leave each channel eastward to the loop
+stream in the east column and the north band, which drives the east
+edge. The returned samples enter the east edge beside the north band,
+and the clipper stands in the east column below them and sends the
+residues back out there. The corrections enter the east edge at channel
+B, where the projector stands, and the projector writes into both
+buffers. Channel B is the densest region (42%), which the product's
+channel B also was (33%). The unnamed cells are repair buffers and logic
+that synthesis left without a unit's name.
+
+11.4 Pins
+---------
+
+``scripts/pin_derive.py`` derives the pin positions from the product's
+(``flow/pin_positions_compact.tcl``, generated and committed with the
+command in its header). Each pin keeps its edge, its order along the
+edge, its layer and its shape, and is snapped to the track pitch at
+least 0.84 um from its neighbour. The ports that the product placed
+beside its macro stack keep their heights, since the stack is the same.
+The others are moved into the north band, as the following table gives.
+The floorplan check holds the placed pins to their edges and to the
+product's order along each edge.
+
+.. table:: Table 19. Pins of the derivative
+
+   ==================================  =====  ==========================  ==========================
+   Group                               Pins   Product                     Derivative
+   ==================================  =====  ==========================  ==========================
+   West: cell input                    33     y 1,933.26 to 1,990.38      y 1,832.88 to 1,890.00
+   East: ``clk``                       1      y 894.18                    y 894.18
+   East: stream and corrections        103    y 1,236.90 to 1,431.78      the same
+   East: time samples and residues     100    y 1,824.90 to 2,340.66      y 1,782.48 to 1,937.46
+   North: register port, test, resets  100    x 2.40 to 1,810.08          the same
+   ==================================  =====  ==========================  ==========================
+
+``clk`` stays on the east edge at the back-to-back gap, between the
+channels, which the trunk of its tree needs.
+
+11.5 Power grid
+---------------
+
+The layers and the macros' Metal5 grid are the product's. The
+TopMetal1 straps of each supply are 5 um wide, and the grid places the
+second supply half a pitch after the first. The product's pitch of 75.6
+um from 30 um would put its VDD strap at 871.68 um, inside the wider
+column gap. The derivative's pitch is 74.4 um from 3 um (``PDN_CORE_STRAPS``):
+VDD stands at 13.08 um plus multiples of 74.4 um, at least 12.6 um from
+every macro edge and out of the gap, and VSS at 50.28 um plus multiples
+of 74.4 um, which puts one VSS strap at 868.68 um inside the gap (design
+review, finding H2). A strap of each supply stands in the west column,
+where the product has only VDD. That is 27 VDD and 26 VSS straps over
+1,960 um against 24 and 23 over 1,793 um in the product, for
+about the same power, so the static drop was estimated at the product's
+(0.056% at 103 MHz in signoff-11). Sign-off measured 0.041% on VDD and
+0.039% on VSS (section 11.10), with the layout's own feed points
+(``build/tarvos_fb_compact/power.toml``, 520 on VDD and 525 on VSS).
+
+11.6 Clock trees
+----------------
+
+The product's tree is kept: a root at the ``clk`` pin, one region buffer
+each for channel A, channel B and the north band in the east column, and
+branches for registers, port registers and macros. The macros stay
+0.35 ns ahead of the registers (``CLOCK_MACRO_ADVANCE``). At 9.708 ns
+the SRAM read keeps about 1.3 ns without it, but the advance also eases
+hold into the macro inputs at the fast corner, which took 851 hold
+buffers in release 1.2 and 485 in release 1.3.
+
+In the slot the clipper's 598 registers stand in the east column and in
+the north band, so its gate is split into a channel B branch (459) and a
+north branch (139). The product lays a split bank's branches beside the
+gate. In compact-4 and compact-12 the north branch stood about 340 um from its registers and
+reached them 0.13 to 0.23 ns after the mean of the other groups on
+extracted wires, which no balance cell takes back. The port registers
+then started 7 ps after 2.4 ns at the slow corner, the latest sink stood
+at 2.613 ns, and the skew was 0.538 ns (compact-12, ``make
+check-clocks`` on the flow's extraction). East of the macro stack no
+macro row lies between the regions, so there the branch of a region
+away from the gate now stands at the centre of its registers
+(``flow/clock_tree.tcl``). The product's east-most split gate (the
+projector's) stands at x 1,361 um, west of the stack's east edge at
+1,649.44 um, so its tree is unchanged (section 11.8). In compact-14 the
+clipper's north group lies at 2.446 ns against 2.447 ns for its channel B
+group. The clock gate now drives about 340 um of wire to the far
+branch: sign-off's parasitics give 0.169 ns of edge at its input at the
+slow corner (design review, finding H3).
+
+The root delays are set as in the product, at the tree stage to 0.1 ns
+short of the 2.4 ns low end of the window and in the ECO stage to centre
+the port registers and the latest sink in 2.4 to 2.7 ns. The trunk is
+shorter than the product's: its north branch stands 1,789 um from the
+south edge against 2,487 um. Aiming every group at the mean of its
+registers at 2.407 ns took one root delay cell in compact-14. The
+clock figures of compact-14 from ``make check-clocks`` on sign-off's
+parasitics are given in the following table.
+
+.. table:: Table 22. Clock figures of compact-14, sign-off parasitics
+
+   ======  ==================  =====  ===================  ==================  =====
+   Corner  clk, every sink     Skew   clk port registers   reg_clk             Skew
+   ======  ==================  =====  ===================  ==================  =====
+   slow    2.179 to 2.608 ns   0.430  2.445 to 2.602 ns    2.440 to 2.546 ns   0.106
+   typ     1.347 to 1.617 ns   0.271  1.527 to 1.600 ns    1.513 to 1.576 ns   0.063
+   fast    0.879 to 1.076 ns   0.197  0.991 to 1.073 ns    1.007 to 1.049 ns   0.042
+   ======  ==================  =====  ===================  ==================  =====
+
+At the slow corner the port registers keep 45 ps above 2.4 ns and the
+latest sink 92 ps under 2.7 ns, and the skew keeps 170 ps under
+0.6 ns.
+
+An ECO aim at the latest group was also tried (compact-13). The balance
+then ran to 2.756 ns and a skew of 0.754 ns and was dropped.
+
+11.7 Hold and scan
+------------------
+
+Hold is repaired as in the product: to 0.1 ns at the fast corner after
+the tree and after global routing, and to 0.08 ns on the final tree in
+the ECO, which first takes out the earlier buffers. The scan chains are
+stitched by location as in the product, eight chains, seven on ``clk``
+and one on ``reg_clk``. The clipper's bound of 8 cycles is the RTL's,
+and the placed trial keeps +1.512 ns on it (Table 20).
+
+.. table:: Table 20. Worst setup slack of each path class, compact-14 placed, 9.708 ns
+
+   ====================  ==========  =========================================================
+   Class                 Slack       Worst path
+   ====================  ==========  =========================================================
+   SRAM read             +1.309 ns   ``A_DOUT[63]`` of buffer B macro 0 to its capture register
+   SRAM inputs           +7.110 ns   access register to ``A_REN`` of buffer A macro 2
+   Buffer read           +3.839 ns   capture register to ``u_loop.u_stream.sym_data_q``
+   Clipper bound         +1.512 ns   ``level_q[2]`` to lane 1 ``scaled_s5[25]``
+   Loop inputs           +4.338 ns   ``loop_sym_req``
+   Loop outputs          +3.978 ns   ``valid_q[8]`` to ``loop_res_valid``
+   Cell inputs           +2.103 ns   ``cell_frame_start`` into the mapper's skid
+   Cell outputs          +4.088 ns   ``cell_ready``
+   reg_clk to clk        +5.870 ns   register-port address to ``read_data_q``
+   clk to reg_clk        +7.098 ns   core reset into the acknowledge synchronizer
+   ====================  ==========  =========================================================
+
+11.8 The product's layout
+-------------------------
+
+The flow scripts that both layouts use changed: the macro stack, the
+strap pitch and the pin file became layout settings, the global routing
+adjustment of the gap and the clock branch rule above act only where the
+derivative's settings or its floorplan reach them, and the overflow
+check reads the stage's log (section 11.9). ``make product-unchanged``
+builds the product from the release 1.3 commit in a folder of its own
+and compares its final DEF with the current one, line by line
+(``scripts/def_compare.py``). The product built from this release's
+flow gave a final DEF equal to final-9's, line by line (727,001 lines,
+SHA-256 beginning c03e1b5c), and the feed points are written from that
+DEF by an unchanged script. The clean-clone run of this release runs
+the check in the product's ``make checks`` (section 11.10).
+
+11.9 Global route overflow
+--------------------------
+
+The overflow check read the congestion report of the stage's last
+incremental route. The router writes that report only when the route
+stores overflow markers, and otherwise leaves the markers of an earlier
+route of the stage in place, with a warning in the log that names the
+report. Release 1.3's 2 tracks on final-9 were of that kind: they were
+left by the incremental route after the first repair, and the two later
+routes stored none. The check (``scripts/route_overflow.py``) now reads
+the stage's log. The last route's own report of the overflow that it
+left counts first. A report left from an earlier route, or no report
+at all, counts as no overflow only when that route reports none and the
+stage went on to its own report. With that reading the product's final-9
+and the derivative both reached detailed routing with no overflow. The
+run table keeps final-9's 2 tracks as they were read then.
+
+11.10 Results
+-------------
+
+The clean-clone run signoff-13 built both layouts once and signed off
+the derivative (layout compact-14) at 103 MHz. Its figures against the
+product's at 103 MHz are given in the following table, with the path
+classes from ``make path-classes`` on sign-off's parasitics at 9.708 ns.
+
+.. table:: Table 23. Product and derivative at 103 MHz
+
+   ===================================  ======================  ======================
+   Figure                               Product (final-9)       Derivative (compact-14)
+   ===================================  ======================  ======================
+   Utilization, final                   52.4%                   66.3%
+   Setup slack, slow                    +1.606 ns               +1.467 ns
+   Hold slack, fast                     +0.075 ns               +0.078 ns
+   SRAM read                            +1.604 ns               +1.466 ns
+   SRAM inputs                          +5.875 ns               +6.243 ns
+   Buffer read                          +2.858 ns               +2.980 ns
+   Clipper bound                        +2.148 ns               +1.662 ns
+   Loop inputs / outputs                +4.347 / +3.986 ns      +4.313 / +3.922 ns
+   Cell inputs / outputs                +2.507 / +3.417 ns      +1.927 / +3.912 ns
+   reg_clk to clk / clk to reg_clk      +4.479 / +7.187 ns      +5.686 / +7.562 ns
+   Power (clock, sequential,            9.89 mW (2.07, 4.47,    10.28 mW (2.34, 4.50,
+   combinational, macros)               1.60, 1.75)             1.68, 1.75)
+   Static drop, VDD                     0.056%                  0.041%
+   Hold buffers                         485, 0.96%              895, 1.82%
+   Cell area                            418,678 um2             418,255 um2
+   Signal wire                          2,125,730 um            2,007,177 um
+   Global route overflow                0                       0
+   ===================================  ======================  ======================
+
+The clipper's bound keeps +1.662 ns, 0.49 ns less than in the product,
+on the 8 cycles of the RTL. The cell inputs lose 0.58 ns, since the
+mapper's skid stands farther from the west pins. The clock network
+takes 0.27 mW more, for the 895 hold buffers and the balance cells of a
+tree whose groups differ more in length. No path report asks for an
+RTL change.

@@ -85,3 +85,8 @@ compact-so-1,2026-12-24,9b5874a,sign-off,1.467,0.000,0.078,0,0,418260,"signoff r
 product-same-1,2026-12-24,98e2aca,final,,,,0,,,"product built with the release 1.4 flow: final DEF equal to final-9 line by line; overflow read 0 with the corrected check (final-9 recorded 2)"
 signoff-12,2026-12-24,251ac44,sign-off,0.231,0.000,0.075,0,0,418678,"clean-clone make signoff, 66 min 26 s: SIGNOFF PASS in all three configurations and make checks 10 of 10 and 7 of 7, product DEF equal to final-9; but the derivative was built at 8.333 ns (the product's exported CLK_PERIOD reached its sub-make; 20,159 cells, setup +1.450 ns, 10.26 mW); superseded by signoff-13"
 compact-so-2,2026-12-24,a6c7c5f,sign-off,1.467,0.000,0.078,0,0,418255,"signoff run of tarvos_fb_compact with --record on compact-14 in the workspace: SIGNOFF PASS, 29 checks; rows of runs/signoff.csv; 19 min 16 s"
+release-8,2026-12-24,49fc831,release,1.606,0.000,0.075,,0,418678,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-9, 30 checks with lock and record, 17 min 19 s (alongside other runs); the kit's extra DRC rules left out (over 10,000 cells); density not checked"
+release-9,2026-12-24,49fc831,release,0.231,0.000,0.075,,0,418678,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-9, 30 checks with lock and record, 10 min 28 s; the kit's extra DRC rules left out; density not checked"
+release-10,2026-12-24,49fc831,release,1.467,0.000,0.078,,0,418255,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-14, 30 checks with lock and record, 16 min 31 s; the kit's extra DRC rules left out; density not checked"
+ci-21,2026-12-24,49fc831,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 5 min 0 s; both layouts placed (derivative synthesized at 9.708 ns, 19,283 cells)"
+signoff-13,2026-12-24,a6c7c5f,sign-off,0.231,0.000,0.075,0,0,418678,"clean-clone make signoff of release 1.4: both layouts built once (final-9 and compact-14 DEFs equal line by line to the workspace's), SIGNOFF PASS tarvos_fb (+1.606 ns, 9.89 mW), tarvos_fb_120 (+0.231 ns, 11.49 mW) and tarvos_fb_compact (+1.467 ns, +0.078 ns hold, 10.28 mW), 29 checks each with --record, rows equal to the committed ones; make checks 10 of 10 (product) and 7 of 7 (derivative); 78 min 16 s alongside the release runs"
