@@ -566,7 +566,7 @@ east edge and the register port is on its north edge, as for the
 product. ``make VARIANT=compact HANDOFF_RUN=<run> handoff`` writes the
 views of section 2 for it into ``build/tarvos_fb_compact/handoff``, with
 the constraints of the 103 MHz grade only. The figures below are from
-layout compact-14, its sign-off and run handoff-8.
+layout compact-14, its sign-off and run handoff-9.
 
 14.1 Footprint
 --------------

@@ -90,3 +90,5 @@ release-9,2026-12-24,49fc831,release,0.231,0.000,0.075,,0,418678,"SIGNOFF PASS w
 release-10,2026-12-24,49fc831,release,1.467,0.000,0.078,,0,418255,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-14, 30 checks with lock and record, 16 min 31 s; the kit's extra DRC rules left out; density not checked"
 ci-21,2026-12-24,49fc831,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 5 min 0 s; both layouts placed (derivative synthesized at 9.708 ns, 19,283 cells)"
 signoff-13,2026-12-24,a6c7c5f,sign-off,0.231,0.000,0.075,0,0,418678,"clean-clone make signoff of release 1.4: both layouts built once (final-9 and compact-14 DEFs equal line by line to the workspace's), SIGNOFF PASS tarvos_fb (+1.606 ns, 9.89 mW), tarvos_fb_120 (+0.231 ns, 11.49 mW) and tarvos_fb_compact (+1.467 ns, +0.078 ns hold, 10.28 mW), 29 checks each with --record, rows equal to the committed ones; make checks 10 of 10 (product) and 7 of 7 (derivative); 78 min 16 s alongside the release runs"
+handoff-8,2026-12-25,85bf825,hand-off,,,,,,,"make handoff on final-9 (product): views once, constraints of both grades; model check 6, 2 and 2 ps (slow, typ, fast) in both modes and grades; stand-alone output pessimism 19, 10 to 11 and 31 ps; LEF against the frozen outline and 337 pins and, new, against the final DEF: pass"
+handoff-9,2026-12-25,85bf825,hand-off,,,,,,,"make handoff VARIANT=compact on compact-14: 32 views, constraints of the 103 MHz grade; model check 3, 2 and 1 ps; stand-alone output pessimism 53, 98 and 22 ps; LEF against the outline, its pin file, the final DEF and the 1,980 um slot: pass"
