@@ -111,6 +111,15 @@ table.
    0x050    CLIPPED     RO      0x00000000   [13:0] clipped samples of the most recently completed
                                              last-iteration time pass (specification, section
                                              3.4); added in release 1.2
+   0x060    BIST_START  WO      0x00000000   a write of the key 0x0B157E57 in bits 27:0 requests a
+                                             memory test (section 7); reads as zero; added in
+                                             release 1.5
+   0x064    BIST_STATUS RO      0x00000000   [0] busy, [1] done, [2] fail (any SRAM), [3] refused,
+                                             [15:8] fail per SRAM (bit 8 + m for SRAM m); added in
+                                             release 1.5
+   0x068    BIST_FIRST  RO      0x00000000   first fail of the last test: [9:0] SRAM address,
+                                             [12:10] SRAM, [13] background, [16:14] element,
+                                             [31] valid; added in release 1.5
    =======  ==========  ======  ===========  ======================================================
 
 A write to ``DROPPED`` in the cycle of a drop leaves it at zero.
@@ -187,12 +196,13 @@ four cycles of the slower clock of its mode: 80 ns in functional mode and
                                  until the core is out of reset. After it the mapper waits for a frame
                                  start and the loop for the start hold-off. A transfer outstanding at
                                  the front end is acknowledged after the reset, and a write then acts
-                                 on the reset value.
+                                 on the reset value. A memory test in progress is abandoned and the
+                                 BIST registers return to zero.
    ``reg_rst_n`` alone           The front end's request, acknowledge and load-enable flops clear.
                                  ``reg_ack`` is low. A write that has reached the core completes, so
                                  the register holds the old or the new value. A read is abandoned.
                                  The core keeps running and keeps its registers, ``CLIPPED`` and its
-                                 count included.
+                                 count included. A memory test in progress goes on.
    both                          Both effects. The first access after both resets end is served
                                  normally.
    ============================  =====================================================================
@@ -241,4 +251,52 @@ one register or resource, or states that the order is free.
    iteration's open time window                once, with the count of the completed pass
    ``rst_n`` during a symbol                   ``CLIPPED`` and its count clear; the abandoned pass is never
                                                loaded
+   BIST start with ``CONTROL.enable`` set,     refused (``BIST_STATUS.refused``); nothing else changes
+   the loop busy, a buffer full or a fill
+   completing in the same cycle
+   BIST start during a test                    refused; the test goes on
+   register write during a test                taken by the register; the datapath is held in reset until the
+                                               test ends, so the setting acts after it
+   ``rst_n`` during a test                     the test is abandoned, the BIST registers clear
+   ``reg_rst_n`` during a test                 the test goes on
+   ``scan_mode`` high during a test            the test is abandoned; the buffers take their functional
+                                               requests at once (section 7)
    ==========================================  ==============================================================
+
+7 Memory BIST
+=============
+
+The memory BIST (specification, section 6) tests the eight SRAMs
+through the register port. It adds no pin and no clock.
+
+To run it, clear ``CONTROL.enable``, wait until ``STATUS`` shows the
+loop idle and neither buffer full, write 0x0B157E57 to ``BIST_START``,
+and poll ``BIST_STATUS`` until ``busy`` is clear. The test takes 81,958
+``clk`` cycles (0.796 ms at 103 MHz, 0.683 ms at 120 MHz). A read of
+``BIST_STATUS`` then gives:
+
+- ``done`` set and ``fail`` clear: every SRAM passed;
+- ``done`` set and ``fail`` set: the flags in bits 15:8 name the SRAMs
+  that failed, and ``BIST_FIRST`` the first fail (SRAM 0 to 3 are
+  ``u_buffer_a.u_sram_0`` to ``_3``, 4 to 7 ``u_buffer_b.u_sram_0`` to
+  ``_3``; background 0 solid, 1 checkerboard; element 1 to 5 as in the
+  specification, Table 9);
+- ``refused`` set and ``busy`` clear: the start was refused
+  (``CONTROL.enable`` set, the loop busy or a buffer full), and no test
+  ran;
+- ``done`` clear and ``busy`` clear after an accepted start: the test
+  was abandoned by ``scan_mode``.
+
+``BIST_START`` decodes bits 27:0 of the write data, as every register of
+the map ignores bits 31:28 on writes. ``busy``, ``done`` and
+``refused`` are read in one ``clk`` cycle, the core access of the read,
+so a read never shows a mix of two cycles.
+
+While the test runs, the datapath is held in reset (specification,
+section 6.6): ``cell_ready`` is low, the outbound loop buses carry no
+valid, inbound loop words and ``loop_sym_req`` are ignored, and the
+register port is served as usual. After the test, the datapath starts
+as after a core reset: the mapper waits for a frame start and the loop
+for its start hold-off of 13,114 cycles (two lanes). The SRAMs then hold
+test data, which the mapper overwrites, since it writes every word of a
+symbol before the loop takes it.

@@ -1323,3 +1323,210 @@ mapper's skid stands farther from the west pins. The clock network
 takes 0.27 mW more, for the 895 hold buffers and the balance cells of a
 tree whose groups differ more in length. No path report asks for an
 RTL change.
+
+12 Release 1.5, memory BIST
+===========================
+
+Release 1.5 adds a memory BIST for the eight SRAMs (specification,
+section 6; Tarvos-FB interface, section 7) and rebuilds both layouts
+from the new RTL with their floorplans kept. This section was written
+before the RTL, from the SRAM's Liberty and simulation model, the 1.4
+layouts (final-9, compact-14) and their path reports.
+
+12.1 Port
+---------
+
+Each SRAM has a functional port (``A_CLK``, ``A_MEN``, ``A_WEN``,
+``A_REN``, ``A_ADDR``, ``A_DIN``, ``A_BM``) and a BIST port
+(``A_BIST_CLK``, ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``). The
+facts that decide between them:
+
+- The SRAM's simulation model selects every input and the clock with
+  ``A_BIST_EN``: with it high the array is written and read on
+  ``A_BIST_CLK`` with the BIST inputs, and ``A_DOUT`` is launched from
+  that clock.
+- The Liberty of each corner gives ``A_BIST_EN`` a capacitance and no
+  timing check, and its only arc to ``A_DOUT`` is from ``A_CLK``. A BIST
+  read on ``A_BIST_CLK`` is therefore timed only if ``A_BIST_CLK`` is
+  the same net as ``A_CLK``, and a change of ``A_BIST_EN`` near a clock
+  edge, or while ``A_MEN`` or ``A_BIST_MEN`` is high, is not timed at
+  all: it switches the array's clock inside the macro.
+- ``A_CLK`` is ``clk`` with no gate (every SRAM is clocked in every
+  cycle), on a branch aimed 0.35 ns ahead of the registers (section
+  10.3), and the product's SRAM read keeps +0.229 ns at 8.333 ns.
+- The functional inputs come from the buffers' own registers: SRAM
+  inputs kept +5.875 ns (product) and +6.243 ns (derivative) at
+  9.708 ns, and +4.500 ns in the product at 8.333 ns (Tables 13, 23).
+- Tie cells: 1,963 in final-9 (816 high, 1,147 low). The BIST ports
+  hold 1,144 of the low ones (143 pins a SRAM) and the masks 512 of the
+  high ones.
+
+The BIST uses the functional port, with its select at the inputs of the
+buffers' registers (the write and read requests, word and write data
+that enter ``symbol_buffer``), not at the SRAM pins. Reasons:
+
+1. Every SRAM input keeps its present driver, its register, and its
+   timing; the register to SRAM paths and the read nets (SRAM output to
+   capture register) do not change, so the read at 8.333 ns keeps its
+   path, its Liberty arc and its budget. Sign-off covers the BIST read
+   at both periods with the functional read, because it is the same
+   path; the only new paths are those into the buffers' registers
+   (from the BIST's registers, one select level) and from the capture
+   and select registers to the BIST's result registers.
+2. ``A_BIST_EN`` and ``A_BIST_CLK`` stay tied low, so the macro's clock
+   select never switches and needs no constraint; no untimed path is
+   added.
+3. The test also covers what the BIST port would bypass: the buffers'
+   address, write data and control registers, the capture registers and
+   the read select, that is the read path that scan capture masks.
+
+The cost: the 1,144 tie cells of the BIST ports stay (none leaves), and
+the select adds one level (a 2:1 select) on the paths into the buffers'
+registers. With the BIST port, 79 pins a SRAM (632 tie cells, 4,587 um2)
+would take BIST drivers instead, and a 77-bit bus (address, data,
+controls) would run to all eight SRAMs across the macro rows, beside the
+untimed clock select; the area freed by the ties would go into that
+bus's buffers.
+
+12.2 Unit
+---------
+
+``u_bist`` (``rtl/bist_unit.sv``) holds three modules, one a file:
+
+- ``bist_sequencer``: the March C- element, background, word counter
+  (12 bits, up or down) and operation phase; one operation a cycle to
+  both buffers, then 3 waiting cycles after each element; it drives the
+  select, the read and write requests, the word and the two write data
+  values (even and odd bits).
+- ``bist_compare``, one per buffer: from the buffer's read data, two
+  32-bit all-ones and two any-one reductions (even and odd bits), chosen
+  by the expected value, give one mismatch bit; no XOR per bit.
+- ``bist_result``: ``busy``, ``done``, ``refused``, the eight fail flags
+  and the first-fail record, and the start decision (specification,
+  Table 11).
+
+The compare needs no pipeline of the word: each buffer exposes its
+one-hot read select (``select_q``) and the address register of the
+selected SRAM. In the compare cycle (three cycles after the read's
+request) that register still holds the read's address, since the next
+access of one SRAM comes four or more cycles after the previous one in
+word order. The two buffers run in lockstep, so buffer A's select and
+address serve both compares. The wait of 3 cycles after each element
+keeps the element and background of the compare equal to those of the
+read.
+
+The datapath (mapper, loop, clipper, projector) takes a reset of its
+own, ``data_rst_n``, from a second two-flop synchronizer
+(``u_data_reset``) whose input is ``rst_n`` AND NOT (``busy`` AND NOT
+``scan_mode``). The register port, the buffers and the BIST stay on the
+core reset. So a test holds the datapath in reset, and its end releases
+it through the synchronizer; in scan mode the synchronizer's bypass
+gives ``rst_n`` alone, as today.
+
+The select at the buffers is ``busy`` AND NOT ``scan_mode``. ``busy``
+clears on the edge after ``scan_mode`` rises. The BIST's flops are
+clocked through one clock gate whose enable is ``busy`` or a write to
+``BIST_START``, with ``scan_en`` as its test enable: idle, they take no
+clock. The SRAMs' clock pins are not touched.
+
+12.3 Timing
+-----------
+
+New paths and their budgets at 9.708 ns (8.333 ns), from the 1.4 path
+classes:
+
+- BIST registers to the buffers' registers and clock gate enables
+  (word, data, requests; one select level and the hit decode): like the
+  mapper's and projector's write requests today, inside the SRAM-input
+  class's margin (+5.875 / +4.500 ns); the select net fans out to about
+  170 select cells a layout and gets a buffer tree.
+- Mapper, projector and loop requests to the same registers: one select
+  level more, about 0.15 to 0.25 ns at slow, against +2.5 ns or more in
+  their classes at 9.708 ns.
+- Capture and select registers to the result registers (compare): the
+  read data select, a 32-bit reduction (three levels of 4-input gates),
+  the expected-value choice and the result enables, about 3 ns at slow
+  before wires; a new class ``BIST compare`` in ``make path-classes``.
+- ``busy`` to the datapath synchronizer's clear pins: a recovery and
+  removal path within ``clk``, timed by sign-off like the synchronizer's
+  outputs.
+- Hold at fast: the new paths start at flops of the same clock tree;
+  the flow's hold repair treats them like the rest. The estimate below
+  allows 50 hold buffers.
+
+12.4 Area
+---------
+
+.. table:: Table 24. BIST cell estimate, one layout
+
+   ======================================  =====  =============
+   Part                                    Cells  Area (um2)
+   ======================================  =====  =============
+   Flops (sequencer 21, results 28, scan)  49     3,400
+   Select at the buffers (2 x 90 bits)     180    2,900
+   Compare (2 x 4 x 32-bit reductions)     90     1,100
+   Selected address (buffer A)             20     250
+   Sequencer and result logic              120    1,000
+   Register file decode and read select    60     600
+   Datapath synchronizer, clock gate       5      200
+   Hold buffers (allowance)                50     800
+   Total                                   574    10,250
+   ======================================  =====  =============
+
+The cell-area goal (436,113 um2) leaves 17,435 um2 above final-9
+(418,678 um2) and 17,858 um2 above compact-14 (418,255 um2), so the
+estimate leaves about 7,000 um2. Tie cells: none leaves (the SRAMs'
+BIST ports stay tied, section 12.1); the register file may take a few
+more constants.
+
+12.5 Floorplan and routes
+-------------------------
+
+Both floorplans are kept: die, core, macro rows, channels, straps and
+pins. The BIST has no region of its own; the placer puts its cells by
+their nets: the select cells with the buffers' input registers in the
+channels, the compares along each buffer's read data, which run from
+the channels to the loop and projector in the north band, and the
+sequencer and results between them and the register file.
+
+New nets that cross the macro rows: the BIST's word (12), write data
+values (2), requests (4) and select (1, or its tree) to buffer B's
+channel, about 20 nets, against 226 to 390 nets on the 814 tracks of
+the columns beside and between the macros (derivative, placed,
+section 11). Across the derivative's column gap: the same 20 nets at
+most, against 229 and 311 nets on 777 horizontal tracks in channels A
+and B. The route budget (``scripts/route_budget.py``) is recounted on
+the placed layouts and the gap's worst gcell usage given after global
+routing (section 12.7).
+
+12.6 Power
+----------
+
+Idle, the BIST's flops take no clock (one gate), the select is static,
+and the compares follow the buffers' read data during the loop's reads
+(about 90 cells). The estimate is under 0.05 mW on the workload, against
+1.61 mW (product) and 1.22 mW (derivative) of headroom to 11.5 mW.
+
+12.7 Plan of work
+-----------------
+
+1. Specification, interface and this section; a review by a fresh
+   reviewer before any RTL (design review, release 1.5 section).
+2. RTL: ``bist_sequencer``, ``bist_compare``, ``bist_result``,
+   ``bist_unit``, the select and taps in ``symbol_buffer``, the
+   registers in ``register_file``, ``u_data_reset`` at the top.
+3. Model and testbench: the model's BIST registers and rules; the
+   testbench's own SRAM model with injectable faults (a model written
+   from the kit's views, used in place of the kit's simulation model in
+   every simulation); new runs in a bench of their own; the registers
+   run gains the BIST registers.
+4. Layouts: both rebuilt with their floorplans; route budget,
+   overflow, path classes with ``BIST compare``, clocks, hold, power.
+5. Checks: every own check of release 1.4 on both layouts; a BIST run
+   (clean pass, then one injected fault) on each final netlist in
+   ``make checks``.
+6. The RTL of release 1.5 becomes the frozen RTL: the frozen-RTL check
+   proves the final netlists equal to it. ``make product-unchanged``,
+   which proved the product layout equal to release 1.3's, retires,
+   since the product is rebuilt.

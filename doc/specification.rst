@@ -43,6 +43,8 @@ The units are listed in the following table.
    Projection unit       ``u_projector``      ACE, L1-ACE and TR read-modify-write, per lane
    Loop controller       ``u_loop``           buffer roles, pass sequencing, loop bus registers
    Register port         ``u_regs``           reg_clk front end, crossing, register file
+   Memory BIST           ``u_bist``           March test of the eight SRAMs through the buffers'
+                                              functional ports (section 6), from release 1.5
    ====================  ===================  =====================================================
 
 2 Frames and carriers
@@ -359,8 +361,11 @@ core access is the load cycle returns the count before the load.
 ================
 
 Each buffer is four 1024x64 single-port SRAMs. Word w lies in SRAM
-w mod 4 at address floor(w / 4). Write masks are all ones, the BIST
-inputs are inactive and ``A_DLY`` is 1. The buffer roles follow the
+w mod 4 at address floor(w / 4). Write masks are all ones, the SRAMs'
+own BIST inputs are inactive and ``A_DLY`` is 1. The memory BIST of
+section 6 reaches the SRAMs through the same functional port, address,
+write data and capture registers as the mapper, the loop and the
+projector. The buffer roles follow the
 sequence empty, filling (mapper), full, looping (loop controller) and
 empty again. The mapper fills the two buffers in turn, starting with
 buffer A, and the loop takes them in the same order.
@@ -376,3 +381,183 @@ The sustained workload measures the largest number of cycles from the
 first word of a symbol's first iteration to the last word of its output
 pass. The limit is 93,000 cycles, the shortest 8K symbol (guard interval
 1/128).
+
+6 Memory BIST
+=============
+
+Release 1.5 adds a memory built-in self-test (BIST), which tests every
+word of the eight SRAMs at the core clock. It is started and read
+through the register port (Tarvos-FB interface, section 7) and adds no
+pin.
+
+6.1 Access path
+---------------
+
+The BIST drives each buffer's functional write and read requests (write
+enable, read enable, word and write data) through a select at the
+buffer's inputs, ahead of the buffer's own address, write data and
+control registers. Every access of the test therefore goes through the
+registers, SRAM pins and read capture registers that the function uses,
+and the comparison reads each buffer's read data after its capture and
+select registers. The SRAMs' own BIST port (``A_BIST_*``) stays tied
+off; the technology plan (release 1.5 section) gives the reasons.
+
+6.2 Algorithm
+-------------
+
+The test is March C- run once for each of two data backgrounds. For a
+background B, the value 0 of a word at SRAM address a is the pattern
+D_B(a) and the value 1 its complement:
+
+- solid background (B = 0): D_0(a) = all zeros;
+- checkerboard background (B = 1): bit i of D_1(a) is (i mod 2) XOR
+  (a mod 2), so that neighbouring bits of a word, and the same bit of
+  neighbouring addresses, hold opposite values.
+
+March C- is the following six elements, where up is ascending and down
+descending address order, r0 a read that expects value 0, and w1 a
+write of value 1:
+
+.. table:: Table 9. March C- elements
+
+   =======  =========  ==========  ==================================
+   Element  Order      Operations  Operations per word
+   =======  =========  ==========  ==================================
+   M0       up         w0          1
+   M1       up         r0, w1      2
+   M2       up         r1, w0      2
+   M3       down       r0, w1      2
+   M4       down       r1, w0      2
+   M5       up         r0          1
+   =======  =========  ==========  ==================================
+
+The BIST runs the six elements with the solid background and then the
+six again with the checkerboard, and every SRAM ends holding the
+checkerboard's value 0.
+
+6.3 Order and test time
+-----------------------
+
+All eight SRAMs are tested at once: the two buffers take the same
+operation in the same cycle, and each buffer's operations run over its
+4,096 words in word order, so that its four SRAMs take turns word by
+word (word w is SRAM w mod 4, address floor(w / 4), as in section 4).
+Each SRAM thus sees every element over its 1,024 addresses in the
+element's order. One operation is issued each cycle. After the last
+operation of each element the BIST waits 3 cycles, so that the last
+read has been compared before the next element starts.
+
+A test takes 2 x (10 x 4,096 + 6 x 3) = 81,956 cycles of operations and
+waits, plus one cycle at its start and one at its end: 81,958 ``clk``
+cycles, 0.796 ms at 103 MHz and 0.683 ms at 120 MHz. The testbench
+measures the count (verification, release 1.5 section).
+
+6.4 Faults
+----------
+
+A read whose data differs from the expected value in any bit is a fail.
+The following table gives the fault classes of the SRAMs' cells,
+decoders and read path that the test detects and those it does not.
+
+.. table:: Table 10. Fault classes
+
+   =======================================  ============  ==============================================
+   Fault class                              Detected      Reason
+   =======================================  ============  ==============================================
+   Stuck-at 0 or 1, any bit of any word     yes           each bit is read as 0 and as 1 in each
+                                                          background
+   Transition fault, rising or falling      yes           M1 to M4 write each bit to the other value
+                                                          and read it back in a later element
+   Address decoder: two addresses that      yes           March C- with up and down orders; one address
+   select one word, or one address that                   of an aliased pair reads the other's write
+   selects no word or two words
+   Coupling between words (inversion,       yes           the March C- coverage of unlinked two-cell
+   idempotent, state), same bit position                  coupling faults, for every pair of addresses
+                                                          of one SRAM
+   Coupling between bits of one word        only where    a write changes every bit of a word at once;
+                                            the pair      the pair is sensitized only by a background
+                                            differs       that writes the two bits to opposite values,
+                                                          that is bits i and j with i + j odd (the
+                                                          checkerboard); pairs with i + j even are not
+                                                          detected
+   Coupling between SRAMs                   no            the eight SRAMs are separate arrays; the test
+                                                          does not look for it
+   Read path stuck-at (capture and select   yes           each read data bit passes the capture and
+   registers, read data select)                           select registers as 0 and as 1
+   Retention (data lost over time)          no            the test has no pause element
+   Linked coupling faults, neighbourhood    no            beyond March C-; not claimed
+   pattern sensitive faults
+   Faults of the SRAMs' own BIST port       no            the port is tied off and unused
+   Timing faults at speed beyond the        no            the test runs at the core clock, one access
+   core clock                                             per SRAM at most every cycle
+   =======================================  ============  ==============================================
+
+6.5 Result
+----------
+
+Each SRAM has a fail flag, set by its first fail and kept until the next
+accepted start or a core reset. The first fail of a test is recorded:
+its SRAM (0 to 3 in buffer A, 4 to 7 in buffer B), its SRAM address,
+its background and its element. Where both buffers fail in one cycle,
+the SRAM of buffer A is recorded. A test that runs to its end sets
+``done``; the fail flags and the record then give the result.
+
+6.6 Mode rules
+--------------
+
+A start request is a write of the start key to ``BIST_START``
+(Tarvos-FB interface, Table 2). A write of any other value to it has no
+effect, so that no write of all ones starts a test. The rules and their
+outcomes are given in the following table.
+
+.. table:: Table 11. BIST mode rules
+
+   ===========================================  ================================================================
+   Event                                        Outcome
+   ===========================================  ================================================================
+   start request with ``CONTROL.enable``        accepted: ``busy`` is set, ``done``, ``refused``, the fail flags
+   clear, the loop idle (``STATUS.loop busy``   and the record clear, and the test runs
+   clear), no buffer full and no fill
+   completing in that cycle
+   start request with ``CONTROL.enable`` set    refused: ``refused`` is set, nothing else changes
+   start request while the loop still sends     refused, as above; the loop completes its symbol
+   a symbol after ``CONTROL.enable`` was
+   cleared
+   start request with a buffer full, or in      refused, as above; the full symbol is kept. The loop takes it
+   the cycle in which the mapper completes a    once ``CONTROL.enable`` is set again, or a core reset empties it
+   fill
+   start request during a test                  refused: ``refused`` is set; the test goes on unchanged
+   any write during a test                      the register takes it as at any time. The datapath is held in
+   (``CONTROL.enable`` included)                reset during the test, so a new setting acts only after the test
+   core reset (``rst_n``) during a test         the test is abandoned: every BIST register returns to its reset
+                                                value, the buffers become empty and the datapath restarts as
+                                                after any core reset
+   register port reset (``reg_rst_n``) during   the test goes on; the front end's reset acts as in Tarvos-FB
+   a test                                       interface, Table 5
+   ``scan_mode`` high during a test             the test is abandoned: the buffers take their functional
+                                                requests at once, the datapath's hold is lifted, and ``busy``
+                                                clears on the next ``clk`` edge with ``done`` clear. The outcome
+                                                of a scan test is then as after any scan test: a core reset
+                                                precedes function
+   end of a test                                ``busy`` clears and ``done`` is set in one cycle; the datapath's
+                                                reset is released through its synchronizer
+   ===========================================  ================================================================
+
+While a test runs, the datapath (carrier mapper, loop controller,
+clipper and projector) is held in reset, as under ``rst_n``: the mapper
+takes no cell (``cell_ready`` low), the outbound loop buses carry no
+valid, inbound loop words are ignored and not counted, and
+``loop_sym_req`` adds no request. The register file, the register port,
+the buffers' own registers and the BIST are not held. When the test
+ends, or is abandoned by ``scan_mode``, the hold is released through
+the datapath's reset synchronizer, and the datapath starts as after a
+core reset: both buffers are empty, the mapper waits for a cell with
+``cell_frame_start``, the loop for its start hold-off, ``STATUS`` reads
+zero in its synchronized, loop busy, buffer full and pending fields, and
+``CLIPPED`` is zero. ``DROPPED``, ``SYMBOLS`` and ``FRAMES`` keep their
+values. No symbol is ever built from test data, since the mapper writes
+all 4,096 words of a symbol before the loop takes it (section 2.2).
+
+In scan mode the BIST's select at the buffers is off, so the SRAMs'
+inputs take their functional values, and the BIST's flops are scan
+flops in the chains like all others.
