@@ -251,9 +251,10 @@ one register or resource, or states that the order is free.
    iteration's open time window                once, with the count of the completed pass
    ``rst_n`` during a symbol                   ``CLIPPED`` and its count clear; the abandoned pass is never
                                                loaded
-   BIST start with ``CONTROL.enable`` set,     refused (``BIST_STATUS.refused``); nothing else changes
-   the loop busy, a buffer full or a fill
-   completing in the same cycle
+   BIST start with ``CONTROL.enable`` set,     refused (``BIST_STATUS.refused`` set, ``done`` cleared); nothing
+   the loop busy or ``scan_mode`` high         else changes
+   BIST start with a buffer full or filling    accepted when the other rules allow it; the held symbol is
+                                               discarded
    BIST start during a test                    refused; the test goes on
    register write during a test                taken by the register; the datapath is held in reset until the
                                                test ends, so the setting acts after it
@@ -270,33 +271,43 @@ The memory BIST (specification, section 6) tests the eight SRAMs
 through the register port. It adds no pin and no clock.
 
 To run it, clear ``CONTROL.enable``, wait until ``STATUS`` shows the
-loop idle and neither buffer full, write 0x0B157E57 to ``BIST_START``,
-and poll ``BIST_STATUS`` until ``busy`` is clear. The test takes 81,958
-``clk`` cycles (0.796 ms at 103 MHz, 0.683 ms at 120 MHz). A read of
-``BIST_STATUS`` then gives:
+loop idle, write 0x0B157E57 to ``BIST_START``, and poll ``BIST_STATUS``
+until ``busy`` is clear. A symbol still held in a buffer is discarded.
+``busy`` stays set for 81,968 ``clk`` cycles (0.796 ms at 103 MHz,
+0.683 ms at 120 MHz). The fields of ``BIST_STATUS`` are read as follows.
 
-- ``done`` set and ``fail`` clear: every SRAM passed;
-- ``done`` set and ``fail`` set: the flags in bits 15:8 name the SRAMs
-  that failed, and ``BIST_FIRST`` the first fail (SRAM 0 to 3 are
-  ``u_buffer_a.u_sram_0`` to ``_3``, 4 to 7 ``u_buffer_b.u_sram_0`` to
-  ``_3``; background 0 solid, 1 checkerboard; element 1 to 5 as in the
-  specification, Table 9);
-- ``refused`` set and ``busy`` clear: the start was refused
-  (``CONTROL.enable`` set, the loop busy or a buffer full), and no test
-  ran;
-- ``done`` clear and ``busy`` clear after an accepted start: the test
-  was abandoned by ``scan_mode``.
+.. table:: Table 7. Reading BIST_STATUS after a start request
 
-``BIST_START`` decodes bits 27:0 of the write data, as every register of
-the map ignores bits 31:28 on writes. ``busy``, ``done`` and
-``refused`` are read in one ``clk`` cycle, the core access of the read,
-so a read never shows a mix of two cycles.
+   ====  ====  =======  ====  ==============================================================
+   busy  done  refused  fail  Meaning
+   ====  ====  =======  ====  ==============================================================
+   1     0     0 or 1   any   the test runs; ``refused`` set means a later request was refused
+   0     1     0         0    the test completed and every SRAM passed
+   0     1     0         1    the test completed; bits 15:8 name the SRAMs that failed and
+                              ``BIST_FIRST`` the first fail
+   0     1     1        any   as the two rows above; a request during the test was refused
+   0     0     1        any   the last request was refused (``CONTROL.enable`` set, the loop
+                              busy, a test running or ``scan_mode`` high); the flags and
+                              ``BIST_FIRST`` belong to the last accepted test
+   0     0     0        any   no test since the core reset, or the test was abandoned by
+                              ``scan_mode``
+   ====  ====  =======  ====  ==============================================================
+
+SRAM 0 to 3 are ``u_buffer_a.u_sram_0`` to ``_3`` and 4 to 7
+``u_buffer_b.u_sram_0`` to ``_3``. The background is 0 for solid and 1
+for checkerboard, and the element is 1 to 5 as in the specification,
+Table 9. ``BIST_START`` decodes bits 27:0 of the write data, as every
+register of the map ignores bits 31:28 on writes. A read of
+``BIST_STATUS`` returns the fields of one ``clk`` cycle, the core access
+of the read.
 
 While the test runs, the datapath is held in reset (specification,
 section 6.6): ``cell_ready`` is low, the outbound loop buses carry no
 valid, inbound loop words and ``loop_sym_req`` are ignored, and the
-register port is served as usual. After the test, the datapath starts
-as after a core reset: the mapper waits for a frame start and the loop
-for its start hold-off of 13,114 cycles (two lanes). The SRAMs then hold
+register port is served as usual. The start clears pending symbol
+requests and the words dropped but not yet counted in ``DROPPED``.
+After the test, the datapath starts as after a core reset: the mapper
+waits for a frame start and the loop for its start hold-off of 13,114
+cycles (two lanes). The SRAMs then hold
 test data, which the mapper overwrites, since it writes every word of a
 symbol before the loop takes it.

@@ -808,8 +808,11 @@ clock skew. In base-120 the macro was clocked 2.296 ns after the clock
 pin (late), its capture register 2.178 ns after it (early, with
 0.114 ns of the common path's pessimism given back), and two buffers
 (0.229 ns) stood on the read data net, which repair had put there
-against ideal clocks and against the macro's capacitance limit on
-``A_DOUT`` (6.4e-14 pF in its Liberty, which no load meets). The read
+against ideal clocks. (Release 1.3 gave the macro's capacitance limit
+on ``A_DOUT`` as a second cause, read as 6.4e-14 pF. The Liberty gives
+0.064 pF with a unit of 1 pF, which the read nets of about 5 fF meet,
+so that cause was wrong; the release 1.5 review found it, finding J12.
+No other cause was traced, and the read nets stay kept from repair.) The read
 path therefore needs its capture register clocked later than the macro
 by about 0.2 ns more than in base-120, and no cell on the read data.
 
@@ -1357,7 +1360,7 @@ facts that decide between them:
   10.3), and the product's SRAM read keeps +0.229 ns at 8.333 ns.
 - The functional inputs come from the buffers' own registers: SRAM
   inputs kept +5.875 ns (product) and +6.243 ns (derivative) at
-  9.708 ns, and +4.500 ns in the product at 8.333 ns (Tables 13, 23).
+  9.708 ns, and +4.500 ns in the product at 8.333 ns (Tables 14, 23).
 - Tie cells: 1,963 in final-9 (816 high, 1,147 low). The BIST ports
   hold 1,144 of the low ones (143 pins a SRAM) and the masks 512 of the
   high ones.
@@ -1401,20 +1404,26 @@ bus's buffers.
   values (even and odd bits).
 - ``bist_compare``, one per buffer: from the buffer's read data, two
   32-bit all-ones and two any-one reductions (even and odd bits), chosen
-  by the expected value, give one mismatch bit; no XOR per bit.
+  by the expected value, give one mismatch bit, registered; no XOR per
+  bit.
 - ``bist_result``: ``busy``, ``done``, ``refused``, the eight fail flags
   and the first-fail record, and the start decision (specification,
-  Table 11).
+  Table 12).
 
-The compare needs no pipeline of the word: each buffer exposes its
-one-hot read select (``select_q``) and the address register of the
-selected SRAM. In the compare cycle (three cycles after the read's
-request) that register still holds the read's address, since the next
-access of one SRAM comes four or more cycles after the previous one in
-word order. The two buffers run in lockstep, so buffer A's select and
-address serve both compares. The wait of 3 cycles after each element
-keeps the element and background of the compare equal to those of the
-read.
+A read requested in cycle t is compared in cycle t + 3 on the buffer's
+read data (after its capture and select registers), and the registered
+mismatch reaches the result stage in cycle t + 4. The SRAM and address
+of the read come from the BIST's own count, not from the buffer: a
+result counter (12 bits) walks the element's words in order, one step
+for each read that reaches the result stage, and a 3-stage pipeline
+carries the read's address parity to the compare for the checkerboard.
+Each buffer is compared on its own read data, so a fault in buffer A's
+select or address registers cannot hide or move a fail of buffer B. The
+wait of 4 cycles after each element keeps the element and background of
+the result stage equal to those of the read. A first draft of this
+section took the SRAM and address from buffer A's select and address
+registers, which are under test themselves (findings J1, K3), and
+compared in t + 3 without a register (finding J5).
 
 The datapath (mapper, loop, clipper, projector) takes a reset of its
 own, ``data_rst_n``, from a second two-flop synchronizer
@@ -1447,10 +1456,16 @@ classes:
 - Capture and select registers to the result registers (compare): the
   read data select, a 32-bit reduction (three levels of 4-input gates),
   the expected-value choice and the result enables, about 3 ns at slow
-  before wires; a new class ``BIST compare`` in ``make path-classes``.
+  before wires; the mismatch is registered there, and the flags and
+record load a cycle later (finding J5); a new class ``bist_compare`` in
+``make path-classes`` (capture registers to BIST registers), and
+``bist_requests`` for the paths from the BIST's registers.
 - ``busy`` to the datapath synchronizer's clear pins: a recovery and
   removal path within ``clk``, timed by sign-off like the synchronizer's
-  outputs.
+  outputs. The assertion reaches the datapath's flops through clear
+  arcs that timing does not follow, so the datapath's status and event
+  outputs enter the register file through an AND with NOT ``busy``,
+  whose change at the start is timed from ``busy`` (finding J6).
 - Hold at fast: the new paths start at flops of the same clock tree;
   the flow's hold repair treats them like the rest. The estimate below
   allows 50 hold buffers.
@@ -1460,25 +1475,32 @@ classes:
 
 .. table:: Table 24. BIST cell estimate, one layout
 
-   ======================================  =====  =============
-   Part                                    Cells  Area (um2)
-   ======================================  =====  =============
-   Flops (sequencer 21, results 28, scan)  49     3,400
-   Select at the buffers (2 x 90 bits)     180    2,900
-   Compare (2 x 4 x 32-bit reductions)     90     1,100
-   Selected address (buffer A)             20     250
-   Sequencer and result logic              120    1,000
-   Register file decode and read select    60     600
-   Datapath synchronizer, clock gate       5      200
-   Hold buffers (allowance)                50     800
-   Total                                   574    10,250
-   ======================================  =====  =============
+   ==========================================  =====  =============
+   Part                                        Cells  Area (um2)
+   ==========================================  =====  =============
+   Flops: sequencer 39, compares 2, results    70     4,450
+   29 (scan flops with reset, 63.5 um2)
+   Select at the buffers (2 x 90 bits,         180    3,270
+   ``mux2_1`` 18.1 um2)
+   Compare (2 x 4 x 32-bit reductions and      90     1,100
+   choice)
+   Sequencer, result counter and result logic  150    1,300
+   Register file decode and read select        60     600
+   Datapath synchronizer, clock gate, status   45     450
+   masks
+   Select net tree, write value nets, clock    60     570
+   leaves, reset and scan-enable buffers
+   Hold buffers (allowance)                    50     800
+   Total                                       705    12,540
+   ==========================================  =====  =============
 
 The cell-area goal (436,113 um2) leaves 17,435 um2 above final-9
 (418,678 um2) and 17,858 um2 above compact-14 (418,255 um2), so the
-estimate leaves about 7,000 um2. Tie cells: none leaves (the SRAMs'
-BIST ports stay tied, section 12.1); the register file may take a few
-more constants.
+estimate leaves about 4,900 um2. The reviewers' recount of the first
+draft (findings J10, K-list) gave 9,900 to 11,200 um2 without the result
+counter and compare registers that the review then added. Tie cells:
+none leaves (the SRAMs' BIST ports stay tied, section 12.1); the
+register file may take a few more constants.
 
 12.5 Floorplan and routes
 -------------------------
@@ -1492,11 +1514,14 @@ sequencer and results between them and the register file.
 
 New nets that cross the macro rows: the BIST's word (12), write data
 values (2), requests (4) and select (1, or its tree) to buffer B's
-channel, about 20 nets, against 226 to 390 nets on the 814 tracks of
-the columns beside and between the macros (derivative, placed,
-section 11). Across the derivative's column gap: the same 20 nets at
-most, against 229 and 311 nets on 777 horizontal tracks in channels A
-and B. The route budget (``scripts/route_budget.py``) is recounted on
+channel, about 20 nets, and the two mismatch bits back, against 226 to
+390 nets on the 814 tracks of the columns beside and between the macros
+(derivative, placed, section 11). The compares stand on the buffers'
+read data, which already runs from the channels to the north band, so
+no address or select net returns. Across the derivative's column gap
+(about 80 tracks a row, the stack's weakest point, section 11.2): the
+same 22 nets at most, against 229 and 311 nets on 777 horizontal tracks
+in channels A and B. The route budget (``scripts/route_budget.py``) is recounted on
 the placed layouts and the gap's worst gcell usage given after global
 routing (section 12.7).
 
@@ -1505,8 +1530,19 @@ routing (section 12.7).
 
 Idle, the BIST's flops take no clock (one gate), the select is static,
 and the compares follow the buffers' read data during the loop's reads
-(about 90 cells). The estimate is under 0.05 mW on the workload, against
-1.61 mW (product) and 1.22 mW (derivative) of headroom to 11.5 mW.
+(about 90 cells). The estimate is under 0.05 mW on the workload at
+103 MHz, against 1.61 mW (product) and 1.22 mW (derivative) of headroom
+to the 11.5 mW goal, and under 0.06 mW at 120 MHz against 1.91 mW of
+headroom to that grade's goal of 13.4 mW (11.49 mW in final-9). The
+first draft named only the 103 MHz goal (findings J4, K4).
+
+During a test the datapath is held in reset, and its clock gates whose
+enable includes the reset open, while both buffers take an access every
+cycle. Power in a test is therefore above the workload's: an estimate of
+about 3.4 mW for the macros (two accesses a cycle against 1.04) and
+release 1.0's level for the gated registers gives about 14 mW at
+103 MHz. No goal covers test mode; the figure is an estimate and is not
+measured (finding K11).
 
 12.7 Plan of work
 -----------------

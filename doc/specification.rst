@@ -248,7 +248,10 @@ the controller:
 4. when the last correction has been written, ends the iteration.
 
 The controller then sends the output pass, with ``loop_sym_final`` high
-in each of its words, and releases the buffer to the mapper.
+in each of its words, and releases the buffer to the mapper. The loop is
+busy (``STATUS.loop busy``) from the cycle in which it takes a buffer
+until the cycle after the last word of the output pass has been on
+``loop_sym``.
 
 A ``_start`` inside an open window restarts that pass at its first word.
 Corrections taken before a restart stay applied as far as their writes
@@ -435,6 +438,12 @@ The BIST runs the six elements with the solid background and then the
 six again with the checkerboard, and every SRAM ends holding the
 checkerboard's value 0.
 
+Each read is compared in two register stages. The buffer's read data
+for a read requested in cycle t is compared in cycle t + 3, and its
+mismatch bit is registered; the result stage takes it in cycle t + 4,
+with the SRAM and address of the read counted by the BIST itself, not
+taken from the buffer's registers.
+
 6.3 Order and test time
 -----------------------
 
@@ -444,13 +453,15 @@ operation in the same cycle, and each buffer's operations run over its
 word (word w is SRAM w mod 4, address floor(w / 4), as in section 4).
 Each SRAM thus sees every element over its 1,024 addresses in the
 element's order. One operation is issued each cycle. After the last
-operation of each element the BIST waits 3 cycles, so that the last
-read has been compared before the next element starts.
+operation of each element the BIST waits 4 cycles, and the element and
+background change at the end of the fourth, so that the last read of
+the element reaches the result stage under its own element.
 
-A test takes 2 x (10 x 4,096 + 6 x 3) = 81,956 cycles of operations and
-waits, plus one cycle at its start and one at its end: 81,958 ``clk``
-cycles, 0.796 ms at 103 MHz and 0.683 ms at 120 MHz. The testbench
-measures the count (verification, release 1.5 section).
+``busy`` reads 1 in exactly 2 x (10 x 4,096 + 6 x 4) = 81,968
+consecutive ``clk`` cycles, the first being the cycle after the core
+access of the accepted key write: 0.796 ms at 103 MHz and 0.683 ms at
+120 MHz. The testbench measures the count (verification, release 1.5
+section).
 
 6.4 Faults
 ----------
@@ -472,25 +483,47 @@ decoders and read path that the test detects and those it does not.
    select one word, or one address that                   of an aliased pair reads the other's write
    selects no word or two words
    Coupling between words (inversion,       yes           the March C- coverage of unlinked two-cell
-   idempotent, state), same bit position                  coupling faults, for every pair of addresses
-                                                          of one SRAM
-   Coupling between bits of one word        only where    a write changes every bit of a word at once;
-                                            the pair      the pair is sensitized only by a background
-                                            differs       that writes the two bits to opposite values,
-                                                          that is bits i and j with i + j odd (the
-                                                          checkerboard); pairs with i + j even are not
-                                                          detected
-   Coupling between SRAMs                   no            the eight SRAMs are separate arrays; the test
-                                                          does not look for it
-   Read path stuck-at (capture and select   yes           each read data bit passes the capture and
-   registers, read data select)                           select registers as 0 and as 1
+   idempotent, state), any bits of two                    coupling faults; the solid background runs a
+   words of one SRAM                                      bit-oriented March C- on every bit
+   Coupling between bits i and j of one     by type       Table 11
+   word
+   Read path stuck-at: capture registers    yes           each read data bit passes them as 0 and as 1
+   and read data select gates
+   Read select registers (one-hot select    no            scan tests them; a select stuck at 1 can leave
+   of the capture banks)                                  every compare equal
+   Coupling between SRAMs                   no            the eight SRAMs are separate arrays
    Retention (data lost over time)          no            the test has no pause element
-   Linked coupling faults, neighbourhood    no            beyond March C-; not claimed
+   Linked coupling faults, neighbourhood    no            beyond March C-
    pattern sensitive faults
    Faults of the SRAMs' own BIST port       no            the port is tied off and unused
-   Timing faults at speed beyond the        no            the test runs at the core clock, one access
-   core clock                                             per SRAM at most every cycle
+   Timing faults beyond the core clock      no            the test runs at the core clock
    =======================================  ============  ==============================================
+
+Within a word, a write changes every bit at once. A coupling fault is
+taken to act on its victim after the write that sensitizes it, so the
+victim ends at the forced or inverted value. With that model the test
+detects the following, where an odd pair has i + j odd (bits that the
+checkerboard sets to opposite values) and an even pair i + j even.
+
+.. table:: Table 11. Coupling between bits of one word
+
+   ==========================================  ===========  ===========
+   Fault (aggressor i, victim j)               Odd pairs    Even pairs
+   ==========================================  ===========  ===========
+   State: j forced to 1 while i is 0, or to    yes          yes
+   0 while i is 1
+   State: j forced to 0 while i is 0, or to    yes          no
+   1 while i is 1
+   Idempotent: i rises and forces j to 0, or   yes          yes
+   i falls and forces j to 1
+   Idempotent: i rises and forces j to 1, or   yes          no
+   i falls and forces j to 0
+   Inversion: a transition of i inverts j      yes          yes
+   ==========================================  ===========  ===========
+
+A fault whose victim keeps the written value in the sensitizing write
+(the write driver winning over the coupling) is seen only through its
+state effects, and is not claimed.
 
 6.5 Result
 ----------
@@ -499,34 +532,38 @@ Each SRAM has a fail flag, set by its first fail and kept until the next
 accepted start or a core reset. The first fail of a test is recorded:
 its SRAM (0 to 3 in buffer A, 4 to 7 in buffer B), its SRAM address,
 its background and its element. Where both buffers fail in one cycle,
-the SRAM of buffer A is recorded. A test that runs to its end sets
-``done``; the fail flags and the record then give the result.
+the SRAM of buffer A is recorded. ``fail`` is set when any flag is set.
+A test that runs to its end sets ``done``; the fail flags and the record
+then give the result. ``done`` belongs to the last start request: any
+start request clears it, and the end of a test sets it, also in a cycle
+with a refused request. ``refused`` tells whether the last start request
+was refused.
 
 6.6 Mode rules
 --------------
 
-A start request is a write of the start key to ``BIST_START``
-(Tarvos-FB interface, Table 2). A write of any other value to it has no
-effect, so that no write of all ones starts a test. The rules and their
-outcomes are given in the following table.
+A start request is a write to ``BIST_START`` whose bits 27:0 equal the
+start key (Tarvos-FB interface, Table 2). A write whose bits 27:0 differ
+from the key has no effect, so that no write of all ones starts a test.
+The rules and their outcomes are given in the following table.
 
-.. table:: Table 11. BIST mode rules
+.. table:: Table 12. BIST mode rules
 
    ===========================================  ================================================================
    Event                                        Outcome
    ===========================================  ================================================================
    start request with ``CONTROL.enable``        accepted: ``busy`` is set, ``done``, ``refused``, the fail flags
-   clear, the loop idle (``STATUS.loop busy``   and the record clear, and the test runs
-   clear), no buffer full and no fill
-   completing in that cycle
-   start request with ``CONTROL.enable`` set    refused: ``refused`` is set, nothing else changes
+   clear, the loop idle (``STATUS.loop          and the record clear, and the test runs. A symbol held in a
+   busy`` clear), no test running and           full buffer or being filled is discarded
+   ``scan_mode`` low
+   start request with ``CONTROL.enable`` set    refused: ``refused`` is set and ``done`` cleared; nothing else
+                                                changes
    start request while the loop still sends     refused, as above; the loop completes its symbol
    a symbol after ``CONTROL.enable`` was
    cleared
-   start request with a buffer full, or in      refused, as above; the full symbol is kept. The loop takes it
-   the cycle in which the mapper completes a    once ``CONTROL.enable`` is set again, or a core reset empties it
-   fill
-   start request during a test                  refused: ``refused`` is set; the test goes on unchanged
+   start request during a test                  refused: ``refused`` is set; the test goes on, and sets ``done``
+                                                at its end
+   start request with ``scan_mode`` high        refused, as above
    any write during a test                      the register takes it as at any time. The datapath is held in
    (``CONTROL.enable`` included)                reset during the test, so a new setting acts only after the test
    core reset (``rst_n``) during a test         the test is abandoned: every BIST register returns to its reset
@@ -535,12 +572,13 @@ outcomes are given in the following table.
    register port reset (``reg_rst_n``) during   the test goes on; the front end's reset acts as in Tarvos-FB
    a test                                       interface, Table 5
    ``scan_mode`` high during a test             the test is abandoned: the buffers take their functional
-                                                requests at once, the datapath's hold is lifted, and ``busy``
-                                                clears on the next ``clk`` edge with ``done`` clear. The outcome
-                                                of a scan test is then as after any scan test: a core reset
-                                                precedes function
+                                                requests at once, the datapath's hold lifts at once through the
+                                                synchronizer's bypass, and ``busy`` clears on the next ``clk``
+                                                edge with ``scan_en`` low, with ``done`` clear. The fail flags
+                                                and the record keep what they held, unless a shift replaces
+                                                them. A core reset precedes function, as after any scan test
    end of a test                                ``busy`` clears and ``done`` is set in one cycle; the datapath's
-                                                reset is released through its synchronizer
+                                                reset is released through its synchronizer two edges later
    ===========================================  ================================================================
 
 While a test runs, the datapath (carrier mapper, loop controller,
@@ -548,15 +586,22 @@ clipper and projector) is held in reset, as under ``rst_n``: the mapper
 takes no cell (``cell_ready`` low), the outbound loop buses carry no
 valid, inbound loop words are ignored and not counted, and
 ``loop_sym_req`` adds no request. The register file, the register port,
-the buffers' own registers and the BIST are not held. When the test
-ends, or is abandoned by ``scan_mode``, the hold is released through
-the datapath's reset synchronizer, and the datapath starts as after a
-core reset: both buffers are empty, the mapper waits for a cell with
-``cell_frame_start``, the loop for its start hold-off, ``STATUS`` reads
-zero in its synchronized, loop busy, buffer full and pending fields, and
-``CLIPPED`` is zero. ``DROPPED``, ``SYMBOLS`` and ``FRAMES`` keep their
-values. No symbol is ever built from test data, since the mapper writes
-all 4,096 words of a symbol before the loop takes it (section 2.2).
+the buffers' own registers and the BIST are not held. ``STATUS`` reads
+zero in its synchronized, loop busy, buffer full and pending fields
+while ``busy`` is set, and ``CLIPPED`` reads zero.
+
+When the test ends, the hold is released through the datapath's reset
+synchronizer, and the datapath starts as after a core reset: both
+buffers are empty, the mapper waits for a cell with
+``cell_frame_start``, and the loop waits for its start hold-off.
+Pending symbol requests, the drop backlog (words dropped but not yet
+counted) and ``CLIPPED`` are cleared by the start. ``DROPPED``,
+``SYMBOLS`` and ``FRAMES`` keep their values. Inbound loop words from
+the cycle after the start's core access until two cycles after ``busy``
+clears are ignored and not counted, and those of the following six
+cycles may or may not be counted, as after a core reset. No symbol is
+ever built from test data, since the mapper writes all 4,096 words of a
+symbol before the loop takes it (section 2.2).
 
 In scan mode the BIST's select at the buffers is off, so the SRAMs'
 inputs take their functional values, and the BIST's flops are scan
