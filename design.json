@@ -2,6 +2,10 @@
   "top": "tarvos_fb",
   "files": [
     "rtl/fb_tables_pkg.sv",
+    "rtl/bist_compare.sv",
+    "rtl/bist_result.sv",
+    "rtl/bist_sequencer.sv",
+    "rtl/bist_unit.sv",
     "rtl/carrier_mapper.sv",
     "rtl/carrier_mapper_cell.sv",
     "rtl/carrier_mapper_list.sv",

@@ -47,7 +47,19 @@ module register_file (
   input  logic        drop_pulse,
   input  logic        symbol_pulse,
   input  logic        frame_pulse,
-  input  logic [13:0] clipped
+  input  logic [13:0] clipped,
+
+  // memory test
+  output logic        bist_start_request,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic        bist_refused,
+  input  logic [7:0]  bist_fails,
+  input  logic        bist_first_valid,
+  input  logic [2:0]  bist_first_sram,
+  input  logic [9:0]  bist_first_address,
+  input  logic        bist_first_background,
+  input  logic [2:0]  bist_first_element
 );
 
   // ----------------------------------------------------------------
@@ -69,8 +81,12 @@ module register_file (
   localparam logic [11:0] ADDRESS_SYMBOLS = 12'h048;
   localparam logic [11:0] ADDRESS_FRAMES  = 12'h04C;
   localparam logic [11:0] ADDRESS_CLIPPED = 12'h050;
+  localparam logic [11:0] ADDRESS_BIST_START  = 12'h060;
+  localparam logic [11:0] ADDRESS_BIST_STATUS = 12'h064;
+  localparam logic [11:0] ADDRESS_BIST_FIRST  = 12'h068;
 
   localparam logic [31:0] ID_VALUE        = 32'h5446_4201;
+  localparam logic [27:0] BIST_KEY        = 28'hB15_7E57;
 
   logic        ack_q;
   logic        access;
@@ -231,6 +247,14 @@ module register_file (
   end
 
   // ----------------------------------------------------------------
+  // Memory test start
+  // ----------------------------------------------------------------
+
+  // Bits 31:28 are not decoded, as for every other register.
+  assign bist_start_request = write_access && (address == ADDRESS_BIST_START) &&
+                              (write_data[27:0] == BIST_KEY);
+
+  // ----------------------------------------------------------------
   // Read data
   // ----------------------------------------------------------------
 
@@ -252,6 +276,11 @@ module register_file (
       ADDRESS_SYMBOLS: read_word = {16'd0, symbols_q};
       ADDRESS_FRAMES:  read_word = {16'd0, frames_q};
       ADDRESS_CLIPPED: read_word = {18'd0, clipped};
+      ADDRESS_BIST_STATUS:
+        read_word = {16'd0, bist_fails, 4'd0, bist_refused, |bist_fails, bist_done, bist_busy};
+      ADDRESS_BIST_FIRST:
+        read_word = {bist_first_valid, 14'd0, bist_first_element, bist_first_background, bist_first_sram,
+                     bist_first_address};
       default:         read_word = '0;
     endcase
   end

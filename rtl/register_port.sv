@@ -49,7 +49,19 @@ module register_port (
   input  logic        drop_pulse,
   input  logic        symbol_pulse,
   input  logic        frame_pulse,
-  input  logic [13:0] clipped
+  input  logic [13:0] clipped,
+
+  // memory test
+  output logic        bist_start_request,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic        bist_refused,
+  input  logic [7:0]  bist_fails,
+  input  logic        bist_first_valid,
+  input  logic [2:0]  bist_first_sram,
+  input  logic [9:0]  bist_first_address,
+  input  logic        bist_first_background,
+  input  logic [2:0]  bist_first_element
 );
 
   logic        request;
@@ -150,7 +162,17 @@ module register_port (
     .drop_pulse       (drop_pulse),
     .symbol_pulse     (symbol_pulse),
     .frame_pulse      (frame_pulse),
-    .clipped          (clipped)
+    .clipped          (clipped),
+    .bist_start_request    (bist_start_request),
+    .bist_busy             (bist_busy),
+    .bist_done             (bist_done),
+    .bist_refused          (bist_refused),
+    .bist_fails            (bist_fails),
+    .bist_first_valid      (bist_first_valid),
+    .bist_first_sram       (bist_first_sram),
+    .bist_first_address    (bist_first_address),
+    .bist_first_background (bist_first_background),
+    .bist_first_element    (bist_first_element)
   );
 
 endmodule

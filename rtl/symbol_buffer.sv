@@ -16,8 +16,34 @@ module symbol_buffer (
   // read port
   input  logic        rd_en,
   input  logic [11:0] rd_word,
-  output logic [63:0] rd_data
+  output logic [63:0] rd_data,
+
+  // memory test
+  input  logic        bist_select,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [11:0] bist_word,
+  input  logic        bist_data_even,
+  input  logic        bist_data_odd
 );
+
+  // ----------------------------------------------------------------
+  // Request select
+  // ----------------------------------------------------------------
+
+  // The memory test enters ahead of the buffer's registers, so that the
+  // SRAM pins and the read path keep their drivers and their timing.
+  logic        write_enable;
+  logic [11:0] write_word;
+  logic [63:0] write_value;
+  logic        read_enable;
+  logic [11:0] read_word;
+
+  assign write_enable = bist_select ? bist_write : wr_en;
+  assign write_word   = bist_select ? bist_word : wr_word;
+  assign write_value  = bist_select ? {32{bist_data_odd, bist_data_even}} : wr_data;
+  assign read_enable  = bist_select ? bist_read : rd_en;
+  assign read_word    = bist_select ? bist_word : rd_word;
 
   // ----------------------------------------------------------------
   // Macro decode
@@ -28,8 +54,8 @@ module symbol_buffer (
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      write_hit[m] = wr_en && (wr_word[1:0] == 2'(m));
-      read_hit[m]  = rd_en && (rd_word[1:0] == 2'(m));
+      write_hit[m] = write_enable && (write_word[1:0] == 2'(m));
+      read_hit[m]  = read_enable && (read_word[1:0] == 2'(m));
     end
   end
 
@@ -42,14 +68,14 @@ module symbol_buffer (
 
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (wr_en),
+    .enable      (write_enable),
     .test_enable (scan_en),
     .gclk        (write_clk)
   );
 
   // no reset: a macro takes it only with its write flag, loaded on the same edge
   always_ff @(posedge write_clk) begin
-    write_data_q <= wr_data;
+    write_data_q <= write_value;
   end
 
   // ----------------------------------------------------------------
@@ -93,9 +119,9 @@ module symbol_buffer (
     // no reset: the macro reads its address only while access_q is set
     always_ff @(posedge address_clk) begin
       if (write_hit[m]) begin
-        address_q <= wr_word[11:2];
+        address_q <= write_word[11:2];
       end else if (read_hit[m]) begin
-        address_q <= rd_word[11:2];
+        address_q <= read_word[11:2];
       end
     end
 
@@ -205,8 +231,8 @@ module symbol_buffer (
   /* verilator lint_off SYNCASYNCNET */
   same_macro_access : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(wr_en && rd_en && (wr_word[1:0] == rd_word[1:0])))
-    else $error("symbol_buffer: read and write of macro %0d in one cycle", wr_word[1:0]);
+    !(write_enable && read_enable && (write_word[1:0] == read_word[1:0])))
+    else $error("symbol_buffer: read and write of macro %0d in one cycle", write_word[1:0]);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

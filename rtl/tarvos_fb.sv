@@ -65,13 +65,32 @@ module tarvos_fb #(
   /* verilator lint_off SYNCASYNCNET */
   logic core_rst_n;
   logic front_rst_n;
+  logic data_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic        data_reset_in;
+  logic        bist_select;
+  logic        bist_read;
+  logic        bist_write;
+  logic [11:0] bist_word;
+  logic        bist_data_even;
+  logic        bist_data_odd;
 
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
+  );
+
+  // A memory test holds the datapath in reset and releases it through
+  // its own synchronizer. In scan mode the bypass gives rst_n alone.
+  assign data_reset_in = rst_n && !bist_select;
+
+  reset_sync u_data_reset (
+    .clk       (clk),
+    .rst_n_in  (data_reset_in),
+    .scan_mode (scan_mode),
+    .rst_n_out (data_rst_n)
   );
 
   reset_sync u_reg_reset (
@@ -120,6 +139,24 @@ module tarvos_fb #(
   logic        clip_load;
   logic [13:0] clipped;
 
+  logic        bist_start_request;
+  logic        bist_busy;
+  logic        bist_done;
+  logic        bist_refused;
+  logic [7:0]  bist_fails;
+  logic        bist_first_valid;
+  logic [2:0]  bist_first_sram;
+  logic [9:0]  bist_first_address;
+  logic        bist_first_background;
+  logic [2:0]  bist_first_element;
+
+  // The datapath's reset asserts part way into the first cycle of a
+  // test, through clear arcs that timing does not follow, so its status
+  // and events reach the register file through a timed mask on busy.
+  logic        status_open;
+
+  assign status_open = !bist_busy;
+
   register_port u_regs (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -153,14 +190,24 @@ module tarvos_fb #(
     .outer_64qam      (outer_64qam),
     .outer_256qam     (outer_256qam),
     .outer_bpsk       (outer_bpsk),
-    .synchronized     (synchronized),
-    .loop_busy        (loop_busy),
-    .buffer_full      (buffer_full),
-    .pending_requests (pending_requests),
-    .drop_pulse       (drop_pulse),
-    .symbol_pulse     (symbol_pulse),
-    .frame_pulse      (frame_pulse),
-    .clipped          (clipped)
+    .synchronized          (synchronized && status_open),
+    .loop_busy             (loop_busy && status_open),
+    .buffer_full           (buffer_full & {2{status_open}}),
+    .pending_requests      (pending_requests & {4{status_open}}),
+    .drop_pulse            (drop_pulse && status_open),
+    .symbol_pulse          (symbol_pulse && status_open),
+    .frame_pulse           (frame_pulse && status_open),
+    .clipped               (clipped & {14{status_open}}),
+    .bist_start_request    (bist_start_request),
+    .bist_busy             (bist_busy),
+    .bist_done             (bist_done),
+    .bist_refused          (bist_refused),
+    .bist_fails            (bist_fails),
+    .bist_first_valid      (bist_first_valid),
+    .bist_first_sram       (bist_first_sram),
+    .bist_first_address    (bist_first_address),
+    .bist_first_background (bist_first_background),
+    .bist_first_element    (bist_first_element)
   );
 
   // ----------------------------------------------------------------
@@ -178,7 +225,7 @@ module tarvos_fb #(
 
   carrier_mapper u_mapper (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (data_rst_n),
     .scan_en          (scan_en),
     .cell_valid       (cell_valid),
     .cell_ready       (cell_ready),
@@ -246,7 +293,7 @@ module tarvos_fb #(
     .LANES (LANES)
   ) u_loop (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (data_rst_n),
     .scan_en              (scan_en),
     .loop_sym_req         (loop_sym_req),
     .loop_sym_valid       (loop_sym_valid),
@@ -319,7 +366,7 @@ module tarvos_fb #(
     .LANES (LANES)
   ) u_clipper (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (data_rst_n),
     .scan_en    (scan_en),
     .level      (level),
     .clip_load  (clip_load),
@@ -346,7 +393,7 @@ module tarvos_fb #(
     .LANES (LANES)
   ) u_projector (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (data_rst_n),
     .scan_en      (scan_en),
     .ace_gain     (loop_ace_gain),
     .ace_ext      (loop_ace_ext),
@@ -405,9 +452,15 @@ module tarvos_fb #(
     .wr_en   (write_en[0]),
     .wr_word (write_word[0]),
     .wr_data (write_data[0]),
-    .rd_en   (read_en && !loop_buffer),
-    .rd_word (read_word),
-    .rd_data (read_data[0])
+    .rd_en          (read_en && !loop_buffer),
+    .rd_word        (read_word),
+    .rd_data        (read_data[0]),
+    .bist_select    (bist_select),
+    .bist_read      (bist_read),
+    .bist_write     (bist_write),
+    .bist_word      (bist_word),
+    .bist_data_even (bist_data_even),
+    .bist_data_odd  (bist_data_odd)
   );
 
   symbol_buffer u_buffer_b (
@@ -417,13 +470,50 @@ module tarvos_fb #(
     .wr_en   (write_en[1]),
     .wr_word (write_word[1]),
     .wr_data (write_data[1]),
-    .rd_en   (read_en && loop_buffer),
-    .rd_word (read_word),
-    .rd_data (read_data[1])
+    .rd_en          (read_en && loop_buffer),
+    .rd_word        (read_word),
+    .rd_data        (read_data[1]),
+    .bist_select    (bist_select),
+    .bist_read      (bist_read),
+    .bist_write     (bist_write),
+    .bist_word      (bist_word),
+    .bist_data_even (bist_data_even),
+    .bist_data_odd  (bist_data_odd)
   );
 
   // Each buffer drives zeros outside its read cycles.
   assign rd_data = read_data[0] | read_data[1];
+
+  // ----------------------------------------------------------------
+  // Memory test
+  // ----------------------------------------------------------------
+
+  bist_unit u_bist (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .start_request    (bist_start_request),
+    .enable           (enable),
+    .loop_busy        (loop_busy),
+    .select           (bist_select),
+    .read             (bist_read),
+    .write            (bist_write),
+    .word             (bist_word),
+    .data_even        (bist_data_even),
+    .data_odd         (bist_data_odd),
+    .read_data_a      (read_data[0]),
+    .read_data_b      (read_data[1]),
+    .busy             (bist_busy),
+    .done             (bist_done),
+    .refused          (bist_refused),
+    .fails            (bist_fails),
+    .first_valid      (bist_first_valid),
+    .first_sram       (bist_first_sram),
+    .first_address    (bist_first_address),
+    .first_background (bist_first_background),
+    .first_element    (bist_first_element)
+  );
 
   // ----------------------------------------------------------------
   // Checks
