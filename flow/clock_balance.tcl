@@ -20,7 +20,7 @@ proc clock_group_root {iterm} {
       return "NULL"
     }
     set inst [$driver getInst]
-    if {[string match *_branch [$inst getName]]} {
+    if {[string match *_branch [$inst getName]] || [string match *_branch_copy* [$inst getName]]} {
       return [$inst findITerm A]
     }
     if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -65,7 +65,8 @@ proc clock_groups {clock} {
 # up to limit loads, in the order of their places along the row. Where
 # the net's driver is a buffer whose input net has room, each further
 # group gets a copy of that buffer beside it, on the same input, so that
-# the split adds no level to the tree. Else each group gets a buffer of
+# the split adds no level to the tree. A copy of a branch buffer is the
+# root of its own group. Else each group gets a buffer of
 # its own behind the driver.
 proc split_clock_nets {limit} {
   set block [ord::get_db_block]
@@ -95,7 +96,7 @@ proc split_clock_nets {limit} {
       set master [$driver getMaster]
       lassign [$driver getLocation] driver_x driver_y
       for {set index 1} {$index < $groups} {incr index} {
-        set copy [odb::dbInst_create $block $master [$net getName]_copy$index]
+        set copy [odb::dbInst_create $block $master [$driver getName]_copy$index]
         $copy setLocation $driver_x $driver_y
         $copy setPlacementStatus PLACED
         [$copy findITerm A] connect $input

@@ -47,7 +47,6 @@ export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# Full Metal2 in the column gap, which holds no cells
-# (global_route.tcl)
-export ROUTE_GAP_METAL2_FULL = 1
-
+# The derivative's 43.04 um gap routes with timing weights; without them
+# its gap overflowed by 57 tracks.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose

@@ -69,6 +69,13 @@ export PDN_CORE_STRAPS = 75.6 30.0
 # Signal pin positions (pins.tcl)
 export PIN_POSITIONS = $(FLOW_DIR)/pin_positions.tcl
 
+# The compares of the memory test stand in channel B beside the read
+# data select of the two buffers, so that their mismatch bits, not both
+# buffers' read data, cross row 4 to the north band (unit_region.tcl):
+# unit, then its box in um. The placer keeps other cells out of a box.
+export UNIT_REGIONS = u_bist.u_compare_a 1000.0 1300.0 1060.0 1380.0 \
+                      u_bist.u_compare_b 1070.0 1300.0 1130.0 1380.0
+
 # The macro placer keeps cells this far off the fixed macros (keep-out).
 export MACRO_PLACE_HALO = 5 5
 
@@ -87,7 +94,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Scan
 # ----------------------------------------------------------------
 
-export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/post_floorplan.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # ----------------------------------------------------------------
@@ -153,8 +160,17 @@ export HOLD_SLACK_MARGIN = 0.1
 # ----------------------------------------------------------------
 
 # Layer adjustments for global routing are set in the hook, by region.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
+# The column gap holds no cells, so it keeps all of its Metal2 tracks
+# over the whole stack: with the memory test's nets the product's gap
+# overflowed by 5 tracks where its channel parts were derated.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export ROUTE_GAP_METAL2_FULL = 1
+
+# The product's 20 um gap is full in global routing, and with timing
+# weights the router kept the buffers' request nets (over +4 ns of slack)
+# in it and overflowed by 2 tracks; without them it moves them to the
+# columns (0 tracks).
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -critical_nets_percentage 0 -verbose
 
 # ----------------------------------------------------------------
 # ECO

@@ -28,7 +28,7 @@ BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)
 CONFIG_FILES       = $(PROJECT_DIR)/flow/config.mk
 SIGNOFF_NAME       = $(TOP)
 LAYOUT_PERIOD     ?= 8.333
-OVERFLOW_LIMIT    ?= 20
+OVERFLOW_LIMIT    ?= 0
 UTILIZATION_LIMIT ?= 65
 FLOORPLAN_TARGETS ?= --utilization 52 --aspect 1.5 --channel 160 200
 else ifeq ($(VARIANT),compact)
@@ -104,7 +104,8 @@ config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { sub(/^[^=]*= */, 
 EXTRACTION_RULES = $(subst $$(PDK_ROOT),$(PDK_ROOT),$(call config_value,EXTRACTION_RULES))
 
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pdn.tcl tracks.tcl \
-                    fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl) $(PIN_POSITIONS)
+                    fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl post_floorplan.tcl \
+                    unit_region.tcl) $(PIN_POSITIONS)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
@@ -167,7 +168,7 @@ logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image path-classes check-floorplan flow-clean \
         cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff signoff-layout \
-        product-unchanged bench-120
+        bench-120 gap-usage
 
 # ----------------------------------------------------------------
 # Approved cells
@@ -312,13 +313,14 @@ equivalence: $(SYNTH_STAMP)
 # Equivalence against the frozen RTL
 # ----------------------------------------------------------------
 
-# Release 1.2 holds the frozen RTL: the release 1.1 sources of its commit
-# with the RTL patch of its ECO applied. The same synthesis builds a
-# netlist of it, which is proved equal to it, and which this synthesis
-# netlist must match register by register. The final netlist is then
-# proved equal to the frozen RTL. Clock gates count as load enables.
-FROZEN_COMMIT ?= 99ae92c
-FROZEN_PATCH  ?= eco/patches/01-rtl.patch
+# Release 1.5 holds the frozen RTL, the sources of the commit that froze
+# its memory test. The same synthesis builds a netlist of it, which is
+# proved equal to it, and which this synthesis netlist must match
+# register by register. The final netlist is then proved equal to the
+# frozen RTL. Clock gates count as load enables. A patch, where one is
+# named, is applied to the frozen sources first.
+FROZEN_COMMIT ?= 43e3587
+FROZEN_PATCH  ?=
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
 FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
@@ -327,7 +329,7 @@ FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLO
 equivalence-frozen: $(FINAL_STAMP)
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/synth
 	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl $(FROZEN_PATCH) | tar -x -C $(FROZEN_DIR)
-	patch -p1 -s -f --no-backup-if-mismatch -d $(FROZEN_DIR) < $(FROZEN_DIR)/$(FROZEN_PATCH)
+	$(if $(FROZEN_PATCH),patch -p1 -s -f --no-backup-if-mismatch -d $(FROZEN_DIR) < $(FROZEN_DIR)/$(FROZEN_PATCH))
 	$(call synthesize_in,$(FROZEN_DIR)/synth,$(FROZEN_RTL))
 	$(FROZEN_CHECK) --netlist $(FROZEN_DIR)/synth/$(TOP).v --hints $(FROZEN_DIR)/synth/stages \
 	    --work $(FROZEN_DIR)/own
@@ -354,6 +356,19 @@ path-classes:
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/path_classes.tcl > $(PATH_DIR)/classes.log 2>&1 \
 	    || { tail -20 $(PATH_DIR)/classes.log; exit 1; }
 	@column -t -s '	' $(PATH_DIR)/classes.tsv
+
+# ----------------------------------------------------------------
+# Route usage of the column gap
+# ----------------------------------------------------------------
+
+# The router's own capacity and usage of each gcell after global
+# routing, for the gcell columns of the gap between the macro columns
+gap-usage: $(ROUTE_STAMP)
+	mkdir -p $(CHECK_DIR)
+	cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_1_grt.odb REPORT=$(CHECK_DIR)/gap_usage.txt \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/gap_usage.tcl > $(CHECK_DIR)/gap_usage.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/gap_usage.log; exit 1; }
+	@cat $(CHECK_DIR)/gap_usage.txt
 
 # ----------------------------------------------------------------
 # Picture of the placed layout
@@ -427,28 +442,16 @@ BENCH_120_RUNS = registers reset_core reset_transfer clipped_load_read clipped_r
 bench-120:
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_120_RUNS)" BENCH_PERIOD=8.333 BENCH_DIR=build/bench_120
 
-# The product's final DEF against that of its last release, built again
-# from the release's commit: a change of a flow script that both layouts
-# use must leave the released layout as it was.
-RELEASED_COMMIT ?= 19b78ca
-RELEASED_DIR     = $(BUILD_REAL)/released
-
-product-unchanged: $(FINAL_STAMP)
-	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)
-	git -C $(PROJECT_DIR) archive $(RELEASED_COMMIT) | tar -x -C $(RELEASED_DIR)
-	$(MAKE) --no-print-directory -C $(RELEASED_DIR) final THREADS=$(THREADS) > $(RELEASED_DIR)/final.log 2>&1 \
-	    || { tail -20 $(RELEASED_DIR)/final.log; exit 1; }
-	$(PYTHON) $(PROJECT_DIR)/scripts/def_compare.py $(RELEASED_DIR)/build/$(TOP)/final.def $(BUILD_REAL)/final.def
-
-# Every check runs, and the summary counts them. The scan test and the
-# four-state reset runs, at the periods of both grades, come from
-# tb/bench.mk. Both layouts are scan tested on their own final netlist;
-# the four-state runs are of the RTL, which both share.
+# Every check runs, and the summary counts them. The scan test, the
+# memory test run and the four-state reset runs, at the periods of both
+# grades, come from tb/bench.mk. Both layouts are scan tested and run the
+# memory test on their own final netlist; the four-state runs are of the
+# RTL, which both share.
 ifeq ($(VARIANT),product)
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck xcheck-120 bench-120 \
-         equivalence-frozen product-unchanged
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
+         bench-120 equivalence-frozen
 else
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift xcheck equivalence-frozen
+CHECKS = check-cells check-clocks check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen
 endif
 
 checks:

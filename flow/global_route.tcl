@@ -81,7 +81,17 @@ set_global_routing_layer_adjustment Metal5 0.1
 
 set gap_x0 [expr {$west_x + $macro_width}]
 set gap_x1 $east_x
-set cell_areas [list [list $core_x0 $core_y0 $gap_x0 $core_y1] [list $gap_x1 $core_y0 $core_x1 $core_y1]]
+
+# The router derates a whole gcell that an area touches. The cells
+# beside the gap keep 5 um off the macros (macro_place.tcl), so in the
+# rows the gcells that the gap's edges cut hold no cell pins, and the
+# areas beside the gap stop at the last whole gcell before it. The grid
+# is the router's default of 15 Metal3 pitches.
+set metal3    [[ord::get_db_tech] findLayer Metal3]
+set gcell     [expr {15 * [$metal3 getPitch] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set west_edge [expr {floor($gap_x0 / $gcell) * $gcell - 0.01}]
+set east_edge [expr {ceil($gap_x1 / $gcell) * $gcell + 0.01}]
+set cell_areas [list [list $core_x0 $core_y0 $west_edge $core_y1] [list $east_edge $core_y0 $core_x1 $core_y1]]
 
 # The column gap is under a placement blockage from the bottom of row 1
 # to the top of row 4 (macro_place.tcl), so no cell pins stand there.
@@ -96,7 +106,9 @@ foreach row {1 2 3 4} {
   }
   set y [expr {$row_y($row) + $macro_height}]
 }
-lappend cell_areas [list $gap_x0 $y $gap_x1 $core_y1]
+# Above the stack the same rule holds for the gcell row that the top of
+# row 4 cuts: it is mostly gap, and the area starts above it.
+lappend cell_areas [list $gap_x0 [expr {ceil($y / $gcell) * $gcell + 0.01}] $gap_x1 $core_y1]
 foreach area $cell_areas {
   set_global_routing_region_adjustment $area -layer Metal2 -adjustment 0.65
 }
