@@ -12,10 +12,11 @@ SIGNOFF_CONFIG_120     = signoff/tarvos_fb_120.toml
 SIGNOFF_CONFIG_COMPACT = signoff/tarvos_fb_compact.toml
 CI_STEPS               = ci-place ci-function ci-equivalence ci-early
 
-# The derivative's layout (VARIANT=compact) is scan tested on its own
-# final netlist.
+# The derivative's layout (VARIANT=compact) is scan tested and runs the
+# memory test on its own final netlist.
 ifeq ($(VARIANT),compact)
 SCAN_NETLIST ?= build/tarvos_fb_compact/final.v
+BIST_NETLIST ?= build/tarvos_fb_compact/final.v
 endif
 
 .PHONY: help tables ci $(CI_STEPS)

@@ -645,6 +645,36 @@ def case_registers():
             case.read(address, value & mask)
             case.read(SYMBOLS, 6)
     case.emit("master", "normal")
+
+    # BIST registers of release 1.5, after every earlier line: reset values, all ones written
+    # to each and keys that differ in bits 27:0 start nothing, so BIST_STATUS stays zero even
+    # though CONTROL.enable is set and a start request would be refused
+    for address, reset in sorted(model.BIST_REGISTERS.items()):
+        case.read(address, reset)
+    for address in sorted(model.BIST_REGISTERS):
+        case.write(address, 0xFFFFFFFF)
+        case.read(address, 0)
+        if address != model.BIST_STATUS:
+            case.read(model.BIST_STATUS, 0)
+    for key in (0x0FFFFFFF, model.BIST_KEY ^ 0x1, model.BIST_KEY ^ 0x08000000, model.BIST_KEY >> 4, 0):
+        case.write(model.BIST_START, key)
+        case.read(model.BIST_STATUS, 0)
+    case.read(model.BIST_FIRST, 0)
+
+    # a memory test in the design's own runs: refused with CONTROL.enable set, then run
+    # with it clear, and the datapath idle after it
+    case.write(model.BIST_START, model.BIST_KEY)
+    case.read(model.BIST_STATUS, 0x8)
+    case.write(CONTROL, control(enable=0, iterations=2, **fields))
+    case.read(STATUS, 0x01)
+    case.emit("biststart", model.BIST_CYCLES, 0)
+    case.read(model.BIST_STATUS, 0x1)
+    case.read(STATUS, 0)
+    case.emit("bistwait", 2000)
+    case.read(model.BIST_STATUS, 0x2)
+    case.read(model.BIST_FIRST, 0)
+    case.read(STATUS, 0)
+    case.read(SYMBOLS, 6)
     return case
 
 

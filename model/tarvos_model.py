@@ -507,6 +507,343 @@ def signature(bins):
 
 
 # ----------------------------------------------------------------
+# Memory BIST
+# ----------------------------------------------------------------
+
+BIST_START, BIST_STATUS, BIST_FIRST = 0x060, 0x064, 0x068
+BIST_KEY = 0x0B157E57
+BIST_KEY_BITS = 0x0FFFFFFF
+
+# read-only or write-only, so no bit is writable
+BIST_REGISTERS = {BIST_START: 0, BIST_STATUS: 0, BIST_FIRST: 0}
+
+SRAMS = 8
+SRAM_WORDS = 1024
+BUFFER_WORDS = 4096
+WORD_ONES = (1 << 64) - 1
+ELEMENT_WAIT = 4
+
+# March C-: order and operations of each element
+MARCH = (("up", ("w0",)), ("up", ("r0", "w1")), ("up", ("r1", "w0")),
+         ("down", ("r0", "w1")), ("down", ("r1", "w0")), ("up", ("r0",)))
+BACKGROUNDS = 2
+BACKGROUND_CYCLES = sum(len(operations) for _, operations in MARCH) * BUFFER_WORDS + len(MARCH) * ELEMENT_WAIT
+
+# busy reads 1 from the cycle after the core access of the accepted start write
+BIST_CYCLES = BACKGROUNDS * BACKGROUND_CYCLES
+
+
+def background_word(background, address):
+    """Value 0 of a word: all zeros, or the checkerboard, bit i = (i mod 2) XOR (a mod 2)."""
+    if background == 0:
+        return 0
+    return 0x5555555555555555 if address % 2 else 0xAAAAAAAAAAAAAAAA
+
+
+def element_cycle(element, word, operation):
+    """Cycle of an operation inside one background, from the first operation of M0."""
+    cycle = 0
+    for number in range(element):
+        cycle += len(MARCH[number][1]) * BUFFER_WORDS + ELEMENT_WAIT
+    order, operations = MARCH[element]
+    position = word if order == "up" else BUFFER_WORDS - 1 - word
+    return cycle + position * len(operations) + operation
+
+
+# ----------------------------------------------------------------
+# SRAM faults
+# ----------------------------------------------------------------
+
+# fields after the kind and the SRAM: cell faults take an address and a bit, an alias
+# two addresses, couplings an aggressor cell and a victim cell
+FAULT_KINDS = {
+    "stuck0": "cell", "stuck1": "cell", "transition_rise": "cell", "transition_fall": "cell",
+    "alias": "alias",
+    "invert_rise": "coupling", "invert_fall": "coupling", "set0_rise": "coupling", "set1_rise": "coupling",
+    "set0_fall": "coupling", "set1_fall": "coupling",
+    "state0_0": "state", "state0_1": "state", "state1_0": "state", "state1_1": "state",
+}
+
+
+class SramFault:
+    """A fault of the bench's SRAM model, written as one entry of +sram_fault."""
+
+    def __init__(self, kind, sram, word, bit=0, word2=0, bit2=0, start_ns=None, end_ns=None):
+        assert kind in FAULT_KINDS and 0 <= sram < SRAMS
+        assert 0 <= word < SRAM_WORDS and 0 <= word2 < SRAM_WORDS and 0 <= bit < 64 and 0 <= bit2 < 64
+        self.kind = kind
+        self.sram = sram
+        self.word = word
+        self.bit = bit
+        self.word2 = word2
+        self.bit2 = bit2
+        self.start_ns = start_ns
+        self.end_ns = end_ns
+
+    @property
+    def family(self):
+        return FAULT_KINDS[self.kind]
+
+    def plusarg(self):
+        if self.family == "cell":
+            fields = [self.kind, self.sram, self.word, self.bit]
+        elif self.family == "alias":
+            fields = [self.kind, self.sram, self.word, self.word2]
+        else:
+            fields = [self.kind, self.sram, self.word, self.bit, self.word2, self.bit2]
+        if self.start_ns is not None or self.end_ns is not None:
+            fields.append(self.start_ns or 0)
+        if self.end_ns is not None:
+            fields.append(self.end_ns)
+        return ",".join(str(field) for field in fields)
+
+    def active(self, time_ns):
+        return ((self.start_ns is None or time_ns >= self.start_ns)
+                and (self.end_ns is None or time_ns < self.end_ns))
+
+    def covers(self, start_ns, end_ns):
+        """True if active over the whole interval, False if over none of it."""
+        first, last = self.active(start_ns), self.active(end_ns)
+        inside = [boundary for boundary in (self.start_ns, self.end_ns)
+                  if boundary is not None and start_ns < boundary <= end_ns]
+        assert first == last and not inside, f"fault {self.plusarg()} changes inside {start_ns} to {end_ns} ns"
+        return first
+
+
+def fault_plusarg(faults):
+    return "/".join(fault.plusarg() for fault in faults) if faults else "none"
+
+
+class SramArray:
+    """One macro with its active faults, as the bench's SRAM model holds it."""
+
+    def __init__(self, contents, faults):
+        self.memory = list(contents)
+        self.faults = list(faults)
+
+    def selected(self, word):
+        for fault in self.faults:
+            if fault.kind == "alias" and fault.word == word:
+                return fault.word2
+        return word
+
+    def set_bit(self, word, bit, value):
+        if value:
+            self.memory[word] |= 1 << bit
+        else:
+            self.memory[word] &= ~(1 << bit) & WORD_ONES
+
+    def force_stuck(self, word):
+        for fault in self.faults:
+            if fault.word == word and fault.kind in ("stuck0", "stuck1"):
+                self.set_bit(word, fault.bit, fault.kind == "stuck1")
+
+    def force_states(self):
+        for fault in self.faults:
+            if fault.family == "state":
+                held = int(fault.kind[5])
+                if (self.memory[fault.word] >> fault.bit) & 1 == held:
+                    self.set_bit(fault.word2, fault.bit2, int(fault.kind[7]))
+                    self.force_stuck(fault.word2)
+
+    def write(self, address, data):
+        word = self.selected(address)
+        self.force_states()
+        self.force_stuck(word)
+        before = self.memory[word]
+        after = data
+        for fault in self.faults:
+            if fault.word != word:
+                continue
+            old = (before >> fault.bit) & 1
+            if fault.kind == "transition_rise" and old == 0:
+                after &= ~(1 << fault.bit) & WORD_ONES
+            elif fault.kind == "transition_fall" and old == 1:
+                after |= 1 << fault.bit
+        self.memory[word] = after
+        self.force_stuck(word)
+        for fault in self.faults:
+            if fault.family != "coupling" or fault.word != word:
+                continue
+            old = (before >> fault.bit) & 1
+            new = (self.memory[word] >> fault.bit) & 1
+            moved = (old, new) == ((0, 1) if fault.kind.endswith("rise") else (1, 0))
+            if moved:
+                victim = (self.memory[fault.word2] >> fault.bit2) & 1
+                value = 1 - victim if fault.kind.startswith("invert") else int(fault.kind[3])
+                self.set_bit(fault.word2, fault.bit2, value)
+            self.force_stuck(fault.word2)
+        self.force_states()
+
+    def read(self, address):
+        word = self.selected(address)
+        self.force_states()
+        self.force_stuck(word)
+        return self.memory[word]
+
+
+class BistFail:
+    def __init__(self, sram, address, background, element, cycle):
+        self.sram = sram
+        self.address = address
+        self.background = background
+        self.element = element
+        self.cycle = cycle
+
+    def order(self):
+        return (self.cycle, self.sram)
+
+    def register(self):
+        return (self.address | (self.sram << 10) | (self.background << 13) | (self.element << 14)
+                | (1 << 31))
+
+
+def march_sram(sram, contents, faults):
+    """March C- over the two backgrounds on one SRAM. Returns its first fail or None, and the
+    contents that it leaves."""
+    array = SramArray(contents, faults)
+    first = None
+    for background in range(BACKGROUNDS):
+        for element, (order, operations) in enumerate(MARCH):
+            addresses = range(SRAM_WORDS) if order == "up" else range(SRAM_WORDS - 1, -1, -1)
+            for address in addresses:
+                zero = background_word(background, address)
+                for number, operation in enumerate(operations):
+                    value = zero if operation[1] == "0" else zero ^ WORD_ONES
+                    if operation[0] == "w":
+                        array.write(address, value)
+                    elif array.read(address) != value and first is None:
+                        word = 4 * address + sram % 4
+                        cycle = background * BACKGROUND_CYCLES + element_cycle(element, word, number)
+                        first = BistFail(sram, address, background, element, cycle)
+    return first, array.memory
+
+
+class BistResult:
+    def __init__(self, fails):
+        self.flags = 0
+        for fail in fails:
+            self.flags |= 1 << fail.sram
+        # one operation reaches both buffers in one cycle, and buffer A is recorded first
+        self.first = min(fails, key=BistFail.order) if fails else None
+
+    def status(self):
+        return 0x2 | (0x4 if self.flags else 0) | (self.flags << 8)
+
+    def first_register(self):
+        return self.first.register() if self.first else 0
+
+
+def checkerboard():
+    return [background_word(1, address) for address in range(SRAM_WORDS)]
+
+
+class Bist:
+    """BIST registers, mode rules and the SRAMs' contents between tests.
+
+    The contents of an SRAM are None where they are unknown: at power-up, after a test that
+    a reset abandoned, and after a symbol was written.
+    """
+
+    def __init__(self):
+        self.contents = [None] * SRAMS
+        self.reset()
+
+    def reset(self):
+        self.busy = 0
+        self.done = 0
+        self.refused = 0
+        self.flags = 0
+        self.first = 0
+
+    def status(self):
+        return (self.busy | (self.done << 1) | ((1 if self.flags else 0) << 2) | (self.refused << 3)
+                | (self.flags << 8))
+
+    def read(self, address):
+        return {BIST_STATUS: self.status(), BIST_FIRST: self.first}.get(address, 0)
+
+    def write_start(self, data, enable=0, loop_busy=0, scan_mode=0):
+        """A write to BIST_START. Returns True if it starts a test. A symbol held in a buffer
+        does not refuse it, and is discarded."""
+        if data & BIST_KEY_BITS != BIST_KEY:
+            return False
+        if self.busy or enable or loop_busy or scan_mode:
+            self.refused = 1
+            self.done = 0
+            return False
+        self.busy = 1
+        self.done = 0
+        self.refused = 0
+        self.flags = 0
+        self.first = 0
+        return True
+
+    def finish(self, faults, start_ns, end_ns):
+        """Runs the test with the faults active over it, and ends it."""
+        assert self.busy
+        fails = []
+        for sram in range(SRAMS):
+            active = [fault for fault in faults if fault.sram == sram and fault.covers(start_ns, end_ns)]
+            if not active:
+                self.contents[sram] = checkerboard()
+                continue
+            outcomes = [march_sram(sram, fill, active) for fill in initial_fills(self.contents[sram])]
+            records = {(fail.register(), fail.cycle) if fail else None for fail, _ in outcomes}
+            assert len(records) == 1, f"SRAM {sram}: the first fail depends on the contents before the test"
+            fail = outcomes[0][0]
+            same = all(contents == outcomes[0][1] for _, contents in outcomes)
+            self.contents[sram] = outcomes[0][1] if same else None
+            if fail:
+                fails.append(fail)
+        result = BistResult(fails)
+        self.busy = 0
+        self.done = 1
+        self.flags = result.flags
+        self.first = result.first_register()
+        return result
+
+    def abandon(self, core_reset=True, faults=(), start_ns=0, cycles=0):
+        """A test cut short: a core reset clears every register, scan_mode only busy and done,
+        and the flags and the record keep the fails of the test's first cycles."""
+        if core_reset:
+            self.reset()
+        else:
+            fails = []
+            for sram in range(SRAMS):
+                active = [fault for fault in faults if fault.sram == sram and fault.covers(start_ns, start_ns)]
+                fail = march_sram(sram, initial_fills(self.contents[sram])[0], active)[0] if active else None
+                if fail:
+                    assert abs(fail.cycle - cycles) > 2000, f"SRAM {sram} fails too near the abandonment"
+                    if fail.cycle < cycles:
+                        fails.append(fail)
+            result = BistResult(fails)
+            self.busy = 0
+            self.done = 0
+            self.flags = result.flags
+            self.first = result.first_register()
+        self.contents = [None] * SRAMS
+
+    def symbol_written(self):
+        self.contents = [None] * SRAMS
+
+
+def initial_fills(contents):
+    """Contents to try where they are unknown."""
+    if contents is not None:
+        return [contents]
+    fills = [[0] * SRAM_WORDS, [WORD_ONES] * SRAM_WORDS, checkerboard(),
+             [value ^ WORD_ONES for value in checkerboard()]]
+    state = 0x9E3779B97F4A7C15
+    fill = []
+    for _ in range(SRAM_WORDS):
+        state = (state * 6364136223846793005 + 1442695040888963407) & WORD_ONES
+        fill.append(state)
+    fills.append(fill)
+    return fills
+
+
+# ----------------------------------------------------------------
 # Cell packing for the bench
 # ----------------------------------------------------------------
 
@@ -533,6 +870,16 @@ def _self_test():
             for symbol in range(4):
                 layout = carrier_layout(settings, symbol)
                 assert len(layout) == k_max(extended) + 1
+    assert BIST_CYCLES == 81968
+    assert background_word(1, 0) >> 1 & 1 and not background_word(1, 1) >> 1 & 1
+    clean, contents = march_sram(0, [0] * SRAM_WORDS, [])
+    assert clean is None and contents == checkerboard()
+    stuck, _ = march_sram(5, checkerboard(), [SramFault("stuck1", 5, 3, 63)])
+    assert (stuck.address, stuck.background, stuck.element) == (3, 0, 1)
+    falling, _ = march_sram(1, checkerboard(), [SramFault("transition_fall", 1, 1023, 31)])
+    assert (falling.address, falling.element) == (1023, 3)
+    paired, _ = march_sram(2, checkerboard(), [SramFault("set1_rise", 2, 8, 4, 8, 6)])
+    assert paired is None
     print("model self-test passed")
 
 

@@ -38,6 +38,39 @@ plusargs = [
            ]
 
 # ----------------------------------------------------------------
+# Memory BIST runs
+# ----------------------------------------------------------------
+
+# The BIST runs form a third bench of the same testbench top. Each run's
+# fault plusarg must equal the faults line of its case file, which the
+# bench checks; model/make_bist_cases.py writes both.
+[[extra_bench]]
+top      = "tarvos_fb_tb"
+files    = [
+            "tb/tb_cell_source.sv",
+            "tb/tb_checker.sv",
+            "tb/tb_neighbor.sv",
+            "tb/tb_neighbor_channel.sv",
+            "tb/tb_protocol.sv",
+            "tb/tb_reg_master.sv",
+            "tb/tarvos_fb_tb.sv"
+           ]
+plusargs = [
+            "+test=bist_clean",
+            "+test=bist_stuck +sram_fault=stuck0,1,517,12,10000,817000/stuck1,6,3,63,860000,1667000/stuck1,2,700,5,1710000,2517000/stuck1,6,700,40,1710000,2517000/stuck0,4,1000,0,2560000,3367000/stuck1,4,1001,33,2560000,3367000/stuck0,0,10,61,3410000,4217000/stuck1,7,1023,2,3410000,4217000",
+            "+test=bist_transition +sram_fault=transition_rise,3,0,0,10000,817000/transition_fall,5,1023,31,860000,1667000/transition_rise,6,511,62,1710000,2517000/transition_fall,0,256,0,2560000,3367000",
+            "+test=bist_alias +sram_fault=alias,0,5,900,10000,817000/alias,7,1000,12,860000,1667000/alias,5,512,513,1710000,2517000",
+            "+test=bist_coupling +sram_fault=invert_rise,2,100,7,50,7,10000,817000/set1_rise,1,10,33,600,33,860000,1667000/state0_1,4,300,20,301,21,1710000,2517000/set0_fall,6,900,45,899,12,2560000,3367000/set1_rise,5,77,4,77,9,3410000,4217000/set0_fall,0,900,13,900,16,4260000,5067000/state0_0,2,31,40,31,45,4260000,5067000/state1_1,4,1000,60,1000,63,4260000,5067000/invert_rise,1,12,10,12,12,5110000,5917000/state1_0,2,700,5,700,7,5110000,5917000/invert_fall,3,1023,30,1023,32,5110000,5917000/set0_rise,5,400,20,400,22,5110000,5917000/set1_fall,6,0,40,0,42,5110000,5917000/state0_1,7,513,1,513,3,5110000,5917000",
+            "+test=bist_each_sram +sram_fault=stuck1,0,1023,0,10000,817000/stuck0,1,0,63,860000,1667000/transition_rise,2,333,31,1710000,2517000/stuck1,3,512,32,2560000,3367000/transition_fall,4,1,7,3410000,4217000/stuck0,5,1022,56,4260000,5067000/stuck1,6,640,17,5110000,5917000/transition_rise,7,99,40,5960000,6767000",
+            "+test=bist_refused +sram_fault=stuck1,4,1000,3,10000,817000",
+            "+test=bist_during +sram_fault=stuck0,6,40,50,10000,817000",
+            "+test=bist_resets +sram_fault=stuck1,1,5,9",
+            "+test=bist_scan +sram_fault=stuck1,3,2,0",
+            "+test=bist_undetected +sram_fault=set1_rise,3,200,4,200,6/set0_fall,6,17,10,17,12/set1_rise,0,1023,63,1023,1/state0_0,5,600,2,600,8/state1_1,1,3,0,3,62",
+            "+test=bist_netlist +sram_fault=stuck0,5,321,17,860000,1667000"
+           ]
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 
@@ -56,8 +89,12 @@ vars = { CLK_PERIOD = "$period" }
 # Macros
 # ----------------------------------------------------------------
 
+# The testbench's own SRAM model, with the kit's pins, stands in for the
+# kit's in every simulation, so that the memory test runs can place
+# faults in it (tb/models/sram_1024x64.sv).
 [[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = "tb/models/sram_1024x64.sv"
 
 # ----------------------------------------------------------------
 # Scan

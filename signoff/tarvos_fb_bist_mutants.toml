@@ -1,13 +1,14 @@
 # ----------------------------------------------------------------
 # tarvos_fb_bist_mutants.toml
-# Mutants drawn in the memory test unit alone
+# Mutants drawn in the memory test unit
 # ----------------------------------------------------------------
 
 # Continuous integration runs the mutants of this configuration beside
-# those of the product's, which are drawn over all modules. Every
-# module outside the memory test unit is kept as written, so that all
-# fifty mutants fall in bist_sequencer, bist_compare, bist_result and
-# bist_unit.
+# those of the product's, which are drawn over all modules. Every unit
+# under the top but the memory test is kept as written, so that the
+# mutants fall in bist_sequencer, bist_compare, bist_result and
+# bist_unit, and in the top's own glue, which cannot be kept. A kept
+# unit takes its submodules with it.
 include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.common.toml"]
 name    = "tarvos_fb_bist_mutants"
 
@@ -16,53 +17,29 @@ layout = "build/tarvos_fb"
 period = "9.708"
 
 [[mutants.keep]]
-module = "carrier_mapper*"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+module = "carrier_mapper"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"
 
 [[mutants.keep]]
-module = "clip*"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
-
-[[mutants.keep]]
-module = "clock_gate"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
-
-[[mutants.keep]]
-module = "loop_*"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
-
-[[mutants.keep]]
-module = "projector_*"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+module = "loop_controller"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"
 
 [[mutants.keep]]
 module = "projection_unit"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"
 
 [[mutants.keep]]
-module = "register_*"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+module = "register_port"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"
 
 [[mutants.keep]]
 module = "reset_sync"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
-
-[[mutants.keep]]
-module = "sram_1024x64"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"
 
 [[mutants.keep]]
 module = "symbol_buffer"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
-
-[[mutants.keep]]
-module = "sync_bits"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
-
-[[mutants.keep]]
-module = "tarvos_fb"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"
 
 [[mutants.keep]]
 module = "time_clipper"
-reason = "drawn by the product's configuration; this one draws in the memory test unit alone"
+reason = "drawn by the product's configuration; this one draws in the memory test unit"

@@ -13,20 +13,27 @@ BENCH_PERIOD   ?= 9.708
 PDK_ROOT       ?= /opt/pdk
 RANDOM_SEEDS   ?= 1 2 3 4
 
-SRAM_MODELS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BIST_RUNS      := bist_clean bist_stuck bist_transition bist_alias bist_coupling bist_each_sram bist_refused \
+                  bist_during bist_resets bist_scan bist_undetected bist_netlist
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
                   restarts clipper xcheck counters longest_frame drop_backlog clipped_levels \
-                  clipped_iterations clipped_single clipped_load_read clipped_reset clipped_restart clipped_full
+                  clipped_iterations clipped_single clipped_load_read clipped_reset clipped_restart clipped_full \
+                  $(BIST_RUNS)
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-BENCH_MACROS   := $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
-                  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The bench's own model of the SRAM replaces the kit's in every simulation, so that faults
+# can be injected.
+BENCH_MACROS   := tb/models/sram_1024x64.sv
 BENCH_SOURCES  := $(BENCH_RTL) $(BENCH_MACROS) tb/models/sg13g2_slgcp_1.sv \
                   $(sort $(wildcard tb/tb_*.sv)) tb/tarvos_fb_tb.sv
 BENCH_CASES    := $(addprefix tests/cases/,$(addsuffix .txt,$(BENCH_RUNS)))
 VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                   -DFUNCTIONAL --top-module tarvos_fb_tb
 
-.PHONY: cases bench bench-lanes1 bench-4state xcheck xcheck-120 reset-random scan-shift
+# a run's fault plusarg, from the faults line of its case file
+BENCH_FAULTS    = $$(sed -n -e '/^faults none/d' -e 's/^faults /+sram_fault=/p' tests/cases/$$run.txt)
+
+.PHONY: cases bench bench-lanes1 bench-4state xcheck xcheck-120 reset-random scan-shift bist-netlist
 
 # ----------------------------------------------------------------
 # Vectors
@@ -35,6 +42,7 @@ VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-s
 cases:
 	$(PYTHON) model/make_cases.py
 	$(PYTHON) model/make_clipped_cases.py
+	$(PYTHON) model/make_bist_cases.py
 
 # ----------------------------------------------------------------
 # Verilator builds
@@ -80,31 +88,41 @@ define bench_runs
 endef
 
 bench: $(BENCH_DIR)/lanes2/simv $(BENCH_CASES)
-	$(call bench_runs,$(BENCH_DIR)/lanes2/simv +test=$$run +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/lanes2)
+	$(call bench_runs,$(BENCH_DIR)/lanes2/simv +test=$$run $(BENCH_FAULTS) +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/lanes2)
 
 bench-lanes1: $(BENCH_DIR)/lanes1/simv $(BENCH_CASES)
-	$(call bench_runs,$(BENCH_DIR)/lanes1/simv +test=$$run +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/lanes1)
+	$(call bench_runs,$(BENCH_DIR)/lanes1/simv +test=$$run $(BENCH_FAULTS) +period_ns=$(BENCH_PERIOD),$(BENCH_DIR)/lanes1)
 
 bench-4state: $(BENCH_DIR)/files.f $(BENCH_CASES)
 	mkdir -p $(BENCH_DIR)/simulator
-	$(call bench_runs,$(call sim_run,$(BENCH_DIR)/files.f,+test=$$run +period_ns=$(BENCH_PERIOD)),$(BENCH_DIR)/simulator)
+	$(call bench_runs,$(call sim_run,$(BENCH_DIR)/files.f,+test=$$run $(BENCH_FAULTS) +period_ns=$(BENCH_PERIOD)),$(BENCH_DIR)/simulator)
 
 # ----------------------------------------------------------------
 # Four-state and random-start runs
 # ----------------------------------------------------------------
 
-# The clean run must pass, and a run with an unknown loop_time_valid inside a time pass
-# must fail on the unknown-value check, so that the check is seen to act.
-xcheck: $(BENCH_DIR)/files.f tests/cases/xcheck.txt
+# The clean run and a memory test must pass, and a run with an unknown loop_time_valid inside
+# a time pass must fail on the unknown-value check, so that the check is seen to act. In the
+# first two the SRAM model requires its control and tied pins known from the core reset on,
+# and each of the eight SRAMs must report that it checked them. The memory test reads the
+# BIST registers under a full mask.
+xcheck: $(BENCH_DIR)/files.f tests/cases/xcheck.txt tests/cases/bist_netlist.txt
 	mkdir -p $(BENCH_DIR)/xcheck
-	$(call sim_run,$(BENCH_DIR)/files.f,+test=xcheck +period_ns=$(BENCH_PERIOD)) \
+	$(call sim_run,$(BENCH_DIR)/files.f,+test=xcheck +sram_check_known +period_ns=$(BENCH_PERIOD)) \
 	  > $(BENCH_DIR)/xcheck/clean.log 2>&1 || true
+	run=bist_netlist; $(call sim_run,$(BENCH_DIR)/files.f,+test=$$run $(BENCH_FAULTS) +sram_check_known \
+	  +period_ns=$(BENCH_PERIOD)) > $(BENCH_DIR)/xcheck/bist.log 2>&1 || true
 	$(call sim_run,$(BENCH_DIR)/files.f,+test=xcheck +inject_x_word=100 +period_ns=$(BENCH_PERIOD)) \
 	  > $(BENCH_DIR)/xcheck/injected.log 2>&1 || true
 	@grep -v '^- ' $(BENCH_DIR)/xcheck/clean.log | tail -n 1
+	@grep -v '^- ' $(BENCH_DIR)/xcheck/bist.log | tail -n 1
 	@grep -m 1 "BENCH FAIL" $(BENCH_DIR)/xcheck/injected.log || echo "injected run did not fail"
 	@[ "$$(grep -v '^- ' $(BENCH_DIR)/xcheck/clean.log | tail -n 1)" = "BENCH PASS" ] \
 	  && ! grep -q "BENCH FAIL" $(BENCH_DIR)/xcheck/clean.log \
+	  && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $(BENCH_DIR)/xcheck/clean.log)" = 8 ] \
+	  && [ "$$(grep -v '^- ' $(BENCH_DIR)/xcheck/bist.log | tail -n 1)" = "BENCH PASS" ] \
+	  && ! grep -q "BENCH FAIL" $(BENCH_DIR)/xcheck/bist.log \
+	  && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $(BENCH_DIR)/xcheck/bist.log)" = 8 ] \
 	  && grep -q "BENCH FAIL: protocol: unknown control output" $(BENCH_DIR)/xcheck/injected.log \
 	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
 
@@ -173,3 +191,32 @@ scan-shift:
 	fi; \
 	[ $$status -eq 0 ] && grep -qx "SCAN PASS" $(SCAN_DIR)/shift.log && ! grep -q "SCAN FAIL" $(SCAN_DIR)/shift.log \
 	  && [ "$${summary#* passed, }" = "0 failed" ]
+
+# ----------------------------------------------------------------
+# Memory test of the final netlist
+# ----------------------------------------------------------------
+
+# The bench plays bist_netlist, a clean test and a test with one stuck-at fault, on a netlist
+# with the kit's cell models and the bench's SRAM model, the scan ports held at 0. It passes
+# only on BENCH PASS. A missing input fails it.
+BIST_NETLIST     ?= build/tarvos_fb/final.v
+BIST_DIR         ?= build/bist_netlist
+BIST_NETLIST_RUN ?= bist_netlist
+BIST_CASES       ?= tests/cases
+BIST_TB          := $(filter-out tb/tb_counter_preload.sv,$(sort $(wildcard tb/tb_*.sv))) tb/tarvos_fb_tb.sv
+BIST_SOURCES     := $(SCAN_CELL_MODELS) $(BENCH_MACROS) $(BIST_NETLIST) $(BIST_TB)
+
+bist-netlist:
+	@mkdir -p $(BIST_DIR); rm -f $(BIST_DIR)/files.f $(BIST_DIR)/run.log; \
+	missing=0; for file in $(BIST_SOURCES) $(BIST_CASES)/$(BIST_NETLIST_RUN).txt; do \
+	  [ -f $$file ] || { echo "bist-netlist: missing $$file"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "0 passed, 1 failed"; exit 1; }; \
+	printf '%s\n' +define+FUNCTIONAL $(BIST_SOURCES) > $(BIST_DIR)/files.f; \
+	run=$(BIST_NETLIST_RUN); faults=$$(sed -n -e '/^faults none/d' -e 's/^faults /+sram_fault=/p' \
+	  $(BIST_CASES)/$$run.txt); \
+	$(call sim_netlist_run,$(BIST_DIR)/files.f,tarvos_fb_tb,+test=$$run +cases=$(BIST_CASES) $$faults \
+	  +period_ns=$(BENCH_PERIOD)) > $(BIST_DIR)/run.log 2>&1; \
+	grep -E '^(sram fault|memory test|run |BENCH)' $(BIST_DIR)/run.log; \
+	if [ "$$(grep -v '^- ' $(BIST_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BIST_DIR)/run.log; \
+	then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi

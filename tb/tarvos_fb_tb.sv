@@ -17,6 +17,9 @@ module tarvos_fb_tb;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
   localparam logic [11:0] ADDRESS_DROPPED = 12'h044;
   localparam logic [11:0] ADDRESS_CLIPPED = 12'h050;
+  localparam logic [11:0] ADDRESS_BIST_START  = 12'h060;
+  localparam logic [11:0] ADDRESS_BIST_STATUS = 12'h064;
+  localparam logic [31:0] BIST_KEY            = 32'h0B15_7E57;
   localparam logic [31:0] ID_VALUE        = 32'h5446_4201;
   localparam longint      CYCLE_LIMIT     = 2_000_000;
   localparam longint      DROPPED_LIMIT   = 65_535;
@@ -284,6 +287,7 @@ module tarvos_fb_tb;
 
   longint register_writes = 0;
   longint register_reads = 0;
+  longint port_idle_ps = 0;
 
   // The script and the CLIPPED reader share the master. The script holds it
   // for each command that uses the port, a reset included.
@@ -312,6 +316,7 @@ module tarvos_fb_tb;
     if (address == ADDRESS_DROPPED)
       u_neighbor.clear_dropped();
     register_writes++;
+    port_idle_ps = now_ps();
   endtask
 
   task automatic register_read(input logic [11:0] address, output logic [31:0] data);
@@ -320,6 +325,7 @@ module tarvos_fb_tb;
     if (!ok)
       fail($sformatf("read of %03h abandoned", address));
     register_reads++;
+    port_idle_ps = now_ps();
   endtask
 
   // ----------------------------------------------------------------
@@ -461,6 +467,245 @@ module tarvos_fb_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Core access timing
+  // ----------------------------------------------------------------
+
+  // first clk edge after a time, from the last edge seen
+  function automatic longint clk_edge_after(input longint time_ps);
+    longint span = time_ps - clk_edge_ps;
+    longint steps = span / clk_period_ps;
+    if (span < 0 && span % clk_period_ps != 0)
+      steps--;
+    return clk_edge_ps + (steps + 1) * clk_period_ps;
+  endfunction
+
+  function automatic longint reg_edge_after(input longint time_ps);
+    longint span = time_ps - reg_edge_ps;
+    longint steps = span / REG_PERIOD_PS;
+    if (span < 0 && span % REG_PERIOD_PS != 0)
+      steps--;
+    return reg_edge_ps + (steps + 1) * REG_PERIOD_PS;
+  endfunction
+
+  // The clk edge that ends the core access of a transfer whose request the front end samples
+  // at a reg_clk edge, with the latency that load_read assumes. The front end launches a
+  // request only once its load enable is back after the transfer before, so a timed
+  // transfer is sampled at least PORT_IDLE_EDGES reg_clk edges after the last one ended.
+  localparam int PORT_IDLE_EDGES = 6;
+
+  function automatic longint access_edge(input longint sampling_ps);
+    return clk_edge_after(sampling_ps + REG_PERIOD_PS) + 2 * clk_period_ps;
+  endfunction
+
+  // clk cycle, as the checkers count them, of the edge at a time
+  function automatic longint cycle_of_edge(input longint edge_ps);
+    return cycle - 1 + (edge_ps - clk_edge_ps) / clk_period_ps;
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Memory BIST
+  // ----------------------------------------------------------------
+
+  bit     bist_held = 1'b0;
+  longint bist_expected = 0;
+  longint bist_start_ps = -1;
+  longint bist_read_ps = -1;
+  int     bist_target = 0;
+  longint bist_activity_ps = -1;
+  string  bist_activity = "";
+  int     bist_tests = 0;
+  longint bist_busy_most = 0;
+  longint bist_clear_least = -1;
+  int     bist_reads = 0;
+
+  // While a test runs, the datapath takes no cell and sends no loop word. Activity well
+  // inside the expected test time fails at once, and later activity once the last cycle
+  // read as busy is known.
+  always @(posedge clk)
+    if (bist_held && bist_activity_ps < 0
+        && (cell_ready !== 1'b0 || loop_sym_valid !== 1'b0 || loop_res_valid !== 1'b0)) begin
+      bist_activity_ps = now_ps();
+      bist_activity = $sformatf("cell_ready %b, loop_sym_valid %b, loop_res_valid %b", cell_ready,
+                                loop_sym_valid, loop_res_valid);
+      if ((bist_activity_ps - bist_start_ps) / clk_period_ps < bist_expected - 64)
+        bist_check_activity(bist_activity_ps, "test");
+    end
+
+  task automatic bist_check_activity(input longint until_ps, input string what);
+    if (bist_activity_ps >= 0 && bist_activity_ps <= until_ps)
+      fail($sformatf("%s during a memory test at %0d ps, %0d cycles after its start", bist_activity,
+                     bist_activity_ps, (bist_activity_ps - bist_start_ps) / clk_period_ps));
+  endtask
+
+  // a test cut short by a core reset or scan_mode
+  task automatic bist_abandon(input string what);
+    if (!bist_held)
+      return;
+    bist_check_activity(now_ps(), what);
+    bist_held = 1'b0;
+    bist_read_ps = -1;
+    u_checker.datapath_abandon();
+    u_neighbor.held = 1'b0;
+    $display("memory test %0d abandoned by %s %0d cycles after its start", bist_tests, what,
+             (now_ps() - bist_start_ps) / clk_period_ps);
+  endtask
+
+  // A start write with the fast turnaround, whose request the front end samples at a planned
+  // reg_clk edge. With a target, the edge is chosen so that a read can later be placed with
+  // its core access exactly target cycles after that of the write.
+  task automatic bist_start(input longint expected, input int target);
+    longint sampling_ps;
+    longint start_ps;
+    longint goal_ps;
+    longint read_ps;
+    longint span;
+    bit     fast;
+
+    if (bist_held)
+      fail("memory test started while the bench takes one to be running");
+    sampling_ps = -1;
+    read_ps = -1;
+    while (now_ps() < port_idle_ps + PORT_IDLE_EDGES * REG_PERIOD_PS)
+      @(posedge reg_clk);
+    for (int k = 2; k < 64 && sampling_ps < 0; k++) begin
+      start_ps = access_edge(reg_edge_ps + k * REG_PERIOD_PS);
+      if (target == 0) begin
+        sampling_ps = reg_edge_ps + k * REG_PERIOD_PS;
+        break;
+      end
+      goal_ps = start_ps + longint'(target) * clk_period_ps;
+      span = (goal_ps - start_ps) / REG_PERIOD_PS;
+      for (longint j = span - 6; j <= span + 6; j++)
+        if (read_ps < 0 && access_edge(reg_edge_ps + (k + j) * REG_PERIOD_PS) == goal_ps) begin
+          sampling_ps = reg_edge_ps + k * REG_PERIOD_PS;
+          read_ps = reg_edge_ps + (k + j) * REG_PERIOD_PS;
+        end
+    end
+    if (sampling_ps < 0)
+      fail($sformatf("no start edge lets a read fall %0d cycles after it", target));
+
+    #((sampling_ps - REG_PERIOD_PS * 3 / 4 - now_ps()) / 1000.0);
+    fast = u_master.fast;
+    u_master.fast = 1'b1;
+    register_write(ADDRESS_BIST_START, BIST_KEY);
+    u_master.fast = fast;
+    if (request_ps != sampling_ps - REG_PERIOD_PS / 2)
+      fail($sformatf("start write: reg_req rose at %0d ps, planned for %0d ps", request_ps,
+                     sampling_ps - REG_PERIOD_PS / 2));
+
+    bist_start_ps = access_edge(sampling_ps);
+    bist_expected = expected;
+    bist_read_ps = read_ps;
+    bist_target = target;
+    bist_activity_ps = -1;
+    bist_held = 1'b1;
+    bist_tests++;
+    u_checker.datapath_hold();
+    u_source.abandon();
+    u_neighbor.hold_datapath();
+  endtask
+
+  // a read of BIST_STATUS and the cycle of its core access after the start's
+  task automatic bist_status(output logic [31:0] value, output longint offset);
+    while (now_ps() < port_idle_ps + PORT_IDLE_EDGES * REG_PERIOD_PS)
+      @(posedge reg_clk);
+    register_read(ADDRESS_BIST_STATUS, value);
+    offset = (access_edge(reg_edge_after(request_ps)) - bist_start_ps) / clk_period_ps;
+    bist_reads++;
+  endtask
+
+  // Polls until busy clears and checks that the test took the expected number of cycles:
+  // busy must read 1 with the core access up to that many cycles after the start's, and 0
+  // from the next cycle on. The reads come every few cycles near the end, and a planned
+  // read falls on one exact cycle.
+  task automatic bist_wait(input longint limit);
+    longint      expected = bist_expected;
+    logic [31:0] value;
+    longint      offset;
+    longint      busy_most = 0;
+    longint      clear_least = -1;
+    longint      last_busy_ps;
+    bit          fast;
+
+    if (!bist_held)
+      fail("bistwait without a memory test");
+    fast = u_master.fast;
+    bist_status(value, offset);
+    if (value[0] !== 1'b1)
+      fail($sformatf("BIST_STATUS %08h %0d cycles after an accepted start", value, offset));
+    busy_most = offset;
+
+    if (bist_read_ps >= 0) begin
+      if (now_ps() > bist_read_ps - REG_PERIOD_PS * 3 / 4)
+        fail("planned read of BIST_STATUS missed");
+      #((bist_read_ps - REG_PERIOD_PS * 3 / 4 - now_ps()) / 1000.0);
+      u_master.fast = 1'b1;
+      bist_status(value, offset);
+      if (request_ps != bist_read_ps - REG_PERIOD_PS / 2 || offset != bist_target)
+        fail($sformatf("planned read of BIST_STATUS fell %0d cycles after the start, planned %0d", offset,
+                       bist_target));
+      $display("memory test %0d: busy %0d at %0d cycles after the start", bist_tests, value[0], offset);
+      if (value[0])
+        busy_most = offset;
+      else
+        clear_least = offset;
+    end else begin
+      while (cycle_of_edge(clk_edge_ps) < cycle_of_edge(bist_start_ps) + expected - 48)
+        @(posedge clk);
+    end
+
+    u_master.fast = 1'b1;
+    while (clear_least < 0) begin
+      bist_status(value, offset);
+      if ($isunknown(value[1:0]))
+        fail($sformatf("BIST_STATUS %08h", value));
+      if (value[0]) begin
+        busy_most = offset;
+        if (offset > expected + limit)
+          fail($sformatf("memory test still busy %0d cycles after its start", offset));
+      end else begin
+        clear_least = offset;
+        if (!value[1])
+          fail($sformatf("BIST_STATUS %08h: busy clear without done", value));
+      end
+    end
+    u_master.fast = fast;
+
+    last_busy_ps = bist_start_ps + busy_most * clk_period_ps;
+    bist_check_activity(last_busy_ps, "end");
+    if (busy_most > expected || clear_least <= expected)
+      fail($sformatf("memory test busy through %0d and clear from %0d cycles after its start, expected %0d",
+                     busy_most, clear_least, expected));
+    $display("memory test %0d: busy through %0d, clear from %0d cycles after the start", bist_tests, busy_most,
+             clear_least);
+    if (busy_most > bist_busy_most)
+      bist_busy_most = busy_most;
+    if (bist_clear_least < 0 || clear_least < bist_clear_least)
+      bist_clear_least = clear_least;
+
+    bist_held = 1'b0;
+    bist_read_ps = -1;
+    u_checker.datapath_release(cycle_of_edge(last_busy_ps) + 1);
+    u_neighbor.release_datapath();
+  endtask
+
+  // The test time is exact once the tests bracket it to one cycle.
+  task automatic bist_figure();
+    if (bist_clear_least != bist_busy_most + 1)
+      fail($sformatf("memory test time between %0d and %0d cycles, not one figure", bist_busy_most,
+                     bist_clear_least - 1));
+    $display("FIGURE bist_cycles %0d", bist_busy_most);
+  endtask
+
+  // off the clock edge that the script resumed on
+  task automatic set_scan_mode(input logic value);
+    #1.0;
+    if (value)
+      bist_abandon("scan_mode");
+    scan_mode = value;
+  endtask
+
+  // ----------------------------------------------------------------
   // Resets
   // ----------------------------------------------------------------
 
@@ -468,6 +713,7 @@ module tarvos_fb_tb;
 
   task automatic assert_resets(input string which);
     if (which != "reg") begin
+      bist_abandon("rst_n");
       rst_n = 1'b0;
       enable_clear = 1'b1;
       u_source.abandon();
@@ -728,7 +974,8 @@ module tarvos_fb_tb;
 
     forever begin
       command = token();
-      port = command inside {"reset", "write", "read", "readset", "dropped", "xreset", "master", "clipped"};
+      port = command inside {"reset", "write", "read", "readset", "dropped", "xreset", "master", "clipped",
+                             "biststart", "bistwait"};
       if (port)
         claim_master();
       case (command)
@@ -850,6 +1097,26 @@ module tarvos_fb_tb;
         end
         "loadcover": load_cover();
         "timefill": u_neighbor.u_time.fill = 24'(hex());
+        "faults": begin
+          text = token();
+          if (!$value$plusargs("sram_fault=%s", line))
+            line = "none";
+          if (line != text)
+            fail($sformatf("+sram_fault gives %s, the case file %s", line, text));
+        end
+        "at": begin
+          most = number();
+          if ($realtime > most)
+            fail($sformatf("script late for its step at %0d ns", most));
+          #(most - $realtime);
+        end
+        "biststart": begin
+          fewest = number();
+          bist_start(fewest, int'(number()));
+        end
+        "bistwait": bist_wait(number());
+        "bistfigure": bist_figure();
+        "scanmode": set_scan_mode(number() != 0);
         "end": return;
         default: fail($sformatf("unknown script command %s", command));
       endcase
@@ -900,6 +1167,8 @@ module tarvos_fb_tb;
     $display("CLIPPED loaded %0d times, read %0d times", u_checker.clipped_loads, clipped_reads);
     $display("longest register transfer %0d reg_clk cycles, %0d transfers abandoned by reg_rst_n, %0d with fast turnaround",
              u_master.longest, u_master.aborted, u_master.fast_transfers);
+    if (bist_tests > 0)
+      $display("%0d memory tests started, BIST_STATUS read %0d times", bist_tests, bist_reads);
     if (figure)
       $display("FIGURE symbol_cycles %0d", u_checker.figure_cycles);
     $display("BENCH PASS");

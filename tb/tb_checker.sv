@@ -156,6 +156,9 @@ module tb_checker #(
   longint release_cycle = 0;
   bit     first_after_release = 1'b0;
 
+  // datapath held in reset by a memory test
+  bit     held = 1'b0;
+
   task automatic fail(input string text);
     $display("BENCH FAIL: loop: %s at cycle %0d (%0t)", text, cycle, $time);
     $finish;
@@ -223,6 +226,25 @@ module tb_checker #(
       taken_history[k] = 1'b0;
       start_history[k] = 1'b0;
     end
+  endfunction
+
+  // A memory test holds the datapath in reset as rst_n does. The release is given as the
+  // first cycle in which the test may have ended, so the hold-off is counted from there.
+  function automatic void datapath_hold();
+    held = 1'b1;
+    abandon();
+  endfunction
+
+  function automatic void datapath_release(input longint first_cycle);
+    held = 1'b0;
+    release_cycle = first_cycle;
+    first_after_release = 1'b1;
+    requests_seen = 0;
+    symbols_taken = 0;
+  endfunction
+
+  function automatic void datapath_abandon();
+    held = 1'b0;
   endfunction
 
   function automatic bit reached(input int kind, input int symbol, input int pass_iteration_value,
@@ -421,7 +443,7 @@ module tb_checker #(
         fail($sformatf("loop_sym_valid low at word %0d of a pass", sym_word));
       end
 
-      if (loop_sym_req)
+      if (loop_sym_req && !held)
         requests_seen++;
     end
   end

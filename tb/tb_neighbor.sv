@@ -45,6 +45,7 @@ module tb_neighbor #(
   int     pace_period = 0;
   longint pace_next = 0;
   longint requests = 0;
+  bit     held = 1'b0;
 
   tb_neighbor_channel #(.WORDS(WORDS), .LATENCY(LATENCY)) u_time (
     .clk       (clk),
@@ -114,8 +115,20 @@ module tb_neighbor #(
     u_corr.core_reset();
     burst_left = 0;
     pace_left = 0;
+    held = 1'b0;
     dropped_certain = 0;
     dropped_uncertain = 0;
+  endfunction
+
+  // Inbound words are ignored while a memory test holds the datapath, and counted as
+  // uncertain for RELEASE_EDGES edges after it.
+  function automatic void hold_datapath();
+    held = 1'b1;
+  endfunction
+
+  function automatic void release_datapath();
+    held = 1'b0;
+    since_release = 0;
   endfunction
 
   function automatic void clear_dropped();
@@ -142,6 +155,8 @@ module tb_neighbor #(
   // words that the core must drop and count
   always @(posedge clk) begin
     if (!rst_n) begin
+      since_release = 0;
+    end else if (held) begin
       since_release = 0;
     end else begin
       if (loop_time_valid && !time_real) begin
