@@ -58,9 +58,11 @@ ci:
 # sign-off of the lock, the design files, the bench, its coverage and mutants;
 # the configurations read the feed points that placement writes. All
 # configurations share the RTL and the bench, so coverage and mutants run
-# once. The runs that the clock ratio can change run at 8.333 ns too.
+# once, over all modules and again in the memory test unit alone. The
+# runs that the clock ratio can change run at 8.333 ns too.
 ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run signoff/tarvos_fb_bist_mutants.toml --only mutants --out build/signoff/ci_bist_mutants
 	signoff run $(SIGNOFF_CONFIG_120) --only lock,design,bench --out build/signoff/ci_120
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
 	$(MAKE) --no-print-directory bench-120

@@ -51,6 +51,7 @@ foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
 set capture     [registers_named {u_buffer_?.g_bank*capture_q*}]
 set clipper     [registers_named {u_clipper.*}]
 set bist        [registers_named {u_bist.*}]
+set buffers     [registers_named {u_buffer_?.*}]
 
 set classes [list \
   sram_read       [list -from $macro_clock] \
@@ -58,7 +59,7 @@ set classes [list \
   buffer_read     [list -from $capture] \
   clipper         [list -from $clipper -to $clipper] \
   bist_compare    [list -from $capture -to $bist] \
-  bist_requests   [list -from $bist] \
+  bist_requests   [list -from $bist -to $buffers] \
   loop_in         [list -from [get_ports loop_*]] \
   loop_out        [list -to [get_ports loop_*]] \
   cell_in         [list -from [get_ports cell_*]] \
