@@ -427,3 +427,34 @@ proc root_delay {clock patterns window cells} {
   puts [format "clock_balance: %s %d root delay cells added, %d removed, port registers from %.3f ns, latest sink %.3f ns" \
     $clock $added $removed $earliest $latest]
 }
+
+# A port register that the root delays leave early, because the latest
+# sink bars more delay at the root, gets a delay cell of its own at its
+# clock pin: the smallest of CELLS (master, delay) that brings it to the
+# window's low edge plus a guard, which covers sign-off's extraction
+# reading up to 14 ps earlier than the flow's (compact-15).
+proc port_register_delays {clock patterns window cells guard} {
+  set block [ord::get_db_block]
+  lassign $window low high
+  set by_delay [lsort -real -index 1 [lmap {master behind} $cells { list $master $behind }]]
+  set added 0
+  foreach pin [port_register_pins $clock $patterns] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $low + $guard} continue
+    set chosen [lindex $by_delay end 0]
+    foreach entry $by_delay {
+      lassign $entry master behind
+      if {$arrival + $behind >= $low + $guard && $arrival + $behind <= $high} {
+        set chosen $master
+        break
+      }
+    }
+    set inst  [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    insert_clock_cell $iterm $chosen ${clock}_port_delay_$added
+    puts [format "clock_balance: %s %s at %.3f ns takes %s" $clock [get_full_name $pin] $arrival $chosen]
+    incr added
+  }
+  puts "clock_balance: $clock $added port registers delayed into the window"
+}
+

@@ -150,7 +150,8 @@ eco_begin
 # Clock nets over the fanout limit are split first. The branches are then
 # balanced again on extracted wires, and the delay cells
 # ahead of each root centre the port registers and the latest sink in the
-# neighbours' insertion window (slow corner).
+# neighbours' insertion window (slow corner). A port register still early
+# gets a delay cell of its own.
 if {[setting ECO_ROUND] == 1} {
   split_clock_nets 8
   foreach clock {clk reg_clk} {
@@ -158,6 +159,7 @@ if {[setting ECO_ROUND] == 1} {
   }
   foreach {clock ports} $::clock_port_groups {
     root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
+    port_register_delays $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS] 0.03
   }
 }
 
