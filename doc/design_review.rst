@@ -364,8 +364,8 @@ following table.
             through untimed clear arcs.                                  AND with NOT ``busy`` (timed).
    J7, K7   ``refused`` and ``done`` both held, so a refused     minor     Any start request clears ``done``; the      ``bist_refused``, ``bist_during``
             start after a passed test read as a pass.                    interface gives the decode as a table.
-   J8       The specification said any other value has no       minor     Both say bits 27:0 are decoded.             ``registers`` (all-ones writes)
-            effect; the interface ignored bits 31:28.
+   J8       The specification said any other value has no       minor     Both say bits 27:0 are decoded.             ``bist_refused`` (bits 31:28),
+            effect; the interface ignored bits 31:28.                                                                   ``registers`` (all-ones writes)
    J9, K10  The within-word coupling claims rested on an         minor     The specification states the fault model    ``bist_coupling``,
             unstated write model and were wrong either way.              and gives the claims by fault type          ``bist_undetected``
                                                                          (Table 11).

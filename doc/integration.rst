@@ -665,3 +665,98 @@ The differences that the chip sees are listed in the following table.
                                 (product: 19, 10 and 31 ps)
    Models                       model check within 3, 2 and 1 ps at slow, typ and fast
    ===========================  ===================================================================
+
+15 Memory test
+==============
+
+Release 1.5 adds a memory BIST that tests the eight SRAMs of both
+layouts through the register port (specification, section 6; interface,
+section 7). It adds no pin, and no view of section 2 changes its pins;
+the views are rebuilt from the new layouts. This section gives what the
+chip's test plan needs.
+
+15.1 Running the test
+---------------------
+
+The block must be out of reset on both clocks, ``scan_mode`` low, and
+``CONTROL.enable`` clear with the loop idle. The test program is as
+follows.
+
+1. Write 0x00000000 to ``CONTROL`` (0x004), and read ``STATUS`` (0x040)
+   until bit 1 (loop busy) is clear.
+2. Write 0x0B157E57 to ``BIST_START`` (0x060).
+3. Read ``BIST_STATUS`` (0x064) until bit 0 (busy) is clear.
+4. Read ``BIST_STATUS`` and ``BIST_FIRST`` (0x068) and judge them by
+   the following table.
+
+.. table:: Table 19. Result of the memory test
+
+   ===============================  ===========================================================
+   ``BIST_STATUS``                  Result
+   ===============================  ===========================================================
+   0x00000002                       pass: every word of every SRAM passed
+   bit 1 set, bit 2 set             fail: bits 15:8 name the failing SRAMs, ``BIST_FIRST``
+                                    the first fail (address [9:0], SRAM [12:10], background
+                                    [13], element [16:14], valid [31])
+   bit 3 set, bit 1 clear           refused: ``CONTROL.enable`` set, the loop busy or
+                                    ``scan_mode`` high; no test ran
+   bits 1, 0 clear, bit 3 clear     no test ran since the core reset, or ``scan_mode``
+                                    abandoned it
+   ===============================  ===========================================================
+
+SRAM 0 to 3 are the macros ``u_buffer_a.u_sram_0.u_macro`` to
+``u_sram_3``, SRAM 4 to 7 ``u_buffer_b.u_sram_0.u_macro`` to
+``u_sram_3``; the floorplans place them as section 14.1 and the layout
+pictures show.
+
+The test holds ``busy`` for 81,968 ``clk`` cycles: 0.796 ms at 103 MHz
+and 0.683 ms at 120 MHz. With the register port at 50 MHz, a tester that
+polls ``BIST_STATUS`` every microsecond needs about 0.8 ms for the whole
+program. During the test ``cell_ready`` is low and the loop buses carry
+no valid; after it the block starts as after a core reset (mapper waits
+for a frame start, loop for its hold-off of 13,114 cycles).
+
+15.2 Coverage of the test
+-------------------------
+
+The test runs March C- with solid and checkerboard backgrounds through
+the buffers' own address, data, control, capture and read select
+registers, at the core clock. The fault classes that it detects are
+given in the specification, Tables 10 and 11: stuck-at, transition,
+address decoder and coupling faults between words in every SRAM, and
+coupling faults within a word by type. It does not test retention, the
+SRAMs' own BIST port, coupling between SRAMs or the read select
+registers (which scan tests).
+
+Scan (eight chains, section 3) tests the standard cells. Its capture
+masks the bits that SRAM read data feed, which the memory test now
+covers from the SRAM through the capture registers and the read data
+select. Together the two leave untested: the SRAMs' BIST port inputs
+(tied), the SRAMs' ``A_DLY`` and mask pins (tied), retention, and
+timing faults of the SRAM paths beyond the core clock.
+
+15.3 Power and supply in test
+-----------------------------
+
+During the test each SRAM takes one access every fourth cycle on average
+and both buffers run at once, while the datapath is held in reset with
+its clock gates open. Power in test mode was not measured; an estimate
+from the workload's figures is about 14 mW at 103 MHz (plan, section
+12.6). The chip's supply budget should allow for it for 0.8 ms.
+
+15.4 Views of release 1.5
+-------------------------
+
+``make handoff`` rebuilt the views of section 2 from the release 1.5
+layouts: run handoff-10 on final-11 (product, constraints of both
+grades) and handoff-11 on compact-16 (derivative, 103 MHz). Pins,
+outlines and footprints are those of release 1.4, and the LEF checks
+against the outlines, the pin files and the final DEFs passed. The
+timing models match the flat timing of the layout within 5, 2 and 1 ps
+(product) and 3, 2 and 1 ps (derivative) at the slow, typical and fast
+corners, in both modes. The stand-alone output constraints are
+pessimistic by up to 110, 70 and 47 ps (product) and 58, 124 and 24 ps
+(derivative), against 19, 10 and 31 ps and 53, 98 and 22 ps in release
+1.4. The cause of the larger figures at the slow corner was not traced;
+the stand-alone views stay pessimistic, which the chip's timing can
+take.

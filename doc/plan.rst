@@ -1566,3 +1566,52 @@ measured (finding K11).
    proves the final netlists equal to it. ``make product-unchanged``,
    which proved the product layout equal to release 1.3's, retires,
    since the product is rebuilt.
+
+12.8 Results
+------------
+
+The layouts final-11 (product) and compact-16 (derivative) were built
+from the RTL of commit 43e3587 on their release 1.4 floorplans; the run
+record of the release 1.5 layouts gives the trials. Two flow changes
+were needed besides the routing settings of 12.5: the clock balance
+step takes a split copy of a branch buffer as the root of its group,
+and the two compares stand in small placement boxes in channel B, since
+placed in the north band they drew both buffers' read data across row
+4 (128 nets where the OR of the buffers had taken 64). The product
+routes globally without timing weights, which moves the buffers'
+request nets out of its full 20 um gap. Both layouts reach detailed
+routing with no global route overflow, and both gaps are full at their
+worst gcell (``make gap-usage``).
+
+The worst path of each class at the slow corner (``make
+path-classes``, sign-off's parasitics) is given in the following table.
+
+.. table:: Table 25. Path classes of release 1.5
+
+   ===================  ====================  ====================  ====================
+   Class                final-10, 9.708 ns    final-10, 8.333 ns    compact-15, 9.708 ns
+   ===================  ====================  ====================  ====================
+   SRAM read            +1.565 ns             +0.190 ns             +1.479 ns
+   SRAM inputs          +6.086 ns             +4.711 ns             +5.776 ns
+   Buffer read          +3.301 ns             +1.926 ns             +3.505 ns
+   BIST compare         +3.301 ns             +1.926 ns             +3.505 ns
+   Clipper bound        +2.250 ns             +0.875 ns             +1.644 ns
+   Loop in / out        +4.027 / +3.425 ns    +2.652 / +2.050 ns    +4.209 / +4.170 ns
+   Cell in / out        +2.429 / +3.527 ns    +1.054 / +2.152 ns    +2.189 / +3.357 ns
+   reg_clk to clk       +3.669 ns             +2.294 ns             +3.681 ns
+   clk to reg_clk       +7.636 ns             +6.261 ns             +8.457 ns
+   ===================  ====================  ====================  ====================
+
+The worst buffer-read path now ends at a BIST compare register, at
++1.926 ns at 8.333 ns, above release 1.4's buffer read (+1.483 ns). The
+SRAM read at 8.333 ns keeps +0.190 ns (release 1.4: +0.229 ns); its
+path is unchanged, and the 39 ps come from the rebuilt clock tree.
+
+Cell area grew by 10,312 um2 (product) and 12,142 um2 (derivative),
+against the estimate of 12,540 um2 (Table 24); both stay under the goal
+of 436,113 um2 by 7,123 and 5,716 um2. No tie cell left, as planned:
+the product holds 1,973 tie cells (827 high, 1,146 low) against 1,963
+in final-9, the ten more holding constants of the new read data, and
+the derivative 1,993.
+Power on the workload rose by 0.05 mW in both layouts (9.94 and
+10.33 mW at 103 MHz, 11.55 mW at 120 MHz).

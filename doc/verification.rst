@@ -730,3 +730,174 @@ configuration runs the twelve runs of the design description on its own
 synthesis and final netlists at 9.708 ns, and ``make checks
 VARIANT=compact`` runs the scan test on its final netlist and the
 four-state reset run.
+
+14 Release 1.5, memory BIST
+===========================
+
+The memory BIST (specification, section 6) is checked by twelve new
+runs, by the ``registers`` run and by a run on each final netlist. The
+testbench was written from the specification and the interface by
+another author than the RTL's, after the review of design review section
+8, and found no fault in the RTL.
+
+14.1 SRAM model and faults
+--------------------------
+
+Every simulation, sign-off's included, uses the testbench's own model of
+the SRAM (``tb/models/sram_1024x64.sv``), written from the kit's views:
+the kit's module name and pins, its input and clock select, no timing.
+It was compared with the kit's behavioral model on random traffic on
+both ports, ``A_BIST_EN`` switching included: 557,000 samples in the
+two-state simulator and three runs of 186,000 samples with unknowns on
+control and address pins in the four-state simulator, with no mismatch.
+
+The model places faults given by ``+sram_fault`` in one SRAM (0 to 7,
+found from the instance path, on RTL and netlists), each with an
+optional window in simulation time, so that one run holds several
+tests. The fault kinds and the reference model's March C- simulation of
+them are given in the following table. The reference model predicts the
+first fail of every fault run; the two were compared on 550 random
+fault sets in the two-state and 100 in the four-state simulator with no
+difference.
+
+.. table:: Table 16. Faults of the SRAM model
+
+   =========================================  ==============================================
+   Kind                                       Fault
+   =========================================  ==============================================
+   ``stuck0``, ``stuck1``                     one bit of one word stuck at 0 or 1
+   ``transition_rise``, ``transition_fall``   one bit cannot rise, or cannot fall
+   ``alias``                                  one address selects another address's word
+   ``invert_*``, ``set0_*``, ``set1_*``       coupling: a rise or fall of an aggressor bit
+                                              inverts, or sets to 0 or 1, a victim bit of
+                                              another word or of the same word, after the
+                                              write
+   ``state0_0`` to ``state1_1``               state coupling: the victim is held at a value
+                                              while the aggressor holds a value
+   =========================================  ==============================================
+
+Each case file names its faults in a ``faults`` line, and the run fails
+at time 0 when its ``+sram_fault`` differs from it, so that a run cannot
+pass on the wrong fault set.
+
+14.2 Runs
+---------
+
+The new runs form a third bench of the testbench top in the sign-off
+configurations (coverage and mutants count it, a release does not), and
+``make bench`` runs them with the others (33 runs). The runs are listed
+in the following table, with their cycles at two lanes.
+
+.. table:: Table 17. Memory BIST runs
+
+   ====================  ===========================================================  ==========
+   Run                   Checks                                                       Cycles
+   ====================  ===========================================================  ==========
+   ``bist_clean``        a clean test of every SRAM, ``busy`` for exactly 81,968        225,111
+                         cycles, pending requests cleared, ``STATUS`` and ``CLIPPED``
+                         zero, counters kept, a symbol before and after the test
+                         bit-exact
+   ``bist_stuck``        stuck-at 0 and 1 in both buffers; a tie in one cycle goes to   434,712
+                         buffer A; a later address failing first in time
+   ``bist_transition``   rising and falling transition faults, in up and down           347,155
+                         elements
+   ``bist_alias``        three address aliases                                          259,599
+   ``bist_coupling``     coupling between words, and within a word by every type of     609,825
+                         the specification's Table 11 (odd pairs, and the types
+                         claimed for even pairs)
+   ``bist_each_sram``    one fault in each of the eight SRAMs, right flag and first     697,382
+                         address each
+   ``bist_refused``      refused with ``CONTROL.enable`` set (result kept, ``done``     277,694
+                         cleared), bits 31:28 not decoded, refused twice while the
+                         loop finishes its symbol, accepted with a buffer full and
+                         the other filling, both symbols discarded
+   ``bist_during``       a start during a test; ``CONTROL.enable``, settings, cells,    127,544
+                         requests and stray loop words during it; a symbol after it
+   ``bist_resets``       ``rst_n``, ``reg_rst_n`` and both in mid-test, each followed   254,486
+                         by an access in the first cycle after it
+   ``bist_scan``         ``scan_mode`` abandons a test, flags and record kept, a start  122,350
+                         refused under ``scan_mode``
+   ``bist_undetected``   even bit pairs with the coupling types that the specification   82,136
+                         does not claim: the test passes, as stated
+   ``bist_netlist``      a clean test, then one stuck-at fault                          172,042
+   ====================  ===========================================================  ==========
+
+A monitor fails a run on ``cell_ready`` or any outbound valid while a
+test runs. ``registers`` gains, at its end, a start refused with
+``CONTROL.enable`` set and a clean test; its earlier lines are those of
+release 1.4. ``make bist-netlist`` runs ``bist_netlist`` on a final
+netlist with the kit's cell models, as ``make checks`` does for each
+layout. ``make xcheck`` now also has each SRAM model check its pins:
+every control pin known from the core reset on, and ``A_ADDR`` and
+``A_DIN`` known at every access (the address registers have no reset).
+
+14.3 Fault classes and the tests
+--------------------------------
+
+The fault classes of the specification, Table 10, are covered as
+follows.
+
+.. table:: Table 18. Fault classes against the runs
+
+   ======================================  ======================================================
+   Class                                   Runs
+   ======================================  ======================================================
+   Stuck-at                                ``bist_stuck``, ``bist_each_sram``, ``bist_netlist``
+   Transition                              ``bist_transition``, ``bist_each_sram``
+   Address decoder (aliased addresses)     ``bist_alias``
+   Coupling between words                  ``bist_coupling``
+   Coupling within a word, by type         ``bist_coupling`` (detected), ``bist_undetected``
+                                           (not claimed, passes)
+   Read path: capture registers and read   no run: the SRAM model cannot reach these registers;
+   data select                             scan masks the capture bits
+   Retention, coupling between SRAMs,      not detected by the algorithm and not run
+   the SRAMs' BIST port
+   ======================================  ======================================================
+
+14.4 Coverage, mutants and checks that fail
+-------------------------------------------
+
+With the BIST runs, coverage is 100% of lines (906 of 906) and 99.6% of
+branches (488 of 490, the two implicit else branches of release 1.4).
+The design's own twelve runs alone, which bind at a release, give 98.8%
+and 98.2%, because ``registers`` runs one clean test; without it they
+gave 92.7% and 88.8% and 23 of 30 mutants. The default draw catches 29
+of 30 and 19 of 20 mutants, with the survivors of release 1.4. The draw
+in the memory test unit alone (``signoff/tarvos_fb_bist_mutants.toml``,
+in CI) caught 28 of 30 and 18 of 20, two more proved equal. Its two
+survivors: ``word_q[2]`` of the sequencer inverted on its hold path
+while the sequencer waits between elements, where no request is issued
+and a start or the next element reloads it (an RTL copy with it passed
+every run, so no test can see it); and ``reg_clk`` inverted at
+``u_reg_reset``, outside the unit, which no functional run can see.
+
+Nineteen single faults were placed in copies of the RTL, and eighteen
+failed a run: 3-cycle waits, enable ignored, loop busy ignored, a start
+accepted in scan mode, a tie recorded as buffer B, ``done`` kept on a
+refusal, no checkerboard, all elements up, no datapath hold, ``scan_mode``
+ignored, buffer B compared on A's data, the down result counter counting
+up, background or element recorded wrong, buffer B's flags lost, a
+sticky ``refused`` (caught once the run was reordered), and the key
+decoded over 32 bits. The nineteenth is the ``word_q[2]`` fault above.
+``bist_netlist`` failed on the RTL and on a netlist with its expected
+first address changed, on a missing netlist, and an RTL copy with
+``write_q`` unreset failed the SRAM pin check of ``make xcheck``.
+
+14.5 Not covered
+----------------
+
+- A start in the cycle in which a fill completes is not seen at the
+  ports and was not run; the specification accepts it.
+- Faults of the capture and select registers and of the read data select
+  have no directed run.
+- The buffers' taking back of their functional requests at once under
+  ``scan_mode`` is not observed; the run checks the status only.
+- The activity monitor does not see the cycles between the start's core
+  access and its acknowledge, nor about 30 cycles at the end of a test.
+- Coupling within a word is modelled with the victim disturbed after the
+  write. ``bist_undetected`` shows that its cells pass, not that every
+  unclaimed fault escapes.
+- The fault windows are in nanoseconds at 9.708 ns; a slower clock fails
+  the run with a message, and the BIST runs are not repeated at
+  8.333 ns.
+- Power during a test is not simulated.

@@ -92,3 +92,21 @@ ci-21,2026-12-24,49fc831,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 
 signoff-13,2026-12-24,a6c7c5f,sign-off,0.231,0.000,0.075,0,0,418678,"clean-clone make signoff of release 1.4: both layouts built once (final-9 and compact-14 DEFs equal line by line to the workspace's), SIGNOFF PASS tarvos_fb (+1.606 ns, 9.89 mW), tarvos_fb_120 (+0.231 ns, 11.49 mW) and tarvos_fb_compact (+1.467 ns, +0.078 ns hold, 10.28 mW), 29 checks each with --record, rows equal to the committed ones; make checks 10 of 10 (product) and 7 of 7 (derivative); 78 min 16 s alongside the release runs"
 handoff-8,2026-12-25,85bf825,hand-off,,,,,,,"make handoff on final-9 (product): views once, constraints of both grades; model check 6, 2 and 2 ps (slow, typ, fast) in both modes and grades; stand-alone output pessimism 19, 10 to 11 and 31 ps; LEF against the frozen outline and 337 pins and, new, against the final DEF: pass"
 handoff-9,2026-12-25,85bf825,hand-off,,,,,,,"make handoff VARIANT=compact on compact-14: 32 views, constraints of the 103 MHz grade; model check 3, 2 and 1 ps; stand-alone output pessimism 53, 98 and 22 ps; LEF against the outline, its pin file, the final DEF and the 1,980 um slot: pass"
+bist-1,2026-12-25,faee283,route,,,,3 / -,,,first layouts of the BIST RTL with the 1.4 flow: product global route overflow 3 tracks (flow limit then 20); derivative stopped in the clock tree stage: a split copy of a region branch buffer was not taken as a group root (clock_balance.tcl)
+bist-2,2026-12-25,faee283,route,,,,- / 3,,,"derivative with branch copies named after the branch buffer and taken as group roots: clock tree built; global route 3 tracks in the gcell that the gap's west edge cuts (850.24 um), derated as cell area"
+bist-3,2026-12-25,faee283,route,,,,5 / 0,,,Metal2 derate beside the gap stopping at the last whole gcell: derivative 0 tracks; product 5 tracks at the gap's cut gcells by channel B
+bist-4,2026-12-25,faee283,route,,,,3 / 0,,,"as bist-3 with full Metal2 in the product's gap (as the derivative's): product 3 tracks; the product's gap is full (100% of its gcells' tracks used in row 4, as in release 1.4's final-9 rebuilt)"
+bist-5,2026-12-25,faee283,route,,,,20 / 3,,,"cut gcells derated by majority and, where the gap holds under half of them, closed to vertical wires in the rows: worse in both; reverted"
+bist-6,2026-12-25,faee283,route,,,,53 / 22,,,"BIST registers in a north-east placement region: the placer's regions are fences, and the box kept other cells out of the north band's east; reverted"
+bist-7,2026-12-25,faee283,route,,,,1 / 57,,,"global routing without timing weights in both layouts: product 1 track, derivative 57 tracks in its gap; reverted for the derivative"
+bist-8,2026-12-25,faee283,route,,,,123 / 3,,,"majority rule alone, product with 200 congestion rounds: worse; reverted"
+bist-9,2026-12-25,faee283,route,,,,- / -,,,BIST compares in regions spanning the channels: the fences emptied the channels of the buffers' cells and global routing stopped on congestion in both; reverted
+bist-10,2026-12-25,faee283,route,,,,2 / 0,,,"BIST compares in two 60 x 80 um boxes in channel B, so that one mismatch bit a buffer, not 128 bits of read data, crosses row 4: derivative 0, product 2"
+bist-11,2026-12-25,faee283,route,,,,0 / 0,,,"as bist-10 with the derate above the stack starting at the first whole gcell and, in the product only, global routing without timing weights: 0 tracks in both"
+final-10,2026-12-25,6208012,final,1.565,0.000,0.079,0,0,428990,"product layout of release 1.5 (bist-11 settings); partial sign-off on a snapshot, 20 checks pass: setup +1.565 ns (9.708 ns) and +0.190 ns (8.333 ns), hold +0.079 ns, 9.94 mW at 103 MHz, 11.55 mW at 120 MHz; path classes at 8.333 ns: SRAM read +0.190, BIST compare +1.926 ns"
+compact-15,2026-12-25,6208012,final,1.480,0.000,0.078,0,0,430400,"derivative layout of release 1.5 (bist-11 settings); partial sign-off on a snapshot, 20 checks pass: setup +1.480 ns, hold +0.078 ns, 10.33 mW; gap usage at its worst gcell 30 of 30 tracks (make gap-usage), overflow 0"
+signoff-14,2026-12-25,1ca3f14,sign-off,,,,,,,"clean-clone make signoff, stopped by hand after the product's first sign-off checks had passed: the workspace's make checks VARIANT=compact had failed check-clocks (loop_sym_req's register at 2.372 ns at slow, window 2.4 to 2.7 ns), so the derivative needed a flow fix first"
+compact-16,2026-12-25,6e3f070,final,,,,0,,,"derivative with the ECO's port register delay: u_loop.request_q takes a sg13g2_buf_2 at its clock pin; make check-clocks with the flow's extraction: clk port registers 2.444 to 2.589 ns, skew 0.511 ns at slow"
+ci-22,2026-12-25,6e3f070,ci,,,,,,,.ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 764 s; the new step draws mutants in the memory BIST unit alone
+handoff-10,2026-12-25,6e3f070,hand-off,,,,,,,"make handoff on final-11 (product): views of both grades; model check 5, 2 and 1 ps (slow, typ, fast) in both modes; stand-alone output pessimism 110, 70 and 47 ps; LEF against the outline, 337 pins and the final DEF: pass"
+handoff-11,2026-12-25,6e3f070,hand-off,,,,,,,"make handoff VARIANT=compact on compact-16: model check 3, 2 and 1 ps; stand-alone output pessimism 58, 124 and 24 ps; LEF against the outline, its pin file, the final DEF and the slot: pass"

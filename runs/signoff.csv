@@ -1,18 +1,18 @@
 name,figure,value
 tarvos_fb,bench_symbol_cycles,43444
-tarvos_fb,cell_area_um2,418678
+tarvos_fb,cell_area_um2,429022
 tarvos_fb,core_area_um2,4.8128e+06
 tarvos_fb,die_area_um2,4.93285e+06
-tarvos_fb,excepted_endpoints,3668
+tarvos_fb,excepted_endpoints,3966
 tarvos_fb,exceptions,16
-tarvos_fb,hold_slack_ns,0.075124
+tarvos_fb,hold_slack_ns,0.078706
 tarvos_fb,max_delays_ns,29.708
 tarvos_fb,period_ns,9.708
-tarvos_fb,power_mw,9.88883
-tarvos_fb,setup_slack_ns,1.60567
-tarvos_fb,synth_cells,20159
-tarvos_fb,timed_endpoints,17762
-tarvos_fb,wire_length_um,2.12573e+06
+tarvos_fb,power_mw,9.94309
+tarvos_fb,setup_slack_ns,1.56519
+tarvos_fb,synth_cells,20377
+tarvos_fb,timed_endpoints,18197
+tarvos_fb,wire_length_um,2.14953e+06
 tarvos_fb_120,bench_symbol_cycles,43444
 tarvos_fb_120,cell_area_um2,418678
 tarvos_fb_120,core_area_um2,4.8128e+06
