@@ -1589,29 +1589,34 @@ path-classes``, sign-off's parasitics) is given in the following table.
 .. table:: Table 25. Path classes of release 1.5
 
    ===================  ====================  ====================  ====================
-   Class                final-10, 9.708 ns    final-10, 8.333 ns    compact-15, 9.708 ns
+   Class                final-11, 9.708 ns    final-11, 8.333 ns    compact-16, 9.708 ns
    ===================  ====================  ====================  ====================
    SRAM read            +1.565 ns             +0.190 ns             +1.479 ns
    SRAM inputs          +6.086 ns             +4.711 ns             +5.776 ns
-   Buffer read          +3.301 ns             +1.926 ns             +3.505 ns
-   BIST compare         +3.301 ns             +1.926 ns             +3.505 ns
+   Buffer read          +3.300 ns             +1.925 ns             +3.519 ns
+   BIST compare         +3.300 ns             +1.925 ns             +3.519 ns
+   BIST requests        +4.011 ns             +2.636 ns             +2.879 ns
    Clipper bound        +2.250 ns             +0.875 ns             +1.644 ns
-   Loop in / out        +4.027 / +3.425 ns    +2.652 / +2.050 ns    +4.209 / +4.170 ns
+   Loop in / out        +4.027 / +3.425 ns    +2.652 / +2.050 ns    +4.305 / +4.170 ns
    Cell in / out        +2.429 / +3.527 ns    +1.054 / +2.152 ns    +2.189 / +3.357 ns
    reg_clk to clk       +3.669 ns             +2.294 ns             +3.681 ns
    clk to reg_clk       +7.636 ns             +6.261 ns             +8.457 ns
    ===================  ====================  ====================  ====================
 
 The worst buffer-read path now ends at a BIST compare register, at
-+1.926 ns at 8.333 ns, above release 1.4's buffer read (+1.483 ns). The
++1.925 ns at 8.333 ns, above release 1.4's buffer read (+1.483 ns).
+The figures are from ``make path-classes`` on the parasitics of the
+clean-clone run signoff-15. The
 SRAM read at 8.333 ns keeps +0.190 ns (release 1.4: +0.229 ns); its
 path is unchanged, and the 39 ps come from the rebuilt clock tree.
 
-Cell area grew by 10,312 um2 (product) and 12,142 um2 (derivative),
+Cell area grew by 10,344 um2 (product) and 12,144 um2 (derivative),
 against the estimate of 12,540 um2 (Table 24); both stay under the goal
-of 436,113 um2 by 7,123 and 5,716 um2. No tie cell left, as planned:
+of 436,113 um2 by 7,091 and 5,714 um2 (signoff-15). No tie cell left, as planned:
 the product holds 1,973 tie cells (827 high, 1,146 low) against 1,963
 in final-9, the ten more holding constants of the new read data, and
 the derivative 1,993.
 Power on the workload rose by 0.05 mW in both layouts (9.94 and
-10.33 mW at 103 MHz, 11.55 mW at 120 MHz).
+10.33 mW at 103 MHz, 11.55 mW at 120 MHz). The ECO gives a port
+register that the root delays leave early a clock delay cell of its own
+(the run record): two in the product and one in the derivative.

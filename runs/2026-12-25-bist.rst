@@ -13,7 +13,8 @@ Release 1.5 layouts with the memory BIST
 Both layouts were rebuilt from the RTL with the memory BIST (commit
 faee283 and the alignment commit 43e3587) on their release 1.4
 floorplans. The RTL adds about 11,800 um2 of cells at synthesis
-(20,352 cells against 19,283 in the derivative's synthesis, 3,443 registers against 3,371). The
+(20,352 cells against 19,283 in the derivative's synthesis, 3,443
+registers against 3,371). The
 runs that decided the flow settings are listed in the following table,
 with the global route overflow of the product and of the derivative.
 
@@ -121,38 +122,40 @@ was early, ``u_loop.request_q`` (``loop_sym_req``); the next stood at
 the root delays now gets a delay cell of its own at its clock pin, the
 smallest that brings it 30 ps above the window's edge (the flow's
 extraction read 14 ps later than sign-off's). The register took a
-``sg13g2_buf_2``; the derivative rebuilt as compact-16 reads 2.444 to
-2.589 ns with the flow's extraction. The product has no port register
-below the window, and its layout is unchanged. A clean-clone run
+``sg13g2_buf_2``; the derivative rebuilt as compact-16 reads 2.431 to
+2.565 ns with sign-off's parasitics (signoff-15). In the product two
+registers of the time window stood inside the 30 ps guard (2.419 and
+2.420 ns in the flow) and took one each, so the product was rebuilt too,
+as final-11 (port registers 2.481 to 2.601 ns). A clean-clone run
 already under way (signoff-14) was stopped for this and started again.
 
 5 Figures
 =========
 
-Partial sign-off (logic, layout and timing groups) on snapshots of the
-two final layouts passed 20 checks each. The figures against release
-1.4 are given in the following table.
+The clean-clone run signoff-15 built final-11 and compact-16 and signed
+them off. The figures against release 1.4 are given in the following
+table.
 
 .. table:: Table 3. Release 1.5 layouts against release 1.4
 
    ===============================  =================  =================  =================  =================
-   Figure                           final-9 (1.4)      final-10           compact-14 (1.4)   compact-15
+   Figure                           final-9 (1.4)      final-11           compact-14 (1.4)   compact-16
    ===============================  =================  =================  =================  =================
    Setup, slow, 9.708 ns            +1.606 ns          +1.565 ns          +1.467 ns          +1.480 ns
    Setup, slow, 8.333 ns            +0.231 ns          +0.190 ns          not signed off     not signed off
    Hold, fast                       +0.075 ns          +0.079 ns          +0.078 ns          +0.078 ns
+   clk skew, slow                   0.476 ns           0.412 ns           0.430 ns           0.503 ns
    Power at 103 MHz                 9.89 mW            9.94 mW            10.28 mW           10.33 mW
    Power at 120 MHz                 11.49 mW           11.55 mW           not signed off     not signed off
-   Cell area                        418,678 um2        428,990 um2        418,255 um2        430,400 um2
-   Signal wire                      2,125,730 um       2,149,379 um       2,007,177 um       2,033,200 um
+   Cell area                        418,678 um2        429,022 um2        418,255 um2        430,399 um2
+   Hold buffers                     485, 0.96%         509, 0.93%         895, 1.82%         908, 1.76%
+   Signal wire                      2,125,730 um       2,149,531 um       2,007,177 um       2,033,209 um
    ===============================  =================  =================  =================  =================
-
-The final figures of the release are those of the clean-clone run,
-recorded in the run table.
 
 6 Not checked here
 ==================
 
-DRC, LVS, the bench, coverage, mutants and gate-level runs were left to
-the clean-clone sign-off. The power during a memory test was not
-measured.
+The trials bist-1 to bist-11 were judged at global routing and by
+partial sign-off on snapshots; DRC, LVS, the bench, coverage, mutants
+and gate-level runs were left to the clean-clone sign-off. The power
+during a memory test was not measured.

@@ -110,3 +110,8 @@ compact-16,2026-12-25,6e3f070,final,,,,0,,,"derivative with the ECO's port regis
 ci-22,2026-12-25,6e3f070,ci,,,,,,,.ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 764 s; the new step draws mutants in the memory BIST unit alone
 handoff-10,2026-12-25,6e3f070,hand-off,,,,,,,"make handoff on final-11 (product): views of both grades; model check 5, 2 and 1 ps (slow, typ, fast) in both modes; stand-alone output pessimism 110, 70 and 47 ps; LEF against the outline, 337 pins and the final DEF: pass"
 handoff-11,2026-12-25,6e3f070,hand-off,,,,,,,"make handoff VARIANT=compact on compact-16: model check 3, 2 and 1 ps; stand-alone output pessimism 58, 124 and 24 ps; LEF against the outline, its pin file, the final DEF and the slot: pass"
+final-11,2026-12-25,6e3f070,final,1.565,0.000,0.079,0,0,429022,product layout of release 1.5: final-10 with clock delay cells at two port registers of the time window (ECO); 0.190 ns at 8.333 ns; signed off in signoff-15
+signoff-15,2026-12-25,6e3f070,sign-off,0.190,0.000,0.078,0,0,429022,"clean-clone make signoff of release 1.5 in 1 h 15 min 49 s: both layouts built once (DEFs equal line by line to the workspace's final-11 and compact-16), SIGNOFF PASS tarvos_fb (+1.565 ns, 9.94 mW), tarvos_fb_120 (+0.190 ns, 11.55 mW) and tarvos_fb_compact (+1.480 ns, +0.078 ns hold, 10.33 mW, 430,399 um2), 28 checks each with --record (lock not applicable in the clone); make checks 10 of 10 (product) and 8 of 8 (derivative, the BIST netlist run included)"
+release-11,2026-12-25,ed0950d,release,1.565,0.000,0.079,,0,429022,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-11, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+release-12,2026-12-25,14c64d5,release,0.190,0.000,0.079,,0,429022,"SIGNOFF PASS with --release of tarvos_fb_120 on final-11, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+release-13,2026-12-25,3a68853,release,1.480,0.000,0.078,,0,430399,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-16, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
