@@ -1399,7 +1399,7 @@ bus's buffers.
 
 - ``bist_sequencer``: the March C- element, background, word counter
   (12 bits, up or down) and operation phase; one operation a cycle to
-  both buffers, then 3 waiting cycles after each element; it drives the
+  both buffers, then 4 waiting cycles after each element; it drives the
   select, the read and write requests, the word and the two write data
   values (even and odd bits).
 - ``bist_compare``, one per buffer: from the buffer's read data, two
