@@ -115,3 +115,4 @@ signoff-15,2026-12-25,6e3f070,sign-off,0.190,0.000,0.078,0,0,429022,"clean-clone
 release-11,2026-12-25,ed0950d,release,1.565,0.000,0.079,,0,429022,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-11, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 release-12,2026-12-25,14c64d5,release,0.190,0.000,0.079,,0,429022,"SIGNOFF PASS with --release of tarvos_fb_120 on final-11, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 release-13,2026-12-25,3a68853,release,1.480,0.000,0.078,,0,430399,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-16, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+ci-23,2026-12-25,eac71e2,ci,,,,,,,.ci/run on a fresh clone with an empty HOME at the release 1.5 records: 4 of 4 steps in 611 s

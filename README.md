@@ -55,7 +55,8 @@ blocks carry no metal fill, so density is left to the chip. `make
 handoff` built the views of both layouts and their checks passed (runs
 handoff-10 and handoff-11). Figures come from signoff-15 unless a row
 names another run. CI (`.ci/run` on a fresh clone with an empty HOME)
-passed 4 of 4 steps in 764 s (run ci-22).
+passed 4 of 4 steps in 611 s (run ci-23, at the records of the release;
+ci-22 at the layout inputs, 764 s).
 
 Release 1.4 is commit 80793a7, release 1.3 commit 19b78ca, release 1.2
 commit 99ae92c, release 1.1 commit f67ce20 and release 1.0 commit
