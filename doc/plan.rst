@@ -1620,3 +1620,163 @@ Power on the workload rose by 0.05 mW in both layouts (9.94 and
 10.33 mW at 103 MHz, 11.55 mW at 120 MHz). The ECO gives a port
 register that the root delays leave early a clock delay cell of its own
 (the run record): two in the product and one in the derivative.
+
+13 Release 1.6, gap margin and shared tie cells
+===============================================
+
+Release 1.6 rebuilds both layouts from the frozen RTL of release 1.5
+(commit 43e3587) with routing margin in the column gap between the
+macro columns and with shared tie cells. The die, core, pins, macro
+rows, channels, orientations and strap pitch of each layout are kept.
+This section was written from the 1.5 layouts (final-11, compact-16)
+and from global-route trials gap-1 to gap-5 of the flow changes below,
+before the layouts of the release.
+
+13.1 Gap demand in release 1.5
+------------------------------
+
+``make gap-demand`` lists every net that global routing takes through
+the gap on a vertical layer, and ``scripts/gap_classes.py`` sorts the
+nets by the registers, macros and ports of their cones. The following
+table gives the nets of the 1.5 layouts by class and the nets that
+cross the height of each part of the stack inside the gap.
+
+.. table:: Table 26. Nets through the column gap, release 1.5
+
+   ==============  ========  ==========  =========  =====  =====  =====
+   Class           Layout    Nets        Length     Row 2  Row 3  Row 4
+   ==============  ========  ==========  =========  =====  =====  =====
+   Buffer buses    product   249         40.4 mm    37     43     38
+   Clock           product   12          0.6 mm     0      0      1
+   Scan            product   14          0.8 mm     0      0      2
+   Reset           product   3           0.9 mm     1      1      0
+   Buffer buses    compact   249         96.5 mm    118    118    10
+   Memory BIST     compact   12          4.5 mm     0      0      12
+   Clock           compact   5           1.4 mm     1      1      2
+   Scan            compact   17          4.3 mm     1      1      10
+   Reset           compact   7           1.7 mm     1      1      2
+   Other           compact   68          22.9 mm    0      0      66
+   ==============  ========  ==========  =========  =====  =====  =====
+
+Buffer buses are the write data, address and request nets from the
+mapper, projector and memory BIST in the north band to each buffer's
+input registers, and the read data from the buffers' capture and select
+registers to the projector, loop and BIST compares. No tie net crosses
+the gap. These nets must pass the macro rows: the gap, the west column
+and the east column are the only vertical paths, and the gap is the
+shortest for registers of the middle of each channel.
+
+The full gcells are not caused by these nets alone. The gap holds no
+cells, but its rows had rails, and the power grid feeds each rail piece
+of the gap with a via stack from Metal1 to TopMetal1 every 3.78 um. Where
+no core strap crossed a piece, the grid added straps of its own in the
+gap, beside each macro row: a VDD strap at 851.90 um and a VSS strap at
+858.74 um in the product, a VSS strap at 856.46 um in the derivative,
+whose core VDD strap at 868.68 um also stands in the gap. Each 5 um
+stack blocks about ten Metal2 and ten Metal4 tracks. The following table
+gives the tracks of the gap at the height of a macro row as global
+routing counts them, where a gcell with no wire shows only its blocked
+tracks.
+
+.. table:: Table 27. Vertical tracks of the gap at a macro row, release 1.5
+
+   ==========  ======  ========  ==================  =======
+   Layout      Gap     Tracks    Blocked by stacks   Free
+   ==========  ======  ========  ==================  =======
+   Product     20 um   82        44                  38
+   Derivative  43 um   178       48                  130
+   ==========  ======  ========  ==================  =======
+
+13.2 Gap fix
+------------
+
+The fix has three parts, each tied to the gcells that it relieves.
+
+* The rows are taken out of the gap over the stack and its mouth
+  (``flow/gap_rows.tcl``, after the rows are cut at the macros), so the
+  gap has no rails, no via stacks and no added straps. A core strap
+  that crosses the gap (VSS at 871.68 um in the product, VDD at
+  868.68 um in the derivative) stays, on TopMetal1 only. Trial gap-1
+  showed the blocked tracks gone, but global routing with timing
+  weights then filled the product's 20 um gap to its capacity with
+  88 nets a row.
+* Both gaps are 57.44 um wide, from 842.56 to 900.00 um in the product
+  and from 849.76 to 907.20 um in the derivative: eight gcells of
+  7.2 um, with the east edge on a gcell line and the west edge 0.16 um
+  past one, the closest that the 0.48 um site grid allows for the
+  macro's width. The product's width comes out of its east column,
+  which narrows from 154 to 119 um, and 2.4 um out of its west column
+  (48 um); the derivative's out of its 292 um east column. At 43.04 um
+  (trial gap-2) the product's gap was still at 88 to 97% in its whole
+  gcells, and the derivative's at 87 to 93%.
+* The wires that leave the gap at the top of the stack turned in the
+  gcell row that the top of row 4 cuts, where the north band's Metal2
+  derate began (trial gap-4: 28 to 30 of 30 tracks in that row, every
+  other gap gcell of the product at 87% or less). The gap's placement
+  blockage and its full Metal2 now reach two gcell rows further up, a
+  mouth of about 17 um that holds no cells.
+
+A reserve of 10 or 15% of the gap's tracks held back from global
+routing by a region adjustment (trials gap-3 and gap-4) overflowed by
+61 to 5,405 tracks, since the buses had no other short path, and was
+dropped. Global routing runs with timing weights in both layouts.
+
+``make gap-usage`` reads the router's usage and capacity of Metal2 and
+Metal4 in each gcell of the gap over the stack, channels included. The
+router counts tracks under an obstruction as used. Where a macro spans
+a gcell's height, the tracks under it are taken out of both usage and
+capacity, so a gcell that the west edge cuts is read over its free
+tracks. The check fails if a gcell shows less usage than its blocked
+tracks. Release 1.5 read 100% in both layouts by this measure.
+
+13.3 Shared tie cells
+---------------------
+
+The release 1.5 layouts hold 1,973 and 1,993 tie cells of 7.26 um2,
+one per SRAM pin (1,664 pins: 143 low and 65 high on each SRAM) and one
+per few logic pins (2,026 pins, mostly the reset pins of flops without a
+reset). A tie cell's Liberty gives no limit, so the library's
+``default_max_fanout`` of 8 applies, and the timer checks no constant
+net. Each tie cell therefore drives at most N = 8 pins.
+
+The span D bounds the wire of a tie net, so that no piece of it breaks
+the antenna rule before the tie cell's diffusion (0.30 um2) joins it.
+The rule allows 200 times the gate area in cumulative metal. An SRAM
+input has a gate area of 0.20085 um2 and 1.6263 um2 of its own Metal2,
+which leaves 38.5 um2 of wire, or 193 um at 0.20 um wide, for a piece
+that reaches only one SRAM gate. A net whose pins lie in a box of
+half-perimeter D routes in about 2D at most (a trunk and a stub to each
+pin), so D = 90 um. The logic loads have larger gates (0.3276 um2 at a
+flop's reset, 0.2262 um2 at a data input), so the same D holds for them.
+
+``flow/tie_share.tcl`` runs after detailed placement. It finds every
+pin that a tie cell drives, groups each SRAM's pins along its edge and
+the logic pins by location, at most N pins of one kind within D, keeps
+one tie cell of each group on a free site beside its pins outside the
+gap, and removes the rest. No pin is tied to a rail. Run on the placed
+1.5 databases, the step gave the following counts.
+
+.. table:: Table 28. Tie cells at N = 8 and D = 90 um, 1.5 placements
+
+   ==========  ======  ======  ======  ========  ==========================
+   Layout      Before  After   SRAM    Logic     Area recovered
+   ==========  ======  ======  ======  ========  ==========================
+   Product     1,973   492     216     276       10,749 um2
+   Derivative  1,993   490     216     274       10,908 um2
+   ==========  ======  ======  ======  ========  ==========================
+
+With that area recovered, the cell area of release 1.5 becomes about
+418,300 um2 (product) and 419,500 um2 (derivative), under the release
+goal of 422,000 um2. ``make check-ties`` holds every tie net of the
+final DEF to N loads and D, every tie net routed and no tie cell in the
+gap, and reports the routed length of each.
+
+13.4 Supply pins
+----------------
+
+The TopMetal1 straps are the block's supply pins. The core straps keep
+their pitch and positions. The straps that the grid had added in the
+gap (product: VDD at 851.90 um and VSS at 858.74 um, beside each of the
+four macro rows; derivative: VSS at 856.46 um, likewise) are no longer
+built, since the gap holds no rails. The integration sheet lists them,
+and the hand-off compares every supply pin with release 1.5.
