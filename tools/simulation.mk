@@ -14,3 +14,9 @@ sim_random_start = --two-state=random:$(1) --two-state-module tarvos_fb
 # one run of a netlist testbench on the kit's cell models, with timing off:
 # $(call sim_netlist_run,FILE_LIST,TOP,ARGUMENTS)
 sim_netlist_run = poppy sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(3)
+
+# one run of another testbench top: $(call sim_top_run,FILE_LIST,TOP,ARGUMENTS)
+sim_top_run = poppy sim -f $(1) --top $(2) --threads $(SIM_THREADS) $(3)
+
+# every instance below a top in two states, starting from 0: $(call sim_two_state,TOP)
+sim_two_state = --two-state=0 --two-state-module $(1)
