@@ -119,9 +119,11 @@ HANDOFF_CHIP_SDC_STEP = $(call HANDOFF_GRADE_SDC_STEP,$(1),$(2)) && $(call HANDO
 HANDOFF_SDC = cd $(HANDOFF_WORK) && env -u SCAN_CONTROLS_FREE ODB=$(HANDOFF_ODB) LIBERTY="$(LIBERTY_$(2))" \
     SPEF=$(call HANDOFF_SPEF,$(2)) SDC=$(call HANDOFF_GRADE_SDC,$(1),$(3)) \
     REPORT=$(call HANDOFF_GRADE_WORK,$(3))/arrivals_$(1)_$(2).tsv \
+    CREDITS=$(call HANDOFF_GRADE_WORK,$(3))/credits_$(1)_$(2).tsv \
     $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/arrivals.tcl && \
     $(PYTHON) $(PROJECT_DIR)/scripts/standalone_sdc.py --sdc grade_$(3)/$(1).sdc \
-    --arrivals grade_$(3)/arrivals_$(1)_$(2).tsv --mode $(1) --corner $(2) \
+    --arrivals grade_$(3)/arrivals_$(1)_$(2).tsv --credits grade_$(3)/credits_$(1)_$(2).tsv \
+    --mode $(1) --corner $(2) \
     --out $(call HANDOFF_STANDALONE,$(1),$(2),$(3))
 HANDOFF_SDC_STEP = $(call HANDOFF_GRADE_SDC_STEP,$(1),$(3)) && $(call HANDOFF_SDC,$(1),$(2),$(3))
 

@@ -15,6 +15,10 @@ ARRIVAL_VARIABLE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*
 EXPANSION = re.compile(r"\{\*\}(?:\$(\w+)|\[at_mean_arrival\s+(\w+)\])")
 FREE_SWITCH = re.compile(r"^if \{!\[info exists ::env\((\w+)\)\] \|\| !\$::env\(\1\)\} \{$")
 NUMBER = r"(-?\d+(?:\.\d*)?)"
+VARIABLE_SET = re.compile(r"^\s*set\s+(\w+)\s")
+PORT_COLLECTION = r"\[get_ports\s+(\{[^{}]*\}|[^\s\[\]{}]+)\]"
+LAST_ARGUMENT = re.compile(rf"(\$(\w+)|{PORT_COLLECTION})\s*$")
+CREDIT_COLUMNS = ["port", "clock", "credit", "pin"]
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
               "set_disable_timing", "set_clock_groups")
 
@@ -41,6 +45,30 @@ def read_arrivals(path):
     if not arrivals:
         raise SdcError(f"{path}: no clock arrivals")
     return arrivals
+
+
+def read_credits(path):
+    """Credit of each output on the clock of its launching registers: clock -> port -> (credit, pin)."""
+    credits = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != CREDIT_COLUMNS:
+            raise SdcError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(CREDIT_COLUMNS):
+                raise SdcError(f"{path}:{number}: cannot read {line.strip()!r}")
+            port, clock, credit, pin = fields
+            try:
+                value = float(credit)
+            except ValueError:
+                raise SdcError(f"{path}:{number}: cannot read {line.strip()!r}")
+            if value < 0:
+                raise SdcError(f"{path}:{number}: negative credit for {port}")
+            if port in credits.setdefault(clock, {}):
+                raise SdcError(f"{path}:{number}: {port} given twice on {clock}")
+            credits[clock][port] = (value, pin)
+    return credits
 
 
 # ----------------------------------------------------------------
@@ -82,12 +110,102 @@ def delay_lines(line, clock, arrival):
 
 
 # ----------------------------------------------------------------
+# Port collections
+# ----------------------------------------------------------------
+
+def port_sets(lines):
+    """Each variable set in the file: name -> [(line index, port patterns, or None if not a plain get_ports)]."""
+    sets = {}
+    index = 0
+    while index < len(lines):
+        variable = VARIABLE_SET.match(lines[index])
+        if not variable:
+            index += 1
+            continue
+        text, end = lines[index], index
+        while (text.count("{") != text.count("}") or text.count("[") != text.count("]")) and end + 1 < len(lines):
+            end += 1
+            text += "\n" + lines[end]
+        collection = re.fullmatch(rf"\s*set\s+\w+\s+{PORT_COLLECTION}\s*", text, re.S)
+        sets.setdefault(variable.group(1), []).append((index, port_words(collection.group(1)) if collection else None))
+        index = end + 1
+    return sets
+
+
+def port_words(text):
+    return (text[1:-1] if text.startswith("{") else text).split()
+
+
+def port_matches(pattern, port):
+    """get_ports matching: a name, a bus by its name, or a glob."""
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(rf"{expression}(\[\d+\])?", port) is not None
+
+
+def line_ports(line, index, sets):
+    """Port patterns of the collection that ends a delay line, or None."""
+    last = LAST_ARGUMENT.search(line)
+    if not last:
+        return None
+    if last.group(3):
+        return port_words(last.group(3))
+    earlier = [patterns for start, patterns in sets.get(last.group(2), []) if start < index]
+    return earlier[-1] if earlier else None
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def port_list(ports, indent):
+    """Ports as a get_ports collection, wrapped after 100 columns."""
+    rows = [[]]
+    width = indent
+    for port in ports:
+        if rows[-1] and width + len(port) + 1 > 100:
+            rows.append([])
+            width = indent
+        rows[-1].append(port)
+        width += len(port) + 1
+    return "[get_ports {" + ("\n" + " " * indent).join(" ".join(row) for row in rows) + "}]"
+
+
+def own_credit_lines(line, index, clock, arrival, credits, sets, base):
+    """Lines after an output delay line for those of its ports whose registers share more of the tree."""
+    owed = {port: value for port, value in credits.get(clock, {}).items() if value[0] != arrival["credit"]}
+    if not owed:
+        return [], set()
+    patterns = line_ports(line, index, sets)
+    if patterns is None:
+        raise SdcError(f"cannot tell the ports of a delay that outputs with their own credit may be in: {line.strip()}")
+    ports = [port for port in owed if any(port_matches(pattern, port) for pattern in patterns)]
+    if ports and "-add_delay" in line:
+        raise SdcError(f"own credits cannot be given beside -add_delay: {line.strip()}")
+
+    groups = {}
+    for port in ports:
+        credit, pin = owed[port]
+        for own, common in zip(delay_lines(line, clock, dict(arrival, credit=credit)), base):
+            if own != common:
+                groups.setdefault((-credit, pin), {}).setdefault(own, []).append(port)
+    lines = []
+    for (credit, pin), texts in sorted(groups.items()):
+        lines.append(f"# Own credit {-credit:.3f} ns, tree shared down to {pin}")
+        for own, members in sorted(texts.items()):
+            text = own[:LAST_ARGUMENT.search(own).start()].rstrip() + " "
+            lines.append(text + port_list(sorted(members, key=natural), len(text) + len("[get_ports {")))
+    return lines, set(ports)
+
+
+# ----------------------------------------------------------------
 # Rewrite
 # ----------------------------------------------------------------
 
-def rewrite(lines, arrivals, name, description, note):
+def rewrite(lines, arrivals, credits, name, description, note):
     output = []
     variables = {}
+    sets = port_sets(lines)
+    given = {}
     in_switch = False
     position = 0
 
@@ -136,7 +254,12 @@ def rewrite(lines, arrivals, name, description, note):
                 raise SdcError(f"unknown clock arrival ${expansion.group(1)}: {stripped}")
             if clock not in arrivals:
                 raise SdcError(f"no measured arrival for clock {clock}")
-            output += delay_lines(line, clock, arrivals[clock])
+            base = delay_lines(line, clock, arrivals[clock])
+            output += base
+            if line.split()[0] == "set_output_delay":
+                extra, ports = own_credit_lines(line, position - 1, clock, arrivals[clock], credits, sets, base)
+                output += extra
+                given.setdefault(clock, set()).update(ports)
             continue
         if not stripped.startswith("#") and ("at_mean_arrival" in line or "mean_clock_arrival" in line):
             raise SdcError(f"cannot resolve: {stripped}")
@@ -153,6 +276,15 @@ def rewrite(lines, arrivals, name, description, note):
         raise SdcError("a switch on the environment is not closed")
     if not created:
         raise SdcError("no create_clock found")
+
+    # An output owed more than its clock's credit must have got it
+    for clock, ports in sorted(credits.items()):
+        if clock not in arrivals:
+            raise SdcError(f"credits given for {clock}, which has no measured arrival")
+        for port, (credit, pin) in sorted(ports.items()):
+            if credit > arrivals[clock]["credit"] and port not in given.get(clock, set()):
+                raise SdcError(f"{port} is owed a credit of {credit:.4f} ns on {clock}, "
+                               f"but no output delay of {clock} names it")
     return output
 
 
@@ -171,6 +303,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a mode's constraints with the port delays as numbers.")
     parser.add_argument("--sdc", required=True, help="committed constraints of the mode")
     parser.add_argument("--arrivals", required=True, help="reference registers and arrivals of arrivals.tcl")
+    parser.add_argument("--credits", required=True, help="credit of each output, from arrivals.tcl")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
@@ -178,6 +311,7 @@ def main():
 
     try:
         arrivals = read_arrivals(options.arrivals)
+        credits = read_credits(options.credits)
         with open(options.sdc) as handle:
             source = handle.read().splitlines()
         name = os.path.basename(options.out)
@@ -198,12 +332,13 @@ def main():
             "a launching register shares with the reference register, and the",
             "credit above is that removal at the last pin of the tree that every",
             "register launching an output of the clock shares with it. It is taken",
-            "off -max and added to -min. Output paths whose register shares more",
-            "of the tree still time more pessimistic than with the committed",
-            "constraints. Input paths time alike.",
+            "off -max and added to -min. Outputs whose registers share more of the",
+            "tree get the removal at the last pin that they share, in the delays",
+            "given after their budget, which replace the first. Input paths time",
+            "alike.",
         ]
-        lines = rewrite(source, arrivals, name, f"Stand-alone {options.mode} constraints, {options.corner} corner",
-                        note)
+        description = f"Stand-alone {options.mode} constraints, {options.corner} corner"
+        lines = rewrite(source, arrivals, credits, name, description, note)
         check_reasons(lines)
     except (OSError, SdcError) as error:
         print(f"standalone_sdc: {error}", file=sys.stderr)
