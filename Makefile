@@ -29,6 +29,7 @@ help:
 	@echo "make final          clock trees, routing, ECO and GDS (VARIANT=compact for the derivative)"
 	@echo "make checks         the own checks of the final layout (VARIANT=compact for the derivative)"
 	@echo "make bench-120      the runs that the clock ratio can change, at the 120 MHz period"
+	@echo "make sram-model-check  the bench's SRAM model against the kit's (SRAM_CHECK_DRAW=short or full)"
 	@echo "make signoff        both layouts to GDS, the three sign-off runs and the own checks"
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
@@ -37,6 +38,7 @@ tables:
 	$(PYTHON) scripts/gen_tables.py
 
 include tb/bench.mk
+include tb/model_check.mk
 include flow/flow.mk
 include flow/handoff.mk
 
@@ -66,6 +68,7 @@ ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG_120) --only lock,design,bench --out build/signoff/ci_120
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
 	$(MAKE) --no-print-directory bench-120
+	$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=short
 
 # synthesis, floorplan, scan and placement of both layouts, with their checks
 ci-place:

@@ -60,7 +60,7 @@ export CORE_AREA = 10.08 18.90 1803.36 2702.70
 # Macro stack (macro_rows.tcl), in um: west column, gap between the two
 # macro columns, channel between facing rows, gap between the back-to-back
 # rows 2 and 3
-export MACRO_ROWS = 50.0 20.0 180.0 40.0
+export MACRO_ROWS = 48.0 57.44 180.0 40.0
 
 # TopMetal1 strap pitch and offset from the core's west edge, in um
 # (pdn.tcl)
@@ -80,6 +80,7 @@ export UNIT_REGIONS = u_bist.u_compare_a 1000.0 1300.0 1060.0 1380.0 \
 export MACRO_PLACE_HALO = 5 5
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/gap_rows.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
@@ -102,6 +103,19 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Tied pins share tie cells (tie_share.tcl): at most TIE_MAX_LOADS pins a
+# cell, the library's default fanout limit, within TIE_SPAN um (plan,
+# section 13). It runs on the legalized placement. The placement stage
+# clears the platform's tie cell and halo settings, so they reach it
+# under names of its own.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_share.tcl
+export TIE_MAX_LOADS         = 8
+export TIE_SPAN_MACRO        = 90
+export TIE_SPAN_LOGIC        = 90
+export TIE_HIGH              = $(TIEHI_CELL_AND_PORT)
+export TIE_LOW               = $(TIELO_CELL_AND_PORT)
+export TIE_KEEP_OUT          = $(MACRO_PLACE_HALO)
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
@@ -160,17 +174,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # ----------------------------------------------------------------
 
 # Layer adjustments for global routing are set in the hook, by region.
-# The column gap holds no cells, so it keeps all of its Metal2 tracks
-# over the whole stack: with the memory test's nets the product's gap
-# overflowed by 5 tracks where its channel parts were derated.
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
-export ROUTE_GAP_METAL2_FULL = 1
-
-# The product's 20 um gap is full in global routing, and with timing
-# weights the router kept the buffers' request nets (over +4 ns of slack)
-# in it and overflowed by 2 tracks; without them it moves them to the
-# columns (0 tracks).
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -critical_nets_percentage 0 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
 
 # ----------------------------------------------------------------
 # ECO

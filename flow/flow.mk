@@ -105,14 +105,14 @@ EXTRACTION_RULES = $(subst $$(PDK_ROOT),$(PDK_ROOT),$(call config_value,EXTRACTI
 
 FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tcl pins.tcl pdn.tcl tracks.tcl \
                     fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl post_floorplan.tcl \
-                    unit_region.tcl) $(PIN_POSITIONS)
+                    unit_region.tcl gap_rows.tcl) $(PIN_POSITIONS)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/constraints/func.sdc $(SLOW_LIBERTY) $(CELL_LEFS) $(TECH_LEF))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(EARLY_SETTINGS),$(FLOORPLAN_HOOKS))
-PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/scripts/check_floorplan.py \
-                   $(PROJECT_DIR)/scripts/cell_audit.py)
+PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/flow/tie_share.tcl $(PROJECT_DIR)/scripts/check_floorplan.py \
+                   $(PROJECT_DIR)/scripts/cell_audit.py $(PROJECT_DIR)/scripts/tie_check.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl)
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl $(TOOLS_DIR)/tools.mk \
@@ -139,6 +139,12 @@ CELL_AUDIT = $(PYTHON) $(PROJECT_DIR)/scripts/cell_audit.py --top $(TOP) --macro
 # Feed points of the power grid for sign-off, from a DEF of the layout
 POWER_SOURCES = cd $(LAYOUT_DIR) && env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(1) OUT=$(BUILD_REAL)/power.toml \
                 $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/power_sources.tcl
+
+# Shared tie cells, on a placed or final DEF
+TIE_CELLS = $(shell awk '$$1 == "export" && $$2 ~ /^TIE(HI|LO)_CELL_AND_PORT$$/ { print "--tie", $$4, $$5 }' $(VIEWS)/config.mk)
+TIE_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/tie_check.py --lef $(CELL_LEFS) $(TIE_CELLS) \
+            --max-loads $(call config_value,TIE_MAX_LOADS) --span-macro $(call config_value,TIE_SPAN_MACRO) \
+            --span-logic $(call config_value,TIE_SPAN_LOGIC)
 
 CHECK_FLOORPLAN = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD_REAL)/placed.def \
                   --synth $(SYNTH_DIR)/$(TOP).v --config $(CONFIG_FILES) --lef $(TECH_LEF) $(CELL_LEFS) $(FLOORPLAN_TARGETS)
@@ -167,8 +173,8 @@ synthesize_in = env SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(1)/$(TOP).v SYNTH_REPORTS=$
 logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image path-classes check-floorplan flow-clean \
-        cts route final gds final-image check-cells check-clocks check-hold check-utilization checks signoff signoff-layout \
-        bench-120 gap-usage
+        cts route final gds final-image check-cells check-clocks check-ties check-hold check-utilization checks signoff signoff-layout \
+        bench-120 sram-model-check-full gap-usage gap-demand gap-picture
 
 # ----------------------------------------------------------------
 # Approved cells
@@ -222,6 +228,7 @@ $(PLACE_STAMP): $(FLOORPLAN_STAMP)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/placed.def,$(REPORTS)/cell_audit_def.txt)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/placed.v,$(REPORTS)/cell_audit_netlist.txt)
 	$(call logged,$(CHECK_FLOORPLAN),$(REPORTS)/check_floorplan.txt)
+	$(call logged,$(TIE_CHECK) --placed --def $(BUILD_REAL)/placed.def --report $(REPORTS)/tie_nets_placed.tsv,$(REPORTS)/tie_check_placed.txt)
 	$(call logged,$(call POWER_SOURCES,$(BUILD_REAL)/placed.def),$(REPORTS)/power_sources_placed.txt)
 	touch $@
 
@@ -365,10 +372,26 @@ path-classes:
 # routing, for the gcell columns of the gap between the macro columns
 gap-usage: $(ROUTE_STAMP)
 	mkdir -p $(CHECK_DIR)
-	cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_1_grt.odb REPORT=$(CHECK_DIR)/gap_usage.txt \
+	cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_1_grt.odb REPORT=$(CHECK_DIR)/gap_usage.txt MAP=$(CHECK_DIR)/gap_usage.map \
 	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/gap_usage.tcl > $(CHECK_DIR)/gap_usage.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/gap_usage.log; exit 1; }
 	@cat $(CHECK_DIR)/gap_usage.txt
+
+# Nets that global routing takes through the gap, by class
+gap-demand: $(ROUTE_STAMP)
+	mkdir -p $(CHECK_DIR)
+	cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_1_grt.odb REPORT=$(CHECK_DIR)/gap_demand.tsv \
+	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/gap_demand.tcl > $(CHECK_DIR)/gap_demand.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/gap_demand.log; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/gap_classes.py $(CHECK_DIR)/gap_demand.tsv \
+	    --channel $(word 3,$(call config_value,MACRO_ROWS)) --back-to-back $(word 4,$(call config_value,MACRO_ROWS))
+
+# Generated picture of the vertical usage after global routing, gap
+# marked, which the repository keeps
+GAP_IMAGE = $(PROJECT_DIR)/doc/images/$(SIGNOFF_NAME)_gap_congestion.png
+
+gap-picture: gap-usage
+	$(PYTHON) $(PROJECT_DIR)/scripts/congestion_picture.py $(CHECK_DIR)/gap_usage.map $(GAP_IMAGE) --scale 3
 
 # ----------------------------------------------------------------
 # Picture of the placed layout
@@ -426,6 +449,10 @@ check-clocks: $(FINAL_STAMP)
 	  cat $(CHECK_DIR)/clocks_$$corner.txt 2>/dev/null || { tail -5 $(CHECK_DIR)/clocks_$$corner.log; status=1; }; \
 	done; exit $$status
 
+check-ties: $(FINAL_STAMP)
+	mkdir -p $(CHECK_DIR)
+	$(TIE_CHECK) --def $(BUILD_REAL)/final.def --report $(CHECK_DIR)/tie_nets.tsv
+
 check-hold: $(FINAL_STAMP)
 	$(PYTHON) $(PROJECT_DIR)/scripts/hold_share.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
 	    --prefix $(HOLD_PREFIX) --max-pct $(HOLD_SHARE_LIMIT)
@@ -439,6 +466,10 @@ check-utilization: $(FINAL_STAMP)
 # together, and the CLIPPED load and read
 BENCH_120_RUNS = registers reset_core reset_transfer clipped_load_read clipped_reset
 
+# The bench's SRAM model against the kit's, at the full draw
+sram-model-check-full:
+	@$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=full
+
 bench-120:
 	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_120_RUNS)" BENCH_PERIOD=8.333 BENCH_DIR=build/bench_120
 
@@ -448,10 +479,10 @@ bench-120:
 # memory test on their own final netlist; the four-state runs are of the
 # RTL, which both share.
 ifeq ($(VARIANT),product)
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
-         bench-120 equivalence-frozen
+CHECKS = check-cells check-clocks check-ties check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
+         bench-120 sram-model-check-full equivalence-frozen
 else
-CHECKS = check-cells check-clocks check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen
+CHECKS = check-cells check-clocks check-ties check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen
 endif
 
 checks:

@@ -93,22 +93,9 @@ set west_edge [expr {floor($gap_x0 / $gcell) * $gcell - 0.01}]
 set east_edge [expr {ceil($gap_x1 / $gcell) * $gcell + 0.01}]
 set cell_areas [list [list $core_x0 $core_y0 $west_edge $core_y1] [list $east_edge $core_y0 $core_x1 $core_y1]]
 
-# The column gap is under a placement blockage from the bottom of row 1
-# to the top of row 4 (macro_place.tcl), so no cell pins stand there.
-# Where ROUTE_GAP_METAL2_FULL is 1 it keeps all of its Metal2 tracks over
-# that height: in the compact derivative the vertical wires that leave
-# channel A overflowed the derated gap by up to 5 tracks a gcell edge.
-set full_gap [expr {[info exists ::env(ROUTE_GAP_METAL2_FULL)] && $::env(ROUTE_GAP_METAL2_FULL)}]
-set y $core_y0
-foreach row {1 2 3 4} {
-  if {$row_y($row) > $y && !($full_gap && $row > 1)} {
-    lappend cell_areas [list $gap_x0 $y $gap_x1 $row_y($row)]
-  }
-  set y [expr {$row_y($row) + $macro_height}]
-}
-# Above the stack the same rule holds for the gcell row that the top of
-# row 4 cuts: it is mostly gap, and the area starts above it.
-lappend cell_areas [list $gap_x0 [expr {ceil($y / $gcell) * $gcell + 0.01}] $gap_x1 $core_y1]
+# The column gap holds no rows, and so no pins or rails, up to the top
+# of its mouth above the stack (macro_rows.tcl), where the area starts.
+lappend cell_areas [list $gap_x0 [expr {$mouth_y + 0.01}] $gap_x1 $core_y1]
 foreach area $cell_areas {
   set_global_routing_region_adjustment $area -layer Metal2 -adjustment 0.65
 }

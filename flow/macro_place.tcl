@@ -37,7 +37,7 @@ foreach entry $buffer_macros {
 # A cell there reaches the channels only through the 20 um gap between
 # the columns, whose vertical tracks the buffers' buses already take, so
 # global routing overflowed where the placer filled the gap.
-set column_gap [list [expr {$west_x + $macro_width}] $row_y(1) $east_x [expr {$row_y(4) + $macro_height}]]
+set column_gap [list [expr {$west_x + $macro_width}] $row_y(1) $east_x $mouth_y]
 set row_gap    [list $west_x [expr {$row_y(2) + $macro_height}] [expr {$east_x + $macro_width}] $row_y(3)]
 foreach gap [list $column_gap $row_gap] {
   lassign $gap x0 y0 x1 y1

@@ -41,8 +41,8 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 lassign $::env(MACRO_ROWS) west_column macro_gap channel back_to_back
 
 # Macro columns, on the site grid
-set west_x [expr {$core_x0 + ceil($west_column / $site_width) * $site_width}]
-set east_x [expr {$west_x + ceil(($macro_width + $macro_gap) / $site_width) * $site_width}]
+set west_x [expr {$core_x0 + ceil($west_column / $site_width - 1e-9) * $site_width}]
+set east_x [expr {$west_x + ceil(($macro_width + $macro_gap) / $site_width - 1e-9) * $site_width}]
 if {$east_x + $macro_width > $core_x1 - 100.0} {
   error "macro_rows.tcl: the east column is narrower than 100 um"
 }
@@ -62,3 +62,8 @@ set channel_a [list [expr {$row_y(1) + $macro_height}] $row_y(2)]
 set channel_b [list [expr {$row_y(3) + $macro_height}] $row_y(4)]
 set gap_y     [expr {($row_y(2) + $macro_height + $row_y(3)) / 2.0}]
 set north_y   [expr {$row_y(4) + $macro_height}]
+
+# The wires that leave the column gap at the top of the stack spread into
+# the north band over a mouth of three gcell rows of 7.2 um above it,
+# which holds no cells.
+set mouth_y [expr {(ceil($north_y / 7.2 - 1e-9) + 2) * 7.2}]

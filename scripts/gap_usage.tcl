@@ -4,11 +4,10 @@
 # ----------------------------------------------------------------
 #
 # Run in the router's session with ODB (the database after global
-# routing) and REPORT in the environment. The router keeps a capacity
-# and a usage for each gcell and layer, blocked tracks counted as used.
-# For each gcell column that the gap between the macro columns touches,
-# the report gives the most used gcell of the vertical layers inside the
-# macro stack, and at its end the worst gcell of the whole gap.
+# routing) and REPORT in the environment. For each gcell column that
+# the gap between the macro columns touches, the report gives the most
+# used gcell of the vertical layers inside the macro stack, and at its
+# end the worst gcell of the whole gap.
 
 read_db $::env(ODB)
 set block [ord::get_db_block]
@@ -46,62 +45,139 @@ if {$gap_x1 <= $gap_x0} {
 }
 
 # ----------------------------------------------------------------
-# Usage
+# Tracks under the macros
 # ----------------------------------------------------------------
 
+# The router counts tracks that an obstruction blocks as used, so a
+# gcell that a macro edge cuts reads full with no wire in it. Where a
+# macro spans the gcell's height, its tracks under the macro are taken
+# out of both its usage and its capacity. No gcell may show less usage
+# than its blocked tracks, or the check fails, since the share would
+# then read low.
 set layers {}
 foreach name {Metal2 Metal4} {
   lappend layers [$tech findLayer $name]
 }
 set xs [$grid getGridX]
 set ys [$grid getGridY]
+set first_column [expr {max(0, [lsearch -sorted -integer -bisect $xs $gap_x0])}]
+set last_column  [lsearch -sorted -integer -bisect $xs [expr {$gap_x1 - 1}]]
+
+proc blocked_tracks {block layer x0 x1 y0 y1 macros} {
+  set tracks [$block findTrackGrid $layer]
+  if {$tracks eq "NULL"} {
+    puts "gap_usage: FAIL, [$layer getName] has no tracks"
+    exit 1
+  }
+  set count 0
+  foreach x [$tracks getGridX] {
+    if {$x < $x0 || $x >= $x1} continue
+    foreach box $macros {
+      if {[$box yMin] > $y0 || [$box yMax] < $y1} continue
+      if {$x > [$box xMin] && $x < [$box xMax]} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------
+# Usage
+# ----------------------------------------------------------------
+
 set report [open $::env(REPORT) w]
 puts $report [format "column gap %.2f to %.2f um, stack %.2f to %.2f um, vertical layers Metal2 and Metal4" \
   [expr {$gap_x0 / double($dbu)}] [expr {$gap_x1 / double($dbu)}] \
   [expr {$stack_y0 / double($dbu)}] [expr {$stack_y1 / double($dbu)}]]
+puts $report "share over free tracks: (usage - blocked) / (capacity - blocked), blocked = tracks under a macro"
 set worst {}
-for {set column 0} {$column < [llength $xs] - 1} {incr column} {
+for {set column $first_column} {$column <= $last_column} {incr column} {
   set x0 [lindex $xs $column]
   set x1 [lindex $xs [expr {$column + 1}]]
-  if {$x1 <= $gap_x0 || $x0 >= $gap_x1} continue
   set column_worst {}
-  set full 0
+  set over 0
   set counted 0
+  set blocked_cells 0
   for {set row 0} {$row < [llength $ys] - 1} {incr row} {
     set y0 [lindex $ys $row]
     if {$y0 < $stack_y0 || $y0 >= $stack_y1} continue
+    set y1 [lindex $ys [expr {$row + 1}]]
     set used 0
     set capacity 0
+    set blocked 0
     foreach layer $layers {
+      set layer_capacity [$grid getCapacity $layer $column $row]
       set used     [expr {$used + [$grid getUsage $layer $column $row]}]
-      set capacity [expr {$capacity + [$grid getCapacity $layer $column $row]}]
+      set capacity [expr {$capacity + $layer_capacity}]
+      set blocked  [expr {$blocked + [blocked_tracks $block $layer $x0 $x1 $y0 $y1 $macros]}]
     }
-    if {$capacity <= 0} continue
-    set share [expr {double($used) / $capacity}]
+    set blocked [expr {min($blocked, $capacity)}]
+    set wired   [expr {$used - $blocked}]
+    set free    [expr {$capacity - $blocked}]
+    if {![info exists least($column)] || $wired < $least($column)} {
+      set least($column) $wired
+    }
+    set wired [expr {max(0, $wired)}]
+    if {$blocked > 0} { incr blocked_cells }
+    if {$free <= 0} {
+      if {$wired > 0} {
+        puts "gap_usage: FAIL, gcell ($x0, $y0) uses $wired tracks and has no free track"
+        exit 1
+      }
+      continue
+    }
+    set share [expr {double($wired) / $free}]
     incr counted
-    if {$used >= $capacity} {
-      incr full
-    }
+    if {$share > 0.9} { incr over }
     if {$column_worst eq "" || $share > [lindex $column_worst 0]} {
-      set column_worst [list $share $y0 $used $capacity]
+      set column_worst [list $share $y0 $wired $free $used $capacity]
     }
   }
   if {$column_worst eq ""} continue
-  lassign $column_worst share y0 used capacity
+  if {$least($column) < 0} {
+    puts "gap_usage: FAIL, column at [expr {$x0 / double($dbu)}] um: a gcell uses [expr {-$least($column)}] tracks less than it has under a macro"
+    exit 1
+  }
+  lassign $column_worst share y0 wired free used capacity
   set whole [expr {$x0 >= $gap_x0 && $x1 <= $gap_x1 ? "whole" : "cut by a macro"}]
-  puts $report [format "gcells %8.2f to %8.2f um (%s): most used at y = %8.2f um, %d of %d tracks (%.0f%%), %d of %d gcells full" \
+  puts $report [format "gcells %8.2f to %8.2f um (%s): most used at y = %8.2f um, %d of %d free tracks (%.0f%%; router %d of %d), %d of %d gcells over 90%%, %d with tracks under a macro, emptiest %d" \
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $whole [expr {$y0 / double($dbu)}] \
-    [expr {round($used)}] [expr {round($capacity)}] [expr {100 * $share}] $full $counted]
+    [expr {round($wired)}] [expr {round($free)}] [expr {100 * $share}] [expr {round($used)}] [expr {round($capacity)}] \
+    $over $counted $blocked_cells [expr {round($least($column))}]]
   if {$worst eq "" || $share > [lindex $worst 0]} {
-    set worst [list $share $x0 $y0 $used $capacity]
+    set worst [list $share $x0 $y0 $wired $free]
   }
 }
 if {$worst eq ""} {
   puts "gap_usage: FAIL, no gcell of the gap has capacity"
   exit 1
 }
-lassign $worst share x0 y0 used capacity
-puts $report [format "worst gcell of the gap: %d of %d tracks (%.0f%%) at (%.2f, %.2f) um" \
-  [expr {round($used)}] [expr {round($capacity)}] [expr {100 * $share}] \
+lassign $worst share x0 y0 wired free
+puts $report [format "worst gcell of the gap: %d of %d free tracks (%.0f%%) at (%.2f, %.2f) um" \
+  [expr {round($wired)}] [expr {round($free)}] [expr {100 * $share}] \
   [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
 close $report
+
+# Usage of the vertical layers over the whole core, for the picture
+if {[info exists ::env(MAP)]} {
+  set map [open $::env(MAP) w]
+  puts $map [format "# gap %d %d stack %d %d dbu %d" $gap_x0 $gap_x1 $stack_y0 $stack_y1 $dbu]
+  foreach box $macros {
+    puts $map [format "macro %d %d %d %d" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  for {set column 0} {$column < [llength $xs] - 1} {incr column} {
+    for {set row 0} {$row < [llength $ys] - 1} {incr row} {
+      set used 0
+      set capacity 0
+      foreach layer $layers {
+        set used     [expr {$used + [$grid getUsage $layer $column $row]}]
+        set capacity [expr {$capacity + [$grid getCapacity $layer $column $row]}]
+      }
+      puts $map [format "gcell %d %d %d %d %d %d" [lindex $xs $column] [lindex $ys $row] \
+        [lindex $xs [expr {$column + 1}]] [lindex $ys [expr {$row + 1}]] [expr {round($used)}] [expr {round($capacity)}]]
+    }
+  }
+  close $map
+}
