@@ -30,7 +30,7 @@ export CORE_AREA = 10.08 18.90 1969.92 1961.82
 # a macro edge lost most of their capacity. The stack stands 1,750 um high
 # at the south-west of the core and leaves a north band of 193 um and an
 # east column of 292 um.
-export MACRO_ROWS = 55.2 57.44 180.0 40.0
+export MACRO_ROWS = 55.2 50.24 180.0 40.0
 
 # The product's VDD straps would stand in the wider gap, with via stacks
 # to every rail across its vertical tracks. At 74.4 um from 3 um the VDD
@@ -49,4 +49,4 @@ export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 
 # The derivative's 43.04 um gap routes with timing weights; without them
 # its gap overflowed by 57 tracks.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 200 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose

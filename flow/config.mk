@@ -105,14 +105,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY          = 0.60
 
 # Tied pins share tie cells (tie_share.tcl): at most TIE_MAX_LOADS pins a
-# cell, the library's default fanout limit, within TIE_SPAN um (plan,
-# section 13). It runs on the legalized placement. The placement stage
+# cell, the library's default fanout limit, within a span in um (plan,
+# section 13), grouped TIE_SPAN_MARGIN inside it, since the tree and the
+# ECO still move cells (a logic net reached 90.86 um in trial gap-5). It
+# runs on the legalized placement. The placement stage
 # clears the platform's tie cell and halo settings, so they reach it
 # under names of its own.
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_share.tcl
 export TIE_MAX_LOADS         = 8
 export TIE_SPAN_MACRO        = 90
 export TIE_SPAN_LOGIC        = 90
+export TIE_SPAN_MARGIN       = 10
 export TIE_HIGH              = $(TIEHI_CELL_AND_PORT)
 export TIE_LOW               = $(TIELO_CELL_AND_PORT)
 export TIE_KEEP_OUT          = $(MACRO_PLACE_HALO)

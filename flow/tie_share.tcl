@@ -19,7 +19,7 @@ global core_x0 core_y0 dbu groups keep_out occupied row_height row_orient row_sp
 # Settings
 # ----------------------------------------------------------------
 
-foreach name {TIE_MAX_LOADS TIE_SPAN_MACRO TIE_SPAN_LOGIC TIE_KEEP_OUT TIE_HIGH TIE_LOW} {
+foreach name {TIE_MAX_LOADS TIE_SPAN_MACRO TIE_SPAN_LOGIC TIE_SPAN_MARGIN TIE_KEEP_OUT TIE_HIGH TIE_LOW} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     error "tie_share.tcl: $name is not set"
   }
@@ -28,8 +28,8 @@ set max_loads $::env(TIE_MAX_LOADS)
 if {![string is integer -strict $max_loads] || $max_loads < 1} {
   error "tie_share.tcl: TIE_MAX_LOADS is $max_loads, not a count"
 }
-foreach name {TIE_SPAN_MACRO TIE_SPAN_LOGIC} {
-  if {![string is double -strict $::env($name)] || $::env($name) <= 0} {
+foreach name {TIE_SPAN_MACRO TIE_SPAN_LOGIC TIE_SPAN_MARGIN} {
+  if {![string is double -strict $::env($name)] || $::env($name) < 0} {
     error "tie_share.tcl: $name is $::env($name), not a length in um"
   }
 }
@@ -43,8 +43,15 @@ if {![string is double -strict $keep_out] || $keep_out < 0} {
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set span_limit(sram)  [expr {round($::env(TIE_SPAN_MACRO) * $dbu)}]
-set span_limit(logic) [expr {round($::env(TIE_SPAN_LOGIC) * $dbu)}]
+# Cells move a little in the later legalizations, so groups are formed
+# TIE_SPAN_MARGIN inside the span that the final check holds.
+set span_limit(sram)  [expr {round(($::env(TIE_SPAN_MACRO) - $::env(TIE_SPAN_MARGIN)) * $dbu)}]
+set span_limit(logic) [expr {round(($::env(TIE_SPAN_LOGIC) - $::env(TIE_SPAN_MARGIN)) * $dbu)}]
+foreach kind {sram logic} {
+  if {$span_limit($kind) <= 0} {
+    error "tie_share.tcl: TIE_SPAN_MARGIN leaves no span"
+  }
+}
 set keep_out [expr {round($keep_out * $dbu)}]
 
 # Tie cells of the platform: cell and output pin
