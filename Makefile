@@ -33,6 +33,7 @@ help:
 	@echo "make signoff        both layouts to GDS, the three sign-off runs and the own checks"
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
+	@echo "make test-power     power of the final layout during the memory test, at both periods"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
@@ -41,6 +42,7 @@ include tb/bench.mk
 include tb/model_check.mk
 include flow/flow.mk
 include flow/handoff.mk
+include flow/test_power.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

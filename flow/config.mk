@@ -177,8 +177,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # ----------------------------------------------------------------
 
 # Layer adjustments for global routing are set in the hook, by region.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -verbose
+# The repaired netlist is routed once more in full at the end.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_final.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -verbose
 
 # ----------------------------------------------------------------
 # ECO

@@ -115,9 +115,11 @@ PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/flow/tie_share.tcl $
                    $(PROJECT_DIR)/scripts/cell_audit.py $(PROJECT_DIR)/scripts/tie_check.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/tie_share.tcl)
-ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl $(TOOLS_DIR)/tools.mk \
+ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
+                   $(PROJECT_DIR)/flow/route_final.tcl $(PROJECT_DIR)/flow/tie_share.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
 FINAL_KEY     := $(call key,$(ROUTE_KEY) $(ECO_SETTINGS) $(LAYOUT_HOLD_OPTIONS),$(PROJECT_DIR)/flow/eco.tcl \
+                   $(PROJECT_DIR)/flow/tie_share.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/scripts/extraction.tcl \
                    $(PROJECT_DIR)/scripts/power_sources.tcl)
 
@@ -140,11 +142,15 @@ CELL_AUDIT = $(PYTHON) $(PROJECT_DIR)/scripts/cell_audit.py --top $(TOP) --macro
 POWER_SOURCES = cd $(LAYOUT_DIR) && env TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" DEF=$(1) OUT=$(BUILD_REAL)/power.toml \
                 $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/power_sources.tcl
 
-# Shared tie cells, on a placed or final DEF
-TIE_CELLS = $(shell awk '$$1 == "export" && $$2 ~ /^TIE(HI|LO)_CELL_AND_PORT$$/ { print "--tie", $$4, $$5 }' $(VIEWS)/config.mk)
+# Shared tie cells, on a placed or final DEF. A routed tie net may carry
+# no more wire than its weakest gate allows alone, at the routing layers'
+# cumulative antenna ratio of 200 and 0.20 um wires (technology LEF).
+TIE_CELLS     = $(shell awk '$$1 == "export" && $$2 ~ /^TIE(HI|LO)_CELL_AND_PORT$$/ { print "--tie", $$4, $$5 }' $(VIEWS)/config.mk)
+TIE_HIGH_CELL = $(shell awk '$$1 == "export" && $$2 == "TIEHI_CELL_AND_PORT" { print $$4, $$5 }' $(VIEWS)/config.mk)
+TIE_LOW_CELL  = $(shell awk '$$1 == "export" && $$2 == "TIELO_CELL_AND_PORT" { print $$4, $$5 }' $(VIEWS)/config.mk)
 TIE_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/tie_check.py --lef $(CELL_LEFS) $(TIE_CELLS) \
             --max-loads $(call config_value,TIE_MAX_LOADS) --span-macro $(call config_value,TIE_SPAN_MACRO) \
-            --span-logic $(call config_value,TIE_SPAN_LOGIC)
+            --span-logic $(call config_value,TIE_SPAN_LOGIC) --antenna-ratio 200 --wire-width 0.20
 
 CHECK_FLOORPLAN = $(PYTHON) $(PROJECT_DIR)/scripts/check_floorplan.py --def $(BUILD_REAL)/placed.def \
                   --synth $(SYNTH_DIR)/$(TOP).v --config $(CONFIG_FILES) --lef $(TECH_LEF) $(CELL_LEFS) $(FLOORPLAN_TARGETS)
@@ -257,7 +263,7 @@ $(ROUTE_STAMP): $(CTS_STAMP)
 	$(call logged,$(PYTHON) $(PROJECT_DIR)/scripts/route_overflow.py --max $(OVERFLOW_LIMIT) \
 	    --log $(LAYOUT_DIR)/logs/ihp-sg13g2/$(TOP)/base/5_1_grt.log --stale '$(ROUTE_STALE_MARKERS)' \
 	    --left '$(ROUTE_OVERFLOW_LEFT)' \
-	    $(REPORTS)/congestion_post_recover_power.rpt,$(REPORTS)/overflow.txt)
+	    $(REPORTS)/congestion_final.rpt,$(REPORTS)/overflow.txt)
 	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call EXPORT,5_route,$(BUILD_REAL)/routed.v)
 	$(call logged,$(CELL_AUDIT) $(BUILD_REAL)/routed.v,$(REPORTS)/cell_audit_routed.txt)
@@ -279,6 +285,9 @@ ECO = cd $(LAYOUT_DIR) && env ECO_ROUND=$(1) ODB=$(RESULTS)/$(2).odb OUT=$(RESUL
       CLOCK_BALANCE_CELLS="$(call config_value,CLOCK_BALANCE_CELLS)" \
       CLOCK_MACRO_ADVANCE=$(call config_value,CLOCK_MACRO_ADVANCE) \
       DONT_USE="$$(grep -v '^$(HASH)' $(APPROVED_DIR)/dont_use.txt | tr '\n' ' ')" \
+      TIE_MAX_LOADS=$(call config_value,TIE_MAX_LOADS) TIE_SPAN_MACRO=$(call config_value,TIE_SPAN_MACRO) \
+      TIE_SPAN_LOGIC=$(call config_value,TIE_SPAN_LOGIC) TIE_SPAN_MARGIN=$(call config_value,TIE_SPAN_MARGIN) \
+      TIE_HIGH="$(TIE_HIGH_CELL)" TIE_LOW="$(TIE_LOW_CELL)" TIE_KEEP_OUT="$(call config_value,MACRO_PLACE_HALO)" \
       $(LAYOUT_RUN) $(PROJECT_DIR)/flow/eco.tcl
 
 final: $(FINAL_STAMP)
@@ -369,13 +378,14 @@ path-classes:
 # ----------------------------------------------------------------
 
 # The router's own capacity and usage of each gcell after global
-# routing, for the gcell columns of the gap between the macro columns
+# routing, for the gcell columns of the gap between the macro columns.
+# Release 1.6 holds every gcell of the gap to 90% (plan, section 13).
+GAP_USAGE_LIMIT ?= 90
 gap-usage: $(ROUTE_STAMP)
 	mkdir -p $(CHECK_DIR)
 	cd $(LAYOUT_DIR) && env ODB=$(RESULTS)/5_1_grt.odb REPORT=$(CHECK_DIR)/gap_usage.txt MAP=$(CHECK_DIR)/gap_usage.map \
-	    $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/gap_usage.tcl > $(CHECK_DIR)/gap_usage.log 2>&1 \
-	    || { tail -5 $(CHECK_DIR)/gap_usage.log; exit 1; }
-	@cat $(CHECK_DIR)/gap_usage.txt
+	    GAP_USAGE_LIMIT=$(GAP_USAGE_LIMIT) $(LAYOUT_RUN) $(PROJECT_DIR)/scripts/gap_usage.tcl > $(CHECK_DIR)/gap_usage.log 2>&1; \
+	    status=$$?; cat $(CHECK_DIR)/gap_usage.txt 2>/dev/null || tail -5 $(CHECK_DIR)/gap_usage.log; exit $$status
 
 # Nets that global routing takes through the gap, by class
 gap-demand: $(ROUTE_STAMP)
@@ -479,10 +489,10 @@ bench-120:
 # memory test on their own final netlist; the four-state runs are of the
 # RTL, which both share.
 ifeq ($(VARIANT),product)
-CHECKS = check-cells check-clocks check-ties check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
+CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
          bench-120 sram-model-check-full equivalence-frozen
 else
-CHECKS = check-cells check-clocks check-ties check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen
+CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen
 endif
 
 checks:

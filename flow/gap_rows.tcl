@@ -11,46 +11,62 @@
 
 source [file join [file dirname [info script]] macro_rows.tcl]
 
+# Row pieces west and east of a box, on each row's own site grid
+proc cut_rows_out {block x0 y0 x1 y1} {
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set pitch  [$row getSpacing]
+    lassign [$row getOrigin] row_x0 row_y0
+    set row_x1 [$box xMax]
+    odb::dbRow_destroy $row
+    incr removed
+
+    set west_sites [expr {($x0 - $row_x0) / $pitch}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y0 $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_start [expr {$row_x0 + int(ceil(($x1 - $row_x0) / double($pitch))) * $pitch}]
+    set east_sites [expr {($row_x1 - $east_start) / $pitch}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $east_start $row_y0 $orient HORIZONTAL $east_sites $pitch
+    }
+  }
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      error "gap_rows.tcl: row [$row getName] still reaches into ([expr {$x0 / 1000.0}], [expr {$y0 / 1000.0}])"
+    }
+  }
+  return $removed
+}
+
 set gap_x0 [expr {round(($west_x + $macro_width) * $dbu)}]
 set gap_x1 [expr {round($east_x * $dbu)}]
-set gap_y0 [expr {round($row_y(1) * $dbu)}]
-set gap_y1 [expr {round($mouth_y * $dbu)}]
+set removed [cut_rows_out $block $gap_x0 [expr {round($row_y(1) * $dbu)}] $gap_x1 [expr {round($mouth_y * $dbu)}]]
+puts [format "gap_rows: %d row pieces in the gap from %.2f to %.2f um taken out, up to %.2f um" \
+  $removed [expr {$gap_x0 / double($dbu)}] [expr {$gap_x1 / double($dbu)}] $mouth_y]
 
-set removed 0
-set kept    0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
-  if {[$box yMax] <= $gap_y0 || [$box yMin] >= $gap_y1} continue
-
-  set name   [$row getName]
-  set site   [$row getSite]
-  set orient [$row getOrient]
-  set pitch  [$row getSpacing]
-  lassign [$row getOrigin] x0 y0
-  set x1 [$box xMax]
-  odb::dbRow_destroy $row
-  incr removed
-
-  # Pieces west and east of the gap, on the row's own site grid
-  set west_sites [expr {($gap_x0 - $x0) / $pitch}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x0 $y0 $orient HORIZONTAL $west_sites $pitch
-    incr kept
-  }
-  set east_start [expr {$x0 + int(ceil(($gap_x1 - $x0) / double($pitch))) * $pitch}]
-  set east_sites [expr {($x1 - $east_start) / $pitch}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $y0 $orient HORIZONTAL $east_sites $pitch
-    incr kept
-  }
+# A core strap over the gap feeds the rails above the mouth with a via
+# stack at each, which blocked the wires that leave the gap there (trial
+# gap-10: 30 of 30 tracks in the strap's gcell just above the mouth). Its
+# rails, 1 um wider than the strap on each side, start five gcell rows
+# higher. The strap pitch and offset are those of pdn.tcl, with straps of
+# 5 um and the second supply half a pitch on.
+lassign $::env(PDN_CORE_STRAPS) strap_pitch strap_offset
+set half_width [expr {2.5 + 1.0}]
+set strap_y1 [expr {round(($mouth_y + 5 * 7.2) * $dbu)}]
+for {set center [expr {$core_x0 + $strap_offset}]} {$center < $core_x1} {set center [expr {$center + $strap_pitch / 2.0}]} {
+  set x0 [expr {round(($center - $half_width) * $dbu)}]
+  set x1 [expr {round(($center + $half_width) * $dbu)}]
+  if {$x1 <= $gap_x0 || $x0 >= $gap_x1} continue
+  set removed [cut_rows_out $block $x0 [expr {round($mouth_y * $dbu)}] $x1 $strap_y1]
+  puts [format "gap_rows: %d row pieces under the strap at %.2f um taken out up to %.2f um" \
+    $removed $center [expr {$strap_y1 / double($dbu)}]]
 }
-
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] > $gap_x0 && [$box xMin] < $gap_x1 && [$box yMax] > $gap_y0 && [$box yMin] < $gap_y1} {
-    error "gap_rows.tcl: row [$row getName] still reaches into the column gap"
-  }
-}
-puts [format "gap_rows: %d row pieces in the gap from %.2f to %.2f um taken out, %d pieces kept beside it" \
-  $removed [expr {$gap_x0 / double($dbu)}] [expr {$gap_x1 / double($dbu)}] $kept]

@@ -96,6 +96,40 @@ set cell_areas [list [list $core_x0 $core_y0 $west_edge $core_y1] [list $east_ed
 # The column gap holds no rows, and so no pins or rails, up to the top
 # of its mouth above the stack (macro_rows.tcl), where the area starts.
 lappend cell_areas [list $gap_x0 [expr {$mouth_y + 0.01}] $gap_x1 $core_y1]
-foreach area $cell_areas {
-  set_global_routing_region_adjustment $area -layer Metal2 -adjustment 0.65
+# The via stacks of a core strap already block about ten of the 15
+# Metal2 tracks of its gcells at every rail, and the derate came on top,
+# which left 4 to 6 tracks there: each overflow of trials gap-5 to gap-7
+# stood in a strap's gcell column. Those columns keep their Metal2.
+set strap_columns {}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      if {[$box yMax] - [$box yMin] < ($core_y1 - $core_y0) * $dbu / 2} continue
+      lappend strap_columns [list [expr {floor([$box xMin] / $dbu / $gcell) * $gcell}] \
+        [expr {ceil([$box xMax] / $dbu / $gcell) * $gcell}]]
+    }
+  }
 }
+if {[llength $strap_columns] == 0} {
+  error "global_route.tcl: no core strap on TopMetal1"
+}
+set strap_columns [lsort -real -index 0 -unique $strap_columns]
+
+foreach area $cell_areas {
+  lassign $area x0 y0 x1 y1
+  foreach column $strap_columns {
+    lassign $column left right
+    if {$right <= $x0 || $left >= $x1} continue
+    if {$left - 0.01 > $x0} {
+      set_global_routing_region_adjustment [list $x0 $y0 [expr {$left - 0.01}] $y1] -layer Metal2 -adjustment 0.65
+    }
+    set x0 [expr {max($x0, $right + 0.01)}]
+  }
+  if {$x1 > $x0} {
+    set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal2 -adjustment 0.65
+  }
+}
+puts "global_route.tcl: Metal2 kept whole in [llength $strap_columns] strap columns"

@@ -87,10 +87,22 @@ proc blocked_tracks {block layer x0 x1 y0 y1 macros} {
 # Usage
 # ----------------------------------------------------------------
 
+# The gap is read from the bottom of the stack to twelve gcell rows above
+# its top: the mouth and the first rows of the north band, where the
+# wires that leave the gap turn. Above the mouth the cells' Metal2
+# derate and the straps' via stacks count as used.
+if {![info exists ::env(GAP_USAGE_LIMIT)]} {
+  puts "gap_usage: FAIL, GAP_USAGE_LIMIT is not set"
+  exit 1
+}
+set limit [expr {$::env(GAP_USAGE_LIMIT) / 100.0}]
+set top_row [expr {[lsearch -sorted -integer -bisect $ys [expr {$stack_y1 - 1}]] + 12}]
+set read_y1 [lindex $ys [expr {min($top_row + 1, [llength $ys] - 1)}]]
+
 set report [open $::env(REPORT) w]
-puts $report [format "column gap %.2f to %.2f um, stack %.2f to %.2f um, vertical layers Metal2 and Metal4" \
+puts $report [format "column gap %.2f to %.2f um, read from %.2f to %.2f um (stack top %.2f um), vertical layers Metal2 and Metal4" \
   [expr {$gap_x0 / double($dbu)}] [expr {$gap_x1 / double($dbu)}] \
-  [expr {$stack_y0 / double($dbu)}] [expr {$stack_y1 / double($dbu)}]]
+  [expr {$stack_y0 / double($dbu)}] [expr {$read_y1 / double($dbu)}] [expr {$stack_y1 / double($dbu)}]]
 puts $report "share over free tracks: (usage - blocked) / (capacity - blocked), blocked = tracks under a macro"
 set worst {}
 for {set column $first_column} {$column <= $last_column} {incr column} {
@@ -102,7 +114,7 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
   set blocked_cells 0
   for {set row 0} {$row < [llength $ys] - 1} {incr row} {
     set y0 [lindex $ys $row]
-    if {$y0 < $stack_y0 || $y0 >= $stack_y1} continue
+    if {$y0 < $stack_y0 || $y0 >= $read_y1} continue
     set y1 [lindex $ys [expr {$row + 1}]]
     set used 0
     set capacity 0
@@ -130,7 +142,7 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
     }
     set share [expr {double($wired) / $free}]
     incr counted
-    if {$share > 0.9} { incr over }
+    if {$share > $limit} { incr over }
     if {$column_worst eq "" || $share > [lindex $column_worst 0]} {
       set column_worst [list $share $y0 $wired $free $used $capacity]
     }
@@ -142,7 +154,7 @@ for {set column $first_column} {$column <= $last_column} {incr column} {
   }
   lassign $column_worst share y0 wired free used capacity
   set whole [expr {$x0 >= $gap_x0 && $x1 <= $gap_x1 ? "whole" : "cut by a macro"}]
-  puts $report [format "gcells %8.2f to %8.2f um (%s): most used at y = %8.2f um, %d of %d free tracks (%.0f%%; router %d of %d), %d of %d gcells over 90%%, %d with tracks under a macro, emptiest %d" \
+  puts $report [format "gcells %8.2f to %8.2f um (%s): most used at y = %8.2f um, %d of %d free tracks (%.0f%%; router %d of %d), %d of %d gcells over the limit, %d with tracks under a macro, emptiest %d" \
     [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] $whole [expr {$y0 / double($dbu)}] \
     [expr {round($wired)}] [expr {round($free)}] [expr {100 * $share}] [expr {round($used)}] [expr {round($capacity)}] \
     $over $counted $blocked_cells [expr {round($least($column))}]]
@@ -158,6 +170,11 @@ lassign $worst share x0 y0 wired free
 puts $report [format "worst gcell of the gap: %d of %d free tracks (%.0f%%) at (%.2f, %.2f) um" \
   [expr {round($wired)}] [expr {round($free)}] [expr {100 * $share}] \
   [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+if {$share > $limit} {
+  puts $report [format "FAIL the worst gcell is over the limit of %.0f%%" [expr {100 * $limit}]]
+} else {
+  puts $report [format "PASS every gcell at or under the limit of %.0f%%" [expr {100 * $limit}]]
+}
 close $report
 
 # Usage of the vertical layers over the whole core, for the picture
@@ -180,4 +197,8 @@ if {[info exists ::env(MAP)]} {
     }
   }
   close $map
+}
+
+if {$share > $limit} {
+  exit 1
 }

@@ -59,6 +59,10 @@ def main():
         # Without markers the route writes no report. The stage must have
         # gone on to its own report after that route.
         if not os.path.exists(args.report):
+            if any(re.search(args.stale, line) and args.report in line for line in block):
+                print(f"PASS global route overflow 0 tracks (limit {args.max}): the last route stored no overflow "
+                      f"markers and wrote no report")
+                return 0
             if any(re.search(r"^wrote .*5_global_route\.rpt", line) for line in log[commands[-1]:]):
                 print(f"PASS global route overflow 0 tracks (limit {args.max}): no route of the stage stored an "
                       f"overflow marker, so none wrote its congestion report")

@@ -53,6 +53,7 @@ def read_lef(paths):
                 pin_body = pin.group(2)
                 direction = re.search(r"^\s*DIRECTION\s+(\w+)", pin_body, re.M)
                 gate = re.findall(r"ANTENNAGATEAREA\s+([\d.]+)", pin_body)
+                ratio = re.findall(r"ANTENNAMAXAREACAR\s+([\d.]+)", pin_body)
                 xs, ys = [], []
                 for shape in re.finditer(r"^\s*(RECT|POLYGON)\s+(?:MASK\s+\d+\s+)?([-\d.\s]+);", pin_body, re.M):
                     values = [float(value) for value in shape.group(2).split()]
@@ -63,6 +64,7 @@ def read_lef(paths):
                 pins[pin.group(1)] = {
                     "direction": direction.group(1) if direction else "INPUT",
                     "gate_area": max(float(value) for value in gate) if gate else 0.0,
+                    "ratio": max(float(value) for value in ratio) if ratio else 0.0,
                     "box": (min(xs), min(ys), max(xs), max(ys)) if xs else None,
                 }
             masters[name] = {
@@ -301,6 +303,9 @@ def main():
     parser.add_argument("--span-logic", type=float, required=True, help="span limit of other tie nets, um")
     parser.add_argument("--gap", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
                         help="column gap in um, else taken from the macro positions")
+    parser.add_argument("--antenna-ratio", type=float, required=True,
+                        help="cumulative metal to gate area ratio of the routing layers")
+    parser.add_argument("--wire-width", type=float, required=True, help="signal wire width in um")
     parser.add_argument("--placed", action="store_true", help="placed DEF: routes are not required")
     parser.add_argument("--report", help="file for the table of every tie net")
     args = parser.parse_args()
@@ -342,6 +347,7 @@ def main():
             kind = tie["master"]
             points = [pin_point(tie, masters[kind], tie_pin)]
             macros, logic, ports, diodes, gate_area = set(), 0, 0, 0, 0.0
+            wire_limit = None
             for part in net["connections"]:
                 if part == (tie_name, tie_pin):
                     continue
@@ -362,7 +368,13 @@ def main():
                 if component["status"] == "UNPLACED":
                     breaches["placed"].append(f"{part[0]} on {name} is not placed")
                 points.append(pin_point(component, master, part[1]))
-                gate_area += master["pins"][part[1]]["gate_area"]
+                pin = master["pins"][part[1]]
+                gate_area += pin["gate_area"]
+                if pin["gate_area"] > 0:
+                    # Wire that one gate alone may carry before the tie's diffusion joins it,
+                    # less what the pin's own metal already holds
+                    allowed = (args.antenna_ratio - pin["ratio"]) * pin["gate_area"] / args.wire_width
+                    wire_limit = allowed if wire_limit is None else min(wire_limit, allowed)
                 if master["class"] == "BLOCK":
                     macros.add(part[0])
                 else:
@@ -392,11 +404,14 @@ def main():
                 breaches["placed"].append(f"{tie_name} is not placed")
             if not args.placed and not net["routed"]:
                 breaches["routed"].append(f"{name} has no route")
+            if not args.placed and net["routed"] and wire_limit is not None and net["length"] > wire_limit:
+                breaches["antenna"].append(f"{name} routes {net['length']:.2f} um, over the {wire_limit:.2f} um "
+                                           "that its weakest gate allows")
             counts[kind, load_type, "nets"] += 1
             counts[kind, load_type, "loads"] += loads
             counts[kind, load_type, "diodes"] += diodes
             rows.append((name, kind, load_type, loads, span, net["length"], gate_area, tie_name, tie["x"], tie["y"],
-                         diodes))
+                         diodes, wire_limit))
 
         ties_found = 0
         for name, component in sorted(components.items()):
@@ -433,6 +448,9 @@ def main():
         longest = max(routed, key=lambda row: row[5])
         print(f"INFO longest route {longest[5]:.2f} um ({longest[0]}, {longest[3]} loads, "
               f"gate area {longest[6]:.4f} um2), {len(routed)} tie nets routed")
+        tightest = min((row for row in routed if row[11] is not None), key=lambda row: row[11] - row[5])
+        print(f"INFO least antenna margin {tightest[11] - tightest[5]:.2f} um ({tightest[0]}: routed "
+              f"{tightest[5]:.2f} um of {tightest[11]:.2f} um)")
     else:
         print("INFO no tie net is routed")
 
@@ -450,11 +468,11 @@ def main():
 
     # Verdict
     labels = {"loads": "load count", "span": "span", "mixed": "mixed loads", "gap": "column gap",
-              "routed": "routes", "driver": "drivers", "placed": "placement"}
+              "routed": "routes", "antenna": "wire per gate", "driver": "drivers", "placed": "placement"}
     failed = False
     for key, label in labels.items():
-        if key == "routed" and args.placed:
-            print("INFO routes not checked, placed DEF")
+        if key in ("routed", "antenna") and args.placed:
+            print(f"INFO {label} not checked, placed DEF")
             continue
         found = breaches.get(key, [])
         if found:
