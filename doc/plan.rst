@@ -93,7 +93,8 @@ The macros stand in four rows of two, pushed toward the south. Rows 1
 and 2 hold buffer A and face each other across channel A, rows 3 and 4
 hold buffer B around channel B, and rows 2 and 3 meet back to back with
 a 40 um gap. Each channel is about 180 um high and open at both ends. The
-two macros of a row stand 20 um apart. A row is 2 x 784.48 + 20 =
+two macros of a row stand 20 um apart (57.44 um from release 1.6,
+section 13). A row is 2 x 784.48 + 20 =
 1,589 um wide, which leaves a west column of 50 um for the mapper's write
 path and an east column of about 154 um for the stream out, projector
 and loop bus registers, where both channels end. The stack is
@@ -336,7 +337,7 @@ placement with their work.
 From synthesis to GDS the flow takes about 2 minutes on 8 threads.
 
 Signals route on Metal2 to Metal5, and reach the Metal1 pins. Metal2 is
-derated for global routing only where cells stand, so the 20 um gaps
+derated for global routing only where cells stand, so the 20 um gaps (release 1.5)
 between the macros of a row keep all of their tracks. Every vertical
 wire between the north region and the channels passes the macro rows in
 the west column, those gaps or the east column. The overflow that the
@@ -1159,13 +1160,15 @@ channels, which the trunk of its tree needs.
 The layers and the macros' Metal5 grid are the product's. The
 TopMetal1 straps of each supply are 5 um wide, and the grid places the
 second supply half a pitch after the first. The product's pitch of 75.6
-um from 30 um would put its VDD strap at 871.68 um, inside the wider
-column gap. The derivative's pitch is 74.4 um from 3 um (``PDN_CORE_STRAPS``):
-VDD stands at 13.08 um plus multiples of 74.4 um, at least 12.6 um from
-every macro edge and out of the gap, and VSS at 50.28 um plus multiples
-of 74.4 um, which puts one VSS strap at 868.68 um inside the gap (design
-review, finding H2). A strap of each supply stands in the west column,
-where the product has only VDD. That is 27 VDD and 26 VSS straps over
+um from 30 um would put a strap at 871.68 um, inside the wider
+column gap. The derivative's pitch is 74.4 um from 3 um (``PDN_CORE_STRAPS``).
+The grid puts VSS at the offset: VSS stands at 13.08 um plus multiples
+of 74.4 um, and VDD half a pitch on, at 50.28 um plus multiples of
+74.4 um, which puts one VDD strap at 868.68 um inside the gap (design
+review, finding H2, where the two supplies were named the other way;
+the final DEFs give the names used here and in section 13). A core strap
+of each supply stands in the west column, where the product has only
+VSS. That is 27 VDD and 26 VSS straps over
 1,960 um against 24 and 23 over 1,793 um in the product, for
 about the same power, so the static drop was estimated at the product's
 (0.056% at 103 MHz in signoff-11). Sign-off measured 0.041% on VDD and
@@ -1519,7 +1522,7 @@ channel, about 20 nets, and the two mismatch bits back, against 226 to
 (derivative, placed, section 11). The compares stand on the buffers'
 read data, which already runs from the channels to the north band, so
 no address or select net returns. Across the derivative's column gap
-(about 80 tracks a row, the stack's weakest point, section 11.2): the
+(about 80 tracks a row in release 1.5, the stack's weakest point, section 11.2): the
 same 22 nets at most, against 229 and 311 nets on 777 horizontal tracks
 in channels A and B. The route budget (``scripts/route_budget.py``) is recounted on
 the placed layouts and the gap's worst gcell usage given after global
@@ -1690,7 +1693,9 @@ tracks.
 13.2 Gap fix
 ------------
 
-The fix has three parts, each tied to the gcells that it relieves.
+The fix has five parts, each tied to the gcells that it relieves. They
+were judged at global route in trials gap-1 to gap-11 (run record of
+release 1.6).
 
 * The rows are taken out of the gap over the stack and its mouth
   (``flow/gap_rows.tcl``, after the rows are cut at the macros), so the
@@ -1698,23 +1703,37 @@ The fix has three parts, each tied to the gcells that it relieves.
   that crosses the gap (VSS at 871.68 um in the product, VDD at
   868.68 um in the derivative) stays, on TopMetal1 only. Trial gap-1
   showed the blocked tracks gone, but global routing with timing
-  weights then filled the product's 20 um gap to its capacity with
-  88 nets a row.
-* Both gaps are 57.44 um wide, from 842.56 to 900.00 um in the product
-  and from 849.76 to 907.20 um in the derivative: eight gcells of
-  7.2 um, with the east edge on a gcell line and the west edge 0.16 um
-  past one, the closest that the 0.48 um site grid allows for the
-  macro's width. The product's width comes out of its east column,
+  weights then filled the product's 20 um gap with 88 nets a row.
+* The product's gap is 57.44 um wide, from 842.56 to 900.00 um, and the
+  derivative's 50.24 um, from 849.76 to 900.00 um: eight and seven
+  gcells of 7.2 um, with the east edge on a gcell line and the west edge
+  0.16 um past one, the closest that the 0.48 um site grid allows for
+  the macro's width. The product's width comes out of its east column,
   which narrows from 154 to 119 um, and 2.4 um out of its west column
-  (48 um); the derivative's out of its 292 um east column. At 43.04 um
-  (trial gap-2) the product's gap was still at 88 to 97% in its whole
-  gcells, and the derivative's at 87 to 93%.
+  (48 um). The derivative's west column is 55.20 um (55.68 in 1.5) and
+  its east column 285.44 um (292.16). At 43.04 um (trial gap-2) the
+  product's whole gcells were still at 88 to 97%. At 57.44 um the
+  derivative's VSS strap at 905.88 um stood 1.32 um inside the gap's
+  east edge, and its via stacks on the rails of the channels and the
+  back-to-back rows filled the edge column (trial gap-7: 9 gcells at 97
+  to 100%); at 50.24 um the strap clears the gap by 3.38 um.
 * The wires that leave the gap at the top of the stack turned in the
   gcell row that the top of row 4 cuts, where the north band's Metal2
-  derate began (trial gap-4: 28 to 30 of 30 tracks in that row, every
-  other gap gcell of the product at 87% or less). The gap's placement
-  blockage and its full Metal2 now reach two gcell rows further up, a
-  mouth of about 17 um that holds no cells.
+  derate began (trial gap-4: 28 to 30 of 30 tracks in that row). The
+  gap's placement blockage, its full Metal2 and its lack of rows now
+  reach two gcell rows further up, a mouth of about 17 um that holds no
+  cells. The core strap over the gap then fed the first rails above the
+  mouth, and its gcell there was full (trial gap-10: 30 of 30 at
+  871.20, 1785.60 um). The rows under that strap, 1 um wider than it on
+  each side, are held off for five more gcell rows.
+* Every single-track overflow of trials gap-5 to gap-8 lay in a gcell
+  column of a core strap, whose via stacks block about ten of the 15
+  Metal2 and Metal4 tracks at every rail, and where the cells' Metal2
+  derate of 0.65 came on top. Those columns now keep their Metal2.
+* The incremental routes after the stage's repairs get a few passes
+  and no congestion rounds, and left one gcell edge a track over
+  (gap-8). The repaired netlist is routed once more in full
+  (``flow/route_final.tcl``), and the overflow is read from that route.
 
 A reserve of 10 or 15% of the gap's tracks held back from global
 routing by a region adjustment (trials gap-3 and gap-4) overflowed by
@@ -1722,12 +1741,16 @@ routing by a region adjustment (trials gap-3 and gap-4) overflowed by
 dropped. Global routing runs with timing weights in both layouts.
 
 ``make gap-usage`` reads the router's usage and capacity of Metal2 and
-Metal4 in each gcell of the gap over the stack, channels included. The
-router counts tracks under an obstruction as used. Where a macro spans
-a gcell's height, the tracks under it are taken out of both usage and
-capacity, so a gcell that the west edge cuts is read over its free
-tracks. The check fails if a gcell shows less usage than its blocked
-tracks. Release 1.5 read 100% in both layouts by this measure.
+Metal4 in each gcell of the gap, from the bottom of the stack to twelve
+gcell rows above its top, so the channels, the mouth and the first rows
+of the north band are read. The router counts tracks under an
+obstruction as used. Where a macro spans a gcell's height, the tracks
+under it are taken out of both usage and capacity, so a gcell that the
+west edge cuts is read over its free tracks. Above the mouth the cells'
+derate and the straps' via stacks count as used. The check fails if
+any gcell is over 90%, and if a gcell shows less usage than its
+blocked tracks. It failed on the database of release 1.5 (final-11:
+21 of 21 free tracks at 842.40, 1238.40 um).
 
 13.3 Shared tie cells
 ---------------------
@@ -1748,12 +1771,25 @@ that reaches only one SRAM gate. A net whose pins lie in a box of
 half-perimeter D routes in about 2D at most (a trunk and a stub to each
 pin), so D = 90 um. The logic loads have larger gates (0.3276 um2 at a
 flop's reset, 0.2262 um2 at a data input), so the same D holds for them.
+The 2D bound is not exact: eight pins on a ring around their tie cell
+need exactly 2D, and some SRAM pins carry more metal of their own. An
+``A_BIST_ADDR`` pin's own antenna ratio reaches 68.93, which leaves
+(200 - 68.93) x 0.20085 / 0.20 = 131.6 um of wire, and the smallest
+approved logic gate (0.1092 um2, a flop's data input or a delay cell)
+allows 109.2 um. ``make check-ties`` therefore also holds the routed
+wire of every tie net to the allowance of its weakest pin, (200 - its
+ratio) x its gate area / 0.20 um, besides the span.
 
 ``flow/tie_share.tcl`` runs after detailed placement. It finds every
 pin that a tie cell drives, groups each SRAM's pins along its edge and
-the logic pins by location, at most N pins of one kind within D, keeps
-one tie cell of each group on a free site beside its pins outside the
-gap, and removes the rest. No pin is tied to a rail. Run on the placed
+the logic pins by location, at most N pins of one kind within D less
+10 um, keeps one tie cell of each group on a free site beside its pins
+outside the gap, and removes the rest. The span includes the tie cell,
+and the 10 um are for the cells that later stages still move. No pin is
+tied to a rail. The router's tree builder and its repairs give every
+tied SRAM pin its own tie cell again (RSZ-9912), so the step runs again
+after the clock tree, after the repairs of global routing and after the
+repairs of each ECO round, whose routes then take in the tie nets. Run on the placed
 1.5 databases, the step gave the following counts.
 
 .. table:: Table 28. Tie cells at N = 8 and D = 90 um, 1.5 placements
@@ -1775,8 +1811,12 @@ gap, and reports the routed length of each.
 ----------------
 
 The TopMetal1 straps are the block's supply pins. The core straps keep
-their pitch and positions. The straps that the grid had added in the
-gap (product: VDD at 851.90 um and VSS at 858.74 um, beside each of the
-four macro rows; derivative: VSS at 856.46 um, likewise) are no longer
-built, since the gap holds no rails. The integration sheet lists them,
-and the hand-off compares every supply pin with release 1.5.
+their pitch and positions, and the grid puts VSS at the offset and VDD
+half a pitch on. The straps that the grid had added in the gap (product:
+VDD at 851.90 um and VSS at 858.74 um, beside each of the four macro
+rows; derivative: VSS at 856.46 um, likewise) are no longer built,
+since the gap holds no rails. The grid also adds a VDD strap in the
+product's west column (21.98 um in release 1.5), where no VDD core
+strap crosses the rows; it moves with the narrower column. The
+hand-off compares every supply pin with release 1.5 and lists each
+difference, and the integration sheet gives the list.

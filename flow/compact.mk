@@ -24,19 +24,20 @@ export DIE_AREA  = 0 0 1980.00 1980.00
 export CORE_AREA = 10.08 18.90 1969.92 1961.82
 
 # The macro stack is the product's but for the gap between the macro
-# columns, which the vertical wires between the channels and the north
-# band need wider (plan, section 11). Its edges stand on the 7.2 um grid
-# of the global router's cells (849.60 and 892.80 um), since cells cut by
-# a macro edge lost most of their capacity. The stack stands 1,750 um high
-# at the south-west of the core and leaves a north band of 193 um and an
-# east column of 292 um.
+# columns (plan, sections 11 and 13). The gap runs from 849.76 to
+# 900.00 um: its east edge stands on the 7.2 um grid of the global
+# router's cells and its west edge 0.16 um past it, the nearest on the
+# site grid, since gcells cut by a macro edge lost most of their
+# capacity. At 57.44 um the VSS strap at 905.88 um stood inside its east
+# edge. The stack stands 1,750 um high at the south-west of the core and
+# leaves a west column of 55.2 um, a north band of 193 um and an east
+# column of 285 um.
 export MACRO_ROWS = 55.2 50.24 180.0 40.0
 
-# The product's VDD straps would stand in the wider gap, with via stacks
-# to every rail across its vertical tracks. At 74.4 um from 3 um the VDD
-# straps keep 12.6 um or more from the macro edges, and a strap of each
-# supply feeds the west column. VSS, half a pitch on, keeps one strap in
-# the gap (868.68 um).
+# Straps at 74.4 um from 3 um: VSS at the offset and VDD half a pitch
+# on, so that a strap of each supply feeds the west column. One VDD strap
+# stands in the gap (868.68 um), where the gap's lack of rows leaves it
+# without via stacks.
 export PDN_CORE_STRAPS = 74.4 3.0
 
 # Pins on the product's edges in the product's order
@@ -47,6 +48,6 @@ export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# The derivative's 43.04 um gap routes with timing weights; without them
-# its gap overflowed by 57 tracks.
+# The derivative's gap routes with timing weights; without them its
+# 43.04 um gap of release 1.4 overflowed by 57 tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose

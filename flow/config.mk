@@ -51,15 +51,16 @@ export DONT_USE_CELLS = $(shell grep -v '^\#' $(APPROVED_DIR)/dont_use.txt)
 # W = 3778 sites = 1813.44 um and height 2720.16 um (die 4,932,847 um2).
 # The core is 3736 sites (1793.28 um) by 710 rows (2683.80 um),
 # 4,812,808 um2. Four macro rows with their channels take 1,746 um of its
-# height, and a row of two macros 1,589 um of its width, which leaves a
-# west column of 50 um and an east column of about 154 um
-# (macro_rows.tcl).
+# height.
 export DIE_AREA  = 0 0 1813.44 2720.16
 export CORE_AREA = 10.08 18.90 1803.36 2702.70
 
 # Macro stack (macro_rows.tcl), in um: west column, gap between the two
 # macro columns, channel between facing rows, gap between the back-to-back
-# rows 2 and 3
+# rows 2 and 3. The gap runs from 842.56 to 900.00 um, its east edge on
+# the global router's 7.2 um gcell grid and its west edge 0.16 um past it,
+# the nearest on the site grid (plan, section 13). A row is 1,626 um
+# wide, with a west column of 48 um and an east column of 119 um.
 export MACRO_ROWS = 48.0 57.44 180.0 40.0
 
 # TopMetal1 strap pitch and offset from the core's west edge, in um
