@@ -11,29 +11,8 @@
 # lines into classes.
 
 read_db $::env(ODB)
-set block [ord::get_db_block]
-set grid  [$block getGCellGrid]
-if {$grid eq "NULL"} {
-  puts "gap_demand: FAIL, the database holds no global route grid"
-  exit 1
-}
-set dbu [$block getDbUnitsPerMicron]
-
-# Gap and stack
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-if {[llength $macros] != 8} {
-  puts "gap_demand: FAIL, [llength $macros] macros, expected 8"
-  exit 1
-}
-set gap_x0   [lindex [lsort -integer [lmap box $macros { $box xMax }]] 0]
-set gap_x1   [lindex [lsort -integer [lmap box $macros { $box xMin }]] end]
-set stack_y0 [tcl::mathfunc::min {*}[lmap box $macros { $box yMin }]]
-set stack_y1 [tcl::mathfunc::max {*}[lmap box $macros { $box yMax }]]
+set check_name gap_demand
+source [file join [file dirname [info script]] gap_bounds.tcl]
 
 # Logical ends of a net, through buffers and delay cells
 proc is_repeater {inst} {

@@ -4,45 +4,14 @@
 # ----------------------------------------------------------------
 #
 # Run in the router's session with ODB (the database after global
-# routing) and REPORT in the environment. For each gcell column that
-# the gap between the macro columns touches, the report gives the most
-# used gcell of the vertical layers inside the macro stack, and at its
-# end the worst gcell of the whole gap.
+# routing), REPORT and GAP_USAGE_LIMIT (percent) in the environment, and
+# MAP for the picture. For each gcell column that the gap between the
+# macro columns touches, the report gives the most used gcell of the
+# vertical layers, and at its end the worst gcell of the whole gap.
 
 read_db $::env(ODB)
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set grid  [$block getGCellGrid]
-if {$grid eq "NULL"} {
-  puts "gap_usage: FAIL, the database holds no global route grid"
-  exit 1
-}
-set dbu [$block getDbUnitsPerMicron]
-
-# ----------------------------------------------------------------
-# Gap and stack
-# ----------------------------------------------------------------
-
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-if {[llength $macros] != 8} {
-  puts "gap_usage: FAIL, [llength $macros] macros, expected 8"
-  exit 1
-}
-set west_edges [lsort -integer [lmap box $macros { $box xMax }]]
-set east_edges [lsort -integer [lmap box $macros { $box xMin }]]
-set gap_x0  [lindex $west_edges 0]
-set gap_x1  [lindex $east_edges end]
-set stack_y0 [tcl::mathfunc::min {*}[lmap box $macros { $box yMin }]]
-set stack_y1 [tcl::mathfunc::max {*}[lmap box $macros { $box yMax }]]
-if {$gap_x1 <= $gap_x0} {
-  puts "gap_usage: FAIL, no gap between the macro columns"
-  exit 1
-}
+set check_name gap_usage
+source [file join [file dirname [info script]] gap_bounds.tcl]
 
 # ----------------------------------------------------------------
 # Tracks under the macros
