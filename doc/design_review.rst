@@ -386,3 +386,56 @@ following table.
             6.4e-14 pF; the Liberty gives 0.064 pF. A table              buffers in base-120 was not traced, and
             number was wrong.                                            the read nets stay kept from repair.
    =======  ===================================================  ========  ==========================================  ==================================
+
+9 Release 1.6 findings
+======================
+
+Release 1.6 widens the column gap, takes the rows out of it and shares
+the tie cells (plan, section 13). The plan section was written from the
+release 1.5 layouts and global-route trials and committed first (commit
+94ab378). One reviewer who had only the requirements, the plan and the
+kit's LEF and Liberty files then worked through it. The plan was fixed
+(commit 12269b5), and the layouts of the release were built after. The
+findings are listed in the following table.
+
+.. table:: Table 8. Release 1.6 findings
+
+   =====  ===================================================  ========  ==========================================  ==================================
+   No.    Failing case                                         Severity  Fix                                         Covered by
+   =====  ===================================================  ========  ==========================================  ==================================
+   L1     The gap check read Metal2 and Metal4 over the        serious   ``make gap-usage`` reads to twelve gcell    ``make gap-usage`` in ``make
+          stack only. Above the mouth the product's strap at             rows above the stack, fails over 90%, and   checks`` (failed on final-11);
+          871.68 um feeds every rail with a via stack, and               failed on the 1.5 database. Trial gap-11    trials gap-11 and gap-12
+          the wires that leave the gap meet it there. The                found 30 of 30 tracks at 871.20, 1785.60
+          check's own failure could no longer occur.                     um; the rows under that strap are held off
+                                                                         for five gcell rows above the mouth.
+   L2     No route of the chosen setup was reported, and no    minor     The limit is 90% per gcell, and plan 13.2   plan 13.5, trial gap-11 and the
+          limit was stated.                                              and 13.5 give the worst gcell of each       release layouts
+                                                                         layout.
+   L3     The net names of the straps in the gap disagreed     minor     The final DEFs name the strap at the        hand-off supply pin comparison
+          with plan 11.5, and the product's west column                  offset VSS; plan 11.5 had the names the
+          depends on a strap that the grid adds.                         other way and is corrected. Plan 13.4
+                                                                         lists the west column's added VDD strap;
+                                                                         the hand-off lists every supply pin that
+                                                                         differs from release 1.5.
+   L4     In the derivative a strap at 905.88 um stood 1.32    serious   The derivative's gap is 849.76 to 900.00    trial gap-8 (worst gcell 80%),
+          um inside the 57.44 um gap; its via stacks block               um (50.24 um); the strap clears it by       release layout of the derivative
+          the gap's edge column.                                         3.38 um. Trial gap-7 had shown the edge
+                                                                         column at 97 to 100% in 9 gcells.
+   L5     D = 90 um does not hold for every pin: an            minor     ``make check-ties`` holds each tie net's    ``make check-ties`` (failed on a
+          ``A_BIST_ADDR`` pin's own ratio of 68.93 leaves                routed wire to the allowance of its         wire-per-gate input of ratio 75)
+          131.6 um of wire, the smallest logic gate 109.2 um,            weakest pin besides the span.
+          and eight pins on a ring need exactly 2D.
+   L6     Later stages move tie cells and loads; a group       minor     Groups are formed 10 um inside D (the span  ``make check-ties`` on both final
+          formed at D fails at the first move.                           includes the tie cell), and the sharing     DEFs
+                                                                         runs again after each stage that splits
+                                                                         the tie nets.
+   L7     Sections 4.2, 7.1, 11.2, 11.6 and 12.5 kept release  minor     Marked as figures of earlier releases,      plan 13.5 (clock tree)
+          1.5 figures; 11.6 tied the product's tree to the               with section 13 for release 1.6. The
+          stack's east edge at 1,649.44 um.                              projector's gate stays west of the new
+                                                                         edge at 1,684.48 um.
+   =====  ===================================================  ========  ==========================================  ==================================
+
+The reviewer worked through the gap geometry, the tie counts and areas,
+the load of a tie net, the IR drop of the cut rails, the clock tree with
+the moved macros and the derivative's slot, and found them sound.

@@ -1632,7 +1632,7 @@ Release 1.6 rebuilds both layouts from the frozen RTL of release 1.5
 macro columns and with shared tie cells. The die, core, pins, macro
 rows, channels, orientations and strap pitch of each layout are kept.
 This section was written from the 1.5 layouts (final-11, compact-16)
-and from global-route trials gap-1 to gap-5 of the flow changes below,
+and from global-route trials of the flow changes below,
 before the layouts of the release.
 
 13.1 Gap demand in release 1.5
@@ -1694,7 +1694,7 @@ tracks.
 ------------
 
 The fix has five parts, each tied to the gcells that it relieves. They
-were judged at global route in trials gap-1 to gap-11 (run record of
+were judged at global route in trials gap-1 to gap-12 (run record of
 release 1.6).
 
 * The rows are taken out of the gap over the stack and its mouth
@@ -1723,16 +1723,16 @@ release 1.6).
   gap's placement blockage, its full Metal2 and its lack of rows now
   reach two gcell rows further up, a mouth of about 17 um that holds no
   cells. The core strap over the gap then fed the first rails above the
-  mouth, and its gcell there was full (trial gap-10: 30 of 30 at
+  mouth, and its gcell there was full (trial gap-11: 30 of 30 at
   871.20, 1785.60 um). The rows under that strap, 1 um wider than it on
   each side, are held off for five more gcell rows.
-* Every single-track overflow of trials gap-5 to gap-8 lay in a gcell
-  column of a core strap, whose via stacks block about ten of the 15
+* Four of the five small overflows of trials gap-5 to gap-9 (one to
+  three tracks) lay in a gcell column of a core strap, whose via stacks block about ten of the 15
   Metal2 and Metal4 tracks at every rail, and where the cells' Metal2
   derate of 0.65 came on top. Those columns now keep their Metal2.
 * The incremental routes after the stage's repairs get a few passes
   and no congestion rounds, and left one gcell edge a track over
-  (gap-8). The repaired netlist is routed once more in full
+  (gap-9). The repaired netlist is routed once more in full
   (``flow/route_final.tcl``), and the overflow is read from that route.
 
 A reserve of 10 or 15% of the gap's tracks held back from global

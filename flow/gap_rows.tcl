@@ -55,7 +55,7 @@ puts [format "gap_rows: %d row pieces in the gap from %.2f to %.2f um taken out,
 
 # A core strap over the gap feeds the rails above the mouth with a via
 # stack at each, which blocked the wires that leave the gap there (trial
-# gap-10: 30 of 30 tracks in the strap's gcell just above the mouth). Its
+# gap-11: 30 of 30 tracks in the strap's gcell just above the mouth). Its
 # rails, 1 um wider than the strap on each side, start five gcell rows
 # higher. The strap pitch and offset are those of pdn.tcl, with straps of
 # 5 um and the second supply half a pitch on.

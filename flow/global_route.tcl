@@ -98,8 +98,9 @@ set cell_areas [list [list $core_x0 $core_y0 $west_edge $core_y1] [list $east_ed
 lappend cell_areas [list $gap_x0 [expr {$mouth_y + 0.01}] $gap_x1 $core_y1]
 # The via stacks of a core strap already block about ten of the 15
 # Metal2 tracks of its gcells at every rail, and the derate came on top,
-# which left 4 to 6 tracks there: each overflow of trials gap-5 to gap-7
-# stood in a strap's gcell column. Those columns keep their Metal2.
+# which left 4 to 6 tracks there: four of the five small overflows of
+# trials gap-5 to gap-9 stood in a strap's gcell column. Those columns
+# keep their Metal2.
 set strap_columns {}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach net [[ord::get_db_block] getNets] {
