@@ -121,14 +121,21 @@ The stand-alone SDC counts port delays from the clock edge. The arrival
 of each clock at the reference register of the block's budgets is added
 to the input delays and taken off the output delays. With the block's
 constraints the timer also removes the pessimism of the clock tree that
-an output's launching register shares with the reference register. Every
-such register shares the tree at least down to one last common pin, so
-the output delays of the stand-alone SDC carry the removal at that pin as
-a credit, taken off ``-max`` and added to ``-min``. The credit is found
-per mode and corner and stated at the head of the file. At the slow
-corner of run handoff-5 it was 0.101 ns on ``clk`` and 0.193 ns on
-``reg_clk``. An output whose register shares more of the tree keeps the
-rest as pessimism.
+an output's launching register shares with the reference register. The
+output delays of the stand-alone SDC carry that removal as a credit,
+taken off ``-max`` and added to ``-min``. Each clock has one credit, the
+removal at the last pin that every register launching an output of the
+clock shares with the reference register, and it is stated at the head
+of the file. An output whose registers share more of the tree gets its
+own credit, the removal at the last pin that they share with the
+reference register. Its delays are given again after the line of its
+budget, headed by that credit and pin, and they replace the first. An
+output that a register of another clock also reaches, or that a
+register clocked on the falling edge launches, gets no credit. The
+credits are found for each mode and corner, because the reference
+register is chosen at each corner afresh. At the slow corner of run
+handoff-12 the clock's credit was 0.098 ns on ``clk`` and 0.192 ns on
+``reg_clk``, and ``scan_out[4]`` had its own credit of 0.207 ns.
 
 The model check times the netlist flat with the SPEF of each corner and
 the mode's constraints, and compares every figure that the model states.
@@ -438,11 +445,6 @@ The following items are open in this sheet:
   of the grade (9.708 or 8.333 ns), tighter
   than the block's reset bound, and the model check holds it against
   flat timing without that bound.
-- The stand-alone SDC views still time outputs more pessimistic than the
-  block's constraints, by up to 31 ps at the fast corner and 19 ps at
-  the slow one in run handoff-7 (Table 3), where an output's register
-  shares more of the clock tree with the reference register than the
-  credit counts.
 - The models carry no output launched on one clock and captured on the
   other. The hand-off stops on such a path, and layout final-9 has
   none.
@@ -754,9 +756,64 @@ outlines and footprints are those of release 1.4, and the LEF checks
 against the outlines, the pin files and the final DEFs passed. The
 timing models match the flat timing of the layout within 5, 2 and 1 ps
 (product) and 3, 2 and 1 ps (derivative) at the slow, typical and fast
-corners, in both modes. The stand-alone output constraints are
-pessimistic by up to 110, 70 and 47 ps (product) and 58, 124 and 24 ps
-(derivative), against 19, 10 and 31 ps and 53, 98 and 22 ps in release
-1.4. The cause of the larger figures at the slow corner was not traced;
-the stand-alone views stay pessimistic, which the chip's timing can
-take.
+corners, in both modes. The stand-alone output constraints of runs handoff-10 and handoff-11
+were pessimistic by up to 110, 70 and 47 ps (product) and 58, 124 and
+24 ps (derivative) at the slow, typical and fast corners, against 19,
+10 and 31 ps and 53, 98 and 22 ps in release 1.4. Each clock then had
+one credit, the removal at the last pin that every register launching
+one of its outputs shares with the reference register. An output whose
+register shares more of the tree lost the rest of the removal. The
+reference register is the register nearest the mean arrival of the
+clock's tree at the corner, and the larger figures come from where it
+now stands. The largest figures are traced in the following table, where
+the removal is that of the timer at the last pin that the output's
+register shares with the reference register.
+
+.. table:: Table 20. Largest stand-alone output pessimism, runs handoff-10 and handoff-11
+
+   ==========  ======  ==============================  ======================  ====================================  ===================================  =======  ======  ==========
+   Layout      Corner  Reference register              Output                  Launching register                    Last common pin                      Removal  Credit  Pessimism
+                                                                                                                                                          (ps)     (ps)    (ps)
+   ==========  ======  ==============================  ======================  ====================================  ===================================  =======  ======  ==========
+   final-11    slow    ``u_mapper.u_pack.``            ``scan_out[4]``         ``u_mapper.u_pack.wr_data_q[23]``     ``clkbuf_0__00540_/X``               207.5    97.6    110
+                       ``hold_plain_q[13]``
+   final-11    typ     ``u_clipper.g_lane[0].``        ``loop_res_data[13]``   ``u_clipper.g_lane[0].u_lane.``       ``clkbuf_2_1_0__00519_/X``           130.1    60.6    70
+                       ``u_lane.root_s4[13]``          to ``[16]``             ``residue[13]`` to ``[16]``
+   final-11    fast    ``u_mapper.u_pack.``            ``scan_out[4]``         ``u_mapper.u_pack.wr_data_q[23]``     ``clkbuf_0__00540_/X``               86.8     40.3    47
+                       ``hold_conjugate_q[4]``
+   compact-16  slow    ``u_regs.u_front_end.``         ``reg_ack``,            ``u_regs.u_front_end.request_q``      ``reg_clk_north_branch/X``           241.6    183.8   58
+                       ``request_in_q``                ``scan_out[7]``
+   compact-16  typ     ``u_clipper.g_lane[1].``        ``loop_res_data[27]``   the reference register                its clock pin                        148.8    24.8    124
+                       ``u_lane.residue[3]``
+   compact-16  fast    ``u_regs.u_front_end.``         ``reg_ack``,            ``u_regs.u_front_end.ack_q`` and      ``reg_clk_north_branch/X``           99.5     75.6    24
+                       ``load_enable_q``               ``scan_out[7]``         ``request_q``
+   ==========  ======  ==============================  ======================  ====================================  ===================================  =======  ======  ==========
+
+In the product the clock credit and its pin (``clkbuf_leaf_1_clk_trunk/X``)
+are those of release 1.4, and the branch behind the mapper's clock gate
+``u_mapper.u_clock_gate.u_icg`` is built as it was. In release 1.4 the
+reference register stood in the capture banks of ``u_buffer_b`` at the
+slow and typical corners, which launch no output, and the register of
+``scan_out[4]`` (``u_mapper.u_pack.wr_data_q[42]``) shared only the
+trunk with it. In release 1.5 the mean arrival at the slow corner rose
+from 2.371 to 2.417 ns, and the reference register moved into the
+mapper's branch at the slow and fast corners and into the clipper's at
+the typical corner. The tail of scan chain 4 and the residue registers
+share those branches.
+
+In the derivative the clipper's gated branch is split into copies of
+its branch buffer behind three balance cells. At the typical corner the
+reference register and the registers of ``loop_res_data[25]``,
+``[26]``, ``[36]``, ``[43]``, ``[44]`` and ``[47]`` hang on one leaf
+buffer (``clkbuf_leaf_17_clk_gate13_north``) under the copy
+``clk_gate13_north_branch_copy2``, with a removal of 148.5 ps, and the
+reference register launches ``loop_res_data[27]`` itself. In release
+1.4 the worst output of that corner shared the branch buffer
+``clk_gate13_channel_b_branch`` with the reference register (128.1 ps
+against a credit of 30.6 ps). At the slow and fast corners the
+reference register of ``reg_clk`` moved from the read data registers to
+the request registers, which launch ``reg_ack`` and ``scan_out[7]``.
+
+Since runs handoff-12 and handoff-13 each output gets the removal of its
+own registers, and every output of both layouts times within 1 ps of the
+block's constraints (Table 3).

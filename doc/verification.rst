@@ -750,6 +750,8 @@ It was compared with the kit's behavioral model on random traffic on
 both ports, ``A_BIST_EN`` switching included: 557,000 samples in the
 two-state simulator and three runs of 186,000 samples with unknowns on
 control and address pins in the four-state simulator, with no mismatch.
+That comparison had no committed bench; release 1.6 adds it as ``make
+sram-model-check`` (section 15).
 
 The model places faults given by ``+sram_fault`` in one SRAM (0 to 7,
 found from the instance path, on RTL and netlists), each with an
@@ -900,4 +902,60 @@ first address changed, on a missing netlist, and an RTL copy with
 - The fault windows are in nanoseconds at 9.708 ns; a slower clock fails
   the run with a message, and the BIST runs are not repeated at
   8.333 ns.
-- Power during a test is not simulated.
+- Power during a test is not simulated by the testbench. ``make
+  test-power`` measures it with sign-off's power check (integration
+  sheet, section 15.3).
+
+15 Release 1.6
+==============
+
+Release 1.6 changes no RTL and no testbench file: the testbench of
+release 1.5 is locked again as it landed, and every run passes as in
+release 1.5. ``make equivalence-frozen`` proves each final netlist equal
+to the frozen RTL of commit 43e3587.
+
+15.1 SRAM model check
+---------------------
+
+``make sram-model-check`` drives the bench's SRAM model and the kit's
+behavioral model side by side (``tb/model_check/sram_model_check_tb.sv``),
+with the kit's wrapper copied into the build folder under a new module
+name. Both ports carry random traffic in every cycle, ``A_BIST_EN``
+switches between cycles, and the write masks are all ones, all zeros,
+one byte, one bit or random. ``A_DOUT`` is compared bit for bit twice a
+cycle, four-state: an unknown bit agrees only with an unknown bit. In a
+quarter of the four-state segments unknowns are driven on the enables,
+``A_BIST_EN``, a clock's high phase and address, data or mask bits. The
+first mismatch fails the run with the cycle, the bits and both words.
+The draws are given in the following table (run record of the SRAM
+model comparison).
+
+.. table:: Table 19. Draws of the SRAM model check
+
+   ======  ===========================================================  ==========================
+   Draw    Runs                                                         Where
+   ======  ===========================================================  ==========================
+   short   100,000 two-state, 2 x 50,000 four-state, 50,000 four-state  CI (about 6 s)
+           with a stuck-at fault armed, 100,000 in Verilator
+   full    560,000 two-state, 3 x 186,000 four-state, 186,000 with      ``make checks`` (about 7 s)
+           the fault, 560,000 in Verilator
+   ======  ===========================================================  ==========================
+
+``make sram-model-check-planted`` applies each of six planted
+differences to a copy of the bench's model and fails unless every one is
+caught; all six were caught (runs sram-model-1 to sram-model-4). A
+select that takes an unknown ``A_BIST_EN`` as the functional port is
+caught by the four-state runs alone.
+
+Not compared: the kit's timing view, fault kinds other than one stuck-at
+bit, and ``A_DLY``, which neither model reads. About four samples in
+five repeat the word of the previous compare.
+
+15.2 Runs at 8.333 ns
+---------------------
+
+``bist_clean`` fails at 8.333 ns, since it cannot place the status read
+of its second test ("no start edge lets a read fall 81969 cycles after
+it"). The BIST runs stay at 9.708 ns in the bench; ``make test-power``
+takes the first test of ``bist_netlist``, which passes at both periods,
+for the 120 MHz figure. The failing run is a listed miss, not changed.

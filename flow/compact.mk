@@ -51,3 +51,9 @@ export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 # The derivative's gap routes with timing weights; without them its
 # 43.04 um gap of release 1.4 overflowed by 57 tracks.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# The derivative meets setup by more than 1.4 ns at global route, and
+# the stage's repair only spent area there (242 buffers and 147 resized
+# cells with no violation, run signoff-16), so it is left out. Slew,
+# capacitance and hold are repaired on extracted wires in the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
