@@ -237,17 +237,23 @@ was checked against the same file by the hand-off (``check/abstract.txt``,
    =====  ========================  ===  ====  ======  =========  ========
 
 The supply pins are the upright TopMetal1 straps, given in the following
-table from the same run and generator. Full straps run the height of the
-core, and the short straps stand over the four macro rows only.
+table from the final DEF of layout final-12 (release 1.6) and the same
+generator. Full straps run the height of the core, and the short straps
+stand over the four macro rows only. Positions are those of each
+strap's centre line. Release 1.6 no longer builds the short straps that
+the grid had added in the column gap (VDD at 851.90 um and VSS at
+858.74 um beside each macro row, eight shapes), since the gap holds no
+rails; every other supply shape stands where it stood in release 1.5
+(the hand-off's comparison, run handoff-14).
 
-.. table:: Table 5. Supply pins, runs final-5 and final-8
+.. table:: Table 5. Supply pins, layout final-12
 
-   =======  =========  ==========  ===========  ==========  ============  ===========  ======================
+   =======  =========  ==========  ===========  ==========  ============  ===========  ==============
    Net      Layer      Width (um)  Full straps  Pitch (um)  First x (um)  Last x (um)  Short straps
-   =======  =========  ==========  ===========  ==========  ============  ===========  ======================
-   ``VDD``  TopMetal1  5           23           75.60       77.88         1,741.08     8 at x = 21.98, 851.90
-   ``VSS``  TopMetal1  5           24           75.60       40.08         1,778.88     4 at x = 858.74
-   =======  =========  ==========  ===========  ==========  ============  ===========  ======================
+   =======  =========  ==========  ===========  ==========  ============  ===========  ==============
+   ``VDD``  TopMetal1  5           23           75.60       77.88         1,741.08     4 at x = 21.98
+   ``VSS``  TopMetal1  5           24           75.60       40.08         1,778.88     none
+   =======  =========  ==========  ===========  ==========  ============  ===========  ==============
 
 4 Transform neighbor contract
 =============================
@@ -620,9 +626,14 @@ edges, Metal2 on the north edge).
 ----------------
 
 The supply pins are TopMetal1 straps 5 um wide across the full height
-of the core. VDD stands at x = 13.08 + 74.4 k um (k = 0 to 26, 27
-straps) and VSS at x = 50.28 + 74.4 k um (k = 0 to 25, 26 straps), both
-measured from the die's west edge to the strap's west side. The chip's
+of the core. VSS stands at x = 13.08 + 74.4 k um (k = 0 to 26, 27
+straps) and VDD at x = 50.28 + 74.4 k um (k = 0 to 25, 26 straps), both
+measured from the die's west edge to the strap's centre line (releases
+1.4 and 1.5 gave the two supplies the other way round and the west
+side; the DEF and the abstract were as given here). Release 1.6 no
+longer builds the four short VSS straps at 856.46 um that the grid had
+added in the column gap; every other supply shape stands where it stood
+in release 1.5 (run handoff-15). The chip's
 TopMetal2 straps feed them as in section 6. With 520 VDD and 525 VSS
 feed points, sign-off measured a static drop of 0.041% on VDD and
 0.039% on VSS.
@@ -740,11 +751,54 @@ timing faults of the SRAM paths beyond the core clock.
 15.3 Power and supply in test
 -----------------------------
 
-During the test each SRAM takes one access every fourth cycle on average
-and both buffers run at once, while the datapath is held in reset with
-its clock gates open. Power in test mode was not measured; an estimate
-from the workload's figures is about 14 mW at 103 MHz (plan, section
-12.6). The chip's supply budget should allow for it for 0.8 ms.
+During the test each SRAM takes one access in every fourth cycle and
+both buffers run at once, while the datapath is held in reset. The
+clock gates whose enables include that reset (the mapper's settings,
+walk, skid and list registers and the loop's status registers) open in
+every cycle, and those of the clipper, the projector and the loop's data
+stay closed. ``make test-power`` measures the power over the 81,968 busy
+cycles of one test with sign-off's own power check on the final layout
+(typical corner, sign-off's parasitics, activity from a simulation of
+the final netlist without cell delays). The 120 MHz figure takes the
+first test of ``bist_netlist``, since ``bist_clean`` does not run at
+8.333 ns. The following table gives the release 1.6 layouts, with the
+workload's figure of the same layout in parentheses (runs test-power-5
+and test-power-6, workload from signoff-17).
+
+.. table:: Table 20. Power during the memory test
+
+   ===============  =====================  =====================  ========================
+   Class            Product, 103 MHz (mW)  Product, 120 MHz (mW)  Derivative, 103 MHz (mW)
+   ===============  =====================  =====================  ========================
+   Clock network    2.58 (2.27)            2.99 (2.63)            DERIV_CLOCK
+   Sequential       4.68 (4.48)            5.43 (5.20)            DERIV_SEQ
+   Combinational    1.42 (1.53)            1.65 (1.78)            DERIV_COMB
+   Macros           5.62 (1.75)            6.55 (2.04)            DERIV_MACRO
+   Total            14.29 (10.03)          16.62 (11.65)          DERIV_TOTAL
+   ===============  =====================  =====================  ========================
+
+The macros take most of the rise, because each SRAM is enabled twice as
+often as on the workload and every access is a read or a write. The
+clock network rises by about 0.3 mW for the gates that open in reset.
+The sequential class rises by about 0.2 mW: the flops behind those
+gates, the buffers' registers and the test's own registers draw more,
+and the lanes of the clipper and the projector and the mapper's pack,
+which idle in reset, less. The combinational class falls for the same
+reason. One test takes 11.4 uJ at either period. The chip's supply
+budget should allow for 14.3 mW over 0.80 ms at 103 MHz and 16.6 mW
+over 0.68 ms at 120 MHz (DERIV_BUDGET in the derivative). The method gave
+the workload figures of sign-off exactly when run on the workload
+(runs test-power-1 to test-power-4, release 1.5 layouts, whose test
+power was 14.30 mW, 16.63 mW and 14.60 mW).
+
+The power check weighs the SRAM's access states by the product of the
+enable, write and read duties as if they were independent. On the
+workload and in the test, an SRAM's enable is exactly its write OR its
+read, so that weighting may understate the macros' power several times
+over; with the Liberty's energy of each access counted once, the macros
+would draw about 10 mW on the workload and 21 mW in the test. This is
+reasoning from the Liberty and the activity, not a measurement, and no
+run has checked it; the figures above are those of sign-off's check.
 
 15.4 Views of release 1.5
 -------------------------
@@ -769,7 +823,7 @@ now stands. The largest figures are traced in the following table, where
 the removal is that of the timer at the last pin that the output's
 register shares with the reference register.
 
-.. table:: Table 20. Largest stand-alone output pessimism, runs handoff-10 and handoff-11
+.. table:: Table 21. Largest stand-alone output pessimism, runs handoff-10 and handoff-11
 
    ==========  ======  ==============================  ======================  ====================================  ===================================  =======  ======  ==========
    Layout      Corner  Reference register              Output                  Launching register                    Last common pin                      Removal  Credit  Pessimism

@@ -1820,3 +1820,86 @@ product's west column (21.98 um in release 1.5), where no VDD core
 strap crosses the rows; it moves with the narrower column. The
 hand-off compares every supply pin with release 1.5 and lists each
 difference, and the integration sheet gives the list.
+
+13.5 Results
+------------
+
+The release layouts are final-12 (product) and compact-17 (derivative),
+built once from a clean clone and signed off in run signoff-17. The
+following table sets their figures against release 1.5 (signoff-15).
+
+.. table:: Table 29. Release 1.6 against release 1.5
+
+   ==================================  ===============================  ===============================
+   Figure                              Product (1.5 / 1.6)              Derivative (1.5 / 1.6)
+   ==================================  ===============================  ===============================
+   Gap                                 20.00 / 57.44 um                 43.04 / 50.24 um
+   Worst gap gcell, ``make gap-usage`` 100% / 87%                       100% / DERIV_GAP
+   Global route overflow               0 / 0 (timing weights on)        0 / 0
+   Tie cells                           1,973 / 511                      1,993 / DERIV_TIES
+   Cell area                           429,022 / 417,308 um2            430,399 / DERIV_AREA um2
+   Hold buffers                        509, 0.93% / 643, 1.30%          908, 1.76% / DERIV_HOLD
+   Power, workload, 103 MHz            9.94 / 10.03 mW                  10.33 / DERIV_POWER mW
+   Power, workload, 120 MHz            11.55 / 11.65 mW
+   Setup, slow, 9.708 ns               +1.565 / +1.446 ns               +1.480 / DERIV_SETUP ns
+   Setup, slow, 8.333 ns               +0.190 / +0.071 ns
+   Hold, fast                          +0.079 / +0.073 ns               +0.078 / DERIV_HOLDSLACK ns
+   Signal wire                         2,149,531 / 1,886,091 um         2,033,209 / DERIV_WIRE um
+   Static IR drop                      0.051% / 0.048%                  0.039% / DERIV_IR
+   ==================================  ===============================  ===============================
+
+Cell area fell by 11,714 um2 in the product, about the 10,749 um2 of
+ties that section 13.3 estimated and some repair buffers less. In the
+derivative the repair of global routing, which only spent area there
+(242 buffers and 147 resized cells with no violation in signoff-16,
+where the derivative's cell area was 422,721 um2), is left out, and the
+slew, capacitance and hold repairs of the ECO remain. The product's
+power rose by 0.08 mW (0.10 mW at 120 MHz), over the release's bound of
+0.05 mW. Its clock delay cells rose from 72 to 150 (0.20 to 0.39 mW):
+the projector's clock gate feeds 280 registers in channel B and 260 in
+the north band (197 in release 1.5), whose branch stands beside the gate
+and whose tree took three levels, so that its group reached 2.237 ns at
+the tree stage against 1.922 ns, and every other group is delayed to it.
+Two other attempts did not serve. With the far branch at the centre of
+its registers the weak gate drove the long net, and the tree's aim rose
+to 3.18 ns with 380 cells. With the balance aimed at the mean of the
+groups the tree needed 39 cells, but its latest sink stood at 2.87 ns
+with the port registers at 2.35 ns, over the insertion limit of 2.7 ns.
+The item stays open (``signoff/pending``). The projector's gate stands
+at x 1,456 um, west of the stack's new east edge at 1,684.48 um, so the
+rule of section 11.6 leaves the product's tree as it was.
+
+The power check of sign-off weighs the SRAM's access states as if its
+enable, write and read were independent, but the design enables an
+SRAM only to write or to read. ``make sram-power`` counts the Liberty's
+energy of each access once from the same activity. It gives about
+10.5 mW of macros on the workload at 103 MHz, against 1.75 mW, and a
+total of about 18.8 mW against the goal of 11.5 mW (21.9 mW against
+13.4 mW at 120 MHz). The same weighting stood behind the power figures
+of every earlier release. It is an estimate from the activity, not a
+measurement, and stands as a ``tool:`` item in ``signoff/pending``.
+
+The worst setup path of each class at the slow corner (``make
+path-classes`` on sign-off's parasitics) is given in the following
+table.
+
+.. table:: Table 30. Worst path of each class, release 1.6, slow corner
+
+   ===================  ====================  ====================  ====================
+   Class                Product, 9.708 ns     Product, 8.333 ns     Derivative, 9.708 ns
+   ===================  ====================  ====================  ====================
+   SRAM read            +1.445 ns             +0.070 ns             DERIV_SRAM_READ
+   SRAM inputs          +6.120 ns             +4.745 ns             DERIV_SRAM_IN
+   Buffer read          +3.143 ns             +1.768 ns             DERIV_BUF_READ
+   BIST compare         +3.143 ns             +1.768 ns             DERIV_BIST_CMP
+   BIST requests        +3.561 ns             +2.186 ns             DERIV_BIST_REQ
+   Clipper bound        +2.100 ns             +0.725 ns             DERIV_CLIPPER
+   Loop in / out        +4.255 / +3.891 ns    +2.880 / +2.516 ns    DERIV_LOOP
+   Cell in / out        +2.566 / +3.629 ns    +1.191 / +2.254 ns    DERIV_CELL
+   reg_clk to clk       +4.103 ns             +2.728 ns             DERIV_R2C
+   clk to reg_clk       +8.091 ns             +6.716 ns             DERIV_C2R
+   ===================  ====================  ====================  ====================
+
+The SRAM read keeps +0.070 ns at 8.333 ns (release 1.5: +0.190 ns); the
+east macros moved 35 um east, and the read path's clock skew moved with
+the rebuilt tree.

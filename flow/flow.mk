@@ -180,7 +180,7 @@ logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image path-classes check-floorplan flow-clean \
         cts route final gds final-image check-cells check-clocks check-ties check-hold check-utilization checks signoff signoff-layout \
-        bench-120 sram-model-check-full gap-usage gap-demand gap-picture
+        bench-120 sram-model-check-full gap-usage gap-demand gap-picture sram-power
 
 # ----------------------------------------------------------------
 # Approved cells
@@ -470,6 +470,27 @@ check-hold: $(FINAL_STAMP)
 check-utilization: $(FINAL_STAMP)
 	$(PYTHON) $(PROJECT_DIR)/scripts/utilization.py --def $(BUILD_REAL)/final.def --lef $(CELL_LEFS) \
 	    --max-pct $(UTILIZATION_LIMIT)
+
+# SRAM power with the Liberty's energy of each access counted once, on
+# the activity of each sign-off run of the layout, against the power goal
+# of its configuration. Sign-off's power check weighs the access states
+# as if enable, write and read were independent (signoff/pending).
+ifeq ($(VARIANT),product)
+SRAM_POWER_RUNS = $(TOP):9.708 $(TOP)_120:8.333
+else
+SRAM_POWER_RUNS = $(TOP)_compact:9.708
+endif
+SRAM_TYP_LIBERTY = $(VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+sram-power:
+	@status=0; for run in $(SRAM_POWER_RUNS); do \
+	  name=$${run%%:*}; period=$${run#*:}; \
+	  goal=$$(awk '/^figure *= *"power_mw"/ { found = 1 } found && /^max/ { print $$3; exit }' signoff/$$name.toml); \
+	  echo "$$name at $$period ns:"; \
+	  $(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --liberty $(SRAM_TYP_LIBERTY) \
+	    --activity $(PROJECT_DIR)/build/signoff/$$name/activity/activity.tcl \
+	    --report $(PROJECT_DIR)/build/signoff/$$name/report.json --period $$period --goal $$goal || status=1; \
+	done; exit $$status
 
 # The runs whose outcome the ratio of clk to reg_clk can change, at the
 # period of the 120 MHz grade: the register port, the resets alone and
