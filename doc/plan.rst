@@ -1865,7 +1865,7 @@ its registers the weak gate drove the long net, and the tree's aim rose
 to 3.18 ns with 380 cells. With the balance aimed at the mean of the
 groups the tree needed 39 cells, but its latest sink stood at 2.87 ns
 with the port registers at 2.35 ns, over the insertion limit of 2.7 ns.
-The item stays open (``signoff/pending``). The projector's gate stands
+The item stays open. The projector's gate stands
 at x 1,456 um, west of the stack's new east edge at 1,684.48 um, so the
 rule of section 11.6 leaves the product's tree as it was.
 
@@ -1877,7 +1877,7 @@ energy of each access once from the same activity. It gives about
 total of about 18.8 mW against the goal of 11.5 mW (21.9 mW against
 13.4 mW at 120 MHz). The same weighting stood behind the power figures
 of every earlier release. It is an estimate from the activity, not a
-measurement, and stands as a ``tool:`` item in ``signoff/pending``.
+measurement, and stands as a ``tool:`` row of ``tb/pending``.
 
 The worst setup path of each class at the slow corner (``make
 path-classes`` on sign-off's parasitics) is given in the following

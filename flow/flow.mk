@@ -474,7 +474,7 @@ check-utilization: $(FINAL_STAMP)
 # SRAM power with the Liberty's energy of each access counted once, on
 # the activity of each sign-off run of the layout, against the power goal
 # of its configuration. Sign-off's power check weighs the access states
-# as if enable, write and read were independent (signoff/pending).
+# as if enable, write and read were independent (tb/pending).
 ifeq ($(VARIANT),product)
 SRAM_POWER_RUNS = $(TOP):9.708 $(TOP)_120:8.333
 else

@@ -116,3 +116,28 @@ release-11,2026-12-25,ed0950d,release,1.565,0.000,0.079,,0,429022,"SIGNOFF PASS 
 release-12,2026-12-25,14c64d5,release,0.190,0.000,0.079,,0,429022,"SIGNOFF PASS with --release of tarvos_fb_120 on final-11, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 release-13,2026-12-25,3a68853,release,1.480,0.000,0.078,,0,430399,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-16, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 ci-23,2026-12-25,eac71e2,ci,,,,,,,.ci/run on a fresh clone with an empty HOME at the release 1.5 records: 4 of 4 steps in 611 s
+sram-model-1,2026-12-25,b65ca81,bench,,,,,,,"make sram-model-check, short draw: the bench's SRAM model against the kit's, 100,000 two-state, 2 x 50,000 four-state, 50,000 four-state with a fault, 100,000 in Verilator; no mismatch, 6.0 s"
+sram-model-2,2026-12-25,b65ca81,bench,,,,,,,"full draw: 560,000 two-state, 3 x 186,000 four-state, 186,000 with a fault, 560,000 in Verilator; no mismatch, 7.1 s"
+sram-model-3,2026-12-25,b65ca81,bench,,,,,,,"full draw at ten times the samples, seeds 11 to 16; no mismatch, 13.5 s"
+sram-model-4,2026-12-25,b65ca81,bench,,,,,,,"make sram-model-check-planted: six planted differences in a copy of the model, each caught (the unknown select by the four-state runs alone)"
+test-power-1,2026-12-25,b65ca81,power,,,,,,,"make test-power on final-11 (release 1.5): 14.30 mW at 103 MHz (bist_clean), 16.63 mW at 120 MHz (bist_netlist); the same method on the workload gave sign-off's 9.943 and 11.554 mW exactly"
+test-power-2,2026-12-25,b65ca81,power,,,,,,,"make test-power on compact-16: 14.60 mW at 103 MHz; the workload gave sign-off's 10.329 mW exactly"
+handoff-12,2026-12-25,1378478,hand-off,,,,,,,"make handoff on final-11 with a tree credit for each output of the stand-alone SDC: pessimism 0, 0 and 1 ps (103 MHz), 1, 0 and 1 ps (120 MHz); model check 5, 2 and 1 ps"
+handoff-13,2026-12-25,1378478,hand-off,,,,,,,"make handoff VARIANT=compact on compact-16 with the credit per output: pessimism 0, 1 and 0 ps; model check 3, 2 and 1 ps"
+gap-1,2026-12-25,b65ca81,route,,,,0 / 1,,,"rows taken out of the column gap (no rails, via stacks or added straps), release 1.5 macro positions, timing weights on in both: product gap at 100% with 88 nets a row; derivative 1 track in its east column"
+gap-2,2026-12-25,b65ca81,route,,,,1 / 1,,,"macros on the gcell grid: product gap 43.04 um (88 to 103%), derivative 849.76 to 892.80 um; 1 track in channel B's strap column"
+gap-3,2026-12-25,b65ca81,route,,,,5405 / 2,,,"15% of the gap's vertical tracks held back by a region adjustment: the buses found no other short path"
+gap-4,2026-12-25,b65ca81,route,,,,0 / 0,,,"57.44 um gaps: product 87% but 100% in the row at the stack top, derivative 100% in its east edge column; with a 10% reserve the derivative overflowed by 61 tracks"
+gap-5,2026-12-25,b65ca81,route,0.063,,0.081,0 / 3,,,"mouth above the stack and shared tie cells: product gap 87% (final trial, flow slack at 8.333 ns), a logic tie net at 90.86 um; derivative 3 tracks in channel B's strap column"
+gap-6,2026-12-25,b65ca81,route,,,,- / 3,,,"derivative with 200 congestion rounds: the same 3 tracks; its east edge column full where the VSS strap at 905.88 um feeds rails"
+gap-7,2026-12-25,b65ca81,route,,,,1 / 2,,,"tie cells shared again after the tree (product: 1 track in a strap column of the north band); derivative at a placement density of 0.55: 2 tracks"
+gap-8,2026-12-25,b65ca81,route,,,,- / 0,,,"derivative gap 50.24 um (849.76 to 900.00 um): worst gap gcell 80%; 87% at a density of 0.55"
+gap-9,2026-12-25,b65ca81,route,,,,1 / 1,,,"Metal2 kept whole in the core straps' gcell columns: 1 track each from the incremental routes after the repairs"
+gap-10,2026-12-25,b65ca81,route,,,,1 / 0,,,"the repaired netlist routed once more in full: product 1 track over the adjusted capacity (free tracks left); derivative 0 but the repairs gave 1,948 tie cells again"
+gap-11,2026-12-25,b65ca81,route,,,,0 / 0,,,"tie cells shared again after the repairs of global routing and of each ECO round (511 and 508): product gap 100% in the strap's gcell just above the mouth, derivative 83%"
+gap-12,2026-12-25,b65ca81,final,0.070,,0.081,0 / 0,,,"rails under the strap over the gap held off for five gcell rows above the mouth: worst gap gcell 87% (product) and 90% (derivative); became final-12 and, without the derivative's repair of global routing, compact-17"
+signoff-16,2026-12-25,09d58a6,sign-off,0.071,0.000,0.073,0,0,417308,"clean-clone make signoff of the first release 1.6 layouts in 50 min 14 s: SIGNOFF PASS in all three configurations (28 checks each), make checks 13 of 13 and 10 of 10; derivative cell area 422,721 um2, over the release's goal of 422,000 um2"
+clock-1,2026-12-25,7cd4afc,cts,,,,,,,"product trial: a split gate's far branch at the centre of its registers: the tree's balance aim rose from 2.237 to 3.181 ns, 380 delay cells"
+clock-2,2026-12-25,7cd4afc,cts,,,,,,,"product trial: the tree's balance aimed at the mean of the groups: 39 delay cells, latest sink 2.866 ns with the port registers from 2.345 ns, over the 2.7 ns limit"
+final-12,2026-12-25,09d58a6,final,0.071,0.000,0.073,0,0,417308,"product layout of release 1.6 (gap-12 settings): gap 57.44 um, worst gap gcell 87%, 511 tie cells; the workspace rebuilt at 7cd4afc gave a DEF equal line by line to signoff-16's"
+compact-17,2026-12-25,27839bc,final,1.381,,0.081,0,,420430,"derivative layout of release 1.6: gap-12 settings without the repair of global routing; cell area 420,430 um2 (sign-off's placement check), worst gap gcell 87%, 511 tie cells"
