@@ -147,23 +147,29 @@ The stand-alone check times the final layout once with the block's
 constraints and once with each stand-alone SDC, and fails if a
 stand-alone SDC leaves any port more slack than the block by over 1 ps
 (the rounding of its delays), an input differs by more, or a port is
-timed by one side only. The largest differences of run
-handoff-7 (layout final-9) are given in the following table, where a
-positive pessimism is slack that the stand-alone SDC takes off an
-output. The model check gave the same figures in both grades.
+timed by one side only. The largest differences of runs handoff-14
+(product, layout final-12) and handoff-15 (derivative, layout
+compact-17) are given in the following table, where a positive
+pessimism is slack that the stand-alone SDC takes off an output. Both
+modes gave the same figures, and the product's model check the same in
+both grades.
 
-.. table:: Table 3. Hand-off checks, run handoff-7
+.. table:: Table 3. Hand-off checks, runs handoff-14 and handoff-15
 
-   ======  ======  ==============================  ==================  ==================
-   Mode    Corner  Model against flat timing (ps)  Pessimism 103 (ps)  Pessimism 120 (ps)
-   ======  ======  ==============================  ==================  ==================
-   func    slow    6                               19                  19
-   func    typ     2                               10                  11
-   func    fast    2                               31                  31
-   shift   slow    6                               19                  19
-   shift   typ     2                               10                  10
-   shift   fast    2                               31                  31
-   ======  ======  ==============================  ==================  ==================
+   ======  ==============  ==================  ==================  ==============  ==================
+   Corner  Product model   Product pessimism   Product pessimism   Derivative      Derivative
+           against flat    103 (ps)            120 (ps)            model against   pessimism 103
+           timing (ps)                                             flat (ps)       (ps)
+   ======  ==============  ==================  ==================  ==============  ==================
+   slow    3               0                   0                   3               0
+   typ     3               1                   1                   2               0
+   fast    2               0                   0                   1               1
+   ======  ==============  ==================  ==================  ==============  ==================
+
+The figures of 1 ps are the rounding of the delays to 1 ps. In release
+1.5 (runs handoff-10 and handoff-11) the stand-alone pessimism reached
+110, 70 and 47 ps (product) and 58, 124 and 24 ps (derivative); section
+15.4 gives their cause.
 
 The ``rst_n`` crossing of the ``shift`` mode agreed within 1 ps at
 every corner, both ways. Every input timed alike under both

@@ -911,7 +911,8 @@ first address changed, on a missing netlist, and an RTL copy with
 
 Release 1.6 changes no RTL and no testbench file: the testbench of
 release 1.5 is locked again as it landed, and every run passes as in
-release 1.5. ``make equivalence-frozen`` proves each final netlist equal
+release 1.5. ``tb/pending`` gains one ``tool:`` row, on sign-off's SRAM
+power (plan, section 13.5), as the lock allows. ``make equivalence-frozen`` proves each final netlist equal
 to the frozen RTL of commit 43e3587.
 
 15.1 SRAM model check
