@@ -457,6 +457,10 @@ The following items are open in this sheet:
   of the grade (9.708 or 8.333 ns), tighter
   than the block's reset bound, and the model check holds it against
   flat timing without that bound.
+- The power figures of sign-off weigh the SRAM's access states as if
+  independent. Counted once per access, the SRAMs draw about 10.5 mW
+  on the workload at 103 MHz, not 1.75 mW (section 15.3). The chip's
+  supply and thermal budgets should allow for that estimate.
 - The models carry no output launched on one clock and captured on the
   other. The hand-off stops on such a path, and layout final-9 has
   none.
@@ -776,11 +780,11 @@ and test-power-6, workload from signoff-17).
    ===============  =====================  =====================  ========================
    Class            Product, 103 MHz (mW)  Product, 120 MHz (mW)  Derivative, 103 MHz (mW)
    ===============  =====================  =====================  ========================
-   Clock network    2.58 (2.27)            2.99 (2.63)            DERIV_CLOCK
-   Sequential       4.68 (4.48)            5.43 (5.20)            DERIV_SEQ
-   Combinational    1.42 (1.53)            1.65 (1.78)            DERIV_COMB
-   Macros           5.62 (1.75)            6.55 (2.04)            DERIV_MACRO
-   Total            14.29 (10.03)          16.62 (11.65)          DERIV_TOTAL
+   Clock network    2.58 (2.27)            2.99 (2.63)            2.75 (2.39)
+   Sequential       4.68 (4.48)            5.43 (5.20)            4.70 (4.54)
+   Combinational    1.42 (1.53)            1.65 (1.78)            1.54 (1.64)
+   Macros           5.62 (1.75)            6.55 (2.04)            5.62 (1.75)
+   Total            14.29 (10.03)          16.62 (11.65)          14.61 (10.32)
    ===============  =====================  =====================  ========================
 
 The macros take most of the rise, because each SRAM is enabled twice as
@@ -792,7 +796,7 @@ and the lanes of the clipper and the projector and the mapper's pack,
 which idle in reset, less. The combinational class falls for the same
 reason. One test takes 11.4 uJ at either period. The chip's supply
 budget should allow for 14.3 mW over 0.80 ms at 103 MHz and 16.6 mW
-over 0.68 ms at 120 MHz (DERIV_BUDGET in the derivative). The method gave
+over 0.68 ms at 120 MHz (14.6 mW in the derivative). The method gave
 the workload figures of sign-off exactly when run on the workload
 (runs test-power-1 to test-power-4, release 1.5 layouts, whose test
 power was 14.30 mW, 16.63 mW and 14.60 mW).
@@ -877,3 +881,37 @@ the request registers, which launch ``reg_ack`` and ``scan_out[7]``.
 Since runs handoff-12 and handoff-13 each output gets the removal of its
 own registers, and every output of both layouts times within 1 ps of the
 block's constraints (Table 3).
+
+16 Changes since release 1.5
+============================
+
+Release 1.6 is a new layout of each of the release 1.5 designs, from
+the same RTL (commit 43e3587), to which the final netlists are proved
+equal. The changes that the chip sees are listed in the following
+table.
+
+.. table:: Table 22. Changes since release 1.5
+
+   ===========================  ===================================================================
+   Item                         Change
+   ===========================  ===================================================================
+   Function, ports, registers   none; every register, port, output word and cycle count is as in
+                                release 1.5
+   Outline, signal pins         none; the LEF is checked against the outline and the signal pins
+                                (``check/abstract.txt``) and the derivative against its slot
+   Supply pins                  the short straps that the grid had added in the column gap are
+                                gone: 8 shapes in the product (VDD at 851.90 um, VSS at 858.74 um),
+                                4 in the derivative (VSS at 856.46 um); every other shape is
+                                unchanged (``check/supply_pins.txt``, Table 5, section 14.3)
+   Cells and routes             new layouts (final-12, compact-17): the gap between the macro
+                                columns is 57.44 um (product) and 50.24 um (derivative), the east
+                                macros stand further east, and tie cells are shared
+   Clock insertion              port registers 2.453 to 2.585 ns at slow (product), inside the
+                                neighbors' window
+   Power on the workload        10.03 mW at 103 MHz, 11.65 mW at 120 MHz (product); 10.32 mW
+                                (derivative); see section 15.3 for sign-off's SRAM weighting
+   Power during a memory test   measured: 14.29 mW at 103 MHz, 16.62 mW at 120 MHz (product)
+   Constraints                  the stand-alone SDC gives each output its own tree credit
+                                (section 2)
+   Views                        rebuilt by ``make handoff`` (runs handoff-14 and handoff-15)
+   ===========================  ===================================================================

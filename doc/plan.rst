@@ -1834,12 +1834,12 @@ following table sets their figures against release 1.5 (signoff-15).
    Figure                              Product (1.5 / 1.6)              Derivative (1.5 / 1.6)
    ==================================  ===============================  ===============================
    Gap                                 20.00 / 57.44 um                 43.04 / 50.24 um
-   Worst gap gcell, ``make gap-usage`` 100% / 87%                       100% / DERIV_GAP
+   Worst gap gcell, ``make gap-usage`` 100% / 87%                       100% / 87%
    Global route overflow               0 / 0 (timing weights on)        0 / 0
-   Tie cells                           1,973 / 511                      1,993 / DERIV_TIES
+   Tie cells                           1,973 / 511                      1,993 / 511
    Cell area                           429,022 / 417,308 um2            430,399 / DERIV_AREA um2
    Hold buffers                        509, 0.93% / 643, 1.30%          908, 1.76% / DERIV_HOLD
-   Power, workload, 103 MHz            9.94 / 10.03 mW                  10.33 / DERIV_POWER mW
+   Power, workload, 103 MHz            9.94 / 10.03 mW                  10.33 / 10.32 mW
    Power, workload, 120 MHz            11.55 / 11.65 mW
    Setup, slow, 9.708 ns               +1.565 / +1.446 ns               +1.480 / DERIV_SETUP ns
    Setup, slow, 8.333 ns               +0.190 / +0.071 ns

@@ -181,3 +181,30 @@ Not checked:
 - The second test of each run, and the tests with faults, were not
   measured.
 - The derivative's combinational fall was not traced.
+
+7 Release 1.6 layouts
+=====================
+
+``make test-power`` was run again on the release 1.6 layouts, with the
+workload figures of their own sign-off runs. The following table gives
+the results (runs test-power-5 and test-power-6).
+
+.. table:: Table 4. Power during the memory test, release 1.6 layouts (mW)
+
+   =============  ========================  ========================  ==========================
+   Class          final-12, 103 MHz         final-12, 120 MHz         compact-17, 103 MHz
+   =============  ========================  ========================  ==========================
+   Clock network  2.578 (workload 2.269)    2.993 (2.633)             2.751 (2.391)
+   Sequential     4.677 (4.478)             5.430 (5.199)             4.699 (4.541)
+   Combinational  1.420 (1.526)             1.654 (1.777)             1.537 (1.637)
+   Macros         5.620 (1.754)             6.545 (2.042)             5.622 (1.755)
+   Total          14.294 (10.027)           16.622 (11.651)           14.609 (10.324)
+   =============  ========================  ========================  ==========================
+
+The figures follow those of release 1.5 within 0.02 mW. ``make
+sram-power`` turns the reasoning of section 6 into a target: on the
+workload's activity of sign-off, with each access's energy counted
+once, the macros of final-12 draw 10.54 mW at 103 MHz and the total
+becomes 18.82 mW (21.89 mW at 120 MHz; compact-17 19.11 mW), over the
+goals of 11.5 and 13.4 mW. It stands as a ``tool:`` row of
+``tb/pending``.

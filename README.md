@@ -48,12 +48,12 @@ section 9).
   five gcell rows above its mouth; Metal2 keeps its tracks in the
   straps' gcell columns; and the repaired netlist is routed once more
   in full. With timing weights on in both layouts every gap gcell is at
-  87% (product) and DERIV_GAP (derivative) at most, against 100% in
+  87% (product) and 87% (derivative) at most, against 100% in
   release 1.5, with no overflow before detailed routing.
 - Tie cells: each drives at most 8 pins (the library's default
   fanout limit) within 90 um (from the antenna rule and the SRAM's gate
   area), and each tie net's routed wire is held to what its weakest
-  gate allows alone: 511 tie cells (product) and DERIV_TIES
+  gate allows alone: 511 tie cells (product) and 511
   (derivative) in place of 1,973 and 1,993, checked on each final DEF
   (`make check-ties`).
 - Hand-off: the stand-alone SDC gives each output the tree credit of
@@ -107,10 +107,10 @@ to the frozen RTL of release 1.5.
 | Clock insertion delay, every corner | 2.7 ns at most | 2.585 ns (clk, slow) | same layout | DERIV_INS ns (clk, slow) |
 | Clock skew, every corner | 0.6 ns at most | 0.426 ns (clk, slow) | same layout | DERIV_SKEW ns (clk, slow) |
 | Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.453-2.585, reg_clk 2.634-2.654 ns | same layout | DERIV_PORTS |
-| Power, workload run, BIST idle | 11.5 mW; 13.4 mW at 120 MHz | 10.03 mW (by sign-off; about 18.8 mW by `make sram-power`) | 11.65 mW (about 21.9 mW) | DERIV_POWER mW (DERIV_SRAMPOWER) |
+| Power, workload run, BIST idle | 11.5 mW; 13.4 mW at 120 MHz | 10.03 mW (by sign-off; about 18.8 mW by `make sram-power`) | 11.65 mW (about 21.9 mW) | 10.32 mW (about 19.1 mW by `make sram-power`) |
 | Cell area | 436,113 um2 at most; release goal 422,000 um2 | 417,308 um2 | same layout | DERIV_AREA um2 |
-| Worst gcell of the column gap after global routing | release goal 90% | 87% | same layout | DERIV_GAP |
-| Power against release 1.5 | release goal +0.05 mW | +0.08 mW (open) | +0.10 mW (open) | DERIV_PDELTA mW |
+| Worst gcell of the column gap after global routing | release goal 90% | 87% | same layout | 87% |
+| Power against release 1.5 | release goal +0.05 mW | +0.08 mW (open) | +0.10 mW (open) | -0.01 mW |
 | Hold buffers | under 8%; goal 3% | 1.30% | same layout | DERIV_HOLD |
 | Final netlist against the RTL and the frozen RTL of release 1.5 | equal | equal | equal | equal |
 | Static IR drop | 3% per rail | 0.048% | 0.056% | DERIV_IR |
@@ -134,17 +134,17 @@ following table (plan, section 13.5; run record of release 1.6).
 | Figure | Product, 1.5 / 1.6 | Derivative, 1.5 / 1.6 |
 |---|---|---|
 | Column gap | 20.00 / 57.44 um | 43.04 / 50.24 um |
-| Worst gap gcell (`make gap-usage`, limit 90%) | 100% / 87% | 100% / DERIV_GAP |
-| Nets through the gap at row 2 / row 3 / row 4 | 37 / 43 / 38 (free tracks 38 a row) / 123 / 120 / 174 | 118 / 118 / 10 / DERIV_ROWS |
-| Tie cells, SRAM and logic loads | 1,973 (1,664 and 309) / 511 (224 and 287) | 1,993 / DERIV_TIES |
+| Worst gap gcell (`make gap-usage`, limit 90%) | 100% / 87% | 100% / 87% |
+| Nets through the gap at the height of rows 2, 3 and 4 (`make gap-demand`) | 38, 44, 41 / 123, 120, 174 | 121, 121, 102 / 138, 138, 96 |
+| Tie cells, SRAM and logic loads | 1,973 (1,664 and 309) / 511 (224 and 287) | 1,993 / 511 |
 | Cell area | 429,022 / 417,308 um2 | 430,399 / DERIV_AREA um2 |
-| Power, workload, 103 MHz | 9.94 / 10.03 mW | 10.33 / DERIV_POWER mW |
+| Power, workload, 103 MHz | 9.94 / 10.03 mW | 10.33 / 10.32 mW |
 | Power, workload, 120 MHz | 11.55 / 11.65 mW | |
-| Power during a memory test, 103 MHz | not measured / 14.29 mW | not measured / DERIV_TEST mW |
+| Power during a memory test, 103 MHz | not measured / 14.29 mW | not measured / 14.61 mW |
 | Power during a memory test, 120 MHz | not measured / 16.62 mW | |
-| Stand-alone output SDC pessimism, slow / typ / fast | 110 / 70 / 47 ps / 0 / 1 / 0 ps | 58 / 124 / 24 ps / DERIV_PESS |
-| Clock delay cells | 72 / 150 | DERIV_DELAYCELLS |
-| Supply pins | 8 shapes of added straps in the gap removed; all others unchanged | 4 removed; DERIV_SUPPLY |
+| Stand-alone output SDC pessimism, slow / typ / fast | 110 / 70 / 47 ps / 0 / 1 / 0 ps | 58 / 124 / 24 ps / 0 / 0 / 1 ps |
+| Clock delay cells | 72 / 150 | 207 / 192 |
+| Supply pins | 8 shapes of added straps in the gap removed; all others unchanged | 4 removed; all others unchanged |
 
 The following table compares the two layouts at 103 MHz. The path
 classes are the worst setup path of each class at the slow corner from
@@ -166,7 +166,7 @@ classes are the worst setup path of each class at the slow corner from
 | clk skew, slow / typ / fast | 0.426 / 0.276 / 0.203 ns | DERIV_SKEWALL |
 | clk port registers, slow / typ / fast | 2.453-2.585 / 1.525-1.597 / 1.008-1.068 ns | DERIV_PORTSALL |
 | reg_clk, slow / typ / fast | 2.634-2.654 / 1.633-1.649 / 1.092-1.101 ns | DERIV_REGCLK |
-| Clock network / sequential / combinational / macros | 2.27 / 4.48 / 1.53 / 1.75 mW | DERIV_CLASSES |
+| Clock network / sequential / combinational / macros | 2.27 / 4.48 / 1.53 / 1.75 mW | 2.39 / 4.54 / 1.64 / 1.75 mW |
 | Hold buffers | 643, 1.30% | DERIV_HOLD |
 | Signal wire | 1,886,091 um | DERIV_WIRE um |
 
