@@ -336,56 +336,59 @@ following table.
 
 .. table:: Table 7. Release 1.5 findings
 
-   =======  ===================================================  ========  ==========================================  ==================================
-   No.      Failing case                                         Severity  Fix                                         Covered by
-   =======  ===================================================  ========  ==========================================  ==================================
-   J1, K3   The failing SRAM and address came from buffer A's    serious   The BIST counts the SRAM and address of     ``bist_stuck``, ``bist_each_sram``
-            select and address registers, which are under                each read itself (result counter), and
-            test. With a select bit of buffer A stuck at 0 a             each buffer is compared on its own read
-            fail set no flag, and ``done`` with ``fail`` clear           data; ``fail`` is the OR of the flags.
-            read as a pass; a stuck address bit of buffer A              Table 10 no longer claims the select
-            moved buffer B's recorded address.                           registers (scan tests them).
-   J2, K1   The run procedure cleared ``CONTROL.enable`` and     serious   A start is accepted with a buffer full      ``bist_refused`` (refused with
-            waited for no buffer full, but with the enable               or filling; the held symbol is discarded.   ``enable`` set and a buffer full;
-            clear the loop never takes a full buffer, so every           Refusal only for ``enable`` set, the loop   accepted with it clear)
-            start was refused until ``rst_n``.                           busy, a test running or ``scan_mode``.
-   J3, K2   ``STATUS.loop busy`` had no stated end. Had it       serious   The specification (3.1) defines it: set     ``bist_refused`` (start while the
-            cleared at the last read request, a start one                until the cycle after the last output word  loop sends its output pass)
-            cycle later would cut the output pass in flight.             has been on ``loop_sym``, as the RTL does.
-   J4, K4   The plan gave power headroom at 103 MHz only; at     serious   The 120 MHz grade's goal is 13.4 mW, so     sign-off ``goals`` of the 120 MHz
-            120 MHz 11.49 mW stood against 11.5 mW.                      1.91 mW remain. Plan 12.6 states both.      configuration
-   J5       The compare shared its start with the buffer read    serious   The mismatch is registered in the compare   ``make path-classes`` class
-            path (+1.483 ns at 8.333 ns) and added about                 cycle and the flags and record load a       ``bist_compare`` at both periods
-            1.46 ns of logic and fanout, leaving about                   cycle later; the wait after each element
-            +0.02 ns.                                                    is 4 cycles (81,968 cycles in all).
-   J6, K5   A start cleared the loop's drop backlog and          minor     Stated in the specification (6.6) and the   ``bist_during``, ``bist_resets``
-            pending requests without a word in the documents;            interface (7). The datapath's status and
-            the datapath's reset reached the live counters               events enter the register file through an
-            through untimed clear arcs.                                  AND with NOT ``busy`` (timed).
-   J7, K7   ``refused`` and ``done`` both held, so a refused     minor     Any start request clears ``done``; the      ``bist_refused``, ``bist_during``
-            start after a passed test read as a pass.                    interface gives the decode as a table.
-   J8       The specification said any other value has no       minor     Both say bits 27:0 are decoded.             ``bist_refused`` (bits 31:28),
-            effect; the interface ignored bits 31:28.                                                                   ``registers`` (all-ones writes)
-   J9, K10  The within-word coupling claims rested on an         minor     The specification states the fault model    ``bist_coupling``,
-            unstated write model and were wrong either way.              and gives the claims by fault type          ``bist_undetected``
-                                                                         (Table 11).
-   J10, K9  The area table left out the select tree, buffers     minor     Table 24 recomputed with Liberty areas      layouts of release 1.5, cell area
-            and return nets; the route count left out the                (12,540 um2 with the review's additions);   in the sign-off runs
-            return nets and the derivative's 80-track gap.               route counts include the mismatch bits.
-   J11, K8  Test-time endpoints, the compare latency, the        minor     The specification fixes busy for 81,968     ``bist_clean`` (measured time),
-            element update and a start with ``scan_mode`` high           cycles from the cycle after the accepted    ``bist_scan``
-            were open to two readings.                                   write, the compare at t + 3 and t + 4, the
-                                                                         element change at the end of the wait,
-                                                                         and refusal with ``scan_mode`` high.
-   K6       The abandonment by ``scan_mode`` was described two   minor     The hold lifts at once through the          ``bist_scan``
-            ways.                                                        synchronizer's bypass; ``busy`` clears on
-                                                                         the next edge with ``scan_en`` low.
-   K11      Power during a test was not estimated; the           minor     Plan 12.6 gives an estimate of about 14 mW  not measured
-            datapath's gates open in reset.                              at 103 MHz; no goal covers test mode.
-   J12, K12 Plan 10.2 read the SRAM's ``A_DOUT`` limit as        minor     Corrected; the cause of the read-net        plan 10.2
-            6.4e-14 pF; the Liberty gives 0.064 pF. A table              buffers in base-120 was not traced, and
-            number was wrong.                                            the read nets stay kept from repair.
-   =======  ===================================================  ========  ==========================================  ==================================
+   ==========  ===================================================  ========  ==========================================  ==================================
+   No.         Failing case                                         Severity  Fix                                         Covered by
+   ==========  ===================================================  ========  ==========================================  ==================================
+   J1, K3      The failing SRAM and address came from buffer A's    serious   The BIST counts the SRAM and address of     ``bist_stuck``, ``bist_each_sram``
+               select and address registers, which are under test.            each read itself (result counter), and
+               With a select bit of buffer A stuck at 0 a fail set            each buffer is compared on its own read
+               no flag, and ``done`` with ``fail`` clear read as a            data; ``fail`` is the OR of the flags.
+               pass; a stuck address bit of buffer A moved buffer             Table 10 no longer claims the select
+               B's recorded address.                                          registers (scan tests them).
+   J2, K1      The run procedure cleared ``CONTROL.enable`` and     serious   A start is accepted with a buffer full or   ``bist_refused`` (refused with
+               waited for no buffer full, but with the enable                 filling; the held symbol is discarded.      ``enable`` set and a buffer full;
+               clear the loop never takes a full buffer, so every             Refusal only for ``enable`` set, the loop   accepted with it clear)
+               start was refused until ``rst_n``.                             busy, a test running or ``scan_mode``.
+   J3, K2      ``STATUS.loop busy`` had no stated end. Had it       serious   The specification (3.1) defines it: set     ``bist_refused`` (start while the
+               cleared at the last read request, a start one cycle            until the cycle after the last output word  loop sends its output pass)
+               later would cut the output pass in flight.                     has been on ``loop_sym``, as the RTL does.
+   J4, K4      The plan gave power headroom at 103 MHz only; at     serious   The 120 MHz grade's goal is 13.4 mW, so     sign-off ``goals`` of the 120 MHz
+               120 MHz 11.49 mW stood against 11.5 mW.                        1.91 mW remain. Plan 12.6 states both.      configuration
+   J5          The compare shared its start with the buffer read    serious   The mismatch is registered in the compare   ``make path-classes`` class
+               path (+1.483 ns at 8.333 ns) and added about 1.46              cycle and the flags and record load a       ``bist_compare`` at both periods
+               ns of logic and fanout, leaving about +0.02 ns.                cycle later; the wait after each element
+                                                                              is 4 cycles (81,968 cycles in all).
+   J6, K5      A start cleared the loop's drop backlog and pending  minor     Stated in the specification (6.6) and the   ``bist_during``, ``bist_resets``
+               requests without a word in the documents; the                  interface (7). The datapath's status and
+               datapath's reset reached the live counters through             events enter the register file through an
+               untimed clear arcs.                                            AND with NOT ``busy`` (timed).
+   J7, K7      ``refused`` and ``done`` both held, so a refused     minor     Any start request clears ``done``; the      ``bist_refused``, ``bist_during``
+               start after a passed test read as a pass.                      interface gives the decode as a table.
+   J8          The specification said any other value has no        minor     Both say bits 27:0 are decoded.             ``bist_refused`` (bits 31:28),
+               effect; the interface ignored bits 31:28.                                                                  ``registers`` (all-ones writes)
+   J9, K10     The within-word coupling claims rested on an         minor     The specification states the fault model    ``bist_coupling``,
+               unstated write model and were wrong either way.                and gives the claims by fault type (Table   ``bist_undetected``
+                                                                              11).
+   J10, K9     The area table left out the select tree, buffers     minor     Table 24 recomputed with Liberty areas      layouts of release 1.5, cell area
+               and return nets; the route count left out the                  (12,540 um2 with the review's additions);   in the sign-off runs
+               return nets and the derivative's 80-track gap.                 route counts include the mismatch bits.
+   J11, K8     Test-time endpoints, the compare latency, the        minor     The specification fixes busy for 81,968     ``bist_clean`` (measured time),
+               element update and a start with ``scan_mode`` high             cycles from the cycle after the accepted    ``bist_scan``
+               were open to two readings.                                     write, the compare at t + 3 and t + 4, the
+                                                                              element change at the end of the wait, and
+                                                                              refusal with ``scan_mode`` high.
+   K6          The abandonment by ``scan_mode`` was described two   minor     The hold lifts at once through the          ``bist_scan``
+               ways.                                                          synchronizer's bypass; ``busy`` clears on
+                                                                              the next edge with ``scan_en`` low.
+   K11         Power during a test was not estimated; the           minor     Plan 12.6 gives an estimate of about 14 mW  not measured
+               datapath's gates open in reset.                                at 103 MHz; no goal covers test mode.
+   J12, K12    6.4e-14 pF; the Liberty gives 0.064 pF. A table      minor     Corrected; the cause of the read-net        plan 10.2
+   Plan 10.2   number was wrong.                                              buffers in base-120 was not traced, and
+   read the                                                                   the read nets stay kept from repair.
+   SRAM's
+   ``A_DOUT``
+   limit as
+   ==========  ===================================================  ========  ==========================================  ==================================
 
 9 Release 1.6 findings
 ======================

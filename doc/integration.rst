@@ -651,22 +651,24 @@ feed points, sign-off measured a static drop of 0.041% on VDD and
 14.4 Clock latency and power
 ----------------------------
 
-The latency of the port registers, from ``make check-clocks`` on
-sign-off's parasitics, is given in the following table.
+The latency of the port registers of layout compact-17, from ``make
+check-clocks`` on the parasitics of run signoff-17, is given in the
+following table.
 
 .. table:: Table 17. Port register latency of the derivative
 
    ======  ====================  ====================
    Corner  ``clk``               ``reg_clk``
    ======  ====================  ====================
-   slow    2.445 to 2.602 ns     2.440 to 2.546 ns
-   typ     1.527 to 1.600 ns     1.513 to 1.576 ns
-   fast    0.991 to 1.073 ns     1.007 to 1.049 ns
+   slow    2.486 to 2.631 ns     2.522 to 2.616 ns
+   typ     1.523 to 1.631 ns     1.566 to 1.622 ns
+   fast    0.967 to 1.079 ns     1.045 to 1.083 ns
    ======  ====================  ====================
 
 Power on the workload at 103 MHz (typical corner, without glitches) is
-10.28 mW: clock network 2.34, sequential 4.50, combinational 1.68 and
-macros 1.75 mW. The product takes 9.89 mW at 103 MHz.
+10.32 mW: clock network 2.39, sequential 4.54, combinational 1.64 and
+macros 1.75 mW, as sign-off weighs the SRAM's accesses (section 15.3).
+The product takes 10.03 mW at 103 MHz.
 
 14.5 Differences from the product for the chip
 ----------------------------------------------
@@ -682,10 +684,10 @@ The differences that the chip sees are listed in the following table.
    Supply straps                its own pitch and offsets (section 14.3)
    Core clock                   103 MHz only; no 120 MHz grade is signed off
    Clock latency                within the neighbors' window at slow (Table 17)
-   Power                        10.28 mW at 103 MHz, 0.39 mW over the product
-   Hold buffers                 1.82% of cell area, against 0.96% in the product
-   Stand-alone output SDC       up to 53, 98 and 22 ps pessimistic at slow, typ and fast
-                                (product: 19, 10 and 31 ps)
+   Power                        10.32 mW at 103 MHz, 0.29 mW over the product (run signoff-17)
+   Hold buffers                 1.93% of cell area, against 1.30% in the product
+   Stand-alone output SDC       within 1 ps of the block's constraints at every corner (run
+                                handoff-15), as the product's
    Models                       model check within 3, 2 and 1 ps at slow, typ and fast
    ===========================  ===================================================================
 

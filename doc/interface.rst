@@ -87,40 +87,40 @@ table.
 
 .. table:: Table 2. Registers
 
-   =======  ==========  ======  ===========  ======================================================
-   Address  Name        Access  Reset        Fields
-   =======  ==========  ======  ===========  ======================================================
-   0x000    ID          RO      0x54464201   block identity
-   0x004    CONTROL     RW      0x00000040   [0] enable, [1] miso_group2, [2] extended,
-                                             [5:3] pattern, [7:6] iterations, [8] ace_en,
-                                             [9] l1ace_en, [10] tr_en
-   0x008    FRAME       RW      0x00000010   [7:0] data_symbols
-   0x00C    CLIP        RW      0x00000000   [11:0] level
-   0x010    ACE         RW      0x00000000   [7:0] gain, [19:8] extension
-   0x014    L1ACE       RW      0x00000000   [7:0] gain, [19:8] extension
-   0x018    TR          RW      0x00000000   [7:0] gain, [19:8] limit
-   0x01C    OUTER0      RW      0x00000000   [11:0] QPSK, [27:16] 16-QAM
-   0x020    OUTER1      RW      0x00000000   [11:0] 64-QAM, [27:16] 256-QAM
-   0x024    OUTER2      RW      0x00000000   [11:0] BPSK
-   0x040    STATUS      RO      0x00000000   [0] synchronized, [1] loop busy, [2] buffer A full,
-                                             [3] buffer B full, [7:4] pending requests
-   0x044    DROPPED     RW      0x00000000   [15:0] dropped inbound words, saturating; any
-                                             write clears it
-   0x048    SYMBOLS     RO      0x00000000   [15:0] output passes sent, wrapping
-   0x04C    FRAMES      RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
-   0x050    CLIPPED     RO      0x00000000   [13:0] clipped samples of the most recently completed
-                                             last-iteration time pass (specification, section
-                                             3.4); added in release 1.2
-   0x060    BIST_START  WO      0x00000000   a write of the key 0x0B157E57 in bits 27:0 requests a
-                                             memory test (section 7); reads as zero; added in
-                                             release 1.5
-   0x064    BIST_STATUS RO      0x00000000   [0] busy, [1] done, [2] fail (any SRAM), [3] refused,
-                                             [15:8] fail per SRAM (bit 8 + m for SRAM m); added in
-                                             release 1.5
-   0x068    BIST_FIRST  RO      0x00000000   first fail of the last test: [9:0] SRAM address,
-                                             [12:10] SRAM, [13] background, [16:14] element,
-                                             [31] valid; added in release 1.5
-   =======  ==========  ======  ===========  ======================================================
+   =======  ===========  ======  ===========  ======================================================
+   Address  Name         Access  Reset        Fields
+   =======  ===========  ======  ===========  ======================================================
+   0x000    ID           RO      0x54464201   block identity
+   0x004    CONTROL      RW      0x00000040   [0] enable, [1] miso_group2, [2] extended, [5:3]
+                                              pattern, [7:6] iterations, [8] ace_en, [9] l1ace_en,
+                                              [10] tr_en
+   0x008    FRAME        RW      0x00000010   [7:0] data_symbols
+   0x00C    CLIP         RW      0x00000000   [11:0] level
+   0x010    ACE          RW      0x00000000   [7:0] gain, [19:8] extension
+   0x014    L1ACE        RW      0x00000000   [7:0] gain, [19:8] extension
+   0x018    TR           RW      0x00000000   [7:0] gain, [19:8] limit
+   0x01C    OUTER0       RW      0x00000000   [11:0] QPSK, [27:16] 16-QAM
+   0x020    OUTER1       RW      0x00000000   [11:0] 64-QAM, [27:16] 256-QAM
+   0x024    OUTER2       RW      0x00000000   [11:0] BPSK
+   0x040    STATUS       RO      0x00000000   [0] synchronized, [1] loop busy, [2] buffer A full,
+                                              [3] buffer B full, [7:4] pending requests
+   0x044    DROPPED      RW      0x00000000   [15:0] dropped inbound words, saturating; any write
+                                              clears it
+   0x048    SYMBOLS      RO      0x00000000   [15:0] output passes sent, wrapping
+   0x04C    FRAMES       RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
+   0x050    CLIPPED      RO      0x00000000   [13:0] clipped samples of the most recently completed
+                                              last-iteration time pass (specification, section 3.4);
+                                              added in release 1.2
+   0x060    BIST_START   WO      0x00000000   a write of the key 0x0B157E57 in bits 27:0 requests a
+                                              memory test (section 7); reads as zero; added in
+                                              release 1.5
+   0x064    BIST_STATUS          0x00000000   [0] busy, [1] done, [2] fail (any SRAM), [3] refused,
+            RO                                [15:8] fail per SRAM (bit 8 + m for SRAM m); added in
+                                              release 1.5
+   0x068    BIST_FIRST   RO      0x00000000   first fail of the last test: [9:0] SRAM address,
+                                              [12:10] SRAM, [13] background, [16:14] element, [31]
+                                              valid; added in release 1.5
+   =======  ===========  ======  ===========  ======================================================
 
 A write to ``DROPPED`` in the cycle of a drop leaves it at zero.
 ``CLIPPED`` is loaded once a symbol, on the ``clk`` edge that ends the

@@ -1460,9 +1460,9 @@ classes:
   read data select, a 32-bit reduction (three levels of 4-input gates),
   the expected-value choice and the result enables, about 3 ns at slow
   before wires; the mismatch is registered there, and the flags and
-record load a cycle later (finding J5); a new class ``bist_compare`` in
-``make path-classes`` (capture registers to BIST registers), and
-``bist_requests`` for the paths from the BIST's registers.
+  record load a cycle later (finding J5); a new class ``bist_compare`` in
+  ``make path-classes`` (capture registers to BIST registers), and
+  ``bist_requests`` for the paths from the BIST's registers.
 - ``busy`` to the datapath synchronizer's clear pins: a recovery and
   removal path within ``clk``, timed by sign-off like the synchronizer's
   outputs. The assertion reaches the datapath's flops through clear
@@ -1834,18 +1834,18 @@ following table sets their figures against release 1.5 (signoff-15).
    Figure                              Product (1.5 / 1.6)              Derivative (1.5 / 1.6)
    ==================================  ===============================  ===============================
    Gap                                 20.00 / 57.44 um                 43.04 / 50.24 um
-   Worst gap gcell, ``make gap-usage`` 100% / 87%                       100% / 87%
+   Worst gcell of the gap              100% / 87%                       100% / 87%
    Global route overflow               0 / 0 (timing weights on)        0 / 0
    Tie cells                           1,973 / 511                      1,993 / 511
-   Cell area                           429,022 / 417,308 um2            430,399 / DERIV_AREA um2
-   Hold buffers                        509, 0.93% / 643, 1.30%          908, 1.76% / DERIV_HOLD
+   Cell area                           429,022 / 417,308 um2            430,399 / 420,435 um2
+   Hold buffers                        509, 0.93% / 643, 1.30%          908, 1.76% / 976, 1.93%
    Power, workload, 103 MHz            9.94 / 10.03 mW                  10.33 / 10.32 mW
    Power, workload, 120 MHz            11.55 / 11.65 mW
-   Setup, slow, 9.708 ns               +1.565 / +1.446 ns               +1.480 / DERIV_SETUP ns
+   Setup, slow, 9.708 ns               +1.565 / +1.446 ns               +1.480 / +1.470 ns
    Setup, slow, 8.333 ns               +0.190 / +0.071 ns
-   Hold, fast                          +0.079 / +0.073 ns               +0.078 / DERIV_HOLDSLACK ns
-   Signal wire                         2,149,531 / 1,886,091 um         2,033,209 / DERIV_WIRE um
-   Static IR drop                      0.051% / 0.048%                  0.039% / DERIV_IR
+   Hold, fast                          +0.079 / +0.073 ns               +0.078 / +0.083 ns
+   Signal wire                         2,149,531 / 1,886,091 um         2,033,209 / 2,008,860 um
+   Static IR drop                      0.051% / 0.048%                  0.039% / 0.040%
    ==================================  ===============================  ===============================
 
 Cell area fell by 11,714 um2 in the product, about the 10,749 um2 of
@@ -1888,16 +1888,16 @@ table.
    ===================  ====================  ====================  ====================
    Class                Product, 9.708 ns     Product, 8.333 ns     Derivative, 9.708 ns
    ===================  ====================  ====================  ====================
-   SRAM read            +1.445 ns             +0.070 ns             DERIV_SRAM_READ
-   SRAM inputs          +6.120 ns             +4.745 ns             DERIV_SRAM_IN
-   Buffer read          +3.143 ns             +1.768 ns             DERIV_BUF_READ
-   BIST compare         +3.143 ns             +1.768 ns             DERIV_BIST_CMP
-   BIST requests        +3.561 ns             +2.186 ns             DERIV_BIST_REQ
-   Clipper bound        +2.100 ns             +0.725 ns             DERIV_CLIPPER
-   Loop in / out        +4.255 / +3.891 ns    +2.880 / +2.516 ns    DERIV_LOOP
-   Cell in / out        +2.566 / +3.629 ns    +1.191 / +2.254 ns    DERIV_CELL
-   reg_clk to clk       +4.103 ns             +2.728 ns             DERIV_R2C
-   clk to reg_clk       +8.091 ns             +6.716 ns             DERIV_C2R
+   SRAM read            +1.445 ns             +0.070 ns             +1.493 ns
+   SRAM inputs          +6.120 ns             +4.745 ns             +5.370 ns
+   Buffer read          +3.143 ns             +1.768 ns             +2.829 ns
+   BIST compare         +3.143 ns             +1.768 ns             +2.829 ns
+   BIST requests        +3.561 ns             +2.186 ns             +2.814 ns
+   Clipper bound        +2.100 ns             +0.725 ns             +1.632 ns
+   Loop in / out        +4.255 / +3.891 ns    +2.880 / +2.516 ns    +4.400 / +4.143 ns
+   Cell in / out        +2.566 / +3.629 ns    +1.191 / +2.254 ns    +1.638 / +3.392 ns
+   reg_clk to clk       +4.103 ns             +2.728 ns             +3.069 ns
+   clk to reg_clk       +8.091 ns             +6.716 ns             +7.695 ns
    ===================  ====================  ====================  ====================
 
 The SRAM read keeps +0.070 ns at 8.333 ns (release 1.5: +0.190 ns); the

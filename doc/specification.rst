@@ -553,8 +553,8 @@ The rules and their outcomes are given in the following table.
    Event                                        Outcome
    ===========================================  ================================================================
    start request with ``CONTROL.enable``        accepted: ``busy`` is set, ``done``, ``refused``, the fail flags
-   clear, the loop idle (``STATUS.loop          and the record clear, and the test runs. A symbol held in a
-   busy`` clear), no test running and           full buffer or being filled is discarded
+   clear, the loop idle (``STATUS`` loop        and the record clear, and the test runs. A symbol held in a
+   busy clear), no test running and             full buffer or being filled is discarded
    ``scan_mode`` low
    start request with ``CONTROL.enable`` set    refused: ``refused`` is set and ``done`` cleared; nothing else
                                                 changes

@@ -795,33 +795,33 @@ in the following table, with their cycles at two lanes.
    ====================  ===========================================================  ==========
    Run                   Checks                                                       Cycles
    ====================  ===========================================================  ==========
-   ``bist_clean``        a clean test of every SRAM, ``busy`` for exactly 81,968        225,111
-                         cycles, pending requests cleared, ``STATUS`` and ``CLIPPED``
-                         zero, counters kept, a symbol before and after the test
-                         bit-exact
-   ``bist_stuck``        stuck-at 0 and 1 in both buffers; a tie in one cycle goes to   434,712
-                         buffer A; a later address failing first in time
-   ``bist_transition``   rising and falling transition faults, in up and down           347,155
+   ``bist_clean``        a clean test of every SRAM, ``busy`` for exactly 81,968      225,111
+                         cycles, pending requests cleared, ``STATUS`` and
+                         ``CLIPPED`` zero, counters kept, a symbol before and after
+                         the test bit-exact
+   ``bist_stuck``        stuck-at 0 and 1 in both buffers; a tie in one cycle goes    434,712
+                         to buffer A; a later address failing first in time
+   ``bist_transition``   rising and falling transition faults, in up and down         347,155
                          elements
-   ``bist_alias``        three address aliases                                          259,599
-   ``bist_coupling``     coupling between words, and within a word by every type of     609,825
+   ``bist_alias``        three address aliases                                        259,599
+   ``bist_coupling``     coupling between words, and within a word by every type of   609,825
                          the specification's Table 11 (odd pairs, and the types
                          claimed for even pairs)
-   ``bist_each_sram``    one fault in each of the eight SRAMs, right flag and first     697,382
+   ``bist_each_sram``    one fault in each of the eight SRAMs, right flag and first   697,382
                          address each
-   ``bist_refused``      refused with ``CONTROL.enable`` set (result kept, ``done``     277,694
+   ``bist_refused``      refused with ``CONTROL.enable`` set (result kept, ``done``   277,694
                          cleared), bits 31:28 not decoded, refused twice while the
                          loop finishes its symbol, accepted with a buffer full and
                          the other filling, both symbols discarded
-   ``bist_during``       a start during a test; ``CONTROL.enable``, settings, cells,    127,544
+   ``bist_during``       a start during a test; ``CONTROL.enable``, settings, cells,  127,544
                          requests and stray loop words during it; a symbol after it
-   ``bist_resets``       ``rst_n``, ``reg_rst_n`` and both in mid-test, each followed   254,486
-                         by an access in the first cycle after it
-   ``bist_scan``         ``scan_mode`` abandons a test, flags and record kept, a start  122,350
-                         refused under ``scan_mode``
-   ``bist_undetected``   even bit pairs with the coupling types that the specification   82,136
-                         does not claim: the test passes, as stated
-   ``bist_netlist``      a clean test, then one stuck-at fault                          172,042
+   ``bist_resets``       ``rst_n``, ``reg_rst_n`` and both in mid-test, each          254,486
+                         followed by an access in the first cycle after it
+   ``bist_scan``         ``scan_mode`` abandons a test, flags and record kept, a      122,350
+                         start refused under ``scan_mode``
+   ``bist_undetected``   even bit pairs with the coupling types that the              82,136
+                         specification does not claim: the test passes, as stated
+   ``bist_netlist``      a clean test, then one stuck-at fault                        172,042
    ====================  ===========================================================  ==========
 
 A monitor fails a run on ``cell_ready`` or any outbound valid while a

@@ -3,9 +3,9 @@
 .. Layouts of release 1.6, gap margin and shared ties
 .. ----------------------------------------------------------------
 
-=============================================
+===============================================
 Release 1.6 layouts, gap margin and shared ties
-=============================================
+===============================================
 
 1 Starting point
 ================

@@ -67,7 +67,7 @@ commit 27839bc, built both layouts once and gave **SIGNOFF PASS** in all
 three configurations with their records (28 checks each, the lock not
 applicable outside the workspace), and every own check of both layouts
 passed (`make checks`: 13 of 13 for the product, 10 of 10 for the
-derivative), in SIGNOFF17_TIME. Both final DEFs equal, line by line,
+derivative), in 1 h 9 min 36 s. Both final DEFs equal, line by line,
 those of the workspace. The release runs release-14, release-15 and
 release-16, `signoff run --release` of each configuration, RELEASE_VERDICT.
 `make handoff` built the views of both layouts and their checks passed
@@ -102,18 +102,18 @@ to the frozen RTL of release 1.5.
 
 | Target | Limit | Product, 103 MHz | Product, 120 MHz | Derivative, 103 MHz |
 |---|---|---|---|---|
-| Setup, every mode and corner | no violation | +1.446 ns | +0.071 ns | DERIV_SETUP ns |
-| Hold, every mode and corner | no violation | +0.073 ns (fast) | +0.073 ns | DERIV_HOLDSLACK ns (fast) |
-| Clock insertion delay, every corner | 2.7 ns at most | 2.585 ns (clk, slow) | same layout | DERIV_INS ns (clk, slow) |
-| Clock skew, every corner | 0.6 ns at most | 0.426 ns (clk, slow) | same layout | DERIV_SKEW ns (clk, slow) |
-| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.453-2.585, reg_clk 2.634-2.654 ns | same layout | DERIV_PORTS |
+| Setup, every mode and corner | no violation | +1.446 ns | +0.071 ns | +1.470 ns |
+| Hold, every mode and corner | no violation | +0.073 ns (fast) | +0.073 ns | +0.083 ns (fast) |
+| Clock insertion delay, every corner | 2.7 ns at most | 2.585 ns (clk, slow) | same layout | 2.631 ns (clk, slow) |
+| Clock skew, every corner | 0.6 ns at most | 0.426 ns (clk, slow) | same layout | 0.458 ns (clk, slow) |
+| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.453-2.585, reg_clk 2.634-2.654 ns | same layout | clk 2.486-2.631, reg_clk 2.522-2.616 ns |
 | Power, workload run, BIST idle | 11.5 mW; 13.4 mW at 120 MHz | 10.03 mW (by sign-off; about 18.8 mW by `make sram-power`) | 11.65 mW (about 21.9 mW) | 10.32 mW (about 19.1 mW by `make sram-power`) |
-| Cell area | 436,113 um2 at most; release goal 422,000 um2 | 417,308 um2 | same layout | DERIV_AREA um2 |
+| Cell area | 436,113 um2 at most; release goal 422,000 um2 | 417,308 um2 | same layout | 420,435 um2 |
 | Worst gcell of the column gap after global routing | release goal 90% | 87% | same layout | 87% |
 | Power against release 1.5 | release goal +0.05 mW | +0.08 mW (open) | +0.10 mW (open) | -0.01 mW |
-| Hold buffers | under 8%; goal 3% | 1.30% | same layout | DERIV_HOLD |
+| Hold buffers | under 8%; goal 3% | 1.30% | same layout | 976, 1.93% |
 | Final netlist against the RTL and the frozen RTL of release 1.5 | equal | equal | equal | equal |
-| Static IR drop | 3% per rail | 0.048% | 0.056% | DERIV_IR |
+| Static IR drop | 3% per rail | 0.048% | 0.056% | 0.040% |
 | Unapproved instances at synthesis, tree, routing, final | 0 | 0, 0, 0, 0 | same layout | 0, 0, 0, 0 |
 | Scan chains of the final netlist, with capture | every chain | 8 of 8 | same layout | 8 of 8 |
 | Memory BIST on the final netlist, clean and with a fault | pass | pass | same layout | pass |
@@ -137,7 +137,7 @@ following table (plan, section 13.5; run record of release 1.6).
 | Worst gap gcell (`make gap-usage`, limit 90%) | 100% / 87% | 100% / 87% |
 | Nets through the gap at the height of rows 2, 3 and 4 (`make gap-demand`) | 38, 44, 41 / 123, 120, 174 | 121, 121, 102 / 138, 138, 96 |
 | Tie cells, SRAM and logic loads | 1,973 (1,664 and 309) / 511 (224 and 287) | 1,993 / 511 |
-| Cell area | 429,022 / 417,308 um2 | 430,399 / DERIV_AREA um2 |
+| Cell area | 429,022 / 417,308 um2 | 430,399 / 420,435 um2 |
 | Power, workload, 103 MHz | 9.94 / 10.03 mW | 10.33 / 10.32 mW |
 | Power, workload, 120 MHz | 11.55 / 11.65 mW | |
 | Power during a memory test, 103 MHz | not measured / 14.29 mW | not measured / 14.61 mW |
@@ -153,22 +153,22 @@ classes are the worst setup path of each class at the slow corner from
 | Figure | Product | Derivative |
 |---|---|---|
 | Die area / core area | 4,932,847 / 4,812,808 um2 | 3,920,400 / 3,807,812 um2 |
-| Utilization, cells and macros over the core | 52.5% | DERIV_UTIL |
-| SRAM read into its capture register | +1.445 ns (+0.070 ns at 8.333 ns) | DERIV_SRAM_READ |
-| SRAM address and data in | +6.120 ns | DERIV_SRAM_IN |
-| Buffer read, and BIST compare | +3.143 ns (+1.768 ns at 8.333 ns) | DERIV_BUF_READ |
-| BIST requests into the buffers' registers | +3.561 ns (+2.186 ns at 8.333 ns) | DERIV_BIST_REQ |
-| Clipper bound | +2.100 ns | DERIV_CLIPPER |
-| Loop inputs, outputs | +4.255, +3.891 ns | DERIV_LOOP |
-| Cell inputs, outputs | +2.566, +3.629 ns | DERIV_CELL |
-| Register-port crossing, reg_clk to clk, clk to reg_clk | +4.103, +8.091 ns | DERIV_CROSS |
-| clk insertion, slow / typ / fast | 2.159-2.585 / 1.332-1.608 / 0.872-1.075 ns | DERIV_INSALL |
-| clk skew, slow / typ / fast | 0.426 / 0.276 / 0.203 ns | DERIV_SKEWALL |
-| clk port registers, slow / typ / fast | 2.453-2.585 / 1.525-1.597 / 1.008-1.068 ns | DERIV_PORTSALL |
-| reg_clk, slow / typ / fast | 2.634-2.654 / 1.633-1.649 / 1.092-1.101 ns | DERIV_REGCLK |
+| Utilization, cells and macros over the core | 52.5% | 66.5% |
+| SRAM read into its capture register | +1.445 ns (+0.070 ns at 8.333 ns) | +1.493 ns |
+| SRAM address and data in | +6.120 ns | +5.370 ns |
+| Buffer read, and BIST compare | +3.143 ns (+1.768 ns at 8.333 ns) | +2.829 ns |
+| BIST requests into the buffers' registers | +3.561 ns (+2.186 ns at 8.333 ns) | +2.814 ns |
+| Clipper bound | +2.100 ns | +1.632 ns |
+| Loop inputs, outputs | +4.255, +3.891 ns | +4.400 / +4.143 ns |
+| Cell inputs, outputs | +2.566, +3.629 ns | +1.638 / +3.392 ns |
+| Register-port crossing, reg_clk to clk, clk to reg_clk | +4.103, +8.091 ns | +3.069, +7.695 ns |
+| clk insertion, slow / typ / fast | 2.159-2.585 / 1.332-1.608 / 0.872-1.075 ns | 2.173-2.631 / 1.342-1.644 / 0.879-1.105 ns |
+| clk skew, slow / typ / fast | 0.426 / 0.276 / 0.203 ns | 0.458 / 0.302 / 0.226 ns |
+| clk port registers, slow / typ / fast | 2.453-2.585 / 1.525-1.597 / 1.008-1.068 ns | 2.486-2.631 / 1.523-1.631 / 0.967-1.079 ns |
+| reg_clk, slow / typ / fast | 2.634-2.654 / 1.633-1.649 / 1.092-1.101 ns | 2.522-2.616 / 1.566-1.622 / 1.045-1.083 ns |
 | Clock network / sequential / combinational / macros | 2.27 / 4.48 / 1.53 / 1.75 mW | 2.39 / 4.54 / 1.64 / 1.75 mW |
-| Hold buffers | 643, 1.30% | DERIV_HOLD |
-| Signal wire | 1,886,091 um | DERIV_WIRE um |
+| Hold buffers | 643, 1.30% | 976, 1.93% |
+| Signal wire | 1,886,091 um | 2,008,860 um |
 
 The continual-pilot, reserved-carrier and frame-level PN tables are
 stand-ins of the standard's size and shape, generated by
@@ -219,7 +219,7 @@ Open:
   places a fault in the capture or read select registers, and the
   hand-back of the buffers under `scan_mode` is not observed.
 - The cell area meets the release's goal of 422,000 um2 by 4,692 um2
-  (product) and DERIV_MARGIN um2 (derivative); the derivative reaches it
+  (product) and 1,565 um2 (derivative); the derivative reaches it
   without the repair of global routing.
 - The timing models time the reset pins by their recovery checks, not by
   the block's reset bounds. The stand-alone SDC's credit per output was
