@@ -48,14 +48,16 @@ section 9).
   five gcell rows above its mouth; Metal2 keeps its tracks in the
   straps' gcell columns; and the repaired netlist is routed once more
   in full. With timing weights on in both layouts every gap gcell is at
-  87% (product) and 87% (derivative) at most, against 100% in
-  release 1.5, with no overflow before detailed routing.
+  87% at most in both layouts, against 100% in release 1.5, with no
+  overflow before detailed routing.
 - Tie cells: each drives at most 8 pins (the library's default
   fanout limit) within 90 um (from the antenna rule and the SRAM's gate
   area), and each tie net's routed wire is held to what its weakest
-  gate allows alone: 511 tie cells (product) and 511
-  (derivative) in place of 1,973 and 1,993, checked on each final DEF
-  (`make check-ties`).
+  gate allows alone: 511 tie cells in each layout in place of 1,973
+  and 1,993, checked on each final DEF (`make check-ties`). Cell area
+  is 417,308 um2 (product) and 420,435 um2 (derivative, whose flow
+  leaves out the repair of global routing) against the release's goal
+  of 422,000 um2.
 - Hand-off: the stand-alone SDC gives each output the tree credit of
   its own registers, so its pessimism fell from up to 110 and 124 ps to
   the rounding (1 ps); power during a memory test is measured
@@ -69,11 +71,16 @@ applicable outside the workspace), and every own check of both layouts
 passed (`make checks`: 13 of 13 for the product, 10 of 10 for the
 derivative), in 1 h 9 min 36 s. Both final DEFs equal, line by line,
 those of the workspace. The release runs release-14, release-15 and
-release-16, `signoff run --release` of each configuration, RELEASE_VERDICT.
+release-16, `signoff run --release` of each configuration, passed all
+30 checks each (frozen, rebuilt, levels and faults do not apply), with
+the `tool:` row in `tb/pending`. As releases of over 10,000 cells they
+leave out the kit's extra DRC rules, and the blocks carry no metal
+fill, so density is left to the chip.
 `make handoff` built the views of both layouts and their checks passed
 (runs handoff-14 and handoff-15). Figures come from signoff-17 unless a
 row names another run. CI (`.ci/run` on a fresh clone with an empty
-HOME) CI_VERDICT.
+HOME) passed 4 of 4 steps (run ci-25 at the records of the release;
+ci-24 at the layout flow).
 
 Two figures of the release stay open, listed under the open row of
 `tb/pending`, and the second as a `tool:` row of its own:
