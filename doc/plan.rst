@@ -1787,7 +1787,7 @@ the logic pins by location, at most N pins of one kind within D less
 outside the gap, and removes the rest. The span includes the tie cell,
 and the 10 um are for the cells that later stages still move. No pin is
 tied to a rail. The router's tree builder and its repairs give every
-tied SRAM pin its own tie cell again (RSZ-9912), so the step runs again
+tied SRAM pin its own tie cell again, so the step runs again
 after the clock tree, after the repairs of global routing and after the
 repairs of each ECO round, whose routes then take in the tie nets. Run on the placed
 1.5 databases, the step gave the following counts.

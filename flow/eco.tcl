@@ -205,7 +205,7 @@ if {[setting ECO_ROUND] == 1} {
 }
 repair_timing -hold -hold_margin [setting ECO_HOLD_MARGIN] {*}$hold_options
 
-# The repair gives every tied SRAM pin its own tie cell again (RSZ-9912),
+# The repair gives every tied SRAM pin its own tie cell again,
 # so the tie cells are shared once more and every tie net is routed anew.
 source [file join [file dirname [info script]] tie_share.tcl]
 foreach net [[ord::get_db_block] getNets] {

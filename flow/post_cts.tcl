@@ -93,6 +93,6 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 # The tree builder gives every tied SRAM pin a tie cell of its own again
-# (RSZ-9912), so the tie cells are shared once more.
+# (tools/README.rst), so the tie cells are shared once more.
 source [file join [file dirname [info script]] tie_share.tcl]
 detailed_placement

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------
 
 # The repairs of the stage give every tied SRAM pin its own tie cell
-# again (RSZ-9912), so the tie cells are shared once more.
+# again (tools/README.rst), so the tie cells are shared once more.
 source [file join [file dirname [info script]] tie_share.tcl]
 
 # The incremental routes after the repairs get a few passes and no

@@ -101,11 +101,8 @@ back-to-back rows filled the gap's east edge column (gap-6, gap-7)::
 At 50.24 um the strap clears the gap by 3.38 um (gap-8).
 
 The router's tree builder and its repairs give every tied SRAM pin its
-own tie cell again::
-
-    [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 1440, moved 0, removed 0 buffers behind them.
-
-It did so with groups of any span above about 12 um, and the tie cells'
+own tie cell again: 1,440 tie cells were added back after the tree of
+gap-7 (the router's message is quoted in ``tools/README.rst``). It did so with groups of any span above about 12 um, and the tie cells'
 settings of the router (``set_opt_config -keep_tie_cells``,
 ``-keep_port_buffers``) did not stop it. The sharing step therefore runs
 after the tree, after the repairs of global routing and after the
@@ -116,16 +113,11 @@ Four of the five small overflows of gap-5 to gap-9 stood in the gcell
 column of a core strap, where the via stacks block about ten of the 15
 Metal2 and Metal4 tracks at every rail and the cells' derate came on
 top. Those columns keep their Metal2 (gap-9). The last track came from
-the incremental routes after the repairs, which get a few passes and no
-congestion rounds::
-
-    [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 6. Rerouting them with the nets around the congestion, in up to 3 passes.
-
-The repaired netlist is now routed once more in full, and the overflow
-is read from that route (gap-10). Its report of gap-10 for the product::
-
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-
+the incremental routes after the repairs, which get up to three passes
+and no congestion rounds, and left an overflow of 6 tracks before their
+passes and 1 after. The repaired netlist is now routed once more in full, and the overflow
+is read from that route (gap-10). The one track of gap-10 in the
+product, over the adjusted capacity of a gcell with free tracks left,
 was gone once the ties were shared before that route (gap-11). The
 product's strap over the gap (VSS at 871.68 um) then fed the first rails
 above the mouth, and its gcell there read 30 of 30 tracks (gap-11). The

@@ -212,7 +212,7 @@ Open:
 - The continual-pilot, reserved-carrier and PN tables are stand-ins
   until the standard's text is at hand.
 - The router's tree builder and repairs give every tied SRAM pin its
-  own tie cell again (RSZ-9912); the flow shares them again after each
+  own tie cell again (`tools/README.rst`); the flow shares them again after each
   such stage, and only `make check-ties` on the final DEF shows that
   they stay shared. The worst gap gcell of the derivative stands in the
   column of its VDD strap over the gap, above the rows held off, where
