@@ -1848,6 +1848,22 @@ following table sets their figures against release 1.5 (signoff-15).
    Static IR drop                      0.051% / 0.048%                  0.039% / 0.040%
    ==================================  ===============================  ===============================
 
+The tie cells of both layouts are counted by kind and load in the
+following table (``make check-ties`` on the final DEFs of signoff-15
+and signoff-17).
+
+.. table:: Table 31. Tie cells by kind and load
+
+   ==============  ===============  ===============  ===============  ===============
+   Kind and load   Product 1.5      Product 1.6      Derivative 1.5   Derivative 1.6
+   ==============  ===============  ===============  ===============  ===============
+   tiehi, SRAM     520 (520 pins)   80 (520 pins)    520 (520 pins)   80 (520 pins)
+   tiehi, logic    307 (2,024)      285 (2,024)      327 (2,024)      285 (2,024)
+   tielo, SRAM     1,144 (1,144)    144 (1,144)      1,144 (1,144)    144 (1,144)
+   tielo, logic    2 (2)            2 (2)            2 (2)            2 (2)
+   Total           1,973            511              1,993            511
+   ==============  ===============  ===============  ===============  ===============
+
 Cell area fell by 11,714 um2 in the product, about the 10,749 um2 of
 ties that section 13.3 estimated and some repair buffers less. In the
 derivative the repair of global routing, which only spent area there

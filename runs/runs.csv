@@ -141,7 +141,7 @@ clock-1,2026-12-25,7cd4afc,cts,,,,,,,"product trial: a split gate's far branch a
 clock-2,2026-12-25,7cd4afc,cts,,,,,,,"product trial: the tree's balance aimed at the mean of the groups: 39 delay cells, latest sink 2.866 ns with the port registers from 2.345 ns, over the 2.7 ns limit"
 final-12,2026-12-25,09d58a6,final,0.071,0.000,0.073,0,0,417308,"product layout of release 1.6 (gap-12 settings): gap 57.44 um, worst gap gcell 87%, 511 tie cells; the workspace rebuilt at 7cd4afc gave a DEF equal line by line to signoff-16's"
 compact-17,2026-12-25,27839bc,final,1.381,,0.081,0,,420430,"derivative layout of release 1.6: gap-12 settings without the repair of global routing; cell area 420,430 um2 (sign-off's placement check), worst gap gcell 87%, 511 tie cells"
-signoff-17,2026-12-25,27839bc,sign-off,0.071,0.000,0.073,0,0,417308,"clean-clone make signoff of release 1.6 in 1 h 9 min 36 s: both layouts built once (DEFs equal line by line to the workspace's final-12 and compact-17), SIGNOFF PASS tarvos_fb (+1.446 ns, 10.03 mW), tarvos_fb_120 (+0.071 ns, 11.65 mW), tarvos_fb_compact (+1.470 ns, +0.083 ns hold, 10.32 mW, cell area 420,435 um2), 28 checks each; make checks 13 of 13 and 10 of 10"
+signoff-17,2026-12-25,27839bc,sign-off,0.071,0.000,0.073,0,0,417308,"clean-clone make signoff of release 1.6 in 1 h 9 min 36 s: both layouts built once (DEFs equal line by line to the workspace's final-12 and compact-17), SIGNOFF PASS tarvos_fb (+1.446 ns, 10.03 mW), tarvos_fb_120 (+0.071 ns, 11.65 mW), tarvos_fb_compact (+1.470 ns, +0.083 ns hold, 10.32 mW, cell area 420,435 um2), 28 checks each; make checks 13 of 13 and 10 of 10; the workspace rebuilt at b025307 (flow comments only) gave both final DEFs equal line by line"
 release-14,2026-12-25,8bd6a60,release,1.446,0.000,0.073,,0,417308,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-12, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 release-15,2026-12-25,8bd6a60,release,0.071,0.000,0.073,,0,417308,"SIGNOFF PASS with --release of tarvos_fb_120 on final-12, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 handoff-14,2026-12-25,7cd4afc,hand-off,,,,,,,"make handoff on final-12: model check 3, 3 and 2 ps in both modes and grades; stand-alone output pessimism 0, 1 and 0 ps at both periods; LEF against the outline, 337 pins and the final DEF; supply pins against release 1.5: 8 shapes removed (added gap straps), 0 added"

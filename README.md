@@ -32,8 +32,11 @@ gap-picture`); the yellow stripes are the power straps' via stacks.
 
 ## Status
 
-This is release 1.6, commit 27839bc for the layouts and the records
-after it, which change no input of the layouts. It is a layout release
+This is release 1.6. Its layouts were signed off from commit 27839bc;
+the layout inputs stand at commit b025307, whose flow differs from
+27839bc's in comments only, and the workspace rebuilt at b025307 gives
+final DEFs equal line by line to those of signoff-17. Later commits
+change records and documents only. It is a layout release
 of the frozen RTL of release 1.5 (commit 43e3587): no RTL, function,
 pin, port, outline or testbench changes. It gives the column gap
 between the macro columns routing margin and shares the tie cells
