@@ -150,3 +150,4 @@ test-power-5,2026-12-25,7cd4afc,power,,,,,,,"make test-power on final-12: 14.29 
 test-power-6,2026-12-25,27839bc,power,,,,,,,"make test-power VARIANT=compact on compact-17: 14.61 mW at 103 MHz against the workload's 10.32 mW"
 ci-24,2026-12-25,1af5927,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.6 flow with its tool: row: 4 of 4 steps in 1,053 s (the machine shared with a clean-clone sign-off and two release runs); a first run failed ci-function and ci-early on two lists of open items, tb/pending and signoff/pending"
 release-16,2026-12-25,b9c236b,release,1.470,0.000,0.083,,0,420435,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-17, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+ci-25,2026-12-25,5bbb64b,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.6 records: 4 of 4 steps in 614 s"
