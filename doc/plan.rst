@@ -1919,3 +1919,232 @@ table.
 The SRAM read keeps +0.070 ns at 8.333 ns (release 1.5: +0.190 ns); the
 east macros moved 35 um east, and the read path's clock skew moved with
 the rebuilt tree.
+
+14 Release 1.7, SRAM access energy
+===================================
+
+Sign-off's power check weighs each access state of the SRAM's Liberty by
+the product of the enable, write and read duties, and the design raises
+an SRAM's enable only to write or read. Counted once per access from the
+same activity (``make sram-power`` on signoff-17), the eight SRAMs draw
+10.54 mW on the workload at 103 MHz, more than half of the block's
+18.82 mW. Release 1.7 leaves out the accesses that change no buffer word
+and no port value. It changes the RTL of the mapper, the loop controller
+and its stream-out, and the projection unit only; every port keeps its
+behavior in every cycle, and the testbench of release 1.5 and the
+limits stay as they are.
+
+14.1 Census
+-----------
+
+``scripts/sram_census.py`` counts, from the model, the accesses of each
+symbol of a case in release 1.6's order: the mapper writes all 4,096
+words; each iteration reads every word in its symbol pass and reads and
+writes every word in its correction pass; the output pass reads every
+word. It puts each access in the first class that it meets:
+
+- *null*: the word's two bins hold no carrier in the symbol's carrier
+  mode. Carrier k lies in bin (k - K_max/2) mod 8,192, so the null
+  words are 1,705 to 2,391 in normal mode (687 words) and 1,729 to
+  2,367 in extended mode (639 words), in P2 and data symbols alike. The
+  mapper's null-word phase writes exactly these words, after the word of
+  carrier K_max and before the word of carrier 0. They hold zero
+  values, and the projector leaves them so (class unchanged).
+- *zero*: a correction-pass word whose applied corrections are all
+  zero. Table 8 then gives x' = x for every class: ACE and L1-ACE move a
+  cell only with d non-zero, and a TR cell gets x + 0 limited to T,
+  which is x because a TR cell never lies outside T (section 14.2).
+- *unchanged*: a correction-pass write that writes the word back as it
+  was read: pilots, null cells, dummies, rotated PLPs and BPSK data
+  (class unchanged), ACE and L1-ACE cells whose flags or signs do not
+  let them move or that already lie at their bound, and TR cells at T
+  with a correction outward.
+- *needed*: every other access.
+
+The energy of a write is 110.92 pJ and of a read 91.83 pJ (the
+Liberty's internal power of ``A_CLK`` in its two access states at the
+typical corner). On the workload (normal mode, pattern PP7, three
+iterations, six symbols; run census-1) the census gives, per symbol:
+
+.. table:: Table 32. SRAM accesses per symbol on the workload, release 1.6
+
+   ========================  ======  ======  =========  ======  ======
+   Pass, kind                null    zero    unchanged  needed  all
+   ========================  ======  ======  =========  ======  ======
+   Mapper fill, write        687     0       0          3,409   4,096
+   Symbol pass, read (x3)    687     0       0          3,409   4,096
+   Correction 1, read        687     844.3   0          2,564.7 4,096
+   Correction 1, write       687     844.3   1,757.8    806.8   4,096
+   Correction 2, read        687     843.0   0          2,566.0 4,096
+   Correction 2, write       687     843.0   1,812.8    753.2   4,096
+   Correction 3, read        687     842.3   0          2,566.7 4,096
+   Correction 3, write       687     842.3   2,122.0    444.7   4,096
+   Output pass, read         687     0       0          3,409   4,096
+   All accesses              7,557   5,059   5,693      26,747  45,056
+   ========================  ======  ======  =========  ======  ======
+
+One symbol takes 43,444 cycles on the workload, 421.8 us at 103 MHz. Its
+accesses take 4.450 uJ, 10.55 mW, which agrees with ``make sram-power``
+(10.54 mW from sign-off's activity). Leaving out each class saves:
+
+- null: 0.746 uJ a symbol, 1.77 mW (16.8%). This class does not rest on
+  the data: every symbol of the mode has it.
+- zero: 0.513 uJ, 1.22 mW (11.5%).
+- unchanged: 0.631 uJ, 1.50 mW (14.2%). Of its 5,693 words a symbol,
+  3,789 hold an ACE or L1-ACE cell that did not move, 20 a TR cell and
+  1,884 only cells of class unchanged.
+
+With all three left out the macros draw 6.07 mW on the workload; with
+the null class alone, 8.78 mW. The zero and unchanged classes rest on
+the workload's data: the bench's neighbor returns the residue of bin
+b + 2,474 as the correction of bin b, so every bin whose partner is not
+clipped (null bins, small cells, and at CLIP.level 450 most of the
+inner constellation points) gets a zero correction, and its profile
+(20% rotated PLPs, dense QAM, pattern PP7) sets how many cells may
+move. A transform neighbor spreads every clipped sample over all bins,
+so that nearly every word then gets a non-zero correction: the zero
+class can vanish, and the unchanged class then holds the words of class
+unchanged cells (about 1,900 of 4,096 a pass here) and the ACE cells
+that cannot move. The figure that does not rest on the data is 8.78 mW
+at 103 MHz (10.23 mW at 120 MHz): every access made except the null
+words. It serves for the chip's supply and IR budgets (integration,
+section 16).
+
+14.2 Changes
+------------
+
+Three rules, each in the unit that makes the access:
+
+1. Null words. The mapper keeps its null-word phase, cycle for cycle,
+   but presents no write in it, so ``cell_ready`` and ``fill_done`` move
+   by no cycle. It reports the symbol's carrier mode with ``fill_done``
+   beside the frame-first flag; the loop controller keeps it for each
+   buffer and latches the taken buffer's mode with the loop settings.
+   The stream-out presents no read for a null word of that mode and
+   sends the word as before: with no read in its slot, the buffer's read
+   select registers are clear and its read data is zero, which is the
+   word's content in release 1.6 (zero values; the tags never leave on
+   ``loop_sym``). The projector presents no read and no write for a
+   null word.
+2. Zero corrections. The projector presents no read and no write for a
+   word whose applied corrections are zero: both bins at two lanes, and
+   at one lane the held even bin (when one is held) and the odd bin.
+3. Unchanged results. Each projector lane flags, at its last stage, a
+   cell that its rule moved: a move with a non-zero step and room on
+   the step's side of the bound. For ACE and L1-ACE a move needs a
+   non-zero step of the cell's own sign and a cell inside its bound, so
+   every move changes the cell; for TR the cell changes unless the step
+   is zero or the cell is already at T on the step's side. The write is
+   presented only when a lane flags its cell.
+
+Rules 2 and 3 rest on one invariant: a TR cell never lies outside
+[-T, T] with T the symbol's latched limit. The mapper writes every
+reserved tone as zero in each symbol (and rule 1 never skips one, since
+no reserved tone is in a null word), and every projector write of a TR
+cell limits it to the same T, which is latched when the buffer is taken
+and holds for the symbol.
+
+What each unit does in the cases that the change touches:
+
+- Skipped read in the symbol and output passes: the word is sent in its
+  cycle as a zero word, with ``loop_sym_valid``, ``_start``, ``_final``
+  and ``_frame`` as before; the read pipeline's valid stages run for
+  every word, read or not.
+- Buffer content of a null word: after power-up unknown, after a memory
+  test the test's last background, after a symbol of the other carrier
+  mode that symbol's cells in the 24 words at each end of the normal
+  mode's null range (the extended mode's null words lie inside the
+  normal mode's). No functional pass reads a null word of its symbol's
+  mode, and the mapper writes every other word of the symbol before the
+  buffer is full, so every word that a pass reads was written in the
+  same symbol. A P2 symbol and a data symbol of one mode have the same
+  null words.
+- One lane: the stream reads a word in every other cycle, the rule is
+  the same; the projector issues a word with its odd bin.
+- A correction ``_start`` inside an open window: the words in flight
+  are still counted for every word taken, read or not, so the restart
+  drops what release 1.6 dropped; a dropped skipped word had nothing to
+  write. The projector's ``busy``, which ends the iteration, follows
+  every word taken as before, so the iteration ends in the same cycle.
+- A core or datapath reset, or a memory test, in the middle of a pass:
+  as before, the pass is abandoned and the buffer released; the mode
+  flags are reset with the roles, and the next symbol is mapped before
+  it is read.
+- The memory BIST and scan: unchanged. The BIST enters ahead of the
+  buffers' request registers and tests every word; the new registers
+  join the scan chains.
+
+The new compare and enable logic lies inside the projector's fixed
+write delay of six cycles: the null and zero decodes act in the cycle of
+the correction, on the read request (the same cycle as release 1.6's
+read enable), and the moved flags are registered with the new cells at
+the last stage. No pipeline stage is added, so the restart rule of
+specification section 3.3 keeps its words.
+
+14.3 Assertions
+---------------
+
+Each is seen to fire on a planted fault in a copy of the RTL, in the
+simulator that checks assertions (verification, section 16):
+
+- ``tarvos_fb``: no read of a null word of the looped symbol's mode; no
+  mapper write of a null word of its symbol's mode; no projector write
+  of a null word.
+- ``projection_unit``: no read for a word whose applied corrections are
+  zero.
+- ``projector_lane``: a moved flag equals the change of the cell (the
+  new cell differs from the old) at the last stage of every applied
+  word; a TR cell read with a correction lies inside [-T, T].
+- ``loop_stream``: the read data of a word that was not read is zero.
+
+14.4 Verification
+-----------------
+
+- The locked testbench, every run, on the RTL and on each final
+  netlist, with its coverage and mutants at sign-off's bars.
+- A differential run drives the RTL of release 1.6 (97aab5a) and the
+  new RTL side by side with every case of the locked bench, at two lanes
+  and one lane, and compares every output in every cycle, failing on
+  the first difference; it fails on a copy with the mapper's null-word
+  phase shortened. Short draw in CI, all cases in ``make checks``.
+- An access-count check counts each SRAM's reads and writes per symbol
+  and pass in simulation and holds them to the census's counts with the
+  three classes left out; it fails on a copy with one skip disabled. The
+  locked bench sees only the ports, so a mutant that only adds an
+  access survives it; each such survivor is listed and answered by this
+  check.
+- Four-state runs: the reset run, and a run from power-up with no memory
+  test (a frame in extended mode, then one in normal mode, through both
+  buffers, three iterations, at two lanes and one lane) show no unknown
+  at a port or at the clipper's input, and no unknown control at an SRAM
+  in any cycle, address in an access or data in a write (the address and
+  write data registers have no reset, as in release 1.6).
+
+14.5 Cost and timing
+--------------------
+
+Estimated cells, one layout: the loop's three mode registers and select
+(about 200 um2), two null-word decodes of 12 bits against two pairs of
+constants (about 200 um2), the projector's zero decode of 48 bits
+(about 200 um2) and four moved flags with two registers (about
+250 um2): about 850 um2, less the mapper's null write. The derivative
+had 1,565 um2 below the cell-area goal of 422,000 um2.
+
+The decodes sit on the read and write requests, which go to the
+buffers' request registers: the class "SRAM inputs" of Table 30
+(+4.745 ns at 8.333 ns). The moved flags lie between two projector
+stages (stage 5 to 6), which release 1.6 did not name as a class; the
+flags add a 13-bit OR and a select beside the stage's add and limit. The
+SRAM read path (+0.070 ns at 8.333 ns), from the macro's data to the
+capture registers, is not touched.
+
+14.6 Goals
+----------
+
+On the workload at 103 MHz, by the per-access count of ``make
+sram-power``: macros at most 8.0 mW in each layout (6.07 mW from the
+census), with a PASS or FAIL line of their own; the clock, sequential
+and combinational classes of sign-off no more than 0.10 mW above
+release 1.6's. The goals of 11.5 and 13.4 mW stay stated against the
+total by the per-access count. Every other target and own check of
+release 1.6 stays, on both layouts.
