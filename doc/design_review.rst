@@ -398,8 +398,11 @@ the tie cells (plan, section 13). The plan section was written from the
 release 1.5 layouts and global-route trials and committed first (commit
 94ab378). One reviewer who had only the requirements, the plan and the
 kit's LEF and Liberty files then worked through it. The plan was fixed
-(commit 12269b5), and the layouts of the release were built after. The
-findings are listed in the following table.
+(commit 12269b5). The layout flow of the release and the gap trials
+had landed before that fix (commits 13f7992 to d374bf4, trials gap-1 to
+gap-12), so the trials and part of the flow preceded the plan's
+corrections; the release layouts final-12 and compact-17 were built
+after it. The findings are listed in the following table.
 
 .. table:: Table 8. Release 1.6 findings
 
@@ -442,3 +445,80 @@ findings are listed in the following table.
 The reviewer worked through the gap geometry, the tie counts and areas,
 the load of a tie net, the IR drop of the cut rails, the clock tree with
 the moved macros and the derivative's slot, and found them sound.
+
+10 Release 1.7 findings
+=======================
+
+Release 1.7 leaves out the SRAM accesses that change no buffer word and
+no port value (plan, section 14). The plan section, with its census,
+was committed first (commit 4c24926), before any RTL of the release.
+One reviewer who had only the requirements, the plan and the SRAM's
+Liberty then worked through it, and the plan was corrected before the
+RTL was committed. The findings are listed in the following table.
+
+.. table:: Table 9. Release 1.7 findings
+
+   =====  ===================================================  ========  ==========================================  ==================================
+   No.    Failing case                                         Severity  Fix                                         Covered by
+   =====  ===================================================  ========  ==========================================  ==================================
+   M1     Where the carrier mode is captured was not stated.   serious   The mode is the mapper's active setting,    access-count check with its
+          If a cell of the next frame changed it during the              which loads only when a symbol starts from  written-word scoreboard; the
+          null-word phase, the stream would read 48 words                the waiting state, so a queued cell of the  power-up runs in both orders of
+          that this symbol never wrote; the assertions read              next frame cannot change it (plan 14.2).    mode; differential run on them
+          the same flag and could not see it.                            An independent written-word scoreboard
+                                                                         checks every pass read, and runs change
+                                                                         the mode in both directions.
+   M2     The per-access totals miss the 11.5 and 13.4 mW      serious   Stated in plan 14.6 with the expected       README and the ``tool:`` row of
+          goals (about 14.4 and 16.7 mW), and the plan did               totals; the misses stay open with their     ``tb/pending``
+          not say so.                                                    figures.
+   M3     The 8.78 mW figure was offered as a bound: it is     serious   Plan 14.1 gives 8.90 mW for extended mode   integration, section 16
+          normal mode only, a symbol mean, at the typical                and calls every figure an estimate; the
+          corner, and the memory test was still given as                 integration document gives the peaks of a
+          3.4 mW (plan 12.6).                                            correction pass and of a memory test, and
+                                                                         the fast corner's figures.
+   M4     Rule 3 was shown for TR cells only. If ACE or        serious   No fault: the rule never pulls an ACE or    ``moved_exact`` assertion; the
+          L1-ACE limits pulled a cell in, a skipped write                in (specification, Table 8: the larger of   differential run
+          would lose it.                                                 abs(x) and the limited sum), and moves only
+                                                                         a cell strictly inside its bound, so each
+                                                                         move changes the cell (plan 14.2, now
+                                                                         stated).
+   M5     The SRAM read at 8.333 ns (+0.070 ns) moves with     serious   The read at 8.333 ns is a gate of the       sign-off of tarvos_fb_120 on the
+          each rebuilt tree (-0.039 and -0.120 ns in the last            release, with a named fallback (macro       release layout
+          two releases); the plan gave no fallback.                      clock advance 0.40 ns, or an ECO).
+   M6     The plan did not say whether the release is an      serious   A new frozen RTL; ``make                    ``make equivalence-frozen``
+          ECO or a new frozen RTL; the frozen check against              equivalence-frozen`` points at the release
+          43e3587 cannot pass, and 97aab5a was named as the              1.7 RTL commit. The RTL of 97aab5a equals
+          1.6 RTL.                                                       that of 43e3587 (no difference in rtl/).
+   M7     The decodes were put in the class "SRAM inputs";     minor     ``make path-classes`` reports "buffer       ``make path-classes`` on the
+          their path ends at the request registers and the               requests" and "projector" as classes.       release layouts
+          address gates' enables, which no class reported.
+   M8     No write enable was given for one lane or for a      minor     Plan 14.2: both cells are in the lanes in   ``moved_exact``, ``null_write``;
+          skipped null word.                                             the same cycle at both lane counts; the     differential run at one lane
+                                                                         enable is the last-stage valid and the OR
+                                                                         of the flags; a skipped word enters with
+                                                                         its apply flags clear.
+   M9     The census leaves out the data pins' energy, and     minor     Stated: the data pins are in sign-off's     plan 14.1
+          a skipped write could still load the write data.               and ``make sram-power``'s figures; the
+                                                                         write data register loads only on a write
+                                                                         request.
+   M10    The restart rule that rules 2 and 3 need was not     minor     Plan 14.2 states it: every write not        differential run (``restarts``,
+          stated.                                                        presented by the new first word is          ``clipped_restart``)
+                                                                         dropped.
+   M11    "Table 8" pointed at a plan table, and "applied      minor     Cited by document and section; the term is  plan 14.1
+          corrections" was not defined.                                  defined as the raw port values, the held
+                                                                         even bin included.
+   M12    Mutants that only add an access survive the locked   minor     Survivors are listed in verification,       sign-off's mutants; the
+          bench.                                                         section 16, and answered by the             access-count check
+                                                                         access-count check; neither the design nor
+                                                                         the draw is changed.
+   M13    The 8.0 mW goal passes on the bench's data only.     minor     Plan 14.6 says so and reports the figure    README, plan 14.6
+                                                                         that does not rest on the data.
+   M14    The four-state run filled the mode's edge words      minor     A second power-up run in the other order    ``make xcheck-power``
+          before the normal frame, and the SRAM model's                  (normal, then extended); the bench's SRAM
+          power-up content was not stated.                               model powers up unknown in four states.
+   M15    The derivative's area margin is thin (1,565 um2).    minor     Plan 14.5 estimates about 1,200 um2 with    cell area of the release layouts
+                                                                         buffers and names the fallback.
+   =====  ===================================================  ========  ==========================================  ==================================
+
+One cell of the census table was taken for an error (806.8 words): it is
+the mean of the counts, not the difference of two rounded means.

@@ -1951,9 +1951,13 @@ word. It puts each access in the first class that it meets:
   carrier K_max and before the word of carrier 0. They hold zero
   values, and the projector leaves them so (class unchanged).
 - *zero*: a correction-pass word whose applied corrections are all
-  zero. Table 8 then gives x' = x for every class: ACE and L1-ACE move a
-  cell only with d non-zero, and a TR cell gets x + 0 limited to T,
-  which is x because a TR cell never lies outside T (section 14.2).
+  zero. The applied corrections are the raw values on the correction
+  port: both bins at two lanes, and at one lane the held even bin (when
+  one is held) and the odd bin; the cell classes are not known before
+  the read. The projection rules (specification, section 3.3, Table 8)
+  then give x' = x for every class: ACE and L1-ACE move a cell only with
+  d non-zero, and a TR cell gets x + 0 limited to T, which is x because
+  a TR cell never lies outside T (section 14.2).
 - *unchanged*: a correction-pass write that writes the word back as it
   was read: pilots, null cells, dummies, rotated PLPs and BPSK data
   (class unchanged), ACE and L1-ACE cells whose flags or signs do not
@@ -1963,7 +1967,13 @@ word. It puts each access in the first class that it meets:
 
 The energy of a write is 110.92 pJ and of a read 91.83 pJ (the
 Liberty's internal power of ``A_CLK`` in its two access states at the
-typical corner). On the workload (normal mode, pattern PP7, three
+typical corner, sign-off's power corner). The census counts the clock
+pin's energy only. The data pins' energy (``A_DIN``), which the Liberty
+gives whatever the enable, is in sign-off's macro figure and so in
+``make sram-power``'s, and a skipped write moves no data pin, because
+the buffer's write data register loads only with a write request. Every
+figure of this section is an estimate from the Liberty and the model's
+activity. On the workload (normal mode, pattern PP7, three
 iterations, six symbols; run census-1) the census gives, per symbol:
 
 .. table:: Table 32. SRAM accesses per symbol on the workload, release 1.6
@@ -2005,10 +2015,15 @@ move. A transform neighbor spreads every clipped sample over all bins,
 so that nearly every word then gets a non-zero correction: the zero
 class can vanish, and the unchanged class then holds the words of class
 unchanged cells (about 1,900 of 4,096 a pass here) and the ACE cells
-that cannot move. The figure that does not rest on the data is 8.78 mW
-at 103 MHz (10.23 mW at 120 MHz): every access made except the null
-words. It serves for the chip's supply and IR budgets (integration,
-section 16).
+that cannot move. The figure that does not rest on the data is every
+access made except the null words: 8.78 mW at 103 MHz in normal mode and
+8.90 mW in extended mode, which has 48 null words fewer (10.23 and
+10.37 mW at 120 MHz), at the typical corner. It is a mean over a symbol.
+Within a correction pass one buffer takes a read and a write in every
+cycle, and the mapper may write the other, and a memory test accesses
+both buffers in every cycle. Those peaks, and the same figures with the
+fast corner's energies, are given for the chip's supply and IR budgets
+in the integration document (section 16).
 
 14.2 Changes
 ------------
@@ -2018,8 +2033,13 @@ Three rules, each in the unit that makes the access:
 1. Null words. The mapper keeps its null-word phase, cycle for cycle,
    but presents no write in it, so ``cell_ready`` and ``fill_done`` move
    by no cycle. It reports the symbol's carrier mode with ``fill_done``
-   beside the frame-first flag; the loop controller keeps it for each
-   buffer and latches the taken buffer's mode with the loop settings.
+   beside the frame-first flag. The mode is the mapper's active setting,
+   which loads only when a symbol starts from the waiting state with the
+   first cell of a frame and holds through the symbol's walk, its
+   null-word phase and ``fill_done``; a cell of the next frame that is
+   already queued changes only the staged setting. The loop controller
+   keeps the mode for each buffer and latches the taken buffer's mode
+   with the loop settings.
    The stream-out presents no read for a null word of that mode and
    sends the word as before: with no read in its slot, the buffer's read
    select registers are clear and its read data is zero, which is the
@@ -2032,10 +2052,17 @@ Three rules, each in the unit that makes the access:
 3. Unchanged results. Each projector lane flags, at its last stage, a
    cell that its rule moved: a move with a non-zero step and room on
    the step's side of the bound. For ACE and L1-ACE a move needs a
-   non-zero step of the cell's own sign and a cell inside its bound, so
-   every move changes the cell; for TR the cell changes unless the step
-   is zero or the cell is already at T on the step's side. The write is
-   presented only when a lane flags its cell.
+   non-zero step of the cell's own sign and a cell strictly inside its
+   bound min(O + E, 2047), so every move changes the cell; a cell at or
+   outside the bound is left as it is, since the rule takes the larger of
+   abs(x) and the limited sum and never pulls a cell in. For TR the cell
+   changes unless the step is zero or the cell is already at T on the
+   step's side. The lanes hold the two cells of the word in the same
+   cycle at both lane counts (at one lane the held even bin and the odd
+   bin), so the write enable is the word's last-stage valid, less a
+   restart in that cycle, and the OR of the two lanes' flags. A skipped
+   word enters the lanes with its apply flags clear, so neither lane
+   flags it.
 
 Rules 2 and 3 rest on one invariant: a TR cell never lies outside
 [-T, T] with T the symbol's latched limit. The mapper writes every
@@ -2064,7 +2091,10 @@ What each unit does in the cases that the change touches:
 - A correction ``_start`` inside an open window: the words in flight
   are still counted for every word taken, read or not, so the restart
   drops what release 1.6 dropped; a dropped skipped word had nothing to
-  write. The projector's ``busy``, which ends the iteration, follows
+  write. Every write not presented by the cycle of the new first word is
+  dropped (specification, section 3.3), so no write of the old window
+  lands after the new window has read a word, however close two starts
+  follow each other. The projector's ``busy``, which ends the iteration, follows
   every word taken as before, so the iteration ends in the same cycle.
 - A core or datapath reset, or a memory test, in the middle of a pass:
   as before, the pass is abandoned and the buffer released; the mode
@@ -2138,6 +2168,25 @@ flags add a 13-bit OR and a select beside the stage's add and limit. The
 SRAM read path (+0.070 ns at 8.333 ns), from the macro's data to the
 capture registers, is not touched.
 
+The path from the loop's and projector's registers through the decodes
+to the buffers' request registers and their clock gates' enables is
+reported as its own class (``buffer requests``), and the projector's
+stages as another, from this release on. Release 1.7 rebuilds both
+layouts, so the SRAM read at 8.333 ns (+0.070 ns in release 1.6, moved
+by -0.039 and -0.120 ns in the last two rebuilds with the clock tree)
+is a gate of the release. If it fails, the macros' clock advance is
+raised from 0.35 to 0.40 ns, which keeps the skew within 0.6 ns, or the
+change is placed by ECO on the release 1.6 databases.
+
+Release 1.7 is a new frozen RTL, not an ECO: ``make
+equivalence-frozen`` compares each layout with the RTL of its commit,
+and the RTL of release 1.6 (97aab5a) equals that of release 1.5
+(43e3587) file for file. With the hold, clock and repair buffers that
+the release 1.2 ECO added to its logic (about 40%), the new logic is
+about 1,200 um2 of layout cell area. If the derivative lands over
+422,000 um2, its repair settings are revisited before any function is
+touched.
+
 14.6 Goals
 ----------
 
@@ -2145,6 +2194,12 @@ On the workload at 103 MHz, by the per-access count of ``make
 sram-power``: macros at most 8.0 mW in each layout (6.07 mW from the
 census), with a PASS or FAIL line of their own; the clock, sequential
 and combinational classes of sign-off no more than 0.10 mW above
-release 1.6's. The goals of 11.5 and 13.4 mW stay stated against the
-total by the per-access count. Every other target and own check of
-release 1.6 stays, on both layouts.
+release 1.6's. The 8.0 mW goal is met on the bench's data; the figure
+that does not rest on the data (8.78 mW, normal mode) is reported
+beside it and would miss it. The goals of 11.5 and 13.4 mW stay stated
+against the total by the per-access count, and they will be missed:
+release 1.6 draws 8.28 mW outside the macros by that count, so the
+total comes to about 14.4 mW at 103 MHz (about 16.7 mW at 120 MHz), and
+the fill and the four read passes of the carrier words alone need more
+than the 3.2 mW that the goal leaves for the macros. Every other target
+and own check of release 1.6 stays, on both layouts.

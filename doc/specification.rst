@@ -74,8 +74,14 @@ Carriers are numbered k = 0 to K_max, with K_max = 6,816 in normal and
 6,912 in extended mode. Carrier k is placed in IFFT bin
 b = (k - K_max/2) mod 8,192, so that the centre carrier lies at bin 0.
 Buffer word w holds bins 2w (low half) and 2w+1 (high half). Bins that
-hold no carrier are written as null cells (zero value, tag zero). The
-mapper writes all 4,096 words of every symbol.
+hold no carrier are null cells (zero value, tag zero). The words whose
+two bins both hold no carrier, 1,705 to 2,391 in normal mode and 1,729
+to 2,367 in extended mode, are the null words of the mode. The mapper
+writes every other word of a symbol, and no pass reads or writes a null
+word of its symbol's mode. The loop sends a null word as null cells, in
+the cycle in which it would send any other word, and the mapper spends
+one cycle on each null word as if it wrote it, so that no port moves by
+a cycle. What a null word holds in the buffer is not defined.
 
 2.3 Carrier types
 -----------------
@@ -324,6 +330,15 @@ bin's correction. The write of a word falls a fixed number of cycles d
 after the cycle in which its last correction was taken. d is 6, and
 d mod 4 = 2, so that a read and a write never meet in one SRAM while the
 pass is contiguous. The RTL asserts both rules.
+
+A word is read and written only where the rules can change it. A null
+word (section 2.2) and a word whose corrections are all zero (both bins
+at two lanes, the applied bins at one lane) are neither read nor
+written, and a word that the rules leave as it was read is not written
+back. Every such word keeps its value, as the rules give. The zero case
+rests on a TR cell never lying outside [-T, T]: the mapper writes every
+reserved tone as zero, and every write of a TR cell is limited to the
+symbol's T.
 
 A correction ``_start`` inside an open window drops every
 read-modify-write whose write has not been presented by the cycle in

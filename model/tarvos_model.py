@@ -177,6 +177,13 @@ def bin_of(carrier, extended):
     return (carrier - k_max(extended) // 2) % FFT_SIZE
 
 
+def null_words(extended):
+    """Buffer words whose two bins hold no carrier. The design neither
+    writes nor reads them, and the loop sends them as null cells."""
+    used = {bin_of(k, extended) for k in range(k_max(extended) + 1)}
+    return {w for w in range(FFT_SIZE // 2) if 2 * w not in used and 2 * w + 1 not in used}
+
+
 def saturate12(value):
     return max(-2048, min(2047, value))
 

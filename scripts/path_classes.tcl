@@ -52,6 +52,9 @@ set capture     [registers_named {u_buffer_?.g_bank*capture_q*}]
 set clipper     [registers_named {u_clipper.*}]
 set bist        [registers_named {u_bist.*}]
 set buffers     [registers_named {u_buffer_?.*}]
+set requesters  [concat [registers_named {u_loop.*}] [registers_named {u_projector.*}] \
+                   [registers_named {u_mapper.*}]]
+set projector   [registers_named {u_projector.*}]
 
 set classes [list \
   sram_read       [list -from $macro_clock] \
@@ -60,6 +63,8 @@ set classes [list \
   clipper         [list -from $clipper -to $clipper] \
   bist_compare    [list -from $capture -to $bist] \
   bist_requests   [list -from $bist -to $buffers] \
+  buffer_requests [list -from $requesters -to $buffers] \
+  projector       [list -from $projector -to $projector] \
   loop_in         [list -from [get_ports loop_*]] \
   loop_out        [list -to [get_ports loop_*]] \
   cell_in         [list -from [get_ports cell_*]] \

@@ -35,12 +35,6 @@ WORDS = model.FFT_SIZE // 2
 UNCHANGED_BY_CLASS = {}   # unchanged writes by the cell classes of the word
 
 
-def null_words(extended):
-    """Words whose two bins hold no carrier."""
-    used = {model.bin_of(k, extended) for k in range(model.k_max(extended) + 1)}
-    return {w for w in range(WORDS) if 2 * w not in used and 2 * w + 1 not in used}
-
-
 def correction_pass(cells, residues, settings, rotation, null):
     """Classes of the reads and writes of one correction pass at two lanes, in place."""
     reads = {"null": 0, "zero": 0, "needed": 0}
@@ -80,7 +74,7 @@ def census(case):
         for index, symbol in enumerate(segment.symbols):
             settings = case.loop_settings(segment, index)
             assert not segment.corr_restarts.get(index), "census of restarted passes not modelled"
-            null = null_words(symbol.settings.extended)
+            null = model.null_words(symbol.settings.extended)
             rows = [("fill", "write", {"null": len(null), "needed": WORDS - len(null)})]
             cells = [list(cell) for cell in symbol.bins]
             for iteration in range(settings.iterations):
