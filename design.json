@@ -17,6 +17,7 @@
     "rtl/loop_controller.sv",
     "rtl/loop_stream.sv",
     "rtl/loop_window.sv",
+    "rtl/null_word.sv",
     "rtl/projection_unit.sv",
     "rtl/projector_axis.sv",
     "rtl/projector_lane.sv",

@@ -44,6 +44,7 @@ module carrier_mapper
   output logic        fill_done,
   output logic        fill_buffer,
   output logic        fill_frame_first,
+  output logic        fill_extended,
 
   // status
   output logic        synchronized,
@@ -404,6 +405,7 @@ module carrier_mapper
   logic fill_done_q;
   logic fill_buffer_q;
   logic fill_frame_first_q;
+  logic fill_extended_q;
 
   assign null_write = state_q == STATE_NULLS;
 
@@ -417,6 +419,7 @@ module carrier_mapper
       fill_done_q        <= 1'b0;
       fill_buffer_q      <= 1'b0;
       fill_frame_first_q <= 1'b0;
+      fill_extended_q    <= 1'b0;
     end else begin
       fill_done_q <= 1'b0;
       case (state_q)
@@ -469,6 +472,7 @@ module carrier_mapper
           fill_done_q        <= 1'b1;
           fill_buffer_q      <= buffer_q;
           fill_frame_first_q <= symbol_q == 9'd0;
+          fill_extended_q    <= active_q.extended;
         end
 
         default: begin
@@ -514,6 +518,7 @@ module carrier_mapper
   assign fill_done        = fill_done_q;
   assign fill_buffer      = fill_buffer_q;
   assign fill_frame_first = fill_frame_first_q;
+  assign fill_extended    = fill_extended_q;
 
   // ----------------------------------------------------------------
   // Datapath clock
@@ -557,7 +562,6 @@ module carrier_mapper
     .outer_bpsk       (active_q.outer_bpsk),
     .finish           ((state_q == STATE_DRAIN) & !slot_valid_q),
     .null_write       (null_write),
-    .null_word        (word_q),
     .buffer           (buffer_q),
     .idle             (pack_idle),
     .wr_en            (wr_en),
@@ -565,5 +569,25 @@ module carrier_mapper
     .wr_word          (wr_word),
     .wr_data          (wr_data)
   );
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  logic write_empty;
+
+  null_word u_write_empty (
+    .word     (wr_word),
+    .extended (active_q.extended),
+    .empty    (write_empty)
+  );
+
+  // the reset only disables the check
+  /* verilator lint_off SYNCASYNCNET */
+  null_write_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(wr_en && write_empty))
+    else $error("carrier_mapper: write of null word %0d", wr_word);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

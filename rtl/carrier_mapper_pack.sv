@@ -33,8 +33,10 @@ module carrier_mapper_pack (
 
   // symbol end
   input  logic        finish,
+  // only checked: the null-word phase takes no write slot
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        null_write,
-  input  logic [11:0] null_word,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        buffer,
   output logic        idle,
 
@@ -170,7 +172,9 @@ module carrier_mapper_pack (
   assign park_close   = finish & !stage_valid_q & (park_state_q == PARK_WAITING);
   assign low_value    = resolve_low ? stage_resolve_q : low_q;
   assign word_data    = stage_last_q ? {32'd0, stage_value_q} : {stage_value_q, low_value};
-  assign any_write    = !flush & (word_write | park_write | null_write);
+  // The null-word phase keeps its cycles but writes nothing: no pass
+  // reads a null word of its own symbol's mode.
+  assign any_write    = !flush & (word_write | park_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,12 +260,9 @@ module carrier_mapper_pack (
       if (word_write) begin
         wr_word_q <= stage_word_q;
         wr_data_q <= word_data;
-      end else if (park_write) begin
+      end else begin
         wr_word_q <= park_word_q;
         wr_data_q <= park_data_q;
-      end else begin
-        wr_word_q <= null_word;
-        wr_data_q <= '0;
       end
     end
   end

@@ -53,12 +53,14 @@ module loop_controller #(
   output logic [11:0] latched_outer_64qam,
   output logic [11:0] latched_outer_256qam,
   output logic [11:0] latched_outer_bpsk,
+  output logic        latched_extended,
 
   // mapper
   output logic [1:0]  buffer_empty,
   input  logic        fill_done,
   input  logic        fill_buffer,
   input  logic        fill_frame_first,
+  input  logic        fill_extended,
 
   // clipper
   output logic        time_valid,
@@ -150,6 +152,7 @@ module loop_controller #(
   state_t     state_q;
   logic [1:0] full_q;
   logic [1:0] frame_first_q;
+  logic [1:0] extended_q;
   logic       next_buffer_q;
   logic       loop_buffer_q;
   logic       active;
@@ -162,12 +165,14 @@ module loop_controller #(
     if (!rst_n) begin
       full_q        <= '0;
       frame_first_q <= '0;
+      extended_q    <= '0;
       next_buffer_q <= 1'b0;
       loop_buffer_q <= 1'b0;
     end else begin
       if (fill_done) begin
         full_q[fill_buffer]        <= 1'b1;
         frame_first_q[fill_buffer] <= fill_frame_first;
+        extended_q[fill_buffer]    <= fill_extended;
       end
       if (take) begin
         full_q[next_buffer_q] <= 1'b0;
@@ -208,6 +213,7 @@ module loop_controller #(
     latched_outer_64qam  <= outer_64qam;
     latched_outer_256qam <= outer_256qam;
     latched_outer_bpsk   <= outer_bpsk;
+    latched_extended     <= extended_q[next_buffer_q];
   end
 
   // ----------------------------------------------------------------
@@ -227,6 +233,7 @@ module loop_controller #(
     .start          (stream_start),
     .start_final    (stream_final),
     .start_frame    (stream_final && frame_first_q[loop_buffer_q]),
+    .extended       (latched_extended),
     .sent           (sent),
     .rd_en          (rd_en),
     .rd_word        (rd_word),

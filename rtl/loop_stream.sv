@@ -14,6 +14,7 @@ module loop_stream #(
   input  logic        start,
   input  logic        start_final,
   input  logic        start_frame,
+  input  logic        extended,
   output logic        sent,
 
   // buffer reads
@@ -76,7 +77,17 @@ module loop_stream #(
     end
   end
 
-  assign rd_en   = issue;
+  // A null word is not read: with no read in its slot the buffer's read
+  // data is zero, which is the word's value.
+  logic empty_word;
+
+  null_word u_null_word (
+    .word     (word_q),
+    .extended (extended),
+    .empty    (empty_word)
+  );
+
+  assign rd_en   = issue && !empty_word;
   assign rd_word = word_q;
 
   // ----------------------------------------------------------------

@@ -25,6 +25,7 @@ module projection_unit #(
   input  logic [11:0] outer_64qam,
   input  logic [11:0] outer_256qam,
   input  logic [11:0] outer_bpsk,
+  input  logic        extended,
 
   // corrections
   input  logic        corr_valid,
@@ -106,7 +107,27 @@ module projection_unit #(
     assign lane_apply         = {1'b1, held_valid_q};
   end
 
-  assign rd_en   = issue;
+  // ----------------------------------------------------------------
+  // Skipped words
+  // ----------------------------------------------------------------
+
+  // A null word, or a word whose applied corrections are all zero, keeps
+  // its value, so it is neither read nor written. It still counts as a
+  // word in flight, so busy and the restart rule see every word taken.
+  logic empty_word;
+  logic zero_word;
+  logic skip;
+
+  null_word u_null_word (
+    .word     (corr_bin[12:1]),
+    .extended (extended),
+    .empty    (empty_word)
+  );
+
+  assign zero_word = (!lane_apply[0] || lane_correction[0] == '0) && lane_correction[1] == '0;
+  assign skip      = empty_word || zero_word;
+
+  assign rd_en   = issue && !skip;
   assign rd_word = corr_bin[12:1];
 
   // ----------------------------------------------------------------
@@ -154,6 +175,8 @@ module projection_unit #(
   // Cells of the word
   // ----------------------------------------------------------------
 
+  logic [1:0] moved;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     projector_lane u_lane (
       .clk          (datapath_clk),
@@ -169,13 +192,15 @@ module projection_unit #(
       .outer_256qam (outer_256qam),
       .outer_bpsk   (outer_bpsk),
       .correction   (lane_correction[lane]),
-      .apply        (lane_apply[lane]),
+      .apply        (lane_apply[lane] && !skip),
       .old_cell     (rd_data[32*lane +: 32]),
-      .new_cell     (wr_data[32*lane +: 32])
+      .new_cell     (wr_data[32*lane +: 32]),
+      .moved        (moved[lane])
     );
   end
 
-  assign wr_en   = pending_q[WRITE_DELAY] && !restart;
+  // a word that no lane moved is not written back
+  assign wr_en   = pending_q[WRITE_DELAY] && !restart && (moved != 2'b00);
   assign wr_word = word_q[WRITE_DELAY];
 
   // ----------------------------------------------------------------
@@ -188,6 +213,24 @@ module projection_unit #(
       !(issue && !restart && pending_q[stage] && word_q[stage] == rd_word))
       else $error("projection_unit: word %0d read again %0d cycles after its read", rd_word, stage);
   end
+
+  logic write_empty;
+
+  null_word u_write_empty (
+    .word     (wr_word),
+    .extended (extended),
+    .empty    (write_empty)
+  );
+
+  null_write : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(wr_en && write_empty))
+    else $error("projection_unit: write of null word %0d", wr_word);
+
+  zero_read : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(rd_en && zero_word))
+    else $error("projection_unit: word %0d read with zero corrections", rd_word);
 
   macro_conflict : assert property (
     @(posedge clk) disable iff (!rst_n)

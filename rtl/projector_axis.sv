@@ -11,7 +11,8 @@ module projector_axis (
   input  logic               extendable,
   input  logic               extend,
   input  logic               tone,
-  output logic        [11:0] value
+  output logic        [11:0] value,
+  output logic               moved
 );
 
   // ----------------------------------------------------------------
@@ -52,5 +53,17 @@ module projector_axis (
   assign outward = extend && x != '0 && step != '0 && (x[11] == step[12]);
   assign move    = apply && (tone || (extendable && outward && below));
   assign value   = move ? limited : x;
+
+  // ----------------------------------------------------------------
+  // Changed value
+  // ----------------------------------------------------------------
+
+  // An outward move always leaves the cell further out. A tone stays put
+  // only with a zero step or at the bound on the step's side, since it
+  // never lies outside the bound.
+  logic room;
+
+  assign room  = step[12] ? (14'(x) > lower) : (14'(x) < upper);
+  assign moved = move && step != '0 && room;
 
 endmodule

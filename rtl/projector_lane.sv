@@ -25,7 +25,8 @@ module projector_lane (
   input  logic [31:0] old_cell,
 
   // new cell, presented six cycles after the read
-  output logic [31:0] new_cell
+  output logic [31:0] new_cell,
+  output logic        moved
 );
 
   localparam logic [1:0] CLASS_NONE = 2'd0;
@@ -149,6 +150,8 @@ module projector_lane (
 
   logic [11:0] new_i;
   logic [11:0] new_q;
+  logic        moved_i;
+  logic        moved_q;
 
   projector_axis u_axis_i (
     .x          (x_i_s5),
@@ -158,7 +161,8 @@ module projector_lane (
     .extendable (extendable),
     .extend     (tag_s5[4]),
     .tone       (tone),
-    .value      (new_i)
+    .value      (new_i),
+    .moved      (moved_i)
   );
 
   projector_axis u_axis_q (
@@ -169,11 +173,30 @@ module projector_lane (
     .extendable (extendable),
     .extend     (tag_s5[5]),
     .tone       (tone),
-    .value      (new_q)
+    .value      (new_q),
+    .moved      (moved_q)
   );
 
   always_ff @(posedge clk) begin
     new_cell <= {tag_s5, new_q, new_i};
+    moved    <= moved_i || moved_q;
+  end
+
+  // ----------------------------------------------------------------
+  // Checks
+  // ----------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (apply_s5) begin
+      moved_exact : assert ((moved_i || moved_q) == (new_i != x_i_s5 || new_q != x_q_s5))
+        else $error("projector_lane: moved flag %b for cell %h -> %h", moved_i || moved_q,
+                    {x_q_s5, x_i_s5}, {new_q, new_i});
+    end
+    if (apply_s5 && tone) begin
+      tone_bound : assert (x_i_s5 >= -$signed({2'b00, bound_s5}) && x_i_s5 <= $signed({2'b00, bound_s5})
+                           && x_q_s5 >= -$signed({2'b00, bound_s5}) && x_q_s5 <= $signed({2'b00, bound_s5}))
+        else $error("projector_lane: tone %h outside its limit %0d", {x_q_s5, x_i_s5}, bound_s5);
+    end
   end
 
 endmodule

@@ -233,6 +233,11 @@ module symbol_buffer (
     @(posedge clk) disable iff (!rst_n)
     !(write_enable && read_enable && (write_word[1:0] == read_word[1:0])))
     else $error("symbol_buffer: read and write of macro %0d in one cycle", write_word[1:0]);
+
+  unread_zero : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    select_q == '0 |-> rd_data == '0)
+    else $error("symbol_buffer: read data without a read");
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

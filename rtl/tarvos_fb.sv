@@ -222,6 +222,7 @@ module tarvos_fb #(
   logic        fill_done;
   logic        fill_buffer;
   logic        fill_frame_first;
+  logic        fill_extended;
 
   carrier_mapper u_mapper (
     .clk              (clk),
@@ -256,6 +257,7 @@ module tarvos_fb #(
     .fill_done        (fill_done),
     .fill_buffer      (fill_buffer),
     .fill_frame_first (fill_frame_first),
+    .fill_extended    (fill_extended),
     .synchronized     (synchronized),
     .frame_pulse      (frame_pulse)
   );
@@ -276,6 +278,7 @@ module tarvos_fb #(
   logic [11:0] loop_outer_64qam;
   logic [11:0] loop_outer_256qam;
   logic [11:0] loop_outer_bpsk;
+  logic        loop_extended;
 
   logic        time_valid;
   logic        time_start;
@@ -333,10 +336,12 @@ module tarvos_fb #(
     .latched_outer_64qam  (loop_outer_64qam),
     .latched_outer_256qam (loop_outer_256qam),
     .latched_outer_bpsk   (loop_outer_bpsk),
+    .latched_extended     (loop_extended),
     .buffer_empty         (buffer_empty),
     .fill_done            (fill_done),
     .fill_buffer          (fill_buffer),
     .fill_frame_first     (fill_frame_first),
+    .fill_extended        (fill_extended),
     .time_valid           (time_valid),
     .time_start           (time_start),
     .time_data            (time_data),
@@ -406,6 +411,7 @@ module tarvos_fb #(
     .outer_64qam  (loop_outer_64qam),
     .outer_256qam (loop_outer_256qam),
     .outer_bpsk   (loop_outer_bpsk),
+    .extended     (loop_extended),
     .corr_valid   (corr_valid),
     .corr_bin     (corr_bin),
     .corr_data    (corr_data),
@@ -530,6 +536,19 @@ module tarvos_fb #(
     @(posedge clk) disable iff (!core_rst_n)
     !(stream_rd_en && projector_rd_en))
     else $error("tarvos_fb: stream and projector read in one cycle");
+
+  logic read_empty;
+
+  null_word u_read_empty (
+    .word     (read_word),
+    .extended (loop_extended),
+    .empty    (read_empty)
+  );
+
+  null_read : assert property (
+    @(posedge clk) disable iff (!data_rst_n)
+    !(read_en && read_empty))
+    else $error("tarvos_fb: read of null word %0d", read_word);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
