@@ -587,7 +587,7 @@ module carrier_mapper
   null_write_check : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(wr_en && write_empty))
-    else $error("carrier_mapper: write of null word %0d", wr_word);
+    else $error("carrier_mapper: write of null word %0d", $sampled(wr_word));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

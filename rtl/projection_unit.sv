@@ -225,12 +225,12 @@ module projection_unit #(
   null_write : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(wr_en && write_empty))
-    else $error("projection_unit: write of null word %0d", wr_word);
+    else $error("projection_unit: write of null word %0d", $sampled(wr_word));
 
   zero_read : assert property (
     @(posedge clk) disable iff (!rst_n)
     !(rd_en && zero_word))
-    else $error("projection_unit: word %0d read with zero corrections", rd_word);
+    else $error("projection_unit: word %0d read with zero corrections", $sampled(rd_word));
 
   macro_conflict : assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -548,7 +548,7 @@ module tarvos_fb #(
   null_read : assert property (
     @(posedge clk) disable iff (!data_rst_n)
     !(read_en && read_empty))
-    else $error("tarvos_fb: read of null word %0d", read_word);
+    else $error("tarvos_fb: read of null word %0d", $sampled(read_word));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
