@@ -62,7 +62,10 @@ read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 # Synthesis
 # ----------------------------------------------------------------
 
-synthesize -stages $stages
+# The build hangs on the order in which gates are met, by some 2% of
+# area either way, more than the cell-area margin of the product at its
+# period; high effort also builds at medium effort and keeps the better.
+synthesize -stages $stages -effort high
 
 report_results                  > $reports/results.rpt
 report_cell_usage -flat         > $reports/cells.rpt
