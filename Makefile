@@ -34,12 +34,22 @@ help:
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 	@echo "make test-power     power of the final layout during the memory test, at both periods"
+	@echo "make diff-check     ports against release 1.6 in every cycle (DIFF_DRAW=short or full)"
+	@echo "make access-check   SRAM reads and writes per symbol and pass against the census"
+	@echo "make access-scoreboard  every pass read meets a word written since its buffer's fill started"
+	@echo "make access-scoreboard-planted  the scoreboard on copies of the RTL with a wrong carrier mode"
+	@echo "make xcheck-power   four-state runs from power-up: no unknown at a port, the clipper or an SRAM"
+	@echo "make assertion-check  each RTL assertion of the access skips fires on its planted fault"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
 
 include tb/bench.mk
 include tb/model_check.mk
+include tb/diff.mk
+include tb/access.mk
+include tb/power_runs.mk
+include tb/assertions.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/test_power.mk
@@ -71,6 +81,10 @@ ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
 	$(MAKE) --no-print-directory bench-120
 	$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=short
+	$(MAKE) --no-print-directory diff-check DIFF_DRAW=short
+	$(MAKE) --no-print-directory access-check
+	$(MAKE) --no-print-directory xcheck-power
+	$(MAKE) --no-print-directory assertion-check
 
 # synthesis, floorplan, scan and placement of both layouts, with their checks
 ci-place:

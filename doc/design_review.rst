@@ -461,13 +461,13 @@ RTL was committed. The findings are listed in the following table.
    =====  ===================================================  ========  ==========================================  ==================================
    No.    Failing case                                         Severity  Fix                                         Covered by
    =====  ===================================================  ========  ==========================================  ==================================
-   M1     Where the carrier mode is captured was not stated.   serious   The mode is the mapper's active setting,    access-count check with its
-          If a cell of the next frame changed it during the              which loads only when a symbol starts from  written-word scoreboard; the
-          null-word phase, the stream would read 48 words                the waiting state, so a queued cell of the  power-up runs in both orders of
-          that this symbol never wrote; the assertions read              next frame cannot change it (plan 14.2).    mode; differential run on them
-          the same flag and could not see it.                            An independent written-word scoreboard
-                                                                         checks every pass read, and runs change
-                                                                         the mode in both directions.
+   M1     Where the carrier mode is captured was not stated.   serious   The mode is the mapper's active setting,    ``make access-scoreboard`` (16
+          If a cell of the next frame changed it during the              which loads only when a symbol starts from  runs; fails on a copy that takes
+          null-word phase, the stream would read 48 words                the waiting state, so a queued cell of the  the staged mode); the power-up
+          that this symbol never wrote; the assertions read              next frame cannot change it (plan 14.2).    runs in both orders; the
+          the same flag and could not see it.                            An independent written-word scoreboard      differential run catches that
+                                                                         checks every pass read, and runs change     copy only with the extended
+                                                                         the mode in both directions.                frame first
    M2     The per-access totals miss the 11.5 and 13.4 mW      serious   Stated in plan 14.6 with the expected       README and the ``tool:`` row of
           goals (about 14.4 and 16.7 mW), and the plan did               totals; the misses stay open with their     ``tb/pending``
           not say so.                                                    figures.

@@ -960,3 +960,200 @@ of its second test ("no start edge lets a read fall 81969 cycles after
 it"). The BIST runs stay at 9.708 ns in the bench; ``make test-power``
 takes the first test of ``bist_netlist``, which passes at both periods,
 for the 120 MHz figure. The failing run is a listed miss, not changed.
+
+16 Release 1.7
+==============
+
+Release 1.7 changes the RTL of the mapper, the loop controller, its
+stream-out and the projection unit so that the SRAMs are not accessed
+where an access changes no buffer word and no port value (plan,
+section 14). The testbench of release 1.5 stays locked as it is, and
+every run passes unchanged: 33 of 33 at two lanes and at one lane in
+Verilator, and 33 of 33 at each lane count in the simulator, four-state
+with the RTL's assertions checked. ``make equivalence-frozen`` now
+proves each final netlist equal to the RTL of release 1.7.
+
+The bench's run loop judged a run by its last line alone, so a failed
+assertion in the simulator, which only sets the exit status, went
+unseen. Every run now also needs exit status 0. The four-state sweep
+above was judged by exit status and the absence of error lines.
+
+Because the locked bench sees only the ports, four own checks cover
+what the change could break without moving a port: a differential run
+against release 1.6, an access count per pass, four-state runs from
+power-up, and one planted fault for each new assertion.
+
+16.1 Differential run
+---------------------
+
+``make diff-check`` builds the RTL of release 1.6 (commit 97aab5a, whose
+RTL equals that of 43e3587) with every module and package renamed, and
+places it beside the working RTL in a copy of the top, driven by the
+same inputs. Every output is compared at every rising edge of ``clk``
+and of ``reg_clk``, and the first difference ends the run with the clock
+edge, both cycle counts, the port and both values. Both designs use the
+bench's SRAM model with the same faults armed, and the bench's counter
+preload is applied to both. Each run also needs the bench's own pass.
+The check fails if the reference commit or the git history is missing.
+
+The full draw (``make checks``) runs all 33 cases and the three cases of
+``tests/cases_power`` at two lanes and at one lane, and the short draw
+(CI) runs workload, windows, bist_during, clipped_restart and
+power_up_normal_first at two lanes and l1ace and restarts at one lane. A
+copy of the RTL whose mapper ends its null-word phase one word early is
+caught in workload (``cell_ready 1, reference 0`` at clk cycle 7,743).
+The full draw passed 73 of 73 (72 runs and the planted copy) in 343 s;
+the short draw passed 8 of 8 in 71 s.
+
+The comparison is two-state, at rising edges, from zeroed registers and
+SRAM arrays, and it sees only what the cases provoke: a skipped write
+shows only where the skipped word held other data, as after a memory
+test or a change of carrier mode. The bench's ``bist_during`` case does
+not catch the planted copy.
+
+16.2 Access count
+-----------------
+
+``make access-check`` counts each SRAM's accesses at its enable and
+write pins in a Verilator build of the bench with a monitor bound in,
+and assigns each to the request of the cycle before: a mapper write, a
+stream read with or without ``loop_sym_final``, or a projector read or
+write, with the iteration from the loop controller. The total by pins
+must equal the total by requests. ``scripts/access_check.py`` compares
+the counts of each symbol and pass with those that the census
+(``scripts/sram_census.py``, from the model) gives with the three skipped
+classes left out, and fails on any difference or on a file that cannot
+be read. On the workload every row matched at two lanes and at one lane
+(49 rows each; per symbol 3,409 writes in the fill, 3,409 reads in each
+symbol pass and in the output pass, and 2,564.7, 2,566.0 and 2,566.7
+reads and 806.8, 753.2 and 444.7 writes in the three correction passes).
+
+``make access-planted`` disables one skip at a time in a copy of the
+RTL, builds it without assertions (which would stop it first), and
+needs each to fail: the zero-correction skip (+844 reads a pass), the
+projector's null skip, the stream's null skip (+687 reads a pass), the
+moved flag (+1,757.8 writes in the first pass) and the tone's bound
+term (+1 to +5 writes in 6 rows) were all caught, and so were a count
+file and a log cut short. The mapper's null skip has no plant, since
+writing its null words again needs the park data that release 1.7 no
+longer selects, and the bench then fails on the port; its count is
+compared in every run.
+
+The same monitor keeps a written-word scoreboard that uses neither the
+design's null-word decode nor its mode flags: one bit a word in each
+buffer, cleared when the mapper enters its setup cycle for that buffer
+(and for both buffers by a datapath reset or a memory test), and set by
+each mapper write. Every stream or projector read, and every projector
+write, must hit a word written since that buffer's fill started. It runs
+in every ``access-check``, and ``make access-scoreboard`` runs it at both
+lane counts over the power-up cases, patterns_low, patterns_high,
+windows (one fill restarted by a frame start), bist_clean, bist_during
+and bist_refused (a fill ended by a reset): 16 of 16 passed with no
+unwritten word. ``make access-scoreboard-planted`` needs two copies to
+fail: a stream that takes every symbol as extended (1,152 reads of
+unwritten words in workload) and a mapper that reports the staged mode
+instead of the active one, the hazard of design review finding M1 (320
+reads in power_up_normal_first). The scoreboard sees extra reads only,
+not reads that are missing. With the staged-mode copy and the extended
+frame first, the bench and the differential run fail on the port; with
+the normal frame first only the scoreboard fails, because unwritten
+words read as zero in two states.
+
+The census models neither restarts, nor resets inside a pass, nor fills
+abandoned by a new frame, so the check runs the workload only. Run by
+hand, patterns_low, patterns_high (extended mode), l1ace, longest_frame,
+registers, counters, clipper and reset_transfer matched too; windows,
+xcheck and reset_core differ where a fill or pass is abandoned.
+
+16.3 Four-state runs from power-up
+----------------------------------
+
+``make xcheck-power`` binds a monitor into the design that checks, at
+each falling ``clk`` edge from the first reset release, that
+``cell_ready``, every ``loop_sym`` and ``loop_res`` control, ``scan_out``
+and the clipper's ``time_valid`` and ``time_start`` are known, and that
+``loop_sym_data``, ``loop_res_data`` and the clipper's ``time_data`` are
+known while their valid is 1; and at each falling ``reg_clk`` edge that
+``reg_ack``, and ``reg_rdata`` with it, are known. The bench's SRAM model
+checks with ``+sram_check_known`` that every SRAM's control and tied
+pins are known in every cycle, its address in every access and its
+write data in every write. The SRAM arrays power up unknown in four
+states.
+
+The runs are the bench's xcheck and bist_netlist cases, and two new
+cases from power-up with no memory test, generated by
+``model/make_power_cases.py`` into ``tests/cases_power``: power_up (a
+frame in extended mode, then one in normal mode) and
+power_up_normal_first (the reverse), each three symbols a frame, three
+iterations, through both buffers. Each runs four-state at two lanes and
+one lane and in Verilator at both. No unknown reached a port, the
+clipper or an SRAM pin in any run. At the end of both power-up cases
+each buffer still holds 639 unknown words, exactly the extended mode's
+null words: no pass read them, and during the normal frame of
+power_up_normal_first 687 words a buffer were unknown. Three planted
+runs must fail and did: a buffer without its read-data mask
+(``loop_sym_data`` unknown at the first symbol-pass word), a stream that
+takes every symbol as extended (unknown ``loop_sym_data`` in the normal
+frame), and the bench's unknown ``loop_time_valid``. The check passed
+15 of 15 in 24 s.
+
+16.4 Assertions
+---------------
+
+``make assertion-check`` applies one planted fault for each assertion
+of plan section 14.3 to a copy of the RTL, runs a bench case in the
+simulator and passes only if that assertion's message appears; it also
+runs the unplanted RTL on the same cases and fails if any of them
+appears. The following table gives the plants (10 of 10 passed in
+13 s). Four plants fail the bench too; three pass it, so only the
+assertion sees them.
+
+.. table:: Table 20. Assertions of release 1.7 and their plants
+
+   ===================  ==============================================  ===========  ===========
+   Assertion            Plant                                           Case         Bench
+   ===================  ==============================================  ===========  ===========
+   null_read            the stream reads null words again               xcheck       fails
+   null_write_check     the mapper writes its null words again          xcheck       passes
+   null_write           the projector writes back unmoved words         xcheck       fails
+   zero_read            zero-correction words are read                  xcheck       passes
+   moved_exact          the room test takes the bound itself as room    workload     passes
+   tone_bound           written-back cells tagged as reserved tones     l1ace        fails
+   unread_zero          a bank's data passes with no select set         xcheck       fails
+   ===================  ==============================================  ===========  ===========
+
+A tone value outside T could not be planted so that it reached the
+assertion: a wrong value is sent on ``loop_sym`` in the next symbol pass,
+before the next correction reads it, and the bench fails first. The
+plant therefore changes the tag. The moved flag of a tone rests on the
+invariant that a tone never lies outside T, which ``tone_bound`` checks.
+
+16.5 Coverage and mutants
+-------------------------
+
+Coverage is 100% of lines and 99.6% of branches with the memory test
+runs, and 98.8% and 98.2% by the design's own runs, which bind at a
+release. The default draw catches 28 of 30 and 19 of 20 mutants. The
+survivors are the two equivalent mutants of Table 8, in lines that
+moved (``carrier_mapper_cell.sv:87`` and ``loop_controller.sv:397``). The
+draw in the memory test unit alone catches 27 of 30 and 20 of 20; its
+survivors are the two of release 1.5 (``word_q[2]`` of the sequencer on
+its hold path, and ``reg_clk`` inverted at ``u_reg_reset``) and the test
+enable of the unit's clock gate stuck at 1, which clocks idle registers
+without changing them, so only power can see it.
+
+Neither draw placed a mutant in the new skip logic. By reasoning, a
+mutant that only adds an access (a skip term stuck at "access", a moved
+flag stuck at 1) changes no port and would survive the locked bench;
+each such class is answered by a plant of ``make access-planted``.
+
+16.6 Not checked
+----------------
+
+- The differential run is two-state and compares at rising edges only.
+- The access count runs the workload only; restarts, resets inside a
+  pass and abandoned fills are not counted against the census.
+- ``tone_bound`` was seen to fire on a wrong tag, not on a wrong value.
+- The access monitor reads the bench checker's symbol tables by
+  hierarchical name.
+- The runs of this section are at 9.708 ns only.

@@ -180,7 +180,7 @@ logged = $(1) > $(2) 2>&1; status=$$?; cat $(2); exit $$status
 
 .PHONY: approved synth floorplan place placed-def equivalence equivalence-frozen layout-image path-classes check-floorplan flow-clean \
         cts route final gds final-image check-cells check-clocks check-ties check-hold check-utilization checks signoff signoff-layout \
-        bench-120 sram-model-check-full gap-usage gap-demand gap-picture sram-power
+        bench-120 sram-model-check-full gap-usage gap-demand gap-picture sram-power check-macro-power
 
 # ----------------------------------------------------------------
 # Approved cells
@@ -329,13 +329,14 @@ equivalence: $(SYNTH_STAMP)
 # Equivalence against the frozen RTL
 # ----------------------------------------------------------------
 
-# Release 1.5 holds the frozen RTL, the sources of the commit that froze
-# its memory test. The same synthesis builds a netlist of it, which is
+# Release 1.7 holds the frozen RTL, the sources of the commit that added
+# its SRAM access skips, which supersede the frozen RTL of release 1.5
+# (43e3587). The same synthesis builds a netlist of it, which is
 # proved equal to it, and which this synthesis netlist must match
 # register by register. The final netlist is then proved equal to the
 # frozen RTL. Clock gates count as load enables. A patch, where one is
 # named, is applied to the frozen sources first.
-FROZEN_COMMIT ?= 43e3587
+FROZEN_COMMIT ?= 1f0d59c
 FROZEN_PATCH  ?=
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
@@ -482,15 +483,27 @@ SRAM_POWER_RUNS = $(TOP)_compact:9.708
 endif
 SRAM_TYP_LIBERTY = $(VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 
+# The macros' goal of release 1.7, on the workload at 103 MHz with each
+# access counted once
+MACRO_POWER_GOAL = 8.0
+
 sram-power:
 	@status=0; for run in $(SRAM_POWER_RUNS); do \
 	  name=$${run%%:*}; period=$${run#*:}; \
 	  goal=$$(awk '/^figure *= *"power_mw"/ { found = 1 } found && /^max/ { print $$3; exit }' signoff/$$name.toml); \
+	  macro=; [ $$period = 9.708 ] && macro="--macro-goal $(MACRO_POWER_GOAL)"; \
 	  echo "$$name at $$period ns:"; \
 	  $(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --liberty $(SRAM_TYP_LIBERTY) \
 	    --activity $(PROJECT_DIR)/build/signoff/$$name/activity/activity.tcl \
-	    --report $(PROJECT_DIR)/build/signoff/$$name/report.json --period $$period --goal $$goal || status=1; \
+	    --report $(PROJECT_DIR)/build/signoff/$$name/report.json --period $$period --goal $$goal $$macro \
+	    || status=1; \
 	done; exit $$status
+
+check-macro-power:
+	$(PYTHON) $(PROJECT_DIR)/scripts/sram_power.py --liberty $(SRAM_TYP_LIBERTY) \
+	  --activity $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl \
+	  --report $(PROJECT_DIR)/build/signoff/$(SIGNOFF_NAME)/report.json --period 9.708 \
+	  --macro-goal $(MACRO_POWER_GOAL)
 
 # The runs whose outcome the ratio of clk to reg_clk can change, at the
 # period of the 120 MHz grade: the register port, the resets alone and
@@ -511,9 +524,11 @@ bench-120:
 # RTL, which both share.
 ifeq ($(VARIANT),product)
 CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
-         bench-120 sram-model-check-full equivalence-frozen
+         bench-120 sram-model-check-full equivalence-frozen check-macro-power diff-check access-check access-planted \
+         access-scoreboard access-scoreboard-planted xcheck-power assertion-check
 else
-CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen
+CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen \
+         check-macro-power
 endif
 
 checks:

@@ -13,6 +13,7 @@ TEST_POWER_PERIODS ?= 9.708 8.333
 TEST_POWER_RUN     ?= bist_clean
 TEST_POWER_SPAN    ?= test
 TEST_POWER_THREADS ?= 4
+TEST_POWER_CASES   ?= tests/cases
 TEST_POWER_CONFIG  := signoff/tarvos_fb_test_power.toml
 TEST_POWER_BENCH    = $(TEST_POWER_DIR)/bench/simv
 TEST_POWER_INPUTS   = $(TEST_POWER_LAYOUT)/final.def $(TEST_POWER_LAYOUT)/synth.v $(TEST_POWER_LAYOUT)/power.toml \
@@ -38,7 +39,7 @@ TEST_POWER_LIMITS_8.333 ?= tarvos_fb_120.limits.toml
 test_power_run = $(or $(TEST_POWER_RUN_$(1)),$(TEST_POWER_RUN))
 TEST_POWER_PLAN = $(foreach period,$(TEST_POWER_PERIODS),$(period):$(call test_power_run,$(period)):$(TEST_POWER_LIMITS_$(period)))
 
-.PHONY: test-power test-power-workload
+.PHONY: test-power test-power-idle test-power-workload ir-budget
 
 # ----------------------------------------------------------------
 # Testbench with the window monitor
@@ -68,13 +69,16 @@ test-power: $(TEST_POWER_BENCH)
 	  period=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; limits=$${rest#*:}; \
 	  folder=$(TEST_POWER_DIR)/$$period; mkdir -p $$folder; \
 	  rm -f $$folder/window.log $$folder/window.toml $$folder/signoff.log; \
-	  faults=$(BENCH_FAULTS); \
-	  $(TEST_POWER_BENCH) +test=$$run $$faults +period_ns=$$period > $$folder/window.log 2>&1; \
+	  case_file=$(TEST_POWER_CASES)/$$run.txt; \
+	  [ -f $$case_file ] || { echo "test-power: missing $$case_file"; exit 1; }; \
+	  faults=$$(sed -n -e '/^faults none/d' -e 's/^faults /+sram_fault=/p' $$case_file); \
+	  cases=; [ $(TEST_POWER_CASES) = tests/cases ] || cases="+cases=$(TEST_POWER_CASES)"; \
+	  $(TEST_POWER_BENCH) +test=$$run $$cases $$faults +period_ns=$$period > $$folder/window.log 2>&1; \
 	  $(PYTHON) scripts/test_power.py window --log $$folder/window.log --span $(TEST_POWER_SPAN) --run $$run \
 	    --config $(TEST_POWER_CONFIG) --name tarvos_fb_test_power --out $$folder/window.toml || exit 1; \
 	  signoff run $$folder/window.toml --only power -j $(TEST_POWER_THREADS) --out $$folder/signoff \
 	    -D layout=$(TEST_POWER_LAYOUT) -D limits=$$limits -D period=$$period \
-	    -D "workload=+test=$$run$${faults:+ $$faults} +period_ns=$$period" > $$folder/signoff.log 2>&1; \
+	    -D "workload=+test=$$run$${cases:+ $$cases}$${faults:+ $$faults} +period_ns=$$period" > $$folder/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +power|^SIGNOFF' $$folder/signoff.log; \
 	  [ $$status -eq 0 ] || { cat $$folder/signoff.log; exit 1; }; \
 	done
@@ -84,8 +88,42 @@ test-power: $(TEST_POWER_BENCH)
 	  $(foreach period,$(TEST_POWER_PERIODS),$(if $(TEST_POWER_REFERENCE_$(period)),\
 	    --reference $(period) $(TEST_POWER_REFERENCE_$(period))))
 
+# The floor: the same measurement on a run with the registers set as for
+# the workload and no cell, request or memory test, so that no symbol is
+# in flight; the clocks run and the gates close
+test-power-idle:
+	@$(MAKE) --no-print-directory test-power TEST_POWER_RUN=idle TEST_POWER_RUN_8.333=idle TEST_POWER_SPAN=run \
+	  TEST_POWER_CASES=tests/cases_power TEST_POWER_DIR=$(TEST_POWER_DIR)/idle
+
 # The same measurement on the whole workload run, whose difference from
 # sign-off's own figure calibrates the method
 test-power-workload:
 	@$(MAKE) --no-print-directory test-power TEST_POWER_RUN=workload TEST_POWER_RUN_8.333=workload \
 	  TEST_POWER_SPAN=run TEST_POWER_DIR=$(TEST_POWER_DIR)/workload
+
+# ----------------------------------------------------------------
+# Static drop at the macros' budget
+# ----------------------------------------------------------------
+
+# Sign-off's power and drop checks on the workload at 103 MHz, with the
+# eight SRAMs set to draw IR_MACRO_MW in all: the data-independent figure
+# of plan section 14.1 (extended mode, every access made but the null
+# words), which the chip's supply budget takes.
+IR_MACRO_MW ?= 8.90
+IR_DIR      ?= build/ir_budget/$(VARIANT)
+IR_LIMITS    = $(TEST_POWER_LIMITS_9.708)
+IR_REPORT    = $(TEST_POWER_REFERENCE_9.708)
+
+ir-budget:
+	@[ -f $(IR_REPORT) ] || { echo "ir-budget: missing $(IR_REPORT)"; exit 1; }
+	mkdir -p $(IR_DIR)
+	$(PYTHON) scripts/ir_budget.py --report $(IR_REPORT) --macro $(SRAM) --instances 8 --macro-mw $(IR_MACRO_MW) \
+	  --include $(TEST_POWER_CONFIG) --out $(IR_DIR)/ir_budget.toml
+	signoff run $(IR_DIR)/ir_budget.toml --only power,ir -j $(TEST_POWER_THREADS) --out $(IR_DIR)/signoff \
+	  -D layout=$(TEST_POWER_LAYOUT) -D limits=$(IR_LIMITS) -D period=9.708 \
+	  -D "workload=+test=workload +period_ns=9.708" > $(IR_DIR)/signoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +(power|ir)|^figures|^SIGNOFF' $(IR_DIR)/signoff.log; \
+	  [ $$status -eq 0 ] || exit $$status
+	$(PYTHON) scripts/current_density.py --lef $(TECH_LEF) $(IR_DIR)/signoff/ir/VDD.current.csv \
+	  $(IR_DIR)/signoff/ir/VSS.current.csv
+

@@ -63,8 +63,11 @@ def main():
     parser.add_argument("--activity", required=True, help="activity of sign-off's power run (activity/activity.tcl)")
     parser.add_argument("--report", required=True, help="report.json of the same sign-off run")
     parser.add_argument("--period", type=float, required=True, help="clock period in ns")
-    parser.add_argument("--goal", type=float, required=True, help="power goal in mW")
+    parser.add_argument("--goal", type=float, help="power goal of the block in mW")
+    parser.add_argument("--macro-goal", type=float, help="power goal of the macros in mW")
     args = parser.parse_args()
+    if args.goal is None and args.macro_goal is None:
+        sys.exit("sram_power: FAIL, neither --goal nor --macro-goal given")
 
     energies = clock_energies(args.liberty, "A_CLK")
     states = {}
@@ -110,15 +113,23 @@ def main():
         print(f"{macro:34s} {wen:7.4f} {ren:7.4f} {independent / args.period:15.3f} {exclusive / args.period:14.3f}")
     print(f"clock pins of the macros: {total:+.3f} mW with each access counted once")
     estimate = signoff_total + total
-    print(f"macros {signoff_macros + total:.3f} mW with each access counted once, against sign-off's "
-          f"{signoff_macros:.3f} mW")
-    print(f"total {estimate:.2f} mW with the macros so counted, against sign-off's {signoff_total:.2f} mW "
-          f"and the goal of {args.goal:g} mW")
-    if estimate > args.goal:
-        print(f"FAIL sram power: {estimate:.2f} mW over the goal of {args.goal:g} mW")
-        return 1
-    print("PASS sram power")
-    return 0
+    macros = signoff_macros + total
+    print(f"macros {macros:.3f} mW with each access counted once, against sign-off's {signoff_macros:.3f} mW")
+    print(f"total {estimate:.2f} mW with the macros so counted, against sign-off's {signoff_total:.2f} mW")
+    status = 0
+    if args.macro_goal is not None:
+        if macros > args.macro_goal:
+            print(f"FAIL macro power: {macros:.3f} mW over the goal of {args.macro_goal:g} mW")
+            status = 1
+        else:
+            print(f"PASS macro power: {macros:.3f} mW within the goal of {args.macro_goal:g} mW")
+    if args.goal is not None:
+        if estimate > args.goal:
+            print(f"FAIL sram power: {estimate:.2f} mW over the goal of {args.goal:g} mW")
+            status = 1
+        else:
+            print(f"PASS sram power: {estimate:.2f} mW within the goal of {args.goal:g} mW")
+    return status
 
 
 if __name__ == "__main__":

@@ -66,16 +66,17 @@ $(BENCH_DIR)/files.f: $(BENCH_SOURCES)
 # Runs
 # ----------------------------------------------------------------
 
-# Each run passes when its last line is BENCH PASS, not counting the simulator's own closing
+# Each run passes when it exits with status 0, which a failed assertion in the simulator
+# prevents, and its last line is BENCH PASS, not counting the simulator's own closing
 # report (lines that start with "- "). $(1) runs one test named by $$run.
 define bench_runs
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(2)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(1) > $$log 2>&1; \
+	  $(1) > $$log 2>&1; status=$$?; \
 	  milliseconds=$$((($$(date +%s%N) - start) / 1000000)); \
-	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    passed=$$((passed + 1)); result=pass; \
 	  else \
 	    failed=$$((failed + 1)); result=FAIL; grep -m 5 "BENCH" $$log; \
