@@ -28,16 +28,16 @@ tarvos_fb_120,synth_cells,19802
 tarvos_fb_120,timed_endpoints,18231
 tarvos_fb_120,wire_length_um,1.8729e+06
 tarvos_fb_compact,bench_symbol_cycles,43444
-tarvos_fb_compact,cell_area_um2,420435
+tarvos_fb_compact,cell_area_um2,417303
 tarvos_fb_compact,core_area_um2,3.80781e+06
 tarvos_fb_compact,die_area_um2,3.9204e+06
-tarvos_fb_compact,excepted_endpoints,3966
+tarvos_fb_compact,excepted_endpoints,3972
 tarvos_fb_compact,exceptions,16
-tarvos_fb_compact,hold_slack_ns,0.08305
+tarvos_fb_compact,hold_slack_ns,0.078195
 tarvos_fb_compact,max_delays_ns,29.708
 tarvos_fb_compact,period_ns,9.708
-tarvos_fb_compact,power_mw,10.324
-tarvos_fb_compact,setup_slack_ns,1.47019
-tarvos_fb_compact,synth_cells,20344
-tarvos_fb_compact,timed_endpoints,18197
-tarvos_fb_compact,wire_length_um,2.00886e+06
+tarvos_fb_compact,power_mw,8.87047
+tarvos_fb_compact,setup_slack_ns,1.48532
+tarvos_fb_compact,synth_cells,19946
+tarvos_fb_compact,timed_endpoints,18231
+tarvos_fb_compact,wire_length_um,1.98669e+06
