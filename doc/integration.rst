@@ -811,6 +811,7 @@ over; with the Liberty's energy of each access counted once, the macros
 would draw about 10 mW on the workload and 21 mW in the test. This is
 reasoning from the Liberty and the activity, not a measurement, and no
 run has checked it; the figures above are those of sign-off's check.
+Section 17 gives the figures of release 1.7 by both counts.
 
 15.4 Views of release 1.5
 -------------------------
@@ -916,4 +917,166 @@ table.
    Constraints                  the stand-alone SDC gives each output its own tree credit
                                 (section 2)
    Views                        rebuilt by ``make handoff`` (runs handoff-14 and handoff-15)
+   ===========================  ===================================================================
+
+17 Power for chip planning
+==========================
+
+Release 1.7 leaves out the SRAM accesses that change no buffer word and
+no port value (plan, section 14). Sign-off's power check weighs each
+access state of the SRAM's Liberty by the product of the enable, write
+and read duties, while the design enables an SRAM only to write or to
+read, so its macro figure is several times too low. The chip's budgets
+should take the macros counted once per access (``make sram-power``,
+the Liberty's clock-pin energy of each access from sign-off's own
+activity, plus sign-off's figure for the other pins). Every figure of
+this section is at the typical corner (sign-off's power corner), from a
+simulation of the final netlist without cell delays (no glitches), and
+the per-access count is an estimate from the Liberty and the activity,
+not a measurement.
+
+17.1 Workload and memory test
+-----------------------------
+
+The following table gives both counts on the workload (three
+iterations, back-to-back symbols, 43,444 cycles a symbol) and during a
+memory test (runs signoff-18 and test-power-7 to test-power-9 on the
+release 1.7 layouts).
+
+.. table:: Table 23. Power by both counts, release 1.7 (mW)
+
+   ===========================  ==============  ==============  ==============
+   Case                         Product,        Product,        Derivative,
+                                103 MHz         120 MHz         103 MHz
+   ===========================  ==============  ==============  ==============
+   Workload, by sign-off        8.26            9.59            8.87
+   of which macros              0.65            0.76            0.65
+   Workload, per access         13.59           15.81           14.20
+   of which macros              5.98            6.97            5.99
+   Memory test, by sign-off     14.18           16.49           14.58
+   Memory test, per access      30.03           34.95           30.42
+   of which macros              21.47           25.01           21.47
+   ===========================  ==============  ==============  ==============
+
+By the per-access count the workload misses the goals of 11.5 mW (103
+MHz) and 13.4 mW (120 MHz); release 1.6 drew 18.82 and 21.89 mW by the
+same count.
+
+17.2 Floor and energy per symbol
+--------------------------------
+
+The chip sends a symbol every 93,000 cycles or more, not every 43,444
+cycles as the workload does. Each class is therefore given as a floor,
+which follows cycles, and an energy per symbol, which follows symbols.
+The floor is measured as ``make test-power`` measures the memory test,
+on a run with the registers set as for the workload and no cell,
+request or memory test (``make test-power-idle``, case ``idle`` of
+``tests/cases_power``, 40,331 cycles): the clocks run, and the gates of
+idle units stay closed. The energy per symbol is the workload's energy
+over the floor's, divided by its six symbols (``scripts/power_sheet.py``).
+The following table gives both.
+
+.. table:: Table 24. Floor and energy per symbol, release 1.7
+
+   ====================  ==================  ==================  ==================
+   Class                 Product, floor      Derivative, floor   Energy per symbol
+                         (pJ a cycle)        (pJ a cycle)        (nJ, product /
+                                                                 derivative)
+   ====================  ==================  ==================  ==================
+   Clock network         13.5                17.6                278 / 289
+   Sequential            13.9                14.0                1,254 / 1,286
+   Combinational         0.04                0.04                587 / 626
+   Macros, per access    0.06                0.06                2,649 / 2,650
+   Macros, sign-off      0.06                0.06                287 / 287
+   ====================  ==================  ==================  ==================
+
+The product's figures at 8.333 ns give the same floor per cycle and the
+same energy per symbol to within 0.3%. The power of the block at a clock
+f and one symbol every N cycles is then the floor times f plus the
+energy per symbol times f / N. At 103 MHz and N = 93,000 the product
+draws 2.83 mW of floor and 5.28 mW for its symbols (4,768 nJ a symbol
+with the macros per access), 8.1 mW in all; at 120 MHz, 3.27 and
+6.15 mW, 9.4 mW in all.
+
+17.3 Supply and drop budgets
+----------------------------
+
+The macros' energy per symbol above rests on the workload's data: the
+testbench's neighbor returns the residue of another bin as a
+correction, so many words get a zero correction or are left as they
+were. The figure that does not rest on the data counts every access but
+those of the null words, which no data changes. The following table
+gives it by the Liberty's three corners, with the peaks within a pass
+(estimates from the Liberty's energies, not simulated).
+
+.. table:: Table 25. Macros' power without the data's skips (mW)
+
+   =====================================================  ==============  ==============  ==============
+   Case                                                   Typical         Fast            Slow
+   =====================================================  ==============  ==============  ==============
+   Workload rate, normal mode, 103 / 120 MHz              8.78 / 10.23    11.21 / 13.06   6.64 / 7.73
+   Workload rate, extended mode, 103 / 120 MHz            8.91 / 10.37    11.37 / 13.24   6.73 / 7.84
+   Correction pass, a read and a write a cycle, 103 MHz   20.9            26.6            15.9
+   The same with a mapper write a cycle, 103 MHz          32.3            40.9            24.8
+   Memory test, 103 MHz                                   20.9            26.6            15.9
+   =====================================================  ==============  ==============  ==============
+
+The chip's supply budget takes 8.90 mW of macros (extended mode,
+typical) as their mean, and the peaks for its decoupling. ``make
+ir-budget`` runs sign-off's power and drop checks on the workload with
+the eight SRAMs set to draw 8.90 mW in all (``power.macro_mw``, the rest
+by sign-off's activity): 16.51 mW in the product and 17.12 mW in the
+derivative, with a static drop of 0.049% (product) and 0.040%
+(derivative) at the feed points of ``power.toml`` (run ir-budget-1 and
+ir-budget-2). The worst drop lies at standard cells, not at the macros,
+whose straps carry their current. The drop grows with the current, so
+the memory test's 30.0 mW would give about twice these figures, still
+under 0.1%.
+
+Current density is judged by an own check, not by sign-off, which
+writes the currents but judges none. ``scripts/current_density.py``
+holds each supply segment of the drop analysis to the technology LEF's
+DC limit (``DCCURRENTDENSITY AVERAGE``, mA per um of width or mA per
+cut), taking each wire at its layer's minimum width and each via as one
+cut, since the analysis gives no widths. At the macros' budget the
+worst segment is a Metal1 rail at 18.7% (product) and 35.8%
+(derivative) of its limit at minimum width, and every via under 7%; it
+failed as it should on the same currents tripled. The limits come from
+the technology LEF. The kit's layout-rules document is a PDF that no
+tool on this machine reads, so its tables were not compared with the
+LEF. Signal nets' current density and crosstalk in timing are not
+checked.
+
+18 Changes since release 1.6
+============================
+
+Release 1.7 changes the RTL of the mapper, the loop controller and the
+projection unit, so that the SRAMs are not accessed where an access
+changes nothing, and rebuilds both layouts. The final netlists are
+proved equal to the RTL of commit 1f0d59c. The changes that the chip
+sees are listed in the following table.
+
+.. table:: Table 26. Changes since release 1.6
+
+   ===========================  ===================================================================
+   Item                         Change
+   ===========================  ===================================================================
+   Function, ports, registers   none at the ports: every output word and every cycle is as in
+                                release 1.6 (``make diff-check``); the content of a buffer word
+                                that no carrier uses is no longer defined, and no port shows it
+   Outline, signal pins         none; the LEF is checked against the outline and the signal pins
+                                (``check/abstract.txt``) and the derivative against its slot
+   Supply pins                  none; every shape equals release 1.6's (``check/supply_pins.txt``)
+   Cells and routes             new layouts (final-13, compact-18) with the floorplans of release
+                                1.6; cell area 415,240 and 417,303 um2
+   Clock insertion              port registers 2.488 to 2.590 ns at slow (product), 2.447 to
+                                2.580 ns (derivative), inside the neighbors' window
+   Power on the workload        8.26 mW at 103 MHz, 9.59 mW at 120 MHz by sign-off (product);
+                                13.59 and 15.81 mW with the SRAMs counted once per access;
+                                derivative 8.87 and 14.20 mW (section 17)
+   Power during a memory test   14.18 mW at 103 MHz by sign-off, 30.03 mW per access (product)
+   Views                        rebuilt by ``make handoff`` (runs handoff-16 and handoff-17); the
+                                derivative's shift-mode model gives ``rst_n`` 24 ps (typical) and
+                                21 ps (fast) more recovery time than flat timing, over the
+                                check's tolerance of 20 ps
    ===========================  ===================================================================

@@ -1545,7 +1545,9 @@ cycle. Power in a test is therefore above the workload's: an estimate of
 about 3.4 mW for the macros (two accesses a cycle against 1.04) and
 release 1.0's level for the gated registers gives about 14 mW at
 103 MHz. No goal covers test mode; the figure is an estimate and is not
-measured (finding K11).
+measured (finding K11). The macros' 3.4 mW follows sign-off's
+weighting of the SRAM's access states; counted once per access they
+draw about 21 mW in a test (integration, section 17, release 1.7).
 
 12.7 Plan of work
 -----------------
@@ -2203,3 +2205,76 @@ total comes to about 14.4 mW at 103 MHz (about 16.7 mW at 120 MHz), and
 the fill and the four read passes of the carrier words alone need more
 than the 3.2 mW that the goal leaves for the macros. Every other target
 and own check of release 1.6 stays, on both layouts.
+
+14.7 Results
+------------
+
+The release layouts are final-13 (product) and compact-18 (derivative),
+built with the floorplans and flow of release 1.6 from the RTL of
+commit 1f0d59c, with synthesis at high effort (run record of release
+1.7). At medium effort the product's synthesis had drawn 6,777 um2 more
+than release 1.6's and its layout came to 423,860 um2, over the goal.
+The following table sets the release against release 1.6 (signoff-17).
+
+.. table:: Table 33. Release 1.7 against release 1.6
+
+   ====================================  ===============================  ===============================
+   Figure                                Product (1.6 / 1.7)              Derivative (1.6 / 1.7)
+   ====================================  ===============================  ===============================
+   SRAM accesses a symbol (workload)     45,056 / 26,747                  45,056 / 26,747
+   Macros, per access, 103 MHz           10.54 / 5.98 mW                  10.54 / 5.99 mW
+   Macros, per access, 120 MHz           12.28 / 6.97 mW
+   Macros, by sign-off, 103 MHz          1.75 / 0.65 mW                   1.75 / 0.65 mW
+   Clock, sequential, combinational      2.27, 4.48, 1.53 /               2.39, 4.54, 1.64 /
+                                         2.02, 4.26, 1.33 mW              2.46, 4.34, 1.42 mW
+   Total by sign-off, 103 MHz            10.03 / 8.26 mW                  10.32 / 8.87 mW
+   Total by sign-off, 120 MHz            11.65 / 9.59 mW
+   Total per access, 103 MHz             18.82 / 13.59 mW                 19.11 / 14.20 mW
+   Total per access, 120 MHz             21.89 / 15.81 mW
+   Energy a workload symbol, per access  8.34 / 6.02 uJ                   8.47 / 6.29 uJ
+   Cell area                             417,308 / 415,240 um2            420,435 / 417,303 um2
+   Setup, slow, 9.708 ns                 +1.446 / +1.532 ns               +1.470 / +1.485 ns
+   Setup, slow, 8.333 ns                 +0.071 / +0.157 ns
+   Hold, fast                            +0.073 / +0.080 ns               +0.083 / +0.078 ns
+   Hold buffers                          643, 1.30% / 711, 1.39%          976, 1.93% / 965, 1.90%
+   Worst gap gcell                       87% / 87%                        87% / 77%
+   Tie cells                             511 / 513                        511 / 510
+   Static IR drop                        0.048% / 0.049%                  0.040% / 0.040%
+   ====================================  ===============================  ===============================
+
+The macros fell to 5.98 mW per access (goal 8.0 mW), about the 6.07 mW
+of the census. The energy of a workload symbol counts every class and
+the floor, over the workload's 443.2 us a symbol at 103 MHz; the clock, sequential and combinational classes fell by
+0.67 mW (product) and 0.35 mW (derivative), since the projector, the
+stream and the mapper's write registers load less often (goal: no more
+than 0.10 mW above release 1.6). The totals per access still miss the
+goals of 11.5 and 13.4 mW (section 14.6). The product's clock network
+fell from 2.27 to 2.02 mW with the rebuilt tree; its cause was not
+traced, so the open item of section 13.5 on the product's clock power
+is closed by the figure, not by a fix.
+
+The worst path of each class at the slow corner (``make path-classes``
+on sign-off's parasitics) is given in the following table.
+
+.. table:: Table 34. Worst path of each class, release 1.7, slow corner
+
+   ===================  ====================  ====================  ====================
+   Class                Product, 9.708 ns     Product, 8.333 ns     Derivative, 9.708 ns
+   ===================  ====================  ====================  ====================
+   SRAM read            +1.530 ns             +0.155 ns             +1.480 ns
+   SRAM inputs          +5.678 ns             +4.303 ns             +6.479 ns
+   Buffer read          +3.812 ns             +2.437 ns             +2.963 ns
+   BIST compare         +3.812 ns             +2.437 ns             +2.963 ns
+   BIST requests        +3.362 ns             +1.987 ns             +2.663 ns
+   Buffer requests      +3.088 ns             +1.713 ns             +2.541 ns
+   Projector            +1.711 ns             +0.336 ns             +1.511 ns
+   Clipper bound        +1.852 ns             +0.477 ns             +1.593 ns
+   Loop in / out        +4.433 / +3.909 ns    +3.058 / +2.534 ns    +4.110 / +4.095 ns
+   Cell in / out        +2.492 / +3.359 ns    +1.117 / +1.984 ns    +1.603 / +3.871 ns
+   reg_clk to clk       +3.666 ns             +2.291 ns             +3.320 ns
+   clk to reg_clk       +7.400 ns             +6.025 ns             +8.391 ns
+   ===================  ====================  ====================  ====================
+
+The SRAM read at 8.333 ns, the release's gate, stands at +0.155 ns
+(+0.070 ns in release 1.6), so the fallback of section 14.5 was not
+needed.

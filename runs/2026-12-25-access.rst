@@ -66,3 +66,95 @@ order in which synthesis meets the gates, which moves the area by about
 effort builds at medium effort too and keeps the better. The RTL of
 1084ea9 stays (synth-C, which registers the tone's bound flags, was
 dropped), and synthesis runs at high effort from commit b5c4a5e.
+
+3 Release layouts
+=================
+
+With synthesis at high effort both layouts were built once more
+(final-13 and compact-18) and signed off in the workspace, then again
+from a clean clone (signoff-18), whose final DEFs equal the workspace's
+line by line. The following table compares the figures.
+
+.. table:: Table 2. Release 1.7 layouts against release 1.6
+
+   ===============================  ====================  ====================
+   Figure                           Product               Derivative
+   ===============================  ====================  ====================
+   Cell area                        417,308 / 415,240     420,435 / 417,303
+   Setup, 9.708 ns                  +1.446 / +1.532 ns    +1.470 / +1.485 ns
+   Setup, 8.333 ns                  +0.071 / +0.157 ns
+   Hold, fast                       +0.073 / +0.080 ns    +0.083 / +0.078 ns
+   Power by sign-off, 103 MHz       10.03 / 8.26 mW       10.32 / 8.87 mW
+   Macros per access, 103 MHz       10.54 / 5.98 mW       10.54 / 5.99 mW
+   Total per access, 103 MHz        18.82 / 13.59 mW      19.11 / 14.20 mW
+   Worst gap gcell                  87% / 87%             87% / 77%
+   ===============================  ====================  ====================
+
+::
+
+   PASS macro power: 5.984 mW within the goal of 8 mW
+   FAIL sram power: 13.59 mW over the goal of 11.5 mW
+
+The per-access totals miss the block's goals, as plan section 14.6
+expected; the ``tool:`` row of ``tb/pending`` carries the figures.
+
+4 Checks
+========
+
+The locked testbench passed every run on the new RTL at both lane counts
+in Verilator and in four states. The bench's run loop ignored the
+simulator's exit status, so a failed assertion there would have passed;
+every run now needs status 0. The own checks of the release (runs
+diff-1, access-1, xpower-1, assert-1) passed, and each was seen to fail
+on its planted copies. The access monitor's scoreboard found no read of
+an unwritten word in 16 runs; it failed on a stream that takes every
+symbol as extended and on a mapper that reports the staged mode. The
+differential run missed the second copy with the normal frame first,
+because unwritten words read as zero in two states.
+
+5 Power for the chip
+====================
+
+``make test-power-idle`` measured the floor on a run with no symbol in
+flight (run test-power-9), and ``scripts/power_sheet.py`` split the
+workload into a floor per cycle and an energy per symbol: the energies
+per symbol at 9.708 and 8.333 ns agree to 0.3%. ``make ir-budget`` set
+the macros to 8.90 mW, the figure that does not rest on the data, and
+found the drop unchanged (its worst point is at standard cells); the
+current-density check took each supply segment at its layer's minimum
+width and one cut and stayed under 36% of the technology LEF's limits.
+It failed on the same currents tripled. The kit's layout-rules
+document could not be read (no PDF reader on the machine).
+
+6 Verdicts
+==========
+
+The clean clone of commit 8aeb2b5 (signoff-18) built both layouts once
+in 1 h 13 min 52 s, with final DEFs equal line by line to those of
+final-13 and compact-18, and ran every own check (21 of 21 for the
+product, 11 of 11 for the derivative). The release runs took the
+records of that run.
+
+::
+
+   SIGNOFF PASS tarvos_fb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tarvos_fb_120: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tarvos_fb_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS tarvos_fb: 30 passed; not applicable: frozen, rebuilt, levels, faults        (release-17)
+   SIGNOFF PASS tarvos_fb_120: 30 passed; not applicable: frozen, rebuilt, levels, faults    (release-18)
+   SIGNOFF PASS tarvos_fb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults (release-19)
+
+The hand-off of the derivative (handoff-17) failed one comparison: in
+shift mode its timing model gives ``rst_n`` 1.352 ns of recovery at the
+typical corner against 1.328 ns in flat timing, and 0.827 against
+0.806 ns at the fast corner, over the tolerance of 20 ps. The model is
+the pessimistic side; every other figure of both hand-offs agreed.
+
+7 Not run or not checked
+========================
+
+- The access count covers the workload only; the census models no
+  restart, reset inside a pass or abandoned fill.
+- The differential run is two-state; the scoreboard sees extra reads,
+  not missing ones.
+- Signal-net current density and crosstalk are not checked.

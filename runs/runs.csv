@@ -151,3 +151,31 @@ test-power-6,2026-12-25,27839bc,power,,,,,,,"make test-power VARIANT=compact on 
 ci-24,2026-12-25,1af5927,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.6 flow with its tool: row: 4 of 4 steps in 1,053 s (the machine shared with a clean-clone sign-off and two release runs); a first run failed ci-function and ci-early on two lists of open items, tb/pending and signoff/pending"
 release-16,2026-12-25,b9c236b,release,1.470,0.000,0.083,,0,420435,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-17, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 ci-25,2026-12-25,5bbb64b,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.6 records: 4 of 4 steps in 614 s"
+power-retry-1,2026-12-25,97aab5a,power,,,,,,,"sign-off's power check alone on final-12 again: 10.027 mW with 1.754 mW of macros, as in signoff-17; the tool: row stands"
+census-1,2026-12-25,4c24926,census,,,,,,,"scripts/sram_census.py on the workload (6 symbols, normal mode, 3 iterations): 45,056 accesses a symbol, 4.450 uJ, 10.55 mW; null 7,557 (1.77 mW), zero 5,059 (1.22 mW), unchanged writes 5,693 (1.50 mW); 6.07 mW with all three left out, 8.78 mW with the null words alone"
+final-13a,2026-12-25,1084ea9,final,0.182,0.000,0.082,0,0,423860,"trial: product from the first release 1.7 RTL at medium synthesis effort; every sign-off check passed at both periods but cell area 423,860 um2 over the goal of 422,000 (synthesis 2,442,826 um2)"
+compact-18a,2026-12-25,1084ea9,final,1.467,0.000,0.075,0,0,421080,"trial: derivative from the same RTL at medium effort; sign-off passed (8.82 mW, macros 5.99 mW per access); cell area 421,080 um2"
+synth-A,2026-12-25,1084ea9,synthesis,,,,,,2442826,"product at 8.333 ns, medium effort, as final-13a; latest path the projector's stage 5 to 6"
+synth-B,2026-12-25,1084ea9,synthesis,,,,,,2436652,"probe: moved flag taken as the move itself (not the function), medium effort"
+synth-C,2026-12-25,1084ea9,synthesis,,,,,,2445191,"probe: tone bound flags registered a stage earlier, medium effort; dropped"
+synth-HA,2026-12-25,1084ea9,synthesis,,,,,,2433377,"1084ea9 at high effort (builds at medium too, keeps the better): adopted"
+synth-HC,2026-12-25,1084ea9,synthesis,,,,,,2443590,"synth-C's RTL at high effort"
+synth-HK,2026-12-25,1084ea9,synthesis,,,,,,2434603,"derivative at 9.708 ns, high effort (2,436,600 at medium)"
+final-13,2026-12-25,b5c4a5e,final,0.157,0.000,0.080,0,0,415240,"release 1.7 product (RTL 1f0d59c, synthesis at high effort): sign-off setup +1.532 ns at 9.708, +0.157 at 8.333; 8.26 / 9.59 mW by sign-off, macros 5.98 / 6.97 mW per access; make checks 21 of 21"
+compact-18,2026-12-25,b5c4a5e,final,1.485,0.000,0.078,0,0,417303,"release 1.7 derivative: sign-off setup +1.485 ns, 8.87 mW, macros 5.99 mW per access; make checks 11 of 11"
+diff-1,2026-12-25,105fe87,verification,,,,,,,"make diff-check, full draw: 73 of 73 (33 bench cases and 3 power cases at both lane counts, planted short null phase caught); short draw 8 of 8 in 71 s"
+access-1,2026-12-25,105fe87,verification,,,,,,,"make access-check: workload at both lane counts, every row equal to the census, scoreboard clean; access-planted 7 of 7, access-scoreboard 16 of 16, access-scoreboard-planted 2 of 2"
+xpower-1,2026-12-25,105fe87,verification,,,,,,,"make xcheck-power: 15 of 15 (xcheck, bist_netlist, power_up, power_up_normal_first, four-state and Verilator, 3 planted failures seen)"
+assert-1,2026-12-25,105fe87,verification,,,,,,,"make assertion-check: 10 of 10 (7 assertions fired by their plants, 3 clean runs)"
+test-power-7,2026-12-25,105fe87,power,,,,,,,"make test-power on final-13: 14.18 mW at 103 MHz (bist_clean), 16.49 mW at 120 MHz (bist_netlist); macros per access 21.47 and 25.01 mW"
+test-power-8,2026-12-25,105fe87,power,,,,,,,"make test-power VARIANT=compact on compact-18: 14.58 mW at 103 MHz; macros per access 21.47 mW"
+test-power-9,2026-12-25,105fe87,power,,,,,,,"make test-power-idle on final-13 and compact-18 (case idle, 40,331 cycles): product 2.83 mW at 103 MHz and 3.27 mW at 120 MHz, derivative 3.26 mW"
+ir-budget-2,2026-12-25,105fe87,ir,,,,,,,"make ir-budget VARIANT=compact on compact-18: macros set to 8.90 mW, 17.12 mW in all, static drop 0.040%; supply current density at most 35.8% of a Metal1 limit at minimum width"
+ir-budget-1,2026-12-25,105fe87,ir,,,,,,,"make ir-budget on final-13: macros set to 8.90 mW, 16.51 mW in all, static drop 0.049% (0.588 mV); supply current density at most 18.7% of a Metal1 limit at minimum width"
+handoff-16,2026-12-25,105fe87,handoff,,,,,,,"make handoff on final-13: LEF against outline and pins, supply pins equal to release 1.6 (51 shapes), model checks pass in both modes, stand-alone SDC pessimism at most 1 ps"
+handoff-17,2026-12-25,105fe87,handoff,,,,,,,"make handoff VARIANT=compact on compact-18: LEF, DEF and slot pass, supply pins equal to release 1.6 (53 shapes), pessimism 0 ps; model_check shift FAILS: rst_n recovery in the model 1.352 against 1.328 ns flat (typ) and 0.827 against 0.806 ns (fast), tolerance 20 ps; function mode passes"
+signoff-18,2026-12-25,8aeb2b5,signoff,1.532,0.000,0.080,0,0,415240,"make signoff on a fresh clone of 8aeb2b5 in 1 h 13 min 52 s: both layouts built once, final DEFs equal line by line to final-13 and compact-18; SIGNOFF PASS tarvos_fb (+1.532 ns), tarvos_fb_120 (+0.157 ns), tarvos_fb_compact (+1.485 ns), 28 checks each with records; make checks 21 of 21 (product) and 11 of 11 (derivative)"
+ci-26,2026-12-25,8aeb2b5,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 783 s (the short differential draw, access count, power-up runs and assertion plants included)"
+release-17,2026-12-25,90650af,release,1.532,0.000,0.080,,0,415240,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-13, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+release-18,2026-12-25,90650af,release,0.157,0.000,0.080,,0,415240,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-13, 30 checks with lock and record"
+release-19,2026-12-25,028c9f1,release,1.485,0.000,0.078,,0,417303,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-18, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
