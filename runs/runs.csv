@@ -179,3 +179,4 @@ ci-26,2026-12-25,8aeb2b5,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 
 release-17,2026-12-25,90650af,release,1.532,0.000,0.080,,0,415240,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-13, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 release-18,2026-12-25,90650af,release,0.157,0.000,0.080,,0,415240,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-13, 30 checks with lock and record"
 release-19,2026-12-25,028c9f1,release,1.485,0.000,0.078,,0,417303,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-18, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+ci-27,2026-12-25,abfb83f,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.7 documents: 4 of 4 steps in 690 s"

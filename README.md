@@ -74,8 +74,8 @@ the derivative). Both final DEFs equal, line by line, those of the
 workspace's runs final-13 and compact-18. The release runs release-17,
 release-18 and release-19, `signoff run --release` of each
 configuration, passed all 30 checks each. CI (`.ci/run` on a fresh
-clone with an empty HOME) passed 4 of 4 steps in 783 s (run ci-26 at
-8aeb2b5). As releases of over 10,000 cells they leave out
+clone with an empty HOME) passed 4 of 4 steps in 690 s (run ci-27 at
+abfb83f, the release's documents; ci-26 at 8aeb2b5 in 783 s). As releases of over 10,000 cells they leave out
 the kit's extra DRC rules, and the blocks carry no metal fill, so
 density is left to the chip. `make handoff` built the views of both
 layouts (runs handoff-16 and handoff-17). Every check of the product's
