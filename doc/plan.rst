@@ -2278,3 +2278,183 @@ on sign-off's parasitics) is given in the following table.
 The SRAM read at 8.333 ns, the release's gate, stands at +0.155 ns
 (+0.070 ns in release 1.6), so the fallback of section 14.5 was not
 needed.
+
+15 Release 1.8, the standard's 8K carrier map
+==============================================
+
+Since release 1.0 the continual pilot sets, the reserved carriers and
+the frame-level PN sequence have been stand-ins of the standard's size
+and shape. Release 1.8 builds the standard's 8K carrier map, as the
+specification now gives it (sections 2.1 to 2.5, Tables 2 and 3), from
+values transcribed from a public implementation of the standard (GNU
+Radio's DVB-T2 pilot generator). It changes the carrier mapper and its
+table package only. Every port, register, outline, pin, clock, mode and
+limit of release 1.7 stays, and so do the SRAM access rules of
+section 14.2.
+
+15.1 Differences from release 1.7
+---------------------------------
+
+The map of release 1.7 differs from the standard's in more than the
+table values. The following table lists each difference and what the
+mapper now does.
+
+.. table:: Table 35. Carrier map, release 1.7 and release 1.8
+
+   ====  ==========================  ===============================  ==========================================
+   No.   Item                        Release 1.7                      Release 1.8
+   ====  ==========================  ===============================  ==========================================
+   1     Continual pilots            stand-in set of 40 + 4p          standard's set per pattern, 43 to 53
+                                     carriers, moved by K_ext in      carriers; same indices in extended mode
+                                     extended mode                    plus 0 to 5 band carriers; PP6 none
+   2     Scattered pilots,           k mod (Dx Dy) = Dx (l mod Dy)    (k - K_ext) mod (Dx Dy) = Dx (l mod Dy);
+         extended mode                                                differs in PP7 and PP8 only
+   3     Reserved carriers,          stand-in set, moved by K_ext     standard's set moved by s(l), which
+         data symbols                                                 follows the scattered pilots
+   4     P2 symbols                  data symbols' reserved set       own reserved set at r + K_ext, reserved
+                                     with TR on, no other rule        with TR on or off; band, MISO edge and
+                                                                      partner pilots; 4,398 cells
+   5     Reference sequence          w(k) in both modes               w(k + 48) in normal mode
+   6     Group 2, continual pilots   inverted where k / Dx is odd     inverted only where k mod Dx = 0 and
+                                                                      k / Dx is odd
+   7     PN sequence                 stand-in, 258 chips              standard's chips 0 to 256
+   8     PP6                         stand-in continual set           no continual pilots; counts alternate
+                                                                      6,674 / 6,673 (normal, no TR)
+   ====  ==========================  ===============================  ==========================================
+
+Every count of data cells that the map gives is the standard's. Items 3
+(the K_ext / Dx term in PP7 and PP8), 5, 6 and the P2 pilots' signs are
+not decided by any count, and the specification lists them among the
+rules not compared with the standard's text. Frame closing symbols stay
+outside the block.
+
+15.2 Mapper
+-----------
+
+The mapper keeps its walk of one carrier per cycle, its two sorted
+carrier lists, its pack stage and its null-word phase. The changes are
+these:
+
+1. Continual list. The table holds, for each pattern code, the
+   normal-mode set followed by the extended additions, which all lie
+   above carrier 6,816, so the list stays sorted. The mode selects the
+   count, and no entry is moved. The table holds 344 entries (432 in
+   release 1.7).
+2. Reserved list. The table holds the data symbols' 72 carriers, then
+   the P2 symbols' 72. The symbol selects the part, and a 7-bit offset
+   register, loaded in the setup cycle, moves every entry by s(l) in a
+   data symbol or by K_ext in an extended P2 symbol. s(l) is at most
+   90 (PP8, Dx = 6, l mod 16 = 15), from a 4-bit by 5-bit product.
+3. Scattered phase. In extended mode the pilot-spacing count starts at
+   -(K_ext / Dx) mod 16 instead of 0: 0 in PP1, 8 in PP2, PP3 and PP8,
+   12 in PP4 and PP5, 14 in PP6 and PP7. K_ext / Dx is even in every
+   pattern, so the count's lowest bit stays the parity of k / Dx, which
+   the group-2 inversions use.
+4. P2 pilots. Two magnitude compares give the band carriers, four
+   equality compares per mode the MISO edge pilots. A partner pilot is
+   found without a table entry: on a carrier with k mod 3 = 1, the
+   reserved list compares its next entry with k + 1 (the walk's carrier
+   increment, shared); on k mod 3 = 2, a flag records that carrier
+   k - 1 was reserved. A P2 reserved carrier with TR off is written as a
+   pilot of value zero, which is class unchanged.
+5. Reference. The generator starts each symbol from all ones in
+   extended mode and from the state of w(48) (0x37F) in normal mode.
+6. Group 2. A continual pilot is inverted only where the pilot-spacing
+   position is zero (k mod Dx = 0) and the count is odd.
+7. PN. The package holds chips 0 to 256.
+
+The null words depend on K_max alone, so the null-word phase, the loop's
+and projector's null decodes and ``rtl/null_word.sv`` do not change.
+``scripts/gen_tables.py`` holds the typed values and writes
+``rtl/fb_tables_pkg.sv`` and ``model/tables.py``. The model builds the
+map by the specification's rules apart from the RTL's walk: it finds
+the partner pilots from the P2 set by the pair rule.
+
+15.3 Path class
+---------------
+
+The mapper's carrier-type logic gets a path class of its own
+(``mapper`` in ``make path-classes``): paths from the walk's registers
+(carrier, pilot-spacing and modulo counters, reference, symbol, offset
+and the lists' entries) and the active settings to the carrier
+register, the lists' pointers and their clock gates' enables. Its
+longest path runs from the carrier register through the list's entry
+compare, the P2 pilot terms and the type decision into the carrier
+register's cell and reserved flags and the list's shift enable, in
+the same cycle. The setup cycle's product s(l) goes only to the offset
+register.
+
+15.4 Cost and timing
+--------------------
+
+A trial synthesis of the mapper alone (generic mapping to the kit's
+typical Liberty, run area-1) gives 67,494 um2 for release 1.7 and
+69,791 um2 for release 1.8, +2,297 um2. With the partner pilots held as
+70 more table entries it gave 70,335 um2, so the walk finds them
+instead. With the layout's buffers (about 40%, section 14.5) the
+change is about 3,200 um2 of layout cell area, within the margins of
+6,760 um2 (product) and 4,697 um2 (derivative) to the 422,000 um2 goal,
+but not beyond the synthesis spread of about 2% that any change of RTL
+text brings. If the derivative lands over the goal, its repair settings
+are revisited first, as in release 1.7, and no function is cut.
+
+At 8.333 ns the mapper's class adds to the release 1.7 type decision a
+13-bit compare against the next carrier and the band and edge compares,
+which run in parallel with the list's own compare, and two gate levels
+of P2 terms. The SRAM read at 8.333 ns (+0.155 ns in release 1.7) is
+not touched, but the layouts are rebuilt, so it stays a gate of the
+release with the fallback of section 14.5.
+
+15.5 SRAM access rules and census
+---------------------------------
+
+The null words are those of K_max, which does not change, so the null
+class of the census keeps 687 and 639 words a symbol. The zero class
+depends on the corrections alone, and the unchanged class on the cells'
+classes and moves: a P2 reserved carrier with TR off is class
+unchanged, like a pilot, and with TR on is a TR cell like a data
+symbol's reserved carrier. No rule of section 14.2 changes. The census
+(``scripts/sram_census.py``) is recounted from the new model on the
+regenerated workload, whose cell counts change (PP7, normal mode, TR on:
+6,626 cells a data symbol), and ``make access-check`` holds the RTL to
+the recount.
+
+15.6 Verification
+-----------------
+
+The cases and power cases are regenerated from the new model with their
+names and purposes; the clipper run's odd symbol now comes from PP6,
+the only pattern with odd counts. New checks and runs:
+
+- ``make table-check``: the generator's outputs held to each set's
+  entry count, sum, sum of squares and CRC-32 and to the PN chips'
+  CRC-32, typed in apart from the generator; seen to fail with PP7's 485
+  typed as 458 and with one PN chip flipped.
+- ``make count-check``: the model and the RTL (the mapper alone in a
+  testbench that counts the cells and tones written per symbol) give
+  the standard's cells per data and P2 symbol in every pattern, mode, TR
+  setting and l mod Dy, and 72 tones a symbol with TR on; seen to fail
+  with a continual pilot moved onto a scattered-pilot carrier and
+  without the reserved set's shift.
+- ``make null-timing-check``: ``fill_done`` follows the last word write
+  by the null words plus the constant of the specification (section
+  2.2), seen to fail with the null phase one word short. The
+  differential run against release 1.6's RTL leaves ``make checks`` and
+  the CI, since every pilot changes; its result stands for release 1.7.
+- New runs for what counts cannot see, each holding a few pilot values
+  and positions worked out from the rules apart from the model:
+  extended PP7 and PP8 with TR on through every l mod Dy, the reference
+  offset, the group-2 continual pilots in PP1 and PP7, the P2 partner
+  and reserved carriers with TR off, the band pilots, the PN chips of
+  the longest frame's last symbols, and PP6.
+
+15.7 Layouts and goals
+----------------------
+
+Both layouts are rebuilt from the new RTL with the floorplans and flow
+of release 1.7. Every target and own check of release 1.7 applies to
+each, with the mapper's class at 9.708 and 8.333 ns added to the path
+classes, the macros' per-access power held to 8.0 mW on the regenerated
+workload, and the clock, sequential and combinational power given
+against release 1.7's, any rise over 0.10 mW traced to the map or to
+the workload's new cells.

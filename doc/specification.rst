@@ -56,8 +56,16 @@ The units are listed in the following table.
 A T2 frame holds N_P2 = 2 P2 symbols (symbol index l = 0 and 1) followed
 by L_data data symbols (l = 2 to L_data + 1), as the DVB-T2 standard
 (ETSI EN 302 755, section on the T2 frame structure) gives for 8K. L_data is the field
-``FRAME.data_symbols``, where 0 is taken as 1. Frame closing symbols are
-not built. After the last data symbol the symbol index returns to 0.
+``FRAME.data_symbols``, where 0 is taken as 1. After the last data
+symbol the symbol index returns to 0.
+
+Frame closing symbols are not built. The standard ends a frame with one
+in some configurations, with a scattered pilot on every carrier with
+k mod Dx = 0 and a cell count of its own, and the public implementation
+from which the tables were transcribed (section 2.3) ends every 8K frame
+with one in every pattern but PP8. A chip that needs such frames must
+build the closing symbol outside the block, with its own pilots and peak
+reduction. This rule was not compared with the standard's text.
 
 ``cell_frame_start`` is high on the first cell of a frame. A cell with
 ``cell_frame_start`` high that arrives inside a symbol abandons the
@@ -71,106 +79,166 @@ has been seen.
 ------------------------------------
 
 Carriers are numbered k = 0 to K_max, with K_max = 6,816 in normal and
-6,912 in extended mode. Carrier k is placed in IFFT bin
+6,912 in extended mode, and K_ext = 48. Carrier k is placed in IFFT bin
 b = (k - K_max/2) mod 8,192, so that the centre carrier lies at bin 0.
 Buffer word w holds bins 2w (low half) and 2w+1 (high half). Bins that
 hold no carrier are null cells (zero value, tag zero). The words whose
 two bins both hold no carrier, 1,705 to 2,391 in normal mode and 1,729
-to 2,367 in extended mode, are the null words of the mode. The mapper
-writes every other word of a symbol, and no pass reads or writes a null
-word of its symbol's mode. The loop sends a null word as null cells, in
-the cycle in which it would send any other word, and the mapper spends
-one cycle on each null word as if it wrote it, so that no port moves by
-a cycle. What a null word holds in the buffer is not defined.
+to 2,367 in extended mode, are the null words of the mode. They depend
+on K_max alone. The mapper writes every other word of a symbol, and no
+pass reads or writes a null word of its symbol's mode. The loop sends a
+null word as null cells, in the cycle in which it would send any other
+word, and the mapper spends one cycle on each null word as if it wrote
+it, so that no port moves by a cycle: ``fill_done`` rises exactly
+N_null + 2 cycles after the mapper's last word write of the symbol,
+where N_null is 687 in normal and 639 in extended mode. The last write
+is the word of carrier K_max, or with MISO group 2 a word held for its
+pair's second cell, which lands in the same cycle. What a null word holds in the buffer is not
+defined.
 
 2.3 Carrier types
 -----------------
 
 Each carrier of each symbol has exactly one type. The first rule that
 matches in the following table gives it. Dx and Dy are the scattered
-pilot pattern's separations (Table 3).
+pilot pattern's separations (Table 3), and K_ext is 0 in normal mode.
 
 .. table:: Table 2. Carrier types, first match
 
-   ==========  ============================================  ==========================================
-   Symbols     Rule                                          Type
-   ==========  ============================================  ==========================================
-   P2          k mod 3 = 0                                   P2 pilot
-   P2          k = K_max                                     P2 pilot (edge)
-   P2          k in the reserved set and TR enabled          reserved tone
-   P2          otherwise                                     cell (L1 or data)
-   data        k = 0 or k = K_max                            edge pilot
-   data        k mod (Dx Dy) = Dx (l mod Dy)                 scattered pilot
-   data        k in the continual pilot set                  continual pilot
-   data        k in the reserved set and TR enabled          reserved tone
-   data        otherwise                                     cell (data or dummy)
-   ==========  ============================================  ==========================================
+   ==========  =================================================  ==========================================
+   Symbols     Rule                                               Type
+   ==========  =================================================  ==========================================
+   P2          k mod 3 = 0                                        P2 pilot
+   P2          extended mode, k < K_ext or k > K_max - K_ext      P2 pilot (band)
+   P2          k = K_ext + 1, K_ext + 2, K_max - K_ext - 2 or     P2 pilot (MISO edge)
+               K_max - K_ext - 1
+   P2          k = r + K_ext, r in the P2 reserved set            reserved tone with TR enabled, otherwise
+                                                                  zero of class unchanged
+   P2          k's pair partner is a P2 reserved carrier and k    P2 pilot (partner)
+               is not
+   P2          otherwise                                          cell (L1 or data)
+   data        k = 0 or k = K_max                                 edge pilot
+   data        (k - K_ext) mod (Dx Dy) = Dx (l mod Dy)            scattered pilot
+   data        k in the pattern's continual set                   continual pilot
+   data        k = r + s(l), r in the data reserved set, TR       reserved tone
+               enabled
+   data        otherwise                                          cell (data or dummy)
+   ==========  =================================================  ==========================================
+
+The cells of a P2 symbol come in pairs on carriers 3m + 1 and 3m + 2, and
+the pair partner of carrier k is k + 1 where k mod 3 = 1 and k - 1 where
+k mod 3 = 2. A partner pilot replaces the one carrier of a pair whose
+other carrier is reserved, so that no cell is left without its partner.
+The reserved set of the data symbols is moved by s(l) = Dx (l mod Dy) in
+normal mode and s(l) = Dx ((l + K_ext / Dx) mod Dy) in extended mode,
+so that the reserved carriers follow the scattered pilots and never fall
+on a pilot of any pattern. In PP1 to PP5 the two shifts are equal.
 
 The following table gives the scattered pilot patterns, as in the
-standard (section on scattered pilots). ``CONTROL.pattern`` selects one.
+standard (section on scattered pilots), with each pattern's count of
+continual pilots and cells per data symbol. ``CONTROL.pattern`` selects
+one. With TR enabled a data symbol holds 72 cells fewer.
 
 .. table:: Table 3. Scattered pilot patterns
 
-   =======  ====  ====  ==================  =======================
-   Pattern  Dx    Dy    Code                Pilot amplitude A_SP
-   =======  ====  ====  ==================  =======================
-   PP1      3     4     0                   683
-   PP2      6     2     1                   683
-   PP3      6     4     2                   896
-   PP4      12    2     3                   896
-   PP5      12    4     4                   1,195
-   PP6      24    2     5                   1,195
-   PP7      24    4     6                   1,195
-   PP8      6     16    7                   1,195
-   =======  ====  ====  ==================  =======================
+   =======  ====  ====  ====  =====  ===============  ======================  ======================
+   Pattern  Dx    Dy    Code  A_SP   Continual        Cells, normal mode      Cells, extended mode
+                                     pilots, normal
+                                     / extended
+   =======  ====  ====  ====  =====  ===============  ======================  ======================
+   PP1      3     4     0     683    45 / 45          6,208                   6,296
+   PP2      6     2     1     683    46 / 50          6,214                   6,298
+   PP3      6     4     2     896    43 / 45          6,494                   6,584
+   PP4      12    2     3     896    46 / 48          6,498                   6,588
+   PP5      12    4     4     1,195  46 / 46          6,634                   6,728
+   PP6      24    2     5     1,195  0 / 0            6,674 (l even),         6,768 (l even),
+                                                      6,673 (l odd)           6,767 (l odd)
+   PP7      24    4     6     1,195  53 / 58          6,698                   6,788
+   PP8      6     16    7     1,195  47 / 52          6,698                   6,788
+   =======  ====  ====  ====  =====  ===============  ======================  ======================
+
+A P2 symbol holds 4,398 cells in both modes, with TR enabled or not. The
+cell counts of PP1 to PP5, PP7 and PP8 and of the P2 symbols are the
+standard's (its tables of available data cells). The standard has no 8K
+PP6. For that code the mapper builds the pattern's scattered pilots with
+no continual pilots, which gives the alternating counts of Table 3, and
+group 2 writes the odd symbol's last cell unchanged (section 2.5).
 
 Amplitudes are in cell units, in which 512 stands for the unit power of
 the data cells. Edge pilots take A_SP, continual pilots A_CP = 1,365 and
 P2 pilots A_P2 = 570. These are the block's constants. They follow the
 boosting rules of the standard (section on pilot insertion) as far as this design could
-state them, and were not compared with the standard's text, which was
-not at hand when the tables were written.
+state them, and were not compared with the standard's text.
 
-The continual pilot sets, the reserved-carrier set and the frame-level
-PN sequence are generated by ``scripts/gen_tables.py`` into
-``rtl/fb_tables_pkg.sv`` and ``model/tables.py``. They are stand-in
-tables of the same size and shape as the standard's (sections on
-continual pilots, tone reservation and the reference sequence) and not
-its values, because the standard
-was not at hand. Each pattern's continual pilot set has 40 + 4 p entries
-for pattern code p, and the reserved set has 72 entries, all sorted and
-inside 1 to K_max - 1 of normal mode. In extended mode every entry is
-moved up by K_ext = 48. Replacing them with the standard's values changes
-only the generator.
+The continual pilot sets, the two reserved sets and the frame-level PN
+sequence are the standard's 8K values (sections on continual pilots,
+tone reservation, P2 pilots and the reference sequence). They were
+transcribed from a public implementation of the standard, the DVB-T2
+pilot generator of GNU Radio's digital TV module (gr-dtv), which holds
+the continual pilot groups in the 32K numbering and takes each index
+modulo 6,528 for 8K. ``scripts/gen_tables.py`` holds them and writes
+``rtl/fb_tables_pkg.sv`` and ``model/tables.py``. A pattern's continual
+set holds the same carriers in both modes, not moved by K_ext, and
+extended mode adds the extension-band carriers of the pattern (PP2 four,
+PP3 and PP4 two, PP7 and PP8 five). The data reserved set and the P2
+reserved set hold 72 carriers each.
+
+The map built by these rules gives the standard's counts of cells in
+every pattern, mode, TR setting and symbol. The following rules were
+taken from the public implementation and were not compared with the
+standard's text, and no cell count decides them:
+
+- the K_ext / Dx term of the extended-mode shift s(l), which changes
+  which carriers are reserved in PP7 and PP8 only;
+- the MISO group 2 inversion of continual pilots (section 2.4);
+- the reference offset of normal mode and the P2 pilots' signs
+  (section 2.4);
+- the frame closing symbols (section 2.1).
 
 2.4 Pilot values
 ----------------
 
 A pilot of amplitude A on carrier k of symbol l has the value
 I = A (1 - 2 r(l,k)) m, Q = 0, where m = -1 for an inverted pilot of MISO
-group 2 and m = 1 otherwise. The reference bit is r(l,k) = w(k) XOR
-pn(l). w(k) is the output bit of the generator x^11 + x^2 + 1 after k
-steps, from the all-ones state (w(0) is the first output). pn(l) is bit l
-of the frame-level sequence in ``rtl/fb_tables_pkg.sv``. The generator
-is defined in the following table.
+group 2 and m = 1 otherwise. The reference bit is r(l,k) = w(k + K_ext)
+XOR pn(l) in normal mode and w(k) XOR pn(l) in extended mode, so that a
+carrier at one frequency takes the same bit in both modes. w(n) is the
+output bit of the generator x^11 + x^2 + 1 after n steps, from the
+all-ones state (w(0) is the first output). pn(l) is chip l of the
+standard's frame-level PN sequence (chips 0 to 31 are
+01001101110000101010111101111011), of which the block holds chips 0 to
+256, as many as the longest frame needs. The generator is defined in the
+following table.
 
 .. table:: Table 4. Reference generator
 
    ===========  =========================================================
    Item         Definition
    ===========  =========================================================
-   State        11 bits s[10:0], all ones at carrier 0 of every symbol
-   Output w(k)  s[0] at carrier k
+   State        11 bits s[10:0], all ones at w(0)
+   Output w(n)  s[0] after n steps
    Step         s <= {s[0] ^ s[2], s[10:1]}, once per carrier
    ===========  =========================================================
 
 With ``CONTROL.miso_group2`` set, these pilots are inverted (m = -1):
 
-- a scattered or continual pilot where floor(k / Dx) is odd;
+- a scattered pilot where floor(k / Dx) is odd;
+- a continual pilot on a carrier with k mod Dx = 0 where k / Dx is odd,
+  and no other continual pilot;
 - an edge pilot in an odd symbol l;
-- a P2 pilot where k mod 6 = 3.
+- a P2 pilot with k mod 3 = 0 where k mod 6 = 3. The band, MISO edge
+  and partner pilots of Table 2 are never inverted.
 
-Pilots, reserved tones and null cells never move in the projector.
+The continual pilot rule holds for every pattern. The public
+implementation applies it in PP1, PP3, PP4, PP5 and PP8 and inverts no
+continual pilot in PP2 and PP7, where 13 and 14 continual pilots lie on
+such carriers with k / Dx odd. One rule for all patterns is the reading
+of the standard taken here, and it was not compared with the standard's
+text.
+
+Pilots, reserved tones and null cells never move in the projector. A P2
+reserved carrier with TR disabled is a zero of class unchanged, which
+the projector does not move either.
 
 2.5 Cells and Alamouti pairing
 ------------------------------
@@ -183,8 +251,10 @@ of a pair are written as -conj(e1) at the first position and conj(e0) at
 the second, so that I0' = -I1, Q0' = Q1, I1' = I0, Q1' = -Q0. A negated
 -2,048 becomes 2,047. Each written cell carries the tag of its source
 cell (e1 for the first position, e0 for the second), with the extension
-flags computed from the written value. A symbol with an odd number of
-cell positions writes its last cell unchanged.
+flags computed from the written value. In a P2 symbol every pair of
+positions lies on the carriers 3m + 1 and 3m + 2. A symbol with an odd
+number of cell positions, which only PP6 has (odd l), writes its last
+cell unchanged.
 
 2.6 Cell tags
 -------------
