@@ -477,7 +477,7 @@ RTL was committed. The findings are listed in the following table.
           3.4 mW (plan 12.6).                                            correction pass and of a memory test, and
                                                                          the fast corner's figures.
    M4     Rule 3 was shown for TR cells only. If ACE or        serious   No fault: the rule never pulls an ACE or    ``moved_exact`` assertion; the
-          L1-ACE limits pulled a cell in, a skipped write                in (specification, Table 8: the larger of   differential run
+          L1-ACE limits pulled a cell in, a skipped write                in (specification, Table 9: the larger of   differential run
           would lose it.                                                 abs(x) and the limited sum), and moves only
                                                                          a cell strictly inside its bound, so each
                                                                          move changes the cell (plan 14.2, now
@@ -522,3 +522,65 @@ RTL was committed. The findings are listed in the following table.
 
 One cell of the census table was taken for an error (806.8 words): it is
 the mean of the counts, not the difference of two rounded means.
+
+11 Release 1.8 findings
+=======================
+
+Release 1.8 builds the standard's 8K carrier map (plan, section 15). The
+specification's sections 2.1 to 2.5 and the plan section were committed
+first (commit 6f862db), before any RTL of the release. One reviewer who
+had only the requirements, the data sheet of the transcribed map and
+the landed specification, interface and plan then rebuilt the map from
+the sheet and from Table 2 of the specification and worked the cases
+through it. It found every count of Table 3 and the P2 count, no cell
+of group 2 left without its partner, no reserved carrier on a pilot in
+any pattern, mode or l mod Dy, no P2 reserved carrier sharing a word
+with a cell, and 84,398 cycles a symbol at one lane. The findings are
+listed in the following table, and the plan and specification were
+corrected before the RTL was committed.
+
+.. table:: Table 10. Release 1.8 findings
+
+   =====  ===================================================  ========  ==========================================  ==================================
+   No.    Failing case                                         Severity  Fix                                         Covered by
+   =====  ===================================================  ========  ==========================================  ==================================
+   N1     Counts cannot see a wrong or stale reserved          medium    Specification 2.1 states that every symbol  ``make count-check`` (every
+          offset: every offset is a multiple of 3, so a P2               restarts its walk state (offset, phase,     written word against the model);
+          symbol holds 4,398 cells with any of them, and                 reference, partner flag, held pair cell)    run ``map_sequence``
+          PP7 normal with TR gives 6,626 with any s(l). No               in its setup cycle, an abandoned symbol's
+          run changed settings between frames or abandoned               restart included. The count check also
+          a symbol at l mod Dy not 0, so a stale offset                  compares every word that the mapper writes
+          after an abandon or a mode change would pass.                  with the model's. A new run changes mode,
+                                                                         pattern and TR between frames that end at
+                                                                         l mod Dy not 0, and abandons a data symbol
+                                                                         and a P2 symbol with a pair held.
+   N2     The specification gave neither the sets nor any      medium    Specification 2.3 gives each set's entry    ``make table-check``
+          figure to hold them to, and did not state the                  count, sum, sum of squares and CRC-32, the
+          scattered pilots' amplitude.                                   PN chips' CRC-32 and the first reserved
+                                                                         carrier of PP7 and PP8 by l mod Dy, and
+                                                                         gives scattered pilots A_SP.
+   N3     The mapper class of plan 15.3 left out the offset    medium    The class takes every path that ends at a   ``make path-classes``
+          register, the reference and phase start loads, the             register or clock gate enable of the
+          partner flag and the pilot value.                              mapper and starts at a register. An
+                                                                         endpoint in no named class still falls in
+                                                                         ``clk_all``, so no check of unclassed
+                                                                         endpoints was added.
+   N4     The mapper's timing at 8.333 ns rested on no         medium    Both layouts were built from the new RTL    ``make path-classes`` on the
+          figure, with +0.157 ns of slack left in release                before it was committed (trials final-14    release layouts; sign-off of
+          1.7.                                                           and compact-19): setup +0.186 ns at         ``tarvos_fb_120``
+                                                                         8.333 ns. Fallback, unused: the k + 1
+                                                                         compare one carrier earlier, into a
+                                                                         register.
+   N5     The area estimate came from a generic mapping and    medium    Whole-block synthesis at release settings   cell area in sign-off of each
+          did not fit the stated 2% spread; the fallback                 and both layouts before the RTL commit:     release layout
+          covered the derivative alone.                                  410,688 um2 (product) and 416,728 um2
+                                                                         (derivative). The fallback (repair
+                                                                         settings first, no function cut) holds for
+                                                                         both layouts.
+   N6     Power figures used two symbol periods: 43,444        low       Release 1.8 names the period with each      plan 15.8
+          cycles (421.8 us) in plan 14.1 and 443.2 us in                 figure: the census uses the steady symbol
+          plan 14.7.                                                     period of 43,444 cycles; sign-off's power
+                                                                         is a mean over the whole workload run
+                                                                         (273,905 cycles, six symbols, 45,650
+                                                                         cycles a symbol).
+   =====  ===================================================  ========  ==========================================  ==================================

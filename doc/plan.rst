@@ -1956,7 +1956,7 @@ word. It puts each access in the first class that it meets:
   zero. The applied corrections are the raw values on the correction
   port: both bins at two lanes, and at one lane the held even bin (when
   one is held) and the odd bin; the cell classes are not known before
-  the read. The projection rules (specification, section 3.3, Table 8)
+  the read. The projection rules (specification, section 3.3, Table 9)
   then give x' = x for every class: ACE and L1-ACE move a cell only with
   d non-zero, and a TR cell gets x + 0 limited to T, which is x because
   a TR cell never lies outside T (section 14.2).

@@ -75,6 +75,13 @@ discards cells until one arrives with ``cell_frame_start`` high, and
 builds from that cell on. ``STATUS.synchronized`` shows that such a cell
 has been seen.
 
+Every symbol, a restarted one included, begins with one setup cycle in
+which the mapper loads all that depends on the symbol: its settings (at
+a frame start), the reserved-set offset, the scattered pilot phase, the
+reference generator's start state and the PN chip, and clears the P2
+partner flag and any cell held for an Alamouti pair. Nothing of an
+abandoned symbol carries into the next.
+
 2.2 Carrier numbering and IFFT order
 ------------------------------------
 
@@ -165,8 +172,8 @@ no continual pilots, which gives the alternating counts of Table 3, and
 group 2 writes the odd symbol's last cell unchanged (section 2.5).
 
 Amplitudes are in cell units, in which 512 stands for the unit power of
-the data cells. Edge pilots take A_SP, continual pilots A_CP = 1,365 and
-P2 pilots A_P2 = 570. These are the block's constants. They follow the
+the data cells. Scattered and edge pilots take A_SP, continual pilots
+A_CP = 1,365 and P2 pilots A_P2 = 570. These are the block's constants. They follow the
 boosting rules of the standard (section on pilot insertion) as far as this design could
 state them, and were not compared with the standard's text.
 
@@ -182,6 +189,40 @@ set holds the same carriers in both modes, not moved by K_ext, and
 extended mode adds the extension-band carriers of the pattern (PP2 four,
 PP3 and PP4 two, PP7 and PP8 five). The data reserved set and the P2
 reserved set hold 72 carriers each.
+
+Each set is held to the figures in the following table: its number of
+entries, their sum, the sum of their squares and the CRC-32 (the IEEE
+polynomial, as zlib computes it) of the ASCII text of the sorted indices
+in decimal, joined by commas without spaces (for example
+"116,255,285"). PP1 and PP5 have no extended additions.
+
+.. table:: Table 4. Figures of the carrier sets
+
+   ==============================  =======  ======  ==============  ========
+   Set                             Entries  Sum     Sum of squares  CRC-32
+   ==============================  =======  ======  ==============  ========
+   PP1 continual, normal mode      45       122286  483586846       723DCAB0
+   PP2 continual, normal mode      46       120546  487397430       E6C37FAF
+   PP2 extended additions          4        27434   188159374       B47B7E8C
+   PP3 continual, normal mode      43       124282  512277032       CC532C4D
+   PP3 extended additions          2        13689   93695561        FB9C9EC5
+   PP4 continual, normal mode      46       118320  484236162       402D6C13
+   PP4 extended additions          2        13689   93695561        FB9C9EC5
+   PP5 continual, normal mode      46       131861  543301855       C3D6C25B
+   PP7 continual, normal mode      53       154596  673525280       2D0F0879
+   PP7 extended additions          5        34307   235398623       9FD4FCF5
+   PP8 continual, normal mode      47       142934  615264278       881FF535
+   PP8 extended additions          5        34307   235398623       9FD4FCF5
+   Reserved, data symbols          72       270855  1296890961      51C0A081
+   Reserved, P2 symbols            72       251741  1334014545      F8F080B9
+   ==============================  =======  ======  ==============  ========
+
+The PN chips 0 to 256, as the ASCII text of 0 and 1 in chip order, have
+the CRC-32 A47FB972. The first reserved carrier of a data symbol with TR
+enabled is 111 + s(l): in PP7, 111, 135, 159, 183 for l mod 4 = 0 to 3
+in normal mode and 159, 183, 111, 135 in extended mode; in PP8, 111 +
+6 (l mod 16) in normal mode and 111 + 6 ((l + 8) mod 16) in extended
+mode.
 
 The map built by these rules gives the standard's counts of cells in
 every pattern, mode, TR setting and symbol. The following rules were
@@ -210,7 +251,7 @@ standard's frame-level PN sequence (chips 0 to 31 are
 256, as many as the longest frame needs. The generator is defined in the
 following table.
 
-.. table:: Table 4. Reference generator
+.. table:: Table 5. Reference generator
 
    ===========  =========================================================
    Item         Definition
@@ -262,7 +303,7 @@ cell unchanged.
 Each 32-bit cell in the buffer is I[11:0], Q[23:12] and a tag [31:24].
 The tag's fields are given in the following table.
 
-.. table:: Table 5. Cell tag
+.. table:: Table 6. Cell tag
 
    ======  =============  ==========================================================
    Bits    Field          Meaning
@@ -278,7 +319,7 @@ The tag's fields are given in the following table.
 The class is given by the first matching row of the following table. The
 enables are those of ``CONTROL`` taken at the frame's start.
 
-.. table:: Table 6. Class of a cell
+.. table:: Table 7. Class of a cell
 
    ====================================================================  ==========
    Cell                                                                  Class
@@ -350,7 +391,7 @@ The clipper handles each lane's sample (I, Q) alone, with the level L of
 ``CLIP.level`` latched for the symbol. A level of 0 turns clipping off.
 The residue (rI, rQ) is computed as follows, in integers.
 
-.. table:: Table 7. Clipper arithmetic
+.. table:: Table 8. Clipper arithmetic
 
    ====  ==================================================================
    Step  Operation
@@ -379,7 +420,7 @@ For each correction (cI, cQ) of a bin, the projector reads the bin's cell
 the latched gains, extensions and TR limit (Tarvos-FB interface, Table 4), and O is the
 outer level of the cell's constellation.
 
-.. table:: Table 8. Projection rules
+.. table:: Table 9. Projection rules
 
    ==========  ================================================================
    Class       New value on axis a
@@ -423,7 +464,7 @@ those cycles.
 
 Release 1.2 adds the register ``CLIPPED`` (Tarvos-FB interface, Table
 2), which gives the control software one figure a symbol for setting
-``CLIP.level``. A sample is clipped when step 2 of Table 7 does not end,
+``CLIP.level``. A sample is clipped when step 2 of Table 8 does not end,
 that is L is not 0 and p > L*L. The count covers every sample taken in
 the time pass of the last iteration of a symbol, over both lanes, so it
 lies between 0 and 8,192. A ``loop_time_start`` that restarts the pass
@@ -506,7 +547,7 @@ March C- is the following six elements, where up is ascending and down
 descending address order, r0 a read that expects value 0, and w1 a
 write of value 1:
 
-.. table:: Table 9. March C- elements
+.. table:: Table 10. March C- elements
 
    =======  =========  ==========  ==================================
    Element  Order      Operations  Operations per word
@@ -555,7 +596,7 @@ A read whose data differs from the expected value in any bit is a fail.
 The following table gives the fault classes of the SRAMs' cells,
 decoders and read path that the test detects and those it does not.
 
-.. table:: Table 10. Fault classes
+.. table:: Table 11. Fault classes
 
    =======================================  ============  ==============================================
    Fault class                              Detected      Reason
@@ -570,7 +611,7 @@ decoders and read path that the test detects and those it does not.
    Coupling between words (inversion,       yes           the March C- coverage of unlinked two-cell
    idempotent, state), any bits of two                    coupling faults; the solid background runs a
    words of one SRAM                                      bit-oriented March C- on every bit
-   Coupling between bits i and j of one     by type       Table 11
+   Coupling between bits i and j of one     by type       Table 12
    word
    Read path stuck-at: capture registers    yes           each read data bit passes them as 0 and as 1
    and read data select gates
@@ -590,7 +631,7 @@ victim ends at the forced or inverted value. With that model the test
 detects the following, where an odd pair has i + j odd (bits that the
 checkerboard sets to opposite values) and an even pair i + j even.
 
-.. table:: Table 11. Coupling between bits of one word
+.. table:: Table 12. Coupling between bits of one word
 
    ==========================================  ===========  ===========
    Fault (aggressor i, victim j)               Odd pairs    Even pairs
@@ -632,7 +673,7 @@ start key (Tarvos-FB interface, Table 2). A write whose bits 27:0 differ
 from the key has no effect, so that no write of all ones starts a test.
 The rules and their outcomes are given in the following table.
 
-.. table:: Table 12. BIST mode rules
+.. table:: Table 13. BIST mode rules
 
    ===========================================  ================================================================
    Event                                        Outcome

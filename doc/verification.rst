@@ -521,7 +521,7 @@ The following is not covered by the testbench:
   section 6);
 - the cell tags, which are not visible at the ports and are checked only
   through what the projector does with them, so a tag field that the
-  projector ignores is not checked (Table 8);
+  projector ignores is not checked (specification, Table 9);
 - ``SYMBOLS`` across its wrap by traffic alone, which ``longest_frame``
   replaces with a preload;
 - frames of other lengths than 3 to 5, 18 and 257 symbols;
@@ -805,7 +805,7 @@ in the following table, with their cycles at two lanes.
                          elements
    ``bist_alias``        three address aliases                                        259,599
    ``bist_coupling``     coupling between words, and within a word by every type of   609,825
-                         the specification's Table 11 (odd pairs, and the types
+                         the specification's Table 12 (odd pairs, and the types
                          claimed for even pairs)
    ``bist_each_sram``    one fault in each of the eight SRAMs, right flag and first   697,382
                          address each
@@ -836,7 +836,7 @@ every control pin known from the core reset on, and ``A_ADDR`` and
 14.3 Fault classes and the tests
 --------------------------------
 
-The fault classes of the specification, Table 10, are covered as
+The fault classes of the specification, Table 11, are covered as
 follows.
 
 .. table:: Table 18. Fault classes against the runs
