@@ -2373,16 +2373,15 @@ the partner pilots from the P2 set by the pair rule.
 15.3 Path class
 ---------------
 
-The mapper's carrier-type logic gets a path class of its own
-(``mapper`` in ``make path-classes``): paths from the walk's registers
-(carrier, pilot-spacing and modulo counters, reference, symbol, offset
-and the lists' entries) and the active settings to the carrier
-register, the lists' pointers and their clock gates' enables. Its
-longest path runs from the carrier register through the list's entry
-compare, the P2 pilot terms and the type decision into the carrier
-register's cell and reserved flags and the list's shift enable, in
-the same cycle. The setup cycle's product s(l) goes only to the offset
-register.
+The mapper gets a path class of its own (``mapper`` in ``make
+path-classes``): every path from a register to a register or clock gate
+enable of the mapper. It holds the walk's type decision (from the
+carrier register through the lists' entry compares, the P2 pilot terms
+and the type logic into the carrier register's flags and the lists'
+shift enables, in one cycle), the setup cycle's loads (the offset
+product s(l), the scattered phase's start, the reference start state,
+the PN chip) and the pilot value. Paths from the cell port are in the
+class ``cell_in``, and every endpoint of ``clk`` is in ``clk_all``.
 
 15.4 Cost and timing
 --------------------
@@ -2395,13 +2394,21 @@ instead. With the layout's buffers (about 40%, section 14.5) the
 change is about 3,200 um2 of layout cell area, within the margins of
 6,760 um2 (product) and 4,697 um2 (derivative) to the 422,000 um2 goal,
 but not beyond the synthesis spread of about 2% that any change of RTL
-text brings. If the derivative lands over the goal, its repair settings
-are revisited first, as in release 1.7, and no function is cut.
+text brings. Both layouts were therefore built from the new RTL at the
+release settings before the RTL was committed (trials final-14 and
+compact-19): the whole block synthesizes to 2,435,843 um2 with the
+macros (2,433,377 um2 in release 1.7), and the layouts hold 410,688 um2
+(product) and 416,728 um2 (derivative) of cells. If a later rebuild
+lands over the goal, the repair settings of that layout are revisited
+first, and no function is cut.
 
 At 8.333 ns the mapper's class adds to the release 1.7 type decision a
 13-bit compare against the next carrier and the band and edge compares,
 which run in parallel with the list's own compare, and two gate levels
-of P2 terms. The SRAM read at 8.333 ns (+0.155 ns in release 1.7) is
+of P2 terms. The trial layouts close at +0.186 ns (product, 8.333 ns)
+and +1.488 ns (derivative, 9.708 ns) at the slow corner by the router's
+timer. If the class fails, the compare with k + 1 moves one carrier
+earlier, into a register. The SRAM read at 8.333 ns (+0.155 ns in release 1.7) is
 not touched, but the layouts are rebuilt, so it stays a gate of the
 release with the fallback of section 14.5.
 
