@@ -885,7 +885,7 @@ def case_clipper():
     case.reset("both")
     case.new_segment(junk=3)
     levels = [0, 896, 1, 640]
-    program(case, control(pattern=1, miso=1, iterations=1), 2, level=levels[0])
+    program(case, control(pattern=5, miso=1, iterations=1), 2, level=levels[0])
     case.request(1)
     case.add_frame()
 
@@ -922,11 +922,11 @@ def case_clipper():
         assert min(counts) >= 5, f"{counts} samples at the residue limit"
     assert any(value for cell in symbols[0].bins[1::2] for value in cell[:2])
 
-    # PP2 in normal mode leaves a data symbol with an odd number of cells, the last on an even bin
+    # PP6 leaves an odd number of cells in an odd symbol, the last one unpaired in group 2
     for symbol in (2, 3):
         layout = model.cached_layout(symbols[symbol].settings, symbol)
         positions = [k for k, entry in enumerate(layout) if entry[0] == "cell"]
-        assert len(positions) % 2 == 1 and positions[-1] % 2 == 0 and layout[positions[-1] + 1][0] != "cell"
+        assert len(positions) % 2 == symbol % 2 and layout[positions[-1] + 1][0] != "cell"
     case.waitall()
     final_counters(case, 4, 1)
     return case
@@ -943,7 +943,7 @@ def case_counters():
     case.reset("both")
     case.new_segment()
     case.gate(wait=False)
-    program(case, control(pattern=7, miso=1, extended=1, iterations=1), 16)
+    program(case, control(pattern=7, miso=1, iterations=1), 16)
 
     # Strays on both buses at once for more cycles than a backlog of second words of 14 bits
     # would hold, then on one bus up to the limit and past it
@@ -967,14 +967,19 @@ def case_counters():
     case.emit("dropped")
 
     # FRAMES wraps after 65,536 cells with cell_frame_start, each of which abandons the
-    # symbol that the one before began
-    case.add_repeated([FRAME_START_CELL], 0xFFFF)
+    # symbol that the one before began. They come in two halves, since the walk to the
+    # first cell of a normal-mode P2 symbol takes about ten cycles, and the bench waits at
+    # most 600,000 cycles for a gate.
+    case.add_repeated([FRAME_START_CELL], 0x8000)
+    case.gate()
+    case.add_repeated([FRAME_START_CELL], 0x7FFF)
     case.gate()
     case.read(FRAMES, 0xFFFF)
     case.read(STATUS, 0x1, 0xF)
     case.add_cell(FRAME_START_CELL)
     case.gate()
     case.read(FRAMES, 0)
+    case.write(CONTROL, control(pattern=7, miso=1, extended=1, iterations=1), mapper_from=len(case.segment.cells))
 
     # PP8 repeats its scattered pilots every 16 symbols, so 16 data symbols take every phase.
     # A first symbol of the next frame follows without a frame start.

@@ -10,7 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from tables import CONTINUAL, PN, RESERVED  # noqa: E402
+from tables import CONTINUAL, CONTINUAL_EXTENDED, PN, RESERVED_DATA, RESERVED_P2  # noqa: E402
 
 # ----------------------------------------------------------------
 # Constants
@@ -192,40 +192,78 @@ def negate12(value):
     return saturate12(-value)
 
 
-def carrier_layout(settings, symbol):
-    """Per carrier: ('pilot', value), ('reserved', 0) or ('cell', 0)."""
+def reserved_shift(settings, symbol):
+    """Shift of the data symbols' reserved set: Dx ((l + K_ext / Dx) mod Dy)."""
+    dx, dy, _ = PATTERNS[settings.pattern]
+    offset = K_EXT // dx if settings.extended else 0
+    return dx * ((symbol + offset) % dy)
+
+
+def p2_layout(settings, symbol):
     top = k_max(settings.extended)
-    shift = K_EXT if settings.extended else 0
-    continual = {k + shift for k in CONTINUAL[settings.pattern]}
-    reserved = {k + shift for k in RESERVED} if settings.tr_en else set()
-    dx, dy, a_sp = PATTERNS[settings.pattern]
+    k_ext = K_EXT if settings.extended else 0
+    reserved = {r + k_ext for r in RESERVED_P2}
+    miso_pilots = {k_ext + 1, k_ext + 2, top - k_ext - 1, top - k_ext - 2}
+    first = 0 if settings.extended else K_EXT
     pn = PN[symbol]
     layout = []
     for k in range(top + 1):
-        sign = 1 - 2 * (REFERENCE[k] ^ pn)
-        if symbol < P2_SYMBOLS:
-            if k % 3 == 0 or k == top:
-                inverted = settings.miso and k % 6 == 3
-                layout.append(("pilot", A_P2 * sign * (-1 if inverted else 1)))
-            elif k in reserved:
-                layout.append(("reserved", 0))
-            else:
-                layout.append(("cell", 0))
+        sign = 1 - 2 * (REFERENCE[k + first] ^ pn)
+        partner = k + 1 if k % 3 == 1 else k - 1
+        if k % 3 == 0:
+            inverted = settings.miso and k % 6 == 3
+            layout.append(("pilot", A_P2 * sign * (-1 if inverted else 1)))
+        elif k < k_ext or k > top - k_ext or k in miso_pilots:
+            layout.append(("pilot", A_P2 * sign))
+        elif k in reserved:
+            layout.append(("reserved", 0) if settings.tr_en else ("pilot", 0))
+        elif partner in reserved:
+            layout.append(("pilot", A_P2 * sign))
         else:
-            if k == 0 or k == top:
-                inverted = settings.miso and symbol % 2 == 1
-                layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
-            elif k % (dx * dy) == dx * (symbol % dy):
-                inverted = settings.miso and (k // dx) % 2 == 1
-                layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
-            elif k in continual:
-                inverted = settings.miso and (k // dx) % 2 == 1
-                layout.append(("pilot", A_CP * sign * (-1 if inverted else 1)))
-            elif k in reserved:
-                layout.append(("reserved", 0))
-            else:
-                layout.append(("cell", 0))
+            layout.append(("cell", 0))
     return layout
+
+
+def data_layout(settings, symbol):
+    top = k_max(settings.extended)
+    k_ext = K_EXT if settings.extended else 0
+    continual = set(CONTINUAL[settings.pattern])
+    if settings.extended:
+        continual |= set(CONTINUAL_EXTENDED[settings.pattern])
+    shift = reserved_shift(settings, symbol)
+    reserved = {r + shift for r in RESERVED_DATA} if settings.tr_en else set()
+    dx, dy, a_sp = PATTERNS[settings.pattern]
+    first = 0 if settings.extended else K_EXT
+    pn = PN[symbol]
+    layout = []
+    for k in range(top + 1):
+        sign = 1 - 2 * (REFERENCE[k + first] ^ pn)
+        bearing_odd = k % dx == 0 and (k // dx) % 2 == 1
+        if k == 0 or k == top:
+            inverted = settings.miso and symbol % 2 == 1
+            layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
+        elif (k - k_ext) % (dx * dy) == dx * (symbol % dy):
+            inverted = settings.miso and bearing_odd
+            layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
+        elif k in continual:
+            inverted = settings.miso and bearing_odd
+            layout.append(("pilot", A_CP * sign * (-1 if inverted else 1)))
+        elif k in reserved:
+            layout.append(("reserved", 0))
+        else:
+            layout.append(("cell", 0))
+    return layout
+
+
+def carrier_layout(settings, symbol):
+    """Per carrier: ('pilot', value), ('reserved', 0) or ('cell', 0).
+
+    A P2 reserved carrier with TR off is a zero of class unchanged, kept
+    here as a pilot of value zero.
+    """
+    if symbol < P2_SYMBOLS:
+        return p2_layout(settings, symbol)
+    return data_layout(settings, symbol)
 
 
 _layout_cache = {}
