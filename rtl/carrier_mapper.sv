@@ -61,6 +61,7 @@ module carrier_mapper
   localparam logic [11:0] START_WORD_EXTENDED = 12'd2368;
   localparam logic [11:0] AMPLITUDE_CP        = 12'd1365;
   localparam logic [11:0] AMPLITUDE_P2        = 12'd570;
+  localparam logic [12:0] K_EXT               = 13'd48;
 
   typedef enum logic [2:0] {
     STATE_WAIT,
@@ -198,6 +199,7 @@ module carrier_mapper
   logic [11:0] last_null_word;
   logic [4:0]  dx_last;
   logic [3:0]  dy_mask;
+  logic [3:0]  band_steps;
   logic [11:0] amplitude_sp;
   logic        pn_q;
 
@@ -207,19 +209,38 @@ module carrier_mapper
   assign start_word     = active_q.extended ? START_WORD_EXTENDED : START_WORD_NORMAL;
   assign last_null_word = start_word - 12'd1;
 
-  // scattered pilot pattern: Dx - 1, Dy - 1 and A_SP
+  // scattered pilot pattern: Dx - 1, Dy - 1, K_ext / Dx mod 16 and A_SP
   always_comb begin
     case (active_q.pattern)
-      3'd0:    {dx_last, dy_mask, amplitude_sp} = {5'd2,  4'd3,  12'd683};
-      3'd1:    {dx_last, dy_mask, amplitude_sp} = {5'd5,  4'd1,  12'd683};
-      3'd2:    {dx_last, dy_mask, amplitude_sp} = {5'd5,  4'd3,  12'd896};
-      3'd3:    {dx_last, dy_mask, amplitude_sp} = {5'd11, 4'd1,  12'd896};
-      3'd4:    {dx_last, dy_mask, amplitude_sp} = {5'd11, 4'd3,  12'd1195};
-      3'd5:    {dx_last, dy_mask, amplitude_sp} = {5'd23, 4'd1,  12'd1195};
-      3'd6:    {dx_last, dy_mask, amplitude_sp} = {5'd23, 4'd3,  12'd1195};
-      default: {dx_last, dy_mask, amplitude_sp} = {5'd5,  4'd15, 12'd1195};
+      3'd0:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd2,  4'd3,  4'd0, 12'd683};
+      3'd1:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd5,  4'd1,  4'd8, 12'd683};
+      3'd2:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd5,  4'd3,  4'd8, 12'd896};
+      3'd3:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd11, 4'd1,  4'd4, 12'd896};
+      3'd4:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd11, 4'd3,  4'd4, 12'd1195};
+      3'd5:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd23, 4'd1,  4'd2, 12'd1195};
+      3'd6:    {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd23, 4'd3,  4'd2, 12'd1195};
+      default: {dx_last, dy_mask, band_steps, amplitude_sp} = {5'd5,  4'd15, 4'd8, 12'd1195};
     endcase
   end
+
+  // Extended mode counts the scattered pilot phase from carrier K_ext,
+  // K_ext / Dx pilot spacings after carrier 0.
+  logic [3:0] phase_steps;
+  logic [3:0] phase_start;
+
+  assign phase_steps = active_q.extended ? band_steps : 4'd0;
+  assign phase_start = 4'd0 - phase_steps;
+
+  // Reserved carriers of a data symbol follow its scattered pilots:
+  // s(l) = Dx ((l + K_ext / Dx) mod Dy), at most 90 (PP8).
+  logic [3:0]  shift_steps;
+  logic [6:0]  reserved_shift;
+  logic [6:0]  reserved_offset;
+  logic [6:0]  reserved_offset_q;
+
+  assign shift_steps     = (symbol_q[3:0] + phase_steps) & dy_mask;
+  assign reserved_shift  = 7'(shift_steps * ({2'b00, dx_last} + 7'd1));
+  assign reserved_offset = p2_symbol ? (active_q.extended ? 7'(K_EXT) : 7'd0) : reserved_shift;
 
   // ----------------------------------------------------------------
   // Carrier walk
@@ -243,10 +264,18 @@ module carrier_mapper
   logic        step;
   logic        cp_hit;
   logic        rc_hit;
+  logic        rc_hit_next;
+  logic [12:0] carrier_next;
+  logic        prior_reserved_q;
   logic        last_carrier;
   logic        edge_carrier;
   logic        scattered;
-  logic        p2_pilot;
+  logic        band_carrier;
+  logic        miso_edge;
+  logic        p2_fixed;
+  logic        p2_reserved;
+  logic        p2_partner;
+  logic        data_pilot;
   logic        pilot;
   logic        reserved;
   logic        cell_position;
@@ -277,13 +306,15 @@ module carrier_mapper
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .restart  (setup),
-    .first    (CP_FIRST[active_q.pattern][8:0]),
-    .count    (CP_COUNT[active_q.pattern]),
-    .extended (active_q.extended),
+    .first    (CP_FIRST[active_q.pattern]),
+    .count    ({1'b0, active_q.extended ? CP_COUNT_EXTENDED[active_q.pattern] : CP_COUNT_NORMAL[active_q.pattern]}),
+    .offset   (7'd0),
     .prime    (prime),
     .advance  (step),
-    .carrier  (carrier_q),
-    .hit      (cp_hit)
+    .carrier      (carrier_q),
+    .carrier_next (carrier_next),
+    .hit          (cp_hit),
+    .hit_next     ()
   );
 
   carrier_mapper_list #(
@@ -293,29 +324,49 @@ module carrier_mapper
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .restart  (setup),
-    .first    (9'd0),
-    .count    (7'(RC_COUNT)),
-    .extended (active_q.extended),
+    .first    (p2_symbol ? 9'(RC_DATA_COUNT) : 9'd0),
+    .count    (p2_symbol ? 8'(RC_P2_COUNT) : 8'(RC_DATA_COUNT)),
+    .offset   (reserved_offset_q),
     .prime    (prime),
     .advance  (step),
-    .carrier  (carrier_q),
-    .hit      (rc_hit)
+    .carrier      (carrier_q),
+    .carrier_next (carrier_next),
+    .hit          (rc_hit),
+    .hit_next     (rc_hit_next)
   );
 
   // Carrier type, first match. K_max is a multiple of 3 in both modes,
   // so the P2 edge pilot needs no term of its own.
-  assign last_carrier  = carrier_q == k_max;
-  assign edge_carrier  = (carrier_q == 13'd0) | last_carrier;
-  assign scattered     = (dx_pos_q == 5'd0) & (((dx_count_q ^ symbol_q[3:0]) & dy_mask) == 4'd0);
-  assign p2_pilot      = (mod6_q == 3'd0) | (mod6_q == 3'd3);
-  assign pilot         = p2_symbol ? p2_pilot : (edge_carrier | scattered | cp_hit);
-  assign reserved      = !pilot & rc_hit & active_q.tr_en;
+  assign last_carrier = carrier_q == k_max;
+  assign edge_carrier = (carrier_q == 13'd0) | last_carrier;
+  assign scattered    = (dx_pos_q == 5'd0) & (((dx_count_q ^ symbol_q[3:0]) & dy_mask) == 4'd0);
+  assign data_pilot   = edge_carrier | scattered | cp_hit;
+
+  // P2: band and MISO edge pilots, reserved carriers, and the partner
+  // pilot of a cell pair (3m + 1, 3m + 2) that a reserved carrier splits
+  assign band_carrier = active_q.extended & ((carrier_q < K_EXT) | (carrier_q > K_MAX_EXTENDED - K_EXT));
+  always_comb begin
+    if (active_q.extended) begin
+      miso_edge = (carrier_q == 13'd49) | (carrier_q == 13'd50) | (carrier_q == 13'd6862) | (carrier_q == 13'd6863);
+    end else begin
+      miso_edge = (carrier_q == 13'd1) | (carrier_q == 13'd2) | (carrier_q == 13'd6814) | (carrier_q == 13'd6815);
+    end
+  end
+
+  assign p2_fixed    = (mod6_q == 3'd0) | (mod6_q == 3'd3) | band_carrier | miso_edge;
+  assign p2_reserved = !p2_fixed & rc_hit;
+  assign p2_partner  = !p2_fixed & !rc_hit & ((((mod6_q == 3'd1) | (mod6_q == 3'd4)) & rc_hit_next)
+                                             | (((mod6_q == 3'd2) | (mod6_q == 3'd5)) & prior_reserved_q));
+
+  // A P2 reserved carrier with TR off is written as a zero pilot.
+  assign pilot         = p2_symbol ? (p2_fixed | p2_partner | (p2_reserved & !active_q.tr_en)) : data_pilot;
+  assign reserved      = active_q.tr_en & (p2_symbol ? p2_reserved : (!data_pilot & rc_hit));
   assign cell_position = !pilot & !reserved;
 
   // pilot value
   always_comb begin
     if (p2_symbol) begin
-      amplitude = AMPLITUDE_P2;
+      amplitude = p2_reserved ? 12'd0 : AMPLITUDE_P2;
       invert    = mod6_q == 3'd3;
     end else if (edge_carrier) begin
       amplitude = amplitude_sp;
@@ -325,7 +376,7 @@ module carrier_mapper
       invert    = dx_count_q[0];
     end else begin
       amplitude = AMPLITUDE_CP;
-      invert    = dx_count_q[0];
+      invert    = (dx_pos_q == 5'd0) & dx_count_q[0];
     end
   end
 
@@ -415,6 +466,7 @@ module carrier_mapper
       buffer_q           <= 1'b0;
       symbol_q           <= '0;
       pn_q               <= 1'b0;
+      reserved_offset_q  <= '0;
       prime_second_q     <= 1'b0;
       fill_done_q        <= 1'b0;
       fill_buffer_q      <= 1'b0;
@@ -433,9 +485,10 @@ module carrier_mapper
         end
 
         STATE_SETUP: begin
-          state_q        <= STATE_PRIME;
-          prime_second_q <= 1'b0;
-          pn_q           <= (symbol_q < 9'(PN_LENGTH)) ? PN_BITS[symbol_q] : 1'b0;
+          state_q           <= STATE_PRIME;
+          prime_second_q    <= 1'b0;
+          pn_q              <= (symbol_q < 9'(PN_LENGTH)) ? PN_BITS[symbol_q] : 1'b0;
+          reserved_offset_q <= reserved_offset;
         end
 
         STATE_PRIME: begin
@@ -482,25 +535,30 @@ module carrier_mapper
     end
   end
 
+  assign carrier_next = carrier_q + 13'd1;
+
   always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier_q   <= '0;
-      word_q      <= '0;
-      mod6_q      <= '0;
-      dx_pos_q    <= '0;
-      dx_count_q  <= '0;
-      reference_q <= '0;
+      carrier_q        <= '0;
+      word_q           <= '0;
+      mod6_q           <= '0;
+      dx_pos_q         <= '0;
+      dx_count_q       <= '0;
+      reference_q      <= '0;
+      prior_reserved_q <= 1'b0;
     end else if (setup) begin
-      carrier_q   <= '0;
-      word_q      <= start_word;
-      mod6_q      <= '0;
-      dx_pos_q    <= '0;
-      dx_count_q  <= '0;
-      reference_q <= '1;
+      carrier_q        <= '0;
+      word_q           <= start_word;
+      mod6_q           <= '0;
+      dx_pos_q         <= '0;
+      dx_count_q       <= phase_start;
+      reference_q      <= active_q.extended ? 11'h7ff : REFERENCE_NORMAL_START;
+      prior_reserved_q <= 1'b0;
     end else if (step & !abandon) begin
-      carrier_q   <= carrier_q + 13'd1;
-      mod6_q      <= (mod6_q == 3'd5) ? 3'd0 : mod6_q + 3'd1;
-      reference_q <= {reference_q[0] ^ reference_q[2], reference_q[10:1]};
+      carrier_q        <= carrier_next;
+      mod6_q           <= (mod6_q == 3'd5) ? 3'd0 : mod6_q + 3'd1;
+      reference_q      <= {reference_q[0] ^ reference_q[2], reference_q[10:1]};
+      prior_reserved_q <= p2_symbol & p2_reserved;
       if (carrier_q[0] | last_carrier) begin
         word_q <= word_q + 12'd1;
       end

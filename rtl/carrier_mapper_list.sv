@@ -15,22 +15,22 @@ module carrier_mapper_list
   // per symbol
   input  logic        restart,
   input  logic [8:0]  first,
-  input  logic [6:0]  count,
-  input  logic        extended,
+  input  logic [7:0]  count,
+  input  logic [6:0]  offset,
   input  logic        prime,
 
   // walk
   input  logic        advance,
   input  logic [12:0] carrier,
-  output logic        hit
+  input  logic [12:0] carrier_next,
+  output logic        hit,
+  output logic        hit_next
 );
-
-  localparam logic [12:0] EXTENDED_SHIFT = 13'd48;
 
   logic [8:0]  address_q;
   logic [12:0] fetched_q;
   logic [12:0] current_q;
-  logic [6:0]  remaining_q;
+  logic [7:0]  remaining_q;
   logic [12:0] entry;
   logic        shift;
 
@@ -38,8 +38,8 @@ module carrier_mapper_list
   always_comb begin
     entry = '0;
     if (RESERVED) begin
-      if (address_q < 9'(RC_COUNT)) begin
-        entry = RC_TABLE[address_q[6:0]];
+      if (address_q < 9'(RC_TOTAL)) begin
+        entry = RC_TABLE[address_q[7:0]];
       end
     end else begin
       if (address_q < 9'(CP_TOTAL)) begin
@@ -48,8 +48,9 @@ module carrier_mapper_list
     end
   end
 
-  assign hit   = (remaining_q != 7'd0) & (current_q == carrier);
-  assign shift = prime | (hit & advance);
+  assign hit      = (remaining_q != 8'd0) & (current_q == carrier);
+  assign hit_next = (remaining_q != 8'd0) & (current_q == carrier_next);
+  assign shift    = prime | (hit & advance);
 
   // The pointer moves only on a restart or a shift, so its clock is gated
   // on those, and opens in reset for simulators that see no reset edge.
@@ -76,9 +77,9 @@ module carrier_mapper_list
     end else if (shift) begin
       address_q <= address_q + 9'd1;
       fetched_q <= entry;
-      current_q <= extended ? fetched_q + EXTENDED_SHIFT : fetched_q;
+      current_q <= fetched_q + 13'(offset);
       if (!prime) begin
-        remaining_q <= remaining_q - 7'd1;
+        remaining_q <= remaining_q - 8'd1;
       end
     end
   end
