@@ -68,6 +68,22 @@ foreach {clock patterns} $::env(PORT_REGISTERS) {
 # Port paths
 # ----------------------------------------------------------------
 
+# The timer gives one path for each path group, in the order of the
+# groups, so the recovery path of a reset (group asynchronous) can come
+# ahead of a worse clock gating check on the same clock. The model's arc
+# is the worst of all checks, so the path of least slack is taken.
+proc worst_path {ends} {
+  set paths {}
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack]} {
+      error "flat_timing.tcl: a path to [get_full_name [get_property $end endpoint]] has no slack"
+    }
+    lappend paths [list $end $slack]
+  }
+  return [lindex [lsort -real -index 1 $paths] 0 0]
+}
+
 # Inputs give the setup and hold constraint of the model's terms: data
 # delay from the port less the capture clock latency, plus the library
 # check. Outputs give the clock-to-output arrival. Each port is timed on
@@ -88,7 +104,7 @@ foreach port [get_ports *] {
           set ends [find_timing_paths -from $clock -${edge}_to $port -path_delay $side]
         }
         if {[llength $ends] == 0} continue
-        set end [lindex $ends 0]
+        set end [worst_path $ends]
         if {[get_name [get_property $end startpoint_clock]] ne $clock_name} {
           error "flat_timing.tcl: $name is timed from another clock than $clock_name"
         }
@@ -129,7 +145,7 @@ foreach port [get_ports *] {
     foreach edge {rise fall} {
       set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay max]
       if {[llength $ends] == 0} continue
-      set end [lindex $ends 0]
+      set end [worst_path $ends]
       set launch [get_name [get_property $end startpoint_clock]]
       if {[get_name [get_property $end endpoint_clock]] ne $clock_name || $launch eq $clock_name} {
         error "flat_timing.tcl: $name reaches $clock_name by a path that does not cross"

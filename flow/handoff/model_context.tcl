@@ -64,7 +64,8 @@ foreach crossing $crossings {
     puts $report [format "%s\t%s\t%s\t%s\t" $port $edge $clock $launch]
     continue
   }
-  set end [lindex $ends 0]
+  # One path for each path group, the worst of them binding
+  set end [lindex [lsort -real -index 1 [lmap path $ends { list $path [get_property $path slack] }]] 0 0]
   set start [get_property [lindex [get_property $end points] 0] arrival]
   set value [expr {[get_property $end required] - ([get_property $end arrival] - $start)}]
   puts $report [format "%s\t%s\t%s\t%s\t%.6f" $port $edge $clock $launch $value]
