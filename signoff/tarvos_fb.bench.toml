@@ -9,8 +9,8 @@
 
 [[coverage.exclude]]
 module = "carrier_mapper"
-text   = ["pn_q           <= (symbol_q < 9'(PN_LENGTH))"]
-reason = "symbol_q never passes FRAME.data_symbols + 1, at most 256, so the table of 258 bits always holds the symbol"
+text   = ["pn_q              <= (symbol_q < 9'(PN_LENGTH))"]
+reason = "symbol_q never passes FRAME.data_symbols + 1, at most 256, so the table of 257 chips always holds the symbol"
 
 [[coverage.exclude]]
 module = "carrier_mapper"

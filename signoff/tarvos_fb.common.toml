@@ -71,6 +71,34 @@ plusargs = [
            ]
 
 # ----------------------------------------------------------------
+# Carrier map runs
+# ----------------------------------------------------------------
+
+# The runs of the standard's carrier map that cell counts cannot see form
+# a fourth bench of the same top. The run of the longest frame's last PN
+# chips (map_pn_last) takes about 18 s alone, so it runs in make bench and
+# on the final netlists (make map-netlist) only, as longest_frame does.
+[[extra_bench]]
+top      = "tarvos_fb_tb"
+files    = [
+            "tb/tb_cell_source.sv",
+            "tb/tb_checker.sv",
+            "tb/tb_neighbor.sv",
+            "tb/tb_neighbor_channel.sv",
+            "tb/tb_protocol.sv",
+            "tb/tb_reg_master.sv",
+            "tb/tarvos_fb_tb.sv"
+           ]
+plusargs = [
+            "+test=map_tr_extended",
+            "+test=map_reference",
+            "+test=map_group2",
+            "+test=map_p2",
+            "+test=map_sequence",
+            "+test=map_pp6"
+           ]
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 

@@ -15,10 +15,11 @@ RANDOM_SEEDS   ?= 1 2 3 4
 
 BIST_RUNS      := bist_clean bist_stuck bist_transition bist_alias bist_coupling bist_each_sram bist_refused \
                   bist_during bist_resets bist_scan bist_undetected bist_netlist
+MAP_RUNS       := map_tr_extended map_reference map_group2 map_p2 map_sequence map_pp6 map_pn_last
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
                   restarts clipper xcheck counters longest_frame drop_backlog clipped_levels \
                   clipped_iterations clipped_single clipped_load_read clipped_reset clipped_restart clipped_full \
-                  $(BIST_RUNS)
+                  $(BIST_RUNS) $(MAP_RUNS)
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The bench's own model of the SRAM replaces the kit's in every simulation, so that faults
@@ -33,7 +34,7 @@ VERILATOR_ARGS := --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-s
 # a run's fault plusarg, from the faults line of its case file
 BENCH_FAULTS    = $$(sed -n -e '/^faults none/d' -e 's/^faults /+sram_fault=/p' tests/cases/$$run.txt)
 
-.PHONY: cases bench bench-lanes1 bench-4state xcheck xcheck-120 reset-random scan-shift bist-netlist
+.PHONY: cases bench bench-lanes1 bench-4state xcheck xcheck-120 reset-random scan-shift bist-netlist map-netlist
 
 # ----------------------------------------------------------------
 # Vectors
@@ -43,6 +44,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 	$(PYTHON) model/make_clipped_cases.py
 	$(PYTHON) model/make_bist_cases.py
+	$(PYTHON) model/make_map_cases.py
 
 # ----------------------------------------------------------------
 # Verilator builds
@@ -221,3 +223,24 @@ bist-netlist:
 	grep -E '^(sram fault|memory test|run |BENCH)' $(BIST_DIR)/run.log; \
 	if [ "$$(grep -v '^- ' $(BIST_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BIST_DIR)/run.log; \
 	then echo "1 passed, 0 failed"; else echo "0 passed, 1 failed"; exit 1; fi
+
+# ----------------------------------------------------------------
+# Carrier map runs on the final netlist
+# ----------------------------------------------------------------
+
+# Each carrier map run plays on the same netlist and cell models as the memory test run.
+MAP_NETLIST_DIR ?= build/map_netlist
+
+map-netlist:
+	@mkdir -p $(MAP_NETLIST_DIR); passed=0; failed=0; \
+	for run in $(MAP_RUNS); do \
+	  if $(MAKE) --no-print-directory bist-netlist BIST_NETLIST=$(BIST_NETLIST) BIST_NETLIST_RUN=$$run \
+	       BIST_DIR=$(MAP_NETLIST_DIR)/$$run > $(MAP_NETLIST_DIR)/$$run.log 2>&1; then \
+	    passed=$$((passed + 1)); result=pass; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  printf '%-16s %-5s %s\n' $$run $$result "$$(grep '^run ' $(MAP_NETLIST_DIR)/$$run.log | cut -d: -f2)"; \
+	done; \
+	echo "$$passed passed, $$failed failed on $(BIST_NETLIST)"; \
+	[ $$failed -eq 0 ]
