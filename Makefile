@@ -34,7 +34,14 @@ help:
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 	@echo "make test-power     power of the final layout during the memory test, at both periods"
-	@echo "make diff-check     ports against release 1.6 in every cycle (DIFF_DRAW=short or full)"
+	@echo "make diff-check     ports against release 1.6 in every cycle (release 1.7's map only)"
+	@echo "make table-check    the carrier tables against the standard's set sizes, sums and CRC-32"
+	@echo "make table-planted  the table check on copies of the generator with one entry or chip wrong"
+	@echo "make count-check    cells and tones per symbol against the standard, every written word against the model"
+	@echo "make count-planted  the count check on copies with a continual pilot moved, no reserved shift, a wrong P2 offset"
+	@echo "make map-netlist    the carrier map runs on the final netlist (VARIANT=compact for the derivative)"
+	@echo "make null-timing-check  one cycle per null word between the last write and fill_done"
+	@echo "make null-timing-planted  the null-timing check on a copy with the null phase one word short"
 	@echo "make access-check   SRAM reads and writes per symbol and pass against the census"
 	@echo "make access-scoreboard  every pass read meets a word written since its buffer's fill started"
 	@echo "make access-scoreboard-planted  the scoreboard on copies of the RTL with a wrong carrier mode"
@@ -50,6 +57,8 @@ include tb/diff.mk
 include tb/access.mk
 include tb/power_runs.mk
 include tb/assertions.mk
+include tb/tables.mk
+include tb/count.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/test_power.mk
@@ -81,7 +90,10 @@ ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
 	$(MAKE) --no-print-directory bench-120
 	$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=short
-	$(MAKE) --no-print-directory diff-check DIFF_DRAW=short
+	$(MAKE) --no-print-directory table-check
+	$(MAKE) --no-print-directory table-planted
+	$(MAKE) --no-print-directory count-check
+	$(MAKE) --no-print-directory null-timing-check
 	$(MAKE) --no-print-directory access-check
 	$(MAKE) --no-print-directory xcheck-power
 	$(MAKE) --no-print-directory assertion-check

@@ -1080,3 +1080,66 @@ sees are listed in the following table.
                                 21 ps (fast) more recovery time than flat timing, over the
                                 check's tolerance of 20 ps
    ===========================  ===================================================================
+
+19 The DVB-T2 standard in the block
+===================================
+
+From release 1.8 the block builds the 8K carrier map of the DVB-T2
+standard (ETSI EN 302 755, Digital Video Broadcasting; Frame structure
+channel coding and modulation for a second generation digital
+terrestrial television broadcasting system). Its continual pilots,
+reserved carriers and frame-level PN sequence were transcribed from a
+public implementation of the standard, the DVB-T2 pilot generator of
+GNU Radio's digital TV module (gr-dtv), and checked against the
+standard's counts of data cells (Tarvos-FB specification, sections 2.3
+and 2.4). The following table gives what the block builds and what the
+chip must provide.
+
+.. table:: Table 27. The standard in the block
+
+   ============================  ==========================================================
+   Item                          In the block
+   ============================  ==========================================================
+   FFT size and channel          8K, 8 MHz, normal and extended carrier mode
+   Transmission                  MISO, groups 1 and 2 (``CONTROL.miso_group2``); SISO is
+                                 not built
+   Frame                         two P2 symbols, then 1 to 256 data symbols
+                                 (``FRAME.data_symbols``)
+   Pilot patterns                PP1 to PP8; PP6, which the standard has at 16K and 32K
+                                 only, is built with its scattered pilots and no continual
+                                 pilots (specification, Table 3)
+   Pilots                        edge, scattered, continual and P2 pilots with the
+                                 standard's positions, amplitudes as the specification
+                                 states, reference sequence and MISO inversions
+   Peak reduction                ACE on data cells, L1-ACE on the L1 cells of P2 symbols,
+                                 tone reservation on the standard's reserved carriers of
+                                 data and P2 symbols
+   Cells per symbol              the standard's counts of available data cells (C_DATA
+                                 and C_P2) in every pattern, mode and TR setting
+   P1 symbol                     not built; inserted downstream
+   Frame closing symbols         not built
+   Other FFT sizes, SISO P2      not built
+   ============================  ==========================================================
+
+A chip that must send complete standard frames has to add what the
+block leaves out. It inserts P1 downstream, as before. Where the
+configuration calls for a frame closing symbol, the chip must build it
+outside the block, with the closing symbol's own scattered pilots (every
+carrier with k mod Dx = 0) and cell count, and, if it needs peak
+reduction, its own reduction loop. The public implementation ends every
+8K frame with a closing symbol in every pattern but PP8. The
+interleaver must send the block exactly the cells of each symbol in the
+standard's count, so that frames and symbols stay aligned.
+
+The following rules were taken from the public implementation and were
+not compared with the standard's text. No count of cells decides them,
+and a receiver of the standard would be the final check:
+
+- the K_ext / Dx term of the reserved set's shift in extended mode,
+  which changes the reserved carriers in PP7 and PP8 only;
+- the MISO group 2 inversion of continual pilots, which the block
+  applies in every pattern and the public implementation in all but PP2
+  and PP7;
+- the reference offset of normal mode (w(k + 48)) and the signs of the
+  P2 pilots;
+- the frame closing symbols that the public implementation adds.

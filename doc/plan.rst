@@ -2440,9 +2440,11 @@ the only pattern with odd counts. New checks and runs:
 - ``make count-check``: the model and the RTL (the mapper alone in a
   testbench that counts the cells and tones written per symbol) give
   the standard's cells per data and P2 symbol in every pattern, mode, TR
-  setting and l mod Dy, and 72 tones a symbol with TR on; seen to fail
-  with a continual pilot moved onto a scattered-pilot carrier and
-  without the reserved set's shift.
+  setting and l mod Dy, and 72 tones a symbol with TR on, and every word
+  that the mapper writes equals the model's; seen to fail with a
+  continual pilot moved onto a scattered-pilot carrier, without the
+  reserved set's shift, and with the normal-mode offset in extended P2
+  symbols (caught by the word compare alone).
 - ``make null-timing-check``: ``fill_done`` follows the last word write
   by the null words plus the constant of the specification (section
   2.2), seen to fail with the null phase one word short. The
@@ -2453,7 +2455,10 @@ the only pattern with odd counts. New checks and runs:
   extended PP7 and PP8 with TR on through every l mod Dy, the reference
   offset, the group-2 continual pilots in PP1 and PP7, the P2 partner
   and reserved carriers with TR off, the band pilots, the PN chips of
-  the longest frame's last symbols, and PP6.
+  the longest frame's last symbols, PP6, and a sequence of frames that
+  change mode, pattern and TR and abandon a data symbol and a P2 symbol
+  with a pair held (``map_sequence``). ``make map-netlist`` plays them
+  on each final netlist.
 
 15.7 Layouts and goals
 ----------------------

@@ -329,14 +329,14 @@ equivalence: $(SYNTH_STAMP)
 # Equivalence against the frozen RTL
 # ----------------------------------------------------------------
 
-# Release 1.7 holds the frozen RTL, the sources of the commit that added
-# its SRAM access skips, which supersede the frozen RTL of release 1.5
-# (43e3587). The same synthesis builds a netlist of it, which is
+# Release 1.8 holds the frozen RTL, the sources of the commit that put
+# the standard's 8K carrier map into the mapper, which supersede release
+# 1.7's (1f0d59c, the SRAM access skips). The same synthesis builds a netlist of it, which is
 # proved equal to it, and which this synthesis netlist must match
 # register by register. The final netlist is then proved equal to the
 # frozen RTL. Clock gates count as load enables. A patch, where one is
 # named, is applied to the frozen sources first.
-FROZEN_COMMIT ?= 1f0d59c
+FROZEN_COMMIT ?= 4a470fd
 FROZEN_PATCH  ?=
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
@@ -523,12 +523,13 @@ bench-120:
 # memory test on their own final netlist; the four-state runs are of the
 # RTL, which both share.
 ifeq ($(VARIANT),product)
-CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck xcheck-120 \
-         bench-120 sram-model-check-full equivalence-frozen check-macro-power diff-check access-check access-planted \
-         access-scoreboard access-scoreboard-planted xcheck-power assertion-check
+CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist map-netlist \
+         xcheck xcheck-120 bench-120 sram-model-check-full equivalence-frozen check-macro-power table-check table-planted count-check \
+         count-planted null-timing-check null-timing-planted access-check access-planted access-scoreboard \
+         access-scoreboard-planted xcheck-power assertion-check
 else
-CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist xcheck equivalence-frozen \
-         check-macro-power
+CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist map-netlist xcheck \
+         equivalence-frozen check-macro-power
 endif
 
 checks:

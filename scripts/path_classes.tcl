@@ -55,6 +55,11 @@ set buffers     [registers_named {u_buffer_?.*}]
 set requesters  [concat [registers_named {u_loop.*}] [registers_named {u_projector.*}] \
                    [registers_named {u_mapper.*}]]
 set projector   [registers_named {u_projector.*}]
+set mapper      [registers_named {u_mapper.*}]
+set mapper_ends $mapper
+foreach cell [get_cells -hierarchical u_mapper*u_icg] {
+  lappend mapper_ends [get_pins -of_objects $cell -filter "name == GATE"]
+}
 
 set classes [list \
   sram_read       [list -from $macro_clock] \
@@ -65,6 +70,7 @@ set classes [list \
   bist_requests   [list -from $bist -to $buffers] \
   buffer_requests [list -from $requesters -to $buffers] \
   projector       [list -from $projector -to $projector] \
+  mapper          [list -from [all_registers -clock_pins] -to $mapper_ends] \
   loop_in         [list -from [get_ports loop_*]] \
   loop_out        [list -to [get_ports loop_*]] \
   cell_in         [list -from [get_ports cell_*]] \

@@ -51,6 +51,10 @@ diff_build = { mkdir -p $(2) && $(VERILATOR) $(VERILATOR_ARGS) $(3) -Mdir $(2)/o
 # simulators' and the compare's closing lines), a closing DIFF PASS line, a zero exit status,
 # and, when the case gives faults, the same faults armed in both designs. The planted
 # difference then counts as one more test.
+#
+# The check held release 1.7 to release 1.6 cycle for cycle. From release 1.8 on every pilot
+# differs from the reference, so it is in neither make checks nor the CI; the mapper's one
+# cycle per null word is held by null-timing-check instead.
 diff-check:
 	@mkdir -p $(DIFF_DIR); start=$$(date +%s); passed=0; failed=0; \
 	echo "working-tree RTL against commit $(DIFF_REFERENCE), draw $(DIFF_DRAW)"; \
