@@ -1,0 +1,523 @@
+.. ----------------------------------------------------------------
+.. releases.rst
+.. Releases of the block and their figures
+.. ----------------------------------------------------------------
+
+========================
+Tarvos-FB release notes
+========================
+
+1 Releases
+==========
+
+Tarvos-FB is released as one flat block, ``tarvos_fb``, signed off at
+103 MHz and, on the same layout, as a 120 MHz grade. From release 1.4 a
+compact derivative in a square slot of 1,980 by 1,980 um is signed off
+at 103 MHz beside it. Each release was signed off in a clean-clone run
+and stays buildable from its commit with ``make signoff`` (``git
+checkout 97aab5a && make signoff`` rebuilds release 1.6). The releases,
+their layouts and the runs that signed them off are given in the
+following table.
+
+.. table:: Table 1. Releases
+
+   =======  =======  ==============================  ==============  ============  ======================
+   Release  Commit   Subject                         Findings        Layouts       Sign-off runs
+   =======  =======  ==============================  ==============  ============  ======================
+   1.7      8aeb2b5  SRAM accesses that change no    M1 to M15       final-13,     signoff-18, release-17
+                     buffer word or port value left                  compact-18    to release-19
+                     out
+   1.6      97aab5a  margin in the column gap,       L1 to L7        final-12,     signoff-17, release-14
+                     shared tie cells                                compact-17    to release-16
+   1.5      b65ca81  memory BIST                     J1 to J12, K1   final-11,     signoff-15, release-11
+                                                     to K12          compact-16    to release-13
+   1.4      80793a7  compact derivative              H1 to H18       final-9,      signoff-13, release-8
+                                                                     compact-14    to release-10
+   1.3      19b78ca  120 MHz grade                   G1 to G6        final-9       signoff-11, release-6,
+                                                                                   release-7
+   1.2      99ae92c  clipped-sample count as an ECO  E1 to E11       eco-1         signoff-10, release-5
+                     on the release 1.1 layout
+   1.1      f67ce20  power recovery                  P1 to P9        final-8       signoff-9, release-4
+   1.0      567f82e  first full pass to GDS with     R1 to R6, S1    final-5       signoff-6, release-1
+                     sign-off, RTL freeze, hand-off  to S6, C1 to
+                     views and integration sheet     C4
+   =======  =======  ==============================  ==============  ============  ======================
+
+The findings are those of the design review, each with its fix and the
+test or run that covers it.
+
+2 Release 1.7, SRAM access energy
+=================================
+
+2.1 Changes
+-----------
+
+Release 1.7 is the power release that follows the ``tool:`` row of
+release 1.6. Counted once per access, the SRAMs drew more than half of
+the block's power. Release 1.7 leaves out the SRAM accesses that change
+no buffer word and no port value, and rebuilds both layouts from the new
+RTL (plan, section 14, reviewed before the RTL in design review, section
+10). Its checks are described in the verification document, section 16,
+and the chip's power figures in the integration sheet, sections 17 and
+18. The changes are the following:
+
+- The mapper no longer writes the null words between the two halves of
+  the carrier range (687 words in normal and 639 in extended mode), but
+  spends their cycles as before. The loop sends them as null cells
+  without reading them, and the projector neither reads nor writes them.
+- The projector neither reads nor writes a word whose corrections are
+  zero, and writes back only a cell that its rule moved.
+- Every port keeps its behavior in every cycle. A differential run
+  drives release 1.6's RTL beside the new one through every case of the
+  locked testbench at both lane counts and compares every output in
+  every cycle (``make diff-check``).
+
+Per symbol of the workload the SRAMs take 26,747 accesses in place of
+45,056, and the macros draw 5.98 mW at 103 MHz by the per-access count
+(10.54 mW in release 1.6, against a goal of 8.0 mW). Without the savings
+that rest on the testbench's data (zero and unchanged corrections) they
+would draw 8.78 mW, or 8.90 mW in extended mode.
+
+The RTL of this release (commit 1f0d59c) is the frozen RTL, and ``make
+equivalence-frozen`` proves each final netlist equal to it. It
+supersedes the frozen RTL of release 1.5 (commit 43e3587), which made
+every access.
+
+2.2 Sign-off and hand-off
+-------------------------
+
+The release layouts are final-13 (product) and compact-18 (derivative).
+The clean-clone run signoff-18, ``make signoff`` on a fresh clone of
+commit 8aeb2b5, built both layouts once and gave SIGNOFF PASS in all
+three configurations with their records in 1 h 13 min 52 s (28 checks
+each, the lock not being applicable outside the workspace). Every own
+check of both layouts passed (``make checks``, 21 of 21 for the product
+and 11 of 11 for the derivative). Both final DEFs equal those of the
+workspace's runs final-13 and compact-18 line by line. Later commits
+change records and documents only.
+
+The release runs release-17, release-18 and release-19, ``signoff run
+--release`` of each configuration, passed all 30 checks each. As
+releases of over 10,000 cells they leave out the kit's extra DRC rules.
+The blocks carry no metal fill, so density is left to the chip. CI
+(``.ci/run`` on a fresh clone with an empty HOME) passed 4 of 4 steps in
+690 s in run ci-27 at commit abfb83f, which holds the release's
+documents, and in 783 s in run ci-26 at commit 8aeb2b5.
+
+``make handoff`` built the views of both layouts in runs handoff-16
+(product) and handoff-17 (derivative). Every check of the product's
+views passed. Of the derivative's, the timing model of shift mode failed
+its comparison with flat timing, because it asks 24 ps (typical) and 21
+ps (fast) more recovery time at ``rst_n`` than flat timing does, against
+a tolerance of 20 ps. Every other check passed, and the supply pins of
+both layouts equal release 1.6's.
+
+2.3 Own checks and goals
+------------------------
+
+The README's table gives the specification's targets. The following
+table gives the own checks of the layouts, the footprint and the goals
+of release 1.7 alone. Every figure comes from signoff-18 unless the last
+column names another run.
+
+.. table:: Table 2. Own checks and goals of release 1.7
+
+   ==================================  ======================  ====================  ==================  ===================  ============
+   Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
+   ==================================  ======================  ====================  ==================  ===================  ============
+   Macros on the workload, per access  release goal 8.0 mW at  5.98 mW               6.97 mW             5.99 mW              signoff-18
+                                       103 MHz
+   Macros without the data's savings   for the chip's budget   8.78 mW (8.90 mW      10.23 mW (10.37     8.78 mW (8.90 mW)    signoff-18
+                                       (plan, section 14.1)    extended)             mW)
+   Clock, sequential, combinational    release goal +0.10 mW   -0.67 mW              -0.77 mW            -0.35 mW             signoff-18,
+                                       against release 1.6                                                                    signoff-17
+   Worst gcell of the column gap       release goal 90% after  87%                   same layout         77%                  signoff-18
+                                       global routing
+   Static IR drop, macros at 8.90 mW   3% per rail             0.049%                                    0.040%               ir-budget-1,
+                                                                                                                              ir-budget-2
+   Supply current density              within the technology   18.7% of a rail's                         35.8%                ir-budget-1,
+                                       LEF's limit, at the     limit                                                          ir-budget-2
+                                       macros' budget
+   Footprint, signal and supply pins   those of release 1.6    unchanged (LEF        same layout         unchanged (LEF,      handoff-16,
+                                                               check, 337 pins,                          DEF, slot, supply    handoff-17
+                                                               supply pins)                              pins)
+   Global route overflow               none before detailed    0                     same layout         0                    signoff-18
+                                       routing
+   Unapproved instances                0 at synthesis, tree,   0, 0, 0, 0            same layout         0, 0, 0, 0           signoff-18
+                                       routing, final
+   Final netlist                       equal to the RTL and    equal                 equal               equal                signoff-18
+                                       the frozen RTL of
+                                       release 1.7
+   Scan chains of the final netlist    every chain, with       8 of 8                same layout         8 of 8               signoff-18
+                                       capture
+   Memory BIST on the final netlist    pass, clean and with a  pass                  same layout         pass                 signoff-18
+                                       fault
+   Unknowns after power-up and reset   none at a port, the     none (make            none (make          same RTL             xpower-1,
+                                       clipper or an SRAM      xcheck-power, 15 of   xcheck-120)                              signoff-18
+                                                               15)
+   Clock-ratio runs                    pass at the grade's     pass                  5 of 5 at 8.333 ns  as the product       signoff-18
+                                       period                                        (make bench-120)
+   Ports against release 1.6           no difference in any    73 of 73 runs (make   same RTL            same RTL             diff-1
+                                       cycle                   diff-check)
+   SRAM accesses against the census    equal (make             every pass equal,     same RTL            same RTL             access-1
+                                       access-check)           both lane counts
+   ==================================  ======================  ====================  ==================  ===================  ============
+
+The macros' figures are counted once per access (``make sram-power``).
+The current density is an own check against the technology LEF.
+
+2.4 Against release 1.6
+-----------------------
+
+The figures of release 1.7 against those of release 1.6 are given in the
+following table (plan, section 14.7, and the run record of release 1.7).
+Release 1.6 was measured on final-12 and compact-17 (signoff-17),
+release 1.7 on final-13 and compact-18 (signoff-18). The memory test's
+figures by sign-off come from runs test-power-5 to test-power-8. The
+access counts are averages over the workload's symbols, rounded. The
+path figures are the worst setup path of each class at the slow corner
+at 9.708 ns.
+
+.. table:: Table 3. Release 1.7 against release 1.6
+
+   ============================================  ===================  ===================  ===================  ===================
+   Figure                                        Product, 1.6         Product, 1.7         Derivative, 1.6      Derivative, 1.7
+   ============================================  ===================  ===================  ===================  ===================
+   SRAM fill writes a workload symbol            4,096                3,409                4,096                3,409
+   Symbol and output pass reads, each of four    4,096                3,409                4,096                3,409
+   Correction pass reads, three passes           4,096                2,565, 2,566, 2,567  4,096                2,565, 2,566, 2,567
+   Correction pass writes, three passes          4,096                807, 753, 445        4,096                807, 753, 445
+   Macros per access, 103 MHz                    10.54 mW             5.98 mW              10.54 mW             5.99 mW
+   Macros per access, 120 MHz                    12.28 mW             6.97 mW
+   Macros by sign-off, 103 MHz                   1.75 mW              0.65 mW              1.75 mW              0.65 mW
+   Clock, sequential, combinational              2.27, 4.48, 1.53 mW  2.02, 4.26, 1.33 mW  2.39, 4.54, 1.64 mW  2.46, 4.34, 1.42 mW
+   Total per access, 103 MHz                     18.82 mW             13.59 mW             19.11 mW             14.20 mW
+   Total per access, 120 MHz                     21.89 mW             15.81 mW
+   Total by sign-off, 103 MHz                    10.03 mW             8.26 mW              10.32 mW             8.87 mW
+   Total by sign-off, 120 MHz                    11.65 mW             9.59 mW
+   Energy a workload symbol, per access          8.34 uJ              6.02 uJ              8.47 uJ              6.29 uJ
+   Energy a symbol over the floor, per access                         4.77 uJ                                   4.85 uJ
+   Memory test by sign-off, 103 MHz              14.29 mW             14.18 mW             14.61 mW             14.58 mW
+   Memory test per access, 103 MHz                                    30.03 mW                                  30.42 mW
+   Cell area                                     417,308 um2          415,240 um2          420,435 um2          417,303 um2
+   SRAM read at 8.333 ns                         +0.070 ns            +0.155 ns
+   SRAM read                                     +1.445 ns            +1.530 ns            +1.493 ns            +1.480 ns
+   SRAM inputs                                   +6.120 ns            +5.678 ns            +5.370 ns            +6.479 ns
+   Buffer read                                   +3.143 ns            +3.812 ns            +2.829 ns            +2.963 ns
+   BIST requests                                 +3.561 ns            +3.362 ns            +2.814 ns            +2.663 ns
+   Clipper                                       +2.100 ns            +1.852 ns            +1.632 ns            +1.593 ns
+   Loop in, loop out                             +4.255, +3.891 ns    +4.433, +3.909 ns    +4.400, +4.143 ns    +4.110, +4.095 ns
+   Cell in, cell out                             +2.566, +3.629 ns    +2.492, +3.359 ns    +1.638, +3.392 ns    +1.603, +3.871 ns
+   reg_clk to clk, clk to reg_clk                +4.103, +8.091 ns    +3.666, +7.400 ns    +3.069, +7.695 ns    +3.320, +8.391 ns
+   Hold buffers                                  643                  711                  976                  965
+   ============================================  ===================  ===================  ===================  ===================
+
+The energy of a symbol over the floor is defined in the integration
+sheet, section 17.2. Release 1.6's open item on the product's clock
+power (+0.08 mW over release 1.5) no longer applies, because the clock
+network fell to 2.02 mW from 2.27 mW. The cause of the fall was not
+traced, so the item is closed by the figure and not by a fix (plan,
+section 14.7).
+
+2.5 Product and derivative
+--------------------------
+
+The two layouts of release 1.7 are compared at 103 MHz in the following
+table (signoff-18). The path classes are the worst setup path of each
+class at the slow corner from ``make path-classes`` on sign-off's
+parasitics (plan, section 14.7).
+
+.. table:: Table 4. Product and derivative at 103 MHz, release 1.7
+
+   ===========================================================  ========================================  ========================================
+   Figure                                                       Product                                   Derivative
+   ===========================================================  ========================================  ========================================
+   Die area, core area                                          4,932,847 um2, 4,812,808 um2              3,920,400 um2, 3,807,812 um2
+   Utilization, cells and macros over the core                  52.5%                                     66.4%
+   SRAM read into its capture register                          +1.530 ns (+0.155 ns at 8.333 ns)         +1.480 ns
+   SRAM address and data in                                     +5.678 ns                                 +6.479 ns
+   Buffer requests (loop, projector, mapper)                    +3.088 ns (+1.713 ns at 8.333 ns)         +2.541 ns
+   Projector stages                                             +1.711 ns (+0.336 ns at 8.333 ns)         +1.511 ns
+   Buffer read, and BIST compare                                +3.812 ns (+2.437 ns at 8.333 ns)         +2.963 ns
+   BIST requests into the buffers' registers                    +3.362 ns (+1.987 ns at 8.333 ns)         +2.663 ns
+   Clipper bound                                                +1.852 ns                                 +1.593 ns
+   Loop inputs, outputs                                         +4.433, +3.909 ns                         +4.110, +4.095 ns
+   Cell inputs, outputs                                         +2.492, +3.359 ns                         +1.603, +3.871 ns
+   reg_clk to clk, clk to reg_clk                               +3.666, +7.400 ns                         +3.320, +8.391 ns
+   clk insertion, slow, typical, fast                           2.207-2.590, 1.362-1.620, 0.895-1.086 ns  2.103-2.602, 1.293-1.639, 0.847-1.086 ns
+   clk skew, slow, typical, fast                                0.383, 0.258, 0.191 ns                    0.499, 0.346, 0.239 ns
+   clk port registers, slow, typical, fast                      2.488-2.590, 1.531-1.612, 1.004-1.085 ns  2.447-2.580, 1.547-1.595, 0.987-1.061 ns
+   reg_clk, slow, typical, fast                                 2.606-2.652, 1.620-1.648, 1.084-1.101 ns  2.555-2.600, 1.580-1.611, 1.053-1.071 ns
+   Clock network, sequential, combinational, macros (sign-off)  2.02, 4.26, 1.33, 0.65 mW                 2.46, 4.34, 1.42, 0.65 mW
+   Tie cells                                                    513                                       510
+   Signal wire                                                  1,872,901 um                              1,986,689 um
+   ===========================================================  ========================================  ========================================
+
+The buffer requests are the paths from the loop, the projector and the
+mapper into the buffers' registers.
+
+2.6 Pictures
+------------
+
+Both layouts hold the eight SRAMs in four rows at the south-west, with
+the channel registers at their pins and the clock trunk in the east
+column. The product keeps the mapper, clipper and register port in its
+north region. The derivative's north band is 193 um high, so its mapper
+stands in channel B and the north band, and its clipper in the east
+column. In both, the memory BIST's two compares stand in two small boxes
+in channel B. The derivative's final layout is shown in Figure 1.
+
+.. figure:: images/tarvos_fb_compact_final.png
+   :width: 300px
+   :alt: Final layout of tarvos_fb_compact
+
+   Figure 1. Compact derivative, 1,980 by 1,980 um (run compact-18)
+
+Figures 2 and 3 give the share of the vertical tracks (Metal2 and
+Metal4) that global routing uses in each gcell, blue at none, green at
+half, yellow at 90% and red at full. The column gap lies between the
+white lines, and the macros are grey. The yellow stripes are the power
+straps' via stacks. ``make gap-picture`` draws them.
+
+.. figure:: images/tarvos_fb_gap_congestion.png
+   :width: 300px
+   :alt: Vertical track usage of tarvos_fb after global routing
+
+   Figure 2. Vertical track usage of the product after global routing (run final-13)
+
+.. figure:: images/tarvos_fb_compact_gap_congestion.png
+   :width: 300px
+   :alt: Vertical track usage of tarvos_fb_compact after global routing
+
+   Figure 3. Vertical track usage of the derivative after global routing (run compact-18)
+
+2.7 Checks
+----------
+
+The checks of the SRAM accesses and the power figures of release 1.7 are
+run by the make targets in the following table. ``make checks`` runs the
+own checks of a layout: cells, clocks, tie nets, gap usage, hold share,
+utilization, scan, the memory BIST on the final netlist, four-state
+reset, equivalence with the frozen RTL and the macros' power goal. For
+the product it adds the clock-ratio runs, the SRAM model check at its
+full draw and the RTL checks of release 1.7 (differential run, access
+count and scoreboard with their plants, power-up runs, assertions).
+
+.. table:: Table 5. Checks of release 1.7
+
+   ======================  ==================================================================
+   Target                  What it does
+   ======================  ==================================================================
+   make sram-power         SRAM power with each access's energy counted once, on sign-off's
+                           activity, against the block's goals and the macros' goal of 8.0 mW
+   make check-macro-power  the macros' goal of 8.0 mW alone, with its PASS or FAIL line
+   make diff-check         every output against release 1.6's RTL in every cycle, over every
+                           case at both lane counts (DIFF_DRAW=short for CI)
+   make access-check       each SRAM's reads and writes per symbol and pass against the
+                           census, with the written-word scoreboard (access-planted,
+                           access-scoreboard, access-scoreboard-planted)
+   make xcheck-power       four-state runs from power-up in both carrier-mode orders, with no
+                           unknown at a port, the clipper or an SRAM
+   make assertion-check    each assertion of the access skips fired by its planted fault
+   make test-power-idle    the power floor, with no symbol in flight
+   make ir-budget          the static drop with the macros at 8.90 mW, and the supply current
+                           density
+   make path-classes       the worst setup path of each path class at the slow corner
+   ======================  ==================================================================
+
+CI (``make ci``) places the product at 8.333 ns and the derivative at
+9.708 ns with their floorplan and scan checks, and runs the coverage and
+mutants once over all modules and once in the memory BIST unit alone. It
+also runs the clock-ratio runs at 8.333 ns, the SRAM model check at its
+short draw, the differential run's short draw, the access count, the
+power-up runs and the assertion plants, the equivalence of both placed
+netlists with the RTL, and the early sign-off checks on both placed DEFs
+(the product's at both periods).
+
+2.8 Open items
+--------------
+
+Two goals of the release are missed, and the ``tool:`` row of
+``tb/pending`` gives them. Counted once per access (``make
+sram-power``), the product draws 13.59 mW on the workload at 103 MHz
+against its goal of 11.5 mW, and 15.81 mW at 120 MHz against 13.4 mW
+(the derivative 14.20 mW). Sign-off's own power check, which weighs the
+SRAM's access states as if they were independent, gives 8.26, 9.59 and
+8.87 mW. Both counts are estimates from a simulation's activity. The
+fill and the read passes of the carrier words alone need more than the
+goal leaves for the macros (plan, section 14.6). The macro goal of the
+release, 8.0 mW by the per-access count, is met (5.98 mW).
+
+The other open items are the following:
+
+- The macros' 5.98 mW rests on the testbench's data. Its neighbor
+  returns another bin's residue, so many corrections are zero. Without
+  those savings the macros draw 8.78 mW (8.90 mW in extended mode), over
+  the 8.0 mW goal. The chip's budgets take that figure (integration
+  sheet, section 17.3).
+- The derivative's shift-mode timing model gives ``rst_n`` a recovery
+  check 24 ps (typical) and 21 ps (fast) above flat timing, over the
+  hand-off check's tolerance of 20 ps (handoff-17). The model is the
+  pessimistic side. Its cause inside the router's model writer was not
+  traced. The product's views, and the derivative's in function mode,
+  agree within the tolerance.
+- The continual-pilot, reserved-carrier and frame-level PN tables are
+  stand-ins of the standard's size and shape, generated by
+  ``scripts/gen_tables.py``, because the standard's text was not at hand
+  (specification, section 2.3). They stay stand-ins until the text is at
+  hand.
+- The sign-off draw places no mutant in the new skip logic. Mutants that
+  only add an access would survive the locked testbench, and the
+  access-count check's plants answer each class (verification, section
+  16.5). The written-word scoreboard sees extra reads only, and the
+  differential run is two-state.
+- The access count is held to the census on the workload only. The
+  census models no restart, no reset inside a pass and no abandoned
+  fill.
+- Current density is checked on supply nets only, against the technology
+  LEF's limits at minimum width (at most 18.7% of a rail's limit in the
+  product and 35.8% in the derivative), because the kit's layout-rules
+  document could not be read on this machine. Signal nets' current
+  density and crosstalk are not checked.
+- The router's tree builder and repairs give every tied SRAM pin its own
+  tie cell again (tools document, section 3). The flow shares them again
+  after each such stage, and only ``make check-ties`` on the final DEF
+  shows that they stay shared.
+- Synthesis area moves by about 2% with any change of the RTL text.
+  Release 1.7 synthesizes at high effort, and the cell-area margins are
+  6,760 um2 (product) and 4,697 um2 (derivative).
+- ``bist_clean`` fails at 8.333 ns, because it cannot place its second
+  test's status read. The BIST runs stay at 9.708 ns in the bench, and
+  the 120 MHz test power takes the first test of ``bist_netlist``.
+- The memory BIST does not test retention, coupling between SRAMs, the
+  SRAMs' own BIST port, or the read select registers (scan tests those).
+  Coupling within a word is detected by type only. No run places a fault
+  in the capture or read select registers, and the hand-back of the
+  buffers under ``scan_mode`` is not observed.
+- The timing models time the reset pins by their recovery checks, not by
+  the block's reset bounds. The stand-alone SDC's credit per output was
+  shown to replace the first delay in the router's timer only.
+- The clock-ratio runs at 8.333 ns run at the right period only because
+  the two-state simulator takes the first ``+period_ns``. Sign-off runs
+  both extra benches in coverage and mutants only.
+- The scan test runs without delays and masks the bits fed by SRAM read
+  data, which the memory BIST tests. The load-cycle test of ``CLIPPED``
+  rests on the synchronizer latency of the RTL.
+- The loop windows' port registers load in every cycle and stay ungated.
+  Power comes from a simulation without cell delays, so glitch power is
+  left out.
+- The frozen-RTL check and the differential run need git history, so the
+  frozen check is not in CI (the differential run's short draw is).
+
+3 Release 1.6, gap margin and shared tie cells
+==============================================
+
+Release 1.6 gives the column gap between the macro columns its margin,
+with the two macros of a row 57.44 um apart, and shares the tie cells of
+the SRAM pins (design review, section 9, plan, section 13, verification,
+section 15, and integration sheet, section 16). Its product layout
+final-12 has a worst gap gcell of 87% and 511 tie cells. The layouts
+final-12 and compact-17 were signed off in the clean-clone run
+signoff-17 and the release runs release-14 to release-16, and their
+views were built in runs handoff-14 and handoff-15. The product's clock
+power was left open at +0.08 mW over release 1.5, and release 1.7 closed
+that item (section 2.4). The placed product of release 1.6 is shown in
+Figure 4.
+
+.. figure:: images/tarvos_fb_placed.png
+   :width: 300px
+   :alt: Placed layout of tarvos_fb, release 1.6
+
+   Figure 4. Placed product, release 1.6 (placement of final-12)
+
+The channel registers stand at the macro pins, the stream-out and loop
+registers in the east column, and the mapper, clipper and register port
+in the north region. The column gap and the tie nets are checked by the
+make targets in the following table.
+
+.. table:: Table 6. Checks of the column gap and the tie nets
+
+   ==================  ======================================================================
+   Target              What it does
+   ==================  ======================================================================
+   make gap-usage      the router's usage of the column gap after global routing, held to 90%
+   make gap-demand     the nets through the column gap by class
+   make gap-picture    the picture of the vertical usage after global routing, gap marked
+   make check-ties     every tie net of the final DEF: loads, span, wire per gate, none in
+                       the gap
+   ==================  ======================================================================
+
+4 Release 1.5, memory BIST
+==========================
+
+Release 1.5 adds the memory BIST, which is started and read through the
+register port and tests every word of the eight SRAMs with March C- at
+the core clock (design review, section 8, plan, section 12,
+verification, section 14, and integration sheet, section 15). Its RTL,
+commit 43e3587, was the frozen RTL until release 1.7. The layouts
+final-11 and compact-16 were signed off in the clean-clone run
+signoff-15 and the release runs release-11 to release-13. The memory
+BIST and the testbench's SRAM model are checked by the make targets in
+the following table.
+
+.. table:: Table 7. Checks of the memory BIST
+
+   ======================  ==================================================================
+   Target                  What it does
+   ======================  ==================================================================
+   make bist-netlist       a clean memory test, then one with a placed fault, on a final
+                           netlist
+   make sram-model-check   the testbench's SRAM model against the kit's
+                           (SRAM_CHECK_DRAW=short or full)
+   make test-power         power of the final layout during the memory test, at both periods
+   ======================  ==================================================================
+
+5 Release 1.4, compact derivative
+=================================
+
+Release 1.4 adds the compact derivative of the same design in a square
+slot of 1,980 by 1,980 um, signed off at 103 MHz beside the product
+(design review, section 7, plan, section 11, verification, section 13,
+and integration sheet, section 14). The derivative's layout compact-14
+and the product's final-9 were signed off in the clean-clone run
+signoff-13 and the release runs release-8 to release-10, and their views
+were built in runs handoff-8 and handoff-9. Layout targets take
+``VARIANT=compact`` for the derivative.
+
+6 Release 1.3, 120 MHz grade
+============================
+
+Release 1.3 signs off the product's layout as a 120 MHz grade (design
+review, section 6, plan, section 10, and verification, section 12). Its
+layout final-9 was signed off at 103 and 120 MHz in the clean-clone run
+signoff-11 and the release runs release-6 and release-7. ``make
+bench-120`` runs the testbench runs that the clock ratio can change at
+8.333 ns, and ``make xcheck-120`` the four-state reset check at that
+period.
+
+7 Release 1.2, clipped-sample count
+===================================
+
+Release 1.2 adds the clipped-sample count as an ECO on the release 1.1
+layout (design review, section 5, plan, section 9, and verification,
+section 11). The clean-clone run signoff-10 rebuilt the release 1.1
+database and applied the ECO (layout eco-1), and the release run
+release-5 signed it off with the ECO's own configuration.
+
+8 Release 1.1, power recovery
+=============================
+
+Release 1.1 is the power recovery (design review, section 4, plan,
+section 8, and integration sheet, section 11). Its layout final-8 was
+signed off in the clean-clone run signoff-9 and the release run
+release-4.
+
+9 Release 1.0, first release
+============================
+
+Release 1.0 is the first full pass to GDS with sign-off, and the RTL
+freeze. It closes the cases of the plan review (R1 to R6 and S1 to S6)
+and the closure findings C1 to C4 (design review, sections 2 and 3), and
+adds the hand-off views and the integration sheet. Its layout final-5
+was signed off in the clean-clone run signoff-6 and the release run
+release-1.
