@@ -45,6 +45,19 @@ export PDN_CORE_STRAPS = 74.4 3.0
 export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 
 # ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+# At 9.708 ns the derivative keeps about 1.5 ns of setup slack after the
+# tree. Before the tree stage's repair, half of the paths with slack
+# above CTS_RECOVER_MARGIN (ns) give it back for cell area: with the
+# release 1.8 RTL the repair had kept 230 more rebuffering cells than in
+# release 1.7, and the layout came to 422,922 um2. Recovering all of it
+# at 0.8 ns overflowed global routing by 2 tracks.
+export CTS_RECOVER_POWER  = 50
+export CTS_RECOVER_MARGIN = 1.0
+
+# ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
 

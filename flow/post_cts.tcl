@@ -91,6 +91,12 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
+
+# A layout with setup slack to spare gives it back for area before the
+# repair, which then restores hold and any setup it took.
+if {[env_var_exists_and_non_empty CTS_RECOVER_POWER]} {
+  repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_RECOVER_MARGIN)
+}
 repair_timing_helper
 # The tree builder gives every tied SRAM pin a tie cell of its own again
 # (tools/README.rst), so the tie cells are shared once more.
