@@ -478,14 +478,14 @@ RTL was committed. The findings are listed in the following table.
                                                                          the fast corner's figures.
    M4     Rule 3 was shown for TR cells only. If ACE or        serious   No fault: the rule never pulls an ACE or    ``moved_exact`` assertion; the
           L1-ACE limits pulled a cell in, a skipped write                in (specification, Table 9: the larger of   differential run
-          would lose it.                                                 abs(x) and the limited sum), and moves only
-                                                                         a cell strictly inside its bound, so each
-                                                                         move changes the cell (plan 14.2, now
-                                                                         stated).
+          would lose it.                                                 abs(x) and the limited sum), and moves
+                                                                         only a cell strictly inside its bound, so
+                                                                         each move changes the cell (plan 14.2,
+                                                                         now stated).
    M5     The SRAM read at 8.333 ns (+0.070 ns) moves with     serious   The read at 8.333 ns is a gate of the       sign-off of tarvos_fb_120 on the
           each rebuilt tree (-0.039 and -0.120 ns in the last            release, with a named fallback (macro       release layout
           two releases); the plan gave no fallback.                      clock advance 0.40 ns, or an ECO).
-   M6     The plan did not say whether the release is an      serious   A new frozen RTL; ``make                    ``make equivalence-frozen``
+   M6     The plan did not say whether the release is an       serious   A new frozen RTL; ``make                    ``make equivalence-frozen``
           ECO or a new frozen RTL; the frozen check against              equivalence-frozen`` points at the release
           43e3587 cannot pass, and 97aab5a was named as the              1.7 RTL commit. The RTL of 97aab5a equals
           1.6 RTL.                                                       that of 43e3587 (no difference in rtl/).
@@ -572,11 +572,14 @@ corrected before the RTL was committed.
                                                                          compare one carrier earlier, into a
                                                                          register.
    N5     The area estimate came from a generic mapping and    medium    Whole-block synthesis at release settings   cell area in sign-off of each
-          did not fit the stated 2% spread; the fallback                 and both layouts before the RTL commit:     release layout
-          covered the derivative alone.                                  410,688 um2 (product) and 416,728 um2
-                                                                         (derivative). The fallback (repair
-                                                                         settings first, no function cut) holds for
-                                                                         both layouts.
+          did not fit the stated 2% spread; the fallback                 and both layouts before the RTL commit.     release layout
+          covered the derivative alone.                                  Sign-off then gave the derivative 422,922
+                                                                         um2 (the hold check's figure, 416,728 um2,
+                                                                         leaves out antenna diodes and other
+                                                                         physical-only cells), so the derivative
+                                                                         recovers area before its tree-stage
+                                                                         repair (plan 15.4).
+                                                                         The fallback holds for both layouts.
    N6     Power figures used two symbol periods: 43,444        low       Release 1.8 names the period with each      plan 15.8
           cycles (421.8 us) in plan 14.1 and 443.2 us in                 figure: the census uses the steady symbol
           plan 14.7.                                                     period of 43,444 cycles; sign-off's power

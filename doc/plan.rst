@@ -1980,20 +1980,20 @@ iterations, six symbols; run census-1) the census gives, per symbol:
 
 .. table:: Table 32. SRAM accesses per symbol on the workload, release 1.6
 
-   ========================  ======  ======  =========  ======  ======
-   Pass, kind                null    zero    unchanged  needed  all
-   ========================  ======  ======  =========  ======  ======
-   Mapper fill, write        687     0       0          3,409   4,096
-   Symbol pass, read (x3)    687     0       0          3,409   4,096
-   Correction 1, read        687     844.3   0          2,564.7 4,096
-   Correction 1, write       687     844.3   1,757.8    806.8   4,096
-   Correction 2, read        687     843.0   0          2,566.0 4,096
-   Correction 2, write       687     843.0   1,812.8    753.2   4,096
-   Correction 3, read        687     842.3   0          2,566.7 4,096
-   Correction 3, write       687     842.3   2,122.0    444.7   4,096
-   Output pass, read         687     0       0          3,409   4,096
-   All accesses              7,557   5,059   5,693      26,747  45,056
-   ========================  ======  ======  =========  ======  ======
+   ========================  ======  ======  =========  =======  ======
+   Pass, kind                null    zero    unchanged  needed   all
+   ========================  ======  ======  =========  =======  ======
+   Mapper fill, write        687     0       0          3,409    4,096
+   Symbol pass, read (x3)    687     0       0          3,409    4,096
+   Correction 1, read        687     844.3   0          2,564.7  4,096
+   Correction 1, write       687     844.3   1,757.8    806.8    4,096
+   Correction 2, read        687     843.0   0          2,566.0  4,096
+   Correction 2, write       687     843.0   1,812.8    753.2    4,096
+   Correction 3, read        687     842.3   0          2,566.7  4,096
+   Correction 3, write       687     842.3   2,122.0    444.7    4,096
+   Output pass, read         687     0       0          3,409    4,096
+   All accesses              7,557   5,059   5,693      26,747   45,056
+   ========================  ======  ======  =========  =======  ======
 
 One symbol takes 43,444 cycles on the workload, 421.8 us at 103 MHz. Its
 accesses take 4.450 uJ, 10.55 mW, which agrees with ``make sram-power``
@@ -2397,10 +2397,20 @@ but not beyond the synthesis spread of about 2% that any change of RTL
 text brings. Both layouts were therefore built from the new RTL at the
 release settings before the RTL was committed (trials final-14 and
 compact-19): the whole block synthesizes to 2,435,843 um2 with the
-macros (2,433,377 um2 in release 1.7), and the layouts hold 410,688 um2
-(product) and 416,728 um2 (derivative) of cells. If a later rebuild
-lands over the goal, the repair settings of that layout are revisited
-first, and no function is cut.
+macros (2,433,377 um2 in release 1.7). By sign-off's count, which
+takes in the antenna diodes and other physical-only cells that the hold
+check's count of the final DEF leaves out (410,688 and 416,728 um2), the layouts hold
+416,904 um2 (product) and 422,922 um2 (derivative) of cells. The
+derivative was over the goal by 922 um2: the repair of its tree stage,
+which in release 1.7 took out 726 buffers for area, now took that step
+back because it cost 0.04 ns of its 1.57 ns of slack, and placement
+kept 230 more rebuffering cells. The derivative now recovers area
+before that repair (``repair_timing -recover_power 50 -setup_margin
+1.0``, ``CTS_RECOVER_POWER`` and ``CTS_RECOVER_MARGIN`` in
+``flow/compact.mk``). Trial compact-20 recovered every path above
+0.8 ns and overflowed global routing by 2 tracks; trial compact-21, the
+adopted one, gives about 420,160 um2 at +0.960 ns. The product's layout
+is unchanged by the hook (the same final DEF).
 
 At 8.333 ns the mapper's class adds to the release 1.7 type decision a
 13-bit compare against the next carrier and the band and edge compares,
