@@ -1,43 +1,43 @@
 name,figure,value
 tarvos_fb,bench_symbol_cycles,43444
-tarvos_fb,cell_area_um2,415240
+tarvos_fb,cell_area_um2,416904
 tarvos_fb,core_area_um2,4.8128e+06
 tarvos_fb,die_area_um2,4.93285e+06
-tarvos_fb,excepted_endpoints,3972
+tarvos_fb,excepted_endpoints,3992
 tarvos_fb,exceptions,16
-tarvos_fb,hold_slack_ns,0.079658
+tarvos_fb,hold_slack_ns,0.079948
 tarvos_fb,max_delays_ns,29.708
 tarvos_fb,period_ns,9.708
-tarvos_fb,power_mw,8.26141
-tarvos_fb,setup_slack_ns,1.5324
-tarvos_fb,synth_cells,19802
-tarvos_fb,timed_endpoints,18231
-tarvos_fb,wire_length_um,1.8729e+06
+tarvos_fb,power_mw,7.98606
+tarvos_fb,setup_slack_ns,1.55539
+tarvos_fb,synth_cells,20076
+tarvos_fb,timed_endpoints,18291
+tarvos_fb,wire_length_um,1.87171e+06
 tarvos_fb_120,bench_symbol_cycles,43444
-tarvos_fb_120,cell_area_um2,415240
+tarvos_fb_120,cell_area_um2,416904
 tarvos_fb_120,core_area_um2,4.8128e+06
 tarvos_fb_120,die_area_um2,4.93285e+06
-tarvos_fb_120,excepted_endpoints,3972
+tarvos_fb_120,excepted_endpoints,3992
 tarvos_fb_120,exceptions,16
-tarvos_fb_120,hold_slack_ns,0.079658
+tarvos_fb_120,hold_slack_ns,0.079948
 tarvos_fb_120,max_delays_ns,28.333
 tarvos_fb_120,period_ns,8.333
-tarvos_fb_120,power_mw,9.59499
-tarvos_fb_120,setup_slack_ns,0.157405
-tarvos_fb_120,synth_cells,19802
-tarvos_fb_120,timed_endpoints,18231
-tarvos_fb_120,wire_length_um,1.8729e+06
+tarvos_fb_120,power_mw,9.27417
+tarvos_fb_120,setup_slack_ns,0.180387
+tarvos_fb_120,synth_cells,20076
+tarvos_fb_120,timed_endpoints,18291
+tarvos_fb_120,wire_length_um,1.87171e+06
 tarvos_fb_compact,bench_symbol_cycles,43444
-tarvos_fb_compact,cell_area_um2,417303
+tarvos_fb_compact,cell_area_um2,420142
 tarvos_fb_compact,core_area_um2,3.80781e+06
 tarvos_fb_compact,die_area_um2,3.9204e+06
-tarvos_fb_compact,excepted_endpoints,3972
+tarvos_fb_compact,excepted_endpoints,3992
 tarvos_fb_compact,exceptions,16
-tarvos_fb_compact,hold_slack_ns,0.078195
+tarvos_fb_compact,hold_slack_ns,0.073901
 tarvos_fb_compact,max_delays_ns,29.708
 tarvos_fb_compact,period_ns,9.708
-tarvos_fb_compact,power_mw,8.87047
-tarvos_fb_compact,setup_slack_ns,1.48532
-tarvos_fb_compact,synth_cells,19946
-tarvos_fb_compact,timed_endpoints,18231
-tarvos_fb_compact,wire_length_um,1.98669e+06
+tarvos_fb_compact,power_mw,8.49736
+tarvos_fb_compact,setup_slack_ns,1.05212
+tarvos_fb_compact,synth_cells,20147
+tarvos_fb_compact,timed_endpoints,18291
+tarvos_fb_compact,wire_length_um,2.02499e+06
