@@ -1143,3 +1143,40 @@ and a receiver of the standard would be the final check:
 - the reference offset of normal mode (w(k + 48)) and the signs of the
   P2 pilots;
 - the frame closing symbols that the public implementation adds.
+
+20 Changes since release 1.7
+============================
+
+Release 1.8 builds the standard's carrier map (section 19) and rebuilds
+both layouts from the new RTL with the floorplans of release 1.7. The
+final netlists are proved equal to the RTL of commit 4a470fd. The
+changes that the chip sees are listed in the following table.
+
+.. table:: Table 28. Changes since release 1.7
+
+   ===========================  ===================================================================
+   Item                         Change
+   ===========================  ===================================================================
+   Function                     the standard's 8K carrier map: continual pilots, reserved carriers
+                                of data and P2 symbols, P2 band, edge and partner pilots,
+                                reference offset, PN chips and group-2 rule (specification,
+                                sections 2.1 to 2.5); the cells that the interleaver sends for a
+                                symbol are the standard's counts (specification, Table 3)
+   Ports, registers, timing     none; ``fill_done`` still follows the last word write by one
+                                cycle per null word and two more
+   Outline, signal pins         none; the LEF is checked against the outline and the signal pins
+                                (``check/abstract.txt``) and the derivative against its slot
+   Supply pins                  none; every shape equals release 1.6's (``check/supply_pins.txt``)
+   Cells and routes             new layouts (final-14, compact-21); cell area 416,904 and
+                                420,142 um2; the derivative recovers area before its tree-stage
+                                repair, at +1.052 ns of setup slack
+   Clock insertion              port registers 2.466 to 2.572 ns at slow (product), 2.515 to
+                                2.644 ns (derivative), inside the neighbors' window
+   Power on the workload        7.99 mW at 103 MHz and 9.27 mW at 120 MHz by sign-off (product);
+                                13.24 and 15.40 mW with the SRAMs counted once per access;
+                                derivative 8.50 mW by sign-off and 13.75 mW per access
+   Views                        rebuilt by ``make handoff`` (runs handoff-20 and handoff-21); the
+                                flat timing that the models are held to now takes each port's
+                                path of least slack, which closes the derivative's shift-mode
+                                item of release 1.7
+   ===========================  ===================================================================

@@ -2480,3 +2480,72 @@ classes, the macros' per-access power held to 8.0 mW on the regenerated
 workload, and the clock, sequential and combinational power given
 against release 1.7's, any rise over 0.10 mW traced to the map or to
 the workload's new cells.
+
+15.8 Results
+------------
+
+The release layouts are final-14 (product) and compact-21 (derivative),
+built with the floorplans and flow of release 1.7 from the RTL of
+commit 4a470fd. The derivative recovers area before its tree-stage
+repair (section 15.4). The clean-clone run signoff-20 built both and
+signed off all three configurations. The following table sets the
+release against release 1.7 (signoff-18).
+
+.. table:: Table 36. Release 1.8 against release 1.7
+
+   ====================================  ===============================  ===============================
+   Figure                                Product, 1.7 / 1.8               Derivative, 1.7 / 1.8
+   ====================================  ===============================  ===============================
+   Cell area                             415,240 / 416,904 um2            417,303 / 420,142 um2
+   Setup, 9.708 ns                       +1.532 / +1.555 ns               +1.485 / +1.052 ns
+   Setup, 8.333 ns                       +0.157 / +0.180 ns
+   Hold, fast                            +0.080 / +0.080 ns               +0.078 / +0.074 ns
+   Power by sign-off, 103 MHz            8.26 / 7.99 mW                   8.87 / 8.50 mW
+   Clock, sequential, combinational      2.02, 4.26, 1.33 /               2.46, 4.34, 1.42 /
+                                         2.02, 4.18, 1.17 mW              2.38, 4.22, 1.28 mW
+   Macros per access, 103 MHz            5.98 / 5.87 mW                   5.99 / 5.87 mW
+   Total per access, 103 MHz             13.59 / 13.24 mW                 14.20 / 13.75 mW
+   Hold buffers                          711, 1.39% / 595, 1.23%          965, 1.90% / 914, 1.81%
+   Worst gap gcell                       87% / 83%                        77% / 83%
+   Tie cells                             513 / 516                        510 / 506
+   Static IR drop                        0.049% / 0.055%                  0.040% / 0.041%
+   ====================================  ===============================  ===============================
+
+Per symbol of the regenerated workload the SRAMs take 26,416.8 accesses
+(census-2; 26,747 in release 1.7): the null words and the fill and pass
+reads are as before, and the correction passes differ with the new
+cells. The figure that does not rest on the data stays 8.78 mW in
+normal mode and 8.90 mW in extended mode, because the null words depend
+on K_max alone. The clock, sequential and combinational classes fell in
+both layouts, so no rise needs tracing; the steady symbol period on the
+workload is 43,444 cycles as before, and sign-off's power is a mean
+over the whole workload run (273,905 cycles, 45,650 cycles a symbol).
+The totals per access still miss the goals of 11.5 and 13.4 mW
+(section 14.6).
+
+The worst path of each class at the slow corner (``make path-classes``
+on sign-off's parasitics) is given in the following table. The mapper's
+class keeps +1.550 ns at 8.333 ns.
+
+.. table:: Table 37. Worst path of each class, release 1.8, slow corner
+
+   ===================  ====================  ====================  ====================
+   Class                Product, 9.708 ns     Product, 8.333 ns     Derivative, 9.708 ns
+   ===================  ====================  ====================  ====================
+   SRAM read            +1.555 ns             +0.180 ns             +1.473 ns
+   SRAM inputs          +5.817 ns             +4.442 ns             +6.112 ns
+   Buffer read          +3.805 ns             +2.430 ns             +2.738 ns
+   BIST compare         +3.805 ns             +2.430 ns             +2.738 ns
+   BIST requests        +3.549 ns             +2.174 ns             +1.566 ns
+   Buffer requests      +3.022 ns             +1.647 ns             +2.326 ns
+   Projector            +1.852 ns             +0.477 ns             +1.097 ns
+   Mapper               +2.925 ns             +1.550 ns             +2.475 ns
+   Clipper bound        +1.755 ns             +0.380 ns             +1.247 ns
+   Loop in / out        +4.424 / +3.860 ns    +3.049 / +2.485 ns    +4.437 / +4.140 ns
+   Cell in / out        +2.240 / +3.495 ns    +0.865 / +2.120 ns    +1.128 / +3.737 ns
+   reg_clk to clk       +3.646 ns             +2.271 ns             +2.490 ns
+   clk to reg_clk       +8.477 ns             +7.102 ns             +7.117 ns
+   ===================  ====================  ====================  ====================
+
+The SRAM read at 8.333 ns, the release's gate, stands at +0.180 ns, so
+the fallback of section 14.5 was not needed.

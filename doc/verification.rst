@@ -1157,3 +1157,164 @@ each such class is answered by a plant of ``make access-planted``.
 - The access monitor reads the bench checker's symbol tables by
   hierarchical name.
 - The runs of this section are at 9.708 ns only.
+
+17 Release 1.8
+==============
+
+Release 1.8 replaces the stand-in carrier tables with the standard's 8K
+carrier map and changes the mapper and its table package only
+(specification, sections 2.1 to 2.5; plan, section 15). The locked
+testbench is unchanged. Its cases and the power cases were regenerated
+from the new model by ``make cases`` and ``make power-cases`` with their
+names and purposes. Two cases needed more than new values: the
+clipper run's symbol with an odd number of cells now comes from PP6, the
+only pattern that has one, and the counters run sends its 65,536 frame
+starts in two halves, since the walk to the first cell of a normal-mode
+P2 symbol now takes about ten cycles and the bench waits at most
+600,000 cycles for a gate. The even-bin variant of the unpaired last
+cell, which the stand-in map gave, cannot occur in the standard's map
+(the last cell of a PP6 symbol lies on carrier K_max - 1).
+
+Cell counts hold the map only in part: they see no sign, no single
+entry that lands on another cell position, no offset that is a multiple
+of 3 in a P2 symbol, and no shift of the reserved set in PP4 to PP7. The
+checks below are therefore of three kinds: the tables against the
+standard's figures, the counts and every written word against the
+model, and runs that hold pilot values worked out apart from the model.
+
+17.1 Table check
+----------------
+
+``make table-check`` (``scripts/table_check.py``) reads the RTL package,
+the model's tables and the generator, and holds every continual set,
+every list of extended additions, both reserved sets and the PN chips to
+the figures of specification Table 4, typed into the check apart from
+the generator: 45 checks, all passed. It also checks the package's
+layout (offsets and counts of each pattern's set, sorted lists). ``make
+table-planted`` runs the generator from copies: the unplanted copy
+passes, PP7's 485 typed as 458 fails 4 checks (the set's figures and its
+order, in the package and the model) and one PN chip flipped fails 5.
+Both plants are caught.
+
+17.2 Count check
+----------------
+
+``make count-check`` builds the mapper alone with a testbench
+(``tb/count/count_tb.sv``) that sends a reproducible cell stream from
+one frame start on and records every word written and each
+``fill_done``. ``scripts/count_check.py`` rebuilds the same stream in
+the model and compares, for PP1 to PP8 in both modes with TR on and off
+and data symbols up to Dy (every l mod Dy), half of them in MISO group
+2: the cells and tones of each symbol of the model and of the RTL
+against the standard's counts (C_DATA, C_DATA - 72 with TR, C_P2 =
+4,398, 72 tones with TR and none without; PP6 against the
+specification's figures), typed in apart from the generator, and every
+word that the RTL writes against the model's. The full draw has 32
+configurations, 248 symbols and 851,384 words, all equal; it takes
+about 15 s and runs in ``make checks`` and the CI.
+
+``make count-planted`` needs three copies to fail: a continual pilot of
+PP1 moved from 116 to 117, onto a scattered pilot of l mod 4 = 3
+(counts fail in 4 configurations, model and RTL), the reserved set
+without its shift (8 configurations by count, 16 by word), and extended
+P2 symbols with the normal-mode offset (no count fails; 16
+configurations by word). The shift plant changes no count in PP4 to PP7,
+where the unshifted set meets no pilot either.
+
+17.3 Null-phase timing
+----------------------
+
+The differential run of section 16.1 held release 1.7 to release 1.6 in
+every cycle. Every pilot now differs from release 1.6, so it is in
+neither ``make checks`` nor the CI, and its result stands for release
+1.7. What it alone held, the mapper's one cycle per null word
+(specification, section 2.2), is held by ``make null-timing-check``: in
+every symbol of the count check's draw, ``fill_done`` rises exactly
+N_null + 2 cycles after the last word write (689 cycles in normal mode,
+641 in extended mode), as in release 1.7's mapper, measured on its RTL
+with the same testbench. With MISO group 2 the last write is sometimes
+a word held for its pair (1,702 or 1,703 in normal mode), and it lands
+in the same cycle. ``make null-timing-planted`` catches a copy whose
+null phase ends one word early (688 cycles).
+
+17.4 Carrier map runs
+---------------------
+
+The following runs hold what the counts cannot see. Each also holds
+pilot values and positions worked out from the specification's rules
+apart from the model and the generator (the reference bits from the
+recurrence w(n + 11) = w(n) XOR w(n + 2), the PN chips from the
+standard's sequence), which the case generator checks against the model
+before it writes the file and lists as comments in it (86 values in the
+first six runs, 37 in ``map_sequence``). Every symbol whose values
+matter is compared word for word.
+
+.. table:: Table 21. Carrier map runs
+
+   ===================  ==============================================================  =========
+   Run                  What it holds                                                   Cycles
+   ===================  ==============================================================  =========
+   ``map_tr_extended``  extended PP7 and PP8 with TR through every l mod Dy; the first   426,000
+                        reserved carrier of each symbol against specification Table 4
+   ``map_reference``    the reference offset of normal mode against extended mode       117,000
+                        (PP2)
+   ``map_group2``       group-2 inversion of continual pilots in PP1 and PP7, both      254,000
+                        modes: on pilot-bearing carriers with k / Dx odd and even, and
+                        off them
+   ``map_p2``           P2 partner pilots and reserved carriers with TR on and off,     151,000
+                        band and MISO edge pilots, both modes and groups
+   ``map_sequence``     changes of mode, pattern and TR between frames that end at      306,000
+                        l mod Dy not 0; a data symbol and a P2 symbol (pair held)
+                        abandoned by a frame start
+   ``map_pp6``          PP6 in both modes, TR on and off, group 2 (odd symbols)         289,000
+   ``map_pn_last``      PN chips of the longest frame's last symbols, l = 253 to 256    4,455,000
+   ===================  ==============================================================  =========
+
+The first six form a fourth bench of sign-off's configuration, and
+``map_pn_last``, which takes about 18 s alone, runs in ``make bench``
+and on the netlists only, as ``longest_frame`` does. ``make
+map-netlist`` plays all seven on each final netlist with the kit's cell
+models in four states.
+
+17.5 Coverage, mutants and the other checks
+-------------------------------------------
+
+In sign-off's runs of the clean clone (signoff-20) coverage is 100% of
+lines and 99.4% of branches over all benches, and 98.8% and 98.0% by
+the design's own runs, which bind at a release; the two exclusions of
+the mapper (the PN table's guard, now of 257 chips, and the walk's
+unused state code) each match their line. The default draw catches 29
+of 30 and 19 of 20 mutants (28 of 30 by the runs that bind). The
+survivors are the two equivalent mutants of Table 8
+(``carrier_mapper_cell.sv:87`` and ``loop_controller.sv:397``), and no
+mutant was drawn in the new mapper logic. The draw in the memory test
+unit alone catches 27 of 30 and 20 of 20, with the survivors of release
+1.7.
+
+The locked bench with the seven carrier map runs passes 40 of 40 at two
+lanes and at one lane in Verilator, and 40 of 40 in four states in the
+simulator with the RTL's assertions. ``make map-netlist`` passes 7 of 7
+on each final netlist. The own checks of release 1.7 pass on the new
+RTL and netlists: the access count against the recount of the census
+(census-2: 26,416.8 accesses a symbol on the workload, every row equal
+at both lane counts), its 7 plants, the written-word scoreboard (16 of
+16) and its 2 plants, the power-up runs (15 of 15), the assertion
+plants (10 of 10), the SRAM model check, scan shift and the memory test
+on each final netlist, and the equivalence of each final netlist with
+the frozen RTL of commit 4a470fd.
+
+17.6 Not checked
+----------------
+
+- The tables are held to figures of the transcription, which were
+  checked against the standard's cell counts and not against the
+  standard's text. The rules that no count decides (specification,
+  section 2.3) rest on the public implementation alone.
+- The spot values of the carrier map runs were worked out apart from
+  the model, but some positions (the first continual pilots and P2
+  reserved carriers) come from the same lists as the generator.
+- The count check's reserved-shift plant shows at counts in PP1 to PP3
+  and PP8 only; in PP4 to PP7 only the word compare sees it.
+- ``map_pn_last`` is not in sign-off's benches (18 s alone), so it adds
+  nothing to sign-off's coverage and mutants; it runs in ``make bench``
+  at both lane counts, in four states and on the netlists.
