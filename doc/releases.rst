@@ -24,6 +24,9 @@ following table.
    =======  =======  ==============================  ==============  ============  ======================
    Release  Commit   Subject                         Findings        Layouts       Sign-off runs
    =======  =======  ==============================  ==============  ============  ======================
+   1.8      2257793  the standard's 8K carrier map   N1 to N6        final-14,     signoff-20, release-20
+                     in place of the stand-in                        compact-21    to release-22
+                     tables
    1.7      8aeb2b5  SRAM accesses that change no    M1 to M15       final-13,     signoff-18, release-17
                      buffer word or port value left                  compact-18    to release-19
                      out
@@ -46,10 +49,207 @@ following table.
 The findings are those of the design review, each with its fix and the
 test or run that covers it.
 
-2 Release 1.7, SRAM access energy
-=================================
+2 Release 1.8, the standard's 8K carrier map
+=============================================
 
 2.1 Changes
+-----------
+
+Since release 1.0 the continual pilot sets, the reserved carriers and
+the frame-level PN sequence had been stand-ins of the standard's size
+and shape. Release 1.8 builds the standard's 8K carrier map, with values
+transcribed from a public implementation of the standard (GNU Radio's
+DVB-T2 pilot generator) and held to the standard's counts of data cells
+(specification, sections 2.1 to 2.5; plan, section 15, reviewed before
+the RTL in design review, section 11). Its checks are described in the
+verification document, section 17, and what the chip must know in the
+integration sheet, sections 19 and 20. The changes are the following:
+
+- Continual pilots: the standard's set per pattern, the same carriers in
+  both modes plus extended mode's additions; PP6, which the standard has
+  at 8K only for other FFT sizes, has none.
+- Scattered pilots in extended mode count their phase from K_ext.
+- Reserved carriers of data symbols follow the scattered pilots (s(l));
+  P2 symbols reserve their own 72 carriers, with TR on or off, and have
+  band, MISO edge and partner pilots, so each holds 4,398 cells.
+- The reference sequence starts at w(48) in normal mode, the PN chips
+  are the standard's, and group 2 inverts only the continual pilots on
+  pilot-bearing carriers with k / Dx odd.
+
+Ports, registers, timing at the ports, the memory BIST, the SRAM access
+rules of release 1.7, outlines, signal and supply pins are unchanged.
+The workload still takes 43,444 cycles a symbol, within 93,000. The RTL
+of this release (commit 4a470fd) is the frozen RTL, and ``make
+equivalence-frozen`` proves each final netlist equal to it. It
+supersedes release 1.7's (commit 1f0d59c), whose map was the stand-in.
+
+The derivative's layout came to 422,922 um2 with the new RTL, over the
+goal of 422,000 um2, and now recovers area before its tree-stage repair
+(plan, section 15.4): 420,142 um2 at +1.052 ns of setup slack.
+
+2.2 Sign-off and hand-off
+-------------------------
+
+The release layouts are final-14 (product) and compact-21 (derivative).
+The clean-clone run signoff-20, ``make signoff`` on a fresh clone of
+commit 2257793, built both layouts once and gave SIGNOFF PASS in all
+three configurations with their records in 1 h 7 min 22 s (28 checks
+each, the lock not being applicable outside the workspace). Every own
+check of both layouts passed (``make checks``, 27 of 27 for the product
+and 12 of 12 for the derivative). Both final DEFs equal those of the
+workspace's runs final-14 and compact-21. Later commits change records
+and documents only.
+
+The release runs release-20, release-21 and release-22, ``signoff run
+--release`` of each configuration in the workspace on the same layouts
+with the clone's records, passed all 30 checks each, the lock and the
+record included. The first try of release-21 failed one gate-level run
+(``counters``, no verdict printed) when the machine's disk filled up
+under the parallel runs; run again, it passed. As releases of over
+10,000 cells they leave out the kit's extra DRC rules. The blocks carry
+no metal fill, so density is left to the chip.
+
+``make handoff`` built the views of both layouts in runs handoff-20
+(product) and handoff-21 (derivative), and every check passed: the
+models against flat timing in both modes at every grade, the abstract
+against the outline and pins, the supply pins against release 1.6 (51
+and 53 shapes unchanged) and the stand-alone constraints' pessimism (at
+most 1 ps). The derivative's shift-mode item of release 1.7 is closed:
+the flat timing had taken a recovery path of ``rst_n`` ahead of a worse
+clock gating check on the same clock, since the timer returns one path
+for each path group in the order of the groups; it now takes each
+port's path of least slack (run handoff-18 showed it on the release 1.7
+layouts).
+
+2.3 Own checks and goals
+------------------------
+
+The README's table gives the specification's targets. The following
+table gives the own checks of the layouts, the footprint and the goals
+of release 1.8 alone. Every figure comes from signoff-20 unless the last
+column names another run.
+
+.. table:: Table 2. Own checks and goals of release 1.8
+
+   ==================================  ======================  ====================  ==================  ===================  ============
+   Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
+   ==================================  ======================  ====================  ==================  ===================  ============
+   Cell area                           release goal            416,904 um2           same layout         420,142 um2          signoff-20
+                                       422,000 um2
+   Macros on the workload, per access  release goal 8.0 mW at  5.87 mW               6.84 mW             5.87 mW              signoff-20
+                                       103 MHz
+   Macros without the data's savings   for the chip's budget   8.78 mW (8.90 mW      10.23 mW (10.37     8.78 mW (8.90 mW)    census-2
+                                       (plan, section 14.1)    extended)             mW)
+   Clock, sequential, combinational    rise over 0.10 mW       none (-0.24 mW)       none (-0.28 mW)     none (-0.34 mW)      signoff-20,
+                                       traced, against                                                                        signoff-18
+                                       release 1.7
+   Worst gcell of the column gap       release goal 90% after  83%                   same layout         83%                  signoff-20
+                                       global routing
+   Static IR drop, macros at 8.90 mW   3% per rail             0.055%                                    0.041%               ir-budget-3,
+                                                                                                                              ir-budget-4
+   Footprint, signal and supply pins   those of release 1.7    unchanged (LEF        same layout         unchanged (LEF,      handoff-20,
+                                                               check, 337 pins,                          DEF, slot, supply    handoff-21
+                                                               supply pins)                              pins)
+   Global route overflow               none before detailed    0                     same layout         0                    signoff-20
+                                       routing
+   Unapproved instances                0 at synthesis, tree,   0, 0, 0, 0            same layout         0, 0, 0, 0           signoff-20
+                                       routing, final
+   Final netlist                       equal to the RTL and    equal                 equal               equal                signoff-20
+                                       the frozen RTL of
+                                       release 1.8
+   Carrier tables                      the standard's figures  45 of 45 (make        same RTL            same RTL             table-1
+                                                               table-check)
+   Cells and words per symbol          the standard's counts,  248 symbols,          same RTL            same RTL             count-1
+                                       the model's words       851,384 words (make
+                                                               count-check)
+   Null-phase timing                   N_null + 2 cycles       248 of 248 symbols    same RTL            same RTL             count-1
+   Carrier map runs on the netlist     pass                    7 of 7                same layout         7 of 7               signoff-20
+   SRAM accesses against the census    equal (make             every pass equal,     same RTL            same RTL             signoff-20
+                                       access-check)           both lane counts
+   ==================================  ======================  ====================  ==================  ===================  ============
+
+The macros' figures are counted once per access (``make sram-power``).
+
+2.4 Against release 1.7
+-----------------------
+
+The figures of release 1.8 against those of release 1.7 are given in the
+plan, section 15.8 (Tables 36 and 37): cell area 415,240 to 416,904 um2
+(product) and 417,303 to 420,142 um2 (derivative); setup at 8.333 ns
++0.157 to +0.180 ns; power by sign-off 8.26 to 7.99 mW (product) and
+8.87 to 8.50 mW (derivative); totals per access 13.59 to 13.24 mW and
+14.20 to 13.75 mW. The memory test draws 14.16 mW at 103 MHz and 16.46 mW at 120 MHz (product) and 14.64 mW (derivative) by sign-off's power check on the memory test's window (14.18, 16.49 and 14.58 mW in release 1.7), and the floor with no symbol in flight is 2.88 and 3.33 mW (product) and 3.21 mW (derivative).
+
+The clock figures of the release layouts (``make check-clocks``,
+insertion over every sink, skew, and the port registers at the slow
+corner) are given in the following table.
+
+.. table:: Table 3. Clock figures of release 1.8
+
+   ==========  ==========================================  =========================================
+   Corner      Product: clk sinks / skew / ports; reg_clk  Derivative: clk sinks / skew / ports;
+                                                           reg_clk
+   ==========  ==========================================  =========================================
+   slow        2.218-2.622 / 0.404 / 2.466-2.572;          2.233-2.649 / 0.416 / 2.515-2.644;
+               2.530-2.624 ns                              2.510-2.565 ns
+   typical     1.356-1.633 / 0.277 / 1.553-1.602;          1.380-1.643 / 0.263 / 1.532-1.643;
+               1.570-1.626 ns                              1.556-1.592 ns
+   fast        0.881-1.102 / 0.221 / 1.025-1.070;          0.903-1.098 / 0.195 / 0.989-1.098;
+               1.047-1.085 ns                              1.040-1.060 ns
+   ==========  ==========================================  =========================================
+
+2.5 Checks
+----------
+
+Release 1.8 adds the following make targets. ``make checks`` runs the
+carrier map runs on each final netlist, and for the product also the
+table, count and null-phase checks with their plants. The differential
+run against release 1.6 (``make diff-check``) has left ``make checks``
+and the CI, since every pilot now differs; its result stands for
+release 1.7.
+
+.. table:: Table 4. Checks of release 1.8
+
+   ========================  ==================================================================
+   Target                    What it does
+   ========================  ==================================================================
+   make table-check          every carrier set and the PN chips against the standard's entry
+                             counts, sums, sums of squares and CRC-32 (table-planted: two
+                             planted slips)
+   make count-check          cells and tones per symbol of the model and the mapper against the
+                             standard's counts, and every written word against the model
+                             (count-planted: three planted faults)
+   make null-timing-check    one cycle per null word between the last write and ``fill_done``
+                             (null-timing-planted: the null phase one word short)
+   make map-netlist          the seven carrier map runs on a final netlist
+   ========================  ==================================================================
+
+CI (``make ci``) now runs the table check and its plants, the count
+check and the null-phase check in place of the differential run's short
+draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793.
+
+2.6 Open items
+--------------
+
+- The power goals are missed by the per-access count, as in release
+  1.7 (``tool:`` row of ``tb/pending``): 13.24 against 11.5 mW at
+  103 MHz, 15.40 mW against 13.4 mW at 120 MHz, and 13.75 mW in the
+  derivative.
+- The macros' 5.87 mW rests on the testbench's data; without it they
+  draw 8.78 mW (8.90 mW in extended mode), over the goal of 8.0 mW.
+- The rules that no count of cells decides rest on the public
+  implementation and were not compared with the standard's text: the
+  K_ext / Dx term of the reserved shift (PP7 and PP8), the group-2
+  inversion of continual pilots, the reference offset and P2 pilot
+  signs, and the frame closing symbols, which the block does not build.
+- Every other open item of release 1.7 (section 3.8) stands, but the
+  derivative's shift-mode timing model (closed) and the stand-in
+  tables (replaced).
+
+3 Release 1.7, SRAM access energy
+=================================
+
+3.1 Changes
 -----------
 
 Release 1.7 is the power release that follows the ``tool:`` row of
@@ -83,7 +283,7 @@ equivalence-frozen`` proves each final netlist equal to it. It
 supersedes the frozen RTL of release 1.5 (commit 43e3587), which made
 every access.
 
-2.2 Sign-off and hand-off
+3.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-13 (product) and compact-18 (derivative).
@@ -112,7 +312,7 @@ ps (fast) more recovery time at ``rst_n`` than flat timing does, against
 a tolerance of 20 ps. Every other check passed, and the supply pins of
 both layouts equal release 1.6's.
 
-2.3 Own checks and goals
+3.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -120,7 +320,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.7 alone. Every figure comes from signoff-18 unless the last
 column names another run.
 
-.. table:: Table 2. Own checks and goals of release 1.7
+.. table:: Table 5. Own checks and goals of release 1.7
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -166,7 +366,7 @@ column names another run.
 The macros' figures are counted once per access (``make sram-power``).
 The current density is an own check against the technology LEF.
 
-2.4 Against release 1.6
+3.4 Against release 1.6
 -----------------------
 
 The figures of release 1.7 against those of release 1.6 are given in the
@@ -178,7 +378,7 @@ access counts are averages over the workload's symbols, rounded. The
 path figures are the worst setup path of each class at the slow corner
 at 9.708 ns.
 
-.. table:: Table 3. Release 1.7 against release 1.6
+.. table:: Table 6. Release 1.7 against release 1.6
 
    ============================================  ===================  ===================  ===================  ===================
    Figure                                        Product, 1.6         Product, 1.7         Derivative, 1.6      Derivative, 1.7
@@ -219,7 +419,7 @@ network fell to 2.02 mW from 2.27 mW. The cause of the fall was not
 traced, so the item is closed by the figure and not by a fix (plan,
 section 14.7).
 
-2.5 Product and derivative
+3.5 Product and derivative
 --------------------------
 
 The two layouts of release 1.7 are compared at 103 MHz in the following
@@ -227,7 +427,7 @@ table (signoff-18). The path classes are the worst setup path of each
 class at the slow corner from ``make path-classes`` on sign-off's
 parasitics (plan, section 14.7).
 
-.. table:: Table 4. Product and derivative at 103 MHz, release 1.7
+.. table:: Table 7. Product and derivative at 103 MHz, release 1.7
 
    ===========================================================  ========================================  ========================================
    Figure                                                       Product                                   Derivative
@@ -256,7 +456,7 @@ parasitics (plan, section 14.7).
 The buffer requests are the paths from the loop, the projector and the
 mapper into the buffers' registers.
 
-2.6 Pictures
+3.6 Pictures
 ------------
 
 Both layouts hold the eight SRAMs in four rows at the south-west, with
@@ -291,7 +491,7 @@ straps' via stacks. ``make gap-picture`` draws them.
 
    Figure 3. Vertical track usage of the derivative after global routing (run compact-18)
 
-2.7 Checks
+3.7 Checks
 ----------
 
 The checks of the SRAM accesses and the power figures of release 1.7 are
@@ -303,7 +503,7 @@ the product it adds the clock-ratio runs, the SRAM model check at its
 full draw and the RTL checks of release 1.7 (differential run, access
 count and scoreboard with their plants, power-up runs, assertions).
 
-.. table:: Table 5. Checks of release 1.7
+.. table:: Table 8. Checks of release 1.7
 
    ======================  ==================================================================
    Target                  What it does
@@ -334,7 +534,7 @@ power-up runs and the assertion plants, the equivalence of both placed
 netlists with the RTL, and the early sign-off checks on both placed DEFs
 (the product's at both periods).
 
-2.8 Open items
+3.8 Open items
 --------------
 
 Two goals of the release are missed, and the ``tool:`` row of
@@ -409,7 +609,7 @@ The other open items are the following:
 - The frozen-RTL check and the differential run need git history, so the
   frozen check is not in CI (the differential run's short draw is).
 
-3 Release 1.6, gap margin and shared tie cells
+4 Release 1.6, gap margin and shared tie cells
 ==============================================
 
 Release 1.6 gives the column gap between the macro columns its margin,
@@ -421,7 +621,7 @@ final-12 and compact-17 were signed off in the clean-clone run
 signoff-17 and the release runs release-14 to release-16, and their
 views were built in runs handoff-14 and handoff-15. The product's clock
 power was left open at +0.08 mW over release 1.5, and release 1.7 closed
-that item (section 2.4). The placed product of release 1.6 is shown in
+that item (section 3.4). The placed product of release 1.6 is shown in
 Figure 4.
 
 .. figure:: images/tarvos_fb_placed.png
@@ -435,7 +635,7 @@ registers in the east column, and the mapper, clipper and register port
 in the north region. The column gap and the tie nets are checked by the
 make targets in the following table.
 
-.. table:: Table 6. Checks of the column gap and the tie nets
+.. table:: Table 9. Checks of the column gap and the tie nets
 
    ==================  ======================================================================
    Target              What it does
@@ -447,7 +647,7 @@ make targets in the following table.
                        the gap
    ==================  ======================================================================
 
-4 Release 1.5, memory BIST
+5 Release 1.5, memory BIST
 ==========================
 
 Release 1.5 adds the memory BIST, which is started and read through the
@@ -460,7 +660,7 @@ signoff-15 and the release runs release-11 to release-13. The memory
 BIST and the testbench's SRAM model are checked by the make targets in
 the following table.
 
-.. table:: Table 7. Checks of the memory BIST
+.. table:: Table 10. Checks of the memory BIST
 
    ======================  ==================================================================
    Target                  What it does
@@ -472,7 +672,7 @@ the following table.
    make test-power         power of the final layout during the memory test, at both periods
    ======================  ==================================================================
 
-5 Release 1.4, compact derivative
+6 Release 1.4, compact derivative
 =================================
 
 Release 1.4 adds the compact derivative of the same design in a square
@@ -484,7 +684,7 @@ signoff-13 and the release runs release-8 to release-10, and their views
 were built in runs handoff-8 and handoff-9. Layout targets take
 ``VARIANT=compact`` for the derivative.
 
-6 Release 1.3, 120 MHz grade
+7 Release 1.3, 120 MHz grade
 ============================
 
 Release 1.3 signs off the product's layout as a 120 MHz grade (design
@@ -495,7 +695,7 @@ bench-120`` runs the testbench runs that the clock ratio can change at
 8.333 ns, and ``make xcheck-120`` the four-state reset check at that
 period.
 
-7 Release 1.2, clipped-sample count
+8 Release 1.2, clipped-sample count
 ===================================
 
 Release 1.2 adds the clipped-sample count as an ECO on the release 1.1
@@ -504,7 +704,7 @@ section 11). The clean-clone run signoff-10 rebuilt the release 1.1
 database and applied the ECO (layout eco-1), and the release run
 release-5 signed it off with the ECO's own configuration.
 
-8 Release 1.1, power recovery
+9 Release 1.1, power recovery
 =============================
 
 Release 1.1 is the power recovery (design review, section 4, plan,
@@ -512,8 +712,8 @@ section 8, and integration sheet, section 11). Its layout final-8 was
 signed off in the clean-clone run signoff-9 and the release run
 release-4.
 
-9 Release 1.0, first release
-============================
+10 Release 1.0, first release
+=============================
 
 Release 1.0 is the first full pass to GDS with sign-off, and the RTL
 freeze. It closes the cases of the plan review (R1 to R6 and S1 to S6)

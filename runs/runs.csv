@@ -180,3 +180,27 @@ release-17,2026-12-25,90650af,release,1.532,0.000,0.080,,0,415240,"SIGNOFF PASS 
 release-18,2026-12-25,90650af,release,0.157,0.000,0.080,,0,415240,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-13, 30 checks with lock and record"
 release-19,2026-12-25,028c9f1,release,1.485,0.000,0.078,,0,417303,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-18, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 ci-27,2026-12-25,abfb83f,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.7 documents: 4 of 4 steps in 690 s"
+area-1,2026-12-25,6f862db,synthesis,,,,,,69791,"trial: the mapper alone, generic mapping to the kit's typical Liberty: release 1.7 67,494 um2, release 1.8 69,791 um2 (+2,297); with the P2 partner pilots as 70 more table entries 70,335 um2, so the walk finds them"
+handoff-18,2026-12-25,914f913,handoff,,,,,,,"make handoff on final-13 and compact-18 (release 1.7 layouts) with flat timing taking each port's path of least slack: every check passes in both modes; the derivative's shift-mode rst_n setup now 1.352 / 1.352 ns (typ) and 0.827 / 0.827 ns (fast), model / flat; all 12 models byte for byte as before"
+final-14,2026-12-25,4a470fd,final,0.186,0.000,0.083,0,0,416904,"product from the release 1.8 RTL (built from the working tree before its commit, equal to 4a470fd): router's timer +0.186 ns at 8.333; synthesis 2,435,843 um2 (2,433,377 in release 1.7); final DEF equal to signoff-20's"
+compact-19,2026-12-25,4a470fd,final,1.488,0.000,0.081,0,0,422922,"trial: derivative from the release 1.8 RTL; sign-off (workspace) passed every check but the record, cell area 422,922 um2 over the goal of 422,000: the tree stage's repair took back its buffer removal (726 buffers out in release 1.7) and placement kept 230 more rebuffering cells"
+compact-20,2026-12-25,18de892,route,,,,2,,,"trial: derivative with repair_timing -recover_power 100 -setup_margin 0.8 before the tree stage's repair (496 buffers out, 278 in, 487 resized): global route overflow 2 tracks over the limit of 0; stopped"
+compact-21,2026-12-25,2257793,final,0.960,0.000,0.080,0,0,420142,"derivative with -recover_power 50 -setup_margin 1.0 (509 buffers out, 283 in, 426 resized): router's timer +0.960 ns; sign-off +1.052 ns, cell area 420,142 um2; the product's final DEF unchanged by the hook; final DEF equal to signoff-20's"
+census-2,2026-12-25,4a470fd,census,,,,,,,"scripts/sram_census.py on the regenerated workload: 26,416.8 of 45,056 accesses a symbol made (null 7,557, zero 4,800.7 and unchanged writes 6,281.5 left out), 4.450 uJ a symbol before the skips; 5.98 mW with the three classes left out, 8.78 mW with the null words alone"
+table-1,2026-12-25,8610296,verification,,,,,,,"make table-check: 45 of 45; make table-planted: unplanted copy passes, PP7 485 typed as 458 (4 FAIL) and one PN chip flipped (5 FAIL) caught"
+count-1,2026-12-25,8610296,verification,,,,,,,"make count-check: 32 configurations, 248 symbols, 851,384 words equal to the model, every count the standard's; count-planted 3 of 3 (continual pilot on a scattered carrier, no reserved shift, normal offset in extended P2); null-timing-check 248 symbols at N_null + 2, its plant caught"
+map-1,2026-12-25,8610296,verification,,,,,,,"make bench with the seven carrier map runs: 40 of 40 at two lanes, 40 of 40 at one lane, 40 of 40 in four states; map_sequence fails on the P2-offset plant"
+signoff-19,2026-12-25,8610296,signoff,,,,,,,"make signoff on a fresh clone of 8610296: stopped after 19 minutes, in the product's first sign-off, once compact-19 showed the derivative over the cell-area goal"
+signoff-20,2026-12-25,2257793,signoff,1.555,0.000,0.080,0,0,416904,"make signoff on a fresh clone of 2257793 in 1 h 7 min 22 s: both layouts built once, final DEFs equal to final-14 and compact-21; SIGNOFF PASS tarvos_fb (+1.555 ns), tarvos_fb_120 (+0.180 ns), tarvos_fb_compact (+1.052 ns), 28 checks each with their records; make checks 27 of 27 and 12 of 12"
+handoff-20,2026-12-25,2257793,handoff,,,,,,,"make handoff on final-14 in the clone of signoff-20: parasitics, abstract, supply pins (51 shapes equal to release 1.6), model checks pass in both modes at both grades, stand-alone SDC pessimism at most 1 ps"
+ci-28,2026-12-25,2257793,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 882 s (table check and plants, count check, null-phase check, access count, power-up runs and assertion plants included)"
+handoff-21,2026-12-25,2257793,handoff,,,,,,,"make handoff on compact-21 in the clone of signoff-20: parasitics, abstract, supply pins (53 shapes equal to release 1.6), model checks pass in both modes (rst_n setup equal to flat timing), stand-alone SDC pessimism at most 1 ps"
+test-power-10,2026-12-25,2257793,power,,,,,,,"make test-power on final-14: 14.16 mW at 103 MHz (bist_clean), 16.46 mW at 120 MHz (bist_netlist); macros 5.62 and 6.54 mW by sign-off's weighting"
+test-power-11,2026-12-25,2257793,power,,,,,,,"make test-power VARIANT=compact on compact-21: 14.64 mW at 103 MHz"
+test-power-12,2026-12-25,2257793,power,,,,,,,"make test-power-idle on final-14 and compact-21 (case idle, 40,331 cycles): product 2.88 mW at 103 MHz and 3.33 mW at 120 MHz, derivative 3.21 mW"
+ir-budget-3,2026-12-25,2257793,ir,,,,,,,"make ir-budget on final-14: macros set to 8.90 mW, 16.27 mW in all, static drop 0.055% (0.657 mV); supply current density at most 29.4% of a Metal1 limit (minimum width, one cut); a first try stopped when the disk filled up"
+ir-budget-4,2026-12-25,2257793,ir,,,,,,,"make ir-budget VARIANT=compact on compact-21: 16.78 mW in all, static drop 0.041% (0.497 mV); current density at most 32.2% of a Metal1 limit"
+release-20,2026-12-25,43edb70,release,1.555,0.000,0.080,,0,416904,"SIGNOFF PASS with --release of tarvos_fb (103 MHz) on final-14 in the workspace with signoff-20's records, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+release-21a,2026-12-25,43edb70,release,,,,,,,"--release of tarvos_fb_120: gatesim failed on counters (no verdict printed) when the disk filled up under the parallel runs; not a design fault"
+release-21,2026-12-25,43edb70,release,0.180,0.000,0.080,,0,416904,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-14, 30 checks with lock and record"
+release-22,2026-12-25,43edb70,release,1.052,0.000,0.074,,0,420142,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-21, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"

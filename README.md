@@ -2,7 +2,8 @@
 
 Tarvos-FB is a DVB-T2 frame builder for either transmitter group of a
 MISO exciter. It maps interleaved cells with their pilots into 8K symbols
-(normal and extended carrier mode, 8 MHz channels), holds them in two
+(normal and extended carrier mode, 8 MHz channels) by the standard's
+carrier map, holds them in two
 symbol buffers of four 1024x64 SRAMs each, and reduces their peak power
 with active constellation extension (ACE), L1-ACE and tone reservation in
 one to three iterations through the transform neighbor. An SRAM is
@@ -16,7 +17,7 @@ beside it.
 
 <img src="doc/images/tarvos_fb_final.png" width="200" alt="Final layout of tarvos_fb">
 
-Final layout of the product, 1,813 by 2,720 um (run final-13), with the
+Final layout of the product, 1,813 by 2,720 um (run final-14), with the
 eight SRAMs at the south-west and the mapper, clipper and register port
 in the north region.
 
@@ -24,62 +25,63 @@ in the north region.
 
 The limits are the specification's. The release notes
 (`doc/releases.rst`), section 2.3, give the figures of the own checks and
-of release 1.7's own goals.
+of release 1.8's own goals.
 
 | Target | Limit | Product, 103 MHz | Product, 120 MHz | Derivative, 103 MHz | Run |
 |---|---|---|---|---|---|
-| Setup, every mode and corner | no violation | +1.532 ns | +0.157 ns | +1.485 ns | signoff-18 |
-| Hold, every mode and corner | no violation | +0.080 ns (fast) | +0.080 ns | +0.078 ns (fast) | signoff-18 |
-| SRAM read at the grade's period | positive | +1.530 ns | +0.155 ns | +1.480 ns | signoff-18 |
-| Clock insertion delay, every corner | 2.7 ns at most | 2.590 ns (clk, slow) | same layout | 2.602 ns (clk, slow) | signoff-18 |
-| Clock skew, every corner | 0.6 ns at most | 0.383 ns (clk, slow) | same layout | 0.499 ns (clk, slow) | signoff-18 |
-| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.488-2.590, reg_clk 2.606-2.652 ns | same layout | clk 2.447-2.580, reg_clk 2.555-2.600 ns | signoff-18 |
-| Power on the workload, each access counted once (`make sram-power`) | 11.5 mW (13.4 mW at 120 MHz) | 13.59 mW (missed) | 15.81 mW (missed) | 14.20 mW (missed) | signoff-18 |
-| Power on the workload, by sign-off | 11.5 mW (13.4 mW at 120 MHz) | 8.26 mW | 9.59 mW | 8.87 mW | signoff-18 |
-| Static IR drop on the workload | 3% per rail | 0.049% | 0.057% | 0.040% | signoff-18 |
-| Cell area | 436,113 um2 at most (release goal 422,000 um2) | 415,240 um2 | same layout | 417,303 um2 | signoff-18 |
-| Hold buffers | under 8% (goal 3%) | 711, 1.39% | same layout | 965, 1.90% | signoff-18 |
-| Die area | product 4,930,000 to 4,935,000 um2, slot 3,920,400 um2 | 4,932,847 um2 | same layout | 3,920,400 um2 | signoff-18 |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean | signoff-18 |
-| Throughput, 3 iterations and output pass | 93,000 cycles | 43,444 cycles | 43,444 cycles | 43,444 cycles | signoff-18 |
-| Coverage, lines and branches | 90% | 100% and 99.6% (98.8% and 98.2% by the runs that bind at a release) | same bench | same bench | signoff-18 |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 by the runs that bind); 27 of 30, 20 of 20 drawn in the BIST unit | same bench | same bench | signoff-18 |
-| Synthesized size | about 32,000 cells (estimate) | 19,802 cells at 8.333 ns | same netlist | 19,946 cells at 9.708 ns | signoff-18 |
-| Own checks of each layout (`make checks`) | every check passes | 21 of 21 | same layout | 11 of 11 | signoff-18 |
+| Setup, every mode and corner | no violation | +1.555 ns | +0.180 ns | +1.052 ns | signoff-20 |
+| Hold, every mode and corner | no violation | +0.080 ns (fast) | +0.080 ns | +0.074 ns (fast) | signoff-20 |
+| SRAM read at the grade's period | positive | +1.555 ns | +0.180 ns | +1.473 ns | signoff-20 |
+| Clock insertion delay, every corner | 2.7 ns at most | 2.622 ns (clk, slow) | same layout | 2.649 ns (clk, slow) | signoff-20 |
+| Clock skew, every corner | 0.6 ns at most | 0.404 ns (clk, slow) | same layout | 0.416 ns (clk, slow) | signoff-20 |
+| Port registers against the neighbors' trees | 2.4 to 2.7 ns (slow) | clk 2.466-2.572, reg_clk 2.530-2.624 ns | same layout | clk 2.515-2.644, reg_clk 2.510-2.565 ns | signoff-20 |
+| Power on the workload, each access counted once (`make sram-power`) | 11.5 mW (13.4 mW at 120 MHz) | 13.24 mW (missed) | 15.40 mW (missed) | 13.75 mW (missed) | signoff-20 |
+| Power on the workload, by sign-off | 11.5 mW (13.4 mW at 120 MHz) | 7.99 mW | 9.27 mW | 8.50 mW | signoff-20 |
+| Static IR drop on the workload | 3% per rail | 0.055% | 0.064% | 0.041% | signoff-20 |
+| Cell area | 436,113 um2 at most (release goal 422,000 um2) | 416,904 um2 | same layout | 420,142 um2 | signoff-20 |
+| Hold buffers | under 8% (goal 3%) | 595, 1.23% | same layout | 914, 1.81% | signoff-20 |
+| Die area | product 4,930,000 to 4,935,000 um2, slot 3,920,400 um2 | 4,932,847 um2 | same layout | 3,920,400 um2 | signoff-20 |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean | signoff-20 |
+| Throughput, 3 iterations and output pass | 93,000 cycles | 43,444 cycles | 43,444 cycles | 43,444 cycles | signoff-20 |
+| Coverage, lines and branches | 90% | 100% and 99.4% (98.8% and 98.0% by the runs that bind at a release) | same bench | same bench | signoff-20 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (28 of 30 by the runs that bind); 27 of 30, 20 of 20 drawn in the BIST unit | same bench | same bench | signoff-20 |
+| Synthesized size | about 32,000 cells (estimate) | 20,076 cells at 8.333 ns | same netlist | 20,147 cells at 9.708 ns | signoff-20 |
+| Own checks of each layout (`make checks`) | every check passes | 27 of 27 | same layout | 12 of 12 | signoff-20 |
 
 ## Status
 
-This is release 1.7. Its layouts were signed off from commit 8aeb2b5 in
-the clean-clone run signoff-18, which gave **SIGNOFF PASS** in all three
+This is release 1.8. Its layouts were signed off from commit 2257793 in
+the clean-clone run signoff-20, which gave **SIGNOFF PASS** in all three
 configurations (tarvos_fb, tarvos_fb_120 and tarvos_fb_compact). Later
-commits change records and documents only. The release runs release-17 to
-release-19 passed all 30 checks each. As releases of over 10,000 cells
-they leave out the kit's extra DRC rules, and the blocks carry no metal
-fill, so density is left to the chip. The frozen RTL is commit 1f0d59c.
-One check of the derivative's hand-off views failed (handoff-17, see
-below).
+commits change records and documents only. The release runs release-20 to release-22 passed all 30 checks each. As releases of
+over 10,000 cells they leave out the kit's extra DRC rules, and the
+blocks carry no metal fill, so density is left to the chip. The frozen
+RTL is commit 4a470fd, which supersedes release 1.7's (1f0d59c) because
+the carrier map changed from stand-in tables to the standard's. The
+hand-off views of both layouts pass every check (handoff-20,
+handoff-21).
 
 ## Closed and open
 
 Closed are the first pass to GDS with sign-off and the RTL freeze, the
-plan review and closure findings, and releases 1.0 to 1.7 with their
-findings (release notes, section 1).
+plan review and closure findings, and releases 1.0 to 1.8 with their
+findings (release notes, section 1). Release 1.8 closed the stand-in
+carrier tables and the derivative's shift-mode timing model.
 
 Open:
 
 - The power goals are missed by the per-access count (`tool:` row of
-  `tb/pending`): 13.59 against 11.5 mW at 103 MHz, 15.81 against 13.4 mW
-  at 120 MHz, and 14.20 mW in the derivative.
-- The macros' 5.98 mW (goal 8.0 mW) rests on the testbench's data, and
+  `tb/pending`): 13.24 against 11.5 mW at 103 MHz, 15.40 mW against
+  13.4 mW at 120 MHz, and 13.75 mW in the derivative.
+- The macros' 5.87 mW (goal 8.0 mW) rests on the testbench's data, and
   they draw 8.78 mW without those savings (8.90 mW in extended mode).
-- The derivative's shift-mode timing model asks 24 ps (typical) and 21 ps
-  (fast) more recovery at `rst_n` than flat timing, over 20 ps (handoff-17).
-- The continual-pilot, reserved-carrier and PN tables are stand-ins of the
-  standard's size and shape (specification, section 2.3).
+- Some rules of the carrier map rest on a public implementation of the
+  standard and were not compared with the standard's text (integration
+  sheet, section 19); frame closing symbols are not built.
 
-The release notes, section 2.8, give every open item in full, among them
-the supply current density, the cell-area margins and the scope of the
-tests and the flow. The runs are in `runs/`.
+The release notes, section 2.6 and 3.8, give every open item in full,
+among them the supply current density, the cell-area margins and the
+scope of the tests and the flow. The runs are in `runs/`.
 
 ## Use
 
@@ -97,7 +99,7 @@ in the release notes.
 
 | Target | What it does |
 |---|---|
-| `make bench` | the 33 testbench runs at two lanes, the 12 memory BIST runs included |
+| `make bench` | the 40 testbench runs at two lanes, the 12 memory BIST and 7 carrier map runs included |
 | `make place`, `make final` | synthesis to placement, then clock trees, routing, ECO, fill and GDS |
 | `make checks` | the own checks of a layout |
 | `make signoff` | both layouts to GDS, the three sign-off runs with their records, and the own checks |
@@ -120,6 +122,7 @@ Each release is rebuilt from its commit with `make signoff`.
 
 | Release | Commit | What it brought |
 |---|---|---|
+| 1.8 | 2257793 | the standard's 8K carrier map in place of the stand-in tables |
 | 1.7 | 8aeb2b5 | SRAM accesses that change no buffer word or port value left out |
 | 1.6 | 97aab5a | margin in the column gap, shared tie cells |
 | 1.5 | b65ca81 | memory BIST |
