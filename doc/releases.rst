@@ -226,7 +226,9 @@ release 1.7.
 
 CI (``make ci``) now runs the table check and its plants, the count
 check and the null-phase check in place of the differential run's short
-draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793.
+draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793, and in
+657 s in run ci-29 at commit 610e7b8, which holds the release's
+documents.
 
 2.6 Open items
 --------------

@@ -204,3 +204,4 @@ release-20,2026-12-25,43edb70,release,1.555,0.000,0.080,,0,416904,"SIGNOFF PASS 
 release-21a,2026-12-25,43edb70,release,,,,,,,"--release of tarvos_fb_120: gatesim failed on counters (no verdict printed) when the disk filled up under the parallel runs; not a design fault"
 release-21,2026-12-25,43edb70,release,0.180,0.000,0.080,,0,416904,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-14, 30 checks with lock and record"
 release-22,2026-12-25,43edb70,release,1.052,0.000,0.074,,0,420142,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-21, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
+ci-29,2026-12-25,610e7b8,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.8 documents: 4 of 4 steps in 657 s"
