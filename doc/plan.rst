@@ -2549,3 +2549,338 @@ class keeps +1.550 ns at 8.333 ns.
 
 The SRAM read at 8.333 ns, the release's gate, stands at +0.180 ns, so
 the fallback of section 14.5 was not needed.
+
+16 Release 1.9, the low-power derivative
+=========================================
+
+The macros draw 5.87 mW of the product's 13.24 mW on the workload by the
+per-access count, and 8.78 mW without the savings that rest on the
+testbench's data. Release 1.9 adds a fourth configuration,
+``tarvos_fb_lp``, that builds each 1024x64 SRAM from two of the kit's
+512x64 macros and enables only the macro that holds the word. It keeps
+the product's RTL, ports, cycles, register map, outline, signal pins
+and full-height supply straps, so that it can replace the product in
+the chip. The product, its 120 MHz grade and the compact derivative
+stay as released in 1.8.
+
+The derivative departs from two requirements. It has sixteen 512x64
+macros, eight in each buffer, where the product has eight 1024x64
+macros, and it fills the product's outline at about 59% of cells and
+macros where the product starts at 52%.
+
+16.1 Macro
+----------
+
+The kit's 512x64 macro is of the 1024x64 macro's family, with the same
+pins but one address bit, the same pin positions along its lower edge
+and the same supply pins. The following table gives the figures of the
+two macros from the kit's data sheets and Liberty files.
+
+.. table:: Table 38. The kit's 1024x64 and 512x64 macros
+
+   ==================================  ==================  ==================
+   Figure                              1024x64             512x64
+   ==================================  ==================  ==================
+   Size                                784.48 x 336.46 um  784.48 x 191.34 um
+   Area                                263,946 um2         150,102 um2
+   Write energy (A_CLK), typ / slow    110.92 / 86.23 pJ   80.02 / 66.28 pJ
+   Read energy (A_CLK), typ / slow     91.83 / 68.04 pJ    68.90 / 55.88 pJ
+   Clock edge, not enabled, WEN high   0.50 pJ (typ)       0.55 pJ (typ)
+   Read access, slow                   7.27 ns             6.42 ns
+   Antenna gate area of an input       0.20085 um2         0.20085 um2
+   ==================================  ==================  ==================
+
+The Liberty charges a clock edge with ``A_WEN`` or ``A_REN`` high even
+while ``A_MEN`` is low, and an ``A_DIN`` toggle whether or not the macro
+is enabled. The macro that does not hold the word therefore keeps its
+enable, write and read pins low, while its data inputs follow the shared
+write data.
+
+16.2 SRAM wrapper
+-----------------
+
+The derivative's file list takes ``rtl/lp/sram_1024x64.sv`` in place of
+the product's wrapper, with the same module name and ports, so no other
+RTL text changes. Address bit 3 selects the macro (macro 0 for words
+with bit 3 low), and bits 9 to 4 and 2 to 0 address the word in it. The
+enable, write and read of each macro are those of the wrapper gated by
+the select. At the read edge a register loads the select bit, and a
+64-bit multiplexer behind it passes the read data of that macro to the
+wrapper's output in the cycle that the product's macro gives it.
+Neither macro changes its output on a write, so the register loads on
+reads only, and the output holds the last word read as the product's
+does.
+
+Bit 3 is the only address bit that keeps both words of every two-word
+fault of the memory test's cases in one macro: ``alias,0,5,900`` and
+``alias,7,1000,12`` differ in bit 3 in neither word pair, and
+``set1_rise,1,10,33,600,33`` has words 10 and 600, both with bit 3 set.
+A fault between two words of different macros cannot occur in silicon,
+so the bench's 512x64 model refuses one.
+
+16.3 Area
+---------
+
+The wrapper adds 512 two-input selects, eight select registers and the
+select logic, and the layout adds ties and repair at 1,216 macro pins
+in place of 616. The trials were judged by sign-off's count of cell
+area, which takes in antenna diodes and ties. The following table gives
+the classes of cells of the product (final-14) and of the trials lp-5,
+which placed a diode at every macro pin as the product does, and lp-7,
+the adopted trial (runs record of release 1.9).
+
+.. table:: Table 39. Cell area by class, product and trials, um2
+
+   ==============  ==================  ==================  ==================
+   Class           Product (final-14)  lp-5                lp-7
+   ==============  ==================  ==================  ==================
+   Flops           219,691             220,292             220,292
+   Logic           136,062             150,120             149,926
+   Buffers         17,567              26,316              24,402
+   Inverters       17,086              20,544              20,437
+   Clock tree      9,615               12,432              12,421
+   Hold buffers    5,051               6,189               5,688
+   Antenna diodes  6,216               12,291              93
+   Ties            3,745               5,421               5,414
+   Others          1,871               1,847               1,847
+   All             416,904             455,453             440,520
+   ==============  ==================  ==================  ==================
+
+Synthesis maps each select to an AND-OR pair (21.8 um2), 11,150 um2
+for the 512 bits, and the whole block to 340,557 um2 of cells against
+the product's 324,380 um2. The remaining growth is layout: the write
+data of each buffer now reach eight macro pins in two channels, the
+stack is 460 um taller, and the tree reaches sixteen macros.
+
+The product places a diode beside every macro input and every gate on
+a macro output net (``global_route.tcl``), as release 1.0 did on the
+belief that the macro LEF carries no antenna data. The kit's LEF gives
+every input's gate area and every output's diffusion area, so the
+router's antenna repair and check, and sign-off's antenna check, judge
+these nets as they are. The derivative leaves the diodes out
+(``MACRO_PIN_DIODES`` 0): the router's repair then placed 17 diodes and
+its check found no violation, and the antenna check of sign-off passes.
+It also recovers area before the tree stage's repair, as the compact
+derivative does, and leaves out the global-route stage's repair, whose
+buffers the ECO took out again. Trials with the placer's timing mode
+off and with the product's placement density gave 442,587 and
+442,830 um2 (section 16.11).
+
+The adopted trial holds 440,520 um2, 4,407 um2 over the goal of
+436,113 um2 and 23,616 um2 over the product. The goal is missed after
+three attempts (lp-5, lp-6 and lp-7), and the synthesis spread of about
+2% (about 6,500 um2) that any change of RTL text brings is larger than
+the miss: two other writings of the select came to 344,776 and
+348,572 um2 of synthesis. The miss stands in ``tb/pending``, and the
+derivative is not signed off while it stands.
+
+16.4 SRAM read
+--------------
+
+The read path runs from the macro's clock pin through its access, the
+select and the wire to the capture register of its bank. With the
+macros clocked 0.35 ns ahead of the registers, the 6.42 ns access and
+about 0.3 ns for the select, the placed trial gives +1.718 ns at
+9.708 ns at the slow corner with estimated wires, against the product's
++1.555 ns on sign-off's parasitics with its 7.27 ns macro. The address
+and data inputs keep about 5.7 ns.
+
+16.5 Census and power
+---------------------
+
+The wrapper changes no access of a buffer, so the census of release 1.8
+stands: 26,416.8 accesses a symbol of the workload (census-2). Each
+access now clocks one 512x64 macro. The following table gives the
+macros' clock-pin power by the census (``scripts/sram_census.py``,
+typical Liberty, 43,444 cycles of 9.708 ns a symbol).
+
+.. table:: Table 40. Clock-pin power of the macros by the census
+
+   ==========================================  ==========  ==========
+   Accesses                                    1024x64     512x64
+   ==========================================  ==========  ==========
+   As made (all three skips)                   5.98 mW     4.45 mW
+   Null words skipped only (data-independent)  8.78 mW     6.49 mW
+   No skip                                     10.55 mW    7.79 mW
+   ==========================================  ==========  ==========
+
+The data pins do not fall. In the product's sign-off activity the
+macros' pins other than the clock drew 0.18 mW, and each write data
+and address bit now drives two macro pins, so the derivative's are
+estimated at 0.36 mW. With the clock pins scaled by the census's ratio
+from the product's 5.69 mW by activity, the macros come to about
+4.6 mW, under the goal of 8.0 mW, and about 6.9 mW without the data's
+savings, also under it. The block then draws about 12.0 mW on the
+workload, 0.5 mW over the goal of 11.5 mW, which stays missed and
+stands beside the product's in the ``tool:`` row of ``tb/pending``. The
+clock, sequential and combinational classes are held against the
+product's, and a rise over 0.10 mW is traced.
+
+16.6 Outline and macro stack
+----------------------------
+
+The outline and core are the product's (die 1,813.44 by 2,720.16 um,
+core 4,812,808 um2). Cells and macros fill 58.9% of the core at
+placement (lp-7, 0.431 mm2 of placed cells and 2.402 mm2 of macros) and
+59.1% in the final layout, with a tolerance of 2 points in the
+floorplan check. The sixteen macros stand in eight rows
+of two at the south-west of the core, with the product's west column
+(48 um), column gap (57.44 um) and east column (118.9 um). Each SRAM's
+macro 0 stands in an odd row, mirrored, and its macro 1 above it in
+the next row, so that both face one channel; the rows of two SRAMs stand
+back to back with 43 um between them. Buffer A takes rows 1 to 4
+(channels A and B), buffer B rows 5 to 8 (channels C and D). Each
+channel is 137.5 um (``MACRO_ROWS`` of 135 um snapped to the rows), and
+the stack rises to 2,228.76 um, 460 um above the product's, which leaves
+a north band of 474 um.
+
+The macro placer sets soft blockages over spaces between macros that it
+takes for dead space. At 103.5 um the west halves of the channels were
+among them, the placer crowded the buffers' cells into the east halves,
+and global routing overflowed by 263 tracks (lp-1). ``gap_rows.tcl``
+takes out every soft blockage that lies wholly inside a channel (8 in
+the derivative, none in the product).
+
+16.7 Route capacity
+-------------------
+
+The track budget (``scripts/route_budget.py`` on the placed trial) takes
+each net as the box around its pins. A net that crosses a macro row
+must pass it in the west column, the column gap or the east column on
+Metal2 and Metal4, of whose tracks half are taken as free, 467 tracks;
+a net that crosses the column gap inside a channel takes that channel's
+Metal3 and Metal5 tracks, 90% free. The following table gives the
+demand of lp-7 against the product's.
+
+.. table:: Table 41. Route demand against tracks, placed trials
+
+   ====================  ==================  ==================
+   Cut                   Product (final-14)  lp-7
+   ====================  ==================  ==================
+   Rows 2 and 3          166 of 467          190 of 467
+   Row 4                 223 of 467          199 of 467
+   Rows 5 to 8                               299, 411, 414, 357 of 467
+   Channel A             207 of 777          101 of 589
+   Channel B             310 of 777          152 of 589
+   Channel C                                 208 of 589
+   Channel D                                 165 of 589
+   ====================  ==================  ==================
+
+The channels are lightly loaded by this count. The overflow of the
+narrower trials stood in channel C just east of the column gap, where
+buffer B's capture registers, its address registers and the projector
+meet: 22 tracks with channels of 103.5 um (lp-2), 55 and 10 tracks with
+122.4 um (lp-3, and lp-4 at a placement density of 0.55), none at
+137.5 um with a density of 0.55, which the derivative takes.
+
+16.8 Regions
+------------
+
+No placement region is set. The following table gives the cell area of
+the adopted trial by region, against the product's final layout.
+
+.. table:: Table 42. Cell area by region, um2
+
+   ============  ==================  ==================
+   Region        Product (final-14)  lp-7
+   ============  ==================  ==================
+   Channel A     33,338              17,255
+   Channel B     83,375              29,997
+   Channel C                         84,569
+   Channel D                         75,670
+   East column   29,323              56,865
+   North band    270,852             175,732
+   ============  ==================  ==================
+
+The north band shrinks from 1.674 to 0.850 mm2 and holds 176,000 um2
+of cells (21%), the clipper, the register port, half of the mapper and
+the loop's windows. The mapper's other half, the projector and buffer
+B's logic move into channels C and D (39% and 35% of their free area),
+and the projector and the clipper into the east column. Buffer A's logic
+stays in channels A and B.
+
+16.9 Pins
+---------
+
+Every signal pin stands at the product's position
+(``flow/pin_positions.tcl``), which the floorplan check holds exactly.
+The cell input on the west edge (y 1,933 to 1,990 um) now faces
+channel D through the west column and reaches the mapper in channel D
+and the north band. On the east edge ``clk`` (y 894.18 um) faces
+channel B, the stream and correction pins (y 1,237 to 1,432 um) face
+row 5, channel C and row 6, and the time and residue pins (y 1,825 to
+2,341 um) face channel D, row 8 and the north band. Each reaches its
+unit through the east column, which is free of macros.
+
+16.10 Power grid
+----------------
+
+The core grid is the product's: Metal1 rails and TopMetal1 straps 5 um
+wide at 75.6 um from 30 um, which are the block's supply pins, so every
+full-height strap stands where the product's does. The macros' Metal5
+grid (2 um at 30.24 um, under the 39 um band in which ``VDD!`` reaches
+the macro's edge) covers all sixteen macros, and joins them to the
+TopMetal1 straps above. Straps that the grid stops at macro edges over
+the west column follow the macro rows, so they differ from the
+product's; the pin check lists them as the derivative's difference. The
+macros' power falls by about a quarter and the core's stays, so the
+static drop is estimated at the product's 0.055%.
+
+16.11 Clock tree, hold and scan
+-------------------------------
+
+The product's tree is kept with one region for each channel and the
+north band: a root at ``clk``, a region buffer for each of channels A to
+D and the north band in the east column, and branches for registers,
+port registers and macros. The clk port registers stand in channels C
+and D and in the north band. The tree now reaches sixteen macro clock
+pins and 3,467 flops, with the macros 0.35 ns ahead of the registers,
+and the root delays bring the port registers into 2.4 to 2.7 ns at the
+slow corner as in the product.
+
+Hold is repaired at the fast corner as in the product. The write data
+and addresses now reach twice the macro inputs, and lp-7 holds 699
+hold buffers (1.29% of cell area) against the product's 595. The eight
+select registers join the scan chains, which stay eight, seven on
+``clk`` and one on ``reg_clk``, stitched by location.
+
+The trials of release 1.9, each from synthesis to GDS in about two
+minutes at eight threads, are listed in the following table.
+
+.. table:: Table 43. Layout trials of the low-power derivative
+
+   =====  =============================================  ==============  ===========  =============
+   Trial  Change                                         Overflow        Setup, slow  Cell area
+   =====  =============================================  ==============  ===========  =============
+   lp-1   channels 103.5 um, density 0.60                263 tracks
+   lp-2   channel soft blockages taken out               22 (71) tracks
+   lp-3   channels 122.4 um                              55 tracks
+   lp-4   channels 122.4 um, density 0.55                10 (19) tracks
+   lp-5   channels 137.5 um, density 0.55                none            +1.149 ns    455,453 um2
+   lp-6   no macro pin diodes, area recovery             none            +0.399 ns    441,409 um2
+   lp-7   and no global-route repair (adopted)           none            +0.376 ns    440,520 um2
+   lp-e   lp-6, placer's timing mode and recovery off    none            +1.038 ns    442,587 um2
+   lp-g   lp-6 with density 0.60                         none            +0.646 ns    442,830 um2
+   =====  =============================================  ==============  ===========  =============
+
+Overflow is that of the first global route, and in parentheses after
+the repairs of the stage. Setup is the ECO's figure on extracted wires
+at 9.708 ns.
+
+16.12 Verification and goals
+----------------------------
+
+The locked bench runs on the derivative's RTL at two lanes, one lane
+and in four states, and on its final netlist, with a model of the
+512x64 macro (``tb/models/sram_512x64.sv``) that takes the 1024x64
+model's fault syntax and places each fault in the macro and at the
+local address that hold the word. Two new memory test runs place faults
+on both sides of the select (``bist_halves``) and in each macro of each
+SRAM (``bist_each_half``). An assertion at the macro pins holds that at
+most one macro of an SRAM is enabled and that the other has every
+control low. The wrapper gets coverage and a mutant draw of its own
+(``signoff/tarvos_fb_lp_mutants.toml``). Every own check of release 1.8
+runs on the derivative, and a pin check holds its LEF to the product's.
+The derivative's goals are the product's: power at most 11.5 mW on the
+workload at 103 MHz by sign-off and cell area at most 436,113 um2,
+with the per-access total against 11.5 mW as an own goal.

@@ -499,6 +499,19 @@ sequence empty, filling (mapper), full, looping (loop controller) and
 empty again. The mapper fills the two buffers in turn, starting with
 buffer A, and the loop takes them in the same order.
 
+In the low-power derivative (configuration ``tarvos_fb_lp``) each
+1024x64 SRAM is two of the kit's 512x64 macros. Bit 3 of the SRAM
+address (bit 5 of the buffer word) selects macro 0 or 1, and the other
+nine bits address the word in it. Only the selected macro is enabled,
+and the other keeps its enable, write and read inputs low. The read data
+of the macro that was read pass to the capture register in the same
+cycle as in the product, so every port, register and cycle of this
+specification holds for the derivative. The derivative departs from
+requirement 2, which gives the product eight 1024x64 macros, with
+sixteen 512x64 macros, and from requirement 8, which starts the product
+at 52% utilization, with about 59% of cells and macros in the product's
+outline. The product keeps both.
+
 5 Throughput
 ============
 
