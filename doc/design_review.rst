@@ -587,3 +587,84 @@ corrected before the RTL was committed.
                                                                          (273,905 cycles, six symbols, 45,650
                                                                          cycles a symbol).
    =====  ===================================================  ========  ==========================================  ==================================
+
+12 Release 1.9 findings
+=======================
+
+Release 1.9 adds the low-power derivative on sixteen 512x64 macros
+(plan, section 16). The plan section and the specification's paragraph
+on the derivative were committed first (commit 95f2bca), before the
+derivative's RTL. One reviewer who had only the requirements, the
+specification, the interface and the plan as landed then hunted for
+faults that it could show with a case, on the not yet committed wrapper,
+the bench's models and the trial layout lp-7 with its sign-off run, on
+2026-12-25. It found the wrapper sound in every case it ran: a
+differential run of the derivative's wrapper against the product's over
+200,000 random operations (100,609 reads, 80,361 changes of macro) and
+the directed cases at words 7 and 8 and 1015 and 1016 gave no mismatch,
+and a copy whose select loads on every access mismatched at once. The
+memory test runs across the select boundary gave the expected records
+(transition_fall at word 1016 bit 63 gives ``0x80004BF8``), the eight
+select registers are scan flops on the chains, the unselected macro's
+controls are gated by the select in every mode, and the model's mapping
+of faults equals the wrapper's. The findings are listed in the
+following table.
+
+.. table:: Table 11. Release 1.9 findings
+
+   =====  ===================================================  ========  ==========================================  ==================================
+   No.    Failing case                                         Severity  Fix                                         Covered by
+   =====  ===================================================  ========  ==========================================  ==================================
+   P1     The power estimate of plan 16.5 left out a rise      serious   Traced (plan 16.5): banks that span two     sign-off power of each release
+          outside the macros. Sign-off of lp-7 gave 8.51 mW              regions under one clock gate get a branch   layout by class against the
+          without the macros against the product's 7.37 mW:              each beside the gate, and in the taller     product's; ``make sram-power``
+          clock 2.63 against 1.92 mW (189 balance delay cells            stack the far branches of the mapper's and
+          against 68, 38 trunk buffers against 15),                      the projector's gates arrive up to 2.38
+          combinational 1.54 against 1.18 mW. The block then             ns, which sets the tree stage's aim: 228
+          draws about 13.1 mW by the per-access count, 1%                balance cells against the product's 90.
+          under the product, not 12.0 mW.                                The root at the mean height of the regions
+                                                                         and an aim at the mean were tried (plan
+                                                                         16.11) and not taken. The plan states the
+                                                                         measured figures, and the per-access goal
+                                                                         stays missed.
+   P2     The area miss has sources that could be recovered:   medium    A select cell in the RTL                    sign-off's cell area of the
+          121 more balance delay cells (1,756 um2) and 23                (``sg13g2_mux2_1`` instances) came to       release layout
+          more root-trunk buffers (543 um2); a two-input                 348,572 um2 of synthesis against 340,557
+          select cell at 18.1 um2 in place of the AND-OR pair            um2, within the spread of about 2%, and
+          at 21.8 um2 would save 1,861 um2.                              was not taken. The balance cells stay with
+                                                                         P1. The goal stays missed (plan 16.3).
+   P3     The fault table of specification 6.4 has no row for  low       The row is added: select decode, select     review runs with the two planted
+          the wrapper's select logic. Scan cannot observe it,            register and select, detected by the        faults (not a project check)
+          since the macro outputs are unknown in capture. A              memory test.
+          planted stuck select gave ``BIST_STATUS`` 0xFF06, a
+          stuck decode failed all eight SRAMs at address 8.
+   P4     No project test drives back-to-back accesses to the  low       ``make wrapper-check`` runs the wrapper     ``make wrapper-check``, ``make
+          two macros of one SRAM: the memory test reads and              against the product's on the bench models   wrapper-check-planted``
+          writes one address, then idles six cycles.                     with directed and random accesses, and
+                                                                         fails on a copy whose select loads on
+                                                                         every access.
+   P5     Plan 16.4 quoted +1.718 ns from the placed trial     low       Plan 16.4 quotes the read path on           ``make path-classes``
+          with ideal clocks; the select and its wire take                sign-off's parasitics: +2.006 ns.
+          0.52 ns, not 0.3 ns.
+   P6     Table 43's setup column was the flow's figure with   low       Plan 16.11 names the figure's mode and      sign-off of the release layout
+          the scan controls free (a recovery path from the               gives sign-off's (+0.817 ns in lp-7).
+          reset bypass), 0.44 ns under sign-off's +0.817 ns.
+   P7     Plan 16.9 had the stream and correction pins facing  low       Corrected: they face row 5 and channel C,   floorplan check (pins at the
+          row 6, which starts above them, and 16.11 had the              and the time and residue pins row 7,        product's positions)
+          tree reaching 3,467 flops; clk reaches 3,386 flops             channel D, row 8 and the north band; clk
+          and 16 macros.                                                 reaches 3,386 flops and 16 macros.
+   P8     Plan 16.12 said that every own check of release 1.8  low       Narrowed: the table, count and null-phase   plan 16.12, ``make checks``
+          runs on the derivative; the table, count and                   checks hold the mapper, which the wrapper
+          null-phase checks do not.                                      does not touch, and run with the product's
+                                                                         checks on the shared RTL.
+   P9     Style slips: a section title of the 512x64 model,    low       Corrected.                                  reading
+          the wrapper's opening paragraph summarizing its
+          ports and citing the specification, and requirement
+          numbers in the specification.
+   P10    The reason for bit 3 was given by the test cases     low       Plan 16.2 gives the design's reason: any    runs ``bist_halves`` and
+          alone.                                                         bit but bit 0 keeps the checkerboard        ``bist_each_half``
+                                                                         background within each macro, and any bit
+                                                                         keeps the March order within each macro;
+                                                                         bit 3 also keeps the cases' two-word
+                                                                         faults in one macro.
+   =====  ===================================================  ========  ==========================================  ==================================

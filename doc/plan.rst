@@ -2615,8 +2615,12 @@ Bit 3 is the only address bit that keeps both words of every two-word
 fault of the memory test's cases in one macro: ``alias,0,5,900`` and
 ``alias,7,1000,12`` differ in bit 3 in neither word pair, and
 ``set1_rise,1,10,33,600,33`` has words 10 and 600, both with bit 3 set.
-A fault between two words of different macros cannot occur in silicon,
-so the bench's 512x64 model refuses one.
+Any bit but bit 0 keeps the memory test's checkerboard background
+within each macro, and any bit keeps the March order of addresses
+within each macro, so the test works on each macro as on one SRAM.
+Bit 3 also keeps the cases' two-word faults in one macro. A fault
+between two words of different macros cannot occur in silicon, so the
+bench's 512x64 model refuses one.
 
 16.3 Area
 ---------
@@ -2678,12 +2682,13 @@ derivative is not signed off while it stands.
 --------------
 
 The read path runs from the macro's clock pin through its access, the
-select and the wire to the capture register of its bank. With the
-macros clocked 0.35 ns ahead of the registers, the 6.42 ns access and
-about 0.3 ns for the select, the placed trial gives +1.718 ns at
-9.708 ns at the slow corner with estimated wires, against the product's
-+1.555 ns on sign-off's parasitics with its 7.27 ns macro. The address
-and data inputs keep about 5.7 ns.
+select and the wire to the capture register of its bank. The macros are
+clocked 0.35 ns ahead of the registers, the access takes 6.42 ns and the
+select with its wire 0.52 ns (a buffer, the AND-OR pair). On sign-off's
+parasitics trial lp-7 keeps +2.006 ns at 9.708 ns at the slow corner
+(``A_DOUT[3]`` of buffer A's SRAM 0 macro 1 to its capture register),
+against the product's +1.555 ns with its 7.27 ns macro. The address and
+data inputs keep about 5.7 ns.
 
 16.5 Census and power
 ---------------------
@@ -2706,15 +2711,42 @@ typical Liberty, 43,444 cycles of 9.708 ns a symbol).
 
 The data pins do not fall. In the product's sign-off activity the
 macros' pins other than the clock drew 0.18 mW, and each write data
-and address bit now drives two macro pins, so the derivative's are
-estimated at 0.36 mW. With the clock pins scaled by the census's ratio
-from the product's 5.69 mW by activity, the macros come to about
-4.6 mW, under the goal of 8.0 mW, and about 6.9 mW without the data's
-savings, also under it. The block then draws about 12.0 mW on the
-workload, 0.5 mW over the goal of 11.5 mW, which stays missed and
-stands beside the product's in the ``tool:`` row of ``tb/pending``. The
-clock, sequential and combinational classes are held against the
-product's, and a rise over 0.10 mW is traced.
+and address bit now drives two macro pins. By the per-access count on
+the sign-off activity of trial lp-7 (``make check-macro-power``) the
+macros draw 4.57 mW, under the goal of 8.0 mW, against the product's
+5.87 mW, and about 6.8 mW without the data's savings (the census's
+6.49 mW of clock pins and the data pins). The rest of the block rose
+instead of staying: sign-off gives lp-7 8.51 mW without the macros
+against the product's 7.37 mW, as the following table gives, so the
+block draws 13.08 mW by the per-access count against the product's
+13.24 mW, 1.6 mW over the goal of 11.5 mW. The goal stays missed and
+stands beside the product's in the ``tool:`` row of ``tb/pending``.
+
+.. table:: Table 44. Power by class, sign-off, workload at 103 MHz
+
+   ==========================  ==================  ==================
+   Class                       Product (final-14)  lp-7
+   ==========================  ==================  ==================
+   Clock                       2.02 mW             2.73 mW
+   Sequential                  4.18 mW             4.25 mW
+   Combinational               1.17 mW             1.54 mW
+   Macros, by sign-off         0.61 mW             0.52 mW
+   Macros, per access          5.87 mW             4.57 mW
+   All, per access             13.24 mW            13.08 mW
+   ==========================  ==================  ==================
+
+The clock's rise traces to the tree's balance. A bank that spans two
+regions under one clock gate gets a branch buffer for each region
+beside the gate (section 11.6). The stack now parts the mapper's and
+the projector's banks over channels B to D and the north band, and the
+far branches of their gates arrive up to 2.38 ns at the tree stage,
+against 1.93 ns for the product's latest group. The tree stage brings
+every group to the latest, so it added 228 balance cells against the
+product's 90 (196 delay cells and 59 buffers in the final tree against
+75 and 32), and the trunk took 38 buffers against 15. The
+combinational rise is the repair of longer wires (Table 39) and the
+selects (0.02 mW). Section 16.11 gives the two changes of the tree
+that were tried.
 
 16.6 Outline and macro stack
 ----------------------------
@@ -2808,8 +2840,8 @@ The cell input on the west edge (y 1,933 to 1,990 um) now faces
 channel D through the west column and reaches the mapper in channel D
 and the north band. On the east edge ``clk`` (y 894.18 um) faces
 channel B, the stream and correction pins (y 1,237 to 1,432 um) face
-row 5, channel C and row 6, and the time and residue pins (y 1,825 to
-2,341 um) face channel D, row 8 and the north band. Each reaches its
+row 5 and channel C, and the time and residue pins (y 1,825 to
+2,341 um) face row 7, channel D, row 8 and the north band. Each reaches its
 unit through the east column, which is free of macros.
 
 16.10 Power grid
@@ -2834,7 +2866,8 @@ north band: a root at ``clk``, a region buffer for each of channels A to
 D and the north band in the east column, and branches for registers,
 port registers and macros. The clk port registers stand in channels C
 and D and in the north band. The tree now reaches sixteen macro clock
-pins and 3,467 flops, with the macros 0.35 ns ahead of the registers,
+pins and 3,386 flops (the other 81 are on ``reg_clk``), with the macros
+0.35 ns ahead of the registers,
 and the root delays bring the port registers into 2.4 to 2.7 ns at the
 slow corner as in the product.
 
@@ -2879,8 +2912,13 @@ on both sides of the select (``bist_halves``) and in each macro of each
 SRAM (``bist_each_half``). An assertion at the macro pins holds that at
 most one macro of an SRAM is enabled and that the other has every
 control low. The wrapper gets coverage and a mutant draw of its own
-(``signoff/tarvos_fb_lp_mutants.toml``). Every own check of release 1.8
-runs on the derivative, and a pin check holds its LEF to the product's.
+(``signoff/tarvos_fb_lp_mutants.toml``). The own checks of release 1.8 that hold the
+layout, the buffers or the SRAMs run on the derivative (the table,
+count and null-phase checks hold the mapper, which the wrapper does not
+touch, and run with the product's on the shared RTL), ``make
+wrapper-check`` runs the derivative's wrapper against the product's in
+every cycle on directed and random accesses, and a pin check holds the
+derivative's LEF to the product's.
 The derivative's goals are the product's: power at most 11.5 mW on the
 workload at 103 MHz by sign-off and cell area at most 436,113 um2,
 with the per-access total against 11.5 mW as an own goal.

@@ -507,10 +507,11 @@ and the other keeps its enable, write and read inputs low. The read data
 of the macro that was read pass to the capture register in the same
 cycle as in the product, so every port, register and cycle of this
 specification holds for the derivative. The derivative departs from
-requirement 2, which gives the product eight 1024x64 macros, with
-sixteen 512x64 macros, and from requirement 8, which starts the product
-at 52% utilization, with about 59% of cells and macros in the product's
-outline. The product keeps both.
+the requirements in two ways: it has sixteen 512x64 macros where the
+requirements give the product eight 1024x64 macros, and it fills the
+product's outline at about 59% of cells and macros where the
+requirements start the product at 52% utilization. The product keeps
+both.
 
 5 Throughput
 ============
@@ -630,6 +631,12 @@ decoders and read path that the test detects and those it does not.
    and read data select gates
    Read select registers (one-hot select    no            scan tests them; a select stuck at 1 can leave
    of the capture banks)                                  every compare equal
+   Low-power derivative: macro select       yes           each March element writes the two macros'
+   decode, select register and select                     words of one local address at different
+   gates of an SRAM                                       times, so a read of the wrong macro meets
+                                                          a stale value; scan cannot see these faults,
+                                                          since the macros' outputs are unknown in
+                                                          capture
    Coupling between SRAMs                   no            the eight SRAMs are separate arrays
    Retention (data lost over time)          no            the test has no pause element
    Linked coupling faults, neighbourhood    no            beyond March C-
