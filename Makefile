@@ -19,6 +19,12 @@ SCAN_NETLIST ?= build/tarvos_fb_compact/final.v
 BIST_NETLIST ?= build/tarvos_fb_compact/final.v
 endif
 
+# So is the low-power derivative (VARIANT=lp).
+ifeq ($(VARIANT),lp)
+SCAN_NETLIST ?= build/tarvos_fb_lp/final.v
+BIST_NETLIST ?= build/tarvos_fb_lp/final.v
+endif
+
 .PHONY: help tables ci $(CI_STEPS)
 
 help:
@@ -59,6 +65,7 @@ include tb/power_runs.mk
 include tb/assertions.mk
 include tb/tables.mk
 include tb/count.mk
+include tb/wrapper.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/test_power.mk

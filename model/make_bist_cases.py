@@ -518,9 +518,71 @@ def case_bist_netlist():
     return case
 
 
+# ----------------------------------------------------------------
+# Runs of the low-power derivative
+# ----------------------------------------------------------------
+
+# Its SRAMs are two 512x64 macros each. Word bit 3 selects the macro and the other bits give
+# the local address, so words 7 and 8 lie either side of the select boundary, and words 7
+# and 16 are neighbours inside macro 0, as are 15 and 24 inside macro 1. The runs pass on
+# the product too.
+def macro_of(word):
+    return (word >> 3) & 1
+
+
+def case_bist_halves():
+    sram = 2
+    # each test's faults, and its first fail as address, background and element
+    plan = [
+        ([("stuck1", 7, 12)], (7, 0, 1)),
+        ([("stuck0", 8, 51)], (8, 0, 2)),
+        ([("transition_rise", 1015, 0)], (1015, 0, 2)),
+        ([("transition_fall", 1016, 63)], (1016, 0, 1)),
+        # both macros in one test, the higher word failing first
+        ([("stuck0", 7, 30), ("stuck1", 8, 30)], (8, 0, 1)),
+        # neighbours within one macro
+        ([("invert_rise", 7, 5, 16, 5)], (16, 0, 1)),
+        ([("alias", 15, 24)], (24, 0, 1)),
+    ]
+    faults = []
+    for number, (entries, _) in enumerate(plan):
+        for kind, word, *rest in entries:
+            if kind == "alias":
+                faults.append(windowed(number, kind, sram, word, word2=rest[0]))
+            else:
+                faults.append(windowed(number, kind, sram, word, *rest))
+    assert all(macro_of(fault.word) == macro_of(fault.word2) for fault in faults if fault.family != "cell")
+    case = BistCase("bist_halves", "faults either side of the macro select of one SRAM, and within a macro across "
+                    "it", 43, faults)
+    opening(case)
+    for number, (_, first) in enumerate(plan):
+        result = case.fault_test(number)
+        expect_first(result, sram, *first)
+        assert result.flags == 1 << sram
+    return case
+
+
+def case_bist_each_half():
+    plan = [("stuck1", 0, 0, 0), ("stuck0", 0, 8, 63), ("transition_rise", 1, 519, 17),
+            ("transition_fall", 1, 600, 40), ("stuck0", 2, 263, 31), ("stuck1", 2, 15, 32),
+            ("transition_fall", 3, 1015, 7), ("transition_rise", 3, 1016, 56), ("stuck1", 4, 134, 12),
+            ("stuck0", 4, 77, 4), ("transition_rise", 5, 770, 63), ("stuck1", 5, 344, 1),
+            ("stuck0", 6, 48, 44), ("transition_fall", 6, 457, 20), ("stuck1", 7, 901, 9),
+            ("stuck0", 7, 1023, 2)]
+    assert [(sram, macro_of(word)) for _, sram, word, _ in plan] == [(sram, half) for sram in range(8)
+                                                                    for half in range(2)]
+    faults = [windowed(number, kind, sram, word, bit) for number, (kind, sram, word, bit) in enumerate(plan)]
+    case = BistCase("bist_each_half", "one fault in each macro of the eight SRAMs, one test each", 44, faults)
+    opening(case)
+    for number, (_, sram, word, _) in enumerate(plan):
+        result = case.fault_test(number)
+        assert result.flags == 1 << sram and result.first.address == word and result.first.sram == sram
+    return case
+
+
 RUNS = [case_bist_clean, case_bist_stuck, case_bist_transition, case_bist_alias, case_bist_coupling,
         case_bist_each_sram, case_bist_refused, case_bist_during, case_bist_resets, case_bist_scan,
-        case_bist_undetected, case_bist_netlist]
+        case_bist_undetected, case_bist_netlist, case_bist_halves, case_bist_each_half]
 
 
 def main():

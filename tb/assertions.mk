@@ -7,10 +7,20 @@ ifndef BENCH_SOURCES
 $(error tb/assertions.mk needs tb/bench.mk included ahead of it)
 endif
 
-ASSERT_DIR    ?= build/assertions
-ASSERT_TABLE  := tb/assertions/plants.txt
 ASSERT_PLANTS := tb/assertions/plants
 ASSERT_BENCH  := $(filter-out $(BENCH_RTL),$(BENCH_SOURCES))
+
+# The low-power derivative runs the product's plants and those of its SRAM wrapper on its
+# own RTL, which takes rtl/lp/ as well.
+ifeq ($(VARIANT),lp)
+ASSERT_DIR    ?= build/assertions_lp
+ASSERT_TABLE  := tb/assertions/plants.txt tb/assertions/plants_lp.txt
+ASSERT_FILES  := *.sv lp/*.sv
+else
+ASSERT_DIR    ?= build/assertions
+ASSERT_TABLE  := tb/assertions/plants.txt
+ASSERT_FILES  := *.sv
+endif
 
 .PHONY: assertion-check
 
@@ -20,7 +30,10 @@ ASSERT_BENCH  := $(filter-out $(BENCH_RTL),$(BENCH_SOURCES))
 
 # $(call assert_copy,FOLDER): a fresh copy of rtl/ and the file list of the bench on it
 define assert_copy
-	rm -rf $(1); mkdir -p $(1)/rtl; cp rtl/*.sv $(1)/rtl/; \
+	rm -rf $(1); mkdir -p $(1)/rtl; \
+	for file in $$(cd rtl && ls $(ASSERT_FILES)); do \
+	  mkdir -p $(1)/rtl/$$(dirname $$file); cp rtl/$$file $(1)/rtl/$$file; \
+	done; \
 	printf '%s\n' +define+FUNCTIONAL $(addprefix $(1)/,$(BENCH_RTL)) $(ASSERT_BENCH) > $(1)/files.f
 endef
 
@@ -62,7 +75,7 @@ assertion-check:
 	  else \
 	    applied=no; echo "$$plant: no script or patch in $(ASSERT_PLANTS)" > $$dir/patch.log; \
 	  fi; \
-	  changed=$$(for file in $$(cd rtl && ls *.sv); do \
+	  changed=$$(for file in $$(cd rtl && ls $(ASSERT_FILES)); do \
 	    cmp -s rtl/$$file $$dir/rtl/$$file || echo $$file; done | sort | paste -sd, -); \
 	  expected=$$(echo $$files | tr , '\n' | sort | paste -sd, -); \
 	  if [ $$applied = no ] || [ "$$changed" != "$$expected" ]; then \

@@ -7,7 +7,6 @@ include tools/simulation.mk
 
 PYTHON         ?= python3
 VERILATOR      ?= verilator
-BENCH_DIR      ?= build/bench
 BENCH_JOBS     ?= 4
 BENCH_PERIOD   ?= 9.708
 PDK_ROOT       ?= /opt/pdk
@@ -25,6 +24,20 @@ BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort 
 # The bench's own model of the SRAM replaces the kit's in every simulation, so that faults
 # can be injected.
 BENCH_MACROS   := tb/models/sram_1024x64.sv
+SRAM_MACROS    := 8
+
+# The low-power derivative builds each SRAM from two 512x64 macros. Its bench has its own
+# folder and two more memory test runs, on faults either side of the macro select.
+ifeq ($(VARIANT),lp)
+BENCH_DIR      ?= build/bench_lp
+BENCH_RTL      := $(filter-out rtl/sram_1024x64.sv,$(BENCH_RTL)) rtl/lp/sram_1024x64.sv
+BENCH_MACROS   := tb/models/sram_512x64.sv
+SRAM_MACROS    := 16
+BIST_RUNS      += bist_halves bist_each_half
+BENCH_RUNS     += bist_halves bist_each_half
+endif
+BENCH_DIR      ?= build/bench
+
 BENCH_SOURCES  := $(BENCH_RTL) $(BENCH_MACROS) tb/models/sg13g2_slgcp_1.sv \
                   $(sort $(wildcard tb/tb_*.sv)) tb/tarvos_fb_tb.sv
 BENCH_CASES    := $(addprefix tests/cases/,$(addsuffix .txt,$(BENCH_RUNS)))
@@ -107,8 +120,8 @@ bench-4state: $(BENCH_DIR)/files.f $(BENCH_CASES)
 # The clean run and a memory test must pass, and a run with an unknown loop_time_valid inside
 # a time pass must fail on the unknown-value check, so that the check is seen to act. In the
 # first two the SRAM model requires its control and tied pins known from the core reset on,
-# and each of the eight SRAMs must report that it checked them. The memory test reads the
-# BIST registers under a full mask.
+# and each SRAM macro (eight, or sixteen in the low-power derivative) must report that it
+# checked them. The memory test reads the BIST registers under a full mask.
 xcheck: $(BENCH_DIR)/files.f tests/cases/xcheck.txt tests/cases/bist_netlist.txt
 	mkdir -p $(BENCH_DIR)/xcheck
 	$(call sim_run,$(BENCH_DIR)/files.f,+test=xcheck +sram_check_known +period_ns=$(BENCH_PERIOD)) \
@@ -122,10 +135,10 @@ xcheck: $(BENCH_DIR)/files.f tests/cases/xcheck.txt tests/cases/bist_netlist.txt
 	@grep -m 1 "BENCH FAIL" $(BENCH_DIR)/xcheck/injected.log || echo "injected run did not fail"
 	@[ "$$(grep -v '^- ' $(BENCH_DIR)/xcheck/clean.log | tail -n 1)" = "BENCH PASS" ] \
 	  && ! grep -q "BENCH FAIL" $(BENCH_DIR)/xcheck/clean.log \
-	  && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $(BENCH_DIR)/xcheck/clean.log)" = 8 ] \
+	  && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $(BENCH_DIR)/xcheck/clean.log)" = $(SRAM_MACROS) ] \
 	  && [ "$$(grep -v '^- ' $(BENCH_DIR)/xcheck/bist.log | tail -n 1)" = "BENCH PASS" ] \
 	  && ! grep -q "BENCH FAIL" $(BENCH_DIR)/xcheck/bist.log \
-	  && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $(BENCH_DIR)/xcheck/bist.log)" = 8 ] \
+	  && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $(BENCH_DIR)/xcheck/bist.log)" = $(SRAM_MACROS) ] \
 	  && grep -q "BENCH FAIL: protocol: unknown control output" $(BENCH_DIR)/xcheck/injected.log \
 	  && echo "1 passed, 0 failed" || { echo "0 passed, 1 failed"; exit 1; }
 

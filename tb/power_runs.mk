@@ -9,9 +9,19 @@ ifndef BENCH_SOURCES
 $(error power_runs.mk must be included after tb/bench.mk)
 endif
 
+# The low-power derivative's sixteen macros each report their pin check and unknown words.
+ifeq ($(VARIANT),lp)
+XPOWER_DIR     ?= build/xpower_lp
+XPOWER_WORDS   := tb/xmonitor/sram_unknown_words_512x64.sv
+XPOWER_HOLDERS := the macros of SRAMs 0 to 7
+else
 XPOWER_DIR     ?= build/xpower
+XPOWER_WORDS   := tb/xmonitor/sram_unknown_words.sv
+XPOWER_HOLDERS := SRAMs 0 to 7
+endif
+
 XPOWER_CASES   := tests/cases_power
-XPOWER_MONITOR := tb/xmonitor/tarvos_fb_xmonitor.sv tb/xmonitor/sram_unknown_words.sv
+XPOWER_MONITOR := tb/xmonitor/tarvos_fb_xmonitor.sv $(XPOWER_WORDS)
 XPOWER_PERIOD  ?= $(BENCH_PERIOD)
 
 # Each plant as KIND:FILE, a sed script in tb/xmonitor/plants and the RTL file it edits
@@ -58,11 +68,11 @@ $(XPOWER_DIR)/verilator/lanes1/simv: $(BENCH_SOURCES)
 
 # The simulator runs the bench with the monitor bound into the design and the SRAM model's
 # pin check on. A clean four-state run passes on BENCH PASS and XMONITOR PASS, with no
-# assertion error, an exit status of 0, the pin check reported by all eight SRAMs and, but
-# for the memory test, checked loop_sym words. A run from power-up must also end with unknown
-# words in all eight SRAMs, so that it is seen to start from unknown contents. A Verilator
-# build that fails leaves its runs without a simulator, so they fail, and a plant that
-# leaves its file unchanged fails its run.
+# assertion error, an exit status of 0, the pin check reported by every SRAM macro (eight, or
+# sixteen in the low-power derivative) and, but for the memory test, checked loop_sym words. A
+# run from power-up must also end with unknown words in every macro, so that it is seen to
+# start from unknown contents. A Verilator build that fails leaves its runs without a
+# simulator, so they fail, and a plant that leaves its file unchanged fails its run.
 xcheck-power:
 	@mkdir -p $(XPOWER_DIR)/plant; \
 	start=$$(date +%s%N); \
@@ -120,9 +130,9 @@ xcheck-power:
 	        && ! grep -q 'BENCH FAIL' $$log && result=pass ;; \
 	    four_state:clean) \
 	      [ $$status -eq 0 ] && [ $$bench = 1 ] && [ $$monitor = 1 ] && ! grep -q '^ERROR' $$log \
-	        && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $$log)" = 8 ] \
+	        && [ "$$(grep -c '^sram pins of SRAM [0-7] ' $$log)" = $(SRAM_MACROS) ] \
 	        && { [ $$test = bist_netlist ] || [ "$${words:-0}" -gt 0 ]; } \
-	        && { case $$test in power_*) [ $$unknown_srams = 8 ] ;; esac; } && result=pass ;; \
+	        && { case $$test in power_*) [ $$unknown_srams = $(SRAM_MACROS) ] ;; esac; } && result=pass ;; \
 	    *) \
 	      [ $$monitor = 0 ] && grep -q "^XMONITOR UNKNOWN: $$expected " $$log && grep -q '^XMONITOR FAIL' $$log \
 	        && result=pass ;; \
@@ -131,7 +141,7 @@ xcheck-power:
 	  printf '%-21s %-10s %d lanes %-10s %-4s %7d ms  %s\n' $$test $$simulator $$lanes $$kind $$result \
 	    $$milliseconds "$$(grep '^run ' $$log | cut -d: -f2)"; \
 	  [ -n "$$summary" ] && echo "  $$summary"; \
-	  [ -n "$$unknown_words" ] && echo "  unknown words left in SRAMs 0 to 7: $$unknown_words"; \
+	  [ -n "$$unknown_words" ] && echo "  unknown words left in $(XPOWER_HOLDERS): $$unknown_words"; \
 	  grep -e '^XMONITOR NOTE' -e '^XMONITOR FAIL' $$log | sed 's/^/  /'; \
 	  grep -m 1 '^XMONITOR UNKNOWN' $$log | sed 's/^/  /'; \
 	  if [ $$result = FAIL ]; then \

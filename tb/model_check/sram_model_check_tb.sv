@@ -5,29 +5,40 @@
 
 `timescale 1ns/1ps
 
+// With SRAM_CHECK_HALVES both macros of SRAM 0 in the low-power derivative (512x64) are
+// compared with the kit's 512x64 model, otherwise the 1024x64 model with the kit's 1024x64.
 module sram_model_check_tb;
+
+`ifdef SRAM_CHECK_HALVES
+  localparam int ADDRESS_BITS = 9;
+  localparam int MODELS       = 2;
+`else
+  localparam int ADDRESS_BITS = 10;
+  localparam int MODELS       = 1;
+`endif
+  localparam int WORDS = 1 << ADDRESS_BITS;
 
   // ----------------------------------------------------------------
   // Pins, shared by both models
   // ----------------------------------------------------------------
 
-  logic        A_CLK = 1'b0;
-  logic        A_MEN;
-  logic        A_WEN;
-  logic        A_REN;
-  logic [9:0]  A_ADDR;
-  logic [63:0] A_DIN;
-  logic [63:0] A_BM;
-  logic        A_BIST_CLK = 1'b0;
-  logic        A_BIST_EN;
-  logic        A_BIST_MEN;
-  logic        A_BIST_WEN;
-  logic        A_BIST_REN;
-  logic [9:0]  A_BIST_ADDR;
-  logic [63:0] A_BIST_DIN;
-  logic [63:0] A_BIST_BM;
-  wire  [63:0] model_dout;
-  wire  [63:0] kit_dout;
+  logic                    A_CLK = 1'b0;
+  logic                    A_MEN;
+  logic                    A_WEN;
+  logic                    A_REN;
+  logic [ADDRESS_BITS-1:0] A_ADDR;
+  logic [63:0]             A_DIN;
+  logic [63:0]             A_BM;
+  logic                    A_BIST_CLK = 1'b0;
+  logic                    A_BIST_EN;
+  logic                    A_BIST_MEN;
+  logic                    A_BIST_WEN;
+  logic                    A_BIST_REN;
+  logic [ADDRESS_BITS-1:0] A_BIST_ADDR;
+  logic [63:0]             A_BIST_DIN;
+  logic [63:0]             A_BIST_BM;
+  wire  [63:0]             model_dout [MODELS];
+  wire  [63:0]             kit_dout;
 
   // The kit's model does not read A_DLY, so it stays high, as the design ties it.
   wire         A_DLY = 1'b1;
@@ -36,7 +47,36 @@ module sram_model_check_tb;
   // Models
   // ----------------------------------------------------------------
 
-  // The path holds u_buffer_a and u_sram_0, so that +sram_fault can arm SRAM 0.
+`define SRAM_CHECK_PINS \
+        .A_CLK      (A_CLK), \
+        .A_MEN      (A_MEN), \
+        .A_WEN      (A_WEN), \
+        .A_REN      (A_REN), \
+        .A_ADDR     (A_ADDR), \
+        .A_DIN      (A_DIN), \
+        .A_DLY      (A_DLY), \
+        .A_BM       (A_BM), \
+        .A_BIST_CLK (A_BIST_CLK), \
+        .A_BIST_EN  (A_BIST_EN), \
+        .A_BIST_MEN (A_BIST_MEN), \
+        .A_BIST_WEN (A_BIST_WEN), \
+        .A_BIST_REN (A_BIST_REN), \
+        .A_BIST_ADDR(A_BIST_ADDR), \
+        .A_BIST_DIN (A_BIST_DIN), \
+        .A_BIST_BM  (A_BIST_BM)
+
+  // The path holds u_buffer_a and u_sram_0 (and u_macro_0 or _1), so that +sram_fault can
+  // arm SRAM 0.
+`ifdef SRAM_CHECK_HALVES
+  if (1) begin : u_buffer_a
+    if (1) begin : u_sram_0
+      RM_IHPSG13_1P_512x64_c2_bm_bist u_macro_0 (.A_DOUT(model_dout[0]), `SRAM_CHECK_PINS);
+      RM_IHPSG13_1P_512x64_c2_bm_bist u_macro_1 (.A_DOUT(model_dout[1]), `SRAM_CHECK_PINS);
+    end
+  end
+
+  RM_IHPSG13_1P_512x64_c2_bm_bist_kit u_kit (.A_DOUT(kit_dout), `SRAM_CHECK_PINS);
+`else
   if (1) begin : u_buffer_a
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_sram_0 (
         .A_CLK      (A_CLK),
@@ -46,7 +86,7 @@ module sram_model_check_tb;
         .A_ADDR     (A_ADDR),
         .A_DIN      (A_DIN),
         .A_DLY      (A_DLY),
-        .A_DOUT     (model_dout),
+        .A_DOUT     (model_dout[0]),
         .A_BM       (A_BM),
         .A_BIST_CLK (A_BIST_CLK),
         .A_BIST_EN  (A_BIST_EN),
@@ -78,6 +118,7 @@ module sram_model_check_tb;
       .A_BIST_DIN (A_BIST_DIN),
       .A_BIST_BM  (A_BIST_BM)
   );
+`endif
 
   // ----------------------------------------------------------------
   // Random source
@@ -119,16 +160,16 @@ module sram_model_check_tb;
   int         write_percent;
   int         read_percent;
   int         unknown_percent;
-  logic [9:0] hot [8];
+  logic [ADDRESS_BITS-1:0] hot [8];
 
   bit         four_state;
   int         reserved_word = -1;
   int         fill_word = 0;
 
-  function automatic logic [9:0] uniform_address();
-    logic [9:0] address;
+  function automatic logic [ADDRESS_BITS-1:0] uniform_address();
+    logic [ADDRESS_BITS-1:0] address;
     do
-      address = 10'(draw() >> 40);
+      address = ADDRESS_BITS'(draw() >> 40);
     while (int'(address) == reserved_word);
     return address;
   endfunction
@@ -148,9 +189,9 @@ module sram_model_check_tb;
     foreach (hot[k])
       hot[k] = uniform_address();
     if (chance(20) && reserved_word != 0)
-      hot[0] = 10'd0;
-    if (chance(20) && reserved_word != 1023)
-      hot[1] = 10'd1023;
+      hot[0] = '0;
+    if (chance(20) && reserved_word != WORDS - 1)
+      hot[1] = '1;
   endfunction
 
   // ----------------------------------------------------------------
@@ -176,7 +217,7 @@ module sram_model_check_tb;
     return value;
   endfunction
 
-  function automatic logic [9:0] address();
+  function automatic logic [ADDRESS_BITS-1:0] address();
     return chance(85) ? hot[below(8)] : uniform_address();
   endfunction
 
@@ -191,13 +232,13 @@ module sram_model_check_tb;
     endcase
   endfunction
 
-  // The first 1024 cycles write every word once with a full mask and known data, so that
+  // The first cycles write every word once with a full mask and known data, so that
   // later reads do not return the unwritten array.
   function automatic void fill();
     A_MEN       = fill_word != reserved_word;
     A_WEN       = 1'b1;
     A_REN       = draw() >> 63;
-    A_ADDR      = 10'(fill_word);
+    A_ADDR      = ADDRESS_BITS'(fill_word);
     A_DIN       = draw();
     A_BM        = '1;
     A_BIST_MEN  = A_MEN;
@@ -210,20 +251,20 @@ module sram_model_check_tb;
   endfunction
 
   function automatic void drive_ports();
-    if (fill_word < 1024) begin
+    if (fill_word < WORDS) begin
       fill();
       return;
     end
     A_MEN       = blur_bit(chance(enable_percent));
     A_WEN       = blur_bit(chance(write_percent));
     A_REN       = blur_bit(chance(read_percent));
-    A_ADDR      = blur(address(), 10);
+    A_ADDR      = blur(address(), ADDRESS_BITS);
     A_DIN       = blur(draw(), 64);
     A_BM        = blur(mask(), 64);
     A_BIST_MEN  = blur_bit(chance(enable_percent));
     A_BIST_WEN  = blur_bit(chance(write_percent));
     A_BIST_REN  = blur_bit(chance(read_percent));
-    A_BIST_ADDR = blur(address(), 10);
+    A_BIST_ADDR = blur(address(), ADDRESS_BITS);
     A_BIST_DIN  = blur(draw(), 64);
     A_BIST_BM   = blur(mask(), 64);
   endfunction
@@ -250,7 +291,9 @@ module sram_model_check_tb;
   logic [63:0] last_word;
 
   task automatic compare(input int point_ns);
-    string bits = "";
+    string       bits = "";
+    int          model = 0;
+    logic [63:0] dout;
 
     samples++;
     if ($isunknown(kit_dout))
@@ -258,19 +301,22 @@ module sram_model_check_tb;
     if (kit_dout !== last_word)
       new_words++;
     last_word = kit_dout;
-    if (model_dout === kit_dout)
+    while (model < MODELS && model_dout[model] === kit_dout)
+      model++;
+    if (model == MODELS)
       return;
 
+    dout = model_dout[model];
     for (int k = 63; k >= 0; k--)
-      if (model_dout[k] !== kit_dout[k]) begin
+      if (dout[k] !== kit_dout[k]) begin
         int low = k;
-        while (low > 0 && model_dout[low - 1] !== kit_dout[low - 1])
+        while (low > 0 && dout[low - 1] !== kit_dout[low - 1])
           low--;
         bits = {bits, (bits.len() > 0) ? "," : "", (low == k) ? $sformatf("%0d", k) : $sformatf("%0d:%0d", k, low)};
         k = low;
       end
-    $display("SRAM MODEL MISMATCH: cycle %0d (%0d ns into it, %0d ns), A_DOUT[%s]: model %h, kit %h",
-             cycle, point_ns, $time, bits, model_dout, kit_dout);
+    $display("SRAM MODEL MISMATCH: %scycle %0d (%0d ns into it, %0d ns), A_DOUT[%s]: model %h, kit %h",
+             (MODELS > 1) ? $sformatf("u_macro_%0d, ", model) : "", cycle, point_ns, $time, bits, dout, kit_dout);
     $display("pins: phase %0d A_BIST_EN %b | A_CLK %b A_MEN %b A_WEN %b A_REN %b A_ADDR %h A_DIN %h A_BM %h | A_BIST_CLK %b A_BIST_MEN %b A_BIST_WEN %b A_BIST_REN %b A_BIST_ADDR %h A_BIST_DIN %h A_BIST_BM %h",
              phase, A_BIST_EN, A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM, A_BIST_CLK, A_BIST_MEN,
              A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
@@ -330,7 +376,12 @@ module sram_model_check_tb;
   initial begin
     // The bench, and the arrays of both models, must all run in the mode that make asked for.
     four_state       = $isunknown(never_driven);
+`ifdef SRAM_CHECK_HALVES
+    model_four_state = $isunknown(u_buffer_a.u_sram_0.u_macro_0.memory[0])
+                       && $isunknown(u_buffer_a.u_sram_0.u_macro_1.memory[0]);
+`else
     model_four_state = $isunknown(u_buffer_a.u_sram_0.memory[0]);
+`endif
     kit_four_state   = $isunknown(u_kit.i_SRAM_1P_behavioral_bm_bist.memory[0]);
     if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("samples=%d", sample_limit)
         || !$value$plusargs("mode=%s", mode))
@@ -349,7 +400,7 @@ module sram_model_check_tb;
     // fill segment
     phase          = 0;
     switch_percent = 50;
-    segment_left   = 1024;
+    segment_left   = WORDS;
 
     // Compares at 4 ns and 9 ns of each cycle. Inputs change at 5 ns and A_BIST_EN at 6 ns,
     // apart from every clock edge, so known pins give at most one rising edge of the selected
