@@ -3,8 +3,6 @@
 # Sign-off settings shared by both speed grades
 # ----------------------------------------------------------------
 
-design = "design.json"
-
 [files]
 synth = "$layout/synth.v"
 def   = "$layout/final.def"

@@ -9,6 +9,7 @@
 # layout=FOLDER judges another one.
 include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.common.toml",
            "$layout/power.toml"]
+design  = "design.json"
 
 [vars]
 layout = "build/tarvos_fb"

@@ -10,6 +10,7 @@
 # bist_unit, and in the top's own glue, which cannot be kept. A kept
 # unit takes its submodules with it.
 include = ["signoff/tarvos_fb.limits.toml", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.common.toml"]
+design  = "design.json"
 name    = "tarvos_fb_bist_mutants"
 
 [vars]

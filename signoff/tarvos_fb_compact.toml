@@ -8,6 +8,7 @@
 # VARIANT=compact, into its own folder.
 include = ["signoff/tarvos_fb_compact.limits.toml", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.common.toml",
            "$layout/power.toml"]
+design  = "design.json"
 
 [vars]
 layout = "build/tarvos_fb_compact"

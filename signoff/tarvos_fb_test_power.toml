@@ -10,6 +10,7 @@
 # so the workload's power goals do not judge a memory test.
 include = ["signoff/$limits", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.common.toml",
            "$layout/power.toml"]
+design  = "design.json"
 
 [vars]
 layout   = "build/tarvos_fb"
