@@ -45,26 +45,32 @@ proc is_clock_gate {iterm} {
 # Regions
 # ----------------------------------------------------------------
 
-# clk enters on the east edge at the back-to-back gap. Its sinks south of
-# the gap belong to channel A, those up to the top of row 4 to channel B,
-# and the rest to the north region. The branch buffers stand in the east
-# column, where the channels open and the north region begins.
+# clk enters on the east edge beside the macro stack. Its sinks belong to
+# the channel of their rows, up to the middle of each back-to-back gap,
+# and those above the stack to the north region. The branch buffers stand
+# in the east column, where the channels open and the north region
+# begins.
 set trunk_x [expr {$east_x + $macro_width + 20.0}]
-set branch_y [dict create \
-  channel_a [expr {([lindex $channel_a 0] + [lindex $channel_a 1]) / 2.0}] \
-  channel_b [expr {([lindex $channel_b 0] + [lindex $channel_b 1]) / 2.0}] \
-  north     [expr {$north_y + 20.0}]]
+set branch_y [dict create]
+foreach name $channel_names band $channels {
+  dict set branch_y $name [expr {([lindex $band 0] + [lindex $band 1]) / 2.0}]
+}
+dict set branch_y north [expr {$north_y + 20.0}]
 
 proc clk_region {y} {
-  if {$y < $::clock_gap_y} {
-    return channel_a
-  } elseif {$y < $::clock_north_y} {
-    return channel_b
+  foreach name [lrange $::clock_channel_names 0 end-1] limit $::clock_back_gaps {
+    if {$y < $limit} {
+      return $name
+    }
+  }
+  if {$y < $::clock_north_y} {
+    return [lindex $::clock_channel_names end]
   }
   return north
 }
-set ::clock_gap_y   $gap_y
-set ::clock_north_y $north_y
+set ::clock_channel_names $channel_names
+set ::clock_back_gaps     $back_gaps
+set ::clock_north_y       $north_y
 
 # reg_clk enters on the north edge, and all its sinks lie in the north
 # region, so it has one branch, beside its pin.
@@ -84,16 +90,14 @@ proc reg_clk_region {y} {
 # bank that spans two regions, which lies in the macro gaps, where its
 # tree would take the vertical tracks.
 proc region_band {region} {
-  switch $region {
-    channel_a { return $::clock_channel_a }
-    channel_b { return $::clock_channel_b }
-    default   { return [list $::clock_north_y $::clock_core_y1] }
+  if {[dict exists $::clock_channel_bands $region]} {
+    return [dict get $::clock_channel_bands $region]
   }
+  return [list $::clock_north_y $::clock_core_y1]
 }
-set ::clock_stack_x1  [expr {$east_x + $macro_width}]
-set ::clock_channel_a $channel_a
-set ::clock_channel_b $channel_b
-set ::clock_core_y1   $core_y1
+set ::clock_stack_x1      [expr {$east_x + $macro_width}]
+set ::clock_channel_bands [dict create {*}[concat {*}[lmap name $channel_names band $channels { list $name $band }]]]
+set ::clock_core_y1       $core_y1
 
 set gated_nets {}
 set gate_region [dict create]

@@ -63,6 +63,10 @@ export CORE_AREA = 10.08 18.90 1803.36 2702.70
 # wide, with a west column of 48 um and an east column of 119 um.
 export MACRO_ROWS = 48.0 57.44 180.0 40.0
 
+# Gcell rows above the stack kept free of cells where the gap's wires
+# turn into the north band (macro_rows.tcl)
+export GAP_MOUTH_ROWS = 2
+
 # TopMetal1 strap pitch and offset from the core's west edge, in um
 # (pdn.tcl)
 export PDN_CORE_STRAPS = 75.6 30.0
@@ -179,6 +183,10 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # Layer adjustments for global routing are set in the hook, by region.
 # The repaired netlist is routed once more in full at the end.
+# Diodes beside the macro pins (global_route.tcl), as release 1.0 laid
+# them
+export MACRO_PIN_DIODES = 1
+
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_final.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -verbose

@@ -15,13 +15,15 @@ PYTHON      ?= python3
 TOP         ?= tarvos_fb
 RTL_FILES   ?= $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 
-# Two layouts of the one RTL: the product (VARIANT=product), whose layout
-# serves both speed grades and is built at the period of the faster one,
-# and the compact derivative (VARIANT=compact) in its square slot, built
-# and signed off at 103 MHz. Each has its own build folder, its layout
-# settings (config.mk, and for the derivative compact.mk over it) and its
-# sign-off configuration. Every reader of the constraints takes the period
-# from CLK_PERIOD.
+# Three layouts: the product (VARIANT=product), whose layout serves both
+# speed grades and is built at the period of the faster one, the compact
+# derivative (VARIANT=compact) in its square slot, and the low-power
+# derivative (VARIANT=lp) in the product's outline, whose SRAM wrapper
+# holds two 512x64 macros. Both derivatives are built and signed off at
+# 103 MHz. Each has its own build folder, its layout settings (config.mk,
+# and for a derivative its own file over it) and its sign-off
+# configuration. Every reader of the constraints takes the period from
+# CLK_PERIOD.
 VARIANT ?= product
 ifeq ($(VARIANT),product)
 BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)
@@ -39,8 +41,18 @@ LAYOUT_PERIOD     ?= 9.708
 OVERFLOW_LIMIT    ?= 0
 UTILIZATION_LIMIT ?= 68
 FLOORPLAN_TARGETS ?= --utilization 66 --aspect 1.0 --channel 160 200 --pin-order $(PROJECT_DIR)/flow/pin_positions.tcl
+else ifeq ($(VARIANT),lp)
+BUILD_DIR         ?= $(PROJECT_DIR)/build/$(TOP)_lp
+CONFIG_FILES       = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/lp.mk
+SIGNOFF_NAME       = $(TOP)_lp
+LAYOUT_PERIOD     ?= 9.708
+OVERFLOW_LIMIT    ?= 0
+UTILIZATION_LIMIT ?= 62
+FLOORPLAN_TARGETS ?= --utilization 59 --aspect 1.5 --channel 130 150 --rows 8 --pin-order $(PROJECT_DIR)/flow/pin_positions.tcl --pin-exact
+SRAM               = RM_IHPSG13_1P_512x64_c2_bm_bist
+RTL_FILES         := $(filter-out $(PROJECT_DIR)/rtl/sram_1024x64.sv,$(RTL_FILES)) $(PROJECT_DIR)/rtl/lp/sram_1024x64.sv
 else
-$(error VARIANT is product or compact, not $(VARIANT))
+$(error VARIANT is product, compact or lp, not $(VARIANT))
 endif
 # Set here rather than taken from the environment, where a make of the
 # other layout has exported its own period; the command line still wins.
@@ -72,7 +84,7 @@ HOLD_PREFIX            ?= hold
 FINAL_IMAGE_RESOLUTION ?= 4.0
 
 VIEWS        = $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM         = RM_IHPSG13_1P_1024x64_c2_bm_bist
+SRAM        ?= RM_IHPSG13_1P_1024x64_c2_bm_bist
 CELL_LIBERTY = $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                $(VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -335,9 +347,12 @@ equivalence: $(SYNTH_STAMP)
 # proved equal to it, and which this synthesis netlist must match
 # register by register. The final netlist is then proved equal to the
 # frozen RTL. Clock gates count as load enables. A patch, where one is
-# named, is applied to the frozen sources first.
+# named, is applied to the frozen sources first. The low-power
+# derivative's frozen RTL is the frozen sources with its own SRAM
+# wrapper in place of the product's.
 FROZEN_COMMIT ?= 4a470fd
 FROZEN_PATCH  ?=
+FROZEN_WRAPPER = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/rtl/lp/sram_1024x64.sv)
 FROZEN_DIR     = $(BUILD_REAL)/frozen
 FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$')
 FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
@@ -347,6 +362,7 @@ equivalence-frozen: $(FINAL_STAMP)
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/synth
 	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl $(FROZEN_PATCH) | tar -x -C $(FROZEN_DIR)
 	$(if $(FROZEN_PATCH),patch -p1 -s -f --no-backup-if-mismatch -d $(FROZEN_DIR) < $(FROZEN_DIR)/$(FROZEN_PATCH))
+	$(if $(FROZEN_WRAPPER),rm -rf $(FROZEN_DIR)/rtl/lp && cp $(FROZEN_WRAPPER) $(FROZEN_DIR)/rtl/sram_1024x64.sv)
 	$(call synthesize_in,$(FROZEN_DIR)/synth,$(FROZEN_RTL))
 	$(FROZEN_CHECK) --netlist $(FROZEN_DIR)/synth/$(TOP).v --hints $(FROZEN_DIR)/synth/stages \
 	    --work $(FROZEN_DIR)/own
@@ -479,7 +495,7 @@ check-utilization: $(FINAL_STAMP)
 ifeq ($(VARIANT),product)
 SRAM_POWER_RUNS = $(TOP):9.708 $(TOP)_120:8.333
 else
-SRAM_POWER_RUNS = $(TOP)_compact:9.708
+SRAM_POWER_RUNS = $(SIGNOFF_NAME):9.708
 endif
 SRAM_TYP_LIBERTY = $(VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 
@@ -527,9 +543,14 @@ CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilizat
          xcheck xcheck-120 bench-120 sram-model-check-full equivalence-frozen check-macro-power table-check table-planted count-check \
          count-planted null-timing-check null-timing-planted access-check access-planted access-scoreboard \
          access-scoreboard-planted xcheck-power assertion-check
-else
+else ifeq ($(VARIANT),compact)
 CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist map-netlist xcheck \
          equivalence-frozen check-macro-power
+else
+CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist map-netlist xcheck \
+         equivalence-frozen check-macro-power sram-model-check-full access-check access-planted access-scoreboard \
+         access-scoreboard-planted xcheck-power assertion-check wrapper-check wrapper-check-planted pin-check \
+         pin-check-planted
 endif
 
 checks:
@@ -553,7 +574,7 @@ checks:
 ifeq ($(VARIANT),product)
 SIGNOFF_CONFIGS = signoff/$(TOP).toml signoff/$(TOP)_120.toml
 else
-SIGNOFF_CONFIGS = signoff/$(TOP)_compact.toml
+SIGNOFF_CONFIGS = signoff/$(SIGNOFF_NAME).toml
 endif
 
 signoff-layout: $(FINAL_STAMP)
@@ -566,6 +587,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layout VARIANT=product || status=1; \
 	$(MAKE) --no-print-directory signoff-layout VARIANT=compact || status=1; \
+	$(MAKE) --no-print-directory signoff-layout VARIANT=lp || status=1; \
 	exit $$status
 
 flow-clean:

@@ -84,8 +84,10 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 8} {
-  fail "found [llength $macros] macros, expected 8"
+# Eight SRAMs of one macro, or of two in the low-power derivative
+set expected [expr {[llength [lsearch -all -regexp [lmap inst $macros { $inst getName }] {u_macro_[01]$}]] ? 16 : 8}]
+if {[llength $macros] != $expected} {
+  fail "found [llength $macros] macros, expected $expected"
 }
 
 # ----------------------------------------------------------------

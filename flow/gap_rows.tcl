@@ -70,3 +70,28 @@ for {set center [expr {$core_x0 + $strap_offset}]} {$center < $core_x1} {set cen
   puts [format "gap_rows: %d row pieces under the strap at %.2f um taken out up to %.2f um" \
     $removed $center [expr {$strap_y1 / double($dbu)}]]
 }
+
+# ----------------------------------------------------------------
+# Channels kept open
+# ----------------------------------------------------------------
+
+# The macro placer sets soft blockages over spaces between macros that
+# it takes for dead space. The low-power derivative's channels of about
+# 100 um were among them on the west column, so the placer crowded the
+# buffers' cells into the east halves and global routing overflowed
+# there (trial lp-1). A soft blockage that lies wholly inside a channel
+# is taken out.
+set opened 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach band $channels {
+    lassign $band y0 y1
+    if {[$box yMin] >= round($y0 * $dbu) && [$box yMax] <= round($y1 * $dbu)} {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+      break
+    }
+  }
+}
+puts "gap_rows: $opened soft blockages taken out of the channels"

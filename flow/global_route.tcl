@@ -9,57 +9,60 @@ source [file join [file dirname [info script]] macro_rows.tcl]
 # Diodes at the macro pins
 # ----------------------------------------------------------------
 
-# The macro LEF carries no antenna data, so the antenna check cannot see
-# a long net that ends on a macro gate or starts at a macro output. A
-# diode is placed beside every macro input that logic drives and beside
-# every gate on a macro output net. Tie-cell nets need none.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-if {$diode_master eq "NULL"} {
-  error "global_route.tcl: sg13g2_antennanp is not in the libraries"
-}
-set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
-  expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
-}] 0]
-
-proc is_tied {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
+# A diode is placed beside every macro input that logic drives and beside
+# every gate on a macro output net, tie-cell nets aside, where
+# MACRO_PIN_DIODES is 1. The kit's macro LEFs give their pins' gate and
+# diffusion areas, so the antenna repair and check of the router and of
+# sign-off judge these nets without them too.
+if {$::env(MACRO_PIN_DIODES)} {
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+  if {$diode_master eq "NULL"} {
+    error "global_route.tcl: sg13g2_antennanp is not in the libraries"
   }
-  return 0
-}
+  set diode_pin [lindex [lmap mterm [$diode_master getMTerms] {
+    expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}
+  }] 0]
 
-proc add_diode {block master pin_name iterm index} {
-  set box [$iterm getBBox]
-  set inst [odb::dbInst_create $block $master "macro_diode_$index"]
-  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $inst setPlacementStatus PLACED
-  # The SRAM read data nets are dont_touch (post_cts.tcl)
-  set net  [$iterm getNet]
-  set kept [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$inst findITerm $pin_name] connect $net
-  $net setDoNotTouch $kept
-}
+  proc is_tied {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
 
-set diodes 0
-foreach entry $buffer_macros {
-  foreach iterm [[lindex $entry 2] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_tied $net]} continue
-    if {[$iterm isInputSignal]} {
-      add_diode $block $diode_master $diode_pin $iterm [incr diodes]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          add_diode $block $diode_master $diode_pin $load [incr diodes]
+  proc add_diode {block master pin_name iterm index} {
+    set box [$iterm getBBox]
+    set inst [odb::dbInst_create $block $master "macro_diode_$index"]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    # The SRAM read data nets are dont_touch (post_cts.tcl)
+    set net  [$iterm getNet]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm $pin_name] connect $net
+    $net setDoNotTouch $kept
+  }
+
+  set diodes 0
+  foreach entry $buffer_macros {
+    foreach iterm [[lindex $entry 2] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [is_tied $net]} continue
+      if {[$iterm isInputSignal]} {
+        add_diode $block $diode_master $diode_pin $iterm [incr diodes]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            add_diode $block $diode_master $diode_pin $load [incr diodes]
+          }
         }
       }
     }
   }
+  puts "global_route.tcl: $diodes diodes at macro pins"
 }
-puts "global_route.tcl: $diodes diodes at macro pins"
 
 global_connect
 detailed_placement

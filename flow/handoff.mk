@@ -192,9 +192,19 @@ HANDOFF_ABSTRACT_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/abstract_check.py --le
 # and handoff-15; the 1.5 tables, of handoff-10 and handoff-11, stay for
 # release 1.6)
 SUPPLY_REFERENCE    ?= 1.6
+HANDOFF_SUPPLY_NOTE  = supply pins against those of release $(SUPPLY_REFERENCE)
 HANDOFF_SUPPLY_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/supply_pins.py --lef $(HANDOFF_DIR)/lef/$(TOP).lef \
     --nets $(HANDOFF_POWER_PINS) $(HANDOFF_GROUND_PINS) \
     --reference $(PROJECT_DIR)/flow/handoff/supply_pins_$(VARIANT)_$(SUPPLY_REFERENCE).txt
+
+# The low-power derivative's abstract is held to the product's by the pin
+# check (footprint, signal pins, full-height supply straps), which lists
+# its short straps as its difference.
+ifeq ($(VARIANT),lp)
+HANDOFF_SUPPLY_NOTE  = footprint, signal pins and full-height supply straps against the product's abstract
+HANDOFF_SUPPLY_CHECK = $(call PIN_ABSTRACT,$(TOP)) && $(PYTHON) $(PROJECT_DIR)/scripts/pin_check.py \
+    --config $(PROJECT_DIR)/flow/config.mk --product $(PIN_CHECK_PRODUCT) --derivative $(HANDOFF_DIR)/lef/$(TOP).lef
+endif
 
 HANDOFF_MANIFEST = $(PYTHON) $(PROJECT_DIR)/scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
     --run $(HANDOFF_RUN) --project $(PROJECT_DIR) --source $(HANDOFF_ODB) $(HANDOFF_DEF) $(HANDOFF_GDS) \
@@ -226,7 +236,7 @@ handoff:
 	@$(call handoff_note,netlist/$(TOP)_logic.v,final netlist without physical-only cells,$(HANDOFF_VIEWS))
 	@$(call handoff_quiet,$(HANDOFF_VIEWS),views)
 	@$(call handoff_note,check/abstract.txt,LEF abstract against the outline and signal pins of release 1.2,$(HANDOFF_ABSTRACT_CHECK))
-	@$(call handoff_note,check/supply_pins.txt,supply pins against those of release $(SUPPLY_REFERENCE),$(HANDOFF_SUPPLY_CHECK))
+	@$(call handoff_note,check/supply_pins.txt,$(HANDOFF_SUPPLY_NOTE),$(HANDOFF_SUPPLY_CHECK))
 	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_note,spef/$(TOP)_$(corner).spef,parasitics of the $(corner) corner,$(HANDOFF_PARASITICS)) &&) true
 	@$(call handoff_quiet,$(HANDOFF_PARASITICS),parasitics)
 	@$(call handoff_note,check/parasitics.txt,SPEFs read back by the timer,$(HANDOFF_SPEF_CHECK))
@@ -273,3 +283,53 @@ handoff:
 	    cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/check/$(grade)/model_check_$(mode).txt) \
 	    $(HANDOFF_DIR)/check/$(grade)/standalone_sdc.txt;) \
 	  exit $$status
+
+# ----------------------------------------------------------------
+# Pin check of the low-power derivative
+# ----------------------------------------------------------------
+
+.PHONY: pin-abstracts pin-check pin-check-planted
+
+# Abstracts of the product and of the low-power derivative, written from
+# each layout's final database by the hand-off's own step, whatever
+# VARIANT is. The hand-off runs the check on its own abstracts.
+PIN_CHECK_PRODUCT    ?= $(PROJECT_DIR)/build/$(TOP)/pin_check/$(TOP).lef
+PIN_CHECK_DERIVATIVE ?= $(PROJECT_DIR)/build/$(TOP)_lp/pin_check/$(TOP).lef
+PIN_ABSTRACT = layout=$$(realpath $(PROJECT_DIR)/build/$(1)) && mkdir -p $$layout/pin_check && cd $$layout/pin_check && \
+    env ODB=$$layout/layout/results/ihp-sg13g2/$(TOP)/base/6_final.odb LEF=$$layout/pin_check/$(TOP).lef \
+    NETLIST=$$layout/pin_check/$(TOP).v LOGIC_NETLIST=$$layout/pin_check/$(TOP)_logic.v \
+    $(LAYOUT_RUN) $(PROJECT_DIR)/flow/handoff/views.tcl > $$layout/pin_check/views.log 2>&1 \
+    || { tail -5 $$layout/pin_check/views.log; exit 1; }
+
+pin-abstracts:
+	@$(call PIN_ABSTRACT,$(TOP))
+	@$(call PIN_ABSTRACT,$(TOP)_lp)
+
+# The derivative shares the product's outline and core, so the product's
+# CORE_AREA decides which supply shapes are full-height straps.
+pin-check: $(if $(filter command line,$(origin PIN_CHECK_DERIVATIVE)),,pin-abstracts)
+	@for lef in $(PIN_CHECK_PRODUCT) $(PIN_CHECK_DERIVATIVE); do \
+	  test -f $$lef || { echo "pin-check: FAIL, no abstract $$lef (make handoff of that layout)"; exit 1; }; \
+	done
+	@$(PYTHON) $(PROJECT_DIR)/scripts/pin_check.py --config $(PROJECT_DIR)/flow/config.mk \
+	  --product $(PIN_CHECK_PRODUCT) --derivative $(PIN_CHECK_DERIVATIVE)
+
+# A copy of the product's abstract stands in for the derivative, with
+# cell_const[0] (Metal3, west edge) one track of 0.42 um up. The check
+# must fail on that pin and on nothing else.
+pin-check-planted: $(if $(filter command line,$(origin PIN_CHECK_PRODUCT)),,pin-abstracts)
+	@test -f $(PIN_CHECK_PRODUCT) || { echo "pin-check-planted: FAIL, no abstract $(PIN_CHECK_PRODUCT)"; exit 1; }
+	@dir=$(PROJECT_DIR)/build/$(TOP)_lp/pin_check; pin='cell_const[0]'; mkdir -p $$dir; \
+	  awk -v pin="$$pin" '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	    inside && $$1 == "RECT" { printf "        RECT  %s %.3f %s %.3f ;\n", $$2, $$3 + 0.42, $$4, $$5 + 0.42; moved++; next } \
+	    $$1 == "END" && $$2 == pin { inside = 0 } { print } END { exit moved != 1 }' \
+	    $(PIN_CHECK_PRODUCT) > $$dir/planted.lef || \
+	    { echo "pin-check-planted: FAIL, $$pin has not one rectangle to move"; exit 1; }; \
+	  $(PYTHON) $(PROJECT_DIR)/scripts/pin_check.py --config $(PROJECT_DIR)/flow/config.mk \
+	    --product $(PIN_CHECK_PRODUCT) --derivative $$dir/planted.lef > $$dir/planted.txt; status=$$?; \
+	  grep -v '^PASS' $$dir/planted.txt; \
+	  failed=$$(grep -c '^FAIL' $$dir/planted.txt); \
+	  named=$$(awk -v pin="$$pin" '$$1 == "FAIL" && $$2 == "pin" && $$3 == pin' $$dir/planted.txt | wc -l); \
+	  if [ $$status -eq 1 ] && [ $$failed -eq 1 ] && [ $$named -eq 1 ]; then \
+	    echo "pin-check-planted: PASS, the check failed on $$pin alone"; \
+	  else echo "pin-check-planted: FAIL, exit status $$status, $$failed FAIL lines, $$named on $$pin"; exit 1; fi

@@ -5,11 +5,17 @@
 
 source [file join [file dirname [info script]] macro_rows.tcl]
 
-# Buffer A takes rows 1 and 2, buffer B rows 3 and 4. Macros 0 and 1 of a
-# buffer stand in its lower row, west then east.
+# Buffer A takes the lower half of the rows, buffer B the upper. In the
+# product SRAMs 0 and 1 of a buffer stand in its lower row, west then
+# east. In the low-power derivative each pair of rows across a channel
+# holds two SRAMs, west then east, macro 0 below and macro 1 above.
 foreach entry $buffer_macros {
-  lassign $entry buffer index inst
-  set row [expr {($buffer eq "a" ? 1 : 3) + $index / 2}]
+  lassign $entry buffer index inst half
+  if {$half eq ""} {
+    set row [expr {($buffer eq "a" ? 1 : 3) + $index / 2}]
+  } else {
+    set row [expr {($buffer eq "a" ? 1 : 5) + 2 * ($index / 2) + $half}]
+  }
   set x   [expr {$index % 2 == 0 ? $west_x : $east_x}]
   set y   $row_y($row)
 
@@ -38,8 +44,12 @@ foreach entry $buffer_macros {
 # the columns, whose vertical tracks the buffers' buses already take, so
 # global routing overflowed where the placer filled the gap.
 set column_gap [list [expr {$west_x + $macro_width}] $row_y(1) $east_x $mouth_y]
-set row_gap    [list $west_x [expr {$row_y(2) + $macro_height}] [expr {$east_x + $macro_width}] $row_y(3)]
-foreach gap [list $column_gap $row_gap] {
+set gaps [list $column_gap]
+for {set row 2} {$row < $row_count} {incr row 2} {
+  lappend gaps [list $west_x [expr {$row_y($row) + $macro_height}] [expr {$east_x + $macro_width}] \
+    $row_y([expr {$row + 1}])]
+}
+foreach gap $gaps {
   lassign $gap x0 y0 x1 y1
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]

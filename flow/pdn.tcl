@@ -38,7 +38,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAM supply pins run upright on Metal4. VDD! reaches only the
 # periphery band (about 39 um next to the signal pins), so the Metal5
 # pitch must stay under that band in either orientation.
-define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_1024x64_c2_bm_bist \
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_masters [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells [lsort -unique $sram_masters] \
   -orient {R0 MX} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 30.24 -offset 5.04

@@ -42,7 +42,7 @@ if {[llength $read_buffers]} {
 # The macros' Liberty gives their read data pins a capacitance limit of
 # 6.4e-14 pF, which no load meets, so every later repair would buffer
 # these nets again. They are kept as they are from here on.
-foreach macro [get_cells -hierarchical *u_macro] {
+foreach macro [get_cells -hierarchical * -filter "is_memory"] {
   foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
     set_dont_touch [get_nets -of_objects $pin]
   }

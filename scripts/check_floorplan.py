@@ -14,7 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_audit  # noqa: E402
 
 UTILIZATION_SPAN = 2.0      # percent either way of the target utilization
-BACK_TO_BACK = (30.0, 50.0) # um between rows 2 and 3
+BACK_TO_BACK = (30.0, 50.0) # um between rows that stand back to back
 CHAINS = {"clk": 7, "reg_clk": 1}
 LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SIDES = [
@@ -211,9 +211,12 @@ def check_outline(report, design, settings, masters, synth_masters, targets):
 
 
 def check_macros(report, design, settings, masters, core, targets):
+    # Two macros a row; in the low-power derivative (eight rows) each SRAM
+    # is two macros, macro 0 below macro 1 across a channel
+    row_count = targets.rows
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
-    report.check(len(macros) == 8, f"{len(macros)} macros (target 8)")
+    report.check(len(macros) == 2 * row_count, f"{len(macros)} macros (target {2 * row_count})")
     rows = collections.defaultdict(list)
     for name, component in sorted(macros.items()):
         box = box_of(component, masters)
@@ -221,32 +224,48 @@ def check_macros(report, design, settings, masters, core, targets):
         report.check(component["status"] == "FIXED" and component["orient"] in ("N", "FS") and inside,
                      f"macro {name} {component['status']} {component['orient']} at "
                      f"({component['x']:.2f}, {component['y']:.2f}), inside the core: {inside}")
-        match = re.search(r"u_buffer_([ab])[./\\]+u_sram_(\d)", name)
-        if not match:
+        match = re.search(r"u_buffer_([ab])[./\\]+u_sram_(\d)(?:[./\\]+u_macro_([01]))?", name)
+        if not match or (row_count == 8) != (match.group(3) is not None):
             report.check(False, f"macro {name} is in no symbol buffer")
             continue
-        rows[round(box[1], 1)].append((match.group(1), component["orient"], box))
+        rows[round(box[1], 1)].append((match.group(1), component["orient"], box, match.group(2), match.group(3)))
 
     levels = sorted(rows)
-    report.check(len(levels) == 4 and all(len(rows[level]) == 2 for level in levels),
-                 f"macros stand in {len(levels)} rows of {[len(rows[level]) for level in levels]} (target 4 rows of 2)")
-    if len(levels) != 4:
+    report.check(len(levels) == row_count and all(len(rows[level]) == 2 for level in levels),
+                 f"macros stand in {len(levels)} rows of {[len(rows[level]) for level in levels]} "
+                 f"(target {row_count} rows of 2)")
+    if len(levels) != row_count:
         return None
     buffers = [{entry[0] for entry in rows[level]} for level in levels]
     orients = [{entry[1] for entry in rows[level]} for level in levels]
-    report.check(buffers == [{"a"}, {"a"}, {"b"}, {"b"}],
-                 f"rows from the south hold buffers {[''.join(sorted(b)) for b in buffers]} (target a a b b)")
-    report.check(orients == [{"FS"}, {"N"}, {"FS"}, {"N"}],
-                 f"row orientations {[''.join(sorted(o)) for o in orients]} (target FS N FS N, pins facing the channels)")
+    half = row_count // 2
+    report.check(buffers == [{"a"}] * half + [{"b"}] * half,
+                 f"rows from the south hold buffers {[''.join(sorted(b)) for b in buffers]} "
+                 f"(target {' '.join(['a'] * half + ['b'] * half)})")
+    report.check(orients == [{"FS"}, {"N"}] * half,
+                 f"row orientations {[''.join(sorted(o)) for o in orients]} "
+                 f"(target {' '.join(['FS N'] * half)}, pins facing the channels)")
+    if row_count == 8:
+        # Each SRAM's macro 0 and macro 1 in one column across a channel
+        split = []
+        for lower, upper in zip(levels[0::2], levels[1::2]):
+            for entry in rows[lower]:
+                above = [other for other in rows[upper] if abs(other[2][0] - entry[2][0]) < 0.01]
+                if entry[4] != "0" or len(above) != 1 or above[0][4] != "1" or above[0][3] != entry[3] \
+                        or above[0][0] != entry[0]:
+                    split.append(f"{entry[0]}{entry[3]}")
+        report.check(not split, "each SRAM's macro 0 faces its macro 1 across a channel"
+                     + (f", not so for {split}" if split else ""))
     tops = [max(entry[2][3] for entry in rows[level]) for level in levels]
-    channel_a = levels[1] - tops[0]
-    back = levels[2] - tops[1]
-    channel_b = levels[3] - tops[2]
+    channels = [levels[index + 1] - tops[index] for index in range(0, row_count, 2)]
+    backs = [levels[index + 1] - tops[index] for index in range(1, row_count - 1, 2)]
     low, high = targets.channel
-    report.check(low <= channel_a <= high and low <= channel_b <= high,
-                 f"channels A {channel_a:.1f} um and B {channel_b:.1f} um (target {low} to {high})")
-    report.check(BACK_TO_BACK[0] <= back <= BACK_TO_BACK[1],
-                 f"rows 2 and 3 back to back {back:.1f} um apart (target {BACK_TO_BACK[0]} to {BACK_TO_BACK[1]})")
+    report.check(all(low <= channel <= high for channel in channels),
+                 "channels " + ", ".join(f"{'ABCD'[index]} {channel:.1f} um" for index, channel in enumerate(channels))
+                 + f" (target {low} to {high})")
+    report.check(all(BACK_TO_BACK[0] <= back <= BACK_TO_BACK[1] for back in backs),
+                 "rows back to back " + ", ".join(f"{back:.1f}" for back in backs)
+                 + f" um apart (target {BACK_TO_BACK[0]} to {BACK_TO_BACK[1]})")
     report.check(abs(levels[0] - core[1]) < 1.0, f"lowest row at the core south edge ({levels[0] - core[1]:.2f} um)")
 
     # Keep-out: no standard cell within the halo of a macro
@@ -271,7 +290,7 @@ def check_macros(report, design, settings, masters, core, targets):
     return tops[1], levels[2]
 
 
-def check_pins(report, design, gap):
+def check_pins(report, design, gap, reference=None):
     die = design["die"]
     misplaced = []
     for name, pin in design["pins"].items():
@@ -293,7 +312,13 @@ def check_pins(report, design, gap):
     report.check(not misplaced, f"{len(design['pins'])} pins on their sides"
                  + (f", misplaced: {misplaced[:6]}" if misplaced else ""))
     clock = design["pins"].get("clk")
-    if gap and clock and clock["y"] is not None:
+    if reference is not None:
+        moved = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")
+                 and (name not in reference or pin["x"] is None
+                      or abs(pin["x"] - reference[name][0]) > 0.005 or abs(pin["y"] - reference[name][1]) > 0.005)]
+        report.check(not moved, f"every signal pin at its position in the reference pin file"
+                     + (f", not so: {moved[:6]}" if moved else ""))
+    elif gap and clock and clock["y"] is not None:
         report.check(gap[0] <= clock["y"] <= gap[1],
                      f"clk at y {clock['y']:.2f} um, between the channels ({gap[0]:.2f} to {gap[1]:.2f})")
     else:
@@ -477,6 +502,10 @@ def main():
     parser.add_argument("--channel", nargs=2, type=float, required=True, metavar=("MIN", "MAX"),
                         help="range of the channels between facing macro rows, um")
     parser.add_argument("--pin-order", help="place_pin file whose order of pins along each edge the layout keeps")
+    parser.add_argument("--pin-exact", action="store_true",
+                        help="every pin stands exactly where the --pin-order file puts it")
+    parser.add_argument("--rows", type=int, choices=(4, 8), default=4,
+                        help="macro rows: 4 of one macro an SRAM, 8 of two macros an SRAM")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--top", default="tarvos_fb")
     options = parser.parse_args()
@@ -492,7 +521,9 @@ def main():
             raise CheckError(f"no LEF for masters {sorted(unknown)[:5]}")
         core = check_outline(report, design, settings, masters, synth_masters, options)
         gap = check_macros(report, design, settings, masters, core, options)
-        check_pins(report, design, gap)
+        if options.pin_exact and not options.pin_order:
+            raise CheckError("--pin-exact needs --pin-order")
+        check_pins(report, design, gap, read_pin_file(options.pin_order) if options.pin_exact else None)
         if options.pin_order:
             check_pin_order(report, design, read_pin_file(options.pin_order))
         check_scan(report, design, masters)

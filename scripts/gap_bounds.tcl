@@ -19,8 +19,8 @@ foreach inst [$block getInsts] {
     lappend macros [$inst getBBox]
   }
 }
-if {[llength $macros] != 8} {
-  puts "$check_name: FAIL, [llength $macros] macros, expected 8"
+if {[llength $macros] ni {8 16}} {
+  puts "$check_name: FAIL, [llength $macros] macros, expected 8 or 16"
   exit 1
 }
 set gap_x0   [lindex [lsort -integer [lmap box $macros { $box xMax }]] 0]

@@ -40,7 +40,7 @@ proc registers_named {pattern} {
   return $cells
 }
 
-set macros      [get_cells -hierarchical *u_macro]
+set macros      [get_cells -hierarchical * -filter "is_memory"]
 set macro_clock [get_pins -of_objects $macros -filter "name == A_CLK"]
 set macro_in    {}
 foreach pin [get_pins -of_objects $macros -filter "direction == input"] {

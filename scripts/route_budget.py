@@ -32,8 +32,8 @@ def macro_boxes(design, masters):
         if master["class"] == "BLOCK":
             boxes[name] = (component["x"], component["y"], component["x"] + master["width"],
                            component["y"] + master["height"], component["orient"])
-    if len(boxes) != 8:
-        raise CheckError(f"{len(boxes)} macros in the DEF, expected 8")
+    if len(boxes) not in (8, 16):
+        raise CheckError(f"{len(boxes)} macros in the DEF, expected 8 or 16")
     return boxes
 
 
@@ -86,8 +86,8 @@ def main():
     for box in macros.values():
         rows[round(box[1], 2)].append(box)
     levels = sorted(rows)
-    if len(levels) != 4 or any(len(rows[level]) != 2 for level in levels):
-        print("route_budget: FAIL the macros do not stand in four rows of two", file=sys.stderr)
+    if len(levels) != len(macros) // 2 or any(len(rows[level]) != 2 for level in levels):
+        print("route_budget: FAIL the macros do not stand in rows of two", file=sys.stderr)
         return 2
     west = min(box[0] for box in macros.values())
     gap = (min(box[2] for box in macros.values()), max(box[0] for box in macros.values()))
@@ -109,7 +109,7 @@ def main():
         status |= len(crossing) > tracks
 
     # Horizontal passes along each channel at the column gap
-    channels = [("channel A", top[0], levels[1]), ("channel B", top[2], levels[3])]
+    channels = [(f"channel {'ABCD'[index // 2]}", top[index], levels[index + 1]) for index in range(0, len(levels), 2)]
     middle_x = (gap[0] + gap[1]) / 2
     for name, y0, y1 in channels:
         crossing = [box for box in nets if box[0] < middle_x < box[2] and y0 <= box[1] and box[3] <= y1]

@@ -1,0 +1,71 @@
+# ----------------------------------------------------------------
+# lp.mk
+# Layout settings of the low-power derivative, over config.mk
+# ----------------------------------------------------------------
+
+# The derivative keeps the product's outline, pins and core strap grid,
+# and its sixteen 512x64 macros stand in eight rows of two (plan,
+# section 16). It takes every setting of config.mk but those below, and
+# the flow keys each stage on both files (flow.mk, VARIANT=lp).
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+
+# Each SRAM's two macros face each other across a channel: macro 0 in
+# the lower row, mirrored, and macro 1 above it. Rows of two SRAMs stand
+# back to back. West column, column gap, channel and back-to-back gap,
+# in um, as for the product. Global routing overflowed by 22 tracks in
+# channels of 103.5 um and by 10 in channels of 122.4 um, where the
+# buffers' capture registers and the projector meet east of the column
+# gap (trials lp-2 to lp-4), and passed at 137.5 um. With the product's
+# gap of 57.44 um, 53 of each gap column's gcells were over 90% (lp-7),
+# so the gap takes 7.2 um of the west column and 14.4 um of the east
+# one: 835.36 to 914.40 um, its edges placed on the router's grid as
+# the product's are.
+export MACRO_ROWS = 40.8 79.04 135.0 40.0
+
+# The gap's wires turn into the north band above the stack. A mouth of
+# two gcell rows left gcells at 97% just above it (lp-8); eight rows
+# took most of them out (lp-9).
+export GAP_MOUTH_ROWS = 8
+
+# No unit regions: the compares of the memory test are placed freely.
+export UNIT_REGIONS =
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+# The cells spread further over the north band and the channels, which
+# took the last overflow out of channel C (trial lp-4 against lp-3).
+export PLACE_DENSITY = 0.55
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+# Half of the paths with slack above CTS_RECOVER_MARGIN (ns) give it back
+# for cell area before the tree stage's repair, as in the compact
+# derivative.
+export CTS_RECOVER_POWER  = 50
+export CTS_RECOVER_MARGIN = 1.0
+
+# ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+
+# No diodes beside the macro pins: the router's antenna repair and check
+# read the pins' antenna areas from the macro LEF. The product's 1,142
+# diodes would be 2,258 here, 12,291 um2 of cell area (trial lp-5).
+export MACRO_PIN_DIODES = 0
+
+# The derivative meets setup by about 0.4 ns at global route, and the
+# stage's repair spent 92 buffers and 925 hold buffers that the ECO takes
+# out again (trial lp-6), so it is left out, as in the compact
+# derivative. Slew, capacitance and hold are repaired on extracted wires
+# in the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
