@@ -10,6 +10,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG         = signoff/tarvos_fb.toml
 SIGNOFF_CONFIG_120     = signoff/tarvos_fb_120.toml
 SIGNOFF_CONFIG_COMPACT = signoff/tarvos_fb_compact.toml
+SIGNOFF_CONFIG_LP      = signoff/tarvos_fb_lp.toml
 CI_STEPS               = ci-place ci-function ci-equivalence ci-early
 
 # The derivative's layout (VARIANT=compact) is scan tested and runs the
@@ -31,12 +32,12 @@ help:
 	@echo "make bench          testbench runs at two lanes"
 	@echo "make bench-lanes1   the same runs with the design at one lane"
 	@echo "make scan-shift     scan test of the final netlist, one capture edge a pattern"
-	@echo "make place          synthesis, floorplan, scan and placement (VARIANT=compact for the derivative)"
-	@echo "make final          clock trees, routing, ECO and GDS (VARIANT=compact for the derivative)"
-	@echo "make checks         the own checks of the final layout (VARIANT=compact for the derivative)"
+	@echo "make place          synthesis, floorplan, scan and placement (VARIANT=compact or lp for a derivative)"
+	@echo "make final          clock trees, routing, ECO and GDS (VARIANT=compact or lp for a derivative)"
+	@echo "make checks         the own checks of the final layout (VARIANT=compact or lp for a derivative)"
 	@echo "make bench-120      the runs that the clock ratio can change, at the 120 MHz period"
 	@echo "make sram-model-check  the bench's SRAM model against the kit's (SRAM_CHECK_DRAW=short or full)"
-	@echo "make signoff        both layouts to GDS, the three sign-off runs and the own checks"
+	@echo "make signoff        the three layouts to GDS, the four sign-off runs and the own checks"
 	@echo "make ci             the checks that continuous integration runs"
 	@echo "make handoff        views of the final layout for the chip team (HANDOFF_RUN=name of the run)"
 	@echo "make test-power     power of the final layout during the memory test, at both periods"
@@ -53,6 +54,8 @@ help:
 	@echo "make access-scoreboard-planted  the scoreboard on copies of the RTL with a wrong carrier mode"
 	@echo "make xcheck-power   four-state runs from power-up: no unknown at a port, the clipper or an SRAM"
 	@echo "make assertion-check  each RTL assertion of the access skips fires on its planted fault"
+	@echo "make wrapper-check  the low-power derivative's SRAM wrapper against the product's in every cycle"
+	@echo "make pin-check      the low-power derivative's abstract against the product's (footprint, pins, straps)"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
@@ -77,24 +80,33 @@ include flow/test_power.mk
 # Each step runs even when an earlier one failed, and the summary line
 # counts them.
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; times=; \
 	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	  times="$$times $$step $$(($$(date +%s) - start)) s,"; \
 	done; \
+	echo "ci: time by step:$${times%,}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # sign-off of the lock, the design files, the bench, its coverage and mutants;
-# the configurations read the feed points that placement writes. All
-# configurations share the RTL and the bench, so coverage and mutants run
-# once, over all modules and again in the memory test unit alone. The
-# runs that the clock ratio can change run at 8.333 ns too.
+# the configurations read the feed points that placement writes. The
+# configurations share the bench and, but for the low-power derivative's
+# SRAM wrapper, the RTL, so coverage and mutants run over all modules,
+# again in the memory test unit alone, and in the wrapper with the
+# symbol buffer around it. The runs that the clock ratio can change run
+# at 8.333 ns too.
 ci-function: ci-place
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	signoff run signoff/tarvos_fb_bist_mutants.toml --only mutants --out build/signoff/ci_bist_mutants
 	signoff run $(SIGNOFF_CONFIG_120) --only lock,design,bench --out build/signoff/ci_120
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
+	signoff run $(SIGNOFF_CONFIG_LP) --only lock,design,bench --out build/signoff/ci_lp
+	signoff run signoff/tarvos_fb_lp_mutants.toml --only mutants --out build/signoff/ci_lp_mutants
+	$(MAKE) --no-print-directory wrapper-check
+	$(MAKE) --no-print-directory wrapper-check-planted
 	$(MAKE) --no-print-directory bench-120
 	$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=short
 	$(MAKE) --no-print-directory table-check
@@ -104,19 +116,31 @@ ci-function: ci-place
 	$(MAKE) --no-print-directory access-check
 	$(MAKE) --no-print-directory xcheck-power
 	$(MAKE) --no-print-directory assertion-check
+	$(MAKE) --no-print-directory assertion-check VARIANT=lp
+	$(MAKE) --no-print-directory access-check VARIANT=lp
+	$(MAKE) --no-print-directory xcheck-power VARIANT=lp
 
-# synthesis, floorplan, scan and placement of both layouts, with their checks
+# synthesis, floorplan, scan and placement of the three layouts, with
+# their checks, side by side
 ci-place:
-	$(MAKE) --no-print-directory place VARIANT=product
-	$(MAKE) --no-print-directory place VARIANT=compact
+	@mkdir -p build; status=0; pids=; \
+	for variant in product compact lp; do \
+	  $(MAKE) --no-print-directory place VARIANT=$$variant THREADS=4 > build/ci_place_$$variant.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in product compact lp; do echo "ci-place: $$variant"; tail -n 25 build/ci_place_$$variant.log; done; \
+	exit $$status
 
 # the placed netlists against the RTL
 ci-equivalence: ci-place
 	$(MAKE) --no-print-directory equivalence VARIANT=product
 	$(MAKE) --no-print-directory equivalence VARIANT=compact
+	$(MAKE) --no-print-directory equivalence VARIANT=lp
 
 # constraints and taps on both placed layouts, the product's at both periods
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early build/$(TOP)/placed.def
 	signoff run $(SIGNOFF_CONFIG_120) --early build/$(TOP)/placed.def --out build/signoff/ci_120_early
 	signoff run $(SIGNOFF_CONFIG_COMPACT) --early build/$(TOP)_compact/placed.def --out build/signoff/ci_compact_early
+	signoff run $(SIGNOFF_CONFIG_LP) --early build/$(TOP)_lp/placed.def --out build/signoff/ci_lp_early

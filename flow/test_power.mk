@@ -9,7 +9,6 @@
 # flow/flow.mk (VARIANT, BUILD_DIR) included first.
 TEST_POWER_LAYOUT  ?= $(BUILD_DIR)
 TEST_POWER_DIR     ?= build/test_power/$(VARIANT)
-TEST_POWER_PERIODS ?= 9.708 8.333
 TEST_POWER_RUN     ?= bist_clean
 TEST_POWER_SPAN    ?= test
 TEST_POWER_THREADS ?= 4
@@ -29,12 +28,19 @@ TEST_POWER_RUN_8.333 ?= bist_netlist
 ifeq ($(VARIANT),compact)
 TEST_POWER_LIMITS_9.708    ?= tarvos_fb_compact.limits.toml
 TEST_POWER_REFERENCE_9.708 ?= build/signoff/tarvos_fb_compact/report.json
+else ifeq ($(VARIANT),lp)
+TEST_POWER_PERIODS         ?= 9.708
+TEST_POWER_LIMITS_9.708    ?= tarvos_fb_lp.limits.toml
+TEST_POWER_REFERENCE_9.708 ?= build/signoff/tarvos_fb_lp/report.json
+TEST_POWER_DESIGN          ?= design_lp.json
 else
 TEST_POWER_LIMITS_9.708    ?= tarvos_fb.limits.toml
 TEST_POWER_REFERENCE_9.708 ?= build/signoff/tarvos_fb/report.json
 TEST_POWER_REFERENCE_8.333 ?= build/signoff/tarvos_fb_120/report.json
 endif
 TEST_POWER_LIMITS_8.333 ?= tarvos_fb_120.limits.toml
+TEST_POWER_PERIODS      ?= 9.708 8.333
+TEST_POWER_DESIGN       ?= design.json
 
 test_power_run = $(or $(TEST_POWER_RUN_$(1)),$(TEST_POWER_RUN))
 TEST_POWER_PLAN = $(foreach period,$(TEST_POWER_PERIODS),$(period):$(call test_power_run,$(period)):$(TEST_POWER_LIMITS_$(period)))
@@ -77,7 +83,7 @@ test-power: $(TEST_POWER_BENCH)
 	  $(PYTHON) scripts/test_power.py window --log $$folder/window.log --span $(TEST_POWER_SPAN) --run $$run \
 	    --config $(TEST_POWER_CONFIG) --name tarvos_fb_test_power --out $$folder/window.toml || exit 1; \
 	  signoff run $$folder/window.toml --only power -j $(TEST_POWER_THREADS) --out $$folder/signoff \
-	    -D layout=$(TEST_POWER_LAYOUT) -D limits=$$limits -D period=$$period \
+	    -D layout=$(TEST_POWER_LAYOUT) -D limits=$$limits -D period=$$period -D design=$(TEST_POWER_DESIGN) \
 	    -D "workload=+test=$$run$${cases:+ $$cases}$${faults:+ $$faults} +period_ns=$$period" > $$folder/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +power|^SIGNOFF' $$folder/signoff.log; \
 	  [ $$status -eq 0 ] || { cat $$folder/signoff.log; exit 1; }; \
@@ -106,10 +112,17 @@ test-power-workload:
 # ----------------------------------------------------------------
 
 # Sign-off's power and drop checks on the workload at 103 MHz, with the
-# eight SRAMs set to draw IR_MACRO_MW in all: the data-independent figure
+# SRAM macros set to draw IR_MACRO_MW in all: the data-independent figure
 # of plan section 14.1 (extended mode, every access made but the null
-# words), which the chip's supply budget takes.
+# words), which the chip's supply budget takes. The low-power
+# derivative's 512x64 macros draw 6.49 of the 1024x64 macros' 8.78 mW in
+# normal mode (plan section 16.5), which scales 8.90 mW to 6.58 mW.
+ifeq ($(VARIANT),lp)
+IR_MACRO_MW ?= 6.58
+IR_MACROS   ?= 16
+endif
 IR_MACRO_MW ?= 8.90
+IR_MACROS   ?= 8
 IR_DIR      ?= build/ir_budget/$(VARIANT)
 IR_LIMITS    = $(TEST_POWER_LIMITS_9.708)
 IR_REPORT    = $(TEST_POWER_REFERENCE_9.708)
@@ -117,10 +130,10 @@ IR_REPORT    = $(TEST_POWER_REFERENCE_9.708)
 ir-budget:
 	@[ -f $(IR_REPORT) ] || { echo "ir-budget: missing $(IR_REPORT)"; exit 1; }
 	mkdir -p $(IR_DIR)
-	$(PYTHON) scripts/ir_budget.py --report $(IR_REPORT) --macro $(SRAM) --instances 8 --macro-mw $(IR_MACRO_MW) \
+	$(PYTHON) scripts/ir_budget.py --report $(IR_REPORT) --macro $(SRAM) --instances $(IR_MACROS) --macro-mw $(IR_MACRO_MW) \
 	  --include $(TEST_POWER_CONFIG) --out $(IR_DIR)/ir_budget.toml
 	signoff run $(IR_DIR)/ir_budget.toml --only power,ir -j $(TEST_POWER_THREADS) --out $(IR_DIR)/signoff \
-	  -D layout=$(TEST_POWER_LAYOUT) -D limits=$(IR_LIMITS) -D period=9.708 \
+	  -D layout=$(TEST_POWER_LAYOUT) -D limits=$(IR_LIMITS) -D period=9.708 -D design=$(TEST_POWER_DESIGN) \
 	  -D "workload=+test=workload +period_ns=9.708" > $(IR_DIR)/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR) +(power|ir)|^figures|^SIGNOFF' $(IR_DIR)/signoff.log; \
 	  [ $$status -eq 0 ] || exit $$status

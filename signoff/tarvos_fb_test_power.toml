@@ -10,9 +10,10 @@
 # so the workload's power goals do not judge a memory test.
 include = ["signoff/$limits", "signoff/tarvos_fb.bench.toml", "signoff/tarvos_fb.common.toml",
            "$layout/power.toml"]
-design  = "design.json"
+design  = "$design"
 
 [vars]
+design   = "design.json"
 layout   = "build/tarvos_fb"
 limits   = "tarvos_fb.limits.toml"
 period   = "9.708"
@@ -20,3 +21,8 @@ workload = "+test=bist_clean"
 
 [power]
 workload = "$workload"
+
+# The low-power derivative's macros (-D design=design_lp.json)
+[[macro]]
+name  = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/models/sram_512x64.sv"
