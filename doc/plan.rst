@@ -2630,25 +2630,25 @@ select logic, and the layout adds ties and repair at 1,216 macro pins
 in place of 616. The trials were judged by sign-off's count of cell
 area, which takes in antenna diodes and ties. The following table gives
 the classes of cells of the product (final-14) and of the trials lp-5,
-which placed a diode at every macro pin as the product does, and lp-7,
-the adopted trial (runs record of release 1.9).
+which placed a diode at every macro pin as the product does, lp-7, and
+lp-9, the release layout (runs record of release 1.9).
 
 .. table:: Table 39. Cell area by class, product and trials, um2
 
-   ==============  ==================  ==================  ==================
-   Class           Product (final-14)  lp-5                lp-7
-   ==============  ==================  ==================  ==================
-   Flops           219,691             220,292             220,292
-   Logic           136,062             150,120             149,926
-   Buffers         17,567              26,316              24,402
-   Inverters       17,086              20,544              20,437
-   Clock tree      9,615               12,432              12,421
-   Hold buffers    5,051               6,189               5,688
-   Antenna diodes  6,216               12,291              93
-   Ties            3,745               5,421               5,414
-   Others          1,871               1,847               1,847
-   All             416,904             455,453             440,520
-   ==============  ==================  ==================  ==================
+   ==============  ==================  ==========  ==========  ==========
+   Class           Product (final-14)  lp-5        lp-7        lp-9
+   ==============  ==================  ==========  ==========  ==========
+   Flops           219,691             220,292     220,292     220,270
+   Logic           136,062             150,120     149,926     149,741
+   Buffers         17,567              26,316      24,402      23,633
+   Inverters       17,086              20,544      20,437      20,071
+   Clock tree      9,615               12,432      12,421      12,610
+   Hold buffers    5,051               6,189       5,688       5,984
+   Antenna diodes  6,216               12,291      93          76
+   Ties            3,745               5,421       5,414       5,429
+   Others          1,871               1,847       1,847       1,849
+   All             416,904             455,453     440,520     439,662
+   ==============  ==================  ==========  ==========  ==========
 
 Synthesis maps each select to an AND-OR pair (21.8 um2), 11,150 um2
 for the 512 bits, and the whole block to 340,557 um2 of cells against
@@ -2670,9 +2670,9 @@ buffers the ECO took out again. Trials with the placer's timing mode
 off and with the product's placement density gave 442,587 and
 442,830 um2 (section 16.11).
 
-The adopted trial holds 440,520 um2, 4,407 um2 over the goal of
-436,113 um2 and 23,616 um2 over the product. The goal is missed after
-three attempts (lp-5, lp-6 and lp-7), and the synthesis spread of about
+The release layout lp-9 holds 439,662 um2, 3,549 um2 over the goal of
+436,113 um2 and 22,758 um2 over the product. The goal is missed after
+the attempts of lp-5 to lp-9 (section 16.11), and the synthesis spread of about
 2% (about 6,500 um2) that any change of RTL text brings is larger than
 the miss: two other writings of the select came to 344,776 and
 348,572 um2 of synthesis. The miss stands in ``tb/pending``, and the
@@ -2756,15 +2756,17 @@ core 4,812,808 um2). Cells and macros fill 58.9% of the core at
 placement (lp-7, 0.431 mm2 of placed cells and 2.402 mm2 of macros) and
 59.1% in the final layout, with a tolerance of 2 points in the
 floorplan check. The sixteen macros stand in eight rows
-of two at the south-west of the core, with the product's west column
-(48 um), column gap (57.44 um) and east column (118.9 um). Each SRAM's
+of two at the south-west of the core, with a west column of 40.8 um, a
+column gap of 79.04 um (835.36 to 914.40 um) and an east column of
+104.5 um. Each SRAM's
 macro 0 stands in an odd row, mirrored, and its macro 1 above it in
 the next row, so that both face one channel; the rows of two SRAMs stand
 back to back with 43 um between them. Buffer A takes rows 1 to 4
 (channels A and B), buffer B rows 5 to 8 (channels C and D). Each
 channel is 137.5 um (``MACRO_ROWS`` of 135 um snapped to the rows), and
 the stack rises to 2,228.76 um, 460 um above the product's, which leaves
-a north band of 474 um.
+a north band of 474 um. Eight gcell rows above the gap are kept free
+of cells (``GAP_MOUTH_ROWS``; two in the product).
 
 The macro placer sets soft blockages over spaces between macros that it
 takes for dead space. At 103.5 um the west halves of the channels were
@@ -2782,49 +2784,54 @@ must pass it in the west column, the column gap or the east column on
 Metal2 and Metal4, of whose tracks half are taken as free, 467 tracks;
 a net that crosses the column gap inside a channel takes that channel's
 Metal3 and Metal5 tracks, 90% free. The following table gives the
-demand of lp-7 against the product's.
+demand of lp-9 against the product's.
 
 .. table:: Table 41. Route demand against tracks, placed trials
 
-   ====================  ==================  ==================
-   Cut                   Product (final-14)  lp-7
-   ====================  ==================  ==================
+   ====================  ==================  ==========================
+   Cut                   Product (final-14)  lp-9
+   ====================  ==================  ==========================
    Rows 2 and 3          166 of 467          190 of 467
-   Row 4                 223 of 467          199 of 467
-   Rows 5 to 8                               299, 411, 414, 357 of 467
-   Channel A             207 of 777          101 of 589
-   Channel B             310 of 777          152 of 589
-   Channel C                                 208 of 589
-   Channel D                                 165 of 589
-   ====================  ==================  ==================
+   Row 4                 223 of 467          220 of 467
+   Rows 5 to 8                               256, 422, 410, 360 of 467
+   Channel A             207 of 777          96 of 589
+   Channel B             310 of 777          146 of 589
+   Channel C                                 213 of 589
+   Channel D                                 146 of 589
+   ====================  ==================  ==========================
 
 The channels are lightly loaded by this count. The overflow of the
 narrower trials stood in channel C just east of the column gap, where
 buffer B's capture registers, its address registers and the projector
 meet: 22 tracks with channels of 103.5 um (lp-2), 55 and 10 tracks with
 122.4 um (lp-3, and lp-4 at a placement density of 0.55), none at
-137.5 um with a density of 0.55, which the derivative takes.
+137.5 um with a density of 0.55, which the derivative takes. The rows
+between channels C and D carry twice the product's crossing nets, and
+the column gap of 57.44 um then held 53 gcells of each column over 90%
+(lp-7). The wider gap of lp-9 holds 9 gcells over 90%, at most 97%,
+all just above the mouth where the wires turn into the north band. The
+target of 90% stays missed and is listed in ``tb/pending``.
 
 16.8 Regions
 ------------
 
 No placement region is set. The following table gives the cell area of
-the adopted trial by region, against the product's final layout.
+the release layout by region, against the product's final layout.
 
 .. table:: Table 42. Cell area by region, um2
 
    ============  ==================  ==================
-   Region        Product (final-14)  lp-7
+   Region        Product (final-14)  lp-9
    ============  ==================  ==================
-   Channel A     33,338              17,255
-   Channel B     83,375              29,997
-   Channel C                         84,569
-   Channel D                         75,670
-   East column   29,323              56,865
-   North band    270,852             175,732
+   Channel A     33,338              17,157
+   Channel B     83,375              30,012
+   Channel C                         85,017
+   Channel D                         74,474
+   East column   29,323              53,875
+   North band    270,852             178,922
    ============  ==================  ==================
 
-The north band shrinks from 1.674 to 0.850 mm2 and holds 176,000 um2
+The north band shrinks from 1.674 to 0.850 mm2 and holds 179,000 um2
 of cells (21%), the clipper, the register port, half of the mapper and
 the loop's windows. The mapper's other half, the projector and buffer
 B's logic move into channels C and D (39% and 35% of their free area),
@@ -2871,9 +2878,17 @@ pins and 3,386 flops (the other 81 are on ``reg_clk``), with the macros
 and the root delays bring the port registers into 2.4 to 2.7 ns at the
 slow corner as in the product.
 
+Two changes of the tree were tried against the balance cells of
+section 16.5. With the root in the east column at the mean height of
+the region buffers (lp-p) the far groups came no earlier, since the
+pin's wire to the root added to every group, the aim rose to 2.66 ns
+and 249 cells were added. With the tree stage balancing to the mean of
+the registers (lp-q) it added 64 cells, but the ECO's first round left
+30 routing violations and an overlap, and stopped. Neither was taken.
+
 Hold is repaired at the fast corner as in the product. The write data
-and addresses now reach twice the macro inputs, and lp-7 holds 699
-hold buffers (1.29% of cell area) against the product's 595. The eight
+and addresses now reach twice the macro inputs, and lp-9 holds 737
+hold buffers (1.36% of cell area) against the product's 595. The eight
 select registers join the scan chains, which stay eight, seven on
 ``clk`` and one on ``reg_clk``, stitched by location.
 
@@ -2891,14 +2906,22 @@ minutes at eight threads, are listed in the following table.
    lp-4   channels 122.4 um, density 0.55                10 (19) tracks
    lp-5   channels 137.5 um, density 0.55                none            +1.149 ns    455,453 um2
    lp-6   no macro pin diodes, area recovery             none            +0.399 ns    441,409 um2
-   lp-7   and no global-route repair (adopted)           none            +0.376 ns    440,520 um2
+   lp-7   and no global-route repair                     none            +0.376 ns    440,520 um2
    lp-e   lp-6, placer's timing mode and recovery off    none            +1.038 ns    442,587 um2
    lp-g   lp-6 with density 0.60                         none            +0.646 ns    442,830 um2
+   lp-8   lp-7, gap 79.04 um                             none            +0.850 ns    442,839 um2
+   lp-9   lp-8, mouth of eight rows (release)            none            +1.047 ns    439,662 um2
+   lp-m   lp-9, gap 93.44 um, west column without rows   88 / 19 tracks
+   lp-p   lp-9, clock root at the regions' mean height   none            +1.106 ns    439,215 um2
+   lp-q   lp-9, tree stage balanced to the mean          none            stopped
    =====  =============================================  ==============  ===========  =============
 
 Overflow is that of the first global route, and in parentheses after
 the repairs of the stage. Setup is the ECO's figure on extracted wires
-at 9.708 ns.
+at 9.708 ns with the scan controls free, whose worst path can be a
+recovery path from the reset bypass; sign-off's functional figure was
++0.817 ns for lp-7 and +1.121 ns for lp-9. The worst gap gcell was
+100% in lp-7, 97% in lp-8 (20 gcells over 90%) and 97% in lp-9 (9).
 
 16.12 Verification and goals
 ----------------------------
@@ -2922,3 +2945,75 @@ derivative's LEF to the product's.
 The derivative's goals are the product's: power at most 11.5 mW on the
 workload at 103 MHz by sign-off and cell area at most 436,113 um2,
 with the per-access total against 11.5 mW as an own goal.
+
+16.13 Results
+-------------
+
+The release layout of the derivative is lp-9, built with ``make final
+VARIANT=lp`` from the committed RTL; its sign-off run in the workspace
+gives the figures below, and the clean-clone run and the release runs
+are given in the release notes. The following table sets it against
+the product's layout final-14 at 103 MHz (signoff-20).
+
+.. table:: Table 45. The low-power derivative against the product
+
+   ====================================  ===========================  ===========================
+   Figure                                Product (final-14)           Derivative (lp-9)
+   ====================================  ===========================  ===========================
+   Die, core                             4,932,847 / 4,812,805 um2    the same
+   Cells and macros over the core        52.2% placed                 58.9% placed, 59.0% final
+   Setup, slow, 9.708 ns                 +1.555 ns                    +1.121 ns
+   Hold, fast                            +0.080 ns                    +0.078 ns
+   clk, every sink, slow                 2.218 to 2.622 ns, 0.404     2.116 to 2.569 ns, 0.453
+   clk, every sink, typ                  1.356 to 1.633 ns, 0.277     1.298 to 1.642 ns, 0.344
+   clk, every sink, fast                 0.881 to 1.102 ns, 0.221     0.840 to 1.112 ns, 0.272
+   clk port registers, slow              2.466 to 2.572 ns            2.418 to 2.569 ns
+   reg_clk, slow                         2.530 to 2.624 ns            2.539 to 2.612 ns
+   Power by sign-off                     7.99 mW                      9.13 mW
+   Clock, sequential, combinational      2.02, 4.18, 1.17 mW          2.82, 4.25, 1.54 mW
+   Macros by sign-off                    0.61 mW                      0.52 mW
+   Macros per access                     5.87 mW                      4.57 mW
+   Total per access                      13.24 mW                     13.18 mW
+   Cell area                             416,904 um2                  439,662 um2
+   Hold buffers                          595, 1.23%                   737, 1.36%
+   Wire length                           1.872 m                      2.649 m
+   Global route overflow                 none                         none
+   Worst gap gcell                       83%                          97%
+   Static IR drop, workload              0.055%                       0.059%
+   ====================================  ===========================  ===========================
+
+The per-access count puts the derivative 0.06 mW under the product: the
+macros draw 1.30 mW less, and the clock (+0.80 mW), the combinational
+logic (+0.37 mW) and the sequential cells (+0.07 mW) take back all but
+0.06 mW of it. The rise of the clock traces to the tree's balance
+(section 16.5), that of the combinational logic to the repair of the
+longer wires and to the selects. The goals of 11.5 mW by the per-access
+count and of 436,113 um2 of cells stay missed, the latter in
+``tb/pending``. The worst path of each class at the slow corner
+(``make path-classes`` on sign-off's parasitics) is given in the
+following table.
+
+.. table:: Table 46. Worst path of each class at 9.708 ns, slow corner
+
+   ===================  ====================  ====================
+   Class                Product (final-14)    Derivative (lp-9)
+   ===================  ====================  ====================
+   SRAM read            +1.555 ns             +2.135 ns
+   SRAM inputs          +5.817 ns             +4.457 ns
+   Buffer read          +3.805 ns             +1.999 ns
+   BIST compare         +3.805 ns             +1.999 ns
+   BIST requests        +3.549 ns             +1.727 ns
+   Buffer requests      +3.022 ns             +2.076 ns
+   Projector            +1.852 ns             +1.421 ns
+   Mapper               +2.925 ns             +1.122 ns
+   Clipper bound        +1.755 ns             +1.157 ns
+   Loop in / out        +4.424 / +3.860 ns    +4.297 / +3.544 ns
+   Cell in / out        +2.240 / +3.495 ns    +1.885 / +3.742 ns
+   reg_clk to clk       +3.646 ns             +3.513 ns
+   clk to reg_clk       +8.477 ns             +7.471 ns
+   ===================  ====================  ====================
+
+The SRAM read gains 0.58 ns from the faster macro. The paths between
+the channels and the north band lose up to 1.8 ns to the taller stack
+(buffer read, BIST requests, the mapper's list gate), and every class
+keeps more than 1.1 ns.

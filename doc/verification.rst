@@ -1318,3 +1318,99 @@ the frozen RTL of commit 4a470fd.
 - ``map_pn_last`` is not in sign-off's benches (18 s alone), so it adds
   nothing to sign-off's coverage and mutants; it runs in ``make bench``
   at both lane counts, in four states and on the netlists.
+
+18 Release 1.9, the low-power derivative
+========================================
+
+Release 1.9 adds the low-power derivative, whose RTL is the product's
+with its own SRAM wrapper (``rtl/lp/sram_1024x64.sv``), two 512x64
+macros for each 1024x64 SRAM (specification, section 4; plan,
+section 16). The locked testbench and cases are unchanged. The bench's
+model of the 512x64 macro (``tb/models/sram_512x64.sv``) takes the
+1024x64 model's fault syntax, SRAM 0 to 7 and word 0 to 1023, and places
+each fault in the macro and at the local address that hold the word
+under the bit-3 select. A two-word fault whose words lie in two macros
+stops the run with an error (``alias,0,7,8`` stops it at 0 ns in each of
+the sixteen macros). ``VARIANT=lp`` runs every bench target, the
+netlist runs, the access count, the power-up runs and the assertion
+plants on the derivative.
+
+18.1 Runs
+---------
+
+The following table gives the derivative's runs and checks and their
+results, on the RTL of commit 30b39e8 and the final netlist of layout
+lp-9.
+
+.. table:: Table 22. Runs and checks of the low-power derivative
+
+   ===========================================  ================================================
+   Run or check                                 Result
+   ===========================================  ================================================
+   Locked bench, two lanes, one lane, four      42 of 42 each (the 40 locked runs and
+   states (``make bench``, ``bench-lanes1``,    ``bist_halves``, ``bist_each_half``)
+   ``bench-4state``, ``VARIANT=lp``)
+   ``bist_halves``                              faults at words 7 and 8, 1015 and 1016, in both
+                                                macros at once, and two-word faults inside
+                                                macro 0 and macro 1 near the select, each
+                                                detected with its expected first fail
+   ``bist_each_half``                           a fault in each macro of each SRAM, 16 tests,
+                                                each detected with its own SRAM flag and word
+   Netlist runs on ``final.v``                  scan shift 8 of 8 chains, memory test 1 of 1,
+                                                carrier map runs 7 of 7
+   SRAM model check, both sizes, full draw      12 of 12; two plants of the 512x64 model caught
+   Access count (``make access-check``)         50 of 50 rows at each lane count; the two macros
+                                                of each SRAM add up to its accesses, 9 of 9
+   Access plants, scoreboard and its plants     8 of 8, 16 of 16, 2 of 2 (the new plant enables
+                                                both macros and is caught by the macro check)
+   Four-state power-up runs                     15 of 15, sixteen macro pin reports
+   Assertion plants                             12 of 12: the product's plants and
+                                                ``one_macro_enabled`` and ``idle_macro``
+   Wrapper against the product's wrapper        ``make wrapper-check``: 201,089 cycles,
+                                                100,238 reads, 83,139 changes of macro, no
+                                                mismatch; two planted copies caught
+   Equivalence with the frozen RTL              the frozen sources with the derivative's
+                                                wrapper against their synthesis, the synthesis
+                                                netlist and the final netlist: pass
+   Pin check (``make pin-check``)               392 items pass: footprint, 337 signal pins,
+                                                47 full-height straps; 16 short straps listed;
+                                                a copy with one pin moved by a track fails on
+                                                that pin alone
+   ===========================================  ================================================
+
+18.2 Coverage and mutants
+-------------------------
+
+The product's draw over all modules never reaches the derivative's
+wrapper, so ``signoff/tarvos_fb_lp_mutants.toml`` keeps every unit but
+the symbol buffer and draws in it and its wrapper. Of 16 mutants in the
+wrapper, 13 are caught and 3 set aside by sign-off's rule for a RAM's
+pins while idle (the select dropped from the write gate, the read
+forced high, the write dropped from the read): the first two are what
+``idle_macro`` fires on, and the third shows only in power. The first
+draw left one survivor in the top's glue, ``reg_clk`` inverted at the
+register port's reset synchronizer, which section 14.4 has listed
+since release 1.5 as one that no functional run can see. The new bench ``tests/reg_reset/reg_reset_tb.sv``
+releases ``reg_rst_n`` at four points of a ``reg_clk`` cycle with
+``clk`` locked at twice ``reg_clk``, and requires the same acknowledge
+edge for each; the mutant moves it by one edge. With it the draw is 30
+of 30 and 20 of 20 of control. Coverage of the derivative is 100% of
+lines and 99.4% of branches (98.8% and 98.0% by the design's own bench),
+with no uncovered line or branch in the wrapper. Sign-off's full run of
+the derivative's configuration passes its mutant bars.
+
+18.3 Not checked
+----------------
+
+- The wrapper check runs one seed in ``make wrapper-check``, with no
+  unknown at the inputs and zero delays.
+- The memory test's detection of the wrapper's select faults (Table 11
+  of the specification) rests on two review runs with planted faults,
+  not on a project check.
+- The access check counts each macro's enable only; a stray write or
+  read pin of a macro that is not enabled is caught only by the
+  assertion plants.
+- The reg_reset bench runs in the wrapper's mutant configuration only,
+  at a fixed period.
+- The gap usage target of 90% is missed (97% at 9 gcells), and the cell
+  area goal of 436,113 um2 is missed (``tb/pending``).
