@@ -81,6 +81,9 @@ FINAL_IMAGE  = $(PROJECT_DIR)/doc/images/$(SIGNOFF_NAME)_final.png
 # release 1.1 holds them to 3%, its goal.
 HOLD_SHARE_LIMIT       ?= 3
 HOLD_PREFIX            ?= hold
+ifeq ($(VARIANT),lp)
+FINAL_IMAGE_RESOLUTION ?= 4.3
+endif
 FINAL_IMAGE_RESOLUTION ?= 4.0
 
 VIEWS        = $(FLOW_HOME)/platforms/ihp-sg13g2

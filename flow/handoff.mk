@@ -182,8 +182,10 @@ HANDOFF_PESSIMISM_STEP = $(foreach mode,$(HANDOFF_MODES),$(call HANDOFF_GRADE_SD
 ifeq ($(VARIANT),compact)
 HANDOFF_SLOT = --slot 1980.00 1980.00
 endif
+# The low-power derivative takes its outline from config.mk.
+HANDOFF_OUTLINE_CONFIG = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/flow/config.mk,$(CONFIG))
 HANDOFF_ABSTRACT_CHECK = $(PYTHON) $(PROJECT_DIR)/scripts/abstract_check.py --lef $(HANDOFF_DIR)/lef/$(TOP).lef \
-    --top $(TOP) --config $(CONFIG) --pins $(PIN_POSITIONS) --def $(HANDOFF_DEF) $(HANDOFF_SLOT) \
+    --top $(TOP) --config $(HANDOFF_OUTLINE_CONFIG) --pins $(PIN_POSITIONS) --def $(HANDOFF_DEF) $(HANDOFF_SLOT) \
     --power $(HANDOFF_POWER_PINS) --ground $(HANDOFF_GROUND_PINS)
 
 # Supply pins of the abstract against those of the last release, each
