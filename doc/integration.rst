@@ -1180,3 +1180,91 @@ changes that the chip sees are listed in the following table.
                                 path of least slack, which closes the derivative's shift-mode
                                 item of release 1.7
    ===========================  ===================================================================
+
+21 The low-power derivative
+===========================
+
+The low-power derivative (configuration ``tarvos_fb_lp``, layout lp-9)
+builds each 1024x64 SRAM from two 512x64 macros and enables only the
+macro that holds the word (specification, section 4). It replaces the
+103 MHz product in the chip: its function, ports, port cycles, register
+map and modes are the product's, and so are its outline, its signal
+pins and its full-height supply straps. The 120 MHz grade is the
+product's only, since the derivative is signed off at 103 MHz alone.
+
+21.1 What the chip keeps
+------------------------
+
+The following table gives what a chip built around the product keeps
+when it takes the derivative.
+
+.. table:: Table 29. The derivative in place of the product
+
+   ===========================  ===================================================================
+   Item                         Derivative against the product
+   ===========================  ===================================================================
+   Footprint                    the same: die 1,813.44 by 2,720.16 um, the same LEF size and
+                                origin (``make pin-check``)
+   Signal pins                  the same 337 pins, each with its name, direction, use, layer and
+                                shapes
+   Supply pins                  the same 47 full-height TopMetal1 straps of VDD and VSS; the
+                                short straps differ (section 21.2)
+   Constraints                  the product's (``constraints/func.sdc`` and ``shift.sdc`` at
+                                9.708 ns) and the product's port budgets; the hand-off's SDC
+                                and Liberty models are the derivative's own
+   Clock latency at the ports   slow: clk port registers 2.418 to 2.569 ns, reg_clk 2.539 to
+                                2.612 ns (product 2.466 to 2.572 and 2.530 to 2.624 ns); typ:
+                                1.509 to 1.642 and 1.577 to 1.619 ns; fast: 0.987 to 1.112 and
+                                1.053 to 1.082 ns
+   Test                         the same scan ports and eight chains, the same memory test with
+                                the same results at the register port
+   ===========================  ===================================================================
+
+21.2 What differs
+-----------------
+
+The short supply straps that the grid adds where the core straps do not
+reach rows differ. The product has four VDD straps over its west
+column at x 19.48 to 24.48 um, one beside each macro row pair. The
+derivative has eight VDD straps at x 26.32 to 31.32 um, one beside each
+of its macro rows (from y 18.68 to 219.87, 339.57 to 544.95, 573.93 to
+779.31, 906.57 to 1,111.95, 1,140.93 to 1,346.31, 1,466.01 to 1,671.39,
+1,700.37 to 1,905.75 and 2,033.01 to 2,238.39 um), and two VDD and two
+VSS straps in the column gap above the stack (x 847.12, 853.96, 885.88
+and 892.72 um, y 2,282.90 to 2,332.89 um). A chip grid that joins the
+product's full-height straps joins the derivative's in the same places,
+and a grid that also relied on the product's short straps must be
+checked against the derivative's. Static drop on the workload is 0.059% (product 0.055%).
+
+Power differs by class. The following table gives both counts on the
+workload at 103 MHz, the floor and the energy per symbol (section 17.2),
+and the memory test (runs signoff of lp-9 and test-power on lp-9; the
+product's from release 1.8 and Table 24).
+
+.. table:: Table 30. Power of the derivative (mW, typical corner)
+
+   ====================================  ==================  ==================
+   Figure                                Product             Derivative
+   ====================================  ==================  ==================
+   Workload, by sign-off                 7.99                9.13
+   Clock, sequential, combinational      2.02, 4.18, 1.17    2.82, 4.25, 1.54
+   Macros, by sign-off                   0.61                0.52
+   Workload, per access                  13.24               13.18
+   Macros, per access                    5.87                4.57
+   Floor (no symbol in flight)           2.88                3.63
+   Energy a symbol over the floor,       4.77 uJ             4.23 uJ
+   per access
+   Memory test, by sign-off              14.16               13.03
+   Memory test, per access                                   26.40
+   ====================================  ==================  ==================
+
+The derivative's floor is 0.75 mW higher (its clock tree, 20.56 pJ a
+cycle against 13.5), and its energy per symbol 0.54 uJ lower. At
+103 MHz and one symbol every 93,000 cycles it draws 3.63 mW of floor
+and 4.69 mW for its symbols, 8.3 mW in all, about as much as the
+product (8.1 mW with release 1.7's figures). The macros' figure that
+does not rest on the testbench's data, every access but those of the
+null words, is 6.49 mW of clock pins in normal mode and 6.58 mW in
+extended mode, against 8.78 and 8.90 mW; the chip's supply budget
+should take it. ``make ir-budget VARIANT=lp`` gives the static drop
+with the macros at 6.58 mW.

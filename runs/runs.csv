@@ -205,3 +205,24 @@ release-21a,2026-12-25,43edb70,release,,,,,,,"--release of tarvos_fb_120: gatesi
 release-21,2026-12-25,43edb70,release,0.180,0.000,0.080,,0,416904,"SIGNOFF PASS with --release of tarvos_fb_120 (120 MHz) on final-14, 30 checks with lock and record"
 release-22,2026-12-25,43edb70,release,1.052,0.000,0.074,,0,420142,"SIGNOFF PASS with --release of tarvos_fb_compact (103 MHz) on compact-21, 30 checks with lock and record; the kit's extra DRC rules left out; density not checked"
 ci-29,2026-12-25,610e7b8,ci,,,,,,,".ci/run on a fresh clone with an empty HOME at the release 1.8 documents: 4 of 4 steps in 657 s"
+lp-1,2026-12-25,9973d8e,trial,,,,263,,,"low-power derivative, channels of 103.5 um, density 0.60: global route overflowed by 263 tracks in channel D east of the gap; the macro placer's soft blockages filled the west halves of the channels and 1,336 tie groups found no site"
+lp-2,2026-12-25,9973d8e,trial,,,,22,,,"soft blockages inside the channels taken out: 22 tracks at the first global route, 71 after its repair, in channel C east of the gap"
+lp-3,2026-12-25,9973d8e,trial,,,,55,,,"channels of 122.4 um: 55 tracks"
+lp-4,2026-12-25,9973d8e,trial,,,,10,,,"channels of 122.4 um, density 0.55: 10 tracks, 19 after repair; with channels of 103.5 um 148 tracks; a region for the projector in the north band made it worse"
+lp-5,2026-12-25,9973d8e,trial,1.149,0.000,0.079,0,,455453,"channels of 137.5 um, density 0.55, to GDS: no overflow; cell area 19,340 um2 over the goal, 12,291 um2 of it diodes at the macro pins"
+lp-6,2026-12-25,9973d8e,trial,0.399,0.000,0.082,0,,441409,"no diodes at the macro pins (the router's antenna repair placed 14, its check found no violation) and area recovery before the tree stage"
+lp-7,2026-12-25,9973d8e,trial,0.376,0.000,0.080,0,,440520,"no global-route repair; sign-off in the workspace (signoff-21a): +0.817 ns, 9.03 mW, every check but the area goal and the record; column gap at 100%, 53 gcells a column over 90%"
+lp-e,2026-12-25,9973d8e,trial,1.038,0.000,0.081,0,,442587,"lp-6 with the placer's timing mode and area recovery off"
+lp-g,2026-12-25,9973d8e,trial,0.646,0.000,0.067,0,,442830,"lp-6 with the product's density of 0.60"
+lp-8,2026-12-25,9973d8e,trial,0.850,0.000,0.082,0,,442839,"lp-7 with a column gap of 79.04 um: worst gap gcell 97%, 20 over 90%"
+lp-9,2026-12-25,9973d8e,trial,1.047,0.000,0.082,0,,439662,"lp-8 with a mouth of eight gcell rows: worst gap gcell 97%, 9 over 90%; rebuilt from the committed RTL 30b39e8 with the same result; release layout"
+lp-m,2026-12-25,9973d8e,trial,,,,88,,,"lp-9 with a gap of 93.44 um and the west column's rows taken out: 88 tracks (mouth of two rows) and 19 (eight rows); dropped"
+lp-p,2026-12-25,9973d8e,trial,1.106,0.000,0.080,0,,439215,"lp-9 with the clock root at the mean height of the region buffers: tree aim 2.66 ns, 249 balance cells; not taken"
+lp-q,2026-12-25,9973d8e,trial,,,,0,,,"lp-9 with the tree stage balanced to the mean: 64 balance cells, but the ECO's first round left 30 routing violations and an overlap and stopped; not taken"
+signoff-21b,2026-12-25,9f141e1,signoff,1.121,0.000,0.078,0,0,439662,"sign-off of lp-9 in the workspace: every check but the cell area goal (439,662 against 436,113 um2) and the record; 9.13 mW by sign-off, macros 4.57 mW and total 13.18 mW per access; IR 0.059%"
+checks-lp-1,2026-12-25,9f141e1,checks,,,,,,,"make checks VARIANT=lp on lp-9: 20 of 20 checks run in the workspace, and check-clocks; gap-usage failed (97% at 9 gcells), listed in tb/pending"
+test-power-10,2026-12-25,9f141e1,power,,,,,,,"low-power derivative during the memory test (bist_clean) at 9.708 ns: 13.03 mW by sign-off, 26.40 mW per access (macros 16.48 mW)"
+test-power-11,2026-12-25,9f141e1,power,,,,,,,"low-power derivative, floor with no symbol in flight: 3.63 mW (clock 2.12, sequential 1.50 mW); energy a symbol over the floor 4.23 uJ per access"
+ir-budget-5,2026-12-25,9f141e1,power,,,,,,,"low-power derivative with its sixteen macros at 6.58 mW: 15.19 mW, static drop 0.060%; supply current density worst Metal1 35.1% of the LEF's limit"
+ci-30,2026-12-25,39df16e,ci,,,,,,,".ci/run on a fresh clone with an empty HOME: 4 of 4 steps in 1,182 s (ci-place 51 s, ci-function 1,062 s, ci-equivalence 17 s, ci-early 52 s)"
+handoff-22,2026-12-25,8e10320,handoff,,,,,,,"make handoff VARIANT=lp on lp-9 (tree with uncommitted documents): 33 views; parasitics, abstract, pin check against the product (392 items, 16 short straps listed), models in both modes at every corner against flat timing, stand-alone constraints (pessimism at most 1 ps) all pass"
