@@ -41,3 +41,17 @@ tarvos_fb_compact,setup_slack_ns,1.05212
 tarvos_fb_compact,synth_cells,20147
 tarvos_fb_compact,timed_endpoints,18291
 tarvos_fb_compact,wire_length_um,2.02499e+06
+tarvos_fb_lp,bench_symbol_cycles,43444
+tarvos_fb_lp,cell_area_um2,439662
+tarvos_fb_lp,core_area_um2,4.8128e+06
+tarvos_fb_lp,die_area_um2,4.93285e+06
+tarvos_fb_lp,excepted_endpoints,3992
+tarvos_fb_lp,exceptions,16
+tarvos_fb_lp,hold_slack_ns,0.077684
+tarvos_fb_lp,max_delays_ns,29.708
+tarvos_fb_lp,period_ns,9.708
+tarvos_fb_lp,power_mw,9.12584
+tarvos_fb_lp,setup_slack_ns,1.12071
+tarvos_fb_lp,synth_cells,21605
+tarvos_fb_lp,timed_endpoints,19523
+tarvos_fb_lp,wire_length_um,2.6485e+06
