@@ -13,7 +13,9 @@ Tarvos-FB release notes
 Tarvos-FB is released as one flat block, ``tarvos_fb``, signed off at
 103 MHz and, on the same layout, as a 120 MHz grade. From release 1.4 a
 compact derivative in a square slot of 1,980 by 1,980 um is signed off
-at 103 MHz beside it. Each release was signed off in a clean-clone run
+at 103 MHz beside it, and from release 1.9 a low-power derivative on
+sixteen 512x64 SRAMs is built in the product's outline, not yet signed
+off. Each release was signed off in a clean-clone run
 and stays buildable from its commit with ``make signoff`` (``git
 checkout 97aab5a && make signoff`` rebuilds release 1.6). The releases,
 their layouts and the runs that signed them off are given in the
@@ -24,6 +26,9 @@ following table.
    =======  =======  ==============================  ==============  ============  ======================
    Release  Commit   Subject                         Findings        Layouts       Sign-off runs
    =======  =======  ==============================  ==============  ============  ======================
+   1.9      9f141e1  low-power derivative on         P1 to P10       final-14,     signoff-21, release-23
+                     sixteen 512x64 SRAMs (not                       compact-21,   to release-26
+                     signed off)                                     lp-9
    1.8      2257793  the standard's 8K carrier map   N1 to N6        final-14,     signoff-20, release-20
                      in place of the stand-in                        compact-21    to release-22
                      tables
@@ -49,10 +54,233 @@ following table.
 The findings are those of the design review, each with its fix and the
 test or run that covers it.
 
-2 Release 1.8, the standard's 8K carrier map
-=============================================
+2 Release 1.9, the low-power derivative
+======================================
 
 2.1 Changes
+-----------
+
+Release 1.9 adds a fourth configuration, the low-power derivative
+``tarvos_fb_lp``, beside the three of release 1.8, which stay as
+released (their final DEFs, rebuilt with every shared script change,
+equal those of release 1.8 line by line). The derivative builds each
+1024x64 SRAM from two of the kit's 512x64 macros and enables only the
+macro that holds the word, in the product's outline with the product's
+signal pins and full-height supply straps (specification, section 4;
+plan, section 16, reviewed before the RTL in design review, section
+12). Its checks are described in the verification document, section
+18, and what the chip must know in the integration sheet, section 21.
+The changes are the following:
+
+- RTL: the derivative's file list takes its own SRAM wrapper
+  (``rtl/lp/sram_1024x64.sv``): address bit 3 selects the macro, the
+  other macro's enable, write and read stay low, and a select register
+  loaded at the read edge passes the read data in the product's cycle.
+  The product's RTL text is unchanged; the derivative's frozen RTL is
+  the frozen sources with this wrapper.
+- Layout (``VARIANT=lp``, ``flow/lp.mk``): eight macro rows of two,
+  each SRAM's macros facing each other across a channel of 137.5 um, a
+  column gap of 79.04 um and a mouth of eight gcell rows, a placement
+  density of 0.55, no diodes at the macro pins (the router's antenna
+  repair and check read the kit's antenna areas), area recovery before
+  the tree stage and no global-route repair.
+- Shared scripts take any number of macro rows and take out the macro
+  placer's soft blockages inside channels; they leave the other layouts
+  unchanged.
+- Checks: a bench model of the 512x64 macro, two memory test runs on
+  faults on both sides of the select, an assertion at the macro pins,
+  ``make wrapper-check``, the wrapper's own mutant draw, the access
+  count's per-macro check and ``make pin-check``.
+
+Function, ports, port cycles, registers, throughput, the memory test
+and its results, scan ports and chains, modes and clocks are the
+product's. The 120 MHz grade is the product's only.
+
+2.2 Sign-off and hand-off
+-------------------------
+
+The release layouts are final-14 and compact-21 of release 1.8 and
+lp-9. The clean-clone run signoff-21, ``make signoff`` on
+a fresh clone of commit 9f141e1, built the three layouts once in
+1 h 26 min and gave SIGNOFF PASS in tarvos_fb, tarvos_fb_120 and
+tarvos_fb_compact (28 checks each, the lock not being applicable
+outside the workspace) and SIGNOFF OPEN in tarvos_fb_lp: 27 checks
+passed and its cell area goal stands open on its row of ``tb/pending``.
+The own checks passed 27 of 27 (product), 12 of 12 (compact) and 22 of
+23 for the derivative, whose column gap check failed on its pending
+item, so the run's exit status is 1. The three final DEFs equal the
+workspace's (final-14, compact-21 and lp-9). Later commits change
+records, documents, the hand-off's outline setting of the derivative
+and the resolution of its picture only.
+
+The release runs release-23 to release-26, ``signoff run --release`` of
+each configuration in the workspace on the same layouts with the
+clone's records, gave SIGNOFF PASS with all 30 checks, the lock and the
+record included, for tarvos_fb (release-23), tarvos_fb_120 (release-24)
+and tarvos_fb_compact (release-26), and SIGNOFF FAIL for tarvos_fb_lp
+(release-25): 29 checks passed, and the cell area goal fails, since a
+release admits no pending item.
+
+``make handoff VARIANT=lp`` built the derivative's views in run
+handoff-22 (33 views), and every check passed: the SPEFs read back,
+the abstract against the outline and pins, the pin check against the
+product's abstract in place of the supply table (392 items, 16 short
+straps listed as the derivative's difference), the models in both modes
+at every corner against flat timing, and the stand-alone constraints'
+pessimism (at most 1 ps). The product's and the compact derivative's
+views stand from handoff-20 and handoff-21, since their layouts are
+unchanged.
+
+2.3 Own checks and goals
+------------------------
+
+The following table gives the derivative's own checks and goals against
+the product's. Every figure of the derivative comes from the sign-off
+of lp-9 unless the last column names another run.
+
+.. table:: Table 2. Own checks and goals of the low-power derivative
+
+   ==================================  ======================  ====================  ====================  ============
+   Check or goal                       Limit                   Product (final-14)    Derivative (lp-9)     Run
+   ==================================  ======================  ====================  ====================  ============
+   Power on the workload, by sign-off  11.5 mW                 7.99 mW               9.13 mW               signoff-21b
+   Power, per access                   11.5 mW (own goal)      13.24 mW (missed)     13.18 mW (missed)     signoff-21b
+   Macros, per access                  8.0 mW                  5.87 mW               4.57 mW               signoff-21b
+   Macros without the data's savings   for the chip's budget   8.78 mW (8.90 mW      6.49 mW (6.58 mW      census-2
+                                                               extended)             extended), clock
+                                                                                     pins
+   Clock, sequential, combinational    rise over 0.10 mW       2.02, 4.18, 1.17 mW   2.82, 4.25, 1.54 mW   signoff-21b
+                                       traced                                        (traced, plan 16.5)
+   Cell area                           436,113 um2             416,904 um2           439,662 um2           signoff-21b
+                                                                                     (missed)
+   Hold buffers                        3% of cell area         595, 1.23%            737, 1.36%            signoff-21b
+   Worst gcell of the column gap       90% after global        83%                   97% (missed)          signoff-21b
+                                       routing
+   Global route overflow               none                    0                     0                     signoff-21b
+   Clock insertion, skew (slow)        2.7 ns, 0.6 ns          2.622 ns, 0.404 ns    2.569 ns, 0.453 ns    signoff-21b
+   Port registers (slow)               2.4 to 2.7 ns           2.466 to 2.572 ns     2.418 to 2.569 ns     signoff-21b
+   Static IR drop, workload            3% per rail             0.055%                0.059%                signoff-21b
+   Static IR drop, macros at the       3% per rail             0.055% (8.90 mW)      0.060% (6.58 mW)      ir-budget-5
+   data-independent figure
+   Current density, supply grid        within the LEF's        Metal1 29.4%          Metal1 35.1%          ir-budget-5
+                                       limits
+   Memory test, by sign-off            for the chip            14.16 mW              13.03 mW              test-power-10
+   Footprint, signal pins,             the product's           reference             392 items equal, 16   checks-lp-1
+   full-height straps                                                                short straps listed
+   Unapproved instances                0 at every stage        0                     0                     signoff-21b
+   Final netlist                       equal to its RTL and    equal                 equal                 signoff-21b
+                                       frozen RTL
+   ==================================  ======================  ====================  ====================  ============
+
+The following table sets the derivative against the product at
+103 MHz (final-14, signoff-20).
+
+.. table:: Table 3. The low-power derivative against the product
+
+   ====================================  ===========================  ===========================
+   Figure                                Product (final-14)           Derivative (lp-9)
+   ====================================  ===========================  ===========================
+   Die, core                             4,932,847 / 4,812,805 um2    the same
+   Cells and macros over the core        52.2% placed                 58.9% placed, 59.0% final
+   Setup, slow, 9.708 ns / hold, fast    +1.555 / +0.080 ns           +1.121 / +0.078 ns
+   clk sinks / skew / ports; reg_clk,    2.218-2.622 / 0.404 /        2.116-2.569 / 0.453 /
+   slow                                  2.466-2.572; 2.530-2.624 ns  2.418-2.569; 2.539-2.612 ns
+   The same, typical                     1.356-1.633 / 0.277 /        1.298-1.642 / 0.344 /
+                                         1.553-1.602; 1.570-1.626 ns  1.509-1.642; 1.577-1.619 ns
+   The same, fast                        0.881-1.102 / 0.221 /        0.840-1.112 / 0.272 /
+                                         1.025-1.070; 1.047-1.085 ns  0.987-1.112; 1.053-1.082 ns
+   Power by sign-off                     7.99 mW                      9.13 mW
+   Clock, sequential, combinational,     2.02, 4.18, 1.17, 0.61 mW    2.82, 4.25, 1.54, 0.52 mW
+   macros
+   Per access: macros, total             5.87, 13.24 mW               4.57, 13.18 mW
+   Cell area                             416,904 um2                  439,662 um2
+   Hold buffers                          595, 1.23%                   737, 1.36%
+   Wire length                           1.872 m                      2.649 m
+   Global route overflow                 none                         none
+   Static IR drop, workload              0.055%                       0.059%
+   ====================================  ===========================  ===========================
+
+The worst path of each class at the slow corner (``make path-classes``
+on sign-off's parasitics) is given in the following table.
+
+.. table:: Table 4. Worst path of each class at 9.708 ns, slow corner
+
+   ===================  ====================  ====================
+   Class                Product (final-14)    Derivative (lp-9)
+   ===================  ====================  ====================
+   SRAM read            +1.555 ns             +2.135 ns
+   SRAM inputs          +5.817 ns             +4.457 ns
+   Buffer read          +3.805 ns             +1.999 ns
+   BIST requests        +3.549 ns             +1.727 ns
+   Buffer requests      +3.022 ns             +2.076 ns
+   Projector            +1.852 ns             +1.421 ns
+   Mapper               +2.925 ns             +1.122 ns
+   Clipper bound        +1.755 ns             +1.157 ns
+   Loop in / out        +4.424 / +3.860 ns    +4.297 / +3.544 ns
+   Cell in / out        +2.240 / +3.495 ns    +1.885 / +3.742 ns
+   reg_clk to clk       +3.646 ns             +3.513 ns
+   clk to reg_clk       +8.477 ns             +7.471 ns
+   ===================  ====================  ====================
+
+.. image:: images/tarvos_fb_lp_final.png
+   :width: 200
+   :alt: Final layout of the low-power derivative (lp-9)
+
+The final layout of the derivative (lp-9), with its sixteen macros in
+eight rows and the logic in the channels and the north band.
+
+2.4 Checks
+----------
+
+Release 1.9 adds the following make targets. ``make checks
+VARIANT=lp`` runs the derivative's own checks: those of the compact
+derivative, the SRAM model check of both sizes, the access count with
+its plants and scoreboard, the power-up runs, the assertion plants, the
+wrapper check and the pin check with their plants.
+
+.. table:: Table 5. Checks of release 1.9
+
+   ========================  ==================================================================
+   Target                    What it does
+   ========================  ==================================================================
+   make wrapper-check        the derivative's SRAM wrapper against the product's on the bench's
+                             models in every cycle, directed and random accesses
+                             (wrapper-check-planted: two planted copies)
+   make pin-check            the derivative's abstract against the product's: footprint, every
+                             signal pin and full-height strap (pin-check-planted: one pin moved)
+   ========================  ==================================================================
+
+CI (``make ci``) now places the three layouts side by side, proves the
+derivative's placed netlist, runs its early check, the lock, design and
+bench checks of its configuration, the wrapper's mutant draw, the
+wrapper check with its plants and the derivative's assertion plants,
+access count and power-up runs, and prints its time by step. It passed
+4 of 4 steps in 1,182 s in run ci-30 at commit 39df16e (ci-place 51 s,
+ci-function 1,062 s, ci-equivalence 17 s, ci-early 52 s), and 4 of 4 steps in 1,033 s in run
+ci-31 at commit 5eba3ff, which holds the release's code and records
+(ci-place 35 s, ci-function 927 s, ci-equivalence 17 s, ci-early
+53 s).
+
+2.5 Open items
+--------------
+
+- The derivative's cell area goal is missed: 439,662 against
+  436,113 um2 (``tb/pending``), and the derivative is not signed off
+  while it stands. Its column gap holds 9 gcells over the 90% target
+  (97%).
+- The derivative saves 0.06 mW of the product's 13.24 mW per access:
+  its macros draw 1.30 mW less, and its clock tree's balance cells and
+  the repair of its longer wires take back the rest (plan, section
+  16.5). The per-access goal of 11.5 mW stays missed in every
+  configuration.
+- The detection of the wrapper's select faults by the memory test rests
+  on review runs; the wrapper check runs one seed.
+- Every open item of release 1.8 (section 3.6) stands.
+
+3 Release 1.8, the standard's 8K carrier map
+============================================
+
+3.1 Changes
 -----------
 
 Since release 1.0 the continual pilot sets, the reserved carriers and
@@ -87,7 +315,7 @@ The derivative's layout came to 422,922 um2 with the new RTL, over the
 goal of 422,000 um2, and now recovers area before its tree-stage repair
 (plan, section 15.4): 420,142 um2 at +1.052 ns of setup slack.
 
-2.2 Sign-off and hand-off
+3.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 (product) and compact-21 (derivative).
@@ -121,7 +349,7 @@ for each path group in the order of the groups; it now takes each
 port's path of least slack (run handoff-18 showed it on the release 1.7
 layouts).
 
-2.3 Own checks and goals
+3.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -129,7 +357,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.8 alone. Every figure comes from signoff-20 unless the last
 column names another run.
 
-.. table:: Table 2. Own checks and goals of release 1.8
+.. table:: Table 6. Own checks and goals of release 1.8
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -170,7 +398,7 @@ column names another run.
 
 The macros' figures are counted once per access (``make sram-power``).
 
-2.4 Against release 1.7
+3.4 Against release 1.7
 -----------------------
 
 The figures of release 1.8 against those of release 1.7 are given in the
@@ -184,7 +412,7 @@ The clock figures of the release layouts (``make check-clocks``,
 insertion over every sink, skew, and the port registers at the slow
 corner) are given in the following table.
 
-.. table:: Table 3. Clock figures of release 1.8
+.. table:: Table 7. Clock figures of release 1.8
 
    ==========  ==========================================  =========================================
    Corner      Product: clk sinks / skew / ports; reg_clk  Derivative: clk sinks / skew / ports;
@@ -198,7 +426,7 @@ corner) are given in the following table.
                1.047-1.085 ns                              1.040-1.060 ns
    ==========  ==========================================  =========================================
 
-2.5 Checks
+3.5 Checks
 ----------
 
 Release 1.8 adds the following make targets. ``make checks`` runs the
@@ -208,7 +436,7 @@ run against release 1.6 (``make diff-check``) has left ``make checks``
 and the CI, since every pilot now differs; its result stands for
 release 1.7.
 
-.. table:: Table 4. Checks of release 1.8
+.. table:: Table 8. Checks of release 1.8
 
    ========================  ==================================================================
    Target                    What it does
@@ -230,7 +458,7 @@ draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793, and in
 657 s in run ci-29 at commit 610e7b8, which holds the release's
 documents.
 
-2.6 Open items
+3.6 Open items
 --------------
 
 - The power goals are missed by the per-access count, as in release
@@ -244,14 +472,14 @@ documents.
   K_ext / Dx term of the reserved shift (PP7 and PP8), the group-2
   inversion of continual pilots, the reference offset and P2 pilot
   signs, and the frame closing symbols, which the block does not build.
-- Every other open item of release 1.7 (section 3.8) stands, but the
+- Every other open item of release 1.7 (section 4.8) stands, but the
   derivative's shift-mode timing model (closed) and the stand-in
   tables (replaced).
 
-3 Release 1.7, SRAM access energy
+4 Release 1.7, SRAM access energy
 =================================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.7 is the power release that follows the ``tool:`` row of
@@ -285,7 +513,7 @@ equivalence-frozen`` proves each final netlist equal to it. It
 supersedes the frozen RTL of release 1.5 (commit 43e3587), which made
 every access.
 
-3.2 Sign-off and hand-off
+4.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-13 (product) and compact-18 (derivative).
@@ -314,7 +542,7 @@ ps (fast) more recovery time at ``rst_n`` than flat timing does, against
 a tolerance of 20 ps. Every other check passed, and the supply pins of
 both layouts equal release 1.6's.
 
-3.3 Own checks and goals
+4.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -322,7 +550,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.7 alone. Every figure comes from signoff-18 unless the last
 column names another run.
 
-.. table:: Table 5. Own checks and goals of release 1.7
+.. table:: Table 9. Own checks and goals of release 1.7
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -368,7 +596,7 @@ column names another run.
 The macros' figures are counted once per access (``make sram-power``).
 The current density is an own check against the technology LEF.
 
-3.4 Against release 1.6
+4.4 Against release 1.6
 -----------------------
 
 The figures of release 1.7 against those of release 1.6 are given in the
@@ -380,7 +608,7 @@ access counts are averages over the workload's symbols, rounded. The
 path figures are the worst setup path of each class at the slow corner
 at 9.708 ns.
 
-.. table:: Table 6. Release 1.7 against release 1.6
+.. table:: Table 10. Release 1.7 against release 1.6
 
    ============================================  ===================  ===================  ===================  ===================
    Figure                                        Product, 1.6         Product, 1.7         Derivative, 1.6      Derivative, 1.7
@@ -421,7 +649,7 @@ network fell to 2.02 mW from 2.27 mW. The cause of the fall was not
 traced, so the item is closed by the figure and not by a fix (plan,
 section 14.7).
 
-3.5 Product and derivative
+4.5 Product and derivative
 --------------------------
 
 The two layouts of release 1.7 are compared at 103 MHz in the following
@@ -429,7 +657,7 @@ table (signoff-18). The path classes are the worst setup path of each
 class at the slow corner from ``make path-classes`` on sign-off's
 parasitics (plan, section 14.7).
 
-.. table:: Table 7. Product and derivative at 103 MHz, release 1.7
+.. table:: Table 11. Product and derivative at 103 MHz, release 1.7
 
    ===========================================================  ========================================  ========================================
    Figure                                                       Product                                   Derivative
@@ -458,7 +686,7 @@ parasitics (plan, section 14.7).
 The buffer requests are the paths from the loop, the projector and the
 mapper into the buffers' registers.
 
-3.6 Pictures
+4.6 Pictures
 ------------
 
 Both layouts hold the eight SRAMs in four rows at the south-west, with
@@ -493,7 +721,7 @@ straps' via stacks. ``make gap-picture`` draws them.
 
    Figure 3. Vertical track usage of the derivative after global routing (run compact-18)
 
-3.7 Checks
+4.7 Checks
 ----------
 
 The checks of the SRAM accesses and the power figures of release 1.7 are
@@ -505,7 +733,7 @@ the product it adds the clock-ratio runs, the SRAM model check at its
 full draw and the RTL checks of release 1.7 (differential run, access
 count and scoreboard with their plants, power-up runs, assertions).
 
-.. table:: Table 8. Checks of release 1.7
+.. table:: Table 12. Checks of release 1.7
 
    ======================  ==================================================================
    Target                  What it does
@@ -536,7 +764,7 @@ power-up runs and the assertion plants, the equivalence of both placed
 netlists with the RTL, and the early sign-off checks on both placed DEFs
 (the product's at both periods).
 
-3.8 Open items
+4.8 Open items
 --------------
 
 Two goals of the release are missed, and the ``tool:`` row of
@@ -611,7 +839,7 @@ The other open items are the following:
 - The frozen-RTL check and the differential run need git history, so the
   frozen check is not in CI (the differential run's short draw is).
 
-4 Release 1.6, gap margin and shared tie cells
+5 Release 1.6, gap margin and shared tie cells
 ==============================================
 
 Release 1.6 gives the column gap between the macro columns its margin,
@@ -637,7 +865,7 @@ registers in the east column, and the mapper, clipper and register port
 in the north region. The column gap and the tie nets are checked by the
 make targets in the following table.
 
-.. table:: Table 9. Checks of the column gap and the tie nets
+.. table:: Table 13. Checks of the column gap and the tie nets
 
    ==================  ======================================================================
    Target              What it does
@@ -649,7 +877,7 @@ make targets in the following table.
                        the gap
    ==================  ======================================================================
 
-5 Release 1.5, memory BIST
+6 Release 1.5, memory BIST
 ==========================
 
 Release 1.5 adds the memory BIST, which is started and read through the
@@ -662,7 +890,7 @@ signoff-15 and the release runs release-11 to release-13. The memory
 BIST and the testbench's SRAM model are checked by the make targets in
 the following table.
 
-.. table:: Table 10. Checks of the memory BIST
+.. table:: Table 14. Checks of the memory BIST
 
    ======================  ==================================================================
    Target                  What it does
@@ -674,7 +902,7 @@ the following table.
    make test-power         power of the final layout during the memory test, at both periods
    ======================  ==================================================================
 
-6 Release 1.4, compact derivative
+7 Release 1.4, compact derivative
 =================================
 
 Release 1.4 adds the compact derivative of the same design in a square
@@ -686,7 +914,7 @@ signoff-13 and the release runs release-8 to release-10, and their views
 were built in runs handoff-8 and handoff-9. Layout targets take
 ``VARIANT=compact`` for the derivative.
 
-7 Release 1.3, 120 MHz grade
+8 Release 1.3, 120 MHz grade
 ============================
 
 Release 1.3 signs off the product's layout as a 120 MHz grade (design
@@ -697,7 +925,7 @@ bench-120`` runs the testbench runs that the clock ratio can change at
 8.333 ns, and ``make xcheck-120`` the four-state reset check at that
 period.
 
-8 Release 1.2, clipped-sample count
+9 Release 1.2, clipped-sample count
 ===================================
 
 Release 1.2 adds the clipped-sample count as an ECO on the release 1.1
@@ -706,15 +934,15 @@ section 11). The clean-clone run signoff-10 rebuilt the release 1.1
 database and applied the ECO (layout eco-1), and the release run
 release-5 signed it off with the ECO's own configuration.
 
-9 Release 1.1, power recovery
-=============================
+10 Release 1.1, power recovery
+==============================
 
 Release 1.1 is the power recovery (design review, section 4, plan,
 section 8, and integration sheet, section 11). Its layout final-8 was
 signed off in the clean-clone run signoff-9 and the release run
 release-4.
 
-10 Release 1.0, first release
+11 Release 1.0, first release
 =============================
 
 Release 1.0 is the first full pass to GDS with sign-off, and the RTL

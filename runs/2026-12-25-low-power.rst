@@ -124,3 +124,20 @@ with ``--record`` writes. ``make checks VARIANT=lp`` passed every check
 but ``gap-usage``; the product's and the compact derivative's final
 DEFs, rebuilt with every shared script change, equal those of
 release 1.8 line by line.
+
+6 Release runs
+==============
+
+The clean-clone run signoff-21 (``make signoff`` on a fresh clone of
+9f141e1) took 1 h 26 min: SIGNOFF PASS for the product, its 120 MHz
+grade and the compact derivative with their records unchanged, SIGNOFF
+OPEN for the low-power derivative (cell area goal pending); own checks
+27 of 27, 12 of 12 and 22 of 23 (``gap-usage``, pending). Its three
+final DEFs equal the workspace's. The release runs release-23,
+release-24 and release-26 passed 30 checks each; release-25 failed the
+low-power derivative on its cell area goal::
+
+   SIGNOFF FAIL tarvos_fb_lp (not signed off): 29 passed; failed: goals
+
+The derivative's hand-off (handoff-22) passed every check. CI passed
+4 of 4 steps in 1,182 s (ci-30, 39df16e) and 1,033 s (ci-31, 5eba3ff).
