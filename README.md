@@ -60,13 +60,16 @@ tarvos_fb, tarvos_fb_120 and tarvos_fb_compact, whose layouts are those
 of release 1.8, and **SIGNOFF OPEN** in tarvos_fb_lp: the low-power
 derivative passes every check but its cell area goal, which stands in
 `tb/pending`, so **it is not signed off**. Its own checks pass but the
-column gap's usage (97% against 90%). The release runs release-23, release-24 and release-26 passed all 30 checks for tarvos_fb, tarvos_fb_120 and tarvos_fb_compact; release-25 failed tarvos_fb_lp on the same goal. CI passed 4 of 4 steps in run ci-31 at commit 5eba3ff. Later commits
-change records, documents, the derivative's hand-off outline setting
-and the resolution of its picture only. As releases of over 10,000
-cells the release runs leave out the kit's extra DRC rules, and the
-blocks carry no metal fill, so density is left to the chip. The frozen
-RTL is commit 4a470fd; the derivative's is the same sources with its
-SRAM wrapper. The hand-off views of the derivative pass every check
+column gap's usage (97% against 90%). The release runs release-23,
+release-24 and release-26 passed all 30 checks for tarvos_fb,
+tarvos_fb_120 and tarvos_fb_compact; release-25 failed tarvos_fb_lp on
+the same goal. CI passed 4 of 4 steps in run ci-31 at commit 5eba3ff.
+Later commits change records, documents, the derivative's hand-off
+outline setting and the resolution of its picture only. As releases of
+over 10,000 cells the release runs leave out the kit's extra DRC rules,
+and the blocks carry no metal fill, so density is left to the chip. The
+frozen RTL is commit 4a470fd; the derivative's is the same sources with
+its SRAM wrapper. The hand-off views of the derivative pass every check
 (handoff-22), among them the pin check against the product's abstract;
 those of the product and the compact derivative stand from release 1.8
 (handoff-20, handoff-21).
