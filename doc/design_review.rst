@@ -295,8 +295,9 @@ listed in the following table.
          departs from the floorplan rule.                               without the die-area goal); its own
                                                                         configuration adds the slot's area.
    H9    The east-edge loop pins move, and the neighbour      serious   The derivative's pins are new by the        integration, section 14
-         must meet them.                                                release's brief; the pin map is given to
-                                                                        the chip in the integration sheet.
+         must meet them.                                                compact slot's own pin order; the pin map
+                                                                        is given to the chip in the integration
+                                                                        sheet.
    H10   The gap's overflow history mixed two readings of     serious   Every trial was read again with the         plan 11.2 and the run record
          the report.                                                    corrected check; plan 11.2 and the run
                                                                         record give one reading.

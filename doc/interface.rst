@@ -102,6 +102,9 @@ table.
    0x01C    OUTER0       RW      0x00000000   [11:0] QPSK, [27:16] 16-QAM
    0x020    OUTER1       RW      0x00000000   [11:0] 64-QAM, [27:16] 256-QAM
    0x024    OUTER2       RW      0x00000000   [11:0] BPSK
+   0x02C    CLOSING      RW      0x00000000   [0] closing_en: the last data symbol of each frame is a
+                                              frame closing symbol, but in PP6 and PP8 (specification,
+                                              section 2.1); added in release 1.10
    0x040    STATUS       RO      0x00000000   [0] synchronized, [1] loop busy, [2] buffer A full,
                                               [3] buffer B full, [7:4] pending requests
    0x044    DROPPED      RW      0x00000000   [15:0] dropped inbound words, saturating; any write
@@ -140,6 +143,7 @@ points.
    ===============  ===========================================================
    ``CONTROL``      miso_group2, extended, pattern, ace_en, l1ace_en, tr_en
    ``FRAME``        data_symbols
+   ``CLOSING``      closing_en
    ``OUTER0`` to 2  all levels, for the extension flags
    ===============  ===========================================================
 

@@ -3017,3 +3017,221 @@ The SRAM read gains 0.58 ns from the faster macro. The paths between
 the channels and the north band lose up to 1.8 ns to the taller stack
 (buffer read, BIST requests, the mapper's list gate), and every class
 keeps more than 1.1 ns.
+
+17 Release 1.10, frame closing symbol
+=====================================
+
+The specification of release 1.9 left the frame closing symbol to the
+chip, which cannot build it outside the block, since the symbol's
+pilots, tone reservation and ACE are the block's. Release 1.10 builds
+it in the mapper, enabled per frame by ``CLOSING.closing_en`` (address
+0x02C, reset 0). With the field clear the block behaves as in release
+1.9, so every earlier case passes unchanged. No port, existing register,
+cycle count, SRAM, outline or pin changes. The rules are those of the
+public implementation from which the carrier map was transcribed, and
+were not compared with the standard's text (specification, section
+2.3).
+
+17.1 Function
+-------------
+
+The following table sets each point of the closing symbol against the
+transcribed rules and gives what the design does.
+
+.. table:: Table 47. Frame closing symbol
+
+   ====  ===========================  ==========================================================================
+   No.   Item                         Design
+   ====  ===========================  ==========================================================================
+   1     Which frames close           the last data symbol l = L_data + 1 where ``closing_en``, taken at the
+                                      frame's start, is set; never in PP8 (no closing symbol in the
+                                      standard) nor the PP6 code (no 8K figures; the public implementation's
+                                      are zero); with ``FRAME.data_symbols`` 0 or 1 the only data symbol; none
+                                      in a frame cut short by ``cell_frame_start``
+   2     Map                          edge pilots, a closing pilot on every k mod Dx = 0, all at A_SP with the
+                                      reference of the symbol's own l; no continual pilots; N_FC cells
+   3     MISO group 2                 closing pilots inverted where k / Dx is odd, edge pilots where l is odd
+                                      (overriding at k = 0 and K_max); pairs over the cell positions in
+                                      carrier order
+   4     Tone reservation             with ``tr_en`` the P2 set at r + K_ext, class TR, zero before the
+                                      reduction; without it those carriers hold cells
+   5     Unmodulated cells            N_FC - C_FC input cells of kind data and value zero, placed by the
+                                      chip's interleaver; never moved (specification, section 2.5)
+   6     Abandonment and counters     ``cell_frame_start`` inside the closing symbol abandons it like any
+                                      other; ``SYMBOLS``, ``FRAMES`` and ``loop_sym_frame`` unchanged
+   ====  ===========================  ==========================================================================
+
+Items 1 to 4 rest on the transcribed rules. The counts of cells (N_FC)
+confirm the pilots' positions and the 72 tones, and nothing else: every
+Dx and K_ext are multiples of 3 and no entry of the P2 set is, so a
+closing symbol whose set was not moved by K_ext gives the same count.
+The pilots' values, the inversions and the set's offset are held by
+word checks and spot values (section 17.6).
+
+17.2 Mapper
+-----------
+
+The mapper knows the closing symbol from counters that it already has.
+In the setup cycle a compare of the symbol counter with the frame's
+last symbol, ANDed with the field and the two pattern exclusions, sets a
+register ``closing_q`` for the symbol, and selects the P2 part of the
+reserved table with the P2 offset (K_ext in extended mode, 0 in normal
+mode) in place of the shift s(l). In the walk the pilot-spacing position
+(``dx_pos_q``) and count (``dx_count_q``), which the scattered pilots
+use, give the closing pilots and their inversion: a carrier is a pilot
+where the position is zero or the carrier is an edge, and the count's
+lowest bit is the parity of k / Dx in both modes, since K_ext / Dx is
+even in every pattern (section 15.2). The continual list runs as in a
+data symbol and its hits are ignored. The pilot value takes A_SP and
+the closing inversion in a branch of its own ahead of the edge branch.
+The pack stage, the Alamouti pairing and the null-word phase are
+unchanged. The new logic is one register, a 9-bit compare, two 3-bit
+compares and a few gates in the type and value decisions, and the
+register file's one-bit ``CLOSING``, staged and applied with the other
+mapper settings.
+
+17.3 Path class
+---------------
+
+The closing logic lies in the mapper's class (``mapper`` in ``make
+path-classes``, section 15.3). The compare with the last symbol acts in
+the setup cycle only, into ``closing_q`` and the reserved list's first
+entry and offset. In the walk ``closing_q`` is a register, so the type
+decision gains one 2:1 select and the value one branch.
+
+17.4 Cost and timing
+--------------------
+
+Whole-block synthesis of the new RTL gives 2,436,893 um2 with the macros
+against 2,435,843 um2 for release 1.9, +1,050 um2 (20,156 cells against
+20,084, 3,463 registers against 3,459). The margins to the cell area
+goal of 422,000 um2 are 5,096 um2 (product, 416,904 um2) and 1,858 um2
+(compact derivative, 420,142 um2). In release 1.8 a mapper change of
++2,297 um2 at synthesis moved the compact layout by +5,619 um2, so the
+layouts were built from the new RTL at the release settings before the
+RTL commit.
+
+The following table gives the trial layouts from the uncommitted RTL.
+Area is sign-off's count of cells in the final DEF, setup and hold the
+flow's figures at the slow and fast corners by the router's timer, at
+8.333 ns for the product and 9.708 ns for the compact derivative.
+
+.. table:: Table 48. Trial layouts of release 1.10
+
+   =======  =========  ======================================  ===========  ========  =======  ===============================
+   Trial    Layout     Settings                                Cell area    Setup     Hold     Result
+   =======  =========  ======================================  ===========  ========  =======  ===============================
+   cl-1     product    release 1.9                             417,858 um2  +0.157    +0.081   taken
+   cl-2     compact    release 1.9                             423,933 um2  +1.192    +0.081   route overflow 1 track
+   cl-3     compact    tree recovery margin 0.8 ns             424,330 um2  +1.202    +0.081   over the goal
+   cl-4     compact    tree recovery margin 0.9 ns             424,183 um2  +1.218    +0.080   over the goal
+   cl-5     compact    tree recovery of every path             as cl-2                         route overflow 1 track
+   cl-6     compact    tree recovery by buffer removal and     as cl-2                         route overflow 1 track
+                       sizing alone
+   cl-7     compact    tree recovery without new logic         as cl-2                         route overflow 1 track
+   cl-8     compact    tree recovery in two rounds             422,307 um2  +1.205    +0.081   over the goal
+   cl-9     compact    two rounds at 0.8 ns                    422,984 um2  +1.058    +0.083   over the goal
+   cl-10    compact    three rounds                            422,271 um2  +1.205    +0.081   over the goal
+   cl-11    compact    two rounds, placer not timing driven    429,548 um2  +0.640    +0.082   over the goal
+   cl-12    compact    two rounds, placement density 0.66      423,659 um2  +1.036    +0.081   over the goal
+   cl-13    compact    recovery after detailed placement       none                            stopped at placement,
+                                                                                                   unapproved cells
+   cl-14    compact    cl-13 at a 1.2 ns margin, cells         422,597 um2  +1.194    +0.081   no recovery at placement
+                       approved
+   cl-15    compact    recovery after detailed placement at    420,560 um2  +1.216    +0.081   taken
+                       1.0 ns and two tree rounds
+   cl-16    compact    cl-15 with one tree round               421,102 um2  +1.184    +0.081   under the goal
+   =======  =========  ======================================  ===========  ========  =======  ===============================
+
+The product's layout grows by 954 um2, within its margin, and its setup
+at 8.333 ns is +0.157 ns against +0.186 ns in release 1.8's trial. The
+compact derivative grew by 3,791 um2. Its cell audit after placement
+is within 490 um2 of release 1.9, but the tree stage's recovery, which
+in release 1.9 took out 509 buffers and put in 283, now took back its
+first sizing and buffer moves whole (rows "1sx" and "2bx" of its table)
+and removed no buffer, at any margin or share of paths. A second round
+that starts from the first round's result removes 249 buffers and puts
+in 90 (cl-8). Recovery after detailed placement, before the tree,
+removes 566 buffers and puts in 264, and with the tree's two rounds
+the layout comes to 420,560 um2, 1,440 um2 under the goal, at +1.216 ns
+(cl-15). The stage's design is loaded without the list of cells not to
+use, so the hook gives it that list (cl-13 sized into 20 unapproved
+cells). The derivative takes cl-15's settings (``flow/place_recover.tcl``,
+``PLACE_RECOVER_POWER``, ``PLACE_RECOVER_MARGIN`` and
+``CTS_RECOVER_ROUNDS`` in ``flow/compact.mk``). The product and the
+low-power derivative keep their flows.
+
+At 8.333 ns the mapper's class has +2.643 ns on the product's placed
+trial with ideal clocks (cl-1), and the SRAM read path, which the
+change does not touch, stays the gate of the 120 MHz grade.
+
+17.5 SRAM access rules and census
+---------------------------------
+
+The null words depend on K_max alone and do not change. A closing
+symbol writes every reserved tone as zero, as every other symbol does,
+so the invariant of the zero and unchanged skips holds (section 14.2):
+no TR cell lies outside [-T, T]. A closing symbol's words hold more
+pilots (a pilot on every Dx-th carrier, against one in Dx Dy and the
+continual pilots) and, with TR, the P2 set, so fewer of its words are
+written back by the projector, and the unmodulated cells of value zero
+never move. No skip rule changes. The workload keeps ``closing_en``
+clear, so the census (census-2, 26,416.8 accesses a symbol) and the
+power figures of release 1.9 stand. A closing symbol's accesses are
+counted by the access check's recount only where a run closes frames.
+
+17.6 Verification
+-----------------
+
+- ``make count-check`` sweeps the closing symbol where the mapper runs
+  alone: PP1 to PP5 and PP7, both carrier modes, TR on and off, MISO
+  group 1 and 2, closing symbols at odd and even l. The model and the
+  RTL give exactly N_FC cells (N_FC - 72 with TR), typed in from the
+  standard's figures apart from the generator, and every written word
+  equals the model's. PP6 and PP8 frames with the field set give their
+  data symbols' counts in their last symbol.
+- ``make count-planted`` adds a named one-line plant for each closing
+  term, confined to the closing logic: the pilot term (k mod Dx), the
+  pilot amplitude, the k / Dx inversion, the edge inversion by l, the
+  reserved-set select, the K_ext offset, pilots in place of cells on the
+  P2 set with TR off, the PP6 and the PP8 exclusion, and the last-symbol
+  compare. Each must pass every count that it cannot change and fail on
+  the closing symbol's words.
+- New cases, each with closing carriers worked out from the rules apart
+  from the model and the generator: ``map_closing`` (extended mode with
+  TR, normal mode without), ``map_closing_group2`` (closing symbol at
+  odd and even l), ``map_closing_sequence`` (the field set, cleared and
+  written in mid-frame across frames, ``FRAME.data_symbols`` 0 and 1),
+  ``map_closing_cut`` (PP6 and PP8 with the field set,
+  ``cell_frame_start`` inside the closing symbol), ``closing_ace`` (three iterations of ACE and TR on closing
+  symbols with unmodulated cells, OUTER 0 for their constellation and
+  non-zero corrections on their bins, in both groups) and
+  ``closing_register`` (reset value, unused bits and point of effect of
+  ``CLOSING`` after each reset). Sign-off takes two of them as a bench
+  of their own (``[[extra_bench]]``), and ``make bench`` and ``make
+  map-netlist`` take all of them.
+- Every earlier run, check and plant of release 1.9 runs on the new RTL
+  and netlists. A run whose every frame closes measures the throughput
+  against 93,000 cycles.
+
+17.7 Continuous integration
+---------------------------
+
+CI took 1,033 s in ci-31 (ci-place 35 s, ci-function 927 s,
+ci-equivalence 17 s, ci-early 53 s). The closing sweep adds about 9 s
+to ``make count-check`` (15 s to 24 s), and the null-phase timing check
+runs the closing draw too. Sign-off's bench gains two runs (about 1 s
+each at two lanes), which every bench, coverage and mutant run of
+ci-function plays. The other closing cases, the count plants and the
+netlist runs stay out of CI, in ``make bench``, ``make checks`` and
+``make signoff``. CI's time by step is measured again on the release
+commit and given in the README if it passes 20 minutes.
+
+17.8 Layouts and goals
+----------------------
+
+All four layouts are rebuilt from the new RTL with the floorplans and
+flows of release 1.9, and every target and own check of release 1.9
+applies to each, with the goals unchanged. The checks that held a
+layout's final DEF equal to an earlier release's are re-based to this
+release's, since the netlist changes.

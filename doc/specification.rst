@@ -59,27 +59,41 @@ by L_data data symbols (l = 2 to L_data + 1), as the DVB-T2 standard
 ``FRAME.data_symbols``, where 0 is taken as 1. After the last data
 symbol the symbol index returns to 0.
 
-Frame closing symbols are not built. The standard ends a frame with one
-in some configurations, with a scattered pilot on every carrier with
-k mod Dx = 0 and a cell count of its own, and the public implementation
-from which the tables were transcribed (section 2.3) ends every 8K frame
-with one in every pattern but PP8. A chip that needs such frames must
-build the closing symbol outside the block, with its own pilots and peak
-reduction. This rule was not compared with the standard's text.
+With ``CLOSING.closing_en`` set, the last data symbol of a frame
+(l = L_data + 1) is its frame closing symbol, and ``FRAME.data_symbols``
+counts it among the data symbols. The field is taken at the frame's
+start with the other mapper settings (Tarvos-FB interface, Table 3), so
+a write in mid-frame acts from the next frame. A frame of pattern PP8
+never closes, and neither does a frame of the PP6 code, for which the
+standard has no 8K closing figures: their last symbol is an ordinary
+data symbol. With ``FRAME.data_symbols`` 0 or 1 and the field set, the
+frame's only data symbol (l = 2) is its closing symbol. A frame that
+``cell_frame_start`` cuts short before its last symbol has no closing
+symbol. The field resets to off, and with it off every frame is built
+as in release 1.9.
+
+The standard ends a frame with a closing symbol in some combinations of
+guard interval and pattern (section on frame closing pilots). The
+public implementation from which the tables were transcribed (section
+2.3) closes every 8K frame in every pattern but PP8, whatever the guard
+interval. The standard's own list was not at hand, so the chip's
+software decides per frame which frames close, and the block never
+closes a PP8 frame, which covers either reading.
 
 ``cell_frame_start`` is high on the first cell of a frame. A cell with
-``cell_frame_start`` high that arrives inside a symbol abandons the
-partial symbol. The buffer being filled then restarts at its first word
-with symbol 0 of the new frame. After a core reset the mapper takes and
+``cell_frame_start`` high that arrives inside a symbol, a closing symbol
+included, abandons the partial symbol. The buffer being filled then
+restarts at its first word with symbol 0 of the new frame. After a core reset the mapper takes and
 discards cells until one arrives with ``cell_frame_start`` high, and
 builds from that cell on. ``STATUS.synchronized`` shows that such a cell
 has been seen.
 
 Every symbol, a restarted one included, begins with one setup cycle in
 which the mapper loads all that depends on the symbol: its settings (at
-a frame start), the reserved-set offset, the scattered pilot phase, the
-reference generator's start state and the PN chip, and clears the P2
-partner flag and any cell held for an Alamouti pair. Nothing of an
+a frame start), whether it is a closing symbol, the reserved set and
+its offset, the scattered pilot phase, the reference generator's start
+state and the PN chip, and clears the P2 partner flag and any cell held
+for an Alamouti pair. Nothing of an
 abandoned symbol carries into the next.
 
 2.2 Carrier numbering and IFFT order
@@ -130,6 +144,11 @@ pilot pattern's separations (Table 3), and K_ext is 0 in normal mode.
    data        k = r + s(l), r in the data reserved set, TR       reserved tone
                enabled
    data        otherwise                                          cell (data or dummy)
+   closing     k = 0 or k = K_max                                 edge pilot
+   closing     k mod Dx = 0                                       frame closing pilot
+   closing     k = r + K_ext, r in the P2 reserved set, TR        reserved tone
+               enabled
+   closing     otherwise                                          cell (data, dummy or unmodulated)
    ==========  =================================================  ==========================================
 
 The cells of a P2 symbol come in pairs on carriers 3m + 1 and 3m + 2, and
@@ -141,38 +160,53 @@ normal mode and s(l) = Dx ((l + K_ext / Dx) mod Dy) in extended mode,
 so that the reserved carriers follow the scattered pilots and never fall
 on a pilot of any pattern. In PP1 to PP5 the two shifts are equal.
 
+A frame closing symbol (rows "closing") has no continual pilots and no
+scattered pilots of the l mod Dy rule. Every carrier with k mod Dx = 0
+is a pilot. K_max and K_ext are multiples of every Dx, so the rule is
+the same counted from the first carrier of extended mode. With TR
+enabled the closing symbol reserves the P2 symbols' set at r + K_ext,
+none of whose carriers is a multiple of any Dx. With TR disabled those
+carriers hold cells.
+
 The following table gives the scattered pilot patterns, as in the
 standard (section on scattered pilots), with each pattern's count of
-continual pilots and cells per data symbol. ``CONTROL.pattern`` selects
-one. With TR enabled a data symbol holds 72 cells fewer.
+continual pilots and cells per data symbol and per frame closing
+symbol. ``CONTROL.pattern`` selects one. With TR enabled a data symbol
+and a closing symbol hold 72 cells fewer.
 
 .. table:: Table 3. Scattered pilot patterns
 
-   =======  ====  ====  ====  =====  ===============  ======================  ======================
-   Pattern  Dx    Dy    Code  A_SP   Continual        Cells, normal mode      Cells, extended mode
-                                     pilots, normal
-                                     / extended
-   =======  ====  ====  ====  =====  ===============  ======================  ======================
-   PP1      3     4     0     683    45 / 45          6,208                   6,296
-   PP2      6     2     1     683    46 / 50          6,214                   6,298
-   PP3      6     4     2     896    43 / 45          6,494                   6,584
-   PP4      12    2     3     896    46 / 48          6,498                   6,588
-   PP5      12    4     4     1,195  46 / 46          6,634                   6,728
-   PP6      24    2     5     1,195  0 / 0            6,674 (l even),         6,768 (l even),
-                                                      6,673 (l odd)           6,767 (l odd)
-   PP7      24    4     6     1,195  53 / 58          6,698                   6,788
-   PP8      6     16    7     1,195  47 / 52          6,698                   6,788
-   =======  ====  ====  ====  =====  ===============  ======================  ======================
+   =======  ====  ====  ====  =====  ===============  ===============  ===============  ===============  ===============
+   Pattern  Dx    Dy    Code  A_SP   Continual        Cells, normal    Cells, extended  Closing symbol   Closing symbol
+                                     pilots, normal   mode             mode             cells N_FC,      active cells
+                                     / extended                                         normal /         C_FC, normal /
+                                                                                        extended         extended
+   =======  ====  ====  ====  =====  ===============  ===============  ===============  ===============  ===============
+   PP1      3     4     0     683    45 / 45          6,208            6,296            4,544 / 4,608    3,218 / 3,264
+   PP2      6     2     1     683    46 / 50          6,214            6,298            5,680 / 5,760    5,238 / 5,312
+   PP3      6     4     2     896    43 / 45          6,494            6,584            5,680 / 5,760    3,922 / 3,978
+   PP4      12    2     3     896    46 / 48          6,498            6,588            6,248 / 6,336    5,662 / 5,742
+   PP5      12    4     4     1,195  46 / 46          6,634            6,728            6,248 / 6,336    4,354 / 4,416
+   PP6      24    2     5     1,195  0 / 0            6,674 (l even),  6,768 (l even),  none             none
+                                                      6,673 (l odd)    6,767 (l odd)
+   PP7      24    4     6     1,195  53 / 58          6,698            6,788            6,532 / 6,624    5,585 / 5,664
+   PP8      6     16    7     1,195  47 / 52          6,698            6,788            none             none
+   =======  ====  ====  ====  =====  ===============  ===============  ===============  ===============  ===============
 
 A P2 symbol holds 4,398 cells in both modes, with TR enabled or not. The
-cell counts of PP1 to PP5, PP7 and PP8 and of the P2 symbols are the
-standard's (its tables of available data cells). The standard has no 8K
+cell counts of PP1 to PP5, PP7 and PP8, of the P2 symbols and of the
+closing symbols are the standard's (its tables of available data cells),
+as the public implementation carries them. A closing symbol holds C_PS
+less the pilots at every multiple of Dx from 0 to K_max, which is N_FC.
+Of these, C_FC carry data and the other N_FC - C_FC are unmodulated
+(section 2.5). The standard has no 8K
 PP6. For that code the mapper builds the pattern's scattered pilots with
 no continual pilots, which gives the alternating counts of Table 3, and
 group 2 writes the odd symbol's last cell unchanged (section 2.5).
 
 Amplitudes are in cell units, in which 512 stands for the unit power of
-the data cells. Scattered and edge pilots take A_SP, continual pilots
+the data cells. Scattered and edge pilots and every pilot of a closing
+symbol take A_SP, continual pilots
 A_CP = 1,365 and P2 pilots A_P2 = 570. These are the block's constants. They follow the
 boosting rules of the standard (section on pilot insertion) as far as this design could
 state them, and were not compared with the standard's text.
@@ -234,7 +268,9 @@ standard's text, and no cell count decides them:
 - the MISO group 2 inversion of continual pilots (section 2.4);
 - the reference offset of normal mode and the P2 pilots' signs
   (section 2.4);
-- the frame closing symbols (section 2.1).
+- which frames carry a closing symbol (section 2.1), and the closing
+  symbol's pilots, inversions and reserved set (sections 2.3 and 2.4),
+  of which the counts decide only the number of pilots and tones.
 
 2.4 Pilot values
 ----------------
@@ -266,7 +302,9 @@ With ``CONTROL.miso_group2`` set, these pilots are inverted (m = -1):
 - a scattered pilot where floor(k / Dx) is odd;
 - a continual pilot on a carrier with k mod Dx = 0 where k / Dx is odd,
   and no other continual pilot;
-- an edge pilot in an odd symbol l;
+- an edge pilot in an odd symbol l, a closing symbol's included;
+- a frame closing pilot where k / Dx is odd, but for the edge pilots,
+  whose rule above holds at k = 0 and k = K_max;
 - a P2 pilot with k mod 3 = 0 where k mod 6 = 3. The band, MISO edge
   and partner pilots of Table 2 are never inverted.
 
@@ -276,6 +314,9 @@ continual pilot in PP2 and PP7, where 13 and 14 continual pilots lie on
 such carriers with k / Dx odd. One rule for all patterns is the reading
 of the standard taken here, and it was not compared with the standard's
 text.
+
+A closing symbol's pilots take the reference of the closing symbol's
+own l, as every other symbol's do.
 
 Pilots, reserved tones and null cells never move in the projector. A P2
 reserved carrier with TR disabled is a zero of class unchanged, which
@@ -295,7 +336,25 @@ cell (e1 for the first position, e0 for the second), with the extension
 flags computed from the written value. In a P2 symbol every pair of
 positions lies on the carriers 3m + 1 and 3m + 2. A symbol with an odd
 number of cell positions, which only PP6 has (odd l), writes its last
-cell unchanged.
+cell unchanged. A closing symbol pairs its cell positions in carrier
+order like a data symbol, and N_FC and N_FC - 72 are even.
+
+Of a closing symbol's N_FC cells (N_FC - 72 with TR), C_FC carry data
+and the others are unmodulated. The chip's frame mapper places the
+unmodulated cells ahead of its frequency interleaver, so the block
+cannot tell them by their carrier and takes all N_FC cells at its port
+alike. The chip gives each unmodulated cell as a cell of kind data with
+I = Q = 0. No iteration moves such a cell from zero, at its own carrier
+in group 1 or at its pair partner's in group 2, where the pair writes
+conj(e0) = 0 at the second position and -conj(e1) = 0 at the first.
+Its class (Table 7) is ACE where the constellation is QPSK to
+256-QAM, the cell is not rotated and ``ace_en`` is set, and unchanged
+otherwise. By Table 9 an ACE cell moves on an axis only where d and x
+are non-zero and of one sign, and x is zero on both axes, so the cell
+keeps the value zero in every pass, whatever its extension flags, the
+outer level or the correction. A TR correction acts on reserved tones
+alone. A cell of kind dummy with value zero would keep it too, since
+its class is unchanged.
 
 2.6 Cell tags
 -------------
