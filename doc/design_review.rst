@@ -669,3 +669,100 @@ following table.
                                                                          bit 3 also keeps the cases' two-word
                                                                          faults in one macro.
    =====  ===================================================  ========  ==========================================  ==================================
+
+13 Release 1.10 findings
+========================
+
+Release 1.10 builds the frame closing symbol in the mapper (plan,
+section 17). The specification, the interface and the plan section were
+committed first (commit a70a7ac), before the RTL of the release. One
+reviewer who had only the requirements, the transcribed carrier map with
+its sections on the closing symbol and its counts, and the landed
+specification, interface and plan then hunted for faults that it could
+show with a case, on 2026-12-26, before the RTL commit. It ran the not
+yet committed RTL, model, closing case generator, closing cases and
+count check, and read the trial layouts cl-1 (product) and cl-15
+(compact derivative). It found the following sound. ``make bench``
+passes all 46 runs at two lanes and at one lane, and the six closing
+runs pass on both trial netlists and in the low-power derivative's
+bench. Every case file, the 43 earlier ones included, regenerates byte
+for byte. ``make count-check`` and ``make null-timing-check``
+pass both draws (32 and 34 configurations), and ``make count-planted``
+catches all 13 plants. A closing map built apart from
+the model from the transcribed rules, for every pattern that closes,
+both carrier modes, TR on and off, both MISO groups and l = 2 to 19,
+equals the model's symbol for symbol and gives N_FC. Throwaway runs
+equal the model at both lane counts and on both netlists: a group 2
+closing symbol abandoned after 2,999 cells with a pair cell held, six
+closing frames back to back that change pattern, carrier mode, TR,
+group and the field (PP6 and PP8 among them), a closing frame followed
+by one without ``cell_frame_start``, and ``FRAME.data_symbols`` 255
+(closing symbol l = 256). A projector that moves a zero on an axis
+whose extend flag is set fails ``closing_ace`` and passes ``workload``,
+``patterns_low``, ``patterns_high``, ``l1ace``, ``clipper`` and
+``clipped_levels``, so no iteration of the RTL moves an unmodulated cell
+in either group. Whole-block synthesis gives 20,084 cells, 3,459
+registers and 2,435,843 um2 for release 1.9 and 20,156, 3,463 and
+2,436,893 um2 for the new RTL, whose netlist is the one of cl-1. The
+four new registers are ``CLOSING``, its staged and applied copies and
+the mapper's ``closing_q``. The area, setup and hold of cl-1 to cl-4,
+cl-8 to cl-12 and cl-14 to cl-16 in Table 48 and the mapper class's
++2.643 ns on cl-1 are those of the trials' reports. The findings are
+listed in the following table.
+
+.. table:: Table 12. Release 1.10 findings
+
+   =====  ===================================================  ========  ==========================================  ==================================
+   No.    Failing case                                         Severity  Fix                                         Covered by
+   =====  ===================================================  ========  ==========================================  ==================================
+   C1     Plan 17.4 and Table 48 give no figure for the        medium    Table 48 gains cl-17, and cl-18 (the        sign-off's cell area of the
+          low-power derivative, and 17.8 says only that its              recovery of cl-15, stopped on a global      low-power release layout; the
+          goals apply unchanged. Built from the new RTL with             route over by 1 track). Plan 17.4 gives     derivative's pending goal row
+          the flow of release 1.9 (trial cl-17), it holds                the derivative's growth of 1,263 um2 and
+          440,925 um2 of cells at +0.897 ns, against 439,662             says that its goal stays open, and the
+          um2 and +1.047 ns in lp-9. Its open cell area goal             pending row takes the figure of the
+          of 436,113 um2 is then missed by 4,812 um2, not by             derivative's release layout.
+          the 3,549 um2 that its pending row gives.
+   C2     No run tries an alias of ``CLOSING``. A copy of the  low       closing_register writes all ones to 0x030   run closing_register, and the copy
+          RTL that decodes it from address bits 5:0 alone,               and to every unmapped address one bit away  with the partial decode seen to
+          for writes and reads, passes ``registers``,                    from 0x02C (0x02D, 0x02E, 0x028, 0x03C,     fail it
+          ``closing_register``, ``reset_transfer``,                      0x06C, 0x0AC, 0x12C, 0x22C, 0x42C, 0x82C)
+          ``map_closing`` and ``map_closing_sequence``. A run            and reads each and CLOSING back, once with
+          that writes all ones to 0x06C, 0x0AC, 0x12C, 0x22C,            CLOSING clear and once with it set; the
+          0x42C and 0x82C and reads each back fails on that              copy with the partial decode fails it at
+          copy at its first read (0x06C reads 0x00000001,                its read of 0x06C. A sweep of resets in a
+          expected zero) and passes on the RTL.                          write to CLOSING, as reset_transfer runs
+                                                                         on CLIP, was not added, and the
+                                                                         testbench's read-back of the settings
+                                                                         registers still leaves CLOSING out.
+   C3     Plan 17.5 says that a closing symbol's accesses are  low       The census and the check also take the      make access-check-closing
+          counted where a run closes frames, but the access              cases of the closing generator, and make
+          check takes its cases from the generator of release            access-check-closing, in the product's
+          1.6 alone. ``make access-check                                 make checks, runs the access check on
+          ACCESS_CASE=closing_ace`` stops with "sram_census:             closing_ace at two lanes and one lane:
+          FAIL, no case closing_ace", and the check's own                25,462.8 accesses a symbol, equal to the
+          script looks the case up in the same way, so no run            census. map_closing, map_closing_group2
+          counts a closing symbol's SRAM accesses against the            and map_closing_sequence equal the census
+          census.                                                        too in review runs.
+   C4     Specification 2.5, and 2.3 below Table 3, say that   low       Both places say that with TR a closing      run ``closing_ace`` (1,758 and
+          C_FC of a closing symbol's N_FC - 72 cells with TR             symbol holds N_FC - 72 cells, C_FC - 72 of  1,920 unmodulated cells with TR)
+          carry data. The transcribed rules give C_FC - 72               them active, and that N_FC - C_FC are
+          active cells with TR and N_FC - C_FC unmodulated               unmodulated with TR on or off. The note on
+          cells with TR on or off, as plan 17.1 (Table 47,               TR above Table 3 names C_FC too.
+          item 5) and ``closing_ace`` have them. PP3 in
+          normal mode with TR holds 5,608 cells, of which
+          1,758 are unmodulated and 3,850 active, where the
+          specification's text gives 1,686 unmodulated.
+   C5     Specification 2.3 derives N_FC from C_PS, which no   low       C_PS is given as the carriers of a symbol,  ``make count-check`` (N_FC typed
+          document defines.                                              K_max + 1 (6,817 in normal and 6,913 in     in for each pattern and mode)
+                                                                         extended mode). PP1 in normal mode then
+                                                                         holds 6,817 - 2,273 = 4,544 cells.
+   C6     Plan 17.4 sets the +1,050 um2 of whole-block         low       Plan 17.4 quotes the whole-block +2,466     plan 17.4; runs synth-38 and
+          synthesis against a release 1.8 mapper change of               um2 of release 1.8 beside its own +1,050    final-14
+          "+2,297 um2 at synthesis", which is run area-1's               um2, and names run synth-38 for its
+          figure for the mapper alone with a generic mapping             synthesis figures.
+          to the typical Liberty. Whole-block synthesis grew
+          by 2,466 um2 in release 1.8 (2,433,377 to 2,435,843
+          um2, final-14), so the compact layout's +5,619 um2
+          was 2.3 times the synthesis change, not 2.4 times.
+   =====  ===================================================  ========  ==========================================  ==================================

@@ -1117,19 +1117,16 @@ chip must provide.
    Cells per symbol              the standard's counts of available data cells (C_DATA
                                  and C_P2) in every pattern, mode and TR setting
    P1 symbol                     not built; inserted downstream
-   Frame closing symbols         not built
+   Frame closing symbols         built from release 1.10 where ``CLOSING.closing_en`` is
+                                 set, in every pattern but PP6 and PP8 (section 22)
    Other FFT sizes, SISO P2      not built
    ============================  ==========================================================
 
 A chip that must send complete standard frames has to add what the
-block leaves out. It inserts P1 downstream, as before. Where the
-configuration calls for a frame closing symbol, the chip must build it
-outside the block, with the closing symbol's own scattered pilots (every
-carrier with k mod Dx = 0) and cell count, and, if it needs peak
-reduction, its own reduction loop. The public implementation ends every
-8K frame with a closing symbol in every pattern but PP8. The
-interleaver must send the block exactly the cells of each symbol in the
-standard's count, so that frames and symbols stay aligned.
+block leaves out. It inserts P1 downstream, as before. The interleaver
+must send the block exactly the cells of each symbol in the standard's
+count, a closing symbol's N_FC included, so that frames and symbols stay
+aligned.
 
 The following rules were taken from the public implementation and were
 not compared with the standard's text. No count of cells decides them,
@@ -1142,7 +1139,8 @@ and a receiver of the standard would be the final check:
   and PP7;
 - the reference offset of normal mode (w(k + 48)) and the signs of the
   P2 pilots;
-- the frame closing symbols that the public implementation adds.
+- which frames carry a frame closing symbol, and the closing symbol's
+  pilots, inversions and reserved set (section 22).
 
 20 Changes since release 1.7
 ============================
@@ -1268,3 +1266,45 @@ null words, is 6.49 mW of clock pins in normal mode and 6.58 mW in
 extended mode, against 8.78 and 8.90 mW; the chip's supply budget
 should take it. ``make ir-budget VARIANT=lp`` gives the static drop
 with the macros at 6.58 mW.
+
+22 Frame closing symbol
+=======================
+
+From release 1.10 the block builds the frame closing symbol, which in
+release 1.9 the chip had to build outside the block. The new register
+``CLOSING`` at 0x02C (Tarvos-FB interface, Table 2) holds one field,
+``closing_en`` in bit 0, which resets to 0. It is taken at each frame's
+start with the other mapper settings (interface, Table 3), and with it
+set the last data symbol of the frame is built as a closing symbol
+(specification, sections 2.1 to 2.5). With it clear the block behaves
+as in release 1.9. No port, other register or cycle count changes.
+
+What the chip does for a closing symbol is as follows.
+
+- Which frames close. The chip's software decides per frame, by the
+  standard's rule for its guard interval and pattern (section on frame
+  closing pilots), and sets or clears ``closing_en`` before the frame's
+  first cell. The block never closes a frame of PP8 or of the PP6 code,
+  whatever the field. ``FRAME.data_symbols`` counts the closing symbol
+  among the data symbols.
+- Cells. The chip sends the closing symbol's N_FC cells, of which C_FC
+  carry data (specification, Table 3), and with TR N_FC - 72 cells, of
+  which C_FC - 72 carry data. The other N_FC - C_FC are unmodulated: the chip gives each as a cell of kind
+  data with I = Q = 0, placed among the others by its frequency
+  interleaver as the standard's frame mapper places them. No iteration
+  of ACE or TR moves such a cell from zero, so each leaves the block as
+  zero.
+- Peak reduction. ACE acts on the closing symbol's data cells and TR on
+  the P2 symbols' reserved set at r + K_ext, as the block applies them
+  to every data symbol.
+
+The following rules of the closing symbol were taken from the public
+implementation from which the carrier map was transcribed and were not
+compared with the standard's text: which 8K frames carry one (the public
+implementation closes every frame but PP8's, whatever the guard
+interval), the pilot on every carrier with k mod Dx = 0 at the
+scattered amplitude with the reference of the symbol's own l, the MISO
+group 2 inversion where k / Dx is odd with the edge pilots' rule by l,
+the P2 reserved set at r + K_ext, and the counts N_FC and C_FC, which
+the counts of the public implementation confirm for the pilots' places
+and the 72 tones only.

@@ -3102,14 +3102,15 @@ decision gains one 2:1 select and the value one branch.
 17.4 Cost and timing
 --------------------
 
-Whole-block synthesis of the new RTL gives 2,436,893 um2 with the macros
-against 2,435,843 um2 for release 1.9, +1,050 um2 (20,156 cells against
-20,084, 3,463 registers against 3,459). The margins to the cell area
-goal of 422,000 um2 are 5,096 um2 (product, 416,904 um2) and 1,858 um2
-(compact derivative, 420,142 um2). In release 1.8 a mapper change of
-+2,297 um2 at synthesis moved the compact layout by +5,619 um2, so the
-layouts were built from the new RTL at the release settings before the
-RTL commit.
+Whole-block synthesis of the new RTL (run synth-38) gives 2,436,893 um2
+with the macros against 2,435,843 um2 for release 1.9, +1,050 um2
+(20,156 cells against 20,084, 3,463 registers against 3,459). The
+margins to the cell area goal of 422,000 um2 are 5,096 um2 (product,
+416,904 um2) and 1,858 um2 (compact derivative, 420,142 um2). In
+release 1.8 whole-block synthesis grew by 2,466 um2 (2,433,377 to
+2,435,843 um2) and the compact layout by 5,619 um2, 2.3 times as much,
+so the layouts were built from the new RTL at the release settings
+before the RTL commit.
 
 The following table gives the trial layouts from the uncommitted RTL.
 Area is sign-off's count of cells in the final DEF, setup and hold the
@@ -3141,6 +3142,8 @@ flow's figures at the slow and fast corners by the router's timer, at
    cl-15    compact    recovery after detailed placement at    420,560 um2  +1.216    +0.081   taken
                        1.0 ns and two tree rounds
    cl-16    compact    cl-15 with one tree round               421,102 um2  +1.184    +0.081   under the goal
+   cl-17    low power  release 1.9                             440,925 um2  +0.897    +0.080   goal open since 1.9
+   cl-18    low power  cl-15's recovery                        none                            route overflow 1 track
    =======  =========  ======================================  ===========  ========  =======  ===============================
 
 The product's layout grows by 954 um2, within its margin, and its setup
@@ -3161,6 +3164,14 @@ cells). The derivative takes cl-15's settings (``flow/place_recover.tcl``,
 ``CTS_RECOVER_ROUNDS`` in ``flow/compact.mk``). The product and the
 low-power derivative keep their flows.
 
+The low-power derivative grows by 1,263 um2 with the release 1.9 flow
+(cl-17, 440,925 um2 against lp-9's 439,662 um2), so its cell area goal
+of 436,113 um2, open since release 1.9, is missed by 4,812 um2 and
+stays in ``tb/pending`` with the release layout's figure. The compact
+derivative's recovery cuts the low-power derivative's placed cells by
+5,070 um2 but overflows its global routing by a track (cl-18). The release asks no new attempt
+at the derivative's rows, so it was not pursued.
+
 At 8.333 ns the mapper's class has +2.643 ns on the product's placed
 trial with ideal clocks (cl-1), and the SRAM read path, which the
 change does not touch, stays the gate of the 120 MHz grade.
@@ -3177,8 +3188,9 @@ continual pilots) and, with TR, the P2 set, so fewer of its words are
 written back by the projector, and the unmodulated cells of value zero
 never move. No skip rule changes. The workload keeps ``closing_en``
 clear, so the census (census-2, 26,416.8 accesses a symbol) and the
-power figures of release 1.9 stand. A closing symbol's accesses are
-counted by the access check's recount only where a run closes frames.
+power figures of release 1.9 stand. ``make access-check-closing``
+holds the accesses of ``closing_ace``, whose frames all close, to the
+census of that case at both lane counts (review finding C3).
 
 17.6 Verification
 -----------------

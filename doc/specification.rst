@@ -172,7 +172,8 @@ The following table gives the scattered pilot patterns, as in the
 standard (section on scattered pilots), with each pattern's count of
 continual pilots and cells per data symbol and per frame closing
 symbol. ``CONTROL.pattern`` selects one. With TR enabled a data symbol
-and a closing symbol hold 72 cells fewer.
+and a closing symbol hold 72 cells fewer, and a closing symbol 72 active
+cells fewer.
 
 .. table:: Table 3. Scattered pilot patterns
 
@@ -196,10 +197,13 @@ and a closing symbol hold 72 cells fewer.
 A P2 symbol holds 4,398 cells in both modes, with TR enabled or not. The
 cell counts of PP1 to PP5, PP7 and PP8, of the P2 symbols and of the
 closing symbols are the standard's (its tables of available data cells),
-as the public implementation carries them. A closing symbol holds C_PS
-less the pilots at every multiple of Dx from 0 to K_max, which is N_FC.
-Of these, C_FC carry data and the other N_FC - C_FC are unmodulated
-(section 2.5). The standard has no 8K
+as the public implementation carries them. A symbol has C_PS = K_max + 1
+carriers (6,817 in normal and 6,913 in extended mode), and a closing
+symbol holds C_PS less the pilots at every multiple of Dx from 0 to
+K_max, which is N_FC (PP1 in normal mode: 6,817 - 2,273 = 4,544). Of
+these, C_FC carry data and the other N_FC - C_FC are unmodulated
+(section 2.5). With TR enabled N_FC - 72 cells remain, C_FC - 72 of
+them active. The standard has no 8K
 PP6. For that code the mapper builds the pattern's scattered pilots with
 no continual pilots, which gives the alternating counts of Table 3, and
 group 2 writes the odd symbol's last cell unchanged (section 2.5).
@@ -339,8 +343,9 @@ number of cell positions, which only PP6 has (odd l), writes its last
 cell unchanged. A closing symbol pairs its cell positions in carrier
 order like a data symbol, and N_FC and N_FC - 72 are even.
 
-Of a closing symbol's N_FC cells (N_FC - 72 with TR), C_FC carry data
-and the others are unmodulated. The chip's frame mapper places the
+Of a closing symbol's N_FC cells, C_FC carry data and the other
+N_FC - C_FC are unmodulated. With TR the symbol holds N_FC - 72 cells,
+C_FC - 72 of them active, and as many unmodulated cells as without. The chip's frame mapper places the
 unmodulated cells ahead of its frequency interleaver, so the block
 cannot tell them by their carrier and takes all N_FC cells at its port
 alike. The chip gives each unmodulated cell as a cell of kind data with
