@@ -532,6 +532,12 @@ def case_l1ace():
     return case
 
 
+# The registers case keeps the map of release 1.9, and CLOSING (release
+# 1.10) has a case of its own (closing_register).
+REGISTERS_CASE_MAP = {address: entry for address, entry in model.REGISTER_MAP.items()
+                      if address != model.CLOSING}
+
+
 def case_registers():
     case = Case("registers", "register map, latch points and enable", 5, DEFAULT_PROFILE)
     case.reset("both")
@@ -539,12 +545,12 @@ def case_registers():
 
     # register map
     case.read(ID, model.ID_VALUE)
-    for address, (reset, _) in sorted(model.REGISTER_MAP.items()):
+    for address, (reset, _) in sorted(REGISTERS_CASE_MAP.items()):
         case.read(address, reset)
     for address in (0x028, 0x03C, 0x054, 0x100, 0x800, 0xFFC):
         case.write(address, 0xFFFFFFFF)
         case.read(address, 0)
-    for address, (reset, mask) in sorted(model.REGISTER_MAP.items()):
+    for address, (reset, mask) in sorted(REGISTERS_CASE_MAP.items()):
         if address == CONTROL:
             continue
         case.write(address, 0xFFFFFFFF, mapper_from=case.here(), loop_from=0)
@@ -636,7 +642,7 @@ def case_registers():
     case.emit("master", "fast")
     value = 0x5A5
     for _ in range(3):
-        for address, (_, mask) in sorted(model.REGISTER_MAP.items()):
+        for address, (_, mask) in sorted(REGISTERS_CASE_MAP.items()):
             if not mask or address == CONTROL:
                 continue
             value = (value * 29 + 0x3C7) & 0xFFFFFFF

@@ -36,6 +36,7 @@ PATTERNS = {
     6: (24, 4, 1195),
     7: (6, 16, 1195),
 }
+PATTERN_PP6, PATTERN_PP8 = 5, 7
 
 PASS_LENGTH = {1: 8192, 2: 4096}
 NEIGHBOR_EXCESS = 404
@@ -56,6 +57,7 @@ UNCHANGED, ACE, L1ACE, TR = 0, 1, 2, 3
 ID, CONTROL, FRAME, CLIP = 0x000, 0x004, 0x008, 0x00C
 ACE_REG, L1ACE_REG, TR_REG = 0x010, 0x014, 0x018
 OUTER0, OUTER1, OUTER2 = 0x01C, 0x020, 0x024
+CLOSING = 0x02C
 STATUS, DROPPED, SYMBOLS, FRAMES = 0x040, 0x044, 0x048, 0x04C
 CLIPPED = 0x050
 
@@ -73,6 +75,7 @@ REGISTER_MAP = {
     OUTER0: (0x00000000, 0x0FFF0FFF),
     OUTER1: (0x00000000, 0x0FFF0FFF),
     OUTER2: (0x00000000, 0x00000FFF),
+    CLOSING: (0x00000000, 0x00000001),
     STATUS: (0x00000000, 0),
     DROPPED: (0x00000000, 0),
     SYMBOLS: (0x00000000, 0),
@@ -132,11 +135,18 @@ class MapperSettings:
         self.l1ace_en = field(control, 9, 1)
         self.tr_en = field(control, 10, 1)
         self.data_symbols = field(registers.read(FRAME), 0, 8) or 1
+        self.closing = field(registers.read(CLOSING), 0, 1)
         self.outer = outer_levels(registers)
 
     def key(self):
         return (self.miso, self.extended, self.pattern, self.ace_en, self.l1ace_en,
-                self.tr_en, self.data_symbols, tuple(sorted(self.outer.items())))
+                self.tr_en, self.data_symbols, self.closing, tuple(sorted(self.outer.items())))
+
+    def closes(self, symbol):
+        """Whether symbol l is the frame's closing symbol: the last data
+        symbol, with CLOSING set, in every pattern but PP6 and PP8."""
+        return (self.closing and symbol == self.data_symbols + P2_SYMBOLS - 1
+                and self.pattern not in (PATTERN_PP6, PATTERN_PP8))
 
 
 class LoopSettings:
@@ -255,6 +265,31 @@ def data_layout(settings, symbol):
     return layout
 
 
+def closing_layout(settings, symbol):
+    """Frame closing symbol: edge pilots and a pilot on every carrier with
+    k mod Dx = 0, all at A_SP, and with TR the P2 reserved set."""
+    top = k_max(settings.extended)
+    k_ext = K_EXT if settings.extended else 0
+    reserved = {r + k_ext for r in RESERVED_P2} if settings.tr_en else set()
+    dx, _, a_sp = PATTERNS[settings.pattern]
+    first = 0 if settings.extended else K_EXT
+    pn = PN[symbol]
+    layout = []
+    for k in range(top + 1):
+        sign = 1 - 2 * (REFERENCE[k + first] ^ pn)
+        if k == 0 or k == top:
+            inverted = settings.miso and symbol % 2 == 1
+            layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
+        elif k % dx == 0:
+            inverted = settings.miso and (k // dx) % 2 == 1
+            layout.append(("pilot", a_sp * sign * (-1 if inverted else 1)))
+        elif k in reserved:
+            layout.append(("reserved", 0))
+        else:
+            layout.append(("cell", 0))
+    return layout
+
+
 def carrier_layout(settings, symbol):
     """Per carrier: ('pilot', value), ('reserved', 0) or ('cell', 0).
 
@@ -263,6 +298,8 @@ def carrier_layout(settings, symbol):
     """
     if symbol < P2_SYMBOLS:
         return p2_layout(settings, symbol)
+    if settings.closes(symbol):
+        return closing_layout(settings, symbol)
     return data_layout(settings, symbol)
 
 
