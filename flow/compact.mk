@@ -45,6 +45,18 @@ export PDN_CORE_STRAPS = 74.4 3.0
 export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 
 # ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+# With the release 1.10 RTL the tree stage's recovery took back its
+# sizing and buffer moves whole, and the layout came to 423,933 um2.
+# After detailed placement, half of the paths with slack above
+# PLACE_RECOVER_MARGIN (ns) give it back for cell area.
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_recover.tcl
+export PLACE_RECOVER_POWER   = 50
+export PLACE_RECOVER_MARGIN  = 1.0
+
+# ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
 
@@ -56,6 +68,7 @@ export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
 # at 0.8 ns overflowed global routing by 2 tracks.
 export CTS_RECOVER_POWER  = 50
 export CTS_RECOVER_MARGIN = 1.0
+export CTS_RECOVER_ROUNDS = 2
 
 # ----------------------------------------------------------------
 # Routing

@@ -126,7 +126,8 @@ APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIB
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/constraints/func.sdc $(SLOW_LIBERTY) $(CELL_LEFS) $(TECH_LEF))
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(EARLY_SETTINGS),$(FLOORPLAN_HOOKS))
-PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/flow/tie_share.tcl $(PROJECT_DIR)/scripts/check_floorplan.py \
+PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/flow/tie_share.tcl $(PROJECT_DIR)/flow/place_recover.tcl \
+                   $(PROJECT_DIR)/scripts/check_floorplan.py \
                    $(PROJECT_DIR)/scripts/cell_audit.py $(PROJECT_DIR)/scripts/tie_check.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
                    $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/tie_share.tcl)

@@ -53,6 +53,7 @@ export PLACE_DENSITY = 0.55
 # derivative.
 export CTS_RECOVER_POWER  = 50
 export CTS_RECOVER_MARGIN = 1.0
+export CTS_RECOVER_ROUNDS = 1
 
 # ----------------------------------------------------------------
 # Routing

@@ -93,9 +93,13 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
 # A layout with setup slack to spare gives it back for area before the
-# repair, which then restores hold and any setup it took.
+# repair, which then restores hold and any setup it took. A round can
+# take back its first moves whole, so a second round starts from what
+# the first one left.
 if {[env_var_exists_and_non_empty CTS_RECOVER_POWER]} {
-  repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_RECOVER_MARGIN)
+  for {set round 0} {$round < $::env(CTS_RECOVER_ROUNDS)} {incr round} {
+    repair_timing -recover_power $::env(CTS_RECOVER_POWER) -setup_margin $::env(CTS_RECOVER_MARGIN)
+  }
 }
 repair_timing_helper
 # The tree builder gives every tied SRAM pin a tie cell of its own again
