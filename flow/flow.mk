@@ -527,8 +527,8 @@ check-macro-power:
 
 # The runs whose outcome the ratio of clk to reg_clk can change, at the
 # period of the 120 MHz grade: the register port, the resets alone and
-# together, and the CLIPPED load and read
-BENCH_120_RUNS = registers reset_core reset_transfer clipped_load_read clipped_reset
+# together, the CLIPPED load and read, and CLOSING after each reset
+BENCH_120_RUNS = registers reset_core reset_transfer clipped_load_read clipped_reset closing_register
 
 # The bench's SRAM model against the kit's, at the full draw
 sram-model-check-full:
@@ -545,8 +545,8 @@ bench-120:
 ifeq ($(VARIANT),product)
 CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist map-netlist \
          xcheck xcheck-120 bench-120 sram-model-check-full equivalence-frozen check-macro-power table-check table-planted count-check \
-         count-planted null-timing-check null-timing-planted access-check access-planted access-scoreboard \
-         access-scoreboard-planted xcheck-power assertion-check
+         count-planted null-timing-check null-timing-planted access-check access-check-closing access-planted \
+         access-scoreboard access-scoreboard-planted xcheck-power assertion-check
 else ifeq ($(VARIANT),compact)
 CHECKS = check-cells check-clocks check-ties gap-usage check-hold check-utilization scan-shift bist-netlist map-netlist xcheck \
          equivalence-frozen check-macro-power

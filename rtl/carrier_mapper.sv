@@ -29,6 +29,7 @@ module carrier_mapper
   input  logic        l1ace_en,
   input  logic        tr_en,
   input  logic [7:0]  data_symbols,
+  input  logic        closing_en,
   input  logic [11:0] outer_qpsk,
   input  logic [11:0] outer_16qam,
   input  logic [11:0] outer_64qam,
@@ -81,6 +82,7 @@ module carrier_mapper
     logic        l1ace_en;
     logic        tr_en;
     logic [7:0]  data_symbols;
+    logic        closing_en;
     logic [11:0] outer_qpsk;
     logic [11:0] outer_16qam;
     logic [11:0] outer_64qam;
@@ -138,6 +140,7 @@ module carrier_mapper
     l1ace_en:     l1ace_en,
     tr_en:        tr_en,
     data_symbols: data_symbols,
+    closing_en:   closing_en,
     outer_qpsk:   outer_qpsk,
     outer_16qam:  outer_16qam,
     outer_64qam:  outer_64qam,
@@ -202,12 +205,24 @@ module carrier_mapper
   logic [3:0]  band_steps;
   logic [11:0] amplitude_sp;
   logic        pn_q;
+  logic        closing;
+  logic        closing_q;
+  logic        p2_set;
 
   assign p2_symbol      = symbol_q[8:1] == 8'd0;
   assign last_symbol    = (active_q.data_symbols == 8'd0) ? 9'd2 : {1'b0, active_q.data_symbols} + 9'd1;
   assign k_max          = active_q.extended ? K_MAX_EXTENDED : K_MAX_NORMAL;
   assign start_word     = active_q.extended ? START_WORD_EXTENDED : START_WORD_NORMAL;
   assign last_null_word = start_word - 12'd1;
+
+  // The last data symbol of a frame closes it where the frame's setting
+  // asks for that, in every pattern but PP6 (code 5) and PP8 (code 7). The
+  // closing symbol takes the P2 symbols' reserved set and offset.
+  assign closing = active_q.closing_en
+                 & (symbol_q == last_symbol)
+                 & (active_q.pattern != 3'd5)
+                 & (active_q.pattern != 3'd7);
+  assign p2_set  = p2_symbol | closing;
 
   // scattered pilot pattern: Dx - 1, Dy - 1, K_ext / Dx mod 16 and A_SP
   always_comb begin
@@ -235,12 +250,16 @@ module carrier_mapper
   // s(l) = Dx ((l + K_ext / Dx) mod Dy), at most 90 (PP8).
   logic [3:0]  shift_steps;
   logic [6:0]  reserved_shift;
+  logic [6:0]  p2_offset;
   logic [6:0]  reserved_offset;
   logic [6:0]  reserved_offset_q;
 
   assign shift_steps     = (symbol_q[3:0] + phase_steps) & dy_mask;
   assign reserved_shift  = 7'(shift_steps * ({2'b00, dx_last} + 7'd1));
-  assign reserved_offset = p2_symbol ? (active_q.extended ? 7'(K_EXT) : 7'd0) : reserved_shift;
+  assign p2_offset       = active_q.extended ? 7'(K_EXT) : 7'd0;
+  assign reserved_offset = p2_symbol ? p2_offset
+                         : closing   ? p2_offset
+                         :             reserved_shift;
 
   // ----------------------------------------------------------------
   // Carrier walk
@@ -276,6 +295,9 @@ module carrier_mapper
   logic        p2_reserved;
   logic        p2_partner;
   logic        data_pilot;
+  logic        closing_pilot;
+  logic        closing_invert;
+  logic        symbol_pilot;
   logic        pilot;
   logic        reserved;
   logic        cell_position;
@@ -324,8 +346,8 @@ module carrier_mapper
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .restart  (setup),
-    .first    (p2_symbol ? 9'(RC_DATA_COUNT) : 9'd0),
-    .count    (p2_symbol ? 8'(RC_P2_COUNT) : 8'(RC_DATA_COUNT)),
+    .first    (p2_set ? 9'(RC_DATA_COUNT) : 9'd0),
+    .count    (p2_set ? 8'(RC_P2_COUNT) : 8'(RC_DATA_COUNT)),
     .offset   (reserved_offset_q),
     .prime    (prime),
     .advance  (step),
@@ -341,6 +363,11 @@ module carrier_mapper
   assign edge_carrier = (carrier_q == 13'd0) | last_carrier;
   assign scattered    = (dx_pos_q == 5'd0) & (((dx_count_q ^ symbol_q[3:0]) & dy_mask) == 4'd0);
   assign data_pilot   = edge_carrier | scattered | cp_hit;
+
+  // frame closing symbol: the edges and every carrier with k mod Dx = 0
+  assign closing_pilot  = edge_carrier | (dx_pos_q == 5'd0);
+  assign closing_invert = edge_carrier ? symbol_q[0] : dx_count_q[0];
+  assign symbol_pilot   = closing_q ? closing_pilot : data_pilot;
 
   // P2: band and MISO edge pilots, reserved carriers, and the partner
   // pilot of a cell pair (3m + 1, 3m + 2) that a reserved carrier splits
@@ -359,8 +386,8 @@ module carrier_mapper
                                              | (((mod6_q == 3'd2) | (mod6_q == 3'd5)) & prior_reserved_q));
 
   // A P2 reserved carrier with TR off is written as a zero pilot.
-  assign pilot         = p2_symbol ? (p2_fixed | p2_partner | (p2_reserved & !active_q.tr_en)) : data_pilot;
-  assign reserved      = active_q.tr_en & (p2_symbol ? p2_reserved : (!data_pilot & rc_hit));
+  assign pilot         = p2_symbol ? (p2_fixed | p2_partner | (p2_reserved & !active_q.tr_en)) : symbol_pilot;
+  assign reserved      = active_q.tr_en & (p2_symbol ? p2_reserved : (!symbol_pilot & rc_hit));
   assign cell_position = !pilot & !reserved;
 
   // pilot value
@@ -368,6 +395,9 @@ module carrier_mapper
     if (p2_symbol) begin
       amplitude = p2_reserved ? 12'd0 : AMPLITUDE_P2;
       invert    = mod6_q == 3'd3;
+    end else if (closing_q) begin
+      amplitude = amplitude_sp;
+      invert    = closing_invert;
     end else if (edge_carrier) begin
       amplitude = amplitude_sp;
       invert    = symbol_q[0];
@@ -466,6 +496,7 @@ module carrier_mapper
       buffer_q           <= 1'b0;
       symbol_q           <= '0;
       pn_q               <= 1'b0;
+      closing_q          <= 1'b0;
       reserved_offset_q  <= '0;
       prime_second_q     <= 1'b0;
       fill_done_q        <= 1'b0;
@@ -488,6 +519,7 @@ module carrier_mapper
           state_q           <= STATE_PRIME;
           prime_second_q    <= 1'b0;
           pn_q              <= (symbol_q < 9'(PN_LENGTH)) ? PN_BITS[symbol_q] : 1'b0;
+          closing_q         <= closing;
           reserved_offset_q <= reserved_offset;
         end
 

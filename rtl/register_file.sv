@@ -26,6 +26,7 @@ module register_file (
   output logic        l1ace_en,
   output logic        tr_en,
   output logic [7:0]  data_symbols,
+  output logic        closing_en,
   output logic [11:0] clip_level,
   output logic [7:0]  ace_gain,
   output logic [11:0] ace_ext,
@@ -76,6 +77,7 @@ module register_file (
   localparam logic [11:0] ADDRESS_OUTER0  = 12'h01C;
   localparam logic [11:0] ADDRESS_OUTER1  = 12'h020;
   localparam logic [11:0] ADDRESS_OUTER2  = 12'h024;
+  localparam logic [11:0] ADDRESS_CLOSING = 12'h02C;
   localparam logic [11:0] ADDRESS_STATUS  = 12'h040;
   localparam logic [11:0] ADDRESS_DROPPED = 12'h044;
   localparam logic [11:0] ADDRESS_SYMBOLS = 12'h048;
@@ -102,6 +104,7 @@ module register_file (
   logic [23:0] outer0_q;
   logic [23:0] outer1_q;
   logic [11:0] outer2_q;
+  logic        closing_q;
   logic [15:0] dropped_q;
   logic [15:0] symbols_q;
   logic [15:0] frames_q;
@@ -153,6 +156,7 @@ module register_file (
       outer0_q  <= '0;
       outer1_q  <= '0;
       outer2_q  <= '0;
+      closing_q <= 1'b0;
     end else if (write) begin
       if (address == ADDRESS_CONTROL) begin
         control_q <= write_data[10:0];
@@ -181,6 +185,9 @@ module register_file (
       if (address == ADDRESS_OUTER2) begin
         outer2_q <= write_data[11:0];
       end
+      if (address == ADDRESS_CLOSING) begin
+        closing_q <= write_data[0];
+      end
     end
   end
 
@@ -193,6 +200,7 @@ module register_file (
   assign l1ace_en     = control_q[9];
   assign tr_en        = control_q[10];
   assign data_symbols = frame_q;
+  assign closing_en   = closing_q;
   assign clip_level   = clip_q;
   assign ace_gain     = ace_q[7:0];
   assign ace_ext      = ace_q[19:8];
@@ -271,6 +279,7 @@ module register_file (
       ADDRESS_OUTER0:  read_word = {4'd0, outer0_q[23:12], 4'd0, outer0_q[11:0]};
       ADDRESS_OUTER1:  read_word = {4'd0, outer1_q[23:12], 4'd0, outer1_q[11:0]};
       ADDRESS_OUTER2:  read_word = {20'd0, outer2_q};
+      ADDRESS_CLOSING: read_word = {31'd0, closing_q};
       ADDRESS_STATUS:  read_word = {24'd0, pending_requests, buffer_full, loop_busy, synchronized};
       ADDRESS_DROPPED: read_word = {16'd0, dropped_q};
       ADDRESS_SYMBOLS: read_word = {16'd0, symbols_q};

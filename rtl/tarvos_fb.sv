@@ -116,6 +116,7 @@ module tarvos_fb #(
   logic        l1ace_en;
   logic        tr_en;
   logic [7:0]  data_symbols;
+  logic        closing_en;
   logic [11:0] clip_level;
   logic [7:0]  ace_gain;
   logic [11:0] ace_ext;
@@ -178,6 +179,7 @@ module tarvos_fb #(
     .l1ace_en              (l1ace_en),
     .tr_en                 (tr_en),
     .data_symbols          (data_symbols),
+    .closing_en            (closing_en),
     .clip_level            (clip_level),
     .ace_gain              (ace_gain),
     .ace_ext               (ace_ext),
@@ -244,6 +246,7 @@ module tarvos_fb #(
     .l1ace_en         (l1ace_en),
     .tr_en            (tr_en),
     .data_symbols     (data_symbols),
+    .closing_en       (closing_en),
     .outer_qpsk       (outer_qpsk),
     .outer_16qam      (outer_16qam),
     .outer_64qam      (outer_64qam),

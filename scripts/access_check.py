@@ -132,8 +132,9 @@ def check_case(name, cases, lanes):
     """The census models the case that the testbench plays."""
     sys.path.insert(0, str(ROOT / "model"))
     import make_cases
+    import make_closing_cases
 
-    builder = getattr(make_cases, f"case_{name}", None)
+    builder = getattr(make_cases, f"case_{name}", None) or getattr(make_closing_cases, f"case_{name}", None)
     if builder is None:
         raise NotRun(f"no case {name} in the model")
     played = cases / f"{name}_lanes1.txt" if lanes == 1 else cases / f"{name}.txt"

@@ -59,13 +59,30 @@ C_P2 = 4398
 TONES = 72
 P2_SYMBOLS = 2
 
+# Cell positions N_FC of the frame closing symbol, (normal, extended), 72
+# fewer with TR. They follow the DVB-T2 standard, ETSI EN 302 755, sections
+# on frame closing pilots and on tone reservation, as the public
+# implementation (GNU Radio's gr-dtv DVB-T2 pilot generator) builds them,
+# and were typed apart from the generator and the model without a check
+# against the standard's text. Active and unmodulated cells (C_FC and the
+# rest) count alike, because the block does not tell them apart. PP6 and
+# PP8 never close.
+N_FC = {
+    0: (4544, 4608),
+    1: (5680, 5760),
+    2: (5680, 5760),
+    3: (6248, 6336),
+    4: (6248, 6336),
+    6: (6532, 6624),
+}
+
 # null words per symbol, by carrier mode
 NULL_WORDS = {0: 687, 1: 639}
 
 # Cycles from the last write of a symbol to its fill_done pulse beyond one
 # per null word, measured on the release 1.7 mapper. With MISO group 2 the
-# last write can be a word parked for its pair (1702, 1703, 1727) instead of
-# the word of K_max, in the same cycle.
+# last write can be a word parked for its pair (1702, 1703, 1704, 1727) instead
+# of the word of K_max, in the same cycle.
 NULL_GAP_EXTRA = 2
 
 # word differences listed per configuration
@@ -80,13 +97,42 @@ def miso_of(pattern, extended, tr):
     return (pattern + extended + tr) % 2
 
 
+def closing_draw():
+    """Every pattern, mode and TR setting with CLOSING set. The last symbol
+    l is 3 or 4, so that MISO group 2 meets both parities of l in each mode,
+    and two frames have their only data symbol close (data symbols 0 and 1)."""
+    configs = []
+    for pattern in range(8):
+        for extended in (0, 1):
+            for tr in (0, 1):
+                data_symbols = 2 if (pattern // 2 + extended) % 2 else 3
+                configs.append((pattern, extended, tr, miso_of(pattern, extended, tr), data_symbols, 1))
+    configs.append((0, 0, 1, miso_of(0, 0, 1), 0, 1))
+    configs.append((4, 1, 1, miso_of(4, 1, 1), 1, 1))
+    return configs
+
+
 def draw(name):
+    if name == "closing":
+        return closing_draw()
     if name == "full":
         keys = [(pattern, extended, tr) for pattern in range(8) for extended in (0, 1) for tr in (0, 1)]
     else:
         keys = [(6, 0, 1), (6, 1, 1), (7, 0, 1), (7, 1, 1), (0, 0, 0)]
-    return [(pattern, extended, tr, miso_of(pattern, extended, tr), PATTERNS[pattern][1])
+    return [(pattern, extended, tr, miso_of(pattern, extended, tr), PATTERNS[pattern][1], 0)
             for pattern, extended, tr in keys]
+
+
+def frame_length(data_symbols):
+    return P2_SYMBOLS + max(data_symbols, 1)
+
+
+def closing_symbol(entry):
+    """l of the frame's closing symbol, None where the frame does not close."""
+    pattern, _, _, _, data_symbols, closing = entry
+    if closing and pattern in N_FC:
+        return frame_length(data_symbols) - 1
+    return None
 
 
 def label(pattern, extended, tr, miso):
@@ -99,20 +145,22 @@ def label(pattern, extended, tr, miso):
 # ----------------------------------------------------------------
 
 
-def expected_counts(pattern, extended, tr, symbol):
+def expected_counts(pattern, extended, tr, symbol, closing=None):
     tones = TONES if tr else 0
     if symbol < P2_SYMBOLS:
         return C_P2, tones
+    if symbol == closing:
+        return N_FC[pattern][extended] - tones, tones
     if pattern == 5:
         return C_DATA_PP6_SPECIFICATION[(extended, tr)][symbol % 2], tones
     return C_DATA[pattern][2 * extended + tr], tones
 
 
-def compare(name, pattern, extended, tr, counts):
+def compare(name, pattern, extended, tr, counts, closing=None):
     """Differences of per-symbol (cells, tones) against the figures."""
     problems = []
     for symbol, (cells, tones) in enumerate(counts):
-        want_cells, want_tones = expected_counts(pattern, extended, tr, symbol)
+        want_cells, want_tones = expected_counts(pattern, extended, tr, symbol, closing)
         if cells != want_cells:
             problems.append(f"{name} l={symbol}: {cells} cells, expected {want_cells}")
         if tones != want_tones:
@@ -138,7 +186,7 @@ def load_model(folder):
 OUTER_LEVELS = (400, 700, 1000, 1300, 1000)
 
 
-def model_registers(model, pattern, extended, tr, miso, data_symbols):
+def model_registers(model, pattern, extended, tr, miso, data_symbols, closing):
     registers = model.Registers()
     control = model.CONTROL_ENABLE | (miso << 1) | (extended << 2) | (pattern << 3) | (1 << 8) | (tr << 10)
     registers.write(model.CONTROL, control)
@@ -147,11 +195,13 @@ def model_registers(model, pattern, extended, tr, miso, data_symbols):
     registers.write(model.OUTER0, qpsk | (qam16 << 16))
     registers.write(model.OUTER1, qam64 | (qam256 << 16))
     registers.write(model.OUTER2, bpsk)
+    if closing:
+        registers.write(model.CLOSING, 1)
     return registers
 
 
-def model_counts(model, pattern, extended, tr, miso, data_symbols):
-    registers = model_registers(model, pattern, extended, tr, miso, data_symbols)
+def model_counts(model, pattern, extended, tr, miso, data_symbols, closing):
+    registers = model_registers(model, pattern, extended, tr, miso, data_symbols, closing)
     settings = model.MapperSettings(registers)
     counts = []
     for symbol in range(P2_SYMBOLS + settings.data_symbols):
@@ -184,7 +234,7 @@ def model_words(model, entry):
     mapper = model.Mapper()
     symbols = []
     number = 0
-    while len(symbols) < P2_SYMBOLS + entry[4] + 1:
+    while len(symbols) < frame_length(entry[4]) + 1:
         done = mapper.accept(source_cell(number), registers)
         number += 1
         if done is not None:
@@ -223,9 +273,10 @@ def word_problems(null, expected, records, writes):
 # ----------------------------------------------------------------
 
 SYMBOL_LINE = re.compile(
-    r"SYMBOL config=(\d+) pattern=(\d) extended=(\d) tr=(\d) miso=(\d) l=(\d+) first=(\d) cells=(\d+) "
-    r"tones=(\d+) unchanged=(\d+) words=(\d+) last_word=(\d+) gap=(\d+) fill_buffer=(\d)$")
-CONFIG_LINE = re.compile(r"CONFIG config=(\d+) pattern=(\d) extended=(\d) tr=(\d) miso=(\d) data_symbols=(\d+)$")
+    r"SYMBOL config=(\d+) pattern=(\d) extended=(\d) tr=(\d) miso=(\d) closing=(\d) l=(\d+) first=(\d) "
+    r"cells=(\d+) tones=(\d+) unchanged=(\d+) words=(\d+) last_word=(\d+) gap=(\d+) fill_buffer=(\d)$")
+CONFIG_LINE = re.compile(r"CONFIG config=(\d+) pattern=(\d) extended=(\d) tr=(\d) miso=(\d) data_symbols=(\d+) "
+                         r"closing=(\d)$")
 DONE_LINE = re.compile(r"COUNT DONE configs=(\d+)$")
 WORD_LINE = re.compile(r"WORD (\d+) (\d+) (\d+) ([01]) ([0-9a-f]{16})$")
 
@@ -238,7 +289,7 @@ def simulate(simv, configs, folder, timeout):
     folder.mkdir(parents=True, exist_ok=True)
     config_file = folder / "configs.txt"
     log_file = folder / "run.log"
-    config_file.write_text("# pattern extended tr miso data_symbols\n"
+    config_file.write_text("# pattern extended tr miso data_symbols closing\n"
                            + "".join(" ".join(str(value) for value in entry) + "\n" for entry in configs))
     if not Path(simv).is_file():
         raise NotRun(f"no simulator binary {simv}")
@@ -278,11 +329,11 @@ def read_log(log_file, configs):
                 raise NotRun(f"{where}: unparsed line: {line}")
             values = [int(value) for value in match.groups()]
             index = values[0]
-            if index >= len(configs) or tuple(values[1:5]) != configs[index][:4]:
+            if index >= len(configs) or tuple(values[1:6]) != configs[index][:4] + configs[index][5:]:
                 raise NotRun(f"{where}: symbol of no configuration in the draw: {line}")
             symbols[index].append(dict(zip(
                 ("l", "first", "cells", "tones", "unchanged", "words", "last_word", "gap", "fill_buffer"),
-                values[5:])))
+                values[6:])))
         elif line.startswith("CONFIG"):
             match = CONFIG_LINE.match(line)
             if not match:
@@ -302,9 +353,9 @@ def read_log(log_file, configs):
         raise NotRun(f"{log_file}: {done} configurations run, {len(configs)} in the draw")
 
     # l = 0 .. data_symbols + 1, then the first symbol of the next frame
-    for index, (_, _, _, _, data_symbols) in enumerate(configs):
+    for index, entry in enumerate(configs):
         records = symbols[index]
-        frame = P2_SYMBOLS + data_symbols
+        frame = frame_length(entry[4])
         if [record["l"] for record in records] != list(range(frame + 1)):
             raise NotRun(f"{log_file}: configuration {index} has symbols {[r['l'] for r in records]}, "
                          f"expected 0 to {frame}")
@@ -312,10 +363,10 @@ def read_log(log_file, configs):
 
 
 def rtl_problems(name, configs_entry, records):
-    pattern, extended, tr, _, data_symbols = configs_entry
-    frame = P2_SYMBOLS + data_symbols
+    pattern, extended, tr, _, data_symbols, _ = configs_entry
+    frame = frame_length(data_symbols)
     counts = [(record["cells"], record["tones"]) for record in records[:frame]]
-    problems = compare(name, pattern, extended, tr, counts)
+    problems = compare(name, pattern, extended, tr, counts, closing_symbol(configs_entry))
     wrap = records[frame]
     problems += compare(f"{name} next frame", pattern, extended, tr, [(wrap["cells"], wrap["tones"])])
     for record in records:
@@ -346,12 +397,14 @@ def main():
     parser.add_argument("--simv", required=True, help="count testbench binary")
     parser.add_argument("--dir", required=True, type=Path, help="folder of the configurations and the log")
     parser.add_argument("--check", choices=("counts", "null"), default="counts")
-    parser.add_argument("--draw", choices=("full", "short"), default="full")
+    parser.add_argument("--draw", choices=("full", "short", "closing"), default="full")
     parser.add_argument("--model", type=Path, default=ROOT / "model", help="folder of tarvos_model.py")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
 
     title = "count check" if arguments.check == "counts" else "null-timing check"
+    if arguments.draw == "closing":
+        title = f"closing {title}"
     configs = draw(arguments.draw)
     try:
         model = load_model(arguments.model) if arguments.check == "counts" else None
@@ -366,33 +419,51 @@ def main():
     rtl_failed = 0
     words_failed = 0
     for index, entry in enumerate(configs):
-        pattern, extended, tr, miso, data_symbols = entry
+        pattern, extended, tr, miso, data_symbols, closing = entry
         name = label(pattern, extended, tr, miso)
         records = symbols[index]
         source = " (PP6: specification's figures)" if pattern == 5 else ""
         if arguments.check == "counts":
             try:
-                counts = model_counts(model, pattern, extended, tr, miso, data_symbols)
+                counts = model_counts(model, pattern, extended, tr, miso, data_symbols, closing)
                 expected = model_words(model, entry)
                 null = model.null_words(extended)
             except Exception as error:  # noqa: BLE001
                 print(f"{title}: FAIL (not run: model error in {name}: {error})")
                 return NOT_RUN
-            found_model = compare(f"{name} model", pattern, extended, tr, counts)
+            last = frame_length(data_symbols) - 1
+            found_model = compare(f"{name} model", pattern, extended, tr, counts, closing_symbol(entry))
+            if len(counts) != last + 1:
+                found_model.append(f"{name} model: {len(counts)} symbols in the frame, expected {last + 1}")
             found_rtl = rtl_problems(f"{name} RTL", entry, records)
             found_words = word_problems(null, expected, records, writes[index])
             model_failed += bool(found_model)
             rtl_failed += bool(found_rtl)
             words_failed += bool(found_words)
+            where = ""
+            if closing and found_words:
+                differing = sorted({symbol for symbol, _, _ in found_words})
+                where = " in l=" + "/".join(str(symbol) for symbol in differing)
             if found_words:
                 symbol, word, text = found_words[0]
-                words = (f"words: FAIL ({len(found_words)} differences, first difference: symbol l={symbol}, "
+                words = (f"words: FAIL ({len(found_words)} differences{where}, first difference: symbol l={symbol}, "
                          f"word {word}, {text})")
             else:
                 written = sum(len(entries) for entries in writes[index].values())
                 words = f"words: PASS ({written} words in {len(records)} symbols)"
-            print(f"{name}: model {'FAIL' if found_model else 'pass'}, RTL {'FAIL' if found_rtl else 'pass'}, "
-                  f"l 0 to {P2_SYMBOLS + data_symbols - 1} and the next frame's l 0{source}; {words}")
+            verdicts = f"model {'FAIL' if found_model else 'pass'}, RTL {'FAIL' if found_rtl else 'pass'}"
+            if closing:
+                # last symbol of the frame in the model, the RTL and the figures
+                closes = closing_symbol(entry) is not None
+                figure = "N_FC" if closes else "PP6 specification" if pattern == 5 else "C_DATA"
+                want_cells, want_tones = expected_counts(pattern, extended, tr, last, closing_symbol(entry))
+                model_last = "/".join(str(value) for value in counts[last]) if last < len(counts) else "none"
+                symbol_name = f"closing l={last}" if closes else f"last l={last}, no closing"
+                print(f"{name}, {symbol_name}: cells/tones model {model_last}, "
+                      f"RTL {records[last]['cells']}/{records[last]['tones']}, {figure} {want_cells}/{want_tones}; "
+                      f"{verdicts} in l 0 to {last} and the next frame's l 0; {words}")
+            else:
+                print(f"{name}: {verdicts}, l 0 to {last} and the next frame's l 0{source}; {words}")
             problems += found_model + found_rtl
             problems += [f"{name} words l={symbol}: word {word}, {text}"
                          for symbol, word, text in found_words[:WORD_ROWS]]

@@ -28,6 +28,7 @@ sys.path.insert(0, str(ROOT / "model"))
 sys.path.insert(0, str(ROOT / "scripts"))
 
 import make_cases  # noqa: E402
+import make_closing_cases  # noqa: E402
 import tarvos_model as model  # noqa: E402
 from sram_power import clock_energies  # noqa: E402
 
@@ -92,14 +93,15 @@ def census(case):
 
 def main():
     parser = argparse.ArgumentParser(description="SRAM access census of a case from the model")
-    parser.add_argument("--case", default="workload", help="case function of model/make_cases.py")
+    parser.add_argument("--case", default="workload", help="case function of model/make_cases.py or model/make_closing_cases.py")
     parser.add_argument("--liberty", required=True, help="SRAM Liberty of the power corner")
     parser.add_argument("--cycles", type=int, required=True, help="cycles per symbol on the workload")
     parser.add_argument("--period", type=float, required=True, help="clock period in ns")
     parser.add_argument("--counts", help="write the counts that skipping design makes here")
     args = parser.parse_args()
 
-    builder = getattr(make_cases, f"case_{args.case}", None)
+    builder = (getattr(make_cases, f"case_{args.case}", None)
+               or getattr(make_closing_cases, f"case_{args.case}", None))
     if builder is None:
         sys.exit(f"sram_census: FAIL, no case {args.case}")
     symbols = census(builder())

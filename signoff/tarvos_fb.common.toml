@@ -97,6 +97,31 @@ plusargs = [
            ]
 
 # ----------------------------------------------------------------
+# Frame closing runs
+# ----------------------------------------------------------------
+
+# The frame closing runs form a fifth bench of the same top, which
+# holds the two that carry most: the closing symbols' map in both modes
+# with TR on and off, and three iterations of ACE and TR over closing
+# symbols with unmodulated cells. The other four run in make bench and
+# on the final netlists (make map-netlist).
+[[extra_bench]]
+top      = "tarvos_fb_tb"
+files    = [
+            "tb/tb_cell_source.sv",
+            "tb/tb_checker.sv",
+            "tb/tb_neighbor.sv",
+            "tb/tb_neighbor_channel.sv",
+            "tb/tb_protocol.sv",
+            "tb/tb_reg_master.sv",
+            "tb/tarvos_fb_tb.sv"
+           ]
+plusargs = [
+            "+test=map_closing",
+            "+test=closing_ace"
+           ]
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 

@@ -32,7 +32,7 @@ ACCESS_BOARD_RUNS   ?= power_up:tests/cases_power power_up_normal_first:tests/ca
 ACCESS_BOARD_PLANTS := tb/xmonitor/plants/null_mode.sed:rtl/loop_stream.sv:tests/cases/workload \
                        tb/access/scoreboard_plants/staged_mode.sed:rtl/carrier_mapper.sv:tests/cases_power/power_up_normal_first
 
-.PHONY: access-check access-planted access-scoreboard access-scoreboard-planted
+.PHONY: access-check access-check-closing access-planted access-scoreboard access-scoreboard-planted
 
 # ----------------------------------------------------------------
 # Steps
@@ -106,6 +106,11 @@ access-check:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same check on closing symbols with unmodulated cells (closing_ace),
+# whose words hold more pilots and the P2 symbols' reserved set
+access-check-closing:
+	@$(MAKE) --no-print-directory access-check ACCESS_CASE=closing_ace ACCESS_DIR=build/access_closing
 
 # ----------------------------------------------------------------
 # Planted faults

@@ -15,10 +15,11 @@ RANDOM_SEEDS   ?= 1 2 3 4
 BIST_RUNS      := bist_clean bist_stuck bist_transition bist_alias bist_coupling bist_each_sram bist_refused \
                   bist_during bist_resets bist_scan bist_undetected bist_netlist
 MAP_RUNS       := map_tr_extended map_reference map_group2 map_p2 map_sequence map_pp6 map_pn_last
+CLOSING_RUNS   := map_closing map_closing_group2 map_closing_sequence map_closing_cut closing_ace closing_register
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
                   restarts clipper xcheck counters longest_frame drop_backlog clipped_levels \
                   clipped_iterations clipped_single clipped_load_read clipped_reset clipped_restart clipped_full \
-                  $(BIST_RUNS) $(MAP_RUNS)
+                  $(BIST_RUNS) $(MAP_RUNS) $(CLOSING_RUNS)
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The bench's own model of the SRAM replaces the kit's in every simulation, so that faults
@@ -58,6 +59,7 @@ cases:
 	$(PYTHON) model/make_clipped_cases.py
 	$(PYTHON) model/make_bist_cases.py
 	$(PYTHON) model/make_map_cases.py
+	$(PYTHON) model/make_closing_cases.py
 
 # ----------------------------------------------------------------
 # Verilator builds
@@ -241,12 +243,13 @@ bist-netlist:
 # Carrier map runs on the final netlist
 # ----------------------------------------------------------------
 
-# Each carrier map run plays on the same netlist and cell models as the memory test run.
+# Each carrier map run and each frame closing run plays on the same netlist and cell models
+# as the memory test run.
 MAP_NETLIST_DIR ?= build/map_netlist
 
 map-netlist:
 	@mkdir -p $(MAP_NETLIST_DIR); passed=0; failed=0; \
-	for run in $(MAP_RUNS); do \
+	for run in $(MAP_RUNS) $(CLOSING_RUNS); do \
 	  if $(MAKE) --no-print-directory bist-netlist BIST_NETLIST=$(BIST_NETLIST) BIST_NETLIST_RUN=$$run \
 	       BIST_DIR=$(MAP_NETLIST_DIR)/$$run > $(MAP_NETLIST_DIR)/$$run.log 2>&1; then \
 	    passed=$$((passed + 1)); result=pass; \

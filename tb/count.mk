@@ -40,92 +40,181 @@ define count_plant
 	[ "$$changed" = 1 ] || { echo "plant on $(2) changed $$changed lines, not one"; false; }
 endef
 
-count_comma := ,
-
 # ----------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------
 
 # Both carrier modes, TR on and off and every l mod Dy of each pattern, against the standard's
 # C_DATA and C_P2. The model and the RTL are checked alike, and every word that the RTL writes
-# is compared with the model's symbol built from the same cells.
+# is compared with the model's symbol built from the same cells. The closing draw then sets
+# CLOSING in every pattern, mode and TR setting, against N_FC in the closing symbol and C_DATA
+# in the last symbol of PP6 and PP8.
 count-check:
 	@$(call count_build,$(COUNT_DIR)/design,$(COUNT_RTL_DIR),)
-	@$(call count_run,$(COUNT_DIR)/design,counts,full,model); \
-	cat $(COUNT_DIR)/design/counts_full.log; exit $$status
+	@$(call count_run,$(COUNT_DIR)/design,counts,full,model); full=$$status; \
+	cat $(COUNT_DIR)/design/counts_full.log; \
+	$(call count_run,$(COUNT_DIR)/design,counts,closing,model); \
+	cat $(COUNT_DIR)/design/counts_closing.log; \
+	[ $$full -eq 0 ] || exit $$full; exit $$status
 
 count-check-short:
 	@$(call count_build,$(COUNT_DIR)/design,$(COUNT_RTL_DIR),)
 	@$(call count_run,$(COUNT_DIR)/design,counts,short,model); \
 	cat $(COUNT_DIR)/design/counts_short.log; exit $$status
 
-# Every symbol of the full draw must spend exactly one cycle per null word between its last
-# write and fill_done, plus the constant of the check.
+# Every symbol of the full draw and of the closing draw must spend exactly one cycle per null
+# word between its last write and fill_done, plus the constant of the check.
 null-timing-check:
 	@$(call count_build,$(COUNT_DIR)/design,$(COUNT_RTL_DIR),)
-	@$(call count_run,$(COUNT_DIR)/design,null,full,model); \
-	cat $(COUNT_DIR)/design/null_full.log; exit $$status
+	@$(call count_run,$(COUNT_DIR)/design,null,full,model); full=$$status; \
+	cat $(COUNT_DIR)/design/null_full.log; \
+	$(call count_run,$(COUNT_DIR)/design,null,closing,model); \
+	cat $(COUNT_DIR)/design/null_closing.log; \
+	[ $$full -eq 0 ] || exit $$full; exit $$status
 
 # ----------------------------------------------------------------
 # Planted faults
 # ----------------------------------------------------------------
 
-# A plant is caught when the check ends in a FAIL verdict on differences. A plant that does not
-# apply, fails to build or stops the simulation is missed. The copies are built without
-# assertions, so that only the check can see them. The continual-pilot plant must be seen on
-# both the model and the RTL, the reserved-shift plant on the RTL. The P2-offset plant puts
-# extended P2 symbols on the normal-mode offset, which keeps every count, so it must be seen
-# in the written words alone and in extended configurations only.
+# Every plant runs the full draw and the closing draw, and is caught when each draw ends as the
+# plant expects: PASS, or FAIL with differences of the listed kinds. A plant that does not apply,
+# fails to build or stops the simulation is missed. The copies are built without assertions, so
+# that only the check can see them. Kinds of difference:
+#   model, rtl      counts of the model, or of the RTL, differ in some configuration
+#   model_pass      no count of the model differs
+#   counts_pass     no count differs, model or RTL
+#   words           written words differ in some configuration
+#   closing_words   words differ, in the closing symbol of the configuration alone
+#   extended_only   no words differ in normal mode
+# In the closing draw every failing configuration must also match the plant's rows (only).
+#
+# The first three plants keep their meaning: a continual pilot of PP1 moved onto a scattered
+# pilot, seen on the model and the RTL, the data symbols' reserved set without its shift, seen
+# on the RTL, and the P2 offset forced to normal mode. That offset now moves the P2 symbols and
+# the closing symbol together. It keeps every count in both, so it must be seen in the words
+# alone and in extended configurations only. The closing symbol's words differ where TR is on.
+#
+# The closing plants change one line of the closing logic each, so the full draw (CLOSING 0)
+# must pass them. In the closing draw they were seen as follows.
+#   closing_pilot_term    k mod Dx = 1 holds one carrier more than k mod Dx = 0 between the
+#                         edges, and with TR it takes P2 set carriers (37 in PP1, 2 in PP7),
+#                         so the RTL counts differ in every closing configuration
+#   closing_amplitude     pilot values only, in every closing configuration
+#   closing_invert_k      pilot values only, MISO group 2
+#   closing_invert_edge   pilot values only, MISO group 2 with the closing symbol at odd l
+#   closing_reserved_set  TR on only, since with TR off both sets hold cells. The data symbols'
+#                         set has 27 carriers on k mod 3 = 0 and 9 on k mod 6 = 0, which become
+#                         closing pilots, so the RTL counts differ in PP1 to PP3 and the words
+#                         alone in PP4, PP5 and PP7.
+#   closing_offset        extended mode with TR on only, words alone. K_ext is zero in normal
+#                         mode, and 48 is a multiple of every Dx, so the moved set stays off
+#                         the pilots.
+#   closing_tr_off_cells  TR off only, 72 cells fewer (no P2 set carrier has k mod 3 = 0)
+#   closing_pp6           PP6 closes, RTL counts in PP6 rows only
+#   closing_pp8           PP8 closes, RTL counts in PP8 rows only
+#   closing_last_symbol   the symbol before the last closes, so the RTL counts differ in every
+#                         closing configuration
+COUNT_PLANTS := continual shift p2_offset closing_pilot_term closing_amplitude closing_invert_k \
+                closing_invert_edge closing_reserved_set closing_offset closing_tr_off_cells \
+                closing_pp6 closing_pp8 closing_last_symbol
+
 count-planted:
 	@caught=0; missed=0; \
-	for plant in continual shift p2_offset; do \
+	for plant in $(COUNT_PLANTS); do \
 	  dir=$(COUNT_DIR)/plants/$$plant; \
-	  applied=yes; \
+	  file=carrier_mapper.sv; only=.; \
 	  case $$plant in \
 	    continual) \
-	      { $(call count_plant,$$dir,fb_tables_pkg.sv,0$(count_comma)/13'd116$(count_comma)/s//13'd117$(count_comma)/); } \
-	        || applied=no; \
-	      [ $$applied = no ] || { sed -i -e "0,/^    \[116, /s//    [117, /" $$dir/model/tables.py; \
-	        changed=$$(diff model/tables.py $$dir/model/tables.py | grep -c '^>'); \
-	        [ "$$changed" = 1 ] || { echo "plant on model/tables.py changed $$changed lines, not one"; applied=no; }; }; \
-	      need="model rtl";; \
+	      file=fb_tables_pkg.sv; expression="0,/13'd116,/s//13'd117,/"; \
+	      need_full="fail model rtl"; need_closing="fail model rtl";; \
 	    shift) \
-	      { $(call count_plant,$$dir,carrier_mapper.sv,s/^\(  assign reserved_shift *= \).*;/\113'd0;/); } \
-	        || applied=no; \
-	      need="rtl";; \
+	      expression="s/^\(  assign reserved_shift *= \).*;/\113'd0;/"; \
+	      need_full="fail rtl"; need_closing="fail rtl";; \
 	    p2_offset) \
-	      { $(call count_plant,$$dir,carrier_mapper.sv,s/(active_q\.extended ? 7'(K_EXT) : 7'd0)/7'd0/); } \
-	        || applied=no; \
-	      need="words counts_pass extended_only";; \
+	      expression="/assign p2_offset /s/active_q\.extended ? 7'(K_EXT) : 7'd0/7'd0/"; \
+	      need_full="fail words counts_pass extended_only"; \
+	      need_closing="fail words counts_pass extended_only";; \
+	    closing_pilot_term) \
+	      expression="/assign closing_pilot  =/s/(dx_pos_q == 5'd0)/(dx_pos_q == 5'd1)/"; \
+	      need_full=pass; need_closing="fail rtl model_pass words"; only=", closing l=";; \
+	    closing_amplitude) \
+	      expression="/else if (closing_q) begin/,/amplitude = amplitude_sp;/s/amplitude_sp;/AMPLITUDE_CP;/"; \
+	      need_full=pass; need_closing="fail counts_pass closing_words"; only=", closing l=";; \
+	    closing_invert_k) \
+	      expression="/assign closing_invert =/s/: dx_count_q\[0\];/: 1'b0;/"; \
+	      need_full=pass; need_closing="fail counts_pass closing_words"; only="MISO group 2, closing l=";; \
+	    closing_invert_edge) \
+	      expression="/assign closing_invert =/s/? symbol_q\[0\] :/? 1'b0 :/"; \
+	      need_full=pass; need_closing="fail counts_pass closing_words"; only="MISO group 2, closing l=[0-9]*[13579]:";; \
+	    closing_reserved_set) \
+	      expression="s/assign p2_set  = p2_symbol | closing;/assign p2_set  = p2_symbol;/"; \
+	      need_full=pass; need_closing="fail rtl model_pass words"; only="TR on .*, closing l=";; \
+	    closing_offset) \
+	      expression="s/: closing   ? p2_offset/: closing   ? 7'd0/"; \
+	      need_full=pass; need_closing="fail counts_pass closing_words extended_only"; only=" extended TR on .*, closing l=";; \
+	    closing_tr_off_cells) \
+	      expression="/assign symbol_pilot   =/s/closing_q ? closing_pilot :/closing_q ? (closing_pilot | (rc_hit \& !active_q.tr_en)) :/"; \
+	      need_full=pass; need_closing="fail rtl model_pass"; only="TR off .*, closing l=";; \
+	    closing_pp6) \
+	      expression="s/& (active_q\.pattern != 3'd5)/\& 1'b1/"; \
+	      need_full=pass; need_closing="fail rtl model_pass"; only="^PP6 ";; \
+	    closing_pp8) \
+	      expression="s/& (active_q\.pattern != 3'd7)/\& 1'b1/"; \
+	      need_full=pass; need_closing="fail rtl model_pass"; only="^PP8 ";; \
+	    closing_last_symbol) \
+	      expression="s/& (symbol_q == last_symbol)/\& (symbol_q == last_symbol - 9'd1)/"; \
+	      need_full=pass; need_closing="fail rtl model_pass"; only=", closing l=";; \
+	    *) echo "$$plant: MISSED, no such plant"; missed=$$((missed + 1)); continue;; \
 	  esac; \
+	  applied=yes; \
+	  { $(call count_plant,$$dir,$$file,$$expression); } || applied=no; \
+	  if [ $$applied = yes ] && [ $$plant = continual ]; then \
+	    sed -i -e "0,/^    \[116, /s//    [117, /" $$dir/model/tables.py; \
+	    changed=$$(diff model/tables.py $$dir/model/tables.py | grep -c '^>'); \
+	    [ "$$changed" = 1 ] || { echo "plant on model/tables.py changed $$changed lines, not one"; applied=no; }; \
+	  fi; \
 	  if [ $$applied = no ]; then echo "$$plant: MISSED, the plant did not apply"; missed=$$((missed + 1)); continue; fi; \
 	  if ! $(call count_build,$$dir,$$dir/rtl,--no-assert); then \
 	    echo "$$plant: MISSED, build failed"; missed=$$((missed + 1)); continue; \
 	  fi; \
-	  $(call count_run,$$dir,counts,full,$$dir/model); \
-	  log=$$dir/counts_full.log; verdict=$$(grep '^count check: ' $$log); \
-	  model_rows=$$(grep -c '^  .* model l=' $$log); rtl_rows=$$(grep -c '^  .* RTL .*l=' $$log); \
-	  word_rows=$$(grep -c '^  .* words l=' $$log); \
-	  word_fails=$$(grep -c 'words: FAIL' $$log); \
-	  normal_fails=$$(grep 'words: FAIL' $$log | grep -vc ' extended '); \
-	  seen=yes; \
-	  for side in $$need; do \
-	    case $$side in \
-	      model) [ $$model_rows -gt 0 ] || seen=no;; \
-	      rtl) [ $$rtl_rows -gt 0 ] || seen=no;; \
-	      words) [ $$word_rows -gt 0 ] || seen=no;; \
-	      counts_pass) [ $$model_rows -eq 0 ] && [ $$rtl_rows -eq 0 ] || seen=no;; \
-	      extended_only) [ $$normal_fails -eq 0 ] || seen=no;; \
-	    esac; \
+	  seen=yes; report=; \
+	  for draw in full closing; do \
+	    $(call count_run,$$dir,counts,$$draw,$$dir/model); \
+	    log=$$dir/counts_$$draw.log; verdict=$$(grep -E '^(closing )?count check: ' $$log); \
+	    case $$draw in full) need=$$need_full; rows=.;; *) need=$$need_closing; rows=$$only;; esac; \
+	    model_fails=$$(grep -c '^PP.* model FAIL' $$log); rtl_fails=$$(grep -c '^PP.* RTL FAIL' $$log); \
+	    word_fails=$$(grep -c '^PP.*words: FAIL' $$log); \
+	    normal_fails=$$(grep '^PP.*words: FAIL' $$log | grep -vc ' extended '); \
+	    elsewhere=$$(grep '^PP.*words: FAIL' $$log | grep -vc 'closing l=\([0-9]*\):.*differences in l=\1,'); \
+	    outside=$$(grep '^PP.*FAIL' $$log | grep -vc -e "$$rows"); \
+	    for item in $$need; do \
+	      case $$item in \
+	        pass) [ $$status -eq 0 ] && echo "$$verdict" | grep -q ': PASS' || seen=no;; \
+	        fail) [ $$status -eq 1 ] && echo "$$verdict" | grep -q ': FAIL' || seen=no;; \
+	        model) [ $$model_fails -gt 0 ] || seen=no;; \
+	        rtl) [ $$rtl_fails -gt 0 ] || seen=no;; \
+	        model_pass) [ $$model_fails -eq 0 ] || seen=no;; \
+	        counts_pass) [ $$model_fails -eq 0 ] && [ $$rtl_fails -eq 0 ] || seen=no;; \
+	        words) [ $$word_fails -gt 0 ] || seen=no;; \
+	        closing_words) [ $$word_fails -gt 0 ] && [ $$elsewhere -eq 0 ] || seen=no;; \
+	        extended_only) [ $$normal_fails -eq 0 ] || seen=no;; \
+	        *) echo "$$plant: unknown kind $$item"; seen=no;; \
+	      esac; \
+	    done; \
+	    [ $$outside -eq 0 ] || seen=no; \
+	    report="$$report  $$draw: $${verdict:-no verdict, status $$status}\n"; \
+	    report="$$report    configurations differing: model counts $$model_fails, RTL counts $$rtl_fails,"; \
+	    report="$$report words $$word_fails ($$normal_fails in normal mode, $$elsewhere outside the closing symbol);"; \
+	    report="$$report $$outside outside the expected rows\n"; \
+	    details=$$(grep '^  ' $$log | head -n 4 | sed 's/^/  /'); \
+	    [ -z "$$details" ] || report="$$report$$details\n"; \
 	  done; \
-	  if [ $$status -eq 1 ] && [ $$seen = yes ] && echo "$$verdict" | grep -q '^count check: FAIL'; then \
-	    caught=$$((caught + 1)); echo "$$plant: caught, $$verdict"; \
+	  if [ $$seen = yes ]; then \
+	    caught=$$((caught + 1)); echo "$$plant: caught, full draw $$need_full, closing draw $$need_closing"; \
 	  else \
-	    missed=$$((missed + 1)); echo "$$plant: MISSED, status $$status, $${verdict:-no verdict}"; \
+	    missed=$$((missed + 1)); echo "$$plant: MISSED, expected full draw $$need_full, closing draw $$need_closing"; \
 	  fi; \
-	  echo "  rows: model $$model_rows, RTL $$rtl_rows, words $$word_rows;" \
-	    "words differ in $$word_fails configurations, $$normal_fails of them in normal mode"; \
-	  grep '^  ' $$log | head -n 6; \
+	  printf '%b' "$$report"; \
 	done; \
 	echo "$$caught caught, $$missed missed"; \
 	[ $$missed -eq 0 ]

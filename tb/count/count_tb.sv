@@ -21,6 +21,7 @@ module count_tb;
   logic [2:0] pattern;
   logic       tr_en;
   logic [7:0] data_symbols;
+  logic       closing_en;
 
   // ----------------------------------------------------------------
   // Cell source
@@ -79,6 +80,7 @@ module count_tb;
     .l1ace_en         (1'b0),
     .tr_en            (tr_en),
     .data_symbols     (data_symbols),
+    .closing_en       (closing_en),
     .outer_qpsk       (12'd400),
     .outer_16qam      (12'd700),
     .outer_64qam      (12'd1000),
@@ -136,8 +138,8 @@ module count_tb;
       end
 
       if (fill_done) begin
-        $display("SYMBOL config=%0d pattern=%0d extended=%0d tr=%0d miso=%0d l=%0d first=%0d cells=%0d tones=%0d unchanged=%0d words=%0d last_word=%0d gap=%0d fill_buffer=%0d",
-                 config_index, pattern, extended, tr_en, miso_group2, symbol, fill_frame_first,
+        $display("SYMBOL config=%0d pattern=%0d extended=%0d tr=%0d miso=%0d closing=%0d l=%0d first=%0d cells=%0d tones=%0d unchanged=%0d words=%0d last_word=%0d gap=%0d fill_buffer=%0d",
+                 config_index, pattern, extended, tr_en, miso_group2, closing_en, symbol, fill_frame_first,
                  cells, tones, unchanged, words, last_word, cycle - last_write_cycle, fill_buffer);
         symbol    = symbol + 1;
         cells     = 0;
@@ -152,9 +154,9 @@ module count_tb;
   // Configurations
   // ----------------------------------------------------------------
 
-  // Each line of the file gives pattern code, extended, TR, MISO group 2
-  // and data symbols. One symbol past the frame is filled to see the
-  // symbol index return to 0.
+  // Each line of the file gives pattern code, extended, TR, MISO group 2,
+  // data symbols and frame closing. One symbol past the frame is filled to
+  // see the symbol index return to 0.
   task automatic run_config(input string line);
     int          fields;
     int unsigned limit;
@@ -163,11 +165,12 @@ module count_tb;
     int unsigned value_tr;
     int unsigned value_miso;
     int unsigned value_symbols;
+    int unsigned value_closing;
 
-    fields = $sscanf(line, "%d %d %d %d %d", value_pattern, value_extended, value_tr, value_miso,
-                     value_symbols);
-    if (fields != 5 || value_pattern > 7 || value_extended > 1 || value_tr > 1 || value_miso > 1
-        || value_symbols > 255) begin
+    fields = $sscanf(line, "%d %d %d %d %d %d", value_pattern, value_extended, value_tr, value_miso,
+                     value_symbols, value_closing);
+    if (fields != 6 || value_pattern > 7 || value_extended > 1 || value_tr > 1 || value_miso > 1
+        || value_symbols > 255 || value_closing > 1) begin
       $display("COUNT ERROR bad configuration line: %s", line);
       $fatal(1);
     end
@@ -181,6 +184,7 @@ module count_tb;
     tr_en        = 1'(value_tr);
     miso_group2  = 1'(value_miso);
     data_symbols = 8'(value_symbols);
+    closing_en   = 1'(value_closing);
     repeat (3) @(negedge clk);
     cycle            = 0;
     symbol           = 0;
@@ -191,8 +195,8 @@ module count_tb;
     last_write_cycle = 0;
     last_word        = 0;
     symbols_wanted   = 2 + ((value_symbols == 0) ? 1 : value_symbols) + 1;
-    $display("CONFIG config=%0d pattern=%0d extended=%0d tr=%0d miso=%0d data_symbols=%0d", config_index,
-             value_pattern, value_extended, value_tr, value_miso, value_symbols);
+    $display("CONFIG config=%0d pattern=%0d extended=%0d tr=%0d miso=%0d data_symbols=%0d closing=%0d",
+             config_index, value_pattern, value_extended, value_tr, value_miso, value_symbols, value_closing);
     counting = 1'b1;
     rst_n    = 1'b1;
 
@@ -219,6 +223,7 @@ module count_tb;
     pattern        = 3'd0;
     tr_en          = 1'b0;
     data_symbols   = 8'd1;
+    closing_en     = 1'b0;
     config_index   = 0;
     symbols_wanted = 0;
 
