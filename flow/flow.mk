@@ -345,16 +345,17 @@ equivalence: $(SYNTH_STAMP)
 # Equivalence against the frozen RTL
 # ----------------------------------------------------------------
 
-# Release 1.8 holds the frozen RTL, the sources of the commit that put
-# the standard's 8K carrier map into the mapper, which supersede release
-# 1.7's (1f0d59c, the SRAM access skips). The same synthesis builds a netlist of it, which is
+# Release 1.10 holds the frozen RTL, the sources of the commit that put
+# the frame closing symbol into the mapper, which supersede release
+# 1.8's (4a470fd, the standard's 8K carrier map). The same synthesis
+# builds a netlist of it, which is
 # proved equal to it, and which this synthesis netlist must match
 # register by register. The final netlist is then proved equal to the
 # frozen RTL. Clock gates count as load enables. A patch, where one is
 # named, is applied to the frozen sources first. The low-power
 # derivative's frozen RTL is the frozen sources with its own SRAM
 # wrapper in place of the product's.
-FROZEN_COMMIT ?= 4a470fd
+FROZEN_COMMIT ?= bbd3b8a
 FROZEN_PATCH  ?=
 FROZEN_WRAPPER = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/rtl/lp/sram_1024x64.sv)
 FROZEN_DIR     = $(BUILD_REAL)/frozen
