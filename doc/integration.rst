@@ -1308,3 +1308,15 @@ group 2 inversion where k / Dx is odd with the edge pilots' rule by l,
 the P2 reserved set at r + K_ext, and the counts N_FC and C_FC, which
 the counts of the public implementation confirm for the pilots' places
 and the 72 tones only.
+
+The views of release 1.10 were rebuilt from the new layouts in runs
+handoff-23 (product, both grades), handoff-24 (compact derivative) and
+handoff-25 (low-power derivative), and every check passed. Outlines,
+signal pins and supply pins are unchanged (51 and 53 supply shapes, and
+the low-power derivative's pin check against the product's abstract),
+and the timing models differ from release 1.9's by the layouts' own
+figures only. The low-power derivative's clk tree reaches 2.802 ns at
+the slow corner, over the limit of 2.7 ns that the chip's tree is
+planned for, so a chip that takes that derivative must allow 0.1 ns more
+insertion at its port registers (``tb/pending``).
+

@@ -3247,3 +3247,21 @@ flows of release 1.9, and every target and own check of release 1.9
 applies to each, with the goals unchanged. The checks that held a
 layout's final DEF equal to an earlier release's are re-based to this
 release's, since the netlist changes.
+
+17.9 Results
+------------
+
+The release layouts are final-15 (the product, as trial cl-1),
+compact-22 (as cl-15) and lp-10 (as cl-17), built from commit a96f54a
+and signed off in the clean-clone run signoff-22. The product and the
+compact derivative meet every target, goal and own check of release
+1.9: cell area 417,858 and 420,560 um2, setup +1.527 ns at 9.708 ns and
++0.151 ns at 8.333 ns (SRAM read +0.151 ns) in the product and +1.331 ns
+in the compact derivative. The low-power derivative keeps its cell area
+goal open (440,925 um2) and misses the clock insertion limit at the slow
+corner (2.802 ns against 2.7 ns), since the projector's branch for
+channel D, which drives 96 registers across a macro row from the gate
+in channel C, sets its tree's balance aim at 2.708 ns; both stand in
+``tb/pending``. Its column gap now holds every gcell under 90%. The
+release notes, section 2, give every figure against release 1.9.
+
