@@ -26,6 +26,9 @@ following table.
    =======  =======  ==============================  ==============  ============  ======================
    Release  Commit   Subject                         Findings        Layouts       Sign-off runs
    =======  =======  ==============================  ==============  ============  ======================
+   1.10     a96f54a  frame closing symbol, new       C1 to C6        final-15,     signoff-22, release-27
+                     frozen RTL, four layouts                        compact-22,   to release-30
+                     rebuilt                                         lp-10
    1.9      9f141e1  low-power derivative on         P1 to P10       final-14,     signoff-21, release-23
                      sixteen 512x64 SRAMs (not                       compact-21,   to release-26
                      signed off)                                     lp-9
@@ -54,10 +57,233 @@ following table.
 The findings are those of the design review, each with its fix and the
 test or run that covers it.
 
-2 Release 1.9, the low-power derivative
-======================================
+2 Release 1.10, frame closing symbol
+====================================
 
 2.1 Changes
+-----------
+
+Release 1.10 builds the frame closing symbol, which release 1.9 left to
+the chip, and rebuilds the four layouts from the new RTL (specification,
+sections 2.1 to 2.5; plan, section 17; design review, section 13, before
+the RTL; verification, section 19; integration sheet, section 22). The
+changes are the following:
+
+- RTL (commit bbd3b8a, the new frozen RTL, which supersedes 4a470fd): the
+  register ``CLOSING`` at 0x02C, whose field ``closing_en`` resets to 0
+  and is taken at the frame's start with the other mapper settings. With
+  it set, the last data symbol of a frame is built as a closing symbol,
+  but in PP6 and PP8: edge pilots and a pilot on every carrier with
+  k mod Dx = 0 at A_SP, inverted in MISO group 2 where k / Dx is odd
+  (the edges where l is odd), and with TR the P2 symbols' reserved set at
+  r + K_ext. With the field clear the block is release 1.9's, and every
+  earlier case passes unchanged.
+- Model and cases: the model's closing symbol, six new runs
+  (``map_closing``, ``map_closing_group2``, ``map_closing_sequence``,
+  ``map_closing_cut``, ``closing_ace``, ``closing_register``), two of
+  them in a fifth sign-off bench.
+- Checks: the count check's closing draw with ten closing plants, the
+  null-phase timing check on both draws, ``make access-check-closing``
+  in the product's own checks, and ``closing_register`` at 8.333 ns.
+- Layout: the compact derivative recovers area after detailed placement
+  and in two rounds at the tree stage (``flow/place_recover.tcl``,
+  ``flow/compact.mk``), which keeps it under the cell area goal (plan,
+  section 17.4). The product and the low-power derivative keep their
+  flows. The frozen RTL of the equivalence check is bbd3b8a.
+
+Ports, port cycles, the other registers, throughput, the memory test,
+scan, modes, clocks, outlines, pins and the SRAMs are unchanged.
+
+2.2 Sign-off and hand-off
+-------------------------
+
+The release layouts are final-15 (product), compact-22 and lp-10, built
+from commit a96f54a. The clean-clone run signoff-22, ``make signoff`` on
+a fresh clone of that commit, built the three layouts once in 1 h 42 min
+and gave SIGNOFF PASS in tarvos_fb, tarvos_fb_120 and tarvos_fb_compact
+(28 checks each, the lock not being applicable outside the workspace)
+and SIGNOFF OPEN in tarvos_fb_lp, whose cell area goal stands on its row
+of ``tb/pending``. The own checks passed 28 of 28 (product), 12 of 12
+(compact) and 22 of 23 for the low-power derivative, whose clock check failed on its
+pending item (section 2.5), so the run's exit status is 2 for the low-power derivative. The three final
+DEFs equal the workspace's. Each run renewed its configuration's record
+in ``runs/signoff.csv``, since the new RTL moves the timed and excepted
+endpoints (4,004 against 3,992) and the compact derivative's setup slack
+(+1.331 against +1.052 ns) beyond the record's bands.
+
+The release runs release-27 to release-30, ``signoff run --release`` of
+each configuration in the workspace with the clone's records, gave
+SIGNOFF PASS with all 30 checks for tarvos_fb (release-27),
+tarvos_fb_120 (release-28) and tarvos_fb_compact (release-29), and
+SIGNOFF FAIL for tarvos_fb_lp (release-30) on its cell area goal alone,
+since a release admits no pending item.
+
+``make handoff`` built each layout's views, and every check passed:
+handoff-23 (product, 44 views, both grades), handoff-24 (compact, 33
+views) and handoff-25 (low-power derivative, 33 views). The SPEFs read
+back, the abstracts match the outlines and pins, the supply pins are
+unchanged (51 and 53 shapes), the derivative's pin check against the
+product passes its 392 items (16 short straps listed), the models in
+both modes at every corner match flat timing, and the stand-alone
+constraints' pessimism is at most 1 ps.
+
+2.3 Own checks and goals
+------------------------
+
+The following table sets each layout against release 1.9. Every figure
+comes from the sign-off runs of signoff-22 and signoff-21, and the
+per-access figures from ``make sram-power`` on them.
+
+.. table:: Table 2. Release 1.10 against release 1.9
+
+   ==================================  =======================  =======================  =======================
+   Figure                              Product, 1.9 / 1.10      Compact, 1.9 / 1.10      Low power, 1.9 / 1.10
+   ==================================  =======================  =======================  =======================
+   Setup, slow, 9.708 ns               +1.555 / +1.527 ns       +1.052 / +1.331 ns       +1.121 / +1.032 ns
+   Setup, slow, 8.333 ns               +0.180 / +0.151 ns       not a grade              not a grade
+   Hold, fast                          +0.080 / +0.077 ns       +0.074 / +0.077 ns       +0.078 / +0.075 ns
+   Cell area (goal 422,000; low        416,904 / 417,858 um2    420,142 / 420,560 um2    439,662 / 440,925 um2
+   power 436,113 um2)                                                                    (missed)
+   Synthesized cells                   20,076 / 20,148          20,147 / 20,280          21,605 / 21,424
+   Hold buffers                        595, 1.23% / 620,        914, 1.81% / 844,        737, 1.36% / 918,
+                                       1.27%                    1.64%                    1.72%
+   Worst gcell of the column gap       83% / 80%                83% / 90%                97% / 87%
+   Power by sign-off, 103 MHz          7.99 / 8.05 mW           8.50 / 8.63 mW           9.13 / 9.37 mW
+   Clock, sequential, combinational,   2.02, 4.18, 1.17, 0.61   2.38, 4.22, 1.28, 0.61   2.82, 4.25, 1.54, 0.52
+   macros, mW                          / 2.05, 4.18, 1.19,      / 2.49, 4.23, 1.29,      / 3.08, 4.27, 1.50, 0.52
+                                       0.61                     0.61
+   Power per access (goal 11.5 mW)     13.24 / 13.30 mW         13.75 / 13.88 mW         13.18 / 13.42 mW
+   Power at 120 MHz, by sign-off and   9.27 / 9.34 mW, 15.40 /  not a grade              not a grade
+   per access (goal 13.4 mW)           15.46 mW
+   Macros per access (goal 8.0 mW)     5.87 / 5.87 mW           5.87 / 5.87 mW           4.57 / 4.57 mW
+   Static IR drop, workload            0.055% / 0.048%          0.041% / 0.037%          0.059% / 0.057%
+   Unapproved instances                0 / 0                    0 / 0                    0 / 0
+   Final netlist against its RTL and   equal                    equal                    equal
+   the frozen RTL
+   ==================================  =======================  =======================  =======================
+
+The product's power rises by 0.06 mW, each class by under 0.10 mW. The
+compact derivative's clock rises by 0.11 mW: its tree has 36 more
+balance delay cells and 23 more of the larger leaf buffers (218 against
+182 ``sg13g2_dlygate4sd1_1``, 220 against 197 ``sg13g2_buf_4`` and
+``sg13g2_buf_8``), which the placement that the new area recovery leaves
+asks of the tree's balance; its sequential and combinational power rise
+by 0.01 mW each. The low-power derivative's clock rises by 0.26 mW: its tree has 62 more
+balance delay cells (284 against 222) and 27 more of the larger leaf
+buffers, since its balance aim rose from 2.480 to 2.708 ns behind the
+projector's branch for channel D (section 2.5), and its hold buffers
+rose from 737 to 918. Every configuration misses the per-access goal
+as in release 1.9 (``tool:`` row of ``tb/pending``). The workload keeps
+``CLOSING`` clear, so the census (26,416.8 accesses a symbol) and the
+macros' figures are unchanged.
+
+The clock trees, by ``make check-clocks`` on sign-off's parasitics,
+give the following figures: clk insertion over every sink, skew and the
+port registers, then reg_clk's insertion.
+
+.. table:: Table 3. Clock figures of release 1.10
+
+   =======  ==============================  ==============================  ==============================
+   Corner   Product (final-15)              Compact (compact-22)            Low power (lp-10)
+   =======  ==============================  ==============================  ==============================
+   slow     2.229-2.672 / 0.443 /           2.210-2.658 / 0.448 /           2.360-2.802 / 0.442 /
+            2.536-2.656; 2.506-2.560 ns     2.538-2.628; 2.607-2.641 ns     2.673-2.802; 2.522-2.562 ns
+                                                                            (missed)
+   typ      1.373-1.674 / 0.301 /           1.365-1.687 / 0.322 /           1.454-1.786 / 0.332 /
+            1.577-1.646; 1.554-1.590 ns     1.564-1.649; 1.615-1.641 ns     1.664-1.756; 1.566-1.590 ns
+   fast     0.900-1.121 / 0.220 /           0.898-1.142 / 0.244 /           0.952-1.211 / 0.259 /
+            1.043-1.096; 1.039-1.059 ns     1.019-1.102; 1.072-1.096 ns     1.095-1.186; 1.045-1.059 ns
+   =======  ==============================  ==============================  ==============================
+
+The worst path of each class at the slow corner (``make path-classes``
+on sign-off's parasitics) is given against release 1.9 in the following
+table.
+
+.. table:: Table 4. Worst path of each class, slow corner, release 1.9 / 1.10
+
+   ===================  ====================  ====================  ====================  ====================
+   Class                Product, 9.708 ns     Product, 8.333 ns     Compact, 9.708 ns     Low power, 9.708 ns
+   ===================  ====================  ====================  ====================  ====================
+   SRAM read            +1.555 / +1.526       +0.180 / +0.151       +1.473 / +1.487       +2.135 / +1.812
+   SRAM inputs          +5.817 / +5.487       +4.442 / +4.112       +6.112 / +5.929       +4.457 / +5.126
+   Buffer read          +3.805 / +3.676       +2.430 / +2.301       +2.738 / +2.367       +1.999 / +2.099
+   BIST requests        +3.549 / +3.377       +2.174 / +2.002       +1.566 / +2.093       +1.727 / +1.835
+   Buffer requests      +3.022 / +3.165       +1.647 / +1.790       +2.326 / +2.015       +2.076 / +1.593
+   Projector            +1.852 / +1.870       +0.477 / +0.495       +1.097 / +1.387       +1.421 / +1.551
+   Mapper               +2.925 / +3.519       +1.550 / +2.144       +2.475 / +2.861       +1.122 / +1.522
+   Clipper bound        +1.755 / +1.920       +0.380 / +0.545       +1.247 / +1.331       +1.157 / +1.031
+   Loop in              +4.424 / +4.376       +3.049 / +3.001       +4.437 / +4.278       +4.297 / +3.513
+   Loop out             +3.860 / +3.355       +2.485 / +1.980       +4.140 / +3.883       +3.544 / +3.469
+   Cell in              +2.240 / +2.294       +0.865 / +0.919       +1.128 / +1.478       +1.885 / +1.063
+   Cell out             +3.495 / +3.686       +2.120 / +2.311       +3.737 / +3.803       +3.742 / +3.681
+   reg_clk to clk       +3.646 / +4.023       +2.271 / +2.648       +2.490 / +3.111       +3.513 / +3.462
+   clk to reg_clk       +8.477 / +7.743       +7.102 / +6.368       +7.117 / +6.870       +7.471 / +7.844
+   ===================  ====================  ====================  ====================  ====================
+
+The mapper's class, which holds the closing logic, gains 0.59 ns in the
+product and 0.39 ns in the compact derivative: the closing compare acts
+in the setup cycle only, and the layouts placed the mapper's walk closer
+to its lists. The closing logic measured +1,050 um2 at whole-block
+synthesis (synth-38) and +954 um2 in the product's layout, against the
+plan's estimate of about 1,000 um2.
+
+2.4 Checks
+----------
+
+Release 1.10 adds the following make targets and draws.
+
+.. table:: Table 5. Checks of release 1.10
+
+   =============================  ==================================================================
+   Target                         What it does
+   =============================  ==================================================================
+   make count-check               the closing draw besides the full draw: 34 configurations, N_FC
+                                  cells in every closing symbol and every written word equal to the
+                                  model
+   make count-planted             13 one-line plants, ten of them in the closing logic, each held
+                                  to the counts or words that it must change
+   make null-timing-check         both draws
+   make access-check-closing      the access count on ``closing_ace`` against its census, at both
+                                  lane counts, in the product's own checks
+   make bench-120                 ``closing_register`` at 8.333 ns besides the earlier runs
+   =============================  ==================================================================
+
+CI (``make ci``) runs the closing draw of the count check and of the
+null-phase timing check and the fifth sign-off bench besides release
+1.9's steps. It passed 4 of 4 steps in 1,138 s in run ci-32 at commit
+60ede5b, a fresh clone with an empty HOME, which holds the release's
+code and records (ci-place 43 s, ci-function 1,003 s, ci-equivalence
+33 s, ci-early 58 s), within its aim of 20 minutes; ci-31 took 1,033 s.
+Its mutant draws gave 29 of 30 and 19 of 20 over all modules, 27 of 30
+and 20 of 20 in the memory test unit, and 30 of 30 and 20 of 20 in the
+low-power derivative's buffer and wrapper, as in release 1.9.
+
+2.5 Open items
+--------------
+
+- The low-power derivative's cell area goal is missed: 440,925 against
+  436,113 um2 (``tb/pending``), and it is not signed off while the goal
+  stands. Its column gap now holds every gcell under the 90%
+  target (87%, closing release 1.9's row), but its clk tree reaches
+  2.802 ns at the slow corner against the limit of 2.7 ns, with port
+  registers up to 2.802 ns against the window of 2.4 to 2.7 ns: the
+  projector's branch for channel D sets the tree's balance aim
+  (``tb/pending``).
+- Which frames carry a closing symbol, and the closing symbol's pilots,
+  inversions and reserved set, rest on the public implementation and
+  were not compared with the standard's text; the counts confirm the
+  pilots' places and the tones only.
+- The closing runs hold their spot carriers at positions from the same
+  lists as the generator; no run resets the block in a write to
+  ``CLOSING``, and the testbench's read-back of the settings registers
+  after a reset in a transfer leaves ``CLOSING`` out (review finding C2).
+- Every open item of release 1.9 (section 3.5) stands but the low-power
+  derivative's column gap, which now holds every gcell under 90%.
+
+3 Release 1.9, the low-power derivative
+=======================================
+
+3.1 Changes
 -----------
 
 Release 1.9 adds a fourth configuration, the low-power derivative
@@ -96,7 +322,7 @@ Function, ports, port cycles, registers, throughput, the memory test
 and its results, scan ports and chains, modes and clocks are the
 product's. The 120 MHz grade is the product's only.
 
-2.2 Sign-off and hand-off
+3.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 and compact-21 of release 1.8 and
@@ -131,14 +357,14 @@ pessimism (at most 1 ps). The product's and the compact derivative's
 views stand from handoff-20 and handoff-21, since their layouts are
 unchanged.
 
-2.3 Own checks and goals
+3.3 Own checks and goals
 ------------------------
 
 The following table gives the derivative's own checks and goals against
 the product's. Every figure of the derivative comes from the sign-off
 of lp-9 unless the last column names another run.
 
-.. table:: Table 2. Own checks and goals of the low-power derivative
+.. table:: Table 6. Own checks and goals of the low-power derivative
 
    ==================================  ======================  ====================  ====================  ============
    Check or goal                       Limit                   Product (final-14)    Derivative (lp-9)     Run
@@ -175,7 +401,7 @@ of lp-9 unless the last column names another run.
 The following table sets the derivative against the product at
 103 MHz (final-14, signoff-20).
 
-.. table:: Table 3. The low-power derivative against the product
+.. table:: Table 7. The low-power derivative against the product
 
    ====================================  ===========================  ===========================
    Figure                                Product (final-14)           Derivative (lp-9)
@@ -203,7 +429,7 @@ The following table sets the derivative against the product at
 The worst path of each class at the slow corner (``make path-classes``
 on sign-off's parasitics) is given in the following table.
 
-.. table:: Table 4. Worst path of each class at 9.708 ns, slow corner
+.. table:: Table 8. Worst path of each class at 9.708 ns, slow corner
 
    ===================  ====================  ====================
    Class                Product (final-14)    Derivative (lp-9)
@@ -229,7 +455,7 @@ on sign-off's parasitics) is given in the following table.
 The final layout of the derivative (lp-9), with its sixteen macros in
 eight rows and the logic in the channels and the north band.
 
-2.4 Checks
+3.4 Checks
 ----------
 
 Release 1.9 adds the following make targets. ``make checks
@@ -238,7 +464,7 @@ derivative, the SRAM model check of both sizes, the access count with
 its plants and scoreboard, the power-up runs, the assertion plants, the
 wrapper check and the pin check with their plants.
 
-.. table:: Table 5. Checks of release 1.9
+.. table:: Table 9. Checks of release 1.9
 
    ========================  ==================================================================
    Target                    What it does
@@ -261,7 +487,7 @@ ci-31 at commit 5eba3ff, which holds the release's code and records
 (ci-place 35 s, ci-function 927 s, ci-equivalence 17 s, ci-early
 53 s).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - The derivative's cell area goal is missed: 439,662 against
@@ -275,12 +501,12 @@ ci-31 at commit 5eba3ff, which holds the release's code and records
   configuration.
 - The detection of the wrapper's select faults by the memory test rests
   on review runs; the wrapper check runs one seed.
-- Every open item of release 1.8 (section 3.6) stands.
+- Every open item of release 1.8 (section 4.6) stands.
 
-3 Release 1.8, the standard's 8K carrier map
+4 Release 1.8, the standard's 8K carrier map
 ============================================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Since release 1.0 the continual pilot sets, the reserved carriers and
@@ -315,7 +541,7 @@ The derivative's layout came to 422,922 um2 with the new RTL, over the
 goal of 422,000 um2, and now recovers area before its tree-stage repair
 (plan, section 15.4): 420,142 um2 at +1.052 ns of setup slack.
 
-3.2 Sign-off and hand-off
+4.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 (product) and compact-21 (derivative).
@@ -349,7 +575,7 @@ for each path group in the order of the groups; it now takes each
 port's path of least slack (run handoff-18 showed it on the release 1.7
 layouts).
 
-3.3 Own checks and goals
+4.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -357,7 +583,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.8 alone. Every figure comes from signoff-20 unless the last
 column names another run.
 
-.. table:: Table 6. Own checks and goals of release 1.8
+.. table:: Table 10. Own checks and goals of release 1.8
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -398,7 +624,7 @@ column names another run.
 
 The macros' figures are counted once per access (``make sram-power``).
 
-3.4 Against release 1.7
+4.4 Against release 1.7
 -----------------------
 
 The figures of release 1.8 against those of release 1.7 are given in the
@@ -412,7 +638,7 @@ The clock figures of the release layouts (``make check-clocks``,
 insertion over every sink, skew, and the port registers at the slow
 corner) are given in the following table.
 
-.. table:: Table 7. Clock figures of release 1.8
+.. table:: Table 11. Clock figures of release 1.8
 
    ==========  ==========================================  =========================================
    Corner      Product: clk sinks / skew / ports; reg_clk  Derivative: clk sinks / skew / ports;
@@ -426,7 +652,7 @@ corner) are given in the following table.
                1.047-1.085 ns                              1.040-1.060 ns
    ==========  ==========================================  =========================================
 
-3.5 Checks
+4.5 Checks
 ----------
 
 Release 1.8 adds the following make targets. ``make checks`` runs the
@@ -436,7 +662,7 @@ run against release 1.6 (``make diff-check``) has left ``make checks``
 and the CI, since every pilot now differs; its result stands for
 release 1.7.
 
-.. table:: Table 8. Checks of release 1.8
+.. table:: Table 12. Checks of release 1.8
 
    ========================  ==================================================================
    Target                    What it does
@@ -458,7 +684,7 @@ draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793, and in
 657 s in run ci-29 at commit 610e7b8, which holds the release's
 documents.
 
-3.6 Open items
+4.6 Open items
 --------------
 
 - The power goals are missed by the per-access count, as in release
@@ -472,14 +698,14 @@ documents.
   K_ext / Dx term of the reserved shift (PP7 and PP8), the group-2
   inversion of continual pilots, the reference offset and P2 pilot
   signs, and the frame closing symbols, which the block does not build.
-- Every other open item of release 1.7 (section 4.8) stands, but the
+- Every other open item of release 1.7 (section 5.8) stands, but the
   derivative's shift-mode timing model (closed) and the stand-in
   tables (replaced).
 
-4 Release 1.7, SRAM access energy
+5 Release 1.7, SRAM access energy
 =================================
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.7 is the power release that follows the ``tool:`` row of
@@ -513,7 +739,7 @@ equivalence-frozen`` proves each final netlist equal to it. It
 supersedes the frozen RTL of release 1.5 (commit 43e3587), which made
 every access.
 
-4.2 Sign-off and hand-off
+5.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-13 (product) and compact-18 (derivative).
@@ -542,7 +768,7 @@ ps (fast) more recovery time at ``rst_n`` than flat timing does, against
 a tolerance of 20 ps. Every other check passed, and the supply pins of
 both layouts equal release 1.6's.
 
-4.3 Own checks and goals
+5.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -550,7 +776,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.7 alone. Every figure comes from signoff-18 unless the last
 column names another run.
 
-.. table:: Table 9. Own checks and goals of release 1.7
+.. table:: Table 13. Own checks and goals of release 1.7
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -596,7 +822,7 @@ column names another run.
 The macros' figures are counted once per access (``make sram-power``).
 The current density is an own check against the technology LEF.
 
-4.4 Against release 1.6
+5.4 Against release 1.6
 -----------------------
 
 The figures of release 1.7 against those of release 1.6 are given in the
@@ -608,7 +834,7 @@ access counts are averages over the workload's symbols, rounded. The
 path figures are the worst setup path of each class at the slow corner
 at 9.708 ns.
 
-.. table:: Table 10. Release 1.7 against release 1.6
+.. table:: Table 14. Release 1.7 against release 1.6
 
    ============================================  ===================  ===================  ===================  ===================
    Figure                                        Product, 1.6         Product, 1.7         Derivative, 1.6      Derivative, 1.7
@@ -649,7 +875,7 @@ network fell to 2.02 mW from 2.27 mW. The cause of the fall was not
 traced, so the item is closed by the figure and not by a fix (plan,
 section 14.7).
 
-4.5 Product and derivative
+5.5 Product and derivative
 --------------------------
 
 The two layouts of release 1.7 are compared at 103 MHz in the following
@@ -657,7 +883,7 @@ table (signoff-18). The path classes are the worst setup path of each
 class at the slow corner from ``make path-classes`` on sign-off's
 parasitics (plan, section 14.7).
 
-.. table:: Table 11. Product and derivative at 103 MHz, release 1.7
+.. table:: Table 15. Product and derivative at 103 MHz, release 1.7
 
    ===========================================================  ========================================  ========================================
    Figure                                                       Product                                   Derivative
@@ -686,7 +912,7 @@ parasitics (plan, section 14.7).
 The buffer requests are the paths from the loop, the projector and the
 mapper into the buffers' registers.
 
-4.6 Pictures
+5.6 Pictures
 ------------
 
 Both layouts hold the eight SRAMs in four rows at the south-west, with
@@ -721,7 +947,7 @@ straps' via stacks. ``make gap-picture`` draws them.
 
    Figure 3. Vertical track usage of the derivative after global routing (run compact-18)
 
-4.7 Checks
+5.7 Checks
 ----------
 
 The checks of the SRAM accesses and the power figures of release 1.7 are
@@ -733,7 +959,7 @@ the product it adds the clock-ratio runs, the SRAM model check at its
 full draw and the RTL checks of release 1.7 (differential run, access
 count and scoreboard with their plants, power-up runs, assertions).
 
-.. table:: Table 12. Checks of release 1.7
+.. table:: Table 16. Checks of release 1.7
 
    ======================  ==================================================================
    Target                  What it does
@@ -764,7 +990,7 @@ power-up runs and the assertion plants, the equivalence of both placed
 netlists with the RTL, and the early sign-off checks on both placed DEFs
 (the product's at both periods).
 
-4.8 Open items
+5.8 Open items
 --------------
 
 Two goals of the release are missed, and the ``tool:`` row of
@@ -839,7 +1065,7 @@ The other open items are the following:
 - The frozen-RTL check and the differential run need git history, so the
   frozen check is not in CI (the differential run's short draw is).
 
-5 Release 1.6, gap margin and shared tie cells
+6 Release 1.6, gap margin and shared tie cells
 ==============================================
 
 Release 1.6 gives the column gap between the macro columns its margin,
@@ -851,7 +1077,7 @@ final-12 and compact-17 were signed off in the clean-clone run
 signoff-17 and the release runs release-14 to release-16, and their
 views were built in runs handoff-14 and handoff-15. The product's clock
 power was left open at +0.08 mW over release 1.5, and release 1.7 closed
-that item (section 3.4). The placed product of release 1.6 is shown in
+that item (section 5.4). The placed product of release 1.6 is shown in
 Figure 4.
 
 .. figure:: images/tarvos_fb_placed.png
@@ -865,7 +1091,7 @@ registers in the east column, and the mapper, clipper and register port
 in the north region. The column gap and the tie nets are checked by the
 make targets in the following table.
 
-.. table:: Table 13. Checks of the column gap and the tie nets
+.. table:: Table 17. Checks of the column gap and the tie nets
 
    ==================  ======================================================================
    Target              What it does
@@ -877,7 +1103,7 @@ make targets in the following table.
                        the gap
    ==================  ======================================================================
 
-6 Release 1.5, memory BIST
+7 Release 1.5, memory BIST
 ==========================
 
 Release 1.5 adds the memory BIST, which is started and read through the
@@ -890,7 +1116,7 @@ signoff-15 and the release runs release-11 to release-13. The memory
 BIST and the testbench's SRAM model are checked by the make targets in
 the following table.
 
-.. table:: Table 14. Checks of the memory BIST
+.. table:: Table 18. Checks of the memory BIST
 
    ======================  ==================================================================
    Target                  What it does
@@ -902,7 +1128,7 @@ the following table.
    make test-power         power of the final layout during the memory test, at both periods
    ======================  ==================================================================
 
-7 Release 1.4, compact derivative
+8 Release 1.4, compact derivative
 =================================
 
 Release 1.4 adds the compact derivative of the same design in a square
@@ -914,7 +1140,7 @@ signoff-13 and the release runs release-8 to release-10, and their views
 were built in runs handoff-8 and handoff-9. Layout targets take
 ``VARIANT=compact`` for the derivative.
 
-8 Release 1.3, 120 MHz grade
+9 Release 1.3, 120 MHz grade
 ============================
 
 Release 1.3 signs off the product's layout as a 120 MHz grade (design
@@ -925,8 +1151,8 @@ bench-120`` runs the testbench runs that the clock ratio can change at
 8.333 ns, and ``make xcheck-120`` the four-state reset check at that
 period.
 
-9 Release 1.2, clipped-sample count
-===================================
+10 Release 1.2, clipped-sample count
+====================================
 
 Release 1.2 adds the clipped-sample count as an ECO on the release 1.1
 layout (design review, section 5, plan, section 9, and verification,
@@ -934,7 +1160,7 @@ section 11). The clean-clone run signoff-10 rebuilt the release 1.1
 database and applied the ECO (layout eco-1), and the release run
 release-5 signed it off with the ECO's own configuration.
 
-10 Release 1.1, power recovery
+11 Release 1.1, power recovery
 ==============================
 
 Release 1.1 is the power recovery (design review, section 4, plan,
@@ -942,7 +1168,7 @@ section 8, and integration sheet, section 11). Its layout final-8 was
 signed off in the clean-clone run signoff-9 and the release run
 release-4.
 
-11 Release 1.0, first release
+12 Release 1.0, first release
 =============================
 
 Release 1.0 is the first full pass to GDS with sign-off, and the RTL
