@@ -86,6 +86,7 @@ module loop_controller #(
   output logic [1:0]  buffer_full,
   output logic [3:0]  pending_requests,
   output logic        drop_pulse,
+  input  logic        drop_clear,
   output logic        symbol_pulse,
   output logic        clip_load
 );
@@ -418,7 +419,8 @@ module loop_controller #(
   // word per cycle. The second word waits in a backlog, so that no drop
   // is lost, and is passed on in a later cycle without a drop. The
   // backlog saturates only where DROPPED, which saturates at 65,535, is
-  // bound to saturate as well.
+  // bound to saturate as well. A write to DROPPED also empties the backlog
+  // and the drops in flight, so that no drop from before it is counted.
   logic        time_drop_q;
   logic        correct_drop_q;
   logic [15:0] drop_backlog_q;
@@ -444,9 +446,9 @@ module loop_controller #(
       correct_drop_q <= 1'b0;
       drop_pulse_q   <= 1'b0;
     end else begin
-      time_drop_q    <= time_drop;
-      correct_drop_q <= correct_drop;
-      drop_pulse_q   <= drop_any || (drop_backlog_q != 16'd0);
+      time_drop_q    <= time_drop && !drop_clear;
+      correct_drop_q <= correct_drop && !drop_clear;
+      drop_pulse_q   <= (drop_any || (drop_backlog_q != 16'd0)) && !drop_clear;
     end
   end
 
@@ -454,7 +456,9 @@ module loop_controller #(
     if (!rst_n) begin
       drop_backlog_q <= '0;
     end else begin
-      if (drop_both && drop_backlog_q != 16'hffff) begin
+      if (drop_clear) begin
+        drop_backlog_q <= '0;
+      end else if (drop_both && drop_backlog_q != 16'hffff) begin
         drop_backlog_q <= drop_backlog_q + 16'd1;
       end else if (!drop_any && drop_backlog_q != 16'd0) begin
         drop_backlog_q <= drop_backlog_q - 16'd1;

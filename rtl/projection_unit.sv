@@ -194,6 +194,7 @@ module projection_unit #(
       .correction   (lane_correction[lane]),
       .apply        (lane_apply[lane] && !skip),
       .old_cell     (rd_data[32*lane +: 32]),
+      .checked      (pending_q[5]),
       .new_cell     (wr_data[32*lane +: 32]),
       .moved        (moved[lane])
     );

@@ -24,6 +24,9 @@ module projector_lane (
   input  logic        apply,
   input  logic [31:0] old_cell,
 
+  // a read in flight at stage 5, for the checks only
+  input  logic        checked,
+
   // new cell, presented six cycles after the read
   output logic [31:0] new_cell,
   output logic        moved
@@ -186,13 +189,15 @@ module projector_lane (
   // Checks
   // ----------------------------------------------------------------
 
+  // The stages have no reset, so after a reset or power-up they may hold
+  // stale entries. Only a read in flight, which the reset clears, is checked.
   always_ff @(posedge clk) begin
-    if (apply_s5) begin
+    if (checked && apply_s5) begin
       moved_exact : assert ((moved_i || moved_q) == (new_i != x_i_s5 || new_q != x_q_s5))
         else $error("projector_lane: moved flag %b for cell %h -> %h", moved_i || moved_q,
                     {x_q_s5, x_i_s5}, {new_q, new_i});
     end
-    if (apply_s5 && tone) begin
+    if (checked && apply_s5 && tone) begin
       tone_bound : assert (x_i_s5 >= -$signed({2'b00, bound_s5}) && x_i_s5 <= $signed({2'b00, bound_s5})
                            && x_q_s5 >= -$signed({2'b00, bound_s5}) && x_q_s5 <= $signed({2'b00, bound_s5}))
         else $error("projector_lane: tone %h outside its limit %0d", {x_q_s5, x_i_s5}, bound_s5);

@@ -46,6 +46,7 @@ module register_file (
   input  logic [1:0]  buffer_full,
   input  logic [3:0]  pending_requests,
   input  logic        drop_pulse,
+  output logic        drop_clear,
   input  logic        symbol_pulse,
   input  logic        frame_pulse,
   input  logic [13:0] clipped,
@@ -95,6 +96,7 @@ module register_file (
   logic        write_access;
   logic        access_clock_enable;
   logic        access_clk;
+  logic        read_clk;
   logic [10:0] control_q;
   logic [7:0]  frame_q;
   logic [11:0] clip_q;
@@ -294,13 +296,23 @@ module register_file (
     endcase
   end
 
+  // The read data has a gate of its own, closed in reset, so that a core
+  // reset never changes it while the front end may be sampling it.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
   // no reset: loaded only before the acknowledge rises, and sampled by
   // the front end only while it is high
-  always_ff @(posedge access_clk) begin
+  always_ff @(posedge read_clk) begin
     read_data_q <= read_word;
   end
 
-  assign ack       = ack_q;
-  assign read_data = read_data_q;
+  assign ack        = ack_q;
+  assign read_data  = read_data_q;
+  assign drop_clear = dropped_clear;
 
 endmodule

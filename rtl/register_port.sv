@@ -48,6 +48,7 @@ module register_port (
   input  logic [1:0]  buffer_full,
   input  logic [3:0]  pending_requests,
   input  logic        drop_pulse,
+  output logic        drop_clear,
   input  logic        symbol_pulse,
   input  logic        frame_pulse,
   input  logic [13:0] clipped,
@@ -69,7 +70,6 @@ module register_port (
   logic        request_sync;
   logic        ack;
   logic        ack_sync;
-  logic        ack_sync_rst_n;
   logic        write;
   logic [11:0] address;
   logic [31:0] write_data;
@@ -102,23 +102,24 @@ module register_port (
   // ----------------------------------------------------------------
 
   sync_bits #(.WIDTH(1)) u_request_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (request),
-    .q     (request_sync)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .clear_n (1'b1),
+    .d       (request),
+    .q       (request_sync)
   );
 
-  // The core reset also clears the acknowledge synchronizer, so that an
-  // acknowledge given just before a core reset is not passed on while
-  // the core is in reset. Its release is safe without timing because the
-  // core acknowledge stays low for two clk cycles after it.
-  assign ack_sync_rst_n = reg_rst_n & rst_n;
-
+  // The core reset clears the first stage of the acknowledge
+  // synchronizer, so that an acknowledge given just before a core reset
+  // is withdrawn, and reaches the front end through the second stage on
+  // reg_clk. Its release is safe without timing because the core
+  // acknowledge stays low for two clk cycles after it.
   sync_bits #(.WIDTH(1)) u_ack_sync (
-    .clk   (reg_clk),
-    .rst_n (ack_sync_rst_n),
-    .d     (ack),
-    .q     (ack_sync)
+    .clk     (reg_clk),
+    .rst_n   (reg_rst_n),
+    .clear_n (rst_n),
+    .d       (ack),
+    .q       (ack_sync)
   );
 
   // ----------------------------------------------------------------
@@ -162,6 +163,7 @@ module register_port (
     .buffer_full           (buffer_full),
     .pending_requests      (pending_requests),
     .drop_pulse            (drop_pulse),
+    .drop_clear            (drop_clear),
     .symbol_pulse          (symbol_pulse),
     .frame_pulse           (frame_pulse),
     .clipped               (clipped),

@@ -136,6 +136,7 @@ module tarvos_fb #(
   logic [1:0]  buffer_full;
   logic [3:0]  pending_requests;
   logic        drop_pulse;
+  logic        drop_clear;
   logic        symbol_pulse;
   logic        clip_load;
   logic [13:0] clipped;
@@ -197,6 +198,7 @@ module tarvos_fb #(
     .buffer_full           (buffer_full & {2{status_open}}),
     .pending_requests      (pending_requests & {4{status_open}}),
     .drop_pulse            (drop_pulse && status_open),
+    .drop_clear            (drop_clear),
     .symbol_pulse          (symbol_pulse && status_open),
     .frame_pulse           (frame_pulse && status_open),
     .clipped               (clipped & {14{status_open}}),
@@ -362,6 +364,7 @@ module tarvos_fb #(
     .buffer_full          (buffer_full),
     .pending_requests     (pending_requests),
     .drop_pulse           (drop_pulse),
+    .drop_clear           (drop_clear),
     .symbol_pulse         (symbol_pulse),
     .clip_load            (clip_load)
   );
