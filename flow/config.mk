@@ -77,7 +77,8 @@ export PIN_POSITIONS = $(FLOW_DIR)/pin_positions.tcl
 # The compares of the memory test stand in channel B beside the read
 # data select of the two buffers, so that their mismatch bits, not both
 # buffers' read data, cross row 4 to the north band (unit_region.tcl):
-# unit, then its box in um. The placer keeps other cells out of a box.
+# unit, then its box in um. The placer keeps the unit's cells inside its
+# box, and other cells may stand there too.
 export UNIT_REGIONS = u_bist.u_compare_a 1000.0 1300.0 1060.0 1380.0 \
                       u_bist.u_compare_b 1070.0 1300.0 1130.0 1380.0
 

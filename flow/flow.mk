@@ -71,11 +71,8 @@ REPORTS      = $(LAYOUT_DIR)/reports/ihp-sg13g2/$(TOP)/base
 IMAGE        = $(PROJECT_DIR)/doc/images/$(SIGNOFF_NAME)_placed.png
 FINAL_IMAGE  = $(PROJECT_DIR)/doc/images/$(SIGNOFF_NAME)_final.png
 
-# Check limits and names, set per layout above. For the product,
-# incremental routing of the last hold buffers leaves a few gcell edges a
-# track over, which the detailed router closed in every trial, so a
-# residual of 20 tracks goes on to detailed route. The derivative goes on
-# with none.
+# Check limits and names, set per layout above. Every layout goes on to
+# detailed route only with no global route overflow (OVERFLOW_LIMIT 0).
 
 # The specification allows hold buffers under 8% of the cell area;
 # release 1.1 holds them to 3%, its goal.

@@ -73,7 +73,8 @@ check_placement
 # ----------------------------------------------------------------
 
 # Every vertical wire between the north region and the channels passes
-# the macro rows in the west column, the 20 um gaps or the east column.
+# the macro rows in the west column, the column gap (MACRO_ROWS) or the
+# east column.
 # Metal2 is derated for the cell pins only where cells stand, so the gaps
 # keep all of their tracks. The other layers lose little, since the
 # detailed router was seen to close these settings in a few passes.

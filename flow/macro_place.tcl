@@ -40,9 +40,9 @@ foreach entry $buffer_macros {
 }
 
 # No cells between the macro columns or between the back-to-back rows.
-# A cell there reaches the channels only through the 20 um gap between
-# the columns, whose vertical tracks the buffers' buses already take, so
-# global routing overflowed where the placer filled the gap.
+# A cell there reaches the channels only through the gap between the
+# columns (MACRO_ROWS), whose vertical tracks the buffers' buses already
+# take, so global routing overflowed where the placer filled the gap.
 set column_gap [list [expr {$west_x + $macro_width}] $row_y(1) $east_x $mouth_y]
 set gaps [list $column_gap]
 for {set row 2} {$row < $row_count} {incr row 2} {
