@@ -198,17 +198,18 @@ reason = "loaded only while no request is out and held until the synchronised ac
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_file.read_data_q"]
-reason = "held from the acknowledge until the request falls; the front end loads it through the clock gate that the synchronised acknowledge opens"
+reason = "held from the acknowledge until the request falls, also through a core reset, which closes its clock gate; the front end loads it through the clock gate that the synchronised acknowledge opens"
 
-# The core reset also clears the acknowledge synchroniser on reg_clk, so
-# that an acknowledge from before a core reset is not passed on. Its
-# release needs no timing, since the core acknowledge stays low for two
-# clk cycles after it.
+# The core reset also clears the first stage of the acknowledge
+# synchroniser on reg_clk, so that an acknowledge from before a core
+# reset is withdrawn through the second stage. Its release needs no
+# timing, since the core acknowledge stays low for two clk cycles after
+# it.
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.stage2_q"]
 modes  = ["func"]
-reason = "synchronised core reset, ANDed into the reset of u_regs.u_ack_sync; the acknowledge it clears stays low for two clk cycles after the release"
+reason = "synchronised core reset, ANDed into the reset of the first stage of u_regs.u_ack_sync only; the acknowledge it clears stays low for two clk cycles after the release"
 
 # Resets: asynchronous assertion, release through reset_sync
 [[crossing]]
