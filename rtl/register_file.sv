@@ -92,6 +92,7 @@ module register_file (
   localparam logic [27:0] BIST_KEY        = 28'hB15_7E57;
 
   logic        ack_q;
+  logic        idle_q;
   logic        access;
   logic        write_access;
   logic        access_clock_enable;
@@ -118,17 +119,21 @@ module register_file (
   // Access
   // ----------------------------------------------------------------
 
-  // One access per rising edge of the synchronized request. The
-  // acknowledge stays clear through a core reset, so no transfer is
-  // acknowledged until the core is out of it.
-  assign access       = request_sync & ~ack_q;
+  // One access per rising edge of the synchronized request. The core
+  // acknowledge stays clear through a core reset. The access is taken
+  // from idle_q, which the reset clears like the request, and not from
+  // the inverted acknowledge, so that a core reset can only close the
+  // read data's clock gate and never opens it for a moment.
+  assign access       = request_sync & idle_q;
   assign write_access = access & write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ack_q <= 1'b0;
+      ack_q  <= 1'b0;
+      idle_q <= 1'b0;
     end else begin
-      ack_q <= request_sync;
+      ack_q  <= request_sync;
+      idle_q <= ~request_sync;
     end
   end
 

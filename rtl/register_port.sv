@@ -110,10 +110,10 @@ module register_port (
   );
 
   // The core reset clears the first stage of the acknowledge
-  // synchronizer, so that an acknowledge given just before a core reset
-  // is withdrawn, and reaches the front end through the second stage on
-  // reg_clk. Its release is safe without timing because the core
-  // acknowledge stays low for two clk cycles after it.
+  // synchronizer and reaches the front end through the second stage on
+  // reg_clk, so an acknowledge that is already in the second stage still
+  // reaches the front end. Its release is safe without timing because
+  // the core acknowledge stays low for two clk cycles after it.
   sync_bits #(.WIDTH(1)) u_ack_sync (
     .clk     (reg_clk),
     .rst_n   (reg_rst_n),
