@@ -352,7 +352,7 @@ equivalence: $(SYNTH_STAMP)
 # named, is applied to the frozen sources first. The low-power
 # derivative's frozen RTL is the frozen sources with its own SRAM
 # wrapper in place of the product's.
-FROZEN_COMMIT ?= 61a1828
+FROZEN_COMMIT ?= 6d6a968
 FROZEN_PATCH  ?=
 FROZEN_WRAPPER = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/rtl/lp/sram_1024x64.sv)
 FROZEN_DIR     = $(BUILD_REAL)/frozen
