@@ -56,6 +56,8 @@ help:
 	@echo "make assertion-check  each RTL assertion of the access skips fires on its planted fault"
 	@echo "make wrapper-check  the low-power derivative's SRAM wrapper against the product's in every cycle"
 	@echo "make pin-check      the low-power derivative's abstract against the product's (footprint, pins, straps)"
+	@echo "make crossing-check a core reset in every phase of a register transfer, with split front end flops"
+	@echo "make crossing-planted  the crossing check on copies of the RTL with the crossing faults planted"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
@@ -69,6 +71,7 @@ include tb/assertions.mk
 include tb/tables.mk
 include tb/count.mk
 include tb/wrapper.mk
+include tb/crossing.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/test_power.mk
@@ -108,6 +111,8 @@ ci-function: ci-place
 	$(MAKE) --no-print-directory wrapper-check
 	$(MAKE) --no-print-directory wrapper-check-planted
 	$(MAKE) --no-print-directory bench-120
+	$(MAKE) --no-print-directory crossing-check
+	$(MAKE) --no-print-directory crossing-planted
 	$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=short
 	$(MAKE) --no-print-directory table-check
 	$(MAKE) --no-print-directory table-planted

@@ -122,6 +122,36 @@ plusargs = [
            ]
 
 # ----------------------------------------------------------------
+# Reset and counter runs
+# ----------------------------------------------------------------
+
+# A sixth bench of the same top holds the write to DROPPED with words
+# still to be counted and the core resets inside correction passes with
+# large reserved tones, a seventh the core reset swept over every phase
+# of a register transfer, with the front end's flops split where one of
+# their inputs changes between reg_clk edges (make crossing-check).
+[[extra_bench]]
+top      = "tarvos_fb_tb"
+files    = [
+            "tb/tb_cell_source.sv",
+            "tb/tb_checker.sv",
+            "tb/tb_neighbor.sv",
+            "tb/tb_neighbor_channel.sv",
+            "tb/tb_protocol.sv",
+            "tb/tb_reg_master.sv",
+            "tb/tarvos_fb_tb.sv"
+           ]
+plusargs = [
+            "+test=drop_clear",
+            "+test=reset_tones"
+           ]
+
+[[extra_bench]]
+top      = "reg_cross_tb"
+files    = ["tests/reg_cross/reg_cross_tb.sv"]
+plusargs = ["+test=reg_cross"]
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 

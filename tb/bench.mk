@@ -19,7 +19,7 @@ CLOSING_RUNS   := map_closing map_closing_group2 map_closing_sequence map_closin
 BENCH_RUNS     := workload patterns_low patterns_high l1ace registers reset_core reset_transfer windows \
                   restarts clipper xcheck counters longest_frame drop_backlog clipped_levels \
                   clipped_iterations clipped_single clipped_load_read clipped_reset clipped_restart clipped_full \
-                  $(BIST_RUNS) $(MAP_RUNS) $(CLOSING_RUNS)
+                  $(BIST_RUNS) $(MAP_RUNS) $(CLOSING_RUNS) drop_clear reset_tones
 BENCH_RTL      := rtl/fb_tables_pkg.sv $(filter-out rtl/fb_tables_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # The bench's own model of the SRAM replaces the kit's in every simulation, so that faults
@@ -60,6 +60,7 @@ cases:
 	$(PYTHON) model/make_bist_cases.py
 	$(PYTHON) model/make_map_cases.py
 	$(PYTHON) model/make_closing_cases.py
+	$(PYTHON) model/make_reset_cases.py
 
 # ----------------------------------------------------------------
 # Verilator builds
