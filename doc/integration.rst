@@ -110,10 +110,10 @@ with that clock ideal, at the slew of the built tree at its registers,
 and replaces the first, so the chip's timer takes the bound less that
 check, as the block does. The head of each model lists these inputs. In layouts final-8 and final-9 the only one is
 ``rst_n`` in the ``shift`` mode, whose path reaches the reset of the
-acknowledge synchronizer on ``reg_clk`` while the synchronizers are
-bypassed. The hand-off stops on an output launched on one clock and
-captured on the other, which these models cannot carry, and layouts
-final-8 and final-9 have none. The models are the same at both periods
+acknowledge synchronizer's first stage on ``reg_clk`` while the
+synchronizers are bypassed. The hand-off stops on an output launched on
+one clock and captured on the other, which these models cannot carry,
+and layouts final-8 and final-9 have none. The models are the same at both periods
 (written at 9.708 and 8.333 ns on the first layout of release 1.3, they
 came out byte for byte alike), so one set serves both grades.
 
@@ -406,8 +406,14 @@ for the chip's antenna check.
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port front
 end. Each asserts asynchronously and is released through its own
-two-flop synchronizer. The sequence from power-up to the first cell is
-given in the following table.
+two-flop synchronizer. ``cell_ready``, ``loop_sym_valid``,
+``loop_sym_start``, ``loop_sym_final``, ``loop_sym_frame``,
+``loop_res_valid`` and ``loop_res_start`` fall when ``rst_n`` asserts,
+and ``reg_ack`` when ``reg_rst_n`` asserts, not on a clock edge, so a
+chip that resets the block while the interleaver, the transform
+neighbor or the register master runs must take that change as
+asynchronous there, or reset them with the block. The sequence from
+power-up to the first cell is given in the following table.
 
 .. table:: Table 10. Start-up sequence
 
@@ -453,9 +459,9 @@ The following items are open in this sheet:
   tree, where the block's constraints bound them by one ``clk`` period
   in the ``func`` mode and by 20 ns in the ``shift`` mode. In the
   ``shift`` mode the crossing bound of the model SDC therefore times
-  ``rst_n`` to the acknowledge synchronizer within one ``clk`` period
-  of the grade (9.708 or 8.333 ns), tighter
-  than the block's reset bound, and the model check holds it against
+  ``rst_n`` to the acknowledge synchronizer's first stage within one
+  ``clk`` period of the grade (9.708 or 8.333 ns), tighter than the
+  block's reset bound, and the model check holds it against
   flat timing without that bound.
 - The power figures of sign-off weigh the SRAM's access states as if
   independent. Counted once per access, the SRAMs draw about 10.5 mW
@@ -747,7 +753,7 @@ for a frame start, loop for its hold-off of 13,114 cycles).
 The test runs March C- with solid and checkerboard backgrounds through
 the buffers' own address, data, control, capture and read select
 registers, at the core clock. The fault classes that it detects are
-given in the specification, Tables 10 and 11: stuck-at, transition,
+given in the specification, Tables 11 and 12: stuck-at, transition,
 address decoder and coupling faults between words in every SRAM, and
 coupling faults within a word by type. It does not test retention, the
 SRAMs' own BIST port, coupling between SRAMs or the read select

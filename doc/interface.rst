@@ -38,7 +38,8 @@ the following table. Directions are seen from the block.
    ``scan_in``           in   8      .          scan chain inputs
    ``scan_out``          out  8      .          scan chain outputs
    ``cell_valid``        in   1      clk        a cell is offered
-   ``cell_ready``        out  1      clk        the mapper takes the offered cell
+   ``cell_ready``        out  1      clk        the mapper takes the offered cell, at most two cells ahead
+                                                of a free buffer
    ``cell_i``            in   12     clk        in-phase value, two's complement
    ``cell_q``            in   12     clk        quadrature value, two's complement
    ``cell_kind``         in   2      clk        0 data, 1 L1, 2 dummy, 3 taken as dummy
@@ -81,9 +82,10 @@ cycles, and the ``_valid`` of the first word carries ``_start``.
 ===========
 
 Registers are 32 bits at byte addresses. The register file is in the
-``clk`` domain. Unmapped addresses read as zero and ignore writes. Fields
-not listed read as zero. The registers are listed in the following
-table.
+``clk`` domain. Table 2 gives every mapped address. Any other address,
+one inside a register included, is unmapped. Unmapped addresses read as
+zero and ignore writes. Fields not listed read as zero. The registers
+are listed in the following table.
 
 .. table:: Table 2. Registers
 
@@ -106,9 +108,10 @@ table.
                                               frame closing symbol, but in PP6 and PP8 (specification,
                                               section 2.1); added in release 1.10
    0x040    STATUS       RO      0x00000000   [0] synchronized, [1] loop busy, [2] buffer A full,
-                                              [3] buffer B full, [7:4] pending requests
+                                              [3] buffer B full (the buffer holds a complete symbol
+                                              that the loop has not taken), [7:4] pending requests
    0x044    DROPPED      RW      0x00000000   [15:0] dropped inbound words, saturating; any write
-                                              clears it
+                                              clears it and every drop not yet counted (Table 6)
    0x048    SYMBOLS      RO      0x00000000   [15:0] output passes sent, wrapping
    0x04C    FRAMES       RO      0x00000000   [15:0] cells taken with ``cell_frame_start``, wrapping
    0x050    CLIPPED      RO      0x00000000   [13:0] clipped samples of the most recently completed
@@ -125,7 +128,6 @@ table.
                                               valid; added in release 1.5
    =======  ===========  ======  ===========  ======================================================
 
-A write to ``DROPPED`` in the cycle of a drop leaves it at zero.
 ``CLIPPED`` is loaded once a symbol, on the ``clk`` edge that ends the
 cycle in which the last residue of the symbol's last time pass is on
 ``loop_res``, and holds until the next symbol's load. A read returns the
@@ -176,8 +178,11 @@ address, write data and the write flag only while no transfer is
 outstanding, and only from a load-enable flop that is reset to 0, set
 once the front end is out of reset and the synchronized acknowledge is
 low, and cleared when a request is launched. The core loads read data
-only before it raises its acknowledge. Only the request, acknowledge and
-load-enable flops of the crossing are reset.
+only before it raises its acknowledge, and a core reset does not change
+it. Only the request, acknowledge and load-enable flops of the crossing
+are reset. ``reg_rst_n`` resets the acknowledge synchronizer, and the
+core reset clears only its first stage, so that the core reset reaches
+the front end through the second stage at a ``reg_clk`` edge.
 
 5 Resets
 ========
@@ -195,13 +200,11 @@ four cycles of the slower clock of its mode: 80 ns in functional mode and
    ============================  =====================================================================
    ``rst_n`` alone               Registers return to their reset values, both buffers become empty,
                                  pending requests and counters clear. ``cell_ready`` is low during the
-                                 reset, the outbound loop buses carry no valid, inbound loop words are
-                                 ignored and not counted, and a register request is not acknowledged
-                                 until the core is out of reset. After it the mapper waits for a frame
-                                 start and the loop for the start hold-off. A transfer outstanding at
-                                 the front end is acknowledged after the reset, and a write then acts
-                                 on the reset value. A memory test in progress is abandoned and the
-                                 BIST registers return to zero.
+                                 reset, the outbound loop buses carry no valid, and inbound loop words
+                                 are ignored and not counted. After it the mapper waits for a frame
+                                 start and the loop for the start hold-off. A register transfer in
+                                 progress ends as Table 6 gives. A memory test in progress is
+                                 abandoned and the BIST registers return to zero.
    ``reg_rst_n`` alone           The front end's request, acknowledge and load-enable flops clear.
                                  ``reg_ack`` is low. A write that has reached the core completes, so
                                  the register holds the old or the new value. A read is abandoned.
@@ -228,8 +231,9 @@ one register or resource, or states that the order is free.
                                                two settings
    ``CONTROL.enable`` cleared in a symbol      the mapper takes no further cell; cells already taken are
                                                mapped; the symbol in the loop completes with its output pass
-   write to ``DROPPED`` and a dropped word     ``DROPPED`` is zero after that cycle
-   in one cycle
+   write to ``DROPPED`` and dropped words      a dropped word that was on its bus before the cycle of the
+                                               write's core access is never counted, and one from that cycle
+                                               on is counted
    read of a counter as it counts              the value before or after the count; the order is free
    (``DROPPED``, ``SYMBOLS``, ``FRAMES``)
    dropped words on two buses in one cycle     both are counted, one cycle apart
@@ -241,14 +245,26 @@ one register or resource, or states that the order is free.
    ``_start`` inside an open window            the pass restarts at its first word (specification, section
                                                3.1 and 3.3)
    inbound word before its ``_start``          dropped and counted, also inside an open window
-   ``rst_n`` during a register transfer        no acknowledge while the core is in reset; the transfer is
-                                               served after the reset, and a write then acts on the reset
-                                               value
+   ``rst_n`` in a transfer, ``reg_ack`` low    ``reg_ack`` stays low until the core is out of reset and has
+                                               served the transfer, and a write then acts on the reset value.
+                                               An acknowledge that the core gave just before the reset and
+                                               that is already in the second stage of its synchronizer still
+                                               raises ``reg_ack`` at the first ``reg_clk`` edge after
+                                               ``rst_n`` asserts. The transfer is then held and served again
+                                               as in the next row with ``reg_req`` high
+   ``rst_n`` in a transfer, ``reg_ack`` high   where ``reg_req`` was low at the last rising ``reg_clk`` edge
+                                               before ``rst_n`` asserts, ``reg_ack`` falls at the next edge
+                                               and the transfer is complete. Otherwise ``reg_ack`` stays high
+                                               through the reset, the transfer is served again after it, and
+                                               ``reg_ack`` then falls. A write acts again on the reset value,
+                                               a key write to ``BIST_START`` starts a new test, and a read
+                                               returns the data read before the reset. Where ``rst_n``
+                                               asserts near a ``reg_clk`` edge, either outcome can occur
    ``reg_rst_n`` during a register transfer    ``reg_ack`` falls; a write that reached the core completes, so
                                                the register holds the old or the new value; a read is
                                                abandoned
-   both resets during a register transfer      both effects; the first transfer after both resets end is
-                                               served normally
+   both resets during a register transfer      the transfer ends as under ``reg_rst_n`` and the core is reset;
+                                               the first transfer after both resets end is served normally
    read of ``CLIPPED`` whose core access       the value before the load
    falls in its load cycle
    ``loop_time_start`` inside the last         the count restarts with the pass, and ``CLIPPED`` is loaded
@@ -300,7 +316,7 @@ until ``busy`` is clear. A symbol still held in a buffer is discarded.
 SRAM 0 to 3 are ``u_buffer_a.u_sram_0`` to ``_3`` and 4 to 7
 ``u_buffer_b.u_sram_0`` to ``_3``. The background is 0 for solid and 1
 for checkerboard, and the element is 1 to 5 as in the specification,
-Table 9. ``BIST_START`` decodes bits 27:0 of the write data, as every
+Table 10. ``BIST_START`` decodes bits 27:0 of the write data, as every
 register of the map ignores bits 31:28 on writes. A read of
 ``BIST_STATUS`` returns the fields of one ``clk`` cycle, the core access
 of the read.

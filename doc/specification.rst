@@ -428,6 +428,10 @@ the controller:
    correction to its buffer word;
 4. when the last correction has been written, ends the iteration.
 
+The time window opens in the cycle after the last word of the pass is on
+``loop_sym``, and the correction window in the cycle after the last
+residue is on ``loop_res``.
+
 The controller then sends the output pass, with ``loop_sym_final`` high
 in each of its words, and releases the buffer to the mapper. The loop is
 busy (``STATUS.loop busy``) from the cycle in which it takes a buffer
@@ -440,11 +444,14 @@ were presented (section 3.3). An inbound word with ``_valid`` high that
 is not taken is dropped and counted in ``DROPPED``: a word outside an
 open window, a word inside an open window before its ``_start``, and a
 word during the start hold-off. Words that arrive within six cycles of
-the end of a core reset may or may not be counted. ``loop_res_valid`` is
-high only for samples that were taken inside a time window.
+the end of a core reset may or may not be counted. A ``loop_sym_req``
+within six cycles of the end of a core reset may or may not be counted.
+``loop_res_valid`` is high only for samples that were taken inside a
+time window.
 
-``loop_sym_frame`` is high in every word of every pass of a symbol that
-is symbol 0 of its frame, and low in all other words. Downstream, the
+``loop_sym_frame`` is high in every word of the output pass of a symbol
+that is symbol 0 of its frame, and low in every other word, the
+iteration passes of that symbol included. Downstream, the
 output pass of that symbol is the one with both ``loop_sym_frame`` and
 ``loop_sym_final`` high.
 
@@ -804,8 +811,8 @@ When the test ends, the hold is released through the datapath's reset
 synchronizer, and the datapath starts as after a core reset: both
 buffers are empty, the mapper waits for a cell with
 ``cell_frame_start``, and the loop waits for its start hold-off.
-Pending symbol requests, the drop backlog (words dropped but not yet
-counted) and ``CLIPPED`` are cleared by the start. ``DROPPED``,
+Pending symbol requests, the drops not yet counted in ``DROPPED`` and
+``CLIPPED`` are cleared by the start. ``DROPPED``,
 ``SYMBOLS`` and ``FRAMES`` keep their values. Inbound loop words from
 the cycle after the start's core access until two cycles after ``busy``
 clears are ignored and not counted, and those of the following six
