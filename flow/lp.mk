@@ -44,6 +44,14 @@ export UNIT_REGIONS =
 # took the last overflow out of channel C (trial lp-4 against lp-3).
 export PLACE_DENSITY = 0.55
 
+# The read select of each bit and the buffers before it stand beside the
+# bit's pins, between the SRAM's two macros (read_select.tcl): left to
+# the placer, they gathered east of the column gap, where the 128 pin
+# nets of buffer B's east SRAM overflowed global routing in channel C by
+# 129 tracks (layout lp-12), and with them moved it routed with none
+# (trial lp-16).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/read_select.tcl
+
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------
