@@ -2812,8 +2812,8 @@ the column gap of 57.44 um then held 53 gcells of each column over 90%
 all just above the mouth where the wires turn into the north band. The
 target of 90% stays missed and is listed in ``tb/pending``.
 
-16.8 Regions
-------------
+16.8 Regions and read selects
+-----------------------------
 
 No placement region is set. The following table gives the cell area of
 the release layout by region, against the product's final layout.
@@ -2837,6 +2837,40 @@ the loop's windows. The mapper's other half, the projector and buffer
 B's logic move into channels C and D (39% and 35% of their free area),
 and the projector and the clipper into the east column. Buffer A's logic
 stays in channels A and B.
+
+The read select of each data bit, with the buffers and inverters before
+it, is placed beside the bit's ``A_DOUT`` pins, midway between the
+SRAM's two macros in the channel that they face
+(``flow/read_select.tcl``, set as ``PRE_DETAIL_PLACE_TCL`` of the
+derivative). It runs before detailed placement, which then legalizes
+the cells. The 64 ``A_DOUT`` pins of the 512x64 macro stand at a pitch
+of 11.24 um over its width of 784.48 um, so the selects spread along
+the channel, and only their 64 outputs run along it to the capture
+registers. Left to the placer, the selects of buffer
+B's east SRAM gathered just east of the column gap, and the SRAM's 128
+pin nets ran along channel C to them. Global routing then overflowed
+in 77 gcells at x 930 to 970 um and y 1,330 to 1,470 um, all on local
+nets of that cluster of selects. The product and the compact derivative
+have one macro for each SRAM and no read select.
+
+The following table gives the trials on the RTL of release 1.11 that
+led to this placement.
+
+.. table:: Table 49. Read select trials of the low-power derivative
+
+   =====  ===================================================  ===================
+   Trial  Change                                               Global route
+                                                               overflow
+   =====  ===================================================  ===================
+   lp-12  flow of release 1.10                                 129 tracks
+   lp-13  lp-12 with placement density 0.52                    114 tracks
+   lp-14  lp-12 with a routability aim of 0.9                  116 tracks
+   lp-15  lp-12 with a density cap of 0.8                      129 tracks
+   lp-16  lp-12 with the read selects at their pins            none
+   =====  ===================================================  ===================
+
+The derivative takes lp-16's placement, with the placement density of
+0.55 and the placer's settings of release 1.10.
 
 16.9 Pins
 ---------
@@ -3265,3 +3299,57 @@ in channel C, sets its tree's balance aim at 2.708 ns; both stand in
 ``tb/pending``. Its column gap now holds every gcell under 90%. The
 release notes, section 2, give every figure against release 1.9.
 
+18 Release 1.11, register port crossing
+=======================================
+
+Release 1.11 mends three faults of the RTL of release 1.10 and lays
+out the four configurations again from the new frozen RTL, commit
+6d6a968: the product at 103 and 120 MHz, the compact derivative and the
+low-power derivative. No port, register address, cycle count, SRAM,
+outline or pin changes.
+
+18.1 RTL
+--------
+
+The changes are given in the following table.
+
+.. table:: Table 50. RTL changes of release 1.11
+
+   ====================  ========================================  ==============================================================
+   Change                Modules                                   Design
+   ====================  ========================================  ==============================================================
+   Crossing              ``sync_bits``, ``register_port``          the core reset clears only the first stage of the acknowledge
+                                                                   synchronizer (input ``clear_n``), so it reaches the ``reg_clk``
+                                                                   front end through the second stage at a ``reg_clk`` edge, and
+                                                                   an acknowledge already in the second stage still reaches it;
+                                                                   ``reg_rst_n`` clears both stages
+   Read data gate        ``register_file``                         the core's read data has a clock gate of its own, enabled by
+                                                                   the core access alone, so it is closed in reset and a core
+                                                                   reset never changes the read data that the front end samples
+   Core access           ``register_file``                         the access is the synchronized request and ``idle_q``, a flop
+                                                                   cleared by the core reset that holds the inverse of the
+                                                                   request of the cycle before, in place of the inverted
+                                                                   acknowledge; both inputs clear in reset, so a core reset can
+                                                                   only close the read data's gate
+   ``DROPPED`` clear     ``register_file``, ``loop_controller``    a write to ``DROPPED`` also empties the loop's drop backlog and
+                                                                   the drops in flight (input ``drop_clear``), so no word dropped
+                                                                   before the write is counted after it
+   Projector checks      ``projection_unit``, ``projector_lane``   ``moved_exact`` and ``tone_bound`` read stage 5 only where the
+                                                                   in-flight bit ``pending_q[5]``, which the core reset clears,
+                                                                   is set (input ``checked``, used by the checks alone)
+   ====================  ========================================  ==============================================================
+
+Outside reset the core access equals that of release 1.10. The reasons
+of sign-off's crossings say that the core reset clears only the first
+stage of the acknowledge synchronizer and that the core's read data
+holds through a core reset.
+
+18.2 Layouts
+------------
+
+The floorplans and flows of release 1.10 stand, except that the
+low-power derivative places its read selects beside their pins
+(section 16.8). Every target, goal and own check of release 1.10
+applies to each layout, and the equivalence of each final netlist is
+proved against the frozen RTL of commit 6d6a968. The tests of the three
+faults are given in the testbench document (verification, section 20).

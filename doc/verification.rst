@@ -1560,3 +1560,207 @@ model check and the wrapper check with its plants.
 - The unmodulated cells of ``closing_ace`` are QPSK cells only.
 - The rules of the closing symbol rest on the public implementation and
   were not compared with the standard's text.
+
+20 Release 1.11, register port crossing
+=======================================
+
+Release 1.11 mends three faults of the RTL (plan, section 18). A core
+reset reached flops of the ``reg_clk`` front end with no synchronizer
+stage, through the reset of the acknowledge synchronizer, a write to
+``DROPPED`` left words dropped before it to be counted after it, and the
+projector lane's checks fired on contents of its unreset stages after a
+core reset. With the crossing, the core's read data gains a clock gate
+of its own, closed in reset, and the core access is taken from an idle
+flag that the reset clears. The frozen RTL is commit 6d6a968. The
+locked testbench is unchanged. Two new cases of it
+hold the second and third fault, and a bench of its own holds the
+crossing. On the frozen RTL ``make bench`` passes 48 of 48 at two
+lanes, the 46 cases of release 1.10 and the two new ones.
+
+20.1 Runs
+---------
+
+The two runs are written by ``model/make_reset_cases.py`` (``make
+cases``). ``make bench`` runs them with the others, and they form a
+sixth bench of every sign-off configuration. They are listed in the
+following table, with cycles at two lanes and seconds as in Table 3.
+
+.. table:: Table 25. Runs of release 1.11
+
+   ===============  ==================================================================  =========  =======
+   Run              Coverage                                                            Cycles     Seconds
+   ===============  ==================================================================  =========  =======
+   ``drop_clear``   both inbound buses drop for 600 cycles in the start hold-off,       32,018     0.36
+                    ``DROPPED`` written 40 cycles after the last drop and read
+                    1,300 cycles later, then three drops counted; a write in the
+                    middle of the drain of 1,000 double drops; the first part again
+                    after the hold-off
+   ``reset_tones``  seven core resets of 80 ns, one to ten cycles after a correction    412,832    4.0
+                    word that holds a large reserved tone, in the second correction
+                    pass of a P2 symbol at ``TR.gain`` 255 and ``TR.limit`` 1,200 to
+                    2,047; after each a new frame at ``TR.limit`` 0 to 100
+   ===============  ==================================================================  =========  =======
+
+In ``drop_clear`` each read of ``DROPPED`` after a write must return 0,
+and the ``DROPPED`` check of Table 4 then holds the count of the later
+drops. The locked testbench cannot place a write at a known core access
+cycle, so no word is dropped near a write.
+
+In ``reset_tones`` the cells of the P2 symbols span the whole 12-bit
+range at clip level 1, so that the corrections span it too and reserved
+tones reach 1,000 or more in the first iteration. Each reset leaves the
+tone's cell in an unreset stage of the projector lane: in the stage
+that the checks read (three cycles after the word, or four for an even
+bin at one lane) or in an earlier or later one. A run in which an
+assertion of the RTL fires fails on its exit status (section 16).
+
+20.2 Crossing check
+-------------------
+
+``make crossing-check`` runs ``tests/reg_cross/reg_cross_tb.sv``, a
+bench of the whole block with register transfers and no loop or cell
+traffic, in the simulator and in Verilator, at two lanes and at one lane
+(four runs, about 50 s). Each trial starts both clocks afresh from full
+resets, so that every trial meets the same phase of ``clk`` and
+``reg_clk``, and runs six transfers on ``FRAME``, writes and reads by
+turns. ``rst_n`` falls for 100 ns at one offset from the ``reg_clk``
+edge that launches the third transfer, a write, or the fourth, a read.
+The offsets cover the whole transfer and its return to idle at 0.5 ns
+steps and fall 0.05 ns before each rising ``reg_clk`` edge, 572
+positions for each transfer and 1,144 trials in all.
+
+A monitor fails a trial where the front end's ``done``, ``finish``,
+``idle`` or ``read_done`` changes between two rising ``reg_clk`` edges,
+since such a change has come straight from the ``clk`` domain. Where one
+changes within 1 ns before an edge, the trial is run again for each
+other value that the flops it feeds (``request_q``, ``ack_q``,
+``load_enable_q``, ``read_data_q``) could take there, deposited just
+after that edge, as a metastable input can resolve. Every trial also
+checks the following at the ports and at the core:
+
+- ``reg_ack`` rises once in each transfer, and rises and falls within
+  10 us;
+- every core access has the address, direction and data of its
+  transfer, and a transfer clear of the reset has exactly one;
+- a read returns the value of one of its own core accesses, and the
+  expected value where it is clear of the reset;
+- the core's read data is stable for a whole ``reg_clk`` period before
+  the edge that loads it;
+- the front end's four flops follow a model of the handshake at every
+  edge.
+
+The bench also fails where no trial has ``rst_n`` falling 0.05 ns
+before the edge that finishes a transfer while ``reg_ack``,
+``request_q``, ``ack_q`` and the synchronized acknowledge are high and
+``reg_req`` is low, where no trial has it within 1 ns before an edge
+while the synchronized acknowledge is high, or where the sweep misses a
+phase of the transfer. It reads the front end's signals by their RTL
+names, and runs on the RTL only. The crossing bench is a seventh bench
+of every sign-off configuration.
+
+The bench prints the outcome of each offset. On the frozen RTL the
+outcomes are those of the interface, Table 6, at both transfers, as the
+following table gives. Offsets are from the ``reg_clk`` edge that
+launches the transfer. Without a reset ``reg_ack`` rises at +160 ns and
+falls at the finishing edge, +220 ns.
+
+.. table:: Table 26. Outcome of a core reset in a register transfer
+
+   ===============  ==========================================  ===================================================
+   ``rst_n`` falls  Phase                                       Outcome
+   ===============  ==========================================  ===================================================
+   +1 to +140 ns    request and core access                     no ``reg_ack`` until the core is out of reset; the
+                                                                transfer is served after it, so a write acts on the
+                                                                reset value and a read returns the reset value
+   +140 to +160 ns  acknowledge in the synchronizer's second    ``reg_ack`` rises at the first ``reg_clk`` edge
+                    stage                                       after ``rst_n`` falls, is held, and the transfer is
+                                                                served again after the reset
+   +160 to +200 ns  ``reg_ack`` high, ``reg_req`` not yet seen  held through the reset and served again
+                    low
+   +200 to +220 ns  ``reg_req`` seen low                        ended as usual; a write is then undone by the reset
+   +220 to +240 ns  return to idle                              ended before the reset; the next transfer, launched
+                                                                at +240 ns, is served after the reset
+   ===============  ==========================================  ===================================================
+
+``make crossing-planted`` runs the bench in the simulator at two lanes
+on copies of the RTL, each with one plant listed in
+``tests/reg_cross/plants.txt``, and passes only where the run fails
+with every message listed for its plant. ``ack_sync_reset`` clears both
+stages of the acknowledge synchronizer by the core reset again, and
+must show a decision signal changed between edges, ``reg_ack`` still
+high 10 us after ``reg_req`` fell, and a read that returned a value of
+none of its accesses. ``read_gate`` opens the core read data's clock
+gate in reset, as the access gate is, and must show the read data
+changed within a ``reg_clk`` period of the edge that loads it. Both were
+caught. ``make crossing-check`` and ``make crossing-planted`` run in
+``ci-function``.
+
+20.3 Before and after the mend
+------------------------------
+
+The new runs and the crossing check were run on the RTL of release
+1.10 (commit 8bd7262) and on the frozen RTL, with the results in the
+following table.
+
+.. table:: Table 27. New checks on the RTL of release 1.10 and of release 1.11
+
+   ==============================  =================================================  =============================
+   Run or check                    Release 1.10 (8bd7262)                             Release 1.11 (6d6a968)
+   ==============================  =================================================  =============================
+   ``drop_clear``, two lanes       ``DROPPED`` read as 558 where 0 is expected        passes, 32,018 cycles
+   ``drop_clear``, one lane        ``DROPPED`` read as 558                            passes
+   ``drop_clear``, four states     ``DROPPED`` read as 556                            passes
+   ``reset_tones``, two lanes      ``moved_exact`` and ``tone_bound`` fire after 3    passes, 412,832 cycles
+                                   of the 7 resets
+   ``reset_tones``, one lane       both fire after 3 of the 7 resets                  passes, 800,665 cycles (7.2 s)
+   ``reset_tones``, four states    both fire after 3 of the 7 resets; every word of   passes
+                                   the run is right
+   Crossing check, simulator,      630 changes between edges, 60 split trials of      no change between edges, no
+   two lanes and one lane          which 15 fail, 591 failures                        split trial, passes
+   Crossing check, Verilator,      stopped by the front end's assertion               passes
+   two lanes and one lane          ``acknowledge without a request`` at the first
+                                   split with ``request_q`` low and ``ack_q`` high
+   ==============================  =================================================  =============================
+
+On the RTL of release 1.10 twelve of the failing split trials lie at
+the finishing edge. With ``request_q`` low and ``ack_q`` high the port
+hung (``reg_ack`` still high 10 us after ``reg_req`` fell). With
+``request_q`` high and ``ack_q`` low ``reg_ack`` fell, the next
+transfer was not loaded and the core served the old one in its place,
+so a read after the write returned 0x22 and a write after the read was
+lost. The other three lie at the edge at which a read is acknowledged,
+where ``ack_q`` rose with the read data flop not yet loaded and the
+read returned 0x22. On the frozen RTL 54 trials have ``rst_n`` falling
+within 1 ns before an edge while the synchronized acknowledge is high,
+and none of them changes a decision signal between edges.
+
+All 24 assertions of the RTL were read after the projector's change:
+each reads only reset signals, ports, or unreset stages under a valid
+bit that the reset clears.
+
+20.4 Not checked
+----------------
+
+- The row of the interface's Table 6 on words dropped in the cycle of
+  the write's own core access is not held by a run. The locked
+  testbench cannot place a write at a known core access cycle, so
+  ``drop_clear`` drops no word near a write.
+- The glitch that the idle flag removes rests on reasoning alone. With
+  the access taken from the inverted acknowledge, a core reset that
+  cleared the acknowledge flop before the synchronized request could
+  open the read data's clock gate for a moment. In a zero-delay
+  simulation both flops clear at the same instant, so no run shows the
+  hazard or its absence.
+- ``reset_tones`` is not in ``make reset-random``. Run by hand in that
+  mode, two states from a random start with seeds 1 to 8, it fired
+  ``tone_bound`` at seed 4 on the first ``clk`` edge with ``rst_n``
+  low. That start left the datapath reset released with no reset edge,
+  so the reset never cleared the projector's in-flight bits. This is an
+  effect of the simulator's start, not of the design.
+- The crossing bench runs one ``clk`` period and phase by default, the
+  same in every trial: 9.708 ns, with the first rising ``clk`` edge
+  3 ns after the start of a trial and the first rising ``reg_clk`` edge
+  10 ns after it. ``+period_ns`` and ``+clk_phase_ns`` set others, and
+  neither ``make crossing-check`` nor sign-off's bench sweeps them.
+- The crossing bench runs on the RTL only, and models a metastable flop
+  as resolving to either value at the edge, not later.
