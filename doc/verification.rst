@@ -1655,8 +1655,8 @@ before the edge that finishes a transfer while ``reg_ack``,
 ``reg_req`` is low, where no trial has it within 1 ns before an edge
 while the synchronized acknowledge is high, or where the sweep misses a
 phase of the transfer. It reads the front end's signals by their RTL
-names, and runs on the RTL only. The crossing bench is a seventh bench
-of every sign-off configuration.
+names, and runs on the RTL only, so it is no sign-off bench: the mutant
+draws take the design flattened, where those names do not stand.
 
 The bench prints the outcome of each offset. On the frozen RTL the
 outcomes are those of the interface, Table 6, at both transfers, as the

@@ -127,9 +127,10 @@ plusargs = [
 
 # A sixth bench of the same top holds the write to DROPPED with words
 # still to be counted and the core resets inside correction passes with
-# large reserved tones, a seventh the core reset swept over every phase
-# of a register transfer, with the front end's flops split where one of
-# their inputs changes between reg_clk edges (make crossing-check).
+# large reserved tones. The core reset swept over every phase of a
+# register transfer (make crossing-check) is no bench here: it reads and
+# splits the front end's flops by name, and the mutant draws take the
+# design flattened.
 [[extra_bench]]
 top      = "tarvos_fb_tb"
 files    = [
@@ -145,11 +146,6 @@ plusargs = [
             "+test=drop_clear",
             "+test=reset_tones"
            ]
-
-[[extra_bench]]
-top      = "reg_cross_tb"
-files    = ["tests/reg_cross/reg_cross_tb.sv"]
-plusargs = ["+test=reg_cross"]
 
 # ----------------------------------------------------------------
 # Modes

@@ -14,12 +14,6 @@
 // metastable input can resolve.
 module reg_cross_tb;
 
-`ifdef TB_LANES_ONE
-  localparam int LANES = 1;
-`else
-  localparam int LANES = 2;
-`endif
-
   localparam logic [11:0] ADDRESS_FRAME = 12'h008;
   localparam int          TRANSFERS     = 6;
   localparam bit          WRITES [TRANSFERS] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
@@ -111,7 +105,13 @@ module reg_cross_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
 
-  tarvos_fb #(.LANES(LANES)) dut (
+  // The design's default is two lanes. Sign-off's mutant draws take it
+  // without parameters, so only the one-lane build sets LANES.
+`ifdef TB_LANES_ONE
+  tarvos_fb #(.LANES(1)) dut (
+`else
+  tarvos_fb dut (
+`endif
     .clk              (clk),
     .rst_n            (rst_n),
     .reg_clk          (reg_clk),
