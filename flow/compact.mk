@@ -40,14 +40,6 @@ export MACRO_ROWS = 55.2 50.24 180.0 40.0
 # without via stacks.
 export PDN_CORE_STRAPS = 74.4 3.0
 
-# Gcell rows above the stack kept free of cells. Above a mouth of two
-# rows the VDD strap in the gap took via stacks at every rail, and the
-# loop's latched settings registers stood over it: three gcells of the
-# gap check's window, which reaches twelve rows above the stack, at 93%
-# to 97% (layout compact-23). A mouth of twelve rows keeps the gap's
-# column free of rows through the whole window (60%, trial cg-1).
-export GAP_MOUTH_ROWS = 12
-
 # Pins on the product's edges in the product's order
 # (scripts/pin_derive.py)
 export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
