@@ -3297,7 +3297,7 @@ corner (2.802 ns against 2.7 ns), since the projector's branch for
 channel D, which drives 96 registers across a macro row from the gate
 in channel C, sets its tree's balance aim at 2.708 ns; both stand in
 ``tb/pending``. Its column gap now holds every gcell under 90%. The
-release notes, section 2, give every figure against release 1.9.
+release notes, section 3, give every figure against release 1.9.
 
 18 Release 1.11, register port crossing
 =======================================
@@ -3353,3 +3353,32 @@ low-power derivative places its read selects beside their pins
 applies to each layout, and the equivalence of each final netlist is
 proved against the frozen RTL of commit 6d6a968. The tests of the three
 faults are given in the testbench document (verification, section 20).
+
+The release layouts are final-16, compact-23 and lp-17, signed off in
+the clean-clone run signoff-24. The following table gives their main
+figures against release 1.10's layouts.
+
+.. table:: Table 51. Release 1.11 layouts against release 1.10
+
+   ==============================  ==========================  ==========================  ==========================
+   Figure                          Product, final-15 /         Compact, compact-22 /       Low power, lp-10 /
+                                   final-16                    compact-23                  lp-17
+   ==============================  ==========================  ==========================  ==========================
+   Cell area                       417,858 / 418,368 um2       420,560 / 421,403 um2       440,925 / 441,569 um2
+   Setup, slow, 9.708 ns           +1.527 / +1.589 ns          +1.331 / +1.227 ns          +1.032 / +0.960 ns
+   Hold, fast                      +0.077 / +0.081 ns          +0.077 / +0.080 ns          +0.075 / +0.080 ns
+   clk insertion, slow             2.672 / 2.638 ns            2.658 / 2.569 ns            2.802 / 2.587 ns
+   Worst gcell of the column gap   80% / 87%                   90% / 97%                   87% / 93%
+   ==============================  ==========================  ==========================  ==========================
+
+The compact derivative's gap check reads twelve gcell rows above the
+stack, where above the mouth of two rows the VDD strap in the gap
+takes via stacks at every rail and, in compact-23, the loop's latched
+settings registers stand over it (97% at three gcells). A mouth of
+twelve rows held the gap at 60% (trial cg-1, layout compact-24) but its
+reg_clk tree reached 2.716 ns at the slow corner by sign-off's
+parasitics, where the flow read 2.596 ns after three root delay cells,
+so compact-23 stands and the gap item is pending. The low-power
+derivative's gap reads 93% at eight gcells in the column that the west
+macros' edge cuts, and its clk tree now meets its limit and window.
+The release notes, section 2, give every figure.

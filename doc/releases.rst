@@ -26,6 +26,10 @@ following table.
    =======  =======  ==============================  ==============  ============  ======================
    Release  Commit   Subject                         Findings        Layouts       Sign-off runs
    =======  =======  ==============================  ==============  ============  ======================
+   1.11     a8ead44  register port crossing,         none            final-16,     signoff-24, release-31
+                     DROPPED clear and projector                     compact-23,   to release-34
+                     checks mended, four layouts                     lp-17
+                     rebuilt
    1.10     a96f54a  frame closing symbol, new       C1 to C6        final-15,     signoff-22, release-27
                      frozen RTL, four layouts                        compact-22,   to release-30
                      rebuilt                                         lp-10
@@ -57,10 +61,219 @@ following table.
 The findings are those of the design review, each with its fix and the
 test or run that covers it.
 
-2 Release 1.10, frame closing symbol
-====================================
+2 Release 1.11, register port crossing
+======================================
 
 2.1 Changes
+-----------
+
+Release 1.11 mends three faults of release 1.10's RTL and lays out the
+four configurations again from the new RTL (plan, sections 16.8 and 18;
+verification, section 20; interface, sections 4 to 6). The changes are
+the following:
+
+- RTL (commit 6d6a968, the new frozen RTL, which supersedes bbd3b8a):
+  the core reset clears only the first stage of the acknowledge
+  synchronizer, so it reaches the ``reg_clk`` front end through the
+  second stage and can no longer leave its request and acknowledge
+  flops split at a finishing edge, which hung the register port or lost
+  a transfer; the core's read data has a clock gate of its own, which a
+  core reset can only close; a write to ``DROPPED`` also empties the
+  loop's drop backlog and the drops in flight; the projector's checks
+  ``moved_exact`` and ``tone_bound`` read only stages that hold a read
+  in flight.
+- Tests: the runs ``drop_clear`` and ``reset_tones`` in ``make bench``
+  and a sixth sign-off bench, and ``make crossing-check`` and ``make
+  crossing-planted`` in CI. Each new run fails on release 1.10's RTL.
+- Documents: the interface, the specification and the integration sheet
+  state the outcomes of the repaired crossing and settle eight places
+  where they were false or left a reader to guess.
+- Layout: the low-power derivative places the read select of each bit
+  beside the bit's SRAM pins (``flow/read_select.tcl``), since on the new
+  RTL its release 1.10 flow overflowed global routing by 129 tracks
+  (plan, section 16.8). The product and the compact derivative keep
+  their flows. Comments of the flow that disagreed with its settings say
+  what the settings do. The frozen RTL of the equivalence check is
+  6d6a968.
+
+Ports, registers, port cycles, throughput, the memory test, scan,
+modes, clocks, outlines, pins and the SRAMs are unchanged.
+
+2.2 Sign-off and hand-off
+-------------------------
+
+The release layouts are final-16 (product), compact-23 and lp-17, built
+from commit a8ead44. The clean-clone run signoff-24, on a fresh clone
+of that commit, built the three layouts in 177 s and then ran each
+layout's ``make signoff-layout``, the steps of ``make signoff``, side by
+side. It gave SIGNOFF PASS in tarvos_fb, tarvos_fb_120 and
+tarvos_fb_compact (28 checks each, the lock not being applicable
+outside the workspace) and SIGNOFF OPEN in tarvos_fb_lp, whose cell
+area goal stands on its row of ``tb/pending``. The own checks passed
+28 of 28 for the product, 11 of 12 for the compact derivative and 22
+of 23 for the low-power derivative, each failing its column gap check
+on a pending item (section 2.5). The three final DEFs equal the
+workspace's, and each run renewed its configuration's record in
+``runs/signoff.csv``.
+
+The compact derivative's gap check read 97% at three gcells of the
+north band, twelve gcell rows above the stack, where the VDD strap in
+the gap takes via stacks at every rail above the mouth of two rows and
+the loop's latched settings registers stand over it. A mouth of twelve
+rows (commit a28c734, layout compact-24) held the gap at 60% and the
+cell area at 421,044 um2, but the clean-clone run signoff-25 read its
+reg_clk tree at 2.662 to 2.716 ns at the slow corner against the limit
+of 2.7 ns, where the flow had read 2.546 to 2.596 ns after three root
+delay cells. Commit cdb6582 takes the setting back, and compact-23
+stands.
+
+The release runs release-31 to release-34, ``signoff run --release`` of
+each configuration in the workspace with the clone's records, gave
+SIGNOFF PASS with all 30 checks for tarvos_fb (release-31),
+tarvos_fb_120 (release-32) and tarvos_fb_compact (release-33), and
+SIGNOFF FAIL for tarvos_fb_lp (release-34) on its cell area goal alone,
+since a release admits no pending item.
+
+``make handoff`` built each layout's views, and every check passed:
+handoff-26 (product, 44 views, both grades), handoff-27 (compact, 33
+views) and handoff-28 (low-power derivative, 33 views). The SPEFs read
+back, the abstracts match the outlines and pins, the supply pins are
+unchanged (51 and 53 shapes), the derivative's pin check against the
+product passes its 392 items (16 short straps listed), the models in
+both modes at every corner match flat timing, and the stand-alone
+constraints' pessimism is at most 1 ps.
+
+2.3 Own checks and goals
+------------------------
+
+The following table sets each layout against release 1.10. Every figure
+comes from the sign-off runs of signoff-24 and signoff-22, and the
+per-access figures from ``make sram-power`` on them.
+
+.. table:: Table 2. Release 1.11 against release 1.10
+
+   ==================================  =======================  =======================  =======================
+   Figure                              Product, 1.10 / 1.11     Compact, 1.10 / 1.11     Low power, 1.10 / 1.11
+   ==================================  =======================  =======================  =======================
+   Setup, slow, 9.708 ns               +1.527 / +1.589 ns       +1.331 / +1.227 ns       +1.032 / +0.960 ns
+   Setup, slow, 8.333 ns               +0.151 / +0.213 ns       not a grade              not a grade
+   Hold, fast                          +0.077 / +0.081 ns       +0.077 / +0.080 ns       +0.075 / +0.080 ns
+   Cell area (goal 422,000; low power  417,858 / 418,368 um2    420,560 / 421,403 um2    440,925 / 441,569 um2
+   436,113 um2)                                                                          (missed)
+   Synthesized cells                   20,148 / 20,108          20,280 / 20,176          21,424 / 21,330
+   Hold buffers                        620, 1.27% / 624, 1.20%  844, 1.64% / 1,017,      918, 1.72% / 881, 1.66%
+                                                                2.00%
+   Worst gcell of the column gap       80% / 87%                90% / 97% (missed)       87% / 93% (missed)
+   Power by sign-off, 103 MHz          8.05 / 7.98 mW           8.63 / 8.49 mW           9.37 / 9.20 mW
+   Clock, sequential, combinational,   2.05, 4.18, 1.19, 0.61   2.49, 4.23, 1.29, 0.61   3.08, 4.27, 1.50, 0.52
+   macros, mW                          / 2.00, 4.19, 1.18,      / 2.34, 4.23, 1.31,      / 2.87, 4.27, 1.54,
+                                       0.61                     0.61                     0.52
+   Power per access (goal 11.5 mW)     13.30 / 13.23 mW         13.88 / 13.75 mW         13.42 / 13.25 mW
+   Power at 120 MHz, by sign-off and   9.34 / 9.27 mW, 15.46 /  not a grade              not a grade
+   per access (goal 13.4 mW)           15.39 mW
+   Macros per access (goal 8.0 mW)     5.87 / 5.87 mW           5.87 / 5.87 mW           4.57 / 4.57 mW
+   Static IR drop, workload            0.048% / 0.052%          0.037% / 0.041%          0.057% / 0.049%
+   Unapproved instances                0 / 0                    0 / 0                    0 / 0
+   Final netlist against its RTL and   equal                    equal                    equal
+   the frozen RTL
+   ==================================  =======================  =======================  =======================
+
+The RTL changes add a clock gate, an idle flag and the drop clear to the
+register port and the loop, and the synthesized netlists come out 40 to
+104 cells smaller than release 1.10's, within synthesis' spread. Power
+by sign-off falls by 0.07 to 0.17 mW, most of it in the clock trees.
+The low-power derivative's clock falls by 0.21 mW, and its tree's
+balance aim by 0.20 ns (2.507 against 2.708 ns): its clk tree reaches
+2.587 ns with port registers at 2.429 to 2.558 ns, inside the limit and
+window that release 1.10 missed. Lp-17 holds 644 um2 more cell area
+than lp-10 and 0.07 ns less setup slack; how much of either the read
+selects beside their pins (section 2.1) take was not separated from
+the RTL's share. The compact derivative's hold buffers rise from 844 to
+1,017 (2.00%, goal 3%). Every configuration misses the per-access goal
+as in release 1.10 (``tool:`` row of ``tb/pending``). The workload
+writes no ``DROPPED`` and resets no core, so the census (26,416.8
+accesses a symbol) and the macros' figures are unchanged.
+
+The clock trees, by ``make check-clocks`` on sign-off's parasitics,
+give the following figures: clk insertion over every sink, skew and the
+port registers, then reg_clk's insertion.
+
+.. table:: Table 3. Clock figures of release 1.11
+
+   =======  ==============================  ==============================  ==============================
+   Corner   Product (final-16)              Compact (compact-23)            Low power (lp-17)
+   =======  ==============================  ==============================  ==============================
+   slow     2.201-2.638 / 0.437 /           2.131-2.569 / 0.438 /           2.106-2.587 / 0.481 /
+            2.498-2.609; 2.513-2.539 ns     2.450-2.556; 2.539-2.582 ns     2.429-2.558; 2.506-2.543 ns
+   typ      1.361-1.650 / 0.288 /           1.317-1.609 / 0.292 /           1.295-1.645 / 0.350 /
+            1.552-1.642; 1.560-1.578 ns     1.517-1.581; 1.573-1.601 ns     1.512-1.600; 1.554-1.579 ns
+   fast     0.899-1.108 / 0.209 /           0.859-1.074 / 0.215 /           0.845-1.112 / 0.267 /
+            1.028-1.107; 1.041-1.053 ns     0.972-1.069; 1.050-1.067 ns     0.988-1.083; 1.039-1.052 ns
+   =======  ==============================  ==============================  ==============================
+
+2.4 Checks
+----------
+
+Release 1.11 adds the following make targets and runs.
+
+.. table:: Table 4. Checks of release 1.11
+
+   =============================  ==================================================================
+   Target                         What it does
+   =============================  ==================================================================
+   make bench                     ``drop_clear`` and ``reset_tones`` besides the earlier runs, 48
+                                  runs at two lanes (50 in the low-power derivative)
+   make crossing-check            a core reset at every 0.5 ns of a register transfer and 0.05 ns
+                                  before each ``reg_clk`` edge, with the front end's flops split
+                                  where one of their inputs changes between edges, at two lanes and
+                                  one, in the simulator and in Verilator
+   make crossing-planted          the crossing check on copies with both synchronizer stages
+                                  cleared by the core reset and with the read data's gate open in
+                                  reset; both are caught
+   =============================  ==================================================================
+
+CI (``make ci``) runs ``make crossing-check`` and ``make
+crossing-planted`` and the sixth sign-off bench besides release 1.10's
+steps. It passed 4 of 4 steps in run ci-34 at commit 4b1818e, a fresh
+clone with an empty HOME, in 3,466 s (ci-place 82 s, ci-function
+3,159 s, ci-equivalence 58 s, ci-early 167 s). That run shared the cores
+with the four release runs and the product's own checks, and is over
+its aim of 20 minutes; ci-32 took 1,138 s alone. Its mutant draws gave
+29 of 30 and 19 of 20 over all modules, 27 of 30 and 20 of 20 in the
+memory test unit, and 30 of 30 and 20 of 20 in the low-power
+derivative's buffer and wrapper, as in release 1.10.
+
+2.5 Open items
+--------------
+
+- The low-power derivative's cell area goal is missed: 441,569 against
+  436,113 um2 (``tb/pending``), and it is not signed off while the goal
+  stands. Its column gap holds 8 gcells over the 90% target, at most
+  93%, in the gcell column that the west macros' edge cuts, between
+  buffer B's back-to-back rows; the cause of the rise from 87% was not
+  traced (``tb/pending``).
+- The compact derivative's column gap holds 3 gcells over the 90%
+  target, at most 97%, in the north band over the gap's VDD strap
+  (``tb/pending``); the twelve-row mouth that took it out lengthened
+  the reg_clk tree past its limit (section 2.2).
+- The testbench cannot place a write to ``DROPPED`` at a known core
+  access cycle, so the outcome of a drop in the write's own cycle
+  (interface, Table 6) is stated but not run. The core access from a
+  reset-cleared idle flag rests on reasoning, since a zero-delay
+  simulation cannot show the gate glitch that it removes.
+  ``reset_tones`` is not in ``make reset-random``, where a random start
+  with the datapath reset released and no reset edge fires its check at
+  the first edge (verification, section 20.4).
+- The crossing check runs at one clock period and phase by default and
+  reads the front end's flops by name, so it is no sign-off bench.
+- Every open item of release 1.10 (section 3.5) stands but the
+  low-power derivative's clock insertion, which now meets its limit and
+  window.
+
+3 Release 1.10, frame closing symbol
+====================================
+
+3.1 Changes
 -----------
 
 Release 1.10 builds the frame closing symbol, which release 1.9 left to
@@ -94,7 +307,7 @@ changes are the following:
 Ports, port cycles, the other registers, throughput, the memory test,
 scan, modes, clocks, outlines, pins and the SRAMs are unchanged.
 
-2.2 Sign-off and hand-off
+3.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-15 (product), compact-22 and lp-10, built
@@ -105,7 +318,7 @@ and gave SIGNOFF PASS in tarvos_fb, tarvos_fb_120 and tarvos_fb_compact
 and SIGNOFF OPEN in tarvos_fb_lp, whose cell area goal stands on its row
 of ``tb/pending``. The own checks passed 28 of 28 (product), 12 of 12
 (compact) and 22 of 23 for the low-power derivative, whose clock check failed on its
-pending item (section 2.5), so the run's exit status is 2 for the low-power derivative. The three final
+pending item (section 3.5), so the run's exit status is 2 for the low-power derivative. The three final
 DEFs equal the workspace's. Each run renewed its configuration's record
 in ``runs/signoff.csv``, since the new RTL moves the timed and excepted
 endpoints (4,004 against 3,992) and the compact derivative's setup slack
@@ -127,14 +340,14 @@ product passes its 392 items (16 short straps listed), the models in
 both modes at every corner match flat timing, and the stand-alone
 constraints' pessimism is at most 1 ps.
 
-2.3 Own checks and goals
+3.3 Own checks and goals
 ------------------------
 
 The following table sets each layout against release 1.9. Every figure
 comes from the sign-off runs of signoff-22 and signoff-21, and the
 per-access figures from ``make sram-power`` on them.
 
-.. table:: Table 2. Release 1.10 against release 1.9
+.. table:: Table 5. Release 1.10 against release 1.9
 
    ==================================  =======================  =======================  =======================
    Figure                              Product, 1.9 / 1.10      Compact, 1.9 / 1.10      Low power, 1.9 / 1.10
@@ -171,7 +384,7 @@ asks of the tree's balance; its sequential and combinational power rise
 by 0.01 mW each. The low-power derivative's clock rises by 0.26 mW: its tree has 62 more
 balance delay cells (284 against 222) and 27 more of the larger leaf
 buffers, since its balance aim rose from 2.480 to 2.708 ns behind the
-projector's branch for channel D (section 2.5), and its hold buffers
+projector's branch for channel D (section 3.5), and its hold buffers
 rose from 737 to 918. Every configuration misses the per-access goal
 as in release 1.9 (``tool:`` row of ``tb/pending``). The workload keeps
 ``CLOSING`` clear, so the census (26,416.8 accesses a symbol) and the
@@ -181,7 +394,7 @@ The clock trees, by ``make check-clocks`` on sign-off's parasitics,
 give the following figures: clk insertion over every sink, skew and the
 port registers, then reg_clk's insertion.
 
-.. table:: Table 3. Clock figures of release 1.10
+.. table:: Table 6. Clock figures of release 1.10
 
    =======  ==============================  ==============================  ==============================
    Corner   Product (final-15)              Compact (compact-22)            Low power (lp-10)
@@ -199,7 +412,7 @@ The worst path of each class at the slow corner (``make path-classes``
 on sign-off's parasitics) is given against release 1.9 in the following
 table.
 
-.. table:: Table 4. Worst path of each class, slow corner, release 1.9 / 1.10
+.. table:: Table 7. Worst path of each class, slow corner, release 1.9 / 1.10
 
    ===================  ====================  ====================  ====================  ====================
    Class                Product, 9.708 ns     Product, 8.333 ns     Compact, 9.708 ns     Low power, 9.708 ns
@@ -227,12 +440,12 @@ to its lists. The closing logic measured +1,050 um2 at whole-block
 synthesis (synth-38) and +954 um2 in the product's layout, against the
 plan's estimate of about 1,000 um2.
 
-2.4 Checks
+3.4 Checks
 ----------
 
 Release 1.10 adds the following make targets and draws.
 
-.. table:: Table 5. Checks of release 1.10
+.. table:: Table 8. Checks of release 1.10
 
    =============================  ==================================================================
    Target                         What it does
@@ -258,7 +471,7 @@ Its mutant draws gave 29 of 30 and 19 of 20 over all modules, 27 of 30
 and 20 of 20 in the memory test unit, and 30 of 30 and 20 of 20 in the
 low-power derivative's buffer and wrapper, as in release 1.9.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - The low-power derivative's cell area goal is missed: 440,925 against
@@ -277,13 +490,13 @@ low-power derivative's buffer and wrapper, as in release 1.9.
   lists as the generator; no run resets the block in a write to
   ``CLOSING``, and the testbench's read-back of the settings registers
   after a reset in a transfer leaves ``CLOSING`` out (review finding C2).
-- Every open item of release 1.9 (section 3.5) stands but the low-power
+- Every open item of release 1.9 (section 4.5) stands but the low-power
   derivative's column gap, which now holds every gcell under 90%.
 
-3 Release 1.9, the low-power derivative
+4 Release 1.9, the low-power derivative
 =======================================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.9 adds a fourth configuration, the low-power derivative
@@ -322,7 +535,7 @@ Function, ports, port cycles, registers, throughput, the memory test
 and its results, scan ports and chains, modes and clocks are the
 product's. The 120 MHz grade is the product's only.
 
-3.2 Sign-off and hand-off
+4.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 and compact-21 of release 1.8 and
@@ -357,14 +570,14 @@ pessimism (at most 1 ps). The product's and the compact derivative's
 views stand from handoff-20 and handoff-21, since their layouts are
 unchanged.
 
-3.3 Own checks and goals
+4.3 Own checks and goals
 ------------------------
 
 The following table gives the derivative's own checks and goals against
 the product's. Every figure of the derivative comes from the sign-off
 of lp-9 unless the last column names another run.
 
-.. table:: Table 6. Own checks and goals of the low-power derivative
+.. table:: Table 9. Own checks and goals of the low-power derivative
 
    ==================================  ======================  ====================  ====================  ============
    Check or goal                       Limit                   Product (final-14)    Derivative (lp-9)     Run
@@ -401,7 +614,7 @@ of lp-9 unless the last column names another run.
 The following table sets the derivative against the product at
 103 MHz (final-14, signoff-20).
 
-.. table:: Table 7. The low-power derivative against the product
+.. table:: Table 10. The low-power derivative against the product
 
    ====================================  ===========================  ===========================
    Figure                                Product (final-14)           Derivative (lp-9)
@@ -429,7 +642,7 @@ The following table sets the derivative against the product at
 The worst path of each class at the slow corner (``make path-classes``
 on sign-off's parasitics) is given in the following table.
 
-.. table:: Table 8. Worst path of each class at 9.708 ns, slow corner
+.. table:: Table 11. Worst path of each class at 9.708 ns, slow corner
 
    ===================  ====================  ====================
    Class                Product (final-14)    Derivative (lp-9)
@@ -455,7 +668,7 @@ on sign-off's parasitics) is given in the following table.
 The final layout of the derivative (lp-9), with its sixteen macros in
 eight rows and the logic in the channels and the north band.
 
-3.4 Checks
+4.4 Checks
 ----------
 
 Release 1.9 adds the following make targets. ``make checks
@@ -464,7 +677,7 @@ derivative, the SRAM model check of both sizes, the access count with
 its plants and scoreboard, the power-up runs, the assertion plants, the
 wrapper check and the pin check with their plants.
 
-.. table:: Table 9. Checks of release 1.9
+.. table:: Table 12. Checks of release 1.9
 
    ========================  ==================================================================
    Target                    What it does
@@ -487,7 +700,7 @@ ci-31 at commit 5eba3ff, which holds the release's code and records
 (ci-place 35 s, ci-function 927 s, ci-equivalence 17 s, ci-early
 53 s).
 
-3.5 Open items
+4.5 Open items
 --------------
 
 - The derivative's cell area goal is missed: 439,662 against
@@ -501,12 +714,12 @@ ci-31 at commit 5eba3ff, which holds the release's code and records
   configuration.
 - The detection of the wrapper's select faults by the memory test rests
   on review runs; the wrapper check runs one seed.
-- Every open item of release 1.8 (section 4.6) stands.
+- Every open item of release 1.8 (section 5.6) stands.
 
-4 Release 1.8, the standard's 8K carrier map
+5 Release 1.8, the standard's 8K carrier map
 ============================================
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Since release 1.0 the continual pilot sets, the reserved carriers and
@@ -541,7 +754,7 @@ The derivative's layout came to 422,922 um2 with the new RTL, over the
 goal of 422,000 um2, and now recovers area before its tree-stage repair
 (plan, section 15.4): 420,142 um2 at +1.052 ns of setup slack.
 
-4.2 Sign-off and hand-off
+5.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 (product) and compact-21 (derivative).
@@ -575,7 +788,7 @@ for each path group in the order of the groups; it now takes each
 port's path of least slack (run handoff-18 showed it on the release 1.7
 layouts).
 
-4.3 Own checks and goals
+5.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -583,7 +796,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.8 alone. Every figure comes from signoff-20 unless the last
 column names another run.
 
-.. table:: Table 10. Own checks and goals of release 1.8
+.. table:: Table 13. Own checks and goals of release 1.8
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -624,7 +837,7 @@ column names another run.
 
 The macros' figures are counted once per access (``make sram-power``).
 
-4.4 Against release 1.7
+5.4 Against release 1.7
 -----------------------
 
 The figures of release 1.8 against those of release 1.7 are given in the
@@ -638,7 +851,7 @@ The clock figures of the release layouts (``make check-clocks``,
 insertion over every sink, skew, and the port registers at the slow
 corner) are given in the following table.
 
-.. table:: Table 11. Clock figures of release 1.8
+.. table:: Table 14. Clock figures of release 1.8
 
    ==========  ==========================================  =========================================
    Corner      Product: clk sinks / skew / ports; reg_clk  Derivative: clk sinks / skew / ports;
@@ -652,7 +865,7 @@ corner) are given in the following table.
                1.047-1.085 ns                              1.040-1.060 ns
    ==========  ==========================================  =========================================
 
-4.5 Checks
+5.5 Checks
 ----------
 
 Release 1.8 adds the following make targets. ``make checks`` runs the
@@ -662,7 +875,7 @@ run against release 1.6 (``make diff-check``) has left ``make checks``
 and the CI, since every pilot now differs; its result stands for
 release 1.7.
 
-.. table:: Table 12. Checks of release 1.8
+.. table:: Table 15. Checks of release 1.8
 
    ========================  ==================================================================
    Target                    What it does
@@ -684,7 +897,7 @@ draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793, and in
 657 s in run ci-29 at commit 610e7b8, which holds the release's
 documents.
 
-4.6 Open items
+5.6 Open items
 --------------
 
 - The power goals are missed by the per-access count, as in release
@@ -698,14 +911,14 @@ documents.
   K_ext / Dx term of the reserved shift (PP7 and PP8), the group-2
   inversion of continual pilots, the reference offset and P2 pilot
   signs, and the frame closing symbols, which the block does not build.
-- Every other open item of release 1.7 (section 5.8) stands, but the
+- Every other open item of release 1.7 (section 6.8) stands, but the
   derivative's shift-mode timing model (closed) and the stand-in
   tables (replaced).
 
-5 Release 1.7, SRAM access energy
+6 Release 1.7, SRAM access energy
 =================================
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.7 is the power release that follows the ``tool:`` row of
@@ -739,7 +952,7 @@ equivalence-frozen`` proves each final netlist equal to it. It
 supersedes the frozen RTL of release 1.5 (commit 43e3587), which made
 every access.
 
-5.2 Sign-off and hand-off
+6.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-13 (product) and compact-18 (derivative).
@@ -768,7 +981,7 @@ ps (fast) more recovery time at ``rst_n`` than flat timing does, against
 a tolerance of 20 ps. Every other check passed, and the supply pins of
 both layouts equal release 1.6's.
 
-5.3 Own checks and goals
+6.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -776,7 +989,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.7 alone. Every figure comes from signoff-18 unless the last
 column names another run.
 
-.. table:: Table 13. Own checks and goals of release 1.7
+.. table:: Table 16. Own checks and goals of release 1.7
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -822,7 +1035,7 @@ column names another run.
 The macros' figures are counted once per access (``make sram-power``).
 The current density is an own check against the technology LEF.
 
-5.4 Against release 1.6
+6.4 Against release 1.6
 -----------------------
 
 The figures of release 1.7 against those of release 1.6 are given in the
@@ -834,7 +1047,7 @@ access counts are averages over the workload's symbols, rounded. The
 path figures are the worst setup path of each class at the slow corner
 at 9.708 ns.
 
-.. table:: Table 14. Release 1.7 against release 1.6
+.. table:: Table 17. Release 1.7 against release 1.6
 
    ============================================  ===================  ===================  ===================  ===================
    Figure                                        Product, 1.6         Product, 1.7         Derivative, 1.6      Derivative, 1.7
@@ -875,7 +1088,7 @@ network fell to 2.02 mW from 2.27 mW. The cause of the fall was not
 traced, so the item is closed by the figure and not by a fix (plan,
 section 14.7).
 
-5.5 Product and derivative
+6.5 Product and derivative
 --------------------------
 
 The two layouts of release 1.7 are compared at 103 MHz in the following
@@ -883,7 +1096,7 @@ table (signoff-18). The path classes are the worst setup path of each
 class at the slow corner from ``make path-classes`` on sign-off's
 parasitics (plan, section 14.7).
 
-.. table:: Table 15. Product and derivative at 103 MHz, release 1.7
+.. table:: Table 18. Product and derivative at 103 MHz, release 1.7
 
    ===========================================================  ========================================  ========================================
    Figure                                                       Product                                   Derivative
@@ -912,7 +1125,7 @@ parasitics (plan, section 14.7).
 The buffer requests are the paths from the loop, the projector and the
 mapper into the buffers' registers.
 
-5.6 Pictures
+6.6 Pictures
 ------------
 
 Both layouts hold the eight SRAMs in four rows at the south-west, with
@@ -947,7 +1160,7 @@ straps' via stacks. ``make gap-picture`` draws them.
 
    Figure 3. Vertical track usage of the derivative after global routing (run compact-18)
 
-5.7 Checks
+6.7 Checks
 ----------
 
 The checks of the SRAM accesses and the power figures of release 1.7 are
@@ -959,7 +1172,7 @@ the product it adds the clock-ratio runs, the SRAM model check at its
 full draw and the RTL checks of release 1.7 (differential run, access
 count and scoreboard with their plants, power-up runs, assertions).
 
-.. table:: Table 16. Checks of release 1.7
+.. table:: Table 19. Checks of release 1.7
 
    ======================  ==================================================================
    Target                  What it does
@@ -990,7 +1203,7 @@ power-up runs and the assertion plants, the equivalence of both placed
 netlists with the RTL, and the early sign-off checks on both placed DEFs
 (the product's at both periods).
 
-5.8 Open items
+6.8 Open items
 --------------
 
 Two goals of the release are missed, and the ``tool:`` row of
@@ -1065,7 +1278,7 @@ The other open items are the following:
 - The frozen-RTL check and the differential run need git history, so the
   frozen check is not in CI (the differential run's short draw is).
 
-6 Release 1.6, gap margin and shared tie cells
+7 Release 1.6, gap margin and shared tie cells
 ==============================================
 
 Release 1.6 gives the column gap between the macro columns its margin,
@@ -1077,7 +1290,7 @@ final-12 and compact-17 were signed off in the clean-clone run
 signoff-17 and the release runs release-14 to release-16, and their
 views were built in runs handoff-14 and handoff-15. The product's clock
 power was left open at +0.08 mW over release 1.5, and release 1.7 closed
-that item (section 5.4). The placed product of release 1.6 is shown in
+that item (section 6.4). The placed product of release 1.6 is shown in
 Figure 4.
 
 .. figure:: images/tarvos_fb_placed.png
@@ -1091,7 +1304,7 @@ registers in the east column, and the mapper, clipper and register port
 in the north region. The column gap and the tie nets are checked by the
 make targets in the following table.
 
-.. table:: Table 17. Checks of the column gap and the tie nets
+.. table:: Table 20. Checks of the column gap and the tie nets
 
    ==================  ======================================================================
    Target              What it does
@@ -1103,7 +1316,7 @@ make targets in the following table.
                        the gap
    ==================  ======================================================================
 
-7 Release 1.5, memory BIST
+8 Release 1.5, memory BIST
 ==========================
 
 Release 1.5 adds the memory BIST, which is started and read through the
@@ -1116,7 +1329,7 @@ signoff-15 and the release runs release-11 to release-13. The memory
 BIST and the testbench's SRAM model are checked by the make targets in
 the following table.
 
-.. table:: Table 18. Checks of the memory BIST
+.. table:: Table 21. Checks of the memory BIST
 
    ======================  ==================================================================
    Target                  What it does
@@ -1128,7 +1341,7 @@ the following table.
    make test-power         power of the final layout during the memory test, at both periods
    ======================  ==================================================================
 
-8 Release 1.4, compact derivative
+9 Release 1.4, compact derivative
 =================================
 
 Release 1.4 adds the compact derivative of the same design in a square
@@ -1140,8 +1353,8 @@ signoff-13 and the release runs release-8 to release-10, and their views
 were built in runs handoff-8 and handoff-9. Layout targets take
 ``VARIANT=compact`` for the derivative.
 
-9 Release 1.3, 120 MHz grade
-============================
+10 Release 1.3, 120 MHz grade
+=============================
 
 Release 1.3 signs off the product's layout as a 120 MHz grade (design
 review, section 6, plan, section 10, and verification, section 12). Its
@@ -1151,7 +1364,7 @@ bench-120`` runs the testbench runs that the clock ratio can change at
 8.333 ns, and ``make xcheck-120`` the four-state reset check at that
 period.
 
-10 Release 1.2, clipped-sample count
+11 Release 1.2, clipped-sample count
 ====================================
 
 Release 1.2 adds the clipped-sample count as an ECO on the release 1.1
@@ -1160,7 +1373,7 @@ section 11). The clean-clone run signoff-10 rebuilt the release 1.1
 database and applied the ECO (layout eco-1), and the release run
 release-5 signed it off with the ECO's own configuration.
 
-11 Release 1.1, power recovery
+12 Release 1.1, power recovery
 ==============================
 
 Release 1.1 is the power recovery (design review, section 4, plan,
@@ -1168,7 +1381,7 @@ section 8, and integration sheet, section 11). Its layout final-8 was
 signed off in the clean-clone run signoff-9 and the release run
 release-4.
 
-12 Release 1.0, first release
+13 Release 1.0, first release
 =============================
 
 Release 1.0 is the first full pass to GDS with sign-off, and the RTL

@@ -1738,6 +1738,15 @@ All 24 assertions of the RTL were read after the projector's change:
 each reads only reset signals, ports, or unreset stages under a valid
 bit that the reset clears.
 
+In the clean-clone run signoff-24 the bench passed in every
+configuration, on the RTL and, in sign-off's netlist runs, on the
+synthesized and final netlists. Coverage is 100% of lines and 99.4% of
+branches (98.1% and 97.1% by the design's own runs, which bind at a
+release). The mutant draws caught 29 of 30 over all modules and 19 of
+20 in control logic, whose survivors are release 1.10's two known
+equivalent mutants; by the design's own runs alone they catch 27 of 30
+and 19 of 20.
+
 20.4 Not checked
 ----------------
 

@@ -175,6 +175,58 @@ against ``reg_clk``, and its ``+period_ns`` and ``+clk_phase_ns`` were
 not swept. Verilator's run before the mend stopped at the assertion, so
 the failure count before the mend is the simulator's alone.
 
+Sign-off benches
+================
+
+The first clean-clone run (signoff-23, a fresh clone of e2fa326) took
+the crossing bench as a seventh sign-off bench and failed on the
+mutants check alone::
+
+   ERROR mutants      0 of 1 items passed, 707 s
+           error run: the bench does not build: %Error-PINNOTFOUND:
+           tests/reg_cross/reg_cross_tb.sv:114:16: Parameter not found: 'LANES'
+
+The mutant draws build each bench against the design flattened and
+without parameters, where the bench's reads and deposits into the front
+end by name (``dut.u_regs.u_front_end.done``) do not stand either. The
+bench left sign-off (a8ead44) and stays in ``make crossing-check`` and
+CI; the sixth bench, ``drop_clear`` and ``reset_tones``, builds there.
+
+Compact derivative's gap
+========================
+
+The clean-clone run signoff-24 (a8ead44) signed off compact-23, but its
+own gap check failed::
+
+   worst gcell of the gap: 29 of 30 free tracks (97%) at (864.00, 1836.00) um
+   FAIL the worst gcell is over the limit of 90%
+
+The check reads twelve gcell rows above the stack. Its worst column,
+864.00 to 871.20 um, holds the gap's VDD strap (868.68 um), which above
+the mouth of two rows takes via stacks at every rail, and the global
+routes of 18 nets cross it there, most of them of the loop's latched
+settings registers placed over the strap. A mouth of twelve rows
+(a28c734) took them out, and the signoff-25 clone confirmed the gap but
+not the clock:
+
+.. table:: Compact derivative with a mouth of two and of twelve rows
+
+   ====================  =============  =============
+   Figure                compact-23     compact-24
+   ====================  =============  =============
+   Worst gcell of gap    97%            60%
+   Cell area             421,403 um2    421,044 um2
+   Setup, slow           +1.227 ns      +0.875 ns
+   reg_clk, slow         2.539-2.582    2.662-2.716
+                         ns             ns (limit 2.7)
+   ====================  =============  =============
+
+The flow read compact-24's reg_clk port registers at 2.546 to 2.596 ns
+after three root delay cells, 0.12 ns earlier than sign-off's
+parasitics. Commit cdb6582 took the setting back, and compact-23 stands
+with its gap item pending. Why the flow's reading of reg_clk after root
+delay cells falls short of sign-off's by up to 0.12 ns was not traced.
+
 Layouts and sign-off
 ====================
 
