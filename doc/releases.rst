@@ -234,11 +234,12 @@ Release 1.11 adds the following make targets and runs.
 
 CI (``make ci``) runs ``make crossing-check`` and ``make
 crossing-planted`` and the sixth sign-off bench besides release 1.10's
-steps. It passed 4 of 4 steps in run ci-34 at commit 4b1818e, a fresh
-clone with an empty HOME, in 3,466 s (ci-place 82 s, ci-function
-3,159 s, ci-equivalence 58 s, ci-early 167 s). That run shared the cores
-with the four release runs and the product's own checks, and is over
-its aim of 20 minutes; ci-32 took 1,138 s alone. Its mutant draws gave
+steps. It passed 4 of 4 steps in run ci-35 at commit f694be2, a fresh
+clone with an empty HOME, in 2,224 s (ci-place 83 s, ci-function
+1,892 s, ci-equivalence 50 s, ci-early 198 s), over its aim of 20
+minutes; ci-32 took 1,138 s. The three mutant draws, which now also run
+the sixth sign-off bench, took 1,256 s of it. Run ci-34 at commit
+4b1818e passed in 3,466 s beside the four release runs. Its mutant draws gave
 29 of 30 and 19 of 20 over all modules, 27 of 30 and 20 of 20 in the
 memory test unit, and 30 of 30 and 20 of 20 in the low-power
 derivative's buffer and wrapper, as in release 1.10.
@@ -266,6 +267,7 @@ derivative's buffer and wrapper, as in release 1.10.
   the first edge (verification, section 20.4).
 - The crossing check runs at one clock period and phase by default and
   reads the front end's flops by name, so it is no sign-off bench.
+- CI takes 2,224 s against its aim of 20 minutes (ci-35).
 - Every open item of release 1.10 (section 3.5) stands but the
   low-power derivative's clock insertion, which now meets its limit and
   window.

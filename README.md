@@ -73,7 +73,7 @@ The compact derivative's own gap check misses its 90% target (97% at
 three gcells); a wider mouth above the gap held it at 60% but took the
 reg_clk tree over its limit (compact-24), so it was not taken and the
 item stands in `tb/pending`. The release runs release-31, release-32 and release-33 passed all 30 checks for tarvos_fb, tarvos_fb_120 and tarvos_fb_compact; release-34 failed tarvos_fb_lp on the same goal. The hand-off views of all
-three layouts pass every check (handoff-26 to handoff-28). CI passed 4 of 4 steps in run ci-34 at commit 4b1818e, in 3,466 s beside the release runs on the same cores (ci-place 82 s, ci-function 3,159 s, ci-equivalence 58 s, ci-early 167 s), over its aim of 20 minutes.
+three layouts pass every check (handoff-26 to handoff-28). CI passed 4 of 4 steps in 2,224 s in run ci-35 at commit f694be2 (ci-place 83 s, ci-function 1,892 s, ci-equivalence 50 s, ci-early 198 s), over its aim of 20 minutes; its three mutant draws took 1,256 s.
 Later commits change records and documents, and try a compact
 floorplan setting and take it back (a28c734, cdb6582), so the flow is
 that of a8ead44. As releases of over
@@ -114,6 +114,9 @@ Open:
 - Some rules of the carrier map and of the frame closing symbol rest on
   a public implementation of the standard and were not compared with
   the standard's text (integration sheet, sections 19 and 22).
+- CI takes 2,224 s against its aim of 20 minutes (ci-35); the three
+  mutant draws, which now also run the sixth sign-off bench, take 1,256
+  s of it.
 - The testbench cannot place a write to `DROPPED` at a known core
   cycle, so the outcome of a drop in the write's own cycle is stated
   but not run, and the reset-cleared core access, which keeps the read
