@@ -1216,10 +1216,10 @@ when it takes the derivative.
    Constraints                  the product's (``constraints/func.sdc`` and ``shift.sdc`` at
                                 9.708 ns) and the product's port budgets; the hand-off's SDC
                                 and Liberty models are the derivative's own
-   Clock latency at the ports   slow: clk port registers 2.418 to 2.569 ns, reg_clk 2.539 to
-                                2.612 ns (product 2.466 to 2.572 and 2.530 to 2.624 ns); typ:
-                                1.509 to 1.642 and 1.577 to 1.619 ns; fast: 0.987 to 1.112 and
-                                1.053 to 1.082 ns
+   Clock latency at the ports   slow: clk port registers 2.429 to 2.558 ns, reg_clk 2.506 to
+                                2.543 ns (product 2.498 to 2.609 and 2.513 to 2.539 ns); typ:
+                                1.512 to 1.600 and 1.554 to 1.579 ns; fast: 0.988 to 1.083 and
+                                1.039 to 1.052 ns
    Test                         the same scan ports and eight chains, the same memory test with
                                 the same results at the register port
    ===========================  ===================================================================
@@ -1321,8 +1321,7 @@ handoff-25 (low-power derivative), and every check passed. Outlines,
 signal pins and supply pins are unchanged (51 and 53 supply shapes, and
 the low-power derivative's pin check against the product's abstract),
 and the timing models differ from release 1.9's by the layouts' own
-figures only. The low-power derivative's clk tree reaches 2.802 ns at
-the slow corner, over the limit of 2.7 ns that the chip's tree is
-planned for, so a chip that takes that derivative must allow 0.1 ns more
-insertion at its port registers (``tb/pending``).
+figures only. The low-power derivative's clk tree reaches 2.587 ns at
+the slow corner, within the limit of 2.7 ns, and its port registers lie
+in the window of Table 29.
 
