@@ -94,36 +94,41 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Lanes of CI steps run side by side (scripts/lanes.py), CI_LANES at a
+# time, each mutant draw of sign-off on CI_SIGNOFF_JOBS cores. The three
+# draws start first, since they take most of the time.
+CI_LANES        ?= 5
+CI_SIGNOFF_JOBS ?= 4
+RUN_LANES        = $(PYTHON) scripts/lanes.py --jobs $(CI_LANES)
+SUBMAKE          = $(MAKE) --no-print-directory
+
 # sign-off of the lock, the design files, the bench, its coverage and mutants;
 # the configurations read the feed points that placement writes. The
 # configurations share the bench and, but for the low-power derivative's
 # SRAM wrapper, the RTL, so coverage and mutants run over all modules,
 # again in the memory test unit alone, and in the wrapper with the
 # symbol buffer around it. The runs that the clock ratio can change run
-# at 8.333 ns too.
+# at 8.333 ns too. Lanes that share a build folder are one lane.
 ci-function: ci-place
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
-	signoff run signoff/tarvos_fb_bist_mutants.toml --only mutants --out build/signoff/ci_bist_mutants
-	signoff run $(SIGNOFF_CONFIG_120) --only lock,design,bench --out build/signoff/ci_120
-	signoff run $(SIGNOFF_CONFIG_COMPACT) --only lock,design,bench --out build/signoff/ci_compact
-	signoff run $(SIGNOFF_CONFIG_LP) --only lock,design,bench --out build/signoff/ci_lp
-	signoff run signoff/tarvos_fb_lp_mutants.toml --only mutants --out build/signoff/ci_lp_mutants
-	$(MAKE) --no-print-directory wrapper-check
-	$(MAKE) --no-print-directory wrapper-check-planted
-	$(MAKE) --no-print-directory bench-120
-	$(MAKE) --no-print-directory crossing-check
-	$(MAKE) --no-print-directory crossing-planted
-	$(MAKE) --no-print-directory sram-model-check SRAM_CHECK_DRAW=short
-	$(MAKE) --no-print-directory table-check
-	$(MAKE) --no-print-directory table-planted
-	$(MAKE) --no-print-directory count-check
-	$(MAKE) --no-print-directory null-timing-check
-	$(MAKE) --no-print-directory access-check
-	$(MAKE) --no-print-directory xcheck-power
-	$(MAKE) --no-print-directory assertion-check
-	$(MAKE) --no-print-directory assertion-check VARIANT=lp
-	$(MAKE) --no-print-directory access-check VARIANT=lp
-	$(MAKE) --no-print-directory xcheck-power VARIANT=lp
+	@$(RUN_LANES) --logs build/ci_lanes/function \
+	  --lane mutants "signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants" \
+	  --lane bist_mutants \
+	    "signoff run signoff/tarvos_fb_bist_mutants.toml -j $(CI_SIGNOFF_JOBS) --only mutants --out build/signoff/ci_bist_mutants" \
+	  --lane lp_mutants \
+	    "signoff run signoff/tarvos_fb_lp_mutants.toml -j $(CI_SIGNOFF_JOBS) --only mutants --out build/signoff/ci_lp_mutants" \
+	  --lane benches \
+	    "signoff run $(SIGNOFF_CONFIG_120) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_120" \
+	    "signoff run $(SIGNOFF_CONFIG_COMPACT) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_compact" \
+	    "signoff run $(SIGNOFF_CONFIG_LP) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/ci_lp" \
+	  --lane crossing "$(SUBMAKE) crossing-check" "$(SUBMAKE) crossing-planted" \
+	  --lane counts "$(SUBMAKE) count-check" "$(SUBMAKE) null-timing-check" \
+	  --lane access "$(SUBMAKE) access-check" "$(SUBMAKE) access-check VARIANT=lp" \
+	  --lane power_up "$(SUBMAKE) xcheck-power" "$(SUBMAKE) xcheck-power VARIANT=lp" \
+	  --lane assertions "$(SUBMAKE) assertion-check" "$(SUBMAKE) assertion-check VARIANT=lp" \
+	  --lane wrapper "$(SUBMAKE) wrapper-check" "$(SUBMAKE) wrapper-check-planted" \
+	  --lane bench_120 "$(SUBMAKE) bench-120" \
+	  --lane models "$(SUBMAKE) sram-model-check SRAM_CHECK_DRAW=short" "$(SUBMAKE) table-check" \
+	    "$(SUBMAKE) table-planted"
 
 # synthesis, floorplan, scan and placement of the three layouts, with
 # their checks, side by side
@@ -139,13 +144,18 @@ ci-place:
 
 # the placed netlists against the RTL
 ci-equivalence: ci-place
-	$(MAKE) --no-print-directory equivalence VARIANT=product
-	$(MAKE) --no-print-directory equivalence VARIANT=compact
-	$(MAKE) --no-print-directory equivalence VARIANT=lp
+	@$(RUN_LANES) --logs build/ci_lanes/equivalence \
+	  --lane product "$(SUBMAKE) equivalence VARIANT=product" \
+	  --lane compact "$(SUBMAKE) equivalence VARIANT=compact" \
+	  --lane lp "$(SUBMAKE) equivalence VARIANT=lp"
 
 # constraints and taps on both placed layouts, the product's at both periods
 ci-early: ci-place
-	signoff run $(SIGNOFF_CONFIG) --early build/$(TOP)/placed.def
-	signoff run $(SIGNOFF_CONFIG_120) --early build/$(TOP)/placed.def --out build/signoff/ci_120_early
-	signoff run $(SIGNOFF_CONFIG_COMPACT) --early build/$(TOP)_compact/placed.def --out build/signoff/ci_compact_early
-	signoff run $(SIGNOFF_CONFIG_LP) --early build/$(TOP)_lp/placed.def --out build/signoff/ci_lp_early
+	@$(RUN_LANES) --logs build/ci_lanes/early \
+	  --lane product "signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --early build/$(TOP)/placed.def" \
+	  --lane grade_120 \
+	    "signoff run $(SIGNOFF_CONFIG_120) -j $(CI_SIGNOFF_JOBS) --early build/$(TOP)/placed.def --out build/signoff/ci_120_early" \
+	  --lane compact "signoff run $(SIGNOFF_CONFIG_COMPACT) -j $(CI_SIGNOFF_JOBS) --early build/$(TOP)_compact/placed.def \
+	    --out build/signoff/ci_compact_early" \
+	  --lane lp \
+	    "signoff run $(SIGNOFF_CONFIG_LP) -j $(CI_SIGNOFF_JOBS) --early build/$(TOP)_lp/placed.def --out build/signoff/ci_lp_early"
