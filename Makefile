@@ -58,6 +58,8 @@ help:
 	@echo "make pin-check      the low-power derivative's abstract against the product's (footprint, pins, straps)"
 	@echo "make crossing-check a core reset in every phase of a register transfer, with split front end flops"
 	@echo "make crossing-planted  the crossing check on copies of the RTL with the crossing faults planted"
+	@echo "make drop-write-check  a dropped word in each cycle around a write to DROPPED, at the ports"
+	@echo "make drop-write-planted  the drop-write check on copies of the RTL with faults of the clear planted"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
@@ -72,6 +74,7 @@ include tb/tables.mk
 include tb/count.mk
 include tb/wrapper.mk
 include tb/crossing.mk
+include tb/drop_write.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/test_power.mk
@@ -128,7 +131,8 @@ ci-function: ci-place
 	  --lane wrapper "$(SUBMAKE) wrapper-check" "$(SUBMAKE) wrapper-check-planted" \
 	  --lane bench_120 "$(SUBMAKE) bench-120" \
 	  --lane models "$(SUBMAKE) sram-model-check SRAM_CHECK_DRAW=short" "$(SUBMAKE) table-check" \
-	    "$(SUBMAKE) table-planted"
+	    "$(SUBMAKE) table-planted" \
+	  --lane drop_write "$(SUBMAKE) drop-write-check" "$(SUBMAKE) drop-write-planted"
 
 # synthesis, floorplan, scan and placement of the three layouts, with
 # their checks, side by side
