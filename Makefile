@@ -60,6 +60,8 @@ help:
 	@echo "make crossing-planted  the crossing check on copies of the RTL with the crossing faults planted"
 	@echo "make drop-write-check  a dropped word in each cycle around a write to DROPPED, at the ports"
 	@echo "make drop-write-planted  the drop-write check on copies of the RTL with faults of the clear planted"
+	@echo "make read-gate-check  the read data gate's enable and its flops' resets in the synthesized and final netlists"
+	@echo "make read-gate-planted  the read-gate check on netlists with an inverter, a hazard or a lost reset planted"
 
 tables:
 	$(PYTHON) scripts/gen_tables.py
@@ -75,6 +77,7 @@ include tb/count.mk
 include tb/wrapper.mk
 include tb/crossing.mk
 include tb/drop_write.mk
+include tb/read_gate.mk
 include flow/flow.mk
 include flow/handoff.mk
 include flow/test_power.mk
@@ -111,7 +114,12 @@ SUBMAKE          = $(MAKE) --no-print-directory
 # SRAM wrapper, the RTL, so coverage and mutants run over all modules,
 # again in the memory test unit alone, and in the wrapper with the
 # symbol buffer around it. The runs that the clock ratio can change run
-# at 8.333 ns too. Lanes that share a build folder are one lane.
+# at 8.333 ns too. Lanes that share a build folder are one lane. CI lays
+# out no final netlist, so the read data gate is checked on the
+# synthesized and placed ones.
+CI_READ_GATE_NETLISTS = build/$(TOP)/synth.v build/$(TOP)/placed.v build/$(TOP)_compact/placed.v \
+                        build/$(TOP)_lp/placed.v
+
 ci-function: ci-place
 	@$(RUN_LANES) --logs build/ci_lanes/function \
 	  --lane mutants "signoff run $(SIGNOFF_CONFIG) -j $(CI_SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants" \
@@ -132,7 +140,9 @@ ci-function: ci-place
 	  --lane bench_120 "$(SUBMAKE) bench-120" \
 	  --lane models "$(SUBMAKE) sram-model-check SRAM_CHECK_DRAW=short" "$(SUBMAKE) table-check" \
 	    "$(SUBMAKE) table-planted" \
-	  --lane drop_write "$(SUBMAKE) drop-write-check" "$(SUBMAKE) drop-write-planted"
+	  --lane drop_write "$(SUBMAKE) drop-write-check" "$(SUBMAKE) drop-write-planted" \
+	  --lane read_gate "$(SUBMAKE) read-gate-check READ_GATE_NETLISTS='$(CI_READ_GATE_NETLISTS)'" \
+	    "$(SUBMAKE) read-gate-planted READ_GATE_NETLISTS='$(CI_READ_GATE_NETLISTS)'"
 
 # synthesis, floorplan, scan and placement of the three layouts, with
 # their checks, side by side
