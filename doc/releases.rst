@@ -259,9 +259,13 @@ derivative's buffer and wrapper, as in release 1.10.
   the reg_clk tree past its limit (section 2.2).
 - The testbench cannot place a write to ``DROPPED`` at a known core
   access cycle, so the outcome of a drop in the write's own cycle
-  (interface, Table 6) is stated but not run. The core access from a
-  reset-cleared idle flag rests on reasoning, since a zero-delay
-  simulation cannot show the gate glitch that it removes.
+  (interface, Table 6) was stated but not run at the release. The core
+  access from a reset-cleared idle flag rested on reasoning, since a
+  zero-delay simulation cannot show the gate glitch that it removes.
+  Since the release a bench of its own runs the first on the RTL
+  (``make drop-write-check``), and a structural check of the netlists
+  the second (``make read-gate-check``); neither simulates timing
+  (verification, sections 20.5 and 20.6).
   ``reset_tones`` is not in ``make reset-random``, where a random start
   with the datapath reset released and no reset edge fires its check at
   the first edge (verification, section 20.4).

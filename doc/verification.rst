@@ -1750,16 +1750,25 @@ and 19 of 20.
 20.4 Not checked
 ----------------
 
-- The row of the interface's Table 6 on words dropped in the cycle of
-  the write's own core access is not held by a run. The locked
-  testbench cannot place a write at a known core access cycle, so
-  ``drop_clear`` drops no word near a write.
-- The glitch that the idle flag removes rests on reasoning alone. With
-  the access taken from the inverted acknowledge, a core reset that
-  cleared the acknowledge flop before the synchronized request could
-  open the read data's clock gate for a moment. In a zero-delay
-  simulation both flops clear at the same instant, so no run shows the
-  hazard or its absence.
+- The locked testbench cannot place a write at a known core access
+  cycle, so ``drop_clear`` drops no word near a write. The row of the
+  interface's Table 6 on words dropped around a write to ``DROPPED`` is
+  now held by the drop-write check (section 20.5), on the RTL only, at
+  one ``clk`` period and phase, with one word in each trial and counts
+  of at most two. Its requests reach the synchronizer at least 1 ns
+  clear of a ``clk`` edge, so no trial has an access cycle left to
+  metastability, and it runs in no netlist simulation.
+- The glitch that the idle flag removes is now checked in the
+  netlists, not only reasoned. With the access taken from the inverted
+  acknowledge, a core reset that cleared the acknowledge flop before
+  the synchronized request could open the read data's clock gate for a
+  moment. The read-gate check (section 20.6) shows in the synthesized,
+  placed and final netlists that the gate's enable is a glitch-free AND
+  of two flops that the core reset clears, so a core reset can only
+  make it fall. It is a structural check and not a timing simulation.
+  In a zero-delay simulation both flops clear at the same instant, so
+  no run shows the hazard or its absence, and no run simulates the
+  cells' delays, the gate's latch or the reset tree in a reset.
 - ``reset_tones`` is not in ``make reset-random``. Run by hand in that
   mode, two states from a random start with seeds 1 to 8, it fired
   ``tone_bound`` at seed 4 on the first ``clk`` edge with ``rst_n``
@@ -1773,3 +1782,168 @@ and 19 of 20.
   neither ``make crossing-check`` nor sign-off's bench sweeps them.
 - The crossing bench runs on the RTL only, and models a metastable flop
   as resolving to either value at the edge, not later.
+- ``make ci`` has not been run with the four new steps of
+  ``ci-function``. By dropw-1 and rgate-2 they take about 50 s for the
+  drop-write targets and about 45 s for the read-gate targets on four
+  netlists.
+
+20.5 Drop-write check
+---------------------
+
+``make drop-write-check`` runs ``tests/drop_write/drop_write_tb.sv``, a
+bench of the whole block driven at its ports, in the simulator and in
+Verilator, at two lanes and at one lane (four runs of under a second
+each, 49 s with the two Verilator builds). No symbol is requested,
+so both inbound windows stay closed, and a word on ``loop_time`` or
+``loop_corr`` without ``_start`` is dropped and counted. The bench makes
+both clocks itself, ``clk`` at 9.708 ns from 3 ns and ``reg_clk`` at
+20 ns from 10 ns, and so knows every edge in advance. A reference write
+gives the crossing's latency: its core access falls in the ``clk`` cycle
+after the first ``clk`` edge that follows the second rising ``reg_clk``
+edge after the launch.
+
+Each trial writes ``DROPPED`` and reads it as 0, then launches a write
+to ``DROPPED`` at a ``reg_clk`` edge whose request reaches the
+synchronizer at least 1 ns clear of a ``clk`` edge. It places one word
+on the time bus, the correction bus or both in one ``clk`` cycle from
+six before to three after the predicted core access, and reads
+``DROPPED`` over the port at least 12 cycles after the word. A trial
+without the write gives the count of the same word. The 33 trials run
+in the start hold-off and again after it, where the drop backlog's
+clock is gated, 66 in each run. The count is judged at the port alone. The bench reads
+the register file's write access, the windows' drop flags and the
+hold-off by name, and fails a trial where the write had other than one
+core access, where the access is not in the predicted cycle, or where
+the word was not on its bus in the intended cycle and dropped in the
+next. It also fails where an offset of a bus is not reached in either
+part. These reads by name keep it on the RTL, and out of sign-off.
+
+In run dropw-1 (commit 86a2a48) all four runs passed, with the same
+counts in each, as the following table gives. An offset is the cycle in
+which the word is on its bus, counted from the cycle of the write's
+core access. The stage is where the word's drop stands during the
+access cycle.
+
+.. table:: Table 28. DROPPED after a write, by the offset of one dropped word
+
+   ==========  =============================================  ======  ==========  ====
+   Offset      Stage in the access cycle                      Time    Correction  Both
+   ==========  =============================================  ======  ==========  ====
+   -6 to -4    counted before the access                      0       0           0
+   -3          drop pulse                                     0       0           0
+   -2          drop flag                                      0       0           0
+   -1          window's port register                         0       0           0
+   0 to +3     on its bus, or later                           1       1           2
+   no write    .                                              1       1           2
+   ==========  =============================================  ======  ==========  ====
+
+This is the interface's rule: a word on its bus before the cycle of the
+write's core access is never counted, and one from that cycle on is
+counted. Both words of a cycle in which both buses drop are counted,
+the second through the backlog.
+
+``make drop-write-planted`` runs the bench in the simulator at two
+lanes on copies of the RTL, each with one plant listed in
+``tests/drop_write/plants.txt``, and passes only where the run fails
+with every message listed for the plant. A last run places every word
+one cycle late on the RTL itself and must fail on the scenario check.
+The plants are given in the following table. All seven were caught in
+dropw-1 (2 s).
+
+.. table:: Table 29. Plants of the drop-write check
+
+   ================  ===================  ================================================  ==============================
+   Plant             File                 Change                                            Failing trials
+   ================  ===================  ================================================  ==============================
+   ``count_kept``    register_file.sv     a drop pulse in the clear's cycle is counted      -3, and -4 on both buses
+   ``pulse_kept``    loop_controller.sv   the drop pulse is not cleared                     -2, and -3 on both buses
+   ``drop_kept``     loop_controller.sv   the drop flags are not cleared                    -1 (2 on both buses)
+   ``backlog_kept``  loop_controller.sv   the backlog is not emptied                        -2 on both buses
+   ``clear_level``   register_file.sv     the loop's clear is held while the synchronized   0 to +3 read 0
+                                          request is high
+   ``access_held``   register_file.sv     ``idle_q`` held at 1, so the access lasts as      the reference write has 14
+                                          long as the request                               core accesses
+   misplaced         bench                every word one cycle late (``+place_shift=1``)    every offset not reached
+   ================  ===================  ================================================  ==============================
+
+The first four count a word from before the access, each at one stage
+of the count. ``clear_level`` misses the access cycle's word and the
+three after it. Both targets run in ``ci-function``.
+
+20.6 Read-gate check
+--------------------
+
+``make read-gate-check`` runs ``tests/read_gate/read_gate_check.py`` on
+the synthesized and final netlists of the build folder, with the cell
+functions of the kit's typical Liberty. It is a structural check of the
+netlist and not a timing simulation. It finds the core read data's
+clock gate (``u_regs.u_file.u_read_gate.u_icg``) by name and traces each
+of its enable pins back through combinational cells to flops and ports,
+with ``scan_en`` and ``scan_mode`` at 0. It passes where the following
+hold:
+
+- the test enable is 0 in function, from ``scan_en`` alone, and the
+  gate then follows its other pin;
+- that pin depends on exactly two flops, the request synchronizer's
+  second stage and ``idle_q``, each through its Q output, and is their
+  AND;
+- every cell pin on the way is unate with the constants applied, and
+  each flop reaches every net of the cone with one sign, so that while
+  both flops fall or hold every net changes at most once and the enable
+  can only fall, whatever the cells' delays;
+- both flops have an asynchronous clear on one pin low and no set, and
+  that pin is the output of the core reset synchronizer (through its
+  ``scan_mode`` bypass at 0), whose last stage is cleared by ``rst_n``
+  in the same way.
+
+A missing netlist, a cell without a Liberty function, a clock gate or a
+macro in a cone, a net with two drivers, an open pin or a loop fails
+the check. The results are given in the following table. The product's
+netlists of run rgate-1 (commit 0b6394f) were built in the workspace
+with ``make final VARIANT=product THREADS=4`` and equal those of
+final-16 in the clean clone cc24 byte for byte. Run rgate-2 read the
+clone's placed netlists, which CI checks, and the derivatives' final
+netlists of compact-23 and lp-17.
+
+.. table:: Table 30. Read-gate check of the netlists of release 1.11
+
+   ==============================  =======  ======================  ===================  ======
+   Netlist                         Run      Enable                  Reset paths, cells   Result
+   ==============================  =======  ======================  ===================  ======
+   Product, synthesized            rgate-1  and2                    2 and 2              passes
+   Product, final (final-16)       rgate-1  and2                    18 and 20            passes
+   Product, placed                 rgate-2  and2                    18 and 20            passes
+   Compact, placed and final       rgate-2  nand2 and inverter      13 and 12            passes
+   Low power, placed               rgate-2  and2                    22 and 22            passes
+   Low power, final (lp-17)        rgate-2  and2                    23 and 23            passes
+   ==============================  =======  ======================  ===================  ======
+
+The reset paths are the buffers and the ``scan_mode`` bypass between
+the core reset synchronizer and the reset pins of the request stage and
+``idle_q``. ``make read-gate-planted`` plants each fault of
+``tests/read_gate/plants.txt`` in a copy of every netlist that the
+check reads, with ``tests/read_gate/plant_netlist.py``, and passes only
+where the check fails with the plant's message. The plants are given in
+the following table. All 8 on the product's synthesized and final
+netlists were caught in rgate-1 (20 s), and all 24 on the six netlists
+of rgate-2.
+
+.. table:: Table 31. Plants of the read-gate check
+
+   ==================  ========================================================  ===========================================
+   Plant               Change                                                    Message
+   ==================  ========================================================  ===========================================
+   ``idle_inverted``   an inverter between ``idle_q`` and the enable             the enable is not the AND of the two flops
+   ``ack_inverted``    the enable takes the core acknowledge flop's inverted     the enable depends on ``ack_q``'s Q_N
+                       output, 1 in reset, in place of ``idle_q``, as in
+                       release 1.10
+   ``hazard_term``     a term ``request & !request`` joined to the enable by     the request reaches a net both inverted
+                       an OR, which leaves its function as it was                and not
+   ``idle_unreset``    ``idle_q``'s reset pin tied high                          the reset pin depends on no flop or port
+   ==================  ========================================================  ===========================================
+
+CI builds no final layout, so ``ci-function`` runs both targets on the
+product's synthesized netlist and on the three placed netlists. The
+check reads the enable and the resets of the read data gate alone. It
+does not read the access gate, which is open in reset by design, the
+gate's latch, the clock tree after it or the read data flops.

@@ -117,12 +117,13 @@ Open:
 - CI takes 2,224 s against its aim of 20 minutes (ci-35); the three
   mutant draws, which now also run the sixth sign-off bench, take 1,256
   s of it.
-- The testbench cannot place a write to `DROPPED` at a known core
-  cycle, so the outcome of a drop in the write's own cycle is stated
-  but not run, and the reset-cleared core access, which keeps the read
-  data's clock gate from opening in a reset, rests on reasoning, since
-  a zero-delay simulation cannot show the glitch that it removes
-  (verification, section 20.4).
+- The outcome of a drop in the cycle of a write to `DROPPED` is run by
+  a bench of its own on the RTL alone, at one clock period and phase
+  (`make drop-write-check`). The reset-cleared core access, which keeps
+  the read data's clock gate from opening in a reset, is checked in the
+  netlists by their structure alone (`make read-gate-check`), since a
+  zero-delay simulation cannot show the glitch that it removes
+  (verification, sections 20.4 to 20.6).
 
 The release notes, sections 2.5, 3.5, 4.5, 5.6 and 6.8, give every open
 item in full, among them the supply current density, the cell-area
@@ -148,6 +149,8 @@ derivative. Other targets are given in the verification document
 |---|---|
 | `make bench` | the 48 testbench runs at two lanes, the 12 memory BIST, 7 carrier map and 6 frame closing runs included (50 with `VARIANT=lp`) |
 | `make crossing-check` | a core reset in every phase of a register transfer, with the front end's flops split where an input changes between edges |
+| `make drop-write-check` | a dropped word in each cycle around the core access of a write to `DROPPED`, judged by reading `DROPPED` |
+| `make read-gate-check` | the enable of the read data's clock gate and the resets of its flops in the synthesized and final netlists |
 | `make place`, `make final` | synthesis to placement, then clock trees, routing, ECO, fill and GDS |
 | `make checks` | the own checks of a layout |
 | `make signoff` | the three layouts to GDS, the four sign-off runs with their records, and the own checks |
