@@ -1753,13 +1753,13 @@ and 19 of 20.
 - The locked testbench cannot place a write at a known core access
   cycle, so ``drop_clear`` drops no word near a write. The row of the
   interface's Table 6 on words dropped around a write to ``DROPPED`` is
-  now held by the drop-write check (section 20.5), on the RTL only, at
+  held by the drop-write check (section 20.5), on the RTL only, at
   one ``clk`` period and phase, with one word in each trial and counts
   of at most two. Its requests reach the synchronizer at least 1 ns
   clear of a ``clk`` edge, so no trial has an access cycle left to
   metastability, and it runs in no netlist simulation.
-- The glitch that the idle flag removes is now checked in the
-  netlists, not only reasoned. With the access taken from the inverted
+- The glitch that the idle flag removes is checked in the netlists by
+  their structure. With the access taken from the inverted
   acknowledge, a core reset that cleared the acknowledge flop before
   the synchronized request could open the read data's clock gate for a
   moment. The read-gate check (section 20.6) shows in the synthesized,
