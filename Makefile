@@ -101,10 +101,11 @@ ci:
 	test $$failed -eq 0
 
 # Lanes of CI steps run side by side (scripts/lanes.py), CI_LANES at a
-# time, each mutant draw of sign-off on CI_SIGNOFF_JOBS cores. The three
-# draws start first, since they take most of the time.
+# time. The three mutant draws of sign-off start first, since they take
+# most of the time, and on five cores each they fill fifteen once the
+# shorter lanes end (on four each, run ci-36 left three idle).
 CI_LANES        ?= 5
-CI_SIGNOFF_JOBS ?= 4
+CI_SIGNOFF_JOBS ?= 5
 RUN_LANES        = $(PYTHON) scripts/lanes.py --jobs $(CI_LANES)
 SUBMAKE          = $(MAKE) --no-print-directory
 

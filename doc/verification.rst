@@ -1782,10 +1782,8 @@ and 19 of 20.
   neither ``make crossing-check`` nor sign-off's bench sweeps them.
 - The crossing bench runs on the RTL only, and models a metastable flop
   as resolving to either value at the edge, not later.
-- ``make ci`` has not been run with the four new steps of
-  ``ci-function``. By dropw-1 and rgate-2 they take about 50 s for the
-  drop-write targets and about 45 s for the read-gate targets on four
-  netlists.
+- CI runs both checks on the synthesized and placed netlists only,
+  since it lays out no final netlist (run ci-36).
 
 20.5 Drop-write check
 ---------------------
@@ -1818,7 +1816,7 @@ the word was not on its bus in the intended cycle and dropped in the
 next. It also fails where an offset of a bus is not reached in either
 part. These reads by name keep it on the RTL, and out of sign-off.
 
-In run dropw-1 (commit 86a2a48) all four runs passed, with the same
+In run dropw-1 (commit cfcefda) all four runs passed, with the same
 counts in each, as the following table gives. An offset is the cycle in
 which the word is on its bus, counted from the cycle of the write's
 core access. The stage is where the word's drop stands during the
@@ -1899,7 +1897,7 @@ hold:
 A missing netlist, a cell without a Liberty function, a clock gate or a
 macro in a cone, a net with two drivers, an open pin or a loop fails
 the check. The results are given in the following table. The product's
-netlists of run rgate-1 (commit 0b6394f) were built in the workspace
+netlists of run rgate-1 (commit d97036a) were built in the workspace
 with ``make final VARIANT=product THREADS=4`` and equal those of
 final-16 in the clean clone cc24 byte for byte. Run rgate-2 read the
 clone's placed netlists, which CI checks, and the derivatives' final
