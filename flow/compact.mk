@@ -40,6 +40,14 @@ export MACRO_ROWS = 55.2 50.24 180.0 40.0
 # without via stacks.
 export PDN_CORE_STRAPS = 74.4 3.0
 
+# Gcell rows above the stack kept free of cells. Above a mouth of two
+# rows the VDD strap in the gap took via stacks at every rail, and the
+# loop's latched settings registers stood over it: three gcells of the
+# gap check's window, which reaches twelve rows above the stack, at 93%
+# to 97% (layout compact-23). A mouth of twelve rows keeps the gap's
+# column free of rows through the whole window (60%, compact-24).
+export GAP_MOUTH_ROWS = 12
+
 # Pins on the product's edges in the product's order
 # (scripts/pin_derive.py)
 export PIN_POSITIONS = $(FLOW_DIR)/pin_positions_compact.tcl
@@ -83,3 +91,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 # cells with no violation, run signoff-16), so it is left out. Slew,
 # capacitance and hold are repaired on extracted wires in the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------
+
+# The second ECO round centres the port registers in their window again,
+# on the routed root delay cells of the first. The first round read
+# them without wires and left reg_clk at 2.662 to 2.716 ns by sign-off
+# against its own 2.546 to 2.596 ns (compact-24).
+export ECO_ROOT_RECENTRE = 1

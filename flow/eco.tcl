@@ -163,6 +163,19 @@ if {[setting ECO_ROUND] == 1} {
   }
 }
 
+# The root delays of round 1 are chosen on nets that the timer reads
+# without wires: each trial takes a root cell out and puts it back as a
+# new cell, so most of the chain is read unrouted. At the slow corner
+# that read reg_clk's port registers 0.12 ns early (compact-24: 2.596 ns
+# by the ECO, 2.716 ns by sign-off). Where ECO_ROOT_RECENTRE is set,
+# round 2 centres the port registers again on the routed chain.
+if {[setting ECO_ROUND] == 2 && [info exists ::env(ECO_ROOT_RECENTRE)] && $::env(ECO_ROOT_RECENTRE) ne ""} {
+  foreach {clock ports} $::clock_port_groups {
+    root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
+    port_register_delays $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS] 0.03
+  }
+}
+
 # ----------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------
@@ -227,3 +240,11 @@ write_db [setting OUT]
 # patches.
 extract_corners final
 report_slack final
+
+# Port registers and latest sink of each clock on the final wires
+foreach {clock ports} $::clock_port_groups {
+  set arrivals [lmap pin [port_register_pins $clock $ports] { get_property $pin arrival_max_rise }]
+  set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins -clock $clock] { get_property $pin arrival_max_rise }]]
+  puts [format "eco: final  %-7s port registers %.3f to %.3f ns, latest sink %.3f ns" $clock \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $latest]
+}

@@ -301,6 +301,7 @@ ECO = cd $(LAYOUT_DIR) && env ECO_ROUND=$(1) ODB=$(RESULTS)/$(2).odb OUT=$(RESUL
       ECO_HOLD_MARGIN=$(call config_value,ECO_HOLD_MARGIN) ECO_HOLD_OPTIONS="$(LAYOUT_HOLD_OPTIONS)" \
       CLOCK_BALANCE_CELLS="$(call config_value,CLOCK_BALANCE_CELLS)" \
       CLOCK_MACRO_ADVANCE=$(call config_value,CLOCK_MACRO_ADVANCE) \
+      ECO_ROOT_RECENTRE="$(call config_value,ECO_ROOT_RECENTRE)" \
       DONT_USE="$$(grep -v '^$(HASH)' $(APPROVED_DIR)/dont_use.txt | tr '\n' ' ')" \
       TIE_MAX_LOADS=$(call config_value,TIE_MAX_LOADS) TIE_SPAN_MACRO=$(call config_value,TIE_SPAN_MACRO) \
       TIE_SPAN_LOGIC=$(call config_value,TIE_SPAN_LOGIC) TIE_SPAN_MARGIN=$(call config_value,TIE_SPAN_MARGIN) \
