@@ -96,8 +96,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # ECO
 # ----------------------------------------------------------------
 
-# The second ECO round centres the port registers in their window again,
-# on the routed root delay cells of the first. The first round read
-# them without wires and left reg_clk at 2.662 to 2.716 ns by sign-off
-# against its own 2.546 to 2.596 ns (compact-24).
+# The first ECO round reads its root delay cells without wires, which
+# left reg_clk at 2.662 to 2.716 ns on sign-off's parasitics against its
+# own 2.546 to 2.596 ns (compact-24). The second round moves root cells
+# by their routed delays instead: 2.463 to 2.516 ns (compact-26).
 export ECO_ROOT_RECENTRE = 1

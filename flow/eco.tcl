@@ -163,16 +163,93 @@ if {[setting ECO_ROUND] == 1} {
   }
 }
 
-# The root delays of round 1 are chosen on nets that the timer reads
-# without wires: each trial takes a root cell out and puts it back as a
-# new cell, so most of the chain is read unrouted. At the slow corner
-# that read reg_clk's port registers 0.12 ns early (compact-24: 2.596 ns
-# by the ECO, 2.716 ns by sign-off). Where ECO_ROOT_RECENTRE is set,
-# round 2 centres the port registers again on the routed chain.
+# ----------------------------------------------------------------
+# Root delays on the routed chain
+# ----------------------------------------------------------------
+
+# Round 1 chooses the root delays on nets that the timer reads without
+# wires: each trial takes a root cell out and puts it back as a new
+# cell, so most of the chain is read unrouted. That read reg_clk's port
+# registers 0.12 ns early at the slow corner (compact-24: 2.596 ns by
+# the ECO, 2.716 ns on sign-off's parasitics), and the same trials run
+# again in round 2 read them 0.12 ns early once more (compact-25). Where
+# ECO_ROOT_RECENTRE is set, round 2 reads the routed chain once, works
+# out the moves from the delay of each root cell as it stands, and only
+# then makes them (compact-26: 2.486 ns expected, 2.488 ns after).
+
+# Delay that a root cell adds, from its input to that of the cell it
+# drives, wire included
+proc root_cell_delay {inst} {
+  set next ""
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set next [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [expr {[get_property $next arrival_max_rise] - [get_property [get_pins [$inst getName]/A] arrival_max_rise]}]
+}
+
+proc root_recentre {clock patterns window} {
+  set block [ord::get_db_block]
+  lassign $window low high
+  set earliest [tcl::mathfunc::min {*}[lmap pin [port_register_pins $clock $patterns] { get_property $pin arrival_max_rise }]]
+  set latest [tcl::mathfunc::max {*}[lmap pin [all_registers -clock_pins -clock $clock] { get_property $pin arrival_max_rise }]]
+  set chain [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_root_balance* [$inst getName]]} {
+      dict lappend chain [[$inst getMaster] getName] [list $inst [root_cell_delay $inst]]
+    }
+  }
+
+  # A new cell is taken to add the mean delay of its master's cells in
+  # the chain, and a cell taken out to remove its own. A move must widen
+  # the smaller margin by 5 ps, so that no cell is spent on a rounding.
+  set left $chain
+  set shift 0.0
+  set moves {}
+  for {set count 0} {$count < 8} {incr count} {
+    set margin [expr {min($earliest + $shift - $low, $high - $latest - $shift)}]
+    set best ""
+    dict for {master cells} $chain {
+      set mean [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 }]] / [llength $cells]}]
+      set trials [list add $mean]
+      if {[llength [dict get $left $master]]} {
+        lappend trials remove [expr {-[lindex [dict get $left $master] 0 1]}]
+      }
+      foreach {move delay} $trials {
+        set trial [expr {min($earliest + $shift + $delay - $low, $high - $latest - $shift - $delay)}]
+        if {$trial > $margin + 0.005} {
+          set best [list $move $master $delay]
+          set margin $trial
+        }
+      }
+    }
+    if {$best eq ""} break
+    lassign $best move master delay
+    set shift [expr {$shift + $delay}]
+    if {$move eq "add"} {
+      lappend moves add $master
+    } else {
+      lappend moves remove [lindex [dict get $left $master] 0 0]
+      dict set left $master [lrange [dict get $left $master] 1 end]
+    }
+  }
+
+  set root [[$block findInst ${clock}_root] findITerm A]
+  foreach {move item} $moves {
+    if {$move eq "add"} {
+      insert_clock_cell $root $item ${clock}_root_balance
+    } else {
+      remove_clock_cell $item
+    }
+  }
+  puts [format "eco: %s port registers from %.3f ns, latest sink %.3f ns on routed wires; %d root cell moves, expected from %.3f ns, latest %.3f ns" \
+    $clock $earliest $latest [expr {[llength $moves] / 2}] [expr {$earliest + $shift}] [expr {$latest + $shift}]]
+}
+
 if {[setting ECO_ROUND] == 2 && [info exists ::env(ECO_ROOT_RECENTRE)] && $::env(ECO_ROOT_RECENTRE) ne ""} {
   foreach {clock ports} $::clock_port_groups {
-    root_delay $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS]
-    port_register_delays $clock $ports [setting CLOCK_PORT_WINDOW] [setting CLOCK_BALANCE_CELLS] 0.03
+    root_recentre $clock $ports [setting CLOCK_PORT_WINDOW]
   }
 }
 
