@@ -14,10 +14,14 @@ The compact derivative's reg_clk tree stands beside its pin in the
 north band (registers at x = 1,050 to 1,250 um, y = 1,930 to 1,960 um),
 far from the column gap. The twelve-row mouth of compact-24 changed the
 placement around it, and the trees under the front end's two clock
-gates came out longer: from the root buffer to the port registers
-0.816 to 0.870 ns against 0.728 to 0.771 ns in compact-23, on sign-off's
-parasitics. The ECO's root delays are there to take up such a change,
-and its first round did add two cells' worth, but read them short.
+gates came out longer. The read gate stood 40 um further east, the
+builder's first buffer under it 100 um away, and the tree stage's
+balance put a buffer ahead of the load gate to match. From the root
+buffer to the port registers the tree took 0.816 to 0.870 ns against
+0.728 to 0.771 ns in compact-23, on sign-off's parasitics. The ECO's
+root delays are there to take up such a change. Its first round
+wanted 0.15 ns more at the root of compact-24 and made four moves for
+it (compact-23: one), but the cells it added took 0.29 ns once routed.
 
 The ECO and sign-off extract with the same rules file and cut
 resistances, read the same slow Liberty files and scale the capacitance
