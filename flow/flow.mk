@@ -119,8 +119,9 @@ FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tc
                     fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl post_floorplan.tcl \
                     unit_region.tcl gap_rows.tcl) $(PIN_POSITIONS)
 
-# The low-power derivative's read selects are placed by a hook of its own
-PLACE_HOOKS    = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/flow/read_select.tcl)
+# The low-power derivative's read selects are made and placed by hooks of
+# its own
+PLACE_HOOKS    = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/flow/read_mux.tcl $(PROJECT_DIR)/flow/read_select.tcl)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \

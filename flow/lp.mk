@@ -52,6 +52,19 @@ export PLACE_DENSITY = 0.55
 # (trial lp-16).
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/read_select.tcl
 
+# Before global placement each read select becomes one sg13g2_mux2_1,
+# which stands FIRM beside its pins until read_select.tcl (read_mux.tcl).
+# Left to the placer, the multiplexers of buffer B's east SRAM gathered
+# east of the column gap, and global routing overflowed there by 136
+# tracks (trial lp-20); standing at their pins they routed (lp-24).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/read_mux.tcl
+
+# The placer's buffers and sizes are kept from its late repair pass only.
+# With the multiplexers at their pins, keeping both passes left 13 tracks
+# of overflow in the west column beside channel D (lp-22), the late pass
+# alone none (lp-24).
+export GPL_KEEP_OVERFLOW = 0.2
+
 # ----------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------

@@ -13,6 +13,14 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The read multiplexers stood FIRM at their pins through global placement
+# (read_mux.tcl), and are moved and legalized here with the rest.
+foreach inst [$block getInsts] {
+  if {[string match *.read_mux_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Cells of a pin net up to and including the first with more than one
 # input: buffers and inverters, then the select
 proc select_chain {net} {
