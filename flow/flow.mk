@@ -119,9 +119,10 @@ FLOORPLAN_HOOKS = $(addprefix $(PROJECT_DIR)/flow/,macro_place.tcl macro_rows.tc
                     fastroute.tcl scan_swap.tcl scan_stitch.tcl flow_checks.tcl export.tcl post_floorplan.tcl \
                     unit_region.tcl gap_rows.tcl) $(PIN_POSITIONS)
 
-# The low-power derivative's read selects are made and placed by hooks of
-# its own
+# The low-power derivative's read selects and clock gate copies are made
+# by hooks of its own
 PLACE_HOOKS    = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/flow/read_mux.tcl $(PROJECT_DIR)/flow/read_select.tcl)
+TREE_HOOKS     = $(if $(filter lp,$(VARIANT)),$(PROJECT_DIR)/flow/gate_copies.tcl)
 
 APPROVED_KEY  := $(call key,,$(PROJECT_DIR)/scripts/approved_cells.py $(CELL_LIBERTY))
 SYNTH_KEY     := $(call key,$(APPROVED_KEY) $(TOP) $(CLK_PERIOD),$(RTL_FILES) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk \
@@ -132,7 +133,8 @@ PLACE_KEY     := $(call key,$(FLOORPLAN_KEY),$(PROJECT_DIR)/flow/tie_share.tcl $
                    $(PROJECT_DIR)/scripts/check_floorplan.py \
                    $(PROJECT_DIR)/scripts/cell_audit.py $(PROJECT_DIR)/scripts/tie_check.py)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(TREE_SETTINGS) $(LAYOUT_TREE_OPTIONS),$(PROJECT_DIR)/flow/clock_tree.tcl \
-                   $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/tie_share.tcl)
+                   $(PROJECT_DIR)/flow/clock_balance.tcl $(PROJECT_DIR)/flow/post_cts.tcl $(PROJECT_DIR)/flow/tie_share.tcl \
+                   $(TREE_HOOKS))
 ROUTE_KEY     := $(call key,$(CTS_KEY) $(ROUTE_SETTINGS),$(PROJECT_DIR)/flow/global_route.tcl \
                    $(PROJECT_DIR)/flow/route_final.tcl $(PROJECT_DIR)/flow/tie_share.tcl $(TOOLS_DIR)/tools.mk \
                    $(PROJECT_DIR)/scripts/route_overflow.py)
@@ -366,6 +368,14 @@ FROZEN_RTL     = $$(ls $(FROZEN_DIR)/rtl/*_pkg.sv) $$(ls $(FROZEN_DIR)/rtl/*.sv 
 FROZEN_CHECK   = $(EQUIVALENCE) --top $(TOP) --rtl $(FROZEN_RTL) --liberty $(SLOW_LIBERTY) \
                  --remove-port scan_out --constant scan_en=0 --clock clk --clock reg_clk --threads $(THREADS)
 
+# The low-power derivative's clock gate copies (gate_copies.tcl) have no
+# gate of the RTL to pair with, and left the proof undecided. Each copy is
+# first shown to take its gate's clock, enable and test enable through
+# buffers and inverter pairs alone, and is then replaced by a buffer on
+# its gate's output, which gives the same clock but for the state of the
+# copy's latch before the first low phase. That netlist is proved.
+FROZEN_FINAL   = $(if $(filter lp,$(VARIANT)),$(FROZEN_DIR)/final_joined.v,$(BUILD_REAL)/final.v)
+
 equivalence-frozen: $(FINAL_STAMP)
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/synth
 	git -C $(PROJECT_DIR) archive $(FROZEN_COMMIT) rtl $(FROZEN_PATCH) | tar -x -C $(FROZEN_DIR)
@@ -376,7 +386,8 @@ equivalence-frozen: $(FINAL_STAMP)
 	    --work $(FROZEN_DIR)/own
 	$(FROZEN_CHECK) --netlist $(SYNTH_DIR)/$(TOP).v --golden-netlist $(FROZEN_DIR)/synth/$(TOP).v \
 	    --gates-as-enables --work $(FROZEN_DIR)/registers
-	$(FROZEN_CHECK) --netlist $(BUILD_REAL)/final.v --gates-as-enables --work $(FROZEN_DIR)/final
+	$(if $(filter lp,$(VARIANT)),$(PYTHON) $(PROJECT_DIR)/scripts/merge_gate_copies.py $(BUILD_REAL)/final.v $(FROZEN_FINAL))
+	$(FROZEN_CHECK) --netlist $(FROZEN_FINAL) --gates-as-enables --work $(FROZEN_DIR)/final
 
 # ----------------------------------------------------------------
 # Worst path of each path class

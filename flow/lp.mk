@@ -76,6 +76,15 @@ export CTS_RECOVER_POWER  = 50
 export CTS_RECOVER_MARGIN = 1.0
 export CTS_RECOVER_ROUNDS = 1
 
+# A bank that the macro rows part over two or more regions gets a copy of
+# its clock gate in each (gate_copies.tcl, which then runs
+# clock_tree.tcl). Under one gate the far regions' branches reached their
+# registers across the macro rows, up to 0.6 ns after the local groups,
+# and set the aim of the balance: 2.60 ns and 320 balance cells at the
+# tree stage in trial lp-22, against 2.01 ns and 96 cells with the copies
+# on the same placement (lp-27), where hold also took 241 buffers fewer.
+export PRE_CTS_TCL = $(FLOW_DIR)/gate_copies.tcl
+
 # ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
