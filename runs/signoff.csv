@@ -28,19 +28,19 @@ tarvos_fb_120,synth_cells,20108
 tarvos_fb_120,timed_endpoints,18323
 tarvos_fb_120,wire_length_um,1.86984e+06
 tarvos_fb_compact,bench_symbol_cycles,43444
-tarvos_fb_compact,cell_area_um2,421403
+tarvos_fb_compact,cell_area_um2,421030
 tarvos_fb_compact,core_area_um2,3.80781e+06
 tarvos_fb_compact,die_area_um2,3.9204e+06
 tarvos_fb_compact,excepted_endpoints,4078
 tarvos_fb_compact,exceptions,16
-tarvos_fb_compact,hold_slack_ns,0.08037
+tarvos_fb_compact,hold_slack_ns,0.076298
 tarvos_fb_compact,max_delays_ns,29.708
 tarvos_fb_compact,period_ns,9.708
-tarvos_fb_compact,power_mw,8.49486
-tarvos_fb_compact,setup_slack_ns,1.2271
+tarvos_fb_compact,power_mw,8.55705
+tarvos_fb_compact,setup_slack_ns,0.875271
 tarvos_fb_compact,synth_cells,20176
 tarvos_fb_compact,timed_endpoints,18323
-tarvos_fb_compact,wire_length_um,2.03033e+06
+tarvos_fb_compact,wire_length_um,2.03527e+06
 tarvos_fb_lp,bench_symbol_cycles,43444
 tarvos_fb_lp,cell_area_um2,441569
 tarvos_fb_lp,core_area_um2,4.8128e+06
