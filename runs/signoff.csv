@@ -42,16 +42,16 @@ tarvos_fb_compact,synth_cells,20176
 tarvos_fb_compact,timed_endpoints,18323
 tarvos_fb_compact,wire_length_um,2.03527e+06
 tarvos_fb_lp,bench_symbol_cycles,43444
-tarvos_fb_lp,cell_area_um2,441569
+tarvos_fb_lp,cell_area_um2,433166
 tarvos_fb_lp,core_area_um2,4.8128e+06
 tarvos_fb_lp,die_area_um2,4.93285e+06
-tarvos_fb_lp,excepted_endpoints,4078
+tarvos_fb_lp,excepted_endpoints,4086
 tarvos_fb_lp,exceptions,16
-tarvos_fb_lp,hold_slack_ns,0.080098
+tarvos_fb_lp,hold_slack_ns,0.079448
 tarvos_fb_lp,max_delays_ns,29.708
 tarvos_fb_lp,period_ns,9.708
-tarvos_fb_lp,power_mw,9.19789
-tarvos_fb_lp,setup_slack_ns,0.959745
+tarvos_fb_lp,power_mw,8.95996
+tarvos_fb_lp,setup_slack_ns,0.677058
 tarvos_fb_lp,synth_cells,21330
-tarvos_fb_lp,timed_endpoints,19555
-tarvos_fb_lp,wire_length_um,2.6795e+06
+tarvos_fb_lp,timed_endpoints,19571
+tarvos_fb_lp,wire_length_um,2.55525e+06
