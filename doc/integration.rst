@@ -1188,7 +1188,7 @@ changes that the chip sees are listed in the following table.
 21 The low-power derivative
 ===========================
 
-The low-power derivative (configuration ``tarvos_fb_lp``, layout lp-9)
+The low-power derivative (configuration ``tarvos_fb_lp``, layout lp-33)
 builds each 1024x64 SRAM from two 512x64 macros and enables only the
 macro that holds the word (specification, section 4). It replaces the
 103 MHz product in the chip: its function, ports, port cycles, register
@@ -1216,10 +1216,10 @@ when it takes the derivative.
    Constraints                  the product's (``constraints/func.sdc`` and ``shift.sdc`` at
                                 9.708 ns) and the product's port budgets; the hand-off's SDC
                                 and Liberty models are the derivative's own
-   Clock latency at the ports   slow: clk port registers 2.429 to 2.558 ns, reg_clk 2.506 to
-                                2.543 ns (product 2.498 to 2.609 and 2.513 to 2.539 ns); typ:
-                                1.512 to 1.600 and 1.554 to 1.579 ns; fast: 0.988 to 1.083 and
-                                1.039 to 1.052 ns
+   Clock latency at the ports   slow: clk port registers 2.513 to 2.609 ns, reg_clk 2.540 to
+                                2.618 ns (product 2.498 to 2.609 and 2.513 to 2.539 ns); typ:
+                                1.559 to 1.653 and 1.576 to 1.621 ns; fast: 1.022 to 1.127 and
+                                1.049 to 1.080 ns
    Test                         the same scan ports and eight chains, the same memory test with
                                 the same results at the register port
    ===========================  ===================================================================
@@ -1315,13 +1315,13 @@ the P2 reserved set at r + K_ext, and the counts N_FC and C_FC, which
 the counts of the public implementation confirm for the pilots' places
 and the 72 tones only.
 
-The views of release 1.10 were rebuilt from the new layouts in runs
-handoff-23 (product, both grades), handoff-24 (compact derivative) and
-handoff-25 (low-power derivative), and every check passed. Outlines,
-signal pins and supply pins are unchanged (51 and 53 supply shapes, and
-the low-power derivative's pin check against the product's abstract),
-and the timing models differ from release 1.9's by the layouts' own
-figures only. The low-power derivative's clk tree reaches 2.587 ns at
-the slow corner, within the limit of 2.7 ns, and its port registers lie
-in the window of Table 29.
+The views of release 1.12 come from runs handoff-26 (product, both
+grades, release 1.11's layout final-16), handoff-29 (compact derivative,
+compact-26) and handoff-30 (low-power derivative, lp-33), and every
+check passed. Outlines, signal pins and supply pins are unchanged (51
+and 53 supply shapes, and the low-power derivative's pin check against
+the product's abstract), and the timing models differ from release
+1.11's by the layouts' own figures only. The low-power derivative's clk
+tree reaches 2.646 ns at the slow corner, within the limit of 2.7 ns,
+and its port registers lie in the window of Table 29.
 

@@ -2677,6 +2677,8 @@ the attempts of lp-5 to lp-9 (section 16.11), and the synthesis spread of about
 the miss: two other writings of the select came to 344,776 and
 348,572 um2 of synthesis. The miss stands in ``tb/pending``, and the
 derivative is not signed off while it stands.
+Release 1.12 meets the goal with one multiplexer cell for each select
+and copies of the clock gates (section 19).
 
 16.4 SRAM read
 --------------
@@ -3297,7 +3299,7 @@ corner (2.802 ns against 2.7 ns), since the projector's branch for
 channel D, which drives 96 registers across a macro row from the gate
 in channel C, sets its tree's balance aim at 2.708 ns; both stand in
 ``tb/pending``. Its column gap now holds every gcell under 90%. The
-release notes, section 3, give every figure against release 1.9.
+release notes, section 4, give every figure against release 1.9.
 
 18 Release 1.11, register port crossing
 =======================================
@@ -3381,4 +3383,104 @@ parasitics, where the flow read 2.596 ns after three root delay cells,
 so compact-23 stands and the gap item is pending. The low-power
 derivative's gap reads 93% at eight gcells in the column that the west
 macros' edge cuts, and its clk tree now meets its limit and window.
+The release notes, section 3, give every figure.
+
+19 Release 1.12, low-power cell area and compact gap
+====================================================
+
+Release 1.12 brings the low-power derivative under its cell area limit
+and the compact derivative's column gap under its 90% target, both by
+changes to their layout flows alone. The RTL, the frozen RTL (commit
+6d6a968), the product's layout final-16 and its sign-off run
+signoff-24 stand. No port, register, cycle count, SRAM, outline or pin
+changes.
+
+19.1 Low-power read selects
+---------------------------
+
+Synthesis maps each of the 512 read selects of the SRAM wrappers to an
+AND2 or NOR2B and an A21O, 21.77 um2 a bit. Before global placement
+``flow/read_mux.tcl`` replaces each pair by one ``sg13g2_mux2_1``
+(18.14 um2) on the SRAM's select register and deletes the select
+buffers and inverters that it leaves without loads. Each multiplexer
+stands fixed midway between its SRAM's two macros at the x of its bit's
+pins until ``read_select.tcl`` releases it before detailed placement,
+so global placement draws the capture registers to it. Placed freely
+from the start, the multiplexers gathered east of the column gap, where
+global routing overflowed by 136 tracks (trial lp-20). The placer keeps
+the buffers and sizes of its late repair pass alone
+(``GPL_KEEP_OVERFLOW`` 0.2), with which lp-24 routed without overflow.
+
+19.2 Low-power clock gate copies
+--------------------------------
+
+The macro rows part the core into regions: the channels between facing
+rows and the north band. A clock gate whose bank has registers in two
+or more regions reached the far ones through branches across the macro
+rows, up to 0.6 ns after the local groups, and those branches set the
+balance aim of the whole tree. ``flow/gate_copies.tcl`` gives each such
+region a copy of the gate on the same clock, enable and test enable, at
+the centre of the region's registers, before the tree is built. On one
+placement the copies took the aim from 2.60 to 2.01 ns and the tree
+stage's balance cells from 320 to 96 (trials lp-22 and lp-27). The
+release layout has eight copies: three of the projector's gate and one
+each of the mapper's clock, settings and skid entry gates, the
+clipper's gate and the memory test unit's gate.
+
+A copy has no gate of the RTL to pair with, so the own proof of the
+final netlist against the frozen RTL gave no answer. For this
+derivative ``make equivalence-frozen`` first checks that each copy
+takes its gate's clock, enable and test enable through buffers and
+inverter pairs alone, replaces it by a buffer on the gate's output and
+proves that netlist (``scripts/merge_gate_copies.py``, which fails on a
+copy with another enable planted). Sign-off's equivalence check proves
+the final netlist itself.
+
+19.3 Compact gap and reg_clk root
+---------------------------------
+
+The compact derivative keeps twelve gcell rows above the stack free of
+cells (``GAP_MOUTH_ROWS`` 12), so that the VDD strap in the column gap
+takes no via stacks at the rails through the gap check's window and no
+register stands over it. That mouth moved the register port's clock
+gates and lengthened the reg_clk tree, and the ECO's first round, which
+chooses the root delay cells on nets that it reads without wires, read
+the port registers 0.12 ns early (compact-24). Where
+``ECO_ROOT_RECENTRE`` is set, the second ECO round reads the routed
+root chain once, works out its moves from the routed delay of each root
+cell and only then makes them. Only the compact derivative sets it.
+
+19.4 Checks and continuous integration
+--------------------------------------
+
+Two checks close gaps of release 1.11's verification: the drop-write
+bench places a dropped word in each cycle around the core access of a
+write to ``DROPPED``, and the read-gate check traces the enable of the
+core read data's clock gate in the netlists (verification, sections
+20.5 and 20.6). CI runs its steps in lanes side by side
+(``scripts/lanes.py``), the three mutant draws of sign-off on five
+cores each.
+
+19.5 Layouts
+------------
+
+The release layouts are final-16 (product, release 1.11), compact-26 and
+lp-33. The following table gives the figures of the two new layouts
+against release 1.11's.
+
+.. table:: Table 52. Release 1.12 layouts against release 1.11
+
+   ==============================  ==========================  ==========================
+   Figure                          Compact, compact-23 /       Low power, lp-17 /
+                                   compact-26                  lp-33
+   ==============================  ==========================  ==========================
+   Cell area                       421,403 / 421,030 um2       441,569 / 433,166 um2
+   Setup, slow, 9.708 ns           +1.227 / +0.875 ns          +0.960 / +0.677 ns
+   Hold, fast                      +0.080 / +0.076 ns          +0.080 / +0.079 ns
+   clk insertion, slow             2.569 / 2.619 ns            2.587 / 2.646 ns
+   reg_clk port registers, slow    2.539-2.582 /               2.506-2.543 /
+                                   2.463-2.516 ns              2.540-2.618 ns
+   Worst gcell of the column gap   97% / 60%                   93% / 100%
+   ==============================  ==========================  ==========================
+
 The release notes, section 2, give every figure.

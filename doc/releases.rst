@@ -14,8 +14,8 @@ Tarvos-FB is released as one flat block, ``tarvos_fb``, signed off at
 103 MHz and, on the same layout, as a 120 MHz grade. From release 1.4 a
 compact derivative in a square slot of 1,980 by 1,980 um is signed off
 at 103 MHz beside it, and from release 1.9 a low-power derivative on
-sixteen 512x64 SRAMs is built in the product's outline, not yet signed
-off. Each release was signed off in a clean-clone run
+sixteen 512x64 SRAMs is built in the product's outline, signed off
+from release 1.12. Each release was signed off in a clean-clone run
 and stays buildable from its commit with ``make signoff`` (``git
 checkout 97aab5a && make signoff`` rebuilds release 1.6). The releases,
 their layouts and the runs that signed them off are given in the
@@ -26,6 +26,9 @@ following table.
    =======  =======  ==============================  ==============  ============  ======================
    Release  Commit   Subject                         Findings        Layouts       Sign-off runs
    =======  =======  ==============================  ==============  ============  ======================
+   1.12     7574fa0  low-power derivative under      none            final-16,     signoff-26, signoff-27,
+                     its cell area limit, compact                    compact-26,   release-35, release-36
+                     column gap, two checks                          lp-33
    1.11     a8ead44  register port crossing,         none            final-16,     signoff-24, release-31
                      DROPPED clear and projector                     compact-23,   to release-34
                      checks mended, four layouts                     lp-17
@@ -61,10 +64,192 @@ following table.
 The findings are those of the design review, each with its fix and the
 test or run that covers it.
 
-2 Release 1.11, register port crossing
-======================================
+2 Release 1.12, low-power cell area and compact gap
+===================================================
 
 2.1 Changes
+-----------
+
+Release 1.12 changes the layout flows of the two derivatives and adds
+two checks. The RTL, the frozen RTL (commit 6d6a968) and the product's
+layout final-16 with its sign-off run signoff-24 are release 1.11's
+(plan, section 19; verification, sections 20.5 and 20.6). The changes
+are the following:
+
+- Low-power derivative: each read select is one multiplexer cell, held
+  beside its bit's SRAM pins through global placement
+  (``flow/read_mux.tcl``), the placer keeps the buffers and sizes of its
+  late repair pass alone, and each region of a clock gate's bank that
+  the macro rows part has a copy of the gate (``flow/gate_copies.tcl``),
+  which takes the tree's balance aim from 2.60 to 2.01 ns. The layout
+  lp-33 holds 433,166 um2 of cells against the limit of 436,113 um2,
+  and the derivative is signed off.
+- Compact derivative: a gap mouth of twelve gcell rows, and an ECO
+  round that sets the reg_clk root delay cells by their routed delays
+  (``ECO_ROOT_RECENTRE``). The column gap's worst gcell falls from 97%
+  to 60% with reg_clk's port registers at 2.463 to 2.516 ns.
+- Checks: ``make drop-write-check`` runs the interface's row on words
+  dropped around a write to ``DROPPED``, and ``make read-gate-check``
+  traces the enable of the core read data's clock gate in the netlists,
+  each with its planted faults.
+- CI runs its steps in lanes side by side (``scripts/lanes.py``).
+- Documents: the integration sheet gives the low-power derivative's
+  clock latency at its ports as its release layout has it.
+
+Ports, registers, port cycles, throughput, the memory test, scan,
+modes, clocks, outlines, pins and the SRAMs are unchanged.
+
+2.2 Sign-off and hand-off
+-------------------------
+
+The release layouts are final-16 (product, release 1.11), compact-26
+and lp-33. The clean-clone run signoff-26, a fresh clone of commit
+5a79b2b, built the three layouts, found the product's and the
+low-power derivative's final DEFs equal to signoff-24's, and ran
+``make signoff-layout`` for the compact derivative: SIGNOFF PASS in
+tarvos_fb_compact with 28 checks, and the own checks 12 of 12. The
+clean-clone run signoff-27, a fresh clone of the tree of commit
+6177067, built the three layouts again, found the product's and the
+compact derivative's final DEFs equal to signoff-24's and signoff-26's,
+and ran ``make signoff-layout`` for the low-power derivative. Every
+check of sign-off passed but the goals, which failed on the pending row
+of the cell area goal alone, since nothing failed under it any more.
+Commit 7574fa0 removes that row. The own checks passed 22 of 23, the
+column gap check failing on its pending item (section 2.5). Each run
+renewed its configuration's record in ``runs/signoff.csv``.
+
+The release runs, ``signoff run --release`` in the workspace with the
+clones' records and layouts equal to theirs, gave SIGNOFF PASS with all
+30 checks for tarvos_fb_compact (release-35) and tarvos_fb_lp
+(release-36). The product's release runs release-31 and release-32 of
+release 1.11 stand.
+
+``make handoff`` built the views of both layouts, and every check
+passed: handoff-29 (compact, 33 views, 53 supply shapes unchanged) and
+handoff-30 (low-power derivative, 33 views). The product's views of
+handoff-26 stand.
+
+2.3 Own checks and goals
+------------------------
+
+The following table sets the two layouts against release 1.11. Every
+figure comes from the sign-off runs signoff-26, signoff-27 and
+signoff-24 and their own checks.
+
+.. table:: Table 2. Release 1.12 against release 1.11
+
+   ==================================  ===========================  ===========================
+   Figure                              Compact, 1.11 / 1.12         Low power, 1.11 / 1.12
+   ==================================  ===========================  ===========================
+   Setup, slow, 9.708 ns               +1.227 / +0.875 ns           +0.960 / +0.677 ns
+   SRAM read, slow, 9.708 ns           +1.497 / +1.477 ns           +2.054 / +1.347 ns
+   Hold, fast                          +0.080 / +0.076 ns           +0.080 / +0.079 ns
+   Cell area (goal 422,000; low power  421,403 / 421,030 um2        441,569 (missed) / 433,166
+   436,113 um2)                                                     um2
+   Synthesized cells                   20,176 / 20,176              21,330 / 21,330
+   Hold buffers                        1,017, 2.00% / 1,013, 2.02%  881, 1.66% / 665, 1.28%
+   Worst gcell of the column gap       97% (missed) / 60%           93% / 100% (missed)
+   Power by sign-off, 103 MHz          8.49 / 8.56 mW               9.20 / 8.96 mW
+   Clock, sequential, combinational,   2.34, 4.23, 1.31, 0.61 /     2.87, 4.27, 1.54, 0.52 /
+   macros, mW                          2.39, 4.23, 1.32, 0.61       2.69, 4.25, 1.50, 0.52
+   Power per access (goal 11.5 mW)     13.75 / 13.81 mW             13.25 / 13.02 mW
+   Macros per access (goal 8.0 mW)     5.87 / 5.87 mW               4.57 / 4.57 mW
+   Static IR drop, workload            0.041% / 0.041%              0.049% / 0.067%
+   Final netlist against its RTL and   equal                        equal (the frozen RTL: with
+   the frozen RTL                                                   the gate copies joined)
+   ==================================  ===========================  ===========================
+
+The low-power derivative's cell area falls by 8,403 um2: 2,041 um2 in
+the clock tree, 2,858 um2 in buffers, 1,889 um2 in logic and 1,775 um2
+in hold buffers (runs record of the trials). Its clock power falls by
+0.18 mW with fewer balance cells. Its setup slack falls by 0.28 ns and
+its SRAM read slack by 0.71 ns, a change that was not traced path by
+path. The compact derivative's setup slack falls by
+0.35 ns with the placement that the twelve-row mouth gives. Every
+configuration still misses the per-access power goal (``tool:`` row of
+``tb/pending``).
+
+The clock trees, by ``make check-clocks`` on sign-off's parasitics,
+give the following figures: clk insertion over every sink, skew and the
+port registers, then reg_clk's insertion. The product's are release
+1.11's (section 3.3, Table 6).
+
+.. table:: Table 3. Clock figures of release 1.12
+
+   =======  ==============================  ==============================
+   Corner   Compact (compact-26)            Low power (lp-33)
+   =======  ==============================  ==============================
+   slow     2.146-2.619 / 0.473 /           2.161-2.646 / 0.486 /
+            2.437-2.605; 2.463-2.516 ns     2.513-2.609; 2.540-2.618 ns
+   typ      1.315-1.635 / 0.320 /           1.325-1.696 / 0.370 /
+            1.501-1.605; 1.519-1.560 ns     1.559-1.653; 1.576-1.621 ns
+   fast     0.855-1.093 / 0.238 /           0.864-1.158 / 0.293 /
+            0.984-1.081; 1.001-1.038 ns     1.022-1.127; 1.049-1.080 ns
+   =======  ==============================  ==============================
+
+2.4 Checks
+----------
+
+Release 1.12 adds the following make targets.
+
+.. table:: Table 4. Checks of release 1.12
+
+   =============================  ==================================================================
+   Target                         What it does
+   =============================  ==================================================================
+   make drop-write-check          a dropped word on either loop bus or both in each cycle from six
+                                  before to three after the core access of a write to ``DROPPED``,
+                                  in the start hold-off and after it, judged by reading ``DROPPED``,
+                                  at two lanes and one, in the simulator and in Verilator
+   make drop-write-planted        the drop-write check on six copies of the RTL with the clear
+                                  planted late or held, and with every word a cycle off its place;
+                                  all seven are caught
+   make read-gate-check           the enable of the core read data's clock gate traced to flops in
+                                  the synthesized and final netlists: the AND of the request
+                                  synchronizer's second stage and the idle flag, both cleared by
+                                  the core reset
+   make read-gate-planted         the read-gate check on netlists with the idle flag inverted, the
+                                  access from the inverted acknowledge, a hazard term and a lost
+                                  reset; all are caught
+   =============================  ==================================================================
+
+CI (``make ci``) runs both pairs of targets, the read-gate check on the
+synthesized and placed netlists, and runs its steps in lanes side by
+side, the three mutant draws of sign-off on five cores each. Run ci-36
+at commit 9dde5e2, a fresh clone with an empty HOME, passed 4 of 4
+steps in 1,715 s with two layout runs beside it (ci-place 92 s,
+ci-function 1,563 s, ci-equivalence 14 s, ci-early 46 s), against
+ci-35's 2,224 s, with the mutant draws on four cores each. Its mutant
+draws gave 29 of 30 and 19 of 20 over all modules, 27 of 30 and 20 of
+20 in the memory test unit, and 30 of 30 and 20 of 20 in the low-power
+derivative's buffer and wrapper, as in release 1.11.
+
+2.5 Open items
+--------------
+
+- The low-power derivative's column gap holds 6 gcells over the 90%
+  target, at most 100% in the north band about two gcell rows above
+  its mouth (``tb/pending``); release 1.11's lp-17 held 8 gcells at
+  most 93%. A mouth of ten rows held it at 93% but took the cell area
+  over its limit (trial lp-34). The cause was not traced.
+- The low-power derivative's own proof against the frozen RTL takes the
+  final netlist with its gate copies joined by a script that checks
+  their structure, since the proof of the netlist as it stands gave no
+  answer; sign-off's equivalence check proves the final netlist itself.
+- The drop-write check runs on the RTL only, at one ``clk`` period and
+  phase, and the read-gate check is one of structure, not of timing
+  (verification, section 20.4).
+- ``reset_tones`` is not in ``make reset-random`` (verification,
+  section 20.4).
+- CI took 1,715 s in ci-36, with two layout runs beside it, against
+  its aim of 20 minutes.
+- Every other open item of release 1.11 (section 3.5) stands.
+
+
+3 Release 1.11, register port crossing
+======================================
+
+3.1 Changes
 -----------
 
 Release 1.11 mends three faults of release 1.10's RTL and lays out the
@@ -99,7 +284,7 @@ the following:
 Ports, registers, port cycles, throughput, the memory test, scan,
 modes, clocks, outlines, pins and the SRAMs are unchanged.
 
-2.2 Sign-off and hand-off
+3.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-16 (product), compact-23 and lp-17, built
@@ -112,7 +297,7 @@ outside the workspace) and SIGNOFF OPEN in tarvos_fb_lp, whose cell
 area goal stands on its row of ``tb/pending``. The own checks passed
 28 of 28 for the product, 11 of 12 for the compact derivative and 22
 of 23 for the low-power derivative, each failing its column gap check
-on a pending item (section 2.5). The three final DEFs equal the
+on a pending item (section 3.5). The three final DEFs equal the
 workspace's, and each run renewed its configuration's record in
 ``runs/signoff.csv``.
 
@@ -143,14 +328,14 @@ product passes its 392 items (16 short straps listed), the models in
 both modes at every corner match flat timing, and the stand-alone
 constraints' pessimism is at most 1 ps.
 
-2.3 Own checks and goals
+3.3 Own checks and goals
 ------------------------
 
 The following table sets each layout against release 1.10. Every figure
 comes from the sign-off runs of signoff-24 and signoff-22, and the
 per-access figures from ``make sram-power`` on them.
 
-.. table:: Table 2. Release 1.11 against release 1.10
+.. table:: Table 5. Release 1.11 against release 1.10
 
    ==================================  =======================  =======================  =======================
    Figure                              Product, 1.10 / 1.11     Compact, 1.10 / 1.11     Low power, 1.10 / 1.11
@@ -187,7 +372,7 @@ balance aim by 0.20 ns (2.507 against 2.708 ns): its clk tree reaches
 2.587 ns with port registers at 2.429 to 2.558 ns, inside the limit and
 window that release 1.10 missed. Lp-17 holds 644 um2 more cell area
 than lp-10 and 0.07 ns less setup slack; how much of either the read
-selects beside their pins (section 2.1) take was not separated from
+selects beside their pins (section 3.1) take was not separated from
 the RTL's share. The compact derivative's hold buffers rise from 844 to
 1,017 (2.00%, goal 3%). Every configuration misses the per-access goal
 as in release 1.10 (``tool:`` row of ``tb/pending``). The workload
@@ -198,7 +383,7 @@ The clock trees, by ``make check-clocks`` on sign-off's parasitics,
 give the following figures: clk insertion over every sink, skew and the
 port registers, then reg_clk's insertion.
 
-.. table:: Table 3. Clock figures of release 1.11
+.. table:: Table 6. Clock figures of release 1.11
 
    =======  ==============================  ==============================  ==============================
    Corner   Product (final-16)              Compact (compact-23)            Low power (lp-17)
@@ -211,12 +396,12 @@ port registers, then reg_clk's insertion.
             1.028-1.107; 1.041-1.053 ns     0.972-1.069; 1.050-1.067 ns     0.988-1.083; 1.039-1.052 ns
    =======  ==============================  ==============================  ==============================
 
-2.4 Checks
+3.4 Checks
 ----------
 
 Release 1.11 adds the following make targets and runs.
 
-.. table:: Table 4. Checks of release 1.11
+.. table:: Table 7. Checks of release 1.11
 
    =============================  ==================================================================
    Target                         What it does
@@ -244,7 +429,7 @@ the sixth sign-off bench, took 1,256 s of it. Run ci-34 at commit
 memory test unit, and 30 of 30 and 20 of 20 in the low-power
 derivative's buffer and wrapper, as in release 1.10.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 - The low-power derivative's cell area goal is missed: 441,569 against
@@ -256,30 +441,26 @@ derivative's buffer and wrapper, as in release 1.10.
 - The compact derivative's column gap holds 3 gcells over the 90%
   target, at most 97%, in the north band over the gap's VDD strap
   (``tb/pending``); the twelve-row mouth that took it out lengthened
-  the reg_clk tree past its limit (section 2.2).
+  the reg_clk tree past its limit (section 3.2).
 - The testbench cannot place a write to ``DROPPED`` at a known core
   access cycle, so the outcome of a drop in the write's own cycle
-  (interface, Table 6) was stated but not run at the release. The core
-  access from a reset-cleared idle flag rested on reasoning, since a
-  zero-delay simulation cannot show the gate glitch that it removes.
-  Since the release a bench of its own runs the first on the RTL
-  (``make drop-write-check``), and a structural check of the netlists
-  the second (``make read-gate-check``); neither simulates timing
-  (verification, sections 20.5 and 20.6).
+  (interface, Table 6) is stated but not run. The core access from a
+  reset-cleared idle flag rests on reasoning, since a zero-delay
+  simulation cannot show the gate glitch that it removes.
   ``reset_tones`` is not in ``make reset-random``, where a random start
   with the datapath reset released and no reset edge fires its check at
   the first edge (verification, section 20.4).
 - The crossing check runs at one clock period and phase by default and
   reads the front end's flops by name, so it is no sign-off bench.
 - CI takes 2,224 s against its aim of 20 minutes (ci-35).
-- Every open item of release 1.10 (section 3.5) stands but the
+- Every open item of release 1.10 (section 4.5) stands but the
   low-power derivative's clock insertion, which now meets its limit and
   window.
 
-3 Release 1.10, frame closing symbol
+4 Release 1.10, frame closing symbol
 ====================================
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.10 builds the frame closing symbol, which release 1.9 left to
@@ -313,7 +494,7 @@ changes are the following:
 Ports, port cycles, the other registers, throughput, the memory test,
 scan, modes, clocks, outlines, pins and the SRAMs are unchanged.
 
-3.2 Sign-off and hand-off
+4.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-15 (product), compact-22 and lp-10, built
@@ -324,7 +505,7 @@ and gave SIGNOFF PASS in tarvos_fb, tarvos_fb_120 and tarvos_fb_compact
 and SIGNOFF OPEN in tarvos_fb_lp, whose cell area goal stands on its row
 of ``tb/pending``. The own checks passed 28 of 28 (product), 12 of 12
 (compact) and 22 of 23 for the low-power derivative, whose clock check failed on its
-pending item (section 3.5), so the run's exit status is 2 for the low-power derivative. The three final
+pending item (section 4.5), so the run's exit status is 2 for the low-power derivative. The three final
 DEFs equal the workspace's. Each run renewed its configuration's record
 in ``runs/signoff.csv``, since the new RTL moves the timed and excepted
 endpoints (4,004 against 3,992) and the compact derivative's setup slack
@@ -346,14 +527,14 @@ product passes its 392 items (16 short straps listed), the models in
 both modes at every corner match flat timing, and the stand-alone
 constraints' pessimism is at most 1 ps.
 
-3.3 Own checks and goals
+4.3 Own checks and goals
 ------------------------
 
 The following table sets each layout against release 1.9. Every figure
 comes from the sign-off runs of signoff-22 and signoff-21, and the
 per-access figures from ``make sram-power`` on them.
 
-.. table:: Table 5. Release 1.10 against release 1.9
+.. table:: Table 8. Release 1.10 against release 1.9
 
    ==================================  =======================  =======================  =======================
    Figure                              Product, 1.9 / 1.10      Compact, 1.9 / 1.10      Low power, 1.9 / 1.10
@@ -390,7 +571,7 @@ asks of the tree's balance; its sequential and combinational power rise
 by 0.01 mW each. The low-power derivative's clock rises by 0.26 mW: its tree has 62 more
 balance delay cells (284 against 222) and 27 more of the larger leaf
 buffers, since its balance aim rose from 2.480 to 2.708 ns behind the
-projector's branch for channel D (section 3.5), and its hold buffers
+projector's branch for channel D (section 4.5), and its hold buffers
 rose from 737 to 918. Every configuration misses the per-access goal
 as in release 1.9 (``tool:`` row of ``tb/pending``). The workload keeps
 ``CLOSING`` clear, so the census (26,416.8 accesses a symbol) and the
@@ -400,7 +581,7 @@ The clock trees, by ``make check-clocks`` on sign-off's parasitics,
 give the following figures: clk insertion over every sink, skew and the
 port registers, then reg_clk's insertion.
 
-.. table:: Table 6. Clock figures of release 1.10
+.. table:: Table 9. Clock figures of release 1.10
 
    =======  ==============================  ==============================  ==============================
    Corner   Product (final-15)              Compact (compact-22)            Low power (lp-10)
@@ -418,7 +599,7 @@ The worst path of each class at the slow corner (``make path-classes``
 on sign-off's parasitics) is given against release 1.9 in the following
 table.
 
-.. table:: Table 7. Worst path of each class, slow corner, release 1.9 / 1.10
+.. table:: Table 10. Worst path of each class, slow corner, release 1.9 / 1.10
 
    ===================  ====================  ====================  ====================  ====================
    Class                Product, 9.708 ns     Product, 8.333 ns     Compact, 9.708 ns     Low power, 9.708 ns
@@ -446,12 +627,12 @@ to its lists. The closing logic measured +1,050 um2 at whole-block
 synthesis (synth-38) and +954 um2 in the product's layout, against the
 plan's estimate of about 1,000 um2.
 
-3.4 Checks
+4.4 Checks
 ----------
 
 Release 1.10 adds the following make targets and draws.
 
-.. table:: Table 8. Checks of release 1.10
+.. table:: Table 11. Checks of release 1.10
 
    =============================  ==================================================================
    Target                         What it does
@@ -477,7 +658,7 @@ Its mutant draws gave 29 of 30 and 19 of 20 over all modules, 27 of 30
 and 20 of 20 in the memory test unit, and 30 of 30 and 20 of 20 in the
 low-power derivative's buffer and wrapper, as in release 1.9.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 - The low-power derivative's cell area goal is missed: 440,925 against
@@ -496,13 +677,13 @@ low-power derivative's buffer and wrapper, as in release 1.9.
   lists as the generator; no run resets the block in a write to
   ``CLOSING``, and the testbench's read-back of the settings registers
   after a reset in a transfer leaves ``CLOSING`` out (review finding C2).
-- Every open item of release 1.9 (section 4.5) stands but the low-power
+- Every open item of release 1.9 (section 5.5) stands but the low-power
   derivative's column gap, which now holds every gcell under 90%.
 
-4 Release 1.9, the low-power derivative
+5 Release 1.9, the low-power derivative
 =======================================
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.9 adds a fourth configuration, the low-power derivative
@@ -541,7 +722,7 @@ Function, ports, port cycles, registers, throughput, the memory test
 and its results, scan ports and chains, modes and clocks are the
 product's. The 120 MHz grade is the product's only.
 
-4.2 Sign-off and hand-off
+5.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 and compact-21 of release 1.8 and
@@ -576,14 +757,14 @@ pessimism (at most 1 ps). The product's and the compact derivative's
 views stand from handoff-20 and handoff-21, since their layouts are
 unchanged.
 
-4.3 Own checks and goals
+5.3 Own checks and goals
 ------------------------
 
 The following table gives the derivative's own checks and goals against
 the product's. Every figure of the derivative comes from the sign-off
 of lp-9 unless the last column names another run.
 
-.. table:: Table 9. Own checks and goals of the low-power derivative
+.. table:: Table 12. Own checks and goals of the low-power derivative
 
    ==================================  ======================  ====================  ====================  ============
    Check or goal                       Limit                   Product (final-14)    Derivative (lp-9)     Run
@@ -620,7 +801,7 @@ of lp-9 unless the last column names another run.
 The following table sets the derivative against the product at
 103 MHz (final-14, signoff-20).
 
-.. table:: Table 10. The low-power derivative against the product
+.. table:: Table 13. The low-power derivative against the product
 
    ====================================  ===========================  ===========================
    Figure                                Product (final-14)           Derivative (lp-9)
@@ -648,7 +829,7 @@ The following table sets the derivative against the product at
 The worst path of each class at the slow corner (``make path-classes``
 on sign-off's parasitics) is given in the following table.
 
-.. table:: Table 11. Worst path of each class at 9.708 ns, slow corner
+.. table:: Table 14. Worst path of each class at 9.708 ns, slow corner
 
    ===================  ====================  ====================
    Class                Product (final-14)    Derivative (lp-9)
@@ -669,12 +850,13 @@ on sign-off's parasitics) is given in the following table.
 
 .. image:: images/tarvos_fb_lp_final.png
    :width: 200
-   :alt: Final layout of the low-power derivative (lp-9)
+   :alt: Final layout of the low-power derivative
 
-The final layout of the derivative (lp-9), with its sixteen macros in
-eight rows and the logic in the channels and the north band.
+The final layout of the derivative's current release (lp-33, release
+1.12), with its sixteen macros in eight rows and the logic in the
+channels and the north band.
 
-4.4 Checks
+5.4 Checks
 ----------
 
 Release 1.9 adds the following make targets. ``make checks
@@ -683,7 +865,7 @@ derivative, the SRAM model check of both sizes, the access count with
 its plants and scoreboard, the power-up runs, the assertion plants, the
 wrapper check and the pin check with their plants.
 
-.. table:: Table 12. Checks of release 1.9
+.. table:: Table 15. Checks of release 1.9
 
    ========================  ==================================================================
    Target                    What it does
@@ -706,7 +888,7 @@ ci-31 at commit 5eba3ff, which holds the release's code and records
 (ci-place 35 s, ci-function 927 s, ci-equivalence 17 s, ci-early
 53 s).
 
-4.5 Open items
+5.5 Open items
 --------------
 
 - The derivative's cell area goal is missed: 439,662 against
@@ -720,12 +902,12 @@ ci-31 at commit 5eba3ff, which holds the release's code and records
   configuration.
 - The detection of the wrapper's select faults by the memory test rests
   on review runs; the wrapper check runs one seed.
-- Every open item of release 1.8 (section 5.6) stands.
+- Every open item of release 1.8 (section 6.6) stands.
 
-5 Release 1.8, the standard's 8K carrier map
+6 Release 1.8, the standard's 8K carrier map
 ============================================
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Since release 1.0 the continual pilot sets, the reserved carriers and
@@ -760,7 +942,7 @@ The derivative's layout came to 422,922 um2 with the new RTL, over the
 goal of 422,000 um2, and now recovers area before its tree-stage repair
 (plan, section 15.4): 420,142 um2 at +1.052 ns of setup slack.
 
-5.2 Sign-off and hand-off
+6.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-14 (product) and compact-21 (derivative).
@@ -794,7 +976,7 @@ for each path group in the order of the groups; it now takes each
 port's path of least slack (run handoff-18 showed it on the release 1.7
 layouts).
 
-5.3 Own checks and goals
+6.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -802,7 +984,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.8 alone. Every figure comes from signoff-20 unless the last
 column names another run.
 
-.. table:: Table 13. Own checks and goals of release 1.8
+.. table:: Table 16. Own checks and goals of release 1.8
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -843,7 +1025,7 @@ column names another run.
 
 The macros' figures are counted once per access (``make sram-power``).
 
-5.4 Against release 1.7
+6.4 Against release 1.7
 -----------------------
 
 The figures of release 1.8 against those of release 1.7 are given in the
@@ -857,7 +1039,7 @@ The clock figures of the release layouts (``make check-clocks``,
 insertion over every sink, skew, and the port registers at the slow
 corner) are given in the following table.
 
-.. table:: Table 14. Clock figures of release 1.8
+.. table:: Table 17. Clock figures of release 1.8
 
    ==========  ==========================================  =========================================
    Corner      Product: clk sinks / skew / ports; reg_clk  Derivative: clk sinks / skew / ports;
@@ -871,7 +1053,7 @@ corner) are given in the following table.
                1.047-1.085 ns                              1.040-1.060 ns
    ==========  ==========================================  =========================================
 
-5.5 Checks
+6.5 Checks
 ----------
 
 Release 1.8 adds the following make targets. ``make checks`` runs the
@@ -881,7 +1063,7 @@ run against release 1.6 (``make diff-check``) has left ``make checks``
 and the CI, since every pilot now differs; its result stands for
 release 1.7.
 
-.. table:: Table 15. Checks of release 1.8
+.. table:: Table 18. Checks of release 1.8
 
    ========================  ==================================================================
    Target                    What it does
@@ -903,7 +1085,7 @@ draw. It passed 4 of 4 steps in 882 s in run ci-28 at commit 2257793, and in
 657 s in run ci-29 at commit 610e7b8, which holds the release's
 documents.
 
-5.6 Open items
+6.6 Open items
 --------------
 
 - The power goals are missed by the per-access count, as in release
@@ -917,14 +1099,14 @@ documents.
   K_ext / Dx term of the reserved shift (PP7 and PP8), the group-2
   inversion of continual pilots, the reference offset and P2 pilot
   signs, and the frame closing symbols, which the block does not build.
-- Every other open item of release 1.7 (section 6.8) stands, but the
+- Every other open item of release 1.7 (section 7.8) stands, but the
   derivative's shift-mode timing model (closed) and the stand-in
   tables (replaced).
 
-6 Release 1.7, SRAM access energy
+7 Release 1.7, SRAM access energy
 =================================
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.7 is the power release that follows the ``tool:`` row of
@@ -958,7 +1140,7 @@ equivalence-frozen`` proves each final netlist equal to it. It
 supersedes the frozen RTL of release 1.5 (commit 43e3587), which made
 every access.
 
-6.2 Sign-off and hand-off
+7.2 Sign-off and hand-off
 -------------------------
 
 The release layouts are final-13 (product) and compact-18 (derivative).
@@ -987,7 +1169,7 @@ ps (fast) more recovery time at ``rst_n`` than flat timing does, against
 a tolerance of 20 ps. Every other check passed, and the supply pins of
 both layouts equal release 1.6's.
 
-6.3 Own checks and goals
+7.3 Own checks and goals
 ------------------------
 
 The README's table gives the specification's targets. The following
@@ -995,7 +1177,7 @@ table gives the own checks of the layouts, the footprint and the goals
 of release 1.7 alone. Every figure comes from signoff-18 unless the last
 column names another run.
 
-.. table:: Table 16. Own checks and goals of release 1.7
+.. table:: Table 19. Own checks and goals of release 1.7
 
    ==================================  ======================  ====================  ==================  ===================  ============
    Check or goal                       Limit                   Product, 103 MHz      Product, 120 MHz    Derivative, 103 MHz  Run
@@ -1041,7 +1223,7 @@ column names another run.
 The macros' figures are counted once per access (``make sram-power``).
 The current density is an own check against the technology LEF.
 
-6.4 Against release 1.6
+7.4 Against release 1.6
 -----------------------
 
 The figures of release 1.7 against those of release 1.6 are given in the
@@ -1053,7 +1235,7 @@ access counts are averages over the workload's symbols, rounded. The
 path figures are the worst setup path of each class at the slow corner
 at 9.708 ns.
 
-.. table:: Table 17. Release 1.7 against release 1.6
+.. table:: Table 20. Release 1.7 against release 1.6
 
    ============================================  ===================  ===================  ===================  ===================
    Figure                                        Product, 1.6         Product, 1.7         Derivative, 1.6      Derivative, 1.7
@@ -1094,7 +1276,7 @@ network fell to 2.02 mW from 2.27 mW. The cause of the fall was not
 traced, so the item is closed by the figure and not by a fix (plan,
 section 14.7).
 
-6.5 Product and derivative
+7.5 Product and derivative
 --------------------------
 
 The two layouts of release 1.7 are compared at 103 MHz in the following
@@ -1102,7 +1284,7 @@ table (signoff-18). The path classes are the worst setup path of each
 class at the slow corner from ``make path-classes`` on sign-off's
 parasitics (plan, section 14.7).
 
-.. table:: Table 18. Product and derivative at 103 MHz, release 1.7
+.. table:: Table 21. Product and derivative at 103 MHz, release 1.7
 
    ===========================================================  ========================================  ========================================
    Figure                                                       Product                                   Derivative
@@ -1131,7 +1313,7 @@ parasitics (plan, section 14.7).
 The buffer requests are the paths from the loop, the projector and the
 mapper into the buffers' registers.
 
-6.6 Pictures
+7.6 Pictures
 ------------
 
 Both layouts hold the eight SRAMs in four rows at the south-west, with
@@ -1146,7 +1328,8 @@ in channel B. The derivative's final layout is shown in Figure 1.
    :width: 300px
    :alt: Final layout of tarvos_fb_compact
 
-   Figure 1. Compact derivative, 1,980 by 1,980 um (run compact-18)
+   Figure 1. Compact derivative, 1,980 by 1,980 um (layout compact-26
+   of release 1.12)
 
 Figures 2 and 3 give the share of the vertical tracks (Metal2 and
 Metal4) that global routing uses in each gcell, blue at none, green at
@@ -1166,7 +1349,7 @@ straps' via stacks. ``make gap-picture`` draws them.
 
    Figure 3. Vertical track usage of the derivative after global routing (run compact-18)
 
-6.7 Checks
+7.7 Checks
 ----------
 
 The checks of the SRAM accesses and the power figures of release 1.7 are
@@ -1178,7 +1361,7 @@ the product it adds the clock-ratio runs, the SRAM model check at its
 full draw and the RTL checks of release 1.7 (differential run, access
 count and scoreboard with their plants, power-up runs, assertions).
 
-.. table:: Table 19. Checks of release 1.7
+.. table:: Table 22. Checks of release 1.7
 
    ======================  ==================================================================
    Target                  What it does
@@ -1209,7 +1392,7 @@ power-up runs and the assertion plants, the equivalence of both placed
 netlists with the RTL, and the early sign-off checks on both placed DEFs
 (the product's at both periods).
 
-6.8 Open items
+7.8 Open items
 --------------
 
 Two goals of the release are missed, and the ``tool:`` row of
@@ -1284,7 +1467,7 @@ The other open items are the following:
 - The frozen-RTL check and the differential run need git history, so the
   frozen check is not in CI (the differential run's short draw is).
 
-7 Release 1.6, gap margin and shared tie cells
+8 Release 1.6, gap margin and shared tie cells
 ==============================================
 
 Release 1.6 gives the column gap between the macro columns its margin,
@@ -1296,7 +1479,7 @@ final-12 and compact-17 were signed off in the clean-clone run
 signoff-17 and the release runs release-14 to release-16, and their
 views were built in runs handoff-14 and handoff-15. The product's clock
 power was left open at +0.08 mW over release 1.5, and release 1.7 closed
-that item (section 6.4). The placed product of release 1.6 is shown in
+that item (section 7.4). The placed product of release 1.6 is shown in
 Figure 4.
 
 .. figure:: images/tarvos_fb_placed.png
@@ -1310,7 +1493,7 @@ registers in the east column, and the mapper, clipper and register port
 in the north region. The column gap and the tie nets are checked by the
 make targets in the following table.
 
-.. table:: Table 20. Checks of the column gap and the tie nets
+.. table:: Table 23. Checks of the column gap and the tie nets
 
    ==================  ======================================================================
    Target              What it does
@@ -1322,7 +1505,7 @@ make targets in the following table.
                        the gap
    ==================  ======================================================================
 
-8 Release 1.5, memory BIST
+9 Release 1.5, memory BIST
 ==========================
 
 Release 1.5 adds the memory BIST, which is started and read through the
@@ -1335,7 +1518,7 @@ signoff-15 and the release runs release-11 to release-13. The memory
 BIST and the testbench's SRAM model are checked by the make targets in
 the following table.
 
-.. table:: Table 21. Checks of the memory BIST
+.. table:: Table 24. Checks of the memory BIST
 
    ======================  ==================================================================
    Target                  What it does
@@ -1347,8 +1530,8 @@ the following table.
    make test-power         power of the final layout during the memory test, at both periods
    ======================  ==================================================================
 
-9 Release 1.4, compact derivative
-=================================
+10 Release 1.4, compact derivative
+==================================
 
 Release 1.4 adds the compact derivative of the same design in a square
 slot of 1,980 by 1,980 um, signed off at 103 MHz beside the product
@@ -1359,7 +1542,7 @@ signoff-13 and the release runs release-8 to release-10, and their views
 were built in runs handoff-8 and handoff-9. Layout targets take
 ``VARIANT=compact`` for the derivative.
 
-10 Release 1.3, 120 MHz grade
+11 Release 1.3, 120 MHz grade
 =============================
 
 Release 1.3 signs off the product's layout as a 120 MHz grade (design
@@ -1370,7 +1553,7 @@ bench-120`` runs the testbench runs that the clock ratio can change at
 8.333 ns, and ``make xcheck-120`` the four-state reset check at that
 period.
 
-11 Release 1.2, clipped-sample count
+12 Release 1.2, clipped-sample count
 ====================================
 
 Release 1.2 adds the clipped-sample count as an ECO on the release 1.1
@@ -1379,7 +1562,7 @@ section 11). The clean-clone run signoff-10 rebuilt the release 1.1
 database and applied the ECO (layout eco-1), and the release run
 release-5 signed it off with the ECO's own configuration.
 
-12 Release 1.1, power recovery
+13 Release 1.1, power recovery
 ==============================
 
 Release 1.1 is the power recovery (design review, section 4, plan,
@@ -1387,7 +1570,7 @@ section 8, and integration sheet, section 11). Its layout final-8 was
 signed off in the clean-clone run signoff-9 and the release run
 release-4.
 
-13 Release 1.0, first release
+14 Release 1.0, first release
 =============================
 
 Release 1.0 is the first full pass to GDS with sign-off, and the RTL

@@ -1901,9 +1901,11 @@ netlists of run rgate-1 (commit d97036a) were built in the workspace
 with ``make final VARIANT=product THREADS=4`` and equal those of
 final-16 in the clean clone cc24 byte for byte. Run rgate-2 read the
 clone's placed netlists, which CI checks, and the derivatives' final
-netlists of compact-23 and lp-17.
+netlists of compact-23 and lp-17. Run rgate-3 read the final netlists
+of release 1.12's compact-26 and lp-33 from the clean clones of
+signoff-26 and signoff-27.
 
-.. table:: Table 30. Read-gate check of the netlists of release 1.11
+.. table:: Table 30. Read-gate check of the netlists of releases 1.11 and 1.12
 
    ==============================  =======  ======================  ===================  ======
    Netlist                         Run      Enable                  Reset paths, cells   Result
@@ -1914,6 +1916,8 @@ netlists of compact-23 and lp-17.
    Compact, placed and final       rgate-2  nand2 and inverter      13 and 12            passes
    Low power, placed               rgate-2  and2                    22 and 22            passes
    Low power, final (lp-17)        rgate-2  and2                    23 and 23            passes
+   Compact, final (compact-26)     rgate-3  nand2 and inverter      11 and 9             passes
+   Low power, final (lp-33)        rgate-3  and2                    10 and 10            passes
    ==============================  =======  ======================  ===================  ======
 
 The reset paths are the buffers and the ``scan_mode`` bypass between

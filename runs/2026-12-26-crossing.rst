@@ -232,4 +232,4 @@ Layouts and sign-off
 
 The layouts of the four configurations from the frozen RTL, their
 equivalence with it, sign-off and the hand-off views are given in the
-release notes, section 2.
+release notes, section 3.
