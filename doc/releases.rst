@@ -215,12 +215,14 @@ Release 1.12 adds the following make targets.
 
 CI (``make ci``) runs both pairs of targets, the read-gate check on the
 synthesized and placed netlists, and runs its steps in lanes side by
-side, the three mutant draws of sign-off on five cores each. Run ci-36
-at commit 9dde5e2, a fresh clone with an empty HOME, passed 4 of 4
-steps in 1,715 s with two layout runs beside it (ci-place 92 s,
-ci-function 1,563 s, ci-equivalence 14 s, ci-early 46 s), against
-ci-35's 2,224 s, with the mutant draws on four cores each. Its mutant
-draws gave 29 of 30 and 19 of 20 over all modules, 27 of 30 and 20 of
+side, the three mutant draws of sign-off on five cores each. Run ci-37
+at commit b2d2d4d, a fresh clone with an empty HOME on an otherwise idle
+machine, passed 4 of 4 steps in 1,285 s (ci-place 87 s, ci-function
+1,116 s, ci-equivalence 23 s, ci-early 59 s), against ci-35's 2,224 s;
+the draws took 843 s (product), 1,115 s (memory test unit) and 873 s
+(low-power wrapper). Run ci-36 at commit 9dde5e2, with the draws on four
+cores each and two layout runs beside it, took 1,715 s. The mutant draws
+of ci-37 gave 29 of 30 and 19 of 20 over all modules, 27 of 30 and 20 of
 20 in the memory test unit, and 30 of 30 and 20 of 20 in the low-power
 derivative's buffer and wrapper, as in release 1.11.
 
@@ -241,8 +243,7 @@ derivative's buffer and wrapper, as in release 1.11.
   (verification, section 20.4).
 - ``reset_tones`` is not in ``make reset-random`` (verification,
   section 20.4).
-- CI took 1,715 s in ci-36, with two layout runs beside it, against
-  its aim of 20 minutes.
+- CI took 1,285 s in ci-37 against its aim of 20 minutes.
 - Every other open item of release 1.11 (section 3.5) stands.
 
 

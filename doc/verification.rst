@@ -1783,7 +1783,7 @@ and 19 of 20.
 - The crossing bench runs on the RTL only, and models a metastable flop
   as resolving to either value at the edge, not later.
 - CI runs both checks on the synthesized and placed netlists only,
-  since it lays out no final netlist (run ci-36).
+  since it lays out no final netlist (runs ci-36 and ci-37).
 
 20.5 Drop-write check
 ---------------------

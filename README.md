@@ -83,9 +83,9 @@ worst of six gcells) and stands in `tb/pending`. The hand-off views of
 both layouts pass every check (handoff-29 and handoff-30). Both clones
 built all three layouts and found every final DEF equal to the signed
 one. Later commits change records and documents. CI passed 4 of 4
-steps in 1,715 s in run ci-36 at commit 9dde5e2 with two layout runs
-beside it (ci-place 92 s, ci-function 1,563 s, ci-equivalence 14 s,
-ci-early 46 s), over its aim of 20 minutes. As releases of over 10,000
+steps in 1,285 s in run ci-37 at commit b2d2d4d on an otherwise idle
+machine (ci-place 87 s, ci-function 1,116 s, ci-equivalence 23 s,
+ci-early 59 s), just over its aim of 20 minutes. As releases of over 10,000
 cells the release runs leave out the kit's extra DRC rules, and the
 blocks carry no metal fill, so density is left to the chip.
 
@@ -122,8 +122,9 @@ Open:
 - Some rules of the carrier map and of the frame closing symbol rest on
   a public implementation of the standard and were not compared with
   the standard's text (integration sheet, sections 19 and 22).
-- CI took 1,715 s in ci-36 against its aim of 20 minutes; the three
-  mutant draws, side by side, take most of it.
+- CI took 1,285 s in ci-37 against its aim of 20 minutes; the three
+  mutant draws, side by side, take most of it (the memory test unit's
+  1,115 s).
 - The drop-write check runs on the RTL alone, at one clock period and
   phase, and the read-gate check is one of structure, since a
   zero-delay simulation cannot show the glitch that the idle flag
